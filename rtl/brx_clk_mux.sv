@@ -1,0 +1,16 @@
+// Clock multiplexer on a fixed kit cell so the tree builder can find it.
+module brx_clk_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_mux (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
+endmodule
