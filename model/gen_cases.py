@@ -1,0 +1,438 @@
+"""Generate every testbench case into tests/cases/ with fixed seeds."""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from brx_model import CarrierEntry, Config, simulate  # noqa: E402
+from stimulus import CORE_NS, SMP_NS, Burst, CarrierStream, schedule  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/gen_cases.py"
+PATTERN = 0x1FFF7BCF8E316209
+TAIL_PAIRS = 72
+FLUSH_CYCLES = 200
+SETTLE = 4
+
+
+# CASE BUILDING
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.seed = seed
+        self.summary = summary
+        self.rng = np.random.default_rng(seed)
+        self.config = Config(uw_pattern=PATTERN, run=True)
+        self.streams = []
+        self.notes = []
+        self.gap = None
+        self.checked = set()
+
+    def carrier(self, number, period, samples, offset_ns=0.0, noise=3.0, enable=True, length=None):
+        stream = CarrierStream(number, period, samples, offset_ns=offset_ns, noise=noise,
+                               noise_seed=self.seed * 100 + number)
+        self.streams.append(stream)
+        self.config.carriers[number] = CarrierEntry(enable, length or 0, period)
+        return stream
+
+    def burst(self, stream, start, length, freq=None, phase=None, check=True, **extra):
+        """Add a burst at sample position start (pair index * 2 + timing offset)."""
+        if freq is None:
+            freq = float(self.rng.uniform(-0.003, 0.003))
+        if phase is None:
+            phase = float(self.rng.uniform(0, 2 * math.pi))
+        burst = Burst(start=start, length=length, freq=freq, phase=phase,
+                      seed=int(self.rng.integers(1 << 30)), **extra)
+        stream.bursts.append(burst)
+        table = self.config.carriers[stream.number]
+        assert table.length in (0, length), "one burst length per carrier"
+        table.length = length
+        if check:
+            self.checked.add(id(burst))
+        return burst
+
+    def random_timing(self):
+        return float(self.rng.uniform(0.05, 1.95))
+
+
+def stream_samples(period_ns_symbol, end_ns, offset_ns=0.0):
+    return int(math.ceil((end_ns - offset_ns) / (period_ns_symbol / 2))) + 2 * TAIL_PAIRS
+
+
+def burst_times(stream, burst):
+    sample_ns = stream.sample_ns
+    first = stream.offset_ns + burst.positions[0] * sample_ns
+    last = stream.offset_ns + burst.positions[-1] * sample_ns + 2 * sample_ns
+    return first, last
+
+
+def fmt_hex(value, digits):
+    return format(value, "0{}X".format(digits))
+
+
+def write_case(case):
+    lines, placement, lateness = schedule(case.streams, PATTERN, case.gap)
+    words = [word for valid, word in lines if valid]
+
+    # Channelizer order check
+    for stream in case.streams:
+        assert lateness.get(stream.number, 0.0) <= stream.sample_ns + 1e-6, (case.name, stream.number)
+
+    reset_at = None
+    reset_line = None
+    if case.gap is not None:
+        reset_line = int(math.ceil(case.gap[0] / SMP_NS))
+        reset_at = sum(1 for valid, _ in lines[:reset_line] if valid)
+    lines.extend([(0, 0)] * FLUSH_CYCLES)
+
+    model = simulate(case.config, words, reset_at=reset_at)
+    records = model.records
+
+    # Bursts against records
+    expected_bursts = []
+    for stream in case.streams:
+        for burst in stream.bursts:
+            if id(burst) in case.checked:
+                expected_bursts.append((stream, burst))
+    delivered = {}
+    for c in range(32):
+        runs = []
+        current = []
+        for record in records[c]:
+            current.append(record)
+            if record.last:
+                runs.append(current)
+                current = []
+        assert not current, (case.name, c, "burst without last flag")
+        delivered[c] = runs
+    per_carrier = {}
+    for stream, burst in expected_bursts:
+        per_carrier.setdefault(stream.number, []).append(burst)
+    for c in range(32):
+        wanted = per_carrier.get(c, [])
+        got = delivered[c]
+        assert len(got) == len(wanted), (case.name, c, len(got), len(wanted))
+        for burst, run in zip(wanted, got):
+            assert len(run) == burst.length, (case.name, c, len(run), burst.length)
+            assert run[0].first and not any(r.err for r in run), (case.name, c)
+            hard = [(int(r.llr1 < 0) << 1) | int(r.llr0 < 0) for r in run]
+            wrong = [k for k in range(SETTLE, burst.length) if hard[k] != burst.dibits[k]]
+            assert not wrong, (case.name, c, wrong[:10])
+
+    # Window from the first burst symbol to the end of the last one
+    spans = [burst_times(stream, burst) for stream, burst in expected_bursts]
+    window = int(round(max(s[1] for s in spans) - min(s[0] for s in spans))) if spans else 0
+
+    folder = os.path.join(CASES, case.name)
+    os.makedirs(folder, exist_ok=True)
+    regs = case.config.writes()
+    with open(os.path.join(folder, "regs.hex"), "w") as out:
+        for address, data in regs:
+            out.write(fmt_hex((1 << 39) | (address << 32) | data, 10) + "\n")
+        out.write("FFFFFFFFFF\n")
+    with open(os.path.join(folder, "smp.hex"), "w") as out:
+        for valid, word in lines:
+            out.write(fmt_hex((valid << 24) | word, 7) + "\n")
+        out.write("FFFFFFF\n")
+    total = 0
+    index = []
+    with open(os.path.join(folder, "exp.hex"), "w") as out:
+        for c in range(32):
+            index.append((total, len(records[c])))
+            for record in records[c]:
+                out.write(fmt_hex(record.word(), 6) + "\n")
+            total += len(records[c])
+    assert total < 1 << 16
+    with open(os.path.join(folder, "index.hex"), "w") as out:
+        for start, count in index:
+            out.write(fmt_hex((start << 16) | count, 8) + "\n")
+        out.write(fmt_hex(window, 8) + "\n")
+        out.write(fmt_hex(len(lines), 8) + "\n")
+
+    counters = model.counters
+    text = [
+        "Generated by `{}` (case {}, seed {}).".format(COMMAND, case.name, case.seed),
+        "",
+        case.summary.strip(),
+        "",
+    ]
+    text += case.notes
+    if case.notes:
+        text.append("")
+    text.append("Carriers (number, symbol period in clk_core cycles, samples sent, sample 0 at ns,")
+    text.append("noise rms per axis) and bursts (first symbol at sample position, Lb, frequency")
+    text.append("offset as a fraction of the symbol rate, drift, detection phase and seed of the model):")
+    estimates = {}
+    for est in model.estimates:
+        estimates.setdefault(est.carrier, []).append(est)
+    for stream in case.streams:
+        entry = case.config.carriers[stream.number]
+        text.append("  carrier {:2d}: period {}, {} samples, offset {:.1f} ns, noise {:.1f}{}".format(
+            stream.number, stream.period, stream.samples, stream.offset_ns, stream.noise,
+            "" if entry.enable else ", disabled"))
+        for burst in stream.bursts:
+            mark = "" if id(burst) in case.checked else " (not delivered)"
+            text.append("    burst at {:.3f}, Lb {}, freq {:+.5f}, drift {:g} ppm{}{}".format(
+                burst.start, burst.length, burst.freq, burst.drift_ppm,
+                ", timing profile" if burst.profile else "", mark))
+        for est in estimates.get(stream.number, []):
+            text.append("    estimate: phase {}, w {}, mu_seed {} (/256 sample), phase_seed {}".format(
+                est.phase, est.w, est.mu_seed, est.phase_seed))
+    text += [
+        "",
+        "Sizes: {} smp.hex lines (cycles of smp_clk, terminator excluded), {} accepted samples,".format(
+            len(lines), len(words)),
+        "{} records in exp.hex, {} register writes in regs.hex.".format(total, len(regs)),
+        "Offered burst window: {} ns.".format(window),
+        "Counters after the run: BURSTS {}, SYMBOLS {}, DROPS {}, LATE_SEED {}, RANGE_ERR {}.".format(
+            counters.bursts, counters.symbols, counters.drops, counters.late_seed, counters.range_err),
+    ]
+    if reset_line is not None:
+        text += [
+            "",
+            "Soft reset: smp.hex lines {} to {} are idle. The soft reset (CTRL = 0x00000003, then".format(
+                reset_line, reset_line + case.gap_lines - 1),
+            "CTRL = 0x00000002) is applied and released within that gap, or the stream is held at",
+            "line {} until the release. {} samples precede the reset. Only records sent after the".format(
+                reset_line, reset_at),
+            "release are checked. Counters count from the chip reset, so BURSTS and SYMBOLS above",
+            "cover only the records after the soft reset.",
+        ]
+    with open(os.path.join(folder, "case.txt"), "w") as out:
+        out.write("\n".join(text) + "\n")
+    print("{:13s} {:7d} lines {:6d} records  window {} ns".format(case.name, len(lines), total, window))
+    return model
+
+
+# CASES
+
+def workload():
+    case = Case("workload", 101, """
+Sustained load for the throughput figure: five carriers at 4 Msym/s, one burst of the
+longest length (4095 symbols) each, all starting at the same instant, so 20 Msym/s of burst
+symbols are offered over the whole window. The window in index.hex is Lb symbol periods.
+Samples of the five carriers interleave at 40 Msamples/s.""")
+    period = 30
+    symbol_ns = period * CORE_NS
+    start_ns = 12 * symbol_ns
+    length = 4095
+    end_ns = start_ns + length * symbol_ns
+    for c in range(5):
+        offset = c * 25.0
+        stream = case.carrier(c, period, stream_samples(symbol_ns, end_ns, offset), offset, noise=4.0)
+        case.burst(stream, (start_ns - offset) / (symbol_ns / 2), length)
+    return case
+
+
+def mixed():
+    case = Case("mixed", 102, """
+Carriers at six rates from 64 ksym/s to 4 Msym/s with short bursts, several bursts per fast
+carrier with short guard times, a disabled carrier that carries a burst (no records), and
+non-default UW_THRESH and LLR_SCALE written through regs.hex.""")
+    case.config.uw_thresh = 6
+    case.config.llr_scale = 12
+    end_ns = 1.74e6
+    plan = [  # carrier, period, offset, bursts (first symbol, Lb, count, guard)
+        (0, 1875, 0.0, (3, 40, 1, 0)),
+        (1, 960, 310.0, (6, 48, 2, 9)),
+        (3, 480, 95.0, (5, 60, 3, 12)),
+        (7, 120, 45.0, (8, 120, 6, 20)),
+        (12, 60, 70.0, (10, 200, 6, 30)),
+        (20, 30, 15.0, (12, 400, 5, 10)),
+        (31, 30, 130.0, (40, 150, 10, 40)),
+    ]
+    for number, period, offset, (first, length, count, guard) in plan:
+        symbol_ns = period * CORE_NS
+        stream = case.carrier(number, period, stream_samples(symbol_ns, end_ns, offset) - 2 * TAIL_PAIRS,
+                              offset, noise=float(case.rng.choice([3.0, 6.0])))
+        for b in range(count):
+            start = 2 * (first + b * (length + guard)) + case.random_timing()
+            case.burst(stream, start, length)
+    disabled = case.carrier(25, 60, stream_samples(60 * CORE_NS, end_ns, 20.0) - 2 * TAIL_PAIRS, 20.0,
+                            enable=False, length=100)
+    case.burst(disabled, 2 * 10 + 0.5, 100, check=False)
+    return case
+
+
+def all32():
+    case = Case("all32", 103, """
+Every carrier at 625 ksym/s with aligned pair parity (the even samples of all 32 carriers
+back to back, then all odd samples), a burst each, all unique words ending within one
+symbol, so 32 detections meet the estimator together and 20 Msym/s of burst symbols are
+offered. Design review case DR-2.""")
+    period = 192
+    symbol_ns = period * CORE_NS
+    length = 120
+    end_ns = (8 + length) * symbol_ns
+    for c in range(32):
+        stream = case.carrier(c, period, stream_samples(symbol_ns, end_ns), 0.0)
+        case.burst(stream, 2 * 8 + case.random_timing(), length)
+    return case
+
+
+def three_fast():
+    case = Case("three_fast", 104, """
+Three carriers at 4 Msym/s among sixteen at 500 ksym/s, with overlapping bursts that offer
+20 Msym/s while all are active. The slow carriers share one sample instant, the fast ones
+fall between them. Design review case DR-2.""")
+    slow_ns = 240 * CORE_NS
+    end_ns = 8 * slow_ns + 75 * slow_ns
+    for c in range(16):
+        stream = case.carrier(c + 8, 240, stream_samples(slow_ns, end_ns), 0.0)
+        case.burst(stream, 2 * 8 + case.random_timing(), 75)
+    fast_ns = 30 * CORE_NS
+    for number, offset in ((1, 40.0), (2, 85.0), (30, 105.0)):
+        stream = case.carrier(number, 30, stream_samples(fast_ns, end_ns, offset), offset)
+        start = (8 * slow_ns - offset) / (fast_ns / 2) + case.random_timing()
+        case.burst(stream, start, 580)
+    return case
+
+
+def edf():
+    case = Case("edf", 105, """
+Estimator order: 28 carriers at 64 ksym/s with slot-aligned bursts (same sample instants,
+same burst timing) whose estimate requests are posted just before four 4 Msym/s bursts
+whose unique words end together. First-come service would make the fast seeds late, so
+the bursts are delivered only when the estimator serves the earliest deadline first.
+No LATE_SEED count may rise. Design review case DR-3.""")
+    slow_ns = 1875 * CORE_NS
+    slow_length = 33
+    uw_start = 3
+    # Slow requests post at the even sample after detection, one slow symbol after the end
+    # of the slow unique word; the fast unique words end 400 ns later.
+    slow_request_ns = (uw_start + 31 + 1) * slow_ns
+    end_ns = (uw_start + slow_length) * slow_ns
+    for c in range(28):
+        stream = case.carrier(c, 1875, stream_samples(slow_ns, end_ns), 0.0)
+        case.burst(stream, 2 * uw_start + 0.1, slow_length, phase=float(case.rng.uniform(0, 6.28)))
+    fast_ns = 30 * CORE_NS
+    fast_length = 100
+    for i, number in enumerate((28, 29, 30, 31)):
+        offset = 30.0 + 25.0 * i
+        uw_end_ns = slow_request_ns + 400.0
+        first_ns = uw_end_ns - 31 * fast_ns
+        stream = case.carrier(number, 30, stream_samples(fast_ns, end_ns, offset), offset)
+        case.burst(stream, (first_ns - offset) / (fast_ns / 2) + 0.1, fast_length)
+    return case
+
+
+def slip():
+    case = Case("slip", 106, """
+Timing range. Carrier 0 carries a burst whose symbol timing follows a half sine that moves
+mu from about 0.8 across 1.0 to 1.2 and back inside the burst (design review case DR-6).
+Carrier 1 carries a burst seeded near mu = 1.45 with a 30 ppm symbol clock error over 1000
+symbols, so mu drifts past the seed range toward 1.51 and the burst must be delivered whole.""")
+    period = 30
+    symbol_ns = period * CORE_NS
+    length = 1000
+    end_ns = (10 + length) * symbol_ns
+    stream = case.carrier(0, period, stream_samples(symbol_ns, end_ns), 0.0)
+    excursion = 0.4
+    case.burst(stream, 2 * 10 + 0.8, length,
+               profile=lambda k: excursion * math.sin(math.pi * k / (length - 1)))
+    stream = case.carrier(1, period, stream_samples(symbol_ns, end_ns, 60.0), 60.0)
+    case.burst(stream, 2 * 10 + 1.45, length, drift_ppm=30.0)
+    return case
+
+
+def queue_wait():
+    case = Case("queue_wait", 107, """
+Queue wait: fourteen carriers at 500 ksym/s share one sample instant, so their burst pairs
+enter the symbol queue back to back, and an even sample of the 4 Msym/s carrier 0 arrives
+right behind each such cluster. Its pair then waits behind six or more queued symbols,
+longer than one of its own symbol periods, so a look-ahead read made at issue time would
+find the next pair already overwritten. Carrier 1 (4 Msym/s) adds load.""")
+    slow_ns = 240 * CORE_NS
+    length = 40
+    end_ns = (8 + length) * slow_ns
+    for c in range(14):
+        stream = case.carrier(c + 2, 240, stream_samples(slow_ns, end_ns), 0.0)
+        case.burst(stream, 2 * 8 + case.random_timing(), length)
+    fast_ns = 30 * CORE_NS
+    for number, offset, count in ((0, 40.0, 290), (1, 180.0, 280)):
+        stream = case.carrier(number, 30, stream_samples(fast_ns, end_ns, offset), offset)
+        start = (8 * slow_ns - offset) / (fast_ns / 2) + case.random_timing()
+        case.burst(stream, start, count)
+    return case
+
+
+def back_to_back():
+    case = Case("back_to_back", 108, """
+Queue drain: five carriers at 4 Msym/s, each with three bursts of 300 symbols separated by
+the minimum guard time of four symbols, all carriers in step, so the queue fills at 20
+Msym/s and may drain only in the guard times. Meant to run also with a slightly fast
+smp_clk.""")
+    period = 30
+    symbol_ns = period * CORE_NS
+    length = 300
+    guard = 4
+    first = 10
+    end_ns = (first + 3 * (length + guard)) * symbol_ns
+    for c in range(5):
+        offset = 25.0 * c
+        stream = case.carrier(c, period, stream_samples(symbol_ns, end_ns, offset), offset)
+        timing = case.random_timing()
+        for b in range(3):
+            start_ns = (first + b * (length + guard)) * symbol_ns
+            case.burst(stream, (start_ns - offset) / (symbol_ns / 2) + timing, length)
+    return case
+
+
+def uw_soft():
+    case = Case("uw_soft", 109, """
+Soft reset in the middle of a unique word. Carrier 0 (4 Msym/s) is half-way through a
+unique word and carrier 5 (4 Msym/s) is delivering a burst when the stream pauses for the
+soft reset. Neither may produce a record after the reset from that traffic: the detector
+words are stale and the remaining half of the unique word never matches. Later bursts on
+both carriers, and a burst on carrier 9 that starts soon after the reset, are delivered.
+Design review case DR-4.""")
+    period = 30
+    symbol_ns = period * CORE_NS
+    gap_start = 120 * symbol_ns
+    case.gap_lines = 600
+    case.gap = (gap_start, gap_start + case.gap_lines * SMP_NS)
+    resume = case.gap[1]
+    end_ns = resume + 360 * symbol_ns
+    streams = {}
+    for number, offset in ((0, 10.0), (5, 70.0), (9, 45.0)):
+        streams[number] = case.carrier(number, period, stream_samples(symbol_ns, end_ns, offset), offset)
+
+    def position(stream, ns):
+        return (ns - stream.offset_ns) / (symbol_ns / 2)
+
+    # Cut unique word and its burst
+    s0 = streams[0]
+    case.burst(s0, position(s0, gap_start - 16 * symbol_ns), 150, check=False)
+    case.burst(s0, position(s0, resume + 160 * symbol_ns), 150)
+    # Burst in delivery across the reset
+    s5 = streams[5]
+    case.burst(s5, position(s5, 30 * symbol_ns), 150, check=False)
+    case.burst(s5, position(s5, resume + 200 * symbol_ns), 150)
+    # Burst soon after the reset
+    s9 = streams[9]
+    case.burst(s9, position(s9, resume + 6 * symbol_ns) + 0.3, 150)
+    return case
+
+
+BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    args = parser.parse_args()
+    for builder in BUILDERS:
+        if args.cases and builder.__name__ not in args.cases:
+            continue
+        write_case(builder())
+
+
+if __name__ == "__main__":
+    main()
