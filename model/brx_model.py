@@ -511,6 +511,8 @@ class BrxModel:
         self.counters = Counters()
         self.estimates = []
         self.detections = []
+        self.queued = []
+        self.pushed = 0
         self.soft_reset()
 
     def soft_reset(self):
@@ -533,6 +535,7 @@ class BrxModel:
         return self.delay[carrier][n % DELAY_PAIRS]
 
     def push(self, word):
+        self.pushed += 1
         i, q, c, seq = hex_sample(word)
         x = (i, q)
         phase = seq & 1
@@ -584,6 +587,7 @@ class BrxModel:
             readout.next += 1
             if readout.next == readout.length:
                 self.readout[c] = None
+            self.queued.append((self.pushed - 1, c))
             self.issue(entry)
 
         self.delay[c][n % DELAY_PAIRS][0] = x

@@ -12,7 +12,6 @@ CORE_NS = 1000.0 / 120.0
 SMP_NS = 20.0
 ROLLOFF = 0.35
 PULSE_SPAN = 8
-GAP_MARGIN_NS = 200.0
 
 
 def rrc(t, beta=ROLLOFF):
@@ -123,20 +122,21 @@ class CarrierStream:
                 for n in range(self.samples)]
 
 
-def schedule(streams, pattern, gap=None):
+def schedule(streams, pattern, pause=None):
     """Place every carrier's samples on smp_clk cycles, one per cycle.
 
     A sample waits until it is due, and among waiting samples the one whose carrier
-    interval runs out first goes next. Samples due inside gap (start_ns, end_ns), or
-    shortly before it, are not sent. Returns (lines, placement, lateness) where lines
-    holds (valid, word) per cycle and placement maps (carrier, sample) to its cycle.
+    interval runs out first goes next. With pause (start_ns, length_ns) the stream holds:
+    every sample due from start_ns on is sent length_ns later. Returns (lines, placement,
+    lateness) where lines holds (valid, word) per cycle and placement maps (carrier,
+    sample) to its cycle.
     """
     events = []
     for stream in streams:
         for n, word in enumerate(stream.words(pattern)):
             due = stream.offset_ns + n * stream.sample_ns
-            if gap is not None and gap[0] - GAP_MARGIN_NS <= due < gap[1]:
-                continue
+            if pause is not None and due >= pause[0]:
+                due += pause[1]
             events.append((due, stream.sample_ns, stream.number, n, word))
     events.sort(key=lambda e: (round(e[0], 6), e[2], e[3]))
     waiting = []
@@ -148,8 +148,6 @@ def schedule(streams, pattern, gap=None):
     while position < len(events) or waiting:
         if not waiting and events[position][0] > cycle * SMP_NS:
             cycle = int(math.ceil(events[position][0] / SMP_NS - 1e-9))
-        if gap is not None and gap[0] <= cycle * SMP_NS < gap[1]:
-            cycle = int(math.ceil(gap[1] / SMP_NS - 1e-9))
         while position < len(events) and events[position][0] <= cycle * SMP_NS + 1e-6:
             due, interval, carrier, n, word = events[position]
             heapq.heappush(waiting, (due + interval, due, carrier, n, word))
