@@ -1,0 +1,243 @@
+"""Self-checks of the reference model: arithmetic pieces, demodulation, seeds, loops, resets and cases."""
+
+import math
+import os
+import re
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import brx_model as bm  # noqa: E402
+from gen_cases import CASES, PATTERN  # noqa: E402
+from stimulus import Burst, CarrierStream, schedule  # noqa: E402
+
+SETTLE = 4
+
+
+def single_burst(freq, phase, timing, noise, length=300, seed=1, drift_ppm=0.0, profile=None,
+                 lead=40):
+    config = bm.Config(uw_pattern=PATTERN, run=True)
+    config.carriers[0] = bm.CarrierEntry(True, length, 30)
+    burst = Burst(start=2 * lead + timing, length=length, freq=freq, phase=phase, seed=seed,
+                  drift_ppm=drift_ppm, profile=profile)
+    stream = CarrierStream(0, 30, 2 * (lead + length + 80), noise=noise, noise_seed=seed + 1000,
+                           bursts=[burst])
+    model = bm.simulate(config, stream.words(PATTERN), trace=True)
+    return model, burst
+
+
+def hard(record):
+    return (int(record.llr1 < 0) << 1) | int(record.llr0 < 0)
+
+
+def wrap_timing(value):
+    return (value + 1.0) % 2.0 - 1.0
+
+
+def random_bursts(count, seed):
+    rng = np.random.default_rng(seed)
+    return [(float(rng.uniform(-0.003, 0.003)), float(rng.uniform(0, 2 * math.pi)),
+             float(rng.uniform(0, 2))) for _ in range(count)]
+
+
+# ARITHMETIC
+
+def test_cordic_angle_and_gain():
+    rng = np.random.default_rng(3)
+    for _ in range(200):
+        x, y = (int(v) for v in rng.integers(-100000, 100000, 2))
+        angle, magnitude = bm.cordic(x, y)
+        true = math.atan2(y, x) * 65536 / (2 * math.pi) % 65536
+        assert abs((angle - true + 32768) % 65536 - 32768) <= 4
+        assert magnitude == pytest.approx(1.64676 * math.hypot(x, y), rel=2e-3, abs=24)
+
+
+def test_nco_table_quadrants():
+    assert bm.SINE[0] == 2 and bm.SINE[255] == 511 and bm.COSINE[0] == 511
+    for ph in range(0, 65536, 97):
+        c, s = bm.nco(ph)
+        centre = ((ph >> 6) + 0.5) * 2 * math.pi / 1024
+        assert abs(c - 511 * math.cos(centre)) <= 1 and abs(s - 511 * math.sin(centre)) <= 1
+
+
+def test_farrow_interpolates_cubic():
+    def curve(t):
+        return 10 * t ** 3 - 20 * t + 5
+
+    samples = [curve(t) for t in (-1, 0, 1, 2)]
+    for f in range(0, 256, 15):
+        y = bm.farrow(*samples, f)
+        assert y == pytest.approx(6 * 171 / 256 * curve(f / 256), abs=3)
+
+
+def test_record_layout():
+    record = bm.Record(carrier=21, first=True, last=False, err=True, llr0=-3, llr1=7, index=300)
+    beat0, beat1 = record.beats()
+    assert beat0 == (21 << 7) | (1 << 6) | (1 << 4) | 0xD
+    assert beat1 == (7 << 8) | 44
+    assert record.word() == (beat0 << 12) | beat1
+
+
+def test_state_word_layout():
+    state = bm.LiveState(phi=0x1234, freq=-2, mu=-1, drift=5, h2=(1, -1), h1=(2, -2),
+                         err=(-1, 3), dec=(1, 0), ptr=2)
+    assert state.st0() == (0x1234 << 48) | (0xFFFE << 32) | (0x3FFFF << 14) | 5
+    assert state.st1() == (0x01FF02FE << 32) | (0xFFF << 20) | (3 << 8) | (1 << 7) | (2 << 4)
+
+
+def test_register_writes_round_trip():
+    config = bm.Config(uw_pattern=PATTERN, uw_thresh=6, llr_scale=12, run=True)
+    config.carriers[9] = bm.CarrierEntry(True, 4095, 1875)
+    copy = bm.Config()
+    for address, data in config.writes():
+        copy.write(address, data)
+    assert copy == config
+
+
+# DEMODULATION
+
+@pytest.mark.parametrize("noise", [0.0, 8.0])
+def test_decisions_match_dibits(noise):
+    for trial, (freq, phase, timing) in enumerate(random_bursts(10, 21)):
+        model, burst = single_burst(freq, phase, timing, noise, seed=trial + 1)
+        records = model.records[0]
+        assert len(records) == burst.length
+        assert records[0].first and records[-1].last and not any(r.err for r in records)
+        assert [r.index for r in records] == [k & 255 for k in range(burst.length)]
+        wrong = [k for k in range(SETTLE, burst.length) if hard(records[k]) != burst.dibits[k]]
+        assert not wrong, (trial, freq, timing, wrong)
+
+
+def test_seed_close_to_truth():
+    for trial, (freq, phase, timing) in enumerate(random_bursts(12, 22)):
+        model, _ = single_burst(freq, phase, timing, 4.0, length=120, seed=trial + 40)
+        estimate = model.estimates[0]
+        assert abs(estimate.w - freq * 65536) < 700
+        assert abs(wrap_timing(estimate.mu_seed / 256 - timing)) < 0.3
+        # Unique-word symbols land near the diagonal after the seeded derotation
+        uw = [t.z for t in model.pipeline.trace[2:6]]
+        offsets = [math.atan2(z[1], z[0]) % (math.pi / 2) - math.pi / 4 for z in uw]
+        assert abs(math.degrees(sum(offsets) / len(offsets))) < 30
+
+
+def test_loops_converge_and_stay_in_range():
+    for trial, (freq, phase, timing) in enumerate(random_bursts(6, 23)):
+        model, burst = single_burst(freq, phase, timing, 6.0, length=600, seed=trial + 60)
+        states = [t.state for t in model.pipeline.trace]
+        assert all(bm.MU_LOW <= s.mu < bm.MU_HIGH for s in states)
+        tail = states[-100:]
+        assert abs(wrap_timing(np.mean([s.mu for s in tail]) / 65536 - timing)) < 0.15
+        assert abs(np.mean([s.freq for s in tail]) - freq * 65536) < 60
+        errors = [math.hypot(*t.z) for t in model.pipeline.trace[-100:]]
+        assert np.mean(errors) == pytest.approx(362, rel=0.1)
+
+
+def test_drift_tracked_over_long_burst():
+    model, burst = single_burst(0.002, 1.0, 1.2, 4.0, length=2000, seed=77, drift_ppm=100.0)
+    records = model.records[0]
+    assert len(records) == 2000
+    assert not [k for k in range(SETTLE, 2000) if hard(records[k]) != burst.dibits[k]]
+    mu = [t.state.mu / 65536 for t in model.pipeline.trace]
+    assert mu[-1] - mu[2] == pytest.approx(0.4, abs=0.1)
+
+
+def test_timing_slip_across_one_sample():
+    profile = lambda k: 0.4 * math.sin(math.pi * k / 599)  # noqa: E731
+    model, burst = single_burst(-0.001, 2.0, 0.8, 4.0, length=600, seed=78, profile=profile)
+    mu = [t.state.mu / 65536 for t in model.pipeline.trace]
+    assert min(mu) < 0.9 and max(mu) > 1.1 and mu[-1] < 0.95
+    records = model.records[0]
+    assert not [k for k in range(SETTLE, 600) if hard(records[k]) != burst.dibits[k]]
+
+
+def test_range_error_ends_burst():
+    profile = lambda k: 0.01 * k  # noqa: E731
+    model, _ = single_burst(0.0, 0.5, 1.6, 2.0, length=300, seed=79, profile=profile)
+    records = model.records[0]
+    assert model.counters.range_err == 1
+    assert records[-1].last and records[-1].err and len(records) < 300
+    assert not any(r.err for r in records[:-1])
+
+
+# DETECTOR AND RESETS
+
+def test_soft_reset_inside_unique_word_gives_no_match():
+    config = bm.Config(uw_pattern=PATTERN, run=True)
+    config.carriers[0] = bm.CarrierEntry(True, 100, 30)
+    burst = Burst(start=2 * 60 + 0.3, length=100, freq=0.001, phase=0.4, seed=5)
+    words = CarrierStream(0, 30, 500, noise=2.0, bursts=[burst]).words(PATTERN)
+    assert bm.simulate(config, words).detections == [(0, 0, 91)]
+    model = bm.simulate(config, words, reset_at=2 * 76)
+    assert model.detections == [] and model.records[0] == []
+
+
+def test_no_match_before_68_samples():
+    config = bm.Config(uw_pattern=PATTERN, run=True)
+    config.carriers[0] = bm.CarrierEntry(True, 40, 30)
+    early = Burst(start=2 * 1 + 0.2, length=40, seed=6)
+    words = CarrierStream(0, 30, 400, noise=2.0, bursts=[early]).words(PATTERN)
+    assert bm.simulate(config, words).detections == []
+    late = Burst(start=2 * 3 + 0.2, length=40, seed=6)
+    words = CarrierStream(0, 30, 400, noise=2.0, bursts=[late]).words(PATTERN)
+    assert bm.simulate(config, words).detections == [(0, 0, 34)]
+
+
+def test_disabled_carrier_and_run_bit():
+    burst = Burst(start=2 * 10 + 0.5, length=50, seed=7)
+    words = CarrierStream(0, 30, 400, noise=2.0, bursts=[burst]).words(PATTERN)
+    config = bm.Config(uw_pattern=PATTERN, run=False)
+    config.carriers[0] = bm.CarrierEntry(True, 50, 30)
+    assert bm.simulate(config, words).detections == []
+    config.run = True
+    config.carriers[0].enable = False
+    assert bm.simulate(config, words).detections == []
+
+
+def test_pairing_loss_marks_burst():
+    config = bm.Config(uw_pattern=PATTERN, run=True)
+    config.carriers[0] = bm.CarrierEntry(True, 200, 30)
+    burst = Burst(start=2 * 10 + 0.5, length=200, seed=8)
+    words = CarrierStream(0, 30, 700, noise=2.0, bursts=[burst]).words(PATTERN)
+    del words[301]
+    model = bm.simulate(config, words)
+    records = model.records[0]
+    assert model.counters.drops == 1
+    assert records[-1].last and records[-1].err and len(records) < 200
+
+
+# GENERATED CASES
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle.read().splitlines() if not line.startswith("//")]
+
+
+@pytest.mark.parametrize("name", ["queue_wait", "uw_soft"])
+def test_case_files_reproduce(name):
+    folder = os.path.join(CASES, name)
+    config = bm.Config()
+    for value in read_hex(os.path.join(folder, "regs.hex"))[:-1]:
+        config.write((value >> 32) & 127, value & 0xFFFFFFFF)
+    lines = read_hex(os.path.join(folder, "smp.hex"))
+    assert lines[-1] == 0xFFFFFFF
+    words = [value & 0xFFFFFF for value in lines[:-1] if value >> 24 & 1]
+    with open(os.path.join(folder, "case.txt")) as handle:
+        found = re.search(r"(\d+) samples precede the reset", handle.read())
+    model = bm.simulate(config, words, reset_at=int(found.group(1)) if found else None)
+    expected = read_hex(os.path.join(folder, "exp.hex"))
+    index = read_hex(os.path.join(folder, "index.hex"))
+    assert index[33] == len(lines) - 1
+    for c in range(32):
+        start, count = index[c] >> 16, index[c] & 0xFFFF
+        assert [r.word() for r in model.records[c]] == expected[start:start + count]
+
+
+def test_schedule_keeps_channelizer_order():
+    streams = [CarrierStream(c, 192, 64, offset_ns=0.0) for c in range(32)]
+    lines, placement, lateness = schedule(streams, PATTERN)
+    assert max(lateness.values()) < 800
+    firsts = sorted(placement[(c, 0)] for c in range(32))
+    assert firsts == list(range(32))
