@@ -12,14 +12,15 @@ UW_THRESH_RESET = 4
 
 DELAY_PAIRS = 64
 PREROLL = 2
-UW_SYMBOLS = 32
 COUNT_FULL = 34
 ESTIMATE_COUNTDOWN = 31
-DEADLINE_PERIODS = 30
 REF_LEVEL = 256
 CENTRE_TAP = 16384
 MU_LOW = -65536
 MU_HIGH = 131072
+
+# Output 1 is derotated half of the full symbol step (F + pi/4) after output 0, so that
+# the timing detector compares samples of one frame. Half of F alone biases it.
 MID_PHASE = 4096
 
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
@@ -64,7 +65,7 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def hex_sample(word):
+def split_sample(word):
     """Split a 24-bit sample word into (I, Q, carrier, seq)."""
     return signed(word >> 16, 8), signed(word >> 8, 8), (word >> 3) & 31, (word >> 1) & 3
 
@@ -142,13 +143,6 @@ class Config:
 def uw_dibits(pattern):
     """Differential dibits u_1..u_31 of the unique word (index 0 unused)."""
     return [None] + [(pattern >> (2 * (31 - k))) & 3 for k in range(1, 32)]
-
-
-def pattern_from_dibits(dibits):
-    pattern = 0
-    for k in range(1, 32):
-        pattern |= dibits[k] << (2 * (31 - k))
-    return pattern
 
 
 # COMPLEX HELPERS
@@ -388,11 +382,11 @@ class CarrierPipeline:
         """Run one symbol. Returns (record or None, range_error)."""
         c = entry.carrier
         kp_ph, ki_ph, kp_tm, ki_tm = self.config.gains
-        st = self.seed[c] if entry.seed else self.live[c]
-        xs = [st.h2, st.h1] + list(entry.samples)
+        state = self.seed[c] if entry.seed else self.live[c]
+        xs = [state.h2, state.h1] + list(entry.samples)
 
         # Farrow and derotation
-        mu8 = st.mu >> 8
+        mu8 = state.mu >> 8
         u = []
         for o in (0, 1):
             pos = mu8 + 256 * o
@@ -400,13 +394,13 @@ class CarrierPipeline:
             f = pos & 255
             window = xs[base + 1:base + 5]
             y = tuple(farrow(*(s[axis] for s in window), f) for axis in (0, 1))
-            ph = (st.phi + o * ((st.freq >> 1) + MID_PHASE)) & 0xFFFF
+            ph = (state.phi + o * ((state.freq >> 1) + MID_PHASE)) & 0xFFFF
             u.append(derotate(y, ph))
         u0, u1 = u
 
         # Equalizer window and delayed LMS
         eqd = self.eqd[c]
-        ptr = st.ptr
+        ptr = state.ptr
 
         def slot(back, half):
             return eqd[((ptr - back) & 3) * 2 + half]
@@ -420,7 +414,8 @@ class CarrierPipeline:
             sum_i += p[0]
             sum_q += p[1]
         z = clamp(sum_i >> 12, -2048, 2047), clamp(sum_q >> 12, -2048, 2047)
-        e_prev = (0, 0) if entry.hold else st.err
+        # The error is z - ref, so the gradient step is subtracted.
+        e_prev = (0, 0) if entry.hold else state.err
         step = self.config.lms_step
         updated = []
         for w, x in zip(taps, previous):
@@ -439,17 +434,17 @@ class CarrierPipeline:
 
         # Loop filters
         if entry.hold:
-            freq, drift, mu = st.freq, st.drift, st.mu
-            phi = (st.phi + st.freq + 8192) & 0xFFFF
+            freq, drift, mu = state.freq, state.drift, state.mu
+            phi = (state.phi + state.freq + 8192) & 0xFFFF
         else:
-            freq = clamp(st.freq + ((ep << 4) >> ki_ph), -32767, 32767)
-            phi = (st.phi + freq + ((ep << 4) >> kp_ph) + 8192) & 0xFFFF
-            drift = sat14(st.drift + (et >> ki_tm))
-            mu = st.mu + drift + ((et << 8) >> kp_tm)
+            freq = clamp(state.freq + ((ep << 4) >> ki_ph), -32767, 32767)
+            phi = (state.phi + freq + ((ep << 4) >> kp_ph) + 8192) & 0xFFFF
+            drift = sat14(state.drift + (et >> ki_tm))
+            mu = state.mu + drift + ((et << 8) >> kp_tm)
         range_error = not MU_LOW <= mu < MU_HIGH
 
         # Demapper
-        prev = (-1 if st.dec[0] else 1, -1 if st.dec[1] else 1)
+        prev = (-1 if state.dec[0] else 1, -1 if state.dec[1] else 1)
         q_i = z[0] * prev[0] + z[1] * prev[1]
         q_q = z[1] * prev[0] - z[0] * prev[1]
         scale = self.config.llr_scale
@@ -536,7 +531,7 @@ class BrxModel:
 
     def push(self, word):
         self.pushed += 1
-        i, q, c, seq = hex_sample(word)
+        i, q, c, seq = split_sample(word)
         x = (i, q)
         phase = seq & 1
 
@@ -604,6 +599,7 @@ class BrxModel:
         if entry.seed:
             self.kill[c] = False
         if self.kill[c]:
+            self.cut[c] = False
             return
         if self.cut[c]:
             entry.last = True

@@ -237,9 +237,10 @@ def write_case(case):
     text += case.notes
     if case.notes:
         text.append("")
-    text.append("Carriers (number, symbol period in clk_core cycles, samples sent, sample 0 at ns,")
-    text.append("noise rms per axis) and bursts (first symbol at sample position, Lb, frequency")
-    text.append("offset as a fraction of the symbol rate, drift, detection phase and seed of the model):")
+    text.append("Carriers (number, symbol period in clk_core cycles, samples sent, time of sample 0,")
+    text.append("noise rms per axis), their bursts (first symbol at a sample position, Lb, frequency")
+    text.append("offset as a fraction of the symbol rate, symbol clock error) and the model's estimate")
+    text.append("for each detection (phase, frequency, timing and phase seeds):")
     estimates = {}
     for est in model.estimates:
         estimates.setdefault(est.carrier, []).append(est)

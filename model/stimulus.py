@@ -69,9 +69,6 @@ class Burst:
         self.positions = pos
         return pos
 
-    def end(self):
-        return self.start + 2.0 * self.length * (1.0 + self.drift_ppm * 1e-6) + 2.0
-
 
 @dataclass
 class CarrierStream:
@@ -159,7 +156,3 @@ def schedule(streams, pattern, pause=None):
         lateness[carrier] = max(lateness.get(carrier, 0.0), cycle * SMP_NS - due)
         cycle += 1
     return lines, placement, lateness
-
-
-def accepted_words(lines):
-    return [word for valid, word in lines if valid]
