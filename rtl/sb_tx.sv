@@ -1,0 +1,137 @@
+// Soft-bit output FIFO and two-beat record transmitter on the half-rate clock.
+module sb_tx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        dp_clear,
+  input  logic        scan_en,
+  input  logic        test_mode,
+
+  input  logic        clk_half,
+  input  logic        rst_half_n,
+
+  input  logic        rec_valid,
+  input  logic [23:0] rec_data,
+
+  input  logic [3:0]  scan_out,
+
+  output logic        ev_record,
+  output logic        ev_burst_done,
+
+  output logic        sb_valid,
+  output logic [11:0] sb_data
+);
+
+  localparam int DEPTH = 4;
+  localparam int LAST_BIT = 17;
+
+  logic        gclk;
+  logic        gate_en;
+  logic [23:0] entry [DEPTH];
+  logic [2:0]  write_ptr;
+  logic [2:0]  read_ptr;
+  logic [2:0]  read_seen;
+  logic        full;
+  logic        empty;
+  logic        sent;
+  logic        beat;
+  logic        valid_q;
+  logic [11:0] data_q;
+
+  // CORE SIDE
+  // The read pointer comes from clk_half, which has a fixed phase to clk_core, so it is used unsynchronized.
+  // A read pointer move counts as a sent record only once the half-rate side is out of reset.
+  assign full    = (write_ptr[1:0] == read_ptr[1:0]) && (write_ptr[2] != read_ptr[2]);
+  assign sent    = (read_seen != read_ptr) & ~dp_clear & rst_half_n;
+  assign gate_en = rec_valid | dp_clear | sent | ev_record | ~rst_n;
+
+  brx_clk_gate u_clk_gate (
+    .clk     (clk),
+    .en      (gate_en),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+    end else if (dp_clear) begin
+      write_ptr <= '0;
+    end else if (rec_valid && !full) begin
+      write_ptr <= write_ptr + 3'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rec_valid && !full) begin
+      entry[write_ptr[1:0]] <= rec_data;
+    end
+  end
+
+  // SENT RECORD EVENTS
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_seen     <= '0;
+      ev_record     <= 1'b0;
+      ev_burst_done <= 1'b0;
+    end else if (dp_clear) begin
+      read_seen     <= '0;
+      ev_record     <= 1'b0;
+      ev_burst_done <= 1'b0;
+    end else begin
+      read_seen     <= read_ptr;
+      ev_record     <= sent;
+      ev_burst_done <= sent & entry[read_seen[1:0]][LAST_BIT];
+    end
+  end
+
+  // HALF-RATE SIDE
+  assign empty = (write_ptr == read_ptr);
+
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      read_ptr <= '0;
+      beat     <= 1'b0;
+      valid_q  <= 1'b0;
+      data_q   <= '0;
+    end else if (dp_clear) begin
+      read_ptr <= '0;
+      beat     <= 1'b0;
+      valid_q  <= 1'b0;
+      data_q   <= '0;
+    end else if (beat) begin
+      read_ptr <= read_ptr + 3'd1;
+      beat     <= 1'b0;
+      valid_q  <= 1'b1;
+      data_q   <= entry[read_ptr[1:0]][11:0];
+    end else if (!empty) begin
+      beat     <= 1'b1;
+      valid_q  <= 1'b1;
+      data_q   <= entry[read_ptr[1:0]][23:12];
+    end else begin
+      valid_q  <= 1'b0;
+      data_q   <= '0;
+    end
+  end
+
+  // PORT AND SCAN OUTPUT
+  // Fixed mux cells keep a pin for the flow to stitch each chain end to.
+  for (genvar i = 0; i < 4; i++) begin : g_scan_mux
+    sg13g2_mux2_1 u_mux (
+      .A0 (data_q[i]),
+      .A1 (scan_out[i]),
+      .S  (test_mode),
+      .X  (sb_data[i])
+    );
+  end
+
+  assign sb_data[11:4] = data_q[11:4];
+  assign sb_valid      = valid_q;
+
+  // The pipeline's record rate is below the port's, so a full FIFO is a design error.
+  always_ff @(posedge clk) begin
+    if (rst_n && !dp_clear) begin
+      assert (!(rec_valid && full));
+    end
+  end
+
+endmodule
