@@ -1,0 +1,1012 @@
+=========================
+Gigha-BRX specification
+=========================
+
+Gigha-BRX is a 32-carrier TDMA burst demodulator for the handset return link of a
+geostationary mobile-satellite payload. The payload flies 24 of them, one per beam group.
+An on-board channelizer feeds the chip 8-bit complex samples, two per symbol, interleaved
+and tagged by carrier. Carriers run from 64 ksym/s to 4 Msym/s and send pi/4-QPSK bursts
+that open with a 32-symbol unique word. For every burst the chip finds the unique word,
+estimates frequency, phase and timing from it, then resamples, derotates, equalizes and
+tracks the burst, and sends two 4-bit LLRs per symbol out of the east port.
+
+The chip is one IHP SG13G2 die. The core runs at 120 MHz and the equalizer has L = 2
+complex MAC lanes, so the carrier pipeline accepts one symbol every 6 cycles (the issue
+slot), 20 Msym/s in aggregate. About 33,000 cells and ten SRAMs make up the core.
+
+What is seen at the pins and in the registers is specified in the interface document.
+This document covers the design behind it: the data flow, the numeric algorithm that the
+reference model and the RTL must both compute bit for bit, the sizes and margins, and
+the physical plan.
+
+
+Data flow
+=========
+
+Samples enter on the west port and pass through a 16-word asynchronous FIFO into the
+core clock domain. Each accepted sample goes two ways at once:
+
+- into its carrier's circular buffer in the delay line, which keeps exactly 128 samples
+  (64 symbol pairs) per carrier, and
+- into the unique-word detector, which works on the undelayed stream.
+
+When the detector finds a unique word, the scheduler posts an estimate request. The
+estimator reads the unique word's samples back out of the delay line and writes a seed
+(phase, frequency, timing) into the carrier's state memory. Because the delay line holds
+the burst back by 64 symbols, the seed is in place before the burst's first symbol
+leaves the delay line.
+
+From then on, every arriving even sample of the carrier reads the pair that arrived 128
+samples earlier, together with the look-ahead samples, and queues it in the 16-entry
+symbol queue. The scheduler issues one queued symbol per slot into the carrier pipeline:
+Farrow resampler, NCO derotator, six-tap T/2 equalizer with delayed LMS, decision and
+detectors, phase and timing loop filters, and the soft demapper. The carrier's state is
+written back within 24 cycles of issue, before its next symbol can issue. Records go
+through a 4-entry output FIFO to the east port at core/2.
+
+
+Levels and names
+================
+
+The chip is implemented flat. Pads, core logic and the ten SRAMs are one database and
+one sign-off level, ``brx_chip``. At this size a partition would add an abstract and a
+timing boundary without shortening any run. ``brx_chip`` holds only the pad cells and
+``brx_core u_core``, which holds the units.
+
+=====================  ===========================================================
+Item                   Names
+=====================  ===========================================================
+Sign-off level         ``brx_chip``
+Modes                  ``func``, ``shift``
+Clocks                 ``clk_core``, ``smp_clk``, ``spi_sck``, ``clk_half``, ``sb_clk``
+Port prefixes          ``smp_`` west, ``sb_`` east, ``spi_`` north
+Pad instances          ``u_pad_<port>``, bus bits as ``u_pad_smp_data_3``, supplies as
+                       ``u_pad_vdd_w``, ``u_pad_iovss_e`` and so on
+SRAM wrappers          ``u_dl0`` to ``u_dl3``, ``u_st0`` to ``u_st3``, ``u_tap``,
+                       ``u_eqd``, each with the macro as ``u_mem``
+=====================  ===========================================================
+
+The RTL keeps SRAMs, clock gates, clock multiplexers and synchronizers behind wrappers
+(``brx_sram_*``, ``brx_clk_gate``, ``brx_clk_mux``, ``brx_sync``, ``brx_rst_sync``).
+
+
+Clocks and modes
+================
+
+============  ================================================  =========  ============================
+Clock         Source                                            ``func``   ``shift``
+============  ================================================  =========  ============================
+``clk_core``  south pad                                         8.333 ns   40 ns, drives every register
+``smp_clk``   west pad, both edges used, asynchronous           20 ns      muxed to ``clk_core``
+``spi_sck``   north pad, SPI mode 0, asynchronous               100 ns     muxed to ``clk_core``
+``clk_half``  toggle flop on ``clk_core``, defined on a buffer  16.667 ns  muxed to ``clk_core``
+``sb_clk``    output port, forwarded ``clk_half``               16.667 ns  follows ``clk_half``
+============  ================================================  =========  ============================
+
+``clk_half`` comes from a toggle flop rather than a clock gate because a gated divider
+would have a 25% duty cycle. The generated clock is defined on the buffer after the flop
+(``u_core/u_clkrst/u_half_buf``), because a generated clock on the flop's own output stops
+the tree builder. The soft-bit registers run on ``clk_half``, so
+the east port's data and its forwarded clock come from one clock and timing sees their
+true edge relation without a multicycle path. ``clk_core`` to ``clk_half`` is a fixed
+phase relation and no crossing.
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``test_mode`` is 1 and
+every clock multiplexer (``u_smp_clk_mux``, ``u_spi_clk_mux``, ``u_half_clk_mux``)
+selects ``clk_core``. While ``test_mode`` is 1 every asynchronous reset is held
+inactive. The shift-mode constraints set only ``test_mode`` by case analysis and leave
+``scan_en`` free, so shift and capture cycles are both timed at 25 MHz.
+
+Every unit has its own clock gate (``sg13g2_slgcp_1`` behind ``brx_clk_gate``, test
+enable on ``scan_en``). The enable covers every register update of the unit, so a
+register that must change never sits behind a closed gate. Memories and their output
+registers may stay on the ungated clock.
+
+
+Resets
+======
+
+``rst_n`` asserts asynchronously in every domain. Each of ``clk_core``, ``smp_clk``,
+``clk_half`` and ``spi_sck`` releases it through its own two-flop reset synchronizer, so
+each domain leaves reset on its own second clock edge after ``rst_n`` rises. The
+``clk_half`` divider is itself reset by the core domain, so ``clk_half`` and ``sb_clk``
+stand still at 0 until the core domain is released.
+
+The SPI shift register and bit counter are reset asynchronously while ``spi_cs_n`` is
+high. The held frame and its handshake toggle are in the ``spi_sck`` domain and are
+reset by that domain's synchronizer, which releases on the second ``spi_sck`` edge of the
+first frame after ``rst_n``.
+
+The soft datapath reset is the level bit ``CTRL.soft_reset``. While it is 1 the
+following are held in reset: the delay-line write indices, the per-carrier sequence
+trackers, the detector stale flags (held set), the scheduler and symbol queue, the
+estimator, the carrier pipeline, the output FIFO and both sides of the input FIFO. The
+``smp_clk`` side sees the bit through a ``brx_sync``. Registers, counters and the
+carrier table keep their values. SRAM contents are never cleared by any reset.
+
+=================  ============================  ==========================  =============================
+Reset              Clears                        Minimum length              Refuses transfers
+=================  ============================  ==========================  =============================
+``rst_n``          every flop in every domain    200 ns                      sample port (words dropped,
+                                                                             not counted), SPI (``spi_cs_n``
+                                                                             must stay high), no records
+``soft_reset``     datapath listed above         32 ``clk_core`` cycles and  sample port (words dropped,
+                                                 8 ``smp_clk`` cycles, with  not counted), no records
+                                                 ``smp_clk`` running
+``spi_cs_n`` high  SPI shift logic               200 ns between frames       a frame shorter than 40 bits
+=================  ============================  ==========================  =============================
+
+The minimum lengths come from what each reset must clear:
+
+- ``rst_n`` at 200 ns spans 8 cycles of ``smp_clk`` (160 ns), the slowest clock that
+  runs during a reset, and 24 cycles of ``clk_core``. Every domain is therefore held for
+  several of its own cycles, long enough for the reset synchronizers and the
+  ``clk_half`` divider to settle before release. ``spi_cs_n`` must be high during
+  ``rst_n`` and for 200 ns after it, so that the first frame starts after the core
+  domain is out of reset.
+- ``soft_reset`` at 32 ``clk_core`` cycles covers the 24-cycle pipeline plus the
+  output FIFO's last write. 8 ``smp_clk`` cycles cover the two synchronizer flops and
+  the capture and assembly registers in front of the FIFO. The bit is set and cleared
+  by two SPI frames, which are at least 4.2 us apart (40 bits at 100 ns plus 200 ns of
+  chip-select high time), so the minimum is always met when ``smp_clk`` runs.
+
+Both resets mark every detector word stale (one flop per carrier and sample phase).
+A stale word is written cleared instead of being updated, and a carrier can match only
+after 34 samples of the matching phase since the reset, so the SRAMs' power-up contents
+never reach an output.
+
+
+Crossings
+=========
+
+================================  =================================================================
+Crossing                          Mechanism
+================================  =================================================================
+``smp_clk`` to ``clk_core``       16-word asynchronous FIFO with Gray pointers through ``brx_sync``
+``clk_core`` to ``smp_clk``       FIFO read pointer (Gray), and ``soft_reset`` through ``brx_sync``
+``spi_sck`` to ``clk_core``       frame-done toggle through ``brx_sync``, frame held stable until
+                                  the core acknowledges it
+``clk_core`` to ``spi_sck``       acknowledge toggle through ``brx_sync``, read data held stable
+                                  and used only after the acknowledge has come back
+``clk_core`` to ``clk_half``      related clocks, fixed phase, no synchronizer
+================================  =================================================================
+
+A read returns its data in the following frame, because the 50 ns of turnaround inside
+a frame cannot hold a synchronizer. Every crossing path is bounded by one core period
+(8.333 ns) so that the bits of a Gray pointer stay within one destination cycle of each
+other.
+
+
+Units
+=====
+
+============  =============================================================  ==========  ===========
+Module        Job                                                            Memories    Cells (L=2)
+============  =============================================================  ==========  ===========
+``smp_rx``    DDR capture, word assembly, input FIFO, drop flag                          1,200
+``dly_line``  circular buffers, pair and estimator reads, sequence tracking  DL0 to DL3  1,800
+``uw_det``    differential decisions and 31-dibit sliding match              ST2, ST3    2,500
+``uw_est``    frequency, phase and timing from the unique word                           4,500
+``sched``     burst state per carrier, symbol queue, scoreboard, issue                   1,500
+``farrow``    cubic Farrow interpolator                                                  4,000
+``nco_rot``   NCO and complex derotator                                                  3,500
+``eq_lms``    six-tap T/2 FIR and delayed LMS in two lanes                   TAP, EQD    6,500
+``loops``     decisions, phase and timing detectors, loop filters            ST0, ST1    2,500
+``demap``     two 4-bit LLRs per symbol                                                  400
+``sb_tx``     output FIFO, two-beat records                                              700
+``spi_regs``  SPI slave, registers, carrier table, status, ``irq``                       2,400
+wrappers      SRAMs, clock gates, synchronizers, clock multiplexers                      500
+============  =============================================================  ==========  ===========
+
+The total is about 32,000 cells before scan. The cell counts are estimates until the
+trial synthesis. With L = 1 the equalizer would fall to about 3,800 cells.
+
+
+Sample path
+===========
+
+The sample word, its DDR timing and the ``seq`` field are given in the interface
+document, section Sample port. An even sample sits on the nominal symbol instant and the
+odd sample half a symbol later. A pair (one symbol) is an even sample followed by the
+same carrier's odd sample.
+
+Input FIFO
+----------
+
+The FIFO holds 16 words of 25 bits (the 24-bit sample word and a gap bit). The write
+side runs on the rising edge of ``smp_clk``, after the falling-edge half has been
+captured. When the FIFO is full the word is dropped and the next word written carries
+gap = 1. On the core side a word with gap = 1 counts one drop event (``DROPS`` and
+``STATUS.overflow``).
+
+The core takes at most one word every 2 cycles, because the detector's read-modify-write
+of ST2 and ST3 takes 2 cycles. It stops taking words while the symbol queue cannot take
+a pair that must be queued.
+
+Sequence tracking
+-----------------
+
+Each carrier has an expected ``seq`` (2 bits and a valid bit) in ``clk_core`` flops,
+cleared by both resets. The first sample of a carrier after a reset sets it. After every
+sample the expected value becomes ``seq + 1``. A sample whose ``seq`` differs from the
+expected value is a pairing loss for its carrier (see Burst ends and errors). The sample
+itself is still written and seen by the detector, with the detector words marked stale
+first.
+
+Delay line
+----------
+
+Carrier ``c`` lives in bank ``c[4:3]`` (``u_dl0`` to ``u_dl3``) at word address
+``{c[2:0], widx[5:0]}``. A word is ``{even[31:16], odd[15:0]}`` and a sample is
+``{I[7:0], Q[7:0]}``. The write index ``widx`` of every carrier is a 6-bit flop, set to 0
+by both resets.
+
+On an even sample of carrier ``c``:
+
+1. If the scheduler says the pair is queued, words ``widx``, ``widx+1`` and ``widx+2``
+   (modulo 64) are read on port A. They hold pairs ``n``, ``n+1`` and ``n+2`` of the
+   carrier, where ``n+64`` is the arriving pair.
+2. The even half of word ``widx`` is written on port B with the byte mask.
+
+On an odd sample the odd half of word ``widx`` is written on port B and ``widx``
+increments.
+
+The queue entry carries five samples, ``x0`` to ``x4``: the even and odd samples of pair
+``n``, of pair ``n+1``, and the even sample of pair ``n+2``. Nothing is read from the
+delay line at issue time, so a pair that waits in the queue cannot lose its look-ahead
+to a newer write. The read of word ``widx`` comes at least two cycles before the write
+of its even half.
+
+Port A also serves the estimator in cycles that the pair reads leave free. Pair reads
+have priority. A port B write and a port A read never meet on one word in one cycle: an
+estimator read of the word that port B writes in that cycle waits one cycle. This case
+arises for a detection on the odd phase, whose last estimator word is the one that the
+carrier's next odd sample completes.
+
+A queued even sample holds its bank's port A for three cycles, so two queued even
+samples of one bank are taken at least three cycles apart. Every SRAM output is
+registered next to the macro pins.
+
+
+Unique-word detector
+====================
+
+The detector works on every accepted sample, undelayed. ST2 and ST3 hold one word per
+carrier and sample phase at address ``{c[4:0], phase}``:
+
+- ST2: ``hist[61:0]`` (dibit history, newest dibit in ``[1:0]``) and 2 unused bits.
+- ST3: ``{prev_I[7:0], prev_Q[7:0], cnt[5:0]}`` followed by 34 unused bits.
+  ``prev`` is the same carrier's sample one symbol earlier at this phase, and ``cnt``
+  counts samples of this phase since the reset, saturating at 34.
+
+Unused bits are written 0. For a sample ``x`` of carrier ``c`` at phase ``p``, both words
+are read in the first cycle and written in the second:
+
+.. code-block:: text
+
+   if stale(c, p):
+       hist' = 0;  prev' = x;  cnt' = 1;  stale(c, p) = 0      no dibit, no match
+   else:
+       re = xI*pI + xQ*pQ                 x current sample, p = prev
+       im = xQ*pI - xI*pQ
+       dibit = {im < 0, re < 0}
+       hist' = {hist[59:0], dibit}
+       prev' = x
+       cnt'  = min(cnt + 1, 34)
+       match = (cnt' == 34) and popcount(hist' ^ UW_PATTERN) <= UW_THRESH
+               and armed(c)
+
+``armed(c)`` includes ``CTRL.run``, the carrier table's enable bit and the scheduler's own
+arming. A match is a detection event ``(c, p)`` to the scheduler.
+
+The dibit is the differential phase between symbols: 00 is +pi/4, 01 is +3pi/4, 11 is
+-3pi/4 and 10 is -pi/4. ``UW_PATTERN`` holds the unique word's 31 differential dibits.
+Dibit ``u_k``, between unique-word symbols ``k-1`` and ``k`` (``k`` = 1 to 31), sits at bits
+``[2(31-k)+1 : 2(31-k)]``, so ``u_31`` is the newest and ``u_1`` the oldest.
+
+The count of 34 per phase (68 samples in all) makes sure that the 34 pairs from the
+pre-roll start to the detecting pair were written after the reset, except in the case
+noted in the design review as "First sample after a reset is odd".
+
+
+Scheduler and symbol queue
+==========================
+
+The scheduler keeps, per carrier in ``clk_core`` flops: armed, a pending detection and
+its phase, estimate requested and done, the burst start countdown, the burst pairs
+remaining, ``Lb`` and the symbol period latched at detection, the late flag, the kill
+flag, and the scoreboard bit.
+
+Burst timeline
+--------------
+
+Pairs are numbered per carrier. A detection at pair ``n_end`` (the pair that holds the
+detecting sample) sets the timeline below. ``Lb`` counts the burst's symbols including
+the 32 unique-word symbols, and ``P`` is the carrier table's symbol period in
+``clk_core`` cycles.
+
+===========================================  =======================================================================
+Event                                        Action
+===========================================  =======================================================================
+detection at pair ``n_end``, phase ``p``     armed clears, ``Lb`` and ``P`` are latched, the countdown is set to 31
+even sample of pair ``n_end + 1``            estimate request posted: base pair ``b = n_end - 32 + p``, phase ``p``,
+                                             deadline ``now + 30 P``
+each later even sample                       countdown decrements
+countdown reaches 0 (pair ``n_end + 31``)    that arrival's pair read, pair ``s = n_end - 33``, is queued with seed
+                                             and hold
+next even sample                             pair ``s + 1`` queued with hold
+next ``Lb`` even samples                     the burst's pairs, first on the first (unique-word symbol 0, pair
+                                             ``n_end - 31``), last on the last
+even sample of pair ``n_end - 31 + Lb - 1``  armed sets again
+===========================================  =======================================================================
+
+Detection re-arms when the burst's last pair arrives at the delay line, and a match on
+that same sample already sees armed = 1. A new pending detection can therefore coexist
+with the burst that is still being read out. There is one pending detection per carrier,
+and it cannot overflow because detection stays off for a burst that is already found.
+Only burst pairs (the two pre-roll pairs and the ``Lb`` burst pairs) are queued. Pairs of
+idle carriers are written to the delay line and seen by the detector, but not queued.
+
+The entry's index field is the burst symbol number modulo 256: 254 and 255 for the
+pre-roll pairs, 0 for unique-word symbol 0.
+
+Queue entry and issue
+---------------------
+
+An entry is ``{carrier[4:0], x0..x4 (5 x 16 bits), seed, hold, first, last, err,
+index[7:0]}``, 98 bits, and the queue has 16 entries. In every 6-cycle slot the scheduler
+issues at most one entry: the oldest whose carrier has no write-back in flight. Each
+carrier's entries issue in their order.
+
+A carrier is busy from its issue until the pipeline reports its state write-back, at
+most 24 cycles (four slots) later. A kill reported with the write-back therefore always
+reaches the scheduler before the carrier's next entry can issue. An entry of a carrier
+whose kill flag is set does not enter the pipeline. It is discarded until an entry with
+seed = 1 arrives for that carrier, which clears the flag.
+
+Estimator service
+-----------------
+
+The estimator takes one request at a time. When it is free it starts the pending request
+with the earliest deadline, and the lower carrier number among equal deadlines. When the
+seed pair ``s`` is queued before its estimate is done, ``LATE_SEED`` increments,
+``STATUS.late_seed`` sets and every record of that burst carries err = 1. The burst then
+runs on whatever word 1 of ST0 and ST1 holds.
+
+
+Estimator
+=========
+
+The estimator reads pairs ``b`` to ``b+32`` from the delay line in any order and works
+only with exact integer sums. For ``k`` = 0 to 31 it takes the unique-word symbol ``z_k``,
+its early neighbour ``e_k`` half a symbol before and its late neighbour ``l_k`` half a
+symbol after:
+
+=======  =============================  ==================  =====================
+Phase    ``z_k``                        ``e_k``             ``l_k``
+=======  =============================  ==================  =====================
+p = 0    even sample of pair b+1+k      odd of pair b+k     odd of pair b+1+k
+p = 1    odd sample of pair b+k         even of pair b+k    even of pair b+1+k
+=======  =============================  ==================  =====================
+
+The known unique word is described by its dibits ``u_k`` (``k`` = 1 to 31) from
+``UW_PATTERN``, by ``U_k`` = 1+j, -1+j, -1-j, 1-j for ``u_k`` = 00, 01, 11, 10, and by
+the absolute phase index ``m_0 = 1``, ``m_k = (m_(k-1) + delta(u_k)) mod 8`` with
+delta = 1, 3, 5, 7 for 00, 01, 11, 10.
+
+.. code-block:: text
+
+   Rp = sum k=1..31 of  (z_k * conj(z_(k-1))) * conj(U_k)
+   Re = sum k=1..31 of  (e_k * conj(e_(k-1))) * conj(U_k)
+   Rl = sum k=1..31 of  (l_k * conj(l_(k-1))) * conj(U_k)
+   P  = sum k=0..31 of  rot(z_k, m_k)
+
+   rot(z, m) = z * (-j)^(m/2)                 m even
+             = z * (-j)^((m-1)/2) * (1 - j)   m odd
+
+Multiplication by ``conj(U_k)``, by ``-j`` and by ``1 - j`` is done with exact additions
+and subtractions. Each part of Rp, Re and Rl fits in 22 bits signed and each part of P in
+15 bits.
+
+CORDIC
+------
+
+One vectoring routine serves four times. Its input is ``(Rp >>> 4)``, ``(Re >>> 4)``,
+``(Rl >>> 4)`` (arithmetic shifts of each part) or ``P`` as it is, each part held in 22
+bits signed. ``x`` and ``y`` are 24 bits signed inside.
+
+.. code-block:: text
+
+   if x < 0:  x, y, a = -x, -y, 32768       else a = 0
+   for i = 0 .. 13:
+       if y >= 0:  x, y, a = x + (y >>> i), y - (x >>> i), a + T[i]
+       else:       x, y, a = x - (y >>> i), y + (x >>> i), a - T[i]
+   angle = a mod 65536          units of 2 pi / 65536
+   magnitude = x                with the CORDIC gain, not scaled
+
+   T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+       (round(atan(2^-i) * 65536 / (2 pi)))
+
+Seed
+----
+
+.. code-block:: text
+
+   w  = angle(Rp) as signed 16 bits          frequency per symbol
+   th = angle(P)
+   num = |Rl| - |Re|
+   den = |Rp| - min(|Re|, |Rl|)
+   t   = 0                                    if den <= 0
+       = sign(num) * min(127, (|num| << 7) / den)   otherwise, division truncating
+   mu_seed    = 256 p + t                     units of 1/256 sample
+   phase_seed = (th - ((35 w) >>> 1) - 16384) mod 65536
+   freq_seed  = w
+
+``|R|`` is the CORDIC magnitude. The phase seed takes ``th``, the carrier phase at the
+middle of the unique word (symbol 15.5), back by 17.5 symbols of frequency to the first
+pre-roll symbol, and subtracts the two pi/4 steps (16384 in all) that the NCO adds over
+the pre-roll. ``mu_seed`` lies in [-127, 383], which is inside [-0.5, 1.5) samples.
+
+The seed is written into word 1 of ST0 and ST1: ``phi = phase_seed``, ``F = freq_seed``,
+``mu = mu_seed << 8``, ``M = 0``, and all of ST1 zero.
+
+Cycle budget
+------------
+
+An estimate takes at most 150 cycles from start to seed written, provided that the
+delay line's port A is free at least every second cycle. The budget is:
+
+=====================================================  =========
+Step                                                   Cycles
+=====================================================  =========
+33 word reads, one per 2 cycles, plus read latency     70
+and the last accumulation
+four CORDIC vectorings of 15 steps each                60
+timing division, 7 quotient bits and sign              8
+seed formation                                         2
+seed write into ST0 and ST1, waiting for a free cycle  4
+total                                                  144
+=====================================================  =========
+
+ST0 and ST1 are busy at most 2 cycles of every slot (one issue read and one write-back),
+so a seed write waits at most 2 cycles.
+
+Seed deadline
+-------------
+
+The request is posted at pair ``n_end + 1``. The seed pair ``s = n_end - 33`` is queued
+when pair ``s + 64 = n_end + 31`` arrives, 30 pairs later, so the deadline is ``30 P``
+cycles: 900 cycles for a 4 Msym/s carrier (P = 30). Because the offered load is at most
+20 Msym/s, at most five 4 Msym/s carriers burst at once. With earliest-deadline service
+a 4 Msym/s request waits for the estimate in service and for the requests with earlier
+deadlines, at worst four other 4 Msym/s requests, and its own estimate ends within
+6 x 150 = 900 cycles. The bound meets the
+deadline exactly and leaves no margin (see the design review, "Seed deadline without
+margin"). Slower carriers have proportionally later deadlines.
+
+The delay-line words that the estimator reads are safe for the whole deadline. Pair
+``b`` is overwritten when pair ``b + 64`` arrives, which is pair ``n_end + 32`` for p = 0
+and ``n_end + 33`` for p = 1, after the seed pair is queued.
+
+
+Carrier pipeline
+================
+
+State words
+-----------
+
+ST0 and ST1 hold two 64-bit words per carrier at address ``{c[4:0], word}``. Word 0 is
+the live state and word 1 the seed. An issue with the seed flag loads word 1, every other
+issue word 0, and the write-back always goes to word 0, so a seed can never be
+overwritten by a live update.
+
+=====  ==========================================================================
+Word   Fields from bit 63 down
+=====  ==========================================================================
+ST0    ``phi[15:0]`` NCO phase (2 pi / 65536), ``F[15:0]`` frequency per symbol
+       (same units, signed), ``mu[17:0]`` timing (signed Q2.16 samples),
+       ``M[13:0]`` timing drift per symbol (signed, 2^-16 sample)
+ST1    ``h2I, h2Q, h1I, h1Q`` (8 bits each, raw samples -2 and -1), ``eI[11:0]``,
+       ``eQ[11:0]`` (last LMS error), ``dI, dQ`` (previous decision signs, 1 is
+       negative), ``ptr[1:0]``, 4 zero bits
+=====  ==========================================================================
+
+TAP (``u_tap``) holds the taps ``W_0`` to ``W_5`` at address ``{c[4:0], i[2:0]}``, each
+``{W_I[15:0], W_Q[15:0]}`` in Q2.14 (16384 is 1.0). Words 6 and 7 of each carrier are
+unused. EQD (``u_eqd``) holds the last four symbols' T/2 samples at address
+``{c[4:0], slot[2:0]}``, each ``{I[7:0], Q[7:0]}``, symbol ``k``'s ``u0`` in slot
+``{ptr, 0}`` and its ``u1`` in slot ``{ptr, 1}``.
+
+Per-symbol algorithm
+--------------------
+
+Every symbol of carrier ``c`` uses the samples ``x_-2`` to ``x_4``: ``x_-2`` and ``x_-1``
+from ST1 (``h2``, ``h1``), ``x_0`` to ``x_4`` from the queue entry. Shifts written
+``>>>`` are arithmetic, that is, they round toward minus infinity. ``kp_ph``, ``ki_ph``,
+``kp_tm`` and ``ki_tm`` are the four fields of ``LOOP_GAINS``. The steps are listed in
+data order.
+
+.. code-block:: text
+
+   1. Farrow resampler (cubic Lagrange), for each output o in {0, 1},
+      I and Q separately
+        mu8  = mu >>> 8                         range [-256, 512)
+        pos  = mu8 + 256 o
+        base = pos >>> 8                        -1 .. 2
+        f    = pos & 255
+        xm1, x0, x1, x2 = x[base-1], x[base], x[base+1], x[base+2]
+        t3 = -xm1 + 3 x0 - 3 x1 + x2
+        t2 =  3 xm1 - 6 x0 + 3 x1
+        t1 = -2 xm1 - 3 x0 + 6 x1 - x2
+        a  = t2 + ((t3 f) >>> 8)
+        b  = t1 + ((a f) >>> 8)
+        y6 = 6 x0 + ((b f) >>> 8)
+        y  = clamp((y6 * 171) >>> 8, -1024, 1023)        11 bits, Q8.2
+
+   2. NCO and derotation
+        ph(0) = phi
+        ph(1) = (phi + (F >>> 1) + 4096) mod 65536
+        idx = ph[15:6];  q = idx[9:8];  k = idx[7:0]
+        S[k] = round(511 sin((k + 0.5) pi / 512)),  C[k] = S[255 - k],  k = 0..255
+        (c, s) = (C, S), (-S, C), (-C, -S), (S, -C)   for q = 0, 1, 2, 3
+        vI = (yI c + yQ s) >>> 9
+        vQ = (yQ c - yI s) >>> 9
+        u(o) = (sat8(vI >>> 2), sat8(vQ >>> 2))      8-bit T/2 sample
+      u0 is the on-time sample of symbol k and u1 the sample half a symbol later.
+
+   3. Equalizer and delayed LMS
+        window   v0..v5  = u1(k), u0(k), u1(k-1), u0(k-1), u1(k-2), u0(k-2)
+        previous v'0..v'5 = u1(k-1), u0(k-1), u1(k-2), u0(k-2), u1(k-3), u0(k-3)
+        The samples of symbols k-1, k-2, k-3 come from EQD slots of ptr-1,
+        ptr-2, ptr-3 (modulo 4).
+        W_i = TAP words; on a seed issue W_1 = 16384 + 0j and the others 0
+        z  = sum i=0..5 of W_i v_i                (complex, exact)
+        zI = clamp(Re(z) >>> 12, -2048, 2047);  zQ likewise      12 bits, Q8.2
+        e_prev = (eI, eQ) from ST1, or 0 on a hold symbol
+        g_i = e_prev * conj(v'_i):  gI = eI v'I + eQ v'Q,  gQ = eQ v'I - eI v'Q
+        W_i' = (sat16(W_iI - (gI >>> LMS_STEP)), sat16(W_iQ - (gQ >>> LMS_STEP)))
+        The W_i' are written to TAP. The FIR of this symbol uses W_i.
+
+   4. Decision, error and detectors
+        dI = (zI < 0);  dQ = (zQ < 0)
+        refI = dI ? -256 : 256;  refQ likewise
+        eI = clamp(zI - refI, -2048, 2047);  eQ likewise
+        sI = dI ? -1 : 1;  sQ = dQ ? -1 : 1
+        ep = zQ sI - zI sQ                                  phase error
+        et = v2I (v3I - v1I) + v2Q (v3Q - v1Q)              Gardner, on the window
+
+   5. Loop filters
+        F'   = clamp(F + ((ep << 4) >>> ki_ph), -32767, 32767)
+        phi' = (phi + F' + ((ep << 4) >>> kp_ph) + 8192) mod 65536
+        M'   = sat14(M + (et >>> ki_tm))
+        mu'  = mu + M' + ((et << 8) >>> kp_tm)    not wrapped
+        On a hold symbol: F' = F, M' = M, mu' = mu, phi' = (phi + F + 8192) mod 65536.
+        mu' outside [-65536, 131072) ends the burst (Burst ends and errors).
+
+   6. Demapper
+        pI = dI_prev ? -1 : 1;  pQ = dQ_prev ? -1 : 1       from ST1
+        qI = zI pI + zQ pQ;  qQ = zQ pI - zI pQ
+        LLR0 = sat4(((qI - qQ) LLR_SCALE) >>> 10)           -8 .. 7
+        LLR1 = sat4(((qI + qQ) LLR_SCALE) >>> 10)
+
+   7. Write-back to word 0 (ST0 and ST1 are not written when mu' is out of range)
+        ST0 = {phi', F', mu', M'}
+        ST1 = {x_0, x_1 (as h2, h1), e (0 on a hold symbol), d, ptr + 1}
+        EQD slot {ptr, 0} = u0, slot {ptr, 1} = u1
+
+   8. Record, see Burst ends and errors for hold symbols
+        {carrier, first, last, err, LLR0, LLR1, index}
+
+``sat4``, ``sat8``, ``sat14`` and ``sat16`` clamp to the signed range of that many bits.
+The +8192 (pi/4) per symbol takes out the pi/4 rotation of the modulation, so every
+decision is made on the fixed grid at odd multiples of pi/4. Output 1 is derotated half
+of the full step ``F + 8192`` after output 0, so the Gardner detector compares samples of
+one frame. The next issue of the carrier is pair ``n+1``, whose samples -2 and -1 are this
+pair's ``x_0`` and ``x_1``, which is why those two go into ST1.
+
+Widths
+------
+
+The widths below hold every value that the inputs allow. They are derived from the
+8-bit samples, the 16-bit taps and the register ranges.
+
+==========================================  ==============  ============
+Quantity                                    Range           Signed bits
+==========================================  ==============  ============
+Farrow ``t1``, ``t2``, ``a``                +-1,530         12
+Farrow ``t3``                               +-1,020         11
+Farrow ``b``                                +-1,722         12
+Farrow ``y6``                               +-960           11
+derotator sums before ``>>> 9``             +-2^20          21
+FIR sum per part before ``>>> 12``          +-2^25          27
+LMS gradient per part before the shift      +-2^19          21
+``ep``                                      +-4,095         13
+``et``                                      +-64,770        17
+demapper ``qI``, ``qQ``                     +-4,095         13
+demapper ``L`` times ``LLR_SCALE``          +-2^21          22
+estimator Rp, Re, Rl per part               +-2,031,616     22
+estimator P per part                        +-8,192         15
+==========================================  ==============  ============
+
+Stages and the recursion
+------------------------
+
+A carrier's next symbol must be resampled and derotated with phase and timing that
+include the decision on its previous one. At 4 Msym/s that is 30 cycles from issue to
+issue, state read and write-back included. The pipeline closes the loop in 24 cycles:
+
+=========================================================  =============
+Stage                                                      Cycles (L=2)
+=========================================================  =============
+issue, state read from ST0 and ST1, EQD and TAP reads      3
+Farrow, both outputs                                       4
+derotate both outputs                                      3
+six taps, FIR and delayed LMS in two lanes                 8
+decision, error, phase and timing detectors                2
+loop filters                                               2
+state write-back                                           2
+total, issue to write-back                                 24
+=========================================================  =============
+
+The four older FIR samples come from EQD, so their products can start before the new
+samples leave the derotator. 24 cycles are four issue slots, and a carrier's next entry
+can issue in the fifth. With L = 1 the taps would take 12 cycles and the loop about 29,
+which leaves one cycle of the 30 and is why L = 2 is used.
+
+
+Burst start
+===========
+
+The first queued pair of a burst, pair ``s``, is two symbols ahead of unique-word
+symbol 0. Its issue loads the seed word and substitutes the centre tap set for the read
+taps. The two pre-roll symbols (``s`` and ``s+1``) are resampled and derotated with the
+seed and fill the Farrow history in ST1 and the carrier's EQD slots with seeded samples.
+On them the loop filters hold (only the NCO phase advances), the LMS error is taken as 0
+and no record is sent. The LMS update of the seed issue writes the centre tap set
+unchanged into TAP, so clearing the taps costs no write cycle. The first record of every
+burst is therefore unique-word symbol 0 with first = 1, and the flags count output
+symbols.
+
+Note that on the seed issue the Farrow history ``x_-2`` and ``x_-1`` is zero. For a seed
+with ``mu < 0`` the first pre-roll outputs use those zeros. They reach the FIR of symbol 0
+only through taps that are still 0, and the LMS update of symbol 1 once. The model
+computes the same values.
+
+
+Burst ends and errors
+=====================
+
+- Normal end: the record of symbol ``Lb - 1`` has last = 1.
+- Timing range: when ``mu'`` leaves [-65536, 131072) (that is, [-1.0, 2.0) samples), that
+  symbol's record has last = 1 and err = 1, the carrier's kill flag sets, ``RANGE_ERR``
+  increments and ``STATUS.range_err`` sets. The live state is not written back.
+- Pairing loss on carrier ``c``: ``DROPS`` increments once for the event and
+  ``STATUS.overflow`` sets. If the carrier still has burst pairs to queue, its next
+  issued symbol's record has last = 1 and err = 1 and the kill flag sets. A pending
+  detection of ``c`` is dropped and the carrier re-arms. An estimate already in service
+  completes and writes a seed that no issue loads. Both detector words of ``c`` are
+  marked stale.
+- Late seed: every record of the burst carries err = 1 (Scheduler and symbol queue).
+
+A hold symbol sends a record only when a pairing loss cuts the burst during the
+pre-roll. That record has first = 0, last = 1, err = 1 and index 254 or 255. A late seed
+does not make hold symbols send records. Entries of a killed carrier are discarded until
+its next seed entry.
+
+
+Timing range and drift
+======================
+
+The seed puts ``mu`` in [-0.5, 1.5) samples. Tracking may move it within [-1.0, 2.0),
+and a burst that leaves that range is ended with the error flag. We bound symbol-clock
+drift plus loop jitter over a burst to 0.5 sample:
+
+- the symbol clock of a burst is within 50 ppm of its nominal rate against the sample
+  stream, so over 4,095 symbols at two samples per symbol the drift is
+  2 x 4,095 x 50e-6 = 0.41 sample,
+- and 0.09 sample is left for loop jitter.
+
+That leaves 0.5 sample of margin on each side of the seed range. To cover ``mu`` in
+[-1, 2), output 0 needs samples ``floor(mu) - 1`` to ``floor(mu) + 2``, which is -2 to 3,
+and output 1 at ``mu + 1`` needs -1 to 4. Every issue therefore carries samples -2 to 4
+relative to the current pair's even sample: -2 and -1 from the Farrow history, 0 and 1
+the current pair, 2 and 3 the next pair, 4 the even sample of the pair after that. One
+issue always gives exactly two T/2 outputs.
+
+``mu`` is 18 bits signed Q2.16, which holds [-2, 2). ``M`` is 14 bits signed in 2^-16
+sample, so the loop can follow up to 0.125 sample of drift per symbol.
+
+
+Memories
+========
+
+======================  ===================================  ===============  =================================================
+Instance                Macro                                Size (um)        Contents
+======================  ===================================  ===============  =================================================
+``u_dl0`` to ``u_dl3``  ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77  8 carriers each, 64 words of one pair per carrier
+``u_tap``               ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 x 136.97  8 words per carrier, 6 complex taps
+``u_eqd``               ``RM_IHPSG13_2P_256x16_c2_bm_bist``  419.95 x 136.97  8 T/2 samples per carrier
+``u_st0``, ``u_st1``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36   live state and seed per carrier
+``u_st2``, ``u_st3``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36   detector history, previous samples and counts
+======================  ===================================  ===============  =================================================
+
+``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are tied off. Every output is
+registered next to its pins.
+
+Port budget
+-----------
+
+The table counts accesses per issued symbol and port cycles per 6-cycle slot at full
+load (one issue per slot, one accepted sample per 2 cycles).
+
+===================  ==============================================  ==================================  =========
+Memory               Accesses                                        Port cycles per slot                Available
+===================  ==============================================  ==================================  =========
+DL port A, per bank  3 reads per queued pair, 33 reads per estimate  3 for pairs, 1.3 for the estimator  6
+DL port B, per bank  1 half-word write per accepted sample           3 at most, 2.5 sustained            6
+TAP                  6 reads on port A, 6 writes on port B           12                                  12
+EQD                  6 reads on port A, 2 writes on port B           8                                   12
+ST0, ST1, each       1 read, 1 write, 1 seed write per estimate      2, and a seed write per 25 slots    6
+ST2, ST3, each       2-cycle read-modify-write per accepted sample   6 at most, 5 sustained              6
+===================  ==============================================  ==================================  =========
+
+The DL figures are the worst case of all traffic in one bank. The estimator figure is 33
+reads per 150 cycles. The ST2 and ST3 sustained figure is 50 Msamples/s, the port's
+limit, against 60 Msamples/s of core capacity. TAP is exactly full, which is why the last
+LMS error lives in ST1 and the burst-start taps replace read data. At L = 2 no memory
+stalls the issue.
+
+SRAM timing
+-----------
+
+The SRAMs' read access is up to 6.6 ns at the slow corner, and their address, data and
+mask pins need up to 1.0 ns of hold there. These figures rest on the SRAMs' Liberty
+views and are estimates. The fast-corner views are characterised at -55 C, not at the
+-40 C of the fast corner, so fast-corner SRAM figures are estimates too.
+
+
+Traffic and buffer sizing
+=========================
+
+The buffers are sized for this channelizer order and traffic:
+
+- Each carrier's samples arrive in order, at its nominal sample interval within one
+  sample interval of jitter.
+- Carriers are interleaved in any order, at most 50 Msamples/s in total. Aligned pair
+  parity, where the even samples of many carriers come back to back and then all the odd
+  samples, is allowed.
+- The offered burst load is at most 20 Msym/s at nominal rates. We count a burst as its
+  two pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take
+  issue slots.
+- The sample clock and the core clock are each within +-100 ppm.
+- A burst is at most 4,095 symbols long, and the guard time between two bursts of one
+  carrier is at least 4 symbols.
+
+The guard time of 4 symbols holds the next burst's two pre-roll symbols and leaves two
+symbol periods in which the carrier queues nothing. A carrier that bursts back to back
+at the longest length leaves 2 of every 4,099 slots it would need free, 488 ppm, which
+is more than the 200 ppm by which the sample clock can run ahead of the core clock.
+
+Issue capacity and pre-roll
+---------------------------
+
+The issue capacity is 120 MHz / 6 = 20 M symbols/s, equal to the highest offered load,
+so a lost issue slot is never recovered inside a burst. Each burst spends two issue
+slots on its pre-roll. Sustained back-to-back bursts therefore deliver at most
+20 x Lb / (Lb + 2) Msym/s of records, 19.99 Msym/s at Lb = 4,095. The workload
+measurement window covers the burst symbols, with the pre-roll before it.
+
+Queue and input FIFO
+--------------------
+
+The worst pattern at full load is 32 carriers at 625 ksym/s with aligned parity. The
+symbol period is 192 cycles. The 32 even samples arrive back to back at the port's
+50 Msamples/s (one per 2.4 cycles) and the odd samples 96 cycles later.
+
+- Every even sample is queued. Within a bank's run of eight, queued even samples are
+  taken every 3 cycles, so the 32 pushes take about 93 cycles.
+- The issue drains one entry per 6 cycles, about 15.5 in that time, so the queue would
+  have to reach 32 - 15.5 = 16.5 entries. It fills at 16, and the core stops taking
+  words for the last pushes.
+- The input FIFO holds the words that wait meanwhile, about 5.
+- The queue then drains for the 99 cycles until the next even samples, by 16.5 entries,
+  and starts the next period empty.
+
+At nominal rates the 16-entry queue is therefore just enough, and the FIFO keeps 11 words
+free. Three 4 Msym/s carriers among sixteen at 500 ksym/s load the issue fully as well.
+There the scoreboard matters: a 4 Msym/s carrier needs an issue every 5 slots and can
+take one every 4, so its entries wait behind other carriers' rather than block them.
+
+Limits of the sizing
+--------------------
+
+Three cases within the traffic statement are not covered by the 16-entry queue and FIFO.
+They stand as open faults in the design review:
+
+- Clock offset over a long burst. With the sample clock 100 ppm fast and the core
+  clock 100 ppm slow, a full load gains 200 ppm on the issue. Over a 4,095-symbol burst
+  on all 32 carriers at once that is 32 x 4,097 x 2e-4 = 26 pairs of backlog beyond the
+  nominal peak, which the guard time drains only afterwards.
+- Arrival jitter at full aligned load. A sample that arrives early adds one word to the
+  backlog until its nominal time. With the queue full at the nominal peak, only the
+  FIFO's 11 free words take early samples, so early arrivals on more than 11 carriers at
+  once overflow it.
+- Aligned slow carriers among three fast ones. When the sixteen 500 ksym/s carriers share
+  one sample instant, their sixteen entries fill the queue and are older than the fast
+  carriers' entries. Once they are issued only the three fast carriers remain, which can
+  issue at most three times in four slots, and every fourth slot is lost.
+
+Output FIFO
+-----------
+
+The pipeline makes at most one record per 6 cycles (20 M records/s) and the east port
+sends one per two ``clk_half`` cycles (30 M records/s), so the 4-record FIFO never fills.
+
+
+Port timing budgets
+===================
+
+The windows at the pins are fixed by the interface document, section Port timing. The
+constraints and the internal budget follow from them, with 0.25 ns of setup and 0.05 ns
+of hold uncertainty.
+
+West sample port. Each half of a word is valid from 2.5 ns before to 2.0 ns after its
+``smp_clk`` edge. The half period is 10 ns, so the input delay is 7.5 ns (max) and 2.0 ns
+(min) against both edges. The capture flops sit beside the pads. Both data and clock
+enter through ``sg13g2_IOPadIn``, so the difference of their paths is mainly the
+``smp_clk`` tree:
+
+- setup: data path - clock path + flop setup <= 2.5 - 0.25 = 2.25 ns,
+- hold: clock path - data path + flop hold <= 2.0 - 0.05 = 1.95 ns.
+
+The ``smp_clk`` tree, shift multiplexer included, stays under 1.0 ns at the slow corner,
+which keeps about 0.9 ns of hold margin at the falling-edge capture.
+
+East soft-bit port. Data is launched on the rising edge of ``clk_half`` and the receiver
+samples on the falling edge of ``sb_clk``, half a period (8.333 ns) later, with 2.0 ns of
+setup and hold at the pins. ``sb_clk`` leaves through the same pad type
+(``sg13g2_IOPadOut16mA``) and load (10 pF) as the data, so:
+
+- setup: data path - forwarded clock path <= 8.333 - 2.0 - 0.25 = 6.08 ns,
+- hold: data path - forwarded clock path >= -(8.333 - 2.0 - 0.05) = -6.28 ns.
+
+The soft-bit registers sit beside the east pads, so the difference stays within a
+fraction of a nanosecond.
+
+North SPI port. ``spi_mosi`` and ``spi_cs_n`` are stable from 10 ns before to 10 ns after
+each rising ``spi_sck`` edge, so the input delay is 90 ns (max) and 10 ns (min).
+``spi_miso`` is launched on the falling edge and must be valid 10 ns before the next
+rising edge and held 5 ns after it, so the launch path from the ``spi_sck`` pin to the
+``spi_miso`` pin gets 50 - 10 - 0.25 = 39.75 ns.
+
+Asynchronous pins. ``rst_n`` and ``irq`` have no clock relation. Each path is bounded by
+one core period so that the reset reaches every domain's synchronizer together and
+``irq`` follows its register promptly.
+
+Shift mode. All clocks are ``clk_core`` at 40 ns. Scan inputs are stable from 20 ns before
+to 5 ns after each rising edge at the pins (input delay 20 ns max, 5 ns min), and scan
+outputs are valid from 15 ns before each rising edge (output delay 15 ns max, 0 ns min).
+
+
+Floorplan
+=========
+
+Utilization is the standard-cell area over the core area left after the macros and their
+keep-out halos. It is 56% at the floorplan, measured on the netlist after scan
+replacement and before the clock tree and repairs, for die cost. The die is square and
+core-limited, and the trial synthesis sets the core. The estimate before it is:
+
+==========================================================  ==================
+Item                                                        Area (um2)
+==========================================================  ==================
+standard cells with scan                                    630,000
+free core at 56%: 630,000 / 0.56                            1,125,000
+macros: 4 x 150,650 + 96,266 + 57,521 + 4 x 50,489          958,343
+halos                                                       about 490,000
+core                                                        about 2,573,000
+==========================================================  ==================
+
+The halo figure counts a 40 um ring around each macro. The edge macros' outer halo falls
+outside the core and is not counted, and each back-to-back pair of 64x64 macros, 10 um
+apart, is one block. The core side is then about 1,605 um, which we round to 1,610 um.
+The pad ring, bond pads, seal ring and core margin take about 355 um on each side, so the
+die is near 2,320 um square. The plan counts 21 pad slots per side, against 18 pads on
+the west and east. A pad-limited die would need only 18 x 80 um + 2 x 180 um of corner
+cells, 1,800 um, so the die is core-limited. The package has 16 leads per side, so the
+two extra west and east pads bond to the leads next to the corners.
+
+Data flows from west to east. The west and east sides carry most signal pads, so the
+macros sit on the north and south edges and inside the core, with their pin edges facing
+the logic that uses them:
+
+=====================  ==========================================  ===========  ==================================
+Macro                  Place                                       Orientation  Pins face
+=====================  ==========================================  ===========  ==================================
+``u_dl0``, ``u_dl1``   south edge, 160 um corridor between them    MX           north
+``u_dl2``, ``u_dl3``   north edge, same x as the south pair        R0           south
+``u_st2``, ``u_st3``   upright island, back to back, west of       R270, R90    west (detector), east (estimator)
+                       centre
+``u_st0``, ``u_st1``   upright island, back to back, east of       R270, R90    west (NCO and phase loop), east
+                       centre                                                   (Farrow and timing loop)
+``u_tap``              upright, east of the ST0 and ST1 island     R270         west, into the equalizer
+``u_eqd``              above the equalizer zone                    R0           south, into the equalizer
+=====================  ==========================================  ===========  ==================================
+
+The south and north rows are 2 x 685.49 + 160 = 1,531 um wide, which fits the 1,610 um
+core. Keep-out halos are 40 um, and no pin edge faces another macro or the core edge at
+less than 100 um. The 160 um south corridor stays free of macros for the clock trunk.
+
+The west zone holds ``smp_rx`` beside its pads and ``uw_det``. The centre holds
+``uw_est``, ``sched`` and ``nco_rot``, and the east holds ``farrow``, ``eq_lms``,
+``loops``, ``demap`` and ``sb_tx``. Each slice of ``dly_line`` sits beside its SRAM, and
+``spi_regs`` sits under the north side. The floorplan script places every macro by query,
+and its picture and the global-route congestion decide the final version.
+
+
+Clock tree
+==========
+
+The ``clk_core`` pad sits in the middle of the south side. A trunk runs north through the
+south corridor to the core centre and feeds regional drivers, and the leaves are
+clustered at 8 at most for the kit's fanout limit.
+
+- Insertion delay from the ``clk_core`` pad to every flop and SRAM clock pin is at most
+  3.5 ns, with 0.6 ns of skew across all of them, at each corner on the routed chip.
+- The SRAM clock pins are fed from the regional drivers about 0.3 ns ahead of the flops'
+  mean. That serves both the SRAMs' input hold and their read paths, and keeps hold
+  buffers under 8% of the standard-cell area.
+- ``smp_clk``, ``spi_sck`` and ``clk_half`` get small local trees beside their ports.
+  The ``smp_clk`` tree, shift multiplexer included, stays under 1.0 ns at the slow corner.
+
+
+Power grid
+==========
+
+The four core supply pairs feed a ring on TopMetal1 and TopMetal2. The grid uses Metal1
+rails, Metal5 straps, and TopMetal1 and TopMetal2 stripes. Signals stay on Metal1 to
+Metal5.
+
+The SRAMs' supply pins (``VDD``, ``VDDARRAY``, ``VSS``) are Metal4 strips, vertical in R0
+and MX. Horizontal Metal5 straps cross them on DL0 to DL3 and EQD. Turned R90 or R270,
+the strips run parallel to Metal5, so the upright macros (ST0 to ST3 and TAP) get
+TopMetal1 straps in their own macro grid, stacked down to Metal4. ``VDDARRAY`` joins
+``VDD``.
+
+Static IR drop is at most 3% on each core rail, 36 mV of the nominal 1.2 V, fed only
+from the core supply pads. The chip is flat, so the whole budget belongs to one level.
+The I/O supply pairs feed the pad ring alone.
+
+
+Scan
+====
+
+The design has full scan with four chains of balanced length. The scan inputs are
+``smp_data[3:0]`` and the scan outputs are ``sb_data[3:0]``, switched by ``test_mode``.
+``scan_en`` and ``test_mode`` come from the south pads. Shift runs at 25 MHz on
+``clk_core``. Chains are stitched by placement. Falling-edge flops sit at the start of a
+chain or behind a lockup latch, and no chain ends on a synchronizer's first stage.
+
+
+Sign-off and goals
+==================
+
+``signoff run signoff/brx_chip.toml`` is the sign-off. The limits file holds the
+specification's limits and is kept equal to the locked copy: the clocks by mode, the
+port budgets by mode, the corners (slow 1.08 V 125 C, typical, fast 1.32 V -40 C), 5%
+OCV, 3% IR drop, Metal5 as the top signal layer, density after fill, and the throughput
+goal.
+
+The workload run prints ``FIGURE msym_per_s``, the aggregate rate of records delivered
+correctly while the testbench offers 20 Msym/s, which must be at least 20.0 at L = 2. The
+project's own scripts measure the rest:
+
+- utilization at the floorplan, keep-outs, pin sides, macro orientation, chains and
+  routing layers, in CI,
+- insertion delay and skew from the ``clk_core`` pad to every flop and SRAM clock pin,
+  at each corner, on the routed chip,
+- hold-buffer area as a share of standard-cell area,
+- a shift simulation through every chain,
+- a four-state reset simulation in which no control output is unknown.
+
+The outline from 56% utilization joins the limits as a goal on the die area at RTL
+freeze.
