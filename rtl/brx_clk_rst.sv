@@ -75,9 +75,12 @@ module brx_clk_rst (
     .rst_n_out (rst_smp_n)
   );
 
+  // clk_half stops while the core is in reset, so its reset is released on the related
+  // clk_core after the core's. The release then comes after the first clk_half edge, which
+  // clears the half-rate flops even where no reset edge reached them.
   brx_rst_sync u_rst_sync_half (
-    .clk       (clk_half),
-    .rst_n_in  (rst_n),
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
     .rst_n_out (rst_half_n)
   );

@@ -124,8 +124,9 @@ module sb_tx (
     );
   end
 
+  // Valid is forced low by the level of the reset, because clk_half stops while reset is asserted.
   assign sb_data[11:4] = data_q[11:4];
-  assign sb_valid      = valid_q;
+  assign sb_valid      = valid_q & rst_half_n;
 
   // The pipeline's record rate is below the port's, so a full FIFO is a design error.
   always_ff @(posedge clk) begin

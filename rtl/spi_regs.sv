@@ -73,6 +73,9 @@ module spi_regs (
   logic        bank_clk;
   logic        event_clk;
   logic        frame_seen;
+  logic [1:0]  settle_count;
+  logic        settled;
+  logic        frame_changed;
   logic        frame_pending;
   logic        ack_toggle;
   logic        apply;
@@ -104,7 +107,9 @@ module spi_regs (
 
   // FRAME SHIFT
   // Chip select high clears the shift logic, so a frame cut short never reaches the core.
-  assign frame_clear_n = ~spi_cs_n | test_mode;
+  // The clear waits for the core to leave reset, so the shift logic also sees a clear edge
+  // when chip select has been high since power-up.
+  assign frame_clear_n = ~spi_cs_n | ~rst_n | test_mode;
 
   always_ff @(posedge spi_sck or negedge frame_clear_n) begin
     if (!frame_clear_n) begin
@@ -162,7 +167,8 @@ module spi_regs (
     end
   end
 
-  assign spi_miso = miso_q;
+  // Chip select also gates the output, because no clock edge clears the flop while the bus is idle.
+  assign spi_miso = miso_q & ~spi_cs_n;
 
   // FRAME INTO CORE
   brx_sync #(
@@ -174,12 +180,24 @@ module spi_regs (
     .q     (frame_seen)
   );
 
-  assign frame_pending = frame_seen ^ ack_toggle;
+  // For three cycles after reset the acknowledge only follows the frame toggle. No frame
+  // can end that early, and a toggle that kept its power-up state is not taken for a frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign settled       = (settle_count == 2'd3);
+  assign frame_changed = frame_seen ^ ack_toggle;
+  assign frame_pending = frame_changed & settled;
 
   // Each gate also opens during reset, so its flops take their reset values even in a simulation that starts with reset already low.
   brx_clk_gate u_bank_gate (
     .clk     (clk),
-    .en      (frame_pending | apply | ~rst_n),
+    .en      (frame_changed | apply | ~rst_n),
     .test_en (scan_en),
     .gclk    (bank_clk)
   );
@@ -190,10 +208,10 @@ module spi_regs (
       apply      <= 1'b0;
       frame_q    <= '0;
     end else begin
-      apply <= frame_pending;
+      apply      <= frame_pending;
+      ack_toggle <= frame_seen;
       if (frame_pending) begin
-        ack_toggle <= frame_seen;
-        frame_q    <= frame_hold;
+        frame_q <= frame_hold;
       end
     end
   end
@@ -249,7 +267,8 @@ module spi_regs (
   // CARRIER TABLE
   // Each word has its own clock gate, which replaces the load multiplexer of 24 flops.
   for (genvar c = 0; c < 32; c++) begin : g_carrier
-    logic carrier_clk;
+    logic        carrier_clk;
+    logic [23:0] word;
 
     brx_clk_gate u_carrier_gate (
       .clk     (clk),
@@ -260,13 +279,14 @@ module spi_regs (
 
     always_ff @(posedge carrier_clk or negedge rst_n) begin
       if (!rst_n) begin
-        carrier[c] <= '0;
+        word <= '0;
       end else begin
-        carrier[c] <= write_data[23:0];
+        word <= write_data[23:0];
       end
     end
 
-    assign cfg_carrier_table[24*c +: 24] = carrier[c];
+    assign carrier[c]                    = word;
+    assign cfg_carrier_table[24*c +: 24] = word;
   end
 
   // READ BACK
