@@ -174,7 +174,7 @@ def test_soft_reset_inside_unique_word_gives_no_match():
     assert model.detections == [] and model.records[0] == []
 
 
-def test_no_match_before_68_samples():
+def test_no_match_before_69_samples():
     config = bm.Config(uw_pattern=PATTERN, run=True)
     config.carriers[0] = bm.CarrierEntry(True, 40, 30)
     early = Burst(start=2 * 1 + 0.2, length=40, seed=6)
