@@ -1,0 +1,644 @@
+// Burst tracking, estimator dispatch and the symbol queue with its issue scoreboard.
+module sched (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         dp_clear,
+  input  logic         scan_en,
+
+  input  logic         cfg_run,
+  input  logic [767:0] cfg_carrier_table,
+
+  input  logic         arr_valid,
+  input  logic [4:0]   arr_carrier,
+  input  logic         arr_phase,
+  input  logic [5:0]   arr_widx,
+  input  logic         arr_loss,
+  output logic         arr_queue,
+  output logic [4:0]   arr_flags,
+  output logic [7:0]   arr_index,
+  output logic         q_space,
+
+  input  logic         pair_valid,
+  input  logic [4:0]   pair_carrier,
+  input  logic [4:0]   pair_flags,
+  input  logic [7:0]   pair_index,
+  input  logic [79:0]  pair_samples,
+
+  input  logic         det_valid,
+  input  logic [4:0]   det_carrier,
+  input  logic         det_phase,
+  output logic [31:0]  det_armed,
+
+  output logic         est_start,
+  output logic [4:0]   est_carrier,
+  output logic         est_phase,
+  output logic [5:0]   est_base,
+  input  logic         est_busy,
+  input  logic         est_done,
+
+  output logic         iss_valid,
+  output logic [4:0]   iss_carrier,
+  output logic [4:0]   iss_flags,
+  output logic [7:0]   iss_index,
+  output logic [79:0]  iss_samples,
+  input  logic         wb_valid,
+  input  logic [4:0]   wb_carrier,
+  input  logic         wb_kill,
+
+  output logic         ev_late_seed
+);
+
+  // Readout modes: LONG keeps the pairs left minus one in len_left, TAIL counts the last 64
+  // in tail_left after the carrier has re-armed, so len_left is free for the next detection.
+  localparam logic [1:0] MODE_NONE = 2'd0;
+  localparam logic [1:0] MODE_LONG = 2'd1;
+  localparam logic [1:0] MODE_TAIL = 2'd2;
+
+  localparam logic [1:0] STEP_HOLD  = 2'd0;
+  localparam logic [1:0] STEP_FIRST = 2'd1;
+  localparam logic [1:0] STEP_BODY  = 2'd2;
+
+  localparam int QUEUE_DEPTH = 16;
+  localparam int ENTRY_BITS = 98;
+
+  // CLOCK GATE
+  logic gclk;
+  logic gate_en;
+
+  brx_clk_gate u_gate (
+    .clk     (clk),
+    .en      (gate_en),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // CARRIER TABLE FIELDS
+  logic        table_enable [32];
+  logic [11:0] table_length [32];
+  logic [10:0] table_period [32];
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      table_enable[c] = cfg_carrier_table[24*c];
+      table_length[c] = cfg_carrier_table[24*c+1 +: 12];
+      table_period[c] = cfg_carrier_table[24*c+13 +: 11];
+    end
+  end
+
+  // PER-CARRIER STATE
+  logic        armed      [32];
+  logic        det_active [32];
+  logic [4:0]  det_count  [32];   // even arrivals since the detection
+  logic        det_ph     [32];
+  logic [5:0]  base_word  [32];
+  logic        est_req    [32];
+  logic        est_ok     [32];
+  logic [11:0] len_left   [32];   // burst length while a detection waits, then pairs left
+  logic [6:0]  tail_left  [32];
+  logic [1:0]  rd_mode    [32];
+  logic [1:0]  rd_step    [32];
+  logic [7:0]  rd_index   [32];
+  logic        late       [32];
+  logic        cut        [32];
+  logic        kill       [32];
+  logic        busy       [32];
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      det_armed[c] = armed[c] & table_enable[c] & cfg_run;
+    end
+  end
+
+  // ARRIVAL
+  logic        cur_det_active;
+  logic [4:0]  cur_det_count;
+  logic        cur_det_ph;
+  logic [11:0] cur_len;
+  logic [6:0]  cur_tail;
+  logic [1:0]  cur_mode;
+  logic [1:0]  cur_step;
+  logic [7:0]  cur_index;
+  logic        cur_late;
+  logic        cur_cut;
+  logic        cur_est_ok;
+
+  logic        arr_even;
+  logic        drop_detection;
+  logic        count_detection;
+  logic        post_request;
+  logic        handover;
+  logic        rearm_now;
+  logic        seed_late;
+  logic        read_pair;
+  logic        mark;
+  logic        entry_hold;
+  logic        entry_last;
+  logic [11:0] left_long;
+  logic [6:0]  left_tail;
+
+  logic [4:0]  new_det_count;
+  logic [5:0]  new_base;
+  logic [11:0] new_len;
+  logic [6:0]  new_tail;
+  logic [1:0]  new_mode;
+  logic [1:0]  new_step;
+  logic [7:0]  new_index;
+  logic        new_late;
+
+  logic        svc_active;
+  logic [4:0]  svc_carrier;
+  logic        svc_stale;
+
+  assign cur_det_active = det_active[arr_carrier];
+  assign cur_det_count  = det_count[arr_carrier];
+  assign cur_det_ph     = det_ph[arr_carrier];
+  assign cur_len        = len_left[arr_carrier];
+  assign cur_tail       = tail_left[arr_carrier];
+  assign cur_mode       = rd_mode[arr_carrier];
+  assign cur_step       = rd_step[arr_carrier];
+  assign cur_index      = rd_index[arr_carrier];
+  assign cur_late       = late[arr_carrier];
+  assign cur_cut        = cut[arr_carrier];
+  assign cur_est_ok     = est_ok[arr_carrier];
+
+  assign arr_even        = !arr_phase;
+  assign drop_detection  = arr_loss & cur_det_active;
+  assign count_detection = arr_even & cur_det_active & !arr_loss;
+  assign post_request    = count_detection & (cur_det_count == 5'd0);
+  assign handover        = count_detection & (cur_det_count == 5'd30);
+
+  // Re-arm when the burst's last pair arrives undelayed, during the countdown for short
+  // bursts and when 64 pairs remain to be read for long ones.
+  assign rearm_now = arr_even & ((cur_det_active & (cur_len == {7'd0, cur_det_count} + 12'd33))
+                               | ((cur_mode == MODE_LONG) & (cur_len == 12'd64)));
+
+  // A seed written in this very cycle still counts as in time.
+  assign seed_late = !(cur_est_ok | (est_done & svc_active & !svc_stale & (svc_carrier == arr_carrier)));
+
+  assign read_pair  = arr_even & (handover | (cur_mode != MODE_NONE));
+  assign mark       = cur_cut | (arr_loss & (cur_mode != MODE_NONE));
+  assign entry_hold = handover | (cur_step == STEP_HOLD);
+  assign entry_last = (!handover & (cur_mode == MODE_TAIL) & (cur_tail == 7'd1)) | mark;
+  assign left_long  = cur_len - 12'd1;
+  assign left_tail  = cur_tail - 7'd1;
+
+  always_comb begin
+    arr_flags[4] = handover;
+    arr_flags[3] = entry_hold;
+    arr_flags[2] = !handover & (cur_step == STEP_FIRST);
+    arr_flags[1] = entry_last;
+    if (handover) begin
+      arr_flags[0] = mark;
+    end else begin
+      arr_flags[0] = mark | (cur_late & !entry_hold);
+    end
+    if (handover) begin
+      arr_index = 8'd254;
+    end else begin
+      arr_index = cur_index;
+    end
+  end
+
+  assign arr_queue = arr_valid & read_pair;
+
+  always_comb begin
+    new_det_count = cur_det_count + 5'd1;
+    new_base      = arr_widx - 6'd33 + {5'd0, cur_det_ph};
+    new_len       = cur_len;
+    new_tail      = cur_tail;
+    new_mode      = cur_mode;
+    new_step      = cur_step;
+    new_index     = cur_index + 8'd1;
+    new_late      = cur_late;
+    if (handover) begin
+      new_step  = STEP_HOLD;
+      new_index = 8'd255;
+      new_late  = seed_late;
+      if (cur_len >= 12'd64) begin
+        new_mode = MODE_LONG;
+      end else begin
+        new_mode = MODE_TAIL;
+        new_tail = cur_len[6:0] + 7'd1;
+      end
+    end else begin
+      if (cur_step == STEP_HOLD) begin
+        new_step = STEP_FIRST;
+      end
+      if (cur_step == STEP_FIRST) begin
+        new_step = STEP_BODY;
+      end
+      if (cur_mode == MODE_LONG) begin
+        new_len = left_long;
+        if (cur_len == 12'd64) begin
+          new_mode = MODE_TAIL;
+          new_tail = 7'd64;
+        end
+      end
+      if (cur_mode == MODE_TAIL) begin
+        new_tail = left_tail;
+        if (left_tail == 7'd0) begin
+          new_mode = MODE_NONE;
+        end
+      end
+    end
+  end
+
+  // DETECTION
+  logic [11:0] det_length;
+
+  assign det_length = table_length[det_carrier];
+
+  // ESTIMATOR DISPATCH
+  // A sweep visits one carrier per cycle and keeps the request with the least time left,
+  // which is its countdown in pairs times the carrier's symbol period.
+  logic [4:0]  sweep_index;
+  logic        sweep_valid;
+  logic [4:0]  sweep_carrier;
+  logic        sweep_req;
+  logic [4:0]  sweep_left;
+  logic [10:0] sweep_period;
+  logic [15:0] sweep_key;
+  logic        best_valid;
+  logic [4:0]  best_carrier;
+  logic [15:0] best_key;
+  logic        take_best;
+  logic        next_valid;
+  logic [4:0]  next_carrier;
+  logic        start_now;
+  logic        any_req;
+
+  assign sweep_key = sweep_left * sweep_period;
+  assign take_best = sweep_valid & sweep_req & (!best_valid | (sweep_key < best_key));
+  assign start_now = next_valid & est_req[next_carrier] & !svc_active & !est_busy;
+
+  always_comb begin
+    any_req = 1'b0;
+    for (int c = 0; c < 32; c++) begin
+      any_req = any_req | est_req[c];
+    end
+  end
+
+  // SYMBOL QUEUE
+  // Entries stay in their slot and an age-ordered list of slot numbers collapses on removal.
+  logic [ENTRY_BITS-1:0] slot_data [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] slot_used;
+  logic                  order_valid   [QUEUE_DEPTH];
+  logic [3:0]            order_slot    [QUEUE_DEPTH];
+  logic [4:0]            order_carrier [QUEUE_DEPTH];
+  logic [4:0]            queue_count;
+  logic [1:0]            in_flight;
+
+  logic [3:0]            free_slot;
+  logic [ENTRY_BITS-1:0] pair_entry;
+
+  logic                  pick_found;
+  logic [3:0]            pick_pos;
+
+  logic                  cand_valid;
+  logic [3:0]            cand_pos;
+  logic [3:0]            cand_slot;
+  logic [4:0]            cand_carrier;
+  logic [ENTRY_BITS-1:0] cand_entry;
+  logic [3:0]            iss_slot;
+  logic [ENTRY_BITS-1:0] iss_entry;
+  logic                  cand_seed;
+  logic                  cand_last;
+  logic                  cand_dead;
+  logic                  issue_now;
+  logic                  remove;
+  logic [2:0]            issue_wait;
+  logic [4:0]            append_pos;
+  logic [5:0]            queue_load;
+
+  assign pair_entry = {pair_carrier, pair_flags, pair_index, pair_samples};
+
+  always_comb begin
+    free_slot = 4'd0;
+    for (int s = QUEUE_DEPTH - 1; s >= 0; s--) begin
+      if (!slot_used[s]) begin
+        free_slot = 4'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_pos   = 4'd0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (order_valid[i] & !busy[order_carrier[i]]) begin
+        pick_found = 1'b1;
+        pick_pos   = 4'(i);
+      end
+    end
+  end
+
+  assign cand_entry = slot_data[cand_slot];
+  assign cand_seed  = cand_entry[92];
+  assign cand_last  = cand_entry[89];
+
+  // The issued entry is read from its slot in the cycle after issue. The slot is freed at
+  // issue but cannot be refilled before the end of that cycle.
+  assign iss_entry   = slot_data[iss_slot];
+  assign iss_carrier = iss_entry[97:93];
+  assign iss_flags   = iss_entry[92:88];
+  assign iss_index   = iss_entry[87:80];
+  assign iss_samples = iss_entry[79:0];
+  assign cand_dead  = kill[cand_carrier] & !cand_seed;
+  assign issue_now  = cand_valid & !cand_dead & (issue_wait == 3'd0);
+  assign remove     = cand_valid & (cand_dead | (issue_wait == 3'd0));
+
+  always_comb begin
+    if (remove) begin
+      append_pos = queue_count - 5'd1;
+    end else begin
+      append_pos = queue_count;
+    end
+  end
+
+  // Two entries may pass the check between the delay line's pop and its arrival stage.
+  assign queue_load = {1'b0, queue_count} + {4'd0, in_flight};
+  assign q_space    = queue_load <= 6'd14;
+
+  // CLOCK ENABLE
+  always_comb begin
+    gate_en = dp_clear | arr_valid | pair_valid | det_valid | wb_valid | est_done;
+    gate_en = gate_en | any_req | svc_active | est_start | ev_late_seed;
+    gate_en = gate_en | (queue_count != 5'd0) | (in_flight != 2'd0) | cand_valid;
+    gate_en = gate_en | (issue_wait != 3'd0) | iss_valid;
+  end
+
+  // CARRIER STATE UPDATE
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 32; c++) begin
+        armed[c]      <= 1'b1;
+        det_active[c] <= 1'b0;
+        det_count[c]  <= '0;
+        det_ph[c]     <= 1'b0;
+        base_word[c]  <= '0;
+        est_req[c]    <= 1'b0;
+        est_ok[c]     <= 1'b0;
+        len_left[c]   <= '0;
+        tail_left[c]  <= '0;
+        rd_mode[c]    <= MODE_NONE;
+        rd_step[c]    <= STEP_HOLD;
+        rd_index[c]   <= '0;
+        late[c]       <= 1'b0;
+        cut[c]        <= 1'b0;
+        kill[c]       <= 1'b0;
+        busy[c]       <= 1'b0;
+      end
+    end else if (dp_clear) begin
+      for (int c = 0; c < 32; c++) begin
+        armed[c]      <= 1'b1;
+        det_active[c] <= 1'b0;
+        est_req[c]    <= 1'b0;
+        est_ok[c]     <= 1'b0;
+        rd_mode[c]    <= MODE_NONE;
+        late[c]       <= 1'b0;
+        cut[c]        <= 1'b0;
+        kill[c]       <= 1'b0;
+        busy[c]       <= 1'b0;
+      end
+    end else begin
+      // arrival of a sample
+      if (arr_valid) begin
+        if (drop_detection | rearm_now) begin
+          armed[arr_carrier] <= 1'b1;
+        end
+        if (drop_detection | handover) begin
+          det_active[arr_carrier] <= 1'b0;
+          est_req[arr_carrier]    <= 1'b0;
+        end
+        if (count_detection) begin
+          det_count[arr_carrier] <= new_det_count;
+        end
+        if (post_request) begin
+          est_req[arr_carrier]   <= 1'b1;
+          base_word[arr_carrier] <= new_base;
+        end
+        if (read_pair) begin
+          len_left[arr_carrier]  <= new_len;
+          tail_left[arr_carrier] <= new_tail;
+          rd_mode[arr_carrier]   <= new_mode;
+          rd_step[arr_carrier]   <= new_step;
+          rd_index[arr_carrier]  <= new_index;
+          late[arr_carrier]      <= new_late;
+          cut[arr_carrier]       <= 1'b0;
+        end else if (arr_loss & (cur_mode != MODE_NONE)) begin
+          cut[arr_carrier] <= 1'b1;
+        end
+      end
+
+      // detection
+      if (det_valid) begin
+        armed[det_carrier]      <= 1'b0;
+        det_active[det_carrier] <= 1'b1;
+        det_count[det_carrier]  <= '0;
+        det_ph[det_carrier]     <= det_phase;
+        len_left[det_carrier]   <= det_length;
+        est_req[det_carrier]    <= 1'b0;
+        est_ok[det_carrier]     <= 1'b0;
+      end
+
+      // estimator
+      if (start_now) begin
+        est_req[next_carrier] <= 1'b0;
+      end
+      if (est_done & svc_active & !svc_stale) begin
+        est_ok[svc_carrier] <= 1'b1;
+      end
+
+      // issue and write-back
+      if (issue_now) begin
+        busy[cand_carrier] <= 1'b1;
+      end
+      if (issue_now & cand_last) begin
+        kill[cand_carrier] <= 1'b1;
+      end else if (issue_now & cand_seed) begin
+        kill[cand_carrier] <= 1'b0;
+      end
+      if (wb_valid) begin
+        busy[wb_carrier] <= 1'b0;
+      end
+      if (wb_valid & wb_kill) begin
+        kill[wb_carrier] <= 1'b1;
+      end
+    end
+  end
+
+  // ESTIMATOR SERVICE
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_index   <= '0;
+      sweep_valid   <= 1'b0;
+      sweep_carrier <= '0;
+      sweep_req     <= 1'b0;
+      sweep_left    <= '0;
+      sweep_period  <= '0;
+      best_valid    <= 1'b0;
+      best_carrier  <= '0;
+      best_key      <= '0;
+      next_valid    <= 1'b0;
+      next_carrier  <= '0;
+      svc_active    <= 1'b0;
+      svc_carrier   <= '0;
+      svc_stale     <= 1'b0;
+      est_start     <= 1'b0;
+      est_carrier   <= '0;
+      est_phase     <= 1'b0;
+      est_base      <= '0;
+      ev_late_seed  <= 1'b0;
+    end else if (dp_clear) begin
+      sweep_index  <= '0;
+      sweep_valid  <= 1'b0;
+      best_valid   <= 1'b0;
+      next_valid   <= 1'b0;
+      svc_active   <= 1'b0;
+      svc_stale    <= 1'b0;
+      est_start    <= 1'b0;
+      ev_late_seed <= 1'b0;
+    end else begin
+      ev_late_seed <= arr_valid & handover & seed_late;
+
+      // sweep over the carriers
+      if (start_now) begin
+        sweep_index <= '0;
+        sweep_valid <= 1'b0;
+        best_valid  <= 1'b0;
+      end else begin
+        sweep_index   <= sweep_index + 5'd1;
+        sweep_valid   <= 1'b1;
+        sweep_carrier <= sweep_index;
+        sweep_req     <= est_req[sweep_index];
+        sweep_left    <= 5'd31 - det_count[sweep_index];
+        sweep_period  <= table_period[sweep_index];
+        if (sweep_valid & (sweep_carrier == 5'd31)) begin
+          next_valid   <= best_valid | take_best;
+          next_carrier <= take_best ? sweep_carrier : best_carrier;
+          best_valid   <= 1'b0;
+        end else if (take_best) begin
+          best_valid   <= 1'b1;
+          best_carrier <= sweep_carrier;
+          best_key     <= sweep_key;
+        end
+      end
+
+      // start and completion
+      // A new detection on the carrier in service makes its running estimate useless.
+      est_start <= start_now;
+      if (start_now) begin
+        next_valid  <= 1'b0;
+        svc_active  <= 1'b1;
+        svc_carrier <= next_carrier;
+        svc_stale   <= det_valid & (det_carrier == next_carrier);
+        est_carrier <= next_carrier;
+        est_phase   <= det_ph[next_carrier];
+        est_base    <= base_word[next_carrier];
+      end else begin
+        if (est_done) begin
+          svc_active <= 1'b0;
+        end
+        if (det_valid & svc_active & (det_carrier == svc_carrier)) begin
+          svc_stale <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // QUEUE SLOTS
+  always_ff @(posedge gclk) begin
+    if (pair_valid) begin
+      slot_data[free_slot] <= pair_entry;
+    end
+  end
+
+  // QUEUE ORDER AND ISSUE
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_used    <= '0;
+      queue_count  <= '0;
+      in_flight    <= '0;
+      cand_valid   <= 1'b0;
+      cand_pos     <= '0;
+      cand_slot    <= '0;
+      cand_carrier <= '0;
+      issue_wait   <= '0;
+      iss_valid    <= 1'b0;
+      iss_slot     <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        order_valid[i]   <= 1'b0;
+        order_slot[i]    <= '0;
+        order_carrier[i] <= '0;
+      end
+    end else if (dp_clear) begin
+      slot_used   <= '0;
+      queue_count <= '0;
+      in_flight   <= '0;
+      cand_valid  <= 1'b0;
+      issue_wait  <= '0;
+      iss_valid   <= 1'b0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        order_valid[i] <= 1'b0;
+      end
+    end else begin
+      // pairs announced and delivered
+      if (arr_queue & !pair_valid) begin
+        in_flight <= in_flight + 2'd1;
+      end else if (pair_valid & !arr_queue) begin
+        in_flight <= in_flight - 2'd1;
+      end
+
+      // slot bookkeeping
+      for (int s = 0; s < QUEUE_DEPTH; s++) begin
+        if (pair_valid & (free_slot == 4'(s))) begin
+          slot_used[s] <= 1'b1;
+        end else if (remove & (cand_slot == 4'(s))) begin
+          slot_used[s] <= 1'b0;
+        end
+      end
+
+      // age order: collapse above a removed entry, append the new one at the end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (remove & (4'(i) >= cand_pos)) begin
+          if (i < QUEUE_DEPTH - 1) begin
+            order_valid[i]   <= order_valid[i+1];
+            order_slot[i]    <= order_slot[i+1];
+            order_carrier[i] <= order_carrier[i+1];
+          end else begin
+            order_valid[i] <= 1'b0;
+          end
+        end
+        if (pair_valid & (append_pos == 5'(i))) begin
+          order_valid[i]   <= 1'b1;
+          order_slot[i]    <= free_slot;
+          order_carrier[i] <= pair_carrier;
+        end
+      end
+      if (pair_valid & !remove) begin
+        queue_count <= queue_count + 5'd1;
+      end else if (remove & !pair_valid) begin
+        queue_count <= queue_count - 5'd1;
+      end
+
+      // The candidate is chosen a cycle ahead and dropped after any removal, since the
+      // positions behind a removed entry move down.
+      cand_valid   <= pick_found & !remove;
+      cand_pos     <= pick_pos;
+      cand_slot    <= order_slot[pick_pos];
+      cand_carrier <= order_carrier[pick_pos];
+
+      // one issue every six cycles at most
+      if (issue_now) begin
+        issue_wait <= 3'd5;
+      end else if (issue_wait != 3'd0) begin
+        issue_wait <= issue_wait - 3'd1;
+      end
+      iss_valid <= issue_now;
+      if (issue_now) begin
+        iss_slot <= cand_slot;
+      end
+    end
+  end
+
+endmodule
