@@ -29,20 +29,25 @@ module sb_tx (
   logic [23:0] entry [DEPTH];
   logic [2:0]  write_ptr;
   logic [2:0]  read_ptr;
-  logic [2:0]  read_seen;
   logic        full;
   logic        empty;
-  logic        sent;
   logic        beat;
+  logic        sent_toggle;
+  logic        sent_last;
+  logic        sent_seen;
+  logic        sent_change;
+  logic        sent;
   logic        valid_q;
   logic [11:0] data_q;
 
   // CORE SIDE
-  // The read pointer comes from clk_half, which has a fixed phase to clk_core, so it is used unsynchronized.
-  // A read pointer move counts as a sent record only once the half-rate side is out of reset.
-  assign full    = (write_ptr[1:0] == read_ptr[1:0]) && (write_ptr[2] != read_ptr[2]);
-  assign sent    = (read_seen != read_ptr) & ~dp_clear & rst_half_n;
-  assign gate_en = rec_valid | dp_clear | sent | ev_record | ~rst_n;
+  // The read pointer and the sent toggle come from clk_half, which has a fixed phase to
+  // clk_core, so they are used unsynchronized. A toggle counts only once the half-rate side
+  // is out of reset.
+  assign full        = (write_ptr[1:0] == read_ptr[1:0]) && (write_ptr[2] != read_ptr[2]);
+  assign sent_change = sent_seen ^ sent_toggle;
+  assign sent        = sent_change & rst_half_n;
+  assign gate_en     = rec_valid | dp_clear | sent_change | ev_record | ~rst_n;
 
   brx_clk_gate u_clk_gate (
     .clk     (clk),
@@ -70,17 +75,13 @@ module sb_tx (
   // SENT RECORD EVENTS
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      read_seen     <= '0;
-      ev_record     <= 1'b0;
-      ev_burst_done <= 1'b0;
-    end else if (dp_clear) begin
-      read_seen     <= '0;
+      sent_seen     <= 1'b0;
       ev_record     <= 1'b0;
       ev_burst_done <= 1'b0;
     end else begin
-      read_seen     <= read_ptr;
+      sent_seen     <= sent_toggle;
       ev_record     <= sent;
-      ev_burst_done <= sent & entry[read_seen[1:0]][LAST_BIT];
+      ev_burst_done <= sent & sent_last;
     end
   end
 
@@ -110,6 +111,18 @@ module sb_tx (
     end else begin
       valid_q  <= 1'b0;
       data_q   <= '0;
+    end
+  end
+
+  // The toggle marks every second beat sent, and the soft reset leaves it alone, so a record
+  // that went out just before the reset is still counted.
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      sent_toggle <= 1'b0;
+      sent_last   <= 1'b0;
+    end else if (beat && !dp_clear) begin
+      sent_toggle <= ~sent_toggle;
+      sent_last   <= entry[read_ptr[1:0]][LAST_BIT];
     end
   end
 

@@ -33,7 +33,7 @@ module spi_regs (
   localparam logic [5:0]  UW_THRESH_RESET  = 6'd4;
   localparam logic [15:0] LOOP_GAINS_RESET = 16'h7983;
   localparam logic [3:0]  LMS_STEP_RESET   = 4'd9;
-  localparam logic [7:0]  LLR_SCALE_RESET  = 8'd4;
+  localparam logic [7:0]  LLR_SCALE_RESET  = 8'd8;
   localparam logic [31:0] CHIP_ID          = 32'h4252_0001;
 
   // ADDRESS MAP
