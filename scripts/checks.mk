@@ -3,8 +3,8 @@ CHECKS_WORK = $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
-checks: check-reset-x
-checks-negative: check-reset-x-negative
+checks: check-reset-x check-scan-shift
+checks-negative: check-reset-x-negative check-scan-shift-negative
 
 # RESET SIMULATION
 # RESET_X_REPLACE names files that stand in for the RTL files of the same names.
@@ -31,3 +31,38 @@ check-reset-x-negative:
 	  cat $(RESET_X_NEGATIVE)/run.log; \
 	  echo "check-reset-x-negative: FAIL: the check failed without finding sb_clk unknown"; exit 1; fi
 	@echo "check-reset-x-negative: PASS (an unreset divider leaves sb_clk unknown and the check fails)"
+
+# SCAN SHIFT SIMULATION
+# SCAN_ODB, when given, is written out as the netlist to shift through.
+SCAN_ODB ?=
+ifneq ($(SCAN_ODB),)
+SCAN_NETLIST = $(CHECKS_WORK)/scan_shift/$(basename $(notdir $(SCAN_ODB))).v
+$(SCAN_NETLIST): $(SCAN_ODB)
+	@mkdir -p $(dir $@)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $@.tcl
+	openroad -exit -no_init $@.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+else
+SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+endif
+SCAN_NEGATIVE = $(CHECKS_WORK)/scan_shift_negative
+
+.PHONY: check-scan-shift check-scan-shift-negative
+check-scan-shift: $(if $(SCAN_ODB),$(SCAN_NETLIST))
+	python3 $(CHECKS_ROOT)/scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --work $(CHECKS_WORK)/scan_shift
+
+# The middle flop of chain 1 has its scan input tied to 0, and in a second copy its scan enable.
+check-scan-shift-negative: $(if $(SCAN_ODB),$(SCAN_NETLIST))
+	@mkdir -p $(SCAN_NEGATIVE)
+	@if python3 $(CHECKS_ROOT)/scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --cut-chain 1 \
+	    --work $(SCAN_NEGATIVE)/scd > $(SCAN_NEGATIVE)/scd.log 2>&1; then \
+	  echo "check-scan-shift-negative: FAIL: the check passed with chain 1 cut"; exit 1; fi
+	@if ! grep -q 'SCD of .* tied to 0' $(SCAN_NEGATIVE)/scd.log || ! grep -q 'on no chain' $(SCAN_NEGATIVE)/scd.log; then \
+	  cat $(SCAN_NEGATIVE)/scd.log; \
+	  echo "check-scan-shift-negative: FAIL: the check failed without finding the cut chain"; exit 1; fi
+	@if python3 $(CHECKS_ROOT)/scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --cut-enable 1 \
+	    --work $(SCAN_NEGATIVE)/sce > $(SCAN_NEGATIVE)/sce.log 2>&1; then \
+	  echo "check-scan-shift-negative: FAIL: the check passed with a scan enable of chain 1 tied low"; exit 1; fi
+	@if ! grep -q '^mismatch on chain 1' $(SCAN_NEGATIVE)/sce.log; then \
+	  cat $(SCAN_NEGATIVE)/sce.log; \
+	  echo "check-scan-shift-negative: FAIL: the simulation failed without a mismatch on chain 1"; exit 1; fi
+	@echo "check-scan-shift-negative: PASS (a cut scan input fails the trace, a scan enable tied low fails the shift)"
