@@ -3,8 +3,8 @@ CHECKS_WORK = $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
-checks: check-reset-x check-scan-shift
-checks-negative: check-reset-x-negative check-scan-shift-negative
+checks: check-reset-x check-scan-shift check-clock-tree
+checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative
 
 # RESET SIMULATION
 # RESET_X_REPLACE names files that stand in for the RTL files of the same names.
@@ -66,3 +66,27 @@ check-scan-shift-negative: $(if $(SCAN_ODB),$(SCAN_NETLIST))
 	  cat $(SCAN_NEGATIVE)/sce.log; \
 	  echo "check-scan-shift-negative: FAIL: the simulation failed without a mismatch on chain 1"; exit 1; fi
 	@echo "check-scan-shift-negative: PASS (a cut scan input fails the trace, a scan enable tied low fails the shift)"
+
+# CLOCK TREE
+CLOCK_TREE_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+CLOCK_TREE_SPEF_DIR ?= $(CHECKS_ROOT)/build/signoff/brx_chip/parasitics
+CLOCK_TREE_NEGATIVE = $(CHECKS_WORK)/clock_tree_negative
+
+.PHONY: check-clock-tree check-clock-tree-negative
+check-clock-tree:
+	CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) CLOCK_TREE_SPEF_DIR=$(CLOCK_TREE_SPEF_DIR) \
+	  openroad -exit -no_init $(CHECKS_ROOT)/scripts/clock_tree_report.tcl
+
+# Four flops on the pad's net with no buffer between must be refused.
+check-clock-tree-negative:
+	@mkdir -p $(CLOCK_TREE_NEGATIVE)
+	@if CLOCK_TREE_DEF=$(CHECKS_ROOT)/tests/fixtures/clock_tree_unbuilt.def \
+	    CLOCK_TREE_SDC_FUNC=$(CHECKS_ROOT)/tests/fixtures/clock_tree_unbuilt.sdc \
+	    CLOCK_TREE_SDC_SHIFT=$(CHECKS_ROOT)/tests/fixtures/clock_tree_unbuilt.sdc \
+	    CLOCK_TREE_WORK=$(CLOCK_TREE_NEGATIVE) CLOCK_TREE_REPORT=$(CLOCK_TREE_NEGATIVE)/clock_tree.rpt \
+	    openroad -exit -no_init $(CHECKS_ROOT)/scripts/clock_tree_report.tcl > $(CLOCK_TREE_NEGATIVE)/run.log 2>&1; then \
+	  echo "check-clock-tree-negative: FAIL: the report accepted a design without a clock tree"; exit 1; fi
+	@if [ $$(grep -c 'FAIL: no clock tree' $(CLOCK_TREE_NEGATIVE)/run.log) -ne 6 ]; then \
+	  cat $(CLOCK_TREE_NEGATIVE)/run.log; \
+	  echo "check-clock-tree-negative: FAIL: not every session refused the missing tree"; exit 1; fi
+	@echo "check-clock-tree-negative: PASS (every corner and mode refuses a design without a clock tree)"
