@@ -3,8 +3,8 @@ CHECKS_WORK = $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
-checks: check-reset-x check-scan-shift check-clock-tree
-checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative
+checks: check-reset-x check-scan-shift check-clock-tree check-hold-share
+checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative
 
 # RESET SIMULATION
 # RESET_X_REPLACE names files that stand in for the RTL files of the same names.
@@ -90,3 +90,28 @@ check-clock-tree-negative:
 	  cat $(CLOCK_TREE_NEGATIVE)/run.log; \
 	  echo "check-clock-tree-negative: FAIL: not every session refused the missing tree"; exit 1; fi
 	@echo "check-clock-tree-negative: PASS (every corner and mode refuses a design without a clock tree)"
+
+# HOLD BUFFERS
+HOLD_SHARE_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+HOLD_SHARE_NEGATIVE = $(CHECKS_WORK)/hold_share_negative
+
+.PHONY: check-hold-share check-hold-share-negative
+check-hold-share:
+	HOLD_SHARE_ODB=$(HOLD_SHARE_ODB) openroad -exit -no_init $(CHECKS_ROOT)/scripts/hold_buffer_share.tcl
+
+# Four hold<N> buffers and one delay cell under another name take 18% of the cell area.
+check-hold-share-negative:
+	@mkdir -p $(HOLD_SHARE_NEGATIVE)
+	@if HOLD_SHARE_DEF=$(CHECKS_ROOT)/tests/fixtures/hold_share_over.def \
+	    openroad -exit -no_init $(CHECKS_ROOT)/scripts/hold_buffer_share.tcl > $(HOLD_SHARE_NEGATIVE)/run.log 2>&1; then \
+	  echo "check-hold-share-negative: FAIL: the check passed 18% of hold buffers"; exit 1; fi
+	@if ! grep -q 'FAIL: hold buffers take 18.2' $(HOLD_SHARE_NEGATIVE)/run.log; then \
+	  cat $(HOLD_SHARE_NEGATIVE)/run.log; \
+	  echo "check-hold-share-negative: FAIL: the check failed for another reason"; exit 1; fi
+	@head -n 20 $(CHECKS_ROOT)/tests/fixtures/hold_share_over.def > $(HOLD_SHARE_NEGATIVE)/truncated.def
+	@if HOLD_SHARE_DEF=$(HOLD_SHARE_NEGATIVE)/truncated.def \
+	    openroad -exit -no_init $(CHECKS_ROOT)/scripts/hold_buffer_share.tcl > $(HOLD_SHARE_NEGATIVE)/truncated.log 2>&1 \
+	    || ! grep -q 'cannot be read' $(HOLD_SHARE_NEGATIVE)/truncated.log; then \
+	  cat $(HOLD_SHARE_NEGATIVE)/truncated.log; \
+	  echo "check-hold-share-negative: FAIL: a truncated DEF was not refused"; exit 1; fi
+	@echo "check-hold-share-negative: PASS (18% of hold buffers and a truncated DEF both fail)"
