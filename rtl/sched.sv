@@ -103,11 +103,7 @@ module sched (
   logic        kill       [32];
   logic        busy       [32];
 
-  always_comb begin
-    for (int c = 0; c < 32; c++) begin
-      det_armed[c] = armed[c] & table_enable[c] & cfg_run;
-    end
-  end
+  logic        rearm_ready [32];   // the next even arrival re-arms the carrier
 
   // ARRIVAL
   logic        cur_det_active;
@@ -168,9 +164,16 @@ module sched (
   assign handover        = count_detection & (cur_det_count == 5'd30);
 
   // Re-arm when the burst's last pair arrives undelayed, during the countdown for short
-  // bursts and when 64 pairs remain to be read for long ones.
-  assign rearm_now = arr_even & ((cur_det_active & (cur_len == {7'd0, cur_det_count} + 12'd33))
-                               | ((cur_mode == MODE_LONG) & (cur_len == 12'd64)));
+  // bursts and when 64 pairs remain to be read for long ones. The condition is kept ready
+  // in a flop per carrier so that a match on that very sample already sees the carrier armed.
+  assign rearm_now = arr_even & rearm_ready[arr_carrier];
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      det_armed[c] = (armed[c] | (arr_valid & arr_even & rearm_ready[c] & (arr_carrier == 5'(c))))
+                   & table_enable[c] & cfg_run;
+    end
+  end
 
   // A seed written in this very cycle still counts as in time.
   assign seed_late = !(cur_est_ok | (est_done & svc_active & !svc_stale & (svc_carrier == arr_carrier)));
@@ -241,6 +244,21 @@ module sched (
         end
       end
     end
+  end
+
+  logic        next_active;
+  logic [4:0]  next_count;
+  logic [11:0] next_len;
+  logic [1:0]  next_mode;
+  logic        next_rearm;
+
+  always_comb begin
+    next_active = cur_det_active & !drop_detection & !handover;
+    next_count  = count_detection ? new_det_count : cur_det_count;
+    next_len    = read_pair ? new_len : cur_len;
+    next_mode   = read_pair ? new_mode : cur_mode;
+    next_rearm  = (next_active & (next_len == {7'd0, next_count} + 12'd33))
+                | ((next_mode == MODE_LONG) & (next_len == 12'd64));
   end
 
   // DETECTION
@@ -321,11 +339,12 @@ module sched (
     end
   end
 
+  // A write-back in this cycle already frees its carrier for the pick.
   always_comb begin
     pick_found = 1'b0;
     pick_pos   = 4'd0;
     for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
-      if (order_valid[i] & !busy[order_carrier[i]]) begin
+      if (order_valid[i] & (!busy[order_carrier[i]] | (wb_valid & (wb_carrier == order_carrier[i])))) begin
         pick_found = 1'b1;
         pick_pos   = 4'(i);
       end
@@ -387,6 +406,7 @@ module sched (
         cut[c]        <= 1'b0;
         kill[c]       <= 1'b0;
         busy[c]       <= 1'b0;
+        rearm_ready[c] <= 1'b0;
       end
     end else if (dp_clear) begin
       for (int c = 0; c < 32; c++) begin
@@ -399,10 +419,12 @@ module sched (
         cut[c]        <= 1'b0;
         kill[c]       <= 1'b0;
         busy[c]       <= 1'b0;
+        rearm_ready[c] <= 1'b0;
       end
     end else begin
       // arrival of a sample
       if (arr_valid) begin
+        rearm_ready[arr_carrier] <= next_rearm;
         if (drop_detection | rearm_now) begin
           armed[arr_carrier] <= 1'b1;
         end
@@ -437,6 +459,7 @@ module sched (
         det_count[det_carrier]  <= '0;
         det_ph[det_carrier]     <= det_phase;
         len_left[det_carrier]   <= det_length;
+        rearm_ready[det_carrier] <= det_length == 12'd33;
         est_req[det_carrier]    <= 1'b0;
         est_ok[det_carrier]     <= 1'b0;
       end
