@@ -1,0 +1,638 @@
+// Unique-word estimator of frequency, phase and timing, writing the burst's seed state.
+module uw_est (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        dp_clear,
+  input  logic        scan_en,
+
+  input  logic [61:0] cfg_uw_pattern,
+
+  input  logic        est_start,
+  input  logic [4:0]  est_carrier,
+  input  logic        est_phase,
+  input  logic [5:0]  est_base,
+  output logic        est_busy,
+  output logic        est_done,
+
+  output logic        er_req,
+  output logic [8:0]  er_addr,
+  output logic [4:0]  er_carrier,
+  input  logic        er_grant,
+  input  logic        er_valid,
+  input  logic [31:0] er_data,
+
+  output logic        seed_req,
+  output logic [4:0]  seed_carrier,
+  output logic [63:0] seed_st0,
+  output logic [63:0] seed_st1,
+  input  logic        seed_ack
+);
+
+  localparam logic [2:0] STATE_IDLE   = 3'd0;
+  localparam logic [2:0] STATE_READ   = 3'd1;
+  localparam logic [2:0] STATE_CORDIC = 3'd2;
+  localparam logic [2:0] STATE_SEED   = 3'd3;
+  localparam logic [2:0] STATE_WRITE  = 3'd4;
+
+  localparam int WORDS = 33;
+
+  // CLOCK GATE
+  logic gclk;
+  logic gate_en;
+
+  brx_clk_gate u_gate (
+    .clk     (clk),
+    .en      (gate_en),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // CONTROL
+  logic [2:0] state;
+  logic       phase;
+  logic [5:0] base;
+  logic [5:0] req_count;    // words granted
+  logic [5:0] recv_count;   // words received
+  logic       req_rest;     // one idle cycle after each grant
+  logic [2:0] drain;
+
+  assign est_busy   = state != STATE_IDLE;
+  assign er_req     = (state == STATE_READ) & (req_count != 6'(WORDS)) & !req_rest;
+  assign er_carrier = seed_carrier;
+  assign er_addr    = {seed_carrier[2:0], base + req_count};
+
+  // UNIQUE-WORD DIBITS
+  function automatic logic [1:0] dibit(input logic [61:0] pattern, input logic [5:0] k);
+    logic [1:0] value;
+    value = 2'b00;
+    for (int i = 1; i < 32; i++) begin
+      if (k == 6'(i)) begin
+        value = pattern[2*(31-i) +: 2];
+      end
+    end
+    return value;
+  endfunction
+
+  // SAMPLE WORDS
+  // A word gives two differential products, one for the stream that holds the unique
+  // word's symbols (even samples for phase 0, odd for phase 1) and one for the other.
+  logic [31:0] word_now;
+  logic [31:0] word_before;
+  logic [5:0]  word_index;
+  logic        step_sym;
+  logic        step_other;
+
+  logic [15:0] sym_now;
+  logic [15:0] sym_before;
+  logic [15:0] other_now;
+  logic [15:0] other_before;
+
+  assign sym_now      = phase ? word_now[15:0]    : word_now[31:16];
+  assign sym_before   = phase ? word_before[15:0] : word_before[31:16];
+  assign other_now    = phase ? word_now[31:16]   : word_now[15:0];
+  assign other_before = phase ? word_before[31:16] : word_before[15:0];
+
+  // DIFFERENTIAL PRODUCT
+  logic signed [7:0]  a_i;
+  logic signed [7:0]  a_q;
+  logic signed [7:0]  b_i;
+  logic signed [7:0]  b_q;
+  logic signed [15:0] prod_ii;
+  logic signed [15:0] prod_qq;
+  logic signed [15:0] prod_qi;
+  logic signed [15:0] prod_iq;
+  logic signed [16:0] prod_i;
+  logic signed [16:0] prod_q;
+
+  always_comb begin
+    if (step_sym) begin
+      a_i = sym_now[15:8];
+      a_q = sym_now[7:0];
+      b_i = sym_before[15:8];
+      b_q = sym_before[7:0];
+    end else begin
+      a_i = other_now[15:8];
+      a_q = other_now[7:0];
+      b_i = other_before[15:8];
+      b_q = other_before[7:0];
+    end
+  end
+
+  assign prod_ii = a_i * b_i;
+  assign prod_qq = a_q * b_q;
+  assign prod_qi = a_q * b_i;
+  assign prod_iq = a_i * b_q;
+  assign prod_i  = 17'(prod_ii) + 17'(prod_qq);
+  assign prod_q  = 17'(prod_qi) - 17'(prod_iq);
+
+  // ROTATION OF THE SYMBOL BY ITS KNOWN PHASE
+  logic [2:0]        m_last;
+  logic [2:0]        m_now;
+  logic [5:0]        sym_k;       // unique-word symbol number of the current word
+  logic              sym_k_valid;
+  logic signed [9:0] rot_i;
+  logic signed [9:0] rot_q;
+
+  assign sym_k       = word_index - 6'd1 + {5'd0, phase};
+  assign sym_k_valid = (phase | (word_index != 6'd0)) & (sym_k < 6'd32);
+
+  logic [1:0]        u_k;
+  logic signed [9:0] sym_i;
+  logic signed [9:0] sym_q;
+  logic signed [9:0] quarter_i;
+  logic signed [9:0] quarter_q;
+
+  assign u_k   = dibit(cfg_uw_pattern, sym_k);
+  assign sym_i = 10'(signed'(sym_now[15:8]));
+  assign sym_q = 10'(signed'(sym_now[7:0]));
+
+  always_comb begin
+    if (sym_k == 6'd0) begin
+      m_now = 3'd1;
+    end else begin
+      case (u_k)
+        2'b00:   m_now = m_last + 3'd1;
+        2'b01:   m_now = m_last + 3'd3;
+        2'b11:   m_now = m_last + 3'd5;
+        default: m_now = m_last + 3'd7;
+      endcase
+    end
+  end
+
+  // multiply by (-j) once for each pair of eighth turns, then by (1 - j) for an odd one
+  always_comb begin
+    case (m_now[2:1])
+      2'd1: begin
+        quarter_i = sym_q;
+        quarter_q = -sym_i;
+      end
+      2'd2: begin
+        quarter_i = -sym_i;
+        quarter_q = -sym_q;
+      end
+      2'd3: begin
+        quarter_i = -sym_q;
+        quarter_q = sym_i;
+      end
+      default: begin
+        quarter_i = sym_i;
+        quarter_q = sym_q;
+      end
+    endcase
+    if (m_now[0]) begin
+      rot_i = quarter_i + quarter_q;
+      rot_q = quarter_q - quarter_i;
+    end else begin
+      rot_i = quarter_i;
+      rot_q = quarter_q;
+    end
+  end
+
+  // PRODUCT PIPELINE
+  logic               m1_valid;
+  logic               m1_sym;
+  logic [5:0]         m1_index;
+  logic [5:0]         m1_k;
+  logic               m1_k_valid;
+  logic signed [16:0] m1_i;
+  logic signed [16:0] m1_q;
+  logic signed [9:0]  m1_rot_i;
+  logic signed [9:0]  m1_rot_q;
+
+  logic               m2_valid;
+  logic               m2_sym;
+  logic [5:0]         m2_index;
+  logic [5:0]         m2_k;
+  logic signed [17:0] m2_sum;    // DI + DQ
+  logic signed [17:0] m2_diff;   // DI - DQ
+
+  // ACCUMULATORS
+  logic signed [21:0] rp_i;
+  logic signed [21:0] rp_q;
+  logic signed [21:0] re_i;
+  logic signed [21:0] re_q;
+  logic signed [21:0] rl_i;
+  logic signed [21:0] rl_q;
+  logic signed [14:0] p_i;
+  logic signed [14:0] p_q;
+
+  // Multiplying by conj(U) picks plus or minus the sum or the difference per part.
+  function automatic logic signed [21:0] turn_i(input logic [1:0] u,
+                                                input logic signed [17:0] sum,
+                                                input logic signed [17:0] diff);
+    case (u)
+      2'b00:   return 22'(sum);
+      2'b01:   return -22'(diff);
+      2'b11:   return -22'(sum);
+      default: return 22'(diff);
+    endcase
+  endfunction
+
+  function automatic logic signed [21:0] turn_q(input logic [1:0] u,
+                                                input logic signed [17:0] sum,
+                                                input logic signed [17:0] diff);
+    case (u)
+      2'b00:   return -22'(diff);
+      2'b01:   return -22'(sum);
+      2'b11:   return 22'(diff);
+      default: return 22'(sum);
+    endcase
+  endfunction
+
+  logic [1:0] u_sym;
+  logic [1:0] u_early;
+  logic [1:0] u_late;
+  logic       use_sym;
+  logic       use_early;
+  logic       use_late;
+
+  assign u_sym     = dibit(cfg_uw_pattern, m2_k);
+  assign u_early   = dibit(cfg_uw_pattern, m2_index);
+  assign u_late    = dibit(cfg_uw_pattern, m2_index - 6'd1);
+  assign use_sym   = m2_valid & m2_sym & (m2_k >= 6'd1) & (m2_k <= 6'd31);
+  assign use_early = m2_valid & !m2_sym & (m2_index >= 6'd1) & (m2_index <= 6'd31);
+  assign use_late  = m2_valid & !m2_sym & (m2_index >= 6'd2);
+
+  // CORDIC
+  logic [1:0]         run;          // 0 early, 1 late, 2 symbol correlation, 3 phase sum
+  logic [3:0]         step;         // 0 loads, 1 to 14 rotate
+  logic signed [23:0] cx;
+  logic signed [23:0] cy;
+  logic [15:0]        angle;
+  logic signed [21:0] in_x;
+  logic signed [21:0] in_y;
+  logic [3:0]         shift;
+  logic signed [23:0] x_shifted;
+  logic signed [23:0] y_shifted;
+  logic [13:0]        atan_step;
+
+  logic [23:0]        mag_early;
+  logic [23:0]        mag_late;
+  logic [23:0]        mag_sym;
+  logic [15:0]        freq;
+
+  always_comb begin
+    case (run)
+      2'd0: begin
+        in_x = re_i >>> 4;
+        in_y = re_q >>> 4;
+      end
+      2'd1: begin
+        in_x = rl_i >>> 4;
+        in_y = rl_q >>> 4;
+      end
+      2'd2: begin
+        in_x = rp_i >>> 4;
+        in_y = rp_q >>> 4;
+      end
+      default: begin
+        in_x = 22'(p_i);
+        in_y = 22'(p_q);
+      end
+    endcase
+  end
+
+  assign shift     = step - 4'd1;
+  assign x_shifted = cx >>> shift;
+  assign y_shifted = cy >>> shift;
+
+  always_comb begin
+    case (shift)
+      4'd0:    atan_step = 14'd8192;
+      4'd1:    atan_step = 14'd4836;
+      4'd2:    atan_step = 14'd2555;
+      4'd3:    atan_step = 14'd1297;
+      4'd4:    atan_step = 14'd651;
+      4'd5:    atan_step = 14'd326;
+      4'd6:    atan_step = 14'd163;
+      4'd7:    atan_step = 14'd81;
+      4'd8:    atan_step = 14'd41;
+      4'd9:    atan_step = 14'd20;
+      4'd10:   atan_step = 14'd10;
+      4'd11:   atan_step = 14'd5;
+      4'd12:   atan_step = 14'd3;
+      default: atan_step = 14'd1;
+    endcase
+  end
+
+  // TIMING DIVISION
+  logic               div_active;
+  logic [2:0]         div_count;
+  logic [24:0]        div_rem;
+  logic [23:0]        div_den;
+  logic [6:0]         div_quot;
+  logic               div_neg;
+  logic               div_zero;
+  logic signed [24:0] num;
+  logic signed [24:0] den;
+  logic [24:0]        num_abs;
+  logic [23:0]        mag_min;
+  logic [24:0]        rem_twice;
+  logic signed [7:0]  timing;
+
+  assign mag_min   = (mag_early < mag_late) ? mag_early : mag_late;
+  assign num       = $signed({1'b0, mag_late}) - $signed({1'b0, mag_early});
+  assign den       = $signed({1'b0, mag_sym}) - $signed({1'b0, mag_min});
+  assign num_abs   = num[24] ? 25'(-num) : 25'(num);
+  assign rem_twice = {div_rem[23:0], 1'b0};
+
+  always_comb begin
+    if (div_zero) begin
+      timing = 8'sd0;
+    end else if (div_neg) begin
+      timing = -8'(signed'({1'b0, div_quot}));
+    end else begin
+      timing = 8'(signed'({1'b0, div_quot}));
+    end
+  end
+
+  // SEED
+  logic signed [21:0] freq_35;
+  logic [15:0]        phase_seed;
+  logic signed [9:0]  mu_seed;
+
+  assign freq_35    = (22'(signed'(freq)) <<< 5) + (22'(signed'(freq)) <<< 1) + 22'(signed'(freq));
+  assign phase_seed = angle - freq_35[16:1] - 16'd16384;
+  assign mu_seed    = {1'b0, phase, 8'd0} + 10'(timing);
+
+  // CLOCK ENABLE
+  assign gate_en = dp_clear | est_start | est_busy | est_done;
+
+  // SEQUENCE
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= STATE_IDLE;
+      phase        <= 1'b0;
+      base         <= '0;
+      req_count    <= '0;
+      recv_count   <= '0;
+      req_rest     <= 1'b0;
+      drain        <= '0;
+      est_done     <= 1'b0;
+      seed_req     <= 1'b0;
+      seed_carrier <= '0;
+      seed_st0     <= '0;
+      seed_st1     <= '0;
+    end else if (dp_clear) begin
+      state    <= STATE_IDLE;
+      est_done <= 1'b0;
+      seed_req <= 1'b0;
+    end else begin
+      est_done <= 1'b0;
+      req_rest <= er_req & er_grant;
+      case (state)
+        STATE_IDLE: begin
+          if (est_start) begin
+            state        <= STATE_READ;
+            phase        <= est_phase;
+            base         <= est_base;
+            seed_carrier <= est_carrier;
+            req_count    <= '0;
+            recv_count   <= '0;
+            drain        <= '0;
+          end
+        end
+        STATE_READ: begin
+          if (er_req & er_grant) begin
+            req_count <= req_count + 6'd1;
+          end
+          if (er_valid) begin
+            recv_count <= recv_count + 6'd1;
+          end
+          // the last word's products need four more cycles to reach the sums
+          if (recv_count == 6'(WORDS)) begin
+            drain <= drain + 3'd1;
+            if (drain == 3'd3) begin
+              state <= STATE_CORDIC;
+            end
+          end
+        end
+        STATE_CORDIC: begin
+          if ((run == 2'd3) & (step == 4'd14)) begin
+            state <= STATE_SEED;
+          end
+        end
+        STATE_SEED: begin
+          state    <= STATE_WRITE;
+          seed_req <= 1'b1;
+          seed_st0 <= {phase_seed, freq, mu_seed, 22'd0};
+          seed_st1 <= '0;
+        end
+        default: begin
+          if (seed_ack) begin
+            state    <= STATE_IDLE;
+            seed_req <= 1'b0;
+            est_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // WORD INTAKE AND PRODUCTS
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_now    <= '0;
+      word_before <= '0;
+      word_index  <= '0;
+      step_sym    <= 1'b0;
+      step_other  <= 1'b0;
+      m_last      <= '0;
+      m1_valid    <= 1'b0;
+      m1_sym      <= 1'b0;
+      m1_index    <= '0;
+      m1_k        <= '0;
+      m1_k_valid  <= 1'b0;
+      m1_i        <= '0;
+      m1_q        <= '0;
+      m1_rot_i    <= '0;
+      m1_rot_q    <= '0;
+      m2_valid    <= 1'b0;
+      m2_sym      <= 1'b0;
+      m2_index    <= '0;
+      m2_k        <= '0;
+      m2_sum      <= '0;
+      m2_diff     <= '0;
+    end else if (dp_clear) begin
+      step_sym   <= 1'b0;
+      step_other <= 1'b0;
+      m1_valid   <= 1'b0;
+      m2_valid   <= 1'b0;
+    end else begin
+      if (er_valid) begin
+        word_before <= word_now;
+        word_now    <= er_data;
+        word_index  <= recv_count;
+      end
+      step_sym   <= er_valid;
+      step_other <= step_sym;
+
+      if (step_sym & sym_k_valid) begin
+        m_last <= m_now;
+      end
+
+      m1_valid   <= (step_sym | step_other) & (word_index != 6'd0);
+      m1_sym     <= step_sym;
+      m1_index   <= word_index;
+      m1_k       <= sym_k;
+      m1_k_valid <= step_sym & sym_k_valid;
+      m1_i       <= prod_i;
+      m1_q       <= prod_q;
+      m1_rot_i   <= rot_i;
+      m1_rot_q   <= rot_q;
+
+      m2_valid <= m1_valid;
+      m2_sym   <= m1_sym;
+      m2_index <= m1_index;
+      m2_k     <= m1_k;
+      m2_sum   <= 18'(m1_i) + 18'(m1_q);
+      m2_diff  <= 18'(m1_i) - 18'(m1_q);
+    end
+  end
+
+  // SUMS
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rp_i <= '0;
+      rp_q <= '0;
+      re_i <= '0;
+      re_q <= '0;
+      rl_i <= '0;
+      rl_q <= '0;
+      p_i  <= '0;
+      p_q  <= '0;
+    end else if (est_start) begin
+      rp_i <= '0;
+      rp_q <= '0;
+      re_i <= '0;
+      re_q <= '0;
+      rl_i <= '0;
+      rl_q <= '0;
+      p_i  <= '0;
+      p_q  <= '0;
+    end else begin
+      if (m1_k_valid) begin
+        p_i <= p_i + 15'(m1_rot_i);
+        p_q <= p_q + 15'(m1_rot_q);
+      end
+      if (use_sym) begin
+        rp_i <= rp_i + turn_i(u_sym, m2_sum, m2_diff);
+        rp_q <= rp_q + turn_q(u_sym, m2_sum, m2_diff);
+      end
+      if (use_early) begin
+        re_i <= re_i + turn_i(u_early, m2_sum, m2_diff);
+        re_q <= re_q + turn_q(u_early, m2_sum, m2_diff);
+      end
+      if (use_late) begin
+        rl_i <= rl_i + turn_i(u_late, m2_sum, m2_diff);
+        rl_q <= rl_q + turn_q(u_late, m2_sum, m2_diff);
+      end
+    end
+  end
+
+  // VECTORING
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      run       <= '0;
+      step      <= '0;
+      cx        <= '0;
+      cy        <= '0;
+      angle     <= '0;
+      mag_early <= '0;
+      mag_late  <= '0;
+      mag_sym   <= '0;
+      freq      <= '0;
+    end else if (state != STATE_CORDIC) begin
+      run  <= '0;
+      step <= '0;
+    end else begin
+      if (step == 4'd0) begin
+        if (in_x < 0) begin
+          cx    <= -24'(in_x);
+          cy    <= -24'(in_y);
+          angle <= 16'd32768;
+        end else begin
+          cx    <= 24'(in_x);
+          cy    <= 24'(in_y);
+          angle <= 16'd0;
+        end
+      end else if (cy >= 0) begin
+        cx    <= cx + y_shifted;
+        cy    <= cy - x_shifted;
+        angle <= angle + 16'(atan_step);
+      end else begin
+        cx    <= cx - y_shifted;
+        cy    <= cy + x_shifted;
+        angle <= angle - 16'(atan_step);
+      end
+
+      if (step == 4'd14) begin
+        step <= '0;
+        if (run != 2'd3) begin
+          run <= run + 2'd1;
+        end
+      end else begin
+        step <= step + 4'd1;
+      end
+
+      // results of the previous run, taken while the next one loads
+      if ((step == 4'd0) & (run == 2'd1)) begin
+        mag_early <= cx;
+      end
+      if ((step == 4'd0) & (run == 2'd2)) begin
+        mag_late <= cx;
+      end
+      if ((step == 4'd0) & (run == 2'd3)) begin
+        mag_sym <= cx;
+        freq    <= angle;
+      end
+    end
+  end
+
+  // DIVISION
+  // Runs while the phase sum is vectored and ends before it. A quotient of 128 or more
+  // saturates to 127.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_active <= 1'b0;
+      div_count  <= '0;
+      div_rem    <= '0;
+      div_den    <= '0;
+      div_quot   <= '0;
+      div_neg    <= 1'b0;
+      div_zero   <= 1'b0;
+    end else if (state != STATE_CORDIC) begin
+      div_active <= 1'b0;
+    end else if ((run == 2'd3) & (step == 4'd1)) begin
+      div_active <= 1'b1;
+      div_count  <= '0;
+      div_rem    <= num_abs;
+      div_den    <= den[23:0];
+      div_neg    <= num[24];
+      div_zero   <= den <= 0;
+      div_quot   <= '0;
+    end else if (div_active) begin
+      if (div_count == 3'd0) begin
+        if (div_rem >= {1'b0, div_den}) begin
+          div_quot   <= 7'd127;
+          div_active <= 1'b0;
+        end
+        div_count <= div_count + 3'd1;
+      end else begin
+        if (rem_twice >= {1'b0, div_den}) begin
+          div_rem  <= rem_twice - {1'b0, div_den};
+          div_quot <= {div_quot[5:0], 1'b1};
+        end else begin
+          div_rem  <= rem_twice;
+          div_quot <= {div_quot[5:0], 1'b0};
+        end
+        if (div_count == 3'd7) begin
+          div_active <= 1'b0;
+        end else begin
+          div_count <= div_count + 3'd1;
+        end
+      end
+    end
+  end
+
+endmodule
