@@ -1,0 +1,74 @@
+# CLOCKS
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name smp_clk -period 20.0 [get_ports smp_clk]
+create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
+
+# The divider is defined on the buffer after its toggle flop, because a generated clock on
+# the flop's own output stops the tree builder.
+create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 \
+  [get_pins u_core/u_clkrst/u_half_buf/X]
+
+# The forwarded clock is the data of the soft-bit port, so it is timed at its own pin.
+create_generated_clock -name sb_clk -source [get_pins u_core/u_clkrst/u_half_buf/X] \
+  -master_clock clk_half -divide_by 1 [get_ports sb_clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Functional mode holds the scan controls low, which selects the functional clocks in
+# every clock mux and leaves the asynchronous resets to rst_n.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# SAMPLE PORT
+# Each half of a sample is valid from 2.5 ns before to 2.0 ns after its edge at the pins,
+# so it settles 7.5 ns after the other edge and changes no sooner than 2.0 ns after it.
+set sample_inputs [get_ports {smp_data[*] smp_valid}]
+set_input_delay -clock smp_clk -max 7.5 $sample_inputs
+set_input_delay -clock smp_clk -min 2.0 $sample_inputs
+set_input_delay -clock smp_clk -clock_fall -max 7.5 -add_delay $sample_inputs
+set_input_delay -clock smp_clk -clock_fall -min 2.0 -add_delay $sample_inputs
+
+# SOFT-BIT PORT
+# The receiver samples on the falling edge of sb_clk and needs 2.0 ns on either side.
+set softbit_outputs [get_ports {sb_data[*] sb_valid}]
+set_output_delay -clock sb_clk -clock_fall -max 2.0 $softbit_outputs
+set_output_delay -clock sb_clk -clock_fall -min -2.0 $softbit_outputs
+
+# SPI PORT
+set_input_delay -clock spi_sck -max 90.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -min 10.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min -5.0 [get_ports spi_miso]
+
+# ASYNCHRONOUS PORTS
+# rst_n asserts in every domain without a clock, and irq is a level that the host reads
+# in its own time. Both keep an upper bound instead of a budget against a clock.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 8.333 -ignore_clock_latency -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]
+
+# CROSSINGS
+# The sample FIFO's Gray pointers and words, and the SPI frame handshake, cross between
+# unrelated clocks through synchronizers. Each crossing is bounded by one core period so
+# that the pointer bits stay within one destination cycle of each other.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk_core]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks smp_clk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks smp_clk]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sck]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]

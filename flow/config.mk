@@ -1,0 +1,58 @@
+BRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BRX_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = brx_chip
+export PLATFORM = ihp-sg13g2
+export BRX_FLOW_TCL = $(BRX_ROOT)/flow/tcl
+export BRX_FLOOR_SETTINGS ?= $(BRX_ROOT)/flow/floorplan.cfg
+
+# SOURCES
+BRX_MODULES = brx_chip brx_core brx_clk_rst smp_rx dly_line uw_det uw_est sched nco_rot \
+  farrow eq_lms loops demap sb_tx spi_regs brx_sram_2p_512x32 brx_sram_2p_256x32 \
+  brx_sram_2p_256x16 brx_sram_1p_64x64 brx_clk_gate brx_sync brx_rst_sync brx_clk_mux
+BRX_RTL = $(foreach module,$(BRX_MODULES),$(BRX_ROOT)/rtl/$(module).sv)
+ifeq ($(words $(wildcard $(BRX_RTL))),$(words $(BRX_RTL)))
+  export VERILOG_FILES = $(wildcard $(BRX_ROOT)/rtl/brx_pkg.sv) \
+    $(filter-out %/brx_pkg.sv,$(wildcard $(BRX_ROOT)/rtl/*.sv))
+else
+  # The RTL is incomplete: a stand-in with the same ports, pads and macros is built instead.
+  export VERILOG_FILES = $(wildcard $(BRX_ROOT)/build/flow/stub/*.sv) \
+    $(foreach module,brx_clk_gate brx_sync brx_rst_sync brx_clk_mux,$(BRX_ROOT)/rtl/$(module).sv)
+endif
+export VERILOG_INCLUDE_DIRS = $(BRX_ROOT)/rtl $(wildcard $(BRX_ROOT)/rtl/gen)
+export SDC_FILE = $(BRX_ROOT)/constraints/brx_chip_func.sdc
+
+# MACROS
+BRX_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+  RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(BRX_MACROS),$(BRX_SRAM)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(BRX_MACROS),$(BRX_SRAM)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(BRX_MACROS),$(BRX_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(BRX_MACROS),$(BRX_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(BRX_MACROS),$(BRX_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIER_SEPARATOR = /
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# FLOORPLAN
+# The die and core follow from the synthesized area in the floorplan's first hook.
+export FOOTPRINT_TCL = $(BRX_FLOW_TCL)/pads.tcl
+export PRE_FLOORPLAN_TCL = $(BRX_FLOW_TCL)/floorplan.tcl
+export MAKE_TRACKS = $(BRX_FLOW_TCL)/tracks.tcl
+export FASTROUTE_TCL = $(BRX_FLOW_TCL)/route.tcl
+export REMOVE_ABC_BUFFERS = 1
+export DONT_BUFFER_PORTS = 1
+export MACRO_PLACEMENT_TCL = $(BRX_FLOW_TCL)/macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export PDN_TCL = $(BRX_FLOW_TCL)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+# improve_placement stops with "bad optional access" on the rows that the halos cut, so
+# detailed placement ends with the legalizer and mirroring.
+export ENABLE_DPO = 0

@@ -1,0 +1,51 @@
+BRX_FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BRX_WORK = $(BRX_FLOW_ROOT)/build/flow
+BRX_RESULTS = $(BRX_WORK)/results/ihp-sg13g2/brx_chip/base
+NUM_CORES ?= 2
+
+BRX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BRX_FLOW_ROOT)/flow/config.mk WORK_HOME=$(BRX_WORK) NUM_CORES=$(NUM_CORES)
+
+# STAGES
+# ORFS rebuilds a stage when its database or scripts are newer than its result, so each
+# target restarts from the first stage that changed.
+.PHONY: synth floorplan gpl place
+synth:
+	$(BRX_ORFS) synth
+
+floorplan:
+	$(BRX_ORFS) floorplan
+
+gpl:
+	$(BRX_ORFS) $(BRX_RESULTS)/3_3_place_gp.odb
+
+place:
+	$(BRX_ORFS) place
+
+# FLOORPLAN CHECK
+# The placed database is held to the settings that built it: utilization, halos, macro
+# orientation and pin edges, pad sides, routing layers and, once stitched, scan chains.
+CHECK_FLOORPLAN_ODB ?= $(BRX_RESULTS)/3_3_place_gp.odb
+CHECK_FLOORPLAN_SETTINGS ?= $(BRX_FLOW_ROOT)/flow/floorplan.cfg
+BRX_CHECK_FLOORPLAN = openroad -python -no_splash -exit $(BRX_FLOW_ROOT)/scripts/check_floorplan.py \
+  --floorplan $(BRX_RESULTS)/2_floorplan.odb --placed $(CHECK_FLOORPLAN_ODB)
+BRX_NEGATIVE = $(BRX_WORK)/check_floorplan_negative
+
+.PHONY: check-floorplan check-floorplan-negative
+check-floorplan:
+	set -e; set -- $$($(BRX_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | awk '{print $$2}'); \
+	$(BRX_CHECK_FLOORPLAN) --settings $(CHECK_FLOORPLAN_SETTINGS) --min-layer $$1 --max-layer $$2
+
+# u_st1 is planned upright the other way round, with its pins facing west, so the placed
+# database must fail on its orientation and its pin edge.
+check-floorplan-negative:
+	@mkdir -p $(BRX_NEGATIVE)
+	@sed 's/^macro u_st1 \(.*\) R90 *E /macro u_st1 \1 R270   W /' $(CHECK_FLOORPLAN_SETTINGS) > $(BRX_NEGATIVE)/floorplan.cfg
+	@if cmp -s $(CHECK_FLOORPLAN_SETTINGS) $(BRX_NEGATIVE)/floorplan.cfg; then \
+	  echo "check-floorplan-negative: FAIL: u_st1 was not changed in the settings"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk check-floorplan \
+	    CHECK_FLOORPLAN_SETTINGS=$(BRX_NEGATIVE)/floorplan.cfg > $(BRX_NEGATIVE)/check.log 2>&1; then \
+	  echo "check-floorplan-negative: FAIL: the check passed with u_st1 turned round"; exit 1; fi
+	@grep -q '^FAIL  u_st1 orientation' $(BRX_NEGATIVE)/check.log && grep -q '^FAIL  u_st1 pin edge' $(BRX_NEGATIVE)/check.log || \
+	  { cat $(BRX_NEGATIVE)/check.log; echo "check-floorplan-negative: FAIL: the check failed for another reason"; exit 1; }
+	@echo "check-floorplan-negative: PASS (u_st1 turned round fails on orientation and pin edge)"

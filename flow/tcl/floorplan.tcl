@@ -1,0 +1,91 @@
+source $::env(BRX_FLOW_TCL)/setup.tcl
+
+# NETLIST CLEAN-UP
+# The clock divider's buffer carries the clk_half definition, so it must survive every
+# buffer removal in the flow.
+foreach inst [brx_find_cell "*u_clkrst/u_half_buf"] {
+  $inst setDoNotTouch 1
+}
+remove_buffers
+source $::env(BRX_FLOW_TCL)/scan.tcl
+
+# CELL AREA
+# Tie cells are counted as they will be after the flow gives every tied pin its own.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" } {
+    continue
+  }
+  set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  if { [lsearch -exact $tie_masters [$master getName]] >= 0 } {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set loads [expr { [llength [[$iterm getNet] getITerms]] - 1 }]
+      }
+    }
+    set area [expr { $area * max(1, $loads) }]
+  }
+  set cell_area [expr { $cell_area + $area }]
+}
+
+# CORE SIZE
+# The square core gives the target utilization over the area that the macros and their
+# halos leave, and is never smaller than the macro plan needs.
+lassign [brx_setting utilization] utilization
+set margin [brx_setting core_margin]
+set pad_depth [expr { $::env(IO_LENGTH) + $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) }]
+set macro_area 0.0
+foreach entry $::brx_macros {
+  lassign [brx_master_size [lindex $entry 1]] width height
+  set macro_area [expr { $macro_area + $width * $height }]
+}
+set side [expr { sqrt($cell_area / $utilization + 1.5 * $macro_area) }]
+for { set step 0 } { $step < 20 } { incr step } {
+  set plan [brx_macro_plan 0.0 0.0 $side $side]
+  set free [expr { $side * $side - [brx_blocked_area $plan 0.0 0.0 $side $side] }]
+  set side [expr { sqrt($side * $side + $cell_area / $utilization - $free) }]
+}
+set fit_width [expr { 2 * [lindex [brx_master_size [lindex [lindex $::brx_macros 0] 1]] 0] \
+  + [brx_setting corridor] + 2 * [brx_setting halo] }]
+if { $side < $fit_width } {
+  utl::warn FLW 902 [format "Core side %.1f um is below the macro plan's %.1f um." $side $fit_width]
+  set side $fit_width
+}
+
+# Rows and sites put the core's corners on a 0.48 um by 3.78 um grid, so the core is
+# square to within one row and the die is square.
+set site_width 0.48
+set row_height 3.78
+set core_width [expr { round($side / $site_width) * $site_width }]
+set core_height [expr { round($side / $row_height) * $row_height }]
+set offset [expr { $pad_depth + $margin }]
+set offset_x [expr { ceil($offset / $site_width) * $site_width }]
+set offset_y [expr { ceil($offset / $row_height) * $row_height }]
+set die [expr { ceil(max(2 * $offset_x + $core_width, 2 * $offset_y + $core_height)) }]
+
+# The plan must fit: every macro inside the core and clear of the pin edges facing it.
+set plan [brx_macro_plan 0.0 0.0 $core_width $core_height]
+dict for {name place} $plan {
+  lassign $place x y orient width height
+  if { $x < 0 || $y < 0 || $x + $width > $core_width || $y + $height > $core_height } {
+    utl::error FLW 903 "Macro $name does not fit in the core."
+  }
+}
+set eqd [dict get $plan u_eqd]
+set dl3 [dict get $plan u_dl3]
+if { [lindex $eqd 1] + [lindex $eqd 4] + [brx_setting pin_clearance] > [lindex $dl3 1] } {
+  utl::error FLW 904 "u_eqd sits within the pin clearance of u_dl3."
+}
+
+set ::env(CORE_AREA) [list $offset_x $offset_y \
+  [expr { $offset_x + $core_width }] [expr { $offset_y + $core_height }]]
+set ::env(DIE_AREA) [list 0 0 $die $die]
+set free [expr { $core_width * $core_height \
+  - [brx_blocked_area $plan 0.0 0.0 $core_width $core_height] }]
+utl::report [format "Cell area after scan replacement %.0f um2, macros %.0f um2" $cell_area $macro_area]
+utl::report [format "Core %.2f x %.2f um, die %.0f um, utilization %.4f" \
+  $core_width $core_height $die [expr { $cell_area / $free }]]

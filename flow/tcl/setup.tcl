@@ -1,0 +1,190 @@
+# SETTINGS
+# ORFS sources the hooks inside procedures, so shared state lives in the global namespace.
+proc brx_read_settings { } {
+  set path $::env(BRX_FLOOR_SETTINGS)
+  set ::brx_macros {}
+  set ::brx_pads {}
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if { $line == "" || [string index $line 0] == "#" } {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set key [lindex $words 0]
+    switch -- $key {
+      macro {
+        lappend ::brx_macros [lrange $words 1 end]
+      }
+      pads {
+        dict set ::brx_pads [lindex $words 1] [lrange $words 2 end]
+      }
+      default {
+        set ::brx_setting($key) [lrange $words 1 end]
+      }
+    }
+  }
+  close $channel
+}
+
+proc brx_setting { key { index 0 } } {
+  return [lindex $::brx_setting($key) $index]
+}
+
+brx_read_settings
+
+# QUERIES
+# Flat names keep the hierarchy as escaped dividers (u_core\/u_dly\/...).
+proc brx_name { inst } {
+  return [string map {\\/ /} [$inst getName]]
+}
+
+# Macros sit inside wrappers inside units, so they are found by master and by the
+# wrapper's instance name, wherever the hierarchy puts them.
+proc brx_find_macro { name master } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] != $master } {
+      continue
+    }
+    if { [string match "*/$name/*" [brx_name $inst]] || [string match "*/$name" [brx_name $inst]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 901 "Expected one $master named $name, found [llength $found]."
+  }
+  return [lindex $found 0]
+}
+
+proc brx_find_cell { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [brx_name $inst]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc brx_master_size { master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr { double([$master getWidth]) / $dbu }] [expr { double([$master getHeight]) / $dbu }]]
+}
+
+# MACRO PLAN
+# Returns name {x y orient width height} for every macro, as placed in a core box (um).
+proc brx_macro_plan { lx ly ux uy } {
+  set halo [brx_setting halo]
+  set clearance [expr { [brx_setting pin_clearance] + 10.0 }]
+  set corridor [brx_setting corridor]
+  set back [brx_setting back_to_back]
+  set east_channel [brx_setting east_channel]
+  set equalizer_zone [brx_setting equalizer_zone]
+  set cx [expr { ($lx + $ux) / 2.0 }]
+  set cy [expr { ($ly + $uy) / 2.0 }]
+
+  foreach entry $::brx_macros {
+    lassign $entry name master orient
+    lassign [brx_master_size $master] width height
+    if { $orient == "R90" || $orient == "R270" } {
+      set size($name) [list $height $width]
+    } else {
+      set size($name) [list $width $height]
+    }
+    set orientation($name) $orient
+  }
+
+  # Delay line: two pairs on the south and north edges, around the clock corridor
+  lassign $size(u_dl0) dl_width dl_height
+  set x(u_dl0) [expr { $cx - $corridor / 2.0 - $dl_width }]
+  set x(u_dl1) [expr { $cx + $corridor / 2.0 }]
+  set x(u_dl2) $x(u_dl0)
+  set x(u_dl3) $x(u_dl1)
+  set y(u_dl0) $ly
+  set y(u_dl1) $ly
+  set y(u_dl2) [expr { $uy - $dl_height }]
+  set y(u_dl3) $y(u_dl2)
+
+  # Detector state: upright pair in the middle of the west half
+  lassign $size(u_st2) st_width st_height
+  set west_centre [expr { ($lx + $cx) / 2.0 }]
+  set x(u_st2) [expr { $west_centre - $back / 2.0 - $st_width }]
+  set x(u_st3) [expr { $west_centre + $back / 2.0 }]
+  set y(u_st2) [expr { $cy - $st_height / 2.0 }]
+  set y(u_st3) $y(u_st2)
+
+  # Equalizer taps: upright, leaving a channel for the soft-bit port at the east edge
+  lassign $size(u_tap) tap_width tap_height
+  set x(u_tap) [expr { $ux - $east_channel - $tap_width }]
+  set y(u_tap) [expr { $ly + $dl_height + $clearance }]
+
+  # Loop state: upright pair west of the equalizer zone, level with the taps
+  set x(u_st1) [expr { $x(u_tap) - $equalizer_zone - $st_width }]
+  set x(u_st0) [expr { $x(u_st1) - $back - $st_width }]
+  set y(u_st0) $y(u_tap)
+  set y(u_st1) $y(u_tap)
+
+  # Equalizer delay line: over the zone and the taps, its pin edge clear of the taps and
+  # its side above the loop state's pin edge
+  lassign $size(u_eqd) eqd_width eqd_height
+  set x(u_eqd) [expr { $x(u_st1) + $st_width + $back }]
+  set y(u_eqd) [expr { max($y(u_tap) + $tap_height + $clearance, $y(u_st1) + $st_height + $back) }]
+
+  set plan {}
+  foreach entry $::brx_macros {
+    set name [lindex $entry 0]
+    lassign $size($name) width height
+    dict set plan $name [list $x($name) $y($name) $orientation($name) $width $height]
+  }
+  return $plan
+}
+
+# Area of the union of rectangles {x1 y1 x2 y2}, by strips between distinct x edges.
+proc brx_union_area { rects } {
+  set edges {}
+  foreach rect $rects {
+    lappend edges [lindex $rect 0] [lindex $rect 2]
+  }
+  set edges [lsort -real -unique $edges]
+  set area 0.0
+  for { set i 0 } { $i < [llength $edges] - 1 } { incr i } {
+    set left [lindex $edges $i]
+    set right [lindex $edges [expr { $i + 1 }]]
+    set spans {}
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if { $x1 <= $left && $x2 >= $right } {
+        lappend spans [list $y1 $y2]
+      }
+    }
+    set covered 0.0
+    set top -1e30
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span y1 y2
+      if { $y1 > $top } {
+        set covered [expr { $covered + $y2 - $y1 }]
+        set top $y2
+      } elseif { $y2 > $top } {
+        set covered [expr { $covered + $y2 - $top }]
+        set top $y2
+      }
+    }
+    set area [expr { $area + $covered * ($right - $left) }]
+  }
+  return $area
+}
+
+# Core area taken by the macros and their halos, clipped to the core.
+proc brx_blocked_area { plan lx ly ux uy } {
+  set halo [brx_setting halo]
+  set rects {}
+  dict for {name place} $plan {
+    lassign $place x y orient width height
+    lappend rects [list \
+      [expr { max($lx, $x - $halo) }] [expr { max($ly, $y - $halo) }] \
+      [expr { min($ux, $x + $width + $halo) }] [expr { min($uy, $y + $height + $halo) }]]
+  }
+  return [brx_union_area $rects]
+}
