@@ -82,15 +82,10 @@ module uw_est (
   logic        step_sym;
   logic        step_other;
 
-  logic [15:0] sym_now;
-  logic [15:0] sym_before;
-  logic [15:0] other_now;
-  logic [15:0] other_before;
-
-  assign sym_now      = phase ? word_now[15:0]    : word_now[31:16];
-  assign sym_before   = phase ? word_before[15:0] : word_before[31:16];
-  assign other_now    = phase ? word_now[31:16]   : word_now[15:0];
-  assign other_before = phase ? word_before[31:16] : word_before[15:0];
+  // The product's operands are registered, from the arriving word for the symbol stream
+  // and from the held words for the other stream in the cycle after.
+  logic [15:0] op_now;
+  logic [15:0] op_before;
 
   // DIFFERENTIAL PRODUCT
   logic signed [7:0]  a_i;
@@ -104,19 +99,10 @@ module uw_est (
   logic signed [16:0] prod_i;
   logic signed [16:0] prod_q;
 
-  always_comb begin
-    if (step_sym) begin
-      a_i = sym_now[15:8];
-      a_q = sym_now[7:0];
-      b_i = sym_before[15:8];
-      b_q = sym_before[7:0];
-    end else begin
-      a_i = other_now[15:8];
-      a_q = other_now[7:0];
-      b_i = other_before[15:8];
-      b_q = other_before[7:0];
-    end
-  end
+  assign a_i = op_now[15:8];
+  assign a_q = op_now[7:0];
+  assign b_i = op_before[15:8];
+  assign b_q = op_before[7:0];
 
   assign prod_ii = a_i * b_i;
   assign prod_qq = a_q * b_q;
@@ -143,8 +129,8 @@ module uw_est (
   logic signed [9:0] quarter_q;
 
   assign u_k   = dibit(cfg_uw_pattern, sym_k);
-  assign sym_i = 10'(signed'(sym_now[15:8]));
-  assign sym_q = 10'(signed'(sym_now[7:0]));
+  assign sym_i = 10'(signed'(op_now[15:8]));
+  assign sym_q = 10'(signed'(op_now[7:0]));
 
   always_comb begin
     if (sym_k == 6'd0) begin
@@ -323,17 +309,19 @@ module uw_est (
   logic [6:0]         div_quot;
   logic               div_neg;
   logic               div_zero;
+  logic [23:0]        mag_min;
   logic signed [24:0] num;
+  logic [23:0]        mag_low;
+  logic signed [24:0] num_q;
   logic signed [24:0] den;
   logic [24:0]        num_abs;
-  logic [23:0]        mag_min;
   logic [24:0]        rem_twice;
   logic signed [7:0]  timing;
 
   assign mag_min   = (mag_early < mag_late) ? mag_early : mag_late;
   assign num       = $signed({1'b0, mag_late}) - $signed({1'b0, mag_early});
-  assign den       = $signed({1'b0, mag_sym}) - $signed({1'b0, mag_min});
-  assign num_abs   = num[24] ? 25'(-num) : 25'(num);
+  assign den       = $signed({1'b0, mag_sym}) - $signed({1'b0, mag_low});
+  assign num_abs   = num_q[24] ? 25'(-num_q) : 25'(num_q);
   assign rem_twice = {div_rem[23:0], 1'b0};
 
   always_comb begin
@@ -435,6 +423,8 @@ module uw_est (
       word_now    <= '0;
       word_before <= '0;
       word_index  <= '0;
+      op_now      <= '0;
+      op_before   <= '0;
       step_sym    <= 1'b0;
       step_other  <= 1'b0;
       m_last      <= '0;
@@ -463,6 +453,13 @@ module uw_est (
         word_before <= word_now;
         word_now    <= er_data;
         word_index  <= recv_count;
+      end
+      if (er_valid) begin
+        op_now    <= phase ? er_data[15:0] : er_data[31:16];
+        op_before <= phase ? word_now[15:0] : word_now[31:16];
+      end else begin
+        op_now    <= phase ? word_now[31:16] : word_now[15:0];
+        op_before <= phase ? word_before[31:16] : word_before[15:0];
       end
       step_sym   <= er_valid;
       step_other <= step_sym;
@@ -594,6 +591,8 @@ module uw_est (
   // saturates to 127.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      mag_low    <= '0;
+      num_q      <= '0;
       div_active <= 1'b0;
       div_count  <= '0;
       div_rem    <= '0;
@@ -604,11 +603,14 @@ module uw_est (
     end else if (state != STATE_CORDIC) begin
       div_active <= 1'b0;
     end else if ((run == 2'd3) & (step == 4'd1)) begin
+      mag_low <= mag_min;
+      num_q   <= num;
+    end else if ((run == 2'd3) & (step == 4'd2)) begin
       div_active <= 1'b1;
       div_count  <= '0;
       div_rem    <= num_abs;
       div_den    <= den[23:0];
-      div_neg    <= num[24];
+      div_neg    <= num_q[24];
       div_zero   <= den <= 0;
       div_quot   <= '0;
     end else if (div_active) begin
