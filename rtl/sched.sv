@@ -86,24 +86,23 @@ module sched (
   end
 
   // PER-CARRIER STATE
-  logic        armed      [32];
-  logic        det_active [32];
-  logic [4:0]  det_count  [32];   // even arrivals since the detection
-  logic        det_ph     [32];
-  logic [5:0]  base_word  [32];
-  logic        est_req    [32];
-  logic        est_ok     [32];
-  logic [11:0] len_left   [32];   // burst length while a detection waits, then pairs left
-  logic [6:0]  tail_left  [32];
-  logic [1:0]  rd_mode    [32];
-  logic [1:0]  rd_step    [32];
-  logic [7:0]  rd_index   [32];
-  logic        late       [32];
-  logic        cut        [32];
-  logic        kill       [32];
-  logic        busy       [32];
-
+  logic        armed       [32];
   logic        rearm_ready [32];   // the next even arrival re-arms the carrier
+  logic        det_active  [32];
+  logic [4:0]  det_count   [32];   // even arrivals since the detection
+  logic        det_ph      [32];
+  logic [5:0]  base_word   [32];
+  logic        est_req     [32];
+  logic        est_ok      [32];
+  logic [11:0] len_left    [32];   // burst length while a detection waits, then pairs left
+  logic [6:0]  tail_left   [32];
+  logic [1:0]  rd_mode     [32];
+  logic [1:0]  rd_step     [32];
+  logic [7:0]  rd_index    [32];
+  logic        late        [32];
+  logic        cut         [32];
+  logic        kill        [32];
+  logic        busy        [32];
 
   // ARRIVAL
   logic        cur_det_active;
@@ -140,6 +139,12 @@ module sched (
   logic [1:0]  new_step;
   logic [7:0]  new_index;
   logic        new_late;
+
+  logic        next_active;
+  logic [4:0]  next_count;
+  logic [11:0] next_len;
+  logic [1:0]  next_mode;
+  logic        next_rearm;
 
   logic        svc_active;
   logic [4:0]  svc_carrier;
@@ -246,12 +251,6 @@ module sched (
     end
   end
 
-  logic        next_active;
-  logic [4:0]  next_count;
-  logic [11:0] next_len;
-  logic [1:0]  next_mode;
-  logic        next_rearm;
-
   always_comb begin
     next_active = cur_det_active & !drop_detection & !handover;
     next_count  = count_detection ? new_det_count : cur_det_count;
@@ -298,9 +297,9 @@ module sched (
 
   // SYMBOL QUEUE
   // Entries stay in their slot and an age-ordered list of slot numbers collapses on removal.
-  logic [ENTRY_BITS-1:0] slot_data [QUEUE_DEPTH];
+  logic [ENTRY_BITS-1:0]  slot_data [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] slot_used;
-  logic                  order_valid   [QUEUE_DEPTH];
+  logic                   order_valid   [QUEUE_DEPTH];
   logic [3:0]            order_slot    [QUEUE_DEPTH];
   logic [4:0]            order_carrier [QUEUE_DEPTH];
   logic [4:0]            queue_count;
@@ -351,9 +350,13 @@ module sched (
     end
   end
 
+  // A candidate of a killed carrier is dropped without issue, in any cycle.
   assign cand_entry = slot_data[cand_slot];
   assign cand_seed  = cand_entry[92];
   assign cand_last  = cand_entry[89];
+  assign cand_dead  = kill[cand_carrier] & !cand_seed;
+  assign issue_now  = cand_valid & !cand_dead & (issue_wait == 3'd0);
+  assign remove     = cand_valid & (cand_dead | (issue_wait == 3'd0));
 
   // The issued entry is read from its slot in the cycle after issue. The slot is freed at
   // issue but cannot be refilled before the end of that cycle.
@@ -362,9 +365,6 @@ module sched (
   assign iss_flags   = iss_entry[92:88];
   assign iss_index   = iss_entry[87:80];
   assign iss_samples = iss_entry[79:0];
-  assign cand_dead  = kill[cand_carrier] & !cand_seed;
-  assign issue_now  = cand_valid & !cand_dead & (issue_wait == 3'd0);
-  assign remove     = cand_valid & (cand_dead | (issue_wait == 3'd0));
 
   always_comb begin
     if (remove) begin
@@ -459,7 +459,7 @@ module sched (
         det_count[det_carrier]  <= '0;
         det_ph[det_carrier]     <= det_phase;
         len_left[det_carrier]   <= det_length;
-        rearm_ready[det_carrier] <= det_length == 12'd33;
+        rearm_ready[det_carrier] <= (det_length == 12'd33);
         est_req[det_carrier]    <= 1'b0;
         est_ok[det_carrier]     <= 1'b0;
       end
@@ -472,7 +472,8 @@ module sched (
         est_ok[svc_carrier] <= 1'b1;
       end
 
-      // issue and write-back
+      // An issued last entry closes its burst, so the carrier's entries up to the next
+      // seed are dropped. This covers a burst cut short by a pairing loss.
       if (issue_now) begin
         busy[cand_carrier] <= 1'b1;
       end
