@@ -31,6 +31,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The output pads' own limits (2.1 pF, 1.2 ns) lie below the board's 10 pF, though their
+# tables reach 15 pF. The pad pins are held to these design limits instead, and every
+# other cell keeps its own tighter ones.
+set_max_capacitance 15.0 [current_design]
+set_max_transition 6.0 [current_design]
+
 # SAMPLE PORT
 # Each half of a sample is valid from 2.5 ns before to 2.0 ns after its edge at the pins,
 # so it settles 7.5 ns after the other edge and changes no sooner than 2.0 ns after it.
@@ -51,6 +57,17 @@ set_input_delay -clock spi_sck -max 90.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -min 10.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min -5.0 [get_ports spi_miso]
+
+# The clock idles low in SPI mode 0, so chip select changes while spi_sck is low and the
+# first falling edge after it comes a full period after the rising edge that its input
+# delay counts from. The clear of the read-data flop has two falling edges to settle.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
+
+# Chip select forces spi_miso low only between frames, when the master does not sample it.
+# At the start of a frame the read-data flop is still clear, so spi_miso does not change.
+# The gate keeps its hold check.
+set_false_path -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # ASYNCHRONOUS PORTS
 # rst_n asserts in every domain without a clock, and irq is a level that the host reads

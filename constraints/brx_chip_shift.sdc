@@ -20,6 +20,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The output pads' own limits (2.1 pF, 1.2 ns) lie below the board's 10 pF, though their
+# tables reach 15 pF. The pad pins are held to these design limits instead, and every
+# other cell keeps its own tighter ones.
+set_max_capacitance 15.0 [current_design]
+set_max_transition 6.0 [current_design]
+
 # TESTER PORTS
 set tester_inputs [get_ports {scan_en rst_n smp_* spi_sck spi_cs_n spi_mosi}]
 set_input_delay -clock clk_core -max 20.0 $tester_inputs

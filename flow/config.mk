@@ -7,16 +7,13 @@ export BRX_FLOW_TCL = $(BRX_ROOT)/flow/tcl
 export BRX_FLOOR_SETTINGS ?= $(BRX_ROOT)/flow/floorplan.cfg
 
 # SOURCES
-BRX_MODULES = brx_chip brx_core brx_clk_rst smp_rx dly_line uw_det uw_est sched nco_rot \
-  farrow eq_lms loops demap sb_tx spi_regs brx_sram_2p_512x32 brx_sram_2p_256x32 \
-  brx_sram_2p_256x16 brx_sram_1p_64x64 brx_clk_gate brx_sync brx_rst_sync brx_clk_mux
-BRX_RTL = $(foreach module,$(BRX_MODULES),$(BRX_ROOT)/rtl/$(module).sv)
-ifeq ($(words $(wildcard $(BRX_RTL))),$(words $(BRX_RTL)))
+# BRX_STUB names a folder of stand-in sources with the chip's ports, pads and macros, for
+# trying the floorplan while the RTL is incomplete.
+ifeq ($(BRX_STUB),)
   export VERILOG_FILES = $(wildcard $(BRX_ROOT)/rtl/brx_pkg.sv) \
     $(filter-out %/brx_pkg.sv,$(wildcard $(BRX_ROOT)/rtl/*.sv))
 else
-  # The RTL is incomplete: a stand-in with the same ports, pads and macros is built instead.
-  export VERILOG_FILES = $(wildcard $(BRX_ROOT)/build/flow/stub/*.sv) \
+  export VERILOG_FILES = $(wildcard $(BRX_STUB)/*.sv) \
     $(foreach module,brx_clk_gate brx_sync brx_rst_sync brx_clk_mux,$(BRX_ROOT)/rtl/$(module).sv)
 endif
 export VERILOG_INCLUDE_DIRS = $(BRX_ROOT)/rtl $(wildcard $(BRX_ROOT)/rtl/gen)

@@ -40,7 +40,7 @@ check-floorplan:
 # database must fail on its orientation and its pin edge.
 check-floorplan-negative:
 	@mkdir -p $(BRX_NEGATIVE)
-	@sed 's/^macro u_st1 \(.*\) R90 *E /macro u_st1 \1 R270   W /' $(CHECK_FLOORPLAN_SETTINGS) > $(BRX_NEGATIVE)/floorplan.cfg
+	@sed 's/^\(macro u_st1 .*\) R90 *E /\1 R270   W /' $(CHECK_FLOORPLAN_SETTINGS) > $(BRX_NEGATIVE)/floorplan.cfg
 	@if cmp -s $(CHECK_FLOORPLAN_SETTINGS) $(BRX_NEGATIVE)/floorplan.cfg; then \
 	  echo "check-floorplan-negative: FAIL: u_st1 was not changed in the settings"; exit 1; fi
 	@if $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk check-floorplan \
@@ -49,3 +49,18 @@ check-floorplan-negative:
 	@grep -q '^FAIL  u_st1 orientation' $(BRX_NEGATIVE)/check.log && grep -q '^FAIL  u_st1 pin edge' $(BRX_NEGATIVE)/check.log || \
 	  { cat $(BRX_NEGATIVE)/check.log; echo "check-floorplan-negative: FAIL: the check failed for another reason"; exit 1; }
 	@echo "check-floorplan-negative: PASS (u_st1 turned round fails on orientation and pin edge)"
+
+# AREA BY UNIT
+# A second synthesis keeps every module above a few hundred gates apart, so that each
+# unit's cells and area can be read in its report. The chip itself is built from the
+# flat synthesis above.
+.PHONY: synth-units
+synth-units:
+	$(BRX_ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=200 synth
+	python3 $(BRX_FLOW_ROOT)/flow/unit_area.py \
+	  $(BRX_WORK)/reports/ihp-sg13g2/brx_chip/units/synth_stat.txt | tee $(BRX_WORK)/unit_area.txt
+
+# CONGESTION
+.PHONY: congestion
+congestion:
+	$(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/congestion.tcl RUN_LOG_NAME_STEM=congestion

@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 
 import odb
@@ -15,9 +16,9 @@ def read_settings(path):
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "macro":
-                name, master, orient, pins = words[1:5]
-                settings["macro"].append({"name": name, "master": master, "orient": orient,
-                                          "pins": pins, "zone": words[5:]})
+                name, wrapper, master, orient, pins = words[1:6]
+                settings["macro"].append({"name": name, "wrapper": wrapper, "master": master,
+                                          "orient": orient, "pins": pins, "zone": words[6:]})
             elif words[0] == "pads":
                 settings["pads"][words[1]] = words[2:]
             else:
@@ -43,7 +44,7 @@ def union_area(rects):
 
 
 def clean(name):
-    return name.replace("\\/", "/")
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 class Report:
@@ -76,8 +77,7 @@ def find_macros(block, settings, report):
     for entry in settings["macro"]:
         matches = [inst for inst in block.getInsts()
                    if inst.getMaster().getName() == entry["master"]
-                   and (f"/{entry['name']}/" in clean(inst.getName())
-                        or clean(inst.getName()).endswith("/" + entry["name"]))]
+                   and clean(inst.getName()).split("/")[-2:-1] == [entry["wrapper"]]]
         report.result(f"macro {entry['name']}", len(matches) == 1,
                       f"{len(matches)} instance(s) of {entry['master']}")
         if len(matches) == 1:

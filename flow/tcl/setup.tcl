@@ -14,7 +14,8 @@ proc brx_read_settings { } {
     set key [lindex $words 0]
     switch -- $key {
       macro {
-        lappend ::brx_macros [lrange $words 1 end]
+        set ::brx_wrapper([lindex $words 1]) [lindex $words 2]
+        lappend ::brx_macros [concat [lindex $words 1] [lrange $words 3 end]]
       }
       pads {
         dict set ::brx_pads [lindex $words 1] [lrange $words 2 end]
@@ -34,25 +35,26 @@ proc brx_setting { key { index 0 } } {
 brx_read_settings
 
 # QUERIES
-# Flat names keep the hierarchy as escaped dividers (u_core\/u_dly\/...).
+# Flat names keep the hierarchy with escaped dividers and brackets (u_core\/g_bank\[0\]...).
 proc brx_name { inst } {
-  return [string map {\\/ /} [$inst getName]]
+  regsub -all {\\(.)} [$inst getName] {\1} name
+  return $name
 }
 
-# Macros sit inside wrappers inside units, so they are found by master and by the
-# wrapper's instance name, wherever the hierarchy puts them.
+# Macros sit inside wrappers inside units, so they are found by master and by the name of
+# the wrapper that holds them, wherever the hierarchy puts it.
 proc brx_find_macro { name master } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getName] != $master } {
       continue
     }
-    if { [string match "*/$name/*" [brx_name $inst]] || [string match "*/$name" [brx_name $inst]] } {
+    if { [lindex [split [brx_name $inst] /] end-1] == $::brx_wrapper($name) } {
       lappend found $inst
     }
   }
   if { [llength $found] != 1 } {
-    utl::error FLW 901 "Expected one $master named $name, found [llength $found]."
+    utl::error FLW 901 "Expected one $master in $::brx_wrapper($name), found [llength $found]."
   }
   return [lindex $found 0]
 }
@@ -126,10 +128,10 @@ proc brx_macro_plan { lx ly ux uy } {
   set y(u_st0) $y(u_tap)
   set y(u_st1) $y(u_tap)
 
-  # Equalizer delay line: over the zone and the taps, its pin edge clear of the taps and
-  # its side above the loop state's pin edge
+  # Equalizer delay line: over the zone and the taps, at most out to the east edge, with
+  # its pin edge clear of the taps and its side above the loop state's pin edge
   lassign $size(u_eqd) eqd_width eqd_height
-  set x(u_eqd) [expr { $x(u_st1) + $st_width + $back }]
+  set x(u_eqd) [expr { min($x(u_st1) + $st_width + $back, $ux - $eqd_width) }]
   set y(u_eqd) [expr { max($y(u_tap) + $tap_height + $clearance, $y(u_st1) + $st_height + $back) }]
 
   set plan {}
