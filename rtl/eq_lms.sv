@@ -42,13 +42,14 @@ module eq_lms #(
 
   // Taps are processed in this order so that the symbol's two new samples are
   // needed third and fourth, as nco_rot delivers them.
-  localparam logic [2:0] ORDER [6] = '{3'd2, 3'd3, 3'd0, 3'd1, 3'd4, 3'd5};
+  localparam logic [17:0] ORDER = {3'd5, 3'd4, 3'd1, 3'd0, 3'd3, 3'd2};
 
-  // EQD reads: slots back from ptr, half (1 = u1) and the window entry filled.
+  // EQD reads, element j for read j: slots back from ptr, half (1 = u1) and
+  // the window entry filled.
   // The order keeps every entry alive until its last use with issues six cycles apart.
-  localparam logic [1:0] READ_BACK [6] = '{2'd1, 2'd2, 2'd2, 2'd1, 2'd3, 2'd3};
-  localparam logic       READ_HALF [6] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
-  localparam logic [2:0] READ_ENTRY [6] = '{3'd0, 3'd2, 3'd3, 3'd1, 3'd4, 3'd5};
+  localparam logic [11:0] READ_BACK = {2'd3, 2'd3, 2'd1, 2'd2, 2'd2, 2'd1};
+  localparam logic [5:0]  READ_HALF = 6'b010011;
+  localparam logic [17:0] READ_ENTRY = {3'd5, 3'd4, 3'd1, 3'd3, 3'd2, 3'd0};
 
   localparam logic signed [15:0] CENTRE_TAP = 16'sd16384;
 
@@ -188,20 +189,20 @@ module eq_lms #(
     for (int j = 0; j < 6; j++) begin
       if (at[j]) begin
         eqd_ren   = 1'b1;
-        eqd_raddr = {st_carrier, st_ptr - READ_BACK[j], READ_HALF[j]};
+        eqd_raddr = {st_carrier, st_ptr - READ_BACK[2*j +: 2], READ_HALF[j]};
       end
       if (at[j+2]) begin
         window_load  = 1'b1;
-        window_entry = READ_ENTRY[j];
+        window_entry = READ_ENTRY[3*j +: 3];
       end
       if (at[3+STEP*j]) begin
         tap_ren      = 1'b1;
-        tap_read_tap = ORDER[j];
-        lms_tap_next = ORDER[j];
+        tap_read_tap = ORDER[3*j +: 3];
+        lms_tap_next = ORDER[3*j +: 3];
       end
       if (at[4+STEP*j]) begin
         fir_next     = 1'b1;
-        fir_tap_next = ORDER[j];
+        fir_tap_next = ORDER[3*j +: 3];
       end
       if (at[5+STEP*j]) begin
         accumulate_next = 1'b1;
@@ -210,7 +211,7 @@ module eq_lms #(
       end
       if (at[6+STEP*j]) begin
         tap_write     = 1'b1;
-        tap_write_tap = ORDER[j];
+        tap_write_tap = ORDER[3*j +: 3];
       end
     end
   end
@@ -310,7 +311,7 @@ module eq_lms #(
   always_comb begin
     lms_pick = window[lms_tap_next];
     for (int j = 0; j < 6; j++) begin
-      if (at[3+STEP*j] && entry_late(ORDER[j], STEP * j)) begin
+      if (at[3+STEP*j] && entry_late(ORDER[3*j +: 3], STEP * j)) begin
         lms_pick = eqd_q;
       end
     end
@@ -326,7 +327,7 @@ module eq_lms #(
       default: fir_pick = window[3];
     endcase
     for (int j = 0; j < 6; j++) begin
-      if (at[4+STEP*j] && ORDER[j] >= 3'd2 && entry_late(ORDER[j] - 3'd2, 1 + STEP * j)) begin
+      if (at[4+STEP*j] && ORDER[3*j +: 3] >= 3'd2 && entry_late(ORDER[3*j +: 3] - 3'd2, 1 + STEP * j)) begin
         fir_pick = eqd_q;
       end
     end
@@ -444,7 +445,7 @@ module eq_lms #(
     int position;
     position = 0;
     for (int p = 0; p < 6; p++) begin
-      if (READ_ENTRY[p] == entry) begin
+      if (READ_ENTRY[3*p +: 3] == entry) begin
         position = p;
       end
     end
