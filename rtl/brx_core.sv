@@ -46,9 +46,109 @@ module brx_core (
   logic ev_range_err;
   logic ev_record;
   logic ev_burst_done;
-  logic fifo_empty;
 
-  // RECORDS
+  // INPUT FIFO
+  logic        word_valid;
+  logic [24:0] word;
+  logic        word_ready;
+  logic        fifo_empty;
+
+  // DETECTOR STREAM
+  logic        ds_valid;
+  logic [4:0]  ds_carrier;
+  logic        ds_phase;
+  logic [15:0] ds_iq;
+  logic        ds_resync;
+  logic        det_valid;
+  logic [4:0]  det_carrier;
+  logic        det_phase;
+  logic [31:0] det_armed;
+
+  // SAMPLE ARRIVAL
+  logic        arr_valid;
+  logic [4:0]  arr_carrier;
+  logic        arr_phase;
+  logic [5:0]  arr_widx;
+  logic        arr_loss;
+  logic        arr_queue;
+  logic [4:0]  arr_flags;
+  logic [7:0]  arr_index;
+  logic        q_space;
+
+  // QUEUED PAIRS
+  logic        pair_valid;
+  logic [4:0]  pair_carrier;
+  logic [4:0]  pair_flags;
+  logic [7:0]  pair_index;
+  logic [79:0] pair_samples;
+
+  // ESTIMATOR
+  logic        est_start;
+  logic [4:0]  est_carrier;
+  logic        est_phase;
+  logic [5:0]  est_base;
+  logic        est_busy;
+  logic        est_done;
+  logic        er_req;
+  logic [8:0]  er_addr;
+  logic [4:0]  er_carrier;
+  logic        er_grant;
+  logic        er_valid;
+  logic [31:0] er_data;
+  logic        seed_req;
+  logic [4:0]  seed_carrier;
+  logic [63:0] seed_st0;
+  logic [63:0] seed_st1;
+  logic        seed_ack;
+
+  // ISSUE AND WRITE-BACK
+  logic        iss_valid;
+  logic [4:0]  iss_carrier;
+  logic [4:0]  iss_flags;
+  logic [7:0]  iss_index;
+  logic [79:0] iss_samples;
+  logic        wb_valid;
+  logic [4:0]  wb_carrier;
+  logic        wb_kill;
+
+  // CARRIER STATE
+  logic        st_valid;
+  logic [4:0]  st_carrier;
+  logic        st_seed;
+  logic        st_hold;
+  logic [15:0] st_phase;
+  logic [15:0] st_freq;
+  logic [17:0] st_mu;
+  logic [31:0] st_hist;
+  logic [23:0] st_err;
+  logic [1:0]  st_ptr;
+
+  // RESAMPLED AND DEROTATED SAMPLES
+  logic        farrow_valid;
+  logic        farrow_late;
+  logic [10:0] farrow_i;
+  logic [10:0] farrow_q;
+  logic        rot_valid;
+  logic        rot_late;
+  logic [7:0]  rot_i;
+  logic [7:0]  rot_q;
+
+  // EQUALIZER OUTPUT
+  logic        ted_valid;
+  logic [15:0] ted_now;
+  logic [15:0] ted_mid;
+  logic [15:0] ted_prev;
+  logic        eq_valid;
+  logic [23:0] eq_z;
+
+  // DEMAPPER
+  logic        dm_valid;
+  logic [4:0]  dm_carrier;
+  logic        dm_first;
+  logic        dm_last;
+  logic        dm_err;
+  logic [7:0]  dm_index;
+  logic [1:0]  dm_dec;
   logic        rec_valid;
   logic [23:0] rec_data;
 
@@ -58,6 +158,7 @@ module brx_core (
 
   assign scan_out = '0;
 
+  // CLOCK AND RESET UNIT
   brx_clk_rst u_clkrst (
     .clk_core    (clk_core),
     .smp_clk_pad (smp_clk),
@@ -102,13 +203,274 @@ module brx_core (
     .cfg_carrier_table (cfg_carrier_table)
   );
 
-  // DATAPATH
-  assign ev_drop      = 1'b0;
-  assign ev_late_seed = 1'b0;
-  assign ev_range_err = 1'b0;
-  assign fifo_empty   = 1'b1;
-  assign rec_valid    = 1'b0;
-  assign rec_data     = '0;
+  // SAMPLE PORT
+  smp_rx u_smp_rx (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .dp_clear   (dp_clear),
+    .scan_en    (scan_en),
+    .smp_clk    (smp_clk_muxed),
+    .smp_rst_n  (rst_smp_n),
+    .smp_valid  (smp_valid),
+    .smp_data   (smp_data),
+    .word_valid (word_valid),
+    .word       (word),
+    .word_ready (word_ready),
+    .fifo_empty (fifo_empty)
+  );
+
+  // DELAY LINE
+  dly_line u_dly_line (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .dp_clear     (dp_clear),
+    .scan_en      (scan_en),
+    .word_valid   (word_valid),
+    .word         (word),
+    .word_ready   (word_ready),
+    .ds_valid     (ds_valid),
+    .ds_carrier   (ds_carrier),
+    .ds_phase     (ds_phase),
+    .ds_iq        (ds_iq),
+    .ds_resync    (ds_resync),
+    .arr_valid    (arr_valid),
+    .arr_carrier  (arr_carrier),
+    .arr_phase    (arr_phase),
+    .arr_widx     (arr_widx),
+    .arr_loss     (arr_loss),
+    .arr_queue    (arr_queue),
+    .arr_flags    (arr_flags),
+    .arr_index    (arr_index),
+    .q_space      (q_space),
+    .pair_valid   (pair_valid),
+    .pair_carrier (pair_carrier),
+    .pair_flags   (pair_flags),
+    .pair_index   (pair_index),
+    .pair_samples (pair_samples),
+    .er_req       (er_req),
+    .er_addr      (er_addr),
+    .er_carrier   (er_carrier),
+    .er_grant     (er_grant),
+    .er_valid     (er_valid),
+    .er_data      (er_data),
+    .ev_drop      (ev_drop)
+  );
+
+  // UNIQUE-WORD DETECTOR
+  uw_det u_uw_det (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .dp_clear       (dp_clear),
+    .scan_en        (scan_en),
+    .cfg_uw_pattern (cfg_uw_pattern),
+    .cfg_uw_thresh  (cfg_uw_thresh),
+    .ds_valid       (ds_valid),
+    .ds_carrier     (ds_carrier),
+    .ds_phase       (ds_phase),
+    .ds_iq          (ds_iq),
+    .ds_resync      (ds_resync),
+    .det_armed      (det_armed),
+    .det_valid      (det_valid),
+    .det_carrier    (det_carrier),
+    .det_phase      (det_phase)
+  );
+
+  // SCHEDULER
+  sched u_sched (
+    .clk               (clk_core),
+    .rst_n             (rst_core_n),
+    .dp_clear          (dp_clear),
+    .scan_en           (scan_en),
+    .cfg_run           (cfg_run),
+    .cfg_carrier_table (cfg_carrier_table),
+    .arr_valid         (arr_valid),
+    .arr_carrier       (arr_carrier),
+    .arr_phase         (arr_phase),
+    .arr_widx          (arr_widx),
+    .arr_loss          (arr_loss),
+    .arr_queue         (arr_queue),
+    .arr_flags         (arr_flags),
+    .arr_index         (arr_index),
+    .q_space           (q_space),
+    .pair_valid        (pair_valid),
+    .pair_carrier      (pair_carrier),
+    .pair_flags        (pair_flags),
+    .pair_index        (pair_index),
+    .pair_samples      (pair_samples),
+    .det_valid         (det_valid),
+    .det_carrier       (det_carrier),
+    .det_phase         (det_phase),
+    .det_armed         (det_armed),
+    .est_start         (est_start),
+    .est_carrier       (est_carrier),
+    .est_phase         (est_phase),
+    .est_base          (est_base),
+    .est_busy          (est_busy),
+    .est_done          (est_done),
+    .iss_valid         (iss_valid),
+    .iss_carrier       (iss_carrier),
+    .iss_flags         (iss_flags),
+    .iss_index         (iss_index),
+    .iss_samples       (iss_samples),
+    .wb_valid          (wb_valid),
+    .wb_carrier        (wb_carrier),
+    .wb_kill           (wb_kill),
+    .ev_late_seed      (ev_late_seed)
+  );
+
+  // ESTIMATOR
+  uw_est u_uw_est (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .dp_clear       (dp_clear),
+    .scan_en        (scan_en),
+    .cfg_uw_pattern (cfg_uw_pattern),
+    .est_start      (est_start),
+    .est_carrier    (est_carrier),
+    .est_phase      (est_phase),
+    .est_base       (est_base),
+    .est_busy       (est_busy),
+    .est_done       (est_done),
+    .er_req         (er_req),
+    .er_addr        (er_addr),
+    .er_carrier     (er_carrier),
+    .er_grant       (er_grant),
+    .er_valid       (er_valid),
+    .er_data        (er_data),
+    .seed_req       (seed_req),
+    .seed_carrier   (seed_carrier),
+    .seed_st0       (seed_st0),
+    .seed_st1       (seed_st1),
+    .seed_ack       (seed_ack)
+  );
+
+  // CARRIER STATE AND LOOPS
+  loops u_loops (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .dp_clear       (dp_clear),
+    .scan_en        (scan_en),
+    .cfg_loop_gains (cfg_loop_gains),
+    .iss_valid      (iss_valid),
+    .iss_carrier    (iss_carrier),
+    .iss_flags      (iss_flags),
+    .iss_index      (iss_index),
+    .iss_samples    (iss_samples),
+    .wb_valid       (wb_valid),
+    .wb_carrier     (wb_carrier),
+    .wb_kill        (wb_kill),
+    .ev_range_err   (ev_range_err),
+    .seed_req       (seed_req),
+    .seed_carrier   (seed_carrier),
+    .seed_st0       (seed_st0),
+    .seed_st1       (seed_st1),
+    .seed_ack       (seed_ack),
+    .st_valid       (st_valid),
+    .st_carrier     (st_carrier),
+    .st_seed        (st_seed),
+    .st_hold        (st_hold),
+    .st_phase       (st_phase),
+    .st_freq        (st_freq),
+    .st_mu          (st_mu),
+    .st_hist        (st_hist),
+    .st_err         (st_err),
+    .st_ptr         (st_ptr),
+    .ted_valid      (ted_valid),
+    .ted_now        (ted_now),
+    .ted_mid        (ted_mid),
+    .ted_prev       (ted_prev),
+    .eq_valid       (eq_valid),
+    .eq_z           (eq_z),
+    .dm_valid       (dm_valid),
+    .dm_carrier     (dm_carrier),
+    .dm_first       (dm_first),
+    .dm_last        (dm_last),
+    .dm_err         (dm_err),
+    .dm_index       (dm_index),
+    .dm_dec         (dm_dec)
+  );
+
+  // RESAMPLER
+  farrow u_farrow (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .dp_clear     (dp_clear),
+    .scan_en      (scan_en),
+    .iss_valid    (iss_valid),
+    .iss_samples  (iss_samples),
+    .st_valid     (st_valid),
+    .st_mu        (st_mu),
+    .st_hist      (st_hist),
+    .farrow_valid (farrow_valid),
+    .farrow_late  (farrow_late),
+    .farrow_i     (farrow_i),
+    .farrow_q     (farrow_q)
+  );
+
+  // DEROTATOR
+  nco_rot u_nco_rot (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .dp_clear     (dp_clear),
+    .scan_en      (scan_en),
+    .st_valid     (st_valid),
+    .st_phase     (st_phase),
+    .st_freq      (st_freq),
+    .farrow_valid (farrow_valid),
+    .farrow_late  (farrow_late),
+    .farrow_i     (farrow_i),
+    .farrow_q     (farrow_q),
+    .rot_valid    (rot_valid),
+    .rot_late     (rot_late),
+    .rot_i        (rot_i),
+    .rot_q        (rot_q)
+  );
+
+  // EQUALIZER
+  eq_lms #(
+    .LANES (2)
+  ) u_eq_lms (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .dp_clear     (dp_clear),
+    .scan_en      (scan_en),
+    .cfg_lms_step (cfg_lms_step),
+    .st_valid     (st_valid),
+    .st_carrier   (st_carrier),
+    .st_seed      (st_seed),
+    .st_hold      (st_hold),
+    .st_err       (st_err),
+    .st_ptr       (st_ptr),
+    .rot_valid    (rot_valid),
+    .rot_late     (rot_late),
+    .rot_i        (rot_i),
+    .rot_q        (rot_q),
+    .ted_valid    (ted_valid),
+    .ted_now      (ted_now),
+    .ted_mid      (ted_mid),
+    .ted_prev     (ted_prev),
+    .eq_valid     (eq_valid),
+    .eq_z         (eq_z)
+  );
+
+  // DEMAPPER
+  demap u_demap (
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .dp_clear      (dp_clear),
+    .scan_en       (scan_en),
+    .cfg_llr_scale (cfg_llr_scale),
+    .dm_valid      (dm_valid),
+    .dm_carrier    (dm_carrier),
+    .dm_first      (dm_first),
+    .dm_last       (dm_last),
+    .dm_err        (dm_err),
+    .dm_index      (dm_index),
+    .dm_dec        (dm_dec),
+    .eq_z          (eq_z),
+    .rec_valid     (rec_valid),
+    .rec_data      (rec_data)
+  );
 
   // SOFT-BIT PORT
   sb_tx u_sb_tx (
