@@ -48,8 +48,16 @@ export MACRO_PLACEMENT_TCL = $(BRX_FLOW_TCL)/macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export PDN_TCL = $(BRX_FLOW_TCL)/pdn.tcl
 
+# ROUTING
+# Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the ring and the grid.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
+export POST_RESIZE_TCL = $(BRX_FLOW_TCL)/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 # improve_placement stops with "bad optional access" on the rows that the halos cut, so
 # detailed placement ends with the legalizer and mirroring.
 export ENABLE_DPO = 0

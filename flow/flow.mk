@@ -7,19 +7,29 @@ BRX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   DESIGN_CONFIG=$(BRX_FLOW_ROOT)/flow/config.mk WORK_HOME=$(BRX_WORK) NUM_CORES=$(NUM_CORES)
 
 # STAGES
-# ORFS rebuilds a stage when its database or scripts are newer than its result, so each
-# target restarts from the first stage that changed.
-.PHONY: synth floorplan gpl place
+# ORFS rebuilds a stage when its database or its own inputs are newer than its result, so
+# each target restarts from the first stage that changed. It does not see the settings
+# and the scripts that its floorplan hooks source, so a change to one of them removes the
+# first floorplan database.
+BRX_FLOOR_INPUTS = $(BRX_FLOW_ROOT)/flow/floorplan.cfg $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/, \
+  setup.tcl floorplan.tcl scan.tcl pads.tcl tracks.tcl route.tcl)
+
+.PHONY: synth floorplan gpl place brx-stale
+brx-stale:
+	@for input in $(BRX_FLOOR_INPUTS); do \
+	  if [ $$input -nt $(BRX_RESULTS)/2_1_floorplan.odb ]; then rm -f $(BRX_RESULTS)/2_1_floorplan.odb; fi; \
+	done
+
 synth:
 	$(BRX_ORFS) synth
 
-floorplan:
+floorplan: brx-stale
 	$(BRX_ORFS) floorplan
 
-gpl:
+gpl: brx-stale
 	$(BRX_ORFS) $(BRX_RESULTS)/3_3_place_gp.odb
 
-place:
+place: brx-stale
 	$(BRX_ORFS) place
 
 # FLOORPLAN CHECK

@@ -3,6 +3,7 @@ import re
 import sys
 
 import odb
+import openroad
 
 SIDE_OF_ORIENT = {"R0": "S", "MX": "N", "R90": "E", "R270": "W", "R180": "N", "MY": "S",
                   "MXR90": "W", "MYR90": "E"}
@@ -235,7 +236,7 @@ def check_pads(block, settings, report):
 
 
 def check_layers(db, block, settings, min_layer, max_layer, report):
-    names = [layer.getName() for layer in db.getTech().getLayers() if layer.getType() == "ROUTING"]
+    names = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
     low, high = settings["signal_layers"]
     allowed = names[names.index(low):names.index(high) + 1]
     report.result("signal layers", min_layer in allowed and max_layer in allowed,
@@ -255,6 +256,21 @@ def check_layers(db, block, settings, min_layer, max_layer, report):
                 above.add(net.getName())
             operation = decoder.next()
     report.result("signal wires", not above, f"{len(above)} net(s) routed outside {low} to {high}")
+
+
+def check_supplies(design, block, report):
+    loose = [f"{clean(inst.getName())}/{iterm.getMTerm().getName()}"
+             for inst in block.getInsts() for iterm in inst.getITerms()
+             if iterm.getMTerm().getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+    report.result("supply pins", not loose,
+                  f"{len(loose)} supply pin(s) on no net {loose[:4] if loose else ''}")
+    for net in ("VDD", "VSS"):
+        try:
+            design.evalTclString(f"check_power_grid -net {net}")
+            good, detail = True, "every shape and supply pin reaches the grid"
+        except Exception as error:
+            good, detail = False, str(error).strip().splitlines()[-1]
+        report.result(f"grid {net}", good, detail)
 
 
 def check_chains(block, settings, report):
@@ -305,12 +321,18 @@ def main():
 
     settings = read_settings(args.settings)
     report = Report()
+    # The placed database goes into the tool's own session first, since reading it after
+    # another database stops the tool.
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(args.placed)
+    db, block = openroad.get_db(), design.getBlock()
     check_utilization(args.floorplan, settings, report)
-    db, block = load(args.placed)
     boxes = check_macros(block, settings, report)
     check_keepout(block, settings, boxes, report)
     check_pads(block, settings, report)
     check_layers(db, block, settings, args.min_layer, args.max_layer, report)
+    check_supplies(design, block, report)
     check_chains(block, settings, report)
     print(f"check_floorplan: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
     sys.exit(1 if report.failed else 0)

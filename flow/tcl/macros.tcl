@@ -25,6 +25,9 @@ foreach entry $::brx_macros {
   } else {
     set x [expr { $lx + ceil($sites - 1e-6) * $site_width }]
   }
+  if { $x + $width > $ux + 1e-6 } {
+    set x [expr { $x - $site_width }]
+  }
   set y [expr { $ly + floor(($y - $ly) / $row_height + 1e-6) * $row_height }]
   $inst setOrient $orient
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]

@@ -10,7 +10,7 @@ add_global_connection -net {VDD} -pin_pattern {^vdd$} -power
 add_global_connection -net {VSS} -pin_pattern {^vss$} -ground
 add_global_connection -net {IOVDD} -pin_pattern {^iovdd$} -power
 add_global_connection -net {IOVSS} -pin_pattern {^iovss$} -ground
-global_connect
+brx_global_connect
 
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 

@@ -69,6 +69,19 @@ proc brx_find_cell { pattern } {
   return $found
 }
 
+# The divider's buffer is kept from buffer removal by dont-touch, which also hides it from
+# global connection, so it is released for that step alone.
+proc brx_global_connect { } {
+  set kept [brx_find_cell "*u_clkrst/u_half_buf"]
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc brx_master_size { master_name } {
   set master [[ord::get_db] findMaster $master_name]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -122,16 +135,17 @@ proc brx_macro_plan { lx ly ux uy } {
   set x(u_tap) [expr { $ux - $east_channel - $tap_width }]
   set y(u_tap) [expr { $ly + $dl_height + $clearance }]
 
-  # Loop state: upright pair west of the equalizer zone, level with the taps
+  # Loop state: upright pair west of the equalizer zone, centred like the detector's pair
+  # so that the datapath passes it on both ends
   set x(u_st1) [expr { $x(u_tap) - $equalizer_zone - $st_width }]
   set x(u_st0) [expr { $x(u_st1) - $back - $st_width }]
-  set y(u_st0) $y(u_tap)
-  set y(u_st1) $y(u_tap)
+  set y(u_st0) $y(u_st2)
+  set y(u_st1) $y(u_st2)
 
-  # Equalizer delay line: over the zone and the taps, at most out to the east edge, with
-  # its pin edge clear of the taps and its side above the loop state's pin edge
+  # Equalizer delay line: over the zone and the taps, short of the east edge by a halo,
+  # with its pin edge clear of the taps and its side above the loop state's pin edge
   lassign $size(u_eqd) eqd_width eqd_height
-  set x(u_eqd) [expr { min($x(u_st1) + $st_width + $back, $ux - $eqd_width) }]
+  set x(u_eqd) [expr { min($x(u_st1) + $st_width + $back, $ux - $eqd_width - $halo) }]
   set y(u_eqd) [expr { max($y(u_tap) + $tap_height + $clearance, $y(u_st1) + $st_height + $back) }]
 
   set plan {}
