@@ -7,15 +7,8 @@ export BRX_FLOW_TCL = $(BRX_ROOT)/flow/tcl
 export BRX_FLOOR_SETTINGS ?= $(BRX_ROOT)/flow/floorplan.cfg
 
 # SOURCES
-# BRX_STUB names a folder of stand-in sources with the chip's ports, pads and macros, for
-# trying the floorplan while the RTL is incomplete.
-ifeq ($(BRX_STUB),)
-  export VERILOG_FILES = $(wildcard $(BRX_ROOT)/rtl/brx_pkg.sv) \
-    $(filter-out %/brx_pkg.sv,$(wildcard $(BRX_ROOT)/rtl/*.sv))
-else
-  export VERILOG_FILES = $(wildcard $(BRX_STUB)/*.sv) \
-    $(foreach module,brx_clk_gate brx_sync brx_rst_sync brx_clk_mux,$(BRX_ROOT)/rtl/$(module).sv)
-endif
+export VERILOG_FILES = $(wildcard $(BRX_ROOT)/rtl/brx_pkg.sv) \
+  $(filter-out %/brx_pkg.sv,$(wildcard $(BRX_ROOT)/rtl/*.sv))
 export VERILOG_INCLUDE_DIRS = $(BRX_ROOT)/rtl $(wildcard $(BRX_ROOT)/rtl/gen)
 export SDC_FILE = $(BRX_ROOT)/constraints/brx_chip_func.sdc
 
