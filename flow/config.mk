@@ -51,6 +51,6 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 export POST_RESIZE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
-# improve_placement stops with "bad optional access" on the rows that the halos cut, so
-# detailed placement ends with the legalizer and mirroring.
+# improve_placement finds overlaps that the legalizer's own check does not, then stops
+# with "bad optional access", so detailed placement ends with the legalizer and mirroring.
 export ENABLE_DPO = 0
