@@ -519,7 +519,7 @@ class BrxModel:
         self.prev = [[(0, 0), (0, 0)] for _ in range(32)]
         self.count = [[0, 0] for _ in range(32)]
         self.armed = [True] * 32
-        self.rearm_at = [None] * 32
+        self.rearm_left = [None] * 32
         self.detection = [None] * 32
         self.readout = [None] * 32
         self.kill = [False] * 32
@@ -555,14 +555,19 @@ class BrxModel:
         if self.detection[c] is not None:
             self.detection[c] = None
             self.armed[c] = True
+            self.rearm_left[c] = None
         if self.readout[c] is not None:
             self.cut[c] = True
         self.stale[c] = [True, True]
 
     def even_arrival(self, c, n, x):
-        if self.rearm_at[c] == n:
-            self.armed[c] = True
-            self.rearm_at[c] = None
+        # Re-arm counts even arrivals rather than comparing pair numbers, so that a lost
+        # even sample delays the re-arm by one pair instead of losing it.
+        if self.rearm_left[c] is not None:
+            self.rearm_left[c] -= 1
+            if self.rearm_left[c] == 0:
+                self.armed[c] = True
+                self.rearm_left[c] = None
 
         det = self.detection[c]
         if det is not None:
@@ -637,8 +642,9 @@ class BrxModel:
             return
         if bin(hist ^ self.config.uw_pattern).count("1") > self.config.uw_thresh:
             return
+        # The burst's last pair is pair n - 31 + Lb - 1, the (Lb - 32)th even arrival from here
         self.armed[c] = False
-        self.rearm_at[c] = n - 31 + entry.length - 1
+        self.rearm_left[c] = entry.length - 32
         self.detection[c] = Detection(n, phase, entry.length)
         self.detections.append((c, phase, n))
 

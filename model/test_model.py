@@ -208,6 +208,30 @@ def test_pairing_loss_marks_burst():
     assert records[-1].last and records[-1].err and len(records) < 200
 
 
+def test_rearm_counts_even_arrivals_past_a_lost_sample():
+    config = bm.Config(uw_pattern=PATTERN, run=True)
+    config.carriers[0] = bm.CarrierEntry(True, 100, 30)
+    first = Burst(start=2 * 10 + 0.4, length=100, freq=0.001, phase=0.3, seed=11)
+    second = Burst(start=2 * 170 + 0.4, length=100, freq=-0.002, phase=2.0, seed=12)
+    words = CarrierStream(0, 30, 2 * 340, noise=2.0, bursts=[first, second]).words(PATTERN)
+    clean = bm.simulate(config, words)
+    assert [n for _, _, n in clean.detections] == [41, 201]
+
+    # Lose the even sample of the first burst's last pair, which is the re-arming arrival
+    last_pair = 41 - 31 + 100 - 1
+    del words[2 * last_pair]
+    model = bm.simulate(config, words)
+    assert model.counters.drops == 1
+    assert [n for _, _, n in model.detections] == [41, 201]
+    records = model.records[0]
+    cut = next(k for k, r in enumerate(records) if r.last)
+    assert records[cut].err and cut < 99
+    burst = records[cut + 1:]
+    assert len(burst) == 100 and burst[0].first and burst[-1].last
+    assert not any(r.err for r in burst)
+    assert not [k for k in range(SETTLE, 100) if hard(burst[k]) != second.dibits[k]]
+
+
 # GENERATED CASES
 
 def read_hex(path):
@@ -215,8 +239,7 @@ def read_hex(path):
         return [int(line, 16) for line in handle.read().splitlines() if not line.startswith("//")]
 
 
-@pytest.mark.parametrize("name", ["queue_wait", "uw_soft"])
-def test_case_files_reproduce(name):
+def load_case(name):
     folder = os.path.join(CASES, name)
     config = bm.Config()
     for value in read_hex(os.path.join(folder, "regs.hex"))[:-1]:
@@ -224,15 +247,47 @@ def test_case_files_reproduce(name):
     lines = read_hex(os.path.join(folder, "smp.hex"))
     assert lines[-1] == 0xFFFFFFF
     words = [value & 0xFFFFFF for value in lines[:-1] if value >> 24 & 1]
-    with open(os.path.join(folder, "case.txt")) as handle:
-        found = re.search(r"(\d+) samples precede the reset", handle.read())
-    model = bm.simulate(config, words, reset_at=int(found.group(1)) if found else None)
     expected = read_hex(os.path.join(folder, "exp.hex"))
     index = read_hex(os.path.join(folder, "index.hex"))
     assert index[33] == len(lines) - 1
+    per_carrier = [expected[(index[c] >> 16):(index[c] >> 16) + (index[c] & 0xFFFF)] for c in range(32)]
+    with open(os.path.join(folder, "case.txt")) as handle:
+        text = handle.read()
+    return config, words, per_carrier, text
+
+
+@pytest.mark.parametrize("name", ["queue_wait", "uw_soft", "overflow", "short"])
+def test_case_files_reproduce(name):
+    config, words, expected, _ = load_case(name)
+    model = bm.simulate(config, words)
+    assert model.counters.drops == 0
     for c in range(32):
-        start, count = index[c] >> 16, index[c] & 0xFFFF
-        assert [r.word() for r in model.records[c]] == expected[start:start + count]
+        assert [r.word() for r in model.records[c]] == expected[c]
+
+
+def test_soft_reset_case_keeps_the_later_bursts():
+    config, words, expected, text = load_case("uw_soft")
+    reset_at = int(re.search(r"(\d+) samples precede the reset", text).group(1))
+    model = bm.simulate(config, words, reset_at=reset_at)
+    for c in range(32):
+        records = [r.word() for r in model.records[c]]
+        assert records == expected[c][len(expected[c]) - len(records):]
+    assert [len(model.records[c]) for c in (0, 5, 9)] == [150, 150, 150]
+    assert [len(expected[c]) for c in (0, 5, 9)] == [300, 300, 150]
+
+
+def test_short_case_fits_the_reset_runs():
+    _, words, expected, _ = load_case("short")
+    folder = os.path.join(CASES, "short")
+    lines = read_hex(os.path.join(folder, "smp.hex"))[:-1]
+    assert len(lines) < 1500 and lines[0] >> 24 & 1
+    first = bm.split_sample(words[0])[2]
+    sequence = [bm.split_sample(word)[3] for word in words if bm.split_sample(word)[2] == first]
+    assert sequence[0] == 0 and sequence[-1] != 2
+    for c in range(32):
+        count = sum(1 for word in words if bm.split_sample(word)[2] == c)
+        assert count % 4 == 0, (c, count)
+    assert all(records and records[-1] & (1 << 17) for records in expected if records)
 
 
 def test_schedule_keeps_channelizer_order():
