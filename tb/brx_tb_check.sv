@@ -1,0 +1,430 @@
+  // CASE FILES
+  logic [39:0] regs_mem [0:REG_MAX-1];
+  logic [23:0] exp_mem [0:EXP_MAX-1];
+  logic [31:0] index_mem [0:33];
+  string case_name = "";
+  int smp_lines = 0;
+  int exp_lines = 0;
+  int window_ns = 0;
+  int exp_start [32];
+  int exp_count [32];
+  int exp_errors = 0;               // records that the model itself flags
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name, output bit ok);
+    string folder;
+    ok = 1'b0;
+    folder = {case_root, "/", name};
+    foreach (index_mem[i])
+      index_mem[i] = 'x;
+    if (!file_exists({folder, "/regs.hex"}) || !file_exists({folder, "/smp.hex"}) ||
+        !file_exists({folder, "/exp.hex"}) || !file_exists({folder, "/index.hex"})) begin
+      fail($sformatf("case %s: files missing in %s", name, folder));
+      return;
+    end
+    $readmemh({folder, "/index.hex"}, index_mem);
+    $readmemh({folder, "/regs.hex"}, regs_mem);
+    $readmemh({folder, "/exp.hex"}, exp_mem);
+    $readmemh({folder, "/smp.hex"}, smp_mem);
+    case_name = name;
+    window_ns = index_mem[32];
+    smp_lines = index_mem[33];
+    if (smp_lines <= 0 || smp_lines >= SMP_MAX || smp_mem[smp_lines] !== 28'hFFFFFFF) begin
+      fail($sformatf("case %s: smp.hex does not end at line %0d given by index.hex", name, smp_lines));
+      return;
+    end
+    exp_lines = 0;
+    exp_errors = 0;
+    for (int c = 0; c < 32; c++) begin
+      exp_start[c] = index_mem[c][31:16];
+      exp_count[c] = index_mem[c][15:0];
+      if (exp_count[c] > 0 && exp_start[c] + exp_count[c] > exp_lines)
+        exp_lines = exp_start[c] + exp_count[c];
+      for (int k = 0; k < exp_count[c]; k++) begin
+        if (exp_mem[exp_start[c] + k][23:19] != c)
+          fail($sformatf("case %s: exp.hex record %0d is not of carrier %0d", name, exp_start[c] + k, c));
+        if (exp_mem[exp_start[c] + k][16])
+          exp_errors++;
+      end
+    end
+    build_bursts();
+    note($sformatf("case %s: %0d sample cycles, %0d records, window %0d ns", name, smp_lines, exp_lines,
+                   window_ns));
+    ok = 1'b1;
+  endtask
+
+  // REGISTER SHADOW
+  logic [31:0] ctrl_shadow = '0;
+  logic [61:0] uw_shadow = '0;
+  logic [5:0] thresh_shadow = 6'd4;
+  logic [23:0] carrier_shadow [32];
+
+  task automatic shadow_reset();
+    ctrl_shadow = '0;
+    uw_shadow = '0;
+    thresh_shadow = 6'd4;
+    foreach (carrier_shadow[c])
+      carrier_shadow[c] = '0;
+  endtask
+
+  task automatic shadow_write(input logic [6:0] address, input logic [31:0] data);
+    case (address)
+      CTRL: ctrl_shadow = data & 32'h3;
+      UW_LO: uw_shadow[31:0] = data;
+      UW_HI: uw_shadow[61:32] = data[29:0];
+      UW_THRESH: thresh_shadow = data[5:0];
+      default:
+        if (address >= CARRIER)
+          carrier_shadow[address - CARRIER] = data[23:0];
+    endcase
+  endtask
+
+  task automatic apply_regs();
+    int line;
+    line = 0;
+    while (line < REG_MAX && regs_mem[line] !== 40'hFF_FFFF_FFFF) begin
+      if (regs_mem[line][39] !== 1'b1)
+        fail($sformatf("case %s: regs.hex line %0d is not a write", case_name, line));
+      spi_write(regs_mem[line][38:32], regs_mem[line][31:0]);
+      shadow_write(regs_mem[line][38:32], regs_mem[line][31:0]);
+      line++;
+    end
+    if (line == REG_MAX)
+      fail($sformatf("case %s: regs.hex has no end line", case_name));
+  endtask
+
+  // EXPECTED BURSTS
+  int burst_first [32][$];          // exp.hex offset of each burst's first record
+  int burst_length [32][$];
+  bit burst_allowed [32][$];        // may be delivered in the current phase
+  bit burst_required [32][$];       // must be delivered whole by the end
+  bit burst_delivered [32][$];
+
+  task automatic build_bursts();
+    for (int c = 0; c < 32; c++) begin
+      burst_first[c].delete();
+      burst_length[c].delete();
+      burst_allowed[c].delete();
+      burst_required[c].delete();
+      burst_delivered[c].delete();
+      for (int k = 0; k < exp_count[c]; k++) begin
+        if (k == 0 || exp_mem[exp_start[c] + k][18]) begin
+          burst_first[c].push_back(exp_start[c] + k);
+          burst_length[c].push_back(0);
+          burst_allowed[c].push_back(1'b1);
+          burst_required[c].push_back(1'b0);
+          burst_delivered[c].push_back(1'b0);
+        end
+        burst_length[c][burst_length[c].size() - 1]++;
+      end
+    end
+  endtask
+
+  // SCOREBOARD
+  // Strict: every carrier's records equal exp.hex in order. Tolerant: each
+  // delivered burst equals some expected burst of its carrier, later than the
+  // one matched before, and records flagged err are matched on carrier, flags
+  // and index only.
+  bit sb_strict = 1'b1;
+  int exp_position [32];
+  int matched = 0;
+  bit rx_open [32];
+  logic [7:0] rx_next_index [32];
+  int rx_position [32];
+  int next_burst [32];
+  int candidates [32][$];
+
+  task automatic sb_start(input bit strict);
+    sb_strict = strict;
+    matched = 0;
+    for (int c = 0; c < 32; c++) begin
+      exp_position[c] = 0;
+      rx_open[c] = 1'b0;
+      rx_position[c] = 0;
+      next_burst[c] = 0;
+      candidates[c].delete();
+    end
+  endtask
+
+  function automatic bit record_fits(input int c, input int burst, input int position, input logic [23:0] record);
+    logic [23:0] expected;
+    if (position >= burst_length[c][burst])
+      return 1'b0;
+    expected = exp_mem[burst_first[c][burst] + position];
+    if (record[16] && !expected[16])
+      return record[23:16] == {expected[23:17], 1'b1} && record[7:0] == expected[7:0];
+    return record === expected;
+  endfunction
+
+  function automatic void close_burst(input int c, input bit whole);
+    if (candidates[c].size() > 0) begin
+      next_burst[c] = candidates[c][0] + 1;
+      if (whole)
+        burst_delivered[c][candidates[c][0]] = 1'b1;
+    end
+    candidates[c].delete();
+    rx_open[c] = 1'b0;
+  endfunction
+
+  function automatic void take_record(input logic [23:0] record);
+    int c;
+    bit first;
+    bit last;
+    bit error_flag;
+    int keep [$];
+    c = record[23:19];
+    first = record[18];
+    last = record[17];
+    error_flag = record[16];
+    rx_records++;
+    rx_total++;
+    if (last)
+      rx_bursts++;
+    if (rx_quiet)
+      fail($sformatf("record %06h while the soft-bit port must stay idle", record));
+
+    // burst structure
+    if (first) begin
+      if (rx_open[c])
+        fail($sformatf("carrier %0d: first record before the previous burst's last", c));
+      if (record[7:0] != 8'd0)
+        fail($sformatf("carrier %0d: first record has index %0d", c, record[7:0]));
+      rx_open[c] = 1'b1;
+      rx_position[c] = 0;
+      candidates[c].delete();
+      if (!sb_strict)
+        for (int b = next_burst[c]; b < burst_first[c].size(); b++)
+          if (burst_allowed[c][b])
+            candidates[c].push_back(b);
+    end else if (!rx_open[c]) begin
+      fail($sformatf("carrier %0d: record %06h outside a burst", c, record));
+    end else if (record[7:0] != rx_next_index[c]) begin
+      fail($sformatf("carrier %0d: index %0d after %0d", c, record[7:0], rx_next_index[c] - 8'd1));
+    end
+    rx_next_index[c] = record[7:0] + 8'd1;
+    if (error_flag && !last)
+      fail($sformatf("carrier %0d: record with err but without last", c));
+
+    // comparison
+    if (sb_strict) begin
+      if (exp_position[c] >= exp_count[c])
+        fail($sformatf("carrier %0d: record %06h beyond the %0d expected", c, record, exp_count[c]));
+      else if (record !== exp_mem[exp_start[c] + exp_position[c]])
+        fail($sformatf("carrier %0d record %0d: got %06h, expected %06h", c, exp_position[c], record,
+                       exp_mem[exp_start[c] + exp_position[c]]));
+      else
+        matched++;
+      exp_position[c]++;
+      if (last)
+        rx_open[c] = 1'b0;
+    end else if (rx_open[c]) begin
+      foreach (candidates[c][i])
+        if (record_fits(c, candidates[c][i], rx_position[c], record))
+          keep.push_back(candidates[c][i]);
+      if (keep.size() == 0 && (first || candidates[c].size() > 0))
+        fail($sformatf("carrier %0d: record %06h at position %0d of its burst matches no expected burst",
+                       c, record, rx_position[c]));
+      if (keep.size() > 0 && !(error_flag && !exp_mem[burst_first[c][keep[0]] + rx_position[c]][16]))
+        matched++;
+      candidates[c] = keep;
+      rx_position[c]++;
+      if (last)
+        close_burst(c, !error_flag);
+    end
+  endfunction
+
+  // A reset ends every open burst and any half-received record.
+  function automatic void sb_cut();
+    for (int c = 0; c < 32; c++)
+      if (rx_open[c]) begin
+        if (!sb_strict)
+          close_burst(c, 1'b0);
+        rx_open[c] = 1'b0;
+      end
+    rx_second = 1'b0;
+  endfunction
+
+  task automatic sb_final(input string what);
+    int missing;
+    missing = 0;
+    for (int c = 0; c < 32; c++) begin
+      if (rx_open[c])
+        fail($sformatf("%s: carrier %0d's last burst has no last record", what, c));
+      if (sb_strict && exp_position[c] < exp_count[c]) begin
+        fail($sformatf("%s: carrier %0d delivered %0d of %0d records", what, c, exp_position[c], exp_count[c]));
+        missing += exp_count[c] - exp_position[c];
+      end
+      if (!sb_strict)
+        foreach (burst_required[c][b])
+          if (burst_required[c][b] && !burst_delivered[c][b])
+            fail($sformatf("%s: carrier %0d burst %0d was not delivered whole", what, c, b));
+    end
+    note($sformatf("%s: %0d records matched, %0d missing", what, matched, missing));
+  endtask
+
+  function automatic bit sb_complete();
+    for (int c = 0; c < 32; c++)
+      if (exp_position[c] < exp_count[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Wait for the last records after the stream has ended: until every expected
+  // record is in (strict), or until the port has been quiet for 20 us.
+  task automatic drain(input real limit_ns);
+    real start_ns;
+    int seen;
+    start_ns = $realtime;
+    seen = rx_total;
+    forever begin
+      #2000;
+      if (sb_strict && sb_complete() && !rx_second) begin
+        #500;
+        break;
+      end
+      if (rx_total != seen) begin
+        seen = rx_total;
+        start_ns = $realtime;
+      end else if ($realtime - start_ns > limit_ns) begin
+        break;
+      end
+    end
+  endtask
+
+  // REFERENCE UNIQUE-WORD DETECTOR
+  // Runs the specification's detector over the stimulus to find where each
+  // unique word lies, starting from reset state at a given line.
+  int det_line [32][$];             // line of the detecting sample
+  int det_uw_line [32][$];          // line of the even sample of unique-word symbol 0
+
+  function automatic void reference_detect(input int first, input int last);
+    logic [61:0] history [64];
+    logic signed [7:0] prev_i [64];
+    logic signed [7:0] prev_q [64];
+    int count [64];
+    bit stale [64];
+    int pairs [32];
+    bit armed [32];
+    int rearm [32];
+    int pair_line [int];
+    logic [27:0] word;
+    logic signed [7:0] x_i;
+    logic signed [7:0] x_q;
+    int re;
+    int im;
+    int c;
+    int p;
+    int slot;
+    int n;
+    int length;
+    logic [61:0] updated;
+    for (int i = 0; i < 64; i++) begin
+      stale[i] = 1'b1;
+      history[i] = '0;
+      count[i] = 0;
+    end
+    for (int k = 0; k < 32; k++) begin
+      pairs[k] = 0;
+      armed[k] = 1'b1;
+      rearm[k] = -1;
+      det_line[k].delete();
+      det_uw_line[k].delete();
+    end
+    for (int line = first; line < last; line++) begin
+      word = smp_mem[line];
+      if (!word[24])
+        continue;
+      c = word[7:3];
+      p = word[1];
+      slot = 2 * c + p;
+      n = pairs[c];
+      x_i = word[23:16];
+      x_q = word[15:8];
+      if (p == 0)
+        pair_line[(c << 24) + n] = line;
+      if (!armed[c] && (n > rearm[c] || (n == rearm[c] && p == 1)))
+        armed[c] = 1'b1;
+      if (stale[slot]) begin
+        stale[slot] = 1'b0;
+        history[slot] = '0;
+        count[slot] = 1;
+      end else begin
+        re = x_i * prev_i[slot] + x_q * prev_q[slot];
+        im = x_q * prev_i[slot] - x_i * prev_q[slot];
+        updated = {history[slot][59:0], im < 0, re < 0};
+        history[slot] = updated;
+        if (count[slot] < 34)
+          count[slot]++;
+        if (count[slot] == 34 && $countones(updated ^ uw_shadow) <= thresh_shadow && armed[c] &&
+            carrier_shadow[c][0] && ctrl_shadow[1]) begin
+          length = carrier_shadow[c][12:1];
+          armed[c] = 1'b0;
+          rearm[c] = n - 31 + length - 1;
+          det_line[c].push_back(line);
+          if (pair_line.exists((c << 24) + n - 31))
+            det_uw_line[c].push_back(pair_line[(c << 24) + n - 31]);
+          else
+            det_uw_line[c].push_back(first);
+        end
+      end
+      prev_i[slot] = x_i;
+      prev_q[slot] = x_q;
+      if (p == 1)
+        pairs[c]++;
+    end
+  endfunction
+
+  // COUNTERS AND STATUS
+  task automatic check_counters(input string what, input int drops, input int late, input int range_errors);
+    logic [31:0] value;
+    spi_read(SYMBOLS, value);
+    if (value !== rx_records)
+      fail($sformatf("%s: SYMBOLS reads %0d, %0d records were received", what, value, rx_records));
+    spi_read(BURSTS, value);
+    if (value !== rx_bursts)
+      fail($sformatf("%s: BURSTS reads %0d, %0d last records were received", what, value, rx_bursts));
+    if (drops >= 0) begin
+      spi_read(DROPS, value);
+      if (value !== drops)
+        fail($sformatf("%s: DROPS reads %0d, expected %0d", what, value, drops));
+    end
+    if (late >= 0) begin
+      spi_read(LATE_SEED, value);
+      if (value !== late)
+        fail($sformatf("%s: LATE_SEED reads %0d, expected %0d", what, value, late));
+    end
+    if (range_errors >= 0) begin
+      spi_read(RANGE_ERR, value);
+      if (value !== range_errors)
+        fail($sformatf("%s: RANGE_ERR reads %0d, expected %0d", what, value, range_errors));
+    end
+  endtask
+
+  // A counter read while it counts gives a value between the bench's counts
+  // at the frame's last edge and a few cycles later, within one record.
+  task automatic check_counting(input string what);
+    logic [31:0] value;
+    int low;
+    int high;
+    spi_access(1'b0, SYMBOLS, 32'h0, 1'b0, value);
+    low = snap_records_early - 1;
+    high = snap_records_late + 1;
+    spi_access(1'b0, BURSTS, 32'h0, 1'b0, value);
+    if ($signed(value) < low || $signed(value) > high)
+      fail($sformatf("%s: SYMBOLS read %0d while the bench counted %0d to %0d", what, value, low + 1,
+                     high - 1));
+    low = snap_bursts_early - 1;
+    high = snap_bursts_late + 1;
+    spi_access(1'b1, UNUSED, 32'h0, 1'b0, value);
+    if ($signed(value) < low || $signed(value) > high)
+      fail($sformatf("%s: BURSTS read %0d while the bench counted %0d to %0d", what, value, low + 1,
+                     high - 1));
+  endtask

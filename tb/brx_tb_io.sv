@@ -1,0 +1,276 @@
+  // CORE CLOCK
+  initial begin : core_clock
+    real edge_ns;
+    wait (configured);
+    edge_ns = period_ns / 2.0;
+    forever begin
+      wait_until(edge_ns);
+      clk_core = ~clk_core;
+      edge_ns = edge_ns + period_ns / 2.0;
+    end
+  end
+
+  // SAMPLE PORT
+  // Each half of a word is launched midway between clock edges, shifted 0.25 ns
+  // early, so it is centred on the port's valid window of 2.5 ns before to 2.0 ns
+  // after the edge.
+  logic [27:0] smp_mem [0:SMP_MAX-1];
+  int smp_cycle = 0;
+  int stream_line = 0;
+  int stream_end = 0;
+  int stream_first_line = 0;
+  int stream_first_cycle = 0;
+  bit stream_compress = 1'b0;
+  logic [25:0] inject_queue [$];    // {valid at falling edge, valid at rising edge, word}
+  int inject_cycle = -1;
+  logic [25:0] inject_word = '0;
+
+  function automatic real smp_rise_ns(input int cycle);
+    return smp_phase_ns + 20.0 + cycle * 2.0 * smp_half_ns;
+  endfunction
+
+  function automatic logic [25:0] next_slot();
+    logic [27:0] line;
+    if (smp_cycle == inject_cycle)
+      return inject_word;
+    if (inject_queue.size() > 0)
+      return inject_queue.pop_front();
+    while (stream_line < stream_end) begin
+      line = smp_mem[stream_line];
+      stream_line++;
+      if (line[24] || !stream_compress)
+        return {line[24], line[24], line[23:0]};
+    end
+    return '0;
+  endfunction
+
+  initial begin : sample_driver
+    logic [25:0] slot;
+    wait (configured);
+    forever begin
+      wait_until(smp_rise_ns(smp_cycle) - smp_half_ns / 2.0 - 0.25);
+      slot = next_slot();
+      smp_valid = slot[24];
+      smp_data = slot[23:12];
+      wait_until(smp_rise_ns(smp_cycle));
+      smp_clk = 1'b1;
+      wait_until(smp_rise_ns(smp_cycle) + smp_half_ns / 2.0 - 0.25);
+      smp_valid = slot[25];
+      smp_data = slot[11:0];
+      wait_until(smp_rise_ns(smp_cycle) + smp_half_ns);
+      smp_clk = 1'b0;
+      smp_cycle++;
+    end
+  end
+
+  task automatic start_stream(input int first, input int last, input bit skip_idle);
+    stream_compress = skip_idle;
+    stream_line = first;
+    stream_first_line = first;
+    stream_first_cycle = smp_cycle + 1;
+    stream_end = last;
+  endtask
+
+  task automatic stop_stream();
+    stream_end = stream_line;
+  endtask
+
+  task automatic wait_stream();
+    wait (stream_line >= stream_end);
+  endtask
+
+  // Rise time of the cycle that carries a stream line, exact while nothing is
+  // injected and idle lines are not skipped.
+  function automatic real line_rise_ns(input int line);
+    return smp_rise_ns(stream_first_cycle + line - stream_first_line);
+  endfunction
+
+  // SPI MASTER
+  // Mode 0 at 10 MHz. MISO is sampled just before each rising edge.
+  real spi_free_ns = 0.0;
+  real spi_edge40_ns = 0.0;
+  real rst_release_ns = 0.0;
+  event spi_edge40;
+  int spi_previous = 2;             // 0 not a read, 1 read, 2 unknown
+  int snap_records_early = 0;
+  int snap_records_late = 0;
+  int snap_bursts_early = 0;
+  int snap_bursts_late = 0;
+
+  task automatic spi_frame(input int bits, input logic [63:0] frame, input bit early_cs,
+                           output logic [63:0] miso);
+    wait_until(spi_free_ns);
+    wait_until(rst_release_ns + 200.0);
+    miso = '0;
+    spi_cs_n = 1'b0;
+    for (int i = bits - 1; i >= 0; i--) begin
+      spi_mosi = frame[i];
+      #50;
+      miso = {miso[62:0], spi_miso};
+      spi_sck = 1'b1;
+      if (bits - i == 40) begin
+        spi_edge40_ns = $realtime;
+        -> spi_edge40;
+      end
+      if (early_cs && i == 0) begin
+        #10;
+        spi_cs_n = 1'b1;
+        spi_free_ns = $realtime + 200.0;
+        #40;
+      end else begin
+        #50;
+      end
+      spi_sck = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    if (!spi_cs_n)
+      #50;
+    if (!spi_cs_n) begin
+      spi_cs_n = 1'b1;
+      spi_free_ns = $realtime + 200.0;
+    end
+  endtask
+
+  // Abort a frame by raising spi_cs_n after the given number of bits.
+  task automatic spi_partial(input int bits, input logic [63:0] frame);
+    logic [63:0] miso;
+    spi_frame(bits, frame, 1'b0, miso);
+    spi_previous = 2;
+  endtask
+
+  task automatic spi_access(input bit write, input logic [6:0] address, input logic [31:0] data,
+                            input bit early_cs, output logic [31:0] returned);
+    logic [63:0] miso;
+    spi_frame(40, {24'h0, write, address, data}, early_cs, miso);
+    returned = miso[31:0];
+    if (miso[39:32] !== 8'h00)
+      fail($sformatf("SPI: MISO not 0 in the command bits (%02h)", miso[39:32]));
+    if (spi_previous == 0 && returned !== 32'h0)
+      fail($sformatf("SPI: frame after a non-read returned %08h", returned));
+    spi_previous = write ? 0 : 1;
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] returned;
+    spi_access(1'b1, address, data, 1'b0, returned);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
+    spi_access(1'b0, address, 32'h0, 1'b0, data);
+    spi_access(1'b1, UNUSED, 32'h0, 1'b0, data);
+  endtask
+
+  task automatic spi_expect(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    spi_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h",
+                     what, address, data, value, mask));
+  endtask
+
+  // Bench counts of delivered records around the cycles in which the core
+  // handles a frame, for counters read while they count.
+  always @(spi_edge40) begin
+    snap_records_early = rx_records;
+    snap_bursts_early = rx_bursts;
+    #(10.0 * period_ns);
+    snap_records_late = rx_records;
+    snap_bursts_late = rx_bursts;
+  end
+
+  // MISO IDLE LEVEL
+  always @(posedge clk_core) begin
+    if (rx_enable && spi_cs_n && $realtime > spi_free_ns - 190.0 && spi_miso !== 1'b0)
+      fail("SPI: spi_miso not 0 while spi_cs_n is high");
+  end
+
+  // SOFT-BIT RECEIVER
+  logic [11:0] rx_beat0 = '0;
+  bit rx_second = 1'b0;
+  bit rx_enable = 1'b0;
+  bit rx_quiet = 1'b0;              // no record may arrive
+  bit rx_cut_ok = 1'b0;             // a reset may cut a record after its first beat
+  int rx_records = 0;               // since the last chip reset
+  int rx_bursts = 0;
+  int rx_total = 0;
+
+  always @(negedge sb_clk) begin
+    if (rx_enable) begin
+      if (sb_valid === 1'b1) begin
+        if (!rx_second) begin
+          rx_beat0 = sb_data;
+          rx_second = 1'b1;
+        end else begin
+          rx_second = 1'b0;
+          take_record({rx_beat0, sb_data});
+        end
+      end else begin
+        if (sb_valid !== 1'b0 || sb_data !== 12'h000)
+          fail($sformatf("soft-bit port idle with sb_valid %b, sb_data %03h", sb_valid, sb_data));
+        if (rx_second) begin
+          if (!rx_cut_ok)
+            fail("soft-bit port: record ended after its first beat");
+          rx_second = 1'b0;
+        end
+      end
+    end
+  end
+
+  // sb_valid is reset asynchronously with the chip
+  always @(negedge rst_n) begin
+    #1;
+    if (rx_enable && sb_valid !== 1'b0)
+      fail("sb_valid not 0 during rst_n");
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_n && rx_enable && sb_valid !== 1'b0)
+      fail("sb_valid not 0 during rst_n");
+  end
+
+  // INTERRUPT
+  bit irq_low = 1'b0;               // irq must stay 0
+
+  always @(posedge clk_core) begin
+    if (rx_enable && irq_low && irq !== 1'b0)
+      fail("irq asserted while no enabled status bit may be set");
+  end
+
+  // RESETS
+  task automatic chip_reset(input real length_ns);
+    rst_n = 1'b0;
+    sb_cut();
+    rx_records = 0;
+    rx_bursts = 0;
+    #(length_ns);
+    rst_n = 1'b1;
+    rst_release_ns = $realtime;
+    spi_previous = 2;
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    #1;
+    rx_enable = 1'b1;
+    chip_reset(400.0);
+    check_half_clock();
+  endtask
+
+  task automatic check_half_clock();
+    real rise_ns;
+    @(posedge sb_clk);
+    rise_ns = $realtime;
+    @(posedge sb_clk);
+    if ($realtime - rise_ns < 2.0 * period_ns - 0.01 || $realtime - rise_ns > 2.0 * period_ns + 0.01)
+      fail($sformatf("sb_clk period %0.3f ns, expected twice clk_core", $realtime - rise_ns));
+  endtask
+
+  // Soft reset through CTRL, keeping the run bit.
+  task automatic soft_reset_on();
+    spi_write(CTRL, CTRL_SOFT_RESET | (ctrl_shadow & CTRL_RUN));
+  endtask
+
+  task automatic soft_reset_off();
+    spi_write(CTRL, ctrl_shadow & CTRL_RUN);
+  endtask

@@ -1,0 +1,58 @@
+#!/bin/bash
+# Usage: tb/run.sh [-b] [run ...]   (-b builds only; no run names runs them all)
+set -e
+cd "$(dirname "$0")/.."
+
+declare -A runs=(
+  [workload]="+test=workload"
+  [mixed]="+test=mixed"
+  [all32]="+test=all32"
+  [three_fast]="+test=three_fast"
+  [edf]="+test=edf"
+  [overflow]="+test=overflow +seed=3"
+  [slip]="+test=slip"
+  [queue_wait]="+test=queue_wait"
+  [back_to_back]="+test=back_to_back +smp_ppm=200"
+  [resets]="+test=resets +seed=7"
+  [uw_soft]="+test=uw_soft"
+  [spi]="+test=spi +seed=2"
+)
+order="workload mixed all32 three_fast edf overflow slip queue_wait back_to_back resets uw_soft spi"
+
+build_only=0
+if [ "$1" = "-b" ]; then
+  build_only=1
+  shift
+fi
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+out=build/tb
+rtl=${RTL:-$(ls rtl/brx_pkg.sv 2>/dev/null; ls rtl/*.sv | grep -v '/brx_pkg.sv$')}
+mkdir -p $out
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  -DFUNCTIONAL --top-module brx_tb -Itb -Mdir $out/obj -o brx_tb \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $kit/sg13g2_io/verilog/sg13g2_io.v \
+  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $rtl tb/brx_tb.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
+[ $build_only = 1 ] && exit 0
+
+[ $# = 0 ] && set -- $order
+status=0
+for name in "$@"; do
+  args=${runs[$name]:-+test=$name}
+  start=$(date +%s.%N)
+  $out/obj/brx_tb $args $EXTRA +period_ns=8.333 > $out/$name.log 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' $out/$name.log | tail -1)
+  [ -z "$verdict" ] && verdict="no verdict"
+  printf '%-14s %-12s %6.1f s\n' "$name" "$verdict" "$seconds"
+  [ "$verdict" = "BENCH PASS" ] || status=1
+done
+exit $status
