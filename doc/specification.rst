@@ -12,7 +12,8 @@ tracks the burst, and sends two 4-bit LLRs per symbol out of the east port.
 
 The chip is one IHP SG13G2 die. The core runs at 120 MHz and the equalizer has L = 2
 complex MAC lanes, so the carrier pipeline accepts one symbol every 6 cycles (the issue
-slot), 20 Msym/s in aggregate. About 33,000 cells and ten SRAMs make up the core.
+slot), 20 Msym/s in aggregate. The core holds ten SRAMs and, in the trial synthesis,
+about 70,400 standard cells, more than twice the plan's estimate (section Units).
 
 What is seen at the pins and in the registers is specified in the interface document.
 This document covers the design behind it: the data flow, the numeric algorithm that the
@@ -41,8 +42,8 @@ samples earlier, together with the look-ahead samples, and queues it in the 16-e
 symbol queue. The scheduler issues one queued symbol per slot into the carrier pipeline:
 Farrow resampler, NCO derotator, six-tap T/2 equalizer with delayed LMS, decision and
 detectors, phase and timing loop filters, and the soft demapper. The carrier's state is
-written back within 24 cycles of issue, before its next symbol can issue. Records go
-through a 4-entry output FIFO to the east port at core/2.
+written back 18 cycles after issue, inside the 24 cycles allowed before its next symbol
+can issue. Records go through a 4-entry output FIFO to the east port at core/2.
 
 
 Levels and names
@@ -68,6 +69,11 @@ SRAM wrappers          ``u_dl0`` to ``u_dl3``, ``u_st0`` to ``u_st3``, ``u_tap``
 
 The RTL keeps SRAMs, clock gates, clock multiplexers and synchronizers behind wrappers
 (``brx_sram_*``, ``brx_clk_gate``, ``brx_clk_mux``, ``brx_sync``, ``brx_rst_sync``).
+Two kinds of kit cell are placed directly, because the flow must find their pins by name:
+the buffer that carries the ``clk_half`` definition, and the four ``sg13g2_mux2_1`` cells
+in ``sb_tx`` (``g_scan_mux[i].u_mux``) that switch ``sb_data[3:0]`` to the scan outputs.
+The RTL ties the scan outputs to 0, and the flow connects the chain ends to the
+multiplexers' ``A1`` pins when it stitches the chains.
 
 
 Clocks and modes
@@ -100,29 +106,70 @@ inactive. The shift-mode constraints set only ``test_mode`` by case analysis and
 Every unit has its own clock gate (``sg13g2_slgcp_1`` behind ``brx_clk_gate``, test
 enable on ``scan_en``). The enable covers every register update of the unit, so a
 register that must change never sits behind a closed gate. Memories and their output
-registers may stay on the ungated clock.
+registers may stay on the ungated clock. Two units differ:
+
+- ``spi_regs`` has 34 gates: one for the register bank and the frame handover, one for
+  each carrier-table word (the gate replaces the word's 24-bit load multiplexer), and one
+  for the status bits and counters. Each gate is also open while the core reset is
+  asserted, so that its flops take their reset values even when the clock starts with
+  the reset already low. The ``irq`` flop and the ``spi_sck`` domain are not gated.
+- ``sb_tx`` gates only its ``clk_core`` side (the FIFO write pointer, the storage and the
+  sent-record events). Its ``clk_half`` side runs on the ungated ``clk_half``.
 
 
 Resets
 ======
 
-``rst_n`` asserts asynchronously in every domain. Each of ``clk_core``, ``smp_clk``,
-``clk_half`` and ``spi_sck`` releases it through its own two-flop reset synchronizer, so
-each domain leaves reset on its own second clock edge after ``rst_n`` rises. The
-``clk_half`` divider is itself reset by the core domain, so ``clk_half`` and ``sb_clk``
-stand still at 0 until the core domain is released.
+``rst_n`` asserts asynchronously in every domain. Each domain releases it through its
+own ``brx_rst_sync``, two flops with asynchronous assertion and synchronous release. The
+synchronizer's output is also gated by ``rst_n`` itself, so a domain's reset lasts as long
+as ``rst_n`` whatever state the two flops power up in. While ``test_mode`` is 1 the
+output is held inactive. The resets are released in this order:
+
+================  ======================================  ===============================================
+Reset             Synchronizer clock and input            Released
+================  ======================================  ===============================================
+``rst_core_n``    ``clk_core``, ``rst_n``                 second ``clk_core`` edge after ``rst_n`` rises
+``rst_half_n``    ``clk_core``, ``rst_core_n``            second ``clk_core`` edge after ``rst_core_n``
+``rst_smp_n``     ``smp_clk``, ``rst_n``                  second ``smp_clk`` edge after ``rst_n`` rises
+``rst_spi_n``     ``spi_sck``, ``rst_n``                  second ``spi_sck`` edge, inside the first frame
+================  ======================================  ===============================================
+
+The ``clk_half`` divider is reset by ``rst_core_n``, so ``clk_half`` and ``sb_clk`` stand
+at 0 until the core domain is released and rise on the next ``clk_core`` edge. Because
+``clk_half`` stops during the reset, the half-rate reset is synchronized on ``clk_core``
+from the core reset. Its release then comes after the first ``clk_half`` edge, and that
+edge clears the half-rate flops even where no reset edge reached them.
+
+The gating by ``rst_n`` leaves a combinational path from the ``rst_n`` pad through both
+synchronizers' outputs to ``sb_valid``, which ``sb_tx`` forces low with ``rst_half_n``.
+That path misses the east port's output window (the design review, "Reset reaches
+``sb_valid`` combinationally").
 
 The SPI shift register and bit counter are reset asynchronously while ``spi_cs_n`` is
-high. The held frame and its handshake toggle are in the ``spi_sck`` domain and are
-reset by that domain's synchronizer, which releases on the second ``spi_sck`` edge of the
-first frame after ``rst_n``.
+high, and also while the core domain is in reset, so that they see a clear even when
+``spi_cs_n`` has been high since power-up. The held frame and its handshake toggle are
+in the ``spi_sck`` domain and are reset by that domain's synchronizer. For three
+``clk_core`` cycles after its release the core side only copies the frame toggle into
+its acknowledge, so a toggle that kept its power-up state is not taken for a frame.
 
 The soft datapath reset is the level bit ``CTRL.soft_reset``. While it is 1 the
 following are held in reset: the delay-line write indices, the per-carrier sequence
 trackers, the detector stale flags (held set), the scheduler and symbol queue, the
 estimator, the carrier pipeline, the output FIFO and both sides of the input FIFO. The
 ``smp_clk`` side sees the bit through a ``brx_sync``. Registers, counters and the
-carrier table keep their values. SRAM contents are never cleared by any reset.
+carrier table keep their values.
+
+SRAM contents are never cleared by any reset. The soft reset clears the delay line's
+write indices and sequence trackers but not its words, so every carrier's buffer still
+holds samples from before the reset. The detector's count keeps those samples out of
+every burst (section Unique-word detector).
+
+The soft reset clears the half-rate side of the output FIFO too. A record whose first
+beat has gone out when the reset takes effect is cut after that beat, and a record not
+yet started is lost. ``sb_tx`` counts a record by a toggle that flips when its second
+beat is sent, and the soft reset leaves that toggle alone, so a record finished just
+before the reset is still counted and a cut one is not.
 
 =================  ============================  ==========================  =============================
 Reset              Clears                        Minimum length              Refuses transfers
@@ -144,16 +191,16 @@ The minimum lengths come from what each reset must clear:
   ``clk_half`` divider to settle before release. ``spi_cs_n`` must be high during
   ``rst_n`` and for 200 ns after it, so that the first frame starts after the core
   domain is out of reset.
-- ``soft_reset`` at 32 ``clk_core`` cycles covers the 24-cycle pipeline plus the
-  output FIFO's last write. 8 ``smp_clk`` cycles cover the two synchronizer flops and
-  the capture and assembly registers in front of the FIFO. The bit is set and cleared
+- ``soft_reset`` at 32 ``clk_core`` cycles covers the carrier pipeline's 24-cycle
+  loop budget plus the output FIFO's last write. 8 ``smp_clk`` cycles cover the two
+  synchronizer flops and the capture and assembly registers in front of the FIFO. The bit is set and cleared
   by two SPI frames, which are at least 4.2 us apart (40 bits at 100 ns plus 200 ns of
   chip-select high time), so the minimum is always met when ``smp_clk`` runs.
 
 Both resets mark every detector word stale (one flop per carrier and sample phase).
-A stale word is written cleared instead of being updated, and a carrier can match only
-after 34 samples of the matching phase since the reset, so the SRAMs' power-up contents
-never reach an output.
+A stale word is written cleared instead of being updated, and a carrier matches only
+from the 35th sample of the detecting phase since the reset, so neither the SRAMs'
+power-up contents nor samples from before a soft reset reach an output.
 
 
 Crossings
@@ -180,26 +227,48 @@ other.
 Units
 =====
 
-============  =============================================================  ==========  ===========
-Module        Job                                                            Memories    Cells (L=2)
-============  =============================================================  ==========  ===========
-``smp_rx``    DDR capture, word assembly, input FIFO, drop flag                          1,200
-``dly_line``  circular buffers, pair and estimator reads, sequence tracking  DL0 to DL3  1,800
-``uw_det``    differential decisions and 31-dibit sliding match              ST2, ST3    2,500
-``uw_est``    frequency, phase and timing from the unique word                           4,500
-``sched``     burst state per carrier, symbol queue, scoreboard, issue                   1,500
-``farrow``    cubic Farrow interpolator                                                  4,000
-``nco_rot``   NCO and complex derotator                                                  3,500
-``eq_lms``    six-tap T/2 FIR and delayed LMS in two lanes                   TAP, EQD    6,500
-``loops``     decisions, phase and timing detectors, loop filters            ST0, ST1    2,500
-``demap``     two 4-bit LLRs per symbol                                                  400
-``sb_tx``     output FIFO, two-beat records                                              700
-``spi_regs``  SPI slave, registers, carrier table, status, ``irq``                       2,400
-wrappers      SRAMs, clock gates, synchronizers, clock multiplexers                      500
-============  =============================================================  ==========  ===========
+The plan's cell estimates are kept beside the figures of the trial synthesis. The trial
+figures come from the flow's hierarchical synthesis of the chip (``make synth-units``) at
+commit ``c769cb0``, slow library, which keeps each unit apart and charges each SRAM
+wrapper, clock gate and synchronizer to the unit that holds it. Buffers and pads are not
+counted.
 
-The total is about 32,000 cells before scan. The cell counts are estimates until the
-trial synthesis. With L = 1 the equalizer would fall to about 3,800 cells.
+============  =====================================================  ==========  ======  ======  =========
+Module        Job                                                    Memories    Plan    Trial   Trial um2
+============  =====================================================  ==========  ======  ======  =========
+``smp_rx``    DDR capture, word assembly, input FIFO, drop flag                  1,200   2,444   39,296
+``dly_line``  circular buffers, pair and estimator reads, sequences  DL0 to DL3  1,800   2,849   51,232
+``uw_det``    differential decisions and 31-dibit sliding match      ST2, ST3    2,500   3,408   43,787
+``uw_est``    frequency, phase and timing from the unique word                   4,500   9,919   117,505
+``sched``     burst state per carrier, symbol queue, issue                       1,500   20,966  322,910
+``farrow``    cubic Farrow interpolator                                          4,000   7,716   87,065
+``nco_rot``   NCO and complex derotator                                          3,500   4,836   48,824
+``eq_lms``    six-tap T/2 FIR and delayed LMS in two lanes           TAP, EQD    6,500   8,446   101,163
+``loops``     decisions, phase and timing detectors, loop filters    ST0, ST1    2,500   4,850   73,635
+``demap``     two 4-bit LLRs per symbol                                          400     1,201   13,726
+``sb_tx``     output FIFO, two-beat records, scan-out multiplexers               700     556     9,564
+``spi_regs``  SPI slave, registers, carrier table, status, ``irq``               2,400   3,153   75,495
+wrappers      SRAMs, clock gates, synchronizers, clock multiplexers              500
+top           clock and reset unit                                                       22      590
+total                                                                            32,000  70,366  984,793
+============  =====================================================  ==========  ======  ======  =========
+
+The trial synthesis came out at 2.2 times the plan. Most of the excess is in three units:
+
+- ``sched`` holds the 16-entry symbol queue in flops, 98 bits an entry with the five
+  samples that the second review's look-ahead fix moved into it, the age-ordered slot list
+  and the issue pick over it, and about 50 bits of burst state for each of the 32 carriers
+  with the multiplexers that read and write them by carrier number. It has 3,520 flops.
+- ``uw_est`` keeps four complex correlation sums of up to 22 bits a part, a 24-bit
+  CORDIC and the timing division, at more than twice the plan.
+- ``farrow``, ``nco_rot`` and ``eq_lms`` are 30 to 95% above the plan.
+
+We keep L = 2. A synthesis of ``eq_lms`` alone with Yosys and the slow library gives
+7,545 cells at L = 2 and 5,349 at L = 1, so one lane would save about 2,200 cells of the
+38,000 by which the chip exceeds the plan, and would halve the throughput to 10 Msym/s.
+Neither lane count brings the chip near the 33,000 cells first estimated for it. The floorplan is
+sized from the trial figures (section Floorplan), and the design review records the
+overrun.
 
 
 Sample path
@@ -219,9 +288,13 @@ captured. When the FIFO is full the word is dropped and the next word written ca
 gap = 1. On the core side a word with gap = 1 counts one drop event (``DROPS`` and
 ``STATUS.overflow``).
 
-The core takes at most one word every 2 cycles, because the detector's read-modify-write
-of ST2 and ST3 takes 2 cycles. It stops taking words while the symbol queue cannot take
-a pair that must be queued.
+The core takes at most one word every 2 cycles, on a fixed two-cycle grid, because the
+detector needs a read and a write of ST2 and ST3 for every sample. Whether a pair is
+queued is only known two cycles after its word is taken, so the core takes no even sample
+while the symbol queue and the pairs being read for it hold more than 14 entries. The
+even word taken two cycles earlier may not be counted yet, so the 16 entries can fill but
+never overflow. Odd samples are always taken, but a waiting even word holds the words
+behind it in the FIFO.
 
 Sequence tracking
 -----------------
@@ -241,31 +314,39 @@ Carrier ``c`` lives in bank ``c[4:3]`` (``u_dl0`` to ``u_dl3``) at word address
 ``{I[7:0], Q[7:0]}``. The write index ``widx`` of every carrier is a 6-bit flop, set to 0
 by both resets.
 
-On an even sample of carrier ``c``:
+A sample reaches the scheduler (the arrival) three cycles after its word is taken from
+the FIFO, and the scheduler answers in the same cycle whether the pair is queued. Counted
+from the arrival, an even sample of carrier ``c`` whose pair is queued does this:
 
-1. If the scheduler says the pair is queued, words ``widx``, ``widx+1`` and ``widx+2``
-   (modulo 64) are read on port A. They hold pairs ``n``, ``n+1`` and ``n+2`` of the
-   carrier, where ``n+64`` is the arriving pair.
-2. The even half of word ``widx`` is written on port B with the byte mask.
+=====  ======================================  =====================================
+Cycle  Port A                                  Port B
+=====  ======================================  =====================================
+1      read word ``widx`` (pair ``n``)         read word ``widx+2`` (pair ``n+2``)
+2      read word ``widx+1`` (pair ``n+1``)
+4                                              write the even half of word ``widx``
+=====  ======================================  =====================================
 
-On an odd sample the odd half of word ``widx`` is written on port B and ``widx``
-increments.
+Pair ``n+64`` is the arriving one, so the word read as ``widx`` holds the pair from 128
+samples earlier. Word addresses are modulo 64 within the carrier. Port B reads only in
+the odd cycles of the two-cycle grid and writes only in the even ones, so its read never
+meets a write. An odd sample writes the odd half of word ``widx`` on port B in cycle 4
+and increments ``widx``. The byte mask selects the half.
 
-The queue entry carries five samples, ``x0`` to ``x4``: the even and odd samples of pair
-``n``, of pair ``n+1``, and the even sample of pair ``n+2``. Nothing is read from the
-delay line at issue time, so a pair that waits in the queue cannot lose its look-ahead
-to a newer write. The read of word ``widx`` comes at least two cycles before the write
-of its even half.
+The queue entry is formed in cycle 4 and carries five samples, ``x0`` to ``x4``: the even
+and odd samples of pair ``n``, of pair ``n+1``, and the even sample of pair ``n+2``.
+Nothing is read from the delay line at issue time, so a pair that waits in the queue
+cannot lose its look-ahead to a newer write. The read of word ``widx`` comes three cycles
+before the write of its even half.
 
-Port A also serves the estimator in cycles that the pair reads leave free. Pair reads
-have priority. A port B write and a port A read never meet on one word in one cycle: an
-estimator read of the word that port B writes in that cycle waits one cycle. This case
+Port A also serves the estimator in cycles that the pair reads leave free, and the pair
+reads have priority. An estimator read is not granted in a cycle in which port B writes
+the same word, because the two ports must not meet on one word in one cycle. This case
 arises for a detection on the odd phase, whose last estimator word is the one that the
-carrier's next odd sample completes.
+carrier's next odd sample completes. The estimator then waits one cycle.
 
-A queued even sample holds its bank's port A for three cycles, so two queued even
-samples of one bank are taken at least three cycles apart. Every SRAM output is
-registered next to the macro pins.
+A queued even sample holds its bank's port A for the two cycles of one grid step, so
+queued even samples of one bank can follow each other at the core's full rate. Every
+SRAM output is registered next to the macro pins.
 
 
 Unique-word detector
@@ -275,12 +356,14 @@ The detector works on every accepted sample, undelayed. ST2 and ST3 hold one wor
 carrier and sample phase at address ``{c[4:0], phase}``:
 
 - ST2: ``hist[61:0]`` (dibit history, newest dibit in ``[1:0]``) and 2 unused bits.
-- ST3: ``{prev_I[7:0], prev_Q[7:0], cnt[5:0]}`` followed by 34 unused bits.
+- ST3: ``{prev_I[7:0], prev_Q[7:0], cnt[5:0]}`` followed by 42 unused bits.
   ``prev`` is the same carrier's sample one symbol earlier at this phase, and ``cnt``
-  counts samples of this phase since the reset, saturating at 34.
+  counts samples of this phase since the reset or the last pairing loss, saturating at 35.
 
-Unused bits are written 0. For a sample ``x`` of carrier ``c`` at phase ``p``, both words
-are read in the first cycle and written in the second:
+Unused bits are written 0. Both words of a sample are read in the cycle the sample is
+offered, the result is formed two cycles later and written back in the cycle after
+that. Samples come an even number of cycles apart, at least two, so the write never
+meets the next sample's read. For a sample ``x`` of carrier ``c`` at phase ``p``:
 
 .. code-block:: text
 
@@ -292,60 +375,67 @@ are read in the first cycle and written in the second:
        dibit = {im < 0, re < 0}
        hist' = {hist[59:0], dibit}
        prev' = x
-       cnt'  = min(cnt + 1, 34)
-       match = (cnt' == 34) and popcount(hist' ^ UW_PATTERN) <= UW_THRESH
+       cnt'  = min(cnt + 1, 35)
+       match = (cnt' == 35) and popcount(hist' ^ UW_PATTERN) <= UW_THRESH
                and armed(c)
 
 ``armed(c)`` includes ``CTRL.run``, the carrier table's enable bit and the scheduler's own
-arming. A match is a detection event ``(c, p)`` to the scheduler.
+arming. A match is a detection event ``(c, p)`` to the scheduler. A sample that comes with
+a pairing loss is handled as stale, and it also marks the carrier's other phase stale.
 
 The dibit is the differential phase between symbols: 00 is +pi/4, 01 is +3pi/4, 11 is
 -3pi/4 and 10 is -pi/4. ``UW_PATTERN`` holds the unique word's 31 differential dibits.
 Dibit ``u_k``, between unique-word symbols ``k-1`` and ``k`` (``k`` = 1 to 31), sits at bits
 ``[2(31-k)+1 : 2(31-k)]``, so ``u_31`` is the newest and ``u_1`` the oldest.
 
-The count of 34 per phase (68 samples in all) makes sure that the 34 pairs from the
-pre-roll start to the detecting pair were written after the reset, except in the case
-noted in the design review as "First sample after a reset is odd".
+A match needs 35 samples of the detecting phase since the reset or the pairing loss.
+The burst then uses the 34 pairs from the pre-roll start ``s = n_end - 33`` to the
+detecting pair ``n_end``, and the estimator reads pairs up to ``n_end - 32 + p``. When the
+carrier's first sample after the reset is odd, its first pair has an even half from
+before the reset. For an odd detection the 35 odd samples put ``n_end`` at pair 34 or
+later, so ``s`` is at least pair 1 and that half is never used. For an even detection
+``s`` is at least pair 2. A count of 34 would have let an odd detection use pair 0
+(the design review, "First sample after a reset is odd").
 
 
 Scheduler and symbol queue
 ==========================
 
 The scheduler keeps, per carrier in ``clk_core`` flops: armed, a pending detection and
-its phase, estimate requested and done, the burst start countdown, the burst pairs
-remaining, ``Lb`` and the symbol period latched at detection, the late flag, the kill
-flag, and the scoreboard bit.
+its phase, a count of even arrivals since the detection, estimate requested and done,
+``Lb`` and the symbol period latched at detection, the burst pairs still to read, the
+readout step and index, the late flag, the cut and kill flags, and the scoreboard bit.
 
 Burst timeline
 --------------
 
 Pairs are numbered per carrier. A detection at pair ``n_end`` (the pair that holds the
-detecting sample) sets the timeline below. ``Lb`` counts the burst's symbols including
-the 32 unique-word symbols, and ``P`` is the carrier table's symbol period in
-``clk_core`` cycles.
+detecting sample) sets the timeline below, which counts the carrier's even arrivals
+after the detection. ``Lb`` counts the burst's symbols including the 32 unique-word
+symbols.
 
-===========================================  =======================================================================
-Event                                        Action
-===========================================  =======================================================================
-detection at pair ``n_end``, phase ``p``     armed clears, ``Lb`` and ``P`` are latched, the countdown is set to 31
-even sample of pair ``n_end + 1``            estimate request posted: base pair ``b = n_end - 32 + p``, phase ``p``,
-                                             deadline ``now + 30 P``
-each later even sample                       countdown decrements
-countdown reaches 0 (pair ``n_end + 31``)    that arrival's pair read, pair ``s = n_end - 33``, is queued with seed
-                                             and hold
-next even sample                             pair ``s + 1`` queued with hold
-next ``Lb`` even samples                     the burst's pairs, first on the first (unique-word symbol 0, pair
-                                             ``n_end - 31``), last on the last
-even sample of pair ``n_end - 31 + Lb - 1``  armed sets again
-===========================================  =======================================================================
+=====================================  ========================================================================
+Even arrival after the detection       Action
+=====================================  ========================================================================
+none (the detection, phase ``p``)      armed clears, ``Lb`` and the period are latched from the table
+1st (pair ``n_end + 1``)               estimate request posted: base pair ``b = n_end - 32 + p``, phase ``p``
+31st (pair ``n_end + 31``)             that arrival's pair read, pair ``s = n_end - 33``, is queued with seed
+                                       and hold, index 254
+32nd                                   pair ``s + 1`` is queued with hold, index 255
+33rd to ``(Lb + 32)``\ th              the burst's pairs, index 0 upward, first on the first (unique-word
+                                       symbol 0, pair ``n_end - 31``), last on the last
+``(Lb - 32)``\ th                      armed sets again
+=====================================  ========================================================================
 
-Detection re-arms when the burst's last pair arrives at the delay line, and a match on
-that same sample already sees armed = 1. A new pending detection can therefore coexist
-with the burst that is still being read out. There is one pending detection per carrier,
-and it cannot overflow because detection stays off for a burst that is already found.
-Only burst pairs (the two pre-roll pairs and the ``Lb`` burst pairs) are queued. Pairs of
-idle carriers are written to the delay line and seen by the detector, but not queued.
+With no sample lost, the ``(Lb - 32)``\ th even arrival is the even sample of the burst's
+last pair, ``n_end - 31 + Lb - 1``, as it arrives at the delay line. A match on that same
+sample already sees armed = 1. Counting arrivals rather than comparing pair numbers means
+that a lost even sample delays the re-arm by one pair instead of losing it. A new pending
+detection can therefore coexist with the burst that is still being read out. There is one
+pending detection per carrier, and it cannot overflow because detection stays off for a
+burst that is already found. Only burst pairs (the two pre-roll pairs and the ``Lb``
+burst pairs) are queued. Pairs of idle carriers are written to the delay line and seen by
+the detector, but not queued.
 
 The entry's index field is the burst symbol number modulo 256: 254 and 255 for the
 pre-roll pairs, 0 for unique-word symbol 0.
@@ -353,25 +443,53 @@ pre-roll pairs, 0 for unique-word symbol 0.
 Queue entry and issue
 ---------------------
 
-An entry is ``{carrier[4:0], x0..x4 (5 x 16 bits), seed, hold, first, last, err,
-index[7:0]}``, 98 bits, and the queue has 16 entries. In every 6-cycle slot the scheduler
-issues at most one entry: the oldest whose carrier has no write-back in flight. Each
-carrier's entries issue in their order.
+An entry is ``{carrier[4:0], seed, hold, first, last, err, index[7:0], x0..x4 (5 x 16
+bits)}``, 98 bits, and the queue has 16 entries. The entries stay in their slots, and a
+list of slot numbers in arrival order closes up when an entry leaves.
 
-A carrier is busy from its issue until the pipeline reports its state write-back, at
-most 24 cycles (four slots) later. A kill reported with the write-back therefore always
-reaches the scheduler before the carrier's next entry can issue. An entry of a carrier
-whose kill flag is set does not enter the pipeline. It is discarded until an entry with
-seed = 1 arrives for that carrier, which clears the flag.
+An entry is eligible when it is the oldest entry of its carrier and its carrier has no
+write-back in flight. At most one entry issues in any 6 cycles, so an issue may come in
+any cycle at least 6 after the previous one. Among the eligible entries the one whose
+carrier has the shortest latched symbol period issues, and the oldest among equal
+periods. Each carrier's entries issue in their order. With oldest-first issue, three
+4 Msym/s carriers left alone in the queue behind a group of slow entries can take only
+three slots in four, which loses a slot at full load (the design review, "Issue order with
+aligned slow carriers"). The shortest-period rule fills the fourth slot with a slow
+entry.
+
+A carrier is busy from its issue until the pipeline reports its state write-back. The
+rule is that a carrier issued in cycle ``t`` may issue again in cycle ``t + 24``, so its
+write-back must land before that issue's state read, and four issue slots fit in the
+loop. The pipeline reports the write-back 18 cycles after the issue, or 19 when it meets
+another issue's state read (section Stages and the recursion). The scheduler sees the
+report in the cycle it comes and chooses the carrier's next entry then, so the carrier
+can issue again 20 or 21 cycles after its previous issue. A kill reported with the
+write-back therefore always reaches the scheduler before the carrier's next entry can
+issue.
+
+An entry of a carrier whose kill flag is set never enters the pipeline. It is removed in
+any cycle without using an issue slot. The carrier's next entry with seed = 1 issues
+and clears the flag. The flag is set by a kill in the write-back and by the
+issue of an entry with last = 1, so the rest of a burst that a pairing loss has cut
+short is dropped as well.
 
 Estimator service
 -----------------
 
-The estimator takes one request at a time. When it is free it starts the pending request
-with the earliest deadline, and the lower carrier number among equal deadlines. When the
-seed pair ``s`` is queued before its estimate is done, ``LATE_SEED`` increments,
-``STATUS.late_seed`` sets and every record of that burst carries err = 1. The burst then
-runs on whatever word 1 of ST0 and ST1 holds.
+The estimator takes one request at a time. A sweep visits one carrier per cycle and keeps
+the pending request with the least time left, taken as the pairs left before the seed
+pair is queued (31 minus the even arrivals so far) times the carrier table's current
+symbol period. Among equal keys the lower carrier number wins. When the estimator is free
+it starts the request that the last full sweep chose. A sweep takes 32 cycles and starts
+again at every start, so a request is seen at most about 65 cycles after it is posted.
+The sweep uses the table's period rather than the latched one, so a write to the
+carrier's period during a pending detection changes the order in which estimates are
+served but nothing else.
+
+When the seed pair ``s`` is queued before its estimate is done, ``LATE_SEED`` increments,
+``STATUS.late_seed`` sets and every record of that burst carries err = 1. A seed written
+in the same cycle still counts as in time. A late burst runs on whatever word 1 of ST0
+and ST1 holds.
 
 
 Estimator
@@ -453,36 +571,60 @@ The seed is written into word 1 of ST0 and ST1: ``phi = phase_seed``, ``F = freq
 Cycle budget
 ------------
 
-An estimate takes at most 150 cycles from start to seed written, provided that the
-delay line's port A is free at least every second cycle. The budget is:
+The estimator asks for one delay-line word every second cycle and is granted it when
+port A of the bank is free. With port A free, an estimate runs as below, counted from the
+cycle in which the scheduler decides to start it:
 
-=====================================================  =========
-Step                                                   Cycles
-=====================================================  =========
-33 word reads, one per 2 cycles, plus read latency     70
-and the last accumulation
-four CORDIC vectorings of 15 steps each                60
-timing division, 7 quotient bits and sign              8
-seed formation                                         2
-seed write into ST0 and ST1, waiting for a free cycle  4
-total                                                  144
-=====================================================  =========
+=============================================================  ==========
+Step                                                           Cycles
+=============================================================  ==========
+start reaches the estimator                                    1
+33 word reads granted, one every second cycle                  2 to 66
+last word registered, its products reach the sums              67 to 72
+four CORDIC vectorings of 15 steps, the division in the last   73 to 132
+seed formed                                                    133
+seed written into word 1 of ST0 and ST1                        134
+done seen by the scheduler                                     135
+=============================================================  ==========
 
-ST0 and ST1 are busy at most 2 cycles of every slot (one issue read and one write-back),
-so a seed write waits at most 2 cycles.
+The timing division takes 8 cycles while the phase sum is vectored, so it adds none.
+When port A is free only every second cycle, in the other phase, every grant comes one
+cycle later and the estimate takes 136 cycles. ST0 and ST1 are busy at most 2 cycles of
+every slot (one issue read and one write-back), so the seed write can wait up to 2 more.
+The next estimate can start in the cycle after the done, so one estimate holds the
+estimator for at most 139 cycles. A pair read holds its bank's port A for two cycles,
+and each queued pair of the estimator's bank that comes during the reads can delay the
+estimate by up to 2 cycles more.
 
 Seed deadline
 -------------
 
 The request is posted at pair ``n_end + 1``. The seed pair ``s = n_end - 33`` is queued
 when pair ``s + 64 = n_end + 31`` arrives, 30 pairs later, so the deadline is ``30 P``
-cycles: 900 cycles for a 4 Msym/s carrier (P = 30). Because the offered load is at most
-20 Msym/s, at most five 4 Msym/s carriers burst at once. With earliest-deadline service
-a 4 Msym/s request waits for the estimate in service and for the requests with earlier
-deadlines, at worst four other 4 Msym/s requests, and its own estimate ends within
-6 x 150 = 900 cycles. The bound meets the
-deadline exactly and leaves no margin (see the design review, "Seed deadline without
-margin"). Slower carriers have proportionally later deadlines.
+cycles: 900 cycles for a 4 Msym/s carrier (P = 30). Sample jitter of one sample interval
+at each of the two arrivals can shorten it by up to 30 cycles, and a full input FIFO at
+the request by up to about 40 more.
+
+Because the offered load is at most 20 Msym/s, at most five 4 Msym/s carriers burst at
+once. A 4 Msym/s request therefore waits for the estimate in service and for at most four
+other 4 Msym/s requests with less time left, then runs its own:
+
+===========================================================================  ===========
+Case                                                                         Cycles
+===========================================================================  ===========
+estimate in service, four others and its own, 139 cycles each                834 at most
+as above, after a slow request that the sweep chose before it saw this one   899 at most
+pair reads in the estimator's bank during the reads                          up to 2 per
+                                                                             queued pair
+===========================================================================  ===========
+
+The second case arises when the request is posted less than about 65 cycles before the
+estimate in service ends and a slow request is also pending. Without it, and with port A
+free every second cycle, the bound leaves 66 cycles for jitter and FIFO latency, which is
+not quite the 70 they can take. With it the bound comes within one cycle of the nominal
+deadline, and a busy bank adds to either case. The worst case therefore misses the
+deadline (the design review, "Seed deadline without margin"). Slower carriers have
+proportionally later deadlines.
 
 The delay-line words that the estimator reads are safe for the whole deadline. Pair
 ``b`` is overwritten when pair ``b + 64`` arrives, which is pair ``n_end + 32`` for p = 0
@@ -633,25 +775,33 @@ Stages and the recursion
 
 A carrier's next symbol must be resampled and derotated with phase and timing that
 include the decision on its previous one. At 4 Msym/s that is 30 cycles from issue to
-issue, state read and write-back included. The pipeline closes the loop in 24 cycles:
+issue, state read and write-back included, and the scheduler allows 24 (section Queue
+entry and issue). The pipeline writes the state back 18 cycles after the issue:
 
-=========================================================  =============
-Stage                                                      Cycles (L=2)
-=========================================================  =============
-issue, state read from ST0 and ST1, EQD and TAP reads      3
-Farrow, both outputs                                       4
-derotate both outputs                                      3
-six taps, FIR and delayed LMS in two lanes                 8
-decision, error, phase and timing detectors                2
-loop filters                                               2
-state write-back                                           2
-total, issue to write-back                                 24
-=========================================================  =============
+===============================================================  ===================
+Step                                                             Cycle after issue
+===============================================================  ===================
+issue                                                            0
+state read from ST0 and ST1                                      1
+state registered and handed to the datapath                      3
+Farrow outputs, half-symbol output first                         8 and 9
+derotated T/2 samples ``u1`` and ``u0``                          10 and 11
+timing error, then the timing loop filter                        12 and 13
+equalizer output ``z``                                           15
+decision, LMS error and phase error                              16
+phase loop filter                                                17
+state write-back to word 0                                       18
+===============================================================  ===================
 
-The four older FIR samples come from EQD, so their products can start before the new
-samples leave the derotator. 24 cycles are four issue slots, and a carrier's next entry
-can issue in the fifth. With L = 1 the taps would take 12 cycles and the loop about 29,
-which leaves one cycle of the 30 and is why L = 2 is used.
+A write-back that meets the state read of another issue waits one cycle, to cycle 19.
+Issues are at least six cycles apart, so it never waits longer. The four older FIR
+samples come from EQD, so their products can start before the new samples leave the
+derotator. The scheduler can issue the carrier again in cycle 20 (21 after a delayed
+write-back), well before the 30 cycles of a 4 Msym/s carrier.
+
+A simulation of the carrier pipeline units alone with L = 1 gives the write-back in
+cycle 23, or 24 on a collision, which would still fit the loop. L = 2 is kept because it
+doubles the throughput to 20 Msym/s.
 
 
 Burst start
@@ -739,22 +889,26 @@ Port budget
 The table counts accesses per issued symbol and port cycles per 6-cycle slot at full
 load (one issue per slot, one accepted sample per 2 cycles).
 
-===================  ==============================================  ==================================  =========
-Memory               Accesses                                        Port cycles per slot                Available
-===================  ==============================================  ==================================  =========
-DL port A, per bank  3 reads per queued pair, 33 reads per estimate  3 for pairs, 1.3 for the estimator  6
-DL port B, per bank  1 half-word write per accepted sample           3 at most, 2.5 sustained            6
-TAP                  6 reads on port A, 6 writes on port B           12                                  12
-EQD                  6 reads on port A, 2 writes on port B           8                                   12
-ST0, ST1, each       1 read, 1 write, 1 seed write per estimate      2, and a seed write per 25 slots    6
-ST2, ST3, each       2-cycle read-modify-write per accepted sample   6 at most, 5 sustained              6
-===================  ==============================================  ==================================  =========
+===================  ===============================================  =====================================  =========
+Memory               Accesses                                         Port cycles per slot                   Available
+===================  ===============================================  =====================================  =========
+DL port A, per bank  2 reads per queued pair, 33 reads per estimate   2 for pairs, 6 at most, and 1.5 for    6
+                                                                      the estimator
+DL port B, per bank  1 half-word write per accepted sample, 1 read    3 writes and 3 reads at most, 3.5      6
+                     per queued pair                                  sustained
+TAP                  6 reads on port A, 6 writes on port B            12                                     12
+EQD                  6 reads on port A, 2 writes on port B            8                                      12
+ST0, ST1, each       1 read, 1 write, 1 seed write per estimate       2, and a seed write per 23 slots       6
+ST2, ST3, each       1 read and 1 write per accepted sample           6 at most, 5 sustained                 6
+===================  ===============================================  =====================================  =========
 
-The DL figures are the worst case of all traffic in one bank. The estimator figure is 33
-reads per 150 cycles. The ST2 and ST3 sustained figure is 50 Msamples/s, the port's
-limit, against 60 Msamples/s of core capacity. TAP is exactly full, which is why the last
-LMS error lives in ST1 and the burst-start taps replace read data. At L = 2 no memory
-stalls the issue.
+The DL figures are the worst case of all traffic in one bank. Port B writes only in the
+even cycles of the delay line's two-cycle grid and reads only in the odd ones. The
+estimator figure is 33 reads per 136 cycles, taken from the cycles that the pair reads
+leave free. The ST2 and ST3 sustained figure is 50 Msamples/s, the port's limit, against
+60 Msamples/s of core capacity. TAP is exactly full, which is why the last LMS error
+lives in ST1 and the burst-start taps replace read data. At L = 2 no memory stalls the
+issue.
 
 SRAM timing
 -----------
@@ -803,24 +957,28 @@ The worst pattern at full load is 32 carriers at 625 ksym/s with aligned parity.
 symbol period is 192 cycles. The 32 even samples arrive back to back at the port's
 50 Msamples/s (one per 2.4 cycles) and the odd samples 96 cycles later.
 
-- Every even sample is queued. Within a bank's run of eight, queued even samples are
-  taken every 3 cycles, so the 32 pushes take about 93 cycles.
-- The issue drains one entry per 6 cycles, about 15.5 in that time, so the queue would
-  have to reach 32 - 15.5 = 16.5 entries. It fills at 16, and the core stops taking
-  words for the last pushes.
-- The input FIFO holds the words that wait meanwhile, about 5.
-- The queue then drains for the 99 cycles until the next even samples, by 16.5 entries,
-  and starts the next period empty.
+- Every even sample is queued. The core takes a word every 2 cycles, faster than the
+  port delivers them, so the 32 pushes follow the arrivals over about 77 cycles.
+- The issue drains one entry per 6 cycles, so the queue grows by one entry every 3
+  cycles and is full after about 48 cycles. From then on the core takes an even sample
+  only as the issue frees an entry.
+- The input FIFO holds the words that wait meanwhile, 5 at most.
+- The 32 issues take 192 cycles, one symbol period, so the last entry issues just as
+  the next period's even samples are queued.
 
 At nominal rates the 16-entry queue is therefore just enough, and the FIFO keeps 11 words
 free. Three 4 Msym/s carriers among sixteen at 500 ksym/s load the issue fully as well.
 There the scoreboard matters: a 4 Msym/s carrier needs an issue every 5 slots and can
-take one every 4, so its entries wait behind other carriers' rather than block them.
+take one every fourth slot, 20 or 21 cycles after its last issue, so its entries wait
+behind other carriers' rather than block them. When the sixteen slow carriers share one
+sample instant their entries fill the queue ahead of the fast ones, and the
+shortest-period issue rule (section Queue entry and issue) gives the slot that the three
+fast carriers cannot use to a slow entry.
 
 Limits of the sizing
 --------------------
 
-Three cases within the traffic statement are not covered by the 16-entry queue and FIFO.
+Two cases within the traffic statement are not covered by the 16-entry queue and FIFO.
 They stand as open faults in the design review:
 
 - Clock offset over a long burst. With the sample clock 100 ppm fast and the core
@@ -831,10 +989,6 @@ They stand as open faults in the design review:
   backlog until its nominal time. With the queue full at the nominal peak, only the
   FIFO's 11 free words take early samples, so early arrivals on more than 11 carriers at
   once overflow it.
-- Aligned slow carriers among three fast ones. When the sixteen 500 ksym/s carriers share
-  one sample instant, their sixteen entries fill the queue and are older than the fast
-  carriers' entries. Once they are issued only the three fast carriers remain, which can
-  issue at most three times in four slots, and every fourth slot is lost.
 
 Output FIFO
 -----------
@@ -894,26 +1048,33 @@ Floorplan
 Utilization is the standard-cell area over the core area left after the macros and their
 keep-out halos. It is 56% at the floorplan, measured on the netlist after scan
 replacement and before the clock tree and repairs, for die cost. The die is square and
-core-limited, and the trial synthesis sets the core. The estimate before it is:
+core-limited, and the trial synthesis sets the core. The figures below are from the
+flow's floorplan of the trial run at commit ``c769cb0``, which sizes the core from the
+scan-replaced netlist, and from its floorplan check:
 
 ==========================================================  ==================
 Item                                                        Area (um2)
 ==========================================================  ==================
-standard cells with scan                                    630,000
-free core at 56%: 630,000 / 0.56                            1,125,000
-macros: 4 x 150,650 + 96,266 + 57,521 + 4 x 50,489          958,343
-halos                                                       about 490,000
-core                                                        about 2,573,000
+standard cells after scan replacement                       1,136,302
+free core at 56%: 1,136,302 / 0.56                          2,029,111
+macros: 4 x 150,650 + 96,266 + 57,521 + 4 x 50,489          958,344
+halos                                                       493,386
+core: 1,864.32 x 1,863.54 um                                3,474,235
 ==========================================================  ==================
 
 The halo figure counts a 40 um ring around each macro. The edge macros' outer halo falls
 outside the core and is not counted, and each back-to-back pair of 64x64 macros, 10 um
-apart, is one block. The core side is then about 1,605 um, which we round to 1,610 um.
-The pad ring, bond pads, seal ring and core margin take about 355 um on each side, so the
-die is near 2,320 um square. The plan counts 21 pad slots per side, against 18 pads on
-the west and east. A pad-limited die would need only 18 x 80 um + 2 x 180 um of corner
-cells, 1,800 um, so the die is core-limited. The package has 16 leads per side, so the
-two extra west and east pads bond to the leads next to the corners.
+apart, is one block. The floorplan check measures 1,136,302 um2 of cells over the
+2,022,505 um2 that the macros and halos leave, a utilization of 0.5618 against
+0.56 +- 0.005. The pad ring, bond pads, seal ring and core margin take about 363 um on
+each side, so the die is 2,590 um square. A pad-limited die would need only
+18 x 80 um + 2 x 180 um of corner cells, 1,800 um, so the die is core-limited, with 27
+pad slots per side against 18 pads on the west and east. The package has 16 leads per
+side, so the two extra west and east pads bond to the leads next to the corners.
+
+The plan's first cut estimated 630,000 um2 of cells with scan, which gave a core near
+1,610 um and a die near 2,320 um. The trial synthesis came out at 1.8 times that area
+(section Units), and the core and die above replace that estimate.
 
 Data flows from west to east. The west and east sides carry most signal pads, so the
 macros sit on the north and south edges and inside the core, with their pin edges facing
@@ -932,7 +1093,7 @@ Macro                  Place                                       Orientation  
 ``u_eqd``              above the equalizer zone                    R0           south, into the equalizer
 =====================  ==========================================  ===========  ==================================
 
-The south and north rows are 2 x 685.49 + 160 = 1,531 um wide, which fits the 1,610 um
+The south and north rows are 2 x 685.49 + 160 = 1,531 um wide, which fits the 1,864 um
 core. Keep-out halos are 40 um, and no pin edge faces another macro or the core edge at
 less than 100 um. The 160 um south corridor stays free of macros for the clock trunk.
 
