@@ -60,8 +60,8 @@ Bits    Field     Meaning
 23:16   ``I``     in-phase sample, signed 8 bits
 15:8    ``Q``     quadrature sample, signed 8 bits
 7:3     carrier   carrier number, 0 to 31
-2:1     ``seq``   this carrier's sample count modulo 4, with bit 1 as the phase
-                  (0 even, 1 odd)
+2:1     ``seq``   this carrier's sample count modulo 4. Its low bit (word bit 1) is
+                  the phase, 0 even and 1 odd
 0       reserved  send 0, ignored
 ======  ========  ==================================================================
 
@@ -102,9 +102,9 @@ the expected value, and every sample sets it to its own ``seq`` plus one. A samp
 ``seq`` is not the expected one is a pairing loss. ``DROPS`` increments and
 ``STATUS.overflow`` sets. If the carrier is in a burst, its next record has last = 1
 and err = 1 and the rest of the burst is not sent. A unique word in progress on that
-carrier is forgotten, and the carrier needs 34 more samples of each phase before it can
-detect again. A dropped sample is therefore usually counted twice, once for the gap and
-once for the pairing loss on its carrier's next sample. Losing a multiple of four samples
+carrier is forgotten, and the carrier cannot detect again before the 35th sample of the
+detecting phase after the loss. A dropped sample is therefore usually counted twice, once
+for the gap and once for the pairing loss on its carrier's next sample. Losing a multiple of four samples
 of one carrier leaves ``seq`` in step and counts only as a gap.
 
 
@@ -350,10 +350,17 @@ Bits    Name          Access  Reset  Meaning
 23:13   ``period``    RW      0      symbol period in ``clk_core`` cycles, 30 to 2,047
 ======  ============  ======  =====  ===========================================================
 
-``length`` and ``period`` are latched at each detection, so a burst runs with the values
-that stood when its unique word was found. ``period`` sets the estimator's deadline for
-the carrier (30 periods after the request). Values outside the stated ranges are not
-supported, and the testbench does not write them to an enabled carrier.
+``length`` and ``period`` are latched at each detection. A burst runs with the length
+that stood when its unique word was found. ``period`` changes no record's contents, but
+it orders the work between carriers, and so the time at which records come:
+
+- the estimator serves the pending detection with the least time left before its burst's
+  first pair is queued, which is the pairs left times the carrier's present ``period``,
+- the symbol queue issues, among the carriers that can issue, the one with the shortest
+  ``period`` latched at its detection.
+
+Values outside the stated ranges are not supported, and the testbench does not write them
+to an enabled carrier.
 
 
 Interrupts
@@ -398,7 +405,8 @@ with ``smp_clk`` running, which two separate frames always give. While it is 1:
 - sample words are dropped and not counted,
 - a record being sent when the reset takes effect is cut after its first beat
   (``sb_valid`` is 1 for a single beat), and records not yet started are lost. Neither
-  is counted in ``SYMBOLS``,
+  is counted in ``SYMBOLS``. A record whose second beat was sent before the reset took
+  effect is counted,
 - the SPI slave, all registers, the counters and the carrier table work on as before.
 
 The ``smp_clk`` side follows the bit through a two-flop synchronizer, so it enters and
@@ -406,9 +414,10 @@ leaves reset two or three ``smp_clk`` cycles after the core side. Words whose cy
 from the fourth ``smp_clk`` cycle after the release took effect are accepted. Earlier words
 in that window may be accepted or dropped, and the order is free.
 
-After a soft reset, as after ``rst_n``, a carrier detects a unique word only once it has
-sent 34 samples of each phase, so the first burst found is one whose unique word and the
-two symbols before it were all sent after the reset.
+After a soft reset, as after ``rst_n``, a carrier detects a unique word no earlier than
+on the 35th sample of the detecting phase that it sends after the reset, so the first
+burst found is one whose unique word and the two symbols before it were all sent after
+the reset.
 
 
 Test mode
@@ -430,21 +439,24 @@ These are the cases where two requests meet on one address or resource, with the
 outcome, or with a statement that the order is free.
 
 SPI write to a carrier's entry during its burst
-    The burst keeps the ``length`` and ``period`` latched when its unique word was found.
-    The new values apply from the carrier's next detection. Clearing ``enable`` stops
-    new detections only, and a burst or pending detection already found is delivered.
-    Clearing ``CTRL.run`` acts the same way on every carrier.
+    The burst keeps the ``length`` latched when its unique word was found, and the new
+    length applies from the carrier's next detection. A new ``period`` changes the order
+    in which a pending estimate is served at once, and the issue order from the next
+    detection. Neither changes a record. Clearing ``enable`` stops new detections only,
+    and a burst or pending detection already found is delivered. Clearing ``CTRL.run``
+    acts the same way on every carrier.
 
 Detections on several carriers together
     The detector takes one sample at a time, so detections come one after another, and
     every carrier can hold one pending detection. The estimator serves one at a time,
-    the earliest deadline first (30 symbol periods after the request), the lower carrier
-    number first among equal deadlines. The bursts' records interleave in a free order,
+    the one with the least time left first (section Registers, ``CARRIER[c]``), the lower
+    carrier number first among equals. The bursts' records interleave in a free order,
     each carrier's in symbol order.
 
 Estimator reads against pair reads
     Both use port A of a delay-line bank. The pair read of an arriving sample wins and
-    the estimator waits. The only visible outcome is the estimate's time. A seed that
+    the estimator waits. An estimator read of the word that port B writes in that cycle
+    waits as well. The only visible outcome is the estimate's time. A seed that
     comes after its burst's first pair was queued counts in ``LATE_SEED``, sets
     ``STATUS.late_seed`` and marks the burst's records with err = 1. Traffic within the
     traffic statement does not cause it, except in the corner named in the specification,
