@@ -7,13 +7,17 @@ worked as a concrete case through the plan, with the area, pin, port and timing 
 recomputed, and the plan was fixed as the table says (DR-1 to DR-9). A second review of
 the fixed plan found four more cases, which are fixed in the specification. The budgets
 and the datapath algorithm were worked through once more while the specification and the
-reference model were written. The faults found then are listed last, and those marked
-open still wait for a decision.
+reference model were written (W-1 to W-9). The trial synthesis and the first placement
+then found two more faults (T-1 and T-2).
 
 Severity is serious when legal traffic loses or corrupts symbols or the chip cannot be
 signed off, moderate when a target or a margin is missed in a corner, and minor when only
-an unusual sequence is affected. The runs named are the testbench's runs and the flow's
-checks.
+an unusual sequence is affected. A row is fixed when the fix is in the specification and
+in the RTL or the flow, accepted when the fault stays and the design is sized around it,
+and open otherwise. The runs named are the testbench's runs
+(workload, mixed, all32, three_fast, edf, overflow, slip, queue_wait, back_to_back,
+resets, uw_soft, spi) and the flow's checks (check-floorplan, early sign-off, and the
+sign-off's grid, ir, lvs and shift-mode timing).
 
 
 Review of the plan
@@ -21,12 +25,13 @@ Review of the plan
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 14 30 8 26 16
+   :widths: 5 12 26 8 7 24 18
 
    * - Row
      - Title
      - Failing case
      - Severity
+     - Status
      - Fix
      - Covered by
    * - DR-1
@@ -35,11 +40,12 @@ Review of the plan
        per symbol against 12 port cycles in a 6-cycle slot, which caps the throughput at
        17.1 Msym/s.
      - serious
+     - fixed
      - The last LMS error lives in the ST1 live word. TAP does exactly six reads on port
        A and six writes on port B, and the burst-start centre tap replaces read data
        instead of being written.
-     - workload (``msym_per_s`` at least 20.0), and the testbench's check that no TAP
-       access is refused or delayed
+     - workload (``msym_per_s`` at least 20.0). ``eq_lms`` reads and writes TAP on a
+       fixed schedule per issue with no arbiter, so no access can be refused.
    * - DR-2
      - Issue tied to arrival
      - With no buffer between the pair read and the issue, 32 carriers at 625 ksym/s with
@@ -47,30 +53,34 @@ Review of the plan
        carriers among slow ones lose issue slots to the scoreboard that are never
        recovered.
      - serious
-     - A 16-entry symbol queue after the delay line. Issue of the oldest entry whose
-       carrier has no write-back in flight, each carrier's order kept, and 24 cycles as a
-       hard limit on the loop. The specification states the channelizer order, and a
-       dropped sample ends its carrier's burst with the error flag.
+     - fixed
+     - A 16-entry symbol queue after the delay line. Issue of an entry whose carrier has
+       no write-back in flight, each carrier's order kept, and 24 cycles as a hard limit
+       on the loop. The specification states the channelizer order, and a dropped sample
+       ends its carrier's burst with the error flag. The issue rule is refined by W-3.
      - all32, three_fast, overflow
    * - DR-3
      - Estimator queue and the seed deadline
      - First-come service let 28 slot-aligned 64 ksym/s detections delay a 4 Msym/s seed
        past its deadline, and 32 aligned detections overflowed a short request queue.
      - serious
-     - One pending detection per carrier, earliest deadline first from the carrier
-       table's period, and at most 150 cycles per estimate against 30 symbol periods
-       (900 cycles at 4 Msym/s).
-     - edf (no ``LATE_SEED`` count), all32 (32 detections together), and the estimator's
-       cycle count
+     - fixed
+     - One pending detection per carrier, served least time left first from the carrier
+       table's period, and an estimate of 135 cycles (136 with port A free only every
+       second cycle) against 30 symbol periods (900 cycles at 4 Msym/s). The remaining
+       margin is W-6.
+     - edf (no ``LATE_SEED`` count), all32 (32 detections together), and the
+       estimator's cycle count
    * - DR-4
      - Detector state survives resets
      - No reset clears ST2 and ST3. A soft reset in the middle of a unique word completed
        a false match against misplaced delay-line words, and after power-up the SRAM's
        unknown contents reached ``sb_valid`` in the netlist testbench.
      - serious
+     - fixed
      - One stale flop per carrier and phase, set by both resets. A stale word is written
-       cleared instead of updated, and a carrier matches only after 34 samples of the
-       phase since the reset.
+       cleared instead of updated, and a carrier matches only from the 35th sample of the
+       detecting phase since the reset (W-7).
      - uw_soft, resets, and the four-state reset simulation
    * - DR-5
      - Burst start used stale samples
@@ -78,6 +88,7 @@ Review of the plan
        before the seed, so the first decision and its loop and LMS updates used pre-burst
        samples, and the flags were one symbol late.
      - moderate
+     - fixed
      - The start is two symbols ahead of the unique word. The pre-roll symbols are
        derotated with the seed while loops, LMS and output are held, and the flags count
        output symbols.
@@ -89,6 +100,7 @@ Review of the plan
        delay-line word, which was read only at the next issue, and crossing back needed
        two decisions in one issue.
      - moderate
+     - fixed
      - Each issue also carries the next pair as look-ahead, ``mu`` is bounded, and a
        burst that leaves the range is ended. Refined by S-1 and S-2.
      - slip (carrier 0 moves ``mu`` across 1.0 and back)
@@ -98,24 +110,27 @@ Review of the plan
        strips run parallel to the Metal5 straps, so five macros had no planned supply
        connection.
      - moderate
+     - fixed
      - Horizontal Metal5 straps for the R0 and MX macros, and TopMetal1 straps stacked
        down to Metal4 in a macro grid for the upright ones.
-     - CI unconnected-supply check, ``signoff`` grid, ir and lvs
+     - check-floorplan (supply pins and grid connectivity), sign-off grid, ir and lvs
    * - DR-8
      - Utilization measured before scan
      - The placed netlist has scan flops, about 14.5 um2 larger each, so a core sized on
        the synthesized netlist reads about 63% once placed.
      - moderate
-     - 56% is measured on the scan-replaced netlist at the floorplan, which gives a core
-       near 1,610 um and a die near 2,320 um, still core-limited.
-     - CI floorplan check (utilization)
+     - fixed
+     - 56% is measured on the scan-replaced netlist at the floorplan. The trial run
+       measures 0.5618 with a 1,864 um core and a 2,590 um die, still core-limited (T-1).
+     - check-floorplan (utilization)
    * - DR-9
      - Throughput goal under L=1
      - The accepted L=1 datapath gives 10 Msym/s, which a fixed 20.0 goal would fail by
        design.
      - moderate
-     - The goal follows L: 20.0 at L=2 as planned, 10.0 at RTL freeze if trial synthesis
-       fixes L=1.
+     - fixed
+     - The goal follows L: 20.0 at L=2 as planned, 10.0 at RTL freeze if the trial
+       synthesis fixes L=1. The trial synthesis kept L=2 (T-1), so the goal is 20.0.
      - the locked goal on ``bench_msym_per_s`` (workload)
 
 
@@ -124,12 +139,13 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 14 30 8 26 16
+   :widths: 5 12 26 8 7 24 18
 
    * - Row
      - Title
      - Failing case
      - Severity
+     - Status
      - Fix
      - Covered by
    * - S-1
@@ -138,6 +154,7 @@ Second review
        ``mu`` = 1.45 whose symbol clock is 30 ppm off drifts past 1.5 within 1,000
        symbols and was ended with the error flag, although its traffic is legal.
      - serious
+     - fixed
      - The seed stays in [-0.5, 1.5) and tracking may use [-1.0, 2.0). Drift and loop
        jitter are bounded to 0.5 sample per burst (4,095 symbols at 50 ppm give 0.41),
        and every issue carries samples -2 to 4.
@@ -148,6 +165,7 @@ Second review
        entries (36 cycles, more than its 30-cycle symbol period) found the next pair's
        word already overwritten by the carrier's newer sample.
      - serious
+     - fixed
      - Pairs ``n`` and ``n+1`` and the even half of ``n+2`` are read together when the
        arriving even sample comes in, before its write, and all five samples travel in
        the queue entry. Nothing is read from the delay line at issue.
@@ -158,21 +176,23 @@ Second review
        carrier rates, up to 25 Msym/s at the port's 50 Msamples/s, against 20 Msym/s of
        issue.
      - serious
+     - fixed
      - Only burst pairs (two pre-roll pairs and the burst's symbols) are queued. The
        specification states the traffic: burst load at most 20 Msym/s at nominal rates,
        clocks within +-100 ppm, bursts of at most 4,095 symbols, and a guard time of at
        least 4 symbols.
-     - back_to_back (five 4 Msym/s carriers, three bursts each at the minimum guard),
-       mixed
+     - back_to_back (five 4 Msym/s carriers, three bursts each at the minimum guard,
+       with ``smp_clk`` 200 ppm fast), mixed
    * - S-4
      - Scan capture untimed
      - The shift-mode constraints held ``scan_en`` at 1 by case analysis, so the capture
        cycle at 25 MHz was never timed, including paths between domains that all run on
        ``clk_core`` in test.
      - moderate
+     - fixed
      - The shift-mode constraints set only ``test_mode`` = 1 by case analysis and leave
        ``scan_en`` free, with all clocks on ``clk_core`` and no asynchronous clock groups.
-     - ``signoff`` timing in shift mode with ``scan_en`` free
+     - shift-mode timing with ``scan_en`` free
 
 
 Found while writing the specification
@@ -180,12 +200,13 @@ Found while writing the specification
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 14 30 8 26 16
+   :widths: 5 12 26 8 7 24 18
 
    * - Row
      - Title
      - Failing case
      - Severity
+     - Status
      - Fix
      - Covered by
    * - W-1
@@ -194,6 +215,7 @@ Found while writing the specification
        taps, which climbs the gradient. With one tap at 1.1 and a reference of 1.0 the tap
        grows on every update.
      - serious
+     - fixed
      - The update subtracts: ``W' = sat16(W - (g >>> LMS_STEP))`` per component.
      - workload, mixed (equalizer converges, records match the model)
    * - W-2
@@ -203,6 +225,7 @@ Found while writing the specification
        half-symbol sample does not, which biases the Gardner detector and makes the
        timing loop slip.
      - serious
+     - fixed
      - Output 1 is derotated at ``phi + (F >>> 1) + 4096``, half of the full step.
      - slip, workload
    * - W-3
@@ -213,39 +236,47 @@ Found while writing the specification
        four slots, so a slot in four is lost at full load and the backlog grows until the
        input FIFO overflows.
      - serious
-     - Open. Proposed: issue the eligible entry of the carrier with the shortest latched
-       symbol period, the oldest among equals. Otherwise the traffic statement must
-       exclude this pattern.
-     - three_fast with the sixteen slow carriers in one group. The present case spreads
-       them over four groups, which the oldest-first rule serves.
+     - open
+     - Decided: among the entries that are the oldest of their carrier and whose carrier
+       has no write-back in flight, the one whose carrier has the shortest latched symbol
+       period issues, the oldest among equals. The rule is in the specification. The
+       scheduler RTL still issues the oldest eligible entry and latches no period.
+     - three_fast spreads the slow carriers over four groups, which either rule serves.
+       No case yet puts the sixteen in one group.
    * - W-4
      - Clock offset over long aligned bursts
      - 32 carriers at 625 ksym/s with aligned parity send 4,095-symbol bursts together,
        with the sample clock 100 ppm fast and the core clock 100 ppm slow. The issue falls
        26 pairs behind over the bursts while the nominal peak already fills the queue.
      - moderate
-     - Open. Either a queue of about 48 entries, or a traffic statement that keeps the
-       queued load 200 ppm below 20 Msym/s during long bursts.
-     - none yet. back_to_back with a fast ``smp_clk`` covers short bursts.
+     - open
+     - Either a queue of about 48 entries, or a traffic statement that keeps the queued
+       load 200 ppm below 20 Msym/s during long bursts.
+     - none yet. back_to_back with ``smp_clk`` 200 ppm fast covers short bursts.
    * - W-5
      - Arrival jitter at full aligned load
      - In the same pattern at nominal clocks the queue is full at the peak and the input
        FIFO has 11 words free. Early arrivals of one sample interval on more than 11
        carriers at once overflow it.
      - moderate
-     - Open. The remedies of W-4, or a traffic statement that narrows the jitter at full
-       load.
+     - open
+     - The remedies of W-4, or a traffic statement that narrows the jitter at full load.
      - none yet
    * - W-6
      - Seed deadline without margin
-     - Five 4 Msym/s detections behind one estimate in service finish at
-       6 x 150 = 900 cycles, exactly the deadline. Sample jitter (up to 30 cycles between
-       the request and the seed pair), input FIFO latency (up to about 40 cycles) shorten the
-       deadline below 900, and pair reads that hold the estimator's bank lengthen the
-       estimate.
+     - Five 4 Msym/s detections behind one estimate in service. The estimate now takes
+       135 cycles (136 with port A in the other phase, 139 with the seed write's wait and
+       the next start), so six end within 834 cycles against the 900-cycle deadline. That
+       leaves 66 cycles, less than the 70 that sample jitter (up to 30 cycles) and input
+       FIFO latency (up to about 40) can take. When the request comes less than about 65 cycles before the
+       estimate in service ends, the dispatch sweep has not seen it and may start a slow
+       request first, which brings the bound to 899 cycles. Pair reads in the
+       estimator's bank lengthen every estimate by up to 2 cycles each.
      - moderate
-     - Open. Proposed: an estimate of at most 135 cycles, 810 for six, which leaves 90
-       cycles for jitter and latency.
+     - open
+     - The estimate is at 135 cycles, as proposed. The worst case still misses the
+       deadline. Remaining options are a dispatch that sees a new request at once, a
+       shorter estimate, or a traffic statement that excludes the case.
      - edf, and the estimator's cycle count
    * - W-7
      - First sample after a reset is odd
@@ -254,15 +285,18 @@ Found while writing the specification
        before the reset (unknown after power-up, stale after a soft reset) and reaches EQD
        and the LMS update of symbol 1.
      - minor
-     - Open. Proposed: the sequence tracker starts a carrier at its first even sample and
-       drops odd samples before it.
-     - resets, uw_soft (neither starts a carrier on an odd sample yet)
+     - fixed
+     - The count saturates at 35, and a match needs the 35th sample of the detecting
+       phase since the reset or a pairing loss. The pre-roll then starts at pair 1 or
+       later, whose samples were all written after the reset.
+     - resets, uw_soft. No run yet starts a carrier on an odd sample.
    * - W-8
      - SPI frame longer than 40 bits
      - A rule that frames of other than 40 bits are ignored cannot hold for a longer
        frame, whose write takes effect within 8 ``clk_core`` cycles after the 40th edge,
        before a 41st edge can come.
      - minor
+     - fixed
      - The interface states that a frame is complete at its 40th bit and that later
        edges are ignored.
      - spi
@@ -272,5 +306,53 @@ Found while writing the specification
        carrier's next odd sample completes. A port A read and a port B write of one word
        in one cycle collide in the two-port macro.
      - minor
-     - The delay line holds an estimator read for one cycle when port B writes that word.
+     - fixed
+     - An estimator read is not granted in a cycle in which port B writes the same word.
      - mixed, edf (detections on both phases)
+
+
+Found in the trial implementation
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 26 8 7 24 18
+
+   * - Row
+     - Title
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - T-1
+     - Cell count twice the plan
+     - The flow's hierarchical synthesis at commit ``c769cb0`` gave 70,366 cells against
+       the plan's 32,000, and 1,136,302 um2 of standard cells after scan replacement
+       against 630,000. The excess is mainly in ``sched`` (20,966 cells against 1,500),
+       which holds the 16-entry queue of 98-bit entries with the five samples that S-2
+       moved into it and the burst state of 32 carriers, and in ``uw_est`` (9,919 against
+       4,500).
+     - moderate
+     - accepted
+     - We keep L = 2 for the 20 Msym/s throughput. One lane would take ``eq_lms`` from
+       7,545 to 5,349 cells in a synthesis of that unit alone, which leaves the chip far
+       above the plan either way. The floorplan is sized from the trial run: core
+       1,864.32 x 1,863.54 um, die 2,590 um, 27 pad slots per side, still core-limited.
+     - check-floorplan (utilization 0.5618), and the per-unit area report of
+       ``make synth-units``
+   * - T-2
+     - Reset reaches ``sb_valid`` combinationally
+     - Each reset synchronizer gates its output with its reset input, and ``sb_tx`` forces
+       ``sb_valid`` low with the half-rate reset. That leaves a combinational path from
+       the ``rst_n`` pad through both synchronizers to the ``sb_valid`` pad. In the timing
+       of the placed chip at the slow corner it arrives at 9.81 ns against the 6.33 ns
+       that the east port's window leaves, and the core synchronizer's flop reaches
+       ``sb_valid`` by the same path.
+     - serious
+     - open
+     - ``brx_rst_sync`` and ``sb_tx`` are to be changed so that ``sb_valid`` comes from
+       a flop and no reset reaches a port without passing one, while ``sb_valid`` still
+       stays 0 during the reset.
+     - func timing of the routed chip at both corners, the four-state reset simulation,
+       and resets
