@@ -14,6 +14,10 @@ in the specification.
 Pads and bond order
 ===================
 
+The die is 2,590 um square in the trial run of the flow (commit ``c769cb0``), with a
+core of 1,864.32 x 1,863.54 um. It is core-limited, and the final run may change its size
+(specification, section Floorplan).
+
 Every signal pad is ``sg13g2_IOPadIn`` (inputs) or ``sg13g2_IOPadOut16mA`` (outputs).
 Each side has one core supply pair (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``), and the
 west, east and north sides add one I/O supply pair (``sg13g2_IOPadIOVdd``,
@@ -138,7 +142,8 @@ I/O supply through the pad ring from the west and east pairs.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final routed database into ``build/handoff/``:
+``make handoff`` is to build the views from the final routed database into
+``build/handoff/``. The target is not written yet.
 
 ==========  ===============================================  ===========================================
 View        Path                                             Contents
@@ -194,10 +199,15 @@ and Soft-bit port.
 Open items
 ==========
 
-- No results of the flow are available yet. Area, timing at both corners, clock insertion
-  delay and skew, IR drop, DRC and LVS will be reported from the final run, and no figure
-  is given here until a run has made it.
-- The design review lists faults that are still open (W-3 to W-7). Their decisions may
+- The flow has been run through placement only, in a trial run. The die size above
+  comes from it. Timing at both corners, clock insertion delay and skew, IR drop, DRC and
+  LVS will be reported from the final run, and no figure is given here until a run has
+  made it.
+- The trial synthesis came out at about twice the planned cell count, which set the die
+  above (design review, T-1).
+- In the placed chip a combinational path from ``rst_n`` to ``sb_valid`` misses its
+  timing budget. It is open (design review, T-2).
+- The design review lists faults that are still open (W-3 to W-6). Their decisions may
   change the traffic statement that the channelizer must keep to.
 - The lead numbers follow the pad order of the floorplan. The bond diagram is confirmed
   against the final pad placement of the routed die.
