@@ -268,10 +268,11 @@ Found while writing the specification
        135 cycles (136 with port A in the other phase, 139 with the seed write's wait and
        the next start), so six end within 834 cycles against the 900-cycle deadline. That
        leaves 66 cycles, less than the 70 that sample jitter (up to 30 cycles) and input
-       FIFO latency (up to about 40) can take. When the request comes less than about 65 cycles before the
-       estimate in service ends, the dispatch sweep has not seen it and may start a slow
-       request first, which brings the bound to 899 cycles. Pair reads in the
-       estimator's bank lengthen every estimate by up to 2 cycles each.
+       FIFO latency (up to about 40) can take. When the request comes less than about 65
+       cycles before the estimate in service ends, the dispatch sweep has not seen it and
+       may start a slow request first, which brings the bound to 899 cycles. Each pair
+       read in the estimator's bank during its reads lengthens the estimate by up to 2
+       cycles.
      - moderate
      - open
      - The estimate is at 135 cycles, as proposed. The worst case still misses the

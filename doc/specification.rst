@@ -266,9 +266,9 @@ The trial synthesis came out at 2.2 times the plan. Most of the excess is in thr
 We keep L = 2. A synthesis of ``eq_lms`` alone with Yosys and the slow library gives
 7,545 cells at L = 2 and 5,349 at L = 1, so one lane would save about 2,200 cells of the
 38,000 by which the chip exceeds the plan, and would halve the throughput to 10 Msym/s.
-Neither lane count brings the chip near the 33,000 cells first estimated for it. The floorplan is
-sized from the trial figures (section Floorplan), and the design review records the
-overrun.
+Neither lane count brings the chip near the 33,000 cells first estimated for it. The
+floorplan is sized from the trial figures (section Floorplan), and the design review
+records the overrun.
 
 
 Sample path
@@ -800,8 +800,8 @@ derotator. The scheduler can issue the carrier again in cycle 20 (21 after a del
 write-back), well before the 30 cycles of a 4 Msym/s carrier.
 
 A simulation of the carrier pipeline units alone with L = 1 gives the write-back in
-cycle 23, or 24 on a collision, which would still fit the loop. L = 2 is kept because it
-doubles the throughput to 20 Msym/s.
+cycle 23, or 24 on a collision, which would still fit the 30 cycles. L = 2 is kept
+because it doubles the throughput to 20 Msym/s.
 
 
 Burst start
