@@ -304,35 +304,78 @@ module dly_line (
   // The second pair read (phase 0) goes to word widx+1, the first (phase 1) to widx.
   assign read_word = phase1 ? wa_widx : wa_widx + 6'd1;
 
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic       a_pair;
-    logic       a_ren;
-    logic [8:0] a_addr;
-    logic       b_ren;
-    logic       b_wen;
-    logic [8:0] b_addr;
+  logic       a_pair [4];
+  logic       a_ren  [4];
+  logic [8:0] a_addr [4];
+  logic       b_ren  [4];
+  logic       b_wen  [4];
+  logic [8:0] b_addr [4];
 
-    assign a_pair = ja_read & (ja_carrier[4:3] == 2'(b));
-    assign a_ren  = a_pair | (er_grant & (er_bank == 2'(b)));
-    assign a_addr = a_pair ? {ja_carrier[2:0], read_word} : er_addr;
-    assign b_ren  = a_pair & phase1;
-    assign b_wen  = write_now & (jb_carrier[4:3] == 2'(b));
-    assign b_addr = b_wen ? {jb_carrier[2:0], wb_widx} : {ja_carrier[2:0], wa_widx + 6'd2};
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      a_pair[b] = ja_read & (ja_carrier[4:3] == 2'(b));
+      a_ren[b]  = a_pair[b] | (er_grant & (er_bank == 2'(b)));
+      a_addr[b] = a_pair[b] ? {ja_carrier[2:0], read_word} : er_addr;
+      b_ren[b]  = a_pair[b] & phase1;
+      b_wen[b]  = write_now & (jb_carrier[4:3] == 2'(b));
+      b_addr[b] = b_wen[b] ? {jb_carrier[2:0], wb_widx} : {ja_carrier[2:0], wa_widx + 6'd2};
+    end
+  end
 
-    brx_sram_2p_512x32 u_mem (
-      .clk     (clk),
-      .a_ren   (a_ren),
-      .a_addr  (a_addr),
-      .a_rdata (a_rdata[b]),
-      .b_ren   (b_ren),
-      .b_wen   (b_wen),
-      .b_addr  (b_addr),
-      .b_wdata ({wb_iq, wb_iq}),
-      .b_mask  (b_mask),
-      .b_rdata (b_rdata[b])
-    );
+  brx_sram_2p_512x32 u_dl0 (
+    .clk     (clk),
+    .a_ren   (a_ren[0]),
+    .a_addr  (a_addr[0]),
+    .a_rdata (a_rdata[0]),
+    .b_ren   (b_ren[0]),
+    .b_wen   (b_wen[0]),
+    .b_addr  (b_addr[0]),
+    .b_wdata ({wb_iq, wb_iq}),
+    .b_mask  (b_mask),
+    .b_rdata (b_rdata[0])
+  );
 
-    always_ff @(posedge clk) begin
+  brx_sram_2p_512x32 u_dl1 (
+    .clk     (clk),
+    .a_ren   (a_ren[1]),
+    .a_addr  (a_addr[1]),
+    .a_rdata (a_rdata[1]),
+    .b_ren   (b_ren[1]),
+    .b_wen   (b_wen[1]),
+    .b_addr  (b_addr[1]),
+    .b_wdata ({wb_iq, wb_iq}),
+    .b_mask  (b_mask),
+    .b_rdata (b_rdata[1])
+  );
+
+  brx_sram_2p_512x32 u_dl2 (
+    .clk     (clk),
+    .a_ren   (a_ren[2]),
+    .a_addr  (a_addr[2]),
+    .a_rdata (a_rdata[2]),
+    .b_ren   (b_ren[2]),
+    .b_wen   (b_wen[2]),
+    .b_addr  (b_addr[2]),
+    .b_wdata ({wb_iq, wb_iq}),
+    .b_mask  (b_mask),
+    .b_rdata (b_rdata[2])
+  );
+
+  brx_sram_2p_512x32 u_dl3 (
+    .clk     (clk),
+    .a_ren   (a_ren[3]),
+    .a_addr  (a_addr[3]),
+    .a_rdata (a_rdata[3]),
+    .b_ren   (b_ren[3]),
+    .b_wen   (b_wen[3]),
+    .b_addr  (b_addr[3]),
+    .b_wdata ({wb_iq, wb_iq}),
+    .b_mask  (b_mask),
+    .b_rdata (b_rdata[3])
+  );
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
       a_q[b] <= a_rdata[b];
       b_q[b] <= b_rdata[b];
     end
