@@ -11,6 +11,7 @@ export VERILOG_FILES = $(wildcard $(BRX_ROOT)/rtl/brx_pkg.sv) \
   $(filter-out %/brx_pkg.sv,$(wildcard $(BRX_ROOT)/rtl/*.sv))
 export VERILOG_INCLUDE_DIRS = $(BRX_ROOT)/rtl $(wildcard $(BRX_ROOT)/rtl/gen)
 export SDC_FILE = $(BRX_ROOT)/constraints/brx_chip_func.sdc
+export BRX_SDC = $(SDC_FILE)
 
 # MACROS
 BRX_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -48,9 +49,34 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/stitch.tcl
 export POST_RESIZE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 # improve_placement finds overlaps that the legalizer's own check does not, then stops
 # with "bad optional access", so detailed placement ends with the legalizer and mirroring.
 export ENABLE_DPO = 0
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the clock nets too, so leaves are clustered at 8, and
+# the trunk is buffered every 100 um. CTS_ARGS replaces the single settings, so every
+# option is given here.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -balance_levels -repair_clock_nets
+
+# Port budgets follow the tree, so timing is repaired in the tree's hook, after the
+# constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BRX_FLOW_TCL)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.08
+
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(BRX_FLOW_TCL)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BRX_FLOW_TCL)/grt_post.tcl
+# Overflow left over the SRAMs clears after about 50 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 20 -verbose
+
+# DETAILED ROUTING
+export PRE_DETAIL_ROUTE_TCL = $(BRX_FLOW_TCL)/drt_pre.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# FINAL

@@ -7,30 +7,38 @@ BRX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   DESIGN_CONFIG=$(BRX_FLOW_ROOT)/flow/config.mk WORK_HOME=$(BRX_WORK) NUM_CORES=$(NUM_CORES)
 
 # STAGES
-# ORFS rebuilds a stage when its database or its own inputs are newer than its result, so
-# each target restarts from the first stage that changed. It does not see the settings
-# and the scripts that its floorplan hooks source, so a change to one of them removes the
-# first floorplan database.
-BRX_FLOOR_INPUTS = $(BRX_FLOW_ROOT)/flow/floorplan.cfg $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/, \
-  setup.tcl floorplan.tcl scan.tcl pads.tcl tracks.tcl route.tcl)
+# ORFS rebuilds a stage when a file it depends on is newer than its result, and it does
+# not see the settings and scripts of its hooks. Each stage's result therefore carries a
+# stamp, a hash of its section of the settings and of the files it reads. Before a run,
+# results whose stamps still match are dated in stage order, and the first stage whose
+# inputs changed loses its result, so the run restarts there whatever the files' dates.
+BRX_LOGS = $(BRX_WORK)/logs/ihp-sg13g2/brx_chip/base
+BRX_STAMP = sh $(BRX_FLOW_ROOT)/flow/stamp.sh
+BRX_RUN = $(BRX_STAMP) check $(BRX_RESULTS) $(BRX_LOGS) && \
+  { $(BRX_ORFS) $(1); status=$$?; $(BRX_STAMP) record $(BRX_RESULTS) $(BRX_LOGS); exit $$status; }
 
-.PHONY: synth floorplan gpl place brx-stale
-brx-stale:
-	@for input in $(BRX_FLOOR_INPUTS); do \
-	  if [ $$input -nt $(BRX_RESULTS)/2_1_floorplan.odb ]; then rm -f $(BRX_RESULTS)/2_1_floorplan.odb; fi; \
-	done
-
+.PHONY: synth floorplan gpl place cts route final
 synth:
-	$(BRX_ORFS) synth
+	$(call BRX_RUN,synth)
 
-floorplan: brx-stale
-	$(BRX_ORFS) floorplan
+floorplan:
+	$(call BRX_RUN,floorplan)
 
-gpl: brx-stale
-	$(BRX_ORFS) $(BRX_RESULTS)/3_3_place_gp.odb
+gpl:
+	$(call BRX_RUN,$(BRX_RESULTS)/3_3_place_gp.odb)
 
-place: brx-stale
-	$(BRX_ORFS) place
+place:
+	$(call BRX_RUN,place)
+
+cts:
+	$(call BRX_RUN,cts)
+
+route:
+	$(call BRX_RUN,route)
+
+# The final stage writes 6_final.odb with its report, and the GDS is streamed from it.
+final:
+	$(call BRX_RUN,finish)
 
 # FLOORPLAN CHECK
 # The placed database is held to the settings that built it: utilization, halos, macro

@@ -188,7 +188,7 @@ def check_macros(block, settings, report):
     return boxes
 
 
-def check_keepout(block, settings, boxes, report):
+def check_keepout(block, settings, boxes, legal, report):
     halo = float(settings["halo"][0])
     zones = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes.values()]
     rows = [microns(block, row.getBBox()) for row in block.getRows()]
@@ -206,7 +206,10 @@ def check_keepout(block, settings, boxes, report):
         if any(cell[0] < zone[2] - 1e-3 and cell[2] > zone[0] + 1e-3
                and cell[1] < zone[3] - 1e-3 and cell[3] > zone[1] + 1e-3 for zone in zones):
             intruders += 1
-    report.result("halo cells", intruders == 0, f"{intruders} of {placed} placed cells inside a halo")
+    if legal:
+        report.result("halo cells", intruders == 0, f"{intruders} of {placed} placed cells inside a halo")
+    else:
+        report.open("halo cells", f"{intruders} of {placed} cells inside a halo before legalization, not judged")
 
 
 def check_pads(block, settings, report):
@@ -258,56 +261,103 @@ def check_layers(db, block, settings, min_layer, max_layer, report):
     report.result("signal wires", not above, f"{len(above)} net(s) routed outside {low} to {high}")
 
 
-def check_supplies(design, block, report):
+def check_supplies(design, block, legal, report):
     loose = [f"{clean(inst.getName())}/{iterm.getMTerm().getName()}"
              for inst in block.getInsts() for iterm in inst.getITerms()
              if iterm.getMTerm().getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
     report.result("supply pins", not loose,
                   f"{len(loose)} supply pin(s) on no net {loose[:4] if loose else ''}")
     for net in ("VDD", "VSS"):
-        try:
-            design.evalTclString(f"check_power_grid -net {net}")
-            good, detail = True, "every shape and supply pin reaches the grid"
-        except Exception as error:
-            good, detail = False, str(error).strip().splitlines()[-1]
-        report.result(f"grid {net}", good, detail)
+        if not legal:
+            report.open(f"grid {net}", "cells are not on their rows before legalization, not judged")
+            continue
+        # The tool reports the error without raising it, so the status comes from a catch.
+        failed = design.evalTclString(f"catch {{check_power_grid -net {net}}}").strip() != "0"
+        detail = "a shape or supply pin does not reach the grid" if failed \
+            else "every shape and supply pin reaches the grid"
+        report.result(f"grid {net}", not failed, detail)
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return iterm.getNet()
+    return None
+
+
+def scan_loads(net, seen=None):
+    """Scan flops whose SCD a net reaches, through buffers, inverters and lockup latches."""
+    seen = seen or set()
+    found = []
+    for iterm in net.getITerms():
+        inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+        master = inst.getMaster().getName()
+        if pin == "SCD":
+            found.append((inst, []))
+        elif pin in ("A", "D") and re.search(r"_(buf|inv|dllrq|dlhq)_", master) and inst.getName() not in seen:
+            seen.add(inst.getName())
+            following = output_net(inst)
+            if following is not None:
+                latch = [inst] if "_dl" in master else []
+                found += [(flop, latch + latches) for flop, latches in scan_loads(following, seen)]
+    return found
+
+
+def falling_edge(inst):
+    """A clock path with an odd number of inverters before the flop's CLK."""
+    net = inst.findITerm("CLK").getNet()
+    inverted = False
+    for _ in range(64):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        if not drivers:
+            return inverted
+        driver = drivers[0].getInst()
+        master = driver.getMaster().getName()
+        if "_inv_" in master:
+            inverted = not inverted
+        elif "_buf_" not in master:
+            return inverted
+        net = driver.findITerm("A").getNet()
+    return inverted
 
 
 def check_chains(block, settings, report):
-    flops = [inst for inst in block.getInsts()
-             if any(iterm.getMTerm().getName() == "SCE" and iterm.getMTerm().getSigType() == "SIGNAL"
-                    for iterm in inst.getITerms()) and inst.getMaster().isSequential()]
-    driver = {}
-    for inst in flops:
-        scan_in = inst.findITerm("SCD")
-        net = scan_in.getNet() if scan_in else None
-        driver[inst.getName()] = None
-        if net is None:
-            continue
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal() and iterm.getInst().getName() != inst.getName():
-                driver[inst.getName()] = iterm.getInst()
-    names = {inst.getName() for inst in flops}
-    stitched = [name for name, source in driver.items() if source is not None and source.getName() in names]
+    flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+    stitched = [inst for inst in flops if inst.findITerm("SCD").getNet() is not None]
     if not stitched:
         report.open("scan chains", f"not stitched yet ({len(flops)} scan flops), not judged")
         return
-    followers = {driver[name].getName() for name in stitched}
-    heads = [name for name in names if name not in stitched]
-    lengths = []
-    successor = {driver[name].getName(): name for name in stitched}
-    for head in heads:
-        length, current = 1, head
-        while current in successor:
-            current = successor[current]
-            length += 1
-        lengths.append(length)
-    lengths = sorted(lengths, reverse=True)
     chains = int(settings["scan_chains"][0])
-    balanced = lengths and lengths[0] - lengths[-1] <= 1
-    report.result("scan chains", len(lengths) == chains and balanced,
-                  f"{len(lengths)} chain(s) of {lengths[:8]} flops, planned {chains} balanced "
-                  f"({len(followers)} links)")
+    lengths, problems, covered = [], [], set()
+    for index in range(chains):
+        pad = block.findInst(f"u_pad_smp_data_{index}")
+        net = pad.findITerm("p2c").getNet() if pad else None
+        loads = scan_loads(net) if net else []
+        length, rising_seen = 0, False
+        while len(loads) == 1:
+            flop, latches = loads[0]
+            if flop.getName() in covered:
+                problems.append(f"chain {index} loops at {clean(flop.getName())}")
+                break
+            covered.add(flop.getName())
+            falling = falling_edge(flop)
+            if falling and rising_seen and not latches:
+                problems.append(f"chain {index}: falling-edge {clean(flop.getName())} follows a "
+                                f"rising-edge flop without a lockup latch")
+            rising_seen = rising_seen or not falling
+            length += 1
+            following = flop.findITerm("Q").getNet()
+            loads = scan_loads(following) if following else []
+        if len(loads) > 1:
+            problems.append(f"chain {index} branches after {length} flops")
+        lengths.append(length)
+    missed = len(flops) - len(covered)
+    if missed:
+        problems.append(f"{missed} scan flops on no chain from a scan input")
+    balanced = max(lengths) - min(lengths) <= 1
+    report.result("scan chains", not problems and balanced,
+                  f"{chains} chains of {lengths} flops from smp_data[{chains - 1}:0], planned balanced"
+                  + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
 def main():
@@ -329,10 +379,12 @@ def main():
     db, block = openroad.get_db(), design.getBlock()
     check_utilization(args.floorplan, settings, report)
     boxes = check_macros(block, settings, report)
-    check_keepout(block, settings, boxes, report)
+    # Global placement leaves cells off their rows, so halos and rails wait for legalization.
+    legal = design.evalTclString("catch {check_placement}").strip() == "0"
+    check_keepout(block, settings, boxes, legal, report)
     check_pads(block, settings, report)
     check_layers(db, block, settings, args.min_layer, args.max_layer, report)
-    check_supplies(design, block, report)
+    check_supplies(design, block, legal, report)
     check_chains(block, settings, report)
     print(f"check_floorplan: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
     sys.exit(1 if report.failed else 0)

@@ -38,3 +38,36 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The output pads drive the board's 10 pF, above their own Liberty limits (2.1 pF, 1.2 ns)
+# though inside their tables, so their outside pins are held to the constraints' design
+# limits and to the tables' range.
+[[timing.macro_pin]]
+name = [
+  "u_pad_sb_data_0/pad",
+  "u_pad_sb_data_1/pad",
+  "u_pad_sb_data_2/pad",
+  "u_pad_sb_data_3/pad",
+  "u_pad_sb_data_4/pad",
+  "u_pad_sb_data_5/pad",
+  "u_pad_sb_data_6/pad",
+  "u_pad_sb_data_7/pad",
+  "u_pad_sb_data_8/pad",
+  "u_pad_sb_data_9/pad",
+  "u_pad_sb_data_10/pad",
+  "u_pad_sb_data_11/pad",
+  "u_pad_sb_valid/pad",
+  "u_pad_sb_clk/pad",
+  "u_pad_spi_miso/pad",
+  "u_pad_irq/pad"
+]
+reason = "output pads driving the board's 10 pF load, beyond the pads' own limits but inside their tables"
+
+# The scan chains are stitched after placement. Chain 0 to 3 run from the smp_data[3:0]
+# pads to the scan multiplexers in front of sb_data[3:0], and the flops' scan enables come
+# from the scan_en pad. In functional mode both controls are held low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "the scan chains are stitched by placement after synthesis"
