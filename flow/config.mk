@@ -41,6 +41,7 @@ export DONT_BUFFER_PORTS = 1
 export MACRO_PLACEMENT_TCL = $(BRX_FLOW_TCL)/macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export PDN_TCL = $(BRX_FLOW_TCL)/pdn.tcl
+export POST_PDN_TCL = $(BRX_FLOW_TCL)/pad_straps.tcl
 
 # ROUTING
 # Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the ring and the grid.
@@ -49,6 +50,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/stitch.tcl
 export POST_RESIZE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl

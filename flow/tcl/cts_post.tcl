@@ -1,4 +1,70 @@
 source $::env(BRX_FLOW_TCL)/setup.tcl
+source $::env(BRX_FLOW_TCL)/capture.tcl
+
+# SAMPLE CAPTURE BRANCH
+# The tree builder balances the capture flops with the whole smp_clk domain, which puts
+# them behind the full depth of its tree. They are moved to a branch of their own, one
+# buffer for each eight clock pins straight from the multiplexer, to keep their clock
+# under 1.0 ns at the slow corner. The falling-edge half keeps its own inverter.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set mux_net [[[brx_sample_clock_mux] findITerm X] getNet]
+set sinks {}
+set emptied {}
+foreach flop [brx_capture_flops] {
+  set clock [$flop findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { [string match *_inv_* [[$driver getMaster] getName]] } {
+    lappend sinks [$driver findITerm A]
+  } else {
+    lappend sinks $clock
+  }
+}
+set sinks [lsort -unique $sinks]
+set keyed {}
+foreach sink $sinks {
+  lassign [[$sink getInst] getLocation] x y
+  lappend keyed [list $y $sink]
+}
+set keyed [lsort -integer -index 0 $keyed]
+for { set first 0 } { $first < [llength $keyed] } { incr first 8 } {
+  set group [lrange $keyed $first [expr { $first + 7 }]]
+  set index [expr { $first / 8 }]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sample_capture_$index"]
+  set net [odb::dbNet_create $block "clknet_sample_capture_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $mux_net
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    set sink [lindex $entry 1]
+    set old [$sink getNet]
+    $sink disconnect
+    $sink connect $net
+    lappend emptied $old
+    lassign [[$sink getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+  $buffer setPlacementStatus PLACED
+}
+
+# Tree buffers left without a load are removed.
+foreach net [lsort -unique $emptied] {
+  if { [llength [$net getITerms]] == 1 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+  }
+}
+utl::report "Moved [llength $sinks] capture clock pins to [expr { ([llength $sinks] + 7) / 8 }] buffers beside the multiplexer."
 
 # CONSTRAINTS ON THE TREE
 # The flow drops SDC_FILE before this hook, so the constraints are read again from the
