@@ -13,7 +13,7 @@ foreach {net_name pattern} {VDD u_pad_vdd_* VSS u_pad_vss_*} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if { [$box isVia] || [$box getWireShapeType] == "RING" } {
+      if { [$box isVia] || [$box getWireShapeType] != "STRIPE" } {
         continue
       }
       if { [$box xMin] < [$core xMin] - 20 * $dbu || [$box xMax] > [$core xMax] + 20 * $dbu
