@@ -88,12 +88,16 @@ def finish(arguments):
     print(f"wrote {arguments.output} ({time.time() - start:.0f} s)")
 
 
+def is_black_box(name):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in BLACK_BOXES)
+
+
 def black_box_area(path):
     layout = db.Layout()
     layout.read(path)
     boxes = db.Region()
     for instance in layout.top_cell().each_inst():
-        if any(fnmatch.fnmatchcase(instance.cell.name, name) for name in BLACK_BOXES):
+        if is_black_box(instance.cell.name):
             boxes.insert(instance.bbox())
     return boxes.merged(), layout.dbu
 
@@ -121,10 +125,13 @@ def drc_summary(arguments):
             print(f"FAIL   {report.stem} did not finish, see {log}")
             failed += 1
             continue
+        # Deep runs report a marker in the cell that holds it, tiled runs in the top cell.
         for item in ElementTree.parse(report).getroot().iter("item"):
             rule = item.findtext("category").strip("'")
             box = marker_box(item, dbu)
-            if not box.empty() and (db.Region(box.enlarged(1, 1)) - black_boxes).is_empty():
+            if is_black_box(item.findtext("cell")):
+                inside[rule] += 1
+            elif not box.empty() and (db.Region(box.enlarged(1, 1)) - black_boxes).is_empty():
                 inside[rule] += 1
             else:
                 markers[rule] += 1
