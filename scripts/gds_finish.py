@@ -43,8 +43,9 @@ def seal_ring(layout, top, die, work):
         "-rd", f"offset_x={die.left * dbu}", "-rd", f"offset_y={die.bottom * dbu}",
         "-rd", f"output={ring_file}",
     ]
-    subprocess.run(command, env=environment, cwd=work, check=True, stdout=subprocess.DEVNULL,
-                   stderr=subprocess.DEVNULL)
+    result = subprocess.run(command, env=environment, cwd=work, capture_output=True, text=True)
+    if result.returncode != 0 or not ring_file.exists():
+        sys.exit(f"sealring.py failed:\n{result.stdout}{result.stderr}")
 
     ring = db.Layout()
     ring.read(str(ring_file))
