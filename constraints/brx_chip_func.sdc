@@ -69,17 +69,6 @@ set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_
 # The gate keeps its hold check.
 set_false_path -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
-# SCAN INPUTS
-# The low sample bits feed the scan chains' first flops, which hold their functional input
-# while scan_en is low. The kit's scan flops check their scan input whatever the enable,
-# so those paths are cut here. The links inside each chain keep their checks. Synthesis
-# reads these constraints before the flops are replaced, when there is nothing to cut.
-set scan_inputs [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3]}]
-set scan_data_pins [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SCD"]
-if { [llength $scan_data_pins] > 0 } {
-  set_false_path -from $scan_inputs -to $scan_data_pins
-}
-
 # ASYNCHRONOUS PORTS
 # rst_n asserts in every domain without a clock, and irq is a level that the host reads
 # in its own time. Both keep an upper bound instead of a budget against a clock.

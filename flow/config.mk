@@ -50,8 +50,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export PRE_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/place_post.tcl
 export POST_RESIZE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 # improve_placement finds overlaps that the legalizer's own check does not, then stops

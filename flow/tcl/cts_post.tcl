@@ -72,6 +72,7 @@ utl::report "Moved [llength $sinks] capture clock pins to [expr { ([llength $sin
 set ::clock_tree_built 1
 read_sdc $::env(BRX_SDC)
 set_propagated_clock [all_clocks]
+source $::env(BRX_FLOW_TCL)/tree_adjust.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR

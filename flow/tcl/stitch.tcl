@@ -1,4 +1,5 @@
 source $::env(BRX_FLOW_TCL)/setup.tcl
+source $::env(BRX_FLOW_TCL)/capture.tcl
 
 # SCAN STITCHING
 # The chains are stitched here, after global placement, by location. The stock DFT
@@ -149,68 +150,85 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 # CHAIN PLAN
-# Each domain fed through a clock multiplexer goes whole to one chain, joined to the core
-# flops by a lockup latch. Falling-edge flops open their chain. A domain nearer the scan
-# outputs than the scan inputs closes its chain instead of opening it.
-set in_x 0.0
-set in_y 0.0
-foreach net $scan_inputs {
-  set pad [[brx_driver $net] getInst]
-  lassign [brx_location $pad] x y
-  set in_x [expr { $in_x + $x / $chain_count }]
-  set in_y [expr { $in_y + $y / $chain_count }]
+# The scan inputs are sample pads, timed against smp_clk in functional mode, so every
+# chain opens on a flop of the sample domain: chain 0 on the whole domain, falling-edge
+# flops first, and the others on its rising-edge flop nearest their scan input. The scan
+# input paths then stay inside one clock. The core flops follow in bands, and each other
+# domain fed through a clock multiplexer closes a chain of its own, falling-edge flops
+# first. A lockup latch joins every pair of neighbours from different domains.
+set domain_of [dict create]
+dict for {domain members} $domains {
+  foreach member $members {
+    dict set domain_of [lindex $member 0] $domain
+  }
 }
-set out_x 0.0
-set out_y 0.0
-foreach iterm $scan_outputs {
-  lassign [brx_location [$iterm getInst]] x y
-  set out_x [expr { $out_x + $x / $chain_count }]
-  set out_y [expr { $out_y + $y / $chain_count }]
+set input_domain [dict get $domain_of [lindex [brx_capture_flops] 0]]
+if { $input_domain == "core" } {
+  utl::error FLW 929 "The sample capture flops are on the core clock."
 }
 
-set groups {}
-dict for {domain members} $domains {
-  if { $domain == "core" } {
-    continue
-  }
+proc brx_split { members } {
   set falling {}
   set rising {}
-  set sum_x 0.0
-  set sum_y 0.0
   foreach member $members {
     lassign $member inst inverted
-    lassign [brx_location $inst] x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
     if { $inverted } {
       lappend falling $inst
     } else {
       lappend rising $inst
     }
   }
-  set centre_x [expr { $sum_x / [llength $members] }]
-  set centre_y [expr { $sum_y / [llength $members] }]
-  set to_input [expr { hypot($centre_x - $in_x, $centre_y - $in_y) }]
-  set to_output [expr { hypot($centre_x - $out_x, $centre_y - $out_y) }]
-  set place [expr { [llength $falling] == 0 && $to_output < $to_input ? "end" : "start" }]
-  set order [concat [brx_serpentine $falling 40.0] [brx_serpentine $rising 40.0]]
-  lappend groups [list $domain $centre_y $place $order]
-  utl::report [format "Scan domain %s centred at %.0f %.0f um opens or closes a chain: %s" \
-    $domain $centre_x $centre_y $place]
-}
-if { [llength $groups] > $chain_count } {
-  utl::error FLW 925 "[llength $groups] clock domains need more than $chain_count chains."
+  return [list $falling $rising]
 }
 
-# Chains are numbered from north to south, and the domains go to them in the same order.
-set groups [lsort -real -decreasing -index 1 $groups]
+# Heads of chains 1 and up, nearest their scan input pads
+lassign [brx_split [dict get $domains $input_domain]] input_falling input_rising
+for { set chain 1 } { $chain < $chain_count } { incr chain } {
+  set pad [[brx_driver [lindex $scan_inputs $chain]] getInst]
+  lassign [brx_location $pad] pad_x pad_y
+  set best -1
+  set best_distance 1e30
+  set index 0
+  foreach inst $input_rising {
+    lassign [brx_location $inst] x y
+    set distance [expr { hypot($x - $pad_x, $y - $pad_y) }]
+    if { $distance < $best_distance && ![brx_first_stage $inst] } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set head($chain) [list [lindex $input_rising $best]]
+  set input_rising [lreplace $input_rising $best $best]
+}
+set head(0) [concat [brx_serpentine $input_falling 40.0] [brx_serpentine $input_rising 40.0]]
+
+# The other domains close chains 1 and up, from north to south by their centres
+set tails {}
+dict for {domain members} $domains {
+  if { $domain == "core" || $domain == $input_domain } {
+    continue
+  }
+  lassign [brx_split $members] falling rising
+  set sum_y 0.0
+  foreach member $members {
+    lassign [brx_location [lindex $member 0]] x y
+    set sum_y [expr { $sum_y + $y }]
+  }
+  lappend tails [list [expr { $sum_y / [llength $members] }] \
+    [concat [brx_serpentine $falling 40.0] [brx_serpentine $rising 40.0]]]
+}
+if { [llength $tails] > $chain_count - 1 } {
+  utl::error FLW 925 "[llength $tails] clock domains need more than $chain_count chains."
+}
+set tails [lsort -real -decreasing -index 0 $tails]
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set length($chain) [expr { $flop_count / $chain_count + ($chain < $flop_count % $chain_count) }]
-  set group($chain) {}
+  set tail($chain) {}
 }
-set chain 0
-foreach entry $groups {
-  set group($chain) $entry
+set chain 1
+foreach entry $tails {
+  set tail($chain) [lindex $entry 1]
   incr chain
 }
 
@@ -231,48 +249,52 @@ set core_width [expr { double([$core_box dx]) / $dbu }]
 set core_height [expr { double([$core_box dy]) / $dbu }]
 set next 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set special [lindex $group($chain) 3]
-  set count [expr { $length($chain) - [llength $special] }]
+  set count [expr { $length($chain) - [llength $head($chain)] - [llength $tail($chain)] }]
   set band {}
   foreach entry [lrange $core $next [expr { $next + $count - 1 }]] {
     lappend band [lindex $entry 1]
   }
   incr next $count
   set strip [expr { sqrt(3.0 * $core_width * $core_height / $chain_count / max(1, $count)) }]
-  set band [brx_serpentine $band $strip]
-  if { [llength $special] == 0 } {
-    set chain_order($chain) $band
-    set lockup($chain) -1
-  } elseif { [lindex $group($chain) 2] == "start" } {
-    set chain_order($chain) [concat $special $band]
-    set lockup($chain) [llength $special]
-  } else {
-    set chain_order($chain) [concat $band $special]
-    set lockup($chain) [llength $band]
-  }
+  set chain_order($chain) [concat $head($chain) [brx_serpentine $band $strip] $tail($chain)]
 
   # No chain ends on a synchronizer's first stage: the last one is swapped with the
-  # nearest flop before it that is not.
+  # nearest flop of its own domain before it that is not.
   set last [expr { [llength $chain_order($chain)] - 1 }]
-  if { [brx_first_stage [lindex $chain_order($chain) $last]] } {
+  set last_inst [lindex $chain_order($chain) $last]
+  if { [brx_first_stage $last_inst] } {
     for { set index [expr { $last - 1 }] } { $index >= 0 } { incr index -1 } {
-      if { ![brx_first_stage [lindex $chain_order($chain) $index]] } {
+      set inst [lindex $chain_order($chain) $index]
+      if { [dict get $domain_of $inst] != [dict get $domain_of $last_inst] } {
+        set index -1
+        break
+      }
+      if { ![brx_first_stage $inst] } {
         break
       }
     }
-    if { $index < 0 || ($lockup($chain) >= 0 && ($index < $lockup($chain)) != ($last < $lockup($chain))) } {
+    if { $index < 0 } {
       utl::error FLW 927 "Chain $chain cannot end away from a synchronizer's first stage."
     }
-    set swapped [lindex $chain_order($chain) $index]
-    lset chain_order($chain) $index [lindex $chain_order($chain) $last]
-    lset chain_order($chain) $last $swapped
+    lset chain_order($chain) $last $inst
+    lset chain_order($chain) $index $last_inst
   }
 }
 
 # CONNECTIONS
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
-set tie_master [[ord::get_db] findMaster [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
-set tie_port [lindex $::env(TIEHI_CELL_AND_PORT) 1]
+# The tie-high cell is taken from those that synthesis already placed in the netlist.
+set tie_master ""
+foreach inst [$block getInsts] {
+  if { [$inst findITerm L_HI] != "NULL" } {
+    set tie_master [$inst getMaster]
+    break
+  }
+}
+if { $tie_master == "" } {
+  utl::error FLW 928 "The netlist holds no tie-high cell to copy."
+}
+set tie_port L_HI
 
 proc brx_output_net { inst pin name } {
   set iterm [$inst findITerm $pin]
@@ -292,28 +314,29 @@ proc brx_place_beside { inst anchor } {
 
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set net [lindex $scan_inputs $chain]
+  set previous ""
+  set latches 0
   set index 0
   foreach inst $chain_order($chain) {
-    if { $index == $lockup($chain) } {
+    if { $previous != "" && [dict get $domain_of $previous] != [dict get $domain_of $inst] } {
       # The lockup latch is open while the launching flop's clock is low, so the next
       # domain captures half a cycle after the launch whatever the skew between the trees.
-      set previous [lindex $chain_order($chain) [expr { $index - 1 }]]
-      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
-      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${chain}_$latches"]
       brx_place_beside $latch $previous
       brx_place_beside $tie $previous
       [$latch findITerm D] connect $net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-      set tie_net [odb::dbNet_create $block "scan_lockup_reset_$chain"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_reset_${chain}_$latches"]
       [$tie findITerm $tie_port] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
-      set net [brx_output_net $latch Q "scan_lockup_out_$chain"]
-      utl::report "Chain $chain: lockup latch after [brx_name $previous]"
+      set net [brx_output_net $latch Q "scan_lockup_out_${chain}_$latches"]
+      incr latches
     }
     [$inst findITerm SCD] connect $net
     [$inst findITerm SCE] connect $scan_enable
-    set net [brx_output_net $inst Q "scan_chain_${chain}_$index"]
-    incr index
+    set net [brx_output_net $inst Q "scan_chain_${chain}_[incr index]"]
+    set previous $inst
   }
 
   # The scan output multiplexer's input was tied low until now.
@@ -326,8 +349,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tied
   }
-  utl::report [format "Chain %d: %d flops from %s to %s" $chain [llength $chain_order($chain)] \
-    [brx_name [lindex $chain_order($chain) 0]] [brx_name [lindex $chain_order($chain) end]]]
+  utl::report [format "Chain %d: %d flops and %d lockup latches from %s to %s" $chain \
+    [llength $chain_order($chain)] $latches [brx_name [lindex $chain_order($chain) 0]] \
+    [brx_name [lindex $chain_order($chain) end]]]
 }
 
 brx_global_connect

@@ -1,0 +1,2 @@
+source $::env(BRX_FLOW_TCL)/sample_place.tcl
+source $::env(BRX_FLOW_TCL)/stitch.tcl

@@ -1,0 +1,190 @@
+# TREE ADJUSTMENT
+# The tree builder balances each clock net on its own: the SRAM clock pins and the clock
+# gates on one macro tree from the root, each gated net below its gate, and the three
+# clock multiplexers and the divider straight on the root net. Their arrivals therefore
+# differ by the depth of the trees below them. Each of these pins is moved here onto the
+# tree net whose arrival best matches what it needs, measured at the slow corner with the
+# placement's parasitics: the SRAM clock pins 0.3 ns before the flops' mean, and the
+# multiplexers' core clock inputs and the divider early by the delay of what follows them.
+
+proc brx_arrival { pin } {
+  set sta_pin [sta::find_pin $pin]
+  if { $sta_pin == "NULL" || $sta_pin == "" } {
+    return ""
+  }
+  get_property $sta_pin arrival_max_rise
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] rise max]
+  if { $path == "NULL" || $path == "" } {
+    return ""
+  }
+  return [expr { [$path arrival] * 1e9 }]
+}
+
+proc brx_iterm_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc brx_mean { values } {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  return [expr { $sum / max(1, [llength $values]) }]
+}
+
+# Clock pins of the core clock's flops, SRAMs apart, with their arrivals.
+proc brx_flop_arrivals { } {
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
+      continue
+    }
+    set arrival [brx_arrival [get_full_name $pin]]
+    if { $arrival != "" } {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
+# Nets of the core clock's tree that a pin can join: driven by a tree buffer, with room
+# for one more load under the fanout limit of 8.
+proc brx_tree_nets { } {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match clkbuf_* [$inst getName]] || ![string match *_buf_* $master] } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if { $output == "NULL" || [llength [$output getITerms]] > 8 } {
+      continue
+    }
+    set arrival [brx_arrival "[$inst getName]/X"]
+    if { $arrival != "" } {
+      lappend nets [list $output $inst $arrival]
+    }
+  }
+  return $nets
+}
+
+# Moves a pin to the tree net whose arrival is nearest the target, counting 0.1 ns for
+# each 100 um from the net's driver.
+proc brx_retarget { iterm target nets } {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_cost 1e9
+  foreach entry $nets {
+    lassign $entry net driver arrival
+    if { $net == [$iterm getNet] || [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr { (abs($x - $dx) + abs($y - $dy)) / double($::brx_adjust_dbu) }]
+    set cost [expr { abs($arrival + 0.001 * $distance - $target) + 0.0005 * $distance }]
+    if { $cost < $best_cost } {
+      set best $entry
+      set best_cost $cost
+    }
+  }
+  if { $best == "" } {
+    return ""
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [lindex $best 0]
+  if { [llength [$old getITerms]] == 1 } {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    odb::dbNet_destroy $old
+    odb::dbInst_destroy $driver
+  }
+  return [lindex $best 2]
+}
+
+set ::brx_adjust_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+estimate_parasitics -placement
+set flop_mean [brx_mean [brx_flop_arrivals]]
+set nets [brx_tree_nets]
+utl::report [format "Tree adjustment: flops' mean arrival %.3f ns, %d tree nets with room" \
+  $flop_mean [llength $nets]]
+
+# SRAM clock pins, 0.3 ns before the flops
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach port {A_CLK B_CLK CLK} {
+    set iterm [$inst findITerm $port]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set before [brx_arrival [brx_iterm_name $iterm]]
+    set after [brx_retarget $iterm [expr { $flop_mean - 0.3 }] $nets]
+    utl::report "  [brx_iterm_name $iterm] at $before ns joins a net at $after ns"
+  }
+}
+
+# Clock multiplexers and the divider: each is moved earlier by the delay from its clock
+# input to the mean of the flops it clocks.
+proc brx_sinks_below { net depth } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || $depth > 12 } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] && [[$iterm getMTerm] getName] == "CLK" } {
+      lappend pins [brx_iterm_name $iterm]
+    } elseif { [string match *_buf_* [$master getName]] || [string match *_inv_* [$master getName]] } {
+      set output [[$inst findITerm [expr { [string match *_inv_* [$master getName]] ? "Y" : "X" }]] getNet]
+      if { $output != "NULL" } {
+        set pins [concat $pins [brx_sinks_below $output [expr { $depth + 1 }]]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc brx_clock_input_delay { input_pin sinks } {
+  set arrivals {}
+  foreach pin $sinks {
+    set arrival [brx_arrival $pin]
+    if { $arrival != "" } {
+      lappend arrivals $arrival
+    }
+  }
+  set start [brx_arrival $input_pin]
+  if { [llength $arrivals] == 0 || $start == "" } {
+    return ""
+  }
+  return [expr { [brx_mean $arrivals] - $start }]
+}
+
+foreach inst [$block getInsts] {
+  set name [brx_name $inst]
+  if { [string match *_clk_mux/u_mux $name] } {
+    # The functional input stands for the core clock input, which is off in this mode.
+    set delay [brx_clock_input_delay "[$inst getName]/A0" [brx_sinks_below [[$inst findITerm X] getNet] 0]]
+    set iterm [$inst findITerm A1]
+  } elseif { [string match */u_clkrst/half_toggle* $name] } {
+    set delay ""
+    foreach mux [$block getInsts] {
+      if { [string match *u_half_clk_mux/u_mux [brx_name $mux]] } {
+        set delay [brx_clock_input_delay "[$inst getName]/CLK" [brx_sinks_below [[$mux findITerm X] getNet] 0]]
+      }
+    }
+    set iterm [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if { $delay == "" } {
+    utl::warn FLW 951 "No clock arrival below $name, left as built."
+    continue
+  }
+  set before [brx_arrival [brx_iterm_name $iterm]]
+  set after [brx_retarget $iterm [expr { $flop_mean - $delay }] $nets]
+  utl::report "  [brx_iterm_name $iterm] at $before ns, $delay ns to its flops, joins a net at $after ns"
+}
