@@ -62,7 +62,7 @@ export ENABLE_DPO = 0
 # the trunk is buffered every 100 um. CTS_ARGS replaces the single settings, so every
 # option is given here.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -balance_levels -repair_clock_nets
+  -distance_between_buffers 100 -repair_clock_nets
 
 # Port budgets follow the tree, so timing is repaired in the tree's hook, after the
 # constraints are read again.

@@ -5,7 +5,9 @@
 # differ by the depth of the trees below them. Each of these pins is moved here onto the
 # tree net whose arrival best matches what it needs, measured at the slow corner with the
 # placement's parasitics: the SRAM clock pins 0.3 ns before the flops' mean, and the
-# multiplexers' core clock inputs and the divider early by the delay of what follows them.
+# multiplexers' core clock inputs early by the delay of what follows them. The divider
+# stays where the builder put it: it is a flop of the core clock itself, and moving it
+# early to bring clk_half's flops to the mean made it the earliest sink by 1.3 ns.
 
 proc brx_arrival { pin } {
   set sta_pin [sta::find_pin $pin]
@@ -126,8 +128,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock multiplexers and the divider: each is moved earlier by the delay from its clock
-# input to the mean of the flops it clocks.
+# Clock multiplexers: each core clock input is moved earlier by the delay from the
+# multiplexer to the mean of the flops it clocks, measured from its functional input.
 proc brx_sinks_below { net depth } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -169,14 +171,6 @@ foreach inst [$block getInsts] {
     # The functional input stands for the core clock input, which is off in this mode.
     set delay [brx_clock_input_delay "[$inst getName]/A0" [brx_sinks_below [[$inst findITerm X] getNet] 0]]
     set iterm [$inst findITerm A1]
-  } elseif { [string match */u_clkrst/half_toggle* $name] } {
-    set delay ""
-    foreach mux [$block getInsts] {
-      if { [string match *u_half_clk_mux/u_mux [brx_name $mux]] } {
-        set delay [brx_clock_input_delay "[$inst getName]/CLK" [brx_sinks_below [[$mux findITerm X] getNet] 0]]
-      }
-    }
-    set iterm [$inst findITerm CLK]
   } else {
     continue
   }
