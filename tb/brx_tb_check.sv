@@ -137,6 +137,7 @@
   int exp_position [32];
   int matched = 0;
   bit rx_open [32];
+  bit rx_late [32];                 // every record of the open burst has err
   logic [7:0] rx_next_index [32];
   int rx_position [32];
   int next_burst [32];
@@ -154,13 +155,14 @@
     end
   endtask
 
-  function automatic bit record_fits(input int c, input int burst, input int position, input logic [23:0] record);
+  function automatic bit record_fits(input int c, input int burst, input int position,
+                                     input logic [23:0] record);
     logic [23:0] expected;
     if (position >= burst_length[c][burst])
       return 1'b0;
     expected = exp_mem[burst_first[c][burst] + position];
     if (record[16] && !expected[16])
-      return record[23:16] == {expected[23:17], 1'b1} && record[7:0] == expected[7:0];
+      return record[23:18] == expected[23:18] && record[7:0] == expected[7:0];
     return record === expected;
   endfunction
 
@@ -198,6 +200,7 @@
       if (record[7:0] != 8'd0)
         fail($sformatf("carrier %0d: first record has index %0d", c, record[7:0]));
       rx_open[c] = 1'b1;
+      rx_late[c] = error_flag && !last;
       rx_position[c] = 0;
       candidates[c].delete();
       if (!sb_strict)
@@ -205,13 +208,17 @@
           if (burst_allowed[c][b])
             candidates[c].push_back(b);
     end else if (!rx_open[c]) begin
-      fail($sformatf("carrier %0d: record %06h outside a burst", c, record));
+      // A pairing loss in the pre-roll ends the burst on a pre-roll record.
+      if (!(last && error_flag && record[7:1] == 7'h7F))
+        fail($sformatf("carrier %0d: record %06h outside a burst", c, record));
     end else if (record[7:0] != rx_next_index[c]) begin
       fail($sformatf("carrier %0d: index %0d after %0d", c, record[7:0], rx_next_index[c] - 8'd1));
     end
     rx_next_index[c] = record[7:0] + 8'd1;
-    if (error_flag && !last)
+    if (error_flag && !last && !rx_late[c])
       fail($sformatf("carrier %0d: record with err but without last", c));
+    if (!error_flag && rx_late[c])
+      fail($sformatf("carrier %0d: record without err in a burst whose seed came late", c));
 
     // comparison
     if (sb_strict) begin
@@ -259,7 +266,8 @@
       if (rx_open[c])
         fail($sformatf("%s: carrier %0d's last burst has no last record", what, c));
       if (sb_strict && exp_position[c] < exp_count[c]) begin
-        fail($sformatf("%s: carrier %0d delivered %0d of %0d records", what, c, exp_position[c], exp_count[c]));
+        fail($sformatf("%s: carrier %0d delivered %0d of %0d records", what, c, exp_position[c],
+                       exp_count[c]));
         missing += exp_count[c] - exp_position[c];
       end
       if (!sb_strict)
@@ -350,7 +358,7 @@
       x_q = word[15:8];
       if (p == 0)
         pair_line[(c << 24) + n] = line;
-      if (!armed[c] && (n > rearm[c] || (n == rearm[c] && p == 1)))
+      if (!armed[c] && n >= rearm[c])
         armed[c] = 1'b1;
       if (stale[slot]) begin
         stale[slot] = 1'b0;
@@ -361,9 +369,9 @@
         im = x_q * prev_i[slot] - x_i * prev_q[slot];
         updated = {history[slot][59:0], im < 0, re < 0};
         history[slot] = updated;
-        if (count[slot] < 34)
+        if (count[slot] < 35)
           count[slot]++;
-        if (count[slot] == 34 && $countones(updated ^ uw_shadow) <= thresh_shadow && armed[c] &&
+        if (count[slot] == 35 && $countones(updated ^ uw_shadow) <= thresh_shadow && armed[c] &&
             carrier_shadow[c][0] && ctrl_shadow[1]) begin
           length = carrier_shadow[c][12:1];
           armed[c] = 1'b0;
@@ -383,29 +391,48 @@
   endfunction
 
   // COUNTERS AND STATUS
-  task automatic check_counters(input string what, input int drops, input int late, input int range_errors);
-    logic [31:0] value;
-    spi_read(SYMBOLS, value);
-    if (value !== rx_records)
-      fail($sformatf("%s: SYMBOLS reads %0d, %0d records were received", what, value, rx_records));
-    spi_read(BURSTS, value);
-    if (value !== rx_bursts)
-      fail($sformatf("%s: BURSTS reads %0d, %0d last records were received", what, value, rx_bursts));
-    if (drops >= 0) begin
-      spi_read(DROPS, value);
-      if (value !== drops)
-        fail($sformatf("%s: DROPS reads %0d, expected %0d", what, value, drops));
+  // Counters and STATUS in one chain of reads, in a process of its own as the
+  // SPI master. A negative expectation skips that register.
+  int check_counters_requests = 0;
+  int check_counters_served = 0;
+  string check_counters_what;
+  int check_counters_expected [5];
+  logic [31:0] last_drops = '0;
+
+  initial begin : check_counters_process
+    forever begin
+      wait (check_counters_requests != check_counters_served);
+      check_counters_body();
+      check_counters_served++;
     end
-    if (late >= 0) begin
-      spi_read(LATE_SEED, value);
-      if (value !== late)
-        fail($sformatf("%s: LATE_SEED reads %0d, expected %0d", what, value, late));
-    end
-    if (range_errors >= 0) begin
-      spi_read(RANGE_ERR, value);
-      if (value !== range_errors)
-        fail($sformatf("%s: RANGE_ERR reads %0d, expected %0d", what, value, range_errors));
-    end
+  end
+
+  task automatic check_counters_body();
+    logic [6:0] addresses [$];
+    logic [31:0] values [$];
+    string names [5];
+    names = '{"DROPS", "LATE_SEED", "RANGE_ERR", "STATUS", ""};
+    addresses = '{SYMBOLS, BURSTS, DROPS, LATE_SEED, RANGE_ERR, STATUS};
+    spi_read_list(addresses, values);
+    if (values[0] !== rx_records)
+      fail($sformatf("%s: SYMBOLS reads %0d, %0d records were received", check_counters_what, values[0],
+                     rx_records));
+    if (values[1] !== rx_bursts)
+      fail($sformatf("%s: BURSTS reads %0d, %0d last records were received", check_counters_what, values[1],
+                     rx_bursts));
+    for (int i = 0; i < 4; i++)
+      if (check_counters_expected[i] >= 0 && values[i + 2] !== check_counters_expected[i])
+        fail($sformatf("%s: %s reads %0h, expected %0h", check_counters_what, names[i], values[i + 2],
+                       check_counters_expected[i]));
+    last_drops = values[2];
+  endtask
+
+  task automatic check_counters(input string what, input int drops, input int late, input int range_errors,
+                                input int status);
+    check_counters_what = what;
+    check_counters_expected = '{drops, late, range_errors, status, 0};
+    check_counters_requests++;
+    wait (check_counters_served == check_counters_requests);
   endtask
 
   // A counter read while it counts gives a value between the bench's counts

@@ -64,10 +64,14 @@
   end
 
   task automatic start_stream(input int first, input int last, input bit skip_idle);
+    rx_quiet = 1'b0;
     stream_compress = skip_idle;
     stream_line = first;
     stream_first_line = first;
-    stream_first_cycle = smp_cycle + 1;
+    if ($realtime < smp_rise_ns(smp_cycle) - smp_half_ns / 2.0 - 0.25)
+      stream_first_cycle = smp_cycle;
+    else
+      stream_first_cycle = smp_cycle + 1;
     stream_end = last;
   endtask
 
@@ -79,7 +83,7 @@
     wait (stream_line >= stream_end);
   endtask
 
-  // Rise time of the cycle that carries a stream line, exact while nothing is
+  // Rise time of the cycle that carries a stream line, while nothing is
   // injected and idle lines are not skipped.
   function automatic real line_rise_ns(input int line);
     return smp_rise_ns(stream_first_cycle + line - stream_first_line);
@@ -97,22 +101,34 @@
   int snap_bursts_early = 0;
   int snap_bursts_late = 0;
 
-  task automatic spi_frame(input int bits, input logic [63:0] frame, input bit early_cs,
-                           output logic [63:0] miso);
+  // One process drives every frame and the callers only post a request. The
+  // simulator expands each task call in line, and with the frame loop at every
+  // call the main process took over ten minutes to compile.
+  int spi_requests = 0;
+  int spi_served = 0;
+  int spi_bits = 40;
+  logic [63:0] spi_out = '0;
+  logic [63:0] spi_in = '0;
+  bit spi_early = 1'b0;
+  bit spi_checked = 1'b0;           // a 40-bit access with its MISO checks
+  bit spi_fetch = 1'b0;             // a read followed by the frame that returns it
+  logic [31:0] spi_fetched = '0;
+
+  task automatic drive_frame();
     wait_until(spi_free_ns);
     wait_until(rst_release_ns + 200.0);
-    miso = '0;
+    spi_in = '0;
     spi_cs_n = 1'b0;
-    for (int i = bits - 1; i >= 0; i--) begin
-      spi_mosi = frame[i];
+    for (int i = spi_bits - 1; i >= 0; i--) begin
+      spi_mosi = spi_out[i];
       #50;
-      miso = {miso[62:0], spi_miso};
+      spi_in = {spi_in[62:0], spi_miso};
       spi_sck = 1'b1;
-      if (bits - i == 40) begin
+      if (spi_bits - i == 40) begin
         spi_edge40_ns = $realtime;
         -> spi_edge40;
       end
-      if (early_cs && i == 0) begin
+      if (spi_early && i == 0) begin
         #10;
         spi_cs_n = 1'b1;
         spi_free_ns = $realtime + 200.0;
@@ -129,25 +145,53 @@
       spi_cs_n = 1'b1;
       spi_free_ns = $realtime + 200.0;
     end
+    if (!spi_checked) begin
+      spi_previous = 2;
+    end else begin
+      if (spi_in[39:32] !== 8'h00)
+        fail($sformatf("SPI: MISO not 0 in the command bits (%02h)", spi_in[39:32]));
+      if (spi_previous == 0 && spi_in[31:0] !== 32'h0)
+        fail($sformatf("SPI: frame after a non-read returned %08h", spi_in[31:0]));
+      spi_previous = spi_out[39] ? 0 : 1;
+    end
   endtask
 
-  // Abort a frame by raising spi_cs_n after the given number of bits.
+  initial begin : spi_master
+    forever begin
+      wait (spi_requests != spi_served);
+      drive_frame();
+      if (spi_fetch) begin
+        spi_out = {24'h0, 1'b1, UNUSED, 32'h0};
+        drive_frame();
+        spi_fetched = spi_in[31:0];
+      end
+      spi_served++;
+    end
+  end
+
+  task automatic spi_frame(input int bits, input logic [63:0] frame, input bit early_cs, input bit checked,
+                           output logic [63:0] miso);
+    spi_bits = bits;
+    spi_out = frame;
+    spi_early = early_cs;
+    spi_checked = checked;
+    spi_fetch = 1'b0;
+    spi_requests++;
+    wait (spi_served == spi_requests);
+    miso = spi_in;
+  endtask
+
+  // A frame of any length, whose return is not checked.
   task automatic spi_partial(input int bits, input logic [63:0] frame);
     logic [63:0] miso;
-    spi_frame(bits, frame, 1'b0, miso);
-    spi_previous = 2;
+    spi_frame(bits, frame, 1'b0, 1'b0, miso);
   endtask
 
   task automatic spi_access(input bit write, input logic [6:0] address, input logic [31:0] data,
                             input bit early_cs, output logic [31:0] returned);
     logic [63:0] miso;
-    spi_frame(40, {24'h0, write, address, data}, early_cs, miso);
+    spi_frame(40, {24'h0, write, address, data}, early_cs, 1'b1, miso);
     returned = miso[31:0];
-    if (miso[39:32] !== 8'h00)
-      fail($sformatf("SPI: MISO not 0 in the command bits (%02h)", miso[39:32]));
-    if (spi_previous == 0 && returned !== 32'h0)
-      fail($sformatf("SPI: frame after a non-read returned %08h", returned));
-    spi_previous = write ? 0 : 1;
   endtask
 
   task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
@@ -156,17 +200,61 @@
   endtask
 
   task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
-    spi_access(1'b0, address, 32'h0, 1'b0, data);
-    spi_access(1'b1, UNUSED, 32'h0, 1'b0, data);
+    spi_bits = 40;
+    spi_out = {24'h0, 1'b0, address, 32'h0};
+    spi_early = 1'b0;
+    spi_checked = 1'b1;
+    spi_fetch = 1'b1;
+    spi_requests++;
+    wait (spi_served == spi_requests);
+    data = spi_fetched;
+  endtask
+
+  // Runs in a process of its own, as the SPI master does.
+  int spi_expect_requests = 0;
+  int spi_expect_served = 0;
+  logic [6:0] spi_expect_address;
+  logic [31:0] spi_expect_mask;
+  logic [31:0] spi_expect_value;
+  string spi_expect_what;
+
+  initial begin : spi_expect_process
+    forever begin
+      wait (spi_expect_requests != spi_expect_served);
+      spi_expect_body();
+      spi_expect_served++;
+    end
+  end
+
+  task automatic spi_expect_body();
+    logic [31:0] data;
+    spi_read(spi_expect_address, data);
+    if ((data & spi_expect_mask) !== (spi_expect_value & spi_expect_mask))
+      fail($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h",
+                     spi_expect_what, spi_expect_address, data, spi_expect_value, spi_expect_mask));
   endtask
 
   task automatic spi_expect(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] value,
                             input string what);
+    spi_expect_address = address;
+    spi_expect_mask = mask;
+    spi_expect_value = value;
+    spi_expect_what = what;
+    spi_expect_requests++;
+    wait (spi_expect_served == spi_expect_requests);
+  endtask
+
+  // Reads chained so that each frame returns the previous frame's data.
+  task automatic spi_read_list(input logic [6:0] addresses [$], output logic [31:0] values [$]);
     logic [31:0] data;
-    spi_read(address, data);
-    if ((data & mask) !== (value & mask))
-      fail($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h",
-                     what, address, data, value, mask));
+    values.delete();
+    foreach (addresses[i]) begin
+      spi_access(1'b0, addresses[i], 32'h0, 1'b0, data);
+      if (i > 0)
+        values.push_back(data);
+    end
+    spi_access(1'b1, UNUSED, 32'h0, 1'b0, data);
+    values.push_back(data);
   endtask
 
   // Bench counts of delivered records around the cycles in which the core
@@ -225,8 +313,28 @@
   end
 
   always @(posedge clk_core) begin
-    if (!rst_n && rx_enable && sb_valid !== 1'b0)
-      fail("sb_valid not 0 during rst_n");
+    if (!rst_n && rx_enable && (sb_clk !== 1'b0 || sb_valid !== 1'b0 || sb_data !== 12'h000))
+      fail("soft-bit port not idle with sb_clk at 0 during rst_n");
+    if (!rst_n && rx_enable && irq !== 1'b0)
+      fail("irq not 0 during rst_n");
+  end
+
+  real sb_edge_ns = 0.0;
+  real sb_first_ns = 0.0;
+
+  always @(sb_clk) begin
+    if (sb_edge_ns <= rst_release_ns)
+      sb_first_ns = $realtime;
+    sb_edge_ns = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    real release_ns;
+    release_ns = $realtime;
+    #(3.0 * period_ns + 0.1);
+    if (rx_enable && sb_edge_ns <= release_ns)
+      fail($sformatf("sb_clk not toggling within three clk_core cycles of rst_n (first edge after %0.3f ns)",
+                     sb_first_ns - release_ns));
   end
 
   // INTERRUPT
@@ -238,15 +346,20 @@
   end
 
   // RESETS
+  // The sample stream stops two cycles before the release, because a sample
+  // accepted after it would belong to no case.
   task automatic chip_reset(input real length_ns);
     rst_n = 1'b0;
     sb_cut();
+    rx_quiet = 1'b1;
     rx_records = 0;
     rx_bursts = 0;
-    #(length_ns);
+    #(length_ns - 4.0 * smp_half_ns);
+    stop_stream();
+    #(4.0 * smp_half_ns);
     rst_n = 1'b1;
     rst_release_ns = $realtime;
-    spi_previous = 2;
+    spi_previous = 0;
   endtask
 
   task automatic power_up();

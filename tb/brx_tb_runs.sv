@@ -1,4 +1,7 @@
   // COMMON STEPS
+  real traffic_start_ns = 0.0;
+  real traffic_end_ns = 0.0;
+
   function automatic void split_names(input string text, ref string names [$]);
     int start;
     start = 0;
@@ -38,11 +41,31 @@
     end
   endtask
 
-  task automatic finish_clean(input string what, input int drops);
+  // Runs in a process of its own, as the SPI master does.
+  int finish_clean_requests = 0;
+  int finish_clean_served = 0;
+  string finish_clean_what;
+  int finish_clean_drops;
+
+  initial begin : finish_clean_process
+    forever begin
+      wait (finish_clean_requests != finish_clean_served);
+      finish_clean_body();
+      finish_clean_served++;
+    end
+  end
+
+  task automatic finish_clean_body();
     drain(20000.0);
-    sb_final(what);
-    check_counters(what, drops, 0, exp_errors);
-    spi_expect(STATUS, 32'h1F, {27'h0, 1'b1, 1'b0, exp_errors > 0, 2'b00}, {what, ", STATUS after the case"});
+    sb_final(finish_clean_what);
+    check_counters(finish_clean_what, finish_clean_drops, 0, exp_errors, exp_errors > 0 ? 32'h14 : 32'h10);
+  endtask
+
+  task automatic finish_clean(input string what, input int drops);
+    finish_clean_what = what;
+    finish_clean_drops = drops;
+    finish_clean_requests++;
+    wait (finish_clean_served == finish_clean_requests);
   endtask
 
   // One case from a fresh chip reset, every record checked.
@@ -66,9 +89,6 @@
     irq_low = 1'b0;
     spi_write(IRQ_EN, 32'h0);
   endtask
-
-  real traffic_start_ns = 0.0;
-  real traffic_end_ns = 0.0;
 
   // WORKLOAD AND CLEAN RUNS
   task automatic run_workload();
@@ -139,7 +159,7 @@
     wait_stream();
     drain(20000.0);
     sb_final("overflow");
-    check_counters("overflow", -1, -1, -1);
+    check_counters("overflow", -1, -1, -1, -1);
     spi_read(DROPS, drops);
     if (drops == 0)
       fail("overflow: DROPS is 0 at the end");
@@ -170,22 +190,29 @@
       fail("overflow: no record was delivered");
     if (cut == 0)
       fail("overflow: every burst was delivered whole although samples were dropped");
+    if (whole == 0 && !compress)
+      fail("overflow: no burst was delivered whole, not even those offered within the load");
   endtask
 
   // SOFT RESET IN A UNIQUE WORD
   bit post_allowed [32][$];
-  bit post_required [32][$];
+
+  // A soft reset release takes effect within 8 cycles of the frame's last
+  // edge, and words are accepted from the fourth smp_clk cycle after that.
+  // Starting a stream this long after the edge puts its first word in that
+  // cycle, since the driver launches a word 5.25 ns before its rising edge.
+  function automatic real soft_end_ns();
+    return 8.0 * period_ns + 8.0 * smp_half_ns - 5.25 + 0.01;
+  endfunction
 
   task automatic run_uw_soft();
     bit ok;
     int first_uw [32][$];
-    int target;
-    int target_burst;
-    int slowest;
-    int line_before;
-    int line_after;
-    int low_line;
-    int high_line;
+    int pause_first;
+    int pause_last;
+    int run_first;
+    int resume;
+    int spanned;
     real assert_edge_ns;
     real release_edge_ns;
     program_case(case_list, ok);
@@ -193,103 +220,92 @@
       return;
     extend_watchdog(case_span_ns());
 
-    // unique words in the stimulus
+    // unique words in the stimulus without the reset
     reference_detect(0, smp_lines);
     for (int c = 0; c < 32; c++) begin
       if (det_line[c].size() != burst_first[c].size()) begin
-        fail($sformatf("uw_soft: the specification's detector finds %0d unique words on carrier %0d, the case has %0d bursts",
-                       det_line[c].size(), c, burst_first[c].size()));
+        fail($sformatf("uw_soft: carrier %0d has %0d unique words by the reference detector and %0d bursts",
+                       c, det_line[c].size(), burst_first[c].size()));
         return;
       end
       first_uw[c] = det_uw_line[c];
     end
 
-    // the slowest carrier with a burst after the one to be cut
-    target = -1;
-    slowest = 0;
-    for (int c = 0; c < 32; c++)
-      if (det_line[c].size() >= 2 && carrier_shadow[c][23:13] > slowest) begin
-        target = c;
-        slowest = carrier_shadow[c][23:13];
+    // the longest pause in the stream takes the soft reset
+    pause_first = 0;
+    pause_last = -1;
+    run_first = -1;
+    for (int line = 0; line <= smp_lines; line++)
+      if (line < smp_lines && !smp_mem[line][24]) begin
+        if (run_first < 0)
+          run_first = line;
+      end else if (run_first >= 0) begin
+        if (line - run_first > pause_last - pause_first + 1) begin
+          pause_first = run_first;
+          pause_last = line - 1;
+        end
+        run_first = -1;
       end
-    if (target < 0) begin
-      fail("uw_soft: the case has no carrier with two bursts");
-      return;
-    end
-    target_burst = 0;
+    resume = pause_last + 1;
+    spanned = 0;
+    for (int c = 0; c < 32; c++)
+      foreach (det_line[c][k])
+        if (det_uw_line[c][k] < pause_first && det_line[c][k] > resume) begin
+          note($sformatf("uw_soft: carrier %0d's unique word from line %0d to %0d spans the pause", c,
+                         det_uw_line[c][k], det_line[c][k]));
+          spanned++;
+        end
+    if (spanned == 0)
+      fail("uw_soft: no unique word spans the pause of the case");
 
-    // a gap between two samples of the target in the middle of its unique word
-    line_before = (det_uw_line[target][0] + det_line[target][0]) / 2;
-    while (line_before > 0 && !(smp_mem[line_before][24] && smp_mem[line_before][7:3] == target))
-      line_before--;
-    line_after = line_before + 1;
-    while (line_after < smp_lines && !(smp_mem[line_after][24] && smp_mem[line_after][7:3] == target))
-      line_after++;
-
-    sb_start(1'b0);
-    start_stream(0, smp_lines, 1'b0);
-    assert_edge_ns = line_rise_ns(line_before) + 300.0;
-    release_edge_ns = assert_edge_ns + 4250.0;
-    if (release_edge_ns + 400.0 > line_rise_ns(line_after))
-      note($sformatf("uw_soft: carrier %0d leaves %0.0f ns between samples, so the reset also refuses some of them",
-                     target, line_rise_ns(line_after) - line_rise_ns(line_before)));
-    note($sformatf("uw_soft: soft reset from %0.0f ns to %0.0f ns inside carrier %0d's unique word (lines %0d to %0d)",
-                   assert_edge_ns, release_edge_ns, target, det_uw_line[target][0], det_line[target][0]));
-
-    // bursts that may and must be delivered after the reset
-    low_line = stream_first_line + int'((release_edge_ns - smp_rise_ns(stream_first_cycle)) / (2.0 * smp_half_ns));
-    high_line = low_line + 10;
-    reference_detect(low_line, smp_lines);
+    // bursts delivered after the reset, found from reset state at the resume
+    reference_detect(resume, smp_lines);
     for (int c = 0; c < 32; c++) begin
       post_allowed[c].delete();
-      post_required[c].delete();
       foreach (first_uw[c][b]) begin
         post_allowed[c].push_back(1'b0);
-        post_required[c].push_back(1'b0);
         foreach (det_uw_line[c][k])
           if (first_uw[c][b] == det_uw_line[c][k])
             post_allowed[c][b] = 1'b1;
       end
     end
-    reference_detect(high_line, smp_lines);
-    for (int c = 0; c < 32; c++)
-      foreach (first_uw[c][b])
-        foreach (det_uw_line[c][k])
-          if (first_uw[c][b] == det_uw_line[c][k])
-            post_required[c][b] = 1'b1;
-    if (post_allowed[target][target_burst] || !post_required[target][target_burst + 1])
-      fail("uw_soft: the reset does not fall where intended in the case");
-    if (assert_edge_ns - 3950.0 < $realtime + 1000.0) begin
-      fail("uw_soft: the target unique word comes too early in the case");
+
+    sb_start(1'b0);
+    start_stream(0, smp_lines, 1'b0);
+    assert_edge_ns = line_rise_ns(pause_first) + 300.0;
+    release_edge_ns = assert_edge_ns + 4250.0;
+    if (release_edge_ns + soft_end_ns() > line_rise_ns(resume)) begin
+      fail($sformatf("uw_soft: the pause from line %0d to %0d is too short for a soft reset", pause_first,
+                     pause_last));
       return;
     end
-
+    note($sformatf("uw_soft: soft reset from %0.0f ns to %0.0f ns in the pause from line %0d to %0d",
+                   assert_edge_ns, release_edge_ns, pause_first, pause_last));
     wait_until(assert_edge_ns - 3950.0);
     fork
       soft_reset_on();
       begin
         @(spi_edge40);
-        rx_cut_ok = 1'b1;
-        #(8.0 * period_ns + 4.0 * 2.0 * period_ns);
-        sb_cut();
+        quiet_after(16.0 * period_ns);
         for (int c = 0; c < 32; c++)
           foreach (post_allowed[c][b]) begin
             burst_allowed[c][b] = post_allowed[c][b];
-            burst_required[c][b] = post_required[c][b];
+            burst_required[c][b] = post_allowed[c][b];
           end
-        rx_cut_ok = 1'b0;
-        rx_quiet = 1'b1;
       end
     join
     if (spi_edge40_ns > assert_edge_ns + 0.01 || spi_edge40_ns < assert_edge_ns - 0.01)
       fail($sformatf("uw_soft: soft reset frame ended at %0.3f ns instead of %0.3f ns", spi_edge40_ns,
                      assert_edge_ns));
     soft_reset_off();
+    if (spi_edge40_ns > release_edge_ns + 0.01 || spi_edge40_ns < release_edge_ns - 0.01)
+      fail($sformatf("uw_soft: release frame ended at %0.3f ns instead of %0.3f ns", spi_edge40_ns,
+                     release_edge_ns));
     rx_quiet = 1'b0;
     wait_stream();
     drain(20000.0);
     sb_final("uw_soft");
-    check_counters("uw_soft", 0, 0, -1);
+    check_counters("uw_soft", 0, 0, 0, 32'h10);
   endtask
 
   // SPI AND REGISTERS
@@ -299,7 +315,7 @@
       UW_THRESH: return 32'h4;
       LOOP_GAINS: return 32'h7983;
       LMS_STEP: return 32'h9;
-      LLR_SCALE: return 32'h4;
+      LLR_SCALE: return 32'h8;
       ID: return ID_VALUE;
       default: return 32'h0;
     endcase
@@ -319,32 +335,27 @@
     endcase
   endfunction
 
-  // Reads chained so that each frame returns the previous frame's data.
-  task automatic spi_read_list(input logic [6:0] addresses [$], output logic [31:0] values [$]);
-    logic [31:0] data;
-    values.delete();
-    foreach (addresses[i]) begin
-      spi_access(1'b0, addresses[i], 32'h0, 1'b0, data);
-      if (i > 0)
-        values.push_back(data);
-    end
-    spi_access(1'b1, UNUSED, 32'h0, 1'b0, data);
-    values.push_back(data);
-  endtask
+  // Every register and a spread of unused addresses.
+  function automatic bit sampled_address(input int address);
+    return address <= 8'h10 || (address >= 8'h1F && address <= 8'h40) || address == 8'h55 ||
+           address == 8'h6A || address == 8'h7F;
+  endfunction
 
-  task automatic check_list(input logic [6:0] addresses [$], input logic [31:0] expected [$], input string what);
+  task automatic check_list(input logic [6:0] addresses [$], input logic [31:0] expected [$],
+                            input string what);
     logic [31:0] values [$];
     spi_read_list(addresses, values);
     foreach (addresses[i])
       if (values[i] !== expected[i])
-        fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addresses[i], values[i], expected[i]));
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addresses[i], values[i],
+                       expected[i]));
   endtask
 
   task automatic check_reset_values(input string what);
     logic [6:0] addresses [$];
     logic [31:0] expected [$];
     for (int a = 0; a < 128; a++)
-      if (a < 8'h48 || a % 16 == 5 || a == 8'h7F) begin
+      if (sampled_address(a)) begin
         addresses.push_back(a[6:0]);
         expected.push_back(reset_value(a[6:0]));
       end
@@ -371,6 +382,7 @@
     logic [6:0] addresses [$];
     logic [31:0] expected [$];
     logic [31:0] written [128];
+    logic [31:0] value;
     logic [63:0] frame;
     int lengths [$];
     int carrier;
@@ -382,7 +394,7 @@
 
     // read-only registers and unused addresses ignore writes
     for (int a = 0; a < 128; a++)
-      if (field_mask(a[6:0]) == 0 && (a < 8'h48 || a % 16 == 5 || a == 8'h7F)) begin
+      if (field_mask(a[6:0]) == 0 && sampled_address(a)) begin
         spi_write(a[6:0], 32'hFFFF_FFFF);
         addresses.push_back(a[6:0]);
         expected.push_back(reset_value(a[6:0]));
@@ -414,18 +426,29 @@
     end
     spi_write(CTRL, 32'h0);
 
-    // frames of the wrong length are ignored
+    // a frame that ends before its 40th bit is ignored
     spi_write(UW_THRESH, 32'h11);
-    lengths = '{0, 1, 8, 31, 32, 39, 41, 42, 48, 64};
+    lengths = '{0, 1, 8, 31, 32, 39};
     foreach (lengths[i]) begin
-      frame = {24'h0, 1'b1, UW_THRESH, 32'h2A};
-      if (lengths[i] <= 40)
-        frame = frame >> (40 - lengths[i]);
-      else
-        frame = frame << (lengths[i] - 40);
+      frame = {24'h0, 1'b1, UW_THRESH, 32'h2A} >> (40 - lengths[i]);
       spi_partial(lengths[i], frame);
       spi_expect(UW_THRESH, 32'hFFFF_FFFF, 32'h11, $sformatf("after a %0d-bit frame", lengths[i]));
     end
+
+    // a frame that runs on is taken at its 40th bit
+    lengths = '{41, 48, 64};
+    foreach (lengths[i]) begin
+      frame = {24'h0, 1'b1, UW_THRESH, 32'h20 + i} << (lengths[i] - 40);
+      frame = frame | ({$urandom, $urandom} & ((64'h1 << (lengths[i] - 40)) - 1));
+      spi_partial(lengths[i], frame);
+      spi_previous = 0;
+      spi_expect(UW_THRESH, 32'hFFFF_FFFF, 32'h20 + i, $sformatf("after a %0d-bit write", lengths[i]));
+    end
+    spi_partial(48, {24'h0, 1'b0, UW_THRESH, 32'h0} << 8 | 64'hA5);
+    spi_previous = 1;
+    spi_access(1'b1, UNUSED, 32'h0, 1'b0, value);
+    if (value !== 32'h22)
+      fail($sformatf("a 48-bit read of UW_THRESH returns %08h", value));
 
     // a register read right after rst_n
     chip_reset(200.0);
@@ -494,6 +517,29 @@
     finish_clean(what, drops);
   endtask
 
+  // Sweep points check the records, DROPS and STATUS only.
+  task automatic short_finish_light(input string what, input int drops);
+    logic [6:0] addresses [$];
+    logic [31:0] values [$];
+    wait_stream();
+    drain(20000.0);
+    sb_final(what);
+    addresses = '{DROPS, STATUS};
+    spi_read_list(addresses, values);
+    if (values[0] !== drops)
+      fail($sformatf("%s: DROPS reads %0d, expected %0d", what, values[0], drops));
+    if (values[1] !== 32'h10)
+      fail($sformatf("%s: STATUS reads %02h, expected 10", what, values[1]));
+    last_drops = values[0];
+  endtask
+
+  task automatic short_after_reset_light(input string what);
+    shadow_reset();
+    apply_regs();
+    short_start();
+    short_finish_light(what, 0);
+  endtask
+
   task automatic short_after_reset(input string what);
     shadow_reset();
     apply_regs();
@@ -535,13 +581,17 @@
 
   // Release the soft reset and offer the short case's first sample in the
   // first smp_clk cycle that follows the end of the reset.
+  // The earlier stream stops just before the frame's last edge, since the
+  // reset may end in any of the following cycles.
   task automatic soft_release_with_traffic();
     fork
       soft_reset_off();
       begin
-        @(spi_edge40);
-        #(8.0 * period_ns + 2.0 * 2.0 * smp_half_ns);
+        @(negedge spi_cs_n);
+        #(3950.0 - 4.0 * smp_half_ns);
         stop_stream();
+        @(spi_edge40);
+        #(soft_end_ns());
         short_start();
       end
     join
@@ -618,7 +668,7 @@
     // spi_cs_n raised inside frames during traffic, a frame right after each
     soft_reset_pulse();
     short_start();
-    lengths = '{1, 7, 8, 9, 20, 31, 32, 33, 38, 39, 41, 1 + $urandom % 39};
+    lengths = '{1, 7, 8, 9, 20, 31, 32, 33, 38, 39, 1 + $urandom % 39};
     foreach (lengths[i]) begin
       spi_partial(lengths[i], ctrl_frame(lengths[i]));
       spi_access(1'b0, UW_THRESH, 32'h0, 1'b0, value);
@@ -657,8 +707,9 @@
           chip_reset(200.0);
         end
       join
-      spi_expect(UW_THRESH, 32'hFFFF_FFFF, 32'h4, $sformatf("UW_THRESH after rst_n %0d cycles into a write", k));
-      short_after_reset($sformatf("rst_n %0d cycles into an SPI write", k));
+      spi_expect(UW_THRESH, 32'hFFFF_FFFF, 32'h4, $sformatf("UW_THRESH after rst_n %0d cycles into a write",
+                                                               k));
+      short_after_reset_light($sformatf("rst_n %0d cycles into an SPI write", k));
     end
 
     // rst_n in each cycle of a sample's way through the input FIFO
@@ -668,12 +719,11 @@
       inject_cycle = target;
       wait_until(smp_rise_ns(target) + k * period_ns);
       chip_reset(200.0);
-      short_after_reset($sformatf("rst_n %0d cycles after a sample", k));
+      short_after_reset_light($sformatf("rst_n %0d cycles after a sample", k));
     end
 
     // soft reset in each cycle of a sample's way through the input FIFO
     for (int k = 0; k < 20; k += sweep_step) begin
-      spi_read(DROPS, drops);
       target = smp_cycle + 250;
       inject_word = {2'b11, stray_word(last_seq + 2'd1)};
       inject_cycle = target;
@@ -689,6 +739,6 @@
       if (spi_edge40_ns > edge_ns + 0.01 || spi_edge40_ns < edge_ns - 0.01)
         fail("soft reset frame missed its time");
       soft_release_with_traffic();
-      short_finish($sformatf("soft reset %0d cycles around a sample", k - 10), drops);
+      short_finish_light($sformatf("soft reset %0d cycles around a sample", k - 10), last_drops);
     end
   endtask

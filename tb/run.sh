@@ -27,10 +27,11 @@ fi
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 out=build/tb
-rtl=${RTL:-$(ls rtl/brx_pkg.sv 2>/dev/null; ls rtl/*.sv | grep -v '/brx_pkg.sv$')}
+obj=${OBJ:-$out/obj}
+rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 mkdir -p $out
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  -DFUNCTIONAL --top-module brx_tb -Itb -Mdir $out/obj -o brx_tb \
+verilator --binary --timing -j 2 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  -DFUNCTIONAL --top-module brx_tb -Itb -Mdir $obj -o brx_tb \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -48,7 +49,7 @@ status=0
 for name in "$@"; do
   args=${runs[$name]:-+test=$name}
   start=$(date +%s.%N)
-  $out/obj/brx_tb $args $EXTRA +period_ns=8.333 > $out/$name.log 2>&1 || true
+  $obj/brx_tb $args $EXTRA +period_ns=8.333 > $out/$name.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' $out/$name.log | tail -1)
   [ -z "$verdict" ] && verdict="no verdict"
