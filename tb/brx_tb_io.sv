@@ -370,13 +370,19 @@
     check_half_clock();
   endtask
 
+  real sb_rise_ns [2] = '{0.0, 0.0};
+
+  always @(posedge sb_clk) begin
+    sb_rise_ns[0] = sb_rise_ns[1];
+    sb_rise_ns[1] = $realtime;
+  end
+
   task automatic check_half_clock();
-    real rise_ns;
-    @(posedge sb_clk);
-    rise_ns = $realtime;
-    @(posedge sb_clk);
-    if ($realtime - rise_ns < 2.0 * period_ns - 0.01 || $realtime - rise_ns > 2.0 * period_ns + 0.01)
-      fail($sformatf("sb_clk period %0.3f ns, expected twice clk_core", $realtime - rise_ns));
+    real measured_ns;
+    #(10.0 * period_ns);
+    measured_ns = sb_rise_ns[1] - sb_rise_ns[0];
+    if (measured_ns < 2.0 * period_ns - 0.01 || measured_ns > 2.0 * period_ns + 0.01)
+      fail($sformatf("sb_clk period %0.3f ns, expected twice clk_core", measured_ns));
   endtask
 
   // Soft reset through CTRL, keeping the run bit.
