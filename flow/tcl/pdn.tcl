@@ -55,5 +55,7 @@ define_pdn_grid -name {sram_upright} -voltage_domains {CORE} -macro -cells $sram
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid {sram_upright} -layer {TopMetal1} -width {2.2} -spacing {20.8} \
   -pitch {46.0} -offset {8.0} -starts_with POWER
-add_pdn_connect -grid {sram_upright} -layers {Metal4 TopMetal1}
+# Single cuts on each Metal4 strip: the full via arrays' Metal5 landings closed Metal5,
+# the only layer that crosses the SRAMs, along each strap, and global routing overflowed.
+add_pdn_connect -grid {sram_upright} -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1
 add_pdn_connect -grid {sram_upright} -layers {TopMetal1 TopMetal2}
