@@ -65,6 +65,7 @@ module brx_core (
   logic [31:0] det_armed;
 
   // SAMPLE ARRIVAL
+  logic        arr_ahead;
   logic        arr_valid;
   logic [4:0]  arr_carrier;
   logic        arr_phase;
@@ -119,6 +120,7 @@ module brx_core (
   logic [15:0] st_phase;
   logic [15:0] st_freq;
   logic [17:0] st_mu;
+  logic [3:0]  st_mu_hot;
   logic [31:0] st_hist;
   logic [23:0] st_err;
   logic [1:0]  st_ptr;
@@ -132,6 +134,8 @@ module brx_core (
   logic        rot_late;
   logic [7:0]  rot_i;
   logic [7:0]  rot_q;
+  logic [7:0]  rot_next_i;
+  logic [7:0]  rot_next_q;
 
   // EQUALIZER OUTPUT
   logic        ted_valid;
@@ -233,6 +237,7 @@ module brx_core (
     .ds_phase     (ds_phase),
     .ds_iq        (ds_iq),
     .ds_resync    (ds_resync),
+    .arr_ahead    (arr_ahead),
     .arr_valid    (arr_valid),
     .arr_carrier  (arr_carrier),
     .arr_phase    (arr_phase),
@@ -283,6 +288,7 @@ module brx_core (
     .scan_en           (scan_en),
     .cfg_run           (cfg_run),
     .cfg_carrier_table (cfg_carrier_table),
+    .arr_ahead         (arr_ahead),
     .arr_valid         (arr_valid),
     .arr_carrier       (arr_carrier),
     .arr_phase         (arr_phase),
@@ -372,6 +378,7 @@ module brx_core (
     .st_phase       (st_phase),
     .st_freq        (st_freq),
     .st_mu          (st_mu),
+    .st_mu_hot      (st_mu_hot),
     .st_hist        (st_hist),
     .st_err         (st_err),
     .st_ptr         (st_ptr),
@@ -400,6 +407,7 @@ module brx_core (
     .iss_samples  (iss_samples),
     .st_valid     (st_valid),
     .st_mu        (st_mu),
+    .st_mu_hot    (st_mu_hot),
     .st_hist      (st_hist),
     .farrow_valid (farrow_valid),
     .farrow_late  (farrow_late),
@@ -423,7 +431,9 @@ module brx_core (
     .rot_valid    (rot_valid),
     .rot_late     (rot_late),
     .rot_i        (rot_i),
-    .rot_q        (rot_q)
+    .rot_q        (rot_q),
+    .rot_next_i   (rot_next_i),
+    .rot_next_q   (rot_next_q)
   );
 
   // EQUALIZER
@@ -445,6 +455,8 @@ module brx_core (
     .rot_late     (rot_late),
     .rot_i        (rot_i),
     .rot_q        (rot_q),
+    .rot_next_i   (rot_next_i),
+    .rot_next_q   (rot_next_q),
     .ted_valid    (ted_valid),
     .ted_now      (ted_now),
     .ted_mid      (ted_mid),

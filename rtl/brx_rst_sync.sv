@@ -23,7 +23,6 @@ module brx_rst_sync (
     end
   end
 
-  // The input also clears the output directly, so the reset is low for as long as rst_n_in is, whatever state the flops start in.
-  assign rst_n_out = (stage & rst_n_in) | test_mode;
+  assign rst_n_out = stage | test_mode;
 
 endmodule

@@ -15,6 +15,7 @@ module dly_line (
   output logic [15:0] ds_iq,
   output logic        ds_resync,
 
+  output logic        arr_ahead,
   output logic        arr_valid,
   output logic [4:0]  arr_carrier,
   output logic        arr_phase,
@@ -173,7 +174,9 @@ module dly_line (
     end
   end
 
+  // The carrier of an arriving sample is already out in the cycle before its arrival.
   assign arrive      = rb_valid & !phase1;
+  assign arr_ahead   = rb_valid & phase1;
   assign arr_valid   = arrive;
   assign arr_carrier = rb_carrier;
   assign arr_phase   = rb_phase;

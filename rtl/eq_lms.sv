@@ -17,11 +17,14 @@ module eq_lms #(
   input  logic [23:0] st_err,
   input  logic [1:0]  st_ptr,
 
-  // From nco_rot: u1 (rot_late set) seven cycles after st_valid, then u0
+  // From nco_rot: u1 (rot_late set) seven cycles after st_valid, then u0, and
+  // their values a cycle ahead
   input  logic        rot_valid,
   input  logic        rot_late,
   input  logic [7:0]  rot_i,
   input  logic [7:0]  rot_q,
+  input  logic [7:0]  rot_next_i,
+  input  logic [7:0]  rot_next_q,
 
   // To loops: the timing detector's samples u0(k), u1(k-1) and u0(k-1) as
   // {I, Q}, valid with u0
@@ -63,6 +66,7 @@ module eq_lms #(
   logic [4:0]  write_carrier;
   logic [1:0]  write_ptr;
   logic        seed;
+  logic        seed_next;
   logic signed [11:0] err_i;
   logic signed [11:0] err_q;
 
@@ -92,12 +96,13 @@ module eq_lms #(
   logic        first_next;
   logic        last_next;
   logic        fir_op;
-  logic [2:0]  fir_tap;
   logic        tap_write;
   logic [2:0]  tap_write_tap;
   logic        accumulate;
   logic        accumulate_first;
   logic        accumulate_last;
+  logic [2:0]  rdata_tap;
+  logic [3:0]  lms_step;
 
   // Datapath
   logic [15:0] window [6];
@@ -106,8 +111,6 @@ module eq_lms #(
   logic [15:0] lms_pick;
   logic [15:0] lms_sample;
   logic [15:0] fir_pick;
-  logic [15:0] fir_operand;
-  logic        fir_fresh;
   logic [15:0] fir_sample;
   logic signed [15:0] tap_i;
   logic signed [15:0] tap_q_part;
@@ -117,6 +120,8 @@ module eq_lms #(
   logic signed [24:0] lms_im;
   logic signed [24:0] step_re;
   logic signed [24:0] step_im;
+  logic signed [15:0] tap_old_i;
+  logic signed [15:0] tap_old_q;
   logic signed [15:0] tap_new_i;
   logic signed [15:0] tap_new_q;
   logic signed [26:0] acc_i;
@@ -219,19 +224,16 @@ module eq_lms #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       fir_op           <= 1'b0;
-      fir_tap          <= 3'd0;
       accumulate       <= 1'b0;
       accumulate_first <= 1'b0;
       accumulate_last  <= 1'b0;
     end else if (dp_clear) begin
       fir_op           <= 1'b0;
-      fir_tap          <= 3'd0;
       accumulate       <= 1'b0;
       accumulate_first <= 1'b0;
       accumulate_last  <= 1'b0;
     end else begin
       fir_op           <= fir_next;
-      fir_tap          <= fir_tap_next;
       accumulate       <= accumulate_next;
       accumulate_first <= first_next;
       accumulate_last  <= last_next;
@@ -285,29 +287,30 @@ module eq_lms #(
     .wdata (tap_wdata)
   );
 
-  always_ff @(posedge gclk) begin
-    tap_q <= tap_rdata;
-  end
+  // A seed issue replaces the stored taps with the centre tap as they are registered, which
+  // keeps the choice off the multiplier paths. The seed flag is taken as it will stand in
+  // the MAC cycle.
+  assign seed_next = at[4] ? st_seed : seed;
 
-  // A seed issue replaces the stored taps with the centre tap.
-  always_comb begin
-    if (!seed) begin
-      tap_i      = tap_q[31:16];
-      tap_q_part = tap_q[15:0];
-    end else if (fir_tap == 3'd1) begin
-      tap_i      = CENTRE_TAP;
-      tap_q_part = 16'sd0;
+  always_ff @(posedge gclk) begin
+    rdata_tap <= tap_read_tap;
+    if (!seed_next) begin
+      tap_q <= tap_rdata;
+    end else if (rdata_tap == 3'd1) begin
+      tap_q <= {CENTRE_TAP, 16'sd0};
     end else begin
-      tap_i      = 16'sd0;
-      tap_q_part = 16'sd0;
+      tap_q <= '0;
     end
   end
+
+  assign tap_i      = tap_q[31:16];
+  assign tap_q_part = tap_q[15:0];
 
   // OPERANDS
   // Each lane's sample is picked a cycle ahead into a register, from the window
   // or, when its entry is only being loaded then, from the EQD output register.
-  // With two lanes the new samples u1 and u0 go straight from nco_rot into the
-  // FIR in the cycle they arrive.
+  // With two lanes the new samples u1 and u0 are needed in the cycle they leave
+  // nco_rot, so they are taken from its output stage a cycle earlier.
   always_comb begin
     lms_pick = window[lms_tap_next];
     for (int j = 0; j < 6; j++) begin
@@ -331,15 +334,15 @@ module eq_lms #(
         fir_pick = eqd_q;
       end
     end
+    if (STEP == 1 && fir_tap_next <= 3'd1) begin
+      fir_pick = {rot_next_i, rot_next_q};
+    end
   end
 
   always_ff @(posedge gclk) begin
-    lms_sample  <= lms_pick;
-    fir_operand <= fir_pick;
-    fir_fresh   <= (STEP == 1) && (fir_tap_next <= 3'd1);
+    lms_sample <= lms_pick;
+    fir_sample <= fir_pick;
   end
-
-  assign fir_sample = fir_fresh ? {rot_i, rot_q} : fir_operand;
 
   // MAC LANES
   if (LANES == 2) begin : g_two_lanes
@@ -404,19 +407,22 @@ module eq_lms #(
   end
 
   // TAP UPDATE
-  assign step_re = lms_re >>> cfg_lms_step;
-  assign step_im = lms_im >>> cfg_lms_step;
-
-  always_comb begin
-    tap_new_i = saturate(26'(tap_i) - 26'(step_re));
-    tap_new_q = saturate(26'(tap_q_part) - 26'(step_im));
-  end
-
+  // The shifted step and the tap that it corrects are registered in the MAC cycle, and
+  // the new tap is formed in the write cycle on its way into the memory. The step size is
+  // kept in a local register, so a new value applies a cycle later.
   always_ff @(posedge gclk) begin
+    lms_step <= cfg_lms_step;
     if (fir_op) begin
-      tap_wdata <= {tap_new_i, tap_new_q};
+      step_re   <= lms_re >>> lms_step;
+      step_im   <= lms_im >>> lms_step;
+      tap_old_i <= tap_i;
+      tap_old_q <= tap_q_part;
     end
   end
+
+  assign tap_new_i = saturate(26'(tap_old_i) - 26'(step_re));
+  assign tap_new_q = saturate(26'(tap_old_q) - 26'(step_im));
+  assign tap_wdata = {tap_new_i, tap_new_q};
 
   // ACCUMULATION
   assign sum_i = (accumulate_first ? 27'sd0 : acc_i) + 27'(fir_re);

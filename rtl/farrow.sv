@@ -10,8 +10,10 @@ module farrow (
 
   // From loops: st_valid comes three cycles after iss_valid, and st_mu and
   // st_hist ({sample -2, sample -1}) hold for six cycles from st_valid.
+  // st_mu_hot is st_mu[17:16] decoded.
   input  logic        st_valid,
   input  logic [17:0] st_mu,
+  input  logic [3:0]  st_mu_hot,
   input  logic [31:0] st_hist,
 
   // To nco_rot: the late output (u1, half a symbol after u0) five cycles after
@@ -30,7 +32,7 @@ module farrow (
   logic              second;
   logic [STAGES-1:0] valid;
   logic [STAGES-1:0] late;
-  logic [1:0]        start;
+  logic [3:0]        start;      // one-hot
   logic [15:0]       span [7];
   logic [15:0]       window [4];
   logic [7:0]        frac [3];
@@ -69,9 +71,12 @@ module farrow (
   end
 
   // SAMPLE WINDOW
-  // Samples -2 .. 4 are numbered 0 .. 6 here. The late output starts one
-  // sample after the on-time one, and mu[17:16] is the integer part of mu.
-  assign start = st_mu[17:16] + 2'd1 + {1'b0, st_valid};
+  // Samples -2 .. 4 are numbered 0 .. 6 here. The window starts at sample
+  // mu[17:16] + 1 for the on-time output and one later for the late output,
+  // counted modulo 4. The start is one-hot, so the window is an AND-OR choice.
+  for (genvar s = 0; s < 4; s++) begin : g_start
+    assign start[s] = st_valid ? st_mu_hot[(s + 2) % 4] : st_mu_hot[(s + 3) % 4];
+  end
 
   assign span[0] = st_hist[31:16];
   assign span[1] = st_hist[15:0];
@@ -80,8 +85,13 @@ module farrow (
     assign span[k+2] = samples[79-16*k -: 16];
   end
 
-  for (genvar j = 0; j < 4; j++) begin : g_window
-    assign window[j] = span[3'(start) + 3'(j)];
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      window[j] = '0;
+      for (int s = 0; s < 4; s++) begin
+        window[j] = window[j] | ({16{start[s]}} & span[s + j]);
+      end
+    end
   end
 
   // FRACTION
@@ -99,8 +109,10 @@ module farrow (
     logic signed [7:0]  x2;
     logic signed [11:0] t3;
     logic signed [11:0] t2;
-    logic signed [11:0] t1;
-    logic signed [10:0] six_x0;
+    logic signed [7:0]  xm1_q;
+    logic signed [7:0]  x0_q;
+    logic signed [7:0]  x1_q;
+    logic signed [7:0]  x2_q;
     logic signed [20:0] a_sum;
     logic signed [12:0] a;
     logic signed [11:0] t1_a;
@@ -121,11 +133,15 @@ module farrow (
     assign x2  = window[3][15-8*axis -: 8];
 
     // Polynomial coefficients
+    // t1 and 6 x0 are needed a stage later, so they are formed from the registered
+    // window there.
     always_ff @(posedge gclk) begin
-      t3     <= -xm1 + 3 * x0 - 3 * x1 + x2;
-      t2     <= 3 * xm1 - 6 * x0 + 3 * x1;
-      t1     <= -2 * xm1 - 3 * x0 + 6 * x1 - x2;
-      six_x0 <= 6 * x0;
+      t3    <= -xm1 + 3 * x0 - 3 * x1 + x2;
+      t2    <= 3 * xm1 - 6 * x0 + 3 * x1;
+      xm1_q <= xm1;
+      x0_q  <= x0;
+      x1_q  <= x1;
+      x2_q  <= x2;
     end
 
     // Horner steps, each shift folded into one multiply-add
@@ -133,8 +149,8 @@ module farrow (
 
     always_ff @(posedge gclk) begin
       a        <= a_sum[20:8];
-      t1_a     <= t1;
-      six_x0_a <= six_x0;
+      t1_a     <= -2 * xm1_q - 3 * x0_q + 6 * x1_q - x2_q;
+      six_x0_a <= 6 * x0_q;
     end
 
     assign b_sum = signed'({t1_a, 8'd0}) + a * signed'({1'b0, frac[1]});

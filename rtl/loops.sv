@@ -32,6 +32,7 @@ module loops (
   output logic [15:0] st_phase,
   output logic [15:0] st_freq,
   output logic [17:0] st_mu,
+  output logic [3:0]  st_mu_hot,
   output logic [31:0] st_hist,
   output logic [23:0] st_err,
   output logic [1:0]  st_ptr,
@@ -152,7 +153,7 @@ module loops (
 
   // CLOCK GATE
   assign gate_en = iss_valid | (|age) | ted_valid | et_valid | drift_valid | eq_valid
-                 | ep_valid | freq_valid | write_pending | dp_clear;
+                 | ep_valid | freq_valid | write_pending | ev_range_err | dp_clear;
 
   brx_clk_gate u_clk_gate (
     .clk     (clk),
@@ -221,9 +222,12 @@ module loops (
     .dout (st1_dout)
   );
 
+  // The integer part of mu is also registered decoded, because it selects the Farrow's
+  // sample window in the cycle it arrives.
   always_ff @(posedge gclk) begin
-    st0_q <= st0_dout;
-    st1_q <= st1_dout;
+    st0_q     <= st0_dout;
+    st1_q     <= st1_dout;
+    st_mu_hot <= 4'b0001 << st0_dout[31:30];
   end
 
   // STATE TO THE DATAPATH
@@ -375,7 +379,15 @@ module loops (
   assign wb_valid     = write_pending & (write_kill | ~age[1]) & ~dp_clear;
   assign wb_carrier   = write_carrier;
   assign wb_kill      = write_kill;
-  assign ev_range_err = wb_valid & write_kill;
+
+  // The event is registered, which keeps the register bank off the write-back's paths.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_range_err <= 1'b0;
+    end else begin
+      ev_range_err <= wb_valid & write_kill;
+    end
+  end
 
   // RECORD FIELDS
   assign dm_valid   = eq_valid & (~late.hold | late.last | late.err);

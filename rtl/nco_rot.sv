@@ -15,11 +15,14 @@ module nco_rot (
   input  logic [10:0] farrow_i,
   input  logic [10:0] farrow_q,
 
-  // To eq_lms and loops: u1 (rot_late set) seven cycles after st_valid, then u0
+  // To eq_lms and loops: u1 (rot_late set) seven cycles after st_valid, then u0.
+  // rot_next_i and rot_next_q are the values that rot_i and rot_q take at the next edge.
   output logic        rot_valid,
   output logic        rot_late,
   output logic [7:0]  rot_i,
-  output logic [7:0]  rot_q
+  output logic [7:0]  rot_q,
+  output logic [7:0]  rot_next_i,
+  output logic [7:0]  rot_next_q
 );
 
   // The late output sits half a symbol on, so it turns by half the frequency
@@ -43,8 +46,10 @@ module nco_rot (
   logic signed [9:0] sin_tail;
   logic signed [10:0] y_i;
   logic signed [10:0] y_q;
-  logic signed [21:0] v_i_sum;
-  logic signed [21:0] v_q_sum;
+  logic signed [20:0] i_cos;
+  logic signed [20:0] q_sin;
+  logic signed [20:0] q_cos;
+  logic signed [20:0] i_sin;
   logic signed [21:0] v_i;
   logic signed [21:0] v_q;
   logic signed [10:0] v_i_top;
@@ -152,23 +157,30 @@ module nco_rot (
   end
 
   // DEROTATION
-  assign y_i     = farrow_i;
-  assign y_q     = farrow_q;
-  assign v_i_sum = y_i * cos_head + y_q * sin_head;
-  assign v_q_sum = y_q * cos_head - y_i * sin_head;
+  // The four products are registered apart and summed in the next stage, which takes an
+  // adder off the multiplier paths.
+  assign y_i = farrow_i;
+  assign y_q = farrow_q;
 
   always_ff @(posedge gclk) begin
-    v_i <= v_i_sum;
-    v_q <= v_q_sum;
+    i_cos <= y_i * cos_head;
+    q_sin <= y_q * sin_head;
+    q_cos <= y_q * cos_head;
+    i_sin <= y_i * sin_head;
   end
 
   // SCALE AND SATURATE
+  assign v_i     = 22'(i_cos) + 22'(q_sin);
+  assign v_q     = 22'(q_cos) - 22'(i_sin);
   assign v_i_top = v_i[21:11];
   assign v_q_top = v_q[21:11];
 
+  assign rot_next_i = saturate(v_i_top);
+  assign rot_next_q = saturate(v_q_top);
+
   always_ff @(posedge gclk) begin
-    rot_i <= saturate(v_i_top);
-    rot_q <= saturate(v_q_top);
+    rot_i <= rot_next_i;
+    rot_q <= rot_next_q;
   end
 
   function automatic logic [7:0] saturate(input logic signed [10:0] value);

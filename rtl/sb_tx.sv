@@ -36,18 +36,26 @@ module sb_tx (
   logic        sent_last;
   logic        sent_seen;
   logic        sent_change;
-  logic        sent;
+  logic        in_reset;
   logic        valid_q;
   logic [11:0] data_q;
 
   // CORE SIDE
   // The read pointer and the sent toggle come from clk_half, which has a fixed phase to
-  // clk_core, so they are used unsynchronized. A toggle counts only once the half-rate side
-  // is out of reset.
+  // clk_core, so they are used unsynchronized.
   assign full        = (write_ptr[1:0] == read_ptr[1:0]) && (write_ptr[2] != read_ptr[2]);
   assign sent_change = sent_seen ^ sent_toggle;
-  assign sent        = sent_change & rst_half_n;
-  assign gate_en     = rec_valid | dp_clear | sent_change | ev_record | ~rst_n;
+  assign gate_en     = rec_valid | dp_clear | sent_change | ev_record | in_reset;
+
+  // The flag opens the gate while the reset is asserted, so the gated flops also clear in a
+  // simulation that starts with the reset already low and sees no reset edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
 
   brx_clk_gate u_clk_gate (
     .clk     (clk),
@@ -80,8 +88,8 @@ module sb_tx (
       ev_burst_done <= 1'b0;
     end else begin
       sent_seen     <= sent_toggle;
-      ev_record     <= sent;
-      ev_burst_done <= sent & sent_last;
+      ev_record     <= sent_change;
+      ev_burst_done <= sent_change & sent_last;
     end
   end
 
@@ -137,9 +145,8 @@ module sb_tx (
     );
   end
 
-  // Valid is forced low by the level of the reset, because clk_half stops while reset is asserted.
   assign sb_data[11:4] = data_q[11:4];
-  assign sb_valid      = valid_q & rst_half_n;
+  assign sb_valid      = valid_q;
 
   // The pipeline's record rate is below the port's, so a full FIFO is a design error.
   always_ff @(posedge clk) begin

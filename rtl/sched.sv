@@ -8,6 +8,7 @@ module sched (
   input  logic         cfg_run,
   input  logic [767:0] cfg_carrier_table,
 
+  input  logic         arr_ahead,
   input  logic         arr_valid,
   input  logic [4:0]   arr_carrier,
   input  logic         arr_phase,
@@ -105,6 +106,9 @@ module sched (
   logic        busy        [32];
 
   // ARRIVAL
+  logic        ahead_det;
+  logic        ahead_done;
+  logic        cur_rearm;
   logic        cur_det_active;
   logic [4:0]  cur_det_count;
   logic        cur_det_ph;
@@ -150,17 +154,57 @@ module sched (
   logic [4:0]  svc_carrier;
   logic        svc_stale;
 
-  assign cur_det_active = det_active[arr_carrier];
-  assign cur_det_count  = det_count[arr_carrier];
-  assign cur_det_ph     = det_ph[arr_carrier];
-  assign cur_len        = len_left[arr_carrier];
-  assign cur_tail       = tail_left[arr_carrier];
-  assign cur_mode       = rd_mode[arr_carrier];
-  assign cur_step       = rd_step[arr_carrier];
-  assign cur_index      = rd_index[arr_carrier];
-  assign cur_late       = late[arr_carrier];
-  assign cur_cut        = cut[arr_carrier];
-  assign cur_est_ok     = est_ok[arr_carrier];
+  // DETECTION
+  logic [11:0] det_length;
+
+  assign det_length = table_length[det_carrier];
+
+  // LOOK-AHEAD
+  // The delay line puts out an arriving sample's carrier a cycle before the sample, so
+  // the carrier's state is read then, with a detection or a finished estimate of that
+  // cycle passed on. Nothing else that the arrival reads changes in that cycle. These
+  // flops have their own gate, because opening the unit's gate moves the estimator sweep.
+  logic ahead_clk;
+
+  brx_clk_gate u_ahead_gate (
+    .clk     (clk),
+    .en      (arr_ahead),
+    .test_en (scan_en),
+    .gclk    (ahead_clk)
+  );
+
+  assign ahead_det  = det_valid & (det_carrier == arr_carrier);
+  assign ahead_done = est_done & svc_active & !svc_stale & (svc_carrier == arr_carrier);
+
+  always_ff @(posedge ahead_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_det_active <= 1'b0;
+      cur_det_count  <= '0;
+      cur_det_ph     <= 1'b0;
+      cur_len        <= '0;
+      cur_rearm      <= 1'b0;
+      cur_est_ok     <= 1'b0;
+      cur_tail       <= '0;
+      cur_mode       <= MODE_NONE;
+      cur_step       <= STEP_HOLD;
+      cur_index      <= '0;
+      cur_late       <= 1'b0;
+      cur_cut        <= 1'b0;
+    end else begin
+      cur_det_active <= det_active[arr_carrier] | ahead_det;
+      cur_det_count  <= ahead_det ? 5'd0 : det_count[arr_carrier];
+      cur_det_ph     <= ahead_det ? det_phase : det_ph[arr_carrier];
+      cur_len        <= ahead_det ? det_length : len_left[arr_carrier];
+      cur_rearm      <= ahead_det ? (det_length == 12'd33) : rearm_ready[arr_carrier];
+      cur_est_ok     <= (est_ok[arr_carrier] & !ahead_det) | ahead_done;
+      cur_tail       <= tail_left[arr_carrier];
+      cur_mode       <= rd_mode[arr_carrier];
+      cur_step       <= rd_step[arr_carrier];
+      cur_index      <= rd_index[arr_carrier];
+      cur_late       <= late[arr_carrier];
+      cur_cut        <= cut[arr_carrier];
+    end
+  end
 
   assign arr_even        = !arr_phase;
   assign drop_detection  = arr_loss & cur_det_active;
@@ -171,7 +215,7 @@ module sched (
   // Re-arm when the burst's last pair arrives undelayed, during the countdown for short
   // bursts and when 64 pairs remain to be read for long ones. The condition is kept ready
   // in a flop per carrier so that a match on that very sample already sees the carrier armed.
-  assign rearm_now = arr_even & rearm_ready[arr_carrier];
+  assign rearm_now = arr_even & cur_rearm;
 
   always_comb begin
     for (int c = 0; c < 32; c++) begin
@@ -259,11 +303,6 @@ module sched (
     next_rearm  = (next_active & (next_len == {7'd0, next_count} + 12'd33))
                 | ((next_mode == MODE_LONG) & (next_len == 12'd64));
   end
-
-  // DETECTION
-  logic [11:0] det_length;
-
-  assign det_length = table_length[det_carrier];
 
   // ESTIMATOR DISPATCH
   // A sweep visits one carrier per cycle and keeps the request with the least time left,
@@ -386,22 +425,109 @@ module sched (
     gate_en = gate_en | (issue_wait != 3'd0) | iss_valid;
   end
 
+  // GATED CARRIER STATE
+  // The wider fields take one shared next value, from the arrival or the detection, and
+  // each carrier's clock gate decides which carrier loads it. That replaces a hold
+  // multiplexer on each of their flops.
+  logic [4:0]  arr_count;
+  logic [11:0] arr_len;
+
+  assign arr_count = count_detection ? new_det_count : cur_det_count;
+  assign arr_len   = read_pair ? new_len : cur_len;
+
+  for (genvar c = 0; c < 32; c++) begin : g_carrier
+    logic        arr_hit;
+    logic        det_hit;
+    logic        track_clk;
+    logic        read_clk;
+    logic        base_clk;
+    logic [4:0]  count_q;
+    logic        phase_q;
+    logic [11:0] len_q;
+    logic [6:0]  tail_q;
+    logic [1:0]  step_q;
+    logic [7:0]  index_q;
+    logic [5:0]  base_q;
+
+    assign arr_hit = arr_valid & !dp_clear & (arr_carrier == 5'(c));
+    assign det_hit = det_valid & !dp_clear & (det_carrier == 5'(c));
+
+    brx_clk_gate u_track_gate (
+      .clk     (clk),
+      .en      (det_hit | (arr_hit & (count_detection | read_pair))),
+      .test_en (scan_en),
+      .gclk    (track_clk)
+    );
+
+    brx_clk_gate u_read_gate (
+      .clk     (clk),
+      .en      (arr_hit & read_pair),
+      .test_en (scan_en),
+      .gclk    (read_clk)
+    );
+
+    brx_clk_gate u_base_gate (
+      .clk     (clk),
+      .en      (arr_hit & post_request),
+      .test_en (scan_en),
+      .gclk    (base_clk)
+    );
+
+    // a detection on the carrier wins over its own arrival in the same cycle
+    always_ff @(posedge track_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+        phase_q <= 1'b0;
+        len_q   <= '0;
+      end else if (det_hit) begin
+        count_q <= '0;
+        phase_q <= det_phase;
+        len_q   <= det_length;
+      end else begin
+        count_q <= arr_count;
+        phase_q <= cur_det_ph;
+        len_q   <= arr_len;
+      end
+    end
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_q  <= '0;
+        step_q  <= STEP_HOLD;
+        index_q <= '0;
+      end else begin
+        tail_q  <= new_tail;
+        step_q  <= new_step;
+        index_q <= new_index;
+      end
+    end
+
+    always_ff @(posedge base_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_q <= '0;
+      end else begin
+        base_q <= new_base;
+      end
+    end
+
+    assign det_count[c] = count_q;
+    assign det_ph[c]    = phase_q;
+    assign len_left[c]  = len_q;
+    assign tail_left[c] = tail_q;
+    assign rd_step[c]   = step_q;
+    assign rd_index[c]  = index_q;
+    assign base_word[c] = base_q;
+  end
+
   // CARRIER STATE UPDATE
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 32; c++) begin
         armed[c]      <= 1'b1;
         det_active[c] <= 1'b0;
-        det_count[c]  <= '0;
-        det_ph[c]     <= 1'b0;
-        base_word[c]  <= '0;
         est_req[c]    <= 1'b0;
         est_ok[c]     <= 1'b0;
-        len_left[c]   <= '0;
-        tail_left[c]  <= '0;
         rd_mode[c]    <= MODE_NONE;
-        rd_step[c]    <= STEP_HOLD;
-        rd_index[c]   <= '0;
         late[c]       <= 1'b0;
         cut[c]        <= 1'b0;
         kill[c]       <= 1'b0;
@@ -432,20 +558,12 @@ module sched (
           det_active[arr_carrier] <= 1'b0;
           est_req[arr_carrier]    <= 1'b0;
         end
-        if (count_detection) begin
-          det_count[arr_carrier] <= new_det_count;
-        end
         if (post_request) begin
-          est_req[arr_carrier]   <= 1'b1;
-          base_word[arr_carrier] <= new_base;
+          est_req[arr_carrier] <= 1'b1;
         end
         if (read_pair) begin
-          len_left[arr_carrier]  <= new_len;
-          tail_left[arr_carrier] <= new_tail;
-          rd_mode[arr_carrier]   <= new_mode;
-          rd_step[arr_carrier]   <= new_step;
-          rd_index[arr_carrier]  <= new_index;
-          late[arr_carrier]      <= new_late;
+          rd_mode[arr_carrier] <= new_mode;
+          late[arr_carrier]    <= new_late;
           cut[arr_carrier]       <= 1'b0;
         end else if (arr_loss & (cur_mode != MODE_NONE)) begin
           cut[arr_carrier] <= 1'b1;
@@ -456,9 +574,6 @@ module sched (
       if (det_valid) begin
         armed[det_carrier]      <= 1'b0;
         det_active[det_carrier] <= 1'b1;
-        det_count[det_carrier]  <= '0;
-        det_ph[det_carrier]     <= det_phase;
-        len_left[det_carrier]   <= det_length;
         rearm_ready[det_carrier] <= (det_length == 12'd33);
         est_req[det_carrier]    <= 1'b0;
         est_ok[det_carrier]     <= 1'b0;
@@ -571,10 +686,23 @@ module sched (
   end
 
   // QUEUE SLOTS
-  always_ff @(posedge gclk) begin
-    if (pair_valid) begin
-      slot_data[free_slot] <= pair_entry;
+  // Each slot has its own clock gate in place of a load multiplexer on each of its flops.
+  for (genvar s = 0; s < QUEUE_DEPTH; s++) begin : g_slot
+    logic                  slot_clk;
+    logic [ENTRY_BITS-1:0] data;
+
+    brx_clk_gate u_slot_gate (
+      .clk     (clk),
+      .en      (pair_valid & (free_slot == 4'(s))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= pair_entry;
     end
+
+    assign slot_data[s] = data;
   end
 
   // QUEUE ORDER AND ISSUE

@@ -70,6 +70,7 @@ module spi_regs (
   logic        miso_q;
 
   // CORE DOMAIN
+  logic        in_reset;
   logic        bank_clk;
   logic        event_clk;
   logic        frame_seen;
@@ -107,9 +108,9 @@ module spi_regs (
 
   // FRAME SHIFT
   // Chip select high clears the shift logic, so a frame cut short never reaches the core.
-  // The clear waits for the core to leave reset, so the shift logic also sees a clear edge
-  // when chip select has been high since power-up.
-  assign frame_clear_n = ~spi_cs_n | ~rst_n | test_mode;
+  // The clear waits for the core's reset flag to fall, so the shift logic also sees a clear
+  // edge when chip select has been high since power-up.
+  assign frame_clear_n = ~spi_cs_n | in_reset | test_mode;
 
   always_ff @(posedge spi_sck or negedge frame_clear_n) begin
     if (!frame_clear_n) begin
@@ -194,10 +195,20 @@ module spi_regs (
   assign frame_changed = frame_seen ^ ack_toggle;
   assign frame_pending = frame_changed & settled;
 
-  // Each gate also opens during reset, so its flops take their reset values even in a simulation that starts with reset already low.
+  // The flag opens every gate while the reset is asserted, so the gated flops also take
+  // their reset values in a simulation that starts with the reset already low and sees no
+  // reset edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   brx_clk_gate u_bank_gate (
     .clk     (clk),
-    .en      (frame_changed | apply | ~rst_n),
+    .en      (frame_changed | apply | in_reset),
     .test_en (scan_en),
     .gclk    (bank_clk)
   );
@@ -272,7 +283,7 @@ module spi_regs (
 
     brx_clk_gate u_carrier_gate (
       .clk     (clk),
-      .en      ((write_en && address == 7'(7'h20 + c)) || !rst_n),
+      .en      ((write_en && address == 7'(7'h20 + c)) || in_reset),
       .test_en (scan_en),
       .gclk    (carrier_clk)
     );
@@ -333,7 +344,7 @@ module spi_regs (
 
   brx_clk_gate u_event_gate (
     .clk     (clk),
-    .en      (any_event | apply | ~rst_n),
+    .en      (any_event | apply | in_reset),
     .test_en (scan_en),
     .gclk    (event_clk)
   );

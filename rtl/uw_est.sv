@@ -116,17 +116,17 @@ module uw_est (
   logic [2:0]        m_now;
   logic [5:0]        sym_k;       // unique-word symbol number of the current word
   logic              sym_k_valid;
+  logic [5:0]        word_k;
   logic signed [9:0] rot_i;
   logic signed [9:0] rot_q;
 
-  assign sym_k       = word_index - 6'd1 + {5'd0, phase};
-  assign sym_k_valid = (phase | (word_index != 6'd0)) & (sym_k < 6'd32);
+  // The symbol number is registered with the word, from the count that gives its index.
+  assign word_k = recv_count - 6'd1 + {5'd0, phase};
 
   logic [1:0]        u_k;
   logic signed [9:0] sym_i;
   logic signed [9:0] sym_q;
-  logic signed [9:0] quarter_i;
-  logic signed [9:0] quarter_q;
+  logic signed [9:0] turned [8];
 
   assign u_k   = dibit(cfg_uw_pattern, sym_k);
   assign sym_i = 10'(signed'(op_now[15:8]));
@@ -145,33 +145,20 @@ module uw_est (
     end
   end
 
-  // multiply by (-j) once for each pair of eighth turns, then by (1 - j) for an odd one
+  // The symbol times (-j) for each pair of eighth turns, then times (1 - j) for an odd
+  // one. Every result is one of eight sums of I and Q, all formed while m is found, and
+  // the Q part for m is the I part for m + 2.
   always_comb begin
-    case (m_now[2:1])
-      2'd1: begin
-        quarter_i = sym_q;
-        quarter_q = -sym_i;
-      end
-      2'd2: begin
-        quarter_i = -sym_i;
-        quarter_q = -sym_q;
-      end
-      2'd3: begin
-        quarter_i = -sym_q;
-        quarter_q = sym_i;
-      end
-      default: begin
-        quarter_i = sym_i;
-        quarter_q = sym_q;
-      end
-    endcase
-    if (m_now[0]) begin
-      rot_i = quarter_i + quarter_q;
-      rot_q = quarter_q - quarter_i;
-    end else begin
-      rot_i = quarter_i;
-      rot_q = quarter_q;
-    end
+    turned[0] = sym_i;
+    turned[1] = sym_i + sym_q;
+    turned[2] = sym_q;
+    turned[3] = sym_q - sym_i;
+    turned[4] = -sym_i;
+    turned[5] = -sym_i - sym_q;
+    turned[6] = -sym_q;
+    turned[7] = sym_i - sym_q;
+    rot_i     = turned[m_now];
+    rot_q     = turned[m_now + 3'd2];
   end
 
   // PRODUCT PIPELINE
@@ -247,7 +234,7 @@ module uw_est (
   logic [15:0]        angle;
   logic signed [21:0] in_x;
   logic signed [21:0] in_y;
-  logic [3:0]         shift;
+  logic [3:0]         shift;        // step - 1, kept in a register of its own
   logic signed [23:0] x_shifted;
   logic signed [23:0] y_shifted;
   logic [13:0]        atan_step;
@@ -278,7 +265,6 @@ module uw_est (
     endcase
   end
 
-  assign shift     = step - 4'd1;
   assign x_shifted = cx >>> shift;
   assign y_shifted = cy >>> shift;
 
@@ -423,6 +409,8 @@ module uw_est (
       word_now    <= '0;
       word_before <= '0;
       word_index  <= '0;
+      sym_k       <= '0;
+      sym_k_valid <= 1'b0;
       op_now      <= '0;
       op_before   <= '0;
       step_sym    <= 1'b0;
@@ -453,6 +441,8 @@ module uw_est (
         word_before <= word_now;
         word_now    <= er_data;
         word_index  <= recv_count;
+        sym_k       <= word_k;
+        sym_k_valid <= (phase | (recv_count != 6'd0)) & (word_k < 6'd32);
       end
       if (er_valid) begin
         op_now    <= phase ? er_data[15:0] : er_data[31:16];
@@ -532,6 +522,7 @@ module uw_est (
     if (!rst_n) begin
       run       <= '0;
       step      <= '0;
+      shift     <= 4'd15;
       cx        <= '0;
       cy        <= '0;
       angle     <= '0;
@@ -540,8 +531,9 @@ module uw_est (
       mag_sym   <= '0;
       freq      <= '0;
     end else if (state != STATE_CORDIC) begin
-      run  <= '0;
-      step <= '0;
+      run   <= '0;
+      step  <= '0;
+      shift <= 4'd15;
     end else begin
       if (step == 4'd0) begin
         if (in_x < 0) begin
@@ -564,12 +556,14 @@ module uw_est (
       end
 
       if (step == 4'd14) begin
-        step <= '0;
+        step  <= '0;
+        shift <= 4'd15;
         if (run != 2'd3) begin
           run <= run + 2'd1;
         end
       end else begin
-        step <= step + 4'd1;
+        step  <= step + 4'd1;
+        shift <= step;
       end
 
       // results of the previous run, taken while the next one loads
