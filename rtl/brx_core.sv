@@ -26,6 +26,18 @@ module brx_core (
   logic spi_sck_muxed;
   logic clk_half;
   logic rst_core_n;
+  logic rst_regs_n;
+  logic rst_rx_n;
+  logic rst_dly_n;
+  logic rst_det_n;
+  logic rst_sched_n;
+  logic rst_est_n;
+  logic rst_loops_n;
+  logic rst_farrow_n;
+  logic rst_nco_n;
+  logic rst_eq_n;
+  logic rst_demap_n;
+  logic rst_tx_n;
   logic rst_smp_n;
   logic rst_half_n;
   logic rst_spi_n;
@@ -179,10 +191,98 @@ module brx_core (
     .rst_spi_n   (rst_spi_n)
   );
 
+  // UNIT RESETS
+  // Each unit releases its reset through two flops of its own, which the placer puts
+  // among the unit's flops. The recovery paths then stay local, and every unit still
+  // leaves reset in the same cycle, two cycles after the core reset.
+  brx_rst_sync u_rst_regs (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_regs_n)
+  );
+
+  brx_rst_sync u_rst_rx (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_rx_n)
+  );
+
+  brx_rst_sync u_rst_dly (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_dly_n)
+  );
+
+  brx_rst_sync u_rst_det (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_det_n)
+  );
+
+  brx_rst_sync u_rst_sched (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_sched_n)
+  );
+
+  brx_rst_sync u_rst_est (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_est_n)
+  );
+
+  brx_rst_sync u_rst_loops (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_loops_n)
+  );
+
+  brx_rst_sync u_rst_farrow (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_farrow_n)
+  );
+
+  brx_rst_sync u_rst_nco (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_nco_n)
+  );
+
+  brx_rst_sync u_rst_eq (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_eq_n)
+  );
+
+  brx_rst_sync u_rst_demap (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_demap_n)
+  );
+
+  brx_rst_sync u_rst_tx (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_tx_n)
+  );
+
   // REGISTERS
   spi_regs u_spi_regs (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_regs_n),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .spi_sck           (spi_sck_muxed),
@@ -210,7 +310,7 @@ module brx_core (
   // SAMPLE PORT
   smp_rx u_smp_rx (
     .clk        (clk_core),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_rx_n),
     .dp_clear   (dp_clear),
     .scan_en    (scan_en),
     .smp_clk    (smp_clk_muxed),
@@ -226,7 +326,7 @@ module brx_core (
   // DELAY LINE
   dly_line u_dly_line (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_dly_n),
     .dp_clear     (dp_clear),
     .scan_en      (scan_en),
     .word_valid   (word_valid),
@@ -264,7 +364,7 @@ module brx_core (
   // UNIQUE-WORD DETECTOR
   uw_det u_uw_det (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_det_n),
     .dp_clear       (dp_clear),
     .scan_en        (scan_en),
     .cfg_uw_pattern (cfg_uw_pattern),
@@ -283,7 +383,7 @@ module brx_core (
   // SCHEDULER
   sched u_sched (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_sched_n),
     .dp_clear          (dp_clear),
     .scan_en           (scan_en),
     .cfg_run           (cfg_run),
@@ -327,7 +427,7 @@ module brx_core (
   // ESTIMATOR
   uw_est u_uw_est (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_est_n),
     .dp_clear       (dp_clear),
     .scan_en        (scan_en),
     .cfg_uw_pattern (cfg_uw_pattern),
@@ -353,7 +453,7 @@ module brx_core (
   // CARRIER STATE AND LOOPS
   loops u_loops (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_loops_n),
     .dp_clear       (dp_clear),
     .scan_en        (scan_en),
     .cfg_loop_gains (cfg_loop_gains),
@@ -400,7 +500,7 @@ module brx_core (
   // RESAMPLER
   farrow u_farrow (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_farrow_n),
     .dp_clear     (dp_clear),
     .scan_en      (scan_en),
     .iss_valid    (iss_valid),
@@ -418,7 +518,7 @@ module brx_core (
   // DEROTATOR
   nco_rot u_nco_rot (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_nco_n),
     .dp_clear     (dp_clear),
     .scan_en      (scan_en),
     .st_valid     (st_valid),
@@ -441,7 +541,7 @@ module brx_core (
     .LANES (2)
   ) u_eq_lms (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_eq_n),
     .dp_clear     (dp_clear),
     .scan_en      (scan_en),
     .cfg_lms_step (cfg_lms_step),
@@ -468,7 +568,7 @@ module brx_core (
   // DEMAPPER
   demap u_demap (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_demap_n),
     .dp_clear      (dp_clear),
     .scan_en       (scan_en),
     .cfg_llr_scale (cfg_llr_scale),
@@ -487,7 +587,7 @@ module brx_core (
   // SOFT-BIT PORT
   sb_tx u_sb_tx (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_tx_n),
     .dp_clear      (dp_clear),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
