@@ -4,13 +4,17 @@
 # clock multiplexers and the divider straight on the root net. Their arrivals therefore
 # differ by the depth of the trees below them. Each of these pins is moved here onto the
 # tree net whose arrival best matches what it needs, measured at the slow corner with the
-# placement's parasitics: the SRAM clock pins 0.3 ns before the flops' mean, and the
-# multiplexers' core clock inputs early by the delay of what follows them. The divider
-# stays where the builder put it: it is a flop of the core clock itself, and moving it
-# early to bring clk_half's flops to the mean made it the earliest sink by 1.3 ns.
+# placement's parasitics: the clock gates' and multiplexers' inputs early by the delay of
+# what follows them, and the SRAM clock pins 0.3 ns before the flops' mean, all on the
+# free-running tree. The divider stays where the builder put it: it is a flop of the core
+# clock itself, and moving it early to bring clk_half's flops to the mean made it the
+# earliest sink by 1.3 ns.
 
 proc brx_arrival { pin } {
-  set sta_pin [sta::find_pin $pin]
+  return [brx_pin_arrival [sta::find_pin $pin]]
+}
+
+proc brx_pin_arrival { sta_pin } {
   if { $sta_pin == "NULL" || $sta_pin == "" } {
     return ""
   }
@@ -42,7 +46,7 @@ proc brx_flop_arrivals { } {
     if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
       continue
     }
-    set arrival [brx_arrival [get_full_name $pin]]
+    set arrival [brx_pin_arrival $pin]
     if { $arrival != "" } {
       lappend arrivals $arrival
     }
@@ -50,13 +54,39 @@ proc brx_flop_arrivals { } {
   return $arrivals
 }
 
-# Nets of the core clock's tree that a pin can join: driven by a tree buffer, with room
-# for one more load under the fanout limit of 8.
+# Whether a buffer's input comes from the core clock pad through buffers alone, so that
+# a pin moved to its output stays on the free-running clock, ahead of every gate.
+proc brx_ungated { inst } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match *IOPadIn* $master] } {
+      return [expr { [$driver getName] == "u_pad_clk_core" }]
+    }
+    if { ![string match *_buf_* $master] } {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+# Nets of the core clock's free-running tree that a pin can join: driven by a tree buffer,
+# with room for one more load under the fanout limit of 8.
 proc brx_tree_nets { } {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if { ![string match clkbuf_* [$inst getName]] || ![string match *_buf_* $master] } {
+    if { ![string match clkbuf_* [$inst getName]] || ![string match *_buf_* $master]
+         || ![brx_ungated $inst] } {
       continue
     }
     set output [[$inst findITerm X] getNet]
@@ -104,32 +134,7 @@ proc brx_retarget { iterm target nets } {
   return [lindex $best 2]
 }
 
-set ::brx_adjust_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set block [ord::get_db_block]
-estimate_parasitics -placement
-set flop_mean [brx_mean [brx_flop_arrivals]]
-set nets [brx_tree_nets]
-utl::report [format "Tree adjustment: flops' mean arrival %.3f ns, %d tree nets with room" \
-  $flop_mean [llength $nets]]
-
-# SRAM clock pins, 0.3 ns before the flops
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach port {A_CLK B_CLK CLK} {
-    set iterm [$inst findITerm $port]
-    if { $iterm == "NULL" } {
-      continue
-    }
-    set before [brx_arrival [brx_iterm_name $iterm]]
-    set after [brx_retarget $iterm [expr { $flop_mean - 0.3 }] $nets]
-    utl::report "  [brx_iterm_name $iterm] at $before ns joins a net at $after ns"
-  }
-}
-
-# Clock multiplexers: each core clock input is moved earlier by the delay from the
-# multiplexer to the mean of the flops it clocks, measured from its functional input.
+# Flop clock pins below a net, through buffers and inverters.
 proc brx_sinks_below { net depth } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -165,20 +170,54 @@ proc brx_clock_input_delay { input_pin sinks } {
   return [expr { [brx_mean $arrivals] - $start }]
 }
 
+set ::brx_adjust_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+
+# CLOCK GATES AND MULTIPLEXERS
+# Each clock input is moved to the arrival that puts the mean of the flops below it on
+# the flops' mean. The gates go twice, since each move shifts that mean, and the
+# multiplexers last.
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  set flop_mean [brx_mean [brx_flop_arrivals]]
+  set nets [brx_tree_nets]
+  utl::report [format "Tree adjustment %d: flops' mean arrival %.3f ns, %d tree nets with room" \
+    $pass $flop_mean [llength $nets]]
+  foreach inst [$block getInsts] {
+    set name [brx_name $inst]
+    set master [[$inst getMaster] getName]
+    if { $pass < 3 && [string match *lgcp* $master] } {
+      set delay [brx_clock_input_delay "[$inst getName]/CLK" [brx_sinks_below [[$inst findITerm GCLK] getNet] 0]]
+      set iterm [$inst findITerm CLK]
+    } elseif { $pass == 3 && [string match *_clk_mux/u_mux $name] } {
+      # The functional input stands for the core clock input, which is off in this mode.
+      set delay [brx_clock_input_delay "[$inst getName]/A0" [brx_sinks_below [[$inst findITerm X] getNet] 0]]
+      set iterm [$inst findITerm A1]
+    } else {
+      continue
+    }
+    if { $delay == "" } {
+      utl::warn FLW 951 "No clock arrival below $name, left as built."
+      continue
+    }
+    set before [brx_arrival [brx_iterm_name $iterm]]
+    set after [brx_retarget $iterm [expr { $flop_mean - $delay }] $nets]
+    utl::report "  [brx_iterm_name $iterm] at $before ns, $delay ns to its flops, joins a net at $after ns"
+  }
+}
+
+# SRAM CLOCK PINS
 foreach inst [$block getInsts] {
-  set name [brx_name $inst]
-  if { [string match *_clk_mux/u_mux $name] } {
-    # The functional input stands for the core clock input, which is off in this mode.
-    set delay [brx_clock_input_delay "[$inst getName]/A0" [brx_sinks_below [[$inst findITerm X] getNet] 0]]
-    set iterm [$inst findITerm A1]
-  } else {
+  if { ![[$inst getMaster] isBlock] } {
     continue
   }
-  if { $delay == "" } {
-    utl::warn FLW 951 "No clock arrival below $name, left as built."
-    continue
+  foreach port {A_CLK B_CLK CLK} {
+    set iterm [$inst findITerm $port]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set before [brx_arrival [brx_iterm_name $iterm]]
+    set after [brx_retarget $iterm [expr { $flop_mean - 0.3 }] $nets]
+    utl::report "  [brx_iterm_name $iterm] at $before ns joins a net at $after ns"
   }
-  set before [brx_arrival [brx_iterm_name $iterm]]
-  set after [brx_retarget $iterm [expr { $flop_mean - $delay }] $nets]
-  utl::report "  [brx_iterm_name $iterm] at $before ns, $delay ns to its flops, joins a net at $after ns"
 }
