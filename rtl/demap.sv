@@ -33,9 +33,9 @@ module demap (
   logic signed [11:0] z_q;
   logic signed [12:0] bit0_next;
   logic signed [12:0] bit1_next;
-  logic signed [12:0] bit0;
   logic signed [12:0] bit1;
   logic signed [12:0] operand;
+  logic [7:0]  llr_scale;
   logic [3:0]  llr;
   logic [3:0]  llr0;
 
@@ -99,16 +99,25 @@ module demap (
       last    <= dm_last;
       err     <= dm_err;
       index   <= dm_index;
-      bit0    <= bit0_next;
       bit1    <= bit1_next;
     end
   end
 
   // SCALE
   // One multiplier serves both LLRs in turn. (2 b scale) >>> 10 equals
-  // (b scale) >>> 9.
-  assign operand = stage_one ? bit0 : bit1;
-  assign llr     = scale(operand, cfg_llr_scale);
+  // (b scale) >>> 9. Its operand is registered, the first LLR's from the
+  // rotation and the second's from bit1, and the scale is kept in a local
+  // register, so a new value applies a cycle later.
+  always_ff @(posedge gclk) begin
+    llr_scale <= cfg_llr_scale;
+    if (dm_valid) begin
+      operand <= bit0_next;
+    end else if (stage_one) begin
+      operand <= bit1;
+    end
+  end
+
+  assign llr = scale(operand, llr_scale);
 
   always_ff @(posedge gclk) begin
     if (stage_one) begin

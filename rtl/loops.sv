@@ -146,10 +146,14 @@ module loops (
   logic [3:0]        kp_timing;
   logic [3:0]        ki_timing;
 
-  assign kp_phase  = cfg_loop_gains[3:0];
-  assign ki_phase  = cfg_loop_gains[7:4];
-  assign kp_timing = cfg_loop_gains[11:8];
-  assign ki_timing = cfg_loop_gains[15:12];
+  // The gains are kept in a local register, which takes the shifts' selects off the long
+  // wires from the register bank. A new value applies a cycle later.
+  always_ff @(posedge gclk) begin
+    kp_phase  <= cfg_loop_gains[3:0];
+    ki_phase  <= cfg_loop_gains[7:4];
+    kp_timing <= cfg_loop_gains[11:8];
+    ki_timing <= cfg_loop_gains[15:12];
+  end
 
   // CLOCK GATE
   assign gate_en = iss_valid | (|age) | ted_valid | et_valid | drift_valid | eq_valid
