@@ -157,14 +157,16 @@ module uw_det (
   assign count_next = (count >= COUNT_FULL - 6'd1) ? COUNT_FULL : count + 6'd1;
 
   // MATCH
-  // The distance of the older 30 dibits is counted while the products settle, and the
-  // new dibit then adds 0, 1 or 2.
+  // The distance of the older 30 dibits is counted while the products settle, and so is
+  // the outcome for each of the four values that the new dibit can take. The new dibit
+  // then only picks one.
   logic [5:0] older_distance;
-  logic [1:0] new_distance;
+  logic [1:0] new_distance [4];
   logic       fit0;
   logic       fit1;
   logic       fit2;
-  logic       close;
+  logic [3:0] close;
+  logic       ready;
   logic       match;
 
   always_comb begin
@@ -174,20 +176,23 @@ module uw_det (
     end
   end
 
-  assign new_distance = 2'(dibit[0] ^ cfg_uw_pattern[0]) + 2'(dibit[1] ^ cfg_uw_pattern[1]);
-  assign fit0         = {1'b0, older_distance} <= {1'b0, cfg_uw_thresh};
-  assign fit1         = {1'b0, older_distance} + 7'd1 <= {1'b0, cfg_uw_thresh};
-  assign fit2         = {1'b0, older_distance} + 7'd2 <= {1'b0, cfg_uw_thresh};
+  assign fit0 = {1'b0, older_distance} <= {1'b0, cfg_uw_thresh};
+  assign fit1 = {1'b0, older_distance} + 7'd1 <= {1'b0, cfg_uw_thresh};
+  assign fit2 = {1'b0, older_distance} + 7'd2 <= {1'b0, cfg_uw_thresh};
 
   always_comb begin
-    case (new_distance)
-      2'd0:    close = fit0;
-      2'd1:    close = fit1;
-      default: close = fit2;
-    endcase
+    for (int d = 0; d < 4; d++) begin
+      new_distance[d] = 2'(d[0] ^ cfg_uw_pattern[0]) + 2'(d[1] ^ cfg_uw_pattern[1]);
+      case (new_distance[d])
+        2'd0:    close[d] = fit0;
+        2'd1:    close[d] = fit1;
+        default: close[d] = fit2;
+      endcase
+    end
   end
 
-  assign match = s2_valid & !is_stale & (count_next == COUNT_FULL) & close & det_armed[s2_carrier];
+  assign ready = s2_valid & !is_stale & (count_next == COUNT_FULL) & det_armed[s2_carrier];
+  assign match = ready & close[dibit];
 
   // WRITE-BACK AND STALE FLAGS
   always_ff @(posedge gclk or negedge rst_n) begin
