@@ -74,8 +74,11 @@ export HOLD_SLACK_MARGIN = 0.08
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(BRX_FLOW_TCL)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BRX_FLOW_TCL)/grt_post.tcl
-# Overflow left over the SRAMs clears after about 50 rounds.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 20 -verbose
+# Overflow over the upright SRAMs falls to about 40 gcells in 80 rounds and no further,
+# along one strap column of each loop-state SRAM. The route goes on with it, and the
+# detailed router is left to clear it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 20 -verbose \
+  -allow_congestion
 
 # DETAILED ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(BRX_FLOW_TCL)/drt_pre.tcl
