@@ -123,14 +123,11 @@ proc brx_retarget { iterm target nets } {
   if { $best == "" } {
     return ""
   }
-  set old [$iterm getNet]
+  # A net left without loads keeps its buffer until the end, since the list of tree nets
+  # still holds it and a later move may pick it.
+  lappend ::brx_emptied [$iterm getNet]
   $iterm disconnect
   $iterm connect [lindex $best 0]
-  if { [llength [$old getITerms]] == 1 } {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    odb::dbNet_destroy $old
-    odb::dbInst_destroy $driver
-  }
   return [lindex $best 2]
 }
 
@@ -171,6 +168,7 @@ proc brx_clock_input_delay { input_pin sinks } {
 }
 
 set ::brx_adjust_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::brx_emptied {}
 set block [ord::get_db_block]
 
 # CLOCK GATES AND MULTIPLEXERS
@@ -219,5 +217,14 @@ foreach inst [$block getInsts] {
     set before [brx_arrival [brx_iterm_name $iterm]]
     set after [brx_retarget $iterm [expr { $flop_mean - 0.3 }] $nets]
     utl::report "  [brx_iterm_name $iterm] at $before ns joins a net at $after ns"
+  }
+}
+
+# Tree buffers left without a load are removed.
+foreach net [lsort -unique $::brx_emptied] {
+  if { [llength [$net getITerms]] == 1 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
   }
 }
