@@ -151,7 +151,7 @@ module brx_core (
 
   // EQUALIZER OUTPUT
   logic        ted_valid;
-  logic [15:0] ted_now;
+  logic [15:0] ted_next;
   logic [15:0] ted_mid;
   logic [15:0] ted_prev;
   logic        eq_valid;
@@ -483,7 +483,7 @@ module brx_core (
     .st_err         (st_err),
     .st_ptr         (st_ptr),
     .ted_valid      (ted_valid),
-    .ted_now        (ted_now),
+    .ted_next       (ted_next),
     .ted_mid        (ted_mid),
     .ted_prev       (ted_prev),
     .eq_valid       (eq_valid),
@@ -558,7 +558,7 @@ module brx_core (
     .rot_next_i   (rot_next_i),
     .rot_next_q   (rot_next_q),
     .ted_valid    (ted_valid),
-    .ted_now      (ted_now),
+    .ted_next     (ted_next),
     .ted_mid      (ted_mid),
     .ted_prev     (ted_prev),
     .eq_valid     (eq_valid),

@@ -27,9 +27,9 @@ module eq_lms #(
   input  logic [7:0]  rot_next_q,
 
   // To loops: the timing detector's samples u0(k), u1(k-1) and u0(k-1) as
-  // {I, Q}, valid with u0
+  // {I, Q}, valid with u0. ted_next gives u0(k) a cycle ahead, with u1(k).
   output logic        ted_valid,
-  output logic [15:0] ted_now,
+  output logic [15:0] ted_next,
   output logic [15:0] ted_mid,
   output logic [15:0] ted_prev,
 
@@ -440,7 +440,7 @@ module eq_lms #(
 
   // TIMING DETECTOR SAMPLES
   assign ted_valid = rot_valid & ~rot_late;
-  assign ted_now   = {rot_i, rot_q};
+  assign ted_next  = {rot_next_i, rot_next_q};
   assign ted_mid   = window[0];
   assign ted_prev  = window[1];
 

@@ -38,9 +38,10 @@ module loops (
   output logic [1:0]  st_ptr,
 
   // From eq_lms: the timing detector's samples u0(k), u1(k-1) and u0(k-1),
-  // and the equalizer output {zI, zQ}, held until the next symbol's.
+  // and the equalizer output {zI, zQ}, held until the next symbol's. u0(k)
+  // comes as ted_next in the cycle before ted_valid.
   input  logic        ted_valid,
-  input  logic [15:0] ted_now,
+  input  logic [15:0] ted_next,
   input  logic [15:0] ted_mid,
   input  logic [15:0] ted_prev,
   input  logic        eq_valid,
@@ -114,6 +115,8 @@ module loops (
 
   // Timing loop
   logic              et_valid;
+  logic signed [8:0] ted_diff_i;
+  logic signed [8:0] ted_diff_q;
   logic signed [17:0] et;
   logic              drift_valid;
   logic signed [13:0] drift_new;
@@ -287,9 +290,11 @@ module loops (
     end
   end
 
+  // The difference u0(k-1) - u0(k) is formed a cycle ahead, from u0(k) before it arrives.
   always_ff @(posedge gclk) begin
-    et <= gardner(ted_mid[15:8], ted_prev[15:8], ted_now[15:8])
-        + gardner(ted_mid[7:0], ted_prev[7:0], ted_now[7:0]);
+    ted_diff_i <= 9'(signed'(ted_prev[15:8])) - 9'(signed'(ted_next[15:8]));
+    ted_diff_q <= 9'(signed'(ted_prev[7:0])) - 9'(signed'(ted_next[7:0]));
+    et         <= gardner(ted_mid[15:8], ted_diff_i) + gardner(ted_mid[7:0], ted_diff_q);
   end
 
   // TIMING LOOP FILTER
@@ -403,10 +408,7 @@ module loops (
   assign dm_dec     = late.dec;
 
   // ARITHMETIC
-  function automatic logic signed [16:0] gardner(input logic signed [7:0] mid, input logic signed [7:0] previous,
-                                                 input logic signed [7:0] now);
-    logic signed [8:0] difference;
-    difference = 9'(previous) - 9'(now);
+  function automatic logic signed [16:0] gardner(input logic signed [7:0] mid, input logic signed [8:0] difference);
     return 17'(mid) * 17'(difference);
   endfunction
 

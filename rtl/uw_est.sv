@@ -172,10 +172,6 @@ module uw_est (
   logic signed [9:0]  m1_rot_i;
   logic signed [9:0]  m1_rot_q;
 
-  logic               m2_valid;
-  logic               m2_sym;
-  logic [5:0]         m2_index;
-  logic [5:0]         m2_k;
   logic signed [17:0] m2_sum;    // DI + DQ
   logic signed [17:0] m2_diff;   // DI - DQ
 
@@ -212,19 +208,14 @@ module uw_est (
     endcase
   endfunction
 
+  // The unique-word dibits and the choice of sum are looked up with the products and
+  // registered beside their sum and difference.
   logic [1:0] u_sym;
   logic [1:0] u_early;
   logic [1:0] u_late;
   logic       use_sym;
   logic       use_early;
   logic       use_late;
-
-  assign u_sym     = dibit(cfg_uw_pattern, m2_k);
-  assign u_early   = dibit(cfg_uw_pattern, m2_index);
-  assign u_late    = dibit(cfg_uw_pattern, m2_index - 6'd1);
-  assign use_sym   = m2_valid & m2_sym & (m2_k >= 6'd1) & (m2_k <= 6'd31);
-  assign use_early = m2_valid & !m2_sym & (m2_index >= 6'd1) & (m2_index <= 6'd31);
-  assign use_late  = m2_valid & !m2_sym & (m2_index >= 6'd2);
 
   // CORDIC
   logic [1:0]         run;          // 0 early, 1 late, 2 symbol correlation, 3 phase sum
@@ -425,17 +416,21 @@ module uw_est (
       m1_q        <= '0;
       m1_rot_i    <= '0;
       m1_rot_q    <= '0;
-      m2_valid    <= 1'b0;
-      m2_sym      <= 1'b0;
-      m2_index    <= '0;
-      m2_k        <= '0;
+      u_sym       <= '0;
+      u_early     <= '0;
+      u_late      <= '0;
+      use_sym     <= 1'b0;
+      use_early   <= 1'b0;
+      use_late    <= 1'b0;
       m2_sum      <= '0;
       m2_diff     <= '0;
     end else if (dp_clear) begin
       step_sym   <= 1'b0;
       step_other <= 1'b0;
       m1_valid   <= 1'b0;
-      m2_valid   <= 1'b0;
+      use_sym    <= 1'b0;
+      use_early  <= 1'b0;
+      use_late   <= 1'b0;
     end else begin
       if (er_valid) begin
         word_before <= word_now;
@@ -468,12 +463,14 @@ module uw_est (
       m1_rot_i   <= rot_i;
       m1_rot_q   <= rot_q;
 
-      m2_valid <= m1_valid;
-      m2_sym   <= m1_sym;
-      m2_index <= m1_index;
-      m2_k     <= m1_k;
-      m2_sum   <= 18'(m1_i) + 18'(m1_q);
-      m2_diff  <= 18'(m1_i) - 18'(m1_q);
+      u_sym     <= dibit(cfg_uw_pattern, m1_k);
+      u_early   <= dibit(cfg_uw_pattern, m1_index);
+      u_late    <= dibit(cfg_uw_pattern, m1_index - 6'd1);
+      use_sym   <= m1_valid & m1_sym & (m1_k >= 6'd1) & (m1_k <= 6'd31);
+      use_early <= m1_valid & !m1_sym & (m1_index >= 6'd1) & (m1_index <= 6'd31);
+      use_late  <= m1_valid & !m1_sym & (m1_index >= 6'd2);
+      m2_sum    <= 18'(m1_i) + 18'(m1_q);
+      m2_diff   <= 18'(m1_i) - 18'(m1_q);
     end
   end
 
