@@ -176,6 +176,16 @@ module sched (
   assign ahead_det  = det_valid & (det_carrier == arr_carrier);
   assign ahead_done = est_done & svc_active & !svc_stale & (svc_carrier == arr_carrier);
 
+  // The arrival's phase and loss flag are out with its carrier, so the decisions that
+  // follow from them are registered too.
+  logic        ahead_active;
+  logic [4:0]  ahead_count;
+  logic        ahead_counting;
+
+  assign ahead_active   = det_active[arr_carrier] | ahead_det;
+  assign ahead_count    = ahead_det ? 5'd0 : det_count[arr_carrier];
+  assign ahead_counting = !arr_phase & ahead_active & !arr_loss;
+
   always_ff @(posedge ahead_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_det_active <= 1'b0;
@@ -190,9 +200,14 @@ module sched (
       cur_index      <= '0;
       cur_late       <= 1'b0;
       cur_cut        <= 1'b0;
+      drop_detection  <= 1'b0;
+      count_detection <= 1'b0;
+      post_request    <= 1'b0;
+      handover        <= 1'b0;
+      read_pair       <= 1'b0;
     end else begin
-      cur_det_active <= det_active[arr_carrier] | ahead_det;
-      cur_det_count  <= ahead_det ? 5'd0 : det_count[arr_carrier];
+      cur_det_active <= ahead_active;
+      cur_det_count  <= ahead_count;
       cur_det_ph     <= ahead_det ? det_phase : det_ph[arr_carrier];
       cur_len        <= ahead_det ? det_length : len_left[arr_carrier];
       cur_rearm      <= ahead_det ? (det_length == 12'd33) : rearm_ready[arr_carrier];
@@ -203,14 +218,16 @@ module sched (
       cur_index      <= rd_index[arr_carrier];
       cur_late       <= late[arr_carrier];
       cur_cut        <= cut[arr_carrier];
+      drop_detection  <= arr_loss & ahead_active;
+      count_detection <= ahead_counting;
+      post_request    <= ahead_counting & (ahead_count == 5'd0);
+      handover        <= ahead_counting & (ahead_count == 5'd30);
+      read_pair       <= !arr_phase & ((ahead_counting & (ahead_count == 5'd30))
+                                     | (rd_mode[arr_carrier] != MODE_NONE));
     end
   end
 
-  assign arr_even        = !arr_phase;
-  assign drop_detection  = arr_loss & cur_det_active;
-  assign count_detection = arr_even & cur_det_active & !arr_loss;
-  assign post_request    = count_detection & (cur_det_count == 5'd0);
-  assign handover        = count_detection & (cur_det_count == 5'd30);
+  assign arr_even = !arr_phase;
 
   // Re-arm when the burst's last pair arrives undelayed, during the countdown for short
   // bursts and when 64 pairs remain to be read for long ones. The condition is kept ready
@@ -227,7 +244,6 @@ module sched (
   // A seed written in this very cycle still counts as in time.
   assign seed_late = !(cur_est_ok | (est_done & svc_active & !svc_stale & (svc_carrier == arr_carrier)));
 
-  assign read_pair  = arr_even & (handover | (cur_mode != MODE_NONE));
   assign mark       = cur_cut | (arr_loss & (cur_mode != MODE_NONE));
   assign entry_hold = handover | (cur_step == STEP_HOLD);
   assign entry_last = (!handover & (cur_mode == MODE_TAIL) & (cur_tail == 7'd1)) | mark;

@@ -169,11 +169,31 @@ module uw_det (
   logic       ready;
   logic       match;
 
+  // The count is a tree of small adders, since a chain of 60 is too slow.
+  logic [1:0] count_2  [30];
+  logic [2:0] count_4  [15];
+  logic [3:0] count_8  [8];
+  logic [4:0] count_16 [4];
+  logic [5:0] count_32 [2];
+
   always_comb begin
-    older_distance = '0;
-    for (int i = 0; i < 60; i++) begin
-      older_distance = older_distance + 6'(hist[i] ^ cfg_uw_pattern[i+2]);
+    for (int i = 0; i < 30; i++) begin
+      count_2[i] = 2'(hist[2*i] ^ cfg_uw_pattern[2*i+2]) + 2'(hist[2*i+1] ^ cfg_uw_pattern[2*i+3]);
     end
+    for (int i = 0; i < 15; i++) begin
+      count_4[i] = 3'(count_2[2*i]) + 3'(count_2[2*i+1]);
+    end
+    for (int i = 0; i < 7; i++) begin
+      count_8[i] = 4'(count_4[2*i]) + 4'(count_4[2*i+1]);
+    end
+    count_8[7] = 4'(count_4[14]);
+    for (int i = 0; i < 4; i++) begin
+      count_16[i] = 5'(count_8[2*i]) + 5'(count_8[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      count_32[i] = 6'(count_16[2*i]) + 6'(count_16[2*i+1]);
+    end
+    older_distance = count_32[0] + count_32[1];
   end
 
   assign fit0 = {1'b0, older_distance} <= {1'b0, cfg_uw_thresh};
