@@ -46,10 +46,18 @@ module nco_rot (
   logic signed [9:0] sin_tail;
   logic signed [10:0] y_i;
   logic signed [10:0] y_q;
-  logic signed [20:0] i_cos;
-  logic signed [20:0] q_sin;
-  logic signed [20:0] q_cos;
-  logic signed [20:0] i_sin;
+  logic signed [4:0]  cos_high;
+  logic signed [5:0]  cos_low;
+  logic signed [4:0]  sin_high;
+  logic signed [5:0]  sin_low;
+  logic signed [15:0] i_cos_high;
+  logic signed [15:0] i_cos_low;
+  logic signed [15:0] q_sin_high;
+  logic signed [15:0] q_sin_low;
+  logic signed [15:0] q_cos_high;
+  logic signed [15:0] q_cos_low;
+  logic signed [15:0] i_sin_high;
+  logic signed [15:0] i_sin_low;
   logic signed [21:0] v_i;
   logic signed [21:0] v_q;
   logic signed [10:0] v_i_top;
@@ -157,21 +165,30 @@ module nco_rot (
   end
 
   // DEROTATION
-  // The four products are registered apart and summed in the next stage, which takes an
-  // adder off the multiplier paths.
-  assign y_i = farrow_i;
-  assign y_q = farrow_q;
+  // The cosine and sine are split at bit 5 into a signed high part and an unsigned low
+  // part, and the eight part products are registered apart and summed in the next stage.
+  // That leaves short multipliers and no final adder on the multiplier paths.
+  assign y_i      = farrow_i;
+  assign y_q      = farrow_q;
+  assign cos_high = cos_head[9:5];
+  assign cos_low  = {1'b0, cos_head[4:0]};
+  assign sin_high = sin_head[9:5];
+  assign sin_low  = {1'b0, sin_head[4:0]};
 
   always_ff @(posedge gclk) begin
-    i_cos <= y_i * cos_head;
-    q_sin <= y_q * sin_head;
-    q_cos <= y_q * cos_head;
-    i_sin <= y_i * sin_head;
+    i_cos_high <= y_i * cos_high;
+    i_cos_low  <= y_i * cos_low;
+    q_sin_high <= y_q * sin_high;
+    q_sin_low  <= y_q * sin_low;
+    q_cos_high <= y_q * cos_high;
+    q_cos_low  <= y_q * cos_low;
+    i_sin_high <= y_i * sin_high;
+    i_sin_low  <= y_i * sin_low;
   end
 
   // SCALE AND SATURATE
-  assign v_i     = 22'(i_cos) + 22'(q_sin);
-  assign v_q     = 22'(q_cos) - 22'(i_sin);
+  assign v_i = ((22'(i_cos_high) + 22'(q_sin_high)) <<< 5) + 22'(i_cos_low) + 22'(q_sin_low);
+  assign v_q = ((22'(q_cos_high) - 22'(i_sin_high)) <<< 5) + 22'(q_cos_low) - 22'(i_sin_low);
   assign v_i_top = v_i[21:11];
   assign v_q_top = v_q[21:11];
 
