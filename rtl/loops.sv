@@ -138,6 +138,9 @@ module loops (
   // Write-back
   logic              write_pending;
   logic              write_kill;
+  logic              write_pending_next;
+  logic              write_kill_next;
+  logic              issue_read_next;
   logic [4:0]        write_carrier;
   logic [63:0]       write_st0;
   logic [63:0]       write_st1;
@@ -371,30 +374,42 @@ module loops (
     end
   end
 
+  // A write-back that meets an issue's read waits one cycle, and issues are
+  // at least six cycles apart, so it never waits longer. The report is a flop,
+  // set from the next values of its terms. It leaves out the soft reset, which
+  // the scheduler obeys first anyway.
+  always_comb begin
+    write_pending_next = write_pending;
+    if (dp_clear) begin
+      write_pending_next = 1'b0;
+    end else if (freq_valid) begin
+      write_pending_next = 1'b1;
+    end else if (wb_valid) begin
+      write_pending_next = 1'b0;
+    end
+    write_kill_next = freq_valid ? range_bad : write_kill;
+    issue_read_next = iss_valid & ~dp_clear;
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
-    end else if (dp_clear) begin
-      write_pending <= 1'b0;
-    end else if (freq_valid) begin
-      write_pending <= 1'b1;
-    end else if (wb_valid) begin
-      write_pending <= 1'b0;
+      wb_valid      <= 1'b0;
+    end else begin
+      write_pending <= write_pending_next;
+      wb_valid      <= write_pending_next & (write_kill_next | ~issue_read_next);
     end
   end
 
-  // A write-back that meets an issue's read waits one cycle, and issues are
-  // at least six cycles apart, so it never waits longer.
-  assign wb_valid     = write_pending & (write_kill | ~age[1]) & ~dp_clear;
-  assign wb_carrier   = write_carrier;
-  assign wb_kill      = write_kill;
+  assign wb_carrier = write_carrier;
+  assign wb_kill    = write_kill;
 
   // The event is registered, which keeps the register bank off the write-back's paths.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       ev_range_err <= 1'b0;
     end else begin
-      ev_range_err <= wb_valid & write_kill;
+      ev_range_err <= wb_valid & write_kill & ~dp_clear;
     end
   end
 
@@ -459,6 +474,7 @@ module loops (
     if (rst_n && !dp_clear) begin
       assert (!(iss_valid && (|age[5:1])));
       assert (!(freq_valid && write_pending && !wb_valid));
+      assert (wb_valid == (write_pending & (write_kill | ~age[1])));
     end
   end
 
