@@ -115,8 +115,9 @@ module loops (
 
   // Timing loop
   logic              et_valid;
-  logic signed [8:0] ted_diff_i;
-  logic signed [8:0] ted_diff_q;
+  logic [15:0]       ted_now;
+  logic [15:0]       ted_mid_q;
+  logic [15:0]       ted_prev_q;
   logic signed [17:0] et;
   logic              drift_valid;
   logic signed [13:0] drift_new;
@@ -293,11 +294,14 @@ module loops (
     end
   end
 
-  // The difference u0(k-1) - u0(k) is formed a cycle ahead, from u0(k) before it arrives.
+  // The three samples are copied into local registers a cycle ahead, u0(k) before it
+  // arrives, so the detector works from flops beside it.
   always_ff @(posedge gclk) begin
-    ted_diff_i <= 9'(signed'(ted_prev[15:8])) - 9'(signed'(ted_next[15:8]));
-    ted_diff_q <= 9'(signed'(ted_prev[7:0])) - 9'(signed'(ted_next[7:0]));
-    et         <= gardner(ted_mid[15:8], ted_diff_i) + gardner(ted_mid[7:0], ted_diff_q);
+    ted_now    <= ted_next;
+    ted_mid_q  <= ted_mid;
+    ted_prev_q <= ted_prev;
+    et         <= gardner(ted_mid_q[15:8], ted_prev_q[15:8], ted_now[15:8])
+                + gardner(ted_mid_q[7:0], ted_prev_q[7:0], ted_now[7:0]);
   end
 
   // TIMING LOOP FILTER
@@ -423,7 +427,10 @@ module loops (
   assign dm_dec     = late.dec;
 
   // ARITHMETIC
-  function automatic logic signed [16:0] gardner(input logic signed [7:0] mid, input logic signed [8:0] difference);
+  function automatic logic signed [16:0] gardner(input logic signed [7:0] mid, input logic signed [7:0] previous,
+                                                 input logic signed [7:0] now);
+    logic signed [8:0] difference;
+    difference = 9'(previous) - 9'(now);
     return 17'(mid) * 17'(difference);
   endfunction
 
