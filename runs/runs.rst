@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Times are on 6 to 8
-threads. WNS and TNS are setup at the slow corner, hold is the worst hold slack at the
-fast corner, both from the flow's own reports at the stage reached. Area is the
-standard-cell area without fillers.
+Each run that decided something has a record beside this table. WNS and TNS are setup,
+and hold the worst hold slack, from the flow's own report after the tree's timing repair.
+That session holds both corners, where the divided clock takes the slow corner's latency
+at the fast corner too, so its hold figure is pessimistic (the records give the figures
+timed one corner at a time where they were measured). Overflow is from the last global
+routing round reached. Area is the standard-cell area without fillers after the tree.
 
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
 Run                      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Area (um2)
@@ -13,4 +15,5 @@ Run                      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)    O
 02_tree_first.rst        clock tree       -0.76       -31.16      0.08         .           .      1,612,268
 03_islands_overflow.rst  global route     -1.36       -53.99      -1.63        1218        .      1,554,902
 04_single_cuts.rst       global route     -0.65       -14.48      -1.16        40          .      1,551,511
+05_route.rst             global route     -0.65       -9.89       -1.19        39          .      1,548,600
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
