@@ -308,7 +308,7 @@ foreach {kind pin} $sinks {
 if {[llength [get_clocks -quiet $sample_clock]] > 0} {
   set sample_sinks [all_registers -clock $sample_clock -edge_triggered -clock_pins]
   set capture_cells {}
-  foreach pin [all_fanout -from [get_ports $sample_ports] -endpoints_only -flat] {
+  foreach pin [get_fanout -from [get_ports $sample_ports] -endpoints_only -flat] {
     if {[get_property $pin lib_pin_name] eq "D"} {
       lappend capture_cells [get_full_name [get_cells -of_objects $pin]]
     }
