@@ -52,3 +52,11 @@ are not the chip's. Timing at global routing, one corner at a time, was not meas
 Open: insertion delay (3.50 ns at the limit), skew (1.3 ns in shift and 2.2 ns in
 functional mode at the slow corner, against 0.6), the capture clock (2.06 ns against
 1.0), the setup misses on logic paths, and everything after global routing.
+
+Picture
+-------
+
+The placed database of this run (``3_place.odb``), drawn by
+``scripts/layout_picture.sh``:
+
+.. image:: 05_route_placed.png
