@@ -11,9 +11,11 @@ routing round reached. Area is the standard-cell area without fillers after the 
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
 Run                      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Area (um2)
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
+00_trial_synthesis.rst   synthesis        .           .           .            .           .      985,368
 01_trial_stock.rst       global route     -2.07       -12.35      -8.16        10          .      1,286,600
 02_tree_first.rst        clock tree       -0.76       -31.16      0.08         .           .      1,612,268
 03_islands_overflow.rst  global route     -1.36       -53.99      -1.63        1218        .      1,554,902
 04_single_cuts.rst       global route     -0.65       -14.48      -1.16        40          .      1,551,511
 05_route.rst             global route     -0.65       -9.89       -1.19        39          .      1,548,600
+06_final_rtl.rst         global route     -0.61       -8.26       .            7           .      .
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
