@@ -111,6 +111,7 @@ module brx_tb;
   `include "brx_tb_io.sv"
   `include "brx_tb_check.sv"
   `include "brx_tb_runs.sv"
+  `include "brx_tb_synth.sv"
 
   // WATCHDOG
   initial begin : watchdog

@@ -134,6 +134,7 @@
   // one matched before, and records flagged err are matched on carrier, flags
   // and index only.
   bit sb_strict = 1'b1;
+  bit sb_shape = 1'b0;              // structure only, for streams without a model
   int exp_position [32];
   int matched = 0;
   bit rx_open [32];
@@ -145,6 +146,7 @@
 
   task automatic sb_start(input bit strict);
     sb_strict = strict;
+    sb_shape = 1'b0;
     matched = 0;
     for (int c = 0; c < 32; c++) begin
       exp_position[c] = 0;
@@ -221,7 +223,9 @@
       fail($sformatf("carrier %0d: record without err in a burst whose seed came late", c));
 
     // comparison
-    if (sb_strict) begin
+    if (sb_shape) begin
+      shape_take(c, first, last, error_flag);
+    end else if (sb_strict) begin
       if (exp_position[c] >= exp_count[c])
         fail($sformatf("carrier %0d: record %06h beyond the %0d expected", c, record, exp_count[c]));
       else if (record !== exp_mem[exp_start[c] + exp_position[c]])
@@ -389,6 +393,43 @@
         pairs[c]++;
     end
   endfunction
+
+  // DETECTION FOLLOWED AT ONCE
+  // Moves the next sample of each detecting carrier up behind the detecting sample, so
+  // that the detection and that carrier's next arrival meet in the scheduler. The moved
+  // sample comes less than one sample interval early and the words in between one line
+  // late, which the channelizer order allows, and each carrier's samples stay as they were.
+  task automatic pull_after_detections();
+    int lines [$];
+    int line;
+    int next;
+    int moved;
+    logic [27:0] word;
+    reference_detect(0, smp_lines);
+    for (int c = 0; c < 32; c++)
+      foreach (det_line[c][k])
+        lines.push_back(det_line[c][k]);
+    lines.sort();
+    moved = 0;
+    foreach (lines[i]) begin
+      line = lines[i];
+      next = line + 1;
+      while (next < smp_lines && !(smp_mem[next][24] && smp_mem[next][7:3] == smp_mem[line][7:3]))
+        next++;
+      if (next >= smp_lines || next == line + 1)
+        continue;
+      word = smp_mem[next];
+      for (int j = next; j > line + 1; j--)
+        smp_mem[j] = smp_mem[j - 1];
+      smp_mem[line + 1] = word;
+      for (int k = i + 1; k < lines.size(); k++)
+        if (lines[k] > line && lines[k] < next)
+          lines[k]++;
+      moved++;
+    end
+    note($sformatf("case %s: the next sample of %0d of %0d detecting carriers moved up behind the detection",
+                   case_name, moved, lines.size()));
+  endtask
 
   // COUNTERS AND STATUS
   // Counters and STATUS in one chain of reads, in a process of its own as the

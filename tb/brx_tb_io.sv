@@ -187,10 +187,19 @@
     spi_frame(bits, frame, 1'b0, 1'b0, miso);
   endtask
 
+  // A read frame carries filler in its data bits, which the chip must ignore. The filler
+  // has its own generator so that the runs' random choices stay where they were.
+  logic [31:0] read_filler = 32'h2545_F491;
+
+  function automatic logic [31:0] next_filler();
+    read_filler = read_filler * 32'd1664525 + 32'd1013904223;
+    return read_filler;
+  endfunction
+
   task automatic spi_access(input bit write, input logic [6:0] address, input logic [31:0] data,
                             input bit early_cs, output logic [31:0] returned);
     logic [63:0] miso;
-    spi_frame(40, {24'h0, write, address, data}, early_cs, 1'b1, miso);
+    spi_frame(40, {24'h0, write, address, write ? data : next_filler()}, early_cs, 1'b1, miso);
     returned = miso[31:0];
   endtask
 
@@ -201,7 +210,7 @@
 
   task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
     spi_bits = 40;
-    spi_out = {24'h0, 1'b0, address, 32'h0};
+    spi_out = {24'h0, 1'b0, address, next_filler()};
     spi_early = 1'b0;
     spi_checked = 1'b1;
     spi_fetch = 1'b1;

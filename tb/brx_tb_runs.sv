@@ -74,6 +74,8 @@
     program_case(name, ok);
     if (!ok)
       return;
+    if (test_name == "mixed")
+      pull_after_detections();
     extend_watchdog(case_span_ns());
     if (exp_errors == 0) begin
       spi_write(IRQ_EN, 32'h7);
@@ -192,6 +194,8 @@
       fail("overflow: every burst was delivered whole although samples were dropped");
     if (whole == 0 && !compress)
       fail("overflow: no burst was delivered whole, not even those offered within the load");
+    check_range_end();
+    check_late_seed();
   endtask
 
   // SOFT RESET IN A UNIQUE WORD
@@ -306,6 +310,9 @@
     drain(20000.0);
     sb_final("uw_soft");
     check_counters("uw_soft", 0, 0, 0, 32'h10);
+    check_stale_words();
+    check_threshold();
+    check_flat_timing();
   endtask
 
   // SPI AND REGISTERS
@@ -414,6 +421,7 @@
         end
       check_list(addresses, expected, $sformatf("read back, pattern %0d", pattern));
     end
+    check_list(addresses, expected, "read back again, after reads with filler in their data bits");
 
     // CTRL bits and the soft reset status
     spi_write(IRQ_EN, 32'h7);

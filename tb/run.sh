@@ -26,7 +26,7 @@ if [ "$1" = "-b" ]; then
 fi
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-out=build/tb
+out=${OUT:-build/tb}
 obj=${OBJ:-$out/obj}
 rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 mkdir -p $out
