@@ -61,18 +61,29 @@ module dly_line (
   );
 
   // SLOT PHASE
+  // The lookup and arrival strobes are flops of their own, set a cycle ahead, since each
+  // enables many registers and the phase flop already drives the stage enables. A
+  // popped word is looked up in the next cycle, and a sample in the arrival stage in a
+  // phase-1 cycle arrives in the next.
   logic phase1;
+  logic pop;
+  logic lookup;
+  logic arrive;
+  logic rb_valid;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase1 <= 1'b0;
+      lookup <= 1'b0;
+      arrive <= 1'b0;
     end else begin
       phase1 <= !phase1;
+      lookup <= pop;
+      arrive <= rb_valid & phase1 & !dp_clear;
     end
   end
 
   // POP
-  logic pop;
 
   assign pop        = phase1 & word_valid & !dp_clear & (word[1] | q_space);
   assign word_ready = pop;
@@ -88,7 +99,6 @@ module dly_line (
   logic [1:0]  seq_next  [32];
   logic        seq_known [32];
 
-  logic        lookup;
   logic [5:0]  cur_widx;
   logic        loss;
 
@@ -112,7 +122,6 @@ module dly_line (
     end
   end
 
-  assign lookup   = ra_valid & !phase1;
   assign cur_widx = widx[ra_carrier];
   assign loss     = seq_known[ra_carrier] & (seq_next[ra_carrier] != ra_seq);
 
@@ -144,13 +153,11 @@ module dly_line (
   end
 
   // ARRIVAL STAGE
-  logic        rb_valid;
   logic [15:0] rb_iq;
   logic [4:0]  rb_carrier;
   logic        rb_phase;
   logic [5:0]  rb_widx;
   logic        rb_loss;
-  logic        arrive;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,7 +182,6 @@ module dly_line (
   end
 
   // The carrier of an arriving sample is already out in the cycle before its arrival.
-  assign arrive      = rb_valid & !phase1;
   assign arr_ahead   = rb_valid & phase1;
   assign arr_valid   = arrive;
   assign arr_carrier = rb_carrier;
