@@ -196,9 +196,14 @@ module uw_det (
     older_distance = count_32[0] + count_32[1];
   end
 
-  assign fit0 = {1'b0, older_distance} <= {1'b0, cfg_uw_thresh};
-  assign fit1 = {1'b0, older_distance} + 7'd1 <= {1'b0, cfg_uw_thresh};
-  assign fit2 = {1'b0, older_distance} + 7'd2 <= {1'b0, cfg_uw_thresh};
+  // The distance plus 1 or 2 is compared as the distance against the threshold less 1
+  // or 2, which the threshold register gives well ahead of the count.
+  logic [5:0] thresh_less;
+
+  assign thresh_less = cfg_uw_thresh - 6'd1;
+  assign fit0        = older_distance <= cfg_uw_thresh;
+  assign fit1        = older_distance < cfg_uw_thresh;
+  assign fit2        = (cfg_uw_thresh != 6'd0) & (older_distance < thresh_less);
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
