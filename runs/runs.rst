@@ -18,4 +18,5 @@ Run                      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)    O
 04_single_cuts.rst       global route     -0.65       -14.48      -1.16        40          .      1,551,511
 05_route.rst             global route     -0.65       -9.89       -1.19        39          .      1,548,600
 06_final_rtl.rst         global route     -0.61       -8.26       .            7           .      .
+07_rtl_timing.rst        placement        -0.09       -0.45       .            .           .      .
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============

@@ -34,10 +34,11 @@ Open:
 
 - detailed routing, GDS and a whole `signoff run` in both modes (no routed database yet)
 - clock targets: insertion delay, skew and the `smp_clk` capture clock (see the table)
-- setup misses on logic paths after the tree
+- setup misses after the tree on the current RTL are not measured yet (runs 05 and 06 used older RTL)
+- placed figures of run 07 come from a frozen copy of the flow and need confirming
 - global routing ends with 39 overflows along the loop-state SRAMs' strap columns
 - the issue rule by shortest symbol period (review row W-3) is decided but not in the RTL
-- mutants: 25 of 30 caught against a bar of 26 (survivors are being answered with tests)
+- mutants: 25 of 30 caught against a bar of 26 at d48d327; tests for the survivors landed in a7e4db2 and the run has not been repeated
 - RTL freeze has not been declared
 - the cell count is about twice the plan (runs/00_trial_synthesis.rst gives the cause)
 
@@ -49,7 +50,8 @@ Open:
 | bench runs | all pass | 12 of 12 | same run |
 | RTL line / branch coverage | 90% / 90% | 99.1% / 97.9% | `signoff --only ...,coverage,mutants`, d48d327 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20 | same run |
-| cells (logic, no buffers) | about 33,000 planned | 70,366 | runs/00_trial_synthesis.rst, c769cb0 |
+| cells (logic, no buffers) | about 33,000 planned | 64,333 (70,366 at the first synthesis) | runs/07_rtl_timing.rst, f3f5481 |
+| placed setup slack, slow, func | at least -0.42 ns at this stage | -0.088 ns (TNS -0.45 ns) | runs/07_rtl_timing.rst, f3f5481 |
 | utilization at the floorplan | 56% | 56.2% | runs/00_trial_synthesis.rst, c769cb0 |
 | core / die | square, core-limited | 1864 um / 2590 um | same run |
 | setup slack, slow, func, after the tree | at least 0 | -0.54 ns | runs/05_route.rst |
