@@ -77,3 +77,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis"
+
+[[coverage.exclude]]
+module = "farrow"
+text = ["if (y_full > 14'sd1023) begin", "end else if (y_full < -14'sd1024) begin"]
+reason = "a cubic Lagrange interpolation inside its window weighs the four 8-bit samples by at most 1.25 in sum, so the value stays within 640 in Q8.2 and never reaches the clamp at 1023 or -1024"
+
+[[coverage.exclude]]
+module = "smp_rx"
+text = ["end else if (word_ready) begin"]
+reason = "the clock gate opens only with dp_clear or word_ready, so the hold branch runs only with scan_en high, which shifts the scan chains and which no functional run applies"
