@@ -20,7 +20,7 @@ bench:
 	tb/run.sh
 
 check-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: gpl
