@@ -194,8 +194,7 @@
       fail("overflow: every burst was delivered whole although samples were dropped");
     if (whole == 0 && !compress)
       fail("overflow: no burst was delivered whole, not even those offered within the load");
-    check_range_end();
-    check_late_seed();
+    synthetic_suite("errors");
   endtask
 
   // SOFT RESET IN A UNIQUE WORD
@@ -310,9 +309,7 @@
     drain(20000.0);
     sb_final("uw_soft");
     check_counters("uw_soft", 0, 0, 0, 32'h10);
-    check_stale_words();
-    check_threshold();
-    check_flat_timing();
+    synthetic_suite("detector");
   endtask
 
   // SPI AND REGISTERS
@@ -435,10 +432,13 @@
     spi_write(CTRL, 32'h0);
 
     // a frame that ends before its 40th bit is ignored
+    // Each cut frame shifts out ID, read just before it, and the 39-bit one stops with
+    // spi_miso high on ID bit 0, so the next frame starts right after a high spi_miso.
     spi_write(UW_THRESH, 32'h11);
     lengths = '{0, 1, 8, 31, 32, 39};
     foreach (lengths[i]) begin
       frame = {24'h0, 1'b1, UW_THRESH, 32'h2A} >> (40 - lengths[i]);
+      spi_access(1'b0, ID, 32'h0, 1'b0, value);
       spi_partial(lengths[i], frame);
       spi_expect(UW_THRESH, 32'hFFFF_FFFF, 32'h11, $sformatf("after a %0d-bit frame", lengths[i]));
     end

@@ -174,23 +174,41 @@
     syn_write(CTRL, CTRL_RUN);
   endtask
 
-  // The reference detector's unique words in the stream just built.
-  function automatic int syn_detections();
-    int total;
-    reference_detect(syn_first, syn_last);
-    total = 0;
-    for (int c = 0; c < 32; c++)
-      total += det_line[c].size();
-    return total;
-  endfunction
+  // One process builds, checks and plays every synthetic stream, and the callers only post
+  // a request, which keeps the emitter and the reference detector in one place in the
+  // compiled bench. It also checks, when asked, that every carrier delivers one whole burst
+  // for each unique word that the reference detector finds.
+  int syn_requests = 0;
+  int syn_served = 0;
+  int syn_found = 0;                // unique words of the last stream
+  bit syn_whole = 1'b0;
+  string syn_what;
 
-  // A record comes out within a microsecond of its pair's arrival, so 5 us of quiet at the
-  // end of a stream is enough.
-  task automatic syn_play();
-    extend_watchdog(2.0 * 2.0 * smp_half_ns * (syn_last - syn_first) + 2.0e5);
-    start_stream(syn_first, syn_last, 1'b0);
-    wait_stream();
-    drain(5000.0);
+  initial begin : synthetic_player
+    forever begin
+      wait (syn_requests != syn_served);
+      shape_start();
+      syn_emit();
+      reference_detect(syn_first, syn_last);
+      syn_found = 0;
+      for (int c = 0; c < 32; c++)
+        syn_found += det_line[c].size();
+      extend_watchdog(2.0 * 2.0 * smp_half_ns * (syn_last - syn_first) + 2.0e5);
+      start_stream(syn_first, syn_last, 1'b0);
+      wait_stream();
+      // a record leaves within a microsecond of its pair's arrival
+      drain(5000.0);
+      if (syn_whole)
+        shape_final(syn_what);
+      syn_served++;
+    end
+  end
+
+  task automatic syn_play(input bit whole, input string what);
+    syn_whole = whole;
+    syn_what = what;
+    syn_requests++;
+    wait (syn_served == syn_requests);
   endtask
 
   // STRUCTURE SCOREBOARD
@@ -255,7 +273,7 @@
       syn_write(CARRIER + c[6:0], carrier_entry(33, 154));
   endtask
 
-  task automatic syn_stale_stream(input bit with_word);
+  task automatic syn_stale_stream(input bit with_word, input string what);
     syn_restart();
     for (int c = 0; c < 32; c++) begin
       syn_interval[c] = 32;
@@ -267,36 +285,27 @@
         syn_turn(c, 36, 0, 1'b1);
       end
     end
-    syn_emit();
-    if (syn_detections() != 0)
-      fail("stale words: the reference detector finds a unique word in a stream meant to hold none");
+    syn_play(1'b1, what);
+    if (syn_found != 0)
+      fail($sformatf("%s: the reference detector finds a unique word in a stream meant to hold none", what));
   endtask
 
   task automatic check_stale_words();
     chip_reset(200.0);
     syn_stale_setup();
-    syn_stale_stream(1'b0);
-    shape_start();
-    syn_play();
-    shape_final("detector words filled");
-
-    // soft reset
-    soft_reset_on();
-    #(40.0 * period_ns);
-    soft_reset_off();
-    #1000;
-    syn_stale_stream(1'b1);
-    shape_start();
-    syn_play();
-    shape_final("unique word right after the soft reset");
-
-    // rst_n, with the words left full by the stream before
-    chip_reset(200.0);
-    syn_stale_setup();
-    syn_stale_stream(1'b1);
-    shape_start();
-    syn_play();
-    shape_final("unique word right after rst_n");
+    syn_stale_stream(1'b0, "detector words filled");
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        soft_reset_on();
+        #(40.0 * period_ns);
+        soft_reset_off();
+        #1000;
+      end else begin
+        chip_reset(200.0);
+        syn_stale_setup();
+      end
+      syn_stale_stream(1'b1, round == 0 ? "unique word right after the soft reset" : "unique word right after rst_n");
+    end
     check_counters("stale words", 0, 0, 0, 32'h10);
   endtask
 
@@ -335,15 +344,11 @@
       syn_data(c, 1, 1'b0);
       syn_turn(c, 70, 0, 1'b0);
     end
-    syn_emit();
-    void'(syn_detections());
+    syn_play(1'b1, "threshold");
     for (int c = 0; c < 7; c++)
       if (det_line[c].size() != int'(expected[c]))
         fail($sformatf("threshold: the reference detector finds %0d unique words on carrier %0d, meant %0d",
                        det_line[c].size(), c, expected[c]));
-    shape_start();
-    syn_play();
-    shape_final("threshold");
     check_counters("threshold", 0, 0, 0, 32'h10);
   endtask
 
@@ -362,13 +367,16 @@
     syn_interval[7] = 7;
     syn_turn(7, 35, 1, 1'b1);
     syn_turn(7, 75, 3, 1'b1);
-    syn_emit();
-    if (syn_detections() != 1)
+    syn_play(1'b1, "flat timing");
+    if (syn_found != 1)
       fail("flat timing: the reference detector does not find exactly one unique word");
-    shape_start();
-    syn_play();
-    shape_final("flat timing");
     check_counters("flat timing", 0, 0, 0, 32'h10);
+  endtask
+
+  task automatic check_detector();
+    check_stale_words();
+    check_threshold();
+    check_flat_timing();
   endtask
 
   // BURST ENDS ON ERRORS
@@ -376,7 +384,6 @@
   // burst ends early with last and err, and RANGE_ERR counts it. The carrier's next burst,
   // with the gains back, comes whole.
   task automatic check_range_end();
-    logic [31:0] value;
     chip_reset(200.0);
     shadow_reset();
     syn_registers(SYN_PATTERN, 4);
@@ -384,43 +391,32 @@
     syn_write(IRQ_EN, 32'h4);
     syn_write(LOOP_GAINS, GAINS_RESET & 32'h00FF);
     syn_restart();
-    syn_interval[3] = 7;
-    syn_data(3, 6, 1'b0);
-    syn_word(3, SYN_PATTERN, '0, 1'b0);
-    syn_data(3, 8, 1'b0);
-    syn_turn(3, 80, 0, 1'b0);
-    syn_emit();
-    if (syn_detections() != 1)
-      fail("range: the reference detector does not find exactly one unique word");
-    shape_start();
-    syn_play();
-    if (shape_length[3].size() != 1 || rx_open[3])
-      fail($sformatf("range: carrier 3 delivered %0d bursts, expected one", shape_length[3].size()));
-    else if (!shape_error[3][0] || shape_late[3][0])
-      fail($sformatf("range: the burst of %0d records did not end on a range error", shape_length[3][0]));
-    check_counters("range", 0, 0, 1, 32'h14);
-    if (irq !== 1'b1)
-      fail("range: irq not asserted with STATUS.range_err and IRQ_EN[2] set");
-    syn_write(STATUS, 32'h4);
-    spi_expect(STATUS, 32'h7, 32'h0, "range: STATUS after writing 1 to bit 2");
-    if (irq !== 1'b0)
-      fail("range: irq still asserted after STATUS.range_err was cleared");
-
-    // the next burst of the carrier
-    syn_write(LOOP_GAINS, GAINS_RESET);
-    syn_interval[3] = 7;
-    syn_data(3, 20, 1'b0);
-    syn_word(3, SYN_PATTERN, '0, 1'b0);
-    syn_data(3, 8, 1'b0);
-    syn_turn(3, 80, 0, 1'b0);
-    syn_emit();
-    if (syn_detections() != 1)
-      fail("range: the reference detector does not find exactly one unique word in the second stream");
-    shape_start();
-    syn_play();
-    shape_final("burst after a range error");
-    check_counters("burst after a range error", 0, 0, 1, 32'h10);
-    syn_write(IRQ_EN, 32'h0);
+    for (int round = 0; round < 2; round++) begin
+      syn_interval[3] = 7;
+      syn_data(3, round == 0 ? 6 : 20, 1'b0);
+      syn_word(3, SYN_PATTERN, '0, 1'b0);
+      syn_data(3, 8, 1'b0);
+      syn_turn(3, 80, 0, 1'b0);
+      syn_play(round == 1, round == 0 ? "range" : "burst after a range error");
+      if (syn_found != 1)
+        fail("range: the reference detector does not find exactly one unique word");
+      if (round == 1) begin
+        check_counters("burst after a range error", 0, 0, 1, 32'h10);
+      end else begin
+        if (shape_length[3].size() != 1 || rx_open[3])
+          fail($sformatf("range: carrier 3 delivered %0d bursts, expected one", shape_length[3].size()));
+        else if (!shape_error[3][0] || shape_late[3][0])
+          fail($sformatf("range: the burst of %0d records did not end on a range error", shape_length[3][0]));
+        check_counters("range", 0, 0, 1, 32'h14);
+        if (irq !== 1'b1)
+          fail("range: irq not asserted with STATUS.range_err and IRQ_EN[2] set");
+        syn_write(STATUS, 32'h4);
+        spi_expect(STATUS, 32'h7, 32'h0, "range: STATUS after writing 1 to bit 2");
+        if (irq !== 1'b0)
+          fail("range: irq still asserted after STATUS.range_err was cleared");
+        syn_write(LOOP_GAINS, GAINS_RESET);
+      end
+    end
   endtask
 
   // Legal traffic never makes a seed late, so the carrier table is set against the traffic.
@@ -457,11 +453,9 @@
     syn_word(31, SYN_PATTERN, '0, 1'b0);
     syn_data(31, 1, 1'b0);
     syn_turn(31, 70, 0, 1'b0);
-    syn_emit();
-    if (syn_detections() != 13)
+    syn_play(1'b0, "late seed");
+    if (syn_found != 13)
       fail("late seed: the reference detector does not find the 13 unique words");
-    shape_start();
-    syn_play();
     late_bursts = 0;
     ranged = 0;
     for (int c = 0; c < 32; c++) begin
@@ -495,4 +489,31 @@
     if (irq !== 1'b0)
       fail("late seed: irq still asserted after STATUS.late_seed was cleared");
     syn_write(IRQ_EN, 32'h0);
+  endtask
+
+  task automatic check_error_ends();
+    check_range_end();
+    check_late_seed();
+  endtask
+
+  // The suites run in a process of their own, as the SPI master does.
+  int suite_requests = 0;
+  int suite_served = 0;
+  string suite_name;
+
+  initial begin : synthetic_suites
+    forever begin
+      wait (suite_requests != suite_served);
+      if (suite_name == "detector")
+        check_detector();
+      else
+        check_error_ends();
+      suite_served++;
+    end
+  end
+
+  task automatic synthetic_suite(input string name);
+    suite_name = name;
+    suite_requests++;
+    wait (suite_served == suite_requests);
   endtask
