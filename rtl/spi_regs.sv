@@ -171,6 +171,23 @@ module spi_regs (
   // Chip select also gates the output, because no clock edge clears the flop while the bus is idle.
   assign spi_miso = miso_q & ~spi_cs_n;
 
+  // The multicycle path from spi_cs_n to the falling spi_sck edges holds because a frame
+  // opens on a rising edge and the read-data flop then loads 0, the value of its clear.
+  always_ff @(negedge spi_sck) begin
+    if (!spi_cs_n && !in_reset && !test_mode) begin
+      assert (bit_count != 6'd0);
+      assert (bit_count != 6'd1 || !miso_next);
+    end
+  end
+
+  // The setup false path from spi_cs_n to spi_miso holds because the read-data flop is
+  // still clear when a frame opens, so spi_miso does not move as chip select falls.
+  always_ff @(posedge spi_sck) begin
+    if (!spi_cs_n && !in_reset && !test_mode && bit_count == 6'd0) begin
+      assert (!miso_q);
+    end
+  end
+
   // FRAME INTO CORE
   brx_sync #(
     .WIDTH (1)

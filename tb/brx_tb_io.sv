@@ -276,6 +276,45 @@
     snap_bursts_late = rx_bursts;
   end
 
+  // SPI TIMING EXCEPTIONS
+  // The constraints give spi_cs_n two spi_sck periods to the falling edges and leave its
+  // path to spi_miso untimed for setup. Both rest on the pin behaviour checked here. Chip
+  // select falls while spi_sck is low, at least 60 ns before the first falling edge, which
+  // STA places 150 ns after the rising edge that the 90 ns input delay counts from. spi_miso
+  // stays low from then until that edge, and spi_sck rises only while spi_cs_n is low.
+  real spi_select_ns = 0.0;
+  bit spi_opening = 1'b0;           // spi_cs_n has fallen, no falling spi_sck edge yet
+
+  always @(negedge spi_cs_n) begin
+    if (spi_sck !== 1'b0)
+      fail("SPI: spi_cs_n fell while spi_sck was high");
+    spi_select_ns = $realtime;
+    spi_opening = 1'b1;
+    #1;
+    if (rx_enable && spi_opening && spi_miso !== 1'b0)
+      fail("SPI: spi_miso rose as spi_cs_n fell");
+  end
+
+  always @(posedge spi_cs_n) begin
+    spi_opening = 1'b0;
+  end
+
+  always @(negedge spi_sck) begin
+    if (spi_opening && $realtime - spi_select_ns < 60.0)
+      fail($sformatf("SPI: first falling spi_sck edge %0.1f ns after spi_cs_n fell", $realtime - spi_select_ns));
+    spi_opening = 1'b0;
+  end
+
+  always @(spi_miso) begin
+    if (rx_enable && spi_opening && $realtime > spi_select_ns + 0.5)
+      fail("SPI: spi_miso changed between spi_cs_n falling and the first falling spi_sck edge");
+  end
+
+  always @(posedge spi_sck) begin
+    if (spi_cs_n !== 1'b0)
+      fail("SPI: spi_sck rose while spi_cs_n was high");
+  end
+
   // MISO IDLE LEVEL
   always @(posedge clk_core) begin
     if (rx_enable && spi_cs_n && $realtime > spi_free_ns - 190.0 && spi_miso !== 1'b0)
