@@ -6,9 +6,12 @@
 # tree net whose arrival best matches what it needs, measured at the slow corner with the
 # placement's parasitics: the clock gates' and multiplexers' inputs early by the delay of
 # what follows them, and the SRAM clock pins 0.3 ns before the flops' mean, all on the
-# free-running tree. The divider stays where the builder put it: it is a flop of the core
-# clock itself, and moving it early to bring clk_half's flops to the mean made it the
-# earliest sink by 1.3 ns.
+# free-running tree. The divider's toggle flop is moved early too, by its clock-to-output
+# delay and the clk_half tree below it, so that the half-rate flops are clocked at the core
+# flops' mean: left where the builder put it, clk_half came about 1.3 ns after the core
+# clock's flops and the crossings into it missed hold by as much. The toggle flop is then
+# the earliest pin on the core clock's tree, as the source of clk_half rather than one of
+# its balanced sinks.
 
 proc brx_arrival { pin } {
   return [brx_pin_arrival [sta::find_pin $pin]]
@@ -187,6 +190,22 @@ foreach pass {1 2 3} {
     if { $pass < 3 && [string match *lgcp* $master] } {
       set delay [brx_clock_input_delay "[$inst getName]/CLK" [brx_sinks_below [[$inst findITerm GCLK] getNet] 0]]
       set iterm [$inst findITerm CLK]
+    } elseif { $pass == 3 && [string match *u_clkrst/u_half_buf $name] } {
+      # The toggle flop drives the divider's buffer; the half-rate flops sit below the
+      # clock multiplexer that follows it.
+      set toggle ""
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set toggle [$iterm getInst]
+        }
+      }
+      set half_mux [brx_find_cell "*u_clkrst/u_half_clk_mux/u_mux"]
+      if { $toggle == "" || [llength $half_mux] != 1 } {
+        utl::error FLW 952 "The clk_half divider's toggle flop or multiplexer was not found."
+      }
+      set delay [brx_clock_input_delay "[$toggle getName]/CLK" \
+        [brx_sinks_below [[[lindex $half_mux 0] findITerm X] getNet] 0]]
+      set iterm [$toggle findITerm CLK]
     } elseif { $pass == 3 && [string match *_clk_mux/u_mux $name] } {
       # The functional input stands for the core clock input, which is off in this mode.
       set delay [brx_clock_input_delay "[$inst getName]/A0" [brx_sinks_below [[$inst findITerm X] getNet] 0]]
