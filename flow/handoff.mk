@@ -85,18 +85,20 @@ $(HANDOFF_DIR)/brx_chip_%.lib: $(HANDOFF_DIR)/brx_chip_%.spef
 	  HANDOFF_SDC=$(HANDOFF_SDC_FUNC) HANDOFF_SPEF=$< HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/work/brx_chip_func_$*.sdc)
 
 # NEGATIVE TEST
-# A copy of the checked views with the LEF cut in half, and another whose slow model has
-# lost the irq pin, must both fail the check.
+# Copies of the checked views must fail the check with the LEF cut in half, with the LEF
+# 10 um wider than the die, and with the irq pin gone from the slow model.
 handoff-negative:
 	@test -s $(HANDOFF_DIR)/MANIFEST.txt || \
 	  { echo "handoff-negative: FAIL: no checked views in $(HANDOFF_DIR) (make handoff)"; exit 1; }
 	@rm -rf $(HANDOFF_NEGATIVE)
-	@for case in lef lib; do \
+	@for case in lef size lib; do \
 	  mkdir -p $(HANDOFF_NEGATIVE)/$$case/work; \
 	  for view in $(HANDOFF_VIEWS); do ln -s $(HANDOFF_DIR)/$$view $(HANDOFF_NEGATIVE)/$$case/$$view; done; \
 	done
 	@rm $(HANDOFF_NEGATIVE)/lef/brx_chip.lef
 	@head -c $$(($$(stat -c %s $(HANDOFF_DIR)/brx_chip.lef) / 2)) $(HANDOFF_DIR)/brx_chip.lef > $(HANDOFF_NEGATIVE)/lef/brx_chip.lef
+	@rm $(HANDOFF_NEGATIVE)/size/brx_chip.lef
+	@awk '/^  SIZE / { $$2 += 10 } { print }' $(HANDOFF_DIR)/brx_chip.lef > $(HANDOFF_NEGATIVE)/size/brx_chip.lef
 	@rm $(HANDOFF_NEGATIVE)/lib/brx_chip_slow_1p08V_125C.lib
 	@sed 's/pin("irq")/pin("irq_removed")/' $(HANDOFF_DIR)/brx_chip_slow_1p08V_125C.lib > $(HANDOFF_NEGATIVE)/lib/brx_chip_slow_1p08V_125C.lib
 	@if $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-check HANDOFF_DIR=$(HANDOFF_NEGATIVE)/lef \
@@ -104,10 +106,15 @@ handoff-negative:
 	  echo "handoff-negative: FAIL: the check passed a LEF cut in half"; exit 1; fi
 	@grep -q '^handoff: FAIL: brx_chip.lef' $(HANDOFF_NEGATIVE)/lef/work/check.log || \
 	  { cat $(HANDOFF_NEGATIVE)/lef.log; echo "handoff-negative: FAIL: the check failed for another reason than the LEF"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-check HANDOFF_DIR=$(HANDOFF_NEGATIVE)/size \
+	    > $(HANDOFF_NEGATIVE)/size.log 2>&1; then \
+	  echo "handoff-negative: FAIL: the check passed a LEF wider than the die"; exit 1; fi
+	@grep -q '^handoff: FAIL: brx_chip.lef is .* the database.s die' $(HANDOFF_NEGATIVE)/size/work/check.log || \
+	  { cat $(HANDOFF_NEGATIVE)/size.log; echo "handoff-negative: FAIL: the check failed for another reason than the LEF size"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-check HANDOFF_DIR=$(HANDOFF_NEGATIVE)/lib \
 	    > $(HANDOFF_NEGATIVE)/lib.log 2>&1; then \
 	  echo "handoff-negative: FAIL: the check passed a model without irq"; exit 1; fi
 	@grep -q '^handoff: FAIL: brx_chip_slow_1p08V_125C.lib has no pin irq' $(HANDOFF_NEGATIVE)/lib/work/check.log || \
 	  { cat $(HANDOFF_NEGATIVE)/lib.log; echo "handoff-negative: FAIL: the check failed for another reason than the irq pin"; exit 1; }
-	@grep -h '^handoff: FAIL' $(HANDOFF_NEGATIVE)/lef/work/check.log $(HANDOFF_NEGATIVE)/lib/work/check.log
-	@echo "handoff-negative: PASS (a LEF cut in half and a model without irq both fail the check)"
+	@grep -h '^handoff: FAIL' $(HANDOFF_NEGATIVE)/*/work/check.log
+	@echo "handoff-negative: PASS (a LEF cut in half, a LEF wider than the die and a model without irq each fail the check)"
