@@ -211,3 +211,114 @@ Open items
   change the traffic statement that the channelizer must keep to.
 - The lead numbers follow the pad order of the floorplan. The bond diagram is confirmed
   against the final pad placement of the routed die.
+
+
+Hand-off views
+==============
+
+The views are written from the finished layout after sign-off, so that chip integration
+gets the layout, timing and parasitics that were signed off. They are built by
+``make handoff`` into ``build/handoff/``, which is never committed.
+
+==========================  ===================================  ==================================  =================
+File                        Contents                             Made by                             Corner or mode
+==========================  ===================================  ==================================  =================
+``brx_chip.gds``            full die with seal ring and fill     copy of ``build/gds/brx_chip.gds``
+``brx_chip.lef``            abstract with die outline and pins   ``write_abstract_lef``
+``brx_chip.v``              netlist for timing and simulation,   ``write_verilog -remove_cells``
+                            without physical-only cells
+``brx_chip_phys.v``         netlist for LVS, every cell and the  ``write_verilog -include_pwr_gnd``
+                            supply ports
+``brx_chip_<corner>.spef``  extracted parasitics                 copy of the sign-off extraction     each corner
+``brx_chip_<corner>.lib``   timing model of the chip, cell       ``write_timing_model``              each corner, func
+                            ``brx_chip``
+``brx_chip_func.sdc``       constraints                          copy of ``constraints/``            func
+``brx_chip_shift.sdc``      constraints                          copy of ``constraints/``            shift
+``MANIFEST.txt``            size and SHA-256 of every view, the  ``make handoff``
+                            commit and the database
+==========================  ===================================  ==================================  =================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
+netlist for timing leaves out every cell whose LEF class is a spacer, antenna cell, tap,
+end cap or cover, which covers the core fillers and decaps, the antenna diodes, the I/O
+fillers and corners, and the bond pads. The kit's rows need no tap cells.
+
+Rebuilding
+----------
+
+After ``make signoff`` has finished the layout and extracted its parasitics, we run::
+
+    make handoff
+    make handoff-negative
+
+The inputs are ``6_final.odb`` of the flow, the finished GDS, the parasitics under
+``build/signoff/brx_chip/parasitics/`` and the two committed SDC files. ``HANDOFF_ODB``,
+``HANDOFF_GDS`` and ``HANDOFF_SPEF_DIR`` name other inputs. A missing or empty input
+stops the stage with ``handoff: FAIL`` and its path. Every view is rebuilt on each run,
+and the tool logs stay in ``build/handoff/work/``. The stage runs four OpenROAD
+sessions of two threads each, one after the other.
+
+Timing models
+-------------
+
+Each corner's model is written in an OpenROAD session of its own, with only that
+corner's Liberty views of the cells, pads and SRAMs loaded. With several corners in one
+session, a divided or forwarded clock takes the slow corner's latency at the fast corner
+too, and the fast model would carry slow clock-to-output arcs. The session reads the
+functional SDC after ``set ::clock_tree_built 1``, propagates the clocks and reads the
+corner's SPEF.
+
+``write_timing_model`` adds the delay of an input's driving cell into every arc from that
+input, while the integrating level drives the pins with its own cells. The model is
+therefore written from a copy of the functional SDC without its ``set_driving_cell``
+line, kept as ``work/brx_chip_func_<corner>.sdc``. The integrating level must give the
+pins its own drivers and loads.
+
+Integration should know the following about the models:
+
+- The arcs carry neither the 5% derates nor the clock uncertainty of the SDC. We
+  compared two arcs with flat timing at the slow corner. The setup of ``smp_data[11]``
+  (rising) to the rising edge of ``smp_clk`` is 0.084 ns in the model, and flat timing
+  without the derates gives the same figure. The clock-to-output of ``spi_miso`` from
+  the falling edge of ``spi_sck`` into 10 pF is 10.71 ns in the model and 11.25 ns in
+  flat timing, which is the model's figure times the late derate of 1.05.
+- ``sb_data`` and ``sb_valid`` have no arcs. Their registers are launched by the
+  generated clock ``clk_half``, and the tool wrote no arcs for them, also in a trial in
+  which the output delays counted from ``clk_half`` instead of the ``sb_clk`` port. The
+  arcs of ``sb_clk`` refer to ``sb_clk`` itself. The soft-bit port must be timed from
+  the netlist and SPEF, or held to the windows of section Clocks and port timing.
+- ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds them by
+  case analysis. There is no model of the shift mode.
+
+Checks
+------
+
+The stage checks its own views against the database and fails with ``handoff: FAIL``
+unless all of the following hold:
+
+- every view exists and is not empty, and the copies have the size of their sources
+- the LEF contains a complete ``MACRO brx_chip`` whose size is the die of the database,
+  a pin for every port and the closing ``END LIBRARY``
+- both netlists contain a complete ``module brx_chip`` with every signal port, and the
+  LVS netlist the supply ports too
+- the netlist for timing contains no physical-only cell, and the LVS netlist contains as
+  many of each as the database
+- every SPEF opens with a header for ``brx_chip``
+- every model is a complete Liberty file with cell ``brx_chip``, a pin for every port of
+  the database and its own corner's voltage and temperature, and the insertion delay at
+  ``clk_core`` falls from slow to typical to fast
+
+``make handoff-negative`` runs the check on copies of the views with the LEF cut in half,
+with the LEF 10 um wider than the die, and with the ``irq`` pin taken out of the slow
+model, and it passes only when each of them fails the check for that reason.
+
+The stage has so far been run on a placed database with a built clock tree of an
+earlier netlist, with parasitics estimated from placement and a stand-in file for the
+GDS, since no finished layout exists yet. Its figures are therefore not the chip's.
+The following was not checked:
+
+- the GDS beyond its size, and LVS of ``brx_chip_phys.v`` against it
+- equivalence of ``brx_chip.v`` with the signed-off netlist
+- the models' arcs beyond the two compared above, and the models at the typical and
+  fast corners against flat timing
+- the LEF against the GDS, and its obstructions
