@@ -55,6 +55,8 @@ handoff-inputs:
 	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: the views need a finished layout and its extracted parasitics (make signoff)"; fi; \
 	exit $$missing
 
+# The OpenROAD sessions run one at a time, to stay within HANDOFF_THREADS under make -j.
+.NOTPARALLEL: handoff-views
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 handoff-check:
