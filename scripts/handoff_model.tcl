@@ -24,7 +24,7 @@ read_db $::env(HANDOFF_ODB)
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # write_timing_model adds the driving cell's delay into every arc from an input, and
 # the integrating level drives the pins with its own cells. The set_driving_cell
-# commands are therefore left out of a copy of the SDC, which is kept beside the model.
+# commands are therefore left out of a copy of the SDC, which stays in the work folder.
 set sdc_file [open $::env(HANDOFF_SDC)]
 set sdc_text [read $sdc_file]
 close $sdc_file
