@@ -6,6 +6,8 @@ SIGNOFF_CONFIG = signoff/brx_chip.toml
 all: place
 
 include flow/flow.mk
+include flow/gds.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 # MODEL AND CASES
@@ -30,5 +32,13 @@ early: gpl
 ci: model-test check-bench gpl early check-floorplan
 
 # FULL SIGN-OFF
+# From a clean checkout: the flow to the finished GDS, the sign-off command, and then the
+# project's own checks on the parasitics that it extracted. Every step runs, and the
+# target fails if any of them failed.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/brx_chip
+	$(MAKE) final
+	$(MAKE) gds-final GDS_THREADS=$(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/brx_chip; signoff_status=$$?; \
+	$(MAKE) -k checks check-floorplan CHECK_FLOORPLAN_ODB=$(BRX_RESULTS)/6_final.odb; checks_status=$$?; \
+	echo "signoff: sign-off command exit $$signoff_status, project checks exit $$checks_status"; \
+	test $$signoff_status -eq 0 -a $$checks_status -eq 0

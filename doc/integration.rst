@@ -139,29 +139,6 @@ decoupled on the board. The south side has no I/O pair, and its three input pads
 I/O supply through the pad ring from the west and east pairs.
 
 
-Hand-off views
-==============
-
-``make handoff`` is to build the views from the final routed database into
-``build/handoff/``. The target is not written yet.
-
-==========  ===============================================  ===========================================
-View        Path                                             Contents
-==========  ===============================================  ===========================================
-GDS         ``build/handoff/brx_chip.gds``                   full die with pads, SRAMs, seal ring and fill
-LEF         ``build/handoff/brx_chip.lef``                   die outline and pad pins
-Liberty     ``build/handoff/brx_chip_<corner>.lib``          timing at the pins, one file per corner
-Netlist     ``build/handoff/brx_chip.v``                     final netlist, scan chains stitched
-SPEF        ``build/handoff/brx_chip_<corner>.spef``         extracted parasitics, one file per corner
-SDC         ``build/handoff/brx_chip_func.sdc``,             constraints of the two modes
-            ``build/handoff/brx_chip_shift.sdc``
-==========  ===============================================  ===========================================
-
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with
-maximum, nominal and minimum interconnect. Figures that rest on the SRAMs' Liberty views are
-estimates, and the SRAMs' fast views are characterised at -55 C rather than -40 C.
-
-
 Clocks and port timing
 ======================
 

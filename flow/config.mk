@@ -63,6 +63,8 @@ export POST_DETAIL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 export ENABLE_DPO = 0
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(BRX_FLOW_TCL)/cts_pre.tcl
+
 # The kit's fanout limit of 8 binds the clock nets too, so leaves are clustered at 8. Two
 # levels of clustering and trunk buffers every 200 um gave a mean arrival 0.4 ns lower
 # than one level and 100 um on the trial database. CTS_ARGS replaces the single
@@ -75,6 +77,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BRX_FLOW_TCL)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.08
+# The flow's metric reports time every path again at each step, which costs minutes a step
+# on this design and is read by nothing here.
+export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(BRX_FLOW_TCL)/grt.tcl
@@ -82,11 +87,16 @@ export POST_GLOBAL_ROUTE_TCL = $(BRX_FLOW_TCL)/grt_post.tcl
 # Overflow over the upright SRAMs falls to about 40 gcells in 80 rounds and no further,
 # along one strap column of each loop-state SRAM. The route goes on with it, and the
 # detailed router is left to clear it.
+# Antennas are repaired once, with a margin, in the hook after global routing, so the
+# flow's own round before it is switched off, and detailed routing gets two rounds at most,
+# each of which routes again.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 20 -verbose \
   -allow_congestion
 
 # DETAILED ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(BRX_FLOW_TCL)/drt_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINAL

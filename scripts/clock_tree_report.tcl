@@ -80,6 +80,7 @@ if {![info exists ::env(CLOCK_TREE_SESSION)]} {
         lassign [split $line \t] kind pin insertion
         switch $kind {
           flop {lappend flops [list $pin $insertion]}
+          divider {lappend details "$name divider (source of clk_half, not a balanced sink): $pin $insertion ns"}
           sram {lappend srams [list $pin $insertion]}
           capture {lappend samples [list $pin $insertion]}
         }
@@ -220,10 +221,43 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+# The divider's toggle flop, the register that drives u_half_buf, is the source of clk_half
+# and is clocked early on purpose by the delay of the half-rate tree below it. It is listed
+# on its own, and the half-rate flops, which the clk_core pad reaches through it, are
+# measured with the core clock's flops.
+set divider {}
+set divider_input [sta::find_pin u_core/u_clkrst/u_half_buf/A]
+if {$divider_input eq "NULL" || $divider_input eq ""} {
+  fail "the divider's buffer u_core/u_clkrst/u_half_buf is missing"
+}
+foreach pin [get_pins -of_objects [get_nets -of_objects $divider_input] -filter "direction==output"] {
+  lappend divider [get_full_name [get_cells -of_objects $pin]]
+}
+if {[llength $divider] != 1} {
+  fail "the divider's buffer has [llength $divider] drivers"
+}
+set divider_pins {}
 foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
-  if {[get_full_name $pin] ni $sram_pins} {
+  if {[get_full_name $pin] in $sram_pins} {
+    continue
+  }
+  if {[get_full_name [get_cells -of_objects $pin]] in $divider} {
+    lappend sinks divider $pin
+    lappend divider_pins [get_full_name $pin]
+  } else {
     lappend sinks flop $pin
   }
+}
+if {$mode eq "func" && [llength $divider_pins] != 1} {
+  fail "the divider's toggle flop [lindex $divider 0] is not clocked by $core_clock"
+}
+set half_clock clk_half
+if {[llength [get_clocks -quiet $half_clock]] > 0} {
+  foreach pin [all_registers -clock $half_clock -edge_triggered -clock_pins] {
+    lappend sinks flop $pin
+  }
+} elseif {$mode eq "func"} {
+  fail "$sdc defines no clock $half_clock"
 }
 if {[llength $sinks] == 0} {
   fail "no register or SRAM is clocked by $core_clock"
@@ -295,6 +329,12 @@ proc insertion {pin} {
     }
   }
   set source [lindex $pins end]
+  # A half-rate flop's path starts where clk_half is defined, and its arrival there already
+  # holds the latency from the clk_core pad through the divider, so it counts from the pad.
+  if {[get_full_name $source] eq "u_core/u_clkrst/u_half_buf/X"} {
+    set source [get_ports $::core_clock]
+    set inverted 0
+  }
   set start [get_property $source [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
   return [format %.4f [expr {$arrival * 1e9 - $start}]]
 }

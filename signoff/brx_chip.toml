@@ -2,10 +2,15 @@ include = "signoff/brx_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout is signed off on the final database and on the GDS with its seal ring and fill.
+# A routed database of an earlier stage can be timed with -D stage=5_route.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/brx_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/brx_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/brx_chip/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/brx_chip/base/$stage.odb"
+gds = "build/gds/brx_chip.gds"
 
 [[mode]]
 name = "func"

@@ -73,6 +73,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BRX_SDC)
 set_propagated_clock [all_clocks]
 source $::env(BRX_FLOW_TCL)/tree_adjust.tcl
+source $::env(BRX_FLOW_TCL)/repair_exceptions.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR
