@@ -92,3 +92,52 @@ reason = "a cubic Lagrange interpolation inside its window weighs the four 8-bit
 module = "smp_rx"
 text = ["end else if (word_ready) begin"]
 reason = "the clock gate opens only with dp_clear or word_ready, so the hold branch runs only with scan_en high, which shifts the scan chains and which no functional run applies"
+
+# The lockup latches sit between scan chain segments of different clock trees.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent on the low phase of the clock ahead of them, that hold each chain's data across a change of clock tree in shift"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the pin reset asserts every domain at once and is released through a two-stage synchronizer in each of clk_core, smp_clk and spi_sck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_rx.write_gray", "u_core.u_smp_rx.write_bin[4]", "u_core.u_smp_rx.read_gray"]
+reason = "the sample FIFO's Gray-coded pointers cross in two-stage synchronizers; the write pointer's top bit is the same in binary and Gray and synthesis keeps one flop for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.frame_toggle", "u_core.u_spi_regs.ack_toggle"]
+reason = "the SPI frame handshake: a toggle for each frame into clk_core and its acknowledge back into spi_sck, each through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.dp_clear"]
+reason = "the datapath clear is a level held for many sample clocks, taken into smp_clk through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_rx.fifo_mem"]
+reason = "FIFO words are written before the write pointer that covers them, and are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.frame_hold"]
+reason = "the held frame changes only after the acknowledge of the previous one, and clk_core takes it only once the synchronized frame toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.read_data"]
+reason = "read data is loaded in clk_core before the acknowledge toggles, and spi_sck shifts it out only while the synchronized acknowledge equals the frame toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_sb_tx.in_reset"]
+to = ["u_core.u_spi_regs.bit_count", "u_core.u_spi_regs.shift", "u_core.u_spi_regs.miso_q"]
+reason = "the core's reset flag is an asynchronous clear of the SPI frame logic, held while the core leaves reset and released three clk_core cycles before the first frame can be taken; synthesis merges the equal flags of spi_regs and sb_tx into the one of sb_tx"
