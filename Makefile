@@ -36,6 +36,8 @@ ci: model-test check-bench gpl early check-floorplan
 # project's own checks on the parasitics that it extracted. Every step runs, and the
 # target fails if any of them failed.
 signoff:
+	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) gds-final GDS_THREADS=$(NUM_CORES)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/brx_chip; signoff_status=$$?; \

@@ -82,3 +82,50 @@ synth-units:
 .PHONY: congestion
 congestion:
 	$(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+# TIMING ECO
+# The routed chip is timed by the sign-off command on its own extraction, and repaired one
+# corner and mode a session: each round is corner:mode:hold or corner:mode:setup, and
+# routes the nets that it touched again. The last round's database becomes 5_route.odb,
+# from which the final stage continues.
+ECO_ROUNDS ?= fast:func:hold fast:shift:hold slow:func:setup
+ECO_INPUT ?= 5_3_fillcell.odb
+ECO_TIMING = $(BRX_FLOW_ROOT)/build/signoff/route
+ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
+
+.PHONY: eco-timing eco eco-rounds
+eco-timing:
+	signoff run $(BRX_FLOW_ROOT)/signoff/brx_chip.toml -j $(NUM_CORES) --only timing \
+	  -D stage=$(basename $(ECO_INPUT)) --out $(ECO_TIMING) || true
+	@test -d $(ECO_TIMING)/parasitics || { echo "eco: FAIL: no parasitics in $(ECO_TIMING)"; exit 1; }
+
+# A marker holds the hash of the routed database, the script and the rounds, so that the
+# rounds are not run again on unchanged inputs.
+ECO_MARKER = $(BRX_RESULTS)/5_4_eco.done
+ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(BRX_FLOW_ROOT)/flow/tcl/eco.tcl | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS)"; }
+
+eco:
+	@if [ -f $(ECO_MARKER) ] && [ "$$($(ECO_DIGEST))" = "$$(cat $(ECO_MARKER))" ] && \
+	    cmp -s $(BRX_RESULTS)/5_route.odb $(BRX_RESULTS)/5_4_eco_last.odb; then \
+	  echo "eco: inputs unchanged, 5_route.odb is the last ECO result"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk eco-rounds NUM_CORES=$(NUM_CORES) && \
+	  $(ECO_DIGEST) > $(ECO_MARKER); \
+	fi
+
+eco-rounds: eco-timing
+	set -e; input=$(ECO_INPUT); round=0; \
+	for step in $(ECO_ROUNDS); do \
+	  round=$$((round + 1)); corner=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; repair=$${rest#*:}; \
+	  spef=$(ECO_TIMING)/parasitics/$$(echo "$(ECO_CORNERS)" | tr ' ' '\n' | sed -n "s/^$$corner=//p").spef; \
+	  test -f $$spef || { echo "eco: FAIL: $$spef is missing"; exit 1; }; \
+	  output=5_4_eco_$$round.odb; \
+	  $(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	    CORNERS=$$corner BRX_ECO_MODE=$$mode BRX_ECO_REPAIR=$$repair BRX_ECO_INPUT=$$input \
+	    BRX_ECO_OUTPUT=$$output BRX_ECO_SPEF=$$spef BRX_ROOT=$(BRX_FLOW_ROOT) \
+	    BRX_ECO_HOLD_MARGIN=0.05 BRX_ECO_SETUP_MARGIN=0.05; \
+	  test -f $(BRX_RESULTS)/$$output || { echo "eco: FAIL: round $$round wrote no $$output"; exit 1; }; \
+	  input=$$output; \
+	done; \
+	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_4_eco_last.odb; \
+	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_route.odb; echo "eco: 5_route.odb is $$input"

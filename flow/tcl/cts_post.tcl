@@ -76,6 +76,14 @@ source $::env(BRX_FLOW_TCL)/tree_adjust.tcl
 source $::env(BRX_FLOW_TCL)/repair_exceptions.tcl
 estimate_parasitics -placement
 
+# SCAN ENABLE
+# The functional constraints hold scan_en constant, and repair leaves a constant net
+# alone, so the scan enable reached 9,081 pins without a buffer (run 08). It is buffered
+# here against the fanout, slew and capacitance limits with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+
 # TIMING REPAIR
 # Setup and hold are repaired on the built tree at both corners, with the hold margin of
 # the settings. The scan links inside each clock domain are timed here too, so their hold
