@@ -236,9 +236,17 @@ foreach pin [get_pins -of_objects [get_nets -of_objects $divider_input] -filter 
 if {[llength $divider] != 1} {
   fail "the divider's buffer has [llength $divider] drivers"
 }
+# all_registers also returns the flops behind a clock multiplexer's idle core clock input,
+# so the registers of the mode's other clocks are taken out.
+set other_pins {}
+foreach other [get_clocks -quiet {smp_clk spi_sck}] {
+  foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
+    lappend other_pins [get_full_name $pin]
+  }
+}
 set divider_pins {}
 foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
-  if {[get_full_name $pin] in $sram_pins} {
+  if {[get_full_name $pin] in $sram_pins || [get_full_name $pin] in $other_pins} {
     continue
   }
   if {[get_full_name [get_cells -of_objects $pin]] in $divider} {
@@ -332,7 +340,7 @@ proc insertion {pin} {
   # A half-rate flop's path starts where clk_half is defined, and its arrival there already
   # holds the latency from the clk_core pad through the divider, so it counts from the pad.
   if {[get_full_name $source] eq "u_core/u_clkrst/u_half_buf/X"} {
-    set source [get_ports $::core_clock]
+    set source [sta::find_pin $::core_clock]
     set inverted 0
   }
   set start [get_property $source [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
