@@ -95,8 +95,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_ste
   -allow_congestion
 
 # DETAILED ROUTING
-export PRE_DETAIL_ROUTE_TCL = $(BRX_FLOW_TCL)/drt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Fillers are placed after detailed routing. Placed before it, they left the antenna
+# repair that follows the router no room for its diodes (DPL-0036 after 46 minutes of
+# routing in run 08).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINAL
