@@ -240,9 +240,18 @@ Found while writing the specification
      - Decided: among the entries that are the oldest of their carrier and whose carrier
        has no write-back in flight, the one whose carrier has the shortest latched symbol
        period issues, the oldest among equals. The rule is in the specification. The
-       scheduler RTL still issues the oldest eligible entry and latches no period.
+       scheduler RTL of the frozen netlist still issues the oldest eligible entry and
+       latches no period. The rule was written and run on the branch ``issue-rule``
+       (a period latched per carrier at detection, with every pair of queued entries
+       compared): its case one_group, sixteen 500 ksym/s carriers on one sample instant
+       beside three at 4 Msym/s, loses 504 of 2,970 records to input FIFO overflow on the
+       frozen RTL and passes with the rule, and the other twelve runs pass too. It adds
+       about 6,100 cells (88,000 um2) to the scheduler, and it came after the layout of
+       this pass had been started, so it is the first change queued after the freeze. On
+       that branch queue_wait no longer makes its fast carrier wait, and needs a slower
+       carrier to test the look-ahead again.
      - three_fast spreads the slow carriers over four groups, which either rule serves.
-       No case yet puts the sixteen in one group.
+       one_group (branch ``issue-rule``) fails on the frozen RTL.
    * - W-4
      - Clock offset over long aligned bursts
      - 32 carriers at 625 ksym/s with aligned parity send 4,095-symbol bursts together,
