@@ -102,28 +102,37 @@ eco-timing:
 # A marker holds the hash of the routed database, the script and the rounds, so that the
 # rounds are not run again on unchanged inputs.
 ECO_MARKER = $(BRX_RESULTS)/5_4_eco.done
-ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(BRX_FLOW_ROOT)/flow/tcl/eco.tcl | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS)"; }
+ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(BRX_FLOW_ROOT)/flow/tcl/eco.tcl | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS) $(ECO_EXTRACT)"; }
 
 eco:
 	@if [ -f $(ECO_MARKER) ] && [ "$$($(ECO_DIGEST))" = "$$(cat $(ECO_MARKER))" ] && \
 	    cmp -s $(BRX_RESULTS)/5_route.odb $(BRX_RESULTS)/5_4_eco_last.odb; then \
 	  echo "eco: inputs unchanged, 5_route.odb is the last ECO result"; \
 	else \
-	  $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk eco-rounds NUM_CORES=$(NUM_CORES) && \
+	  $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk eco-rounds NUM_CORES=$(NUM_CORES) \
+	    ECO_EXTRACT=$(ECO_EXTRACT) ECO_ROUNDS="$(ECO_ROUNDS)" && \
 	  $(ECO_DIGEST) > $(ECO_MARKER); \
 	fi
 
-eco-rounds: eco-timing
+# ECO_EXTRACT = 1 skips the sign-off timing run, and each round extracts the database
+# itself at nominal interconnect, with a larger hold margin for the fast corner's minimum.
+ECO_EXTRACT ?= 0
+ECO_HOLD_MARGIN = $(if $(filter 1,$(ECO_EXTRACT)),0.1,0.05)
+
+eco-rounds: $(if $(filter 1,$(ECO_EXTRACT)),,eco-timing)
 	set -e; input=$(ECO_INPUT); round=0; \
 	for step in $(ECO_ROUNDS); do \
 	  round=$$((round + 1)); corner=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; repair=$${rest#*:}; \
-	  spef=$(ECO_TIMING)/parasitics/$$(echo "$(ECO_CORNERS)" | tr ' ' '\n' | sed -n "s/^$$corner=//p").spef; \
-	  test -f $$spef || { echo "eco: FAIL: $$spef is missing"; exit 1; }; \
+	  spef=; \
+	  if [ "$(ECO_EXTRACT)" != 1 ]; then \
+	    spef=$(ECO_TIMING)/parasitics/$$(echo "$(ECO_CORNERS)" | tr ' ' '\n' | sed -n "s/^$$corner=//p").spef; \
+	    test -f $$spef || { echo "eco: FAIL: $$spef is missing"; exit 1; }; \
+	  fi; \
 	  output=5_4_eco_$$round.odb; \
 	  $(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    CORNERS=$$corner BRX_ECO_MODE=$$mode BRX_ECO_REPAIR=$$repair BRX_ECO_INPUT=$$input \
 	    BRX_ECO_OUTPUT=$$output BRX_ECO_SPEF=$$spef BRX_ROOT=$(BRX_FLOW_ROOT) \
-	    BRX_ECO_HOLD_MARGIN=0.05 BRX_ECO_SETUP_MARGIN=0.05; \
+	    BRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) BRX_ECO_SETUP_MARGIN=0.05; \
 	  test -f $(BRX_RESULTS)/$$output || { echo "eco: FAIL: round $$round wrote no $$output"; exit 1; }; \
 	  input=$$output; \
 	done; \

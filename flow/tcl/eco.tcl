@@ -18,9 +18,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 # Nets that the repair touches are estimated from placement, the others keep the
-# sign-off extraction of the routed database.
+# sign-off extraction of the routed database, or the flow's own extraction at nominal
+# interconnect where none is given.
 estimate_parasitics -placement
-read_spef $::env(BRX_ECO_SPEF)
+if { [info exists ::env(BRX_ECO_SPEF)] && $::env(BRX_ECO_SPEF) != "" } {
+  read_spef $::env(BRX_ECO_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 utl::report "ECO $repair at $corner in $mode, before:"
 report_worst_slack -max
 report_worst_slack -min
@@ -77,8 +82,13 @@ global_route -end_incremental
 
 # DETAILED ROUTING
 # Same settings as the flow's detailed routing, then the fillers again.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_${repair}_${mode}_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${repair}_${mode}_drc.rpt \
+  -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${repair}_${mode}_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement
 brx_global_connect

@@ -1,0 +1,99 @@
+First routed chip
+=================
+
+This run builds the frozen RTL (f6053cf) through detailed routing with the flow of
+bd78cc5. It is the first run that reaches the router's end. Placement and the tree ran
+on 8 threads. The run had to be restarted four times, each from the stage that changed,
+and each restart is a fix below.
+
+Restarts and fixes
+------------------
+
+Two-corner repair after the tree (a996e6d). The flow's session holds both corners, and
+there clk_half and sb_clk take the slow corner's latency up to the divider at the fast
+corner too. The repair after the tree stopped at -0.69 ns on ``sb_data[7]`` and put 1,494
+hold buffers mostly into the crossings to clk_half. Timed one corner a session, the same
+database gave::
+
+    sb_data[7] (output)                    13.82    9.98    3.84 (MET)         slow
+    u_core/u_sb_tx/read_ptr[1]$_DFFE_PN0P_/D    2.16    2.31    0.15 (MET)  fast
+
+The paths from and to clk_half and sb_clk are now left out of the flow's repair
+(``flow/tcl/repair_exceptions.tcl``) and left to the timing stage after routing, which
+works one corner at a time. The repair after the tree then reached::
+
+    final |  1 |  18 |  26 | 0 | 22 | +0.0% |  0.001 | 0.0 | 0.0 | 0 | u_core\/u_eq_lms\/fir_sample\[13\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 1074 hold buffers.
+    worst slack max -0.03
+    worst slack min 0.08
+
+Scan enable (ffe974f). Global routing warned of one net with 9,081 pins::
+
+    [WARNING GRT-0281] Net scan_en_p2c has a large fanout of 9081 terminals.
+
+The functional constraints hold scan_en at 0, and repair leaves a constant net alone. The
+tree stage now buffers it with the case analysis lifted::
+
+    [INFO RSZ-0035] Found 1 fanout violations.
+    [INFO RSZ-0038] Inserted 1689 buffers in 36 nets.
+
+Fillers and antennas (bd78cc5). Detailed routing reached no violation after 46 minutes
+(2,776 s), and the antenna repair after it then failed, because the fillers placed
+before routing left its diodes no room::
+
+    [INFO GRT-0012] Found 57 antenna violations.
+    [WARNING DPL-0037] Use remove_fillers before detailed placement.
+    [ERROR DPL-0036] Detailed placement failed.
+
+The routed database was not saved. Fillers now go in after routing, and detailed
+routing was run again from the global route.
+
+Figures
+-------
+
+=================================  ==========================  ===========================
+figure                             value                       where
+=================================  ==========================  ===========================
+synthesized cells                  125,280 (with scan and      sign-off ``size`` on the
+                                   tie cells)                  tree database
+hold buffers after the tree        1,074                       repair after the tree
+global routing                     685 s, 80 rounds            ``5_1_grt.log``
+setup WNS after global-route       -0.719 ns, 18 endpoints     repair at global route,
+repair                                                          both corners
+antenna violations after global    0 (from 640)                ``grt_post.tcl``
+route
+detailed routing, first attempt    0 violations, 2,776 s       ``5_2_route.log``
+=================================  ==========================  ===========================
+
+Timed one corner a session on the global-route database with parasitics estimated from
+placement, setup at the slow corner is -1.70 ns (TNS -5.15 ns). The worst path runs from
+the scheduler's ``iss_slot`` through six fanout buffers and six hold buffers
+(``sg13g2_dlygate4sd3_1``, about 0.65 ns each) into ``u_loops/issue_flags[3]``. Its
+launch is 1.5 ns into the scheduler's gated tree and its capture 2.4 ns into the loop
+unit's, and hold repair in the two-corner session placed the delay cells on it. Hold at
+the fast corner misses by up to 0.65 ns on the crossings into clk_half
+(``u_sb_tx/sent_last``, ``data_q``), which the flow no longer repairs, and by 0.13 ns on
+two scan inputs in the scheduler.
+
+Clock tree
+----------
+
+``scripts/clock_tree_report.tcl`` on the tree database with parasitics estimated from
+placement:
+
+=======  =====  =========  =========  ========  =========  =========  =========
+corner   mode   min (ns)   max (ns)   skew      flop mean  SRAM mean  smp_clk
+=======  =====  =========  =========  ========  =========  =========  =========
+slow     func   2.131      4.344      2.212     2.796      2.341      2.166
+slow     shift  2.131      3.445      1.313     2.800      2.341      .
+typ      func   1.486      3.067      1.581     1.956      1.662      1.399
+fast     func   1.117      2.312      1.195     1.460      1.269      0.947
+fast     shift  1.117      1.808      0.691     1.458      1.269      .
+=======  =====  =========  =========  ========  =========  =========  =========
+
+The latest pins in functional mode are the half-rate flops. The divider was moved beside
+the clk_half multiplexer before the tree, but the tree stage then moved the multiplexer
+about 1 mm east to its loads, so the divider's ``sg13g2_buf_2`` drives 0.20 pF (0.44 ns)
+and the multiplexer 0.13 pF (0.95 ns) at the slow corner. Moving the divider after the
+tree is the next fix. Insertion (3.5 ns), skew (0.6 ns) and the smp_clk capture clock
+(1.0 ns) are missed.
