@@ -5,7 +5,7 @@ source $::env(BRX_FLOW_TCL)/setup.tcl
 # One corner and one mode a session, since a second corner in the session gives clk_half
 # and sb_clk the slow corner's latency at the fast one. The constraints are the project's
 # own, as sign-off reads them, without the flow's repair exceptions.
-set corner [lindex $::env(CORNERS) 0]
+set eco_corner [lindex $::env(CORNERS) 0]
 set mode $::env(BRX_ECO_MODE)
 set repair $::env(BRX_ECO_REPAIR)
 source_env_var_if_exists PLATFORM_TCL
@@ -26,7 +26,7 @@ if { [info exists ::env(BRX_ECO_SPEF)] && $::env(BRX_ECO_SPEF) != "" } {
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
-utl::report "ECO $repair at $corner in $mode, before:"
+utl::report "ECO $repair at $eco_corner in $mode, before:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -93,7 +93,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 brx_global_connect
 
-utl::report "ECO $repair at $corner in $mode, after, with the touched nets estimated:"
+utl::report "ECO $repair at $eco_corner in $mode, after, with the touched nets estimated:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

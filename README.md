@@ -3,65 +3,75 @@
 Gigha-BRX is a 32-carrier TDMA burst demodulator for the handset return link of a
 geostationary mobile-satellite payload. A channelizer feeds it 8-bit complex samples at
 two per symbol, interleaved by carrier. For each pi/4-QPSK burst the chip finds the
-32-symbol unique word, estimates frequency, phase and timing, then derotates, resamples,
-equalizes and tracks the burst, and sends two 4-bit LLRs per symbol out of the east port.
-It is one flat IHP SG13G2 die at 120 MHz with ten SRAMs and a 51-pad ring.
+32-symbol unique word, estimates frequency, phase and timing from it, then derotates,
+resamples, equalizes and tracks the burst, and sends two 4-bit LLRs per symbol out of the
+east port. It is one flat IHP SG13G2 die at 120 MHz with ten SRAMs and a 51-pad ring.
 
 ![Placed chip, run 05](runs/05_route_placed.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the notes for chip
-integration are doc/integration.rst. Run records are in runs/.
+integration, with the hand-off views, are doc/integration.rst. Run records are in runs/.
 
 ## Status
 
-The chip is **not signed off**. Nothing here has passed a whole `signoff run`.
+The chip is **not signed off**. No whole `signoff run` has passed.
 
-Done:
+The RTL is frozen at f6053cf. The first full layout pass (run 08, flow of bd78cc5) has
+routed the chip with no router violation. The figures below name their run and commit.
+
+Closed:
 
 - specification, interface, design review table and integration notes
 - reference model (bit-exact at the soft-bit port) and the generated test cases
 - full RTL with LANES = 2, the clock gates, clock muxes, reset synchronizers and scan ports
-- the self-checking chip testbench: twelve runs, all passing against the model
-- constraints for the func and shift modes
-- the flow through detailed placement on the designed floorplan, with scan replacement,
-  the power grid with the SRAM macro grids, and the floorplan check in CI
-- scan stitching (four chains), the clock tree and global routing
-- the project's own checks: four-state reset simulation, scan shift simulation, clock
-  tree report and hold-buffer share, each with a negative test
+- the self-checking testbench: twelve runs, all passing against the model, with coverage
+  and mutants in CI
+- constraints for the func and shift modes; every clock-domain crossing listed with its
+  scheme, and the scan lockup latches listed
+- the flow from synthesis to detailed routing: designed floorplan, power grid with the
+  SRAM macro grids, scan stitched by placement (four chains), the clock tree with its
+  adjustments, the scan enable buffered, repair one corner a session for the half-rate
+  paths, antenna repair, fillers after routing
+- the timing ECO stage (`make eco`), the GDS finishing stage (`make gds-final`) and the
+  hand-off views (`make handoff`)
+- the project's own checks, each with a negative test: four-state reset simulation, scan
+  shift simulation, clock tree report, hold-buffer share, floorplan and utilization
+- on the tree database of run 08: sign-off's size, structure, crossings, equiv, rtl and
+  gatesim checks pass
 
 Open:
 
-- detailed routing, GDS and a whole `signoff run` in both modes (no routed database yet)
-- clock targets: insertion delay, skew and the `smp_clk` capture clock (see the table)
-- setup misses after the tree on the current RTL are not measured yet (runs 05 and 06 used older RTL)
-- placed figures of run 07 come from a frozen copy of the flow and need confirming
-- global routing ends with 39 overflows along the loop-state SRAMs' strap columns
-- the issue rule by shortest symbol period (review row W-3) is decided but not in the RTL
-- mutants: 25 of 30 caught against a bar of 26 at d48d327; tests for the survivors landed in a7e4db2 and the run has not been repeated
-- RTL freeze has not been declared
+- a whole `signoff run` on the final layout (see runs/08_first_route.rst for how far it got)
+- clock tree targets: insertion delay (3.5 ns), skew (0.6 ns) and the smp_clk capture
+  clock (1.0 ns) are missed on the tree of run 08; the half-rate flops come 1.5 ns after
+  the core flops' mean at the slow corner
+- setup at the slow corner between gated branches of the tree (-1.70 ns on the global
+  route of run 08, timed one corner a session on placement parasitics)
+- the issue rule by shortest symbol period (review row W-3): written and run on the
+  branch `issue-rule`, not in the frozen RTL
+- review rows W-4 to W-6 (buffer envelope under clock surplus, estimator deadline margin)
 - the cell count is about twice the plan (runs/00_trial_synthesis.rst gives the cause)
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_msym_per_s`) | at least 20.0 at L=2 | 20.0 | `signoff --only lock,design,bench`, a0dd32e |
+| throughput (`bench_msym_per_s`) | at least 20.0 at L=2 | 20.0 | CI, `signoff --only lock,design,bench,coverage,mutants`, a996e6d |
 | bench runs | all pass | 12 of 12 | same run |
-| RTL line / branch coverage | 90% / 90% | 99.1% / 97.9% | `signoff --only ...,coverage,mutants`, d48d327 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20 | same run |
-| cells (logic, no buffers) | about 33,000 planned | 64,333 (70,366 at the first synthesis) | runs/07_rtl_timing.rst, f3f5481 |
-| placed setup slack, slow, func | at least -0.42 ns at this stage | -0.088 ns (TNS -0.45 ns) | runs/07_rtl_timing.rst, f3f5481 |
-| utilization at the floorplan | 56% | 56.2% | runs/00_trial_synthesis.rst, c769cb0 |
-| core / die | square, core-limited | 1864 um / 2590 um | same run |
-| setup slack, slow, func, after the tree | at least 0 | -0.54 ns | runs/05_route.rst |
-| hold slack, fast, after the tree | at least 0 | +0.02 ns | runs/05_route.rst |
-| clk_core insertion delay, slow | at most 3.5 ns | 3.50 ns (placement parasitics) | runs/05_route.rst |
-| clk_core skew, slow, func | at most 0.6 ns | 2.21 ns | runs/05_route.rst |
-| smp_clk capture clock, slow | at most 1.0 ns | 2.06 ns | runs/05_route.rst |
-| hold buffers / cell area | under 8% | 1.32% | runs/05_route.rst |
+| RTL line / branch coverage | 90% / 90% | 99.9% / 99.8% | sign-off coverage, 07da167 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off mutants, 07da167 |
+| cells (logic, no buffers) | about 33,000 planned | 64,333 | runs/07_rtl_timing.rst, f3f5481 |
+| core / die | square, core-limited | 1849 um / 2575 um | runs/06_final_rtl.rst, 17a8b1b |
+| setup after the tree, slow, func | at least 0 | -0.03 ns (flow's session) | runs/08_first_route.rst |
+| hold after the tree | at least 0 | +0.08 ns (flow's session) | same run |
+| detailed routing | no violation | 0 after 3,022 s | same run |
+| clk_core insertion delay, slow | at most 3.5 ns | 4.34 ns (half-rate flops), 3.45 ns (core flops) | same run, placement parasitics |
+| clk_core skew, slow, func / shift | at most 0.6 ns | 2.21 / 1.31 ns | same run |
+| smp_clk capture clock, slow | at most 1.0 ns | 2.17 ns | same run |
+| hold buffers / cell area | under 8% | 0.8% after the tree | same run |
 | static IR drop per core rail | at most 3% | not measured | |
-| DRC, LVS, antenna | clean | not run | |
+| DRC, LVS, antenna | clean | not run on the GDS | |
 
 ## Tools
 
@@ -73,13 +83,16 @@ the project's sign-off: only SIGNOFF PASS from it counts as signed off.
 ## Tests and builds
 
 The test command is `make ci`, which .ci/run calls after installing what it needs. It runs
-the model's self-checks, `signoff run signoff/brx_chip.toml --only lock,design,bench`
-(with coverage and mutants once their bars pass), the flow through global placement,
-`signoff run --early` on the placed database and the floorplan check. It takes about
-ten minutes on four threads.
+the model's self-checks, `signoff run signoff/brx_chip.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
+--early` on the placed database and the floorplan check. It takes about fifteen minutes
+on four threads.
 
-Other targets: `make cases` regenerates the test cases from the model, `tb/run.sh` builds
-and runs the bench outside sign-off, `make place`, `make cts`, `make route` and
-`make final` run the flow (NUM_CORES sets the threads), `make gds-final` adds the seal
-ring and fill, `make checks` runs the project's own checks, and `make signoff` runs the
-whole sign-off.
+`make signoff` rebuilds the chip from a clean checkout: the flow to detailed routing, the
+timing ECO, the final stage, the seal ring and fill, then the whole `signoff run` and the
+project's own checks (`make checks`, `make check-floorplan`). Other targets: `make cases`
+regenerates the test cases from the model, `tb/run.sh` runs the bench outside sign-off,
+`make place`, `make cts`, `make route`, `make eco` and `make final` run the flow
+(NUM_CORES sets the threads), `make gds-final` adds the seal ring and fill, `make
+gds-drc` runs the kit's DRC with density, and `make handoff` writes the views for chip
+integration.
