@@ -39,6 +39,7 @@ route:
 # The final stage writes 6_final.odb with its report, and the GDS is streamed from it.
 final:
 	$(call BRX_RUN,finish)
+	$(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/final_supply.tcl RUN_LOG_NAME_STEM=6_supply
 
 # FLOORPLAN CHECK
 # The placed database is held to the settings that built it: utilization, halos, macro

@@ -46,7 +46,40 @@ before routing left its diodes no room::
     [ERROR DPL-0036] Detailed placement failed.
 
 The routed database was not saved. Fillers now go in after routing, and detailed
-routing was run again from the global route.
+routing was run again from the global route::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Took 3022 seconds: detailed_route ...
+    [INFO GRT-0012] Found 58 antenna violations.
+    [INFO GRT-0015] Inserted 85 diodes.
+    [INFO GRT-0012] Found 5 antenna violations.
+    [INFO GRT-0015] Inserted 6 diodes.
+    [INFO ANT-0001] Found 0 pin violations.
+    Elapsed time: 1:09:52[h:]min:sec.
+
+Timing ECO
+----------
+
+One hold round at the fast corner in functional mode (``make eco ECO_EXTRACT=1
+ECO_ROUNDS=fast:func:hold``) ran on the routed database. With the flow's own
+extraction it found the crossings into clk_half as expected and repaired them::
+
+    worst slack min -0.59
+    [INFO RSZ-0046] Found 278 endpoints with hold violations.
+        0 |  0 |   0 | 0 | +0.0% | -0.591 | -3.944 | u_core/u_sb_tx/sent_last$_DFFE_PN0P_/D
+    final |  0 |   0 | 0 | +0.2% |  0.100 |  0.000 | u_core/u_sched/g_slot[13].data[23]$_DFF_P_/SCD
+    Rerouting 2430 nets.
+
+The detailed router then stopped on the wires that were kept::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1629.12, 1988.41) end=(1629.6, 1951.2), layer Metal2 on net net820
+
+Detailed placement moved up to 117 um of neighbouring cells for the new buffers, and
+the incremental global route left diagonal segments on nets that kept their wires. The
+ECO result was not used: the final stage was built from the routed database without it,
+so the hold misses into clk_half stand in the final layout. Keeping every unchanged cell
+in place during the ECO's legalisation, and destroying the wires of every net on a moved
+cell, are the next things to try.
 
 Figures
 -------

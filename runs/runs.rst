@@ -19,4 +19,5 @@ Run                      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)    O
 05_route.rst             global route     -0.65       -9.89       -1.19        39          .      1,548,600
 06_final_rtl.rst         global route     -0.61       -8.26       .            7           .      .
 07_rtl_timing.rst        placement        -0.09       -0.45       .            .           .      .
+08_first_route.rst       detailed route   -0.03       -0.03       0.08         0 (DRT)     0      .
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
