@@ -3,8 +3,8 @@ CHECKS_WORK = $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
-checks: check-reset-x check-scan-shift check-clock-tree check-hold-share
-checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative
+checks: check-reset-x check-scan-shift check-clock-tree check-hold-share check-signal-layers
+checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative
 
 # RESET SIMULATION
 # RESET_X_REPLACE names files that stand in for the RTL files of the same names.
@@ -115,3 +115,25 @@ check-hold-share-negative:
 	  cat $(HOLD_SHARE_NEGATIVE)/truncated.log; \
 	  echo "check-hold-share-negative: FAIL: a truncated DEF was not refused"; exit 1; fi
 	@echo "check-hold-share-negative: PASS (18% of hold buffers and a truncated DEF both fail)"
+
+# SIGNAL LAYERS
+# The routed wires and vias of every signal and clock net stay at or below Metal5. The
+# ports of a padded chip sit on the bond pads' TopMetal2, which this leaves out.
+SIGNAL_LAYERS_DEF ?= $(CHECKS_RESULTS)/6_final.def
+SIGNAL_LAYERS_NEGATIVE = $(CHECKS_WORK)/signal_layers_negative
+
+.PHONY: check-signal-layers check-signal-layers-negative
+check-signal-layers:
+	python3 $(CHECKS_ROOT)/scripts/check_signal_layers.py $(SIGNAL_LAYERS_DEF) --top-layer Metal5
+
+# The first Metal3 segment of the routed nets is moved to TopMetal1.
+check-signal-layers-negative:
+	@mkdir -p $(SIGNAL_LAYERS_NEGATIVE)
+	@awk '/^NETS/{f=1} f&&/\+ ROUTED Metal3/&&!d{sub(/\+ ROUTED Metal3/,"+ ROUTED TopMetal1"); d=1} {print}' \
+	  $(SIGNAL_LAYERS_DEF) > $(SIGNAL_LAYERS_NEGATIVE)/moved.def
+	@if python3 $(CHECKS_ROOT)/scripts/check_signal_layers.py $(SIGNAL_LAYERS_NEGATIVE)/moved.def \
+	    > $(SIGNAL_LAYERS_NEGATIVE)/run.log 2>&1; then \
+	  echo "check-signal-layers-negative: FAIL: a TopMetal1 segment passed"; exit 1; fi
+	@grep -q 'nets routed above Metal5' $(SIGNAL_LAYERS_NEGATIVE)/run.log || \
+	  { cat $(SIGNAL_LAYERS_NEGATIVE)/run.log; echo "check-signal-layers-negative: FAIL: failed for another reason"; exit 1; }
+	@echo "check-signal-layers-negative: PASS (a signal segment moved to TopMetal1 fails the check)"
