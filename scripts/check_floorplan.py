@@ -286,7 +286,7 @@ def output_net(inst):
 
 
 def scan_loads(net, seen=None):
-    """Scan flops whose SCD a net reaches, through buffers, inverters and lockup latches."""
+    """Scan flops whose SCD a net reaches, through buffers, delay cells, inverters and lockup latches."""
     seen = seen or set()
     found = []
     for iterm in net.getITerms():
@@ -294,11 +294,11 @@ def scan_loads(net, seen=None):
         master = inst.getMaster().getName()
         if pin == "SCD":
             found.append((inst, []))
-        elif pin in ("A", "D") and re.search(r"_(buf|inv|dllrq|dlhq)_", master) and inst.getName() not in seen:
+        elif pin in ("A", "D") and re.search(r"_(buf|inv|dlygate\w*|dllrq|dlhq)_", master) and inst.getName() not in seen:
             seen.add(inst.getName())
             following = output_net(inst)
             if following is not None:
-                latch = [inst] if "_dl" in master else []
+                latch = [inst] if re.search(r"_(dllrq|dlhq)_", master) else []
                 found += [(flop, latch + latches) for flop, latches in scan_loads(following, seen)]
     return found
 
