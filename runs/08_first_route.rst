@@ -130,3 +130,53 @@ about 1 mm east to its loads, so the divider's ``sg13g2_buf_2`` drives 0.20 pF (
 and the multiplexer 0.13 pF (0.95 ns) at the slow corner. Moving the divider after the
 tree is the next fix. Insertion (3.5 ns), skew (0.6 ns) and the smp_clk capture clock
 (1.0 ns) are missed.
+
+Final stage and sign-off
+------------------------
+
+The final stage ran on the routed database without the ECO, and ``make gds-final`` added
+the seal ring and tiled fill (Metal1 to TopMetal2) in 128 s. The fillers' supply pins
+were tied on the final database afterwards (``flow/tcl/final_supply.tcl``). The whole
+``signoff run signoff/brx_chip.toml -j 12`` was started on that database and GDS. At the
+time of this record it had given:
+
+=============  ======  ==============================================================
+check          result  figure or first failure
+=============  ======  ==============================================================
+lock, design   PASS
+bench          PASS    17 of 17 items
+coverage       PASS    6 of 6 items
+mutants        PASS    2 of 2 items
+gatesim        PASS    24 of 24 items, 672 s
+size           PASS
+structure      PASS    6 scan lockup latches listed
+crossings      PASS    12 of 12 items
+equiv          PASS    6 of 6 items
+placement      PASS
+macros         PASS    19 of 19 items
+grid           PASS    11 of 11 items, after the fillers' supply pins were tied
+antenna        PASS
+parasitics     PASS
+corners        PASS
+constrained    PASS    19 of 19 items
+sdc            PASS    24 of 24 items
+exceptions     PASS    the SPI multicycle and false path rest on the RTL's assertions
+power          PASS    5 of 5 items
+slack          FAIL    setup func slow -0.78 ns (78 endpoints); hold func -0.56 ns slow,
+                       -0.23 ns fast (into clk_half); shift setup -3.49 ns (scan_en to SCE),
+                       spi_miso -5.81 ns in shift; shift hold -0.077 ns
+electrical     FAIL    slew 5.3 ns on constant SRAM inputs of u_st0, 491 fF on one
+                       repair buffer, fanout 32 on one clock root buffer
+clocks         FAIL    clock-pin slew 473 ps at typical on 11 pins; the divider 1.46 ns
+                       from the mean in shift
+routing        FAIL    top_layer: the 37 ports on the bond pads' TopMetal2 (see below)
+ir             ERROR   the feed points were those of an older die; rerun with new ones
+=============  ======  ==============================================================
+
+The routing check counts the chip's ports, whose pins are the bond pads' TopMetal2
+openings, as nets above Metal5. No routed wire or via of a signal or clock net is above
+Metal5 (``make check-signal-layers``: 1,297,234 segments), so the item stands in
+signoff/pending as a tool row. The project's own checks on the final database: four-state
+reset (RTL, synthesized and final netlists), scan shift through the four chains of the
+final netlist, hold-buffer share, signal layers and the floorplan check with utilization
+(0.5622) pass.

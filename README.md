@@ -7,7 +7,7 @@ two per symbol, interleaved by carrier. For each pi/4-QPSK burst the chip finds 
 resamples, equalizes and tracks the burst, and sends two 4-bit LLRs per symbol out of the
 east port. It is one flat IHP SG13G2 die at 120 MHz with ten SRAMs and a 51-pad ring.
 
-![Placed chip, run 05](runs/05_route_placed.png)
+![Routed chip, run 08](runs/08_first_route.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the notes for chip
@@ -17,8 +17,11 @@ integration, with the hand-off views, are doc/integration.rst. Run records are i
 
 The chip is **not signed off**. No whole `signoff run` has passed.
 
-The RTL is frozen at f6053cf. The first full layout pass (run 08, flow of bd78cc5) has
-routed the chip with no router violation. The figures below name their run and commit.
+The RTL is frozen at f6053cf. The first full layout pass (run 08, flow of bd78cc5 with
+the final-stage supply fix of f9f7cdc) routed the chip with no router violation and no
+antenna violation, and the whole `signoff run` was started on its final database and GDS.
+Its misses, each with its figure, are listed in signoff/pending and in
+runs/08_first_route.rst. The figures below name their run and commit.
 
 Closed:
 
@@ -42,7 +45,13 @@ Closed:
 
 Open:
 
-- a whole `signoff run` on the final layout (see runs/08_first_route.rst for how far it got)
+- sign-off of run 08: slack (setup -0.78 ns at slow in func; hold -0.23 to -0.56 ns into
+  clk_half; shift-mode scan enable and spi_miso), electrical (constant SRAM inputs of
+  u_st0 unbuffered, 5.3 ns slew), clock-pin slew at typical, and the routing item that
+  counts the pad ports on TopMetal2 (a tool row); DRC, LVS and IR drop had not finished
+  when this was written
+- the timing ECO: its hold round repaired the clk_half crossings but its routing stopped
+  (DRT-1010), so the final layout was built without it
 - clock tree targets: insertion delay (3.5 ns), skew (0.6 ns) and the smp_clk capture
   clock (1.0 ns) are missed on the tree of run 08; the half-rate flops come 1.5 ns after
   the core flops' mean at the slow corner
@@ -65,13 +74,17 @@ Open:
 | core / die | square, core-limited | 1849 um / 2575 um | runs/06_final_rtl.rst, 17a8b1b |
 | setup after the tree, slow, func | at least 0 | -0.03 ns (flow's session) | runs/08_first_route.rst |
 | hold after the tree | at least 0 | +0.08 ns (flow's session) | same run |
-| detailed routing | no violation | 0 after 3,022 s | same run |
+| detailed routing | no violation | 0 after 3,022 s, 0 antenna | same run |
+| setup, sign-off, slow, func | at least 0 | -0.78 ns, 78 endpoints | same run, `signoff run` |
+| hold, sign-off, fast / slow, func | at least 0 | -0.23 / -0.56 ns (into clk_half) | same run |
+| sign-off checks | all pass | 20 passed, 5 failed, 2 N/A, the rest still running | same run |
 | clk_core insertion delay, slow | at most 3.5 ns | 4.34 ns (half-rate flops), 3.45 ns (core flops) | same run, placement parasitics |
 | clk_core skew, slow, func / shift | at most 0.6 ns | 2.21 / 1.31 ns | same run |
 | smp_clk capture clock, slow | at most 1.0 ns | 2.17 ns | same run |
 | hold buffers / cell area | under 8% | 0.8% after the tree | same run |
 | static IR drop per core rail | at most 3% | not measured | |
-| DRC, LVS, antenna | clean | not run on the GDS | |
+| antenna | clean | clean (sign-off antenna) | run 08 |
+| DRC, LVS | clean | running at the time of writing | run 08 |
 
 ## Tools
 
