@@ -170,7 +170,9 @@ electrical     FAIL    slew 5.3 ns on constant SRAM inputs of u_st0, 491 fF on o
 clocks         FAIL    clock-pin slew 473 ps at typical on 11 pins; the divider 1.46 ns
                        from the mean in shift
 routing        FAIL    top_layer: the 37 ports on the bond pads' TopMetal2 (see below)
-ir             ERROR   the feed points were those of an older die; rerun with new ones
+ir             ERROR   the feed points were those of an older die; with the final die's
+                       (9d8ff3b) ``--only ir`` passes: 0.74% (8.9 mV)
+rtl            PASS    7 of 7 items, 1,269 s
 =============  ======  ==============================================================
 
 The routing check counts the chip's ports, whose pins are the bond pads' TopMetal2
@@ -180,3 +182,14 @@ signoff/pending as a tool row. The project's own checks on the final database: f
 reset (RTL, synthesized and final netlists), scan shift through the four chains of the
 final netlist, hold-buffer share, signal layers and the floorplan check with utilization
 (0.5622) pass.
+
+The project's clock tree report on the final database with sign-off's extraction:
+
+=======  =====  =========  =========  ========  =========  =========  =========
+corner   mode   min (ns)   max (ns)   skew      flop mean  SRAM mean  smp_clk
+=======  =====  =========  =========  ========  =========  =========  =========
+slow     func   2.000      4.134      2.134     2.682      2.244      2.099
+slow     shift  2.000      3.911      1.911     2.688      2.244      .
+typ      func   1.324      2.758      1.434     1.766      1.476      1.303
+fast     func   0.924      2.053      1.129     1.235      1.038      0.843
+=======  =====  =========  =========  ========  =========  =========  =========
