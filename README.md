@@ -36,7 +36,7 @@ Closed:
   SRAM macro grids, scan stitched by placement (four chains), the clock tree with its
   adjustments, the scan enable buffered, repair one corner a session for the half-rate
   paths, antenna repair, fillers after routing
-- the timing ECO stage (`make eco`), the GDS finishing stage (`make gds-final`) and the
+- the GDS finishing stage (`make gds-final`) and the
   hand-off views (`make handoff`)
 - the project's own checks, each with a negative test: four-state reset simulation, scan
   shift simulation, clock tree report, hold-buffer share, floorplan and utilization
@@ -102,7 +102,7 @@ lock,design,bench,coverage,mutants`, the flow through global placement, `signoff
 on four threads.
 
 `make signoff` rebuilds the chip from a clean checkout: the flow to detailed routing, the
-timing ECO, the final stage, the seal ring and fill, then the whole `signoff run` and the
+final stage, the seal ring and fill, then the whole `signoff run` and the
 project's own checks (`make checks`, `make check-floorplan`). Other targets: `make cases`
 regenerates the test cases from the model, `tb/run.sh` runs the bench outside sign-off,
 `make place`, `make cts`, `make route`, `make eco` and `make final` run the flow
