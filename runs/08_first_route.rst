@@ -173,6 +173,7 @@ routing        FAIL    top_layer: the 37 ports on the bond pads' TopMetal2 (see 
 ir             ERROR   the feed points were those of an older die; with the final die's
                        (9d8ff3b) ``--only ir`` passes: 0.74% (8.9 mV)
 rtl            PASS    7 of 7 items, 1,269 s
+lvs            PASS    27 of 27 items, 1,900 s
 =============  ======  ==============================================================
 
 The routing check counts the chip's ports, whose pins are the bond pads' TopMetal2

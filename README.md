@@ -48,7 +48,7 @@ Open:
 - sign-off of run 08: slack (setup -0.78 ns at slow in func; hold -0.23 to -0.56 ns into
   clk_half; shift-mode scan enable and spi_miso), electrical (constant SRAM inputs of
   u_st0 unbuffered, 5.3 ns slew), clock-pin slew at typical, and the routing item that
-  counts the pad ports on TopMetal2 (a tool row); DRC and LVS had not finished
+  counts the pad ports on TopMetal2 (a tool row); DRC had not finished
   when this was written
 - the timing ECO: its hold round repaired the clk_half crossings but its routing stopped
   (DRT-1010), so the final layout was built without it
@@ -77,14 +77,15 @@ Open:
 | detailed routing | no violation | 0 after 3,022 s, 0 antenna | same run |
 | setup, sign-off, slow, func | at least 0 | -0.78 ns, 78 endpoints | same run, `signoff run` |
 | hold, sign-off, fast / slow, func | at least 0 | -0.23 / -0.56 ns (into clk_half) | same run |
-| sign-off checks | all pass | 20 passed, 5 failed, 2 N/A, the rest still running | same run |
+| sign-off checks | all pass | 22 passed (LVS and rtl among them), 5 failed, 2 N/A, DRC still running | same run |
 | clk_core insertion delay, slow | at most 3.5 ns | 4.13 ns (half-rate flops) | same run, sign-off extraction |
 | clk_core skew, slow, func / shift | at most 0.6 ns | 2.13 / 1.91 ns | same run |
 | smp_clk capture clock, slow | at most 1.0 ns | 2.10 ns | same run |
 | hold buffers / cell area | under 8% | 0.8% after the tree | same run |
 | static IR drop per core rail | at most 3% | 0.74% (8.9 mV), fed at the core supply pads | run 08, `signoff --only ir`, 9d8ff3b |
 | antenna | clean | clean (sign-off antenna) | run 08 |
-| DRC, LVS | clean | running at the time of writing | run 08 |
+| LVS | clean | clean, 27 of 27 items | run 08, `signoff run` |
+| DRC | clean | running at the time of writing | run 08 |
 
 ## Tools
 
