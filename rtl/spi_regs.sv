@@ -169,7 +169,9 @@ module spi_regs (
   end
 
   // Chip select also gates the output, because no clock edge clears the flop while the bus is idle.
-  assign spi_miso = miso_q & ~spi_cs_n;
+  // In scan the output is held low: the falling-edge flop launches half a shift period late,
+  // which leaves no room for the pad and the tester's 15 ns output budget.
+  assign spi_miso = miso_q & ~spi_cs_n & ~test_mode;
 
   // The multicycle path from spi_cs_n to the falling spi_sck edges holds because a frame
   // opens on a rising edge and the read-data flop then loads 0, the value of its clear.

@@ -1,5 +1,6 @@
 source $::env(BRX_FLOW_TCL)/setup.tcl
 source $::env(BRX_FLOW_TCL)/capture.tcl
+source $::env(BRX_FLOW_TCL)/divider.tcl
 
 # SAMPLE CAPTURE BRANCH
 # The tree builder balances the capture flops with the whole smp_clk domain, which puts
@@ -66,6 +67,11 @@ foreach net [lsort -unique $emptied] {
 }
 utl::report "Moved [llength $sinks] capture clock pins to [expr { ([llength $sinks] + 7) / 8 }] buffers beside the multiplexer."
 
+# HALF-RATE DIVIDER
+brx_move_divider
+
+source $::env(BRX_FLOW_TCL)/clock_split.tcl
+
 # CONSTRAINTS ON THE TREE
 # The flow drops SDC_FILE before this hook, so the constraints are read again from the
 # project's own copy, now with the tree marked as built.
@@ -83,6 +89,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
+source $::env(BRX_FLOW_TCL)/scan_fall.tcl
 
 # TIMING REPAIR
 # Setup and hold are repaired on the built tree at both corners, with the hold margin of

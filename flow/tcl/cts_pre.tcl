@@ -1,38 +1,12 @@
 source $::env(BRX_FLOW_TCL)/setup.tcl
+source $::env(BRX_FLOW_TCL)/divider.tcl
 
 # HALF-RATE DIVIDER
 # The soft-bit flops follow their pads along the east edge, while the placer leaves the
-# divider wherever the reset logic pulls it, about 1 mm from the clk_half multiplexer. The
-# toggle flop, its feedback inverter and its buffer are moved beside the multiplexer, so
-# that clk_half does not cross the core before its own tree starts.
-proc brx_driver { iterm } {
-  foreach other [[$iterm getNet] getITerms] {
-    if { [$other isOutputSignal] } {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
+# divider wherever the reset logic pulls it, about 1 mm from the clk_half multiplexer.
+# It is moved here for the tree builder, and again after the tree, since the multiplexer
+# moves in the tree stage (from 1125,1920 to 2013,1440 um in run 08).
+brx_move_divider
 
-set half_buffer [brx_find_cell "*u_clkrst/u_half_buf"]
-set half_mux [brx_find_cell "*u_clkrst/u_half_clk_mux/u_mux"]
-if { [llength $half_buffer] != 1 || [llength $half_mux] != 1 } {
-  utl::error FLW 961 "The clk_half divider's buffer or multiplexer was not found."
-}
-set toggle [brx_driver [$half_buffer findITerm A]]
-set feedback [brx_driver [$toggle findITerm D]]
-set members [list $toggle $half_buffer]
-if { $feedback != "" && [string match *_inv_* [[$feedback getMaster] getName]] } {
-  lappend members $feedback
-}
-
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-lassign [$half_mux getLocation] x y
-set offset 0
-foreach inst $members {
-  incr offset [expr { round(-6.0 * $dbu) }]
-  $inst setLocation [expr { $x + $offset }] $y
-  $inst setPlacementStatus PLACED
-}
+source $::env(BRX_FLOW_TCL)/ties.tcl
 detailed_placement
-utl::report "Moved [llength $members] divider cells beside [$half_mux getName]."
