@@ -31,5 +31,29 @@ proc brx_move_divider { } {
     $inst setLocation [expr { $x + $offset }] $y
     $inst setPlacementStatus PLACED
   }
-  utl::report "Moved [llength $members] divider cells beside [$half_mux getName] at [expr { $x / $dbu }] [expr { $y / $dbu }] um."
+
+  # Repeaters that placement put between the divider and the multiplexer would now take
+  # clk_half out and back across the core (600 um and 3 ns in run 09), so they go.
+  set source [[$half_buffer findITerm X] getNet]
+  set mux_input [$half_mux findITerm A0]
+  set repeaters {}
+  set driver [brx_driver $mux_input]
+  while { $driver != "" && $driver != $half_buffer } {
+    set output [[$driver findITerm X] getNet]
+    if { ![string match *_buf_* [[$driver getMaster] getName]] || [llength [$output getITerms]] != 2 } {
+      utl::error FLW 962 "The clk_half divider reaches its multiplexer through [$driver getName]."
+    }
+    lappend repeaters $driver
+    set driver [brx_driver [$driver findITerm A]]
+  }
+  if { [llength $repeaters] > 0 } {
+    $mux_input disconnect
+    $mux_input connect $source
+    foreach repeater $repeaters {
+      set output [[$repeater findITerm X] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $output
+    }
+  }
+  utl::report "Moved [llength $members] divider cells beside [$half_mux getName] at [expr { $x / $dbu }] [expr { $y / $dbu }] um, [llength $repeaters] repeaters removed."
 }
