@@ -15,11 +15,13 @@ complex MAC lanes, so the carrier pipeline accepts one symbol every 6 cycles (th
 slot), 20 Msym/s in aggregate. The core holds ten SRAMs and, in the trial synthesis,
 about 70,400 standard cells, more than twice the plan's estimate (section Units).
 
-The RTL is frozen at commit f6053cf, from which the first full layout pass was built.
-A later change to it needs a reason from a report, a review or a failing test. The first
-one queued is the issue rule by shortest symbol period (section Queue entry and issue),
-which the frozen RTL does not implement yet (the design review, "Issue order with
-aligned slow carriers").
+The RTL was frozen at commit f6053cf, from which the first full layout pass was built.
+A later change to it needs a reason from a report, a review or a failing test. One has
+been made since. ``spi_miso`` is held low while ``test_mode`` is 1 (commit 19ff0c2),
+because in the first pass's shift-mode timing its falling-edge flop missed the 15 ns
+output budget by 5.81 ns, more than the pad alone leaves. The next one queued is the
+issue rule by shortest symbol period (section Queue entry and issue), which the RTL
+does not implement yet (the design review, "Issue order with aligned slow carriers").
 
 What is seen at the pins and in the registers is specified in the interface document.
 This document covers the design behind it: the data flow, the numeric algorithm that the
