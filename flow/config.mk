@@ -102,3 +102,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINAL
+# Overlapping supply cuts are cleaned up before the final database and DEF are written.
+export PRE_FINAL_REPORT_TCL = $(BRX_FLOW_TCL)/final_pre.tcl

@@ -19,7 +19,7 @@ place 3_3_place_gp.odb 3_* PLACEMENT $tcl/place_post.tcl $tcl/sample_place.tcl $
 cts 4_1_cts.odb 4_* CLOCK\ TREE $tcl/cts_pre.tcl $tcl/cts_post.tcl $tcl/divider.tcl $tcl/ties.tcl $tcl/clock_split.tcl $tcl/scan_fall.tcl $tcl/capture.tcl $tcl/repair_exceptions.tcl $tcl/tree_adjust.tcl $root/constraints/brx_chip_func.sdc
 grt 5_1_grt.odb 5_1_* GLOBAL\ ROUTING $tcl/grt.tcl $tcl/grt_post.tcl
 drt 5_2_route.odb 5_2_*,5_3_*,5_route* DETAILED\ ROUTING
-final 6_report.log 6_1_fill*,@6_report.log,6_final.[!g]*,6_1_merged*,6_final.gds FINAL
+final 6_report.log 6_1_fill*,@6_report.log,6_final.[!g]*,6_1_merged*,6_final.gds FINAL $tcl/final_pre.tcl
 EOF
 }
 
