@@ -85,19 +85,28 @@ congestion:
 	$(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/congestion.tcl RUN_LOG_NAME_STEM=congestion
 
 # TIMING ECO
-# The routed chip is timed by the sign-off command on its own extraction, and repaired one
-# corner and mode a session: each round is corner:mode:hold or corner:mode:setup, and
-# routes the nets that it touched again. The last round's database becomes 5_route.odb,
-# from which the final stage continues.
-ECO_ROUNDS ?= fast:func:hold fast:shift:hold slow:func:setup
+# The routed chip is repaired one corner and one mode a session. A round is
+# corner:mode:repairs, the repairs being design, setup and hold joined by "+", in that
+# order. Each round reads the sign-off extraction of its own input and routes the nets
+# that it touched again. The last round's database becomes 5_route.odb, from which the
+# final stage continues.
+ECO_ROUNDS ?= slow:func:design+setup+hold slow:func:setup fast:func:hold fast:shift:hold
 ECO_INPUT ?= 5_3_fillcell.odb
-ECO_TIMING = $(BRX_FLOW_ROOT)/build/signoff/route
 ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
+
+# Sign-off reads its database from the repository's own results folder. A database of
+# another work folder is copied there under a name of its own.
+ECO_SIGNOFF_RESULTS = $(BRX_FLOW_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
+ECO_STAGE_PREFIX ?= x_eco_
+ECO_STAGE = $(if $(filter $(abspath $(ECO_SIGNOFF_RESULTS)),$(abspath $(BRX_RESULTS))),,$(ECO_STAGE_PREFIX))$(basename $(ECO_INPUT))
+ECO_TIMING = $(BRX_WORK)/eco_timing/$(basename $(ECO_INPUT))
 
 .PHONY: eco-timing eco eco-rounds
 eco-timing:
-	signoff run $(BRX_FLOW_ROOT)/signoff/brx_chip.toml -j $(NUM_CORES) --only timing \
-	  -D stage=$(basename $(ECO_INPUT)) --out $(ECO_TIMING) || true
+	@if [ "$(ECO_STAGE)" != "$(basename $(ECO_INPUT))" ]; then \
+	  cp $(BRX_RESULTS)/$(ECO_INPUT) $(ECO_SIGNOFF_RESULTS)/$(ECO_STAGE).odb; fi
+	cd $(BRX_FLOW_ROOT) && signoff run signoff/brx_chip.toml -j $(NUM_CORES) --only slack \
+	  -D stage=$(ECO_STAGE) --out $(ECO_TIMING) || true
 	@test -d $(ECO_TIMING)/parasitics || { echo "eco: FAIL: no parasitics in $(ECO_TIMING)"; exit 1; }
 
 # A marker holds the hash of the routed database, the script and the rounds, so that the
@@ -111,30 +120,44 @@ eco:
 	  echo "eco: inputs unchanged, 5_route.odb is the last ECO result"; \
 	else \
 	  $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk eco-rounds NUM_CORES=$(NUM_CORES) \
-	    ECO_EXTRACT=$(ECO_EXTRACT) ECO_ROUNDS="$(ECO_ROUNDS)" && \
+	    BRX_WORK=$(BRX_WORK) ECO_EXTRACT=$(ECO_EXTRACT) ECO_ROUNDS="$(ECO_ROUNDS)" \
+	    ECO_INPUT=$(ECO_INPUT) ECO_STAGE_PREFIX=$(ECO_STAGE_PREFIX) && \
 	  $(ECO_DIGEST) > $(ECO_MARKER); \
 	fi
 
-# ECO_EXTRACT = 1 skips the sign-off timing run, and each round extracts the database
-# itself at nominal interconnect, with a larger hold margin for the fast corner's minimum.
+# ECO_EXTRACT = 1 skips the sign-off timing runs, and each round's input is extracted by
+# the flow at nominal interconnect, in a session of its own, with a larger hold margin for
+# the fast corner's minimum.
 ECO_EXTRACT ?= 0
 ECO_HOLD_MARGIN = $(if $(filter 1,$(ECO_EXTRACT)),0.1,0.05)
 
-eco-rounds: $(if $(filter 1,$(ECO_EXTRACT)),,eco-timing)
+# Touched nets are timed on placement estimates until they are routed, which read 0.23 ns
+# optimistic on a rerouted SRAM read path at the slow corner, so setup keeps a wider margin.
+ECO_SETUP_MARGIN = 0.15
+
+eco-rounds:
 	set -e; input=$(ECO_INPUT); round=0; \
 	for step in $(ECO_ROUNDS); do \
 	  round=$$((round + 1)); corner=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; repair=$${rest#*:}; \
-	  spef=; \
-	  if [ "$(ECO_EXTRACT)" != 1 ]; then \
-	    spef=$(ECO_TIMING)/parasitics/$$(echo "$(ECO_CORNERS)" | tr ' ' '\n' | sed -n "s/^$$corner=//p").spef; \
-	    test -f $$spef || { echo "eco: FAIL: $$spef is missing"; exit 1; }; \
+	  output=5_4_eco_$$round.odb; start=$$(date +%s); \
+	  if [ "$(ECO_EXTRACT)" = 1 ]; then \
+	    spef=$(BRX_RESULTS)/5_4_eco_$$round.spef; \
+	    $(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract \
+	      CORNERS=$$corner BRX_ECO_MODE=$$mode BRX_ECO_REPAIR=extract BRX_ECO_INPUT=$$input \
+	      BRX_ECO_SPEF=$$spef BRX_ROOT=$(BRX_FLOW_ROOT); \
+	  else \
+	    spef=$(BRX_WORK)/eco_timing/$${input%.odb}/parasitics/$$(echo "$(ECO_CORNERS)" | tr ' ' '\n' | sed -n "s/^$$corner=//p").spef; \
+	    [ $$spef -nt $(BRX_RESULTS)/$$input ] || \
+	      $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk eco-timing NUM_CORES=$(NUM_CORES) \
+	        BRX_WORK=$(BRX_WORK) ECO_INPUT=$$input ECO_STAGE_PREFIX=$(ECO_STAGE_PREFIX); \
 	  fi; \
-	  output=5_4_eco_$$round.odb; \
+	  test -f $$spef || { echo "eco: FAIL: $$spef is missing"; exit 1; }; \
 	  $(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    CORNERS=$$corner BRX_ECO_MODE=$$mode BRX_ECO_REPAIR=$$repair BRX_ECO_INPUT=$$input \
 	    BRX_ECO_OUTPUT=$$output BRX_ECO_SPEF=$$spef BRX_ROOT=$(BRX_FLOW_ROOT) \
-	    BRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) BRX_ECO_SETUP_MARGIN=0.05; \
+	    BRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) BRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN); \
 	  test -f $(BRX_RESULTS)/$$output || { echo "eco: FAIL: round $$round wrote no $$output"; exit 1; }; \
+	  echo "eco: round $$round ($$step) took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	  input=$$output; \
 	done; \
 	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_4_eco_last.odb; \

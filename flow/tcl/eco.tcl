@@ -7,10 +7,22 @@ source $::env(BRX_FLOW_TCL)/setup.tcl
 # own, as sign-off reads them, without the flow's repair exceptions.
 set eco_corner [lindex $::env(CORNERS) 0]
 set mode $::env(BRX_ECO_MODE)
-set repair $::env(BRX_ECO_REPAIR)
+set repairs [split $::env(BRX_ECO_REPAIR) +]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(BRX_ECO_INPUT)
+
+# EXTRACTION ALONE
+# The extractor reorders every routed wire into chains that end on a pin's extended point,
+# and the detailed router then reads a bend before such a point as one diagonal segment
+# (DRT-1010 on about 2,200 nets at macro and pad pins). A session that extracts therefore
+# writes only the SPEF, never the database.
+if { $repairs == "extract" } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(BRX_ECO_SPEF)
+  exit
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(BRX_ROOT)/constraints/brx_chip_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -18,18 +30,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 # Nets that the repair touches are estimated from placement, the others keep the
-# sign-off extraction of the routed database, or the flow's own extraction at nominal
-# interconnect where none is given.
+# extraction of the round's input.
 estimate_parasitics -placement
-if { [info exists ::env(BRX_ECO_SPEF)] && $::env(BRX_ECO_SPEF) != "" } {
-  read_spef $::env(BRX_ECO_SPEF)
-} else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-}
-utl::report "ECO $repair at $eco_corner in $mode, before:"
+read_spef $::env(BRX_ECO_SPEF)
+utl::report "ECO [join $repairs +] at $eco_corner in $mode, before:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
+  > $::env(REPORTS_DIR)/eco_${mode}_${eco_corner}_electrical.rpt
 
 # NET SIGNATURES
 # A net is rerouted when any of its pins changed master, moved or was added or removed.
@@ -50,22 +59,65 @@ proc brx_net_signatures { } {
 }
 
 # REPAIR
+set block [ord::get_db_block]
 remove_fillers
 set before [brx_net_signatures]
-global_route -start_incremental
-if { $repair == "hold" } {
-  repair_timing -hold -hold_margin $::env(BRX_ECO_HOLD_MARGIN) -verbose
-} else {
-  repair_timing -setup -setup_margin $::env(BRX_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+global_route -start_incremental
+foreach repair $repairs {
+  switch $repair {
+    design {
+      repair_design -slew_margin 20 -cap_margin 20
+    }
+    setup {
+      # Buffer removal is left out, because incremental global routing then stops on
+      # the merged net (GRT-0703).
+      repair_timing -setup -setup_margin $::env(BRX_ECO_SETUP_MARGIN) -repair_tns 100 \
+        -skip_buffer_removal -verbose
+    }
+    hold {
+      repair_timing -hold -hold_margin $::env(BRX_ECO_HOLD_MARGIN) -verbose
+    }
+    default {
+      utl::error FLW 910 "Unknown ECO repair $repair."
+    }
+  }
+}
+
+# LEGALIZATION
+# Cells that kept their place and master are locked, so that only new and resized cells
+# move and the routing around them stays valid. After legalization every cell stays
+# locked until the fillers are in, so that the antenna repair places only its diodes.
+proc brx_lock_cells { masters } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
+    if { $masters != {} && (![dict exists $masters $name] ||
+                            [dict get $masters $name] != [[$inst getMaster] getName]) } {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+set locked [brx_lock_cells $masters]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+set locked [concat $locked [brx_lock_cells {}]]
 brx_global_connect
 
 set after [brx_net_signatures]
-set block [ord::get_db_block]
 set rerouted 0
 dict for {name pins} $after {
   if { [dict exists $before $name] && [dict get $before $name] == $pins } {
@@ -77,24 +129,44 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
-utl::report "Rerouting $rerouted nets."
+utl::report "Rerouting $rerouted nets, [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added."
 global_route -end_incremental
 
 # DETAILED ROUTING
-# Same settings as the flow's detailed routing, then the fillers again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${repair}_${mode}_drc.rpt \
-  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-if { [repair_antennas] } {
+# Same settings as the flow's detailed routing, with at most two antenna repairs.
+set drc_report $::env(REPORTS_DIR)/eco_[join $repairs _]_${mode}_${eco_corner}_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+file delete -force $drc_report
+if { $rerouted > 0 } {
   detailed_route {*}$route_args
+  set antenna_rounds 0
+  while { [check_antennas] && $antenna_rounds < 2 } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_${repair}_${mode}_antennas.log
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_[join $repairs _]_${mode}_${eco_corner}_antennas.log]
+set violations 0
+if { [file exists $drc_report] } {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 brx_global_connect
 
-utl::report "ECO $repair at $eco_corner in $mode, after, with the touched nets estimated:"
+utl::report "ECO [join $repairs +] at $eco_corner in $mode, after, with the touched nets estimated:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+utl::report "ECO result: $violations routing violations, $antenna_nets antenna violations."
+if { $violations > 0 || $antenna_nets > 0 || ![design_is_routed] } {
+  write_db $::env(RESULTS_DIR)/[file rootname $::env(BRX_ECO_OUTPUT)]_unclean.odb
+  utl::error FLW 911 "ECO routing is not clean."
+}
 write_db $::env(RESULTS_DIR)/$::env(BRX_ECO_OUTPUT)
