@@ -54,6 +54,26 @@ PAD_KEEPOUT = 12.0  # Pad.d1R, pad opening to Activ
 SEAL_KEEPOUT = 5.0  # Seal.b
 TILE = 200.0  # a multiple of every pitch, so no fill unit straddles a tile line
 
+# FINE METAL FILL
+# Between the core's routes few 4.5 um boxes are free, and Metal2 to Metal5 stayed under
+# the 25% that MFil.h asks of every 800 um window over the core (run 08). What the coarse
+# squares leave free is filled as it is, cut into pieces of at most 4.4 um by 0.6 um gaps,
+# with every part narrower than 1.0 um dropped.
+FINE_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+FINE_PIECE = 4.4
+FINE_GAP = 0.6
+FINE_WIDTH = 1.0
+FINE_TILE = 200.0
+FINE_BELOW = 0.35  # tiles denser than this with the squares get no pieces, against Mn.k
+
+
+class TileAreas(db.TileOutputReceiver):
+    def __init__(self):
+        self.tiles = {}
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.tiles[(ix, iy)] = (tile, obj)
+
 
 class AreaSum(db.TileOutputReceiver):
     def __init__(self):
@@ -156,6 +176,52 @@ def place(layout, work, region, footprint, pitch, name):
     return cell, units
 
 
+def sparse_tiles(layout, top, work, number, die, threads):
+    """Tiles where the drawn metal and the coarse squares cover less than FINE_BELOW."""
+    processor = db.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = threads
+    processor.tile_size(FINE_TILE, FINE_TILE)
+    processor.tile_origin(0.0, 0.0)
+    processor.frame = die.to_dtype(layout.dbu)
+    keep = []
+    for name, (cell, spec) in {"drawing": (top, (number, DRAWING)), "pin": (top, (number, PIN)),
+                               "squares": (work, (number, FILLER))}.items():
+        index = layout.find_layer(*spec)
+        keep.append(db.RecursiveShapeIterator(layout, cell, index) if index is not None else db.Region())
+        processor.input(name, keep[-1])
+    areas = TileAreas()
+    processor.output("areas", areas)
+    processor.queue("_output(areas, (drawing + pin + squares).area(_tile.bbox))")
+    processor.execute("Tile densities")
+    sparse = db.Region()
+    for tile, area in areas.tiles.values():
+        box = tile.to_itype(layout.dbu) if isinstance(tile, db.DBox) else tile
+        if area < FINE_BELOW * box.area():
+            sparse.insert(box)
+    return sparse.merged()
+
+
+def fine_pieces(layout, free, squares, die):
+    """Free area left by the squares, cut into pieces and opened to the minimum width."""
+    dbu = layout.dbu
+    half_width = round(FINE_WIDTH / 2 / dbu)
+    space = round(FINE_GAP / dbu)
+    room = (free - squares.sized(space)).merged()
+    gaps = db.Region()
+    step = FINE_PIECE + FINE_GAP
+    x = die.left * dbu
+    while x < die.right * dbu:
+        gaps.insert(um_box(layout, (x + FINE_PIECE, die.bottom * dbu, x + step, die.top * dbu)))
+        x += step
+    y = die.bottom * dbu
+    while y < die.top * dbu:
+        gaps.insert(um_box(layout, (die.left * dbu, y + FINE_PIECE, die.right * dbu, y + step)))
+        y += step
+    pieces = (room - gaps).sized(-half_width).sized(half_width)
+    return (pieces & room).merged()
+
+
 def fill(layout, top, die, threads=4, block_cells=("RM_IHPSG13_*",)):
     dbu = layout.dbu
     die_area = die.area() * dbu * dbu
@@ -189,13 +255,20 @@ def fill(layout, top, die, threads=4, block_cells=("RM_IHPSG13_*",)):
         density = {size: (drawn[name] + units * size * size) / die_area for size in sizes}
         size = min(sizes, key=lambda size: abs(density[size] - target))
         offset = (pitch - size) / 2
-        unit.shapes(layer_index(layout, (METALS[name], FILLER))).insert(
-            um_box(layout, (offset, offset, offset + size, offset + size))
-        )
+        filler = layer_index(layout, (METALS[name], FILLER))
+        unit.shapes(filler).insert(um_box(layout, (offset, offset, offset + size, offset + size)))
         report.append(
             f"{name}: drawn {100 * drawn[name] / die_area:.1f}%, {units} squares of {size} um,"
             f" expected {100 * density[size]:.1f}%"
         )
+        if name in FINE_LAYERS:
+            sparse = sparse_tiles(layout, top, work, METALS[name], die, threads)
+            pieces = fine_pieces(layout, free[name] & sparse, db.Region(work.begin_shapes_rec(filler)), die)
+            work.shapes(filler).insert(pieces)
+            report.append(
+                f"{name}: {pieces.count()} pieces between the squares, adding"
+                f" {100 * pieces.area() * layout.dbu * layout.dbu / die_area:.1f}%"
+            )
 
     # FLATTEN INTO THE TOP CELL
     for index in layout.layer_indexes():
