@@ -86,11 +86,11 @@ congestion:
 
 # TIMING ECO
 # The routed chip is repaired one corner and one mode a session. A round is
-# corner:mode:repairs, the repairs being design, setup and hold joined by "+", in that
-# order. Each round reads the sign-off extraction of its own input and routes the nets
-# that it touched again. The last round's database becomes 5_route.odb, from which the
-# final stage continues.
-ECO_ROUNDS ?= slow:func:design+setup+hold slow:func:setup fast:func:hold fast:shift:hold
+# corner:mode:repairs, the repairs being setup, hold or setup+hold, each after a repair of
+# slew and capacitance. Each round reads the sign-off extraction of its own input and
+# routes the nets that it touched again. The last round's database becomes 5_route.odb,
+# from which the final stage continues.
+ECO_ROUNDS ?= slow:func:setup+hold slow:func:setup fast:func:hold fast:shift:hold
 ECO_INPUT ?= 5_3_fillcell.odb
 ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
 

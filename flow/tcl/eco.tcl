@@ -23,6 +23,10 @@ if { $repairs == "extract" } {
   exit
 }
 
+# Fillers are removed before any parasitics are read. Removed later, fillers that a
+# previous round connected to the supplies leave the estimator inconsistent (EST-0104).
+remove_fillers
+
 set ::clock_tree_built 1
 read_sdc $::env(BRX_ROOT)/constraints/brx_chip_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -60,19 +64,20 @@ proc brx_net_signatures { } {
 
 # REPAIR
 set block [ord::get_db_block]
-remove_fillers
 set before [brx_net_signatures]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Every round starts with repair_design. Besides the slew and capacitance misses that it
+# clears, it leaves the resizer estimating touched nets from placement. Without it,
+# repair_timing built them from the incremental global routes and stopped on nets whose
+# routes are incomplete in a database that an earlier round rerouted (RSZ-0074, EST-0104).
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 foreach repair $repairs {
   switch $repair {
-    design {
-      repair_design -slew_margin 20 -cap_margin 20
-    }
     setup {
       # Buffer removal is left out, because incremental global routing then stops on
       # the merged net (GRT-0703).
