@@ -58,11 +58,14 @@ TILE = 200.0  # a multiple of every pitch, so no fill unit straddles a tile line
 # Between the core's routes few 4.5 um boxes are free, and Metal2 to Metal5 stayed under
 # the 25% that MFil.h asks of every 800 um window over the core (run 08). What the coarse
 # squares leave free is filled as it is, cut into pieces of at most 4.4 um by 0.6 um gaps,
-# with every part narrower than 1.0 um dropped.
+# with every part narrower than 1.0 um dropped. Run 09's GDS showed that the opening alone
+# leaves slivers, near misses between pieces and slanted pieces at the corners (MnFil.a1,
+# MnFil.b and off-grid markers), so pieces that break those rules go too.
 FINE_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 FINE_PIECE = 4.4
 FINE_GAP = 0.6
 FINE_WIDTH = 1.0
+FINE_SPACE = 0.5
 FINE_TILE = 200.0
 FINE_BELOW = 0.35  # tiles denser than this with the squares get no pieces, against Mn.k
 
@@ -218,8 +221,14 @@ def fine_pieces(layout, free, squares, die):
     while y < die.top * dbu:
         gaps.insert(um_box(layout, (die.left * dbu, y + FINE_PIECE, die.right * dbu, y + step)))
         y += step
-    pieces = (room - gaps).sized(-half_width).sized(half_width)
-    return (pieces & room).merged()
+    pieces = ((room - gaps).sized(-half_width).sized(half_width) & room).merged()
+
+    # Slanted pieces near the die's corners, and pieces that still break the filler width
+    # or spacing after the opening, are dropped whole.
+    pieces = pieces.not_interacting(pieces.non_rectilinear())
+    faults = pieces.width_check(round(FINE_WIDTH / dbu)).polygons()
+    faults += pieces.space_check(round(FINE_SPACE / dbu)).polygons()
+    return pieces.not_interacting(faults)
 
 
 def fill(layout, top, die, threads=4, block_cells=("RM_IHPSG13_*",)):
