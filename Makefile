@@ -34,10 +34,11 @@ ci: model-test check-bench gpl early check-floorplan
 # FULL SIGN-OFF
 # From a clean checkout: the flow to the finished GDS, the sign-off command, and then the
 # project's own checks on the parasitics that it extracted. Every step runs, and the
-# target fails if any of them failed. The timing ECO (make eco) is left out until its
-# routing works: in run 08 it stopped with DRT-1010.
+# target fails if any of them failed. The timing ECO runs between routing and the final
+# stage.
 signoff:
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) gds-final GDS_THREADS=$(NUM_CORES)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/brx_chip; signoff_status=$$?; \

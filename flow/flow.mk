@@ -89,8 +89,10 @@ congestion:
 # corner:mode:repairs, the repairs being setup, hold or setup+hold, each after a repair of
 # slew and capacitance. Each round reads the sign-off extraction of its own input and
 # routes the nets that it touched again. The last round's database becomes 5_route.odb,
-# from which the final stage continues.
-ECO_ROUNDS ?= slow:func:setup+hold slow:func:setup fast:func:hold fast:shift:hold
+# from which the final stage continues. The final stage's results are removed with it,
+# since their stamps would otherwise still match and the stage would not run again.
+# Run 09 used three rounds: setup and hold at slow in func, then hold at fast in each mode.
+ECO_ROUNDS ?= slow:func:setup+hold fast:func:hold fast:shift:hold
 ECO_INPUT ?= 5_3_fillcell.odb
 ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
 
@@ -161,4 +163,5 @@ eco-rounds:
 	  input=$$output; \
 	done; \
 	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_4_eco_last.odb; \
-	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_route.odb; echo "eco: 5_route.odb is $$input"
+	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_route.odb; echo "eco: 5_route.odb is $$input"; \
+	rm -f $(BRX_RESULTS)/6_* $(BRX_LOGS)/6_report.log*
