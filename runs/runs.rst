@@ -20,4 +20,5 @@ Run                      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)    O
 06_final_rtl.rst         global route     -0.61       -8.26       .            7           .      .
 07_rtl_timing.rst        placement        -0.09       -0.45       .            .           .      .
 08_first_route.rst       detailed route   -0.03       -0.03       0.08         0 (DRT)     0      .
+09_second_route.rst      sign-off         -0.38       -1.78       0.08         0           0      .
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
