@@ -204,7 +204,7 @@ Build from a clean checkout
 ``make signoff`` ran in a fresh clone of 164fe74 (8 threads), while this run went on in
 the working tree. The flow reached the finished GDS. The sign-off command was then
 killed by the kernel's out-of-memory handler (exit 137), with four heavy jobs on the
-machine, after 20 checks had reported; its slack item gave setup -0.41 ns (26 endpoints)
+machine, after 24 checks had reported; its slack item gave setup -0.41 ns (26 endpoints)
 and fast hold -0.25 ns, against -0.70 and -0.22 ns in this run at the same commit and
 thread count. The cause of the difference was not looked for. ``make signoff`` has not
 yet run whole from a clean checkout, and it now includes the ECO (d2317a8).
