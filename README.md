@@ -20,7 +20,7 @@ The chip is **not signed off**. No whole `signoff run` has passed.
 The RTL was frozen at f6053cf. One change has been made since, with its reason in the
 specification: `spi_miso` is held low in test mode (19ff0c2). The second full layout
 pass (run 09) was built from that RTL with the flow of 164fe74, the final-stage and fill
-fixes of 1b45904 and d61743c, and the timing ECO of d2317a8. The whole `signoff run` on
+fixes of 1b45904 and d61743c, and the timing ECO of 4ea6505 (three rounds). The whole `signoff run` on
 its final database and GDS gave 25 passes, DRC, LVS and IR among them. Slack failed only
 because two hold rows of signoff/pending had nothing left under them; with those rows
 removed, `--only slack,clocks,electrical,routing` gives all four open, each miss under its
@@ -75,7 +75,7 @@ Open:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_msym_per_s`) | at least 20.0 at L=2 | 20.0 | run 09, `signoff run`, e932973 |
+| throughput (`bench_msym_per_s`) | at least 20.0 at L=2 | 20.0 | run 09, `signoff run` at d2317a8 |
 | bench runs | all pass | 17 of 17 items | same run |
 | RTL line / branch coverage | 90% / 90% | 99.9% / 99.8% | sign-off coverage, 07da167 |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off mutants, 07da167 |
