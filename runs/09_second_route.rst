@@ -206,8 +206,17 @@ the working tree. The flow reached the finished GDS. The sign-off command was th
 killed by the kernel's out-of-memory handler (exit 137), with four heavy jobs on the
 machine, after 24 checks had reported; its slack item gave setup -0.41 ns (26 endpoints)
 and fast hold -0.25 ns, against -0.70 and -0.22 ns in this run at the same commit and
-thread count. The cause of the difference was not looked for. ``make signoff`` has not
-yet run whole from a clean checkout, and it now includes the ECO (d2317a8).
+thread count. The cause of the difference was not looked for.
+
+``make signoff`` was then started again in the same clone. The flow's stages were up to
+date, and the sign-off command and the project's checks ran whole. The command gave 23
+passes (LVS 27 of 27 among them), with ir, drc and record failed and routing, slack,
+clocks and electrical open, and the target ended with a failure, as it must. The three
+failures are those that later commits fix: the feed points of run 08's die (IR), the
+fill's density and the strap cuts (MFil.h on Metal2 to Metal4, TV2.a 4, TV2.b 7), and no
+runs/signoff.csv yet (record). The project's checks passed but for the clock tree
+(insertion 4.07 ns, skew 2.14 ns at slow). ``make signoff`` now includes the ECO
+(d2317a8) and has not run from a clean checkout in that form.
 
 What is open
 ------------

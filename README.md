@@ -64,8 +64,9 @@ Open:
   this is a tool row, and `make check-signal-layers` stands in for it (no routed signal
   segment above Metal5)
 - clock tree targets: insertion 4.02 ns (3.5), skew 2.11 ns (0.6), smp_clk 2.10 ns (1.0)
-- `make signoff` has not run whole from a clean checkout: in a clone of 164fe74 the flow
-  reached the GDS and the sign-off command was killed for want of memory
+- `make signoff` ran whole from a clean checkout of 164fe74 (the sign-off step started
+  a second time after an out-of-memory kill), before the fill, strap-cut and feed-point
+  fixes and without the ECO; it has not yet run from a clean checkout with the ECO
 - the issue rule by shortest symbol period (review row W-3): written and run on the
   branch `issue-rule`, not in the RTL
 - review rows W-4 to W-6 (buffer envelope under clock surplus, estimator deadline margin)
