@@ -31,7 +31,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # FLOORPLAN
-# The die and core follow from the synthesized area in the floorplan's first hook.
+# The floorplan's first hook sets the frozen die and core from the settings file and
+# reports the utilization that the netlist gives in them.
 export FOOTPRINT_TCL = $(BRX_FLOW_TCL)/pads.tcl
 export PRE_FLOORPLAN_TCL = $(BRX_FLOW_TCL)/floorplan.tcl
 export MAKE_TRACKS = $(BRX_FLOW_TCL)/tracks.tcl

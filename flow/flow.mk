@@ -55,19 +55,22 @@ check-floorplan:
 	set -e; set -- $$($(BRX_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | awk '{print $$2}'); \
 	$(BRX_CHECK_FLOORPLAN) --settings $(CHECK_FLOORPLAN_SETTINGS) --min-layer $$1 --max-layer $$2
 
-# u_st1 is planned upright the other way round, with its pins facing west, so the placed
-# database must fail on its orientation and its pin edge.
+# u_st1 is planned upright the other way round, with its pins facing west, and the outline
+# is set to the trial run's 2,590 um die, so the placed database must fail on u_st1's
+# orientation and pin edge and on the outline.
 check-floorplan-negative:
 	@mkdir -p $(BRX_NEGATIVE)
-	@sed 's/^\(macro u_st1 .*\) R90 *E /\1 R270   W /' $(CHECK_FLOORPLAN_SETTINGS) > $(BRX_NEGATIVE)/floorplan.cfg
+	@sed -e 's/^\(macro u_st1 .*\) R90 *E /\1 R270   W /' -e 's/^outline [0-9.]* /outline 2590 /' \
+	  $(CHECK_FLOORPLAN_SETTINGS) > $(BRX_NEGATIVE)/floorplan.cfg
 	@if cmp -s $(CHECK_FLOORPLAN_SETTINGS) $(BRX_NEGATIVE)/floorplan.cfg; then \
 	  echo "check-floorplan-negative: FAIL: u_st1 was not changed in the settings"; exit 1; fi
 	@if $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk check-floorplan \
 	    CHECK_FLOORPLAN_SETTINGS=$(BRX_NEGATIVE)/floorplan.cfg > $(BRX_NEGATIVE)/check.log 2>&1; then \
 	  echo "check-floorplan-negative: FAIL: the check passed with u_st1 turned round"; exit 1; fi
-	@grep -q '^FAIL  u_st1 orientation' $(BRX_NEGATIVE)/check.log && grep -q '^FAIL  u_st1 pin edge' $(BRX_NEGATIVE)/check.log || \
+	@grep -q '^FAIL  u_st1 orientation' $(BRX_NEGATIVE)/check.log && grep -q '^FAIL  u_st1 pin edge' $(BRX_NEGATIVE)/check.log \
+	  && grep -q '^FAIL  outline' $(BRX_NEGATIVE)/check.log || \
 	  { cat $(BRX_NEGATIVE)/check.log; echo "check-floorplan-negative: FAIL: the check failed for another reason"; exit 1; }
-	@echo "check-floorplan-negative: PASS (u_st1 turned round fails on orientation and pin edge)"
+	@echo "check-floorplan-negative: PASS (u_st1 turned round fails on orientation and pin edge, a 2,590 um die on the outline)"
 
 # AREA BY UNIT
 # A second synthesis keeps every module above a few hundred gates apart, so that each

@@ -109,6 +109,19 @@ def check_utilization(path, settings, report):
                   f"{len(blocked)} macros and their halos; target {target} +- {tolerance})")
 
 
+def check_outline(block, settings, report):
+    die_side, core_width, core_height = (float(value) for value in settings["outline"])
+    die = microns(block, block.getDieArea())
+    core = microns(block, block.getCoreArea())
+    die_ok = abs(die[0]) < 0.01 and abs(die[1]) < 0.01 \
+        and abs(die[2] - die_side) < 0.01 and abs(die[3] - die_side) < 0.01
+    core_ok = abs(core[2] - core[0] - core_width) < 0.01 and abs(core[3] - core[1] - core_height) < 0.01
+    report.result("outline", die_ok and core_ok,
+                  f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core "
+                  f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um; frozen die {die_side:.0f} um, "
+                  f"core {core_width:.2f} x {core_height:.2f} um")
+
+
 def pin_side(block, inst):
     box = microns(block, inst.getBBox())
     pins = [microns(block, iterm.getBBox()) for iterm in inst.getITerms()
@@ -378,6 +391,7 @@ def main():
     design.readDb(args.placed)
     db, block = openroad.get_db(), design.getBlock()
     check_utilization(args.floorplan, settings, report)
+    check_outline(block, settings, report)
     boxes = check_macros(block, settings, report)
     # Global placement leaves cells off their rows, so halos and rails wait for legalization.
     legal = design.evalTclString("catch {check_placement}").strip() == "0"

@@ -32,40 +32,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr { $cell_area + $area }]
 }
 
-# CORE SIZE
-# The square core gives the target utilization over the area that the macros and their
-# halos leave, and is never smaller than the macro plan needs.
-lassign [brx_setting utilization] utilization
+# OUTLINE
+# The die and core were frozen with the RTL, so a later netlist keeps the pads, the bond
+# order and the supply feed points. The row grid puts the core's corners on 0.48 um by
+# 3.78 um.
+set die [brx_setting outline 0]
+set core_width [brx_setting outline 1]
+set core_height [brx_setting outline 2]
 set margin [brx_setting core_margin]
 set pad_depth [expr { $::env(IO_LENGTH) + $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) }]
+set site_width 0.48
+set row_height 3.78
+set offset [expr { $pad_depth + $margin }]
+set offset_x [expr { ceil($offset / $site_width) * $site_width }]
+set offset_y [expr { ceil($offset / $row_height) * $row_height }]
+if { 2 * $offset_x + $core_width > $die || 2 * $offset_y + $core_height > $die } {
+  utl::error FLW 905 "The core and its pad margin do not fit the $die um die."
+}
 set macro_area 0.0
 foreach entry $::brx_macros {
   lassign [brx_master_size [lindex $entry 1]] width height
   set macro_area [expr { $macro_area + $width * $height }]
 }
-set side [expr { sqrt($cell_area / $utilization + 1.5 * $macro_area) }]
-for { set step 0 } { $step < 20 } { incr step } {
-  set plan [brx_macro_plan 0.0 0.0 $side $side]
-  set free [expr { $side * $side - [brx_blocked_area $plan 0.0 0.0 $side $side] }]
-  set side [expr { sqrt($side * $side + $cell_area / $utilization - $free) }]
-}
-set fit_width [expr { 2 * [lindex [brx_master_size [lindex [lindex $::brx_macros 0] 1]] 0] \
-  + [brx_setting corridor] + 2 * [brx_setting halo] }]
-if { $side < $fit_width } {
-  utl::warn FLW 902 [format "Core side %.1f um is below the macro plan's %.1f um." $side $fit_width]
-  set side $fit_width
-}
-
-# Rows and sites put the core's corners on a 0.48 um by 3.78 um grid, so the core is
-# square to within one row and the die is square.
-set site_width 0.48
-set row_height 3.78
-set core_width [expr { round($side / $site_width) * $site_width }]
-set core_height [expr { round($side / $row_height) * $row_height }]
-set offset [expr { $pad_depth + $margin }]
-set offset_x [expr { ceil($offset / $site_width) * $site_width }]
-set offset_y [expr { ceil($offset / $row_height) * $row_height }]
-set die [expr { ceil(max(2 * $offset_x + $core_width, 2 * $offset_y + $core_height)) }]
 
 # The plan must fit: every macro inside the core and clear of the pin edges facing it.
 set plan [brx_macro_plan 0.0 0.0 $core_width $core_height]
