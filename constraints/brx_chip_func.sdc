@@ -31,11 +31,19 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# The output pads' own limits (2.1 pF, 1.2 ns) lie below the board's 10 pF, though their
-# tables reach 15 pF. The pad pins are held to these design limits instead, and every
-# other cell keeps its own tighter ones.
+# DESIGN RULES
+# Core nets are held to 1.2 ns of transition at every corner. That is the cells' 1.263 ns
+# table point, above which their delays are extrapolated over a sparse last step to
+# 2.5 ns, and about a seventh of the clock period. Run 07's placement left 1 to 2 ns
+# slews under the cells' own 2.5 ns limit, and placed slack then moved by 1 ns between
+# runs.
+set_max_transition 1.2 [current_design]
+
+# The output pads drive the board's 10 pF at 6 ns or less, inside their delay tables
+# (to 15 pF) though above their own limits (2.1 pF, 1.2 ns). Their ports keep 6 ns, and
+# every other cell keeps its own tighter capacitance limit.
 set_max_capacitance 15.0 [current_design]
-set_max_transition 6.0 [current_design]
+set_max_transition 6.0 [get_ports {sb_clk sb_valid sb_data[*] spi_miso irq}]
 
 # SAMPLE PORT
 # Each half of a sample is valid from 2.5 ns before to 2.0 ns after its edge at the pins,

@@ -51,11 +51,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# The constraints allow the output pads the slew of a board's load (6 ns), and the kit's
-# cells allow 2.5 ns, which left 1 to 2 ns slews on long core nets and moved placed slack
-# by up to 1 ns between runs. Repair holds every pin to 40% of its limit, 1.0 ns on the
-# core's cells.
-export SLEW_MARGIN = 60
+# The constraints hold core nets to 1.2 ns. Routed nets read up to 0.5 ns slower than
+# their placement estimates in run 09 (1.63 ns against 1.0), so repair holds every pin to 60% of its limit,
+# 0.72 ns on the core's nets.
+export SLEW_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/place_post.tcl
 export POST_RESIZE_TCL = $(BRX_FLOW_TCL)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(BRX_FLOW_TCL)/supply.tcl
