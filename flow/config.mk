@@ -51,9 +51,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# The constraints hold core nets to 1.2 ns. Routed nets read up to 0.5 ns slower than
-# their placement estimates in run 09 (1.63 ns against 1.0), so repair holds every pin to 60% of its limit,
-# 0.72 ns on the core's nets.
+# The constraints hold core nets to 1.2 ns. Routed nets read up to 0.6 ns slower than
+# their placement estimates in run 09 (1.63 ns against 1.0), so repair holds every pin
+# to 60% of its limit, 0.72 ns on the core's nets.
 export SLEW_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW_TCL)/place_post.tcl
 export POST_RESIZE_TCL = $(BRX_FLOW_TCL)/supply.tcl
