@@ -3,8 +3,8 @@ CHECKS_WORK = $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
-checks: check-reset-x check-scan-shift check-clock-tree check-hold-share check-signal-layers
-checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative
+checks: check-reset-x check-scan-shift check-clock-tree check-hold-share check-signal-layers check-pads
+checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative
 
 # RESET SIMULATION
 # RESET_X_REPLACE names files that stand in for the RTL files of the same names.
@@ -137,3 +137,48 @@ check-signal-layers-negative:
 	@grep -q 'nets routed above Metal5' $(SIGNAL_LAYERS_NEGATIVE)/run.log || \
 	  { cat $(SIGNAL_LAYERS_NEGATIVE)/run.log; echo "check-signal-layers-negative: FAIL: failed for another reason"; exit 1; }
 	@echo "check-signal-layers-negative: PASS (a signal segment moved to TopMetal1 fails the check)"
+
+# PAD LIST AND BOND DIAGRAM
+# The list and the picture are committed in doc/. The check holds the list to the database
+# and the bond rules, and redraws the picture from the list to show that it is current.
+PADS_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+PADS_LIST ?= $(CHECKS_ROOT)/doc/pad_list.csv
+PADS_DIAGRAM ?= $(CHECKS_ROOT)/doc/bond_diagram.png
+PADS_WORK = $(CHECKS_WORK)/pads
+PADS_CHECK = openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/check_pads.py $(PADS_ODB)
+
+.PHONY: pads check-pads check-pads-negative
+pads:
+	openroad -python -no_splash -exit $(CHECKS_ROOT)/scripts/pad_list.py $(PADS_ODB) --out $(PADS_LIST)
+	python3 $(CHECKS_ROOT)/scripts/bond_diagram.py $(PADS_LIST) --out $(PADS_DIAGRAM)
+
+check-pads: check-pads-negative
+	$(PADS_CHECK) $(PADS_LIST)
+	@mkdir -p $(PADS_WORK)
+	python3 $(CHECKS_ROOT)/scripts/bond_diagram.py $(PADS_LIST) --out $(PADS_WORK)/bond_diagram.png
+	@cmp -s $(PADS_WORK)/bond_diagram.png $(PADS_DIAGRAM) || \
+	  { echo "check-pads: FAIL: $(PADS_DIAGRAM) is not the drawing of $(PADS_LIST) (make pads)"; exit 1; }
+	@echo "check-pads: PASS (the picture is the drawing of the list)"
+
+# Two leads swapped, a wire moved across two others and a pad moved 2 um must each fail,
+# and for that reason alone.
+PADS_CASES = $(CHECKS_ROOT)/tests/cases/pads
+
+check-pads-negative:
+	@mkdir -p $(PADS_WORK)
+	@for name in lead_swap crossing pad_moved; do \
+	  if $(PADS_CHECK) $(PADS_CASES)/$$name.csv > $(PADS_WORK)/$$name.log 2>&1; then \
+	    echo "check-pads-negative: FAIL: $$name.csv passed the check"; exit 1; fi; \
+	done
+	@grep -q '^FAIL  lead order: u_pad_smp_data_3 on 4, rule 3' $(PADS_WORK)/lead_swap.log && \
+	  grep -q '^FAIL  wire crossings: u_pad_smp_data_4 (lead 3) crosses u_pad_smp_data_3 (lead 4)$$' $(PADS_WORK)/lead_swap.log && \
+	  grep -q 'failed items: 2$$' $(PADS_WORK)/lead_swap.log || \
+	  { cat $(PADS_WORK)/lead_swap.log; echo "check-pads-negative: FAIL: lead_swap.csv failed for another reason"; exit 1; }
+	@grep -q '^FAIL  lead order: u_pad_scan_en on 25, rule 22$$' $(PADS_WORK)/crossing.log && \
+	  grep -q '^FAIL  wire crossings: u_pad_vdd_s (lead 23) crosses u_pad_scan_en (lead 25); u_pad_clk_core (lead 24) crosses u_pad_scan_en (lead 25)$$' $(PADS_WORK)/crossing.log && \
+	  grep -q 'failed items: 2$$' $(PADS_WORK)/crossing.log || \
+	  { cat $(PADS_WORK)/crossing.log; echo "check-pads-negative: FAIL: crossing.csv failed for another reason"; exit 1; }
+	@grep -q '^FAIL  pad u_pad_smp_clk: centre (230.0, 1554.0), database (230.0, 1552.0)' $(PADS_WORK)/pad_moved.log && \
+	  grep -q 'failed items: 1$$' $(PADS_WORK)/pad_moved.log || \
+	  { cat $(PADS_WORK)/pad_moved.log; echo "check-pads-negative: FAIL: pad_moved.csv failed for another reason"; exit 1; }
+	@echo "check-pads-negative: PASS (swapped leads, a crossing wire and a moved pad each fail the check)"
