@@ -14,110 +14,146 @@ in the specification.
 Pads and bond order
 ===================
 
-The die is 2,590 um square in the trial run of the flow (commit ``c769cb0``), with a
-core of 1,864.32 x 1,863.54 um. It is core-limited, and the final run may change its size
-(specification, section Floorplan).
+The die is 2,578 um square in run 09, with a core of 1,850.88 x 1,852.20 um, and its
+outline is frozen there, so the pads keep the positions given here.
 
 Every signal pad is ``sg13g2_IOPadIn`` (inputs) or ``sg13g2_IOPadOut16mA`` (outputs).
 Each side has one core supply pair (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``), and the
 west, east and north sides add one I/O supply pair (``sg13g2_IOPadIOVdd``,
-``sg13g2_IOPadIOVss``) in the middle of their signal group. Pads are spread evenly
-along each side in the order below, with fillers between them.
+``sg13g2_IOPadIOVss``) in the middle of their signal group. The west and east sides
+carry 18 pads each at a pitch of 106 um, the north side 10 and the south side 5, spread
+evenly with fillers between them. The ``clk_core`` pad sits in the middle of the south
+side, where the clock trunk starts, with a core supply pad on each side of it.
 
-Leads are numbered counter-clockwise seen from above: 1 to 16 on the west side from
-north to south, 17 to 32 on the south side from west to east, 33 to 48 on the east side
-from south to north, and 49 to 64 on the north side from east to west. The west and east
-sides have 18 pads for 16 leads, so their end pads bond to the leads next to the corners
-on the south and north sides. Leads not listed are not connected.
+Leads are numbered counter-clockwise seen from above, with lead 1 at the north-west
+corner: 1 to 16 on the west side from north to south, 17 to 32 on the south side from
+west to east, 33 to 48 on the east side from south to north, and 49 to 64 on the north
+side from east to west. The bond order follows the pad order around the die:
 
-West, from south to north
--------------------------
-
-====  ======================  =====================  ========
-Lead  Pad instance            Port or net            Kind
-====  ======================  =====================  ========
-17    ``u_pad_smp_data_11``   ``smp_data[11]``       in
-16    ``u_pad_smp_data_10``   ``smp_data[10]``       in
-15    ``u_pad_smp_data_9``    ``smp_data[9]``        in
-14    ``u_pad_smp_data_8``    ``smp_data[8]``        in
-13    ``u_pad_smp_data_7``    ``smp_data[7]``        in
-12    ``u_pad_smp_data_6``    ``smp_data[6]``        in
-11    ``u_pad_smp_valid``     ``smp_valid``          in
-10    ``u_pad_iovdd_w``       IOVDD                  I/O supply
-9     ``u_pad_iovss_w``       IOVSS                  I/O ground
-8     ``u_pad_vdd_w``         VDD                    core supply
-7     ``u_pad_vss_w``         VSS                    core ground
-6     ``u_pad_smp_clk``       ``smp_clk``            in
-5     ``u_pad_smp_data_5``    ``smp_data[5]``        in
-4     ``u_pad_smp_data_4``    ``smp_data[4]``        in
-3     ``u_pad_smp_data_3``    ``smp_data[3]``        in
-2     ``u_pad_smp_data_2``    ``smp_data[2]``        in
-1     ``u_pad_smp_data_1``    ``smp_data[1]``        in
-64    ``u_pad_smp_data_0``    ``smp_data[0]``        in
-====  ======================  =====================  ========
-
-South, from west to east
-------------------------
-
-====  ======================  =====================  ========
-Lead  Pad instance            Port or net            Kind
-====  ======================  =====================  ========
-23    ``u_pad_scan_en``       ``scan_en``            in
-24    ``u_pad_vdd_s``         VDD                    core supply
-25    ``u_pad_clk_core``      ``clk_core``           in
-26    ``u_pad_vss_s``         VSS                    core ground
-27    ``u_pad_test_mode``     ``test_mode``          in
-====  ======================  =====================  ========
-
-The ``clk_core`` pad sits in the middle of the south side, where the clock trunk starts,
-and has a core supply pad on each side.
-
-East, from south to north
--------------------------
-
-====  ======================  =====================  ========
-Lead  Pad instance            Port or net            Kind
-====  ======================  =====================  ========
-32    ``u_pad_sb_data_11``    ``sb_data[11]``        out
-33    ``u_pad_sb_data_10``    ``sb_data[10]``        out
-34    ``u_pad_sb_data_9``     ``sb_data[9]``         out
-35    ``u_pad_sb_data_8``     ``sb_data[8]``         out
-36    ``u_pad_sb_data_7``     ``sb_data[7]``         out
-37    ``u_pad_sb_data_6``     ``sb_data[6]``         out
-38    ``u_pad_sb_valid``      ``sb_valid``           out
-39    ``u_pad_iovdd_e``       IOVDD                  I/O supply
-40    ``u_pad_iovss_e``       IOVSS                  I/O ground
-41    ``u_pad_vdd_e``         VDD                    core supply
-42    ``u_pad_vss_e``         VSS                    core ground
-43    ``u_pad_sb_clk``        ``sb_clk``             out
-44    ``u_pad_sb_data_5``     ``sb_data[5]``         out
-45    ``u_pad_sb_data_4``     ``sb_data[4]``         out
-46    ``u_pad_sb_data_3``     ``sb_data[3]``         out
-47    ``u_pad_sb_data_2``     ``sb_data[2]``         out
-48    ``u_pad_sb_data_1``     ``sb_data[1]``         out
-49    ``u_pad_sb_data_0``     ``sb_data[0]``         out
-====  ======================  =====================  ========
-
-North, from west to east
-------------------------
-
-====  ======================  =====================  ========
-Lead  Pad instance            Port or net            Kind
-====  ======================  =====================  ========
-62    ``u_pad_rst_n``         ``rst_n``              in
-61    ``u_pad_irq``           ``irq``                out
-60    ``u_pad_spi_cs_n``      ``spi_cs_n``           in
-59    ``u_pad_iovdd_n``       IOVDD                  I/O supply
-58    ``u_pad_iovss_n``       IOVSS                  I/O ground
-57    ``u_pad_vdd_n``         VDD                    core supply
-56    ``u_pad_vss_n``         VSS                    core ground
-55    ``u_pad_spi_sck``       ``spi_sck``            in
-54    ``u_pad_spi_mosi``      ``spi_mosi``           in
-53    ``u_pad_spi_miso``      ``spi_miso``           out
-====  ======================  =====================  ========
+- The west and east sides have 18 pads for 16 leads, so their end pads bond to the leads
+  next to the corners on the neighbouring sides, leads 64 and 17 on the west and 32 and
+  49 on the east.
+- The south and north pads keep their order and take the free leads of their side that
+  lie nearest to them, with the least total offset along the side.
+- The 13 leads left over are not connected: 18 to 21, 25, 28 to 31, 50, 51, 62 and 63.
 
 In scan (``test_mode`` = 1), ``smp_data[3:0]`` are the four scan inputs and
 ``sb_data[3:0]`` the four scan outputs.
+
+Pad list
+--------
+
+The pad list is ``doc/pad_list.csv``. It is generated from the routed database by
+``make pads`` and never edited by hand. It has one row for each of the 64 leads:
+
+============================  ================================================================
+Column                        Contents
+============================  ================================================================
+``lead``, ``lead_side``       lead number and the package side that it leaves on
+``instance``, ``cell``        pad instance and its I/O cell, empty for a lead that is not
+                              connected
+``net``                       port or supply net on the pad's bond pad, ``NC`` for a lead
+                              that is not connected
+``kind``                      input, output, core supply or ground, I/O supply or ground, or
+                              no connect
+``side``                      die side of the pad, which differs from ``lead_side`` at the
+                              four corner leads
+``pad_x_um``, ``pad_y_um``    centre of the I/O cell, in um from the lower-left corner of
+                              the die
+``bond_x_um``, ``bond_y_um``  centre of the 70 um bond pad, where the wire is bonded
+============================  ================================================================
+
+Bond diagram
+------------
+
+.. image:: bond_diagram.png
+   :alt: Bond diagram of the die in the 64-lead ceramic QFP
+
+The diagram is drawn from the pad list by ``make pads``. The die outline, bond pads and
+seal ring are to scale. The seal ring lies 25.0 to 36.4 um inside the die edge, as
+measured on run 09's finished GDS. The supply wires and fingers are coloured by net, and
+the leads that are not connected are drawn open and marked NC.
+
+The package drawing is not at hand, so the package and the bond rules are assumed as
+follows. These figures must be confirmed against the package drawing and the assembly
+house's rules before the list is released, and ``scripts/bond_package.py`` holds them:
+
+===========================  ===============================================================
+Item                         Assumed figure
+===========================  ===============================================================
+cavity                       4,300 um square, with the die in its centre
+bond fingers                 16 a side on one shelf, centred on the side at a pitch of
+                             280 um, with the bond point 2,400 um from the package centre
+finger size (drawing only)   150 x 500 um, the bond point 100 um from the inner end
+wire                         25 um gold, ball bonded on the die
+longest wire                 2,500 um in plan view
+angle of wire to pad edge    at least 30 degrees
+crossing wires               none
+===========================  ===============================================================
+
+The outer leads and their pitch are not drawn. With these figures the run 09 die gives:
+
+======================================  =====================================================
+Figure                                  Run 09, final database
+======================================  =====================================================
+pads per side                           west 18, south 5, east 18, north 10
+longest wire                            1,785 um (``smp_data[1]`` to lead 1, and
+                                        ``sb_data[1]`` to lead 48)
+smallest angle to the pad edge          31.4 degrees (``smp_data[0]`` to lead 64, and
+                                        ``sb_data[0]`` to lead 49)
+crossing wires                          none
+======================================  =====================================================
+
+The corner pads set the smallest angle, because they bond to a lead on the neighbouring
+side. Their margin is small: with the fingers at a pitch of 254 um, for example, these
+wires fall to 25.7 degrees. If the package's fingers are closer together than assumed,
+the corner wires must be held again to the assembly house's angle limit.
+
+Checks
+------
+
+``make check-pads`` runs ``scripts/check_pads.py`` on the committed list and the routed
+database, and it fails unless all of the following hold:
+
+- the list begins with the generator's line, has the columns above and one row for
+  each of the leads 1 to 64 on its own side, and every lead without a pad is blank
+  and marked NC
+- the die of the list is the die of the database
+- every ``sg13g2_IOPad*`` instance of the database is listed once, with its cell, its
+  side and its centre within 1 nm, and its bond point is the centre of the bond pad
+  beside it
+- every port of the database is listed once for each of its pins, on the bond pad that
+  carries the pin, with signals as inputs or outputs by their direction and supplies as
+  supplies
+- every pad is on the lead that the rule above gives it, and the end pads of the west
+  and east sides are on the leads next to the corners
+- no wire is longer than the longest wire allowed or meets its pad edge at less than the
+  smallest angle, and no two wires cross in plan view
+- the committed picture is byte for byte the drawing of the committed list
+
+The wires are computed from the list and the assumed package figures, the same way the
+drawing draws them. The check does not read the picture beyond comparing it, and it
+does not check the package figures themselves, the loop height, the spacing between
+wires or from a wire to a neighbouring bond pad, wire sweep, or the electrical effect of
+the bond wires on the supplies and outputs. The list is checked against the database
+only, not against the GDS or the LEF.
+
+``make check-pads`` first runs ``make check-pads-negative``. This runs the check on
+three lists in ``tests/cases/pads/``, with the pads on leads 3 and 4 swapped, with
+``scan_en`` moved from lead 22 to lead 25 across two wires, and with ``smp_clk`` moved
+2 um, and it passes only when each of them fails the check for that reason alone.
+
+Rebuilding
+----------
+
+After the final stage of the flow, we run::
+
+    make pads
+    make check-pads
+
+Both read ``6_final.odb`` of the flow, and ``PADS_ODB`` names another database. The
+list and the picture are rewritten in ``doc/`` and committed with the database that
+made them. The figures above come from run 09's final database after the timing ECO.
 
 
 Supplies
@@ -176,8 +212,7 @@ and Soft-bit port.
 Open items
 ==========
 
-- The flow has been run through placement only, in a trial run. The die size above
-  comes from it. Timing at both corners, clock insertion delay and skew, IR drop, DRC and
+- The flow has been run through placement only, in a trial run. Timing at both corners, clock insertion delay and skew, IR drop, DRC and
   LVS will be reported from the final run, and no figure is given here until a run has
   made it.
 - The trial synthesis came out at about twice the planned cell count, which set the die
@@ -186,8 +221,8 @@ Open items
   timing budget. It is open (design review, T-2).
 - The design review lists faults that are still open (W-3 to W-6). Their decisions may
   change the traffic statement that the channelizer must keep to.
-- The lead numbers follow the pad order of the floorplan. The bond diagram is confirmed
-  against the final pad placement of the routed die.
+- The package figures of the bond diagram are assumed. They must be confirmed against
+  the package drawing, and the lead numbers of the south and north pads follow them.
 
 
 Hand-off views

@@ -11,7 +11,8 @@ east port. It is one flat IHP SG13G2 die at 120 MHz with ten SRAMs and a 51-pad 
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the notes for chip
-integration, with the hand-off views, are doc/integration.rst. Run records are in runs/.
+integration, with the pad list, the bond diagram and the hand-off views, are
+doc/integration.rst. Run records are in runs/.
 
 ## Status
 
@@ -44,9 +45,11 @@ Closed:
   routed database (`make eco`)
 - the GDS finishing stage (`make gds-final`, seal ring and fill) and the hand-off views
   (`make handoff`)
+- the pad list and bond diagram, generated from run 09's database (`make pads`), on
+  package figures that are assumed until the package drawing confirms them
 - the project's own checks, each with a negative test: four-state reset simulation, scan
   shift simulation, clock tree report, hold-buffer share, signal layers, floorplan and
-  utilization
+  utilization, pad list and bond rules
 - sign-off of run 09: DRC, LVS, IR, antenna, grid, placement, macros, power, equiv, rtl,
   gatesim, structure, crossings, sdc, exceptions, constrained, corners, parasitics,
   bench, coverage, mutants, size, goals and lock pass; every hold check passes
