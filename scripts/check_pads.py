@@ -48,6 +48,8 @@ def read_list(path, report):
         report.result("generated", found is not None, header.strip() or "empty file")
         reader = csv.DictReader(handle)
         report.result("columns", reader.fieldnames == COLUMNS, ",".join(reader.fieldnames or []))
+        if reader.fieldnames != COLUMNS:
+            sys.exit(f"check-pads: FAIL: {path} does not have the columns of a pad list")
         rows = list(reader)
     die = tuple(float(value) for value in found.groups()) if found else None
     pads = []
