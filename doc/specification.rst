@@ -1021,8 +1021,27 @@ enter through ``sg13g2_IOPadIn``, so the difference of their paths is mainly the
 - setup: data path - clock path + flop setup <= 2.5 - 0.25 = 2.25 ns,
 - hold: clock path - data path + flop hold <= 2.0 - 0.05 = 1.95 ns.
 
-The ``smp_clk`` tree, shift multiplexer included, stays under 1.0 ns at the slow corner,
-which keeps about 0.9 ns of hold margin at the falling-edge capture.
+The plan held the ``smp_clk`` tree, shift multiplexer included, to 1.0 ns at the slow
+corner for the hold at the falling-edge capture. That budget left out the pads. At the
+slow corner a falling clock takes 0.88 ns through ``sg13g2_IOPadIn`` and a rising data bit
+0.14 ns, so the pad and the multiplexer alone take 1.39 ns on the clock side. Run 09
+measured the port at its pins, from its routed database with sign-off's extraction:
+
+==============================  ===========  ===========
+Figure (run 09)                 slow         fast
+==============================  ===========  ===========
+falling-edge capture clock      2.08 ns      0.83 ns
+shortest data path              0.36 ns      0.14 ns
+capture flop hold               -0.26 ns     -0.10 ns
+hold slack                      0.50 ns      1.37 ns
+worst setup slack               1.01 ns      met
+==============================  ===========  ===========
+
+The hold rule above then allows a clock path of 1.95 + 0.36 + 0.26 = 2.57 ns at the slow
+corner, and the fast corner allows more. We therefore hold the ``smp_clk`` capture clock,
+from the ``smp_clk`` pin through the pad, the shift multiplexer and the local tree, to
+2.4 ns at the slow corner, which keeps 0.17 ns of the hold slack. Sign-off times the
+port's window itself at every corner, and the clock tree report checks the 2.4 ns.
 
 East soft-bit port. Data is launched on the rising edge of ``clk_half`` and the receiver
 samples on the falling edge of ``sb_clk``, half a period (8.333 ns) later, with 2.0 ns of
@@ -1084,6 +1103,26 @@ The plan's first cut estimated 630,000 um2 of cells with scan, which gave a core
 1,610 um and a die near 2,320 um. The trial synthesis came out at 1.8 times that area
 (section Units), and the core and die above replace that estimate.
 
+The outline was frozen with the RTL. The netlist of the freeze, with the one change
+listed at the top of this document, gave 1,108,098 um2 of cells after scan replacement in
+run 09, and the flow sized the core from it at 56%:
+
+=====================  ===============================================
+Item                   Frozen figure (run 09)
+=====================  ===============================================
+die                    2,578 x 2,578 um (6,646,084 um2)
+core                   1,850.88 x 1,852.20 um, from (360.00, 362.88) to
+                       (2,210.88, 2,215.08) um
+free core              1,976,470 um2 after the macros and their halos
+utilization            0.5606 at placement
+=====================  ===============================================
+
+From then on the flow takes the die and core from its settings instead of the netlist, so
+that no later change moves the pads, the bond order or the supply feed points. A change
+after the freeze must fit this outline, and the floorplan check reports the utilization
+that each netlist gives in it against 0.56 +- 0.005. The pad positions are in the pad list
+that the integration notes give.
+
 Data flows from west to east. The west and east sides carry most signal pads, so the
 macros sit on the north and south edges and inside the core, with their pin edges facing
 the logic that uses them:
@@ -1125,7 +1164,8 @@ clustered at 8 at most for the kit's fanout limit.
   mean. That serves both the SRAMs' input hold and their read paths, and keeps hold
   buffers under 8% of the standard-cell area.
 - ``smp_clk``, ``spi_sck`` and ``clk_half`` get small local trees beside their ports.
-  The ``smp_clk`` tree, shift multiplexer included, stays under 1.0 ns at the slow corner.
+  The ``smp_clk`` capture clock, pad and shift multiplexer included, stays under 2.4 ns
+  at the slow corner (section Port timing budgets).
 
 
 Power grid
