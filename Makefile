@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/gds.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/results.mk
 
 # MODEL AND CASES
 cases:
