@@ -40,3 +40,21 @@ $(RESULTS_WORK)/hold_share.log: $(RESULTS_ODB)
 	-HOLD_SHARE_ODB=$(RESULTS_ODB) openroad -exit -no_init $(RESULTS_ROOT)/scripts/hold_buffer_share.tcl > $@.new 2>&1
 	@grep -q 'hold-buffer share' $@.new || { tail -n 20 $@.new; echo "results: FAIL: no hold-buffer share in $@.new"; exit 1; }
 	mv $@.new $@
+
+# NEGATIVE TEST
+# Another file in place of the database must be refused, since the document would then name a
+# run whose database the project's measurements did not read.
+.PHONY: results-negative
+results-negative: $(RESULTS_WORK)/clock_tree.rpt $(RESULTS_WORK)/clock_structure.tsv $(RESULTS_WORK)/hold_share.log
+	@mkdir -p $(RESULTS_WORK)/negative
+	@if python3 $(RESULTS_ROOT)/scripts/results_doc.py --signoff $(RESULTS_SIGNOFF) \
+	    --record $(RESULTS_ROOT)/runs/signoff.csv --clock-report $(RESULTS_WORK)/clock_tree.rpt \
+	    --clock-structure $(RESULTS_WORK)/clock_structure.tsv --hold-share $(RESULTS_WORK)/hold_share.log \
+	    --odb $(RESULTS_ROOT)/runs/signoff.csv --spef-dir $(RESULTS_SPEF_DIR) \
+	    --root $(RESULTS_ROOT) --kit $(PDK_ROOT) --run negative --commit none \
+	    --out $(RESULTS_WORK)/negative/results.rst --picture $(RESULTS_WORK)/negative/results_ir.png \
+	    > $(RESULTS_WORK)/negative/run.log 2>&1; then \
+	  echo "results-negative: FAIL: a file that is not the database was accepted"; exit 1; fi
+	@grep -q 'is not the database that sign-off read' $(RESULTS_WORK)/negative/run.log || \
+	  { cat $(RESULTS_WORK)/negative/run.log; echo "results-negative: FAIL: refused for another reason"; exit 1; }
+	@echo "results-negative: PASS (a file that is not sign-off's database is refused)"
