@@ -30,6 +30,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# DATABASE SUMMARY
+# The GDS is checked outside OpenROAD against this list of the die and the masters.
+set summary [open $folder/work/database.tsv w]
+puts $summary "die\t[$die xMin]\t[$die yMin]\t[$die xMax]\t[$die yMax]\t$units"
+set masters_used {}
+foreach inst [$block getInsts] {
+  dict incr masters_used [[$inst getMaster] getName]
+}
+dict for {master count} $masters_used {
+  puts $summary "master\t$master\t$count"
+}
+close $summary
+
 # FILES
 set views {brx_chip.gds brx_chip.lef brx_chip.v brx_chip_phys.v brx_chip_func.sdc brx_chip_shift.sdc}
 foreach corner $corners {
@@ -53,8 +66,8 @@ foreach corner $corners {
   lappend sources brx_chip_$corner.spef $::env(HANDOFF_SPEF_DIR)/$corner.spef
 }
 foreach {view source} $sources {
-  if {$view in $present && [file size $folder/$view] != [file size $source]} {
-    fail "$view differs in size from $source"
+  if {$view in $present && [catch {exec cmp -s $folder/$view $source}]} {
+    fail "$view differs from $source"
   }
 }
 
@@ -113,17 +126,32 @@ foreach netlist {brx_chip.v brx_chip_phys.v} {
       fail "$netlist has no port $base"
     }
   }
-  dict for {master count} $physical_used {
-    set found [regexp -all "\n\\s*$master\\s" $verilog]
-    if {$netlist eq "brx_chip.v" && $found > 0} {
-      fail "brx_chip.v keeps $found physical-only $master cells"
-    } elseif {$netlist eq "brx_chip_phys.v" && $found != $count} {
-      fail "brx_chip_phys.v has $found $master cells, the database $count"
+  set found [dict create]
+  foreach {match master} [regexp -all -inline {\n +([A-Za-z_][A-Za-z0-9_]*) +(?:\\\S+|[A-Za-z_][^\s(]*) *\(} $verilog] {
+    dict incr found $master
+  }
+  dict for {master count} $masters_used {
+    set expected [expr {$netlist eq "brx_chip.v" && [dict exists $physical_used $master] ? 0 : $count}]
+    set written [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    if {$written != $expected} {
+      fail "$netlist has $written $master cells, the database $expected"
+    }
+  }
+  dict for {master count} $found {
+    if {![dict exists $masters_used $master]} {
+      fail "$netlist has $count $master cells, which the database does not use"
     }
   }
 }
 
 # PARASITICS
+# Every routed signal net of the database must have its own parasitics in each SPEF.
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
 foreach corner $corners {
   set view brx_chip_$corner.spef
   if {$view in $present} {
@@ -133,8 +161,15 @@ foreach corner $corners {
     if {![regexp {^\*SPEF} $header] || ![regexp {\*DESIGN\s+"?brx_chip"?} $header]} {
       fail "$view has no SPEF header for brx_chip"
     }
+    if {[catch {exec grep -c {^\*D_NET } $folder/$view} spef_nets]} {
+      set spef_nets 0
+    }
+    if {$spef_nets != $routed_nets} {
+      fail "$view has parasitics for $spef_nets nets, the database $routed_nets routed signal nets"
+    }
   }
 }
+puts "handoff: $routed_nets routed signal nets in the database"
 
 # TIMING MODELS
 # Each model must carry its own corner's conditions, and the clock insertion delay must
