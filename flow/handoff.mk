@@ -67,7 +67,7 @@ HANDOFF_CHECKS = check sdc_func sdc_shift gds
 
 handoff-check:
 	@mkdir -p $(HANDOFF_DIR)/work
-	@rm -f $(HANDOFF_DIR)/work/database.tsv $(foreach step,$(HANDOFF_CHECKS),$(HANDOFF_DIR)/work/$(step).log)
+	@rm -f $(HANDOFF_DIR)/work/database.tsv $(foreach step,$(HANDOFF_CHECKS),$(HANDOFF_DIR)/work/$(step).log $(HANDOFF_DIR)/work/$(step).status)
 	@$(HANDOFF_ENV) $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff_check.tcl > $(HANDOFF_DIR)/work/check.log 2>&1; \
 	  echo $$? > $(HANDOFF_DIR)/work/check.status
 	@for mode in func shift; do \

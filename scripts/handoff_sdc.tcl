@@ -27,12 +27,12 @@ set ::clock_tree_built 1
 sta::redirect_string_begin
 set status [catch {read_sdc $view} message]
 set messages [sta::redirect_string_end]
-if {$status != 0} {
-  fail "$name cannot be read on the database: $message"
-}
 set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages]
 foreach warning $warnings {
   puts "handoff: FAIL: $name: $warning"
+}
+if {$status != 0} {
+  fail "$name cannot be read on the database: $message"
 }
 if {[llength $warnings] > 0} {
   exit 1
