@@ -8,7 +8,25 @@ group, each between a channelizer output and a decoder input. These notes give w
 chip and board integration need: the pads and their bond order, the supplies, the
 hand-off views, and the clocks and port timing that the surroundings must meet. The
 ports, registers and their behaviour are in the interface document, and the design is
-in the specification.
+in the specification. The clock, timing, IR and power results of the final run are in
+Gigha-BRX results, which is generated from that run's sign-off output.
+
+
+Die and core
+============
+
+The die of run 09, the last full layout pass, is 2,578 um square (6.646 mm2). Its core
+is 1,850.88 x 1,852.20 um with the lower left corner at (360.00, 362.88) um, and holds the
+ten SRAMs and 83,412 placed standard cells without fillers. The 51 pad cells stand 140 um
+inside the die edge, each with a ``bondpad_70x70`` on TopMetal2, with corner cells and I/O
+fillers closing the ring. They are 21 ``sg13g2_IOPadIn``, 16 ``sg13g2_IOPadOut16mA``, four
+core supply pairs and three I/O supply pairs. The seal ring and fill lie inside the die
+outline, which is also the extent of the GDS. These figures come from run 09's final
+database, signed off at commit ``d2317a8``.
+
+We compared the pad order of the tables below with run 09's final database: every pad sits
+on the side and in the order given there. The die size quoted at the start of that section
+is the trial run's, and the figures of this section replace it.
 
 
 Pads and bond order
@@ -138,6 +156,11 @@ core supply, fed from the core pads alone, so every VDD and VSS lead must be bon
 decoupled on the board. The south side has no I/O pair, and its three input pads draw
 I/O supply through the pad ring from the west and east pairs.
 
+In run 09 the static drop was 8.82 mV (0.74%) on VDD and 6.65 mV (0.55%) on VSS, at the
+99.7 mW of the bench's sustained workload at the typical corner. The analysis fed each
+rail at one point on the strap of each of its four core supply pads, and left out the
+pads' own current and the drop inside the SRAMs (Gigha-BRX results, section IR drop).
+
 
 Clocks and port timing
 ======================
@@ -172,22 +195,47 @@ data, come out of the windows above. The sample and soft-bit records, and the tr
 that the chip is sized for, are given in the interface document, sections Sample port
 and Soft-bit port.
 
+Run 09 (sign-off at ``d2317a8``, Gigha-BRX results, sections Clocks and Timing) gives these
+figures at the pins:
+
+======================================  ============  ============  ============
+figure                                  slow          typical       fast
+======================================  ============  ============  ============
+``clk_core`` insertion, func (ns)       1.91 to 4.02  1.24 to 2.62  0.86 to 1.82
+``clk_core`` skew, func / shift (ns)    2.11 / 1.56   1.38 / 1.05   0.96 / 0.74
+``smp_clk`` to its capture flops (ns)   2.10          1.30          0.84
+sample port, setup / hold slack (ns)    1.05 / 0.51   1.55 / 1.06   1.82 / 1.38
+soft-bit port, setup / hold slack (ns)  3.03 / 7.14   3.96 / 6.90   4.56 / 6.72
+SPI inputs, setup / hold slack (ns)     7.37 / 10.27  8.32 / 8.63   8.86 / 7.35
+======================================  ============  ============  ============
+
+The clock targets (3.5 ns insertion, 0.6 ns skew, 1.0 ns for ``smp_clk``) are missed, and
+the latest ``clk_core`` sinks are the half-rate flops of the soft-bit port. Every port
+window of the functional mode is still met at every corner. In scan shift, ``sb_clk``
+carries ``clk_core`` and reaches its pin 2.67 ns after the 15 ns output budget at the slow
+corner, which a tester's strobe must allow for.
+
 
 Open items
 ==========
 
-- The flow has been run through placement only, in a trial run. The die size above
-  comes from it. Timing at both corners, clock insertion delay and skew, IR drop, DRC and
-  LVS will be reported from the final run, and no figure is given here until a run has
-  made it.
+The chip is not signed off. Run 09, the last full layout pass, left these open:
+
+- Setup misses by 0.63 ns at the slow corner in the functional mode, on 25 internal
+  endpoints. No port window is involved.
+- In scan shift, ``sb_clk`` misses its output budget by 2.67 ns at the slow corner, and
+  ``scan_en`` misses the falling-edge flops by 0.03 ns at typical and 0.06 ns at fast.
+- The clock tree misses its insertion, skew and ``smp_clk`` targets (section Clocks and
+  port timing).
+- The constant ``test_mode`` net is unbuffered and breaks the slew limit at the pad's core
+  pin and at the clock and scan multiplexers that it selects (2.86 and 3.66 ns at slow),
+  and one SRAM output drives 113 fF against its 64 fF limit.
 - The trial synthesis came out at about twice the planned cell count, which set the die
-  above (design review, T-1).
-- In the placed chip a combinational path from ``rst_n`` to ``sb_valid`` misses its
-  timing budget. It is open (design review, T-2).
-- The design review lists faults that are still open (W-3 to W-6). Their decisions may
+  (design review, T-1).
+- The design review lists rows that are still open (T-2, W-3 to W-6). Their decisions may
   change the traffic statement that the channelizer must keep to.
-- The lead numbers follow the pad order of the floorplan. The bond diagram is confirmed
-  against the final pad placement of the routed die.
+- The lead numbers follow the pad order of the floorplan, which run 09 keeps. The bond
+  diagram itself has not been drawn against the package.
 
 
 Hand-off views
@@ -195,30 +243,39 @@ Hand-off views
 
 The views are written from the finished layout after sign-off, so that chip integration
 gets the layout, timing and parasitics that were signed off. They are built by
-``make handoff`` into ``build/handoff/``, which is never committed.
+``make handoff`` into ``build/handoff/``, which is never committed, and each is checked
+against the final database before the stage ends.
 
-==========================  ===================================  ==================================  =================
-File                        Contents                             Made by                             Corner or mode
-==========================  ===================================  ==================================  =================
-``brx_chip.gds``            full die with seal ring and fill     copy of ``build/gds/brx_chip.gds``
-``brx_chip.lef``            abstract with die outline and pins   ``write_abstract_lef``
-``brx_chip.v``              netlist for timing and simulation,   ``write_verilog -remove_cells``
+==========================  ==================================  ==================================  =================
+File                        Use                                 Made by                             Corner or mode
+==========================  ==================================  ==================================  =================
+``brx_chip.gds``            mask data and package assembly:     copy of ``build/gds/brx_chip.gds``
+                            the full die with seal ring and
+                            fill
+``brx_chip.lef``            placing the die at the next level:  ``write_abstract_lef``
+                            outline and pins
+``brx_chip.v``              gate-level simulation and timing,   ``write_verilog -remove_cells``
                             without physical-only cells
-``brx_chip_phys.v``         netlist for LVS, every cell and the  ``write_verilog -include_pwr_gnd``
-                            supply ports
-``brx_chip_<corner>.spef``  extracted parasitics                 copy of the sign-off extraction     each corner
-``brx_chip_<corner>.lib``   timing model of the chip, cell       ``write_timing_model``              each corner, func
-                            ``brx_chip``
-``brx_chip_func.sdc``       constraints                          copy of ``constraints/``            func
-``brx_chip_shift.sdc``      constraints                          copy of ``constraints/``            shift
-``MANIFEST.txt``            size and SHA-256 of every view, the  ``make handoff``
-                            commit and the database
-==========================  ===================================  ==================================  =================
+``brx_chip_phys.v``         LVS at the next level, with every   ``write_verilog -include_pwr_gnd``
+                            cell and the supply ports
+``brx_chip_<corner>.spef``  flat timing with ``brx_chip.v``     copy of the sign-off extraction     each corner
+``brx_chip_<corner>.lib``   timing the chip as one cell         ``write_timing_model``, a session   each corner, func
+                                                                of its own per corner
+``brx_chip_func.sdc``       the signed-off constraints, for     copy of ``constraints/``            func
+                            flat timing
+``brx_chip_shift.sdc``      the signed-off constraints, for     copy of ``constraints/``            shift
+                            flat timing
+``MANIFEST.txt``            size and SHA-256 of every view,     ``make handoff``
+                            the commit and the database
+==========================  ==================================  ==================================  =================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
 netlist for timing leaves out every cell whose LEF class is a spacer, antenna cell, tap,
-end cap or cover, which covers the core fillers and decaps, the antenna diodes, the I/O
-fillers and corners, and the bond pads. The kit's rows need no tap cells.
+end cap or cover, which covers the core fillers, the antenna diodes, the I/O fillers and
+corners, and the bond pads. The kit's rows need no tap cells.
+
+The SDC files leave the clocks ideal. Flat timing with the netlist and SPEF must
+propagate them (``set_propagated_clock [all_clocks]``), as sign-off does.
 
 Rebuilding
 ----------
@@ -227,13 +284,17 @@ After ``make signoff`` has finished the layout and extracted its parasitics, we 
 
     make handoff
     make handoff-negative
+    make results
 
 The inputs are ``6_final.odb`` of the flow, the finished GDS, the parasitics under
 ``build/signoff/brx_chip/parasitics/`` and the two committed SDC files. ``HANDOFF_ODB``,
-``HANDOFF_GDS`` and ``HANDOFF_SPEF_DIR`` name other inputs. A missing or empty input
-stops the stage with ``handoff: FAIL`` and its path. Every view is rebuilt on each run,
-and the tool logs stay in ``build/handoff/work/``. The stage runs four OpenROAD
-sessions of two threads each, one after the other.
+``HANDOFF_GDS`` and ``HANDOFF_SPEF_DIR`` name other inputs, and ``HANDOFF_THREADS`` the
+threads of each OpenROAD session (2 by default). A missing or empty input stops the stage
+with ``handoff: FAIL`` and its path. Every view is rebuilt on each run, one OpenROAD
+session at a time (the views, one model per corner, the check and one SDC session per
+mode), and the tool logs stay in ``build/handoff/work/``. ``make results`` regenerates
+Gigha-BRX results from the same run's sign-off output (``RESULTS_RUN`` and
+``RESULTS_COMMIT`` name the run and the commit that it was signed off at).
 
 Timing models
 -------------
@@ -254,11 +315,13 @@ pins its own drivers and loads.
 Integration should know the following about the models:
 
 - The arcs carry neither the 5% derates nor the clock uncertainty of the SDC. We
-  compared two arcs with flat timing at the slow corner. The setup of ``smp_data[11]``
-  (rising) to the rising edge of ``smp_clk`` is 0.084 ns in the model, and flat timing
-  without the derates gives the same figure. The clock-to-output of ``spi_miso`` from
-  the falling edge of ``spi_sck`` into 10 pF is 10.71 ns in the model and 11.25 ns in
-  flat timing, which is the model's figure times the late derate of 1.05.
+  compared two arcs with flat timing at the slow corner, on a clock-tree database of an
+  earlier netlist with the stage of commit ``5fb6044``. The setup of ``smp_data[11]``
+  (rising) to the rising edge of ``smp_clk`` was 0.084 ns in the model, and flat timing
+  without the derates gave the same figure. The clock-to-output of ``spi_miso`` from the
+  falling edge of ``spi_sck`` into 10 pF was 10.71 ns in the model and 11.25 ns in flat
+  timing, which is the model's figure times the late derate of 1.05. These arcs have not
+  been compared on run 09's models.
 - ``sb_data`` and ``sb_valid`` have no arcs. Their registers are launched by the
   generated clock ``clk_half``, and the tool wrote no arcs for them, also in a trial in
   which the output delays counted from ``clk_half`` instead of the ``sb_clk`` port. The
@@ -270,32 +333,76 @@ Integration should know the following about the models:
 Checks
 ------
 
-The stage checks its own views against the database and fails with ``handoff: FAIL``
-unless all of the following hold:
+``make handoff`` ends with four checks, each against the final database, and fails with
+``handoff: FAIL`` unless all of them pass. What each check compares, and what it leaves
+to sign-off or to integration:
 
-- every view exists and is not empty, and the copies have the size of their sources
-- the LEF contains a complete ``MACRO brx_chip`` whose size is the die of the database,
-  a pin for every port and the closing ``END LIBRARY``
-- both netlists contain a complete ``module brx_chip`` with every signal port, and the
-  LVS netlist the supply ports too
-- the netlist for timing contains no physical-only cell, and the LVS netlist contains as
-  many of each as the database
-- every SPEF opens with a header for ``brx_chip``
-- every model is a complete Liberty file with cell ``brx_chip``, a pin for every port of
-  the database and its own corner's voltage and temperature, and the insertion delay at
-  ``clk_core`` falls from slow to typical to fast
+=====================  ===========================================  ===========================================
+View                   Checked against the database                 Not checked
+=====================  ===========================================  ===========================================
+GDS                    byte for byte the finished GDS; one top      the shapes: wires, fill and the seal ring
+                       cell ``brx_chip`` whose extent is the die;   (sign-off's DRC and LVS read this GDS), and
+                       as many placements of each master as the     the via cells' count
+                       database has instances
+LEF                    a complete ``MACRO brx_chip`` whose size is  the pins' shapes and layers against the bond
+                       the die, a pin for every port, the closing   pads of the GDS, and the obstructions
+                       ``END LIBRARY``
+timing netlist         ``module brx_chip`` with every signal port;  the connections: equivalence with the
+                       as many instances of each master as the      signed-off netlist is not run on the view
+                       database, and no physical-only cell
+LVS netlist            the same with the supply ports, and the      LVS of this netlist against the GDS
+                       physical-only cells counted in
+SPEF                   byte for byte sign-off's extraction; the     the values, and the net names against the
+                       SPEF header of ``brx_chip``; one ``*D_NET``  netlist
+                       for each routed signal net of the database
+Liberty                a complete file with cell ``brx_chip``, a    the arcs against flat timing (see above),
+                       pin for every port and its own corner's      the soft-bit port's arcs, and the shift
+                       voltage and temperature; the insertion       mode
+                       delay at ``clk_core`` falls from slow to
+                       typical to fast
+SDC                    byte for byte the committed file; read on    the content against the specification,
+                       the database with the typical views, with    which sign-off's sdc check judges on the
+                       no warning, and as many clocks as the file   same files
+                       creates
+=====================  ===========================================  ===========================================
 
-``make handoff-negative`` runs the check on copies of the views with the LEF cut in half,
-with the LEF 10 um wider than the die, and with the ``irq`` pin taken out of the slow
-model, and it passes only when each of them fails the check for that reason.
+``make handoff-negative`` runs the check on six copies of the views, each with one fault:
+the LEF cut in half, the LEF 10 um wider than the die, the ``irq`` pin taken out of the
+slow model, the divider's buffer misnamed in the functional SDC, the typical SPEF cut in
+half, and one 64x64 SRAM taken out of the GDS. It passes only when each copy fails the
+check for its own fault.
 
-The stage has so far been run on a placed database with a built clock tree of an
-earlier netlist, with parasitics estimated from placement and a stand-in file for the
-GDS, since no finished layout exists yet. Its figures are therefore not the chip's.
-The following was not checked:
+Run 09
+------
 
-- the GDS beyond its size, and LVS of ``brx_chip_phys.v`` against it
-- equivalence of ``brx_chip.v`` with the signed-off netlist
-- the models' arcs beyond the two compared above, and the models at the typical and
-  fast corners against flat timing
-- the LEF against the GDS, and its obstructions
+We ran ``make handoff`` with ``HANDOFF_THREADS=4`` on copies of run 09's final database,
+finished GDS and sign-off extraction (the files that the sign-off at ``d2317a8`` read,
+with the same SHA-256). Every view was written and every check passed:
+
+==========================  ===========  =====================================================
+View                        Bytes        Check result (run 09)
+==========================  ===========  =====================================================
+``brx_chip.gds``            184,440,890  top cell on the 2,578 um die, 168,391 placements of
+                                         74 masters as in the database
+``brx_chip.lef``            438,505      size 2,578 x 2,578 um, 37 signal and 4 supply pins
+``brx_chip.v``              9,438,245    every signal port, instances per master as in the
+                                         database without the physical-only cells
+``brx_chip_phys.v``         16,949,721   every port, instances per master as in the database
+``brx_chip_<corner>.spef``  85,604,840   sign-off's extraction, 82,819 nets, one per routed
+                            to           signal net
+                            85,604,843
+``brx_chip_<corner>.lib``   26,066 to    own corner's conditions; insertion delay at
+                            26,069       ``clk_core`` 2.884, 1.914 and 1.358 ns from slow to
+                                         fast
+``brx_chip_func.sdc``       4,752        no warning on the database, clocks ``clk_core``,
+                                         ``clk_half``, ``sb_clk``, ``smp_clk``, ``spi_sck``
+``brx_chip_shift.sdc``      1,334        no warning on the database, clock ``clk_core``
+==========================  ===========  =====================================================
+
+``make handoff-negative`` then passed on these views: each of the six faulty copies failed
+the check for its own fault, for example with ``brx_chip.gds places 3
+RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4`` and ``brx_chip_typ_1p20V_25C.spef has
+parasitics for 31888 nets, the database 82819 routed signal nets``.
+
+The views of run 09 are a stand-in. The release run's views are rebuilt by the same
+commands from its own database, and chip integration should take those.

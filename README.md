@@ -11,7 +11,9 @@ east port. It is one flat IHP SG13G2 die at 120 MHz with ten SRAMs and a 51-pad 
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the notes for chip
-integration, with the hand-off views, are doc/integration.rst. Run records are in runs/.
+integration, with the hand-off views, are doc/integration.rst, and doc/results.rst holds the
+clock, timing, IR and power results of the last sign-off run (run 09 for now), generated
+by `make results`. Run records are in runs/.
 
 ## Status
 
@@ -120,5 +122,5 @@ project's own checks (`make checks`, `make check-floorplan`). Other targets: `ma
 regenerates the test cases from the model, `tb/run.sh` runs the bench outside sign-off,
 `make place`, `make cts`, `make route`, `make eco` and `make final` run the flow
 (NUM_CORES sets the threads), `make gds-final` adds the seal ring and fill, `make
-gds-drc` runs the kit's DRC with density, and `make handoff` writes the views for chip
-integration.
+gds-drc` runs the kit's DRC with density, `make handoff` writes and checks the views for
+chip integration, and `make results` regenerates doc/results.rst from the sign-off output.
