@@ -375,9 +375,9 @@ check for its own fault.
 Run 09
 ------
 
-We ran ``make handoff`` with ``HANDOFF_THREADS=4`` on copies of run 09's final database,
-finished GDS and sign-off extraction (the files that the sign-off at ``d2317a8`` read,
-with the same SHA-256). Every view was written and every check passed:
+We ran ``make handoff`` of commit ``aa10c68`` with ``HANDOFF_THREADS=4`` on copies of run
+09's final database, finished GDS and sign-off extraction (the files that the sign-off at
+``d2317a8`` read, with the same SHA-256). Every view was written and every check passed:
 
 ==========================  ===========  =====================================================
 View                        Bytes        Check result (run 09)
