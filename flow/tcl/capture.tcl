@@ -24,7 +24,7 @@ proc brx_capture_flops { } {
       }
     }
   }
-  return [lsort -unique $flops]
+  return [brx_by_name $flops]
 }
 
 # The smp_clk multiplexer, found from the pad through its functional input.

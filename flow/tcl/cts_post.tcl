@@ -26,13 +26,12 @@ foreach flop [brx_capture_flops] {
     lappend sinks $clock
   }
 }
-set sinks [lsort -unique $sinks]
 set keyed {}
 foreach sink $sinks {
   lassign [[$sink getInst] getLocation] x y
-  lappend keyed [list $y $sink]
+  lappend keyed [list $y $x "[[$sink getInst] getName]/[[$sink getMTerm] getName]" $sink]
 }
-set keyed [lsort -integer -index 0 $keyed]
+set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique -index 2 $keyed]]]
 for { set first 0 } { $first < [llength $keyed] } { incr first 8 } {
   set group [lrange $keyed $first [expr { $first + 7 }]]
   set index [expr { $first / 8 }]
@@ -44,7 +43,7 @@ for { set first 0 } { $first < [llength $keyed] } { incr first 8 } {
   set sum_x 0
   set sum_y 0
   foreach entry $group {
-    set sink [lindex $entry 1]
+    set sink [lindex $entry 3]
     set old [$sink getNet]
     $sink disconnect
     $sink connect $net
@@ -58,14 +57,14 @@ for { set first 0 } { $first < [llength $keyed] } { incr first 8 } {
 }
 
 # Tree buffers left without a load are removed.
-foreach net [lsort -unique $emptied] {
+foreach net [brx_by_name $emptied] {
   if { [llength [$net getITerms]] == 1 } {
     set driver [[lindex [$net getITerms] 0] getInst]
     odb::dbNet_destroy $net
     odb::dbInst_destroy $driver
   }
 }
-utl::report "Moved [llength $sinks] capture clock pins to [expr { ([llength $sinks] + 7) / 8 }] buffers beside the multiplexer."
+utl::report "Moved [llength $keyed] capture clock pins to [expr { ([llength $keyed] + 7) / 8 }] buffers beside the multiplexer."
 
 # HALF-RATE DIVIDER
 brx_move_divider

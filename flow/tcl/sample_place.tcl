@@ -18,7 +18,7 @@ foreach flop [brx_capture_flops] {
     }
   }
 }
-set members [lsort -unique $members]
+set members [brx_by_name $members]
 
 # Five columns 10 um apart from the core's west edge, every second row, centred on the pad
 set core [$block getCoreArea]

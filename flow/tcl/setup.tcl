@@ -59,6 +59,21 @@ proc brx_find_macro { name master } {
   return [lindex $found 0]
 }
 
+# A handle names the object by its address, which changes from one session to the next.
+# Lists of handles are put in name order before their order can matter, since sorting the
+# handles themselves gave two runs of the same inputs a different placement.
+proc brx_by_name { objects } {
+  set keyed {}
+  foreach object $objects {
+    lappend keyed [list [$object getName] $object]
+  }
+  set ordered {}
+  foreach entry [lsort -unique -index 0 $keyed] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
 proc brx_find_cell { pattern } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

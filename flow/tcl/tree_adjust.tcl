@@ -240,7 +240,7 @@ foreach inst [$block getInsts] {
 }
 
 # Tree buffers left without a load are removed.
-foreach net [lsort -unique $::brx_emptied] {
+foreach net [brx_by_name $::brx_emptied] {
   if { [llength [$net getITerms]] == 1 } {
     set driver [[lindex [$net getITerms] 0] getInst]
     odb::dbNet_destroy $net
