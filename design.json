@@ -73,7 +73,8 @@
       "+test=back_to_back +smp_ppm=200",
       "+test=resets +seed=7",
       "+test=uw_soft",
-      "+test=spi +seed=2"
+      "+test=spi +seed=2",
+      "+test=one_group"
     ]
   },
   "spec": "doc/specification.rst",

@@ -415,6 +415,29 @@ behind groups of slow ones. Design review case DR-2.""")
     return case
 
 
+def one_group():
+    case = Case("one_group", 121, """
+Issue order: three carriers at 4 Msym/s among sixteen at 500 ksym/s that all share one
+sample instant, with bursts that are read out of the delay line together and so offer
+20 Msym/s to the symbol queue. The sixteen slow pairs enter the queue back to back once per
+slow symbol. If they are issued ahead of the fast pairs that queue meanwhile, the three
+fast carriers are left alone with a backlog that they can drain only in three slots of
+four, and the input FIFO overflows. Design review case W-3.""")
+    slow_ns = 240 * CORE_NS
+    fast_ns = 30 * CORE_NS
+    end_ns = 8 * slow_ns + 75 * slow_ns
+    for c in range(16):
+        stream = case.carrier(c + 8, 240, stream_samples(slow_ns, end_ns), 0.0)
+        case.burst(stream, 2 * 8 + case.random_timing(), 75)
+    shift = DELAY_PAIRS * (slow_ns - fast_ns)
+    case.watch = [1, 2, 30]
+    for number, offset in ((1, 40.0), (2, 85.0), (30, 105.0)):
+        stream = case.carrier(number, 30, stream_samples(fast_ns, end_ns + shift, offset), offset)
+        start = (8 * slow_ns + shift - offset) / (fast_ns / 2) + case.random_timing()
+        case.burst(stream, start, 590)
+    return case
+
+
 def edf():
     case = Case("edf", 105, """
 Estimator order: 28 carriers at 64 ksym/s with slot-aligned bursts (same sample instants,
@@ -611,6 +634,7 @@ without a break when the case is replayed right after itself.""")
 
 BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft, overflow,
             short]
+BUILDERS += [one_group]
 
 
 def main():

@@ -156,6 +156,8 @@ module brx_tb;
       "resets": run_resets();
       "uw_soft": run_uw_soft();
       "spi": run_spi();
+      "one_group":
+        run_clean();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

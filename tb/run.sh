@@ -19,6 +19,10 @@ declare -A runs=(
 )
 order="workload mixed all32 three_fast edf overflow slip queue_wait back_to_back resets uw_soft spi"
 
+# issue order by period class
+runs[one_group]="+test=one_group"
+order="$order one_group"
+
 build_only=0
 if [ "$1" = "-b" ]; then
   build_only=1
