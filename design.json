@@ -74,7 +74,8 @@
       "+test=resets +seed=7",
       "+test=uw_soft",
       "+test=spi +seed=2",
-      "+test=one_group"
+      "+test=one_group",
+      "+test=octave_edge"
     ]
   },
   "spec": "doc/specification.rst",

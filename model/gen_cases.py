@@ -85,8 +85,16 @@ def burst_times(stream, burst):
     return first, last
 
 
+def period_class(period):
+    """Issue priority of a carrier: the octave of its symbol period, below 64, 128, 256 cycles or longer."""
+    return min(3, max(0, period.bit_length() - 6))
+
+
 def queue_estimate(lines, model):
     """Rough issue model: pop every 2 cycles, issue every 6, write-back 24 cycles after issue.
+
+    Among the carriers' oldest entries whose carrier is free, the shortest period class
+    issues, the oldest among equals.
 
     Returns per carrier the most entries ahead of one of its pairs and its longest wait in
     clk_core cycles, the deepest queue, the fullest input FIFO and the first clk_core cycle
@@ -97,6 +105,7 @@ def queue_estimate(lines, model):
         if valid:
             arrival.append(int(math.ceil((line + 1) * SMP_NS / CORE_NS)) + 3)
     queued = dict(model.queued)
+    rank = [period_class(entry.period) for entry in model.config.carriers]
     queue = []
     busy = {}
     ahead = {}
@@ -126,14 +135,17 @@ def queue_estimate(lines, model):
             full = time
         if time >= next_issue:
             seen = set()
+            best = None
             for k, (c, enqueued) in enumerate(queue):
                 if c not in seen and busy.get(c, 0) <= time:
-                    wait[c] = max(wait.get(c, 0), time - enqueued)
-                    busy[c] = time + 24
-                    del queue[k]
-                    next_issue = time + 6
-                    break
+                    if best is None or rank[c] < rank[queue[best][0]]:
+                        best = k
                 seen.add(c)
+            if best is not None:
+                c, enqueued = queue.pop(best)
+                wait[c] = max(wait.get(c, 0), time - enqueued)
+                busy[c] = time + 24
+                next_issue = time + 6
         time += 1
     return ahead, wait, depth, fill, full
 
@@ -438,6 +450,33 @@ four, and the input FIFO overflows. Design review case W-3.""")
     return case
 
 
+def octave_edge():
+    case = Case("octave_edge", 122, """
+Issue order at the period class boundaries: three carriers at 4 Msym/s beside pairs of
+carriers whose symbol periods sit just either side of 64, 128 and 256 cycles (63 and 65,
+127 and 129, 255 and 257), 19.97 Msym/s in all. All but the fast carriers share one
+sample instant, and all bursts are read out of the delay line together. The carriers of
+each pair fall in neighbouring period classes, so the slightly slower one issues after
+the other although their loads are nearly equal. Design review case W-3.""")
+    slow_ns = 257 * CORE_NS
+    span_ns = 60 * slow_ns
+    plan = [  # carrier, period, offset
+        (1, 30, 40.0), (2, 30, 85.0), (30, 30, 105.0),
+        (5, 63, 0.0), (6, 65, 0.0), (11, 127, 0.0), (12, 129, 0.0),
+        (17, 255, 0.0), (18, 255, 0.0), (23, 257, 0.0), (24, 257, 0.0), (25, 257, 0.0),
+    ]
+    case.watch = [1, 6, 12, 25]
+    for number, period, offset in plan:
+        symbol_ns = period * CORE_NS
+        shift = DELAY_PAIRS * (slow_ns - symbol_ns)
+        length = int(span_ns // symbol_ns)
+        end_ns = 8 * slow_ns + span_ns + shift
+        stream = case.carrier(number, period, stream_samples(symbol_ns, end_ns, offset), offset)
+        start = (8 * slow_ns + shift - offset) / (symbol_ns / 2) + case.random_timing()
+        case.burst(stream, start, length)
+    return case
+
+
 def edf():
     case = Case("edf", 105, """
 Estimator order: 28 carriers at 64 ksym/s with slot-aligned bursts (same sample instants,
@@ -501,24 +540,26 @@ symbols, so mu drifts past the seed range toward 1.51 and the burst must be deli
 
 def queue_wait():
     case = Case("queue_wait", 107, """
-Queue wait: fourteen carriers at 500 ksym/s share one sample instant, so their burst pairs
-enter the symbol queue back to back, and an even sample of the 4 Msym/s carrier 0 arrives
-right behind each such cluster. Its pair then waits behind six or more queued symbols,
-longer than one of its own symbol periods, so a look-ahead read made at issue time would
-find the next pair already overwritten. Carrier 1 (4 Msym/s) adds load.""")
-    slow_ns = 240 * CORE_NS
-    length = 40
+Queue wait: eighteen carriers at 1 Msym/s share one sample instant, so their burst pairs
+enter the symbol queue back to back, and carrier 0 at 1.875 Msym/s is in the same period
+class (64 to 127 cycles), so its pairs issue after the older ones of the cluster. Its even
+samples come right behind a cluster once in every 960 cycles, and that pair then waits
+behind six or more queued symbols, longer than one of its own symbol periods, so a
+look-ahead read made at issue time would find the next pair already overwritten.
+The offered load is 19.9 Msym/s.""")
+    slow_ns = 120 * CORE_NS
+    length = 80
     end_ns = (8 + length) * slow_ns
-    for c in range(14):
-        stream = case.carrier(c + 2, 240, stream_samples(slow_ns, end_ns), 0.0)
+    for c in range(18):
+        stream = case.carrier(c + 2, 120, stream_samples(slow_ns, end_ns), 0.0)
         case.burst(stream, 2 * 8 + case.random_timing(), length)
-    case.watch = [0, 1]
-    fast_ns = 30 * CORE_NS
+    case.watch = [0]
+    fast_ns = 64 * CORE_NS
+    offset = 390.0
     shift = DELAY_PAIRS * (slow_ns - fast_ns)
-    for number, offset, count in ((0, 40.0, 290), (1, 180.0, 280)):
-        stream = case.carrier(number, 30, stream_samples(fast_ns, end_ns + shift, offset), offset)
-        start = (8 * slow_ns + shift - offset) / (fast_ns / 2) + case.random_timing()
-        case.burst(stream, start, count)
+    stream = case.carrier(0, 64, stream_samples(fast_ns, end_ns + shift, offset), offset)
+    start = (8 * slow_ns + shift - offset) / (fast_ns / 2) + case.random_timing()
+    case.burst(stream, start, 150)
     return case
 
 
@@ -634,7 +675,7 @@ without a break when the case is replayed right after itself.""")
 
 BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft, overflow,
             short]
-BUILDERS += [one_group]
+BUILDERS += [one_group, octave_edge]
 
 
 def main():

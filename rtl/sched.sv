@@ -77,12 +77,15 @@ module sched (
   logic        table_enable [32];
   logic [11:0] table_length [32];
   logic [10:0] table_period [32];
+  logic [1:0]  table_class  [32];   // octave of the period: below 64, 128, 256 cycles, or longer
 
   always_comb begin
     for (int c = 0; c < 32; c++) begin
       table_enable[c] = cfg_carrier_table[24*c];
       table_length[c] = cfg_carrier_table[24*c+1 +: 12];
       table_period[c] = cfg_carrier_table[24*c+13 +: 11];
+      table_class[c][1] = |table_period[c][10:7];
+      table_class[c][0] = (|table_period[c][10:8]) | (!table_period[c][7] & table_period[c][6]);
     end
   end
 
@@ -104,6 +107,7 @@ module sched (
   logic        cut         [32];
   logic        kill        [32];
   logic        busy        [32];
+  logic [1:0]  rate_class  [32];   // period class latched at detection
 
   // ARRIVAL
   logic        ahead_det;
@@ -156,8 +160,10 @@ module sched (
 
   // DETECTION
   logic [11:0] det_length;
+  logic [1:0]  det_class;
 
   assign det_length = table_length[det_carrier];
+  assign det_class  = table_class[det_carrier];
 
   // LOOK-AHEAD
   // The delay line puts out an arriving sample's carrier a cycle before the sample, so
@@ -357,6 +363,9 @@ module sched (
   logic                   order_valid   [QUEUE_DEPTH];
   logic [3:0]            order_slot    [QUEUE_DEPTH];
   logic [4:0]            order_carrier [QUEUE_DEPTH];
+  logic                  order_head    [QUEUE_DEPTH];   // oldest entry of its carrier
+  logic                  order_busy    [QUEUE_DEPTH];   // its carrier has a write-back in flight
+  logic [1:0]            order_class   [QUEUE_DEPTH];
   logic [4:0]            queue_count;
   logic [1:0]            in_flight;
 
@@ -365,6 +374,25 @@ module sched (
 
   logic                  pick_found;
   logic [3:0]            pick_pos;
+  logic [3:0]            pick_slot;
+  logic [4:0]            pick_carrier;
+  logic [QUEUE_DEPTH-1:0] pick_hot;
+  logic [QUEUE_DEPTH-1:0] eligible;
+  logic [QUEUE_DEPTH-1:0] winner;
+  logic [3:0]            group_any;
+  logic [3:0]            group_ahead;
+  logic [3:0]            class_found;
+  logic [QUEUE_DEPTH-1:0] wb_hit;
+  logic [QUEUE_DEPTH-1:0] issue_hit;
+  logic [QUEUE_DEPTH-1:0] busy_next;
+  logic                  pair_busy;
+
+  logic [QUEUE_DEPTH-1:0] pair_match;
+  logic                  pair_head;
+  logic [1:0]            pair_class;
+  logic [QUEUE_DEPTH-1:0] next_match;
+  logic [QUEUE_DEPTH-1:0] next_head;
+  logic                  next_seen;
 
   logic                  cand_valid;
   logic [3:0]            cand_pos;
@@ -393,15 +421,86 @@ module sched (
     end
   end
 
-  // A write-back in this cycle already frees its carrier for the pick.
+  // ISSUE PICK
+  // Each entry keeps its carrier's busy flag, so the pick reads no carrier table. A
+  // write-back in this cycle already frees its carrier.
   always_comb begin
-    pick_found = 1'b0;
-    pick_pos   = 4'd0;
-    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
-      if (order_valid[i] & (!busy[order_carrier[i]] | (wb_valid & (wb_carrier == order_carrier[i])))) begin
-        pick_found = 1'b1;
-        pick_pos   = 4'(i);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      wb_hit[i]    = wb_valid & (order_carrier[i] == wb_carrier);
+      issue_hit[i] = issue_now & (order_carrier[i] == cand_carrier);
+      busy_next[i] = (order_busy[i] | issue_hit[i]) & !wb_hit[i];
+      eligible[i]  = order_valid[i] & order_head[i] & (!order_busy[i] | wb_hit[i]);
+    end
+  end
+
+  // The shortest period class among the eligible entries wins, the oldest among equals.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      class_found[k] = 1'b0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        class_found[k] = class_found[k] | (eligible[i] & (order_class[i] == 2'(k)));
       end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      case (order_class[i])
+        2'd0:    winner[i] = eligible[i];
+        2'd1:    winner[i] = eligible[i] & !class_found[0];
+        2'd2:    winner[i] = eligible[i] & !class_found[0] & !class_found[1];
+        default: winner[i] = eligible[i] & !class_found[0] & !class_found[1] & !class_found[2];
+      endcase
+    end
+  end
+
+  // The oldest winner is found in groups of four to keep the priority chain short.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |winner[4*g +: 4];
+    end
+    group_ahead[0] = 1'b0;
+    group_ahead[1] = group_any[0];
+    group_ahead[2] = group_any[0] | group_any[1];
+    group_ahead[3] = group_any[0] | group_any[1] | group_any[2];
+    for (int g = 0; g < 4; g++) begin
+      pick_hot[4*g]   = winner[4*g] & !group_ahead[g];
+      pick_hot[4*g+1] = winner[4*g+1] & !winner[4*g] & !group_ahead[g];
+      pick_hot[4*g+2] = winner[4*g+2] & !(|winner[4*g +: 2]) & !group_ahead[g];
+      pick_hot[4*g+3] = winner[4*g+3] & !(|winner[4*g +: 3]) & !group_ahead[g];
+    end
+  end
+
+  always_comb begin
+    pick_pos     = 4'd0;
+    pick_slot    = 4'd0;
+    pick_carrier = 5'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      pick_pos     = pick_pos | ({4{pick_hot[i]}} & 4'(i));
+      pick_slot    = pick_slot | ({4{pick_hot[i]}} & order_slot[i]);
+      pick_carrier = pick_carrier | ({5{pick_hot[i]}} & order_carrier[i]);
+    end
+    pick_found = |eligible;
+  end
+
+  // OLDEST OF CARRIER
+  // A new entry is its carrier's oldest when no entry of the carrier stays. A removed
+  // entry is always its carrier's oldest, so the next entry of that carrier behind it
+  // takes over.
+  assign pair_class = rate_class[pair_carrier];
+  assign pair_busy  = (busy[pair_carrier] | (issue_now & (cand_carrier == pair_carrier)))
+                    & !(wb_valid & (wb_carrier == pair_carrier));
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      pair_match[i] = order_valid[i] & (order_carrier[i] == pair_carrier) & !(remove & (cand_pos == 4'(i)));
+      next_match[i] = order_valid[i] & (order_carrier[i] == cand_carrier) & (4'(i) > cand_pos);
+    end
+    pair_head = !(|pair_match);
+  end
+
+  always_comb begin
+    next_seen = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      next_head[i] = next_match[i] & !next_seen;
+      next_seen    = next_seen | next_match[i];
     end
   end
 
@@ -464,6 +563,7 @@ module sched (
     logic [1:0]  step_q;
     logic [7:0]  index_q;
     logic [5:0]  base_q;
+    logic [1:0]  class_q;
 
     assign arr_hit = arr_valid & !dp_clear & (arr_carrier == 5'(c));
     assign det_hit = det_valid & !dp_clear & (det_carrier == 5'(c));
@@ -506,6 +606,14 @@ module sched (
       end
     end
 
+    always_ff @(posedge track_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        class_q <= '0;
+      end else if (det_hit) begin
+        class_q <= det_class;
+      end
+    end
+
     always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         tail_q  <= '0;
@@ -533,6 +641,7 @@ module sched (
     assign rd_step[c]   = step_q;
     assign rd_index[c]  = index_q;
     assign base_word[c] = base_q;
+    assign rate_class[c] = class_q;
   end
 
   // CARRIER STATE UPDATE
@@ -738,6 +847,9 @@ module sched (
         order_valid[i]   <= 1'b0;
         order_slot[i]    <= '0;
         order_carrier[i] <= '0;
+        order_head[i]    <= 1'b0;
+        order_busy[i]    <= 1'b0;
+        order_class[i]   <= '0;
       end
     end else if (dp_clear) begin
       slot_used   <= '0;
@@ -748,6 +860,7 @@ module sched (
       iss_valid   <= 1'b0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         order_valid[i] <= 1'b0;
+        order_busy[i]  <= 1'b0;
       end
     end else begin
       // pairs announced and delivered
@@ -768,11 +881,15 @@ module sched (
 
       // age order: collapse above a removed entry, append the new one at the end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        order_busy[i] <= busy_next[i];
         if (remove & (4'(i) >= cand_pos)) begin
           if (i < QUEUE_DEPTH - 1) begin
             order_valid[i]   <= order_valid[i+1];
             order_slot[i]    <= order_slot[i+1];
             order_carrier[i] <= order_carrier[i+1];
+            order_head[i]    <= order_head[i+1] | next_head[i+1];
+            order_busy[i]    <= busy_next[i+1];
+            order_class[i]   <= order_class[i+1];
           end else begin
             order_valid[i] <= 1'b0;
           end
@@ -781,6 +898,9 @@ module sched (
           order_valid[i]   <= 1'b1;
           order_slot[i]    <= free_slot;
           order_carrier[i] <= pair_carrier;
+          order_head[i]    <= pair_head;
+          order_busy[i]    <= pair_busy;
+          order_class[i]   <= pair_class;
         end
       end
       if (pair_valid & !remove) begin
@@ -793,8 +913,8 @@ module sched (
       // positions behind a removed entry move down.
       cand_valid   <= pick_found & !remove;
       cand_pos     <= pick_pos;
-      cand_slot    <= order_slot[pick_pos];
-      cand_carrier <= order_carrier[pick_pos];
+      cand_slot    <= pick_slot;
+      cand_carrier <= pick_carrier;
 
       // one issue every six cycles at most
       if (issue_now) begin

@@ -156,7 +156,7 @@ module brx_tb;
       "resets": run_resets();
       "uw_soft": run_uw_soft();
       "spi": run_spi();
-      "one_group":
+      "one_group", "octave_edge":
         run_clean();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

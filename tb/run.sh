@@ -21,7 +21,8 @@ order="workload mixed all32 three_fast edf overflow slip queue_wait back_to_back
 
 # issue order by period class
 runs[one_group]="+test=one_group"
-order="$order one_group"
+runs[octave_edge]="+test=octave_edge"
+order="$order one_group octave_edge"
 
 build_only=0
 if [ "$1" = "-b" ]; then
