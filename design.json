@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=all32",
-      "+test=three_fast",
+      "+test=three_fast +case=three_fast,one_group,octave_edge",
       "+test=edf",
       "+test=overflow +seed=3",
       "+test=slip",
@@ -73,9 +73,7 @@
       "+test=back_to_back +smp_ppm=200",
       "+test=resets +seed=7",
       "+test=uw_soft",
-      "+test=spi +seed=2",
-      "+test=one_group",
-      "+test=octave_edge"
+      "+test=spi +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,7 +16,7 @@ an unusual sequence is affected. A row is fixed when the fix is in the specifica
 in the RTL or the flow, accepted when the fault stays and the design is sized around it,
 and open otherwise. The runs named are the testbench's runs
 (workload, mixed, all32, three_fast, edf, overflow, slip, queue_wait, back_to_back,
-resets, uw_soft, spi) and the flow's checks (check-floorplan, early sign-off, and the
+resets, uw_soft, spi, one_group, octave_edge) and the flow's checks (check-floorplan, early sign-off, and the
 sign-off's grid, ir, lvs and shift-mode timing).
 
 
@@ -236,22 +236,22 @@ Found while writing the specification
        four slots, so a slot in four is lost at full load and the backlog grows until the
        input FIFO overflows.
      - serious
-     - open
-     - Decided: among the entries that are the oldest of their carrier and whose carrier
-       has no write-back in flight, the one whose carrier has the shortest latched symbol
-       period issues, the oldest among equals. The rule is in the specification. The
-       scheduler RTL of the frozen netlist still issues the oldest eligible entry and
-       latches no period. The rule was written and run on the branch ``issue-rule``
-       (a period latched per carrier at detection, with every pair of queued entries
-       compared): its case one_group, sixteen 500 ksym/s carriers on one sample instant
-       beside three at 4 Msym/s, loses 504 of 2,970 records to input FIFO overflow on the
-       frozen RTL and passes with the rule, and the other twelve runs pass too. It adds
-       about 6,100 cells (88,000 um2) to the scheduler, and it came after the layout of
-       this pass had been started, so it is the first change queued after the freeze. On
-       that branch queue_wait no longer makes its fast carrier wait, and needs a slower
-       carrier to test the look-ahead again.
-     - three_fast spreads the slow carriers over four groups, which either rule serves.
-       one_group (branch ``issue-rule``) fails on the frozen RTL.
+     - fixed
+     - Issue by period class. Among the entries that are the oldest of their carrier and
+       whose carrier has no write-back in flight, the one of the lowest class issues, the
+       oldest among equals. The class is the octave of the carrier's symbol period
+       latched at detection (below 64, 128 and 256 cycles, or longer). Up to m = 4
+       carriers of one period in the lowest class then wait at most 5 + 6(m - 1) cycles
+       (17 for three at 4 Msym/s), hold one entry each, and leave the other slots to
+       slower entries, so an opportunity is lost only when no slower entry is queued.
+       The specification derives this and says what it does not cover. one_group lost
+       504 of its 2,970 records on the frozen RTL and passes. The scheduler alone grows
+       from 15,414 to 15,980 cells (279,404 to 288,685 um2), where a pick by exact
+       period, which compared every pair of queued entries, cost about 6,100 cells.
+       queue_wait now uses a 1.875 Msym/s carrier that waits behind eleven entries of
+       its own class, 69 cycles against its 64-cycle period.
+     - one_group, three_fast, octave_edge (periods either side of 64, 128 and 256
+       cycles at 19.97 Msym/s), queue_wait
    * - W-4
      - Clock offset over long aligned bursts
      - 32 carriers at 625 ksym/s with aligned parity send 4,095-symbol bursts together,

@@ -356,8 +356,9 @@ it orders the work between carriers, and so the time at which records come:
 
 - the estimator serves the pending detection with the least time left before its burst's
   first pair is queued, which is the pairs left times the carrier's present ``period``,
-- the symbol queue issues, among the carriers that can issue, the one with the shortest
-  ``period`` latched at its detection.
+- the symbol queue issues, among the carriers that can issue, the one whose ``period``,
+  latched at its detection, falls in the lowest octave class (below 64, 128 or 256
+  cycles, or longer), the oldest entry among equal classes.
 
 Values outside the stated ranges are not supported, and the testbench does not write them
 to an enabled carrier.

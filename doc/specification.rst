@@ -411,7 +411,7 @@ Scheduler and symbol queue
 
 The scheduler keeps, per carrier in ``clk_core`` flops: armed, a pending detection and
 its phase, a count of even arrivals since the detection, estimate requested and done,
-``Lb`` and the symbol period latched at detection, the burst pairs still to read, the
+``Lb`` and the period class latched at detection, the burst pairs still to read, the
 readout step and index, the late flag, the cut and kill flags, and the scoreboard bit.
 
 Burst timeline
@@ -455,15 +455,89 @@ An entry is ``{carrier[4:0], seed, hold, first, last, err, index[7:0], x0..x4 (5
 bits)}``, 98 bits, and the queue has 16 entries. The entries stay in their slots, and a
 list of slot numbers in arrival order closes up when an entry leaves.
 
+Each carrier has a period class, latched at its detection from the ``period`` field of
+the carrier table. The class is the octave of the symbol period in ``clk_core`` cycles:
+
+=====  ===============  =======================
+Class  Period (cycles)  Symbol rate (Msym/s)
+=====  ===============  =======================
+0      30 to 63         4 to 1.905
+1      64 to 127        1.875 to 0.945
+2      128 to 255       0.938 to 0.471
+3      256 to 2,047     0.469 to 0.064
+=====  ===============  =======================
+
 An entry is eligible when it is the oldest entry of its carrier and its carrier has no
 write-back in flight. At most one entry issues in any 6 cycles, so an issue may come in
-any cycle at least 6 after the previous one. Among the eligible entries the one whose
-carrier has the shortest latched symbol period issues, and the oldest among equal
-periods. Each carrier's entries issue in their order. With oldest-first issue, three
-4 Msym/s carriers left alone in the queue behind a group of slow entries can take only
-three slots in four, which loses a slot at full load (the design review, "Issue order with
-aligned slow carriers"). The shortest-period rule fills the fourth slot with a slow
-entry.
+any cycle at least 6 after the previous one. Among the eligible entries the one of the
+lowest class issues, and the oldest among equal classes. Each carrier's entries issue in
+their order. An entry takes the class that its carrier holds when the entry is queued, so
+a write to ``period`` changes the order from the carrier's next detection.
+
+Each place of the arrival-order list holds, besides the slot number, the entry's carrier
+and class, a flag that marks the oldest entry of its carrier and a copy of its carrier's
+busy flag. The pick reads only these, so its depth does not grow with the number of
+carriers: the lowest class present among the eligible entries is found first, and the
+oldest eligible entry of that class is found in groups of four places.
+
+We judge an issue order by the issue opportunities that it loses. An opportunity is lost
+when an issue is allowed and the queue holds entries but none of them is eligible.
+Issues are at least 6 cycles apart, and a carrier is free again 20 or 21 cycles after
+its issue, so at most three carriers are busy at once. An opportunity is therefore lost
+only when every queued entry belongs to one of the last three carriers issued. Between
+lost opportunities the issue runs at 20 Msym/s, so the backlog is at most the entries
+queued at the last lost opportunity above that of an issue that never idles, which
+section Queue and input FIFO derives. The order is sufficient when few entries are
+queued whenever an opportunity is lost.
+
+With oldest-first issue that number has no bound. Three 4 Msym/s carriers among sixteen
+at 500 ksym/s on one sample instant wait behind the sixteen slow entries, 96 cycles or
+more than three of their periods, and are then left alone in the queue with a backlog
+that they drain in three slots of four, while the fourth is lost (the design review,
+"Issue order with aligned slow carriers").
+
+The class rule guarantees that an entry waits only for the issue under way (5 cycles at
+most), for its own carrier's write-back, and for entries of a lower class or older
+entries of its own class. For ``m`` carriers of one period in class 0, with ``m`` at
+most 4, beside any traffic of higher classes and at nominal sample times, this gives:
+
+- A fast entry whose carrier is free issues within ``5 + 6(m - 1)`` cycles of its
+  arrival, 17 cycles for three carriers, because at most one older entry of each other
+  fast carrier can be ahead of it.
+- A fast entry whose carrier is still busy follows an entry of its carrier that waited
+  ``w`` cycles with ``w + 21 > P``, where ``P`` is the period. It becomes eligible
+  ``w + 21 - P`` cycles after its arrival. The three opportunities of its carrier's busy
+  window have gone to the other fast carriers' older entries, so it issues within
+  ``w + 26 - P`` cycles, less than ``w`` because ``P`` is at least 30.
+- No fast entry therefore waits longer than ``5 + 6(m - 1)``, 23 cycles at most, which is
+  less than one period. Each fast carrier holds at most one entry, and the slots that
+  the fast carriers leave (2 of every 5 for three carriers at 4 Msym/s) go to entries of
+  higher classes whenever one is queued.
+
+An opportunity is then lost only when no entry of a higher class is queued, with at most
+``m`` fast entries in the queue. With all carriers in class 0 the rule is oldest first,
+and the workload case (five carriers at 4 Msym/s) fills every slot. Within a class the
+periods differ by less than a factor of two and the entries are served oldest first, as
+the frozen RTL served all of them. An entry is never passed by one of a higher class.
+
+We have not derived a bound for every mix of rates that the traffic statement allows.
+The higher classes share what the lower ones leave, and at full load the highest class
+present can be passed for slightly more than one of its own periods, so one of its
+carriers briefly holds two entries, which issue at least 21 cycles apart. The runs that
+show the rule at work are these, with waits from the case generator's issue model:
+
+===========  ================================================  =========================
+Case         Traffic                                           Longest wait (cycles)
+===========  ================================================  =========================
+one_group    three carriers at 4 Msym/s, sixteen at 500        5 (4 Msym/s, period 30)
+             ksym/s on one sample instant, 20 Msym/s
+three_fast   the same, slow carriers in four groups            5 (4 Msym/s, period 30)
+octave_edge  three at 4 Msym/s, periods 63 and 65, 127 and     40 (period 65),
+             129, 255 and 257, 19.97 Msym/s                    93 (period 129),
+                                                               258 (period 257)
+queue_wait   eighteen at 1 Msym/s on one sample instant and    69 (period 64)
+             one at 1.875 Msym/s, both in class 1
+===========  ================================================  =========================
 
 A carrier is busy from its issue until the pipeline reports its state write-back. The
 rule is that a carrier issued in cycle ``t`` may issue again in cycle ``t + 24``, so its
@@ -979,9 +1053,9 @@ free. Three 4 Msym/s carriers among sixteen at 500 ksym/s load the issue fully a
 There the scoreboard matters: a 4 Msym/s carrier needs an issue every 5 slots and can
 take one every fourth slot, 20 or 21 cycles after its last issue, so its entries wait
 behind other carriers' rather than block them. When the sixteen slow carriers share one
-sample instant their entries fill the queue ahead of the fast ones, and the
-shortest-period issue rule (section Queue entry and issue) gives the slot that the three
-fast carriers cannot use to a slow entry.
+sample instant their entries fill the queue ahead of the fast ones, and the issue rule
+by period class (section Queue entry and issue) gives the slot that the three fast
+carriers cannot use to a slow entry.
 
 Limits of the sizing
 --------------------
