@@ -16,12 +16,17 @@ slot), 20 Msym/s in aggregate. The core holds ten SRAMs and, in the trial synthe
 about 70,400 standard cells, more than twice the plan's estimate (section Units).
 
 The RTL was frozen at commit f6053cf, from which the first full layout pass was built.
-A later change to it needs a reason from a report, a review or a failing test. One has
+A later change to it needs a reason from a report, a review or a failing test. Two have
 been made since. ``spi_miso`` is held low while ``test_mode`` is 1 (commit 19ff0c2),
 because in the first pass's shift-mode timing its falling-edge flop missed the 15 ns
-output budget by 5.81 ns, more than the pad alone leaves. The next one queued is the
-issue rule by shortest symbol period (section Queue entry and issue), which the RTL
-does not implement yet (the design review, "Issue order with aligned slow carriers").
+output budget by 5.81 ns, more than the pad alone leaves.
+
+The scheduler issues by period class (commit 3e9079c, section Queue entry and issue),
+because the testbench case one_group lost 504 of its 2,970 records to input FIFO
+overflow with the frozen oldest-first issue (the design review, "Issue order with aligned
+slow carriers"). A synthesis of ``sched`` alone (Yosys through the flow's synthesis step,
+typical library, buffers not counted) gives 15,414 cells and 279,404 um2 at the freeze and
+15,980 cells and 288,685 um2 with the change.
 
 What is seen at the pins and in the registers is specified in the interface document.
 This document covers the design behind it: the data flow, the numeric algorithm that the
@@ -464,7 +469,7 @@ Class  Period (cycles)  Symbol rate (Msym/s)
 0      30 to 63         4 to 1.905
 1      64 to 127        1.875 to 0.945
 2      128 to 255       0.938 to 0.471
-3      256 to 2,047     0.469 to 0.064
+3      256 to 2,047     0.469 to 0.059
 =====  ===============  =======================
 
 An entry is eligible when it is the oldest entry of its carrier and its carrier has no
@@ -520,11 +525,12 @@ and the workload case (five carriers at 4 Msym/s) fills every slot. Within a cla
 periods differ by less than a factor of two and the entries are served oldest first, as
 the frozen RTL served all of them. An entry is never passed by one of a higher class.
 
-We have not derived a bound for every mix of rates that the traffic statement allows.
-The higher classes share what the lower ones leave, and at full load the highest class
-present can be passed for slightly more than one of its own periods, so one of its
-carriers briefly holds two entries, which issue at least 21 cycles apart. The runs that
-show the rule at work are these, with waits from the case generator's issue model:
+We have not derived a bound for every mix of rates that the traffic statement allows,
+nor for arrival jitter. The higher classes share what the lower ones leave, and at full
+load the highest class present can be passed for slightly more than one of its own
+periods, so one of its carriers briefly holds two entries, which issue at least 20 cycles
+apart. The runs that show the rule at work are these, with waits from the case
+generator's issue model:
 
 ===========  ================================================  =========================
 Case         Traffic                                           Longest wait (cycles)
