@@ -241,8 +241,8 @@ Found while writing the specification
        whose carrier has no write-back in flight, the one of the lowest class issues, the
        oldest among equals. The class is the octave of the carrier's symbol period
        latched at detection (below 64, 128 and 256 cycles, or longer). Up to m = 4
-       carriers of one period in the lowest class then wait at most 5 + 6(m - 1) cycles
-       (17 for three at 4 Msym/s), hold one entry each, and leave the other slots to
+       carriers of one period in the lowest class then wait at most 7 + 6(m - 1) cycles
+       (19 for three at 4 Msym/s), hold one entry each, and leave the other slots to
        slower entries, so an opportunity is lost only when no slower entry is queued.
        The specification derives this and says what it does not cover. one_group lost
        504 of its 2,970 records on the frozen RTL and passes. The scheduler alone grows

@@ -501,20 +501,22 @@ more than three of their periods, and are then left alone in the queue with a ba
 that they drain in three slots of four, while the fourth is lost (the design review,
 "Issue order with aligned slow carriers").
 
-The class rule guarantees that an entry waits only for the issue under way (5 cycles at
-most), for its own carrier's write-back, and for entries of a lower class or older
-entries of its own class. For ``m`` carriers of one period in class 0, with ``m`` at
-most 4, beside any traffic of higher classes and at nominal sample times, this gives:
+The class rule guarantees that an entry waits only for the issue under way, for its own
+carrier's write-back, and for entries of a lower class or older entries of its own
+class. The issue under way delays an entry by 7 cycles at most from its arrival, because
+the candidate is chosen a cycle ahead. For ``m`` carriers of one period in class 0, with
+``m`` at most 4, beside any traffic of higher classes and at nominal sample times, this
+gives:
 
-- A fast entry whose carrier is free issues within ``5 + 6(m - 1)`` cycles of its
-  arrival, 17 cycles for three carriers, because at most one older entry of each other
+- A fast entry whose carrier is free issues within ``7 + 6(m - 1)`` cycles of its
+  arrival, 19 cycles for three carriers, because at most one older entry of each other
   fast carrier can be ahead of it.
 - A fast entry whose carrier is still busy follows an entry of its carrier that waited
   ``w`` cycles with ``w + 21 > P``, where ``P`` is the period. It becomes eligible
   ``w + 21 - P`` cycles after its arrival. The three opportunities of its carrier's busy
   window have gone to the other fast carriers' older entries, so it issues within
   ``w + 26 - P`` cycles, less than ``w`` because ``P`` is at least 30.
-- No fast entry therefore waits longer than ``5 + 6(m - 1)``, 23 cycles at most, which is
+- No fast entry therefore waits longer than ``7 + 6(m - 1)``, 25 cycles at most, which is
   less than one period. Each fast carrier holds at most one entry, and the slots that
   the fast carriers leave (2 of every 5 for three carriers at 4 Msym/s) go to entries of
   higher classes whenever one is queued.
@@ -527,9 +529,8 @@ the frozen RTL served all of them. An entry is never passed by one of a higher c
 
 We have not derived a bound for every mix of rates that the traffic statement allows,
 nor for arrival jitter. The higher classes share what the lower ones leave, and at full
-load the highest class present can be passed for slightly more than one of its own
-periods, so one of its carriers briefly holds two entries, which issue at least 20 cycles
-apart. The runs that show the rule at work are these, with waits from the case
+load the highest class present can be passed for more than one of its own periods, so
+one of its carriers briefly holds two entries, which issue at least 20 cycles apart. The runs that show the rule at work are these, with waits from the case
 generator's issue model:
 
 ===========  ================================================  =========================
