@@ -249,7 +249,8 @@ Found while writing the specification
        from 15,414 to 15,980 cells (279,404 to 288,685 um2), where a pick by exact
        period, which compared every pair of queued entries, cost about 6,100 cells.
        queue_wait now uses a 1.875 Msym/s carrier that waits behind eleven entries of
-       its own class, 69 cycles against its 64-cycle period.
+       its own class, 69 cycles against its 64-cycle period in the case generator's
+       issue model.
      - one_group, three_fast, octave_edge (periods either side of 64, 128 and 256
        cycles at 19.97 Msym/s), queue_wait
    * - W-4
