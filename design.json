@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=all32",
-      "+test=three_fast",
+      "+test=three_fast +case=three_fast,one_group,octave_edge",
       "+test=edf",
       "+test=overflow +seed=3",
       "+test=slip",
