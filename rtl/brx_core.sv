@@ -146,8 +146,6 @@ module brx_core (
   logic        rot_late;
   logic [7:0]  rot_i;
   logic [7:0]  rot_q;
-  logic [7:0]  rot_next_i;
-  logic [7:0]  rot_next_q;
 
   // EQUALIZER OUTPUT
   logic        ted_valid;
@@ -531,9 +529,7 @@ module brx_core (
     .rot_valid    (rot_valid),
     .rot_late     (rot_late),
     .rot_i        (rot_i),
-    .rot_q        (rot_q),
-    .rot_next_i   (rot_next_i),
-    .rot_next_q   (rot_next_q)
+    .rot_q        (rot_q)
   );
 
   // EQUALIZER
@@ -555,8 +551,6 @@ module brx_core (
     .rot_late     (rot_late),
     .rot_i        (rot_i),
     .rot_q        (rot_q),
-    .rot_next_i   (rot_next_i),
-    .rot_next_q   (rot_next_q),
     .ted_valid    (ted_valid),
     .ted_next     (ted_next),
     .ted_mid      (ted_mid),

@@ -17,23 +17,20 @@ module eq_lms #(
   input  logic [23:0] st_err,
   input  logic [1:0]  st_ptr,
 
-  // From nco_rot: u1 (rot_late set) seven cycles after st_valid, then u0, and
-  // their values a cycle ahead
+  // From nco_rot: u1 (rot_late set) seven cycles after st_valid, then u0
   input  logic        rot_valid,
   input  logic        rot_late,
   input  logic [7:0]  rot_i,
   input  logic [7:0]  rot_q,
-  input  logic [7:0]  rot_next_i,
-  input  logic [7:0]  rot_next_q,
 
   // To loops: the timing detector's samples u0(k), u1(k-1) and u0(k-1) as
-  // {I, Q}, valid with u0. ted_next gives u0(k) a cycle ahead, with u1(k).
+  // {I, Q}. ted_next gives u0(k) in the cycle before ted_valid.
   output logic        ted_valid,
   output logic [15:0] ted_next,
   output logic [15:0] ted_mid,
   output logic [15:0] ted_prev,
 
-  // To loops and demap: {zI, zQ} in Q8.2, eq_valid 7 + 60 / LANES cycles after
+  // To loops and demap: {zI, zQ} in Q8.2, eq_valid 8 + 10 / LANES cycles after
   // st_valid, eq_z held until the next symbol's
   output logic        eq_valid,
   output logic [23:0] eq_z
@@ -41,7 +38,7 @@ module eq_lms #(
 
   // Cycles per tap, so one issue every 6 * STEP cycles at most
   localparam int STEP = 2 / LANES;
-  localparam int LAST = 6 + 5 * STEP;
+  localparam int LAST = 7 + 5 * STEP;
 
   // Taps are processed in this order so that the symbol's two new samples are
   // needed third and fourth, as nco_rot delivers them.
@@ -130,7 +127,7 @@ module eq_lms #(
   logic signed [26:0] sum_q;
 
   // CLOCK GATE
-  assign gate_en = st_valid | (|age) | rot_valid | eq_valid | dp_clear;
+  assign gate_en = st_valid | (|age) | rot_valid | ted_valid | eq_valid | dp_clear;
 
   brx_clk_gate u_clk_gate (
     .clk     (clk),
@@ -157,19 +154,19 @@ module eq_lms #(
 
   // PER-SYMBOL FIELDS
   always_ff @(posedge gclk) begin
-    if (at[2]) begin
+    if (at[3]) begin
       read_carrier <= st_carrier;
     end
-    if (at[3]) begin
+    if (at[4]) begin
       err_i <= st_hold ? 12'sd0 : st_err[23:12];
       err_q <= st_hold ? 12'sd0 : st_err[11:0];
     end
-    if (at[4]) begin
-      seed <= st_seed;
-    end
     if (at[5]) begin
-      write_carrier <= st_carrier;
-      write_ptr     <= st_ptr;
+      seed      <= st_seed;
+      write_ptr <= st_ptr;
+    end
+    if (at[6]) begin
+      write_carrier <= read_carrier;
     end
   end
 
@@ -200,21 +197,21 @@ module eq_lms #(
         window_load  = 1'b1;
         window_entry = READ_ENTRY[3*j +: 3];
       end
-      if (at[3+STEP*j]) begin
+      if (at[4+STEP*j]) begin
         tap_ren      = 1'b1;
         tap_read_tap = ORDER[3*j +: 3];
         lms_tap_next = ORDER[3*j +: 3];
       end
-      if (at[4+STEP*j]) begin
+      if (at[5+STEP*j]) begin
         fir_next     = 1'b1;
         fir_tap_next = ORDER[3*j +: 3];
       end
-      if (at[5+STEP*j]) begin
+      if (at[6+STEP*j]) begin
         accumulate_next = 1'b1;
         first_next      = (j == 0);
         last_next       = (j == 5);
       end
-      if (at[6+STEP*j]) begin
+      if (at[7+STEP*j]) begin
         tap_write     = 1'b1;
         tap_write_tap = ORDER[3*j +: 3];
       end
@@ -290,7 +287,7 @@ module eq_lms #(
   // A seed issue replaces the stored taps with the centre tap as they are registered, which
   // keeps the choice off the multiplier paths. The seed flag is taken as it will stand in
   // the MAC cycle.
-  assign seed_next = at[4] ? st_seed : seed;
+  assign seed_next = at[5] ? st_seed : seed;
 
   always_ff @(posedge gclk) begin
     rdata_tap <= tap_read_tap;
@@ -309,12 +306,13 @@ module eq_lms #(
   // OPERANDS
   // Each lane's sample is picked a cycle ahead into a register, from the window
   // or, when its entry is only being loaded then, from the EQD output register.
-  // With two lanes the new samples u1 and u0 are needed in the cycle they leave
-  // nco_rot, so they are taken from its output stage a cycle earlier.
+  // With two lanes the new samples u1 and u0 are taken straight from the nco_rot output
+  // register. The MAC schedule starts a cycle later for that, because the derotator's
+  // adders and the wire from nco_rot to the equalizer did not fit one cycle together.
   always_comb begin
     lms_pick = window[lms_tap_next];
     for (int j = 0; j < 6; j++) begin
-      if (at[3+STEP*j] && entry_late(ORDER[3*j +: 3], STEP * j)) begin
+      if (at[4+STEP*j] && entry_late(ORDER[3*j +: 3], 1 + STEP * j)) begin
         lms_pick = eqd_q;
       end
     end
@@ -330,12 +328,12 @@ module eq_lms #(
       default: fir_pick = window[3];
     endcase
     for (int j = 0; j < 6; j++) begin
-      if (at[4+STEP*j] && ORDER[3*j +: 3] >= 3'd2 && entry_late(ORDER[3*j +: 3] - 3'd2, 1 + STEP * j)) begin
+      if (at[5+STEP*j] && ORDER[3*j +: 3] >= 3'd2 && entry_late(ORDER[3*j +: 3] - 3'd2, 2 + STEP * j)) begin
         fir_pick = eqd_q;
       end
     end
     if (STEP == 1 && fir_tap_next <= 3'd1) begin
-      fir_pick = {rot_next_i, rot_next_q};
+      fir_pick = {rot_i, rot_q};
     end
   end
 
@@ -439,8 +437,17 @@ module eq_lms #(
   end
 
   // TIMING DETECTOR SAMPLES
-  assign ted_valid = rot_valid & ~rot_late;
-  assign ted_next  = {rot_next_i, rot_next_q};
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ted_valid <= 1'b0;
+    end else if (dp_clear) begin
+      ted_valid <= 1'b0;
+    end else begin
+      ted_valid <= rot_valid & ~rot_late;
+    end
+  end
+
+  assign ted_next  = {rot_i, rot_q};
   assign ted_mid   = window[0];
   assign ted_prev  = window[1];
 

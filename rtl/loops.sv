@@ -58,7 +58,7 @@ module loops (
   output logic [1:0]  dm_dec
 );
 
-  localparam int AGE = 11;
+  localparam int AGE = 12;
 
   localparam logic signed [11:0] REF_LEVEL = 12'sd256;
   localparam logic [15:0]        QUARTER_PI = 16'd8192;
@@ -260,7 +260,7 @@ module loops (
 
   // SYMBOL CONTEXT
   always_ff @(posedge gclk) begin
-    if (age[5]) begin
+    if (age[6]) begin
       early.carrier <= st_carrier;
       early.hold    <= st_hold;
       early.first   <= issue_flags[FLAG_FIRST];

@@ -15,14 +15,11 @@ module nco_rot (
   input  logic [10:0] farrow_i,
   input  logic [10:0] farrow_q,
 
-  // To eq_lms and loops: u1 (rot_late set) seven cycles after st_valid, then u0.
-  // rot_next_i and rot_next_q are the values that rot_i and rot_q take at the next edge.
+  // To eq_lms and loops: u1 (rot_late set) seven cycles after st_valid, then u0
   output logic        rot_valid,
   output logic        rot_late,
   output logic [7:0]  rot_i,
-  output logic [7:0]  rot_q,
-  output logic [7:0]  rot_next_i,
-  output logic [7:0]  rot_next_q
+  output logic [7:0]  rot_q
 );
 
   // The late output sits half a symbol on, so it turns by half the frequency
@@ -62,6 +59,8 @@ module nco_rot (
   logic signed [21:0] v_q;
   logic signed [10:0] v_i_top;
   logic signed [10:0] v_q_top;
+  logic [7:0]         rot_next_i;
+  logic [7:0]         rot_next_q;
   logic               product_valid;
   logic               product_late;
 
