@@ -65,7 +65,14 @@ module brx_clk_rst (
   );
 
   // FORWARDED SOFT-BIT CLOCK
-  assign sb_clk = clk_half;
+  // The port is held low in test mode, where it would carry clk_core from its pad through
+  // the multiplexer to the output pad, too slow for the tester's output budget. test_mode
+  // is static in func, so the gate passes clk_half without a glitch.
+  sg13g2_nor2b_2 u_sb_clk_hold (
+    .A   (test_mode),
+    .B_N (clk_half),
+    .Y   (sb_clk)
+  );
 
   // DOMAIN RESETS
   brx_rst_sync u_rst_sync_smp (
