@@ -8,7 +8,7 @@ recomputed, and the plan was fixed as the table says (DR-1 to DR-9). A second re
 the fixed plan found four more cases, which are fixed in the specification. The budgets
 and the datapath algorithm were worked through once more while the specification and the
 reference model were written (W-1 to W-9). The trial synthesis and the first placement
-then found two more faults (T-1 and T-2).
+then found two more faults (T-1 and T-2), and the timing of run 09 two more (C-1 and C-2).
 
 Severity is serious when legal traffic loses or corrupts symbols or the chip cannot be
 signed off, moderate when a target or a margin is missed in a corner, and minor when only
@@ -366,3 +366,56 @@ Found in the trial implementation
        stays 0 during the reset.
      - func timing of the routed chip at both corners, the four-state reset simulation,
        and resets
+
+
+Found in the closure work
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 26 8 7 24 18
+
+   * - Row
+     - Title
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - C-1
+     - Derotator output crosses the die unregistered
+     - Run 09 missed setup at the slow corner in ``func`` by 0.63 ns on 25 endpoints.
+       The worst path ran from the product register ``u_nco_rot/i_cos_high[1]`` through
+       the derotator's adders and saturation and the FIR operand multiplexer into
+       ``u_eq_lms/fir_sample[8]``. Its two ends were placed 1.26 mm apart, at
+       (2,165, 2,189) um in the north-east corner of the core and (1,968, 1,130) um among
+       the equalizer's cells. Of its 7.69 ns of data path, 6.37 ns were logic in 42
+       stages and 1.32 ns were repeaters and wire, as read by a single-corner timing of
+       run 09's final database with the sign-off's slow parasitics, which puts the path
+       at -0.91 ns. 18 of the 25 endpoints took this
+       interface, 15 FIR operand bits and 3 bits of the timing detector's ``ted_now``.
+     - serious
+     - fixed
+     - The FIR and the timing detector take the derotated samples from the
+       derotator's output register. The equalizer's MAC schedule and the loops' symbol
+       context start a cycle later, so the state write-back moves from cycle 18 to 19
+       after the issue, or 20 on a collision, against 24.
+     - every testbench run, workload (``msym_per_s`` 20.0). The timing of the next
+       routed chip has to show the setup met. The other 7 endpoints are not on this
+       interface: 6 bits of ``u_eq_lms/fir_re`` and ``fir_im`` (the FIR multiplier from
+       ``fir_sample``, whose flops placement had pulled about 600 um towards the
+       derotator) and ``u_uw_det/det_valid`` (from ``u_spi_regs/cfg_uw_pattern``).
+   * - C-2
+     - ``sb_clk`` in shift
+     - In shift the ``sb_clk`` port carried ``clk_core`` from its falling edge through
+       the input pad, the ``clk_half`` multiplexer and the output pad, 4.25 ns at 10 pF
+       against the 4.75 ns that the 15 ns output budget leaves of half the period.
+       Run 09 missed it by 2.67 ns at the slow corner.
+     - serious
+     - fixed
+     - ``sb_clk`` is held low while ``test_mode`` is 1 by a kit NOR gate
+       (``u_clkrst/u_sb_clk_hold``) after the ``clk_half`` multiplexer, as ``spi_miso``
+       already was. ``test_mode`` is static in ``func``, so the gate passes ``clk_half``
+       without a glitch, and the ``sb_clk`` generated clock traces through it.
+     - shift-mode timing of the next routed chip (the port is constant there), the
+       four-state reset simulation, the soft-bit port's timing in ``func``

@@ -16,12 +16,45 @@ slot), 20 Msym/s in aggregate. The core holds ten SRAMs and, in the trial synthe
 about 70,400 standard cells, more than twice the plan's estimate (section Units).
 
 The RTL was frozen at commit f6053cf, from which the first full layout pass was built.
-A later change to it needs a reason from a report, a review or a failing test. One has
-been made since. ``spi_miso`` is held low while ``test_mode`` is 1 (commit 19ff0c2),
+A later change to it needs a reason from a report, a review or a failing test. Three
+have been made since. ``spi_miso`` is held low while ``test_mode`` is 1 (commit 19ff0c2),
 because in the first pass's shift-mode timing its falling-edge flop missed the 15 ns
 output budget by 5.81 ns, more than the pad alone leaves. The next one queued is the
 issue rule by shortest symbol period (section Queue entry and issue), which the RTL
 does not implement yet (the design review, "Issue order with aligned slow carriers").
+
+Two changes answer the timing of run 09 (the design review, C-1 and C-2):
+
+- The FIR and the timing detector take the derotated samples from the output register
+  of ``nco_rot`` (commit ce20017). In run 09 the path from the derotator's product
+  registers through its adders and saturation into ``eq_lms/fir_sample`` and
+  ``loops/ted_now`` ran about 1.2 mm across the die, and setup at the slow corner in
+  ``func`` missed by 0.63 ns on 25 endpoints, 18 of them on this path. The carrier loop
+  grows from 18 to 19 cycles (section Stages and the recursion).
+- ``sb_clk`` is held low while ``test_mode`` is 1 (commit 5c0c86c). In shift it carried
+  ``clk_core`` from its falling edge through the input pad, the ``clk_half`` multiplexer
+  and the output pad, and missed the 15 ns output budget by 2.67 ns in run 09. A kit
+  NOR gate after the multiplexer holds it. In ``func`` it passes ``clk_half``
+  unchanged, and the ``sb_clk`` generated clock traces through it.
+
+The cells of the units that these changes touch, from ``make synth-units`` (slow
+library) before them (commit 826be4d) and after them:
+
+==================================  ======  ======  ==========  ==========
+Unit                                Before  After   um2 before  um2 after
+==================================  ======  ======  ==========  ==========
+``eq_lms``                          8,849   8,797   104,627     104,273
+``loops``                           4,876   4,832   76,889      76,733
+``nco_rot``                         4,515   4,480   49,632      49,590
+outside the units                   26      27      630         642
+==================================  ======  ======  ==========  ==========
+
+The stage adds two flops to ``eq_lms`` and one to ``loops``, and the hold adds one
+``sg13g2_nor2b_2`` to ``brx_clk_rst``, whose cells the report counts outside the units.
+The other cell differences are within the synthesis's own spread, since ``uw_est``,
+which neither change touches, moved by 70 cells between the same two runs. A synthesis
+of each unit alone gives 7,642 and 7,656 cells for ``eq_lms``, 3,945 and 3,926 for
+``loops``, 3,748 and 3,744 for ``nco_rot``, and 19 and 20 for ``brx_clk_rst``.
 
 What is seen at the pins and in the registers is specified in the interface document.
 This document covers the design behind it: the data flow, the numeric algorithm that the
@@ -50,7 +83,7 @@ samples earlier, together with the look-ahead samples, and queues it in the 16-e
 symbol queue. The scheduler issues one queued symbol per slot into the carrier pipeline:
 Farrow resampler, NCO derotator, six-tap T/2 equalizer with delayed LMS, decision and
 detectors, phase and timing loop filters, and the soft demapper. The carrier's state is
-written back 18 cycles after issue, inside the 24 cycles allowed before its next symbol
+written back 19 cycles after issue, inside the 24 cycles allowed before its next symbol
 can issue. Records go through a 4-entry output FIFO to the east port at core/2.
 
 
@@ -94,7 +127,7 @@ Clock         Source                                            ``func``   ``shi
 ``smp_clk``   west pad, both edges used, asynchronous           20 ns      muxed to ``clk_core``
 ``spi_sck``   north pad, SPI mode 0, asynchronous               100 ns     muxed to ``clk_core``
 ``clk_half``  toggle flop on ``clk_core``, defined on a buffer  16.667 ns  muxed to ``clk_core``
-``sb_clk``    output port, forwarded ``clk_half``               16.667 ns  follows ``clk_half``
+``sb_clk``    output port, forwarded ``clk_half``               16.667 ns  held low
 ============  ================================================  =========  ============================
 
 ``clk_half`` comes from a toggle flop rather than a clock gate because a gated divider
@@ -108,8 +141,10 @@ phase relation and no crossing.
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``test_mode`` is 1 and
 every clock multiplexer (``u_smp_clk_mux``, ``u_spi_clk_mux``, ``u_half_clk_mux``)
 selects ``clk_core``. While ``test_mode`` is 1 every asynchronous reset is held
-inactive. The shift-mode constraints set only ``test_mode`` by case analysis and leave
-``scan_en`` free, so shift and capture cycles are both timed at 25 MHz.
+inactive, and ``sb_clk`` is held low by a NOR gate after ``u_half_clk_mux``
+(``u_sb_clk_hold``), through which the ``sb_clk`` generated clock is traced in ``func``.
+The shift-mode constraints set only ``test_mode`` by case analysis and leave ``scan_en``
+free, so shift and capture cycles are both timed at 25 MHz.
 
 Every unit has its own clock gate (``sg13g2_slgcp_1`` behind ``brx_clk_gate``, test
 enable on ``scan_en``). The enable covers every register update of the unit, so a
@@ -468,10 +503,10 @@ entry.
 A carrier is busy from its issue until the pipeline reports its state write-back. The
 rule is that a carrier issued in cycle ``t`` may issue again in cycle ``t + 24``, so its
 write-back must land before that issue's state read, and four issue slots fit in the
-loop. The pipeline reports the write-back 18 cycles after the issue, or 19 when it meets
+loop. The pipeline reports the write-back 19 cycles after the issue, or 20 when it meets
 another issue's state read (section Stages and the recursion). The scheduler sees the
 report in the cycle it comes and chooses the carrier's next entry then, so the carrier
-can issue again 20 or 21 cycles after its previous issue. A kill reported with the
+can issue again 21 or 22 cycles after its previous issue. A kill reported with the
 write-back therefore always reaches the scheduler before the carrier's next entry can
 issue.
 
@@ -784,7 +819,7 @@ Stages and the recursion
 A carrier's next symbol must be resampled and derotated with phase and timing that
 include the decision on its previous one. At 4 Msym/s that is 30 cycles from issue to
 issue, state read and write-back included, and the scheduler allows 24 (section Queue
-entry and issue). The pipeline writes the state back 18 cycles after the issue:
+entry and issue). The pipeline writes the state back 19 cycles after the issue:
 
 ===============================================================  ===================
 Step                                                             Cycle after issue
@@ -794,22 +829,30 @@ state read from ST0 and ST1                                      1
 state registered and handed to the datapath                      3
 Farrow outputs, half-symbol output first                         8 and 9
 derotated T/2 samples ``u1`` and ``u0``                          10 and 11
-timing error, then the timing loop filter                        12 and 13
-equalizer output ``z``                                           15
-decision, LMS error and phase error                              16
-phase loop filter                                                17
-state write-back to word 0                                       18
+``u1`` and ``u0`` registered as FIR operands in ``eq_lms``       11 and 12
+timing error, then the timing loop filter                        13 and 14
+equalizer output ``z``                                           16
+decision, LMS error and phase error                              17
+phase loop filter                                                18
+state write-back to word 0                                       19
 ===============================================================  ===================
 
-A write-back that meets the state read of another issue waits one cycle, to cycle 19.
-Issues are at least six cycles apart, so it never waits longer. The four older FIR
+A write-back that meets the state read of another issue waits one cycle, to cycle 20.
+At full load this is the usual case, because the issue three slots later reads in
+cycle 19. Issues are at least six cycles apart, so it never waits longer. The four older FIR
 samples come from EQD, so their products can start before the new samples leave the
-derotator. The scheduler can issue the carrier again in cycle 20 (21 after a delayed
+derotator. The scheduler can issue the carrier again in cycle 21 (22 after a delayed
 write-back), well before the 30 cycles of a 4 Msym/s carrier.
 
-A simulation of the carrier pipeline units alone with L = 1 gives the write-back in
-cycle 23, or 24 on a collision, which would still fit the 30 cycles. L = 2 is kept
-because it doubles the throughput to 20 Msym/s.
+The new samples cross from ``nco_rot`` to ``eq_lms`` and to the timing detector in
+``loops`` in a cycle of their own. The derotator's adders and saturation and that wire
+together missed the clock in the routed chip, so the FIR and the timing detector start a
+cycle after the derotated samples are registered, and the loop grew from 18 to 19 cycles.
+
+A simulation of the carrier pipeline units alone with L = 1 gave the write-back in
+cycle 23, or 24 on a collision, before that stage was added. With it, the count is one
+more (not simulated again), which would still fit the 30 cycles but not the scheduler's
+24. L = 2 is kept because it doubles the throughput to 20 Msym/s.
 
 
 Burst start
@@ -977,7 +1020,7 @@ symbol period is 192 cycles. The 32 even samples arrive back to back at the port
 At nominal rates the 16-entry queue is therefore just enough, and the FIFO keeps 11 words
 free. Three 4 Msym/s carriers among sixteen at 500 ksym/s load the issue fully as well.
 There the scoreboard matters: a 4 Msym/s carrier needs an issue every 5 slots and can
-take one every fourth slot, 20 or 21 cycles after its last issue, so its entries wait
+take one every fourth slot, 21 or 22 cycles after its last issue, so its entries wait
 behind other carriers' rather than block them. When the sixteen slow carriers share one
 sample instant their entries fill the queue ahead of the fast ones, and the
 shortest-period issue rule (section Queue entry and issue) gives the slot that the three
