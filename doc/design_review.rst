@@ -403,8 +403,9 @@ Found in the closure work
      - every testbench run, workload (``msym_per_s`` 20.0). The timing of the next
        routed chip has to show the setup met. The other 7 endpoints are not on this
        interface: 6 bits of ``u_eq_lms/fir_re`` and ``fir_im`` (the FIR multiplier from
-       ``fir_sample``, whose flops placement had pulled about 600 um towards the
-       derotator) and ``u_uw_det/det_valid`` (from ``u_spi_regs/cfg_uw_pattern``).
+       ``fir_sample``, whose flops placement had pulled about 0.8 mm from the MAC
+       registers towards the derotator) and ``u_uw_det/det_valid`` (from
+       ``u_spi_regs/cfg_uw_pattern``).
    * - C-2
      - ``sb_clk`` in shift
      - In shift the ``sb_clk`` port carried ``clk_core`` from its falling edge through
