@@ -361,12 +361,15 @@ Found in the trial implementation
        that the east port's window leaves, and the core synchronizer's flop reaches
        ``sb_valid`` by the same path.
      - serious
-     - open
-     - ``brx_rst_sync`` and ``sb_tx`` are to be changed so that ``sb_valid`` comes from
-       a flop and no reset reaches a port without passing one, while ``sb_valid`` still
-       stays 0 during the reset.
-     - func timing of the routed chip at both corners, the four-state reset simulation,
-       and resets
+     - fixed
+     - ``brx_rst_sync`` no longer gates its output with its input, so each domain's
+       reset comes from the synchronizer's second flop (with ``test_mode`` holding it
+       inactive in test), and ``sb_valid`` is the output of a flop that the half-rate
+       reset clears. No reset reaches a port without passing a flop, and ``sb_valid``
+       stays 0 during the reset. The change was made before the freeze.
+     - func timing of run 09 at every corner (the soft-bit port's window met, with no
+       path from ``rst_n`` to ``sb_valid``), the four-state reset simulation, and
+       resets
 
 
 Found in the closure work
@@ -421,3 +424,38 @@ Found in the closure work
        without a glitch, and the ``sb_clk`` generated clock traces through it.
      - shift-mode timing of the next routed chip (the port is constant there), the
        four-state reset simulation, the soft-bit port's timing in ``func``
+   * - C-3
+     - ``smp_clk`` budget left out the pads
+     - The plan held the ``smp_clk`` tree, shift multiplexer included, to 1.0 ns at the
+       slow corner. A falling clock takes 0.88 ns through the input pad there and the
+       multiplexer 0.51 ns, so no tree meets it. Run 09's capture clock reached the
+       falling-edge flops 2.08 ns after the ``smp_clk`` pin, with the port's window met
+       (hold slack 0.50 ns at slow and 1.37 ns at fast, setup 1.01 ns).
+     - moderate
+     - fixed
+     - The budget is derived again from the hold rule at the pins with the pads
+       counted. The clock path may reach 2.57 ns at slow, and the specification holds it
+       to 2.4 ns.
+     - sign-off's port timing at every corner, and the clock tree report's ``smp_clk``
+       item
+   * - C-4
+     - SRAM output register placed across its macro
+     - The plan registers every SRAM output beside its pins, but placement pulls each
+       register towards its loads. In run 09 ``u_loops/st0_q[16]`` sat 340 um east of
+       ``u_st0``, whose pins face west, and ``A_DOUT[16]`` drove 113 fF against the
+       macro's 64 fF limit.
+     - moderate
+     - fixed
+     - After global placement, every register fed straight from an SRAM output is moved
+       just outside the halo, level with its pin, and legalized there.
+     - sign-off's capacitance check on the next routed chip
+   * - C-5
+     - Data transition limit of 6 ns
+     - The constraints allowed every net 6 ns, the output pads' figure for the board's
+       load, so the core was held only to the cells' own 2.5 ns. Run 07's placement left
+       1 to 2 ns slews, and placed slack moved by 1 ns between runs.
+     - moderate
+     - fixed
+     - Core nets are held to 1.2 ns at every corner, the cells' 1.263 ns table point and
+       about a seventh of the period. The output ports keep 6 ns for the board's 10 pF.
+     - sign-off's slew check at every corner and mode
