@@ -34,6 +34,7 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # The floorplan's first hook sets the frozen die and core from the settings file and
 # reports the utilization that the netlist gives in them.
 export FOOTPRINT_TCL = $(BRX_FLOW_TCL)/pads.tcl
+export POST_FLOORPLAN_TCL = $(BRX_FLOW_TCL)/tie_share.tcl
 export PRE_FLOORPLAN_TCL = $(BRX_FLOW_TCL)/floorplan.tcl
 export MAKE_TRACKS = $(BRX_FLOW_TCL)/tracks.tcl
 export FASTROUTE_TCL = $(BRX_FLOW_TCL)/route.tcl

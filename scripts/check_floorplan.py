@@ -104,9 +104,16 @@ def check_utilization(path, settings, report):
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
     target, tolerance = (float(value) for value in settings["utilization"])
     utilization = cells / free
-    report.result("utilization", abs(utilization - target) <= tolerance,
-                  f"{utilization:.4f} ({cells:.0f} um2 of cells over {free:.0f} um2 left by "
-                  f"{len(blocked)} macros and their halos; target {target} +- {tolerance})")
+    detail = (f"{utilization:.4f} ({cells:.0f} um2 of cells over {free:.0f} um2 left by "
+              f"{len(blocked)} macros and their halos; ")
+    # Once the outline is frozen the die no longer follows the netlist, so only the upper
+    # bound still holds.
+    if "outline" in settings:
+        report.result("utilization", utilization <= target + tolerance,
+                      detail + f"frozen outline, at most {target + tolerance:.3f})")
+    else:
+        report.result("utilization", abs(utilization - target) <= tolerance,
+                      detail + f"target {target} +- {tolerance})")
 
 
 def check_outline(block, settings, report):

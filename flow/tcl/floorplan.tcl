@@ -10,7 +10,8 @@ remove_buffers
 source $::env(BRX_FLOW_TCL)/scan.tcl
 
 # CELL AREA
-# Tie cells are counted as they will be after the flow gives every tied pin its own.
+# Tie cells are counted as they will be once the flow has given each macro pin a tie of
+# its own and each group of register pins a shared one (tie_share.tcl).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set cell_area 0.0
@@ -21,13 +22,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   if { [lsearch -exact $tie_masters [$master getName]] >= 0 } {
-    set loads 0
+    set ties 0
+    set groups [dict create]
     foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-        set loads [expr { [llength [[$iterm getNet] getITerms]] - 1 }]
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load getInst] == $inst } {
+          continue
+        }
+        set key [brx_tie_key [$master getName] $load]
+        if { $key == "" } {
+          incr ties
+        } else {
+          dict incr groups $key
+        }
       }
     }
-    set area [expr { $area * max(1, $loads) }]
+    dict for {key count} $groups {
+      incr ties [expr { ($count + 7) / 8 }]
+    }
+    set area [expr { $area * max(1, $ties) }]
   }
   set cell_area [expr { $cell_area + $area }]
 }

@@ -219,3 +219,18 @@ proc brx_blocked_area { plan lx ly ux uy } {
   }
   return [brx_union_area $rects]
 }
+
+# TIE GROUPS
+# A tied pin of a register shares its tie cell with up to seven more bits of the same
+# register and pin. The key is the tie's master, the register's name without its bit
+# index and the pin; a macro pin keeps a tie of its own.
+proc brx_tie_key { master iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    return ""
+  }
+  set base [brx_name $inst]
+  regsub {\$_[A-Za-z0-9_]+_$} $base {} base
+  regsub {\[[0-9]+\]$} $base {} base
+  return "$master $base [[$iterm getMTerm] getName]"
+}
