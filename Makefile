@@ -1,7 +1,7 @@
 NUM_CORES ?= 4
 SIGNOFF_CONFIG = signoff/brx_chip.toml
 
-.PHONY: all ci cases model-test bench check-bench early check-floorplan signoff clean-signoff
+.PHONY: all ci cases model-test bench bench-negative check-bench early check-floorplan signoff clean-signoff
 
 all: place
 
@@ -21,6 +21,9 @@ model-test:
 # TESTBENCH
 bench:
 	tb/run.sh
+
+bench-negative:
+	tb/run.sh negative
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench

@@ -156,6 +156,7 @@ module brx_tb;
       "resets": run_resets();
       "uw_soft": run_uw_soft();
       "spi": run_spi();
+      "spi_break": run_spi_break();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

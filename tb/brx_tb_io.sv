@@ -118,11 +118,28 @@
     wait_until(spi_free_ns);
     wait_until(rst_release_ns + 200.0);
     spi_in = '0;
+    if (breaking("select_high")) begin
+      spi_sck = 1'b1;
+      #10;
+    end
+    if (breaking("select_before_fall")) begin
+      spi_sck = 1'b1;
+      #45;
+    end
+    if (breaking("select_late"))
+      #45;
     spi_cs_n = 1'b0;
+    if (breaking("select_before_fall")) begin
+      #5;
+      spi_sck = 1'b0;
+    end
     for (int i = spi_bits - 1; i >= 0; i--) begin
       spi_mosi = spi_out[i];
-      #50;
-      spi_in = {spi_in[62:0], spi_miso};
+      if (i == spi_bits - 1 && breaking("select_late"))
+        #5;
+      else
+        #50;
+      sample_miso();
       spi_sck = 1'b1;
       if (spi_bits - i == 40) begin
         spi_edge40_ns = $realtime;
@@ -144,6 +161,10 @@
     if (!spi_cs_n) begin
       spi_cs_n = 1'b1;
       spi_free_ns = $realtime + 200.0;
+    end
+    if (breaking("sample_idle")) begin
+      #10;
+      sample_miso();
     end
     if (!spi_checked) begin
       spi_previous = 2;
@@ -278,21 +299,36 @@
 
   // SPI TIMING EXCEPTIONS
   // The constraints give spi_cs_n two spi_sck periods to the falling edges and leave its
-  // path to spi_miso untimed for setup. Both rest on the pin behaviour checked here. Chip
-  // select falls while spi_sck is low, at least 60 ns before the first falling edge, which
-  // STA places 150 ns after the rising edge that the 90 ns input delay counts from. spi_miso
-  // stays low from then until that edge, and spi_sck rises only while spi_cs_n is low.
+  // path to spi_miso untimed for setup. The assertions below check what both exceptions
+  // take for granted at the pins. spi_cs_n falls while spi_sck is low, and the first
+  // falling edge after it comes a full period after the last rising edge and at least
+  // 60 ns after the fall itself (the 150 ns capture edge less the 90 ns input delay).
+  // spi_miso equals the read-data flop once spi_cs_n is low, so the flop is seen clear
+  // at the pin, and it stays low until that edge. The master samples spi_miso only
+  // inside a frame. Only the fall of spi_cs_n is held to the clock, because its rise
+  // merely asserts the clear, which the resets run does 10 ns after a rising edge.
   real spi_select_ns = 0.0;
+  real spi_rise_ns = -1.0e9;
+  real spi_rise_before_select_ns = -1.0e9;
   bit spi_opening = 1'b0;           // spi_cs_n has fallen, no falling spi_sck edge yet
 
+  always @(posedge spi_sck) begin
+    spi_sck_rise_in_frame: assert (spi_cs_n === 1'b0)
+      else fail("SPI: assertion spi_sck_rise_in_frame: spi_sck rose while spi_cs_n was high");
+    spi_rise_ns = $realtime;
+  end
+
   always @(negedge spi_cs_n) begin
-    if (spi_sck !== 1'b0)
-      fail("SPI: spi_cs_n fell while spi_sck was high");
+    spi_select_with_sck_low: assert (spi_sck === 1'b0)
+      else fail("SPI: assertion spi_select_with_sck_low: spi_cs_n fell while spi_sck was high");
     spi_select_ns = $realtime;
+    spi_rise_before_select_ns = spi_rise_ns;
     spi_opening = 1'b1;
     #1;
-    if (rx_enable && spi_opening && spi_miso !== 1'b0)
-      fail("SPI: spi_miso rose as spi_cs_n fell");
+    if (rx_enable && spi_opening) begin
+      spi_select_miso_clear: assert (spi_miso === 1'b0)
+        else fail("SPI: assertion spi_select_miso_clear: spi_miso rose as spi_cs_n fell, so the read-data flop was not clear");
+    end
   end
 
   always @(posedge spi_cs_n) begin
@@ -300,20 +336,102 @@
   end
 
   always @(negedge spi_sck) begin
-    if (spi_opening && $realtime - spi_select_ns < 60.0)
-      fail($sformatf("SPI: first falling spi_sck edge %0.1f ns after spi_cs_n fell", $realtime - spi_select_ns));
+    if (spi_opening) begin
+      spi_select_first_fall: assert ($realtime - spi_select_ns >= 60.0
+                                     && $realtime - spi_rise_before_select_ns >= 100.0)
+        else fail($sformatf("SPI: assertion spi_select_first_fall: first falling spi_sck edge %0.1f ns after spi_cs_n fell (60 ns at least) and %0.1f ns after the rising edge before it (100 ns at least)",
+                            $realtime - spi_select_ns, $realtime - spi_rise_before_select_ns));
+    end
     spi_opening = 1'b0;
   end
 
   always @(spi_miso) begin
-    if (rx_enable && spi_opening && $realtime > spi_select_ns + 0.5)
-      fail("SPI: spi_miso changed between spi_cs_n falling and the first falling spi_sck edge");
+    spi_select_miso_steady: assert (!rx_enable || !spi_opening || $realtime <= spi_select_ns + 0.5)
+      else fail("SPI: assertion spi_select_miso_steady: spi_miso changed before the first falling spi_sck edge");
   end
 
-  always @(posedge spi_sck) begin
-    if (spi_cs_n !== 1'b0)
-      fail("SPI: spi_sck rose while spi_cs_n was high");
+  // Called by the master for each bit it takes.
+  task automatic sample_miso();
+    spi_in = {spi_in[62:0], spi_miso};
+    spi_miso_sample_in_frame: assert (spi_cs_n === 1'b0)
+      else fail("SPI: assertion spi_miso_sample_in_frame: the master sampled spi_miso while spi_cs_n was high");
+  endtask
+
+  // NEGATIVE CHECKS
+  // +test=spi_break +spi_break=NAME breaks one premise of the spi_cs_n exceptions in one
+  // frame, and the run must fail on the matching assertion. select_high raises spi_sck
+  // 10 ns before spi_cs_n falls, select_before_fall lowers spi_cs_n 5 ns before a falling
+  // edge, select_late lowers it 5 ns before the first rising edge, miso_set opens a frame
+  // during rst_n after a read frame cut on a 1 bit, miso_late does the same under a short
+  // test_mode pulse that holds spi_miso low until 2 ns after spi_cs_n falls, and
+  // sample_idle samples spi_miso once more after spi_cs_n rises.
+  string spi_break = "";
+  bit spi_break_armed = 1'b0;
+
+  initial begin
+    void'($value$plusargs("spi_break=%s", spi_break));
   end
+
+  function automatic bit breaking(input string name);
+    return spi_break_armed && spi_break == name;
+  endfunction
+
+  task automatic run_spi_break();
+    logic [31:0] value;
+    spi_access(1'b0, ID, 32'h0, 1'b0, value);
+    case (spi_break)
+      "select_high", "select_before_fall", "select_late", "sample_idle": begin
+        spi_break_armed = 1'b1;
+        spi_partial(40, {24'h0, 1'b1, UNUSED, 32'h0});
+        spi_break_armed = 1'b0;
+      end
+      "miso_set", "miso_late": begin
+        wait_until(spi_free_ns);
+        spi_cs_n = 1'b0;
+        repeat (9) begin
+          #50;
+          spi_sck = 1'b1;
+          #50;
+          spi_sck = 1'b0;
+        end
+        #10;
+        if (spi_miso !== 1'b1)
+          fail("spi_break: ID bit 30 is not on spi_miso");
+        if (spi_break == "miso_set") begin
+          fork
+            chip_reset(600.0);
+            begin
+              #20;
+              spi_cs_n = 1'b1;
+              #200;
+              spi_cs_n = 1'b0;
+              #50;
+              spi_cs_n = 1'b1;
+            end
+          join
+        end else begin
+          // test_mode keeps the clear released and the output gated. It is pulsed while
+          // every clock that its muxes select between is low, so no clock edge results.
+          do
+            @(negedge clk_core);
+          while (smp_clk || sb_clk || smp_rise_ns(smp_cycle) < $realtime + 5.0);
+          #0.5;
+          test_mode = 1'b1;
+          #0.5;
+          spi_cs_n = 1'b1;
+          #0.5;
+          spi_cs_n = 1'b0;
+          #2.0;
+          test_mode = 1'b0;
+          #50;
+          spi_cs_n = 1'b1;
+        end
+        spi_free_ns = $realtime + 200.0;
+      end
+      default: fail($sformatf("spi_break: unknown break '%s'", spi_break));
+    endcase
+    spi_partial(40, {24'h0, 1'b1, UNUSED, 32'h0});
+  endtask
 
   // MISO IDLE LEVEL
   always @(posedge clk_core) begin

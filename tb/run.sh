@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: tb/run.sh [-b] [run ...]   (-b builds only; no run names runs them all)
+# Usage: tb/run.sh [-b] [run ... | negative]   (-b builds only; no run names runs them all)
 set -e
 cd "$(dirname "$0")/.."
 
@@ -18,6 +18,24 @@ declare -A runs=(
   [spi]="+test=spi +seed=2"
 )
 order="workload mixed all32 three_fast edf overflow slip queue_wait back_to_back resets uw_soft spi"
+
+# NEGATIVE CHECKS
+# Each run breaks one premise of the spi_cs_n timing exceptions in one frame. It passes
+# only when the bench fails on the assertion named here. The assertions in the RTL may
+# fire as well, so the error limit lets the run reach its verdict. "tb/run.sh negative"
+# runs them.
+declare -A negative=(
+  [spi_break_select_high]=spi_select_with_sck_low
+  [spi_break_select_before_fall]=spi_select_first_fall
+  [spi_break_select_late]=spi_select_first_fall
+  [spi_break_miso_set]=spi_select_miso_clear
+  [spi_break_miso_late]=spi_select_miso_steady
+  [spi_break_sample_idle]=spi_miso_sample_in_frame
+)
+negative_order="spi_break_select_high spi_break_select_before_fall spi_break_select_late spi_break_miso_set spi_break_miso_late spi_break_sample_idle"
+for name in $negative_order; do
+  runs[$name]="+test=spi_break +spi_break=${name#spi_break_} +verilator+error+limit+100"
+done
 
 build_only=0
 if [ "$1" = "-b" ]; then
@@ -45,6 +63,7 @@ verilator --binary --timing -j 2 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1" 
 [ $build_only = 1 ] && exit 0
 
 [ $# = 0 ] && set -- $order
+set -- $(for name in "$@"; do [ "$name" = negative ] && echo $negative_order || echo $name; done)
 status=0
 for name in "$@"; do
   args=${runs[$name]:-+test=$name}
@@ -53,7 +72,14 @@ for name in "$@"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' $out/$name.log | tail -1)
   [ -z "$verdict" ] && verdict="no verdict"
-  printf '%-14s %-12s %6.1f s\n' "$name" "$verdict" "$seconds"
-  [ "$verdict" = "BENCH PASS" ] || status=1
+  expected="BENCH PASS"
+  kind=""
+  if [ -n "${negative[$name]:-}" ]; then
+    expected="BENCH FAIL"
+    kind=" (negative, must fail on ${negative[$name]})"
+    grep -q "assertion ${negative[$name]}:" $out/$name.log || verdict="$verdict without ${negative[$name]}"
+  fi
+  printf '%-14s %-12s %6.1f s%s\n' "$name" "$verdict" "$seconds" "$kind"
+  [ "$verdict" = "$expected" ] || status=1
 done
 exit $status

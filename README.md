@@ -123,6 +123,8 @@ on four threads.
 timing ECO, the final stage, the seal ring and fill, then the whole `signoff run` and the
 project's own checks (`make checks`, `make check-floorplan`). Other targets: `make cases`
 regenerates the test cases from the model, `tb/run.sh` runs the bench outside sign-off,
+`make bench-negative` runs the bench once for each premise of the spi_cs_n timing
+exceptions with that premise broken, and passes when each run fails on its assertion,
 `make place`, `make cts`, `make route`, `make eco` and `make final` run the flow
 (NUM_CORES sets the threads), `make gds-final` adds the seal ring and fill, `make
 gds-drc` runs the kit's DRC with density, `make handoff` writes and checks the views for
