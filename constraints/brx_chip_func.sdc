@@ -69,12 +69,15 @@ set_output_delay -clock spi_sck -min -5.0 [get_ports spi_miso]
 # The clock idles low in SPI mode 0, so chip select changes while spi_sck is low and the
 # first falling edge after it comes a full period after the rising edge that its input
 # delay counts from. The clear of the read-data flop has two falling edges to settle.
+# The testbench assertions spi_select_with_sck_low and spi_select_first_fall check this
+# at every fall of spi_cs_n, the edge that releases the clear.
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 
 # Chip select forces spi_miso low only between frames, when the master does not sample it.
 # At the start of a frame the read-data flop is still clear, so spi_miso does not change.
-# The gate keeps its hold check.
+# The gate keeps its hold check. The testbench assertions spi_select_miso_clear,
+# spi_select_miso_steady and spi_miso_sample_in_frame check both premises in every run.
 set_false_path -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # ASYNCHRONOUS PORTS
