@@ -158,6 +158,7 @@ module brx_tb;
       "spi": run_spi();
       "one_group", "octave_edge":
         run_clean();
+      "spi_break": run_spi_break();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
