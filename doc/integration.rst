@@ -184,8 +184,11 @@ Open items
   above (design review, T-1).
 - In the placed chip a combinational path from ``rst_n`` to ``sb_valid`` misses its
   timing budget. It is open (design review, T-2).
-- The design review lists faults that are still open (W-3 to W-6). Their decisions may
-  change the traffic statement that the channelizer must keep to.
+- The traffic statement (interface document, section Traffic) binds the channelizer and
+  the burst plan: jitter of 50 ns beyond the wait for the port, a load that stays within
+  the issue rate in ``clk_core`` cycles over any 0.25 ms, at most two carriers faster than
+  2 Msym/s in a delay-line bank, and a 50 us clear start for a group of them above
+  16 Msym/s. The design review's W-3 is still open and may change the issue order.
 - The lead numbers follow the pad order of the floorplan. The bond diagram is confirmed
   against the final pad placement of the routed die.
 

@@ -71,24 +71,109 @@ symbol later. A symbol is an even sample followed by the same carrier's odd samp
 Traffic
 -------
 
-The chip is sized for this traffic. Outside the runs that test drops, the testbench keeps
-to it:
+The chip is sized for this traffic. Outside the runs that test what happens beyond it, the
+testbench keeps to it:
 
-- Each carrier's samples arrive in order, at its nominal sample interval within one
-  sample interval of jitter, with ``seq`` counting up by one per sample.
+- Each carrier's samples arrive in order, with ``seq`` counting up by one per sample, and
+  never before their nominal instants, which are the carrier's nominal sample interval
+  apart. A sample may wait for the port while other carriers' samples are sent. Apart
+  from that wait it arrives at most 50 ns after its nominal instant, and with the wait
+  within one sample interval.
 - Carriers are interleaved in any order. Aligned pair parity (the even samples of many
   carriers back to back, then all odd samples) is allowed. The port carries at most
   one word per ``smp_clk`` cycle, 50 Msamples/s.
 - Carrier symbol rates run from 64 ksym/s to 4 Msym/s (symbol periods of 30 to 1,875
   ``clk_core`` cycles).
 - The offered burst load is at most 20 Msym/s at nominal rates, counting each burst's
-  two symbols before the unique word with its ``Lb`` symbols.
+  two symbols before the unique word with its ``Lb`` symbols. Over any interval of
+  0.25 ms or longer it is also at most one symbol per six ``clk_core`` cycles of that
+  interval.
 - A burst opens with the 32-symbol unique word programmed in ``UW_LO`` and ``UW_HI``, is
   at most 4,095 symbols long, and is followed by at least 4 symbols of guard time
   before the same carrier's next burst. Its symbol clock is within 50 ppm of nominal.
+- Carriers faster than 2 Msym/s (symbol period below 60 cycles) are numbered at most two
+  to a delay-line bank, a bank being the carriers 8k to 8k + 7.
+- While carriers faster than 2 Msym/s offer more than 16 Msym/s together, no unique word
+  of another carrier ends in the 50 us before one of their bursts starts.
 
-The specification, section Traffic and buffer sizing, states which corners of this
-traffic the buffers do not cover.
+At nominal clocks the averaging rule is the 20 Msym/s limit itself, so the full load may
+last indefinitely, on any mix of rates from 64 ksym/s to 4 Msym/s. When ``smp_clk`` runs
+fast against ``clk_core`` the channelizer must leave that fraction of the load free, up to
+200 ppm at the clock tolerances. Staggered guard times do this, as does one carrier fewer.
+The last two rules are met by the channelizer's carrier numbering and by the burst plan.
+Five carriers at 4 Msym/s in three banks, starting together on an idle chip, meet all of
+them.
+
+Derivation
+~~~~~~~~~~
+
+The bounds protect three margins: the symbol queue and input FIFO against a backlog, and
+the estimator against its seed deadline. The runs named are testbench runs.
+
+- The issue takes one symbol every six ``clk_core`` cycles, exactly the largest offered
+  load. With ``smp_clk`` 100 ppm fast and ``clk_core`` 100 ppm slow, a full load brings
+  200 ppm more pairs than the issue takes, 4 pairs per millisecond. A guard time frees
+  two symbol periods per carrier, but only after the burst, and the longest burst at
+  625 ksym/s lasts 6.55 ms, so 32 such bursts together would gain 26 pairs. The averaging
+  rule limits the gain over any interval to that of 0.25 ms of full load, one pair, and
+  over longer intervals the issue keeps up.
+- At full load the issue never waits, so an arrival later than the pattern before it
+  loses issue slots that the next on-time arrivals must make up. A shift of 50 ns
+  (6 ``clk_core`` cycles, one issue slot) adds at most one pair to the backlog. The wait
+  for the port is part of every pattern and adds nothing.
+- The worst pattern is 32 carriers at 625 ksym/s with aligned parity. At nominal clocks
+  it fills the queue and leaves 11 input FIFO words free (specification, section Queue
+  and input FIFO), room for about 3 pairs more. In long_stretch, with the clocks at their
+  tolerance, ``STATUS.overflow`` is first read set 0.76 ms into the full load (474 symbol
+  periods, 3.0 pairs), and jitter_beyond overflows with 150 ns of jitter (3 pairs). The
+  two bounds take 2 pairs and leave one.
+- These are counts of entries, whatever their order. No issue slot is lost while entries
+  of four or more carriers wait, because at most three carriers have a write-back in
+  flight, so the backlog is the same under the shortest-period issue rule as under
+  oldest first. In the worst pattern every carrier has the same period and both rules
+  issue the oldest entry.
+- A request is posted at the first even sample after its detection and must be served
+  before the seed pair is queued 30 symbol periods later, 900 cycles at 4 Msym/s.
+  Jitter can take 15 cycles of that (one sample interval) and input FIFO latency 40.
+  An estimate takes 139 cycles with its bank's port A free, plus 2 for each pair read in
+  its bank during its reads. With at most two fast carriers in a bank that is two pairs
+  in 30 cycles, so an estimate takes 150 cycles at most. The dispatch sees a new request
+  within 65 cycles.
+- Five fast requests on an idle estimator: 65 + 5 x 150 = 815 cycles. At most four fast
+  requests (16 Msym/s) behind an estimate that ends within 65 cycles and a slower one
+  that the dispatch chose before it saw them: 65 + 150 + 4 x 150 = 815 cycles. With jitter
+  and FIFO latency either comes to 870 cycles of 900, 30 cycles to spare, while a fifth
+  estimate or a bank with five fast carriers would cost 150 or up to 140 more.
+- The 50 us clear start makes sure that the estimator is idle when five fast requests
+  come. The estimator holds one request per carrier, so 31 others take at most
+  4,650 cycles (38.8 us). A request is posted up to one symbol period (15.6 us at
+  64 ksym/s) after its unique word ends, and a fast request 35 symbol periods (8.75 us)
+  after its burst starts, which leaves 45.6 us to clear.
+
+The runs at the bounds and beyond them (simulated time includes about 0.15 ms of set-up):
+
+==============  ============================================  =========  ===========================
+Run             Traffic                                       Simulated  Outcome
+==============  ============================================  =========  ===========================
+full_bound      32 x 625 ksym/s aligned, three bursts of 154  1.05 ms    every burst whole
+                (249.6 us of full load each), 50 ns of
+                jitter, clocks at their tolerance
+long_stretch    as full_bound, one burst of 520 symbols       1.20 ms    4 drops counted, one burst
+                (0.84 ms), no jitter                                     ended with err
+jitter_beyond   as full_bound, one burst of 200 symbols,      0.69 ms    2 drops counted, one burst
+                150 ns of jitter, nominal clocks                         ended with err
+longest         16 x 1.25 Msym/s aligned, one burst of 4,095  3.45 ms    every burst whole
+                symbols each, nominal clocks
+seed_bound      27 x 64 ksym/s unique words, 50 us later      1.85 ms    no late seed, every burst
+                five 4 Msym/s carriers in three banks, two               whole
+                bursts each, 50 ns of jitter, clocks at
+                their tolerance
+seed_late       as seed_bound, but the five fast carriers in  1.93 ms    one late seed counted, its
+                one bank and the slow unique words 20 us                 burst's records carry err
+                before their second bursts
+==============  ============================================  =========  ===========================
+
+In the runs beyond a bound every record that is sent matches the model or carries err.
 
 Drops and pairing
 -----------------
@@ -459,8 +544,7 @@ Estimator reads against pair reads
     waits as well. The only visible outcome is the estimate's time. A seed that
     comes after its burst's first pair was queued counts in ``LATE_SEED``, sets
     ``STATUS.late_seed`` and marks the burst's records with err = 1. Traffic within the
-    traffic statement does not cause it, except in the corner named in the specification,
-    section Seed deadline.
+    traffic statement does not cause it (section Traffic).
 
 Seed write against a live update
     The seed goes to word 1 of the carrier's state and live updates go to word 0, so

@@ -609,30 +609,42 @@ Seed deadline
 
 The request is posted at pair ``n_end + 1``. The seed pair ``s = n_end - 33`` is queued
 when pair ``s + 64 = n_end + 31`` arrives, 30 pairs later, so the deadline is ``30 P``
-cycles: 900 cycles for a 4 Msym/s carrier (P = 30). Sample jitter of one sample interval
-at each of the two arrivals can shorten it by up to 30 cycles, and a full input FIFO at
-the request by up to about 40 more.
+cycles: 900 cycles for a 4 Msym/s carrier (P = 30). A sample arrives up to one sample
+interval after its nominal instant and never before it, so the request can come 15 cycles
+late while the seed pair comes on time, and a full input FIFO at the request takes up to
+about 40 cycles more.
 
 Because the offered load is at most 20 Msym/s, at most five 4 Msym/s carriers burst at
-once. A 4 Msym/s request therefore waits for the estimate in service and for at most four
-other 4 Msym/s requests with less time left, then runs its own:
+once. A 4 Msym/s request waits for the estimate in service and for the other fast
+requests with less time left, then runs its own. Each pair read in the estimator's bank
+during its reads delays it by up to 2 cycles. With five fast carriers in one bank and
+their previous bursts still read out, that is one pair every 6 cycles and about
+35 cycles per estimate. Two rules of the traffic statement (interface document, section
+Traffic) bound the rest:
 
-===========================================================================  ===========
-Case                                                                         Cycles
-===========================================================================  ===========
-estimate in service, four others and its own, 139 cycles each                834 at most
-as above, after a slow request that the sweep chose before it saw this one   899 at most
-pair reads in the estimator's bank during the reads                          up to 2 per
-                                                                             queued pair
-===========================================================================  ===========
+- At most two carriers faster than 2 Msym/s share a delay-line bank, so their pair reads
+  come at most two in 30 cycles and an estimate takes 150 cycles at most.
+- While carriers faster than 2 Msym/s offer more than 16 Msym/s, no other carrier's
+  unique word ends in the 50 us before one of their bursts starts. The estimator is then
+  idle when their requests come, because 31 other requests take at most 38.8 us and a
+  request is posted at most 15.6 us after its unique word, while a fast request comes
+  8.75 us after its burst starts.
 
-The second case arises when the request is posted less than about 65 cycles before the
-estimate in service ends and a slow request is also pending. Without it, and with port A
-free every second cycle, the bound leaves 66 cycles for jitter and FIFO latency, which is
-not quite the 70 they can take. With it the bound comes within one cycle of the nominal
-deadline, and a busy bank adds to either case. The worst case therefore misses the
-deadline (the design review, "Seed deadline without margin"). Slower carriers have
-proportionally later deadlines.
+=================================================================================  ===========
+Case                                                                               Cycles
+=================================================================================  ===========
+five fast requests on an idle estimator, seen by the dispatch within 65 cycles     815 at most
+four fast requests behind an estimate that ends within 65 cycles and a slower one  815 at most
+that the dispatch chose before it saw them
+either, with jitter (15) and input FIFO latency (40)                               870 at most
+=================================================================================  ===========
+
+That leaves 30 of the 900 cycles with every term at its worst. A sixth estimate in the
+chain, or five fast carriers in one bank, would cost up to 150 or 140 cycles more, and
+that is the case the two rules exclude. Run seed_bound has five 4 Msym/s carriers in three
+banks at the clear start of 50 us, with back-to-back bursts, and no seed is late. Run
+seed_late puts them in one bank 20 us after 27 slow unique words, and one seed comes late,
+counted and flagged. Slower carriers have proportionally later deadlines.
 
 The delay-line words that the estimator reads are safe for the whole deadline. Pair
 ``b`` is overwritten when pair ``b + 64`` arrives, which is pair ``n_end + 32`` for p = 0
@@ -930,19 +942,23 @@ views and are estimates. The fast-corner views are characterised at -55 C, not a
 Traffic and buffer sizing
 =========================
 
-The buffers are sized for this channelizer order and traffic:
+The buffers are sized for the channelizer order and traffic of the interface document,
+section Traffic:
 
-- Each carrier's samples arrive in order, at its nominal sample interval within one
-  sample interval of jitter.
+- Each carrier's samples arrive in order, never early, and apart from waiting for the
+  port at most 50 ns late.
 - Carriers are interleaved in any order, at most 50 Msamples/s in total. Aligned pair
   parity, where the even samples of many carriers come back to back and then all the odd
   samples, is allowed.
-- The offered burst load is at most 20 Msym/s at nominal rates. We count a burst as its
-  two pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take
-  issue slots.
+- The offered burst load is at most 20 Msym/s at nominal rates, and over any 0.25 ms or
+  longer at most one symbol per six ``clk_core`` cycles. We count a burst as its two
+  pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take issue
+  slots.
 - The sample clock and the core clock are each within +-100 ppm.
 - A burst is at most 4,095 symbols long, and the guard time between two bursts of one
   carrier is at least 4 symbols.
+- At most two carriers faster than 2 Msym/s share a delay-line bank, and a group of them
+  above 16 Msym/s starts clear of other unique words (section Seed deadline).
 
 The guard time of 4 symbols holds the next burst's two pre-roll symbols and leaves two
 symbol periods in which the carrier queues nothing. A carrier that bursts back to back
@@ -983,20 +999,25 @@ sample instant their entries fill the queue ahead of the fast ones, and the
 shortest-period issue rule (section Queue entry and issue) gives the slot that the three
 fast carriers cannot use to a slow entry.
 
-Limits of the sizing
---------------------
+Clock offset and jitter
+-----------------------
 
-Two cases within the traffic statement are not covered by the 16-entry queue and FIFO.
-They stand as open faults in the design review:
+The 16-entry queue and the FIFO's 11 free words leave room for about 3 pairs of backlog
+beyond the nominal peak of the worst pattern. The traffic statement shares them out
+(interface document, section Traffic, where the derivation is given):
 
-- Clock offset over a long burst. With the sample clock 100 ppm fast and the core
-  clock 100 ppm slow, a full load gains 200 ppm on the issue. Over a 4,095-symbol burst
-  on all 32 carriers at once that is 32 x 4,097 x 2e-4 = 26 pairs of backlog beyond the
-  nominal peak, which the guard time drains only afterwards.
-- Arrival jitter at full aligned load. A sample that arrives early adds one word to the
-  backlog until its nominal time. With the queue full at the nominal peak, only the
-  FIFO's 11 free words take early samples, so early arrivals on more than 11 carriers at
-  once overflow it.
+- Clock offset. With the sample clock 100 ppm fast and the core clock 100 ppm slow, a
+  full load gains 200 ppm on the issue. Averaged over any 0.25 ms the load must stay
+  within the issue rate in ``clk_core`` cycles, so the gain is at most one pair. Before
+  this rule, 32 bursts of 4,095 symbols at 625 ksym/s would have gained 26 pairs (the
+  design review, "Clock offset over long aligned bursts").
+- Arrival jitter. A sample that comes later than the pattern before it loses issue slots
+  at full load, which the next on-time samples must make up. Jitter of 50 ns beyond the
+  wait for the port is one issue slot, one pair (the design review, "Arrival jitter at
+  full aligned load").
+
+The runs full_bound, long_stretch, jitter_beyond and longest check the bounds and what
+lies beyond them.
 
 Output FIFO
 -----------

@@ -22,6 +22,10 @@ FLUSH_CYCLES = 200
 SETTLE = 4
 PAUSE_LINES = 600
 
+# Carriers faster than 2 Msym/s, at most two to a delay-line bank (carrier bits [4:3])
+FAST_SPREAD = (0, 1, 8, 9, 16)
+EDF_FAST = (7, 15, 23, 31)
+
 
 # CASE BUILDING
 
@@ -329,17 +333,18 @@ def write_case(case):
 
 def workload():
     case = Case("workload", 101, """
-Sustained load for the throughput figure: five carriers at 4 Msym/s, one burst of the
-longest length (4095 symbols) each, all starting at the same instant, so 20 Msym/s of burst
-symbols are offered over the whole window. The window in index.hex is Lb symbol periods.
+Sustained load for the throughput figure: five carriers at 4 Msym/s (0, 1, 8, 9 and 16, at
+most two in a delay-line bank), one burst of the longest length (4095 symbols) each, all
+starting at the same instant, so 20 Msym/s of burst symbols are offered over the whole
+window. The window in index.hex is Lb symbol periods.
 Samples of the five carriers interleave at 40 Msamples/s.""")
     period = 30
     symbol_ns = period * CORE_NS
     start_ns = 12 * symbol_ns
     length = 4095
     end_ns = start_ns + length * symbol_ns
-    for c in range(5):
-        offset = c * 25.0
+    for i, c in enumerate(FAST_SPREAD):
+        offset = i * 25.0
         stream = case.carrier(c, period, stream_samples(symbol_ns, end_ns, offset), offset, noise=4.0)
         case.burst(stream, (start_ns - offset) / (symbol_ns / 2), length)
     return case
@@ -419,8 +424,9 @@ def edf():
     case = Case("edf", 105, """
 Estimator order: 28 carriers at 64 ksym/s with slot-aligned bursts (same sample instants,
 same burst timing) whose estimate requests are posted just before four 4 Msym/s bursts
-whose unique words end together. First-come service would make the fast seeds late, so
-the bursts are delivered only when the estimator serves the earliest deadline first.
+whose unique words end together (carriers 7, 15, 23 and 31, one in each delay-line bank).
+First-come service would make the fast seeds late, so the bursts are delivered only when
+the estimator serves the earliest deadline first.
 No LATE_SEED count may rise. Design review case DR-3.""")
     slow_ns = 1875 * CORE_NS
     slow_length = 33
@@ -430,12 +436,12 @@ No LATE_SEED count may rise. Design review case DR-3.""")
     # words end 1.8 us after the first of them.
     slow_request_ns = (uw_start + 31 + 1) * slow_ns
     end_ns = (uw_start + slow_length) * slow_ns
-    for c in range(28):
+    for c in [c for c in range(32) if c not in EDF_FAST]:
         stream = case.carrier(c, 1875, stream_samples(slow_ns, end_ns), 0.0)
         case.burst(stream, 2 * uw_start + 0.1, slow_length, phase=float(case.rng.uniform(0, 6.28)))
     fast_ns = 30 * CORE_NS
     fast_length = 100
-    for i, number in enumerate((28, 29, 30, 31)):
+    for i, number in enumerate(EDF_FAST):
         offset = 30.0 + 25.0 * i
         uw_end_ns = slow_request_ns + 1800.0
         first_ns = uw_end_ns - 31 * fast_ns
@@ -449,8 +455,8 @@ No LATE_SEED count may rise. Design review case DR-3.""")
 def request_order(model, placement):
     """Smp.hex lines at which the estimate requests are posted (even sample after detection)."""
     requests = sorted((placement[(c, 2 * (n + 1))], c) for c, _, n in model.detections)
-    slow = [line for line, c in requests if c < 28]
-    fast = [line for line, c in requests if c >= 28]
+    slow = [line for line, c in requests if c not in EDF_FAST]
+    fast = [line for line, c in requests if c in EDF_FAST]
     return [
         "Estimate requests are posted at the carriers' even samples on smp.hex lines {} to {}".format(
             min(slow), max(slow)),
@@ -501,9 +507,9 @@ find the next pair already overwritten. Carrier 1 (4 Msym/s) adds load.""")
 
 def back_to_back():
     case = Case("back_to_back", 108, """
-Queue drain: five carriers at 4 Msym/s, each with three bursts of 300 symbols separated by
-the minimum guard time of four symbols, all carriers in step, so the queue fills at 20
-Msym/s and may drain only in the guard times. Meant to run also with a slightly fast
+Queue drain: five carriers at 4 Msym/s (0, 1, 8, 9 and 16), each with three bursts of 300
+symbols separated by the minimum guard time of four symbols, all carriers in step, so the
+queue fills at 20 Msym/s and may drain only in the guard times. Meant to run also with a slightly fast
 smp_clk.""")
     period = 30
     symbol_ns = period * CORE_NS
@@ -511,8 +517,8 @@ smp_clk.""")
     guard = 4
     first = 10
     end_ns = (first + 3 * (length + guard)) * symbol_ns
-    for c in range(5):
-        offset = 25.0 * c
+    for i, c in enumerate(FAST_SPREAD):
+        offset = 25.0 * i
         stream = case.carrier(c, period, stream_samples(symbol_ns, end_ns, offset), offset)
         timing = case.random_timing()
         for b in range(3):
@@ -609,8 +615,141 @@ without a break when the case is replayed right after itself.""")
     return case
 
 
+
+# TRAFFIC BOUNDS
+# Cases at and just beyond the traffic statement's bounds on clock offset, arrival jitter
+# and the seed deadline (design review W-4 to W-6). tb/run.sh gives each its clocks.
+
+FULL_PERIOD = 192
+
+
+def alternate_delay(delay_ns):
+    return lambda n: delay_ns if (n // 2) % 2 == 0 else 0.0
+
+
+def aligned_load(case, period, carriers, length, count=1, guard=4, delay_ns=0.0):
+    symbol_ns = period * CORE_NS
+    first = 8
+    end_ns = (first + count * (length + guard)) * symbol_ns
+    for c in range(carriers):
+        stream = case.carrier(c, period, stream_samples(symbol_ns, end_ns), 0.0)
+        if delay_ns:
+            stream.jitter = alternate_delay(delay_ns)
+        timing = case.random_timing()
+        for b in range(count):
+            case.burst(stream, 2 * (first + b * (length + guard)) + timing, length)
+    return case
+
+
+def full_bound():
+    case = Case("full_bound", 121, """
+Full aligned load at the traffic statement's bounds: 32 carriers at 625 ksym/s with aligned
+pair parity, three bursts each of 154 symbols at the minimum guard time, so each stretch of
+full load (two pre-roll symbols and Lb) lasts 249.6 us, within the 0.25 ms over which the
+offered load may exceed one symbol per six clk_core cycles. Every other pair of every carrier
+arrives 50 ns late (the jitter bound). Run with smp_clk 100 ppm fast and clk_core 100 ppm
+slow. Every burst is delivered whole.""")
+    return aligned_load(case, FULL_PERIOD, 32, 154, count=3, delay_ns=50.0)
+
+
+def long_stretch():
+    case = Case("long_stretch", 122, """
+Beyond the clock bound: the aligned full load of full_bound with one burst of 520 symbols
+per carrier (0.84 ms of full load) and no jitter, run with smp_clk 100 ppm fast and
+clk_core 100 ppm slow. The backlog grows by one pair every 781 us, and the input FIFO
+overflows after about 0.76 ms. Every drop is counted and ends its carrier's burst with
+the error flag.""")
+    return aligned_load(case, FULL_PERIOD, 32, 520)
+
+
+def jitter_beyond():
+    case = Case("jitter_beyond", 123, """
+Beyond the jitter bound: the aligned full load of full_bound at nominal clocks, one burst of
+200 symbols per carrier, with every other pair of every carrier 150 ns late. Each change
+from late to on time adds about three pairs to the backlog, and the input FIFO overflows.
+Every drop is counted and ends its carrier's burst with the error flag.""")
+    return aligned_load(case, FULL_PERIOD, 32, 200, delay_ns=150.0)
+
+
+def longest():
+    case = Case("longest", 124, """
+Longest bursts at full aligned load and nominal clocks: 16 carriers at 1.25 Msym/s with
+aligned pair parity, one burst of 4095 symbols each, 3.28 ms of 20 Msym/s. Every burst is
+delivered whole.""")
+    return aligned_load(case, 96, 16, 4095)
+
+
+SLOW_PERIOD = 1875
+FAST_PERIOD = 30
+
+
+def seed_group(case, fast, slow, clear_ns, length=300, guard=4):
+    """Slow bursts of 33 symbols whose unique words end together, then five 4 Msym/s
+    carriers with two bursts each at the minimum guard time.
+
+    With clear_ns positive the first fast bursts start that long after the slow unique
+    words end. With clear_ns negative the slow unique words end that long before the
+    second fast bursts start.
+    """
+    slow_ns = SLOW_PERIOD * CORE_NS
+    fast_ns = FAST_PERIOD * CORE_NS
+    uw_start = 3
+    slow_uw_end = (uw_start + 31) * slow_ns
+    if clear_ns >= 0:
+        first_ns = slow_uw_end + clear_ns + 2 * fast_ns
+    else:
+        first_ns = slow_uw_end - clear_ns + 2 * fast_ns - (length + guard) * fast_ns
+    slow_end = (uw_start + 33) * slow_ns
+    for c in slow:
+        stream = case.carrier(c, SLOW_PERIOD, stream_samples(slow_ns, slow_end), 0.0)
+        case.burst(stream, 2 * uw_start + 0.1, 33)
+    fast_end = first_ns + 2 * (length + guard) * fast_ns
+    for i, c in enumerate(fast):
+        offset = 30.0 + 25.0 * i
+        stream = case.carrier(c, FAST_PERIOD, stream_samples(fast_ns, fast_end, offset), offset)
+        stream.jitter = alternate_delay(50.0)
+        timing = case.random_timing()
+        for b in range(2):
+            start_ns = first_ns + b * (length + guard) * fast_ns
+            case.burst(stream, (start_ns - offset) / (fast_ns / 2) + timing, length)
+    case.report = request_times
+    return case
+
+
+def request_times(model, placement):
+    requests = sorted((placement[(c, 2 * (n + 1))], c) for c, _, n in model.detections)
+    return ["Estimate requests (smp.hex line, carrier): " + ", ".join(
+        "{} {}".format(line, c) for line, c in requests)]
+
+
+def seed_bound():
+    case = Case("seed_bound", 125, """
+Seed deadline at the traffic statement's bounds: 27 carriers at 64 ksym/s whose unique words
+end together, and 50 us later five carriers at 4 Msym/s (0, 1, 8, 9 and 16, at most two in a
+delay-line bank) start two bursts of 300 symbols each at the minimum guard time, with every
+other pair 50 ns late. The second bursts' estimates run while the first bursts are read out
+of the same banks. Run with smp_clk 100 ppm fast and clk_core 100 ppm slow. No seed may be
+late and every burst is delivered whole.""")
+    slow = [c for c in range(32) if c not in FAST_SPREAD]
+    return seed_group(case, FAST_SPREAD, slow, 50000.0)
+
+
+def seed_late():
+    case = Case("seed_late", 126, """
+Beyond the seed rules: five carriers at 4 Msym/s in one delay-line bank (0 to 4) send two
+bursts each at the minimum guard time, and the unique words of 27 carriers at 64 ksym/s end
+20 us before the second bursts start, so the estimator is still serving slow requests when
+the fast ones are posted and every fast estimate waits for the first bursts' pair reads in
+its bank. At least one fast seed comes late. LATE_SEED counts it, STATUS.late_seed sets and
+every record of that burst carries err.""")
+    fast = (0, 1, 2, 3, 4)
+    slow = [c for c in range(32) if c not in fast]
+    return seed_group(case, fast, slow, -20000.0)
+
+
 BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft, overflow,
             short]
+BUILDERS += [full_bound, long_stretch, jitter_beyond, longest, seed_bound, seed_late]
 
 
 def main():

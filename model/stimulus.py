@@ -80,6 +80,7 @@ class CarrierStream:
     noise_seed: int = 0
     bursts: list = field(default_factory=list)
     first_sample: int = 0        # count of sample 0, sets seq
+    jitter: object = None        # extra delay in ns, function of the sample count
 
     @property
     def sample_ns(self):
@@ -134,7 +135,10 @@ def schedule(streams, pattern, pause=None):
             due = stream.offset_ns + n * stream.sample_ns
             if pause is not None and due >= pause[0]:
                 due += pause[1]
-            events.append((due, stream.sample_ns, stream.number, n, word))
+            nominal = due
+            if stream.jitter is not None:
+                due += stream.jitter(n)
+            events.append((due, stream.sample_ns, stream.number, n, word, nominal))
     events.sort(key=lambda e: (round(e[0], 6), e[2], e[3]))
     waiting = []
     lines = []
@@ -146,13 +150,13 @@ def schedule(streams, pattern, pause=None):
         if not waiting and events[position][0] > cycle * SMP_NS:
             cycle = int(math.ceil(events[position][0] / SMP_NS - 1e-9))
         while position < len(events) and events[position][0] <= cycle * SMP_NS + 1e-6:
-            due, interval, carrier, n, word = events[position]
-            heapq.heappush(waiting, (due + interval, due, carrier, n, word))
+            due, interval, carrier, n, word, nominal = events[position]
+            heapq.heappush(waiting, (due + interval, due, carrier, n, word, nominal))
             position += 1
-        _, due, carrier, n, word = heapq.heappop(waiting)
+        _, due, carrier, n, word, nominal = heapq.heappop(waiting)
         lines.extend([(0, 0)] * (cycle - len(lines)))
         lines.append((1, word))
         placement[(carrier, n)] = cycle
-        lateness[carrier] = max(lateness.get(carrier, 0.0), cycle * SMP_NS - due)
+        lateness[carrier] = max(lateness.get(carrier, 0.0), cycle * SMP_NS - nominal)
         cycle += 1
     return lines, placement, lateness

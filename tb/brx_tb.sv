@@ -153,6 +153,8 @@ module brx_tb;
       "mixed", "all32", "three_fast", "edf", "slip", "queue_wait", "back_to_back":
         run_clean();
       "overflow": run_overflow();
+      "full_bound", "longest", "seed_bound": run_clean();
+      "long_stretch", "jitter_beyond", "seed_late": run_beyond();
       "resets": run_resets();
       "uw_soft": run_uw_soft();
       "spi": run_spi();

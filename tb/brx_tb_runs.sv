@@ -750,3 +750,69 @@
       short_finish_light($sformatf("soft reset %0d cycles around a sample", k - 10), last_drops);
     end
   endtask
+
+  // BEYOND THE TRAFFIC STATEMENT
+  // Past a stated bound the chip may lose samples or seeds, but every loss is counted and
+  // flagged, and every record sent matches the model or carries err.
+  task automatic run_beyond();
+    bit ok;
+    bit seed_kind;
+    logic [31:0] status;
+    logic [31:0] drops;
+    logic [31:0] late;
+    int whole;
+    int cut;
+    bit flagged;
+    seed_kind = test_name == "seed_late";
+    program_case(case_list, ok);
+    if (!ok)
+      return;
+    extend_watchdog(case_span_ns());
+    sb_start(1'b0);
+    start_stream(0, smp_lines, 1'b0);
+    traffic_start_ns = $realtime;
+    flagged = 1'b0;
+    while (stream_line < stream_end) begin
+      check_counting(case_list);
+      spi_read(STATUS, status);
+      if (!flagged && status[1:0] != 2'b00) begin
+        flagged = 1'b1;
+        note($sformatf("%s: STATUS %0h first read %0.0f ns after the stream started", case_list, status,
+                       $realtime - traffic_start_ns));
+      end
+    end
+    wait_stream();
+    drain(20000.0);
+    sb_final(case_list);
+    check_counters(case_list, -1, -1, 0, -1);
+    spi_read(DROPS, drops);
+    spi_read(LATE_SEED, late);
+    spi_read(STATUS, status);
+    if (seed_kind) begin
+      if (late == 0)
+        fail($sformatf("%s: LATE_SEED is 0", case_list));
+      if (status[1] !== 1'b1)
+        fail($sformatf("%s: STATUS.late_seed not set", case_list));
+      if (drops != 0 || status[0] !== 1'b0)
+        fail($sformatf("%s: DROPS %0d and STATUS %0h, no sample may be lost", case_list, drops, status));
+    end else begin
+      if (drops == 0)
+        fail($sformatf("%s: DROPS is 0", case_list));
+      if (status[0] !== 1'b1)
+        fail($sformatf("%s: STATUS.overflow not set", case_list));
+      if (late != 0)
+        fail($sformatf("%s: LATE_SEED is %0d", case_list, late));
+    end
+    whole = 0;
+    cut = 0;
+    for (int c = 0; c < 32; c++)
+      foreach (burst_delivered[c][b])
+        if (burst_delivered[c][b])
+          whole++;
+        else
+          cut++;
+    note($sformatf("%s: DROPS %0d, LATE_SEED %0d, %0d records matched, %0d bursts whole, %0d flagged or lost",
+                   case_list, drops, late, matched, whole, cut));
+    if (cut == 0)
+      fail($sformatf("%s: every burst was delivered whole", case_list));
+  endtask

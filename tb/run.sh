@@ -19,6 +19,20 @@ declare -A runs=(
 )
 order="workload mixed all32 three_fast edf overflow slip queue_wait back_to_back resets uw_soft spi"
 
+# Traffic statement bounds. Nominal clocks are given exactly, and the worst case has
+# smp_clk 100 ppm fast against clk_core 100 ppm slow.
+nominal="+period_ns=8.333333"
+worst="+smp_ppm=100 +period_ns=8.334167"
+runs+=(
+  [full_bound]="+test=full_bound $worst"
+  [long_stretch]="+test=long_stretch $worst"
+  [jitter_beyond]="+test=jitter_beyond $nominal"
+  [longest]="+test=longest $nominal"
+  [seed_bound]="+test=seed_bound $worst"
+  [seed_late]="+test=seed_late $worst"
+)
+order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late"
+
 build_only=0
 if [ "$1" = "-b" ]; then
   build_only=1

@@ -69,7 +69,6 @@ Open:
   fixes and without the ECO; it has not yet run from a clean checkout with the ECO
 - the issue rule by shortest symbol period (review row W-3): written and run on the
   branch `issue-rule`, not in the RTL
-- review rows W-4 to W-6 (buffer envelope under clock surplus, estimator deadline margin)
 - the cell count is about twice the plan (runs/00_trial_synthesis.rst gives the cause)
 
 ## Targets and results
