@@ -16,7 +16,9 @@ an unusual sequence is affected. A row is fixed when the fix is in the specifica
 in the RTL or the flow, accepted when the fault stays and the design is sized around it,
 and open otherwise. The runs named are the testbench's runs
 (workload, mixed, all32, three_fast, edf, overflow, slip, queue_wait, back_to_back,
-resets, uw_soft, spi) and the flow's checks (check-floorplan, early sign-off, and the
+resets, uw_soft, spi, and the traffic bound runs full_bound, long_stretch, jitter_beyond,
+longest, seed_bound and seed_late, whose lengths the interface document gives in section
+Traffic) and the flow's checks (check-floorplan, early sign-off, and the
 sign-off's grid, ir, lvs and shift-mode timing).
 
 
@@ -258,36 +260,50 @@ Found while writing the specification
        with the sample clock 100 ppm fast and the core clock 100 ppm slow. The issue falls
        26 pairs behind over the bursts while the nominal peak already fills the queue.
      - moderate
-     - open
-     - Either a queue of about 48 entries, or a traffic statement that keeps the queued
-       load 200 ppm below 20 Msym/s during long bursts.
-     - none yet. back_to_back with ``smp_clk`` 200 ppm fast covers short bursts.
+     - fixed
+     - Traffic statement: averaged over any 0.25 ms or longer, the offered load stays
+       within one symbol per six ``clk_core`` cycles. At nominal clocks that is the
+       20 Msym/s limit itself. At the clock tolerances the offset gains at most one pair,
+       against the 3 pairs of room that the worst pattern leaves (two with W-5). A queue of
+       48 entries was not taken, because it would add about 3,000 flops.
+     - full_bound (249.6 us stretches of full aligned load at the clock tolerances, every
+       burst whole), long_stretch (0.84 ms, overflow counted and flagged after 0.76 ms),
+       longest (4,095-symbol bursts at full load and nominal clocks)
    * - W-5
      - Arrival jitter at full aligned load
      - In the same pattern at nominal clocks the queue is full at the peak and the input
        FIFO has 11 words free. Early arrivals of one sample interval on more than 11
        carriers at once overflow it.
      - moderate
-     - open
-     - The remedies of W-4, or a traffic statement that narrows the jitter at full load.
-     - none yet
+     - fixed
+     - Traffic statement: a sample is never early and, apart from its wait for the port,
+       at most 50 ns late. That is one issue slot, so jitter adds at most one pair at full
+       load. The bound holds under either issue rule, because it counts entries and no
+       slot is lost while four or more carriers have entries queued.
+     - full_bound (50 ns on every other pair, with the W-4 clock offset), jitter_beyond
+       (150 ns, overflow counted and flagged)
    * - W-6
      - Seed deadline without margin
-     - Five 4 Msym/s detections behind one estimate in service. The estimate now takes
-       135 cycles (136 with port A in the other phase, 139 with the seed write's wait and
-       the next start), so six end within 834 cycles against the 900-cycle deadline. That
-       leaves 66 cycles, less than the 70 that sample jitter (up to 30 cycles) and input
-       FIFO latency (up to about 40) can take. When the request comes less than about 65
-       cycles before the estimate in service ends, the dispatch sweep has not seen it and
-       may start a slow request first, which brings the bound to 899 cycles. Each pair
-       read in the estimator's bank during its reads lengthens the estimate by up to 2
-       cycles.
+     - Five 4 Msym/s detections behind one estimate in service. The estimate takes 135
+       cycles (136 with port A in the other phase, 139 with the seed write's wait and the
+       next start), so six end within 834 cycles against the 900-cycle deadline, which
+       leaves less than the 55 that jitter (15 cycles) and input FIFO latency (40) can
+       take. When the request comes less than about 65 cycles before the estimate in
+       service ends, the dispatch may start a slow request first (899 cycles). Each pair
+       read in the estimator's bank during its reads adds up to 2 cycles, about 35 per
+       estimate with five fast carriers in one bank.
      - moderate
-     - open
-     - The estimate is at 135 cycles, as proposed. The worst case still misses the
-       deadline. Remaining options are a dispatch that sees a new request at once, a
-       shorter estimate, or a traffic statement that excludes the case.
-     - edf, and the estimator's cycle count
+     - fixed
+     - Traffic statement: at most two carriers faster than 2 Msym/s in a delay-line bank,
+       which bounds an estimate at 150 cycles, and while such carriers offer more than
+       16 Msym/s no other unique word ends in the 50 us before one of their bursts, so
+       the estimator is idle when their requests come. The worst case is then 870 of 900
+       cycles with every term at its worst. The cases workload, back_to_back and edf now
+       number their fast carriers to the bank rule. A faster estimator or a dispatch that
+       sees a new request at once would widen the margin, and neither is in the RTL.
+     - seed_bound (five fast carriers in three banks at the 50 us clear start, no late
+       seed), seed_late (one bank and 20 us, one late seed counted and its records
+       flagged), edf
    * - W-7
      - First sample after a reset is odd
      - A carrier's first sample after a reset is odd, and its unique word is found on the
