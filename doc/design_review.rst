@@ -68,9 +68,9 @@ Review of the plan
      - serious
      - fixed
      - One pending detection per carrier, served least time left first from the carrier
-       table's period, and an estimate of 135 cycles (136 with port A free only every
-       second cycle) against 30 symbol periods (900 cycles at 4 Msym/s). The remaining
-       margin is W-6.
+       table's period, and an estimate of 117 cycles (118 with port A free only every
+       second cycle) against 30 symbol periods (900 cycles at 4 Msym/s). The margin is
+       settled in W-6.
      - edf (no ``LATE_SEED`` count), all32 (32 detections together), and the
        estimator's cycle count
    * - DR-4
@@ -294,16 +294,18 @@ Found while writing the specification
        estimate with five fast carriers in one bank.
      - moderate
      - fixed
-     - Traffic statement: at most two carriers faster than 2 Msym/s in a delay-line bank,
-       which bounds an estimate at 150 cycles, and while such carriers offer more than
+     - Two vectoring engines in ``uw_est`` shorten an estimate to 117 cycles, bit for
+       bit the same, for 863 more cells in a synthesis of the unit alone. The traffic
+       statement adds at most two carriers faster than 2 Msym/s in a delay-line bank,
+       which bounds an estimate at 132 cycles, and while such carriers offer more than
        16 Msym/s no other unique word ends in the 50 us before one of their bursts, so
-       the estimator is idle when their requests come. The worst case is then 870 of 900
+       the estimator is idle when their requests come. The worst case is then 780 of 900
        cycles with every term at its worst. The cases workload, back_to_back and edf now
-       number their fast carriers to the bank rule. A faster estimator or a dispatch that
-       sees a new request at once would widen the margin, and neither is in the RTL.
+       number their fast carriers to the bank rule. A dispatch that sees a new request at
+       once would remove 65 cycles more.
      - seed_bound (five fast carriers in three banks at the 50 us clear start, no late
-       seed), seed_late (one bank and 20 us, one late seed counted and its records
-       flagged), edf
+       seed), seed_late (one bank, 19.8 us and a slow estimate first, one late seed
+       counted and its records flagged), edf, and the unit synthesis of ``uw_est``
    * - W-7
      - First sample after a reset is odd
      - A carrier's first sample after a reset is odd, and its unique word is found on the

@@ -135,20 +135,21 @@ the estimator against its seed deadline. The runs named are testbench runs.
 - A request is posted at the first even sample after its detection and must be served
   before the seed pair is queued 30 symbol periods later, 900 cycles at 4 Msym/s.
   Jitter can take 15 cycles of that (one sample interval) and input FIFO latency 40.
-  An estimate takes 139 cycles with its bank's port A free, plus 2 for each pair read in
+  An estimate takes 121 cycles with its bank's port A free, plus 2 for each pair read in
   its bank during its reads. With at most two fast carriers in a bank that is two pairs
-  in 30 cycles, so an estimate takes 150 cycles at most. The dispatch sees a new request
+  in 30 cycles, so an estimate takes 132 cycles at most. The dispatch sees a new request
   within 65 cycles.
-- Five fast requests on an idle estimator: 65 + 5 x 150 = 815 cycles. At most four fast
+- Five fast requests on an idle estimator: 65 + 5 x 132 = 725 cycles. At most four fast
   requests (16 Msym/s) behind an estimate that ends within 65 cycles and a slower one
-  that the dispatch chose before it saw them: 65 + 150 + 4 x 150 = 815 cycles. With jitter
-  and FIFO latency either comes to 870 cycles of 900, 30 cycles to spare, while a fifth
-  estimate or a bank with five fast carriers would cost 150 or up to 140 more.
+  that the dispatch chose before it saw them: 65 + 132 + 4 x 132 = 725 cycles. With jitter
+  and FIFO latency either comes to 780 cycles of 900, 120 cycles to spare. A sixth
+  estimate in the chain, or five fast carriers in one bank (about 35 cycles of pair
+  reads per estimate), would take about that much again.
 - The 50 us clear start makes sure that the estimator is idle when five fast requests
   come. The estimator holds one request per carrier, so 31 others take at most
-  4,650 cycles (38.8 us). A request is posted up to one symbol period (15.6 us at
+  4,092 cycles (34.1 us). A request is posted up to one symbol period (15.6 us at
   64 ksym/s) after its unique word ends, and a fast request 35 symbol periods (8.75 us)
-  after its burst starts, which leaves 45.6 us to clear.
+  after its burst starts, which leaves 41 us to clear.
 
 The runs at the bounds and beyond them (simulated time includes about 0.15 ms of set-up):
 
@@ -169,8 +170,9 @@ seed_bound      27 x 64 ksym/s unique words, 50 us later      1.85 ms    no late
                 bursts each, 50 ns of jitter, clocks at
                 their tolerance
 seed_late       as seed_bound, but the five fast carriers in  1.93 ms    one late seed counted, its
-                one bank and the slow unique words 20 us                 burst's records carry err
-                before their second bursts
+                one bank and the slow unique words 19.8 us               burst's records carry err
+                before their second bursts, timed so that
+                a slow estimate starts before them
 ==============  ============================================  =========  ===========================
 
 In the runs beyond a bound every record that is sent matches the model or carries err.

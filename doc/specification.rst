@@ -23,6 +23,13 @@ output budget by 5.81 ns, more than the pad alone leaves. The next one queued is
 issue rule by shortest symbol period (section Queue entry and issue), which the RTL
 does not implement yet (the design review, "Issue order with aligned slow carriers").
 
+A second change gives the estimator two vectoring engines, so that an estimate takes 117
+cycles instead of 135 and the seed deadline keeps 120 of its 900 cycles in the worst case
+(section Seed deadline, and the design review, "Seed deadline without margin"). The
+results are bit for bit the same. A synthesis of ``uw_est`` alone (Yosys with the slang
+front end and the typical library) gives 8,751 cells and 120,871 um2 after the change,
+against 7,888 cells and 109,461 um2 before.
+
 What is seen at the pins and in the registers is specified in the interface document.
 This document covers the design behind it: the data flow, the numeric algorithm that the
 reference model and the RTL must both compute bit for bit, the sizes and margins, and
@@ -537,7 +544,8 @@ and subtractions. Each part of Rp, Re and Rl fits in 22 bits signed and each par
 CORDIC
 ------
 
-One vectoring routine serves four times. Its input is ``(Rp >>> 4)``, ``(Re >>> 4)``,
+One vectoring routine serves four times, on two engines side by side: the first vectors
+``Rp`` and then ``P``, and the second, which keeps no angle, ``Re`` and then ``Rl``. Its input is ``(Rp >>> 4)``, ``(Re >>> 4)``,
 ``(Rl >>> 4)`` (arithmetic shifts of each part) or ``P`` as it is, each part held in 22
 bits signed. ``x`` and ``y`` are 24 bits signed inside.
 
@@ -589,18 +597,19 @@ Step                                                           Cycles
 start reaches the estimator                                    1
 33 word reads granted, one every second cycle                  2 to 66
 last word registered, its products reach the sums              67 to 72
-four CORDIC vectorings of 15 steps, the division in the last   73 to 132
-seed formed                                                    133
-seed written into word 1 of ST0 and ST1                        134
-done seen by the scheduler                                     135
+two pairs of CORDIC vectorings of 15 steps                     73 to 102
+timing division                                                103 to 114
+seed formed                                                    115
+seed written into word 1 of ST0 and ST1                        116
+done seen by the scheduler                                     117
 =============================================================  ==========
 
-The timing division takes 8 cycles while the phase sum is vectored, so it adds none.
-When port A is free only every second cycle, in the other phase, every grant comes one
-cycle later and the estimate takes 136 cycles. ST0 and ST1 are busy at most 2 cycles of
+The timing division needs both magnitudes of the second pair, so it follows the
+vectorings. When port A is free only every second cycle, in the other phase, every grant
+comes one cycle later and the estimate takes 118 cycles. ST0 and ST1 are busy at most 2 cycles of
 every slot (one issue read and one write-back), so the seed write can wait up to 2 more.
 The next estimate can start in the cycle after the done, so one estimate holds the
-estimator for at most 139 cycles. A pair read holds its bank's port A for two cycles,
+estimator for at most 121 cycles. A pair read holds its bank's port A for two cycles,
 and each queued pair of the estimator's bank that comes during the reads can delay the
 estimate by up to 2 cycles more.
 
@@ -623,28 +632,27 @@ their previous bursts still read out, that is one pair every 6 cycles and about
 Traffic) bound the rest:
 
 - At most two carriers faster than 2 Msym/s share a delay-line bank, so their pair reads
-  come at most two in 30 cycles and an estimate takes 150 cycles at most.
+  come at most two in 30 cycles and an estimate takes 132 cycles at most.
 - While carriers faster than 2 Msym/s offer more than 16 Msym/s, no other carrier's
   unique word ends in the 50 us before one of their bursts starts. The estimator is then
-  idle when their requests come, because 31 other requests take at most 38.8 us and a
+  idle when their requests come, because 31 other requests take at most 34.1 us and a
   request is posted at most 15.6 us after its unique word, while a fast request comes
   8.75 us after its burst starts.
 
 =================================================================================  ===========
 Case                                                                               Cycles
 =================================================================================  ===========
-five fast requests on an idle estimator, seen by the dispatch within 65 cycles     815 at most
-four fast requests behind an estimate that ends within 65 cycles and a slower one  815 at most
+five fast requests on an idle estimator, seen by the dispatch within 65 cycles     725 at most
+four fast requests behind an estimate that ends within 65 cycles and a slower one  725 at most
 that the dispatch chose before it saw them
-either, with jitter (15) and input FIFO latency (40)                               870 at most
+either, with jitter (15) and input FIFO latency (40)                               780 at most
 =================================================================================  ===========
 
-That leaves 30 of the 900 cycles with every term at its worst. A sixth estimate in the
-chain, or five fast carriers in one bank, would cost up to 150 or 140 cycles more, and
-that is the case the two rules exclude. Run seed_bound has five 4 Msym/s carriers in three
+That leaves 120 of the 900 cycles with every term at its worst. A sixth estimate in the
+chain, or five fast carriers in one bank, would cost about as much again, and those are
+the cases that the two rules exclude. Run seed_bound has five 4 Msym/s carriers in three
 banks at the clear start of 50 us, with back-to-back bursts, and no seed is late. Run
-seed_late puts them in one bank 20 us after 27 slow unique words, and one seed comes late,
-counted and flagged. Slower carriers have proportionally later deadlines.
+seed_late goes beyond both rules, and its late seed is counted and flagged. Slower carriers have proportionally later deadlines.
 
 The delay-line words that the estimator reads are safe for the whole deadline. Pair
 ``b`` is overwritten when pair ``b + 64`` arrives, which is pair ``n_end + 32`` for p = 0
@@ -924,7 +932,7 @@ ST2, ST3, each       1 read and 1 write per accepted sample           6 at most,
 
 The DL figures are the worst case of all traffic in one bank. Port B writes only in the
 even cycles of the delay line's two-cycle grid and reads only in the odd ones. The
-estimator figure is 33 reads per 136 cycles, taken from the cycles that the pair reads
+estimator figure is 33 reads per 118 cycles, taken from the cycles that the pair reads
 leave free. The ST2 and ST3 sustained figure is 50 Msamples/s, the port's limit, against
 60 Msamples/s of core capacity. TAP is exactly full, which is why the last LMS error
 lives in ST1 and the burst-start taps replace read data. At L = 2 no memory stalls the

@@ -218,16 +218,25 @@ module uw_est (
   logic       use_late;
 
   // CORDIC
-  logic [1:0]         run;          // 0 early, 1 late, 2 symbol correlation, 3 phase sum
+  // Two vectoring engines run side by side. The first takes the symbol correlation and
+  // then the phase sum, and the second, which keeps no angle, the early and then the late
+  // correlation for their magnitudes.
+  logic [1:0]         run;          // 0 first pair, 1 second pair, 2 division
   logic [3:0]         step;         // 0 loads, 1 to 14 rotate
   logic signed [23:0] cx;
   logic signed [23:0] cy;
   logic [15:0]        angle;
+  logic signed [23:0] bx;
+  logic signed [23:0] by;
   logic signed [21:0] in_x;
   logic signed [21:0] in_y;
+  logic signed [21:0] in_bx;
+  logic signed [21:0] in_by;
   logic [3:0]         shift;        // step - 1, kept in a register of its own
   logic signed [23:0] x_shifted;
   logic signed [23:0] y_shifted;
+  logic signed [23:0] bx_shifted;
+  logic signed [23:0] by_shifted;
   logic [13:0]        atan_step;
 
   logic [23:0]        mag_early;
@@ -236,28 +245,23 @@ module uw_est (
   logic [15:0]        freq;
 
   always_comb begin
-    case (run)
-      2'd0: begin
-        in_x = re_i >>> 4;
-        in_y = re_q >>> 4;
-      end
-      2'd1: begin
-        in_x = rl_i >>> 4;
-        in_y = rl_q >>> 4;
-      end
-      2'd2: begin
-        in_x = rp_i >>> 4;
-        in_y = rp_q >>> 4;
-      end
-      default: begin
-        in_x = 22'(p_i);
-        in_y = 22'(p_q);
-      end
-    endcase
+    if (run == 2'd0) begin
+      in_x  = rp_i >>> 4;
+      in_y  = rp_q >>> 4;
+      in_bx = re_i >>> 4;
+      in_by = re_q >>> 4;
+    end else begin
+      in_x  = 22'(p_i);
+      in_y  = 22'(p_q);
+      in_bx = rl_i >>> 4;
+      in_by = rl_q >>> 4;
+    end
   end
 
-  assign x_shifted = cx >>> shift;
-  assign y_shifted = cy >>> shift;
+  assign x_shifted  = cx >>> shift;
+  assign y_shifted  = cy >>> shift;
+  assign bx_shifted = bx >>> shift;
+  assign by_shifted = by >>> shift;
 
   always_comb begin
     case (shift)
@@ -373,7 +377,7 @@ module uw_est (
           end
         end
         STATE_CORDIC: begin
-          if ((run == 2'd3) & (step == 4'd14)) begin
+          if ((run == 2'd2) & (step == 4'd11)) begin
             state <= STATE_SEED;
           end
         end
@@ -523,6 +527,8 @@ module uw_est (
       cx        <= '0;
       cy        <= '0;
       angle     <= '0;
+      bx        <= '0;
+      by        <= '0;
       mag_early <= '0;
       mag_late  <= '0;
       mag_sym   <= '0;
@@ -532,7 +538,8 @@ module uw_est (
       step  <= '0;
       shift <= 4'd15;
     end else begin
-      if (step == 4'd0) begin
+      // the angle of the phase sum stays in place while the division runs
+      if ((run != 2'd2) & (step == 4'd0)) begin
         if (in_x < 0) begin
           cx    <= -24'(in_x);
           cy    <= -24'(in_y);
@@ -542,44 +549,55 @@ module uw_est (
           cy    <= 24'(in_y);
           angle <= 16'd0;
         end
-      end else if (cy >= 0) begin
-        cx    <= cx + y_shifted;
-        cy    <= cy - x_shifted;
-        angle <= angle + 16'(atan_step);
-      end else begin
-        cx    <= cx - y_shifted;
-        cy    <= cy + x_shifted;
-        angle <= angle - 16'(atan_step);
+        if (in_bx < 0) begin
+          bx <= -24'(in_bx);
+          by <= -24'(in_by);
+        end else begin
+          bx <= 24'(in_bx);
+          by <= 24'(in_by);
+        end
+      end else if (run != 2'd2) begin
+        if (cy >= 0) begin
+          cx    <= cx + y_shifted;
+          cy    <= cy - x_shifted;
+          angle <= angle + 16'(atan_step);
+        end else begin
+          cx    <= cx - y_shifted;
+          cy    <= cy + x_shifted;
+          angle <= angle - 16'(atan_step);
+        end
+        if (by >= 0) begin
+          bx <= bx + by_shifted;
+          by <= by - bx_shifted;
+        end else begin
+          bx <= bx - by_shifted;
+          by <= by + bx_shifted;
+        end
       end
 
       if (step == 4'd14) begin
         step  <= '0;
         shift <= 4'd15;
-        if (run != 2'd3) begin
-          run <= run + 2'd1;
-        end
+        run   <= run + 2'd1;
       end else begin
         step  <= step + 4'd1;
         shift <= step;
       end
 
-      // results of the previous run, taken while the next one loads
+      // results of the first pair, taken while the second loads, and the late magnitude
       if ((step == 4'd0) & (run == 2'd1)) begin
-        mag_early <= cx;
+        mag_sym   <= cx;
+        freq      <= angle;
+        mag_early <= bx;
       end
       if ((step == 4'd0) & (run == 2'd2)) begin
-        mag_late <= cx;
-      end
-      if ((step == 4'd0) & (run == 2'd3)) begin
-        mag_sym <= cx;
-        freq    <= angle;
+        mag_late <= bx;
       end
     end
   end
 
   // DIVISION
-  // Runs while the phase sum is vectored and ends before it. A quotient of 128 or more
-  // saturates to 127.
+  // Runs once both pairs are vectored. A quotient of 128 or more saturates to 127.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       mag_low    <= '0;
@@ -593,10 +611,10 @@ module uw_est (
       div_zero   <= 1'b0;
     end else if (state != STATE_CORDIC) begin
       div_active <= 1'b0;
-    end else if ((run == 2'd3) & (step == 4'd1)) begin
+    end else if ((run == 2'd2) & (step == 4'd1)) begin
       mag_low <= mag_min;
       num_q   <= num;
-    end else if ((run == 2'd3) & (step == 4'd2)) begin
+    end else if ((run == 2'd2) & (step == 4'd2)) begin
       div_active <= 1'b1;
       div_count  <= '0;
       div_rem    <= num_abs;
