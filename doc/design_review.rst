@@ -19,7 +19,8 @@ and open otherwise. The runs named are the testbench's runs
 resets, uw_soft, spi, and the traffic bound runs full_bound, long_stretch, jitter_beyond,
 longest, seed_bound and seed_late, whose lengths the interface document gives in section
 Traffic) and the flow's checks (check-floorplan, early sign-off, and the
-sign-off's grid, ir, lvs and shift-mode timing).
+sign-off's grid, ir, lvs and shift-mode timing). The traffic bound runs are run by the
+testbench script only, because the sign-off's bench holds twelve runs at most.
 
 
 Review of the plan
@@ -263,9 +264,9 @@ Found while writing the specification
      - fixed
      - Traffic statement: averaged over any 0.25 ms or longer, the offered load stays
        within one symbol per six ``clk_core`` cycles. At nominal clocks that is the
-       20 Msym/s limit itself. At the clock tolerances the offset gains at most one pair,
-       against the 3 pairs of room that the worst pattern leaves (two with W-5). A queue of
-       48 entries was not taken, because it would add about 3,000 flops.
+       20 Msym/s limit itself. At the clock tolerances the offset gains at most one pair
+       of the 3 pairs of room that the worst pattern leaves, and W-5's jitter takes one
+       more. A queue of 48 entries was not taken, because it would add about 3,000 flops.
      - full_bound (249.6 us stretches of full aligned load at the clock tolerances, every
        burst whole), long_stretch (0.84 ms, overflow counted and flagged after 0.76 ms),
        longest (4,095-symbol bursts at full load and nominal clocks)

@@ -652,7 +652,8 @@ That leaves 120 of the 900 cycles with every term at its worst. A sixth estimate
 chain, or five fast carriers in one bank, would cost about as much again, and those are
 the cases that the two rules exclude. Run seed_bound has five 4 Msym/s carriers in three
 banks at the clear start of 50 us, with back-to-back bursts, and no seed is late. Run
-seed_late goes beyond both rules, and its late seed is counted and flagged. Slower carriers have proportionally later deadlines.
+seed_late goes beyond both rules, and its late seed is counted and flagged. Slower
+carriers have proportionally later deadlines.
 
 The delay-line words that the estimator reads are safe for the whole deadline. Pair
 ``b`` is overwritten when pair ``b + 64`` arrives, which is pair ``n_end + 32`` for p = 0
@@ -971,7 +972,9 @@ section Traffic:
 The guard time of 4 symbols holds the next burst's two pre-roll symbols and leaves two
 symbol periods in which the carrier queues nothing. A carrier that bursts back to back
 at the longest length leaves 2 of every 4,099 slots it would need free, 488 ppm, which
-is more than the 200 ppm by which the sample clock can run ahead of the core clock.
+is more than the 200 ppm by which the sample clock can run ahead of the core clock. It
+frees them only after the burst, so the averaging rule bounds what a long stretch of full
+load gains before then (section Clock offset and jitter).
 
 Issue capacity and pre-roll
 ---------------------------
