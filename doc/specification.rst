@@ -23,12 +23,12 @@ output budget by 5.81 ns, more than the pad alone leaves. The next one queued is
 issue rule by shortest symbol period (section Queue entry and issue), which the RTL
 does not implement yet (the design review, "Issue order with aligned slow carriers").
 
-A second change gives the estimator two vectoring engines, so that an estimate takes 117
-cycles instead of 135 and the seed deadline keeps 120 of its 900 cycles in the worst case
-(section Seed deadline, and the design review, "Seed deadline without margin"). The
-results are bit for bit the same. A synthesis of ``uw_est`` alone (Yosys with the slang
-front end and the typical library) gives 8,751 cells and 120,871 um2 after the change,
-against 7,888 cells and 109,461 um2 before.
+A second change since the freeze gives the estimator two vectoring engines, so that an
+estimate takes 117 cycles instead of 135 and the seed deadline keeps 120 of its 900
+cycles in the worst case (section Seed deadline, and the design review, "Seed deadline
+without margin"). The results are bit for bit the same. A synthesis of ``uw_est`` alone
+(Yosys with the slang front end and the typical library) gives 8,751 cells and
+120,871 um2 after the change, against 7,888 cells and 109,461 um2 before.
 
 What is seen at the pins and in the registers is specified in the interface document.
 This document covers the design behind it: the data flow, the numeric algorithm that the
@@ -545,9 +545,9 @@ CORDIC
 ------
 
 One vectoring routine serves four times, on two engines side by side: the first vectors
-``Rp`` and then ``P``, and the second, which keeps no angle, ``Re`` and then ``Rl``. Its input is ``(Rp >>> 4)``, ``(Re >>> 4)``,
-``(Rl >>> 4)`` (arithmetic shifts of each part) or ``P`` as it is, each part held in 22
-bits signed. ``x`` and ``y`` are 24 bits signed inside.
+``Rp`` and then ``P``, and the second, which keeps no angle, ``Re`` and then ``Rl``. Its
+input is ``(Rp >>> 4)``, ``(Re >>> 4)``, ``(Rl >>> 4)`` (arithmetic shifts of each part)
+or ``P`` as it is, each part held in 22 bits signed. ``x`` and ``y`` are 24 bits signed inside.
 
 .. code-block:: text
 
@@ -604,10 +604,11 @@ seed written into word 1 of ST0 and ST1                        116
 done seen by the scheduler                                     117
 =============================================================  ==========
 
-The timing division needs both magnitudes of the second pair, so it follows the
+The timing division needs the late magnitude from the second pair, so it follows the
 vectorings. When port A is free only every second cycle, in the other phase, every grant
-comes one cycle later and the estimate takes 118 cycles. ST0 and ST1 are busy at most 2 cycles of
-every slot (one issue read and one write-back), so the seed write can wait up to 2 more.
+comes one cycle later and the estimate takes 118 cycles. ST0 and ST1 are busy at most
+2 cycles of every slot (one issue read and one write-back), so the seed write can wait up
+to 2 more.
 The next estimate can start in the cycle after the done, so one estimate holds the
 estimator for at most 121 cycles. A pair read holds its bank's port A for two cycles,
 and each queued pair of the estimator's bank that comes during the reads can delay the
