@@ -268,8 +268,11 @@ The chip is not signed off. Run 09, the last full layout pass, left these open:
   and one SRAM output drives 113 fF against its 64 fF limit.
 - The trial synthesis came out at about twice the planned cell count, which set the die
   (design review, T-1).
-- The design review lists rows that are still open (T-2, W-3 to W-6). Their decisions may
-  change the traffic statement that the channelizer must keep to.
+- The traffic statement (interface document, section Traffic) binds the channelizer and
+  the burst plan: jitter of 50 ns beyond the wait for the port, a load that stays within
+  the issue rate in ``clk_core`` cycles over any 0.25 ms, at most two carriers faster than
+  2 Msym/s in a delay-line bank, and a 50 us clear start for a group of them above
+  16 Msym/s.
 - The package figures of the bond diagram are assumed. They must be confirmed against
   the package drawing, and the lead numbers of the south and north pads follow them.
 

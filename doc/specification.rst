@@ -61,6 +61,13 @@ which neither change touches, moved by 70 cells between the same two runs. A syn
 of each unit alone gives 7,642 and 7,656 cells for ``eq_lms``, 3,945 and 3,926 for
 ``loops``, 3,748 and 3,744 for ``nco_rot``, and 19 and 20 for ``brx_clk_rst``.
 
+A second change since the freeze gives the estimator two vectoring engines, so that an
+estimate takes 117 cycles instead of 135 and the seed deadline keeps 120 of its 900
+cycles in the worst case (section Seed deadline, and the design review, "Seed deadline
+without margin"). The results are bit for bit the same. A synthesis of ``uw_est`` alone
+(Yosys with the slang front end and the typical library) gives 8,751 cells and
+120,871 um2 after the change, against 7,888 cells and 109,461 um2 before.
+
 What is seen at the pins and in the registers is specified in the interface document.
 This document covers the design behind it: the data flow, the numeric algorithm that the
 reference model and the RTL must both compute bit for bit, the sizes and margins, and
@@ -653,9 +660,10 @@ and subtractions. Each part of Rp, Re and Rl fits in 22 bits signed and each par
 CORDIC
 ------
 
-One vectoring routine serves four times. Its input is ``(Rp >>> 4)``, ``(Re >>> 4)``,
-``(Rl >>> 4)`` (arithmetic shifts of each part) or ``P`` as it is, each part held in 22
-bits signed. ``x`` and ``y`` are 24 bits signed inside.
+One vectoring routine serves four times, on two engines side by side: the first vectors
+``Rp`` and then ``P``, and the second, which keeps no angle, ``Re`` and then ``Rl``. Its
+input is ``(Rp >>> 4)``, ``(Re >>> 4)``, ``(Rl >>> 4)`` (arithmetic shifts of each part)
+or ``P`` as it is, each part held in 22 bits signed. ``x`` and ``y`` are 24 bits signed inside.
 
 .. code-block:: text
 
@@ -705,18 +713,20 @@ Step                                                           Cycles
 start reaches the estimator                                    1
 33 word reads granted, one every second cycle                  2 to 66
 last word registered, its products reach the sums              67 to 72
-four CORDIC vectorings of 15 steps, the division in the last   73 to 132
-seed formed                                                    133
-seed written into word 1 of ST0 and ST1                        134
-done seen by the scheduler                                     135
+two pairs of CORDIC vectorings of 15 steps                     73 to 102
+timing division                                                103 to 114
+seed formed                                                    115
+seed written into word 1 of ST0 and ST1                        116
+done seen by the scheduler                                     117
 =============================================================  ==========
 
-The timing division takes 8 cycles while the phase sum is vectored, so it adds none.
-When port A is free only every second cycle, in the other phase, every grant comes one
-cycle later and the estimate takes 136 cycles. ST0 and ST1 are busy at most 2 cycles of
-every slot (one issue read and one write-back), so the seed write can wait up to 2 more.
+The timing division needs the late magnitude from the second pair, so it follows the
+vectorings. When port A is free only every second cycle, in the other phase, every grant
+comes one cycle later and the estimate takes 118 cycles. ST0 and ST1 are busy at most
+2 cycles of every slot (one issue read and one write-back), so the seed write can wait up
+to 2 more.
 The next estimate can start in the cycle after the done, so one estimate holds the
-estimator for at most 139 cycles. A pair read holds its bank's port A for two cycles,
+estimator for at most 121 cycles. A pair read holds its bank's port A for two cycles,
 and each queued pair of the estimator's bank that comes during the reads can delay the
 estimate by up to 2 cycles more.
 
@@ -725,30 +735,42 @@ Seed deadline
 
 The request is posted at pair ``n_end + 1``. The seed pair ``s = n_end - 33`` is queued
 when pair ``s + 64 = n_end + 31`` arrives, 30 pairs later, so the deadline is ``30 P``
-cycles: 900 cycles for a 4 Msym/s carrier (P = 30). Sample jitter of one sample interval
-at each of the two arrivals can shorten it by up to 30 cycles, and a full input FIFO at
-the request by up to about 40 more.
+cycles: 900 cycles for a 4 Msym/s carrier (P = 30). A sample arrives up to one sample
+interval after its nominal instant and never before it, so the request can come 15 cycles
+late while the seed pair comes on time, and a full input FIFO at the request takes up to
+about 40 cycles more.
 
 Because the offered load is at most 20 Msym/s, at most five 4 Msym/s carriers burst at
-once. A 4 Msym/s request therefore waits for the estimate in service and for at most four
-other 4 Msym/s requests with less time left, then runs its own:
+once. A 4 Msym/s request waits for the estimate in service and for the other fast
+requests with less time left, then runs its own. Each pair read in the estimator's bank
+during its reads delays it by up to 2 cycles. With five fast carriers in one bank and
+their previous bursts still read out, that is one pair every 6 cycles and about
+35 cycles per estimate. Two rules of the traffic statement (interface document, section
+Traffic) bound the rest:
 
-===========================================================================  ===========
-Case                                                                         Cycles
-===========================================================================  ===========
-estimate in service, four others and its own, 139 cycles each                834 at most
-as above, after a slow request that the sweep chose before it saw this one   899 at most
-pair reads in the estimator's bank during the reads                          up to 2 per
-                                                                             queued pair
-===========================================================================  ===========
+- At most two carriers faster than 2 Msym/s share a delay-line bank, so their pair reads
+  come at most two in 30 cycles and an estimate takes 132 cycles at most.
+- While carriers faster than 2 Msym/s offer more than 16 Msym/s, no other carrier's
+  unique word ends in the 50 us before one of their bursts starts. The estimator is then
+  idle when their requests come, because 31 other requests take at most 34.1 us and a
+  request is posted at most 15.6 us after its unique word, while a fast request comes
+  8.75 us after its burst starts.
 
-The second case arises when the request is posted less than about 65 cycles before the
-estimate in service ends and a slow request is also pending. Without it, and with port A
-free every second cycle, the bound leaves 66 cycles for jitter and FIFO latency, which is
-not quite the 70 they can take. With it the bound comes within one cycle of the nominal
-deadline, and a busy bank adds to either case. The worst case therefore misses the
-deadline (the design review, "Seed deadline without margin"). Slower carriers have
-proportionally later deadlines.
+=================================================================================  ===========
+Case                                                                               Cycles
+=================================================================================  ===========
+five fast requests on an idle estimator, seen by the dispatch within 65 cycles     725 at most
+four fast requests behind an estimate that ends within 65 cycles and a slower one  725 at most
+that the dispatch chose before it saw them
+either, with jitter (15) and input FIFO latency (40)                               780 at most
+=================================================================================  ===========
+
+That leaves 120 of the 900 cycles with every term at its worst. A sixth estimate in the
+chain, or five fast carriers in one bank, would cost about as much again, and those are
+the cases that the two rules exclude. Run seed_bound has five 4 Msym/s carriers in three
+banks at the clear start of 50 us, with back-to-back bursts, and no seed is late. Run
+seed_late goes beyond both rules, and its late seed is counted and flagged. Slower
+carriers have proportionally later deadlines.
 
 The delay-line words that the estimator reads are safe for the whole deadline. Pair
 ``b`` is overwritten when pair ``b + 64`` arrives, which is pair ``n_end + 32`` for p = 0
@@ -1036,7 +1058,7 @@ ST2, ST3, each       1 read and 1 write per accepted sample           6 at most,
 
 The DL figures are the worst case of all traffic in one bank. Port B writes only in the
 even cycles of the delay line's two-cycle grid and reads only in the odd ones. The
-estimator figure is 33 reads per 136 cycles, taken from the cycles that the pair reads
+estimator figure is 33 reads per 118 cycles, taken from the cycles that the pair reads
 leave free. The ST2 and ST3 sustained figure is 50 Msamples/s, the port's limit, against
 60 Msamples/s of core capacity. TAP is exactly full, which is why the last LMS error
 lives in ST1 and the burst-start taps replace read data. At L = 2 no memory stalls the
@@ -1054,24 +1076,30 @@ views and are estimates. The fast-corner views are characterised at -55 C, not a
 Traffic and buffer sizing
 =========================
 
-The buffers are sized for this channelizer order and traffic:
+The buffers are sized for the channelizer order and traffic of the interface document,
+section Traffic:
 
-- Each carrier's samples arrive in order, at its nominal sample interval within one
-  sample interval of jitter.
+- Each carrier's samples arrive in order, never early, and apart from waiting for the
+  port at most 50 ns late.
 - Carriers are interleaved in any order, at most 50 Msamples/s in total. Aligned pair
   parity, where the even samples of many carriers come back to back and then all the odd
   samples, is allowed.
-- The offered burst load is at most 20 Msym/s at nominal rates. We count a burst as its
-  two pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take
-  issue slots.
+- The offered burst load is at most 20 Msym/s at nominal rates, and over any 0.25 ms or
+  longer at most one symbol per six ``clk_core`` cycles. We count a burst as its two
+  pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take issue
+  slots.
 - The sample clock and the core clock are each within +-100 ppm.
 - A burst is at most 4,095 symbols long, and the guard time between two bursts of one
   carrier is at least 4 symbols.
+- At most two carriers faster than 2 Msym/s share a delay-line bank, and a group of them
+  above 16 Msym/s starts clear of other unique words (section Seed deadline).
 
 The guard time of 4 symbols holds the next burst's two pre-roll symbols and leaves two
 symbol periods in which the carrier queues nothing. A carrier that bursts back to back
 at the longest length leaves 2 of every 4,099 slots it would need free, 488 ppm, which
-is more than the 200 ppm by which the sample clock can run ahead of the core clock.
+is more than the 200 ppm by which the sample clock can run ahead of the core clock. It
+frees them only after the burst, so the averaging rule bounds what a long stretch of full
+load gains before then (section Clock offset and jitter).
 
 Issue capacity and pre-roll
 ---------------------------
@@ -1107,20 +1135,25 @@ sample instant their entries fill the queue ahead of the fast ones, and the issu
 by period class (section Queue entry and issue) gives the slot that the three fast
 carriers cannot use to a slow entry.
 
-Limits of the sizing
---------------------
+Clock offset and jitter
+-----------------------
 
-Two cases within the traffic statement are not covered by the 16-entry queue and FIFO.
-They stand as open faults in the design review:
+The 16-entry queue and the FIFO's 11 free words leave room for about 3 pairs of backlog
+beyond the nominal peak of the worst pattern. The traffic statement shares them out
+(interface document, section Traffic, where the derivation is given):
 
-- Clock offset over a long burst. With the sample clock 100 ppm fast and the core
-  clock 100 ppm slow, a full load gains 200 ppm on the issue. Over a 4,095-symbol burst
-  on all 32 carriers at once that is 32 x 4,097 x 2e-4 = 26 pairs of backlog beyond the
-  nominal peak, which the guard time drains only afterwards.
-- Arrival jitter at full aligned load. A sample that arrives early adds one word to the
-  backlog until its nominal time. With the queue full at the nominal peak, only the
-  FIFO's 11 free words take early samples, so early arrivals on more than 11 carriers at
-  once overflow it.
+- Clock offset. With the sample clock 100 ppm fast and the core clock 100 ppm slow, a
+  full load gains 200 ppm on the issue. Averaged over any 0.25 ms the load must stay
+  within the issue rate in ``clk_core`` cycles, so the gain is at most one pair. Before
+  this rule, 32 bursts of 4,095 symbols at 625 ksym/s would have gained 26 pairs (the
+  design review, "Clock offset over long aligned bursts").
+- Arrival jitter. A sample that comes later than the pattern before it loses issue slots
+  at full load, which the next on-time samples must make up. Jitter of 50 ns beyond the
+  wait for the port is one issue slot, one pair (the design review, "Arrival jitter at
+  full aligned load").
+
+The runs full_bound, long_stretch, jitter_beyond and longest check the bounds and what
+lies beyond them.
 
 Output FIFO
 -----------
