@@ -55,7 +55,7 @@ Figure                                   run 09          run 10
 =======================================  ==============  ===============
 utilization (floorplan check)            0.5606          0.5659
 repair buffers at placement              1,013           456
-setup before the tree's repair           -0.38 ns        -0.14 ns
+setup before the tree's repair           -1.76 ns (54)   -0.14 ns (8)
 setup after the tree stage               -0.38 ns        -0.01 ns
 hold buffers at the tree stage           1,501           1,329
 =======================================  ==============  ===============
