@@ -170,7 +170,7 @@ seed_bound      27 x 64 ksym/s unique words, 50 us later      1.85 ms    no late
                 bursts each, 50 ns of jitter, clocks at
                 their tolerance
 seed_late       as seed_bound, but the five fast carriers in  1.93 ms    one late seed counted, its
-                one bank and the slow unique words 19.8 us               burst's records carry err
+                one bank and the slow unique words 20.14 us              burst's records carry err
                 before their second bursts, timed so that
                 a slow estimate starts before them
 ==============  ============================================  =========  ===========================

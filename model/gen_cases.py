@@ -802,13 +802,17 @@ def seed_late():
     case = Case("seed_late", 126, """
 Beyond the seed rules: five carriers at 4 Msym/s in one delay-line bank (0 to 4) send two
 bursts each at the minimum guard time, and the unique words of 27 carriers at 64 ksym/s end
-19.8 us before the second bursts start. The fast requests come just after the dispatch's
+20.14 us before the second bursts start. The fast requests come just after the dispatch's
 last full sweep before a slow estimate ends, so another slow estimate starts first, and
 every fast estimate waits for the first bursts' pair reads in its bank. Carrier 4 posts its
 request first and is served last. Its seed comes late: LATE_SEED counts it,
 STATUS.late_seed sets and every record of that burst carries err.""")
     slow = [c for c in range(32) if c > 4]
-    return seed_group(case, (4, 3, 2, 1, 0), slow, -19820.0)
+
+    # Carrier 4's estimate ends one cycle after its seed pair arrives, and only offsets from
+    # 20.12 to 20.155 us give a late seed, so the offset must be rechecked after any change
+    # to the issue order or the estimator.
+    return seed_group(case, (4, 3, 2, 1, 0), slow, -20140.0)
 
 
 BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft, overflow,
