@@ -809,9 +809,10 @@ request first and is served last. Its seed comes late: LATE_SEED counts it,
 STATUS.late_seed sets and every record of that burst carries err.""")
     slow = [c for c in range(32) if c > 4]
 
-    # Carrier 4's estimate ends one cycle after its seed pair arrives, and only offsets from
-    # 20.12 to 20.155 us give a late seed, so the offset must be rechecked after any change
-    # to the issue order or the estimator.
+    # Carrier 4's estimate ends one cycle after its seed pair arrives. Between 18.8 and
+    # 20.8 us only offsets from 20.12 to 20.155 us give a late seed, because the queue's
+    # hold on arrivals moves the pair reads that slow each estimate in bank 0. Recheck the
+    # offset after any change to the issue order or the estimator.
     return seed_group(case, (4, 3, 2, 1, 0), slow, -20140.0)
 
 
