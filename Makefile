@@ -41,11 +41,17 @@ ci: model-test check-bench gpl early check-floorplan
 # target fails if any of them failed. The timing ECO runs between routing and the final
 # stage.
 signoff:
+	@echo "signoff: route from $$(date -u +%H:%M:%S)"
 	$(MAKE) route
+	@echo "signoff: eco from $$(date -u +%H:%M:%S)"
 	$(MAKE) eco
+	@echo "signoff: final from $$(date -u +%H:%M:%S)"
 	$(MAKE) final
+	@echo "signoff: gds-final from $$(date -u +%H:%M:%S)"
 	$(MAKE) gds-final GDS_THREADS=$(NUM_CORES)
+	@echo "signoff: sign-off command from $$(date -u +%H:%M:%S)"
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/brx_chip; signoff_status=$$?; \
+	echo "signoff: project checks from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) -k checks check-floorplan CHECK_FLOORPLAN_ODB=$(BRX_RESULTS)/6_final.odb; checks_status=$$?; \
 	echo "signoff: sign-off command exit $$signoff_status, project checks exit $$checks_status"; \
 	test $$signoff_status -eq 0 -a $$checks_status -eq 0
