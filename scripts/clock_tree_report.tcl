@@ -17,6 +17,13 @@ set core_clock [setting CLOCK_TREE_CLOCK clk_core]
 set sample_clock smp_clk
 set sample_ports {smp_data[*] smp_valid}
 set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+# A tree under construction is judged at fewer corners, and on the placement's estimates
+# (CLOCK_TREE_PARASITICS=placement) before it is routed.
+set roles [setting CLOCK_TREE_ROLES {slow typ fast}]
+set parasitics [setting CLOCK_TREE_PARASITICS spef]
+if {$parasitics ni {spef placement}} {
+  fail "CLOCK_TREE_PARASITICS is $parasitics, not spef or placement"
+}
 set modes {func shift}
 set max_insertion [setting CLOCK_TREE_MAX_INSERTION_NS 3.5]
 set max_skew [setting CLOCK_TREE_MAX_SKEW_NS 0.6]
@@ -37,6 +44,9 @@ if {![info exists ::env(CLOCK_TREE_SESSION)]} {
   file mkdir $work
   set session_failures {}
   foreach {role corner} $corners {
+    if {$role ni $roles} {
+      continue
+    }
     foreach mode $modes {
       set name ${role}_$mode
       file delete -force $work/$name.tsv
@@ -60,24 +70,75 @@ if {![info exists ::env(CLOCK_TREE_SESSION)]} {
     fail "no result for [join $session_failures {, }] (logs in $work)"
   }
 
+  # GROUPS
+  # Arrivals by the subtree that a sink hangs from, and the earliest and latest sinks with
+  # the cells on their clock paths. Latches and the divider's toggle flop are listed but
+  # are not counted in the skew.
+  proc group_report {name sinks} {
+    set lines [list "" "$name: arrivals by group (ns from the pad)" \
+      [format "  %-60s %6s %7s %7s %7s" group count min mean max]]
+    set order {}
+    foreach sink $sinks {
+      lassign $sink pin insertion group
+      lappend members($group) $insertion
+    }
+    foreach group [array names members] {
+      set values [lsort -real $members($group)]
+      set sum 0.0
+      foreach value $values {
+        set sum [expr {$sum + $value}]
+      }
+      lappend order [list $group [llength $values] [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+    }
+    foreach entry [lsort -real -index 3 $order] {
+      lassign $entry group count least mean most
+      lappend lines [format "  %-60s %6d %7.3f %7.3f %7.3f" $group $count $least $mean $most]
+    }
+    set counted {}
+    foreach sink $sinks {
+      if {[lindex $sink 4] in {flop sram}} {
+        lappend counted $sink
+      }
+    }
+    set counted [lsort -real -index 1 $counted]
+    set total [llength $counted]
+    foreach {title first last} [list earliest 0 19 latest [expr {max(0, $total - 20)}] [expr {$total - 1}]] {
+      lappend lines "$name: $title 20 flop and SRAM clock pins, with cell, master and arrival (ns) along the clock path"
+      foreach sink [lrange $counted $first $last] {
+        lassign $sink pin insertion group path
+        lappend lines [format "  %7.3f  %s  (%s)" $insertion $pin $group]
+        lappend lines "           [join [split $path {;}] { > }]"
+      }
+    }
+    return $lines
+  }
+
   # SUMMARY
   set lines {}
   set failures {}
   lappend lines [format "%-5s %-5s %6s %5s %9s %9s %8s %10s %10s %9s" \
     corner mode flops srams "min (ns)" "max (ns)" "skew" "flop mean" "sram mean" "$sample_clock"]
   set details {}
+  set group_lines {}
   foreach {role corner} $corners {
+    if {$role ni $roles} {
+      continue
+    }
     foreach mode $modes {
       set name ${role}_$mode
       set flops {}
       set srams {}
       set samples {}
+      set groups($name) {}
       set input [open $work/$name.tsv]
       foreach line [split [read $input] \n] {
         if {$line eq ""} {
           continue
         }
-        lassign [split $line \t] kind pin insertion
+        lassign [split $line \t] kind pin insertion group path
+        if {$kind in {flop sram latch divider}} {
+          lappend groups($name) [list $pin $insertion $group $path $kind]
+        }
         switch $kind {
           flop {lappend flops [list $pin $insertion]}
           divider {lappend details "$name divider (source of clk_half, not a balanced sink): $pin $insertion ns"}
@@ -129,6 +190,7 @@ if {![info exists ::env(CLOCK_TREE_SESSION)]} {
       if {$skew > $max_skew} {
         lappend failures [format "%s: skew %.3f ns, over %s ns" $name $skew $max_skew]
       }
+      set group_lines [concat $group_lines [group_report $name $groups($name)]]
     }
   }
   set output [open $report w]
@@ -140,6 +202,7 @@ if {![info exists ::env(CLOCK_TREE_SESSION)]} {
   foreach failure $failures {
     puts $output "FAIL $failure"
   }
+  puts $output "\n[join $group_lines \n]"
   close $output
   puts [join $lines \n]
   puts "clock-tree: report in $report"
@@ -225,16 +288,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 # and is clocked early on purpose by the delay of the half-rate tree below it. It is listed
 # on its own, and the half-rate flops, which the clk_core pad reaches through it, are
 # measured with the core clock's flops.
+# A missing divider or clk_half is reported after the tree check, so that a design without
+# a tree is refused for that first.
+set structure_errors {}
 set divider {}
 set divider_input [sta::find_pin u_core/u_clkrst/u_half_buf/A]
 if {$divider_input eq "NULL" || $divider_input eq ""} {
-  fail "the divider's buffer u_core/u_clkrst/u_half_buf is missing"
-}
-foreach pin [get_pins -of_objects [get_nets -of_objects $divider_input] -filter "direction==output"] {
-  lappend divider [get_full_name [get_cells -of_objects $pin]]
-}
-if {[llength $divider] != 1} {
-  fail "the divider's buffer has [llength $divider] drivers"
+  lappend structure_errors "the divider's buffer u_core/u_clkrst/u_half_buf is missing"
+} else {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $divider_input] -filter "direction==output"] {
+    lappend divider [get_full_name [get_cells -of_objects $pin]]
+  }
+  if {[llength $divider] != 1} {
+    lappend structure_errors "the divider's buffer has [llength $divider] drivers"
+  }
 }
 # all_registers also returns the flops behind a clock multiplexer's idle core clock input,
 # so the registers of the mode's other clocks are taken out.
@@ -245,6 +312,7 @@ foreach other [get_clocks -quiet {smp_clk spi_sck}] {
   }
 }
 set divider_pins {}
+set divider_clock_pins {}
 foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
   if {[get_full_name $pin] in $sram_pins || [get_full_name $pin] in $other_pins} {
     continue
@@ -252,12 +320,13 @@ foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
   if {[get_full_name [get_cells -of_objects $pin]] in $divider} {
     lappend sinks divider $pin
     lappend divider_pins [get_full_name $pin]
+    lappend divider_clock_pins $pin
   } else {
     lappend sinks flop $pin
   }
 }
 if {$mode eq "func" && [llength $divider_pins] != 1} {
-  fail "the divider's toggle flop [lindex $divider 0] is not clocked by $core_clock"
+  lappend structure_errors "the divider's toggle flop [lindex $divider 0] is not clocked by $core_clock"
 }
 set half_clock clk_half
 if {[llength [get_clocks -quiet $half_clock]] > 0} {
@@ -265,10 +334,13 @@ if {[llength [get_clocks -quiet $half_clock]] > 0} {
     lappend sinks flop $pin
   }
 } elseif {$mode eq "func"} {
-  fail "$sdc defines no clock $half_clock"
+  lappend structure_errors "$sdc defines no clock $half_clock"
 }
 if {[llength $sinks] == 0} {
   fail "no register or SRAM is clocked by $core_clock"
+}
+foreach pin [all_registers -clock $core_clock -level_sensitive -clock_pins] {
+  lappend sinks latch $pin
 }
 
 proc clock_path {pin} {
@@ -316,14 +388,28 @@ foreach {kind pin} $sinks {
 if {[llength $unbuffered] > 0} {
   fail "no clock tree: [llength $unbuffered] of [expr {[llength $sinks] / 2}] $core_clock sinks have no buffer on their path, for example [lindex $unbuffered 0]"
 }
+if {[llength $structure_errors] > 0} {
+  fail [lindex $structure_errors 0]
+}
 
 # PARASITICS
+if {$parasitics eq "placement"} {
+  set rc [setting CLOCK_TREE_RC [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl]
+  if {![file exists $rc]} {
+    fail "$rc is missing"
+  }
+  source $rc
+  if {[catch {estimate_parasitics -placement} message]} {
+    fail "placement parasitics cannot be estimated: $message"
+  }
+} else {
 set spef [setting CLOCK_TREE_SPEF_[string toupper $role] [setting CLOCK_TREE_SPEF_DIR $root/build/signoff/brx_chip/parasitics]/$corner.spef]
 if {![file exists $spef]} {
   fail "$spef is missing"
 }
 if {[catch {read_spef $spef} message]} {
   fail "$spef cannot be read: $message"
+}
 }
 
 # INSERTION DELAY
@@ -347,9 +433,78 @@ proc insertion {pin} {
   return [format %.4f [expr {$arrival * 1e9 - $start}]]
 }
 
+# GROUPS AND PATHS
+# A sink belongs to the nearest cell above it that is neither a buffer nor an inverter: a
+# clock gate, or a multiplexer of the mode's clocks. The half-rate flops are grouped
+# together, and their paths run on through the divider's toggle flop to the pad.
+proc clock_cells {pin} {
+  lassign [clock_path $pin] arrival pins
+  set cells {}
+  set inverted 0
+  foreach {output input} [lrange $pins 1 end-1] {
+    set cell [get_cells -of_objects $output]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set at [get_property $output [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+    lappend cells [list [get_full_name $cell] [get_name $lib_cell] $at]
+    if {[get_property $lib_cell is_inverter]} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+  set source [lindex $pins end]
+  set start [get_property $source [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+  if {[get_full_name $source] eq "u_core/u_clkrst/u_half_buf/X"} {
+    set cell [get_cells -of_objects $source]
+    lappend cells [list [get_full_name $cell] [get_name [get_lib_cells -of_objects $cell]] \
+      [get_property $source arrival_max_rise]]
+    set start [get_property [sta::find_pin $::core_clock] arrival_max_rise]
+  }
+  set relative {}
+  foreach cell $cells {
+    lassign $cell name master at
+    lappend relative [list $name $master [format %.3f [expr {$at - $start}]]]
+  }
+  if {[get_full_name $source] eq "u_core/u_clkrst/u_half_buf/X"} {
+    foreach clock_pin $::divider_clock_pins {
+      set relative [concat $relative [clock_cells $clock_pin]]
+    }
+  }
+  return $relative
+}
+
+proc sink_group {kind cells} {
+  if {$kind in {sram latch divider}} {
+    return [dict get {sram "SRAM clock pins" latch "lockup latches" divider "divider toggle flop"} $kind]
+  }
+  foreach cell $cells {
+    if {[string match *u_half_clk_mux* [lindex $cell 0]]} {
+      return "half-rate flops"
+    }
+  }
+  foreach cell $cells {
+    lassign $cell name master
+    if {[string match *IOPad* $master]} {
+      continue
+    }
+    if {[string match *gcp* $master]} {
+      return "gate $name"
+    }
+    set lib_cell [get_lib_cells -quiet */$master]
+    if {[llength $lib_cell] > 0 && ![get_property [lindex $lib_cell 0] is_buffer]
+        && ![get_property [lindex $lib_cell 0] is_inverter]} {
+      return "$master $name"
+    }
+  }
+  return "ungated flops"
+}
+
 set results {}
 foreach {kind pin} $sinks {
-  lappend results "$kind\t[get_full_name $pin]\t[insertion $pin]"
+  set cells [clock_cells $pin]
+  set path {}
+  foreach cell [lreverse $cells] {
+    lappend path [join $cell " "]
+  }
+  lappend results "$kind\t[get_full_name $pin]\t[insertion $pin]\t[sink_group $kind $cells]\t[join $path {;}]"
 }
 
 # SAMPLE CLOCK
