@@ -72,6 +72,12 @@ brx_move_divider
 
 source $::env(BRX_FLOW_TCL)/clock_split.tcl
 
+# TRUNK AND HALF-RATE MULTIPLEXER
+source $::env(BRX_FLOW_TCL)/clock_balance.tcl
+brx_clock_trunk
+brx_buffer_half_mux
+brx_half_branch
+
 # CONSTRAINTS ON THE TREE
 # The flow drops SDC_FILE before this hook, so the constraints are read again from the
 # project's own copy, now with the tree marked as built.
@@ -79,16 +85,18 @@ set ::clock_tree_built 1
 read_sdc $::env(BRX_SDC)
 set_propagated_clock [all_clocks]
 source $::env(BRX_FLOW_TCL)/tree_adjust.tcl
+brx_pad_latency
 source $::env(BRX_FLOW_TCL)/repair_exceptions.tcl
 estimate_parasitics -placement
 
-# SCAN ENABLE
-# The functional constraints hold scan_en constant, and repair leaves a constant net
-# alone, so the scan enable reached 9,081 pins without a buffer (run 08). It is buffered
-# here against the fanout, slew and capacitance limits with the case analysis lifted.
-unset_case_analysis [get_ports scan_en]
+# SCAN ENABLE AND TEST MODE
+# The functional constraints hold scan_en and test_mode constant, and repair leaves a
+# constant net alone, so the scan enable reached 9,081 pins without a buffer (run 08) and
+# test_mode had a 2.86 ns slew (run 09). Both are buffered here against the fanout, slew
+# and capacitance limits with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 source $::env(BRX_FLOW_TCL)/scan_fall.tcl
 
 # TIMING REPAIR
@@ -98,6 +106,11 @@ source $::env(BRX_FLOW_TCL)/scan_fall.tcl
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# Flops that legalization moved away from their leaf buffers get one of their own.
+estimate_parasitics -placement
+brx_clock_stragglers
 detailed_placement
 check_placement -verbose
 brx_global_connect

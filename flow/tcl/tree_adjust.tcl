@@ -13,34 +13,6 @@
 # the earliest pin on the core clock's tree, as the source of clk_half rather than one of
 # its balanced sinks.
 
-proc brx_arrival { pin } {
-  return [brx_pin_arrival [sta::find_pin $pin]]
-}
-
-proc brx_pin_arrival { sta_pin } {
-  if { $sta_pin == "NULL" || $sta_pin == "" } {
-    return ""
-  }
-  get_property $sta_pin arrival_max_rise
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] rise max]
-  if { $path == "NULL" || $path == "" } {
-    return ""
-  }
-  return [expr { [$path arrival] * 1e9 }]
-}
-
-proc brx_iterm_name { iterm } {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc brx_mean { values } {
-  set sum 0.0
-  foreach value $values {
-    set sum [expr { $sum + $value }]
-  }
-  return [expr { $sum / max(1, [llength $values]) }]
-}
-
 # Clock pins of the core clock's flops, SRAMs apart, with their arrivals.
 proc brx_flop_arrivals { } {
   set arrivals {}

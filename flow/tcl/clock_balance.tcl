@@ -1,0 +1,629 @@
+# CLOCK QUERIES
+proc brx_arrival { pin } {
+  return [brx_pin_arrival [sta::find_pin $pin]]
+}
+
+proc brx_pin_arrival { sta_pin } {
+  if { $sta_pin == "NULL" || $sta_pin == "" } {
+    return ""
+  }
+  get_property $sta_pin arrival_max_rise
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] rise max]
+  if { $path == "NULL" || $path == "" } {
+    return ""
+  }
+  return [expr { [$path arrival] * 1e9 }]
+}
+
+proc brx_iterm_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc brx_mean { values } {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  return [expr { $sum / max(1, [llength $values]) }]
+}
+
+# CLOCK TRUNK
+# The tree builder leaves the clk_core pad driving its root buffers at the core centre
+# through about 1.1 mm of bare wire (0.82 ns slew at their inputs in run 09). A chain of
+# buf_16 from the pad to the centroid of those roots replaces that wire, one every 500 um.
+# On run 09's placement one every 300 um was 0.12 ns slower to the roots than the bare wire.
+proc brx_clock_trunk { } {
+  # The hook's own edits leave the resizer's parasitics stale (EST-0104 otherwise).
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pad [$block findInst u_pad_clk_core]
+  set net [[$pad findITerm p2c] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    utl::error FLW 971 "The clk_core pad drives no clock tree."
+  }
+  set end_x [expr { $sum_x / [llength $loads] }]
+  set end_y [expr { $sum_y / [llength $loads] }]
+  set core [$block getCoreArea]
+  set pin [[$pad findITerm p2c] getBBox]
+  set start_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set start_y [expr { max([$core yMin] + 5 * $dbu, min([$core yMax] - 5 * $dbu, ([$pin yMin] + [$pin yMax]) / 2)) }]
+  set rise [expr { abs($end_y - $start_y) }]
+  set length [expr { $rise + abs($end_x - $start_x) }]
+  set stages [expr { max(1, int(ceil($length / (500.0 * $dbu)))) }]
+
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [sta::find_pin [brx_iterm_name $iterm]]
+  }
+  for { set stage [expr { $stages - 1 }] } { $stage >= 0 } { incr stage -1 } {
+    set along [expr { $length * $stage / double($stages) }]
+    if { $along <= $rise } {
+      set x $start_x
+      set y [expr { $start_y + ($end_y > $start_y ? 1 : -1) * $along }]
+    } else {
+      set x [expr { $start_x + ($end_x > $start_x ? 1 : -1) * ($along - $rise) }]
+      set y $end_y
+    }
+    # Each new buffer drives the loads or the stage after it, so the chain is built from
+    # its far end back to the pad.
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clkbuf_trunk_$stage -net_name clknet_trunk_$stage]
+    set pins [get_pins -of_objects $buffer -filter "direction==input"]
+  }
+  utl::report "Clock trunk: $stages buf_16 over [expr { $length / $dbu }] um from the clk_core pad."
+}
+
+# HALF-RATE MULTIPLEXER
+# The clk_half multiplexer drives the half-rate tree's root and the sb_clk output buffer,
+# about 400 um apart on either side (0.26 pF, 0.68 ns in run 09). Each load gets a buf_16
+# beside the multiplexer.
+proc brx_buffer_half_mux { } {
+  set mux [brx_find_cell "*u_clkrst/u_half_clk_mux/u_mux"]
+  if { [llength $mux] != 1 } {
+    utl::error FLW 972 "The clk_half multiplexer was not found."
+  }
+  set mux [lindex $mux 0]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$mux getLocation] x y
+  set index 0
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [sta::find_pin [brx_iterm_name $iterm]] \
+      -location [list [expr { $x / double($dbu) + 8 * $index }] [expr { $y / double($dbu) + 4 }]] \
+      -buffer_name clkbuf_half_mux_$index -net_name clknet_half_mux_$index
+    incr index
+  }
+  utl::report "Buffered $index loads of the clk_half multiplexer."
+
+  # The toggle flop's output also feeds the scan chain, up to a millimetre away, and that
+  # wire slowed clk_half by 1.4 ns until repair buffered it. The far loads get a buffer
+  # beside the flop, so the divider drives only its own cells.
+  set half_buffer [lindex [brx_find_cell "*u_clkrst/u_half_buf"] 0]
+  set toggle [brx_driver [$half_buffer findITerm A]]
+  set far {}
+  foreach iterm [[[$half_buffer findITerm A] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] != $half_buffer
+         && ![string match *_inv_* [[[$iterm getInst] getMaster] getName]] } {
+      lappend far [sta::find_pin [brx_iterm_name $iterm]]
+    }
+  }
+  if { [llength $far] > 0 } {
+    lassign [$toggle getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $far \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) - 4 }]] \
+      -buffer_name half_toggle_fanout -net_name half_toggle_fanout
+  }
+}
+
+# HALF-RATE BRANCH
+# The tree builder gave the 19 half-rate flops an H-tree of five levels from the
+# multiplexer (1.2 ns), since they lie along the east edge, far from its root. They are
+# fed instead like the capture flops, one buf_16 for each eight clock pins straight from
+# the multiplexer's buffer, and the divider's toggle flop is then delayed to match.
+proc brx_clock_pins_below { net depth } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || $depth > 12 } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] isSequential] } {
+      lappend pins $iterm
+    } elseif { [string match *_inv_* $master] } {
+      lappend pins $iterm
+    } elseif { [string match *_buf_* $master] && [[$inst findITerm X] getNet] != "NULL" } {
+      set pins [concat $pins [brx_clock_pins_below [[$inst findITerm X] getNet] [expr { $depth + 1 }]]]
+    }
+  }
+  return $pins
+}
+
+proc brx_remove_empty_buffers { nets } {
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { ![string match *_buf_* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+    if { $input != "NULL" } {
+      lappend nets $input
+    }
+  }
+}
+
+proc brx_half_branch { } {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set mux [lindex [brx_find_cell "*u_clkrst/u_half_clk_mux/u_mux"] 0]
+  set moved 0
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if { ![$iterm isInputSignal] || ![string match *_buf_* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set source [[[$iterm getInst] findITerm X] getNet]
+    set sinks [brx_clock_pins_below $source 0]
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    set keyed {}
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] x y
+      lappend keyed [list $y $sink]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set emptied {}
+    for { set first 0 } { $first < [llength $keyed] } { incr first 8 } {
+      set group [lrange $keyed $first [expr { $first + 7 }]]
+      set index [expr { $first / 8 }]
+      set buffer [odb::dbInst_create $block $buffer_master "clkbuf_half_branch_$index"]
+      set net [odb::dbNet_create $block "clknet_half_branch_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set sink [lindex $entry 1]
+        lappend emptied [$sink getNet]
+        $sink disconnect
+        $sink connect $net
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      incr moved [llength $group]
+    }
+    brx_remove_empty_buffers [lsort -unique $emptied]
+  }
+  utl::report "Half-rate branch: $moved clock pins on buffers straight from the multiplexer."
+}
+
+# LATENCY PADDING
+# Every part of the core clock's tree is brought to one arrival at its flops by delay
+# cells at the root of each early part: at a clock gate's input for the whole subtree
+# below it, at the driver of each leaf net still early, and at each SRAM clock pin for
+# 0.3 ns ahead of the flops. A gate whose subtree ends later than that arrival is moved
+# up the tree instead, one level at a time. A cell's delay depends on what it drives, so
+# one cell is added to each early root per round and the tree is timed again between
+# rounds, at the slow corner with the placement's parasitics. The target was set from
+# the tree built on run 09's placement: 3.15 ns there, which left 0.35 ns of the limit
+# for routing (run 09's insertion moved by up to 0.2 ns between its tree stage and
+# sign-off).
+set ::brx_clock_target 3.15
+
+# The largest cell whose delay stays within the deficit: about 0.6 to 0.7 ns, 0.26 to
+# 0.4, 0.18 to 0.22 and 0.07 to 0.15 ns, by what each drives.
+proc brx_padding_cell { delay } {
+  foreach {least cell} {0.75 sg13g2_dlygate4sd3_1 0.40 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_4
+                        0.09 sg13g2_buf_2} {
+    if { $delay >= $least } {
+      return $cell
+    }
+  }
+  return ""
+}
+
+proc brx_insert_cell { cell pins } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+  lassign [$inst getLocation] x y
+  set index $::brx_pad_count
+  incr ::brx_pad_count
+  return [insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name clkpad_$index -net_name clknet_pad_$index]
+}
+
+# Pads a root by one cell. Several flops, a flop or an SRAM pin first get a buffer of
+# their own to drive them, and later cells go in front of it.
+proc brx_pad_root { iterms delay } {
+  set cell [brx_padding_cell $delay]
+  if { $cell == "" } {
+    return 0
+  }
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta::find_pin [brx_iterm_name $iterm]]
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if { [$master isBlock] } {
+    # An SRAM clock pin needs a buf_8 to stay under the clock slew limit.
+    brx_insert_cell sg13g2_buf_8 $pins
+  } elseif { [llength $iterms] > 1 || [$master isSequential] && ![string match *gcp* [$master getName]] } {
+    brx_insert_cell sg13g2_buf_4 $pins
+  } else {
+    brx_insert_cell $cell $pins
+  }
+  return 1
+}
+
+proc brx_toggle_flop { } {
+  set half_buffer [lindex [brx_find_cell "*u_clkrst/u_half_buf"] 0]
+  return [brx_driver [$half_buffer findITerm A]]
+}
+
+# Leaf nets of the core clock: nets that drive flop clock pins, with those pins' mean
+# arrival and the pin at which the net can be padded alone.
+proc brx_leaf_nets { } {
+  # Flops of the mode's other clocks also show behind the idle core clock input of their
+  # multiplexer, and falling-edge flops arrive half a period late.
+  set others {}
+  foreach other [get_clocks -quiet {smp_clk spi_sck clk_half sb_clk}] {
+    foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
+      dict set others [get_full_name $pin] 1
+    }
+  }
+  set half_period [expr { [get_property [get_clocks clk_core] period] / 2.0 }]
+  set toggle [brx_toggle_flop]
+  set flops {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property [get_lib_cells -of_objects $cell] is_memory] || [dict exists $others [get_full_name $pin]] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [$iterm getInst] == $toggle } {
+      continue
+    }
+    set net [$iterm getNet]
+    set arrival [brx_pin_arrival $pin]
+    if { $net == "NULL" || $arrival == "" } {
+      continue
+    }
+    dict lappend flops $net [list $iterm $arrival]
+  }
+  set leaves {}
+  dict for {net entries} $flops {
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [lsearch -index 0 $entries $iterm] < 0 } {
+        incr others
+      }
+    }
+    set shift 0.0
+    if { $driver != "" && [string match *_inv_* [[[$driver getInst] getMaster] getName]] } {
+      set shift $half_period
+    }
+    set arrivals {}
+    set pins {}
+    foreach entry $entries {
+      lappend pins [lindex $entry 0]
+      lappend arrivals [expr { [lindex $entry 1] - $shift }]
+    }
+    set root ""
+    if { $driver != "" && $others == 0 } {
+      set master [[$driver getInst] getMaster]
+      set name [$master getName]
+      if { [string match *_buf_* $name] || [string match *_inv_* $name] || [string match *dlygate* $name] } {
+        set root [list [[$driver getInst] findITerm A]]
+      } elseif { [string match *gcp* $name] } {
+        set root [list [[$driver getInst] findITerm CLK]]
+      }
+    } elseif { $driver != "" } {
+      set root $pins
+    }
+    lappend leaves [list $net [brx_mean $arrivals] [tcl::mathfunc::max {*}$arrivals] $root]
+  }
+  return $leaves
+}
+
+proc brx_gate_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The clock gate above a net, through buffers and inverters, or "".
+proc brx_gate_above { net } {
+  for { set depth 0 } { $depth < 20 } { incr depth } {
+    set driver [brx_gate_of $net]
+    if { $driver == "" } {
+      return ""
+    }
+    set name [[$driver getMaster] getName]
+    if { [string match *gcp* $name] } {
+      return $driver
+    }
+    if { ![string match *_buf_* $name] && ![string match *_inv_* $name] && ![string match *dlygate* $name] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The net feeding a pin, and that net's driver.
+proc brx_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Moves a late root one step earlier: past the padding cell that feeds it alone, which is
+# removed, or else up to the net that feeds its driver, a tree buffer with room there.
+proc brx_advance_root { iterm } {
+  set driver [brx_net_driver [$iterm getNet]]
+  if { $driver == "" } {
+    return 0
+  }
+  set inst [$driver getInst]
+  set name [[$inst getMaster] getName]
+  set parent [[$inst findITerm A] getNet]
+  if { $parent == "NULL" } {
+    return 0
+  }
+  if { [string match clkpad_* [$inst getName]] && [llength [[$iterm getNet] getITerms]] == 2 } {
+    set output [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return 1
+  }
+  if { ![string match *_buf_* $name] || [llength [$parent getITerms]] > 8 } {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  return 1
+}
+
+# A pin already fed alone by a padding cell is padded in front of that cell.
+proc brx_padding_point { iterm } {
+  set driver [brx_net_driver [$iterm getNet]]
+  if { $driver != "" && [string match clkpad_* [[$driver getInst] getName]]
+       && [llength [[$iterm getNet] getITerms]] == 2 } {
+    return [[$driver getInst] findITerm A]
+  }
+  return $iterm
+}
+
+# Arrivals below a clock multiplexer's output relative to its input A0, in the functional
+# mode, falling-edge flops counted from their edge.
+proc brx_mux_spread { mux clock } {
+  set start [brx_arrival [brx_iterm_name [$mux findITerm A0]]]
+  set half_period [expr { [get_property [get_clocks $clock] period] / 2.0 }]
+  set relative {}
+  foreach iterm [brx_clock_pins_below [[$mux findITerm X] getNet] 0] {
+    set inst [$iterm getInst]
+    set shift 0.0
+    if { [string match *_inv_* [[$inst getMaster] getName]] } {
+      if { [[$inst findITerm Y] getNet] == "NULL" } {
+        continue
+      }
+      set iterm [lindex [brx_clock_pins_below [[$inst findITerm Y] getNet] 0] 0]
+      set shift $half_period
+      if { $iterm == "" } {
+        continue
+      }
+    }
+    set arrival [brx_arrival [brx_iterm_name $iterm]]
+    if { $arrival != "" && $start != "" } {
+      lappend relative [expr { $arrival - $shift - $start }]
+    }
+  }
+  return $relative
+}
+
+proc brx_pad_latency { } {
+  set ::brx_pad_count 0
+  set target $::brx_clock_target
+  set tolerance 0.09
+  set block [ord::get_db_block]
+  set legalized 0
+  for { set round 1 } { $round <= 12 } { incr round } {
+    estimate_parasitics -placement
+    set leaves [brx_leaf_nets]
+
+    # Clock gates by their latest leaf
+    set latest [dict create]
+    foreach leaf $leaves {
+      set gate [brx_gate_above [lindex $leaf 0]]
+      if { $gate != "" && (![dict exists $latest $gate] || [dict get $latest $gate] < [lindex $leaf 1]) } {
+        dict set latest $gate [lindex $leaf 1]
+      }
+    }
+    set moved 0
+    set gates 0
+    set padded_gates {}
+    dict for {gate arrival} $latest {
+      set clock [$gate findITerm CLK]
+      if { $arrival > $target + $tolerance } {
+        if { [brx_advance_root $clock] } {
+          lappend padded_gates $gate
+          incr moved
+        }
+      } elseif { [brx_pad_root [list $clock] [expr { $target - $arrival }]] } {
+        lappend padded_gates $gate
+        incr gates
+      }
+    }
+
+    # Leaf nets not under a gate changed in this round
+    set nets 0
+    foreach leaf $leaves {
+      lassign $leaf net mean most root
+      if { $root == "" || [brx_gate_above $net] in $padded_gates } {
+        continue
+      }
+      if { $mean > $target + $tolerance && [llength $root] == 1 } {
+        incr moved [brx_advance_root [lindex $root 0]]
+        continue
+      }
+      incr nets [brx_pad_root $root [expr { $target - $mean }]]
+    }
+
+    # SRAM clock pins, or the buffer that already drives one alone
+    set srams 0
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach port {A_CLK B_CLK CLK} {
+        set iterm [$inst findITerm $port]
+        if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+          continue
+        }
+        set arrival [brx_arrival [brx_iterm_name $iterm]]
+        if { $arrival == "" } {
+          continue
+        }
+        incr srams [brx_pad_root [list [brx_padding_point $iterm]] [expr { $target - 0.3 - $arrival }]]
+      }
+    }
+    # The toggle flop, by the latest half-rate flop in the functional mode
+    set toggle [brx_toggle_flop]
+    set half_latest 0.0
+    foreach pin [all_registers -clock clk_half -edge_triggered -clock_pins] {
+      set arrival [brx_pin_arrival $pin]
+      if { $arrival != "" } {
+        set half_latest [expr { max($half_latest, $arrival) }]
+      }
+    }
+    set others 0
+    if { $half_latest > 0 } {
+      incr others [brx_pad_root [list [brx_padding_point [$toggle findITerm CLK]]] [expr { $target - $half_latest }]]
+    }
+
+    # Clock multiplexers' core clock inputs, which serve the shift mode alone: the flops
+    # below each are brought to the target on the mean, with the latest no more than the
+    # tolerance after it.
+    foreach {pattern clock} {*u_clkrst/u_half_clk_mux/u_mux clk_half *u_clkrst/u_smp_clk_mux/u_mux smp_clk
+                             *u_clkrst/u_spi_clk_mux/u_mux spi_sck} {
+      set mux [lindex [brx_find_cell $pattern] 0]
+      set relative [brx_mux_spread $mux $clock]
+      set input [brx_arrival [brx_iterm_name [$mux findITerm A1]]]
+      if { [llength $relative] == 0 || $input == "" } {
+        continue
+      }
+      set delay [expr { min($target - $input - [brx_mean $relative],
+                            $target + $tolerance - $input - [tcl::mathfunc::max {*}$relative]) }]
+      incr others [brx_pad_root [list [brx_padding_point [$mux findITerm A1]]] $delay]
+
+      # A falling-edge branch deeper than the rest, such as the SPI output flop's, holds
+      # its multiplexer's whole tree early, so its inverter is moved up the tree.
+      set mean [brx_mean $relative]
+      foreach iterm [brx_clock_pins_below [[$mux findITerm X] getNet] 0] {
+        set inst [$iterm getInst]
+        if { ![string match *_inv_* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] == "NULL" } {
+          continue
+        }
+        set flop [lindex [brx_clock_pins_below [[$inst findITerm Y] getNet] 0] 0]
+        if { $flop == "" } {
+          continue
+        }
+        set arrival [brx_arrival [brx_iterm_name $flop]]
+        set start [brx_arrival [brx_iterm_name [$mux findITerm A0]]]
+        set half_period [expr { [get_property [get_clocks $clock] period] / 2.0 }]
+        if { $arrival != "" && $start != "" && $arrival - $half_period - $start > $mean + 0.3 } {
+          incr others [brx_advance_root $iterm]
+        }
+      }
+    }
+
+    set means {}
+    foreach leaf $leaves {
+      lappend means [lindex $leaf 1]
+    }
+    set means [lsort -real $means]
+    utl::report [format "Latency padding round %d: leaf means %.3f to %.3f ns for %.3f; %d gates moved up, %d gates, %d leaf nets, %d SRAM pins and %d divider or multiplexer inputs padded" \
+      $round [lindex $means 0] [lindex $means end] $target $moved $gates $nets $srams $others]
+    # Legalization moves the new cells off their roots, which made some branches up to
+    # 0.17 ns later, so the rounds go on after it until nothing changes.
+    if { $moved + $gates + $nets + $srams + $others == 0 } {
+      if { $legalized == 2 } {
+        break
+      }
+      detailed_placement
+      incr legalized
+    }
+  }
+  utl::report "Latency padding: $::brx_pad_count cells"
+}
+
+# CLOCK STRAGGLERS
+# A flop that legalization or repair moves away from its leaf buffer is left at the end
+# of a long branch: in run 09 one flop 290 um from its buf_16 under g_slot[12] had a
+# clock slew of 297 ps at the typical corner, against sign-off's 150 ps. Each clock pin
+# whose slew at the slow corner passes 0.22 ns (about 150 ps at the typical corner) gets
+# a buf_4 of its own beside it.
+proc brx_clock_stragglers { } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] > 0.22 } {
+      lappend far [sta::sta_to_db_pin $pin]
+    }
+  }
+  set index 0
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    if { [$iterm getNet] == "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [brx_iterm_name $iterm]] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 4 }]] \
+      -buffer_name clkbuf_straggler_$index -net_name clknet_straggler_$index
+    incr index
+  }
+  utl::report "Buffered $index clock pins with a slow clock slew."
+}
