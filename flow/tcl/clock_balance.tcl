@@ -133,8 +133,9 @@ proc brx_buffer_half_mux { } {
 # HALF-RATE BRANCH
 # The tree builder gave the 19 half-rate flops an H-tree of five levels from the
 # multiplexer (1.2 ns), since they lie along the east edge, far from its root. They are
-# fed instead like the capture flops, one buf_16 for each eight clock pins straight from
-# the multiplexer's buffer, and the divider's toggle flop is then delayed to match.
+# fed instead like the capture flops, one buf_16 for each four clock pins straight from
+# the multiplexer's buffer, and the divider's toggle flop is then delayed to match. With
+# eight a buffer, the wire to the farthest flops needed a buffer of its own for the slew.
 proc brx_clock_pins_below { net depth } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -195,9 +196,9 @@ proc brx_half_branch { } {
     }
     set keyed [lsort -integer -index 0 $keyed]
     set emptied {}
-    for { set first 0 } { $first < [llength $keyed] } { incr first 8 } {
-      set group [lrange $keyed $first [expr { $first + 7 }]]
-      set index [expr { $first / 8 }]
+    for { set first 0 } { $first < [llength $keyed] } { incr first 4 } {
+      set group [lrange $keyed $first [expr { $first + 3 }]]
+      set index [expr { $first / 4 }]
       set buffer [odb::dbInst_create $block $buffer_master "clkbuf_half_branch_$index"]
       set net [odb::dbNet_create $block "clknet_half_branch_$index"]
       $net setSigType CLOCK
@@ -235,6 +236,9 @@ proc brx_half_branch { } {
 # for routing (run 09's insertion moved by up to 0.2 ns between its tree stage and
 # sign-off).
 set ::brx_clock_target 3.15
+# Below a multiplexer, where a deeper falling-edge branch holds the rest early in shift,
+# the latest flop may go this far past the target.
+set ::brx_clock_ceiling 3.35
 
 # The largest cell whose delay stays within the deficit: about 0.6 to 0.7 ns, 0.26 to
 # 0.4, 0.18 to 0.22 and 0.07 to 0.15 ns, by what each drives.
@@ -272,8 +276,9 @@ proc brx_pad_root { iterms delay } {
   }
   set master [[[lindex $iterms 0] getInst] getMaster]
   if { [$master isBlock] } {
-    # An SRAM clock pin needs a buf_8 to stay under the clock slew limit.
-    brx_insert_cell sg13g2_buf_8 $pins
+    # An SRAM clock pin needs a buf_16 to stay under the clock slew limit (a buf_8 gave
+    # 181 ps at the typical corner).
+    brx_insert_cell sg13g2_buf_16 $pins
   } elseif { [llength $iterms] > 1 || [$master isSequential] && ![string match *gcp* [$master getName]] } {
     brx_insert_cell sg13g2_buf_4 $pins
   } else {
@@ -465,6 +470,13 @@ proc brx_mux_spread { mux clock } {
 
 proc brx_pad_latency { } {
   set ::brx_pad_count 0
+
+  # The toggle flop's clock pin hangs on a long net near the root (237 ps of slew at the
+  # typical corner in run 09), so it gets a buffer of its own first. The tree adjustment's
+  # edits leave the parasitics stale until they are estimated again.
+  estimate_parasitics -placement
+  brx_insert_cell sg13g2_buf_8 [list [sta::find_pin [brx_iterm_name [[brx_toggle_flop] findITerm CLK]]]]
+
   set target $::brx_clock_target
   set tolerance 0.09
   set block [ord::get_db_block]
@@ -544,8 +556,8 @@ proc brx_pad_latency { } {
     }
 
     # Clock multiplexers' core clock inputs, which serve the shift mode alone: the flops
-    # below each are brought to the target on the mean, with the latest no more than the
-    # tolerance after it.
+    # below each are brought to the target on the mean, with the latest no later than
+    # the ceiling.
     foreach {pattern clock} {*u_clkrst/u_half_clk_mux/u_mux clk_half *u_clkrst/u_smp_clk_mux/u_mux smp_clk
                              *u_clkrst/u_spi_clk_mux/u_mux spi_sck} {
       set mux [lindex [brx_find_cell $pattern] 0]
@@ -555,7 +567,7 @@ proc brx_pad_latency { } {
         continue
       }
       set delay [expr { min($target - $input - [brx_mean $relative],
-                            $target + $tolerance - $input - [tcl::mathfunc::max {*}$relative]) }]
+                            $::brx_clock_ceiling - $input - [tcl::mathfunc::max {*}$relative]) }]
       incr others [brx_pad_root [list [brx_padding_point [$mux findITerm A1]]] $delay]
 
       # A falling-edge branch deeper than the rest, such as the SPI output flop's, holds
