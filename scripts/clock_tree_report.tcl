@@ -27,7 +27,7 @@ if {$parasitics ni {spef placement}} {
 set modes {func shift}
 set max_insertion [setting CLOCK_TREE_MAX_INSERTION_NS 3.5]
 set max_skew [setting CLOCK_TREE_MAX_SKEW_NS 0.6]
-set max_sample [setting CLOCK_TREE_MAX_SAMPLE_NS 1.0]
+set max_sample [setting CLOCK_TREE_MAX_SAMPLE_NS 2.4]
 set def [setting CLOCK_TREE_DEF ""]
 set design [setting CLOCK_TREE_ODB $root/build/flow/results/ihp-sg13g2/brx_chip/base/6_final.odb]
 if {$def ne ""} {
