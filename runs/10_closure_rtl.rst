@@ -45,8 +45,8 @@ The register stage takes the derotator's output off the critical path. After the
 with placement parasitics and both corners in the session, the flow's repair started from
 8 endpoints::
 
-    0* |  -0.140 |  -0.5 |  -0.8 |  8 | u_core\/u_nco_rot\/rot_q\[0\]$_SDFF_PN1_/D
-    final | 0.063 | 0.0 | 0.0 | 0 | u_core\/u_uw_det\/det_valid$_DFF_PN0_/D
+    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.140 |       -0.5 |       -0.8 |      8 | u_core\/u_nco_rot\/rot_q\[0\]$_SDFF_PN1_/D
+    final |       0 |       2 |        7 |      0 |     4 |    +0.0% |    0.063 |        0.0 |        0.0 |      0 | u_core\/u_uw_det\/det_valid$_DFF_PN0_/D
     worst slack max -0.01
     worst slack min 0.08
 

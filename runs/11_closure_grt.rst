@@ -36,12 +36,12 @@ Tree stage and global routing
 
 ::
 
-    0* | -0.155 | -0.4 | -0.2 | 1 | u_core\/u_eq_lms\/fir_im\[23\]$_DFF_P_/D
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.155 |       -0.4 |       -0.2 |      1 | u_core\/u_eq_lms\/fir_im\[23\]$_DFF_P_/D
     [INFO RSZ-0032] Inserted 697 hold buffers.
     worst slack max 0.01
     Total          3373590        649549           19.25%             0 /  0 /  0
-    0* | -0.946 | -38.8 | -34.7 | 122 | u_core\/u_eq_lms\/u_tap\/u_mem/B_DIN[14]
-    final | 0.001 | 0.0 | 0.0 | 0 | u_core\/u_eq_lms\/fir_im\[23\]$_DFF_P_/D
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.946 |      -38.8 |      -34.7 |    122 | u_core\/u_eq_lms\/u_tap\/u_mem/B_DIN[14]
+        final |       3 |     141 |      118 |      0 |    71 |    +0.1% |    0.001 |        0.0 |        0.0 |      0 | u_core\/u_eq_lms\/fir_im\[23\]$_DFF_P_/D
     [INFO RSZ-0032] Inserted 135 hold buffers.
 
 Global routing had no overflow. Setup read 0.95 ns worse on the global routes than after
