@@ -67,7 +67,7 @@
       "+test=all32",
       "+test=three_fast +case=three_fast,one_group,octave_edge",
       "+test=edf",
-      "+test=overflow +seed=3",
+      "+test=overflow +seed=3 +case=overflow,queue_full",
       "+test=slip",
       "+test=queue_wait",
       "+test=back_to_back +smp_ppm=200",

@@ -735,6 +735,25 @@ Every drop is counted and ends its carrier's burst with the error flag.""")
     return aligned_load(case, FULL_PERIOD, 32, 200, delay_ns=150.0)
 
 
+def queue_full():
+    case = Case("queue_full", 127, """
+Beyond the rate bound: carriers 0 and 1 send their samples at 10 Msym/s (one symbol every
+12 clk_core cycles) with aligned pair parity, while their table entries give the minimum
+period of 30 cycles. A carrier issues again only after its write-back, so with entries of
+these two carriers alone the issue loses slots, the symbol queue fills to all 16 entries,
+and the input FIFO overflows. Every drop is counted and ends its carrier's burst with the
+error flag.""")
+    period = 12
+    length = 100
+    symbol_ns = period * CORE_NS
+    end_ns = (8 + length + DELAY_PAIRS + 8) * symbol_ns
+    for c in range(2):
+        stream = case.carrier(c, period, stream_samples(symbol_ns, end_ns), 20.0 * c)
+        case.burst(stream, 2 * 8 + case.random_timing(), length)
+        case.config.carriers[c].period = FAST_PERIOD
+    return case
+
+
 def longest():
     case = Case("longest", 124, """
 Longest bursts at full aligned load and nominal clocks: 16 carriers at 1.25 Msym/s with
@@ -820,6 +839,7 @@ BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_b
             short]
 BUILDERS += [one_group, octave_edge]
 BUILDERS += [full_bound, long_stretch, jitter_beyond, longest, seed_bound, seed_late]
+BUILDERS += [queue_full]
 
 
 def main():

@@ -111,7 +111,7 @@
   endtask
 
   // OVERFLOW
-  task automatic run_overflow();
+  task automatic run_overflow(input string name);
     bit ok;
     bit flagged;
     logic [31:0] value;
@@ -119,7 +119,7 @@
     logic [31:0] drops;
     int whole;
     int cut;
-    program_case(case_list, ok);
+    program_case(name, ok);
     if (!ok)
       return;
     extend_watchdog(case_span_ns());
@@ -195,6 +195,15 @@
     if (whole == 0 && !compress)
       fail("overflow: no burst was delivered whole, not even those offered within the load");
     synthetic_suite("errors");
+  endtask
+
+  // Further cases of the overflow run go past a stated bound.
+  task automatic run_overflow_cases();
+    string names [$];
+    split_names(case_list, names);
+    run_overflow(names[0]);
+    for (int i = 1; i < names.size(); i++)
+      run_beyond(names[i]);
   endtask
 
   // SOFT RESET IN A UNIQUE WORD
@@ -754,7 +763,7 @@
   // BEYOND THE TRAFFIC STATEMENT
   // Past a stated bound the chip may lose samples or seeds, but every loss is counted and
   // flagged, and every record sent matches the model or carries err.
-  task automatic run_beyond();
+  task automatic run_beyond(input string name);
     bit ok;
     bit seed_kind;
     logic [31:0] status;
@@ -764,7 +773,7 @@
     int cut;
     bit flagged;
     seed_kind = test_name == "seed_late";
-    program_case(case_list, ok);
+    program_case(name, ok);
     if (!ok)
       return;
     extend_watchdog(case_span_ns());
@@ -773,35 +782,35 @@
     traffic_start_ns = $realtime;
     flagged = 1'b0;
     while (stream_line < stream_end) begin
-      check_counting(case_list);
+      check_counting(name);
       spi_read(STATUS, status);
       if (!flagged && status[1:0] != 2'b00) begin
         flagged = 1'b1;
-        note($sformatf("%s: STATUS %0h first read %0.0f ns after the stream started", case_list, status,
+        note($sformatf("%s: STATUS %0h first read %0.0f ns after the stream started", name, status,
                        $realtime - traffic_start_ns));
       end
     end
     wait_stream();
     drain(20000.0);
-    sb_final(case_list);
-    check_counters(case_list, -1, -1, 0, -1);
+    sb_final(name);
+    check_counters(name, -1, -1, 0, -1);
     spi_read(DROPS, drops);
     spi_read(LATE_SEED, late);
     spi_read(STATUS, status);
     if (seed_kind) begin
       if (late == 0)
-        fail($sformatf("%s: LATE_SEED is 0", case_list));
+        fail($sformatf("%s: LATE_SEED is 0", name));
       if (status[1] !== 1'b1)
-        fail($sformatf("%s: STATUS.late_seed not set", case_list));
+        fail($sformatf("%s: STATUS.late_seed not set", name));
       if (drops != 0 || status[0] !== 1'b0)
-        fail($sformatf("%s: DROPS %0d and STATUS %0h, no sample may be lost", case_list, drops, status));
+        fail($sformatf("%s: DROPS %0d and STATUS %0h, no sample may be lost", name, drops, status));
     end else begin
       if (drops == 0)
-        fail($sformatf("%s: DROPS is 0", case_list));
+        fail($sformatf("%s: DROPS is 0", name));
       if (status[0] !== 1'b1)
-        fail($sformatf("%s: STATUS.overflow not set", case_list));
+        fail($sformatf("%s: STATUS.overflow not set", name));
       if (late != 0)
-        fail($sformatf("%s: LATE_SEED is %0d", case_list, late));
+        fail($sformatf("%s: LATE_SEED is %0d", name, late));
     end
     whole = 0;
     cut = 0;
@@ -812,7 +821,7 @@
         else
           cut++;
     note($sformatf("%s: DROPS %0d, LATE_SEED %0d, %0d records matched, %0d bursts whole, %0d flagged or lost",
-                   case_list, drops, late, matched, whole, cut));
+                   name, drops, late, matched, whole, cut));
     if (cut == 0)
-      fail($sformatf("%s: every burst was delivered whole", case_list));
+      fail($sformatf("%s: every burst was delivered whole", name));
   endtask

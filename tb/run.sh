@@ -9,7 +9,7 @@ declare -A runs=(
   [all32]="+test=all32"
   [three_fast]="+test=three_fast"
   [edf]="+test=edf"
-  [overflow]="+test=overflow +seed=3"
+  [overflow]="+test=overflow +seed=3 +case=overflow,queue_full"
   [slip]="+test=slip"
   [queue_wait]="+test=queue_wait"
   [back_to_back]="+test=back_to_back +smp_ppm=200"
@@ -53,8 +53,9 @@ runs+=(
   [longest]="+test=longest $nominal"
   [seed_bound]="+test=seed_bound $worst"
   [seed_late]="+test=seed_late $worst"
+  [queue_full]="+test=queue_full $nominal"
 )
-order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late"
+order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late queue_full"
 
 build_only=0
 if [ "$1" = "-b" ]; then
