@@ -1135,6 +1135,15 @@ sample instant their entries fill the queue ahead of the fast ones, and the issu
 by period class (section Queue entry and issue) gives the slot that the three fast
 carriers cannot use to a slow entry.
 
+The queue takes an even sample while it holds at most 14 entries and pairs in flight, so
+it reaches 16 entries only when two even samples are taken back to back at that limit and
+no issue comes between. The runs that fill the queue issue every 6 cycles, and none of
+them uses the 16th entry: a scheduler with one slot blocked passes all32, full_bound,
+long_stretch, jitter_beyond and the sign-off runs. The run queue_full goes past the rate
+bound to use every entry. Two carriers send at 10 Msym/s with aligned parity, and each
+issues only after its write-back, so the issue loses slots and the queue fills to 16
+entries before the input FIFO overflows.
+
 Clock offset and jitter
 -----------------------
 
@@ -1376,3 +1385,30 @@ project's own scripts measure the rest:
 
 The outline from 56% utilization joins the limits as a goal on the die area at RTL
 freeze.
+
+Limits of the testbench
+-----------------------
+
+The testbench drives and reads the pins only. Four mutants of the sign-off's draw change
+a value that no pin can show while the inputs keep to the interface document, so the
+testbench cannot catch them, and we leave them as survivors rather than test outside the
+interface.
+
+- ``u_uw_est``, bit 21 of ``num_q`` stuck at 1 in the negation that gives ``num_abs``.
+  The early and late magnitudes come from the 22-bit correlations shifted right by four,
+  through a CORDIC gain of 1.65, so they stay below 2^19. A negative difference of the
+  two therefore always has bit 21 set.
+- ``u_loops``, the term ``iss_valid | (|age)`` of the clock gate enable stuck at 1. The
+  gate then opens in every cycle. Every flop of the unit that loads without a valid
+  (the loop gains, the state words read, the timing detector inputs) is read only in a
+  cycle that follows an open cycle in the design as well, so it holds the same value.
+  Only the power changes.
+- ``u_spi_regs``, bit 37 of ``frame_hold`` inverted whenever no frame is taken. The held
+  frame then flips address bit 5 on each rising edge of ``spi_sck`` after the 40th. The
+  core copies the frame within 33 ns of the 40th edge, and the next rising edge comes at
+  least 100 ns after it.
+- ``u_dly_line``, the soft reset stuck at 0 as the clear of ``rb_valid``. The arrival
+  stage then empties within three cycles of the soft reset instead of one, while the
+  soft reset still holds off arrivals and drop events. The scheduler's look-ahead flops
+  that it loads meanwhile are loaded again in the cycle before the next arrival. Set and
+  released by two frames, the soft reset lasts at least 4.2 us.
