@@ -17,11 +17,12 @@ in the RTL or the flow, accepted when the fault stays and the design is sized ar
 and open otherwise. The runs named are the testbench's runs
 (workload, mixed, all32, three_fast, edf, overflow, slip, queue_wait, back_to_back,
 resets, uw_soft, spi, one_group, octave_edge, and the traffic bound runs full_bound,
-long_stretch, jitter_beyond, longest, seed_bound and seed_late, whose lengths the interface
-document gives in section Traffic) and the flow's checks (check-floorplan, early sign-off,
-and the sign-off's grid, ir, lvs and shift-mode timing). The sign-off's bench holds twelve
-runs at most, so one_group and octave_edge run inside its three_fast item, and the traffic
-bound runs are run by the testbench script only.
+long_stretch, jitter_beyond, longest, seed_bound, seed_late and queue_full, whose lengths
+the interface document gives in section Traffic) and the flow's checks (check-floorplan,
+early sign-off, and the sign-off's grid, ir, lvs and shift-mode timing). The sign-off's
+bench holds twelve runs at most, so one_group and octave_edge run inside its three_fast
+item and queue_full inside its overflow item, and the other traffic bound runs are run by
+the testbench script only.
 
 
 Review of the plan

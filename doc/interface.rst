@@ -173,6 +173,9 @@ seed_late       as seed_bound, but the five fast carriers in  1.93 ms    one lat
                 one bank and the slow unique words 20.14 us              burst's records carry err
                 before their second bursts, timed so that
                 a slow estimate starts before them
+queue_full      2 x 10 Msym/s aligned (table period 30), one  0.14 ms    33 drops counted, both
+                burst of 100 symbols each, nominal clocks                bursts ended with err, all
+                                                                         16 queue entries used
 ==============  ============================================  =========  ===========================
 
 In the runs beyond a bound every record that is sent matches the model or carries err.
