@@ -1,4 +1,15 @@
 # CLOCK QUERIES
+# Edits made through the database alone (a pin moved to another net, a padding cell
+# removed) leave the estimator's incremental state behind, and the next timing query
+# then stopped with EST-0104. Such edits mark the parasitics stale, and they are
+# estimated again in full before the next query or insertion.
+set ::brx_parasitics_stale 0
+
+proc brx_estimate { } {
+  estimate_parasitics -placement
+  set ::brx_parasitics_stale 0
+}
+
 proc brx_arrival { pin } {
   return [brx_pin_arrival [sta::find_pin $pin]]
 }
@@ -6,6 +17,9 @@ proc brx_arrival { pin } {
 proc brx_pin_arrival { sta_pin } {
   if { $sta_pin == "NULL" || $sta_pin == "" } {
     return ""
+  }
+  if { $::brx_parasitics_stale } {
+    brx_estimate
   }
   get_property $sta_pin arrival_max_rise
   set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] rise max]
@@ -253,6 +267,9 @@ proc brx_padding_cell { delay } {
 }
 
 proc brx_insert_cell { cell pins } {
+  if { $::brx_parasitics_stale } {
+    brx_estimate
+  }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
   lassign [$inst getLocation] x y
@@ -421,6 +438,7 @@ proc brx_advance_root { iterm } {
     [$inst findITerm A] disconnect
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
+    set ::brx_parasitics_stale 1
     return 1
   }
   if { ![string match *_buf_* $name] || [llength [$parent getITerms]] > 8 } {
@@ -428,6 +446,7 @@ proc brx_advance_root { iterm } {
   }
   $iterm disconnect
   $iterm connect $parent
+  set ::brx_parasitics_stale 1
   return 1
 }
 
@@ -482,7 +501,7 @@ proc brx_pad_latency { } {
   set block [ord::get_db_block]
   set legalized 0
   for { set round 1 } { $round <= 12 } { incr round } {
-    estimate_parasitics -placement
+    brx_estimate
     set leaves [brx_leaf_nets]
 
     # Clock gates by their latest leaf
@@ -542,6 +561,9 @@ proc brx_pad_latency { } {
       }
     }
     # The toggle flop, by the latest half-rate flop in the functional mode
+    if { $::brx_parasitics_stale } {
+      brx_estimate
+    }
     set toggle [brx_toggle_flop]
     set half_latest 0.0
     foreach pin [all_registers -clock clk_half -edge_triggered -clock_pins] {
@@ -618,6 +640,9 @@ proc brx_pad_latency { } {
 # whose slew at the slow corner passes 0.22 ns (about 150 ps at the typical corner) gets
 # a buf_4 of its own beside it.
 proc brx_clock_stragglers { } {
+  if { $::brx_parasitics_stale } {
+    brx_estimate
+  }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set far {}
   foreach pin [all_registers -clock_pins] {
