@@ -1320,19 +1320,67 @@ and its picture and the global-route congestion decide the final version.
 Clock tree
 ==========
 
-The ``clk_core`` pad sits in the middle of the south side. A trunk runs north through the
-south corridor to the core centre and feeds regional drivers, and the leaves are
-clustered at 8 at most for the kit's fanout limit.
+The ``clk_core`` pad sits in the middle of the south side. Insertion delay from the
+``clk_core`` pad to every flop and SRAM clock pin, the half-rate flops included, is at
+most 3.5 ns, with 0.6 ns of skew across all of them, at the slow corner in both modes on
+the routed chip. The SRAM clock pins arrive about 0.3 ns ahead of the flops' mean, which
+serves both their input hold and their read paths and keeps hold buffers under 8% of the
+standard-cell area. The ``smp_clk`` capture clock, pad and shift multiplexer included,
+stays under 2.4 ns at the slow corner (section Port timing budgets).
 
-- Insertion delay from the ``clk_core`` pad to every flop and SRAM clock pin is at most
-  3.5 ns, with 0.6 ns of skew across all of them, at each corner on the routed chip.
-- The SRAM clock pins are fed from the regional drivers about 0.3 ns ahead of the flops'
-  mean. That serves both the SRAMs' input hold and their read paths, and keeps hold
-  buffers under 8% of the standard-cell area.
-- ``smp_clk``, ``spi_sck`` and ``clk_half`` get small local trees beside their ports.
-  The ``smp_clk`` capture clock, pad and shift multiplexer included, stays under 2.4 ns
-  at the slow corner (section Port timing budgets).
+The first layouts used the tree builder alone, with each clock gate and multiplexer input
+moved afterwards to a tree net of about the right arrival. Run 09's routed tree had
+4.02 ns of insertion and 2.11 ns of skew in ``func``. Its arrivals by group showed three
+causes:
 
+- The clock gates' subtrees ended up to 1 ns apart (means from 2.16 to 3.20 ns), because
+  a gate was hung wherever the tree had room and then added a tree of its own.
+- The pad drove 1.1 mm of bare wire to the builder's roots, with 0.82 ns of slew there.
+- The half-rate flops came last (3.82 to 4.02 ns), behind the divider, its multiplexer
+  (0.52 ns into 0.26 pF) and a second tree of five levels.
+
+The tree is now built in four steps:
+
+- A trunk of two ``sg13g2_buf_16`` runs from the pad to the centroid of the builder's
+  roots.
+- The builder makes the tree under every gate and for the ungated flops, with leaves
+  clustered at 8 for the kit's fanout limit.
+- Each of the ``clk_half`` multiplexer's two loads gets a ``sg13g2_buf_16``, and the
+  half-rate flops hang from the multiplexer four to a buffer instead of through a second
+  tree.
+- Every gate's clock input, every leaf net that arrives early, each SRAM clock pin (0.3 ns
+  ahead) and each clock multiplexer's shift input is padded with delay cells towards one
+  target arrival, 3.15 ns at the slow corner on placement parasitics. The tree is timed
+  again after each round, a late gate is moved up the tree instead, and the rounds go on
+  until nothing changes, with two legalizations in between.
+
+We kept the half-rate clock of the plan. Clocking the soft-bit flops from ``clk_core``
+through a gate enabled on alternate cycles would remove the divider from their clock
+path, but it would also make the soft-bit port's data a ``clk_core`` launch against
+``sb_clk``, with a multicycle path inside related clocks to prove. With the multiplexer's
+loads buffered, run 12's tree stage put the 38 half-rate flops at 2.82 to 3.35 ns,
+inside the core flops' range, so the RTL change was not needed.
+
+=========================================  ===================  ===================
+Figure at the slow corner                  run 09, routed       run 12, tree stage
+=========================================  ===================  ===================
+insertion, ``func``                        4.02 ns              3.38 ns
+skew, ``func``                             2.11 ns              0.56 ns
+insertion, ``shift``                       3.47 ns              3.74 ns
+skew, ``shift``                            1.56 ns              1.39 ns
+SRAM clock pins, mean                      2.13 ns              2.92 ns
+half-rate flops                            3.82 to 4.02 ns      2.82 to 3.35 ns
+=========================================  ===================  ===================
+
+In ``shift`` the pad itself sets the spread. It passes a falling edge in 1.07 ns at the
+slow corner and a rising edge in 0.44 ns, so every falling-edge flop (the sample port's
+capture flops and the ``spi_miso`` flop, each behind its clock multiplexer) arrives about
+0.63 ns after the rising-edge flops beside it. The falling-edge branch below the SPI
+multiplexer also keeps that multiplexer's shift input from being padded, so the SPI
+domain arrives 0.8 ns early in ``shift``.
+
+``spi_sck`` and ``clk_half`` keep small local trees beside their multiplexers, and the
+``smp_clk`` capture flops sit beside the west pads with a branch of their own.
 
 Power grid
 ==========
