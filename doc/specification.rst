@@ -1358,18 +1358,18 @@ We kept the half-rate clock of the plan. Clocking the soft-bit flops from ``clk_
 through a gate enabled on alternate cycles would remove the divider from their clock
 path, but it would also make the soft-bit port's data a ``clk_core`` launch against
 ``sb_clk``, with a multicycle path inside related clocks to prove. With the multiplexer's
-loads buffered, run 12's tree stage put the 38 half-rate flops at 2.82 to 3.35 ns,
+loads buffered, run 12's tree stage put the half-rate flops at 2.79 to 3.32 ns,
 inside the core flops' range, so the RTL change was not needed.
 
 =========================================  ===================  ===================
 Figure at the slow corner                  run 09, routed       run 12, tree stage
 =========================================  ===================  ===================
-insertion, ``func``                        4.02 ns              3.38 ns
-skew, ``func``                             2.11 ns              0.56 ns
-insertion, ``shift``                       3.47 ns              3.74 ns
-skew, ``shift``                            1.56 ns              1.39 ns
-SRAM clock pins, mean                      2.13 ns              2.92 ns
-half-rate flops                            3.82 to 4.02 ns      2.82 to 3.35 ns
+insertion, ``func``                        4.02 ns              3.34 ns
+skew, ``func``                             2.11 ns              0.55 ns
+insertion, ``shift``                       3.47 ns              3.70 ns
+skew, ``shift``                            1.56 ns              1.38 ns
+SRAM clock pins, mean                      2.13 ns              2.90 ns
+half-rate flops                            3.82 to 4.02 ns      2.79 to 3.32 ns
 =========================================  ===================  ===================
 
 In ``shift`` the pad itself sets the spread. It passes a falling edge in 1.07 ns at the
