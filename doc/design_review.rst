@@ -480,3 +480,131 @@ Found in the closure work
      - Core nets are held to 1.2 ns at every corner, the cells' 1.263 ns table point and
        about a seventh of the period. The output ports keep 6 ns for the board's 10 pF.
      - sign-off's slew check at every corner and mode
+   * - C-6
+     - Clock tree not balanced
+     - Run 09's routed tree had 4.02 ns of insertion and 2.11 ns of skew at the slow
+       corner in ``func`` (1.56 ns in ``shift``), against 3.5 and 0.6 ns. The clock gates'
+       subtrees ended up to 1 ns apart, the pad drove 1.1 mm of bare wire to the roots,
+       and the half-rate flops came last, behind the divider, its multiplexer and a second
+       tree.
+     - serious
+     - open
+     - A trunk of two buffers from the pad, the builder's tree under each gate, the
+       half-rate flops fed from the multiplexer four to a buffer, and delay padding of
+       every gate, early leaf net, SRAM pin and multiplexer shift input to one target,
+       round by round. Run 12's tree stage gives 3.34 ns and 0.55 ns in ``func`` and
+       3.70 ns and 1.38 ns in ``shift`` at the slow corner. The shift spread comes from
+       the pad, which passes a falling edge 0.63 ns slower than a rising one, so every
+       falling-edge flop is late (specification, section Clock tree). The table below
+       gives the review of this change.
+     - the clock tree report at the tree stage (runs/12_clock_groups.txt) and on the
+       routed chip with sign-off's extraction
+   * - C-7
+     - Post-freeze changes against the frozen outline
+     - The issue by period class (+9,281 um2) and the estimator's second vectoring engine
+       (+11,410 um2) took the utilization in the frozen outline to about 0.566, over the
+       0.565 that a change after the freeze may reach. The placed netlist had a tie cell
+       for every tied register pin, 4,260 of them, about 31,000 um2.
+     - moderate
+     - fixed
+     - Eight pins of one register share a tie cell, the kit's fanout limit. That removes
+       3,664 ties, and the netlist with every post-freeze change measures 0.5605.
+     - check-floorplan (utilization, run 11)
+
+
+Review of the clock tree
+========================
+
+The balanced tree of C-6 changes the plan's clock structure, so it was reviewed by one
+reviewer who had no part in it, from the requirements, the plan, the specification and
+the flow's scripts, on the tree-stage databases of run 09's and run 11's placements. The
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 26 8 7 24 18
+
+   * - Row
+     - Title
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - K-1
+     - Shift insertion over 3.5 ns
+     - At the slow corner in ``shift`` the sample port's falling-edge capture flops
+       arrive at 3.74 ns. The pad's falling edge takes 1.07 ns (0.44 ns rising), and the
+       sample multiplexer's shift input already arrives too late, while padding can only
+       add delay.
+     - serious
+     - open
+     - Feed each multiplexer's shift input from the trunk and pad it up, and let the
+       falling-edge branches under each multiplexer arrive ahead of the rising ones by
+       the pad's difference.
+     - the clock tree report in ``shift``
+   * - K-2
+     - SPI domain early in shift
+     - The 91 SPI flops average 2.36 to 2.47 ns at slow in ``shift`` against a 3.15 ns
+       target, because the ``spi_miso`` flop below the same multiplexer is late by the
+       pad's falling edge. Hold in ``shift`` then fails on 40 to 42 endpoints at every
+       corner (-0.41 ns worst at fast), against 3 with the old tree.
+     - serious
+     - open
+     - As K-1. The timing ECO's hold round in ``shift`` repairs the hold misses on the
+       routed chip meanwhile.
+     - shift-mode hold of the routed chip after the ECO
+   * - K-3
+     - Half-rate branches grouped by height only
+     - One branch buffer drives flops at x of 934 um and of 1,807 to 1,976 um. The
+       half-rate flops then span 0.55 ns, ``data_q[9]`` sits 0.40 ns from the mean of
+       the soft-bit port's registers, and two of them reach 154 and 174 ps of clock-pin
+       slew at typical.
+     - serious
+     - open
+     - Group the half-rate flops by position in both axes, with the FIFO flops apart
+       from the port registers beside the east pads.
+     - sign-off's clock slew and port skew items
+   * - K-4
+     - Straggler buffers after balancing
+     - A flop that legalization moved away from its leaf gets a buffer after the padding
+       rounds, which adds 0.58 ns to ``read_ptr[2]`` (3.43 ns) and 0.33 ns to
+       ``data_q[9]``, where fast hold then misses by 0.003 ns.
+     - moderate
+     - open
+     - Buffer the stragglers before the padding rounds, or time one more round after.
+     - the clock tree report
+   * - K-5
+     - Divided-clock hold read in a two-corner session
+     - With both corners loaded the tree stage read +0.07 ns of hold, while the fast
+       corner alone gives -0.055 ns on ``u_sb_tx/sent_last`` (``clk_core`` to
+       ``clk_half``).
+     - moderate
+     - open
+     - The timing ECO times hold one corner a session on the routed chip. The tree
+       stage's own repair should do the same.
+     - hold at the fast corner after the ECO
+   * - K-6
+     - Padding rounds may stop unconverged
+     - Round 12 still moved a gate, and the loop ended at its cap without a warning. The
+       latest leaf mean stayed at 3.33 to 3.34 ns from round 2 on.
+     - moderate
+     - open
+     - Warn when the cap is reached, and time the tree again after the last change.
+     - the tree stage's log
+   * - K-7
+     - Clock tree report's library
+     - The report read the kit's later standard-cell view, not the flow platform's that
+       sign-off reads, and it counts the 19 half-rate flops twice in ``func``.
+     - minor
+     - fixed (library)
+     - The report reads the platform's standard-cell and 64x64 SRAM views. The double
+       count is open; it moves the mean only.
+     - the clock tree report (run 12, 0.03 ns earlier than with the kit's view)
+
+The reviewer found these holding: the skew does not grow at the typical and fast corners
+(0.50 and 0.49 ns at the tree stage), the SRAMs' lead shrinks with the corner but their
+input hold still holds at fast, the soft-bit port's window, the clock gates' enable
+timing, and the extra clock power (about 6 mW, which leaves the static IR drop near
+8.9 mV against 36 mV).
+
