@@ -52,8 +52,9 @@ hold buffers at the tree stage         1,501         511           .
 setup after the tree stage             -0.38 ns      -0.01 ns      .
 =====================================  ============  ============  ============
 
-The run 09 column is that run's own tree stage, timed by the same report at the slow
-corner. In ``func`` the tree now meets both targets at the tree stage, with 0.16 ns of
+The run 09 column is that run's own tree stage at the slow corner, timed by the report
+while it still read the kit's standard-cell view (0.03 ns later than the platform's on
+run 12). In ``func`` the tree now meets both targets at the tree stage, with 0.16 ns of
 insertion and 0.05 ns of skew to spare for routing, where run 09 lost 0.09 and 0.30 ns.
 In ``shift`` it misses both. The latest sinks are the sample port's falling-edge capture
 flops (3.70 ns), whose clock passes the pad as a falling edge, 0.63 ns slower than a
