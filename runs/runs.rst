@@ -21,4 +21,7 @@ Run                      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)    O
 07_rtl_timing.rst        placement        -0.09       -0.45       .            .           .      .
 08_first_route.rst       detailed route   -0.03       -0.03       0.08         0 (DRT)     0      .
 09_second_route.rst      sign-off         -0.38       -1.78       0.08         0           0      .
+10_closure_rtl.rst       clock tree       -0.01       -0.01       0.08         .           .      1,327,943
+11_closure_grt.rst       global route     0.01        0.00        0.08         0           .      1,299,794
+12_balanced_tree.rst     clock tree       -0.01       -0.01       0.07         .           .      1,322,202
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
