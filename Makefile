@@ -39,7 +39,8 @@ ci: model-test check-bench gpl early check-floorplan
 # From a clean checkout: the flow to the finished GDS, the sign-off command, and then the
 # project's own checks on the parasitics that it extracted. Every step runs, and the
 # target fails if any of them failed. The timing ECO runs between routing and the final
-# stage.
+# stage. The sign-off command records the run's figures in runs/signoff.csv, which is
+# committed with the run's record, so the record item is not judged in this run.
 signoff:
 	@echo "signoff: route from $$(date -u +%H:%M:%S)"
 	$(MAKE) route
@@ -50,7 +51,7 @@ signoff:
 	@echo "signoff: gds-final from $$(date -u +%H:%M:%S)"
 	$(MAKE) gds-final GDS_THREADS=$(NUM_CORES)
 	@echo "signoff: sign-off command from $$(date -u +%H:%M:%S)"
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/brx_chip; signoff_status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out build/signoff/brx_chip; signoff_status=$$?; \
 	echo "signoff: project checks from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) -k checks check-floorplan CHECK_FLOORPLAN_ODB=$(BRX_RESULTS)/6_final.odb; checks_status=$$?; \
 	echo "signoff: sign-off command exit $$signoff_status, project checks exit $$checks_status"; \
