@@ -74,29 +74,6 @@ name = [
 ]
 reason = "output pads driving the board's 10 pF load, beyond the pads' own limits but inside their tables"
 
-# Each output pad's bond pad cell sits on the same board net, so its pin sees the pad's
-# slew into 10 pF too. With the core held to 1.2 ns it is listed with the pads.
-[[timing.macro_pin]]
-name = [
-  "IO_BOND_u_pad_sb_data_0/pad",
-  "IO_BOND_u_pad_sb_data_1/pad",
-  "IO_BOND_u_pad_sb_data_2/pad",
-  "IO_BOND_u_pad_sb_data_3/pad",
-  "IO_BOND_u_pad_sb_data_4/pad",
-  "IO_BOND_u_pad_sb_data_5/pad",
-  "IO_BOND_u_pad_sb_data_6/pad",
-  "IO_BOND_u_pad_sb_data_7/pad",
-  "IO_BOND_u_pad_sb_data_8/pad",
-  "IO_BOND_u_pad_sb_data_9/pad",
-  "IO_BOND_u_pad_sb_data_10/pad",
-  "IO_BOND_u_pad_sb_data_11/pad",
-  "IO_BOND_u_pad_sb_valid/pad",
-  "IO_BOND_u_pad_sb_clk/pad",
-  "IO_BOND_u_pad_spi_miso/pad",
-  "IO_BOND_u_pad_irq/pad"
-]
-reason = "bond pads on the output pads' board nets, which carry the pads' slew into the board's 10 pF"
-
 # The scan chains are stitched after placement. Chain 0 to 3 run from the smp_data[3:0]
 # pads to the scan multiplexers in front of sb_data[3:0], and the flops' scan enables come
 # from the scan_en pad. In functional mode both controls are held low.
