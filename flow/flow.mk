@@ -96,7 +96,10 @@ congestion:
 # from which the final stage continues. The final stage's results are removed with it,
 # since their stamps would otherwise still match and the stage would not run again.
 # Run 09 used three rounds: setup and hold at slow in func, then hold at fast in each mode.
-ECO_ROUNDS ?= slow:func:setup+hold fast:func:hold fast:shift:hold
+# Each round starts with repair_design at its own corner, and at the fast corner that
+# left weak buffers on long nets (run 13: a buf_1 at 1.39 ns of slew into 221 fF, which
+# took setup at slow from met to -1.36 ns), so a last round repairs setup at slow again.
+ECO_ROUNDS ?= slow:func:setup+hold fast:func:hold fast:shift:hold slow:func:setup
 ECO_INPUT ?= 5_3_fillcell.odb
 ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
 
