@@ -24,6 +24,6 @@ Run                      Stage reached    WNS (ns)    TNS (ns)    Hold (ns)    O
 10_closure_rtl.rst       clock tree       -0.01       -0.01       0.08         .           .      1,327,943
 11_closure_grt.rst       global route     0.01        0.00        0.08         0           .      1,299,794
 12_balanced_tree.rst     clock tree       -0.01       -0.01       0.07         .           .      1,322,202
-13_release.rst           sign-off         0.08        0.00        0.04         0           0      1,341,293
+13_release.rst           sign-off         -0.01       -0.01       0.07         0           0      1,322,202
 14_falling_edge_tree.rst detailed route   -0.01       -0.01       0.06         0           0      .
 =======================  ===============  ==========  ==========  ===========  ==========  =====  ============
