@@ -493,12 +493,14 @@ Found in the closure work
        half-rate flops fed from the multiplexer four to a buffer, and delay padding of
        every gate, early leaf net, SRAM pin and multiplexer shift input to one target,
        round by round. Run 12's tree stage gives 3.34 ns and 0.55 ns in ``func`` and
-       3.70 ns and 1.38 ns in ``shift`` at the slow corner. The shift spread comes from
-       the pad, which passes a falling edge 0.63 ns slower than a rising one, so every
-       falling-edge flop is late (specification, section Clock tree). The table below
-       gives the review of this change.
+       3.70 ns and 1.38 ns in ``shift`` at the slow corner, and the routed release run 13
+       3.39 and 0.86 ns, 3.62 and 1.39 ns. The shift spread comes from the pad, which
+       passes a falling edge 0.63 ns slower than a rising one, so every falling-edge flop
+       is late (specification, section Clock tree). Run 14's falling-edge taps met every
+       limit at its tree stage and routed to 0.96 ns of skew. The table below gives the
+       review of this change.
      - the clock tree report at the tree stage (runs/12_clock_groups.txt) and on the
-       routed chip with sign-off's extraction
+       routed chip with sign-off's extraction (runs 13 and 14)
    * - C-7
      - Post-freeze changes against the frozen outline
      - The issue by period class (+9,281 um2) and the estimator's second vectoring engine
@@ -541,8 +543,10 @@ findings:
      - open
      - Feed each multiplexer's shift input from the trunk and pad it up, and let the
        falling-edge branches under each multiplexer arrive ahead of the rising ones by
-       the pad's difference.
-     - the clock tree report in ``shift``
+       the pad's difference. Run 14 did so with a multiplexer copy for the falling-edge
+       flops (3.48 ns routed in both modes); it is not in release 1.0, where run 13 has
+       3.62 ns.
+     - the clock tree report in ``shift`` (runs 13 and 14)
    * - K-2
      - SPI domain early in shift
      - The 91 SPI flops average 2.36 to 2.47 ns at slow in ``shift`` against a 3.15 ns
@@ -552,8 +556,9 @@ findings:
      - serious
      - open
      - As K-1. The timing ECO's hold round in ``shift`` repairs the hold misses on the
-       routed chip meanwhile.
-     - shift-mode hold of the routed chip after the ECO
+       routed chip meanwhile: run 13 met hold in ``shift`` at every corner (+0.04 ns at
+       fast).
+     - shift-mode hold of the routed chip after the ECO (run 13)
    * - K-3
      - Half-rate branches grouped by height only
      - One branch buffer drives flops at x of 934 um and of 1,807 to 1,976 um. The
@@ -563,8 +568,9 @@ findings:
      - serious
      - open
      - Group the half-rate flops by position in both axes, with the FIFO flops apart
-       from the port registers beside the east pads.
-     - sign-off's clock slew and port skew items
+       from the port registers beside the east pads. Run 14 grouped them by distance and
+       passed sign-off's clock-pin slew; not in release 1.0.
+     - sign-off's clock slew and port skew items (runs 13 and 14)
    * - K-4
      - Straggler buffers after balancing
      - A flop that legalization moved away from its leaf gets a buffer after the padding
@@ -582,8 +588,9 @@ findings:
      - moderate
      - open
      - The timing ECO times hold one corner a session on the routed chip. The tree
-       stage's own repair should do the same.
-     - hold at the fast corner after the ECO
+       stage's own repair should do the same. Run 13 met hold at every corner after the
+       ECO.
+     - hold at the fast corner after the ECO (run 13)
    * - K-6
      - Padding rounds may stop unconverged
      - Round 12 still moved a gate, and the loop ended at its cap without a warning. The

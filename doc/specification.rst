@@ -1361,16 +1361,18 @@ path, but it would also make the soft-bit port's data a ``clk_core`` launch agai
 loads buffered, run 12's tree stage put the half-rate flops at 2.79 to 3.32 ns,
 inside the core flops' range, so the RTL change was not needed.
 
-=========================================  ===================  ===================
-Figure at the slow corner                  run 09, routed       run 12, tree stage
-=========================================  ===================  ===================
-insertion, ``func``                        4.02 ns              3.34 ns
-skew, ``func``                             2.11 ns              0.55 ns
-insertion, ``shift``                       3.47 ns              3.70 ns
-skew, ``shift``                            1.56 ns              1.38 ns
-SRAM clock pins, mean                      2.13 ns              2.90 ns
-half-rate flops                            3.82 to 4.02 ns      2.79 to 3.32 ns
-=========================================  ===================  ===================
+=========================================  ===================  ===================  ===================
+Figure at the slow corner                  run 09, routed       run 12, tree stage   run 13, routed
+=========================================  ===================  ===================  ===================
+insertion, ``func``                        4.02 ns              3.34 ns              3.39 ns
+skew, ``func``                             2.11 ns              0.55 ns              0.86 ns
+insertion, ``shift``                       3.47 ns              3.70 ns              3.62 ns
+skew, ``shift``                            1.56 ns              1.38 ns              1.39 ns
+SRAM clock pins, mean                      2.13 ns              2.90 ns              2.67 ns
+=========================================  ===================  ===================  ===================
+
+The routed figures use sign-off's extraction. Run 13 is the release run, and its tree
+misses the skew in both modes and the insertion in ``shift``.
 
 In ``shift`` the pad itself sets the spread. It passes a falling edge in 1.07 ns at the
 slow corner and a rising edge in 0.44 ns, so every falling-edge flop (the sample port's
@@ -1381,6 +1383,12 @@ domain arrives 0.8 ns early in ``shift``.
 
 ``spi_sck`` and ``clk_half`` keep small local trees beside their multiplexers, and the
 ``smp_clk`` capture flops sit beside the west pads with a branch of their own.
+
+Run 14 gave each clock multiplexer's falling-edge flops a copy of the multiplexer with an
+earlier core clock tap, and grouped the half-rate flops by distance. That met every limit
+at the tree stage (0.54 ns of skew in ``func`` and 0.56 ns in ``shift``), but routing
+spread it to 0.96 ns in both modes with 3.48 ns of insertion, because the padding is set
+on placement parasitics. Those scripts are not part of release 1.0.
 
 Power grid
 ==========
