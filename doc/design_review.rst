@@ -478,8 +478,10 @@ Found in the closure work
      - moderate
      - fixed
      - Core nets are held to 1.2 ns at every corner, the cells' 1.263 ns table point and
-       about a seventh of the period. The output ports keep 6 ns for the board's 10 pF.
-     - sign-off's slew check at every corner and mode
+       about a seventh of the period. The output pads' outside pins are listed to
+       sign-off as facing the board. Their bond pad cells cannot be listed and take the
+       core's limit, which they miss (2.81 ns at slow in run 13, an open row).
+     - sign-off's slew check at every corner and mode (run 13)
    * - C-6
      - Clock tree not balanced
      - Run 09's routed tree had 4.02 ns of insertion and 2.11 ns of skew at the slow
@@ -513,6 +515,17 @@ Found in the closure work
        3,664 ties, and the netlist with every post-freeze change measures 0.5605.
      - check-floorplan (utilization, run 11)
 
+   * - C-8
+     - ECO hold rounds slow the setup paths
+     - Each ECO round starts with repair_design at its own corner. In the hold rounds at
+       the fast corner it put a ``sg13g2_buf_1`` on a long net, fast enough there, which
+       at the slow corner took 1.2 ns at 1.39 ns of slew. Setup at slow in ``func``
+       went from met after the first round to -1.36 ns on 22 endpoints at sign-off.
+     - serious
+     - fixed
+     - A fourth round repairs setup at the slow corner after the hold rounds. Run 13
+       then met setup at every corner (+0.08 ns) with hold still met (+0.04 ns).
+     - sign-off's slack item (run 13)
 
 Review of the clock tree
 ========================
