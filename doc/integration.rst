@@ -8,32 +8,32 @@ group, each between a channelizer output and a decoder input. These notes give w
 chip and board integration need: the pads and their bond order, the supplies, the
 hand-off views, and the clocks and port timing that the surroundings must meet. The
 ports, registers and their behaviour are in the interface document, and the design is
-in the specification. The clock, timing, IR and power results of the final run are in
-Gigha-BRX results, which is generated from that run's sign-off output.
+in the specification. The clock, timing, IR and power results of the release run (run
+13) are in Gigha-BRX results, which is generated from that run's sign-off output.
 
 
 Die and core
 ============
 
-The die of run 09, the last full layout pass, is 2,578 um square (6.646 mm2). Its core
-is 1,850.88 x 1,852.20 um with the lower left corner at (360.00, 362.88) um, and holds the
-ten SRAMs and 83,412 placed standard cells without fillers. The 51 pad cells stand 140 um
+The die of run 13, the release run, is 2,578 um square (6.646 mm2). Its core is
+1,850.88 x 1,852.20 um with the lower left corner at (360.00, 362.88) um, and holds the
+ten SRAMs and 82,214 placed standard cells without fillers. The 51 pad cells stand 140 um
 inside the die edge, each with a ``bondpad_70x70`` on TopMetal2, with corner cells and I/O
 fillers closing the ring. They are 21 ``sg13g2_IOPadIn``, 16 ``sg13g2_IOPadOut16mA``, four
 core supply pairs and three I/O supply pairs. The seal ring and fill lie inside the die
-outline, which is also the extent of the GDS. These figures come from run 09's final
-database, signed off at commit ``d2317a8``.
+outline, which is also the extent of the GDS. These figures come from run 13's final
+database at commit ``d3e3867``. The die, core and pads are those of run 09, because the
+outline has been frozen since then.
 
-We compared the pad order of the tables below with run 09's final database: every pad sits
-on the side and in the order given there. The die size quoted at the start of that section
-is the trial run's, and the figures of this section replace it.
+``make check-pads`` on run 13's final database found every pad on the side, in the order
+and on the lead that section Pads and bond order gives.
 
 
 Pads and bond order
 ===================
 
-The die is 2,578 um square in run 09, with a core of 1,850.88 x 1,852.20 um, and its
-outline is frozen there, so the pads keep the positions given here.
+The die is 2,578 um square with a core of 1,850.88 x 1,852.20 um. The outline was frozen
+at run 09, and run 13 keeps it, so the pads keep the positions given here.
 
 Every signal pad is ``sg13g2_IOPadIn`` (inputs) or ``sg13g2_IOPadOut16mA`` (outputs).
 Each side has one core supply pair (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``), and the
@@ -89,8 +89,9 @@ Bond diagram
 
 The diagram is drawn from the pad list by ``make pads``. The die outline, bond pads and
 seal ring are to scale. The seal ring lies 25.0 to 36.4 um inside the die edge, as
-measured on run 09's finished GDS. The supply wires and fingers are coloured by net, and
-the leads that are not connected are drawn open and marked NC.
+measured on run 13's finished GDS (commit ``d3e3867``) as on run 09's. The supply wires
+and fingers are coloured by net, and the leads that are not connected are drawn open and
+marked NC.
 
 The package drawing is not at hand, so the package and the bond rules are assumed as
 follows. These figures must be confirmed against the package drawing and the assembly
@@ -109,10 +110,10 @@ angle of wire to pad edge    at least 30 degrees
 crossing wires               none
 ===========================  ===============================================================
 
-The outer leads and their pitch are not drawn. With these figures the run 09 die gives:
+The outer leads and their pitch are not drawn. With these figures the run 13 die gives:
 
 ======================================  =====================================================
-Figure                                  Run 09, final database
+Figure                                  Run 13, final database (``d3e3867``)
 ======================================  =====================================================
 pads per side                           west 18, south 5, east 18, north 10
 longest wire                            1,785 um (``smp_data[1]`` to lead 1, and
@@ -171,7 +172,9 @@ After the final stage of the flow, we run::
 
 Both read ``6_final.odb`` of the flow, and ``PADS_ODB`` names another database. The
 list and the picture are rewritten in ``doc/`` and committed with the database that
-made them. The figures above come from run 09's final database after the timing ECO.
+made them. The figures above come from ``make check-pads`` on run 13's final database
+after its four ECO rounds (commit ``d3e3867``). It passed with 51 pads on 64 leads, and
+``make check-pads-negative`` passed before it.
 
 
 Supplies
@@ -192,10 +195,11 @@ core supply, fed from the core pads alone, so every VDD and VSS lead must be bon
 decoupled on the board. The south side has no I/O pair, and its three input pads draw
 I/O supply through the pad ring from the west and east pairs.
 
-In run 09 the static drop was 8.82 mV (0.74%) on VDD and 6.65 mV (0.55%) on VSS, at the
-99.7 mW of the bench's sustained workload at the typical corner. The analysis fed each
-rail at one point on the strap of each of its four core supply pads, and left out the
-pads' own current and the drop inside the SRAMs (Gigha-BRX results, section IR drop).
+In run 13 (commit ``d3e3867``) the static drop was 8.66 mV (0.72%) on VDD and 6.88 mV
+(0.57%) on VSS, at the 103.8 mW of the bench's sustained workload at the typical corner.
+The analysis fed each rail at one point on the strap of each of its four core supply
+pads, and left out the pads' own current and the drop inside the SRAMs (Gigha-BRX
+results, section IR drop).
 
 
 Clocks and port timing
@@ -231,50 +235,66 @@ data, come out of the windows above. The sample and soft-bit records, and the tr
 that the chip is sized for, are given in the interface document, sections Sample port
 and Soft-bit port.
 
-Run 09 (sign-off at ``d2317a8``, Gigha-BRX results, sections Clocks and Timing) gives these
+The channelizer and the burst plan must also keep to the traffic statement (interface
+document, section Traffic):
+
+- at most 50 ns of jitter beyond the wait for the port
+- a load that stays within the issue rate in ``clk_core`` cycles over any 0.25 ms
+- at most two carriers faster than 2 Msym/s in a delay-line bank
+- a clear start of 50 us for a group of carriers above 16 Msym/s
+
+Run 13 (commit ``d3e3867``, Gigha-BRX results, sections Clocks and Timing) gives these
 figures at the pins:
 
-======================================  ============  ============  ============
-figure                                  slow          typical       fast
-======================================  ============  ============  ============
-``clk_core`` insertion, func (ns)       1.91 to 4.02  1.24 to 2.62  0.86 to 1.82
-``clk_core`` skew, func / shift (ns)    2.11 / 1.56   1.38 / 1.05   0.96 / 0.74
-``smp_clk`` to its capture flops (ns)   2.10          1.30          0.84
-sample port, setup / hold slack (ns)    1.05 / 0.51   1.55 / 1.06   1.82 / 1.38
-soft-bit port, setup / hold slack (ns)  3.03 / 7.14   3.96 / 6.90   4.56 / 6.72
-SPI inputs, setup / hold slack (ns)     7.37 / 10.27  8.32 / 8.63   8.86 / 7.35
-======================================  ============  ============  ============
+========================================  ================  ================  ================
+figure                                    slow              typical           fast
+========================================  ================  ================  ================
+``clk_core`` insertion, func (ns)         2.532 to 3.394    1.619 to 2.203    1.094 to 1.516
+``clk_core`` insertion, shift (ns)        2.225 to 3.618    1.413 to 2.345    0.956 to 1.605
+``clk_core`` skew, func / shift (ns)      0.862 / 1.393     0.584 / 0.932     0.422 / 0.649
+``smp_clk`` to its capture flops (ns)     2.170             1.341             0.865
+sample port, setup / hold slack (ns)      1.564 / 0.459     1.815 / 1.027     1.964 / 1.356
+soft-bit port, setup / hold slack (ns)    3.818 / 6.060     4.497 / 6.168     4.928 / 6.209
+SPI inputs, setup / hold slack (ns)       6.749 / 10.610    8.017 / 9.198     8.713 / 7.662
+``spi_miso``, setup / hold slack (ns)     29.316 / 12.369   33.361 / 9.198    35.488 / 7.662
+scan ports in shift, setup / hold (ns)    0.319 / 2.487     0.174 / 3.319     0.080 / 2.809
+========================================  ================  ================  ================
 
-The clock targets (3.5 ns insertion, 0.6 ns skew, 1.0 ns for ``smp_clk``) are missed, and
-the latest ``clk_core`` sinks are the half-rate flops of the soft-bit port. Every port
-window of the functional mode is still met at every corner. In scan shift, ``sb_clk``
-carries ``clk_core`` and reaches its pin 2.67 ns after the 15 ns output budget at the slow
-corner, which a tester's strobe must allow for.
+In the functional mode the tree meets the 3.5 ns insertion target and the 2.4 ns target
+for the ``smp_clk`` capture clock, but its skew misses 0.6 ns at the slow corner. In scan
+shift the latest sinks at the slow and typical corners are the falling-edge flops of the
+sample port, which see the pad's slower falling edge. Shift therefore misses the
+insertion target at the slow corner and the skew target at every corner. Every port
+window is still met at every corner in both modes. ``sb_clk`` is held low in scan, so it
+carries no clock to its pin in shift.
 
 
 Open items
 ==========
 
-The chip is not signed off. Run 09, the last full layout pass, left these open:
+The chip is not signed off. Sign-off of run 13, the release run (commit ``d3e3867``),
+ends in SIGNOFF OPEN with 26 checks passed, and every setup and hold check is met at
+every corner and mode. These items are open:
 
-- Setup misses by 0.63 ns at the slow corner in the functional mode, on 25 internal
-  endpoints. No port window is involved.
-- In scan shift, ``sb_clk`` misses its output budget by 2.67 ns at the slow corner, and
-  ``scan_en`` misses the falling-edge flops by 0.03 ns at typical and 0.06 ns at fast.
-- The clock tree misses its insertion, skew and ``smp_clk`` targets (section Clocks and
-  port timing).
-- The constant ``test_mode`` net is unbuffered and breaks the slew limit at the pad's core
-  pin and at the clock and scan multiplexers that it selects (2.86 and 3.66 ns at slow),
-  and one SRAM output drives 113 fF against its 64 fF limit.
-- The trial synthesis came out at about twice the planned cell count, which set the die
-  (design review, T-1).
-- The traffic statement (interface document, section Traffic) binds the channelizer and
-  the burst plan: jitter of 50 ns beyond the wait for the port, a load that stays within
-  the issue rate in ``clk_core`` cycles over any 0.25 ms, at most two carriers faster than
-  2 Msym/s in a delay-line bank, and a 50 us clear start for a group of them above
-  16 Msym/s.
+- The clock tree misses its 0.6 ns skew target at the slow corner, with 0.862 ns in func
+  and 1.393 ns in shift, and in shift at the other corners too. It misses the 3.5 ns
+  insertion target in shift, with 3.618 ns at slow (section Clocks and port timing).
+- Sign-off's clock check finds 327 ps of clock-pin slew at the typical corner on two pins
+  against 150 ps, and the divider's toggle flop 1.48 ns from the mean arrival in shift
+  against 1.2 ns.
+- Sign-off's electrical check holds the 16 bond pads of the output pads to the core's
+  1.2 ns slew limit. Their pins carry the pads' own slew into 10 pF (2.81 ns at slow).
+  One net of fanout buffers reaches 1.46 ns, and one SRAM data input is over the macro's
+  limit.
+- Sign-off's routing check counts the 37 pad ports on TopMetal2 as signal nets above
+  Metal5. No routed signal segment is above Metal5 in run 13 (``make
+  check-signal-layers``).
 - The package figures of the bond diagram are assumed. They must be confirmed against
   the package drawing, and the lead numbers of the south and north pads follow them.
+- The testbench cannot see four of the surviving mutants at the pins (specification,
+  section Limits of the testbench), and the window of the ``seed_late`` case is narrow
+  (interface document, section Traffic).
+- The cell count is about twice the plan, which set the die (design review, T-1).
 
 
 Hand-off views
@@ -360,7 +380,7 @@ Integration should know the following about the models:
   without the derates gave the same figure. The clock-to-output of ``spi_miso`` from the
   falling edge of ``spi_sck`` into 10 pF was 10.71 ns in the model and 11.25 ns in flat
   timing, which is the model's figure times the late derate of 1.05. These arcs have not
-  been compared on run 09's models.
+  been compared on the models of run 09 or run 13.
 - ``sb_data`` and ``sb_valid`` have no arcs. Their registers are launched by the
   generated clock ``clk_half``, and the tool wrote no arcs for them, also in a trial in
   which the output delays counted from ``clk_half`` instead of the ``sb_clk`` port. The
@@ -411,37 +431,43 @@ slow model, the divider's buffer misnamed in the functional SDC, the typical SPE
 half, and one 64x64 SRAM taken out of the GDS. It passes only when each copy fails the
 check for its own fault.
 
-Run 09
+Run 13
 ------
 
-We ran ``make handoff`` of commit ``aa10c68`` with ``HANDOFF_THREADS=4`` on copies of run
-09's final database, finished GDS and sign-off extraction (the files that the sign-off at
-``d2317a8`` read, with the same SHA-256). Every view was written and every check passed:
+We ran ``make handoff`` of commit ``d3e3867`` with four threads on run 13's final
+database, finished GDS and sign-off extraction, in the release run's own build folder.
+``MANIFEST.txt`` records that commit, and the database and the GDS have the SHA-256
+that Gigha-BRX results gives for run 13. All 12 views were written and every check
+passed:
 
 ==========================  ===========  =====================================================
-View                        Bytes        Check result (run 09)
+View                        Bytes        Check result (run 13)
 ==========================  ===========  =====================================================
-``brx_chip.gds``            184,440,890  top cell on the 2,578 um die, 168,391 placements of
-                                         74 masters as in the database
-``brx_chip.lef``            438,505      size 2,578 x 2,578 um, 37 signal and 4 supply pins
-``brx_chip.v``              9,438,245    every signal port, instances per master as in the
+``brx_chip.gds``            186,149,412  top cell on the 2,578 um die, 165,737 placements of
+                                         75 masters as in the database
+``brx_chip.lef``            438,768      size 2,578 x 2,578 um, 37 signal and 4 supply pins
+``brx_chip.v``              9,387,900    every signal port, instances per master as in the
                                          database without the physical-only cells
-``brx_chip_phys.v``         16,949,721   every port, instances per master as in the database
-``brx_chip_<corner>.spef``  85,604,840   sign-off's extraction, 82,819 nets, one per routed
+``brx_chip_phys.v``         16,772,119   every port, instances per master as in the database
+``brx_chip_<corner>.spef``  87,255,261   sign-off's extraction, 81,881 nets, one per routed
                             to           signal net
-                            85,604,843
-``brx_chip_<corner>.lib``   26,066 to    own corner's conditions; insertion delay at
-                            26,069       ``clk_core`` 2.884, 1.914 and 1.358 ns from slow to
+                            87,255,264
+``brx_chip_<corner>.lib``   26,061 to    own corner's conditions; insertion delay at
+                            26,065       ``clk_core`` 2.966, 1.940 and 1.348 ns from slow to
                                          fast
-``brx_chip_func.sdc``       4,752        no warning on the database, clocks ``clk_core``,
+``brx_chip_func.sdc``       5,503        no warning on the database, clocks ``clk_core``,
                                          ``clk_half``, ``sb_clk``, ``smp_clk``, ``spi_sck``
-``brx_chip_shift.sdc``      1,334        no warning on the database, clock ``clk_core``
+``brx_chip_shift.sdc``      1,798        no warning on the database, clock ``clk_core``
 ==========================  ===========  =====================================================
 
-``make handoff-negative`` then passed on these views: each of the six faulty copies failed
-the check for its own fault, for example with ``brx_chip.gds places 3
-RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4`` and ``brx_chip_typ_1p20V_25C.spef has
-parasitics for 31888 nets, the database 82819 routed signal nets``.
+The check reports 81,881 routed signal nets in the database but does not print the
+LEF's size and pins or the SPEF's net count. We read those from the views themselves
+(``SIZE 2578 BY 2578``, 41 pins of which four are supplies, and 81,881 ``*D_NET``
+records in each SPEF).
 
-The views of run 09 are a stand-in. The release run's views are rebuilt by the same
-commands from its own database, and chip integration should take those.
+``make handoff-negative`` was not run on run 13's views. It last passed on run 09's
+views (``make handoff`` of commit ``aa10c68``), where each of the six faulty copies failed
+the check for its own fault, for example with ``brx_chip.gds places 3
+RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4``.
+
+These are the release views, and chip integration should take them.

@@ -519,8 +519,9 @@ With ``test_mode`` = 1 the chip is in scan. Every internal clock is taken from
 chains. The scan inputs are ``smp_data[3:0]`` and the scan outputs ``sb_data[3:0]``.
 Shift runs at up to 25 MHz (40 ns). Inputs must be stable from 20 ns before to 5 ns after
 each rising edge of ``clk_core``, and outputs are valid from 15 ns before each rising
-edge until that edge. ``scan_en`` = 0 with ``test_mode`` = 1 gives a capture cycle. ``spi_miso`` is held low
-while ``test_mode`` is 1. ``test_mode`` is static and 0 in normal operation.
+edge until that edge. ``scan_en`` = 0 with ``test_mode`` = 1 gives a capture cycle.
+``spi_miso`` and ``sb_clk`` are held low while ``test_mode`` is 1, so ``sb_clk`` carries
+no clock in scan. ``test_mode`` is static and 0 in normal operation.
 
 
 Requests that meet
