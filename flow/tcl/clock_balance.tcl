@@ -10,19 +10,19 @@ proc brx_estimate { } {
   set ::brx_parasitics_stale 0
 }
 
-proc brx_arrival { pin } {
-  return [brx_pin_arrival [sta::find_pin $pin]]
+proc brx_arrival { pin { edge rise } } {
+  return [brx_pin_arrival [sta::find_pin $pin] $edge]
 }
 
-proc brx_pin_arrival { sta_pin } {
+proc brx_pin_arrival { sta_pin { edge rise } } {
   if { $sta_pin == "NULL" || $sta_pin == "" } {
     return ""
   }
   if { $::brx_parasitics_stale } {
     brx_estimate
   }
-  get_property $sta_pin arrival_max_rise
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] rise max]
+  get_property $sta_pin arrival_max_$edge
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] $edge max]
   if { $path == "NULL" || $path == "" } {
     return ""
   }
@@ -238,6 +238,87 @@ proc brx_half_branch { } {
   utl::report "Half-rate branch: $moved clock pins on buffers straight from the multiplexer."
 }
 
+# FALLING-EDGE BRANCHES
+# In shift the falling-edge flops below a clock multiplexer take the core clock's falling
+# edge, which the clk_core pad passes 0.63 ns after a rising one at the slow corner (1.07
+# against 0.44 ns). On the same multiplexer input as the rising-edge flops they came that
+# much later (3.74 ns for the sample port's in run 12), and the SPI flops were held 0.8 ns
+# early by their one falling-edge flop. Each multiplexer's falling-edge flops therefore get
+# a copy of it, with the same inputs and select, whose core clock input is then tapped
+# earlier on the tree. The copy drives their inverters, at most eight on each buffer.
+set ::brx_falling_clocks [dict create]
+
+proc brx_falling_branch { pattern clock } {
+  set block [ord::get_db_block]
+  set mux [lindex [brx_find_cell $pattern] 0]
+  set keyed {}
+  foreach iterm [brx_clock_pins_below [[$mux findITerm X] getNet] 0] {
+    set inst [$iterm getInst]
+    if { ![string match *_inv_* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] == "NULL" } {
+      continue
+    }
+    if { [llength [brx_clock_pins_below [[$inst findITerm Y] getNet] 0]] > 0 } {
+      lassign [$inst getLocation] x y
+      lappend keyed [list $y $x [$inst getName] $iterm]
+    }
+  }
+  if { [llength $keyed] == 0 } {
+    return
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+
+  regsub {^u_(.*)_mux$} [lindex [split [brx_name $mux] /] end-1] {\1} label
+  set copy [odb::dbInst_create $block [$mux getMaster] clkmux_fall_$label]
+  set root [odb::dbNet_create $block clknet_fall_$label]
+  $root setSigType CLOCK
+  foreach pin {A0 A1 S} {
+    [$copy findITerm $pin] connect [[$mux findITerm $pin] getNet]
+  }
+  [$copy findITerm X] connect $root
+  dict set ::brx_falling_clocks [$copy getName] $clock
+
+  set groups [expr { ([llength $keyed] + 7) / 8 }]
+  set size [expr { ([llength $keyed] + $groups - 1) / $groups }]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set emptied {}
+  set sum_x 0
+  set sum_y 0
+  for { set first 0 } { $first < [llength $keyed] } { incr first $size } {
+    set group [lrange $keyed $first [expr { $first + $size - 1 }]]
+    set net $root
+    if { $groups > 1 } {
+      set index [expr { $first / $size }]
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_fall_${label}_$index]
+      set net [odb::dbNet_create $block clknet_fall_${label}_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm X] connect $net
+    }
+    set group_x 0
+    set group_y 0
+    foreach entry $group {
+      set sink [lindex $entry 3]
+      lappend emptied [$sink getNet]
+      $sink disconnect
+      $sink connect $net
+      incr group_x [lindex $entry 1]
+      incr group_y [lindex $entry 0]
+    }
+    set group_x [expr { $group_x / [llength $group] }]
+    set group_y [expr { $group_y / [llength $group] }]
+    if { $groups > 1 } {
+      $buffer setLocation $group_x $group_y
+      $buffer setPlacementStatus PLACED
+    }
+    incr sum_x $group_x
+    incr sum_y $group_y
+  }
+  $copy setLocation [expr { $sum_x / $groups }] [expr { $sum_y / $groups }]
+  $copy setPlacementStatus PLACED
+  brx_remove_empty_buffers [brx_by_name $emptied]
+  utl::report "Falling-edge branch: [llength $keyed] inverters below [brx_name $mux] moved to [$copy getName]."
+}
+
 # LATENCY PADDING
 # Every part of the core clock's tree is brought to one arrival at its flops by delay
 # cells at the root of each early part: at a clock gate's input for the whole subtree
@@ -250,8 +331,7 @@ proc brx_half_branch { } {
 # for routing (run 09's insertion moved by up to 0.2 ns between its tree stage and
 # sign-off).
 set ::brx_clock_target 3.15
-# Below a multiplexer, where a deeper falling-edge branch holds the rest early in shift,
-# the latest flop may go this far past the target.
+# Below a multiplexer the latest flop may go this far past the target.
 set ::brx_clock_ceiling 3.35
 
 # The largest cell whose delay stays within the deficit: about 0.6 to 0.7 ns, 0.26 to
@@ -460,31 +540,47 @@ proc brx_padding_point { iterm } {
   return $iterm
 }
 
-# Arrivals below a clock multiplexer's output relative to its input A0, in the functional
-# mode, falling-edge flops counted from their edge.
-proc brx_mux_spread { mux clock } {
-  set start [brx_arrival [brx_iterm_name [$mux findITerm A0]]]
+# Arrivals in shift of the flops below a clock multiplexer. The functional constraints
+# time the multiplexer from its functional input A0 alone, so each flop's delay from A0
+# is added to the core clock's arrival at A1, on the edge that the flop takes.
+proc brx_mux_shift_arrivals { mux clock } {
   set half_period [expr { [get_property [get_clocks $clock] period] / 2.0 }]
-  set relative {}
+  set core_half_period [expr { [get_property [get_clocks clk_core] period] / 2.0 }]
+  set functional [brx_iterm_name [$mux findITerm A0]]
+  set core [brx_iterm_name [$mux findITerm A1]]
+  set start(rise) [brx_arrival $functional]
+  set start(fall) [brx_arrival $functional fall]
+  set input(rise) [brx_arrival $core]
+  set input(fall) [brx_arrival $core fall]
+  foreach edge {rise fall} {
+    if { $start($edge) == "" || $input($edge) == "" } {
+      return {}
+    }
+  }
+  set input(fall) [expr { $input(fall) - $core_half_period }]
+  set start(fall) [expr { $start(fall) - $half_period }]
+  set arrivals {}
   foreach iterm [brx_clock_pins_below [[$mux findITerm X] getNet] 0] {
     set inst [$iterm getInst]
+    set edge rise
     set shift 0.0
     if { [string match *_inv_* [[$inst getMaster] getName]] } {
       if { [[$inst findITerm Y] getNet] == "NULL" } {
         continue
       }
       set iterm [lindex [brx_clock_pins_below [[$inst findITerm Y] getNet] 0] 0]
+      set edge fall
       set shift $half_period
       if { $iterm == "" } {
         continue
       }
     }
     set arrival [brx_arrival [brx_iterm_name $iterm]]
-    if { $arrival != "" && $start != "" } {
-      lappend relative [expr { $arrival - $shift - $start }]
+    if { $arrival != "" } {
+      lappend arrivals [expr { $input($edge) + $arrival - $shift - $start($edge) }]
     }
   }
-  return $relative
+  return $arrivals
 }
 
 proc brx_pad_latency { } {
@@ -580,37 +676,22 @@ proc brx_pad_latency { } {
     # Clock multiplexers' core clock inputs, which serve the shift mode alone: the flops
     # below each are brought to the target on the mean, with the latest no later than
     # the ceiling.
+    set muxes {}
     foreach {pattern clock} {*u_clkrst/u_half_clk_mux/u_mux clk_half *u_clkrst/u_smp_clk_mux/u_mux smp_clk
                              *u_clkrst/u_spi_clk_mux/u_mux spi_sck} {
-      set mux [lindex [brx_find_cell $pattern] 0]
-      set relative [brx_mux_spread $mux $clock]
-      set input [brx_arrival [brx_iterm_name [$mux findITerm A1]]]
-      if { [llength $relative] == 0 || $input == "" } {
+      lappend muxes [lindex [brx_find_cell $pattern] 0] $clock
+    }
+    dict for {name clock} $::brx_falling_clocks {
+      lappend muxes [$block findInst $name] $clock
+    }
+    foreach {mux clock} $muxes {
+      set arrivals [brx_mux_shift_arrivals $mux $clock]
+      if { [llength $arrivals] == 0 } {
         continue
       }
-      set delay [expr { min($target - $input - [brx_mean $relative],
-                            $::brx_clock_ceiling - $input - [tcl::mathfunc::max {*}$relative]) }]
+      set delay [expr { min($target - [brx_mean $arrivals],
+                            $::brx_clock_ceiling - [tcl::mathfunc::max {*}$arrivals]) }]
       incr others [brx_pad_root [list [brx_padding_point [$mux findITerm A1]]] $delay]
-
-      # A falling-edge branch deeper than the rest, such as the SPI output flop's, holds
-      # its multiplexer's whole tree early, so its inverter is moved up the tree.
-      set mean [brx_mean $relative]
-      foreach iterm [brx_clock_pins_below [[$mux findITerm X] getNet] 0] {
-        set inst [$iterm getInst]
-        if { ![string match *_inv_* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] == "NULL" } {
-          continue
-        }
-        set flop [lindex [brx_clock_pins_below [[$inst findITerm Y] getNet] 0] 0]
-        if { $flop == "" } {
-          continue
-        }
-        set arrival [brx_arrival [brx_iterm_name $flop]]
-        set start [brx_arrival [brx_iterm_name [$mux findITerm A0]]]
-        set half_period [expr { [get_property [get_clocks $clock] period] / 2.0 }]
-        if { $arrival != "" && $start != "" && $arrival - $half_period - $start > $mean + 0.3 } {
-          incr others [brx_advance_root $iterm]
-        }
-      }
     }
 
     set means {}

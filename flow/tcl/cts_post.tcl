@@ -71,8 +71,11 @@ brx_move_divider
 
 source $::env(BRX_FLOW_TCL)/clock_split.tcl
 
-# TRUNK AND HALF-RATE MULTIPLEXER
+# FALLING-EDGE BRANCHES, TRUNK AND HALF-RATE MULTIPLEXER
 source $::env(BRX_FLOW_TCL)/clock_balance.tcl
+brx_falling_branch *u_clkrst/u_smp_clk_mux/u_mux smp_clk
+brx_falling_branch *u_clkrst/u_spi_clk_mux/u_mux spi_sck
+brx_falling_branch *u_clkrst/u_half_clk_mux/u_mux clk_half
 brx_clock_trunk
 brx_buffer_half_mux
 brx_half_branch

@@ -182,6 +182,14 @@ foreach pass {1 2 3} {
       # The functional input stands for the core clock input, which is off in this mode.
       set delay [brx_clock_input_delay "[$inst getName]/A0" [brx_sinks_below [[$inst findITerm X] getNet] 0]]
       set iterm [$inst findITerm A1]
+    } elseif { $pass == 3 && [dict exists $::brx_falling_clocks [$inst getName]] } {
+      # A falling-edge copy of a multiplexer is placed by its flops' arrivals in shift.
+      set iterm [$inst findITerm A1]
+      set arrivals [brx_mux_shift_arrivals $inst [dict get $::brx_falling_clocks [$inst getName]]]
+      set delay ""
+      if { [llength $arrivals] > 0 } {
+        set delay [expr { [brx_mean $arrivals] - [brx_arrival [brx_iterm_name $iterm]] }]
+      }
     } else {
       continue
     }
