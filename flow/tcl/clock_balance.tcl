@@ -147,9 +147,38 @@ proc brx_buffer_half_mux { } {
 # HALF-RATE BRANCH
 # The tree builder gave the 19 half-rate flops an H-tree of five levels from the
 # multiplexer (1.2 ns), since they lie along the east edge, far from its root. They are
-# fed instead like the capture flops, one buf_16 for each four clock pins straight from
-# the multiplexer's buffer, and the divider's toggle flop is then delayed to match. With
-# eight a buffer, the wire to the farthest flops needed a buffer of its own for the slew.
+# fed instead like the capture flops, one buf_16 for each cluster of clock pins straight
+# from the multiplexer's buffer, and the divider's toggle flop is then delayed to match.
+# A cluster holds the pins within 300 um of its first one, eight at most. Groups of four
+# taken in order of height put data_q[9] with flops 400 um away, and its own straggler
+# buffer then made it 0.27 ns later than any other half-rate flop (run 12).
+proc brx_half_clusters { keyed radius } {
+  set groups {}
+  while { [llength $keyed] > 0 } {
+    lassign [lindex $keyed 0] seed_y seed_x
+    set near {}
+    foreach entry $keyed {
+      set distance [expr { abs([lindex $entry 0] - $seed_y) + abs([lindex $entry 1] - $seed_x) }]
+      if { $distance <= $radius } {
+        lappend near [list $distance $entry]
+      }
+    }
+    set group {}
+    foreach item [lrange [lsort -integer -index 0 $near] 0 7] {
+      lappend group [lindex $item 1]
+    }
+    lappend groups $group
+    set rest {}
+    foreach entry $keyed {
+      if { [lsearch -exact $group $entry] < 0 } {
+        lappend rest $entry
+      }
+    }
+    set keyed $rest
+  }
+  return $groups
+}
+
 proc brx_clock_pins_below { net depth } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -206,13 +235,23 @@ proc brx_half_branch { } {
     set keyed {}
     foreach sink $sinks {
       lassign [[$sink getInst] getLocation] x y
-      lappend keyed [list $y $sink]
+      lappend keyed [list $y $x [brx_iterm_name $sink] $sink]
     }
-    set keyed [lsort -integer -index 0 $keyed]
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+
+    # Seven clusters at most, so that the buffer stays within the fanout limit of 8 with
+    # the register tree root that the tree builder leaves on it.
+    set room 7
+    set radius [expr { 300 * [[ord::get_db_tech] getDbUnitsPerMicron] }]
+    set groups [brx_half_clusters $keyed $radius]
+    while { [llength $groups] > $room } {
+      set radius [expr { $radius * 2 }]
+      set groups [brx_half_clusters $keyed $radius]
+    }
     set emptied {}
-    for { set first 0 } { $first < [llength $keyed] } { incr first 4 } {
-      set group [lrange $keyed $first [expr { $first + 3 }]]
-      set index [expr { $first / 4 }]
+    set index 0
+    foreach group $groups {
+      incr index
       set buffer [odb::dbInst_create $block $buffer_master "clkbuf_half_branch_$index"]
       set net [odb::dbNet_create $block "clknet_half_branch_$index"]
       $net setSigType CLOCK
@@ -221,7 +260,7 @@ proc brx_half_branch { } {
       set sum_x 0
       set sum_y 0
       foreach entry $group {
-        set sink [lindex $entry 1]
+        set sink [lindex $entry 3]
         lappend emptied [$sink getNet]
         $sink disconnect
         $sink connect $net
@@ -671,6 +710,25 @@ proc brx_pad_latency { } {
     set others 0
     if { $half_latest > 0 } {
       incr others [brx_pad_root [list [brx_padding_point [$toggle findITerm CLK]]] [expr { $target - $half_latest }]]
+    }
+
+    # Half-rate clusters, by the latest half-rate flop. Those nearest the multiplexer's
+    # buffer came 0.4 ns before the farthest (run 12 netlist).
+    if { $half_latest > 0 } {
+      foreach buffer [brx_find_cell clkbuf_half_branch_*] {
+        set arrivals {}
+        foreach iterm [brx_clock_pins_below [[$buffer findITerm X] getNet] 0] {
+          if { [[[$iterm getInst] getMaster] isSequential] } {
+            set arrival [brx_arrival [brx_iterm_name $iterm]]
+            if { $arrival != "" } {
+              lappend arrivals $arrival
+            }
+          }
+        }
+        if { [llength $arrivals] > 0 } {
+          incr others [brx_pad_root [list [brx_padding_point [$buffer findITerm A]]] [expr { $half_latest - [brx_mean $arrivals] }]]
+        }
+      }
     }
 
     # Clock multiplexers' core clock inputs, which serve the shift mode alone: the flops
