@@ -1388,7 +1388,8 @@ Run 14 gave each clock multiplexer's falling-edge flops a copy of the multiplexe
 earlier core clock tap, and grouped the half-rate flops by distance. That met every limit
 at the tree stage (0.54 ns of skew in ``func`` and 0.56 ns in ``shift``), but routing
 spread it to 0.96 ns in both modes with 3.48 ns of insertion, because the padding is set
-on placement parasitics. Those scripts are not part of release 1.0.
+on placement parasitics. Those scripts are not part of release 1.0, and main takes them
+after it.
 
 Power grid
 ==========

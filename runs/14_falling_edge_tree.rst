@@ -6,7 +6,8 @@ falling edge 0.63 ns slower than a rising one, so every falling-edge flop below 
 multiplexer arrived late and held that multiplexer's whole domain early (design review,
 K-1 and K-2). This run tries the third structure for the tree, and routes it to judge it
 with sign-off's extraction. It was built beside run 13 on 6 threads, from the same netlist,
-through detailed routing only. Its scripts are not part of release 1.0.
+through detailed routing only. Its scripts are not part of release 1.0, and main takes
+them after the release.
 
 Changes to the tree
 -------------------
