@@ -16,7 +16,7 @@ slot), 20 Msym/s in aggregate. The core holds ten SRAMs and, in the trial synthe
 about 70,400 standard cells, more than twice the plan's estimate (section Units).
 
 The RTL was frozen at commit f6053cf, from which the first full layout pass was built.
-A later change to it needs a reason from a report, a review or a failing test. Four
+A later change to it needs a reason from a report, a review or a failing test. Five
 have been made since. ``spi_miso`` is held low while ``test_mode`` is 1 (commit 19ff0c2),
 because in the first pass's shift-mode timing its falling-edge flop missed the 15 ns
 output budget by 5.81 ns, more than the pad alone leaves.
@@ -61,7 +61,7 @@ which neither change touches, moved by 70 cells between the same two runs. A syn
 of each unit alone gives 7,642 and 7,656 cells for ``eq_lms``, 3,945 and 3,926 for
 ``loops``, 3,748 and 3,744 for ``nco_rot``, and 19 and 20 for ``brx_clk_rst``.
 
-A second change since the freeze gives the estimator two vectoring engines, so that an
+The fifth change since the freeze gives the estimator two vectoring engines, so that an
 estimate takes 117 cycles instead of 135 and the seed deadline keeps 120 of its 900
 cycles in the worst case (section Seed deadline, and the design review, "Seed deadline
 without margin"). The results are bit for bit the same. A synthesis of ``uw_est`` alone

@@ -37,7 +37,7 @@ Closed:
 - specification, interface, design review table with its later reviews, integration
   notes, results document and release note
 - reference model (bit-exact at the soft-bit port) and the generated test cases
-- full RTL with LANES = 2, with four changes after the freeze, each with its reason in the
+- full RTL with LANES = 2, with five changes after the freeze, each with its reason in the
   specification: `spi_miso` and `sb_clk` held low in test mode, the issue by shortest
   symbol period class (review row W-3), a register stage after the derotator, and a
   second vectoring engine in the estimator (W-6)
