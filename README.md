@@ -136,11 +136,14 @@ beside it: detailed routing and the ECO rounds peak at about 5.5 GB, and sign-of
 about 23 GB with its DRC jobs. In run 13 it took about 12 minutes to placement, 10 for
 the tree, 10 for global and 37 for detailed routing, 80 for the four ECO rounds, 6 for
 the final stage and the GDS, 44 for sign-off and 9 for the project's checks, about
-3.5 hours in all. Other targets: `make cases`
-regenerates the test cases from the model, `tb/run.sh` runs the bench outside sign-off,
+3.5 hours in all.
+
+Other targets: `make cases` regenerates the test cases from the model, `tb/run.sh` runs the bench outside sign-off,
 `make bench-negative` runs the bench once for each premise of the spi_cs_n timing
 exceptions with that premise broken, and passes when each run fails on its assertion,
 `make place`, `make cts`, `make route`, `make eco` and `make final` run the flow
 (NUM_CORES sets the threads), `make gds-final` adds the seal ring and fill, `make
 gds-drc` runs the kit's DRC with density, `make handoff` writes and checks the views for
-chip integration, and `make results` regenerates doc/results.rst from the sign-off output.
+chip integration, `make results` regenerates doc/results.rst from the sign-off output,
+and `make pads` writes the pad list and bond diagram from the final database, which
+`make check-pads` checks against the database and the bond rules.
