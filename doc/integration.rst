@@ -465,9 +465,9 @@ LEF's size and pins or the SPEF's net count. We read those from the views themse
 (``SIZE 2578 BY 2578``, 41 pins of which four are supplies, and 81,881 ``*D_NET``
 records in each SPEF).
 
-``make handoff-negative`` was not run on run 13's views. It last passed on run 09's
-views (``make handoff`` of commit ``aa10c68``), where each of the six faulty copies failed
+``make handoff-negative`` passed on run 13's views: each of the six faulty copies failed
 the check for its own fault, for example with ``brx_chip.gds places 3
-RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4``.
+RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4`` and ``brx_chip_slow_1p08V_125C.lib has no
+pin irq``.
 
 These are the release views, and chip integration should take them.
