@@ -29,10 +29,10 @@ set_load 10.0 [all_outputs]
 set_max_transition 1.2 [current_design]
 
 # The output pads drive the board's 10 pF at 6 ns or less, inside their delay tables
-# (to 15 pF) though above their own limits (2.1 pF, 1.2 ns). Their ports keep 6 ns, and
-# every other cell keeps its own tighter capacitance limit.
+# (to 15 pF) though above their own limits (2.1 pF, 1.2 ns). The timer holds a pin to the
+# tighter of its limits, so no port limit can loosen the core's 1.2 ns there. Sign-off is
+# told that the pads' outside pins face the board, and their bond pads stay open.
 set_max_capacitance 15.0 [current_design]
-set_max_transition 6.0 [get_ports {sb_clk sb_valid sb_data[*] spi_miso irq}]
 
 # TESTER PORTS
 set tester_inputs [get_ports {scan_en rst_n smp_* spi_sck spi_cs_n spi_mosi}]
