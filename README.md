@@ -30,7 +30,8 @@ flops below each clock multiplexer get a multiplexer copy with an earlier core c
 and the half-rate flops are grouped by distance. That tree met every clock tree limit at
 its tree stage and routed to 3.48 ns of insertion and 0.96 ns of skew at slow, before any
 ECO. It has not been through the ECO or sign-off, so a `make signoff` of main now builds a
-tree that differs from the release's.
+tree that differs from the release's. The constraints after the release also drop the
+output ports' 6 ns transition limit, which never took effect.
 
 Closed:
 
