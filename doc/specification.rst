@@ -1391,6 +1391,18 @@ spread it to 0.96 ns in both modes with 3.48 ns of insertion, because the paddin
 on placement parasitics. Those scripts are not part of release 1.0, and main takes them
 after it.
 
+The divider's toggle flop is clocked about 1.7 ns ahead of the core flops' mean, by the
+delay of the half-rate branch below it, so that the half-rate flops arrive with the rest.
+In ``shift`` that flop is a register on a port path like every other (``scan_en`` reaches
+its scan enable), and sign-off holds such registers within 1.2 ns of the mean. It was
+1.48 ns early in run 13 and 1.56 ns in run 14. The tree stage now gives the flop a copy of
+the ``clk_half`` multiplexer (``clkmux_toggle``), with ``clk_core`` on both inputs and
+``test_mode`` on its select. Its functional input keeps the early tap, and its test input
+is padded like the other multiplexers' shift inputs. Both inputs carry the same clock, so
+the netlist's function is unchanged. On run 14's placement the tree stage then put the
+flop 0.11 ns after the shift mean (3.25 against 3.14 ns at the slow corner, placement
+parasitics), with the skew at 0.53 ns in ``func`` and 0.54 ns in ``shift``.
+
 Power grid
 ==========
 

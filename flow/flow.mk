@@ -121,7 +121,7 @@ eco-timing:
 # A marker holds the hash of the routed database, the script and the rounds, so that the
 # rounds are not run again on unchanged inputs.
 ECO_MARKER = $(BRX_RESULTS)/5_4_eco.done
-ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(BRX_FLOW_ROOT)/flow/tcl/eco.tcl | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS) $(ECO_EXTRACT)"; }
+ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(BRX_FLOW_ROOT)/flow/tcl/eco.tcl $(BRX_FLOW_ROOT)/flow/tcl/slew_repair.tcl | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS) $(ECO_EXTRACT)"; }
 
 eco:
 	@if [ -f $(ECO_MARKER) ] && [ "$$($(ECO_DIGEST))" = "$$(cat $(ECO_MARKER))" ] && \

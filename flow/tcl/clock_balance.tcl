@@ -144,6 +144,48 @@ proc brx_buffer_half_mux { } {
   }
 }
 
+# DIVIDER CLOCK MULTIPLEXER
+# The toggle flop is clocked ahead of the core clock's flops by the delay of the half-rate
+# tree below it (1.73 ns at the tree stage of run 14). In shift, where scan_en reaches
+# every register and clk_half is not used, that put it 1.48 ns from the mean in run 13 and
+# 1.56 ns in run 14, against sign-off's 1.2 ns for registers on port paths. A copy of the
+# clk_half multiplexer, with the toggle flop's clock on both inputs and test_mode on its
+# select, now drives the flop's clock pin. Its functional input A0 is tapped early, and
+# its test input A1 is padded to the flops' target like the other multiplexers' core
+# clock inputs. Both inputs carry clk_core, so the flop's function is unchanged.
+proc brx_toggle_mux { } {
+  set block [ord::get_db_block]
+  set toggle [brx_toggle_flop]
+  set half_mux [lindex [brx_find_cell "*u_clkrst/u_half_clk_mux/u_mux"] 0]
+  if { $toggle == "" || $half_mux == "" } {
+    utl::error FLW 973 "The clk_half divider's toggle flop or multiplexer was not found."
+  }
+  set clock [$toggle findITerm CLK]
+  set source [$clock getNet]
+  set copy [odb::dbInst_create $block [$half_mux getMaster] clkmux_toggle]
+  set output [odb::dbNet_create $block clknet_toggle]
+  $output setSigType CLOCK
+  [$copy findITerm A0] connect $source
+  [$copy findITerm A1] connect $source
+  [$copy findITerm S] connect [[$half_mux findITerm S] getNet]
+  $clock disconnect
+  $clock connect $output
+  [$copy findITerm X] connect $output
+  lassign [$toggle getLocation] x y
+  $copy setLocation $x [expr { $y + round(4.0 * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+  $copy setPlacementStatus PLACED
+  set ::brx_parasitics_stale 1
+  utl::report "Divider clock: [$toggle getName] clocked through [$copy getName]."
+}
+
+proc brx_toggle_clock_mux { } {
+  set driver [brx_driver [[brx_toggle_flop] findITerm CLK]]
+  if { $driver != "" && [$driver getName] == "clkmux_toggle" } {
+    return $driver
+  }
+  return ""
+}
+
 # HALF-RATE BRANCH
 # The tree builder gave the 19 half-rate flops an H-tree of five levels from the
 # multiplexer (1.2 ns), since they lie along the east edge, far from its root. They are
@@ -625,11 +667,16 @@ proc brx_mux_shift_arrivals { mux clock } {
 proc brx_pad_latency { } {
   set ::brx_pad_count 0
 
-  # The toggle flop's clock pin hangs on a long net near the root (237 ps of slew at the
-  # typical corner in run 09), so it gets a buffer of its own first. The tree adjustment's
-  # edits leave the parasitics stale until they are estimated again.
+  # The toggle flop's clock pin hung on a long net near the root (237 ps of slew at the
+  # typical corner in run 09), so it got a buffer of its own first. It is now driven by
+  # its own multiplexer beside it, whose functional input is padded below as the flop
+  # was. The tree adjustment's edits leave the parasitics stale until they are estimated
+  # again.
   estimate_parasitics -placement
-  brx_insert_cell sg13g2_buf_8 [list [sta::find_pin [brx_iterm_name [[brx_toggle_flop] findITerm CLK]]]]
+  set toggle_mux [brx_toggle_clock_mux]
+  if { $toggle_mux == "" } {
+    brx_insert_cell sg13g2_buf_8 [list [sta::find_pin [brx_iterm_name [[brx_toggle_flop] findITerm CLK]]]]
+  }
 
   set target $::brx_clock_target
   set tolerance 0.09
@@ -708,8 +755,12 @@ proc brx_pad_latency { } {
       }
     }
     set others 0
+    set toggle_clock [$toggle findITerm CLK]
+    if { $toggle_mux != "" } {
+      set toggle_clock [$toggle_mux findITerm A0]
+    }
     if { $half_latest > 0 } {
-      incr others [brx_pad_root [list [brx_padding_point [$toggle findITerm CLK]]] [expr { $target - $half_latest }]]
+      incr others [brx_pad_root [list [brx_padding_point $toggle_clock]] [expr { $target - $half_latest }]]
     }
 
     # Half-rate clusters, by the latest half-rate flop. Those nearest the multiplexer's
@@ -741,6 +792,9 @@ proc brx_pad_latency { } {
     }
     dict for {name clock} $::brx_falling_clocks {
       lappend muxes [$block findInst $name] $clock
+    }
+    if { $toggle_mux != "" } {
+      lappend muxes $toggle_mux clk_core
     }
     foreach {mux clock} $muxes {
       set arrivals [brx_mux_shift_arrivals $mux $clock]

@@ -79,6 +79,7 @@ brx_falling_branch *u_clkrst/u_half_clk_mux/u_mux clk_half
 brx_clock_trunk
 brx_buffer_half_mux
 brx_half_branch
+brx_toggle_mux
 
 # CONSTRAINTS ON THE TREE
 # The flow drops SDC_FILE before this hook, so the constraints are read again from the

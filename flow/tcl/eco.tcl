@@ -70,12 +70,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Every round starts with repair_design. Besides the slew and capacitance misses that it
+# Every round starts with repair_design and the slew repair of the extracted nets that it
+# leaves over their limits. Besides the slew and capacitance misses that it
 # clears, it leaves the resizer estimating touched nets from placement. Without it,
 # repair_timing built them from the incremental global routes and stopped on nets whose
 # routes are incomplete in a database that an earlier round rerouted (RSZ-0074, EST-0104).
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+source $::env(BRX_FLOW_TCL)/slew_repair.tcl
+brx_repair_slew $::env(REPORTS_DIR)/eco_${mode}_${eco_corner}_slew.rpt
 foreach repair $repairs {
   switch $repair {
     setup {

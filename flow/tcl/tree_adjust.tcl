@@ -175,13 +175,23 @@ foreach pass {1 2 3} {
       if { $toggle == "" || [llength $half_mux] != 1 } {
         utl::error FLW 952 "The clk_half divider's toggle flop or multiplexer was not found."
       }
-      set delay [brx_clock_input_delay "[$toggle getName]/CLK" \
-        [brx_sinks_below [[[lindex $half_mux 0] findITerm X] getNet] 0]]
+      # With its own clock multiplexer, the flop is moved by that multiplexer's
+      # functional input.
       set iterm [$toggle findITerm CLK]
+      set toggle_mux [brx_toggle_clock_mux]
+      if { $toggle_mux != "" } {
+        set iterm [$toggle_mux findITerm A0]
+      }
+      set delay [brx_clock_input_delay [brx_iterm_name $iterm] \
+        [brx_sinks_below [[[lindex $half_mux 0] findITerm X] getNet] 0]]
     } elseif { $pass == 3 && [string match *_clk_mux/u_mux $name] } {
       # The functional input stands for the core clock input, which is off in this mode.
       set delay [brx_clock_input_delay "[$inst getName]/A0" [brx_sinks_below [[$inst findITerm X] getNet] 0]]
       set iterm [$inst findITerm A1]
+    } elseif { $pass == 3 && [$inst getName] == "clkmux_toggle" } {
+      # The divider's multiplexer puts its flop on the flops' mean in shift from A1.
+      set iterm [$inst findITerm A1]
+      set delay [brx_clock_input_delay "[$inst getName]/A0" [list [brx_iterm_name [[brx_toggle_flop] findITerm CLK]]]]
     } elseif { $pass == 3 && [dict exists $::brx_falling_clocks [$inst getName]] } {
       # A falling-edge copy of a multiplexer is placed by its flops' arrivals in shift.
       set iterm [$inst findITerm A1]
