@@ -3,8 +3,8 @@ CHECKS_WORK = $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
-checks: check-reset-x check-scan-shift check-clock-tree check-hold-share check-signal-layers check-pads
-checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative
+checks: check-reset-x check-scan-shift check-clock-tree check-hold-share check-signal-layers check-pads check-bond-pads
+checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative check-bond-pads-negative
 
 # RESET SIMULATION
 # RESET_X_REPLACE names files that stand in for the RTL files of the same names.
@@ -182,3 +182,38 @@ check-pads-negative:
 	  grep -q 'failed items: 1$$' $(PADS_WORK)/pad_moved.log || \
 	  { cat $(PADS_WORK)/pad_moved.log; echo "check-pads-negative: FAIL: pad_moved.csv failed for another reason"; exit 1; }
 	@echo "check-pads-negative: PASS (swapped leads, a crossing wire and a moved pad each fail the check)"
+
+# BOND PADS
+# The bond pad pins on the output pads' outside nets carry the pads' slew into the board's
+# 10 pF, which sign-off does not take under [[timing.macro_pin]]. This holds them to the
+# listed pads, to the pads' own slew and to the board limit, at every corner in func.
+BOND_PAD_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+BOND_PAD_SPEF_DIR ?= $(CHECKS_ROOT)/build/signoff/brx_chip/parasitics
+BOND_PAD_TOML ?= $(CHECKS_ROOT)/signoff/brx_chip.toml
+BOND_PAD_CORNERS ?= slow typ fast
+BOND_PAD_NEGATIVE_CORNER ?= typ
+BOND_PAD_NEGATIVE = $(CHECKS_WORK)/bond_pads_negative
+BOND_PAD_RUN = BOND_PAD_ODB=$(BOND_PAD_ODB) BOND_PAD_SPEF_DIR=$(BOND_PAD_SPEF_DIR) \
+  openroad -exit -no_init $(CHECKS_ROOT)/scripts/check_bond_pads.tcl
+
+.PHONY: check-bond-pads check-bond-pads-negative
+check-bond-pads:
+	BOND_PAD_TOML=$(BOND_PAD_TOML) BOND_PAD_CORNERS="$(BOND_PAD_CORNERS)" $(BOND_PAD_RUN)
+
+# A 1 ns board limit, and the settings without u_pad_irq/pad, must each fail at one corner.
+check-bond-pads-negative:
+	@mkdir -p $(BOND_PAD_NEGATIVE)
+	@if BOND_PAD_SLEW_LIMIT_NS=1.0 BOND_PAD_TOML=$(BOND_PAD_TOML) BOND_PAD_CORNERS=$(BOND_PAD_NEGATIVE_CORNER) \
+	    BOND_PAD_WORK=$(BOND_PAD_NEGATIVE)/limit $(BOND_PAD_RUN) > $(BOND_PAD_NEGATIVE)/limit.log 2>&1; then \
+	  echo "check-bond-pads-negative: FAIL: the check passed with a 1.0 ns board limit"; exit 1; fi
+	@grep -q 'bond-pads: FAIL: .*over the board limit of 1.0 ns' $(BOND_PAD_NEGATIVE)/limit.log || \
+	  { cat $(BOND_PAD_NEGATIVE)/limit.log; echo "check-bond-pads-negative: FAIL: the 1.0 ns limit failed for another reason"; exit 1; }
+	@sed '/"u_pad_irq\/pad"/d' $(BOND_PAD_TOML) > $(BOND_PAD_NEGATIVE)/unlisted.toml
+	@if cmp -s $(BOND_PAD_TOML) $(BOND_PAD_NEGATIVE)/unlisted.toml; then \
+	  echo "check-bond-pads-negative: FAIL: u_pad_irq/pad is not listed in $(BOND_PAD_TOML)"; exit 1; fi
+	@if BOND_PAD_TOML=$(BOND_PAD_NEGATIVE)/unlisted.toml BOND_PAD_CORNERS=$(BOND_PAD_NEGATIVE_CORNER) \
+	    BOND_PAD_WORK=$(BOND_PAD_NEGATIVE)/unlisted $(BOND_PAD_RUN) > $(BOND_PAD_NEGATIVE)/unlisted.log 2>&1; then \
+	  echo "check-bond-pads-negative: FAIL: the check passed with u_pad_irq/pad unlisted"; exit 1; fi
+	@grep -q 'bond-pads: FAIL: .* IO_BOND_u_pad_irq: .*u_pad_irq/pad is not under' $(BOND_PAD_NEGATIVE)/unlisted.log || \
+	  { cat $(BOND_PAD_NEGATIVE)/unlisted.log; echo "check-bond-pads-negative: FAIL: the unlisted pad failed for another reason"; exit 1; }
+	@echo "check-bond-pads-negative: PASS (a 1.0 ns board limit and an unlisted u_pad_irq/pad each fail the check)"

@@ -148,3 +148,13 @@ gds-drc` runs the kit's DRC with density, `make handoff` writes and checks the v
 chip integration, `make results` regenerates doc/results.rst from the sign-off output,
 and `make pads` writes the pad list and bond diagram from the final database, which
 `make check-pads` checks against the database and the bond rules.
+
+`make check-bond-pads` stands in for sign-off's electrical slew item on the bond pad pins
+of the output pads, which sign-off does not accept under [[timing.macro_pin]]. At every
+corner in func mode, on the sign-off extraction, it finds the bond pads by their master,
+checks that each signal bond pad shares its net with one pad's outside pin and one port,
+and holds every bond pad pin above the design's max transition to a pad listed there, to
+the slew at that pad's own pin and to the board limit of the constraints. `make
+check-bond-pads-negative` shows it failing on a tighter board limit and on a list without
+u_pad_irq/pad. On run 13's database the bond pad pins read 2.81, 1.83 and 1.30 ns at the
+slow, typical and fast corners.
