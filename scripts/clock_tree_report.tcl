@@ -308,9 +308,10 @@ if {$divider_input eq "NULL" || $divider_input eq ""} {
   }
 }
 # all_registers also returns the flops behind a clock multiplexer's idle core clock input,
-# so the registers of the mode's other clocks are taken out.
+# so the registers of the mode's other clocks are taken out. The half-rate flops are added
+# once below.
 set other_pins {}
-foreach other [get_clocks -quiet {smp_clk spi_sck}] {
+foreach other [get_clocks -quiet {smp_clk spi_sck clk_half}] {
   foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
     lappend other_pins [get_full_name $pin]
   }

@@ -823,6 +823,9 @@ proc brx_pad_latency { } {
       incr legalized
     }
   }
+  if { $round > 12 } {
+    utl::warn FLW 974 "Latency padding stopped at its cap of 12 rounds with the last round's changes untimed."
+  }
   utl::report "Latency padding: $::brx_pad_count cells"
 }
 
