@@ -90,7 +90,7 @@ congestion:
 
 # TIMING ECO
 # The routed chip is repaired one corner and one mode a session. A round is
-# corner:mode:repairs, the repairs being setup, hold or setup+hold, each after a repair of
+# corner:mode:repairs, the repairs being clock, setup, hold or setup+hold, each after a repair of
 # slew and capacitance. Each round reads the sign-off extraction of its own input and
 # routes the nets that it touched again. The last round's database becomes 5_route.odb,
 # from which the final stage continues. The final stage's results are removed with it,
@@ -99,7 +99,8 @@ congestion:
 # Each round starts with repair_design at its own corner, and at the fast corner that
 # left weak buffers on long nets (run 13: a buf_1 at 1.39 ns of slew into 221 fF, which
 # took setup at slow from met to -1.36 ns), so a last round repairs setup at slow again.
-ECO_ROUNDS ?= slow:func:setup+hold fast:func:hold fast:shift:hold slow:func:setup
+# A first round balances the clock tree on the extraction (flow/tcl/clock_eco.tcl).
+ECO_ROUNDS ?= slow:func:clock slow:func:setup+hold fast:func:hold fast:shift:hold slow:func:setup
 ECO_INPUT ?= 5_3_fillcell.odb
 ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
 
@@ -121,7 +122,7 @@ eco-timing:
 # A marker holds the hash of the routed database, the script and the rounds, so that the
 # rounds are not run again on unchanged inputs.
 ECO_MARKER = $(BRX_RESULTS)/5_4_eco.done
-ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(BRX_FLOW_ROOT)/flow/tcl/eco.tcl $(BRX_FLOW_ROOT)/flow/tcl/slew_repair.tcl | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS) $(ECO_EXTRACT)"; }
+ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/,eco.tcl slew_repair.tcl clock_eco.tcl clock_balance.tcl divider.tcl) | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS) $(ECO_EXTRACT)"; }
 
 eco:
 	@if [ -f $(ECO_MARKER) ] && [ "$$($(ECO_DIGEST))" = "$$(cat $(ECO_MARKER))" ] && \

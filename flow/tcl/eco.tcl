@@ -90,6 +90,10 @@ foreach repair $repairs {
     hold {
       repair_timing -hold -hold_margin $::env(BRX_ECO_HOLD_MARGIN) -verbose
     }
+    clock {
+      source $::env(BRX_FLOW_TCL)/clock_eco.tcl
+      brx_clock_eco
+    }
     default {
       utl::error FLW 910 "Unknown ECO repair $repair."
     }

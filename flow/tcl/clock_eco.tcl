@@ -1,0 +1,157 @@
+# CLOCK BALANCE ON THE EXTRACTION
+# The tree stage pads every branch to one arrival on placement parasitics, and routing
+# spreads it again: in run 15 before the ECO, sign-off's extraction put the SRAM clock
+# pins 0.17 to 0.47 ns ahead of the flops' median instead of 0.3 ns, and six per-carrier
+# gates of sched 0.46 ns after it, for 0.93 ns of skew against 0.6 ns. This round moves
+# the outliers back on the extraction of the routed chip: a branch more than 0.2 ns late
+# loses delay in the padding chain in front of it, one step of the cell ladder a round,
+# and each SRAM clock pin is brought to 0.25 ns ahead of the median, within 0.04 ns.
+# remove_buffers, replace_cell and insert_buffer keep the other nets' extracted parasitics
+# between rounds.
+source $::env(BRX_FLOW_TCL)/divider.tcl
+source $::env(BRX_FLOW_TCL)/clock_balance.tcl
+
+set ::brx_clock_eco_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
+
+# Padding cells that feed the pin alone, nearest the pin first.
+proc brx_padding_chain { iterm } {
+  set chain {}
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [llength [$net getITerms]] != 2 } {
+      break
+    }
+    set driver [brx_net_driver $net]
+    if { $driver == "" || ![string match clkpad_* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend chain [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $chain
+}
+
+# One step less delay in the chain in front of a pin: the slowest cell moves one step
+# down the ladder, and once every cell is a buf_2 the one nearest the pin goes.
+proc brx_shrink_chain { iterm } {
+  set chain [brx_padding_chain $iterm]
+  set best ""
+  set best_rank 99
+  foreach inst $chain {
+    set rank [lsearch -exact $::brx_clock_eco_ladder [[$inst getMaster] getName]]
+    if { $rank >= 0 && $rank < [llength $::brx_clock_eco_ladder] - 1 && $rank < $best_rank } {
+      set best $inst
+      set best_rank $rank
+    }
+  }
+  if { $best != "" } {
+    set cell [get_cells -of_objects [sta::find_pin "[$best getName]/X"]]
+    replace_cell $cell [lindex $::brx_clock_eco_ladder [expr { $best_rank + 1 }]]
+    return 1
+  }
+  if { [llength $chain] > 0 } {
+    set cell [get_cells -of_objects [sta::find_pin "[[lindex $chain 0] getName]/X"]]
+    if { [llength $cell] == 1 } {
+      remove_buffers [list $cell]
+      return 1
+    }
+  }
+  return 0
+}
+
+proc brx_clock_eco { } {
+  set ::brx_pad_count 900000
+  set late_margin 0.2
+  set sram_lead 0.25
+  set sram_tolerance 0.04
+  set block [ord::get_db_block]
+  for { set round 1 } { $round <= 6 } { incr round } {
+    set leaves [brx_leaf_nets]
+    set arrivals {}
+    foreach leaf $leaves {
+      lappend arrivals [lindex $leaf 1]
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+
+    # Clock gates by their latest leaf
+    set latest [dict create]
+    foreach leaf $leaves {
+      set gate [brx_gate_above [lindex $leaf 0]]
+      if { $gate != "" && (![dict exists $latest $gate] || [dict get $latest $gate] < [lindex $leaf 2]) } {
+        dict set latest $gate [lindex $leaf 2]
+      }
+    }
+    set gates 0
+    dict for {gate arrival} $latest {
+      if { $arrival > $median + $late_margin } {
+        incr gates [brx_shrink_chain [$gate findITerm CLK]]
+      }
+    }
+
+    # Leaf nets not under a gate
+    set nets 0
+    foreach leaf $leaves {
+      lassign $leaf net mean most root
+      if { $most > $median + $late_margin && [llength $root] == 1 && [brx_gate_above $net] == "" } {
+        incr nets [brx_shrink_chain [lindex $root 0]]
+      }
+    }
+
+    # Half-rate branches
+    set half 0
+    foreach buffer [brx_find_cell clkbuf_half_branch_*] {
+      set most 0.0
+      foreach iterm [brx_clock_pins_below [[$buffer findITerm X] getNet] 0] {
+        if { [[[$iterm getInst] getMaster] isSequential] } {
+          set arrival [brx_arrival [brx_iterm_name $iterm]]
+          if { $arrival != "" } {
+            set most [expr { max($most, $arrival) }]
+          }
+        }
+      }
+      if { $most > $median + $late_margin } {
+        incr half [brx_shrink_chain [$buffer findITerm A]]
+      }
+    }
+
+    # SRAM clock pins
+    set srams 0
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach port {A_CLK B_CLK CLK} {
+        set iterm [$inst findITerm $port]
+        if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+          continue
+        }
+        set arrival [brx_arrival [brx_iterm_name $iterm]]
+        if { $arrival == "" } {
+          continue
+        }
+        set deficit [expr { $median - $sram_lead - $arrival }]
+        if { $deficit > $sram_tolerance } {
+          set point [brx_padding_point $iterm]
+          set cell [brx_padding_cell $deficit]
+          if { $cell == "" } {
+            set cell sg13g2_buf_2
+          }
+          if { $point == $iterm } {
+            incr srams [brx_pad_root [list $iterm] $deficit]
+          } else {
+            brx_insert_cell $cell [list [sta::find_pin [brx_iterm_name $point]]]
+            incr srams
+          }
+        } elseif { $deficit < -$sram_tolerance } {
+          incr srams [brx_shrink_chain $iterm]
+        }
+      }
+    }
+    utl::report [format "Clock ECO round %d: leaf median %.3f ns, leaf means %.3f to %.3f ns; %d gates, %d leaf nets and %d half-rate branches advanced, %d SRAM pins moved" \
+      $round $median [lindex $arrivals 0] [lindex $arrivals end] $gates $nets $half $srams]
+    if { $gates + $nets + $half + $srams == 0 } {
+      break
+    }
+  }
+}
