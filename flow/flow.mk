@@ -99,8 +99,11 @@ congestion:
 # Each round starts with repair_design at its own corner, and at the fast corner that
 # left weak buffers on long nets (run 13: a buf_1 at 1.39 ns of slew into 221 fF, which
 # took setup at slow from met to -1.36 ns), so a last round repairs setup at slow again.
-# A first round balances the clock tree on the extraction (flow/tcl/clock_eco.tcl).
-ECO_ROUNDS ?= slow:func:clock slow:func:setup+hold fast:func:hold fast:shift:hold slow:func:setup
+# A first round balances the clock tree on the extraction (flow/tcl/clock_eco.tcl). In
+# run 15 scan_en missed setup at the sample port's falling-edge flops in shift at the fast
+# corner (-0.04 ns, a half-cycle path from the tester's 20 ns input delay), so the shift
+# round at fast repairs setup too.
+ECO_ROUNDS ?= slow:func:clock slow:func:setup+hold fast:func:hold fast:shift:setup+hold slow:func:setup
 ECO_INPUT ?= 5_3_fillcell.odb
 ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
 

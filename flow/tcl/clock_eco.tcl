@@ -59,8 +59,35 @@ proc brx_shrink_chain { iterm } {
   return 0
 }
 
+# A clock pin whose slew at the slow corner passes 0.22 ns (about 150 ps at the typical
+# corner) gets a buf_4 of its own beside it. In run 15 a padding buf_4 drove
+# u_dly_line/arr_phase beside it and wb_phase 370 um away, at 308 ps at the typical corner.
+proc brx_clock_eco_stragglers { } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] > 0.22 } {
+      lappend far [sta::sta_to_db_pin $pin]
+    }
+  }
+  set count 0
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    if { [$iterm getNet] == "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [brx_iterm_name $iterm]] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 4 }]] \
+      -buffer_name clkbuf_eco_straggler_$count -net_name clknet_eco_straggler_$count
+    incr count
+  }
+  utl::report "Clock ECO: $count clock pins with a slow clock slew buffered."
+}
+
 proc brx_clock_eco { } {
   set ::brx_pad_count 900000
+  brx_clock_eco_stragglers
   set late_margin 0.2
   set sram_lead 0.25
   set sram_tolerance 0.04
