@@ -182,3 +182,50 @@ proc brx_clock_eco { } {
     }
   }
 }
+
+# SHIFT CLOCK OF THE FALLING-EDGE FLOPS
+# In shift the sample port's falling-edge capture flops take scan_en on a half-cycle path
+# from the tester's 20 ns input delay, whose only slack is the clock's insertion at the
+# fast corner. Run 15 missed it by 0.037 ns there, after run 14's multiplexer copies had
+# tapped their clock earlier, and repair_timing reached only -0.026 ns by sizing the scan
+# enable's buffers. Each copy's core clock input A1, which only shift uses, therefore gets
+# buf_2 cells in the fast shift round until the flops below it meet setup with 0.02 ns to
+# spare, four at most.
+proc brx_falling_shift_setup { } {
+  if { ![info exists ::brx_pad_count] } {
+    set ::brx_pad_count 950000
+  }
+  foreach copy [brx_find_cell clkmux_fall_*] {
+    set flops {}
+    foreach iterm [brx_clock_pins_below [[$copy findITerm X] getNet] 0] {
+      set inst [$iterm getInst]
+      if { [string match *_inv_* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] != "NULL" } {
+        foreach below [brx_clock_pins_below [[$inst findITerm Y] getNet] 0] {
+          lappend flops [$below getInst]
+        }
+      } elseif { [[$inst getMaster] isSequential] } {
+        lappend flops $inst
+      }
+    }
+    set added 0
+    for { set step 0 } { $step < 4 } { incr step } {
+      set worst 1e9
+      foreach inst $flops {
+        set pin [sta::find_pin "[$inst getName]/SCE"]
+        if { $pin != "NULL" && $pin != "" } {
+          set slack [get_property $pin slack_max]
+          if { $slack != "" && $slack < $worst } {
+            set worst $slack
+          }
+        }
+      }
+      if { $worst >= 0.02 } {
+        break
+      }
+      brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [$copy findITerm A1]]]]]
+      incr added
+    }
+    utl::report [format "Falling-edge shift clock: %d buf_2 on %s/A1 for %d flops, worst scan enable setup then %.3f ns." \
+      $added [$copy getName] [llength $flops] $worst]
+  }
+}

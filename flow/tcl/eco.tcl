@@ -82,6 +82,10 @@ brx_repair_slew $::env(REPORTS_DIR)/eco_${mode}_${eco_corner}_slew.rpt
 foreach repair $repairs {
   switch $repair {
     setup {
+      if { $mode == "shift" } {
+        source $::env(BRX_FLOW_TCL)/clock_eco.tcl
+        brx_falling_shift_setup
+      }
       # Buffer removal is left out, because incremental global routing then stops on
       # the merged net (GRT-0703).
       repair_timing -setup -setup_margin $::env(BRX_ECO_SETUP_MARGIN) -repair_tns 100 \
