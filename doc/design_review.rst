@@ -526,6 +526,74 @@ Found in the closure work
      - A fourth round repairs setup at the slow corner after the hold rounds. Run 13
        then met setup at every corner (+0.08 ns) with hold still met (+0.04 ns).
      - sign-off's slack item (run 13)
+   * - C-9
+     - Divider's toggle flop early in shift
+     - The toggle flop is clocked ahead of the core flops by the delay of the half-rate
+       branch below it, so that the half-rate flops arrive with the rest. In ``shift``
+       ``scan_en`` reaches its scan enable like every register's, and sign-off holds
+       such registers within 1.2 ns of the mean. It was 1.33 ns early in run 09, 1.48 ns
+       in run 13 and 1.56 ns in run 14.
+     - moderate
+     - fixed
+     - The tree stage gives the flop its own copy of the ``clk_half`` multiplexer
+       (``clkmux_toggle``), with ``clk_core`` on both inputs and ``test_mode`` on its
+       select. The functional input keeps the early tap, and the test input is padded to
+       the flops' target. The netlist's function is unchanged.
+     - sign-off's port skew item in ``shift`` (run 15: the worst register 0.48 ns from
+       the mean)
+   * - C-10
+     - Slew left over by the ECO's repair_design
+     - After four ECO rounds run 13's extraction still had a ``buf_2`` driving four
+       buffers over about 1,000 um at 1.39 to 1.46 ns, and ``u_st0`` ``A_DIN[9]`` at
+       1.08 ns against the macro's 0.60 ns at the slow corner. repair_design, run on
+       placement estimates of the nets it touches, did not see them.
+     - moderate
+     - fixed
+     - Every ECO round reads the pins still over their limits on the extraction after
+       repair_design. An SRAM input gets a ``buf_4`` beside the pin, a net driven by a
+       smaller buffer gets a ``buf_8`` in its place, and another driver gets a ``buf_8``
+       among the pins over the limit.
+     - sign-off's electrical items (run 15: only the bond pad pins over, the tool row)
+   * - C-11
+     - Routing spreads the balanced tree
+     - The padding is set on placement parasitics. Routed, run 14's tree went from 0.54 to
+       0.96 ns of skew and run 15's to 0.93 ns. The SRAM clock pins came 0.17 to 0.47 ns
+       ahead of the flops' median instead of about 0.3 ns, and the branches with the most
+       padding (the per-carrier gates of ``sched``) came up to 0.46 ns after it. A clock
+       wire estimate set to the routed average did not change that (run 16).
+     - serious
+     - fixed in run 17, run 18 pending
+     - A first ECO round balances the tree on the routed chip's extraction. A branch more
+       than 0.2 ns after the median loses padding one step at a time, each SRAM clock pin
+       is brought to 0.25 ns ahead of the median, and clock pins over the slew limit get a
+       ``buf_4`` of their own.
+     - the clock tree report on the ECO's output with sign-off's extraction (run 17:
+       0.50 ns in ``func`` and 0.56 ns in ``shift`` at slow, insertion 3.19 ns)
+   * - C-12
+     - ``scan_en`` to the falling-edge flops in shift again
+     - Run 14's multiplexer copies tap the falling-edge flops' clock earlier, which took
+       the 0.06 ns that run 13 had on this half-cycle path. Run 15 missed it by 0.037 ns
+       at fast and 0.010 ns at typical. Sizing the scan enable's buffers reached only
+       -0.026 ns.
+     - moderate
+     - fixed in the ECO, run 18 pending
+     - In the fast ``shift`` round each falling-edge copy's shift clock input gets
+       ``buf_2`` cells until ``scan_en`` meets setup at its flops with 0.02 ns to spare.
+       On run 15's database two went on the sample port's copy (+0.043 ns after them) and
+       one on the SPI copy.
+     - sign-off's slack items in ``shift``
+   * - C-13
+     - One clock pin over the slew limit
+     - A padding ``buf_4`` of the tree stage drives ``u_dly_line/arr_phase`` beside it
+       and ``wb_phase`` 370 um away. The routed wire gave ``wb_phase`` 327 ps of clock
+       slew at typical in run 13 and 308 ps in run 15, against 150 ps. The tree stage's
+       straggler step, on placement estimates, saw it under its threshold.
+     - moderate
+     - fixed in the ECO, run 18 pending
+     - The ECO's clock round buffers every clock pin over 0.22 ns at the slow corner on
+       the extraction with a ``buf_4`` beside it (``wb_phase`` from 0.457 to 0.042 ns at
+       slow on run 15's database).
+     - sign-off's clock slew item
 
 Review of the clock tree
 ========================
@@ -609,18 +677,20 @@ findings:
      - Round 12 still moved a gate, and the loop ended at its cap without a warning. The
        latest leaf mean stayed at 3.33 to 3.34 ns from round 2 on.
      - moderate
-     - open
-     - Warn when the cap is reached, and time the tree again after the last change.
+     - fixed
+     - The loop now warns (FLW-0974) when it stops at its cap. The ECO's clock round
+       (C-11) times the routed tree again after every change.
      - the tree stage's log
    * - K-7
      - Clock tree report's library
      - The report read the kit's later standard-cell view, not the flow platform's that
        sign-off reads, and it counts the 19 half-rate flops twice in ``func``.
      - minor
-     - fixed (library)
-     - The report reads the platform's standard-cell and 64x64 SRAM views. The double
-       count is open; it moves the mean only.
-     - the clock tree report (run 12, 0.03 ns earlier than with the kit's view)
+     - fixed
+     - The report reads the platform's standard-cell and 64x64 SRAM views, and counts
+       the half-rate flops once in ``func``.
+     - the clock tree report (run 12, 0.03 ns earlier than with the kit's view; run 17,
+       8,577 flops in ``func`` against 8,596)
 
 The reviewer found these holding: the skew does not grow at the typical and fast corners
 (0.50 and 0.49 ns at the tree stage), the SRAMs' lead shrinks with the corner but their

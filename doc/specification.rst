@@ -1323,8 +1323,9 @@ Clock tree
 The ``clk_core`` pad sits in the middle of the south side. Insertion delay from the
 ``clk_core`` pad to every flop and SRAM clock pin, the half-rate flops included, is at
 most 3.5 ns, with 0.6 ns of skew across all of them, at the slow corner in both modes on
-the routed chip. The SRAM clock pins arrive about 0.3 ns ahead of the flops' mean, which
-serves both their input hold and their read paths and keeps hold buffers under 8% of the
+the routed chip. The SRAM clock pins arrive 0.25 to 0.3 ns ahead of the flops' mean
+(0.3 ns at the tree stage, 0.25 ns after the ECO's clock round, which leaves the flops
+more of the 0.6 ns), which serves both their input hold and their read paths and keeps hold buffers under 8% of the
 standard-cell area. The ``smp_clk`` capture clock, pad and shift multiplexer included,
 stays under 2.4 ns at the slow corner (section Port timing budgets).
 
@@ -1402,6 +1403,30 @@ is padded like the other multiplexers' shift inputs. Both inputs carry the same 
 the netlist's function is unchanged. On run 14's placement the tree stage then put the
 flop 0.11 ns after the shift mean (3.25 against 3.14 ns at the slow corner, placement
 parasitics), with the skew at 0.53 ns in ``func`` and 0.54 ns in ``shift``.
+
+Routing still spreads the padded tree. Run 15 routed it to 0.93 ns of skew at the slow
+corner, with the SRAM clock pins 0.17 to 0.47 ns ahead of the flops' median and the most
+heavily padded branches (the per-carrier gates of ``sched``) up to 0.46 ns after it.
+Estimating the clock wires at the routed average at the tree stage did not change that
+(run 16). The timing ECO's first round therefore balances the tree on the routed chip's
+own extraction (flow/tcl/clock_eco.tcl):
+
+- every clock pin over 0.22 ns of slew at the slow corner gets a ``sg13g2_buf_4`` beside
+  it
+- every branch more than 0.2 ns after the leaf median loses one step of its padding a
+  round (``dlygate4sd3``, ``dlygate4sd1``, ``buf_4``, ``buf_2``, then the ``buf_2`` nearest
+  the pin is removed)
+- every SRAM clock pin is brought to 0.25 ns ahead of the median, within 0.04 ns
+
+The round changes only those cells and nets, so the rest of the chip keeps its
+extraction between its six passes. On run 15's routed chip it gave 0.50 ns of skew in
+``func`` and 0.56 ns in ``shift`` at the slow corner, with 3.19 ns of insertion (run 17).
+
+In ``shift`` the sample port's falling-edge capture flops and the ``spi_miso`` flop take
+``scan_en`` on a half-cycle path from the tester's 20 ns input delay, so their setup
+rests on their clock's insertion at the fast corner. The ECO's fast ``shift`` round gives
+each falling-edge multiplexer copy's shift input ``buf_2`` cells until ``scan_en`` meets
+setup there with 0.02 ns to spare. The functional input is not touched.
 
 Power grid
 ==========
