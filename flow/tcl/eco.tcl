@@ -82,13 +82,19 @@ brx_repair_slew $::env(REPORTS_DIR)/eco_${mode}_${eco_corner}_slew.rpt
 foreach repair $repairs {
   switch $repair {
     setup {
+      # In shift the only setup paths near zero are scan_en's half-cycle paths to the
+      # falling-edge flops, which the clock step sets with 0.02 ns to spare. With the
+      # func margin, repair_timing rebuffered the scan_en pad's net for them and slowed
+      # the SPI flop's branch to -0.044 ns (run 15's database), so shift has none.
+      set margin $::env(BRX_ECO_SETUP_MARGIN)
       if { $mode == "shift" } {
         source $::env(BRX_FLOW_TCL)/clock_eco.tcl
         brx_falling_shift_setup
+        set margin 0.0
       }
       # Buffer removal is left out, because incremental global routing then stops on
       # the merged net (GRT-0703).
-      repair_timing -setup -setup_margin $::env(BRX_ECO_SETUP_MARGIN) -repair_tns 100 \
+      repair_timing -setup -setup_margin $margin -repair_tns 100 \
         -skip_buffer_removal -verbose
     }
     hold {
