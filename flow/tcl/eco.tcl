@@ -76,6 +76,13 @@ foreach inst [$block getInsts] {
 # repair_timing built them from the incremental global routes and stopped on nets whose
 # routes are incomplete in a database that an earlier round rerouted (RSZ-0074, EST-0104).
 global_route -start_incremental
+# Incremental global routing makes the resizer estimate the nets that it touches from
+# their global routes, and after a round that rerouted nets some of those routes are
+# incomplete: the second round of run 18 stopped with RSZ-0074 on such a net when
+# repair_design had changed nothing. Touched nets are estimated from placement instead,
+# and the other nets keep the extraction.
+estimate_parasitics -placement
+read_spef $::env(BRX_ECO_SPEF)
 repair_design -slew_margin 20 -cap_margin 20
 source $::env(BRX_FLOW_TCL)/slew_repair.tcl
 brx_repair_slew $::env(REPORTS_DIR)/eco_${mode}_${eco_corner}_slew.rpt
