@@ -76,13 +76,6 @@ foreach inst [$block getInsts] {
 # repair_timing built them from the incremental global routes and stopped on nets whose
 # routes are incomplete in a database that an earlier round rerouted (RSZ-0074, EST-0104).
 global_route -start_incremental
-# Incremental global routing makes the resizer estimate the nets that it touches from
-# their global routes, and after a round that rerouted nets some of those routes are
-# incomplete: the second round of run 18 stopped with RSZ-0074 on such a net when
-# repair_design had changed nothing. Touched nets are estimated from placement instead,
-# and the other nets keep the extraction.
-estimate_parasitics -placement
-read_spef $::env(BRX_ECO_SPEF)
 repair_design -slew_margin 20 -cap_margin 20
 source $::env(BRX_FLOW_TCL)/slew_repair.tcl
 brx_repair_slew $::env(REPORTS_DIR)/eco_${mode}_${eco_corner}_slew.rpt
@@ -100,9 +93,16 @@ foreach repair $repairs {
         set margin 0.0
       }
       # Buffer removal is left out, because incremental global routing then stops on
-      # the merged net (GRT-0703).
-      repair_timing -setup -setup_margin $margin -repair_tns 100 \
-        -skip_buffer_removal -verbose
+      # the merged net (GRT-0703). Rebuffering builds each new net from its global
+      # route, and after a round that rerouted nets some routes are incomplete: run 18's
+      # second round stopped there with RSZ-0074. Setup is then repaired again without
+      # buffering, by sizing, pin swaps and cloning.
+      if { [catch { repair_timing -setup -setup_margin $margin -repair_tns 100 \
+                      -skip_buffer_removal -verbose } message] } {
+        utl::warn FLW 913 "Setup repair stopped ($message), repeated without buffering."
+        repair_timing -setup -setup_margin $margin -repair_tns 100 \
+          -skip_buffer_removal -skip_buffering -verbose
+      }
     }
     hold {
       repair_timing -hold -hold_margin $::env(BRX_ECO_HOLD_MARGIN) -verbose
