@@ -480,8 +480,11 @@ Found in the closure work
      - Core nets are held to 1.2 ns at every corner, the cells' 1.263 ns table point and
        about a seventh of the period. The output pads' outside pins are listed to
        sign-off as facing the board. Their bond pad cells cannot be listed and take the
-       core's limit, which they miss (2.81 ns at slow in run 13, an open row).
-     - sign-off's slew check at every corner and mode (run 13)
+       core's limit, which they miss (2.81 ns at slow in runs 13 and 15). That row is a
+       tool row, and ``make check-bond-pads`` holds the bond pad pins to the listed pads
+       and the board's limit instead.
+     - sign-off's slew check at every corner and mode (run 15: only the bond pads over),
+       and ``make check-bond-pads`` (run 15)
    * - C-6
      - Clock tree not balanced
      - Run 09's routed tree had 4.02 ns of insertion and 2.11 ns of skew at the slow

@@ -272,22 +272,26 @@ carries no clock to its pin in shift.
 Open items
 ==========
 
-The chip is not signed off. Sign-off of run 13, the release run (commit ``d3e3867``),
-ends in SIGNOFF OPEN with 26 checks passed, and every setup and hold check is met at
-every corner and mode. These items are open:
+The chip is not signed off. The latest complete run, run 15 (a ``make signoff`` from a
+clean checkout of commit ``ce83137``), ends in SIGNOFF FAIL with 25 checks passed. Every
+setup and hold check in the functional mode is met at every corner (+0.126 ns setup at
+slow, +0.052 ns hold at fast). These items are open:
 
-- The clock tree misses its 0.6 ns skew target at the slow corner, with 0.862 ns in func
-  and 1.393 ns in shift, and in shift at the other corners too. It misses the 3.5 ns
-  insertion target in shift, with 3.618 ns at slow (section Clocks and port timing).
-- Sign-off's clock check finds 327 ps of clock-pin slew at the typical corner on two pins
-  against 150 ps, and the divider's toggle flop 1.48 ns from the mean arrival in shift
-  against 1.2 ns.
+- ``scan_en`` misses setup in shift at the sample port's falling-edge flops, by 0.037 ns
+  at fast and 0.010 ns at typical. The ECO after ``ce83137`` delays those flops' shift
+  clock until it is met; on run 15's database every slack item then passed.
+- Sign-off's clock check finds 308 ps of clock-pin slew at the typical corner on two pins
+  against 150 ps. The ECO's clock round buffers them.
+- The clock tree misses its 0.6 ns skew target, with 0.945 ns at slow and 0.618 ns at
+  typical in both modes, and meets the 3.5 ns insertion target (3.46 ns). The ECO's
+  clock round, which balances the tree on the routed chip's extraction, gave 0.50 ns in
+  func and 0.56 ns in shift on run 15's chip.
 - Sign-off's electrical check holds the 16 bond pads of the output pads to the core's
   1.2 ns slew limit. Their pins carry the pads' own slew into 10 pF (2.81 ns at slow).
-  One net of fanout buffers reaches 1.46 ns, and one SRAM data input is over the macro's
-  limit.
+  Sign-off does not accept them as pad pins, and ``make check-bond-pads`` holds them to
+  the listed pads and the board's limit instead.
 - Sign-off's routing check counts the 37 pad ports on TopMetal2 as signal nets above
-  Metal5. No routed signal segment is above Metal5 in run 13 (``make
+  Metal5. No routed signal segment is above Metal5 in run 15 (``make
   check-signal-layers``).
 - The package figures of the bond diagram are assumed. They must be confirmed against
   the package drawing, and the lead numbers of the south and north pads follow them.
@@ -295,6 +299,8 @@ every corner and mode. These items are open:
   section Limits of the testbench), and the window of the ``seed_late`` case is narrow
   (interface document, section Traffic).
 - The cell count is about twice the plan, which set the die (design review, T-1).
+- The port timing table above and the hand-off views below are those of run 13, the
+  release run. They were not made again for run 15.
 
 
 Hand-off views
