@@ -502,8 +502,9 @@ Found in the closure work
        3.39 and 0.86 ns, 3.62 and 1.39 ns. The shift spread comes from the pad, which
        passes a falling edge 0.63 ns slower than a rising one, so every falling-edge flop
        is late (specification, section Clock tree). Run 14's falling-edge taps met every
-       limit at its tree stage and routed to 0.96 ns of skew. The table below gives the
-       review of this change.
+       limit at its tree stage and routed to 0.96 ns of skew, and run 15 to 0.945 ns.
+       Run 19 balanced the routed tree in the ECO (C-11): 0.50 ns in ``func``, 0.70 ns in
+       ``shift``. The table below gives the review of this change.
      - the clock tree report at the tree stage (runs/12_clock_groups.txt) and on the
        routed chip with sign-off's extraction (runs 13 and 14)
    * - C-7
@@ -565,13 +566,15 @@ Found in the closure work
        padding (the per-carrier gates of ``sched``) came up to 0.46 ns after it. A clock
        wire estimate set to the routed average did not change that (run 16).
      - serious
-     - fixed in run 17, run 18 pending
+     - open
      - A first ECO round balances the tree on the routed chip's extraction. A branch more
        than 0.2 ns after the median loses padding one step at a time, each SRAM clock pin
        is brought to 0.25 ns ahead of the median, and clock pins over the slew limit get a
        ``buf_4`` of their own.
      - the clock tree report on the ECO's output with sign-off's extraction (run 17:
-       0.50 ns in ``func`` and 0.56 ns in ``shift`` at slow, insertion 3.19 ns)
+       0.50 ns in ``func`` and 0.56 ns in ``shift`` at slow, insertion 3.19 ns; run 19:
+       0.50 ns in ``func``, 0.70 ns in ``shift`` with the C-12 delay, and one setup
+       endpoint at -0.041 ns where the round left an early capture flop early)
    * - C-12
      - ``scan_en`` to the falling-edge flops in shift again
      - Run 14's multiplexer copies tap the falling-edge flops' clock earlier, which took
@@ -579,12 +582,13 @@ Found in the closure work
        at fast and 0.010 ns at typical. Sizing the scan enable's buffers reached only
        -0.026 ns.
      - moderate
-     - fixed in the ECO, run 18 pending
+     - fixed
      - In the fast ``shift`` round each falling-edge copy's shift clock input gets
        ``buf_2`` cells until ``scan_en`` meets setup at its flops with 0.02 ns to spare.
        On run 15's database two went on the sample port's copy (+0.043 ns after them) and
        one on the SPI copy.
-     - sign-off's slack items in ``shift``
+     - sign-off's slack items in ``shift`` (run 19: +0.048 ns at fast). The delay costs
+       0.13 ns of shift skew at slow (C-11).
    * - C-13
      - One clock pin over the slew limit
      - A padding ``buf_4`` of the tree stage drives ``u_dly_line/arr_phase`` beside it
@@ -592,11 +596,11 @@ Found in the closure work
        slew at typical in run 13 and 308 ps in run 15, against 150 ps. The tree stage's
        straggler step, on placement estimates, saw it under its threshold.
      - moderate
-     - fixed in the ECO, run 18 pending
+     - fixed
      - The ECO's clock round buffers every clock pin over 0.22 ns at the slow corner on
        the extraction with a ``buf_4`` beside it (``wb_phase`` from 0.457 to 0.042 ns at
        slow on run 15's database).
-     - sign-off's clock slew item
+     - sign-off's clock slew item (run 19: 98 ps at typical)
 
 Review of the clock tree
 ========================

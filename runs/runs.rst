@@ -30,4 +30,5 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 16_wire_estimate.rst       detailed route   -0.01       -0.01       0.06         0           0      .
 17_clock_eco.rst           clock ECO round  .           .           .            0           0      .
 18_eco_stop.rst            ECO round 2      -0.01       -0.01       0.06         0           0      .
+19_eco_clock.rst           sign-off         -0.01       -0.01       0.06         0           0      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============
