@@ -6,8 +6,12 @@
 # the outliers back on the extraction of the routed chip: a branch more than 0.2 ns late
 # loses delay in the padding chain in front of it, one step of the cell ladder a round,
 # and each SRAM clock pin is brought to 0.25 ns ahead of the median, within 0.04 ns.
-# remove_buffers, replace_cell and insert_buffer keep the other nets' extracted parasitics
-# between rounds.
+# A leaf net more than 0.25 ns early, and a clock multiplexer whose core
+# clock input (shift alone) leaves its flops that early, get one padding cell, no more
+# than keeps their latest flop inside the late margin. In run 19 the sample port's rising
+# flops came 0.35 ns before the median in shift and set its minimum (2.628 ns at the slow
+# corner, 0.701 ns of skew). remove_buffers, replace_cell and insert_buffer keep the other
+# nets' extracted parasitics between rounds.
 source $::env(BRX_FLOW_TCL)/divider.tcl
 source $::env(BRX_FLOW_TCL)/clock_balance.tcl
 
@@ -89,6 +93,7 @@ proc brx_clock_eco { } {
   set ::brx_pad_count 900000
   brx_clock_eco_stragglers
   set late_margin 0.2
+  set early_margin 0.25
   set sram_lead 0.25
   set sram_tolerance 0.04
   set block [ord::get_db_block]
@@ -142,6 +147,35 @@ proc brx_clock_eco { } {
       }
     }
 
+    # Early leaf nets, under a gate or not
+    set early 0
+    foreach leaf $leaves {
+      lassign $leaf net mean most root
+      if { $mean < $median - $early_margin && [llength $root] == 1 } {
+        set delay [expr { min($median - $mean, $median + $late_margin - 0.05 - $most) }]
+        incr early [brx_pad_root [list [brx_padding_point [lindex $root 0]]] $delay]
+      }
+    }
+
+    # Clock multiplexers' core clock inputs, which only the shift mode uses
+    foreach {pattern clock} {*u_clkrst/u_half_clk_mux/u_mux clk_half *u_clkrst/u_smp_clk_mux/u_mux smp_clk
+                             *u_clkrst/u_spi_clk_mux/u_mux spi_sck} {
+      set mux [lindex [brx_find_cell $pattern] 0]
+      if { $mux == "" } {
+        continue
+      }
+      set shifted [brx_mux_shift_arrivals $mux $clock]
+      if { [llength $shifted] == 0 } {
+        continue
+      }
+      set first [tcl::mathfunc::min {*}$shifted]
+      set last [tcl::mathfunc::max {*}$shifted]
+      if { $first < $median - $early_margin } {
+        set delay [expr { min($median - [brx_mean $shifted], $median + $late_margin - 0.05 - $last) }]
+        incr early [brx_pad_root [list [brx_padding_point [$mux findITerm A1]]] $delay]
+      }
+    }
+
     # SRAM clock pins
     set srams 0
     foreach inst [$block getInsts] {
@@ -175,9 +209,9 @@ proc brx_clock_eco { } {
         }
       }
     }
-    utl::report [format "Clock ECO round %d: leaf median %.3f ns, leaf means %.3f to %.3f ns; %d gates, %d leaf nets and %d half-rate branches advanced, %d SRAM pins moved" \
-      $round $median [lindex $arrivals 0] [lindex $arrivals end] $gates $nets $half $srams]
-    if { $gates + $nets + $half + $srams == 0 } {
+    utl::report [format "Clock ECO round %d: leaf median %.3f ns, leaf means %.3f to %.3f ns; %d gates, %d leaf nets and %d half-rate branches advanced, %d early gates, leaf nets or multiplexer inputs padded, %d SRAM pins moved" \
+      $round $median [lindex $arrivals 0] [lindex $arrivals end] $gates $nets $half $early $srams]
+    if { $gates + $nets + $half + $early + $srams == 0 } {
       break
     }
   }
@@ -190,7 +224,11 @@ proc brx_clock_eco { } {
 # tapped their clock earlier, and repair_timing reached only -0.026 ns by sizing the scan
 # enable's buffers. Each copy's core clock input A1, which only shift uses, therefore gets
 # buf_2 cells in the fast shift round until the flops below it meet setup with 0.02 ns to
-# spare, four at most.
+# spare, four at most. Every step adds about 2.4 times as much at the slow corner, where
+# the clock tree's skew is held: run 19's two buf_2 (0.095 ns at the fast corner) put
+# these flops at 3.33 ns there, 0.37 ns after the median. The second step is therefore a
+# finer one, the buffers below the copy taken from buf_4 to buf_2 (about 0.025 ns at the
+# fast corner), before a second buf_2.
 proc brx_falling_shift_setup { } {
   if { ![info exists ::brx_pad_count] } {
     set ::brx_pad_count 950000
@@ -207,7 +245,14 @@ proc brx_falling_shift_setup { } {
         lappend flops $inst
       }
     }
+    set below {}
+    foreach iterm [[[$copy findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] == "sg13g2_buf_4" } {
+        lappend below [$iterm getInst]
+      }
+    }
     set added 0
+    set resized 0
     for { set step 0 } { $step < 4 } { incr step } {
       set worst 1e9
       foreach inst $flops {
@@ -222,10 +267,95 @@ proc brx_falling_shift_setup { } {
       if { $worst >= 0.02 } {
         break
       }
+      if { $step == 1 && [llength $below] > 0 } {
+        foreach inst $below {
+          replace_cell [get_cells -of_objects [sta::find_pin "[$inst getName]/X"]] sg13g2_buf_2
+          incr resized
+        }
+        continue
+      }
       brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [$copy findITerm A1]]]]]
       incr added
     }
-    utl::report [format "Falling-edge shift clock: %d buf_2 on %s/A1 for %d flops, worst scan enable setup then %.3f ns." \
-      $added [$copy getName] [llength $flops] $worst]
+    utl::report [format "Falling-edge shift clock: %d buf_2 on %s/A1 and %d buffers below it down to buf_2 for %d flops, worst scan enable setup then %.3f ns." \
+      $added [$copy getName] $resized [llength $flops] $worst]
   }
+}
+
+# USEFUL SKEW AT THE LAST SETUP MISSES
+# Run 19 ended with one setup miss that sizing and pin swaps had left at +0.023 ns on the
+# round's estimate and -0.041 ns at sign-off (u_uw_det/hist_q -> det_valid at the slow
+# corner): the launch flop's branch arrived at 3.10 ns and the capture flop's at 2.59 ns
+# with the early derate, so the path had lost 0.5 ns to the clock. After the setup repair
+# of a functional round, each flop that still has less than the target on its inputs gets
+# a buf_2 in front of its clock pin, up to three, while the paths that it launches keep
+# 0.3 ns of setup slack and those that it captures 0.5 ns of hold slack at this corner
+# (a buf_2 is about 0.12 ns at the slow corner and 0.05 ns at the fast one). At most 20
+# flops.
+proc brx_capture_delay { target } {
+  if { ![info exists ::brx_pad_count] } {
+    set ::brx_pad_count 970000
+  }
+  set block [ord::get_db_block]
+  set flops {}
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    set slack [get_property $pin slack_max]
+    if { $slack == "" || $slack >= $target } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
+      continue
+    }
+    dict set flops [get_full_name $cell] 1
+  }
+  set delayed 0
+  set cells 0
+  foreach name [lrange [dict keys $flops] 0 19] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || [$inst findITerm CLK] == "NULL" || [$inst findITerm Q] == "NULL"
+         || [[$inst findITerm CLK] getNet] == "NULL" } {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "CLK" && [$iterm getNet] != "NULL" } {
+        lappend inputs [sta::find_pin [brx_iterm_name $iterm]]
+      }
+    }
+    set added 0
+    for { set step 0 } { $step < 3 } { incr step } {
+      set setup_in 1e9
+      set hold_in 1e9
+      foreach pin $inputs {
+        set slack [get_property $pin slack_max]
+        if { $slack != "" } {
+          set setup_in [expr { min($setup_in, $slack) }]
+        }
+        set slack [get_property $pin slack_min]
+        if { $slack != "" } {
+          set hold_in [expr { min($hold_in, $slack) }]
+        }
+      }
+      set setup_out [get_property [sta::find_pin "$name/Q"] slack_max]
+      if { $setup_out == "" } {
+        set setup_out 1e9
+      }
+      if { $setup_in >= $target || $setup_out < 0.3 || $hold_in < 0.5 } {
+        break
+      }
+      while { [$block findInst clkpad_$::brx_pad_count] != "NULL" } {
+        incr ::brx_pad_count
+      }
+      brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [$inst findITerm CLK]]]]]
+      incr added
+    }
+    if { $added > 0 } {
+      incr delayed
+      incr cells $added
+    }
+    utl::report [format "Capture delay: %s, %d buf_2, input setup slack then %.3f ns, output setup %.3f ns, input hold %.3f ns." \
+      $name $added $setup_in $setup_out $hold_in]
+  }
+  utl::report "Capture delay: $delayed of [dict size $flops] flops under $target ns, $cells buf_2."
 }

@@ -103,6 +103,13 @@ foreach repair $repairs {
         repair_timing -setup -setup_margin $margin -repair_tns 100 \
           -skip_buffer_removal -skip_buffering -verbose
       }
+      # What sizing leaves in the functional mode is taken from the clock: a buf_2 in
+      # front of the capture flop (the clock ECO's capture delay). The target covers the 0.06 ns by
+      # which run 19's last round read det_valid better than sign-off did.
+      if { $mode == "func" } {
+        source $::env(BRX_FLOW_TCL)/clock_eco.tcl
+        brx_capture_delay 0.1
+      }
     }
     hold {
       repair_timing -hold -hold_margin $::env(BRX_ECO_HOLD_MARGIN) -verbose
