@@ -102,8 +102,10 @@ congestion:
 # A first round balances the clock tree on the extraction (flow/tcl/clock_eco.tcl). In
 # run 15 scan_en missed setup at the sample port's falling-edge flops in shift at the fast
 # corner (-0.04 ns, a half-cycle path from the tester's 20 ns input delay), so the shift
-# round at fast repairs setup too.
-ECO_ROUNDS ?= slow:func:clock slow:func:setup+hold fast:func:hold fast:shift:setup+hold slow:func:setup
+# round at fast repairs setup too. In run 19 the clock round balanced the functional mode
+# alone and left the sample port's rising flops, which only shift clocks from clk_core,
+# 0.35 ns early there, so a second clock round balances the shift mode.
+ECO_ROUNDS ?= slow:func:clock slow:shift:clock slow:func:setup+hold fast:func:hold fast:shift:setup+hold slow:func:setup
 ECO_INPUT ?= 5_3_fillcell.odb
 ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
 

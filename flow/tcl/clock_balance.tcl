@@ -434,6 +434,11 @@ proc brx_insert_cell { cell pins } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
   lassign [$inst getLocation] x y
+  # The ECO's rounds start their own numbering, and a later round skips the names that an
+  # earlier one took.
+  while { [[ord::get_db_block] findInst clkpad_$::brx_pad_count] != "NULL" } {
+    incr ::brx_pad_count
+  }
   set index $::brx_pad_count
   incr ::brx_pad_count
   return [insert_buffer -buffer_cell $cell -load_pins $pins \

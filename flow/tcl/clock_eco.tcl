@@ -6,12 +6,12 @@
 # the outliers back on the extraction of the routed chip: a branch more than 0.2 ns late
 # loses delay in the padding chain in front of it, one step of the cell ladder a round,
 # and each SRAM clock pin is brought to 0.25 ns ahead of the median, within 0.04 ns.
-# A leaf net more than 0.25 ns early, and a clock multiplexer whose core
-# clock input (shift alone) leaves its flops that early, get one padding cell, no more
-# than keeps their latest flop inside the late margin. In run 19 the sample port's rising
-# flops came 0.35 ns before the median in shift and set its minimum (2.628 ns at the slow
-# corner, 0.701 ns of skew). remove_buffers, replace_cell and insert_buffer keep the other
-# nets' extracted parasitics between rounds.
+# A leaf net more than 0.25 ns early gets one padding cell, no more than keeps its latest
+# flop 0.15 ns after the median. The round runs in each mode: in run 19 the sample port's
+# rising flops, below the multiplexer input that only shift uses, came 0.35 ns before the
+# median in shift and set its minimum (2.628 ns at the slow corner, 0.701 ns of skew),
+# while in func they belong to smp_clk. remove_buffers, replace_cell and insert_buffer keep
+# the other nets' extracted parasitics between rounds.
 source $::env(BRX_FLOW_TCL)/divider.tcl
 source $::env(BRX_FLOW_TCL)/clock_balance.tcl
 
@@ -81,9 +81,13 @@ proc brx_clock_eco_stragglers { } {
       continue
     }
     lassign [$inst getLocation] x y
+    set index $count
+    while { [[ord::get_db_block] findInst clkbuf_eco_straggler_$index] != "NULL" } {
+      incr index
+    }
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [brx_iterm_name $iterm]] \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 4 }]] \
-      -buffer_name clkbuf_eco_straggler_$count -net_name clknet_eco_straggler_$count
+      -buffer_name clkbuf_eco_straggler_$index -net_name clknet_eco_straggler_$index
     incr count
   }
   utl::report "Clock ECO: $count clock pins with a slow clock slew buffered."
@@ -157,25 +161,6 @@ proc brx_clock_eco { } {
       }
     }
 
-    # Clock multiplexers' core clock inputs, which only the shift mode uses
-    foreach {pattern clock} {*u_clkrst/u_half_clk_mux/u_mux clk_half *u_clkrst/u_smp_clk_mux/u_mux smp_clk
-                             *u_clkrst/u_spi_clk_mux/u_mux spi_sck} {
-      set mux [lindex [brx_find_cell $pattern] 0]
-      if { $mux == "" } {
-        continue
-      }
-      set shifted [brx_mux_shift_arrivals $mux $clock]
-      if { [llength $shifted] == 0 } {
-        continue
-      }
-      set first [tcl::mathfunc::min {*}$shifted]
-      set last [tcl::mathfunc::max {*}$shifted]
-      if { $first < $median - $early_margin } {
-        set delay [expr { min($median - [brx_mean $shifted], $median + $late_margin - 0.05 - $last) }]
-        incr early [brx_pad_root [list [brx_padding_point [$mux findITerm A1]]] $delay]
-      }
-    }
-
     # SRAM clock pins
     set srams 0
     foreach inst [$block getInsts] {
@@ -209,7 +194,7 @@ proc brx_clock_eco { } {
         }
       }
     }
-    utl::report [format "Clock ECO round %d: leaf median %.3f ns, leaf means %.3f to %.3f ns; %d gates, %d leaf nets and %d half-rate branches advanced, %d early gates, leaf nets or multiplexer inputs padded, %d SRAM pins moved" \
+    utl::report [format "Clock ECO round %d: leaf median %.3f ns, leaf means %.3f to %.3f ns; %d gates, %d leaf nets and %d half-rate branches advanced, %d early leaf nets padded, %d SRAM pins moved" \
       $round $median [lindex $arrivals 0] [lindex $arrivals end] $gates $nets $half $early $srams]
     if { $gates + $nets + $half + $early + $srams == 0 } {
       break
@@ -343,9 +328,6 @@ proc brx_capture_delay { target } {
       }
       if { $setup_in >= $target || $setup_out < 0.3 || $hold_in < 0.5 } {
         break
-      }
-      while { [$block findInst clkpad_$::brx_pad_count] != "NULL" } {
-        incr ::brx_pad_count
       }
       brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [$inst findITerm CLK]]]]]
       incr added
