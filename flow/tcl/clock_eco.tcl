@@ -292,13 +292,13 @@ proc brx_capture_delay { target } {
     if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
       continue
     }
-    dict set flops [get_full_name $cell] 1
+    dict set flops [get_full_name $cell] [sta::sta_to_db_inst $cell]
   }
   set delayed 0
   set cells 0
   foreach name [lrange [dict keys $flops] 0 19] {
-    set inst [$block findInst $name]
-    if { $inst == "NULL" || [$inst findITerm CLK] == "NULL" || [$inst findITerm Q] == "NULL"
+    set inst [dict get $flops $name]
+    if { [$inst findITerm CLK] == "NULL" || [$inst findITerm Q] == "NULL"
          || [[$inst findITerm CLK] getNet] == "NULL" } {
       continue
     }
@@ -322,7 +322,7 @@ proc brx_capture_delay { target } {
           set hold_in [expr { min($hold_in, $slack) }]
         }
       }
-      set setup_out [get_property [sta::find_pin "$name/Q"] slack_max]
+      set setup_out [get_property [sta::find_pin [brx_iterm_name [$inst findITerm Q]]] slack_max]
       if { $setup_out == "" } {
         set setup_out 1e9
       }
