@@ -95,7 +95,10 @@ proc brx_clock_eco_stragglers { } {
 
 proc brx_clock_eco { } {
   set ::brx_pad_count 900000
-  brx_clock_eco_stragglers
+  set full [expr { $::env(BRX_ECO_MODE) == "func" }]
+  if { $full } {
+    brx_clock_eco_stragglers
+  }
   set late_margin 0.2
   set early_margin 0.25
   set sram_lead 0.25
@@ -109,45 +112,54 @@ proc brx_clock_eco { } {
     }
     set arrivals [lsort -real $arrivals]
     set median [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+    set first [lindex [lsort -real -index 1 $leaves] 0]
 
-    # Clock gates by their latest leaf
-    set latest [dict create]
-    foreach leaf $leaves {
-      set gate [brx_gate_above [lindex $leaf 0]]
-      if { $gate != "" && (![dict exists $latest $gate] || [dict get $latest $gate] < [lindex $leaf 2]) } {
-        dict set latest $gate [lindex $leaf 2]
-      }
-    }
+    # The shift round only pads early leaves: the functional round has set the rest, and
+    # a buffer that one round inserts and a later one removes left incremental global
+    # routing without the net's route (GRT-0703 in run 20's test of the shift round).
     set gates 0
-    dict for {gate arrival} $latest {
-      if { $arrival > $median + $late_margin } {
-        incr gates [brx_shrink_chain [$gate findITerm CLK]]
-      }
-    }
-
-    # Leaf nets not under a gate
     set nets 0
-    foreach leaf $leaves {
-      lassign $leaf net mean most root
-      if { $most > $median + $late_margin && [llength $root] == 1 && [brx_gate_above $net] == "" } {
-        incr nets [brx_shrink_chain [lindex $root 0]]
-      }
-    }
-
-    # Half-rate branches
     set half 0
-    foreach buffer [brx_find_cell clkbuf_half_branch_*] {
-      set most 0.0
-      foreach iterm [brx_clock_pins_below [[$buffer findITerm X] getNet] 0] {
-        if { [[[$iterm getInst] getMaster] isSequential] } {
-          set arrival [brx_arrival [brx_iterm_name $iterm]]
-          if { $arrival != "" } {
-            set most [expr { max($most, $arrival) }]
-          }
+    if { $full } {
+      # Clock gates by their latest leaf
+      set latest [dict create]
+      foreach leaf $leaves {
+        set gate [brx_gate_above [lindex $leaf 0]]
+        if { $gate != "" && (![dict exists $latest $gate] || [dict get $latest $gate] < [lindex $leaf 2]) } {
+          dict set latest $gate [lindex $leaf 2]
         }
       }
-      if { $most > $median + $late_margin } {
-        incr half [brx_shrink_chain [$buffer findITerm A]]
+      set gates 0
+      dict for {gate arrival} $latest {
+        if { $arrival > $median + $late_margin } {
+          incr gates [brx_shrink_chain [$gate findITerm CLK]]
+        }
+      }
+
+      # Leaf nets not under a gate
+      set nets 0
+      foreach leaf $leaves {
+        lassign $leaf net mean most root
+        if { $most > $median + $late_margin && [llength $root] == 1 && [brx_gate_above $net] == "" } {
+          incr nets [brx_shrink_chain [lindex $root 0]]
+        }
+      }
+
+      # Half-rate branches
+      set half 0
+      foreach buffer [brx_find_cell clkbuf_half_branch_*] {
+        set most 0.0
+        foreach iterm [brx_clock_pins_below [[$buffer findITerm X] getNet] 0] {
+          if { [[[$iterm getInst] getMaster] isSequential] } {
+            set arrival [brx_arrival [brx_iterm_name $iterm]]
+            if { $arrival != "" } {
+              set most [expr { max($most, $arrival) }]
+            }
+          }
+        }
+        if { $most > $median + $late_margin } {
+          incr half [brx_shrink_chain [$buffer findITerm A]]
+        }
       }
     }
 
@@ -161,41 +173,44 @@ proc brx_clock_eco { } {
       }
     }
 
-    # SRAM clock pins
     set srams 0
-    foreach inst [$block getInsts] {
-      if { ![[$inst getMaster] isBlock] } {
-        continue
-      }
-      foreach port {A_CLK B_CLK CLK} {
-        set iterm [$inst findITerm $port]
-        if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    if { $full } {
+      # SRAM clock pins
+      set srams 0
+      foreach inst [$block getInsts] {
+        if { ![[$inst getMaster] isBlock] } {
           continue
         }
-        set arrival [brx_arrival [brx_iterm_name $iterm]]
-        if { $arrival == "" } {
-          continue
-        }
-        set deficit [expr { $median - $sram_lead - $arrival }]
-        if { $deficit > $sram_tolerance } {
-          set point [brx_padding_point $iterm]
-          set cell [brx_padding_cell $deficit]
-          if { $cell == "" } {
-            set cell sg13g2_buf_2
+        foreach port {A_CLK B_CLK CLK} {
+          set iterm [$inst findITerm $port]
+          if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+            continue
           }
-          if { $point == $iterm } {
-            incr srams [brx_pad_root [list $iterm] $deficit]
-          } else {
-            brx_insert_cell $cell [list [sta::find_pin [brx_iterm_name $point]]]
-            incr srams
+          set arrival [brx_arrival [brx_iterm_name $iterm]]
+          if { $arrival == "" } {
+            continue
           }
-        } elseif { $deficit < -$sram_tolerance } {
-          incr srams [brx_shrink_chain $iterm]
+          set deficit [expr { $median - $sram_lead - $arrival }]
+          if { $deficit > $sram_tolerance } {
+            set point [brx_padding_point $iterm]
+            set cell [brx_padding_cell $deficit]
+            if { $cell == "" } {
+              set cell sg13g2_buf_2
+            }
+            if { $point == $iterm } {
+              incr srams [brx_pad_root [list $iterm] $deficit]
+            } else {
+              brx_insert_cell $cell [list [sta::find_pin [brx_iterm_name $point]]]
+              incr srams
+            }
+          } elseif { $deficit < -$sram_tolerance } {
+            incr srams [brx_shrink_chain $iterm]
+          }
         }
       }
     }
-    utl::report [format "Clock ECO round %d: leaf median %.3f ns, leaf means %.3f to %.3f ns; %d gates, %d leaf nets and %d half-rate branches advanced, %d early leaf nets padded, %d SRAM pins moved" \
-      $round $median [lindex $arrivals 0] [lindex $arrivals end] $gates $nets $half $early $srams]
+    utl::report [format "Clock ECO round %d: leaf median %.3f ns, leaf means %.3f (%s) to %.3f ns; %d gates, %d leaf nets and %d half-rate branches advanced, %d early leaf nets padded, %d SRAM pins moved" \
+      $round $median [lindex $arrivals 0] [[lindex $first 0] getName] [lindex $arrivals end] $gates $nets $half $early $srams]
     if { $gates + $nets + $half + $early + $srams == 0 } {
       break
     }
