@@ -224,11 +224,12 @@ proc brx_clock_eco { } {
 # tapped their clock earlier, and repair_timing reached only -0.026 ns by sizing the scan
 # enable's buffers. Each copy's core clock input A1, which only shift uses, therefore gets
 # buf_2 cells in the fast shift round until the flops below it meet setup with 0.02 ns to
-# spare, four at most. Every step adds about 2.4 times as much at the slow corner, where
-# the clock tree's skew is held: run 19's two buf_2 (0.095 ns at the fast corner) put
-# these flops at 3.33 ns there, 0.37 ns after the median. The second step is therefore a
-# finer one, the buffers below the copy taken from buf_4 to buf_2 (about 0.025 ns at the
-# fast corner), before a second buf_2.
+# spare, five steps at most. Every step adds about 2.4 times as much at the slow corner,
+# where the clock tree's skew is held: run 19's two buf_2 (0.095 ns at the fast corner)
+# put these flops at 3.33 ns there, 0.37 ns after the median. The later steps are
+# therefore finer: the buffers below the copy from buf_4 to buf_2 (0.014 ns at the fast
+# corner in run 20's test), then the first buf_2 to a buf_1, and only then a second
+# buf_2. The spare is 0.01 ns, since run 19's estimate read 0.007 ns under sign-off.
 proc brx_falling_shift_setup { } {
   if { ![info exists ::brx_pad_count] } {
     set ::brx_pad_count 950000
@@ -253,7 +254,7 @@ proc brx_falling_shift_setup { } {
     }
     set added 0
     set resized 0
-    for { set step 0 } { $step < 4 } { incr step } {
+    for { set step 0 } { $step <= 5 } { incr step } {
       set worst 1e9
       foreach inst $flops {
         set pin [sta::find_pin "[$inst getName]/SCE"]
@@ -264,7 +265,7 @@ proc brx_falling_shift_setup { } {
           }
         }
       }
-      if { $worst >= 0.02 } {
+      if { $worst >= 0.01 || $step == 5 } {
         break
       }
       if { $step == 1 && [llength $below] > 0 } {
@@ -274,10 +275,17 @@ proc brx_falling_shift_setup { } {
         }
         continue
       }
+      set driver [brx_net_driver [[$copy findITerm A1] getNet]]
+      if { $step == 2 && $driver != "" && [string match clkpad_* [[$driver getInst] getName]]
+           && [[[$driver getInst] getMaster] getName] == "sg13g2_buf_2" } {
+        replace_cell [get_cells -of_objects [sta::find_pin [brx_iterm_name $driver]]] sg13g2_buf_1
+        incr resized
+        continue
+      }
       brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [$copy findITerm A1]]]]]
       incr added
     }
-    utl::report [format "Falling-edge shift clock: %d buf_2 on %s/A1 and %d buffers below it down to buf_2 for %d flops, worst scan enable setup then %.3f ns." \
+    utl::report [format "Falling-edge shift clock: %d buf_2 on %s/A1 and %d buffers made weaker for %d flops, worst scan enable setup then %.3f ns." \
       $added [$copy getName] $resized [llength $flops] $worst]
   }
 }
