@@ -6,7 +6,7 @@
 # the outliers back on the extraction of the routed chip: a branch more than 0.2 ns late
 # loses delay in the padding chain in front of it, one step of the cell ladder a round,
 # and each SRAM clock pin is brought to 0.25 ns ahead of the median, within 0.04 ns.
-# A leaf net more than 0.2 ns early gets one padding cell, no more than keeps its latest
+# A leaf net more than 0.25 ns early gets one padding cell, no more than keeps its latest
 # flop 0.15 ns after the median. The round runs in each mode: in run 19 the sample port's
 # rising flops, below the multiplexer input that only shift uses, came 0.35 ns before the
 # median in shift and set its minimum (2.628 ns at the slow corner, 0.701 ns of skew),
@@ -100,7 +100,7 @@ proc brx_clock_eco { } {
     brx_clock_eco_stragglers
   }
   set late_margin 0.2
-  set early_margin 0.2
+  set early_margin 0.25
   set sram_lead 0.25
   set sram_tolerance 0.04
   set block [ord::get_db_block]
@@ -230,38 +230,9 @@ proc brx_clock_eco { } {
 # therefore finer: the buffers below the copy from buf_4 to buf_2 (0.014 ns at the fast
 # corner in run 20's test), then the first buf_2 to a buf_1, and only then a second
 # buf_2. The spare is 0.01 ns, since run 19's estimate read 0.007 ns under sign-off.
-# The scan enable pad drives the falling-edge flops' own chains and the general scan
-# enable tree's first buffer, a buf_8 (9.2 fF) whose paths have a whole shift cycle. That
-# buffer is moved behind a buf_2 (2.8 fF) beside it, for about 0.015 ns less pad delay at
-# the fast corner (0.354 ns into 45.8 fF in run 19).
-proc brx_scan_enable_pad_trim { } {
-  set pad [lindex [brx_find_cell u_pad_scan_en] 0]
-  set loads {}
-  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && ![string match scan_en_fall_* [$inst getName]]
-         && [[$inst getMaster] getName] == "sg13g2_buf_8" } {
-      lappend loads $iterm
-    }
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set count 0
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta::find_pin [brx_iterm_name $iterm]] \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name scan_en_trim_$count -net_name scan_en_trim_net_$count
-    incr count
-  }
-  utl::report "Scan enable pad: $count general tree buffers moved behind a buf_2."
-}
-
 proc brx_falling_shift_setup { } {
   if { ![info exists ::brx_pad_count] } {
     set ::brx_pad_count 950000
-  }
-  if { [[ord::get_db_block] findInst scan_en_trim_0] == "NULL" } {
-    brx_scan_enable_pad_trim
   }
   foreach copy [brx_find_cell clkmux_fall_*] {
     set flops {}
