@@ -104,8 +104,10 @@ congestion:
 # corner (-0.04 ns, a half-cycle path from the tester's 20 ns input delay), so the shift
 # round at fast repairs setup too. In run 19 the clock round balanced the functional mode
 # alone and left the sample port's rising flops, which only shift clocks from clk_core,
-# 0.35 ns early there, so a second clock round balances the shift mode.
-ECO_ROUNDS ?= slow:func:clock slow:shift:clock slow:func:setup+hold fast:func:hold fast:shift:setup+hold slow:func:setup
+# 0.35 ns early there, so a second clock round balances the shift mode. The last round
+# also delays the clock of flops still short of setup (skew), judged on the extraction
+# read before it as well as on its estimate, which read run 21's last miss 0.17 ns well.
+ECO_ROUNDS ?= slow:func:clock slow:shift:clock slow:func:setup+hold fast:func:hold fast:shift:setup+hold slow:func:setup+skew
 ECO_INPUT ?= 5_3_fillcell.odb
 ECO_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C typ=typ_1p20V_25C
 

@@ -300,12 +300,15 @@ proc brx_falling_shift_setup { } {
 # 0.3 ns of setup slack and those that it captures 0.5 ns of hold slack at this corner
 # (a buf_2 is about 0.12 ns at the slow corner and 0.05 ns at the fast one). At most 20
 # flops.
-proc brx_capture_delay { target } {
-  if { ![info exists ::brx_pad_count] } {
-    set ::brx_pad_count 970000
-  }
-  set block [ord::get_db_block]
-  set flops {}
+#
+# The round's estimate of the nets that sizing touched can read far better than the
+# extraction: in run 21 the last round read det_valid at +0.15 ns, sign-off at -0.023 ns,
+# and an extra round the same again (-0.027 ns). A round with the skew repair therefore
+# also takes the flops under the target on the extraction read before its repairs. For
+# them it credits half of what the estimate says sizing gained over that reading, and
+# about 0.1 ns for each buf_2.
+proc brx_setup_misses { target } {
+  set misses [dict create]
   foreach pin [all_registers -edge_triggered -data_pins] {
     set slack [get_property $pin slack_max]
     if { $slack == "" || $slack >= $target } {
@@ -315,12 +318,32 @@ proc brx_capture_delay { target } {
     if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
       continue
     }
-    dict set flops [get_full_name $cell] [sta::sta_to_db_inst $cell]
+    set name [get_full_name $cell]
+    if { ![dict exists $misses $name] || [lindex [dict get $misses $name] 1] > $slack } {
+      dict set misses $name [list [sta::sta_to_db_inst $cell] $slack]
+    }
+  }
+  return $misses
+}
+
+proc brx_capture_delay { target { extracted {} } } {
+  if { ![info exists ::brx_pad_count] } {
+    set ::brx_pad_count 970000
+  }
+  set flops [brx_setup_misses $target]
+  dict for {name entry} $extracted {
+    if { ![dict exists $flops $name] } {
+      dict set flops $name [list [lindex $entry 0] 1e9]
+    }
   }
   set delayed 0
   set cells 0
-  foreach name [lrange [dict keys $flops] 0 19] {
-    set inst [dict get $flops $name]
+  foreach name [lrange [lsort [dict keys $flops]] 0 19] {
+    set inst [lindex [dict get $flops $name] 0]
+    set before 1e9
+    if { [dict exists $extracted $name] } {
+      set before [lindex [dict get $extracted $name] 1]
+    }
     if { [$inst findITerm CLK] == "NULL" || [$inst findITerm Q] == "NULL"
          || [[$inst findITerm CLK] getNet] == "NULL" } {
       continue
@@ -348,6 +371,12 @@ proc brx_capture_delay { target } {
       set setup_out [get_property [sta::find_pin [brx_iterm_name [$inst findITerm Q]]] slack_max]
       if { $setup_out == "" } {
         set setup_out 1e9
+      }
+      if { $step == 0 } {
+        set estimated $setup_in
+      }
+      if { $before < $estimated } {
+        set setup_in [expr { min($setup_in, $before + ($estimated - $before) / 2.0 + 0.1 * $added) }]
       }
       if { $setup_in >= $target || $setup_out < 0.3 || $hold_in < 0.5 } {
         break

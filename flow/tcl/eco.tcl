@@ -44,6 +44,14 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
   > $::env(REPORTS_DIR)/eco_${mode}_${eco_corner}_electrical.rpt
 
+# The skew repair remembers the flops under its target on the extraction, before any
+# repair touches their nets.
+if { "skew" in $repairs } {
+  source $::env(BRX_FLOW_TCL)/clock_eco.tcl
+  set skew_misses [brx_setup_misses 0.1]
+  utl::report "Skew repair: [dict size $skew_misses] flops under 0.1 ns on the extraction."
+}
+
 # NET SIGNATURES
 # A net is rerouted when any of its pins changed master, moved or was added or removed.
 proc brx_net_signatures { } {
@@ -106,7 +114,7 @@ foreach repair $repairs {
       # What sizing leaves in the functional mode is taken from the clock: a buf_2 in
       # front of the capture flop (the clock ECO's capture delay). The target covers the 0.06 ns by
       # which run 19's last round read det_valid better than sign-off did.
-      if { $mode == "func" } {
+      if { $mode == "func" && !("skew" in $repairs) } {
         source $::env(BRX_FLOW_TCL)/clock_eco.tcl
         brx_capture_delay 0.1
       }
@@ -117,6 +125,10 @@ foreach repair $repairs {
     clock {
       source $::env(BRX_FLOW_TCL)/clock_eco.tcl
       brx_clock_eco
+    }
+    skew {
+      # After the setup repair: the capture delay on the estimate and on the extraction.
+      brx_capture_delay 0.1 $skew_misses
     }
     default {
       utl::error FLW 910 "Unknown ECO repair $repair."
