@@ -584,7 +584,8 @@ Found in the closure work
      - moderate
      - fixed
      - In the fast ``shift`` round each falling-edge copy's shift clock input gets
-       ``buf_2`` cells until ``scan_en`` meets setup at its flops with 0.02 ns to spare.
+       ``buf_2`` cells until ``scan_en`` meets setup at its flops with 0.02 ns to spare
+       (finer steps and 0.01 ns since C-14).
        On run 15's database two went on the sample port's copy (+0.043 ns after them) and
        one on the SPI copy.
      - sign-off's slack items in ``shift`` (run 19: +0.048 ns at fast). The delay costs
@@ -601,6 +602,41 @@ Found in the closure work
        the extraction with a ``buf_4`` beside it (``wb_phase`` from 0.457 to 0.042 ns at
        slow on run 15's database).
      - sign-off's clock slew item (run 19: 98 ps at typical)
+   * - C-14
+     - Shift skew from both ends at once
+     - Run 19 met the skew in ``func`` (0.50 ns) and missed it in ``shift`` at slow
+       (0.701 ns). The sample port's rising capture flops, which only ``shift`` clocks
+       from ``clk_core`` through their multiplexer's shift input, came first at 2.63 ns,
+       0.35 ns ahead of the median, and the falling-edge flops last at 3.33 ns, with the
+       C-12 delay. The clock round had balanced ``func`` alone, and a multiplexer rule
+       that read the shift arrivals through the functional input came out 0.1 ns late.
+     - moderate
+     - fixed
+     - A second clock round runs in ``shift`` at the slow corner and pads every leaf net
+       more than 0.25 ns ahead of the median (the functional round does the same there).
+       The C-12 delay goes in finer steps: a ``buf_2``, the buffers below the copy from
+       ``buf_4`` to ``buf_2``, that ``buf_2`` to a ``buf_1``, then more ``buf_2``, with
+       0.01 ns to spare. A margin of 0.2 ns and a lighter ``scan_en`` pad load (run 22)
+       were tried and reverted: the falling-edge flops then took more delay, not less.
+     - the clock tree report on sign-off's extraction (run 21, clean checkout: 0.490 ns
+       in ``func`` and 0.591 ns in ``shift`` at slow, 9 ps inside the limit, with
+       ``scan_en`` setup in ``shift`` at +0.014 ns at fast)
+   * - C-15
+     - A setup miss made by the clock
+     - Run 19's one setup miss, ``u_uw_det/hist_q`` to ``det_valid`` at -0.041 ns (slow,
+       ``func``), was launched at 3.10 ns and captured at 2.59 ns with the early derate:
+       0.5 ns lost to the clock. Sizing stopped at +0.023 ns on the round's estimate,
+       which read 0.06 ns better than sign-off.
+     - moderate
+     - open
+     - After the setup repair of each functional ECO round, a flop whose inputs have less
+       than 0.1 ns of setup slack on the estimate gets a ``buf_2`` in front of its clock
+       pin, up to three, while the paths it launches keep 0.3 ns of setup slack and those
+       it captures 0.5 ns of hold slack at the slow corner. In run 21 the last round's
+       estimate read ``det_valid`` at +0.15 ns and the step did not act; sign-off read
+       -0.023 ns. The last round now also takes the flops under 0.1 ns on the extraction
+       read before it, crediting half of the estimated sizing gain.
+     - sign-off's slack item (run 21: -0.023 ns, one endpoint)
 
 Review of the clock tree
 ========================

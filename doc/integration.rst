@@ -272,28 +272,24 @@ carries no clock to its pin in shift.
 Open items
 ==========
 
-The chip is not signed off. The latest run, run 19 (commit ``02ba0eb``), ends in SIGNOFF
-FAIL with 26 checks passed. Every hold check is met at every corner and mode
-(+0.052 ns), setup is met in shift at every corner (+0.048 ns at fast), and the clock
-checks pass. Run 15 (a clean checkout of ``ce83137``) met setup in func (+0.126 ns) and
-missed it in shift. These items are open:
+The chip is not signed off. The latest run from a clean checkout, run 21 (commit
+``61eb2b4``), ends in SIGNOFF OPEN with 25 checks passed. Every hold check is met at every
+corner and mode (+0.051 ns), setup is met in shift at every corner (+0.014 ns at fast),
+the clock checks pass, and the project's clock tree report meets every limit in both
+modes (0.490 ns of skew in func and 0.591 ns in shift at the slow corner, 3.29 ns of
+insertion at most). These items are open:
 
-- ``u_uw_det/det_valid`` misses setup by 0.041 ns at the slow corner in func, the only
-  endpoint (run 19). The ECO's clock round left its capture flop 0.5 ns ahead of the
-  launching ``hist_q`` flop.
-- The clock tree misses its 0.6 ns skew target in shift at the slow corner, with
-  0.701 ns, at the sample port's falling-edge flops, whose shift clock the ECO delays so
-  that ``scan_en`` meets setup at the fast corner. Func meets every clock tree target at
-  every corner (0.500 ns of skew and 3.20 ns of insertion at slow).
+- ``u_uw_det/det_valid`` misses setup by 0.023 ns at the slow corner in func, the only
+  endpoint (run 21). Its capture flop is clocked 0.5 ns ahead of the launching ``hist_q``
+  flop, and the ECO's last round read the path as met on its estimate.
+- The shift skew meets its limit by 9 ps (run 21).
 - Sign-off's electrical check holds the 16 bond pads of the output pads to the core's
   1.2 ns slew limit. Their pins carry the pads' own slew into 10 pF (2.81 ns at slow).
   Sign-off does not accept them as pad pins, and ``make check-bond-pads`` holds them to
-  the listed pads and the board's limit instead (passed on runs 15 and 19).
+  the listed pads and the board's limit instead (passed on runs 15, 19 and 21).
 - Sign-off's routing check counts the 37 pad ports on TopMetal2 as signal nets above
-  Metal5. No routed signal segment is above Metal5 in runs 15 and 19 (``make
+  Metal5. No routed signal segment is above Metal5 in runs 15, 19 and 21 (``make
   check-signal-layers``).
-- Run 19 ran in a clone moved forward to ``02ba0eb`` with its stages up to routing kept;
-  a clean checkout of main has not been run through the current ECO.
 - The package figures of the bond diagram are assumed. They must be confirmed against
   the package drawing, and the lead numbers of the south and north pads follow them.
 - The testbench cannot see four of the surviving mutants at the pins (specification,
@@ -301,7 +297,7 @@ missed it in shift. These items are open:
   (interface document, section Traffic).
 - The cell count is about twice the plan, which set the die (design review, T-1).
 - The port timing table above and the hand-off views below are those of run 13, the
-  release run. They were not made again for runs 15 and 19.
+  release run. They were not made again for runs 15, 19 and 21.
 
 
 Hand-off views

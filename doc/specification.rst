@@ -1417,16 +1417,43 @@ own extraction (flow/tcl/clock_eco.tcl):
   round (``dlygate4sd3``, ``dlygate4sd1``, ``buf_4``, ``buf_2``, then the ``buf_2`` nearest
   the pin is removed)
 - every SRAM clock pin is brought to 0.25 ns ahead of the median, within 0.04 ns
+- every leaf net more than 0.25 ns ahead of the median gets one padding cell, no larger
+  than keeps its latest flop within 0.15 ns after the median
 
 The round changes only those cells and nets, so the rest of the chip keeps its
 extraction between its six passes. On run 15's routed chip it gave 0.50 ns of skew in
 ``func`` and 0.56 ns in ``shift`` at the slow corner, with 3.19 ns of insertion (run 17).
 
+A second clock round balances ``shift`` at the slow corner, where it only pads early
+leaves. In ``shift`` the sample port's rising capture flops and the half-rate flops take
+``clk_core`` through their multiplexers' shift inputs, and in run 19 the first of them
+arrived 0.35 ns ahead of the median there (2.63 ns), which set the shift skew with the
+falling-edge flops at the other end. Padding their leaves also delays them in ``func``,
+where the sample port's capture flops belong to ``smp_clk`` (1.81 ns of insertion against
+2.4 ns in run 19, with 1.5 ns of setup and 1.7 ns of hold slack at the port).
+
 In ``shift`` the sample port's falling-edge capture flops and the ``spi_miso`` flop take
 ``scan_en`` on a half-cycle path from the tester's 20 ns input delay, so their setup
-rests on their clock's insertion at the fast corner. The ECO's fast ``shift`` round gives
-each falling-edge multiplexer copy's shift input ``buf_2`` cells until ``scan_en`` meets
-setup there with 0.02 ns to spare. The functional input is not touched.
+rests on their clock's insertion at the fast corner. The ECO's fast ``shift`` round
+delays each falling-edge multiplexer copy's shift clock until ``scan_en`` meets setup
+there with 0.01 ns to spare, in steps of rising size: a ``buf_2`` on the copy's shift
+input, the buffers below the copy from ``buf_4`` to ``buf_2``, that ``buf_2`` to a
+``buf_1``, then more ``buf_2``. Each step costs about 2.4 times as much at the slow corner,
+where the skew is held: run 19's two ``buf_2`` (0.095 ns at the fast corner) put these
+flops 0.37 ns after the median at the slow corner. The functional input is not touched.
+
+Clock skew can also be taken for a path. After the setup repair of each functional ECO
+round, a flop whose inputs still have less than 0.1 ns of setup slack on the round's
+estimate gets a ``buf_2`` in front of its clock pin, up to three, while the paths that it
+launches keep 0.3 ns of setup slack and those that it captures 0.5 ns of hold slack at
+the slow corner. Run 19's last miss (``u_uw_det/hist_q`` to ``det_valid``, -0.041 ns) was
+launched at 3.10 ns and captured at 2.59 ns with the early derate, 0.5 ns lost to the
+clock, after sizing had stopped at +0.023 ns on the estimate.
+The round's estimate of the nets that sizing touched can read far better than the
+extraction: run 21's last round read ``det_valid`` at +0.15 ns, sign-off at -0.023 ns. The
+last round therefore also takes the flops that were under 0.1 ns on the extraction read
+before it, credits half of the gain that the estimate gives sizing, and counts 0.1 ns
+for each ``buf_2``.
 
 Power grid
 ==========

@@ -31,4 +31,6 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 17_clock_eco.rst           clock ECO round  .           .           .            0           0      .
 18_eco_stop.rst            ECO round 2      -0.01       -0.01       0.06         0           0      .
 19_eco_clock.rst           sign-off         -0.01       -0.01       0.06         0           0      .
+20_eco_tests.rst           ECO rounds       .           .           .            0           0      .
+21_clean_eco.rst           sign-off         -0.01       -0.01       0.06         0           0      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============

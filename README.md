@@ -7,14 +7,14 @@ two per symbol, interleaved by carrier. For each pi/4-QPSK burst the chip finds 
 resamples, equalizes and tracks the burst, and sends two 4-bit LLRs per symbol out of the
 east port. It is one flat IHP SG13G2 die at 120 MHz with ten SRAMs and a 51-pad ring.
 
-![Routed chip, run 19](runs/19_eco_clock.png)
+![Routed chip, run 21](runs/21_clean_eco.png)
 
 Release 1.0 (doc/release.rst) is commit 316e959. The chip is **not signed off**. The
-latest run, run 19 of commit 02ba0eb, ends `signoff run` in SIGNOFF FAIL with 26 checks
-passed: one setup endpoint misses by 0.041 ns at the slow corner, and routing and
-electrical are open on tool rows. The project's clock tree report meets every limit in
-the functional mode and misses the skew in shift at the slow corner (0.70 ns against
-0.6 ns). Every open row is listed below and in signoff/pending.
+latest complete run from a clean checkout, run 21 of commit 61eb2b4, ends `signoff run` in
+SIGNOFF OPEN with 25 checks passed: one setup endpoint misses by 0.023 ns at the slow
+corner, and routing and electrical are open on tool rows. Every project check passes,
+the clock tree report included (skew 0.490 ns in func and 0.591 ns in shift at the slow
+corner, against 0.6 ns). Every open row is listed below and in signoff/pending.
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review of the plan and of later changes is doc/design_review.rst,
@@ -25,27 +25,26 @@ runs/.
 
 ## Status
 
-Two runs give the figures below (section Targets and results). Run 15
-(runs/15_clean_run.rst) is a `make signoff` from a clean clone of commit ce83137, run
-once from start to end without any change to the clone. Against release 1.0 (run 13) it
-takes run 14's clock tree scripts, gives the divider's toggle flop its own clock
-multiplexer, and mends in every ECO round the pins that the extraction still shows over
-their slew limits. The toggle flop and the slew rows are closed by it.
+Run 21 (runs/21_clean_eco.rst) is a `make signoff` from a clean clone of commit 61eb2b4,
+run once from start to end without any change to the clone. Its figures are in section
+Targets and results, beside run 15 (runs/15_clean_run.rst, a clean clone of ce83137) and
+run 19 (runs/19_eco_clock.rst, not a clean checkout). Against run 19 the timing ECO:
 
-Run 19 (runs/19_eco_clock.rst) adds four fixes to the timing ECO, each tried first on run
-15's routed chip:
+- pads clock leaf nets more than 0.25 ns ahead of the median, as it already advanced late
+  ones
+- runs its clock round a second time in shift at the slow corner, where the sample port's
+  rising flops and the half-rate flops take clk_core through their multiplexers' shift
+  inputs (they set run 19's shift skew from below)
+- delays the falling-edge flops' shift clock for scan_en setup at the fast corner in
+  finer steps than whole buf_2 cells
+- delays the clock of a flop that sizing leaves short of setup (the capture delay)
 
-- a first round that balances the clock tree on the routed chip's extraction (run 17)
-- buffers of their own for clock pins over the slew limit
-- in the fast shift round, a delay on the falling-edge multiplexer copies' shift clock
-  input until scan_en meets setup at their flops, with no setup margin in shift
-- a setup repair that repeats without buffering when rebuffering stops on an incomplete
-  global route (run 18 stopped there in its second ECO round, runs/18_eco_stop.rst)
-
-Run 19 ran in run 18's clone, which was moved forward while it routed and during the ECO,
-each time with changes to the ECO's scripts only. Its synthesis to routing are those of a
-clean checkout, and its ECO, final stage and sign-off ran again whole at 02ba0eb. A clean
-checkout of main has not been run through the new ECO.
+Each was tried first, one round at a time, on run 19's routed chip (run 20,
+runs/20_eco_tests.rst). The flow at the head of main (b188a07 and later) has run 21's
+ECO, with one change: its last round also judges the capture delay on the extraction read
+before the round, since run 21's last round read `det_valid` at +0.15 ns on its estimate
+of the touched nets and sign-off at -0.023 ns. That change has not been through a clean
+run.
 
 Closed:
 
@@ -68,42 +67,40 @@ Closed:
   shared tie cells, SRAM output registers beside their pins, power grid with the SRAM
   macro grids, scan stitched by placement (four chains), the balanced clock tree (trunk,
   builder leaves, falling-edge multiplexer copies, delay padding to one target), antenna
-  repair, and a timing ECO on the routed database
+  repair, and a timing ECO on the routed database that balances the tree again in both
+  modes on the extraction
 - the GDS finishing stage (seal ring and fill), the pad list and bond diagram with their
   check, and the hand-off views with their checks (`make handoff`, run on the release
   database)
-- sign-off of run 19: clocks (clock-pin slew 98 ps, shift port skew 0.34 ns), setup in
-  shift at every corner, hold everywhere (+0.052 ns), DRC, LVS, IR, antenna, grid,
-  placement, macros, power, equiv, rtl, gatesim, structure, crossings, sdc, exceptions,
-  constrained, corners, parasitics, bench, coverage, mutants, size, goals, design and lock
-  pass; electrical fails only on the bond pad pins (tool row)
-- the project's checks on run 19: reset simulation, scan shift through all four chains,
-  hold-buffer share, signal layers, pad list, bond pads and floorplan pass, and the clock
-  tree report meets every limit in func at every corner
+- sign-off of run 21: clocks (clock-pin slew 98 ps, shift port skew 0.30 ns), setup in
+  shift at every corner (+0.014 ns at fast), setup in func at the typical and fast
+  corners, hold everywhere (+0.051 ns), DRC, LVS, IR, antenna, grid, placement, macros,
+  power, equiv, rtl, gatesim, structure, crossings, sdc, exceptions, constrained, corners,
+  parasitics, bench, coverage, mutants, size, goals and design pass; electrical is open
+  only on the bond pad pins (tool row)
+- the project's checks on run 21: the clock tree report (insertion, skew and smp_clk at
+  every corner in both modes), reset simulation, scan shift through all four chains,
+  hold-buffer share, signal layers, pad list, bond pads and floorplan pass
 
 Open:
 
-- slack (sign-off, run 19): `u_uw_det/det_valid` misses setup by 0.041 ns at the slow
-  corner in func, the only endpoint. Its path from `hist_q` is launched at 3.10 ns and
-  captured at 2.59 ns: the clock round moved late branches up and early SRAM pins down but
-  left early flops where they were, and the last setup round reached +0.023 ns on its
-  estimate. Run 15, without the clock round, met setup in func (+0.126 ns) and missed it
-  in shift.
-- clock tree skew (project, run 19): 0.701 ns in shift at the slow corner against 0.6 ns,
-  at the sample port's falling-edge flop `low_half[2]`, whose shift clock the ECO delays
-  for scan_en setup at the fast corner; every other corner and mode meets it (func
-  0.500 ns at slow). Four structures missed it before in complete runs: the stock tree
-  (run 09, 2.11 ns), the balanced tree (run 13, 1.39 ns), the balanced tree with
-  falling-edge taps (run 15, 0.945 ns), and this one.
+- slack (sign-off, run 21): `u_uw_det/det_valid` misses setup by 0.023 ns at the slow
+  corner in func, the only endpoint (run 19: 0.041 ns). Its path from `hist_q` is
+  launched at 3.105 ns and captured at 2.589 ns. The last ECO round's sizing read it at
+  +0.15 ns on its estimate of the touched nets, so the capture delay did not act; a
+  further round on run 21's database read the same (+0.15 ns estimated, -0.027 ns at
+  sign-off, run 20's records). The head of main judges the capture delay on the
+  extraction as well.
 - electrical (sign-off): the output pads' 16 bond pad pins take the core's 1.2 ns limit
   and carry the pads' slew into 10 pF (2.81 ns at slow). This is a tool row, since
   sign-off does not accept the bond pads under [[timing.macro_pin]], and `make
-  check-bond-pads` stands in for it (passed on runs 15 and 19).
+  check-bond-pads` stands in for it (passed on runs 15, 19 and 21).
 - routing (sign-off): the item counts the 37 pad ports on TopMetal2 as signal nets above
   Metal5. This is a tool row, and `make check-signal-layers` stands in for it (no routed
-  signal segment above Metal5 in runs 15 and 19).
-- a clean checkout of main has not been run through the new ECO (run 19 ran in a clone
-  moved forward, with unchanged stages kept)
+  signal segment above Metal5 in runs 15, 19 and 21).
+- the shift skew meets its limit by 9 ps in run 21 (0.591 ns); the falling-edge flops'
+  delay for scan_en setup at the fast corner (+0.014 ns) and the skew at the slow corner
+  pull against each other
 - the hand-off views and doc/results.rst are those of run 13; they were not made again
 - the package figures of the bond diagram are assumed until the package drawing confirms
   them
@@ -113,40 +110,39 @@ Open:
 
 ## Targets and results
 
-Run 15 is a `make signoff` from a clean checkout of ce83137, run whole without a change.
-Run 19 is a `make signoff` of 02ba0eb in run 18's clone, whose synthesis to routing are
-those of a clean checkout (the stamps kept them) and whose ECO and sign-off ran again
-(runs/19_eco_clock.rst). A clean run of the ECO on main has not been made.
+Run 21 is a `make signoff` from a clean checkout of 61eb2b4, run whole without a change
+(3 h 30 min). Run 15 is the same of ce83137. Run 19 is a `make signoff` of 02ba0eb in run
+18's clone, whose synthesis to routing were kept by the stamps.
 
-| target | specification | run 15, ce83137 | run 19, 02ba0eb |
-|---|---|---|---|
-| throughput (`bench_msym_per_s`) | at least 20.0 at L=2 | 20.0 | 20.0 |
-| bench items | all pass | 17 of 17 | 17 of 17 |
-| RTL line / branch coverage | 90% / 90% | 99.5% / 99.3% | 99.5% / 99.3% |
-| mutants caught (all / control) | 85% / 70% | 90% / 95% | 90% / 95% |
-| synthesized cells with scan | at most 1.5 times the plan | 128,661 (63,420 logic) | same netlist |
-| die / core | square, core-limited, die at most 6,646,100 um2 | 2,578 um square (6,646,084 um2) / 1,850.88 x 1,852.20 um | same |
-| utilization at the floorplan | 0.56, at most 0.565 after the freeze | 0.5605 | 0.5605 |
-| cell area after routing | | 1,344,320 um2 | 1,344,434 um2 |
-| global routing overflow | none | 0 | 0 |
-| detailed routing | no violation | 0 in 34 min, 0 antenna | 0, 0 antenna |
-| setup, sign-off, func, every corner | at least 0 | +0.126 ns (slow) | -0.041 ns (slow, one endpoint) |
-| setup, sign-off, shift, every corner | at least 0 | -0.037 ns (fast), -0.010 ns (typical) | +0.048 ns (fast) |
-| hold, sign-off, every corner and mode | at least 0 | +0.052 ns | +0.052 ns |
-| sign-off verdict | SIGNOFF PASS | FAIL: 25 passed, slack and clocks failed, 2 open on tool rows | FAIL: 26 passed, slack failed, 2 open on tool rows |
-| DRC | clean | clean, 3 of 3 items | clean, 3 of 3 items |
-| LVS | clean | clean, 27 of 27 items | clean, 27 of 27 items |
-| static IR drop per core rail | at most 3% | 0.68% (8.22 mV), fed at the core supply pads | 0.68% (8.22 mV) |
-| power | | 103.5 mW on the bench's workload | 103.5 mW |
-| clk_core insertion, slow, func / shift | at most 3.5 ns | 3.46 / 3.46 ns | 3.20 / 3.33 ns |
-| clk_core skew, slow, func / shift | at most 0.6 ns | 0.945 / 0.945 ns | 0.500 / 0.701 ns |
-| clk_core skew, typical / fast, shift | at most 0.6 ns | 0.618 / 0.429 ns | 0.455 / 0.290 ns |
-| smp_clk capture clock, slow | at most 2.4 ns | 1.81 ns | 1.81 ns |
-| clock-pin slew, typical | at most 150 ps | 308 ps on 2 pins | 98 ps |
-| port skew in shift (toggle flop included) | within 1.2 ns of the mean | 0.48 ns | 0.34 ns |
-| hold buffers / cell area | under 8% | 2.03% | 2.04% |
-| scan shift | every chain | 4 chains of 2,275 to 2,276 flops, 0 mismatches | same, 0 mismatches |
-| bond pad pins (own check) | on a listed pad, at most 6 ns | 2.81 ns slow, passed | 2.81 ns slow, passed |
+| target | specification | run 15, ce83137 | run 19, 02ba0eb | run 21, 61eb2b4 |
+|---|---|---|---|---|
+| throughput (`bench_msym_per_s`) | at least 20.0 at L=2 | 20.0 | 20.0 | 20.0 |
+| bench items | all pass | 17 of 17 | 17 of 17 | 17 of 17 |
+| RTL line / branch coverage | 90% / 90% | 99.5% / 99.3% | 99.5% / 99.3% | 99.5% / 99.3% |
+| mutants caught (all / control) | 85% / 70% | 90% / 95% | 90% / 95% | 90% / 95% |
+| synthesized cells with scan | at most 1.5 times the plan | 128,661 (63,420 logic) | same netlist | same netlist |
+| die / core | square, core-limited, die at most 6,646,100 um2 | 2,578 um square (6,646,084 um2) / 1,850.88 x 1,852.20 um | same | same |
+| utilization at the floorplan | 0.56, at most 0.565 after the freeze | 0.5605 | 0.5605 | 0.5605 |
+| cell area after routing | | 1,344,320 um2 | 1,344,434 um2 | 1,344,700 um2 |
+| global routing overflow | none | 0 | 0 | 0 |
+| detailed routing | no violation | 0 in 34 min, 0 antenna | 0, 0 antenna | 0, 0 antenna |
+| setup, sign-off, func, every corner | at least 0 | +0.126 ns (slow) | -0.041 ns (slow, one endpoint) | -0.023 ns (slow, one endpoint) |
+| setup, sign-off, shift, every corner | at least 0 | -0.037 ns (fast), -0.010 ns (typical) | +0.048 ns (fast) | +0.014 ns (fast) |
+| hold, sign-off, every corner and mode | at least 0 | +0.052 ns | +0.052 ns | +0.051 ns |
+| sign-off verdict | SIGNOFF PASS | FAIL: 25 passed, slack and clocks failed, 2 open on tool rows | FAIL: 26 passed, slack failed, 2 open on tool rows | OPEN: 25 passed, slack open on its pending row, 2 open on tool rows |
+| DRC | clean | clean, 3 of 3 items | clean, 3 of 3 items | clean, 3 of 3 items |
+| LVS | clean | clean, 27 of 27 items | clean, 27 of 27 items | clean, 27 of 27 items |
+| static IR drop per core rail | at most 3% | 0.68% (8.22 mV), fed at the core supply pads | 0.68% (8.22 mV) | 0.69% (8.22 mV) |
+| power | | 103.5 mW on the bench's workload | 103.5 mW | 103.6 mW |
+| clk_core insertion, slow, func / shift | at most 3.5 ns | 3.46 / 3.46 ns | 3.20 / 3.33 ns | 3.20 / 3.29 ns |
+| clk_core skew, slow, func / shift | at most 0.6 ns | 0.945 / 0.945 ns | 0.500 / 0.701 ns | 0.490 / 0.591 ns |
+| clk_core skew, typical / fast, shift | at most 0.6 ns | 0.618 / 0.429 ns | 0.455 / 0.290 ns | 0.384 / 0.270 ns |
+| smp_clk capture clock, slow | at most 2.4 ns | 1.81 ns | 1.81 ns | 1.87 ns |
+| clock-pin slew, typical | at most 150 ps | 308 ps on 2 pins | 98 ps | 98 ps |
+| port skew in shift (toggle flop included) | within 1.2 ns of the mean | 0.48 ns | 0.34 ns | 0.30 ns |
+| hold buffers / cell area | under 8% | 2.03% | 2.04% | 2.04% |
+| scan shift | every chain | 4 chains of 2,275 to 2,276 flops, 0 mismatches | same, 0 mismatches | same, 0 mismatches |
+| bond pad pins (own check) | on a listed pad, at most 6 ns | 2.81 ns slow, passed | 2.81 ns slow, passed | 2.81 ns slow, passed |
 
 The clock tree figures are the project's clock tree report on sign-off's extraction.
 
@@ -170,11 +166,9 @@ routing, the timing ECO, the final stage, the seal ring and fill, then the whole
 run` with `--record` and the project's own checks (`make checks`, `make
 check-floorplan`). It runs whole in the machine's 47 GB with nothing else of its size
 beside it: detailed routing and the ECO rounds peak at about 5.5 GB, and sign-off at
-about 23 GB with its DRC jobs. Run 15 took 3 hours 4 minutes: 1 minute for synthesis, 8
-to placement, 8 for the tree, 14 for global and 34 for detailed routing, 53 for four ECO
-rounds with their sign-off timing runs, 6 for the final stage and the GDS, 55 for
-sign-off and 2 for the project's checks. The ECO on main has a fifth round, the clock
-round: in run 19 the five rounds took 78 minutes with their sign-off timing runs.
+about 23 GB with its DRC jobs. Run 21 took 3 hours 30 minutes (10.4 GB peak): 68 minutes from synthesis to
+detailed routing, 88 for the six ECO rounds with their sign-off timing runs, 6 for the
+final stage and the GDS, 40 for sign-off and 8 for the project's checks.
 
 Other targets: `make cases` regenerates the test cases from the model, `tb/run.sh` runs the bench outside sign-off,
 `make bench-negative` runs the bench once for each premise of the spi_cs_n timing
@@ -193,5 +187,5 @@ checks that each signal bond pad shares its net with one pad's outside pin and o
 and holds every bond pad pin above the design's max transition to a pad listed there, to
 the slew at that pad's own pin and to the board limit of the constraints. `make
 check-bond-pads-negative` shows it failing on a tighter board limit and on a list without
-u_pad_irq/pad. On the databases of runs 15 and 19 the bond pad pins read 2.81, 1.83 and 1.30 ns at the
+u_pad_irq/pad. On the databases of runs 15, 19 and 21 the bond pad pins read 2.81, 1.83 (1.84 in run 21) and 1.30 ns at the
 slow, typical and fast corners.
