@@ -8,8 +8,9 @@ group, each between a channelizer output and a decoder input. These notes give w
 chip and board integration need: the pads and their bond order, the supplies, the
 hand-off views, and the clocks and port timing that the surroundings must meet. The
 ports, registers and their behaviour are in the interface document, and the design is
-in the specification. The clock, timing, IR and power results of the release run (run
-13) are in Gigha-BRX results, which is generated from that run's sign-off output.
+in the specification. The clock, timing, IR and power results of the latest run (run 23,
+not a single clean checkout; the release run is run 13) are in Gigha-BRX results, which
+is generated from that run's sign-off output.
 
 
 Die and core
@@ -243,52 +244,53 @@ document, section Traffic):
 - at most two carriers faster than 2 Msym/s in a delay-line bank
 - a clear start of 50 us for a group of carriers above 16 Msym/s
 
-Run 13 (commit ``d3e3867``, Gigha-BRX results, sections Clocks and Timing) gives these
+Run 23 (commit ``70c05df``, Gigha-BRX results, sections Clocks and Timing) gives these
 figures at the pins:
 
 ========================================  ================  ================  ================
 figure                                    slow              typical           fast
 ========================================  ================  ================  ================
-``clk_core`` insertion, func (ns)         2.532 to 3.394    1.619 to 2.203    1.094 to 1.516
-``clk_core`` insertion, shift (ns)        2.225 to 3.618    1.413 to 2.345    0.956 to 1.605
-``clk_core`` skew, func / shift (ns)      0.862 / 1.393     0.584 / 0.932     0.422 / 0.649
-``smp_clk`` to its capture flops (ns)     2.170             1.341             0.865
-sample port, setup / hold slack (ns)      1.564 / 0.459     1.815 / 1.027     1.964 / 1.356
-soft-bit port, setup / hold slack (ns)    3.818 / 6.060     4.497 / 6.168     4.928 / 6.209
-SPI inputs, setup / hold slack (ns)       6.749 / 10.610    8.017 / 9.198     8.713 / 7.662
-``spi_miso``, setup / hold slack (ns)     29.316 / 12.369   33.361 / 9.198    35.488 / 7.662
-scan ports in shift, setup / hold (ns)    0.319 / 2.487     0.174 / 3.319     0.080 / 2.809
+``clk_core`` insertion, func (ns)         2.711 to 3.288    1.744 to 2.126    1.182 to 1.463
+``clk_core`` insertion, shift (ns)        2.695 to 3.288    1.744 to 2.128    1.182 to 1.463
+``clk_core`` skew, func / shift (ns)      0.577 / 0.593     0.382 / 0.384     0.281 / 0.281
+``smp_clk`` to its capture flops (ns)     1.873             1.158             0.740
+sample port, setup / hold slack (ns)      1.622 / 0.746     1.849 / 1.204     1.989 / 1.476
+soft-bit port, setup / hold slack (ns)    3.582 / 6.312     4.370 / 6.338     4.854 / 6.334
+SPI inputs, setup / hold slack (ns)       6.779 / 10.492    8.033 / 9.219     8.724 / 7.674
+``spi_miso``, setup / hold slack (ns)     29.680 / 12.416   33.610 / 9.219    35.665 / 7.674
+scan ports in shift, setup / hold (ns)    0.180 / 2.654     0.082 / 3.436     0.014 / 2.684
 ========================================  ================  ================  ================
 
-In the functional mode the tree meets the 3.5 ns insertion target and the 2.4 ns target
-for the ``smp_clk`` capture clock, but its skew misses 0.6 ns at the slow corner. In scan
-shift the latest sinks at the slow and typical corners are the falling-edge flops of the
-sample port, which see the pad's slower falling edge. Shift therefore misses the
-insertion target at the slow corner and the skew target at every corner. Every port
-window is still met at every corner in both modes. ``sb_clk`` is held low in scan, so it
-carries no clock to its pin in shift.
+The tree meets the 3.5 ns insertion target, the 0.6 ns skew target and the 2.4 ns target
+for the ``smp_clk`` capture clock at every corner in both modes. In scan shift the latest
+sinks at the slow corner are the falling-edge flops of the sample port, which see the
+pad's slower falling edge and are delayed further so that ``scan_en`` meets setup at the
+fast corner (0.014 ns of slack). Every port window is met at every corner in both modes.
+``sb_clk`` is held low in scan, so it carries no clock to its pin in shift. The release
+run's figures (run 13, ``d3e3867``) are in the release note's record of that run.
 
 
 Open items
 ==========
 
-The chip is not signed off. The latest run from a clean checkout, run 21 (commit
-``61eb2b4``), ends in SIGNOFF OPEN with 25 checks passed. Every hold check is met at every
-corner and mode (+0.051 ns), setup is met in shift at every corner (+0.014 ns at fast),
-the clock checks pass, and the project's clock tree report meets every limit in both
-modes (0.490 ns of skew in func and 0.591 ns in shift at the slow corner, 3.29 ns of
-insertion at most). These items are open:
+The chip is not signed off. The latest run, run 23 (commit ``70c05df``), ends in SIGNOFF
+OPEN with 26 checks passed and only the two tool rows below open. Every setup and hold
+check is met at every corner and mode (setup +0.129 ns in func at slow and +0.014 ns in
+shift at fast, hold +0.051 ns), the clock checks pass, and the project's clock tree report
+meets every limit in both modes (0.577 ns of skew in func and 0.593 ns in shift at the
+slow corner, 3.29 ns of insertion at most). Run 23 is run 21's clone (a clean checkout of
+``61eb2b4``, SIGNOFF OPEN with ``det_valid`` 0.023 ns short) with its last ECO round run
+again at ``70c05df``; a clean checkout of ``70c05df`` has not been run. These items are
+open:
 
-- ``u_uw_det/det_valid`` misses setup by 0.023 ns at the slow corner in func, the only
-  endpoint (run 21). Its capture flop is clocked 0.5 ns ahead of the launching ``hist_q``
-  flop, and the ECO's last round read the path as met on its estimate.
-- The shift skew meets its limit by 9 ps (run 21).
+- The skews are 23 ps (func) and 7 ps (shift) inside the limit, and ``scan_en`` setup in
+  shift 0.014 ns at the fast corner (run 23).
 - Sign-off's electrical check holds the 16 bond pads of the output pads to the core's
   1.2 ns slew limit. Their pins carry the pads' own slew into 10 pF (2.81 ns at slow).
   Sign-off does not accept them as pad pins, and ``make check-bond-pads`` holds them to
-  the listed pads and the board's limit instead (passed on runs 15, 19 and 21).
+  the listed pads and the board's limit instead (passed on runs 15, 19, 21 and 23).
 - Sign-off's routing check counts the 37 pad ports on TopMetal2 as signal nets above
-  Metal5. No routed signal segment is above Metal5 in runs 15, 19 and 21 (``make
+  Metal5. No routed signal segment is above Metal5 in runs 15, 19, 21 and 23 (``make
   check-signal-layers``).
 - The package figures of the bond diagram are assumed. They must be confirmed against
   the package drawing, and the lead numbers of the south and north pads follow them.
@@ -433,6 +435,19 @@ the LEF cut in half, the LEF 10 um wider than the die, the ``irq`` pin taken out
 slow model, the divider's buffer misnamed in the functional SDC, the typical SPEF cut in
 half, and one 64x64 SRAM taken out of the GDS. It passes only when each copy fails the
 check for its own fault.
+
+Run 23
+------
+
+We ran ``make handoff`` with four threads on run 23's final database, finished GDS and
+sign-off extraction (working tree at ``af297b6`` with this document's edits, so the
+manifest's commit carries ``-dirty``; the views depend only on the database, the GDS,
+the extraction and the constraints, which that commit holds unchanged). All 12 views were
+written and every check passed: 82,024 routed signal nets, the GDS's top cell on the die
+with 165,563 placements of 75 masters as in the database, both constraint files read on
+the database without warnings, and an insertion delay at ``clk_core`` of 2.869, 1.870 and
+1.299 ns from slow to fast in the timing models. ``make handoff-negative`` was not run on
+these views.
 
 Run 13
 ------

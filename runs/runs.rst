@@ -33,4 +33,6 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 19_eco_clock.rst           sign-off         -0.01       -0.01       0.06         0           0      .
 20_eco_tests.rst           ECO rounds       .           .           .            0           0      .
 21_clean_eco.rst           sign-off         -0.01       -0.01       0.06         0           0      .
+22_clean_margin.rst        sign-off         -0.01       -0.01       0.06         0           0      .
+23_skew_repair.rst         sign-off         -0.01       -0.01       0.06         0           0      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============
