@@ -113,6 +113,9 @@ Open:
   scan_en setup in shift +0.014 ns at fast; the falling-edge flops' delay for scan_en
   setup at the fast corner and the skew at the slow corner pull against each other, and
   the capture delay spends func skew
+- the capture delay guards the hold of a delayed flop with 0.5 ns of slack at the slow
+  corner, as a stand-in for the fast corner, which its round does not load; sign-off
+  hold passed in run 23 (+0.051 ns), but the guard itself is not exact
 - the package figures of the bond diagram are assumed until the package drawing confirms
   them
 - the testbench cannot see four of the surviving mutants at the pins (specification,
