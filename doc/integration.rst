@@ -446,8 +446,9 @@ the extraction and the constraints, which that commit holds unchanged). All 12 v
 written and every check passed: 82,024 routed signal nets, the GDS's top cell on the die
 with 165,563 placements of 75 masters as in the database, both constraint files read on
 the database without warnings, and an insertion delay at ``clk_core`` of 2.869, 1.870 and
-1.299 ns from slow to fast in the timing models. ``make handoff-negative`` was not run on
-these views.
+1.299 ns from slow to fast in the timing models. ``make handoff-negative`` passed on
+these views: each of the six faulty copies failed the check for its own fault, for example
+``brx_chip.gds places 3 RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4``.
 
 Run 13
 ------
