@@ -620,8 +620,8 @@ Found in the closure work
        were tried and reverted: the falling-edge flops then took more delay, not less.
      - the clock tree report on sign-off's extraction (run 21, clean checkout: 0.490 ns
        in ``func`` and 0.591 ns in ``shift`` at slow, 9 ps inside the limit, with
-       ``scan_en`` setup in ``shift`` at +0.014 ns at fast; run 23: 0.593 ns in
-       ``shift``)
+       ``scan_en`` setup in ``shift`` at +0.014 ns at fast; runs 23 and 24: 0.593 ns
+       in ``shift``, run 24 a clean checkout)
    * - C-15
      - A setup miss made by the clock
      - Run 19's one setup miss, ``u_uw_det/hist_q`` to ``det_valid`` at -0.041 ns (slow,
@@ -638,8 +638,8 @@ Found in the closure work
        -0.023 ns. The last round now also takes the flops under 0.1 ns on the extraction
        read before it, crediting half of the estimated sizing gain.
      - sign-off's slack item (run 21: -0.023 ns, one endpoint; run 23, the last round
-       again with this change on run 21's chip: ``det_valid`` met, worst func setup
-       +0.129 ns at slow, func skew 0.577 ns)
+       again with this change on run 21's chip, and run 24, a clean checkout with it:
+       ``det_valid`` met, worst func setup +0.129 ns at slow, func skew 0.577 ns)
 
 Review of the clock tree
 ========================

@@ -8,9 +8,9 @@ group, each between a channelizer output and a decoder input. These notes give w
 chip and board integration need: the pads and their bond order, the supplies, the
 hand-off views, and the clocks and port timing that the surroundings must meet. The
 ports, registers and their behaviour are in the interface document, and the design is
-in the specification. The clock, timing, IR and power results of the latest run (run 23,
-not a single clean checkout; the release run is run 13) are in Gigha-BRX results, which
-is generated from that run's sign-off output.
+in the specification. The clock, timing, IR and power results of the latest run (run 24,
+a clean checkout; the release run is run 13) are in Gigha-BRX results, which is
+generated from that run's sign-off output.
 
 
 Die and core
@@ -244,7 +244,7 @@ document, section Traffic):
 - at most two carriers faster than 2 Msym/s in a delay-line bank
 - a clear start of 50 us for a group of carriers above 16 Msym/s
 
-Run 23 (commit ``70c05df``, Gigha-BRX results, sections Clocks and Timing) gives these
+Run 24 (commit ``f0471d3``, Gigha-BRX results, sections Clocks and Timing) gives these
 figures at the pins:
 
 ========================================  ================  ================  ================
@@ -273,25 +273,29 @@ run's figures (run 13, ``d3e3867``) are in the release note's record of that run
 Open items
 ==========
 
-The chip is not signed off. The latest run, run 23 (commit ``70c05df``), ends in SIGNOFF
-OPEN with 26 checks passed and only the two tool rows below open. Every setup and hold
-check is met at every corner and mode (setup +0.129 ns in func at slow and +0.014 ns in
-shift at fast, hold +0.051 ns), the clock checks pass, and the project's clock tree report
-meets every limit in both modes (0.577 ns of skew in func and 0.593 ns in shift at the
-slow corner, 3.29 ns of insertion at most). Run 23 is run 21's clone (a clean checkout of
-``61eb2b4``, SIGNOFF OPEN with ``det_valid`` 0.023 ns short) with its last ECO round run
-again at ``70c05df``; a clean checkout of ``70c05df`` has not been run. These items are
-open:
+The chip is not signed off. The latest run, run 24, a ``make signoff`` from a clean
+checkout of ``f0471d3``, ends in SIGNOFF OPEN with 26 checks passed and only the two tool
+rows below open. Every setup and hold check is met at every corner and mode (setup
++0.129 ns in func at slow and +0.014 ns in shift at fast, hold +0.051 ns), the clock
+checks pass, and the project's clock tree report meets every limit in both modes
+(0.577 ns of skew in func and 0.593 ns in shift at the slow corner, 3.29 ns of insertion
+at most). These items are open:
 
 - The skews are 23 ps (func) and 7 ps (shift) inside the limit, and ``scan_en`` setup in
-  shift 0.014 ns at the fast corner (run 23).
+  shift 0.014 ns at the fast corner (run 24).
 - Sign-off's electrical check holds the 16 bond pads of the output pads to the core's
   1.2 ns slew limit. Their pins carry the pads' own slew into 10 pF (2.81 ns at slow).
   Sign-off does not accept them as pad pins, and ``make check-bond-pads`` holds them to
-  the listed pads and the board's limit instead (passed on runs 15, 19, 21 and 23).
+  the listed pads and the board's limit instead (passed on runs 15, 19, 21, 23 and 24).
 - Sign-off's routing check counts the 37 pad ports on TopMetal2 as signal nets above
-  Metal5. No routed signal segment is above Metal5 in runs 15, 19, 21 and 23 (``make
+  Metal5. No routed signal segment is above Metal5 in runs 15, 19, 21, 23 and 24 (``make
   check-signal-layers``).
+- Four nets into SRAM and flop inputs (``u_loops/u_st1`` ``A_MEN`` and ``A_DIN[14]``,
+  ``u_loops/u_st0`` ``A_DIN[27]``, and ``u_loops/st0_q[3]`` ``RESET_B``) read 201 to 210
+  against the antenna limit of 200 in a stricter copy of the kit's antenna deck, which
+  counts no driver diffusion. Their drivers join only on Metal5. Sign-off's antenna item
+  passes, and OpenROAD reads them at 194 to 197.5 (run record "Clean checkout of the
+  current flow, run 24", section Antenna probe with a stricter deck).
 - The package figures of the bond diagram are assumed. They must be confirmed against
   the package drawing, and the lead numbers of the south and north pads follow them.
 - The testbench cannot see four of the surviving mutants at the pins (specification,
@@ -436,19 +440,19 @@ slow model, the divider's buffer misnamed in the functional SDC, the typical SPE
 half, and one 64x64 SRAM taken out of the GDS. It passes only when each copy fails the
 check for its own fault.
 
-Run 23
+Run 24
 ------
 
-We ran ``make handoff`` with four threads on run 23's final database, finished GDS and
-sign-off extraction (working tree at ``af297b6`` with this document's edits, so the
-manifest's commit carries ``-dirty``; the views depend only on the database, the GDS,
-the extraction and the constraints, which that commit holds unchanged). All 12 views were
-written and every check passed: 82,024 routed signal nets, the GDS's top cell on the die
-with 165,563 placements of 75 masters as in the database, both constraint files read on
-the database without warnings, and an insertion delay at ``clk_core`` of 2.869, 1.870 and
-1.299 ns from slow to fast in the timing models. ``make handoff-negative`` passed on
-these views: each of the six faulty copies failed the check for its own fault, for example
-``brx_chip.gds places 3 RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4``.
+We ran ``make handoff`` of ``f0471d3`` with four threads on run 24's final database,
+finished GDS and sign-off extraction. All 12 views were written and every check passed:
+82,024 routed signal nets, the GDS's top cell on the die with 165,563 placements of 75
+masters as in the database, both constraint files read on the database without warnings,
+and an insertion delay at ``clk_core`` of 2.869, 1.870 and 1.299 ns from slow to fast in
+the timing models. Each timing model was written in an OpenROAD session that loaded only
+its own corner. ``make handoff-negative`` passed on these views: each of the six faulty
+copies failed the check for its own fault, for example ``brx_chip.gds places 3
+RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4``. Run 23's views, made the same way,
+gave the same figures.
 
 Run 13
 ------

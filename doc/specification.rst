@@ -1453,7 +1453,7 @@ The round's estimate of the nets that sizing touched can read far better than th
 extraction: run 21's last round read ``det_valid`` at +0.15 ns, sign-off at -0.023 ns. The
 last round therefore also takes the flops that were under 0.1 ns on the extraction read
 before it, credits half of the gain that the estimate gives sizing, and counts 0.1 ns
-for each ``buf_2``. In run 23 it gave ``det_valid`` two ``buf_2`` and
+for each ``buf_2``. In runs 23 and 24 it gave ``det_valid`` two ``buf_2`` and
 ``u_sched/cur_tail[5]`` one, and sign-off met setup there; the func skew rose from 0.490
 to 0.577 ns.
 

@@ -35,4 +35,5 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 21_clean_eco.rst           sign-off         -0.01       -0.01       0.06         0           0      .
 22_clean_margin.rst        sign-off         -0.01       -0.01       0.06         0           0      .
 23_skew_repair.rst         sign-off         -0.01       -0.01       0.06         0           0      .
+24_clean_run.rst           sign-off         -0.01       -0.01       0.06         0           0      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============
