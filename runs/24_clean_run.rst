@@ -107,8 +107,9 @@ reads them 2 to 8% lower than the GDS does, just under the limit, so no repair a
 diode. The flow's repair after global routing works with a 30% margin on the global
 routes, but the repairs after detailed routing and in the ECO rounds have none. A test
 of ``repair_antennas -ratio_margin 10`` on run 24's last ECO database added no diode
-either (``GRT-0012 Found 0 antenna violations``), since it judges the global routes and
-not the routed wires. A fix needs diodes placed by script beside those pins, with a
+either (``GRT-0012 Found 0 antenna violations``). The message comes from the global
+router, so it seems to judge the global routes and not the routed wires; we did not
+look further. A fix needs diodes placed by script beside those pins, with a
 full run to confirm it. We have not changed the flow. On the ``B_ADDR[2]`` nets the driver joins on Metal3, the same layer
 as the long wire, and the strict copy, which counts no driver at all, overstates them.
 The group beside ``B_CLK`` could not be tied to one net by position.

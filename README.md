@@ -115,8 +115,8 @@ Open:
 - antennas: a stricter copy of the kit's antenna deck, which counts no driver diffusion,
   reads four Metal4 nets whose drivers join only on Metal5 at 201 to 210 against 200
   (OpenROAD: 194 to 197.5, so no repair added a diode). Sign-off's antenna item passes.
-  The repairs after detailed routing have no margin, and `repair_antennas -ratio_margin`
-  on the routed database judges the global routes and added none (runs/24_clean_run.rst,
+  The repairs after detailed routing have no margin, and `repair_antennas -ratio_margin
+  10` on the routed database reported no violation and added none (runs/24_clean_run.rst,
   section Antenna probe with a stricter deck).
 - the package figures of the bond diagram are assumed until the package drawing confirms
   them
