@@ -87,7 +87,9 @@ testbench keeps to it:
 - The offered burst load is at most 20 Msym/s at nominal rates, counting each burst's
   two symbols before the unique word with its ``Lb`` symbols. Over any interval of
   0.25 ms or longer it is also at most one symbol per six ``clk_core`` cycles of that
-  interval.
+  interval. Both limits hold for the load at the port and for the load as the pairs
+  leave the delay line, where each pair counts 64 of its carrier's symbol periods after
+  it arrives.
 - A burst opens with the 32-symbol unique word programmed in ``UW_LO`` and ``UW_HI``, is
   at most 4,095 symbols long, and is followed by at least 4 symbols of guard time
   before the same carrier's next burst. Its symbol clock is within 50 ppm of nominal.
@@ -97,7 +99,11 @@ testbench keeps to it:
   of another carrier ends in the 50 us before one of their bursts starts.
 
 At nominal clocks the averaging rule is the 20 Msym/s limit itself, so the full load may
-last indefinitely, on any mix of rates from 64 ksym/s to 4 Msym/s. When ``smp_clk`` runs
+last indefinitely, on any mix of rates from 64 ksym/s to 4 Msym/s. The count after the
+delay line matters when a burst ends and faster ones take up its load. A burst of symbol
+period ``P`` leaves the delay line ``64 P`` cycles after it ends at the port, so bursts
+of period ``Pf`` that take up its load must start at least ``64 (P - Pf)`` cycles after
+it ends, 18.1 us for 1.875 Msym/s followed by 4 Msym/s. When ``smp_clk`` runs
 fast against ``clk_core`` the channelizer must leave that fraction of the load free, up to
 200 ppm at the clock tolerances. Staggered guard times do this, as does one carrier fewer.
 The last two rules are met by the channelizer's carrier numbering and by the burst plan.
@@ -121,6 +127,15 @@ the estimator against its seed deadline. The runs named are testbench runs.
   loses issue slots that the next on-time arrivals must make up. A shift of 50 ns
   (6 ``clk_core`` cycles, one issue slot) adds at most one pair to the backlog. The wait
   for the port is part of every pattern and adds nothing.
+- The symbol queue is fed as the pairs leave the delay line, each carrier 64 of its own
+  symbol periods after its pairs arrive. When a burst of period ``Ps`` ends just before
+  faster ones of period ``Pf`` start, its last ``64 (1 - Pf / Ps)`` pairs leave the delay
+  line while the faster bursts do, on top of a full load, and several such bursts can
+  end together. The issue has no capacity beyond the largest load and the buffers hold
+  about 3 pairs beyond the worst pattern, so no backlog of that kind can be carried
+  through a full load that lasts, and the rate limits apply after the delay line as
+  well. In tail_beyond the load leaving the delay line is 21.9 Msym/s for about 18 us
+  while the port carries at most 20 Msym/s.
 - The worst pattern is 32 carriers at 625 ksym/s with aligned parity. At nominal clocks
   it fills the queue and leaves 11 input FIFO words free (specification, section Queue
   and input FIFO), room for about 3 pairs more. In long_stretch, with the clocks at their
@@ -176,6 +191,13 @@ seed_late       as seed_bound, but the five fast carriers in  1.93 ms    one lat
 queue_full      2 x 10 Msym/s aligned (table period 30), one  0.14 ms    33 drops counted, both
                 burst of 100 symbols each, nominal clocks                bursts ended with err, all
                                                                          16 queue entries used
+tail_bound      one 1.875 Msym/s burst of 130 symbols, then   0.35 ms    every burst whole
+                five 4 Msym/s bursts of 400 symbols that
+                start 18.2 us after its last symbol, nominal
+                clocks
+tail_beyond     as tail_bound, the fast bursts 0.25 us after  0.35 ms    9 drops counted, three
+                its last symbol (21.9 Msym/s after the delay             bursts ended with err
+                line)
 ==============  ============================================  =========  ===========================
 
 In the runs beyond a bound every record that is sent matches the model or carries err.
@@ -193,7 +215,9 @@ the expected value, and every sample sets it to its own ``seq`` plus one. A samp
 ``STATUS.overflow`` sets. If the carrier is in a burst, its next record has last = 1
 and err = 1 and the rest of the burst is not sent. A unique word in progress on that
 carrier is forgotten, and the carrier cannot detect again before the 35th sample of the
-detecting phase after the loss. A dropped sample is therefore usually counted twice, once
+detecting phase after the loss. A burst that is being read out keeps its timeline and
+re-arms its carrier as usual. Only a dropped pending detection re-arms the carrier at
+once. A dropped sample is therefore usually counted twice, once
 for the gap and once for the pairing loss on its carrier's next sample. Losing a multiple of four samples
 of one carrier leaves ``seq`` in step and counts only as a gap.
 
@@ -233,14 +257,23 @@ the first with first = 1 and the last with last = 1. The records of one carrier 
 symbol order. Records of different carriers interleave in an order that depends on
 queueing and is free. The LLR values are those of the reference model.
 
+No frequency or timing range is guaranteed beyond the algorithm of the specification,
+which detects a burst only when the unique word's differential dibits at one sample phase
+come within ``UW_THRESH`` of the pattern. No bound is stated on the time from a burst
+pair's arrival at the sample port to its record at the east port. It is at least the
+delay line's 64 symbol periods, and the wait in the symbol queue is bounded only for the
+cases that the specification derives.
+
 A burst ends early, with last = 1 and err = 1 on its final record, when:
 
 - its timing leaves the tracking range (``RANGE_ERR`` counts it), on the record of the
   symbol where it left,
 - its carrier has a pairing loss, on the next record of that carrier.
 
-When a pairing loss falls in the two symbols before the unique word, the burst's only
-record comes from one of those symbols: first = 0, last = 1, err = 1, index 254 or 255.
+A pairing loss before the burst's first pre-roll pair is queued (the 31st even arrival
+after the detection) drops the detection, and nothing is sent. A loss after that and
+before unique-word symbol 0 is queued gives the burst's only record: first = 0,
+last = 1, err = 1, index 254 or 255.
 
 A burst whose seed came too late (``LATE_SEED`` counts it) is delivered whole, with
 err = 1 on every record. A carrier disabled in the carrier table, or any carrier while
@@ -275,7 +308,8 @@ A read therefore needs a second frame, which may itself be a read or a write.
 
 A write takes effect, and a read takes its value, within 8 ``clk_core`` cycles after
 the 40th rising edge of ``spi_sck``. ``spi_cs_n`` must stay high for at least 200 ns
-between frames. A frame that ends before its 40th bit is ignored. A frame is complete
+between frames. A frame that ends before its 40th bit is ignored, and does not count as
+the previous frame. A frame is complete
 at its 40th bit, and further clock edges before ``spi_cs_n`` rises are ignored.
 
 Register map

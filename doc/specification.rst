@@ -987,9 +987,10 @@ Burst ends and errors
 - Pairing loss on carrier ``c``: ``DROPS`` increments once for the event and
   ``STATUS.overflow`` sets. If the carrier still has burst pairs to queue, its next
   issued symbol's record has last = 1 and err = 1 and the kill flag sets. A pending
-  detection of ``c`` is dropped and the carrier re-arms. An estimate already in service
-  completes and writes a seed that no issue loads. Both detector words of ``c`` are
-  marked stale.
+  detection of ``c`` is dropped. A burst that is being read out keeps its timeline and
+  re-arms its carrier as usual. Only a dropped pending detection re-arms the carrier at
+  once. An estimate already in service completes and writes a seed that no issue loads.
+  Both detector words of ``c`` are marked stale.
 - Late seed: every record of the burst carries err = 1 (Scheduler and symbol queue).
 
 A hold symbol sends a record only when a pairing loss cuts the burst during the
@@ -1085,9 +1086,10 @@ section Traffic:
   parity, where the even samples of many carriers come back to back and then all the odd
   samples, is allowed.
 - The offered burst load is at most 20 Msym/s at nominal rates, and over any 0.25 ms or
-  longer at most one symbol per six ``clk_core`` cycles. We count a burst as its two
-  pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take issue
-  slots.
+  longer at most one symbol per six ``clk_core`` cycles, both at the port and as the
+  pairs leave the delay line 64 symbol periods after they arrive. We count a burst as its
+  two pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take
+  issue slots.
 - The sample clock and the core clock are each within +-100 ppm.
 - A burst is at most 4,095 symbols long, and the guard time between two bursts of one
   carrier is at least 4 symbols.
@@ -1112,6 +1114,14 @@ measurement window covers the burst symbols, with the pre-roll before it.
 
 Queue and input FIFO
 --------------------
+
+The queue is filled as the pairs leave the delay line, so the load that it sees is the
+port's load with each carrier 64 of its own symbol periods later. A burst that ends just
+before faster ones start adds its last ``64 (1 - Pf / Ps)`` pairs to the faster load
+there, which no buffer could carry through a full load, and the traffic statement
+therefore bounds the load after the delay line too. Run tail_bound starts five 4 Msym/s
+bursts just as the last pair of a 1.875 Msym/s burst leaves the delay line, and
+tail_beyond starts them 0.25 us after its last symbol.
 
 The worst pattern at full load is 32 carriers at 625 ksym/s with aligned parity. The
 symbol period is 192 cycles. The 32 even samples arrive back to back at the port's

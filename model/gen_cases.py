@@ -44,6 +44,7 @@ class Case:
         self.cut = set()
         self.watch = []
         self.report = None
+        self.rate_beyond = False
 
     def carrier(self, number, period, samples, offset_ns=0.0, noise=3.0, enable=True, length=None):
         stream = CarrierStream(number, period, samples, offset_ns=offset_ns, noise=noise,
@@ -154,6 +155,42 @@ def queue_estimate(lines, model):
     return ahead, wait, depth, fill, full
 
 
+def burst_load_peak(case, delayed):
+    """Highest offered burst load in symbols per clk_core cycle, at nominal rates.
+
+    A burst counts from its first pre-roll symbol to the end of its last symbol, at one
+    symbol per period. With delayed set, each carrier's load is taken as its pairs leave
+    the delay line, DELAY_PAIRS of its symbol periods after they arrive.
+    """
+    steps = []
+    for stream in case.streams:
+        if not case.config.carriers[stream.number].enable:
+            continue
+        rate = 1.0 / stream.period
+        shift = DELAY_PAIRS * stream.period * CORE_NS if delayed else 0.0
+        for burst in stream.bursts:
+            begin = stream.offset_ns + (burst.start - 4.0) * stream.sample_ns + shift
+            end = stream.offset_ns + (burst.start + 2.0 * burst.length) * stream.sample_ns + shift
+            steps.append((begin, rate))
+            steps.append((end, -rate))
+    load = 0.0
+    peak = 0.0
+    for _, step in sorted(steps):
+        load += step
+        peak = max(peak, load)
+    return peak
+
+
+def check_rate(case):
+    """The traffic statement's rate bound, at the port and as the pairs leave the delay line."""
+    port = burst_load_peak(case, False)
+    queue = burst_load_peak(case, True)
+    if not case.rate_beyond:
+        assert port <= 1.0 / 6 + 1e-9, (case.name, "port load", port * 6 * 20)
+        assert queue <= 1.0 / 6 + 1e-9, (case.name, "load leaving the delay line", queue * 6 * 20)
+    return port, queue
+
+
 def case_stream(case, number):
     return next(stream for stream in case.streams if stream.number == number)
 
@@ -169,6 +206,8 @@ def write_case(case):
     # Channelizer order check
     for stream in case.streams:
         assert lateness.get(stream.number, 0.0) <= stream.sample_ns + 1e-6, (case.name, stream.number)
+
+    port_load, queue_load = check_rate(case)
 
     reset_at = None
     reset_line = None
@@ -303,6 +342,10 @@ def write_case(case):
             len(lines), len(words)),
         "{} records in exp.hex, {} register writes in regs.hex.".format(total, len(regs)),
         "Offered burst window: {} ns.".format(window),
+        "Highest offered burst load at nominal rates: {:.2f} Msym/s at the port, {:.2f} Msym/s".format(
+            port_load * 120.0, queue_load * 120.0),
+        "as the pairs leave the delay line{}.".format(
+            " (beyond the traffic statement)" if case.rate_beyond else ""),
         "Counters after the run: BURSTS {}, SYMBOLS {}, DROPS {}, LATE_SEED {}, RANGE_ERR {}.".format(
             counters.bursts, counters.symbols, counters.drops, counters.late_seed, counters.range_err),
         "A rough issue model (one FIFO pop per 2 cycles, one issue per 6, write-back 24 cycles",
@@ -636,6 +679,7 @@ and 10 send a second burst after the first ones have been read out, 12 Msym/s in
 these are delivered whole when smp.hex is played as it stands. With its idle lines skipped
 the second bursts are overdriven as well. exp.hex holds the records that the model delivers
 with no sample lost.""")
+    case.rate_beyond = True
     period = 30
     length = 120
     first = 8
@@ -825,7 +869,9 @@ bursts each at the minimum guard time, and the unique words of 27 carriers at 64
 last full sweep before a slow estimate ends, so another slow estimate starts first, and
 every fast estimate waits for the first bursts' pair reads in its bank. Carrier 4 posts its
 request first and is served last. Its seed comes late: LATE_SEED counts it,
-STATUS.late_seed sets and every record of that burst carries err.""")
+STATUS.late_seed sets and every record of that burst carries err. The slow bursts' data overlap the fast bursts at
+the port, 21.7 Msym/s there.""")
+    case.rate_beyond = True
     slow = [c for c in range(32) if c > 4]
 
     # Carrier 4's estimate ends one cycle after its seed pair arrives. Between 18.8 and
@@ -835,11 +881,49 @@ STATUS.late_seed sets and every record of that burst carries err.""")
     return seed_group(case, (4, 3, 2, 1, 0), slow, -20140.0)
 
 
+def tail_case(case, gap_ns):
+    """Carrier 24 at 1.875 Msym/s ends a burst, and gap_ns later five 4 Msym/s bursts start."""
+    slow_ns = 64 * CORE_NS
+    fast_ns = 30 * CORE_NS
+    length = 400
+    slow_end_ns = (40 + 130) * slow_ns
+    fast_start_ns = slow_end_ns + gap_ns
+    end_ns = fast_start_ns + (length + 2) * fast_ns
+    slow = case.carrier(24, 64, stream_samples(slow_ns, end_ns), 0.0)
+    case.burst(slow, 2 * 40 + 0.05, 130)
+    for i, c in enumerate(FAST_SPREAD):
+        offset = 25.0 * i
+        stream = case.carrier(c, 30, stream_samples(fast_ns, end_ns, offset), offset)
+        case.burst(stream, (fast_start_ns - offset) / (fast_ns / 2) + 4.0 + case.random_timing(), length)
+    return case
+
+
+def tail_bound():
+    case = Case("tail_bound", 128, """
+Load as the pairs leave the delay line, at its bound: carrier 24 at 1.875 Msym/s sends a
+burst of 130 symbols, and five carriers at 4 Msym/s (0, 1, 8, 9 and 16) start bursts of 400
+symbols 18.2 us after its last symbol, as its last pair leaves the delay line. The load is
+20 Msym/s at the port and as the pairs leave the delay line. Every burst is delivered whole.""")
+    return tail_case(case, DELAY_PAIRS * (64 - 30) * CORE_NS + 50.0)
+
+
+def tail_beyond():
+    case = Case("tail_beyond", 129, """
+Beyond the rate bound as the pairs leave the delay line: as tail_bound, but the five fast
+bursts start 0.25 us after the last symbol of carrier 24. At the port the load never exceeds
+20 Msym/s, but carrier 24's last 34 pairs leave the delay line while the fast bursts do,
+21.9 Msym/s for about 18 us. The symbol queue fills and the input FIFO overflows. Every drop
+is counted and ends its carrier's burst with the error flag.""")
+    case.rate_beyond = True
+    return tail_case(case, 250.0)
+
+
 BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft, overflow,
             short]
 BUILDERS += [one_group, octave_edge]
 BUILDERS += [full_bound, long_stretch, jitter_beyond, longest, seed_bound, seed_late]
 BUILDERS += [queue_full]
+BUILDERS += [tail_bound, tail_beyond]
 
 
 def main():

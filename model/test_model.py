@@ -296,3 +296,15 @@ def test_schedule_keeps_channelizer_order():
     assert max(lateness.values()) < 800
     firsts = sorted(placement[(c, 0)] for c in range(32))
     assert firsts == list(range(32))
+
+
+def test_rate_check_counts_the_load_leaving_the_delay_line():
+    import gen_cases
+    bound = gen_cases.tail_bound()
+    assert gen_cases.check_rate(bound)[1] == pytest.approx(1.0 / 6)
+    beyond = gen_cases.tail_beyond()
+    port, queue = gen_cases.check_rate(beyond)
+    assert port <= 1.0 / 6 + 1e-9 < queue
+    beyond.rate_beyond = False
+    with pytest.raises(AssertionError, match="leaving the delay line"):
+        gen_cases.check_rate(beyond)

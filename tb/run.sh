@@ -54,8 +54,10 @@ runs+=(
   [seed_bound]="+test=seed_bound $worst"
   [seed_late]="+test=seed_late $worst"
   [queue_full]="+test=queue_full $nominal"
+  [tail_bound]="+test=tail_bound $nominal"
+  [tail_beyond]="+test=tail_beyond $nominal"
 )
-order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late queue_full"
+order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late queue_full tail_bound tail_beyond"
 
 build_only=0
 if [ "$1" = "-b" ]; then
