@@ -241,6 +241,9 @@ document, section Traffic):
 
 - at most 50 ns of jitter beyond the wait for the port
 - a load that stays within the issue rate in ``clk_core`` cycles over any 0.25 ms
+- the same rate limits for the load as the pairs leave the delay line, each carrier
+  64 of its symbol periods after its pairs arrive, so bursts that take up the load of a
+  slower one start after its last pair has left the delay line
 - at most two carriers faster than 2 Msym/s in a delay-line bank
 - a clear start of 50 us for a group of carriers above 16 Msym/s
 
