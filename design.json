@@ -73,7 +73,9 @@
       "+test=back_to_back +smp_ppm=200",
       "+test=resets +seed=7",
       "+test=uw_soft",
-      "+test=spi +seed=2"
+      "+test=spi +seed=2",
+      "+test=uw_in_data +case=uw_in_data_a,uw_in_data_b",
+      "+test=timing_late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -308,7 +308,7 @@ Found while writing the specification
        number their fast carriers to the bank rule. A dispatch that sees a new request at
        once would remove 65 cycles more.
      - seed_bound (five fast carriers in three banks at the 50 us clear start, no late
-       seed), seed_late (one bank, 20.14 us and a slow estimate first, one late seed
+       seed), seed_late (one bank, 20.12 us and a slow estimate first, one late seed
        counted and its records flagged), edf, and the unit synthesis of ``uw_est``
    * - W-7
      - First sample after a reset is odd

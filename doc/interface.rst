@@ -170,7 +170,7 @@ seed_bound      27 x 64 ksym/s unique words, 50 us later      1.85 ms    no late
                 bursts each, 50 ns of jitter, clocks at
                 their tolerance
 seed_late       as seed_bound, but the five fast carriers in  1.93 ms    one late seed counted, its
-                one bank and the slow unique words 20.14 us              burst's records carry err
+                one bank and the slow unique words 20.12 us              burst's records carry err
                 before their second bursts, timed so that
                 a slow estimate starts before them
 queue_full      2 x 10 Msym/s aligned (table period 30), one  0.14 ms    33 drops counted, both
@@ -241,6 +241,11 @@ A burst ends early, with last = 1 and err = 1 on its final record, when:
 
 When a pairing loss falls in the two symbols before the unique word, the burst's only
 record comes from one of those symbols: first = 0, last = 1, err = 1, index 254 or 255.
+
+A burst's data may contain the unique word. After a detection the carrier finds no new
+unique word that ends before the 34th symbol period after the burst's last symbol, so a
+match in the data or the guard time starts nothing, and the guard time of the traffic
+statement puts the next burst's unique word later than that.
 
 A burst whose seed came too late (``LATE_SEED`` counts it) is delivered whole, with
 err = 1 on every record. A carrier disabled in the carrier table, or any carrier while
@@ -556,7 +561,7 @@ Estimator reads against pair reads
 Seed write against a live update
     The seed goes to word 1 of the carrier's state and live updates go to word 0, so
     neither overwrites the other. The seed write waits for a free cycle of the
-    single-port state memory. A carrier's next seed is written at least seven symbol
+    single-port state memory. A carrier's next seed is written at least five symbol
     periods after its current seed pair was queued, and that pair issues first, so every
     burst starts from its own seed.
 

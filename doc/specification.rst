@@ -16,7 +16,7 @@ slot), 20 Msym/s in aggregate. The core holds ten SRAMs and, in the trial synthe
 about 70,400 standard cells, more than twice the plan's estimate (section Units).
 
 The RTL was frozen at commit f6053cf, from which the first full layout pass was built.
-A later change to it needs a reason from a report, a review or a failing test. Five
+A later change to it needs a reason from a report, a review or a failing test. Seven
 have been made since. ``spi_miso`` is held low while ``test_mode`` is 1 (commit 19ff0c2),
 because in the first pass's shift-mode timing its falling-edge flop missed the 15 ns
 output budget by 5.81 ns, more than the pad alone leaves.
@@ -67,6 +67,13 @@ cycles in the worst case (section Seed deadline, and the design review, "Seed de
 without margin"). The results are bit for bit the same. A synthesis of ``uw_est`` alone
 (Yosys with the slang front end and the typical library) gives 8,751 cells and
 120,871 um2 after the change, against 7,888 cells and 109,461 um2 before.
+
+Two changes follow failing testbench cases. The scheduler arms a carrier again only when
+31 of its burst's pairs are left to queue (section Burst timeline), because a unique word
+in the burst's own data took the carrier from the burst (run uw_in_data). The estimator
+measures the timing to 0.75 sample from the detecting sample and moves a burst whose
+centre belongs to the next pair (section Seed), because a burst detected on the odd
+sample 0.6 sample before its centre left the timing range (run timing_late).
 
 What is seen at the pins and in the registers is specified in the interface document.
 This document covers the design behind it: the data flow, the numeric algorithm that the
@@ -458,8 +465,9 @@ Scheduler and symbol queue
 
 The scheduler keeps, per carrier in ``clk_core`` flops: armed, a pending detection and
 its phase, a count of even arrivals since the detection, estimate requested and done,
-``Lb`` and the period class latched at detection, the burst pairs still to read, the
-readout step and index, the late flag, the cut and kill flags, and the scoreboard bit.
+whether the estimate moves the burst, ``Lb`` and the period class latched at detection,
+the burst pairs still to read, the readout step and index, the late flag, the cut and
+kill flags, and the scoreboard bit.
 
 Burst timeline
 --------------
@@ -467,30 +475,48 @@ Burst timeline
 Pairs are numbered per carrier. A detection at pair ``n_end`` (the pair that holds the
 detecting sample) sets the timeline below, which counts the carrier's even arrivals
 after the detection. ``Lb`` counts the burst's symbols including the 32 unique-word
-symbols.
+symbols. ``d`` is 1 when the estimate moves the burst one pair later (section Seed) and
+is done before the 31st arrival, and 0 otherwise.
 
-=====================================  ========================================================================
-Even arrival after the detection       Action
-=====================================  ========================================================================
-none (the detection, phase ``p``)      armed clears, ``Lb`` and the period are latched from the table
-1st (pair ``n_end + 1``)               estimate request posted: base pair ``b = n_end - 32 + p``, phase ``p``
-31st (pair ``n_end + 31``)             that arrival's pair read, pair ``s = n_end - 33``, is queued with seed
-                                       and hold, index 254
-32nd                                   pair ``s + 1`` is queued with hold, index 255
-33rd to ``(Lb + 32)``\ th              the burst's pairs, index 0 upward, first on the first (unique-word
-                                       symbol 0, pair ``n_end - 31``), last on the last
-``(Lb - 32)``\ th                      armed sets again
-=====================================  ========================================================================
+==========================================  ====================================================================
+Even arrival after the detection            Action
+==========================================  ====================================================================
+none (the detection, phase ``p``)           armed clears, ``Lb`` and the period are latched from the table
+1st (pair ``n_end + 1``)                    estimate request posted: base pair ``b = n_end - 32 + p``,
+                                            phase ``p``
+``(31 + d)``\ th                            that arrival's pair read, pair ``s = n_end - 33 + d``, is queued
+                                            with seed and hold, index 254
+``(32 + d)``\ th                            pair ``s + 1`` is queued with hold, index 255
+``(33 + d)``\ th to ``(Lb + 32 + d)``\ th   the burst's pairs, index 0 upward, first on the first (unique-word
+                                            symbol 0, pair ``n_end - 31 + d``), last on the last
+``(Lb + 2 + d)``\ th                        armed sets again, with 31 burst pairs left to queue, this
+                                            arrival's included
+==========================================  ====================================================================
 
-With no sample lost, the ``(Lb - 32)``\ th even arrival is the even sample of the burst's
-last pair, ``n_end - 31 + Lb - 1``, as it arrives at the delay line. A match on that same
-sample already sees armed = 1. Counting arrivals rather than comparing pair numbers means
-that a lost even sample delays the re-arm by one pair instead of losing it. A new pending
-detection can therefore coexist with the burst that is still being read out. There is one
-pending detection per carrier, and it cannot overflow because detection stays off for a
-burst that is already found. Only burst pairs (the two pre-roll pairs and the ``Lb``
-burst pairs) are queued. Pairs of idle carriers are written to the delay line and seen by
-the detector, but not queued.
+The re-arm point is chosen so that a new detection can meet neither the pending
+detection nor the read-out of the burst before it. With no sample lost, the re-arming
+arrival is pair ``n_end + Lb + 2 + d``, and a match on that same sample already sees
+armed = 1. A detection there or later queues its seed pair at its own 31st arrival or
+later, at least one arrival after the burst's last pair. Detection therefore stays off
+from a detection until 31 of its burst's pairs are left to queue. A carrier holds one
+pending detection and one read-out, and neither is ever overwritten. A unique word in the
+burst's own data, which the data may contain, comes before the re-arm and is ignored.
+
+Nothing legal is lost by arming that late. The burst's symbols lie within 1.91 samples
+after and 0.91 sample before the even samples of their pairs (section Timing range and
+drift), and the next burst of the carrier starts at least 4 symbols of guard after the
+last one. Its unique-word symbol 31 therefore lies at least 36 symbol periods after the
+burst's last symbol, no earlier than 0.91 sample before the even sample of pair
+``n_end + Lb + 4 + d``. The detector matches no earlier than 0.79 sample before the
+symbol centre, so the next detection is at the odd sample of pair ``n_end + Lb + 3 + d``
+or later, one pair after the re-arm.
+
+Counting arrivals rather than comparing pair numbers means that a lost even sample
+delays the re-arm by one pair instead of losing it. A pairing loss that drops a pending
+detection re-arms the carrier at once, and the burst being read out then has at most 30
+pairs left, so the rule holds there as well. Only burst pairs (the two pre-roll pairs and
+the ``Lb`` burst pairs) are queued. Pairs of idle carriers are written to the delay line
+and seen by the detector, but not queued.
 
 The entry's index field is the burst symbol number modulo 256: 254 and 255 for the
 pre-roll pairs, 0 for unique-word symbol 0.
@@ -617,10 +643,13 @@ The sweep uses the table's period rather than the latched one, so a write to the
 carrier's period during a pending detection changes the order in which estimates are
 served but nothing else.
 
-When the seed pair ``s`` is queued before its estimate is done, ``LATE_SEED`` increments,
-``STATUS.late_seed`` sets and every record of that burst carries err = 1. A seed written
-in the same cycle still counts as in time. A late burst runs on whatever word 1 of ST0
-and ST1 holds.
+An estimate that is not done at the 31st even arrival after the detection is late. The
+seed pair ``s = n_end - 33`` is then queued at that arrival (``d`` = 0), ``LATE_SEED``
+increments, ``STATUS.late_seed`` sets and every record of that burst carries err = 1. A
+seed written in the cycle of that arrival still counts as in time, unless it moves the
+burst, because the burst has already been placed without the move. A late burst runs on
+whatever word 1 of ST0 and ST1 holds, and the estimate still in service writes its seed
+there later.
 
 
 Estimator
@@ -686,16 +715,30 @@ Seed
    th = angle(P)
    num = |Rl| - |Re|
    den = |Rp| - min(|Re|, |Rl|)
+   q   = min(255, (|num| << 7) / den)        division truncating
+   q'  = q                                    if q <= 128
+       = 128 + ((q - 128) >> 1)               otherwise
    t   = 0                                    if den <= 0
-       = sign(num) * min(127, (|num| << 7) / den)   otherwise, division truncating
-   mu_seed    = 256 p + t                     units of 1/256 sample
+       = sign(num) * q'                       otherwise
+   mu_raw = 256 p + t                         units of 1/256 sample
+   moved  = (mu_raw >= 384)
+   mu_seed    = mu_raw - 512 if moved, else mu_raw
    phase_seed = (th - ((35 w) >>> 1) - 16384) mod 65536
    freq_seed  = w
 
 ``|R|`` is the CORDIC magnitude. The phase seed takes ``th``, the carrier phase at the
 middle of the unique word (symbol 15.5), back by 17.5 symbols of frequency to the first
 pre-roll symbol, and subtracts the two pi/4 steps (16384 in all) that the NCO adds over
-the pre-roll. ``mu_seed`` lies in [-127, 383], which is inside [-0.5, 1.5) samples.
+the pre-roll.
+
+``t`` measures the symbol centre from the detecting sample. The ratio ``num / den`` is
+about linear up to half a sample (q = 128) and flattens beyond it, where a ratio of 2
+stands for about 0.75 sample, so the part of ``q`` above 128 counts half. ``t`` lies in
+[-191, 191]. A centre 1.5 samples or more after the detecting pair's even sample
+(``mu_raw`` of 384 or more, only for p = 1) belongs to the next pair: the seed is taken
+relative to that pair and the scheduler starts the burst one pair later (section Burst
+timeline). ``mu_seed`` lies in [-191, 383], about [-0.75, 1.5) samples, and for a clean
+burst in [-0.5, 1.5) (section Timing range and drift).
 
 The seed is written into word 1 of ST0 and ST1: ``phi = phase_seed``, ``F = freq_seed``,
 ``mu = mu_seed << 8``, ``M = 0``, and all of ST1 zero.
@@ -721,8 +764,10 @@ done seen by the scheduler                                     117
 =============================================================  ==========
 
 The timing division needs the late magnitude from the second pair, so it follows the
-vectorings. When port A is free only every second cycle, in the other phase, every grant
-comes one cycle later and the estimate takes 118 cycles. ST0 and ST1 are busy at most
+vectorings. Its first step gives the quotient's top bit, or saturates the quotient, so
+the 8-bit quotient takes as long as 7 bits would. When port A is free only every second
+cycle, in the other phase, every grant comes one cycle later and the estimate takes
+118 cycles. ST0 and ST1 are busy at most
 2 cycles of every slot (one issue read and one write-back), so the seed write can wait up
 to 2 more.
 The next estimate can start in the cycle after the done, so one estimate holds the
@@ -734,11 +779,11 @@ Seed deadline
 -------------
 
 The request is posted at pair ``n_end + 1``. The seed pair ``s = n_end - 33`` is queued
-when pair ``s + 64 = n_end + 31`` arrives, 30 pairs later, so the deadline is ``30 P``
-cycles: 900 cycles for a 4 Msym/s carrier (P = 30). A sample arrives up to one sample
-interval after its nominal instant and never before it, so the request can come 15 cycles
-late while the seed pair comes on time, and a full input FIFO at the request takes up to
-about 40 cycles more.
+when pair ``s + 64 = n_end + 31`` arrives, 30 pairs later, unless the estimate is done by
+then and moves the burst. The deadline is therefore ``30 P`` cycles: 900 cycles for a
+4 Msym/s carrier (P = 30). A sample arrives up to one sample interval after its nominal
+instant and never before it, so the request can come 15 cycles late while the seed pair
+comes on time, and a full input FIFO at the request takes up to about 40 cycles more.
 
 Because the offered load is at most 20 Msym/s, at most five 4 Msym/s carriers burst at
 once. A 4 Msym/s request waits for the estimate in service and for the other fast
@@ -774,7 +819,9 @@ carriers have proportionally later deadlines.
 
 The delay-line words that the estimator reads are safe for the whole deadline. Pair
 ``b`` is overwritten when pair ``b + 64`` arrives, which is pair ``n_end + 32`` for p = 0
-and ``n_end + 33`` for p = 1, after the seed pair is queued.
+and ``n_end + 33`` for p = 1, after the deadline at pair ``n_end + 31``. The moved seed
+pair ``n_end - 32`` is read at the arrival of pair ``n_end + 32``, so the burst keeps
+its pre-roll.
 
 
 Carrier pipeline
@@ -1001,16 +1048,36 @@ its next seed entry.
 Timing range and drift
 ======================
 
-The seed puts ``mu`` in [-0.5, 1.5) samples. Tracking may move it within [-1.0, 2.0),
-and a burst that leaves that range is ended with the error flag. We bound symbol-clock
-drift plus loop jitter over a burst to 0.5 sample:
+The detector takes the first phase whose dibits match, so the detecting sample need not
+be the one nearest the symbol centre. For a clean burst the centre lies from 0.28 sample
+before to 0.79 sample after the detecting sample (model test
+``test_seed_follows_detecting_sample``, 300 bursts at random timing, frequency and
+noise). Relative to the detecting pair's even sample that is [-0.28, 0.79] for p = 0 and
+[0.72, 1.79] for p = 1. The estimator moves a burst whose centre lies 1.5 samples or
+more after the even sample to the next pair (section Seed), so the true timing at the
+seed lies in [-0.5, 1.5) samples, and the same test finds the seed within 0.07 sample of
+it.
+
+The early side has no such case. A centre more than half a sample before an even
+detection would be less than half a sample after the odd sample before it, whose word
+ends one sample earlier and whose dibits are the cleaner ones, so that odd sample
+matches first. The seed itself can be as low as -0.75 sample when the estimate is off,
+and the loop then pulls it to the true timing.
+
+Tracking may move ``mu`` within [-1.0, 2.0), and a burst that leaves that range is ended
+with the error flag. We bound symbol-clock drift plus loop jitter over a burst to 0.5
+sample:
 
 - the symbol clock of a burst is within 50 ppm of its nominal rate against the sample
   stream, so over 4,095 symbols at two samples per symbol the drift is
   2 x 4,095 x 50e-6 = 0.41 sample,
 - and 0.09 sample is left for loop jitter.
 
-That leaves 0.5 sample of margin on each side of the seed range. To cover ``mu`` in
+That leaves 0.5 sample of margin on each side of the range of the true timing at the
+seed. Run timing_late has two bursts of 4,095 symbols at 4 Msym/s, detected on the odd
+sample and moved, one with its instants 0.4 sample before the even samples and a symbol
+clock 50 ppm slow, the other 0.3 sample before and 50 ppm fast, and both are delivered
+whole. To cover ``mu`` in
 [-1, 2), output 0 needs samples ``floor(mu) - 1`` to ``floor(mu) + 2``, which is -2 to 3,
 and output 1 at ``mu + 1`` needs -1 to 4. Every issue therefore carries samples -2 to 4
 relative to the current pair's even sample: -2 and -1 from the Farrow history, 0 and 1

@@ -14,6 +14,8 @@ DELAY_PAIRS = 64
 PREROLL = 2
 COUNT_FULL = 35
 ESTIMATE_COUNTDOWN = 31
+MOVE_LIMIT = 384
+REARM_LEFT = 31
 REF_LEVEL = 256
 CENTRE_TAP = 16384
 MU_LOW = -65536
@@ -202,6 +204,7 @@ class Estimate:
     mag_e: int
     mag_l: int
     t: int
+    moved: bool
     mu_seed: int
     phase_seed: int
     freq_seed: int
@@ -251,12 +254,19 @@ def estimate(carrier, phase, base, pair, pattern):
     if den <= 0:
         t = 0
     else:
-        q = min(127, (abs(num) << 7) // den)
+        q = min(255, (abs(num) << 7) // den)
+        # The ratio is about linear to half a sample and flattens beyond it.
+        if q > 128:
+            q = 128 + ((q - 128) >> 1)
         t = q if num >= 0 else -q
+    # A centre at 1.5 samples or later belongs to the next pair, so the burst moves one pair.
     mu_seed = phase * 256 + t
+    moved = mu_seed >= MOVE_LIMIT
+    if moved:
+        mu_seed -= 512
     phase_seed = (th - ((35 * w) >> 1) - 16384) & 0xFFFF
     return Estimate(carrier, phase, base, rp, re, rl, (p_i, p_q), w, th, mag_p, mag_e, mag_l,
-                    t, mu_seed, phase_seed, w)
+                    t, moved, mu_seed, phase_seed, w)
 
 
 # CARRIER PIPELINE
@@ -519,7 +529,6 @@ class BrxModel:
         self.prev = [[(0, 0), (0, 0)] for _ in range(32)]
         self.count = [[0, 0] for _ in range(32)]
         self.armed = [True] * 32
-        self.rearm_left = [None] * 32
         self.detection = [None] * 32
         self.readout = [None] * 32
         self.kill = [False] * 32
@@ -555,20 +564,11 @@ class BrxModel:
         if self.detection[c] is not None:
             self.detection[c] = None
             self.armed[c] = True
-            self.rearm_left[c] = None
         if self.readout[c] is not None:
             self.cut[c] = True
         self.stale[c] = [True, True]
 
     def even_arrival(self, c, n, x):
-        # Re-arm counts even arrivals rather than comparing pair numbers, so that a lost
-        # even sample delays the re-arm by one pair instead of losing it.
-        if self.rearm_left[c] is not None:
-            self.rearm_left[c] -= 1
-            if self.rearm_left[c] == 0:
-                self.armed[c] = True
-                self.rearm_left[c] = None
-
         det = self.detection[c]
         if det is not None:
             det.countdown -= 1
@@ -579,6 +579,11 @@ class BrxModel:
         readout = self.readout[c]
         if readout is not None:
             j = readout.next
+            # Re-arm once at most 31 burst pairs are left to queue, counting arrivals so
+            # that a lost even sample delays the re-arm instead of losing it. This sample
+            # can already match.
+            if readout.length - j == REARM_LEFT:
+                self.armed[c] = True
             samples = [self.pair(c, n - 64)[0], self.pair(c, n - 64)[1],
                        self.pair(c, n - 63)[0], self.pair(c, n - 63)[1],
                        self.pair(c, n - 62)[0]]
@@ -598,6 +603,8 @@ class BrxModel:
             est = estimate(c, det.phase, base, lambda m: self.pair(c, m), self.config.uw_pattern)
             self.estimates.append(est)
             self.pipeline.write_seed(c, est)
+            if est.moved:
+                det.countdown += 1
 
     def issue(self, entry):
         c = entry.carrier
@@ -642,9 +649,7 @@ class BrxModel:
             return
         if bin(hist ^ self.config.uw_pattern).count("1") > self.config.uw_thresh:
             return
-        # The burst's last pair is pair n - 31 + Lb - 1, the (Lb - 32)th even arrival from here
         self.armed[c] = False
-        self.rearm_left[c] = entry.length - 32
         self.detection[c] = Detection(n, phase, entry.length)
         self.detections.append((c, phase, n))
 

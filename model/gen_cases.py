@@ -163,7 +163,7 @@ def fmt_hex(value, digits):
 
 
 def write_case(case):
-    lines, placement, lateness = schedule(case.streams, PATTERN, case.pause)
+    lines, placement, lateness = schedule(case.streams, case.config.uw_pattern, case.pause)
     words = [word for valid, word in lines if valid]
 
     # Channelizer order check
@@ -821,18 +821,90 @@ def seed_late():
     case = Case("seed_late", 126, """
 Beyond the seed rules: five carriers at 4 Msym/s in one delay-line bank (0 to 4) send two
 bursts each at the minimum guard time, and the unique words of 27 carriers at 64 ksym/s end
-20.14 us before the second bursts start. The fast requests come just after the dispatch's
+20.12 us before the second bursts start. The fast requests come just after the dispatch's
 last full sweep before a slow estimate ends, so another slow estimate starts first, and
-every fast estimate waits for the first bursts' pair reads in its bank. Carrier 4 posts its
-request first and is served last. Its seed comes late: LATE_SEED counts it,
-STATUS.late_seed sets and every record of that burst carries err.""")
+every fast estimate waits for the first bursts' pair reads in its bank. The last seed
+comes late: LATE_SEED counts it, STATUS.late_seed sets and every record of that burst
+carries err.""")
     slow = [c for c in range(32) if c > 4]
 
-    # Carrier 4's estimate ends one cycle after its seed pair arrives. Between 18.8 and
-    # 20.8 us only offsets from 20.12 to 20.155 us give a late seed, because the queue's
-    # hold on arrivals moves the pair reads that slow each estimate in bank 0. Recheck the
-    # offset after any change to the issue order or the estimator.
-    return seed_group(case, (4, 3, 2, 1, 0), slow, -20140.0)
+    # The last estimate ends just after its seed pair arrives. Between 19.8 and 20.26 us
+    # only offsets from 20.118 to 20.124 us give a late seed, because the queue's hold on
+    # arrivals moves the pair reads that slow each estimate in bank 0. Recheck the offset
+    # after any change to the issue order, the estimator or the burst timeline.
+    return seed_group(case, (4, 3, 2, 1, 0), slow, -20121.0)
+
+
+# UNIQUE WORD IN THE DATA AND TIMING AT THE DETECTOR'S LIMIT
+
+def uw_in_data(case, lengths, timings, pattern):
+    """One carrier at period 120 per length, a burst whose data ends in the unique word's
+    dibits, then a normal burst 40 symbols after it. The timings keep the seed within
+    half a sample of the detecting sample."""
+    case.config.uw_pattern = pattern
+    uw = [None] + [(pattern >> (2 * (31 - k))) & 3 for k in range(1, 32)]
+    period = 120
+    symbol_ns = period * CORE_NS
+    first = 8
+    for i, length in enumerate(lengths):
+        offset = 35.0 * i
+        end_ns = (first + 2 * length + 80) * symbol_ns
+        stream = case.carrier(i, period, stream_samples(symbol_ns, end_ns, offset), offset, length=length)
+        timing = timings[i]
+        tail = {length - 32 + k: uw[k] for k in range(1, 32)}
+        case.burst(stream, 2 * first + timing, length, data=tail)
+        case.burst(stream, 2 * (first + length + 40) + timing, length)
+    return case
+
+
+def uw_in_data_a():
+    case = Case("uw_in_data_a", 128, """
+A unique word in a burst's own data. Carriers 0 to 2 (period 120) each carry a burst whose
+last 31 dibit transitions (into symbols Lb - 31 to Lb - 1) are the unique word's u_1 to
+u_31, for Lb of 68, 63 and 120, then a normal burst 40 symbols after its end. The word
+in the data must neither take the carrier from the burst nor start a burst of its own.""")
+    return uw_in_data(case, (68, 63, 120), (0.2, 0.35, 1.3), PATTERN)
+
+
+def uw_in_data_b():
+    case = Case("uw_in_data_b", 129, """
+A unique word whose dibits repeat every 8 (u_k = u_(k+8)) and a burst of 40 symbols whose
+data goes on with that period, so that the last 31 transitions at symbol 39 equal the word
+again, 8 symbols after the word's own end. A normal burst follows 40 symbols later. The
+burst found first is delivered whole and the match in its data starts nothing.""")
+    rng = np.random.default_rng(129)
+    period8 = [int(d) for d in rng.integers(0, 4, 8)]
+    pattern = 0
+    for k in range(1, 32):
+        pattern |= period8[(k - 1) % 8] << (2 * (31 - k))
+    case = uw_in_data(case, (40,), (1.2,), pattern)
+    stream = case.streams[0]
+    burst = stream.bursts[0]
+    burst.data = {k: period8[(k - 1) % 8] for k in range(32, 40)}
+    return case
+
+
+def timing_late():
+    case = Case("timing_late", 130, """
+Timing at the detector's limit over the longest burst. Carrier 0 (4 Msym/s, Lb 4095) has
+its symbol instants 0.4 sample before the even samples and a symbol clock 50 ppm slow,
+so the instants move 0.41 sample later over the burst. The odd sample before the unique
+word's last symbol matches first, and the seed moves the burst one pair later. Carrier 8
+(4 Msym/s, Lb 4095) has its instants 0.3 sample before the even samples and a symbol
+clock 50 ppm fast, so the moved burst's timing starts near -0.3 sample and ends near
+-0.7. Both bursts are delivered whole.""")
+    period = 30
+    symbol_ns = period * CORE_NS
+    length = 4095
+    first = 40
+    end_ns = (first + length + 10) * symbol_ns
+    for number, offset, early, ppm in ((0, 0.0, 0.4, 50.0), (8, 25.0, 0.3, -50.0)):
+        stream = case.carrier(number, period, stream_samples(symbol_ns, end_ns, offset), offset,
+                              noise=0.0)
+        # unique-word symbol 31 lies `early` samples before the even sample of its pair
+        start = 2 * (first + 31) - early - 62 * (1 + ppm * 1e-6)
+        case.burst(stream, start, length, freq=0.001, drift_ppm=ppm)
+    return case
 
 
 BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft, overflow,
@@ -840,6 +912,7 @@ BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_b
 BUILDERS += [one_group, octave_edge]
 BUILDERS += [full_bound, long_stretch, jitter_beyond, longest, seed_bound, seed_late]
 BUILDERS += [queue_full]
+BUILDERS += [uw_in_data_a, uw_in_data_b, timing_late]
 
 
 def main():

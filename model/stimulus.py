@@ -43,6 +43,7 @@ class Burst:
     profile: object = None       # extra timing offset in samples, function of symbol index
     amplitude: float = 64.0      # per axis at the symbol instant
     seed: int = 0
+    data: dict = None            # data dibits set by symbol number, the rest random
     dibits: list = field(default_factory=list)
     positions: np.ndarray = None
 
@@ -51,6 +52,8 @@ class Burst:
         rng = np.random.default_rng(self.seed)
         uw = uw_dibits(pattern)
         data = [int(d) for d in rng.integers(0, 4, self.length)]
+        if self.data:
+            data = [self.data.get(k, d) for k, d in enumerate(data)]
         dibits = [None] + [uw[k] if k < 32 else data[k] for k in range(1, self.length)]
         m = int(rng.integers(0, 8))
         out = []

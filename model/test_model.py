@@ -153,6 +153,42 @@ def test_timing_slip_across_one_sample():
     assert not [k for k in range(SETTLE, 600) if hard(records[k]) != burst.dibits[k]]
 
 
+def test_seed_follows_detecting_sample():
+    # The symbol centre against the detecting sample, and the seed against the true timing
+    # of the seed pair, which is the detecting pair or, for a moved burst, the next one.
+    rng = np.random.default_rng(31)
+    centre = []
+    for trial in range(300):
+        timing = float(rng.uniform(0, 2))
+        noise = float(rng.choice([0.0, 3.0, 6.0]))
+        model, burst = single_burst(float(rng.uniform(-0.003, 0.003)), float(rng.uniform(0, 2 * math.pi)),
+                                    timing, noise, length=40, seed=trial + 500)
+        (_, phase, n_end), = model.detections
+        estimate = model.estimates[0]
+        symbol31 = burst.positions[31]
+        centre.append(symbol31 - (2 * n_end + phase))
+        truth = symbol31 - 2 * (n_end + estimate.moved)
+        assert estimate.moved == (estimate.phase == 1 and estimate.t >= 128)
+        assert -0.5 <= truth < 1.5
+        assert abs(estimate.mu_seed / 256 - truth) < 0.1
+        assert len(model.records[0]) == 40
+    assert -0.3 < min(centre) < -0.2 and 0.7 < max(centre) < 0.8
+
+
+def test_unique_word_in_data_is_ignored():
+    config = bm.Config(uw_pattern=PATTERN, run=True)
+    config.carriers[0] = bm.CarrierEntry(True, 68, 30)
+    uw = bm.uw_dibits(PATTERN)
+    first = Burst(start=2 * 10 + 0.3, length=68, seed=13, data={68 - 32 + k: uw[k] for k in range(1, 32)})
+    second = Burst(start=2 * 120 + 0.3, length=68, seed=14)
+    words = CarrierStream(0, 30, 2 * 260, noise=2.0, bursts=[first, second]).words(PATTERN)
+    model = bm.simulate(config, words)
+    assert [n for _, _, n in model.detections] == [41, 151]
+    runs = [r for r in model.records[0]]
+    assert len(runs) == 136 and runs[67].last and runs[68].first and runs[-1].last
+    assert not any(r.err for r in runs)
+
+
 def test_range_error_ends_burst():
     profile = lambda k: 0.01 * k  # noqa: E731
     model, _ = single_burst(0.0, 0.5, 1.6, 2.0, length=300, seed=79, profile=profile)
@@ -217,9 +253,9 @@ def test_rearm_counts_even_arrivals_past_a_lost_sample():
     clean = bm.simulate(config, words)
     assert [n for _, _, n in clean.detections] == [41, 201]
 
-    # Lose the even sample of the first burst's last pair, which is the re-arming arrival
-    last_pair = 41 - 31 + 100 - 1
-    del words[2 * last_pair]
+    # Lose the even sample of the re-arming arrival, 31 pairs before the read-out ends
+    rearm_pair = 41 + 100 + 2
+    del words[2 * rearm_pair]
     model = bm.simulate(config, words)
     assert model.counters.drops == 1
     assert [n for _, _, n in model.detections] == [41, 201]
@@ -256,7 +292,7 @@ def load_case(name):
     return config, words, per_carrier, text
 
 
-@pytest.mark.parametrize("name", ["queue_wait", "uw_soft", "overflow", "short"])
+@pytest.mark.parametrize("name", ["queue_wait", "uw_soft", "overflow", "short", "uw_in_data_a", "uw_in_data_b"])
 def test_case_files_reproduce(name):
     config, words, expected, _ = load_case(name)
     model = bm.simulate(config, words)

@@ -102,6 +102,7 @@ module brx_core (
   logic [5:0]  est_base;
   logic        est_busy;
   logic        est_done;
+  logic        est_moved;
   logic        er_req;
   logic [8:0]  er_addr;
   logic [4:0]  er_carrier;
@@ -411,6 +412,7 @@ module brx_core (
     .est_base          (est_base),
     .est_busy          (est_busy),
     .est_done          (est_done),
+    .est_moved         (est_moved),
     .iss_valid         (iss_valid),
     .iss_carrier       (iss_carrier),
     .iss_flags         (iss_flags),
@@ -435,6 +437,7 @@ module brx_core (
     .est_base       (est_base),
     .est_busy       (est_busy),
     .est_done       (est_done),
+    .est_moved      (est_moved),
     .er_req         (er_req),
     .er_addr        (er_addr),
     .er_carrier     (er_carrier),

@@ -36,6 +36,7 @@ module sched (
   output logic [5:0]   est_base,
   input  logic         est_busy,
   input  logic         est_done,
+  input  logic         est_moved,
 
   output logic         iss_valid,
   output logic [4:0]   iss_carrier,
@@ -50,7 +51,7 @@ module sched (
 );
 
   // Readout modes: LONG keeps the pairs left minus one in len_left, TAIL counts the last 64
-  // in tail_left after the carrier has re-armed, so len_left is free for the next detection.
+  // in tail_left, so len_left is free for the next detection once the carrier re-arms.
   localparam logic [1:0] MODE_NONE = 2'd0;
   localparam logic [1:0] MODE_LONG = 2'd1;
   localparam logic [1:0] MODE_TAIL = 2'd2;
@@ -98,6 +99,7 @@ module sched (
   logic [5:0]  base_word   [32];
   logic        est_req     [32];
   logic        est_ok      [32];
+  logic        moved       [32];   // the estimate starts the burst one pair later
   logic [11:0] len_left    [32];   // burst length while a detection waits, then pairs left
   logic [6:0]  tail_left   [32];
   logic [1:0]  rd_mode     [32];
@@ -113,7 +115,6 @@ module sched (
   logic        ahead_det;
   logic        ahead_done;
   logic        cur_rearm;
-  logic        cur_det_active;
   logic [4:0]  cur_det_count;
   logic        cur_det_ph;
   logic [11:0] cur_len;
@@ -148,10 +149,8 @@ module sched (
   logic [7:0]  new_index;
   logic        new_late;
 
-  logic        next_active;
-  logic [4:0]  next_count;
-  logic [11:0] next_len;
   logic [1:0]  next_mode;
+  logic [6:0]  next_tail;
   logic        next_rearm;
 
   logic        svc_active;
@@ -187,14 +186,20 @@ module sched (
   logic        ahead_active;
   logic [4:0]  ahead_count;
   logic        ahead_counting;
+  logic        ahead_moved;
+  logic        ahead_handover;
 
   assign ahead_active   = det_active[arr_carrier] | ahead_det;
   assign ahead_count    = ahead_det ? 5'd0 : det_count[arr_carrier];
   assign ahead_counting = !arr_phase & ahead_active & !arr_loss;
+  assign ahead_moved    = (est_ok[arr_carrier] & moved[arr_carrier] & !ahead_det) | (ahead_done & est_moved);
+
+  // The seed pair is queued at the 31st even arrival, or at the 32nd when an estimate
+  // done by then moved the burst. A count of 31 is reached only in that case.
+  assign ahead_handover = ahead_counting & (((ahead_count == 5'd30) & !ahead_moved) | (ahead_count == 5'd31));
 
   always_ff @(posedge ahead_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cur_det_active <= 1'b0;
       cur_det_count  <= '0;
       cur_det_ph     <= 1'b0;
       cur_len        <= '0;
@@ -212,11 +217,10 @@ module sched (
       handover        <= 1'b0;
       read_pair       <= 1'b0;
     end else begin
-      cur_det_active <= ahead_active;
       cur_det_count  <= ahead_count;
       cur_det_ph     <= ahead_det ? det_phase : det_ph[arr_carrier];
       cur_len        <= ahead_det ? det_length : len_left[arr_carrier];
-      cur_rearm      <= ahead_det ? (det_length == 12'd33) : rearm_ready[arr_carrier];
+      cur_rearm      <= !ahead_det & rearm_ready[arr_carrier];
       cur_est_ok     <= (est_ok[arr_carrier] & !ahead_det) | ahead_done;
       cur_tail       <= tail_left[arr_carrier];
       cur_mode       <= rd_mode[arr_carrier];
@@ -227,17 +231,16 @@ module sched (
       drop_detection  <= arr_loss & ahead_active;
       count_detection <= ahead_counting;
       post_request    <= ahead_counting & (ahead_count == 5'd0);
-      handover        <= ahead_counting & (ahead_count == 5'd30);
-      read_pair       <= !arr_phase & ((ahead_counting & (ahead_count == 5'd30))
-                                     | (rd_mode[arr_carrier] != MODE_NONE));
+      handover        <= ahead_handover;
+      read_pair       <= !arr_phase & (ahead_handover | (rd_mode[arr_carrier] != MODE_NONE));
     end
   end
 
   assign arr_even = !arr_phase;
 
-  // Re-arm when the burst's last pair arrives undelayed, during the countdown for short
-  // bursts and when 64 pairs remain to be read for long ones. The condition is kept ready
-  // in a flop per carrier so that a match on that very sample already sees the carrier armed.
+  // Re-arm at the even arrival that leaves 30 burst pairs to queue, so that a new seed
+  // pair comes after the burst's last pair. The condition is kept ready in a flop per
+  // carrier so that a match on that very sample already sees the carrier armed.
   assign rearm_now = arr_even & cur_rearm;
 
   always_comb begin
@@ -247,8 +250,9 @@ module sched (
     end
   end
 
-  // A seed written in this very cycle still counts as in time.
-  assign seed_late = !(cur_est_ok | (est_done & svc_active & !svc_stale & (svc_carrier == arr_carrier)));
+  // A seed written in this very cycle still counts as in time, unless it moves the burst,
+  // which is then already handed over at the 31st arrival.
+  assign seed_late = !(cur_est_ok | (est_done & !est_moved & svc_active & !svc_stale & (svc_carrier == arr_carrier)));
 
   assign mark       = cur_cut | (arr_loss & (cur_mode != MODE_NONE));
   assign entry_hold = handover | (cur_step == STEP_HOLD);
@@ -318,12 +322,9 @@ module sched (
   end
 
   always_comb begin
-    next_active = cur_det_active & !drop_detection & !handover;
-    next_count  = count_detection ? new_det_count : cur_det_count;
-    next_len    = read_pair ? new_len : cur_len;
     next_mode   = read_pair ? new_mode : cur_mode;
-    next_rearm  = (next_active & (next_len == {7'd0, next_count} + 12'd33))
-                | ((next_mode == MODE_LONG) & (next_len == 12'd64));
+    next_tail   = read_pair ? new_tail : cur_tail;
+    next_rearm  = (next_mode == MODE_TAIL) & (next_tail == 7'd31);
   end
 
   // ESTIMATOR DISPATCH
@@ -652,6 +653,7 @@ module sched (
         det_active[c] <= 1'b0;
         est_req[c]    <= 1'b0;
         est_ok[c]     <= 1'b0;
+        moved[c]      <= 1'b0;
         rd_mode[c]    <= MODE_NONE;
         late[c]       <= 1'b0;
         cut[c]        <= 1'b0;
@@ -665,6 +667,7 @@ module sched (
         det_active[c] <= 1'b0;
         est_req[c]    <= 1'b0;
         est_ok[c]     <= 1'b0;
+        moved[c]      <= 1'b0;
         rd_mode[c]    <= MODE_NONE;
         late[c]       <= 1'b0;
         cut[c]        <= 1'b0;
@@ -699,9 +702,10 @@ module sched (
       if (det_valid) begin
         armed[det_carrier]      <= 1'b0;
         det_active[det_carrier] <= 1'b1;
-        rearm_ready[det_carrier] <= (det_length == 12'd33);
+        rearm_ready[det_carrier] <= 1'b0;
         est_req[det_carrier]    <= 1'b0;
         est_ok[det_carrier]     <= 1'b0;
+        moved[det_carrier]      <= 1'b0;
       end
 
       // estimator
@@ -710,6 +714,7 @@ module sched (
       end
       if (est_done & svc_active & !svc_stale) begin
         est_ok[svc_carrier] <= 1'b1;
+        moved[svc_carrier]  <= est_moved;
       end
 
       // An issued last entry closes its burst, so the carrier's entries up to the next

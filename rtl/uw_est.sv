@@ -13,6 +13,7 @@ module uw_est (
   input  logic [5:0]  est_base,
   output logic        est_busy,
   output logic        est_done,
+  output logic        est_moved,    // with est_done: the burst starts one pair later
 
   output logic        er_req,
   output logic [8:0]  er_addr,
@@ -287,7 +288,7 @@ module uw_est (
   logic [2:0]         div_count;
   logic [24:0]        div_rem;
   logic [23:0]        div_den;
-  logic [6:0]         div_quot;
+  logic [7:0]         div_quot;
   logic               div_neg;
   logic               div_zero;
   logic [23:0]        mag_min;
@@ -297,32 +298,45 @@ module uw_est (
   logic signed [24:0] den;
   logic [24:0]        num_abs;
   logic [24:0]        rem_twice;
-  logic signed [7:0]  timing;
+  logic [24:0]        den_twice;
+  logic [7:0]         timing_abs;
+  logic signed [8:0]  timing;
 
   assign mag_min   = (mag_early < mag_late) ? mag_early : mag_late;
   assign num       = $signed({1'b0, mag_late}) - $signed({1'b0, mag_early});
   assign den       = $signed({1'b0, mag_sym}) - $signed({1'b0, mag_low});
   assign num_abs   = num_q[24] ? 25'(-num_q) : 25'(num_q);
   assign rem_twice = {div_rem[23:0], 1'b0};
+  assign den_twice = {div_den, 1'b0};
 
+  // The ratio is about linear to half a sample (quotient 128) and flattens beyond it, so
+  // the part above 128 counts half: 128 + (q - 128) / 2.
   always_comb begin
+    timing_abs = div_quot[7] ? {2'b10, div_quot[6:1]} : div_quot;
     if (div_zero) begin
-      timing = 8'sd0;
+      timing = 9'sd0;
     end else if (div_neg) begin
-      timing = -8'(signed'({1'b0, div_quot}));
+      timing = -9'(signed'({1'b0, timing_abs}));
     end else begin
-      timing = 8'(signed'({1'b0, div_quot}));
+      timing = 9'(signed'({1'b0, timing_abs}));
     end
   end
 
   // SEED
   logic signed [21:0] freq_35;
   logic [15:0]        phase_seed;
+  logic signed [9:0]  mu_raw;
+  logic               moved;
   logic signed [9:0]  mu_seed;
 
   assign freq_35    = (22'(signed'(freq)) <<< 5) + (22'(signed'(freq)) <<< 1) + 22'(signed'(freq));
   assign phase_seed = angle - freq_35[16:1] - 16'd16384;
-  assign mu_seed    = {1'b0, phase, 8'd0} + 10'(timing);
+  assign mu_raw     = {1'b0, phase, 8'd0} + 10'(timing);
+
+  // A centre 1.5 samples or more after the even sample belongs to the next pair, so the
+  // seed is taken from that pair and the scheduler starts the burst one pair later.
+  assign moved   = mu_raw >= 10'sd384;
+  assign mu_seed = moved ? 10'(11'(mu_raw) - 11'sd512) : mu_raw;
 
   // CLOCK ENABLE
   assign gate_en = dp_clear | est_start | est_busy | est_done;
@@ -338,6 +352,7 @@ module uw_est (
       req_rest     <= 1'b0;
       drain        <= '0;
       est_done     <= 1'b0;
+      est_moved    <= 1'b0;
       seed_req     <= 1'b0;
       seed_carrier <= '0;
       seed_st0     <= '0;
@@ -386,6 +401,7 @@ module uw_est (
           seed_req <= 1'b1;
           seed_st0 <= {phase_seed, freq, mu_seed, 22'd0};
           seed_st1 <= '0;
+          est_moved <= moved;
         end
         default: begin
           if (seed_ack) begin
@@ -597,7 +613,8 @@ module uw_est (
   end
 
   // DIVISION
-  // Runs once both pairs are vectored. A quotient of 128 or more saturates to 127.
+  // Runs once both pairs are vectored. The first step takes the quotient's top bit, or
+  // saturates it to 255 when it would reach 256, so eight bits take as long as seven did.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       mag_low    <= '0;
@@ -624,18 +641,21 @@ module uw_est (
       div_quot   <= '0;
     end else if (div_active) begin
       if (div_count == 3'd0) begin
-        if (div_rem >= {1'b0, div_den}) begin
-          div_quot   <= 7'd127;
+        if (div_rem >= den_twice) begin
+          div_quot   <= 8'd255;
           div_active <= 1'b0;
+        end else if (div_rem >= {1'b0, div_den}) begin
+          div_rem  <= div_rem - {1'b0, div_den};
+          div_quot <= 8'd1;
         end
         div_count <= div_count + 3'd1;
       end else begin
         if (rem_twice >= {1'b0, div_den}) begin
           div_rem  <= rem_twice - {1'b0, div_den};
-          div_quot <= {div_quot[5:0], 1'b1};
+          div_quot <= {div_quot[6:0], 1'b1};
         end else begin
           div_rem  <= rem_twice;
-          div_quot <= {div_quot[5:0], 1'b0};
+          div_quot <= {div_quot[6:0], 1'b0};
         end
         if (div_count == 3'd7) begin
           div_active <= 1'b0;

@@ -160,6 +160,8 @@ module brx_tb;
       "spi": run_spi();
       "one_group", "octave_edge":
         run_clean();
+      "uw_in_data", "timing_late":
+        run_clean();
       "spi_break": run_spi_break();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -379,7 +379,7 @@
             carrier_shadow[c][0] && ctrl_shadow[1]) begin
           length = carrier_shadow[c][12:1];
           armed[c] = 1'b0;
-          rearm[c] = n - 31 + length - 1;
+          rearm[c] = n + length + 2;
           det_line[c].push_back(line);
           if (pair_line.exists((c << 24) + n - 31))
             det_uw_line[c].push_back(pair_line[(c << 24) + n - 31]);

@@ -24,6 +24,11 @@ runs[one_group]="+test=one_group"
 runs[octave_edge]="+test=octave_edge"
 order="$order one_group octave_edge"
 
+# a unique word in the burst's own data, and timing at the detector's limit
+runs[uw_in_data]="+test=uw_in_data +case=uw_in_data_a,uw_in_data_b"
+runs[timing_late]="+test=timing_late"
+order="$order uw_in_data timing_late"
+
 # NEGATIVE CHECKS
 # Each run breaks one premise of the spi_cs_n timing exceptions in one frame. It passes
 # only when the bench fails on the assertion named here. The assertions in the RTL may

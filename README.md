@@ -62,13 +62,14 @@ Closed:
 - specification, interface, design review table with its later reviews, integration
   notes, results document and release note
 - reference model (bit-exact at the soft-bit port) and the generated test cases
-- full RTL with LANES = 2, with five changes after the freeze, each with its reason in the
+- full RTL with LANES = 2, with seven changes after the freeze, each with its reason in the
   specification: `spi_miso` and `sb_clk` held low in test mode, the issue by shortest
-  symbol period class (review row W-3), a register stage after the derotator, and a
-  second vectoring engine in the estimator (W-6)
+  symbol period class (review row W-3), a register stage after the derotator, a
+  second vectoring engine in the estimator (W-6), a carrier re-armed only near the end of
+  its burst's read-out, and a timing seed to 0.75 sample that moves a burst one pair
 - review rows W-3 to W-6 settled (W-4 and W-5 by a traffic statement in the interface
   document) and T-2 fixed, each with runs at and beyond its bound
-- the self-checking testbench: twelve sign-off items and eight more runs of the testbench
+- the self-checking testbench: fourteen sign-off items and eight more runs of the testbench
   script, all passing against the model, negative runs for the SPI timing exceptions'
   assertions, coverage 99.5% of lines and 99.3% of branches, mutants 90% and 95% caught
 - constraints for the func and shift modes with a 1.2 ns data transition limit on the
