@@ -68,14 +68,12 @@
       "+test=three_fast +case=three_fast,one_group,octave_edge",
       "+test=edf",
       "+test=overflow +seed=3 +case=overflow,queue_full",
-      "+test=slip",
+      "+test=slip +case=slip,uw_in_data_a,uw_in_data_b,timing_late",
       "+test=queue_wait",
       "+test=back_to_back +smp_ppm=200",
       "+test=resets +seed=7",
       "+test=uw_soft",
-      "+test=spi +seed=2",
-      "+test=uw_in_data +case=uw_in_data_a,uw_in_data_b",
-      "+test=timing_late"
+      "+test=spi +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
