@@ -16,13 +16,15 @@ an unusual sequence is affected. A row is fixed when the fix is in the specifica
 in the RTL or the flow, accepted when the fault stays and the design is sized around it,
 and open otherwise. The runs named are the testbench's runs
 (workload, mixed, all32, three_fast, edf, overflow, slip, queue_wait, back_to_back,
-resets, uw_soft, spi, one_group, octave_edge, and the traffic bound runs full_bound,
+resets, uw_soft, spi, one_group, octave_edge, uw_in_data, timing_late, and the traffic
+bound runs full_bound,
 long_stretch, jitter_beyond, longest, seed_bound, seed_late and queue_full, whose lengths
 the interface document gives in section Traffic) and the flow's checks (check-floorplan,
 early sign-off, and the sign-off's grid, ir, lvs and shift-mode timing). The sign-off's
 bench holds twelve runs at most, so one_group and octave_edge run inside its three_fast
-item and queue_full inside its overflow item, and the other traffic bound runs are run by
-the testbench script only.
+item, queue_full inside its overflow item, and the cases of uw_in_data and timing_late
+inside its slip item, and the other traffic bound runs are run by the testbench script
+only.
 
 
 Review of the plan
@@ -160,9 +162,9 @@ Second review
        symbols and was ended with the error flag, although its traffic is legal.
      - serious
      - fixed
-     - The seed stays in [-0.5, 1.5) and tracking may use [-1.0, 2.0). Drift and loop
-       jitter are bounded to 0.5 sample per burst (4,095 symbols at 50 ppm give 0.41),
-       and every issue carries samples -2 to 4.
+     - The true timing at the seed stays in [-0.5, 1.5) (B-2) and tracking may use
+       [-1.0, 2.0). Drift and loop jitter are bounded to 0.5 sample per burst (4,095
+       symbols at 50 ppm give 0.41), and every issue carries samples -2 to 4.
      - slip (carrier 1)
    * - S-2
      - Look-ahead read after overwrite
@@ -744,3 +746,42 @@ input hold still holds at fast, the soft-bit port's window, the clock gates' ena
 timing, and the extra clock power (about 6 mW, which leaves the static IR drop near
 8.9 mV against 36 mV).
 
+
+Found by later testbench cases
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 26 8 7 24 18
+
+   * - Row
+     - Title
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - B-1
+     - Unique word in the burst's data
+     - The carrier was armed again when the burst's last pair arrived undelayed, 64
+       pairs before that pair was queued. A burst of 68 symbols whose last 31
+       transitions are the unique word lost its last 34 records to a burst found in its
+       data, and a 40-symbol burst with a word of period 8 was replaced by the burst
+       found at its symbol 39.
+     - serious
+     - fixed
+     - The carrier re-arms when 31 of its burst's pairs are left to queue, so a new
+       seed pair always comes after the burst's last pair, and a legal next burst is
+       still found one pair after the re-arm.
+     - uw_in_data (cases a and b)
+   * - B-2
+     - Seed clipped half a sample short
+     - The detector takes the first matching phase, up to 0.79 sample before the
+       symbol centre. A 4,095-symbol burst detected on the odd sample 0.6 sample before
+       its centre was seeded at 1.496 against 1.6, and 50 ppm of drift ended it with
+       the range error 303 symbols early.
+     - serious
+     - fixed
+     - The timing is measured to 0.75 sample, and a centre 1.5 samples or more after
+       the detecting pair's even sample moves the burst one pair later.
+     - timing_late, model test ``test_seed_follows_detecting_sample``

@@ -379,6 +379,7 @@
             carrier_shadow[c][0] && ctrl_shadow[1]) begin
           length = carrier_shadow[c][12:1];
           armed[c] = 1'b0;
+          // a burst that its seed moves one pair later re-arms one pair after this
           rearm[c] = n + length + 2;
           det_line[c].push_back(line);
           if (pair_line.exists((c << 24) + n - 31))
