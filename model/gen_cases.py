@@ -2,6 +2,8 @@
 
 import argparse
 import bisect
+import copy
+import itertools
 import math
 import os
 import sys
@@ -10,7 +12,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from brx_model import DELAY_PAIRS, CarrierEntry, Config, simulate  # noqa: E402
+from brx_model import (DELAY_PAIRS, REG_LLR_SCALE, REG_LMS_STEP, REG_LOOP_GAINS, REG_UW_LO,  # noqa: E402
+                       BrxModel, CarrierEntry, Config, simulate)
 from stimulus import CORE_NS, SMP_NS, Burst, CarrierStream, schedule  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -44,6 +47,9 @@ class Case:
         self.cut = set()
         self.watch = []
         self.report = None
+        self.writes = []
+        self.outcomes = None
+        self.base = None
 
     def carrier(self, number, period, samples, offset_ns=0.0, noise=3.0, enable=True, length=None):
         stream = CarrierStream(number, period, samples, offset_ns=offset_ns, noise=noise,
@@ -184,7 +190,7 @@ def write_case(case):
     # The expected records are those of the whole stream without a reset. A case with a
     # soft reset also checks what the model delivers after it.
     case.words = words
-    model = simulate(case.config, words)
+    model = simulate(case.config, words) if case.base is None else case.base()
     records = model.records
     after = None
     if reset_at is not None:
@@ -225,6 +231,12 @@ def write_case(case):
             kept = [r.word() for burst, run in zip(wanted, got) if id(burst) not in case.cut for r in run]
             assert [r.word() for r in after.records[c]] == kept, (case.name, c, "after the reset")
 
+    # Registers written during the stream: every outcome of every burst
+    outcome_count = 1
+    per_record = False
+    if case.outcomes is not None:
+        records, outcome_count, per_record = case.outcomes(case, lines)
+
     # Window from the first burst symbol to the end of the last one
     spans = [burst_times(stream, burst) for stream, burst in expected_bursts]
     window = int(round(max(s[1] for s in spans) - min(s[0] for s in spans))) if spans else 0
@@ -259,6 +271,15 @@ def write_case(case):
             out.write(fmt_hex((start << 16) | count, 8) + "\n")
         out.write(fmt_hex(window, 8) + "\n")
         out.write(fmt_hex(len(lines), 8) + "\n")
+        if case.outcomes is not None:
+            out.write(fmt_hex((int(per_record) << 16) | outcome_count, 8) + "\n")
+    if case.writes:
+        with open(os.path.join(folder, "writes.hex"), "w") as out:
+            out.write(banner)
+            for edge_ns, address, data in case.writes:
+                slot = int(round(edge_ns * 16 / SMP_NS))
+                out.write(fmt_hex((slot << 40) | (address << 32) | data, 18) + "\n")
+            out.write("F" * 18 + "\n")
 
     ahead, wait, depth, fill, full = queue_estimate(lines, model)
     counters = model.counters
@@ -310,6 +331,17 @@ def write_case(case):
             depth, fill),
         "in the input FIFO.",
     ]
+    if case.outcomes is not None:
+        text += [
+            "",
+            "{} register writes in writes.hex, each with the time of its frame's 40th rising".format(
+                len(case.writes)),
+            "spi_sck edge in sixteenths of an smp_clk cycle after the rise of smp.hex line 0.",
+            "exp.hex lists {} outcomes of every burst, one after another, repeated where fewer".format(
+                outcome_count),
+            "differ. Each record must equal the same record of one of its burst's outcomes." if per_record
+            else "differ. Each burst must equal one of its outcomes.",
+        ]
     if full is not None:
         text.append("Without drops more than 16 words would wait from about smp.hex line {}.".format(
             int(full * CORE_NS / SMP_NS)))
@@ -680,6 +712,311 @@ without a break when the case is replayed right after itself.""")
 
 
 
+# TUNING REGISTERS WRITTEN DURING TRAFFIC
+# A symbol issued within 30 clk_core cycles of a write taking effect may use either value,
+# and later ones the new value (interface document, section Requests that meet). The issue
+# time and the time at which a write takes effect are estimated from the sample line, so
+# that window is widened by TUNE_MARGIN cycles on either side. Every burst starts from its
+# own seed and the centre tap, so its outcomes depend only on its own symbols.
+
+ISSUE_CYCLES = 15      # a sample line's rising edge to the issue of the entry that its arrival queues
+EFFECT_CYCLES = 4      # the frame's 40th rising spi_sck edge to the register's new value
+TUNE_MARGIN = 12
+FRAME_NS = 4250.0      # 40th edge to 40th edge, frames back to back
+REGISTER_FIELDS = {REG_LLR_SCALE: "llr_scale", REG_LMS_STEP: "lms_step", REG_LOOP_GAINS: "loop_gains"}
+
+
+class TunedModel(BrxModel):
+    """The model with the tuning registers chosen for each issued symbol."""
+
+    def __init__(self, config, choose=None):
+        super().__init__(config)
+        self.choose = choose
+        self.symbols = []            # (word position, carrier, seed flag) of each issue
+
+    def issue(self, entry):
+        position = self.pushed - 1
+        if self.choose is not None:
+            for name, value in self.choose(position, entry).items():
+                setattr(self.config, name, value)
+        self.symbols.append((position, entry.carrier, entry.seed))
+        super().issue(entry)
+
+
+def word_lines(lines):
+    return [line for line, (valid, _) in enumerate(lines) if valid]
+
+
+def split_bursts(records):
+    runs = []
+    for record in records:
+        if record.first or not runs:
+            runs.append([])
+        runs[-1].append(record.word())
+    return runs
+
+
+def gather_outcomes(runs_per_outcome):
+    """Per carrier, every burst's distinct outcomes, padded to one count, one burst after another."""
+    count = 1
+    bursts = {}
+    for c in range(32):
+        per_run = [split_bursts(model.records[c]) for model in runs_per_outcome]
+        assert len({len(runs) for runs in per_run}) == 1, c
+        bursts[c] = []
+        for b in range(len(per_run[0])):
+            distinct = []
+            for runs in per_run:
+                if runs[b] not in distinct:
+                    distinct.append(runs[b])
+            bursts[c].append(distinct)
+            count = max(count, len(distinct))
+    out = []
+    for c in range(32):
+        words = []
+        for distinct in bursts[c]:
+            for k in range(count):
+                words += distinct[min(k, len(distinct) - 1)]
+        out.append([RawRecord(word) for word in words])
+    return out, count
+
+
+class RawRecord:
+    def __init__(self, value):
+        self.value = value
+
+    def word(self):
+        return self.value
+
+
+def register_outcomes(case, lines):
+    """Outcomes when each write's register value is taken by any symbol in its window."""
+    positions = word_lines(lines)
+    base = TunedModel(copy.deepcopy(case.config))
+    base.run(case.words)
+    window = (30 + TUNE_MARGIN) * CORE_NS
+    effects = [(edge_ns + EFFECT_CYCLES * CORE_NS, REGISTER_FIELDS[address], data)
+               for edge_ns, address, data in case.writes]
+    name = effects[0][1]
+    assert all(e[1] == name for e in effects)
+    start = getattr(case.config, name)
+
+    # Bursts as lists of (word position, issue time), and the switch choices of each write
+    bursts = []
+    for position, c, seed in base.symbols:
+        if seed:
+            bursts.append([])
+        bursts[-1].append((position, positions[position] * SMP_NS + ISSUE_CYCLES * CORE_NS))
+    choices = []
+    for symbols in bursts:
+        times = [t for _, t in symbols]
+        touching = {}
+        for i, (effect, _, _) in enumerate(effects):
+            if effect - window <= times[-1] and effect + window >= times[0]:
+                low = next((j for j, t in enumerate(times) if t > effect - window), len(times))
+                high = next((j for j, t in enumerate(times) if t > effect + window), len(times))
+                touching[i] = list(range(low, high + 1))
+        keys = sorted(touching)
+        choices.append([dict(zip(keys, pick)) for pick in itertools.product(*(touching[i] for i in keys))])
+    count = max(len(c) for c in choices)
+    owner = {}
+    for b, symbols in enumerate(bursts):
+        for j, (position, t) in enumerate(symbols):
+            owner[position] = (b, j, t)
+
+    runs = []
+    for k in range(count):
+        def choose(position, entry, k=k):
+            b, j, t = owner[position]
+            picks = choices[b][min(k, len(choices[b]) - 1)]
+            value = start
+            for i, (effect, _, data) in enumerate(effects):
+                if i in picks:
+                    applied = j >= picks[i]
+                else:
+                    applied = t > effect
+                if applied:
+                    value = data
+            return {name: value}
+        model = TunedModel(copy.deepcopy(case.config), choose)
+        model.run(case.words)
+        runs.append(model)
+    records, count = gather_outcomes(runs)
+    return records, count, False
+
+
+def constant_outcomes(case, lines):
+    """Outcomes with every symbol at one of the values written, record by record."""
+    runs = []
+    name = REGISTER_FIELDS[case.writes[0][1]]
+    values = sorted({getattr(case.config, name)} | {data for _, _, data in case.writes})
+    for value in values:
+        config = copy.deepcopy(case.config)
+        setattr(config, name, value)
+        runs.append(simulate(config, case.words))
+    records, count = gather_outcomes(runs)
+    return records, count, True
+
+
+def tune_llr():
+    case = Case("tune_llr", 131, """
+LLR_SCALE written back to back during traffic, alternately 29 and 3 (3 in regs.hex), with
+three bursts of 1000 symbols on one 4 Msym/s carrier. The frames leave 200 to 450 ns
+between them at random, because frames that follow each other exactly every 4.25 us
+would meet the 4 Msym/s symbols at one phase only. The scale changes no state, so every
+record must equal the same record at one of the two scales.""")
+    period = 30
+    symbol_ns = period * CORE_NS
+    length = 1000
+    guard = 10
+    first = 10
+    end_ns = (first + 3 * (length + guard) + 2) * symbol_ns
+    stream = case.carrier(4, period, stream_samples(symbol_ns, end_ns, 15.0), 15.0)
+    for b in range(3):
+        case.burst(stream, 2 * (first + b * (length + guard)) + case.random_timing(), length)
+    case.config.llr_scale = 3
+    span_ns = end_ns + DELAY_PAIRS * symbol_ns
+    edge_ns = 5000.0
+    while edge_ns < span_ns:
+        case.writes.append((edge_ns, REG_LLR_SCALE, 3 if case.writes and case.writes[-1][2] == 29 else 29))
+        edge_ns += FRAME_NS + float(case.rng.uniform(0.0, 250.0))
+    case.outcomes = constant_outcomes
+    return case
+
+
+def tune_lms():
+    case = Case("tune_lms", 132, """
+LMS_STEP written once per burst while the burst is issued, alternately 12 and 5 (5 in
+regs.hex), on one 1 Msym/s carrier with twelve bursts of 64 symbols. Each write's frame
+ends near the issue of the burst's symbol 12, a little later from burst to burst, so that
+the writes sweep the cycles of the tap updates.""")
+    period = 120
+    symbol_ns = period * CORE_NS
+    length = 64
+    guard = 12
+    first = 8
+    count = 12
+    end_ns = (first + count * (length + guard) + 2) * symbol_ns
+    stream = case.carrier(6, period, stream_samples(symbol_ns, end_ns, 35.0), 35.0)
+    for b in range(count):
+        case.burst(stream, 2 * (first + b * (length + guard)) + case.random_timing(), length)
+    case.config.lms_step = 5
+
+    # The writes follow the issue of each burst's symbol 12, which the model gives as a word
+    # position.
+    lines, _, _ = schedule(case.streams, PATTERN, case.pause)
+    positions = word_lines(lines)
+    words = [word for valid, word in lines if valid]
+    probe = TunedModel(copy.deepcopy(case.config))
+    probe.run(words)
+    starts = [k for k, (_, _, seed) in enumerate(probe.symbols) if seed]
+    for b, k in enumerate(starts):
+        issue_ns = positions[probe.symbols[k + 14][0]] * SMP_NS + ISSUE_CYCLES * CORE_NS
+        offset = 10.5 - 11 + 2 * b
+        edge_ns = issue_ns + (offset - EFFECT_CYCLES) * CORE_NS
+        case.writes.append((edge_ns, REG_LMS_STEP, 12 if b % 2 == 0 else 5))
+    case.outcomes = register_outcomes
+    return case
+
+
+def tune_gains():
+    case = Case("tune_gains", 133, """
+LOOP_GAINS written during traffic, alternately 0x5761 and 0x7983 (the reset value), with a
+random 515 to 1,200 clk_core cycles from one frame's 40th rising spi_sck edge to the
+next (a frame with its 200 ns gap takes 510), on one 4 Msym/s carrier with twenty bursts
+of 48 symbols.""")
+    period = 30
+    symbol_ns = period * CORE_NS
+    length = 48
+    guard = 8
+    first = 10
+    count = 20
+    end_ns = (first + count * (length + guard) + 2) * symbol_ns
+    stream = case.carrier(9, period, stream_samples(symbol_ns, end_ns, 55.0), 55.0)
+    for b in range(count):
+        case.burst(stream, 2 * (first + b * (length + guard)) + case.random_timing(), length)
+    edge_ns = (first + DELAY_PAIRS) * symbol_ns
+    stop_ns = end_ns + DELAY_PAIRS * symbol_ns
+    k = 0
+    while edge_ns < stop_ns:
+        case.writes.append((edge_ns, REG_LOOP_GAINS, 0x5761 if k % 2 == 0 else 0x7983))
+        edge_ns += int(case.rng.integers(515, 1201)) * CORE_NS
+        k += 1
+    case.outcomes = register_outcomes
+    return case
+
+
+UW_CHAIN = 8
+
+
+def uw_run(case, words, late):
+    """Each round's estimates under the pattern before its write, or after it (late)."""
+    config = copy.deepcopy(case.config)
+    model = BrxModel(config)
+    model.posted = []               # word positions of the estimate requests
+    round_number = 0
+    for position, word in enumerate(words):
+        before = len(model.estimates)
+        model.push(word)
+        if len(model.estimates) > before:
+            model.posted.append(position)
+        if round_number < len(case.patterns):
+            done = len(model.detections) if late else len(model.estimates)
+            if done >= UW_CHAIN * (round_number + 1):
+                assert len(model.detections) == UW_CHAIN * (round_number + 1)
+                assert len(model.estimates) == UW_CHAIN * (round_number + int(not late))
+                config.uw_pattern = case.patterns[round_number]
+                round_number += 1
+    return model
+
+
+def uw_outcomes(case, lines):
+    records, count = gather_outcomes([uw_run(case, case.words, late) for late in (False, True)])
+    return records, count, False
+
+
+def tune_uw():
+    case = Case("tune_uw", 134, """
+UW_LO written with every bit flipped in the middle of a chain of eight estimates: eight
+carriers at 500 ksym/s whose unique words end together on the same sample, in four rounds. The bursts of
+every other round carry the flipped word, and the write in each chain flips it, 30 cycles
+later in the chain from round to round, so that the writes fall at every point of an
+estimate. Each burst must equal the one seeded by the pattern before the write or by the
+pattern after it.""")
+    period = 240
+    symbol_ns = period * CORE_NS
+    length = 40
+    first = 8
+    rounds = 4
+    spacing = length + DELAY_PAIRS
+    end_ns = (first + rounds * spacing + 4) * symbol_ns
+    flipped = PATTERN ^ 0xFFFFFFFF
+    case.patterns = [flipped if r % 2 == 0 else PATTERN for r in range(rounds)]
+    numbers = [2, 6, 11, 13, 19, 20, 26, 29]
+    timing = case.random_timing()
+    for c in numbers:
+        stream = case.carrier(c, period, stream_samples(symbol_ns, end_ns), 0.0)
+        for r in range(rounds):
+            case.burst(stream, 2 * (first + r * spacing) + timing, length,
+                       pattern=flipped if r % 2 else None)
+
+    # Requests are posted with the even sample after the detection. The first estimate
+    # starts within about 65 cycles, and each takes about 119, with its word reads from
+    # its 2nd to its 66th cycle. The writes fall from the fifth estimate's 20th cycle on.
+    lines, _, _ = schedule(case.streams, PATTERN, case.pause)
+    positions = word_lines(lines)
+    words = [word for valid, word in lines if valid]
+    model = uw_run(case, words, False)
+    posted = [positions[position] * SMP_NS for position in model.posted]
+    for r in range(rounds):
+        start_ns = min(posted[UW_CHAIN * r:UW_CHAIN * (r + 1)]) + (ISSUE_CYCLES + 50) * CORE_NS
+        effect_ns = start_ns + (4 * 119 + 20 + 30 * r) * CORE_NS
+        case.writes.append((effect_ns - EFFECT_CYCLES * CORE_NS, REG_UW_LO, case.patterns[r] & 0xFFFFFFFF))
+    case.outcomes = uw_outcomes
+    case.base = lambda: uw_run(case, case.words, False)
+    return case
+
+
 # TRAFFIC BOUNDS
 # Cases at and just beyond the traffic statement's bounds on clock offset, arrival jitter
 # and the seed deadline (design review W-4 to W-6). tb/run.sh gives each its clocks.
@@ -840,6 +1177,7 @@ BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_b
 BUILDERS += [one_group, octave_edge]
 BUILDERS += [full_bound, long_stretch, jitter_beyond, longest, seed_bound, seed_late]
 BUILDERS += [queue_full]
+BUILDERS += [tune_llr, tune_lms, tune_gains, tune_uw]
 
 
 def main():

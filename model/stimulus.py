@@ -43,6 +43,7 @@ class Burst:
     profile: object = None       # extra timing offset in samples, function of symbol index
     amplitude: float = 64.0      # per axis at the symbol instant
     seed: int = 0
+    pattern: int = None          # unique word, when not the stream's
     dibits: list = field(default_factory=list)
     positions: np.ndarray = None
 
@@ -90,7 +91,7 @@ class CarrierStream:
         n = np.arange(self.samples, dtype=float)
         signal = np.zeros(self.samples, dtype=complex)
         for burst in self.bursts:
-            sym = burst.symbols(pattern)
+            sym = burst.symbols(pattern if burst.pattern is None else burst.pattern)
             pos = burst.timing()
             low = max(0, int(math.floor(pos[0] - 2 * PULSE_SPAN)))
             high = min(self.samples, int(math.ceil(pos[-1] + 2 * PULSE_SPAN)) + 1)

@@ -296,3 +296,20 @@ def test_schedule_keeps_channelizer_order():
     assert max(lateness.values()) < 800
     firsts = sorted(placement[(c, 0)] for c in range(32))
     assert firsts == list(range(32))
+
+
+def test_tuning_case_lists_both_scales():
+    config, words, expected, _ = load_case("tune_llr")
+    index = read_hex(os.path.join(CASES, "tune_llr", "index.hex"))
+    assert index[34] == (1 << 16) | 2
+    for outcome, scale in enumerate((3, 29)):
+        config.llr_scale = scale
+        model = bm.simulate(config, words)
+        for c in range(32):
+            bursts = [[]]
+            for value in expected[c]:
+                if value & (1 << 18) and bursts[-1]:
+                    bursts.append([])
+                bursts[-1].append(value)
+            records = [r.word() for r in model.records[c]]
+            assert [v for b in bursts[outcome::2] for v in b] == records

@@ -161,6 +161,7 @@ module brx_tb;
       "one_group", "octave_edge":
         run_clean();
       "spi_break": run_spi_break();
+      "tune_llr", "tune_lms", "tune_gains", "tune_uw": run_tuning();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,7 +1,7 @@
   // CASE FILES
   logic [39:0] regs_mem [0:REG_MAX-1];
   logic [23:0] exp_mem [0:EXP_MAX-1];
-  logic [31:0] index_mem [0:33];
+  logic [31:0] index_mem [0:34];
   string case_name = "";
   int smp_lines = 0;
   int exp_lines = 0;
@@ -9,6 +9,8 @@
   int exp_start [32];
   int exp_count [32];
   int exp_errors = 0;               // records that the model itself flags
+  int outcomes = 1;                 // expected bursts in a row that are outcomes of one burst
+  bit per_record = 1'b0;            // a record may come from any outcome of its burst
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -37,6 +39,8 @@
     case_name = name;
     window_ns = index_mem[32];
     smp_lines = index_mem[33];
+    outcomes = index_mem[34] === 'x ? 1 : index_mem[34][15:0];
+    per_record = index_mem[34] !== 'x && index_mem[34][16];
     if (smp_lines <= 0 || smp_lines >= SMP_MAX || smp_mem[smp_lines] !== 28'hFFFFFFF) begin
       fail($sformatf("case %s: smp.hex does not end at line %0d given by index.hex", name, smp_lines));
       return;
@@ -132,7 +136,9 @@
   // Strict: every carrier's records equal exp.hex in order. Tolerant: each
   // delivered burst equals some expected burst of its carrier, later than the
   // one matched before, and records flagged err are matched on carrier, flags
-  // and index only.
+  // and index only. Where exp.hex lists the outcomes of each burst in a row, a
+  // delivered burst equals one outcome of the next burst, or with per_record each
+  // of its records equals that record of one outcome.
   bit sb_strict = 1'b1;
   bit sb_shape = 1'b0;              // structure only, for streams without a model
   int exp_position [32];
@@ -141,6 +147,7 @@
   bit rx_late [32];                 // every record of the open burst has err
   logic [7:0] rx_next_index [32];
   int rx_position [32];
+  int rx_group [32];                // the burst whose outcomes are candidates
   int next_burst [32];
   int candidates [32][$];
 
@@ -169,8 +176,11 @@
   endfunction
 
   function automatic void close_burst(input int c, input bit whole);
+    if (outcomes > 1)
+      next_burst[c] = (rx_group[c] + 1) * outcomes;
     if (candidates[c].size() > 0) begin
-      next_burst[c] = candidates[c][0] + 1;
+      if (outcomes == 1)
+        next_burst[c] = candidates[c][0] + 1;
       if (whole)
         burst_delivered[c][candidates[c][0]] = 1'b1;
     end
@@ -204,10 +214,11 @@
       rx_open[c] = 1'b1;
       rx_late[c] = error_flag && !last;
       rx_position[c] = 0;
+      rx_group[c] = next_burst[c] / outcomes;
       candidates[c].delete();
       if (!sb_strict)
         for (int b = next_burst[c]; b < burst_first[c].size(); b++)
-          if (burst_allowed[c][b])
+          if (burst_allowed[c][b] && (outcomes == 1 || b / outcomes == next_burst[c] / outcomes))
             candidates[c].push_back(b);
     end else if (!rx_open[c]) begin
       // A pairing loss in the pre-roll ends the burst on a pre-roll record.
@@ -240,6 +251,8 @@
       foreach (candidates[c][i])
         if (record_fits(c, candidates[c][i], rx_position[c], record))
           keep.push_back(candidates[c][i]);
+      if (per_record && keep.size() > 0)
+        keep = candidates[c];
       if (keep.size() == 0 && (first || candidates[c].size() > 0))
         fail($sformatf("carrier %0d: record %06h at position %0d of its burst matches no expected burst",
                        c, record, rx_position[c]));
@@ -278,6 +291,16 @@
         foreach (burst_required[c][b])
           if (burst_required[c][b] && !burst_delivered[c][b])
             fail($sformatf("%s: carrier %0d burst %0d was not delivered whole", what, c, b));
+      if (!sb_strict && outcomes > 1)
+        for (int g = 0; g < burst_first[c].size() / outcomes; g++) begin
+          bit whole;
+          whole = 1'b0;
+          for (int k = 0; k < outcomes; k++)
+            whole |= burst_delivered[c][g * outcomes + k];
+          if (!whole)
+            fail($sformatf("%s: carrier %0d burst %0d was not delivered whole as one of its outcomes", what, c,
+                           g));
+        end
     end
     note($sformatf("%s: %0d records matched, %0d missing", what, matched, missing));
   endtask

@@ -825,3 +825,52 @@
     if (cut == 0)
       fail($sformatf("%s: every burst was delivered whole", name));
   endtask
+
+  // TUNING REGISTERS WRITTEN DURING TRAFFIC
+  // writes.hex gives each write with the time of its frame's 40th rising spi_sck edge, in
+  // sixteenths of an smp_clk cycle after the rise of smp.hex line 0. exp.hex lists every
+  // outcome that the writes allow.
+  localparam int WRITE_MAX = 1024;
+  logic [71:0] write_mem [0:WRITE_MAX-1];
+
+  task automatic run_tuning();
+    bit ok;
+    int line;
+    real edge_ns;
+    logic [31:0] status;
+    program_case(case_list, ok);
+    if (!ok)
+      return;
+    if (outcomes < 2 || !file_exists({case_root, "/", case_list, "/writes.hex"})) begin
+      fail($sformatf("%s: the case has no outcomes or no writes.hex", case_list));
+      return;
+    end
+    foreach (write_mem[i])
+      write_mem[i] = 'x;
+    $readmemh({case_root, "/", case_list, "/writes.hex"}, write_mem);
+    extend_watchdog(case_span_ns());
+    sb_start(1'b0);
+    start_stream(0, smp_lines, 1'b0);
+
+    line = 0;
+    while (line < WRITE_MAX && write_mem[line] !== {18{4'hF}}) begin
+      edge_ns = line_rise_ns(0) + write_mem[line][71:40] * smp_half_ns / 8.0;
+      wait_until(edge_ns - 3950.0);
+      spi_write(write_mem[line][38:32], write_mem[line][31:0]);
+      if (spi_edge40_ns > edge_ns + 0.01 || spi_edge40_ns < edge_ns - 0.01)
+        fail($sformatf("%s: write %0d ended at %0.3f ns instead of %0.3f ns", case_list, line, spi_edge40_ns,
+                       edge_ns));
+      line++;
+    end
+    if (line == WRITE_MAX)
+      fail($sformatf("%s: writes.hex has no end line", case_list));
+    note($sformatf("%s: %0d writes, the last at %0.0f ns", case_list, line, spi_edge40_ns));
+
+    wait_stream();
+    drain(20000.0);
+    sb_final(case_list);
+    check_counters(case_list, 0, 0, -1, -1);
+    spi_read(STATUS, status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("%s: STATUS reads %02h", case_list, status));
+  endtask

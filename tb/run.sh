@@ -57,6 +57,9 @@ runs+=(
 )
 order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late queue_full"
 
+# tuning registers written during traffic
+order="$order tune_llr tune_lms tune_gains tune_uw"
+
 build_only=0
 if [ "$1" = "-b" ]; then
   build_only=1
