@@ -627,7 +627,8 @@ Estimator
 =========
 
 The estimator reads pairs ``b`` to ``b+32`` from the delay line in any order and works
-only with exact integer sums. For ``k`` = 0 to 31 it takes the unique-word symbol ``z_k``,
+only with exact integer sums. It takes ``UW_PATTERN`` once, as the estimate starts, and
+uses that copy throughout. For ``k`` = 0 to 31 it takes the unique-word symbol ``z_k``,
 its early neighbour ``e_k`` half a symbol before and its late neighbour ``l_k`` half a
 symbol after:
 
@@ -811,7 +812,9 @@ Per-symbol algorithm
 Every symbol of carrier ``c`` uses the samples ``x_-2`` to ``x_4``: ``x_-2`` and ``x_-1``
 from ST1 (``h2``, ``h1``), ``x_0`` to ``x_4`` from the queue entry. Shifts written
 ``>>>`` are arithmetic, that is, they round toward minus infinity. ``kp_ph``, ``ki_ph``,
-``kp_tm`` and ``ki_tm`` are the four fields of ``LOOP_GAINS``. The steps are listed in
+``kp_tm`` and ``ki_tm`` are the four fields of ``LOOP_GAINS``. A symbol takes
+``LOOP_GAINS`` in cycle 6 after its issue, ``LMS_STEP`` in cycle 8 and ``LLR_SCALE`` in
+cycle 16, once each, and all of its steps use these copies. The steps are listed in
 data order.
 
 .. code-block:: text
@@ -1523,9 +1526,9 @@ interface.
   two therefore always has bit 21 set.
 - ``u_loops``, the term ``iss_valid | (|age)`` of the clock gate enable stuck at 1. The
   gate then opens in every cycle. Every flop of the unit that loads without a valid
-  (the loop gains, the state words read, the timing detector inputs) is read only in a
-  cycle that follows an open cycle in the design as well, so it holds the same value.
-  Only the power changes.
+  (the state words read, the timing detector inputs) is read only in a cycle that
+  follows an open cycle in the design as well, so it holds the same value. Only the
+  power changes.
 - ``u_spi_regs``, bit 37 of ``frame_hold`` inverted whenever no frame is taken. The held
   frame then flips address bit 5 on each rising edge of ``spi_sck`` after the 40th. The
   core copies the frame within 33 ns of the 40th edge, and the next rising edge comes at

@@ -106,12 +106,12 @@ module demap (
   // SCALE
   // One multiplier serves both LLRs in turn. (2 b scale) >>> 10 equals
   // (b scale) >>> 9. Its operand is registered, the first LLR's from the
-  // rotation and the second's from bit1, and the scale is kept in a local
-  // register, so a new value applies a cycle later.
+  // rotation and the second's from bit1. The scale is taken with the symbol,
+  // so both LLRs use one value even when LLR_SCALE changes between them.
   always_ff @(posedge gclk) begin
-    llr_scale <= cfg_llr_scale;
     if (dm_valid) begin
-      operand <= bit0_next;
+      llr_scale <= cfg_llr_scale;
+      operand   <= bit0_next;
     end else if (stage_one) begin
       operand <= bit1;
     end

@@ -164,6 +164,7 @@ module eq_lms #(
     if (at[5]) begin
       seed      <= st_seed;
       write_ptr <= st_ptr;
+      lms_step  <= cfg_lms_step;
     end
     if (at[6]) begin
       write_carrier <= read_carrier;
@@ -407,9 +408,8 @@ module eq_lms #(
   // TAP UPDATE
   // The shifted step and the tap that it corrects are registered in the MAC cycle, and
   // the new tap is formed in the write cycle on its way into the memory. The step size is
-  // kept in a local register, so a new value applies a cycle later.
+  // the one taken with the symbol, so all six taps move by one LMS_STEP.
   always_ff @(posedge gclk) begin
-    lms_step <= cfg_lms_step;
     if (fir_op) begin
       step_re   <= lms_re >>> lms_step;
       step_im   <= lms_im >>> lms_step;

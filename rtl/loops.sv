@@ -108,6 +108,7 @@ module loops (
     logic [13:0] drift;
     logic [1:0]  dec;
     logic [1:0]  ptr;
+    logic [15:0] gains;
   } context_t;
 
   context_t    early;
@@ -153,14 +154,13 @@ module loops (
   logic [3:0]        kp_timing;
   logic [3:0]        ki_timing;
 
-  // The gains are kept in a local register, which takes the shifts' selects off the long
-  // wires from the register bank. A new value applies a cycle later.
-  always_ff @(posedge gclk) begin
-    kp_phase  <= cfg_loop_gains[3:0];
-    ki_phase  <= cfg_loop_gains[7:4];
-    kp_timing <= cfg_loop_gains[11:8];
-    ki_timing <= cfg_loop_gains[15:12];
-  end
+  // The gains travel with the symbol, so both loop filters use one value of LOOP_GAINS
+  // even when it changes between them. The copy also keeps the shifts' selects off the
+  // long wires from the register bank.
+  assign kp_phase  = late.gains[3:0];
+  assign ki_phase  = late.gains[7:4];
+  assign kp_timing = late.gains[11:8];
+  assign ki_timing = late.gains[15:12];
 
   // CLOCK GATE
   assign gate_en = iss_valid | (|age) | ted_valid | et_valid | drift_valid | eq_valid
@@ -274,6 +274,7 @@ module loops (
       early.drift   <= st0_q[13:0];
       early.dec     <= st1_q[7:6];
       early.ptr     <= st1_q[5:4];
+      early.gains   <= cfg_loop_gains;
     end
     if (age[AGE]) begin
       late <= early;

@@ -55,6 +55,7 @@ module uw_est (
   logic [5:0] recv_count;   // words received
   logic       req_rest;     // one idle cycle after each grant
   logic [2:0] drain;
+  logic [61:0] pattern;     // unique word taken at the start
 
   assign est_busy   = state != STATE_IDLE;
   assign er_req     = (state == STATE_READ) & (req_count != 6'(WORDS)) & !req_rest;
@@ -128,7 +129,7 @@ module uw_est (
   logic signed [9:0] sym_q;
   logic signed [9:0] turned [8];
 
-  assign u_k   = dibit(cfg_uw_pattern, sym_k);
+  assign u_k   = dibit(pattern, sym_k);
   assign sym_i = 10'(signed'(op_now[15:8]));
   assign sym_q = 10'(signed'(op_now[7:0]));
 
@@ -337,6 +338,7 @@ module uw_est (
       recv_count   <= '0;
       req_rest     <= 1'b0;
       drain        <= '0;
+      pattern      <= '0;
       est_done     <= 1'b0;
       seed_req     <= 1'b0;
       seed_carrier <= '0;
@@ -356,6 +358,7 @@ module uw_est (
             phase        <= est_phase;
             base         <= est_base;
             seed_carrier <= est_carrier;
+            pattern      <= cfg_uw_pattern;
             req_count    <= '0;
             recv_count   <= '0;
             drain        <= '0;
@@ -467,9 +470,9 @@ module uw_est (
       m1_rot_i   <= rot_i;
       m1_rot_q   <= rot_q;
 
-      u_sym     <= dibit(cfg_uw_pattern, m1_k);
-      u_early   <= dibit(cfg_uw_pattern, m1_index);
-      u_late    <= dibit(cfg_uw_pattern, m1_index - 6'd1);
+      u_sym     <= dibit(pattern, m1_k);
+      u_early   <= dibit(pattern, m1_index);
+      u_late    <= dibit(pattern, m1_index - 6'd1);
       use_sym   <= m1_valid & m1_sym & (m1_k >= 6'd1) & (m1_k <= 6'd31);
       use_early <= m1_valid & !m1_sym & (m1_index >= 6'd1) & (m1_index <= 6'd31);
       use_late  <= m1_valid & !m1_sym & (m1_index >= 6'd2);

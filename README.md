@@ -68,7 +68,7 @@ Closed:
   second vectoring engine in the estimator (W-6)
 - review rows W-3 to W-6 settled (W-4 and W-5 by a traffic statement in the interface
   document) and T-2 fixed, each with runs at and beyond its bound
-- the self-checking testbench: twelve sign-off items and eight more runs of the testbench
+- the self-checking testbench: twelve sign-off items and twelve more runs of the testbench
   script, all passing against the model, negative runs for the SPI timing exceptions'
   assertions, coverage 99.5% of lines and 99.3% of branches, mutants 90% and 95% caught
 - constraints for the func and shift modes with a 1.2 ns data transition limit on the
