@@ -12,6 +12,10 @@
   int outcomes = 1;                 // expected bursts in a row that are outcomes of one burst
   bit per_record = 1'b0;            // a record may come from any outcome of its burst
 
+  // index.hex lines 0 to 31 give each carrier's records in exp.hex, 32 the offered
+  // window, 33 the smp.hex lines and, for a case with outcomes, 34 their count with
+  // per_record in bit 16.
+
   function automatic bit file_exists(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -27,6 +31,7 @@
     folder = {case_root, "/", name};
     foreach (index_mem[i])
       index_mem[i] = 'x;
+    index_mem[34] = '0;
     if (!file_exists({folder, "/regs.hex"}) || !file_exists({folder, "/smp.hex"}) ||
         !file_exists({folder, "/exp.hex"}) || !file_exists({folder, "/index.hex"})) begin
       fail($sformatf("case %s: files missing in %s", name, folder));
@@ -39,8 +44,8 @@
     case_name = name;
     window_ns = index_mem[32];
     smp_lines = index_mem[33];
-    outcomes = index_mem[34] === 'x ? 1 : index_mem[34][15:0];
-    per_record = index_mem[34] !== 'x && index_mem[34][16];
+    outcomes = index_mem[34][15:0] == 0 ? 1 : index_mem[34][15:0];
+    per_record = index_mem[34][16];
     if (smp_lines <= 0 || smp_lines >= SMP_MAX || smp_mem[smp_lines] !== 28'hFFFFFFF) begin
       fail($sformatf("case %s: smp.hex does not end at line %0d given by index.hex", name, smp_lines));
       return;
