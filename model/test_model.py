@@ -344,3 +344,20 @@ def test_rate_check_counts_the_load_leaving_the_delay_line():
     beyond.rate_beyond = False
     with pytest.raises(AssertionError, match="leaving the delay line"):
         gen_cases.check_rate(beyond)
+
+
+def test_tuning_case_lists_both_scales():
+    config, words, expected, _ = load_case("tune_llr")
+    index = read_hex(os.path.join(CASES, "tune_llr", "index.hex"))
+    assert index[34] == (1 << 16) | 2
+    for outcome, scale in enumerate((3, 29)):
+        config.llr_scale = scale
+        model = bm.simulate(config, words)
+        for c in range(32):
+            bursts = [[]]
+            for value in expected[c]:
+                if value & (1 << 18) and bursts[-1]:
+                    bursts.append([])
+                bursts[-1].append(value)
+            records = [r.word() for r in model.records[c]]
+            assert [v for b in bursts[outcome::2] for v in b] == records

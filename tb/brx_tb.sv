@@ -163,6 +163,7 @@ module brx_tb;
       "uw_in_data", "timing_late":
         run_clean();
       "spi_break": run_spi_break();
+      "tune_llr", "tune_lms", "tune_gains", "tune_uw": run_tuning();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
