@@ -33,7 +33,7 @@ early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(BRX_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-bench gpl early check-floorplan
+ci: model-test check-bench gpl check-netlist-paths early check-floorplan
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow to the finished GDS, the sign-off command, and then the

@@ -29,6 +29,9 @@ export SYNTH_HIER_SEPARATOR = /
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export DONT_USE_CELLS = sg13g2_IOPad*
+# The netlist is written without source attributes, since their file names hold the
+# checkout's path.
+export SYNTH_REPEATABLE_BUILD = 1
 
 # FLOORPLAN
 # The floorplan's first hook sets the frozen die and core from the settings file and

@@ -4,7 +4,36 @@ CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
 checks: check-reset-x check-scan-shift check-clock-tree check-hold-share check-signal-layers check-pads check-bond-pads
-checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative check-bond-pads-negative
+checks-negative: check-netlist-paths-negative check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative check-bond-pads-negative
+
+# NETLIST PATHS
+# The synthesized netlist must not depend on where the checkout lies: it names neither the
+# checkout, nor a folder relative to the flow's, nor a file of the RTL. Source attributes
+# from the installed Yosys's own mapping files name the same files in every checkout.
+NETLIST_PATHS_FILE ?= $(CHECKS_RESULTS)/1_2_yosys.v
+NETLIST_PATHS_NEGATIVE = $(CHECKS_WORK)/netlist_paths_negative
+
+.PHONY: check-netlist-paths check-netlist-paths-negative
+check-netlist-paths:
+	@test -s $(NETLIST_PATHS_FILE) || { echo "check-netlist-paths: FAIL: $(NETLIST_PATHS_FILE) is missing or empty"; exit 1; }
+	@mkdir -p $(CHECKS_WORK)
+	@printf '%s\n' '$(CHECKS_ROOT)' '"../' $(addsuffix :,$(notdir $(wildcard $(CHECKS_ROOT)/rtl/*.sv))) \
+	  > $(CHECKS_WORK)/netlist_paths.txt
+	@if grep -n -m 3 -F -f $(CHECKS_WORK)/netlist_paths.txt $(NETLIST_PATHS_FILE); then \
+	  echo "check-netlist-paths: FAIL: $(NETLIST_PATHS_FILE) names the checkout or its files"; exit 1; fi
+	@echo "check-netlist-paths: PASS ($(NETLIST_PATHS_FILE) names neither the checkout nor its files)"
+
+# A netlist with one source attribute that names an RTL file of the checkout must fail.
+check-netlist-paths-negative:
+	@mkdir -p $(NETLIST_PATHS_NEGATIVE)
+	@printf 'module brx_chip (clk_core);\n  (* src = "%s/rtl/brx_chip.sv:2.8" *)\n  input clk_core;\nendmodule\n' \
+	  '$(CHECKS_ROOT)' > $(NETLIST_PATHS_NEGATIVE)/netlist.v
+	@if $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-netlist-paths \
+	    NETLIST_PATHS_FILE=$(NETLIST_PATHS_NEGATIVE)/netlist.v > $(NETLIST_PATHS_NEGATIVE)/check.log 2>&1; then \
+	  echo "check-netlist-paths-negative: FAIL: a netlist with the checkout's path passed"; exit 1; fi
+	@grep -q 'check-netlist-paths: FAIL: .* names the checkout or its files' $(NETLIST_PATHS_NEGATIVE)/check.log || \
+	  { cat $(NETLIST_PATHS_NEGATIVE)/check.log; echo "check-netlist-paths-negative: FAIL: the check failed for another reason"; exit 1; }
+	@echo "check-netlist-paths-negative: PASS (a source attribute with the checkout's path fails the check)"
 
 # RESET SIMULATION
 # RESET_X_REPLACE names files that stand in for the RTL files of the same names.
