@@ -4,7 +4,7 @@ CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
 checks: check-reset-x check-scan-shift check-clock-tree check-hold-share check-signal-layers check-pads check-bond-pads
-checks-negative: check-netlist-paths-negative check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative check-bond-pads-negative
+checks-negative: capture-delay-window check-netlist-paths-negative check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative check-bond-pads-negative
 
 # NETLIST PATHS
 # The synthesized netlist must not depend on where the checkout lies: it names neither the
@@ -106,7 +106,8 @@ check-clock-tree:
 	CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) CLOCK_TREE_SPEF_DIR=$(CLOCK_TREE_SPEF_DIR) \
 	  openroad -exit -no_init $(CHECKS_ROOT)/scripts/clock_tree_report.tcl
 
-# Four flops on the pad's net with no buffer between must be refused.
+# Four flops on the pad's net with no buffer between must be refused, and the capture delay
+# case, whose tree is built, must fail on insertion and skew limits set below its own.
 check-clock-tree-negative:
 	@mkdir -p $(CLOCK_TREE_NEGATIVE)
 	@if CLOCK_TREE_DEF=$(CHECKS_ROOT)/tests/fixtures/clock_tree_unbuilt.def \
@@ -118,7 +119,34 @@ check-clock-tree-negative:
 	@if [ $$(grep -c 'FAIL: no clock tree' $(CLOCK_TREE_NEGATIVE)/run.log) -ne 6 ]; then \
 	  cat $(CLOCK_TREE_NEGATIVE)/run.log; \
 	  echo "check-clock-tree-negative: FAIL: not every session refused the missing tree"; exit 1; fi
-	@echo "check-clock-tree-negative: PASS (every corner and mode refuses a design without a clock tree)"
+	@if CLOCK_TREE_DEF=$(CHECKS_ROOT)/tests/cases/capture_delay/case.def \
+	    CLOCK_TREE_SDC_FUNC=$(CHECKS_ROOT)/tests/cases/capture_delay/case.sdc \
+	    CLOCK_TREE_SDC_SHIFT=$(CHECKS_ROOT)/tests/cases/capture_delay/case.sdc \
+	    CLOCK_TREE_PARASITICS=placement CLOCK_TREE_MAX_INSERTION_NS=0.5 CLOCK_TREE_MAX_SKEW_NS=0.4 \
+	    CLOCK_TREE_WORK=$(CLOCK_TREE_NEGATIVE)/miss CLOCK_TREE_REPORT=$(CLOCK_TREE_NEGATIVE)/miss.rpt \
+	    openroad -exit -no_init $(CHECKS_ROOT)/scripts/clock_tree_report.tcl > $(CLOCK_TREE_NEGATIVE)/miss.log 2>&1; then \
+	  echo "check-clock-tree-negative: FAIL: the report accepted a tree over its limits"; exit 1; fi
+	@grep -q '^clock-tree: slow_func: insertion 0.6[0-9]* ns at half_reg/CLK, over 0.5 ns' $(CLOCK_TREE_NEGATIVE)/miss.log && \
+	  grep -q '^clock-tree: slow_shift: skew 0.5[0-9]* ns, over 0.4 ns' $(CLOCK_TREE_NEGATIVE)/miss.log || \
+	  { cat $(CLOCK_TREE_NEGATIVE)/miss.log; echo "check-clock-tree-negative: FAIL: the tree over its limits failed for another reason"; exit 1; }
+	@echo "check-clock-tree-negative: PASS (every corner and mode refuses a design without a clock tree, and a built tree over the insertion and skew limits fails)"
+
+# CAPTURE DELAY
+# The ECO's capture delay is driven on a small placed case whose flop is short of setup
+# with its clock pin at the insertion limit, and then at the end of the skew window. It must
+# add no buf_2 either time and leave the flop to the data path repair, which must then
+# meet the target.
+CAPTURE_DELAY_WORK = $(CHECKS_WORK)/capture_delay
+
+.PHONY: capture-delay-window
+capture-delay-window:
+	@mkdir -p $(CAPTURE_DELAY_WORK)
+	@if ! openroad -exit -no_init $(CHECKS_ROOT)/scripts/capture_delay_case.tcl > $(CAPTURE_DELAY_WORK)/run.log 2>&1; then \
+	  grep '^capture-delay:\|^Capture delay\|^Data path' $(CAPTURE_DELAY_WORK)/run.log; \
+	  echo "capture-delay-window: FAIL (log in $(CAPTURE_DELAY_WORK)/run.log)"; exit 1; fi
+	@grep -q '^capture-delay: PASS' $(CAPTURE_DELAY_WORK)/run.log || \
+	  { cat $(CAPTURE_DELAY_WORK)/run.log; echo "capture-delay-window: FAIL: no verdict"; exit 1; }
+	@grep '^capture-delay: PASS' $(CAPTURE_DELAY_WORK)/run.log
 
 # HOLD BUFFERS
 HOLD_SHARE_ODB ?= $(CHECKS_RESULTS)/6_final.odb

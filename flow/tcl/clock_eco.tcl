@@ -290,16 +290,88 @@ proc brx_falling_shift_setup { } {
   }
 }
 
+# CLOCK WINDOW
+# The earliest and latest clk_core insertion over the flop and SRAM clock pins, counted
+# from the pad as the clock tree report counts it: the divider's toggle flop and the
+# registers of the mode's other clocks are left out, and the half-rate flops are taken in.
+proc brx_insertion { sta_pin } {
+  get_property $sta_pin arrival_max_rise
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$sta_pin vertices] 0] rise max]
+  if { $path == "NULL" || $path == "" } {
+    return ""
+  }
+  set pins [$path pins]
+  set inverted 0
+  foreach { output input } [lrange $pins 1 end-1] {
+    if { [get_property [get_lib_cells -of_objects [get_cells -of_objects $output]] is_inverter] } {
+      set inverted [expr { !$inverted }]
+    }
+  }
+  set source [lindex $pins end]
+  if { [get_full_name $source] == "u_core/u_clkrst/u_half_buf/X" } {
+    set source [sta::find_pin clk_core]
+    set inverted 0
+  }
+  set start [get_property $source [expr { $inverted ? "arrival_max_fall" : "arrival_max_rise" }]]
+  return [expr { [$path arrival] * 1e9 - $start * 1e9 }]
+}
+
+proc brx_clock_window { } {
+  set skipped [dict create]
+  foreach other [get_clocks -quiet {smp_clk spi_sck clk_half}] {
+    foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
+      dict set skipped [get_full_name $pin] 1
+    }
+  }
+  if { [llength [brx_find_cell "*u_clkrst/u_half_buf"]] == 1 } {
+    dict set skipped "[[brx_toggle_flop] getName]/CLK" 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if { ![dict exists $skipped [get_full_name $pin]] } {
+      lappend pins $pin
+    }
+  }
+  if { [llength [get_clocks -quiet clk_half]] > 0 } {
+    set pins [concat $pins [all_registers -clock clk_half -edge_triggered -clock_pins]]
+  }
+  set earliest 1e9
+  set latest -1e9
+  foreach pin $pins {
+    set insertion [brx_insertion $pin]
+    if { $insertion != "" } {
+      set earliest [expr { min($earliest, $insertion) }]
+      set latest [expr { max($latest, $insertion) }]
+    }
+  }
+  if { $latest < $earliest } {
+    utl::error FLW 914 "No clk_core clock pin has an arrival."
+  }
+  return [list $earliest $latest]
+}
+
 # USEFUL SKEW AT THE LAST SETUP MISSES
 # Run 19 ended with one setup miss that sizing and pin swaps had left at +0.023 ns on the
 # round's estimate and -0.041 ns at sign-off (u_uw_det/hist_q -> det_valid at the slow
 # corner): the launch flop's branch arrived at 3.10 ns and the capture flop's at 2.59 ns
 # with the early derate, so the path had lost 0.5 ns to the clock. After the setup repair
-# of a functional round, each flop that still has less than the target on its inputs gets
-# a buf_2 in front of its clock pin, up to three, while the paths that it launches keep
-# 0.3 ns of setup slack and those that it captures 0.5 ns of hold slack at this corner
-# (a buf_2 is about 0.12 ns at the slow corner and 0.05 ns at the fast one). At most 20
-# flops.
+# of a functional round at the slow corner, each flop that still has less than the target
+# on its inputs gets a buf_2 in front of its clock pin, up to three, while the paths that
+# it launches keep 0.3 ns of setup slack and those that it captures 0.5 ns of hold slack
+# at this corner (a buf_2 is about 0.12 ns at the slow corner and 0.05 ns at the fast
+# one). At most 20 flops.
+#
+# The rounds after the clock balance rebalance nothing, so every buf_2 must leave the pin
+# inside the clock targets as they stand: no later than 3.5 ns, than the latest clock pin
+# now, or than the earliest plus 0.6 ns, each less a margin of 0.03 ns. A buf_2 before
+# one clock pin added 0.109 to 0.118 ns on sign-off's extraction, so each step is judged
+# at 0.13 ns after the pin's present arrival. The margin covers the two nets that the
+# step touches, which the round estimates from placement until they are routed again:
+# the leaf net, whose pins lie within the tree builder's 100 um clusters, and the buf_2's
+# own few microns to the pin. The estimate gives routed clock wire about 14% too little
+# capacitance (run 16), some 5 fF on such a leaf net, which is under 0.01 ns behind a
+# leaf buffer at the slow corner, and the legalizer's move of the buf_2 by a few sites
+# adds less. The margin is three times that.
 #
 # The round's estimate of the nets that sizing touched can read far better than the
 # extraction: in run 21 the last round read det_valid at +0.15 ns, sign-off at -0.023 ns,
@@ -307,6 +379,14 @@ proc brx_falling_shift_setup { } {
 # also takes the flops under the target on the extraction read before its repairs. For
 # them it credits half of what the estimate says sizing gained over that reading, and
 # about 0.1 ns for each buf_2.
+#
+# The procedure returns the flops that it leaves under the target, each with its
+# shortfall, for the data path repair that follows it.
+set ::brx_max_insertion 3.5
+set ::brx_max_skew 0.6
+set ::brx_window_margin 0.03
+set ::brx_buf_2_step 0.13
+
 proc brx_setup_misses { target } {
   set misses [dict create]
   foreach pin [all_registers -edge_triggered -data_pins] {
@@ -336,8 +416,13 @@ proc brx_capture_delay { target { extracted {} } } {
       dict set flops $name [list [lindex $entry 0] 1e9]
     }
   }
+  lassign [brx_clock_window] earliest latest
+  set ceiling [expr { min($::brx_max_insertion, $latest, $earliest + $::brx_max_skew) - $::brx_window_margin }]
+  utl::report [format "Capture delay: clock window %.3f to %.3f ns, no clock pin delayed past %.3f ns." \
+    $earliest $latest $ceiling]
   set delayed 0
   set cells 0
+  set short [dict create]
   foreach name [lrange [lsort [dict keys $flops]] 0 19] {
     set inst [lindex [dict get $flops $name] 0]
     set before 1e9
@@ -354,8 +439,10 @@ proc brx_capture_delay { target { extracted {} } } {
         lappend inputs [sta::find_pin [brx_iterm_name $iterm]]
       }
     }
+    set clock_pin [sta::find_pin [brx_iterm_name [$inst findITerm CLK]]]
     set added 0
-    for { set step 0 } { $step < 3 } { incr step } {
+    set windowed 0
+    for { set step 0 } { $step <= 3 } { incr step } {
       set setup_in 1e9
       set hold_in 1e9
       foreach pin $inputs {
@@ -372,13 +459,18 @@ proc brx_capture_delay { target { extracted {} } } {
       if { $setup_out == "" } {
         set setup_out 1e9
       }
+      set arrival [brx_insertion $clock_pin]
       if { $step == 0 } {
         set estimated $setup_in
       }
       if { $before < $estimated } {
         set setup_in [expr { min($setup_in, $before + ($estimated - $before) / 2.0 + 0.1 * $added) }]
       }
-      if { $setup_in >= $target || $setup_out < 0.3 || $hold_in < 0.5 } {
+      if { $setup_in >= $target || $setup_out < 0.3 || $hold_in < 0.5 || $step == 3 } {
+        break
+      }
+      if { $arrival == "" || $arrival + $::brx_buf_2_step > $ceiling } {
+        set windowed 1
         break
       }
       brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [$inst findITerm CLK]]]]]
@@ -388,8 +480,64 @@ proc brx_capture_delay { target { extracted {} } } {
       incr delayed
       incr cells $added
     }
-    utl::report [format "Capture delay: %s, %d buf_2, input setup slack then %.3f ns, output setup %.3f ns, input hold %.3f ns." \
-      $name $added $setup_in $setup_out $hold_in]
+    if { $setup_in < $target } {
+      dict set short $name [expr { $target - $setup_in }]
+    }
+    utl::report [format "Capture delay: %s, %d buf_2, clock %.3f ns%s, input setup slack then %.3f ns, output setup %.3f ns, input hold %.3f ns." \
+      $name $added $arrival [expr { $windowed ? " (window)" : "" }] $setup_in $setup_out $hold_in]
   }
-  utl::report "Capture delay: $delayed of [dict size $flops] flops under $target ns, $cells buf_2."
+  utl::report "Capture delay: $delayed of [dict size $flops] flops under $target ns, $cells buf_2, [dict size $short] left to the data path."
+  return $short
+}
+
+# SETUP REPAIR
+# Buffer removal is left out, because incremental global routing then stops on the merged
+# net (GRT-0703). Rebuffering builds each new net from its global route, and after a round
+# that rerouted nets some routes are incomplete: run 18's second round stopped there with
+# RSZ-0074. Setup is then repaired again without buffering, by sizing, pin swaps and
+# cloning.
+proc brx_repair_setup { margin } {
+  if { [catch { repair_timing -setup -setup_margin $margin -repair_tns 100 \
+                  -skip_buffer_removal -verbose } message] } {
+    utl::warn FLW 913 "Setup repair stopped ($message), repeated without buffering."
+    repair_timing -setup -setup_margin $margin -repair_tns 100 \
+      -skip_buffer_removal -skip_buffering -verbose
+  }
+}
+
+proc brx_input_slack { name } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+    set slack [get_property $pin slack_max]
+    if { $slack != "" && [get_property $pin lib_pin_name] != "CLK" } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+# What the clock window leaves short of the capture delay's target goes to the data path.
+# Each such flop's clock pin gets the clock's setup uncertainty plus its shortfall, and the
+# setup repair runs again, so that it works on these endpoints by what the clock could not
+# give. A pin's uncertainty replaces the clock's, whose value is read from the slack that a
+# zero uncertainty on the pin gives back.
+proc brx_repair_short { short margin } {
+  if { [dict size $short] == 0 } {
+    return
+  }
+  set first [lindex [dict keys $short] 0]
+  set slack [brx_input_slack $first]
+  set_clock_uncertainty -setup 0.0 [get_pins $first/CLK]
+  set uncertainty [expr { [brx_input_slack $first] - $slack }]
+  dict for {name shortfall} $short {
+    set_clock_uncertainty -setup [expr { $uncertainty + $shortfall }] [get_pins $name/CLK]
+  }
+  utl::report [format "Data path repair of %d flops left short by the clock window, clock uncertainty %.3f ns." \
+    [dict size $short] $uncertainty]
+  brx_repair_setup $margin
+  dict for {name shortfall} $short {
+    unset_clock_uncertainty -setup [get_pins $name/CLK]
+    utl::report [format "Data path repair: %s, %.3f ns short, input setup slack then %.3f ns." \
+      $name $shortfall [brx_input_slack $name]]
+  }
 }

@@ -47,6 +47,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
 # The skew repair remembers the flops under its target on the extraction, before any
 # repair touches their nets.
 if { "skew" in $repairs } {
+  if { $mode != "func" || $eco_corner != "slow" || !("setup" in $repairs) } {
+    utl::error FLW 915 "The skew repair runs with the setup repair in func at the slow corner, where the clock targets are held."
+  }
   source $::env(BRX_FLOW_TCL)/clock_eco.tcl
   set skew_misses [brx_setup_misses 0.1]
   utl::report "Skew repair: [dict size $skew_misses] flops under 0.1 ns on the extraction."
@@ -71,6 +74,7 @@ proc brx_net_signatures { } {
 }
 
 # REPAIR
+source $::env(BRX_FLOW_TCL)/clock_eco.tcl
 set block [ord::get_db_block]
 set before [brx_net_signatures]
 set masters [dict create]
@@ -96,39 +100,26 @@ foreach repair $repairs {
       # the SPI flop's branch to -0.044 ns (run 15's database), so shift has none.
       set margin $::env(BRX_ECO_SETUP_MARGIN)
       if { $mode == "shift" } {
-        source $::env(BRX_FLOW_TCL)/clock_eco.tcl
         brx_falling_shift_setup
         set margin 0.0
       }
-      # Buffer removal is left out, because incremental global routing then stops on
-      # the merged net (GRT-0703). Rebuffering builds each new net from its global
-      # route, and after a round that rerouted nets some routes are incomplete: run 18's
-      # second round stopped there with RSZ-0074. Setup is then repaired again without
-      # buffering, by sizing, pin swaps and cloning.
-      if { [catch { repair_timing -setup -setup_margin $margin -repair_tns 100 \
-                      -skip_buffer_removal -verbose } message] } {
-        utl::warn FLW 913 "Setup repair stopped ($message), repeated without buffering."
-        repair_timing -setup -setup_margin $margin -repair_tns 100 \
-          -skip_buffer_removal -skip_buffering -verbose
-      }
+      brx_repair_setup $margin
       # What sizing leaves in the functional mode is taken from the clock: a buf_2 in
       # front of the capture flop (the clock ECO's capture delay). The target covers the 0.06 ns by
       # which run 19's last round read det_valid better than sign-off did.
-      if { $mode == "func" && !("skew" in $repairs) } {
-        source $::env(BRX_FLOW_TCL)/clock_eco.tcl
-        brx_capture_delay 0.1
+      if { $mode == "func" && $eco_corner == "slow" && !("skew" in $repairs) } {
+        brx_repair_short [brx_capture_delay 0.1] $margin
       }
     }
     hold {
       repair_timing -hold -hold_margin $::env(BRX_ECO_HOLD_MARGIN) -verbose
     }
     clock {
-      source $::env(BRX_FLOW_TCL)/clock_eco.tcl
       brx_clock_eco
     }
     skew {
       # After the setup repair: the capture delay on the estimate and on the extraction.
-      brx_capture_delay 0.1 $skew_misses
+      brx_repair_short [brx_capture_delay 0.1 $skew_misses] $margin
     }
     default {
       utl::error FLW 910 "Unknown ECO repair $repair."
