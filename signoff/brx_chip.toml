@@ -134,7 +134,7 @@ reason = "the held frame changes only after the acknowledge of the previous one,
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi_regs.read_data"]
-reason = "read data is loaded in clk_core before the acknowledge toggles, and spi_sck shifts it out only while the synchronized acknowledge equals the frame toggle"
+reason = "read data is loaded in clk_core one cycle after the acknowledge toggles, and its paths into spi_sck are held to one clk_core period (8.333 ns) by the max_delay, so it is settled about 17 ns after the toggle; spi_sck sees the acknowledge only through the two flops of its synchronizer, at least one spi_sck period (100 ns) later, and shifts read data out only while the synchronized acknowledge equals the frame toggle, on falling edges at least 150 ns after the toggle"
 
 [[crossing]]
 scheme = "other"
