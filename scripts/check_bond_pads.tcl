@@ -14,10 +14,14 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set work [setting BOND_PAD_WORK $root/build/checks/bond_pads]
 set design [setting BOND_PAD_ODB $root/build/flow/results/ihp-sg13g2/brx_chip/base/6_final.odb]
 set spef_dir [setting BOND_PAD_SPEF_DIR $root/build/signoff/brx_chip/parasitics]
-set sdc [setting BOND_PAD_SDC $root/constraints/brx_chip_func.sdc]
 set toml [setting BOND_PAD_TOML $root/signoff/brx_chip.toml]
 set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set roles [setting BOND_PAD_CORNERS {slow typ fast}]
+set modes [setting BOND_PAD_MODES {func shift}]
+set parasitics [setting BOND_PAD_PARASITICS spef]
+if {$parasitics ni {spef placement}} {
+  fail "BOND_PAD_PARASITICS is $parasitics, not spef or placement"
+}
 set board_limit [setting BOND_PAD_SLEW_LIMIT_NS 6.0]
 set margin 0.001
 foreach role $roles {
@@ -28,7 +32,10 @@ foreach role $roles {
 if {![string is double -strict $board_limit] || $board_limit <= 0.0} {
   fail "BOND_PAD_SLEW_LIMIT_NS is $board_limit, not a positive number of ns"
 }
-foreach file [list $design $sdc] {
+foreach mode $modes {
+  dict set sdcs $mode [setting BOND_PAD_SDC_[string toupper $mode] $root/constraints/brx_chip_$mode.sdc]
+}
+foreach file [concat $design [dict values $sdcs]] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -103,25 +110,29 @@ if {![info exists ::env(BOND_PAD_SESSION)]} {
   set listed [macro_pins $toml]
 
   # SESSIONS
-  # One session for each corner, so that no two corners' libraries and extractions are
-  # loaded together.
+  # One session for each corner and mode, so that no two corners' libraries and
+  # extractions are loaded together.
   file mkdir $work
   set session_failures {}
+  set sessions {}
   foreach role $roles {
-    set corner [dict get $corners $role]
-    file delete -force $work/$role.tsv
-    set ::env(BOND_PAD_SESSION) "$role $corner"
-    set status [catch {exec [info nameofexecutable] -exit -no_init [info script] 2>@1} output]
-    set log [open $work/$role.log w]
-    puts $log $output
-    close $log
-    foreach line [split $output \n] {
-      if {[string match bond-pads:* $line]} {
-        puts "$role $line"
+    foreach mode $modes {
+      set name ${role}_$mode
+      lappend sessions $role $mode
+      file delete -force $work/$name.tsv
+      set ::env(BOND_PAD_SESSION) "$role [dict get $corners $role] $mode"
+      set status [catch {exec [info nameofexecutable] -exit -no_init [info script] 2>@1} output]
+      set log [open $work/$name.log w]
+      puts $log $output
+      close $log
+      foreach line [split $output \n] {
+        if {[string match bond-pads:* $line]} {
+          puts "$name $line"
+        }
       }
-    }
-    if {$status != 0 || ![file exists $work/$role.tsv]} {
-      lappend session_failures $role
+      if {$status != 0 || ![file exists $work/$name.tsv]} {
+        lappend session_failures $name
+      }
     }
   }
   unset ::env(BOND_PAD_SESSION)
@@ -132,9 +143,9 @@ if {![info exists ::env(BOND_PAD_SESSION)]} {
   # JUDGEMENT
   set failures {}
   set counts {}
-  foreach role $roles {
+  foreach {role mode} $sessions {
     set corner [dict get $corners $role]
-    set input [open $work/$role.tsv]
+    set input [open $work/${role}_$mode.tsv]
     set rows [split [string trim [read $input]] \n]
     close $input
     set bond_pads 0
@@ -142,15 +153,21 @@ if {![info exists ::env(BOND_PAD_SESSION)]} {
     set over 0
     set worst 0.0
     puts ""
-    puts "bond-pads: $corner, func mode, extraction [file join $spef_dir $corner.spef]"
+    puts "bond-pads: $corner, $mode mode, [expr {$parasitics eq "spef" ? "extraction [file join $spef_dir $corner.spef]" : "placement estimates"}]"
     puts [format "  %-28s %-22s %10s %10s  %s" instance pad "bond (ns)" "pad (ns)" verdict]
     set rows [lmap row $rows {split $row \t}]
     set limit_row [lsearch -inline -index 0 $rows limit]
     set design_limit [lindex $limit_row 1]
     if {![string is double -strict $design_limit]} {
-      fail "$work/$role.tsv gives no design limit"
+      fail "$work/${role}_$mode.tsv gives no design limit"
+    }
+    set over_rows [lsearch -all -inline -index 0 $rows over]
+    set board [dict create]
+    foreach fields [lsearch -all -inline -index 0 $rows board] {
+      dict set board [lindex $fields 1] [lindex $fields 2]
     }
     set rows [lsort -dictionary -index 1 [lsearch -all -inline -not -index 0 $rows limit]]
+    set rows [lsearch -all -inline -not -regexp -index 0 $rows {^(over|board)$}]
     set rows [concat [lsearch -all -inline -not -index 0 $rows supply] [lsearch -all -inline -index 0 $rows supply]]
     foreach fields $rows {
       switch [lindex $fields 0] {
@@ -165,7 +182,7 @@ if {![info exists ::env(BOND_PAD_SESSION)]} {
           lassign $fields kind instance pad bond_slew pad_slew error
         }
         default {
-          fail "$work/$role.tsv: cannot parse '[join $fields { }]'"
+          fail "$work/${role}_$mode.tsv: cannot parse '[join $fields { }]'"
         }
       }
       incr bond_pads
@@ -194,7 +211,7 @@ if {![info exists ::env(BOND_PAD_SESSION)]} {
       if {[llength $problems] > 0} {
         set verdict FAIL
         foreach problem $problems {
-          lappend failures "$corner $instance: $problem"
+          lappend failures "$corner $mode $instance: $problem"
         }
       }
       set texts {}
@@ -210,8 +227,31 @@ if {![info exists ::env(BOND_PAD_SESSION)]} {
     if {$bond_pads == 0} {
       fail "$corner: no bond pad instances"
     }
-    lappend counts [format "%s %d bond pads (%d on supply nets, not timed), %d over %.2f ns, worst %.3f ns" \
-      $role $bond_pads $supplies $over $design_limit $worst]
+    lappend counts [format "%s %s %d bond pads (%d on supply nets, not timed), %d over %.2f ns, worst %.3f ns" \
+      $role $mode $bond_pads $supplies $over $design_limit $worst]
+
+    # Pins over their limits
+    # Only a pin on the board net of a listed output pad may be over its limit, and only
+    # up to the board limit. Any other pin over its limit fails.
+    set on_board 0
+    foreach fields $over_rows {
+      lassign $fields kind pin slew limit
+      set problem ""
+      if {![dict exists $board $pin]} {
+        set problem "not on the board net of an output pad"
+      } elseif {[dict get $board $pin] ni $listed} {
+        set problem "on the board net of [dict get $board $pin], which is not under \[\[timing.macro_pin\]\]"
+      } elseif {$slew > $board_limit} {
+        set problem "over the board limit of $board_limit ns"
+      }
+      if {$problem eq ""} {
+        incr on_board
+      } else {
+        lappend failures [format "%s %s %s: slew %.3f ns over its limit of %.3f ns, %s" $corner $mode $pin $slew $limit $problem]
+      }
+    }
+    lappend counts [format "%s %s %d pins over their limits, %d of them on listed output pads' board nets" \
+      $role $mode [llength $over_rows] $on_board]
   }
 
   # SUMMARY
@@ -224,13 +264,14 @@ if {![info exists ::env(BOND_PAD_SESSION)]} {
     foreach failure $failures {
       puts "bond-pads: FAIL: $failure"
     }
-    fail "[llength $failures] bond pad checks missed"
+    fail "[llength $failures] bond pad and slew checks missed"
   }
-  puts "bond-pads: PASS (every bond pad over the design limit sits on a listed pad and within the board limit)"
+  puts "bond-pads: PASS (every pin over its slew limit, in both modes at every corner, is on a listed output pad's board net and within the board limit)"
   exit 0
 }
 
-lassign $::env(BOND_PAD_SESSION) role corner
+lassign $::env(BOND_PAD_SESSION) role corner mode
+set sdc [dict get $sdcs $mode]
 set kit [setting PDK_ROOT ""]/ihp-sg13g2/libs.ref
 
 # LIBERTY
@@ -264,7 +305,7 @@ if {[catch {read_sdc $sdc} message]} {
 set_propagated_clock [all_clocks]
 
 # The design's limit is taken from the constraints as the timer holds them.
-set written $work/$role.sdc
+set written $work/${role}_$mode.sdc
 write_sdc -no_timestamp $written
 set input [open $written]
 set constraints [read $input]
@@ -274,12 +315,22 @@ if {![regexp {set_max_transition\s+([0-9.eE+-]+)\s+\[current_design\]} $constrai
 }
 
 # PARASITICS
-set spef [setting BOND_PAD_SPEF_[string toupper $role] $spef_dir/$corner.spef]
-if {![file exists $spef]} {
-  fail "$spef is missing"
-}
-if {[catch {read_spef $spef} message]} {
-  fail "$spef cannot be read: $message"
+# A database before routing can be tried on the placement's estimates
+# (BOND_PAD_PARASITICS=placement). Sign-off's extraction is the one that counts.
+if {$parasitics eq "placement"} {
+  set spef "placement estimates"
+  source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
+  if {[catch {estimate_parasitics -placement} message]} {
+    fail "placement parasitics cannot be estimated: $message"
+  }
+} else {
+  set spef [setting BOND_PAD_SPEF_[string toupper $role] $spef_dir/$corner.spef]
+  if {![file exists $spef]} {
+    fail "$spef is missing"
+  }
+  if {[catch {read_spef $spef} message]} {
+    fail "$spef cannot be read: $message"
+  }
 }
 
 # The extraction holds no wire for the outside nets, so its reading is judged on the
@@ -382,15 +433,48 @@ foreach inst [$block getInsts] {
     lappend problems "the timer has no slew at $instance or $pad"
   }
   lappend rows [join [list signal $instance $pad $bond_slew $pad_slew [join $problems {; }]] \t]
+
+  # The bond pad pin, the pad's outside pin and the port are one node on the board net.
+  if {$pad ne "-"} {
+    lappend rows [join [list board $instance/[[$iterm getMTerm] getName] $pad] \t]
+    lappend rows [join [list board $pad $pad] \t]
+    foreach bterm [$net getBTerms] {
+      lappend rows [join [list board [$bterm getName] $pad] \t]
+    }
+  }
 }
 if {[llength $rows] == 1} {
   fail "$design has no bond pad (no instance of a bondpad* master)"
 }
-if {[llength $unannotated] > 0} {
+if {$parasitics eq "spef" && [llength $unannotated] > 0} {
   fail "$spef leaves [llength $unannotated] core-side pad nets without wires, first [lindex $unannotated 0]"
 }
 
-set output [open $work/$role.tsv w]
+# PINS OVER THEIR LIMITS
+# The timer's own slew check holds every pin to the tighter of the constraints' limit and
+# its Liberty's, and lists each pin over it. Every line must be read, and their number
+# must be the timer's count of violations.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set text [sta::redirect_string_end]
+set over 0
+foreach line [split $text \n] {
+  set line [string trim $line]
+  if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+\(VIOLATED\)$} $line -> pin limit value slack]} {
+    fail "cannot parse '$line' in the slew report"
+  }
+  lappend rows [join [list over $pin $value $limit] \t]
+  incr over
+}
+set counted [sta::max_slew_violation_count]
+if {$over != $counted} {
+  fail "the slew report lists $over pins over their limits, the timer counts $counted"
+}
+
+set output [open $work/${role}_$mode.tsv w]
 puts $output [join $rows \n]
 close $output
-puts "bond-pads: [expr {[llength $rows] - 1}] bond pads measured at $corner"
+puts "bond-pads: [llength [lsearch -all -index 0 [lmap row $rows {split $row \t}] signal]] bond pads measured and $over pins over their slew limits at $corner in $mode"

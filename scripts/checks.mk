@@ -240,24 +240,28 @@ check-pads-negative:
 	  { cat $(PADS_WORK)/pad_moved.log; echo "check-pads-negative: FAIL: pad_moved.csv failed for another reason"; exit 1; }
 	@echo "check-pads-negative: PASS (swapped leads, a crossing wire and a moved pad each fail the check)"
 
-# BOND PADS
+# BOND PADS AND SLEW
 # The bond pad pins on the output pads' outside nets carry the pads' slew into the board's
 # 10 pF, which sign-off does not take under [[timing.macro_pin]]. This holds them to the
-# listed pads, to the pads' own slew and to the board limit, at every corner in func.
+# listed pads, to the pads' own slew and to the board limit. It also fails any other pin
+# over its slew limit, so that it stands in for sign-off's whole slew item, at every corner
+# in both modes.
 BOND_PAD_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 BOND_PAD_SPEF_DIR ?= $(CHECKS_ROOT)/build/signoff/brx_chip/parasitics
 BOND_PAD_TOML ?= $(CHECKS_ROOT)/signoff/brx_chip.toml
 BOND_PAD_CORNERS ?= slow typ fast
 BOND_PAD_NEGATIVE_CORNER ?= typ
 BOND_PAD_NEGATIVE = $(CHECKS_WORK)/bond_pads_negative
-BOND_PAD_RUN = BOND_PAD_ODB=$(BOND_PAD_ODB) BOND_PAD_SPEF_DIR=$(BOND_PAD_SPEF_DIR) \
+BOND_PAD_PARASITICS ?= spef
+BOND_PAD_RUN = BOND_PAD_ODB=$(BOND_PAD_ODB) BOND_PAD_SPEF_DIR=$(BOND_PAD_SPEF_DIR) BOND_PAD_PARASITICS=$(BOND_PAD_PARASITICS) \
   openroad -exit -no_init $(CHECKS_ROOT)/scripts/check_bond_pads.tcl
 
 .PHONY: check-bond-pads check-bond-pads-negative
 check-bond-pads:
 	BOND_PAD_TOML=$(BOND_PAD_TOML) BOND_PAD_CORNERS="$(BOND_PAD_CORNERS)" $(BOND_PAD_RUN)
 
-# A 1 ns board limit, and the settings without u_pad_irq/pad, must each fail at one corner.
+# A 1 ns board limit, the settings without u_pad_irq/pad, and a 0.01 ns limit on the
+# half-rate clock's pins in the core must each fail at one corner.
 check-bond-pads-negative:
 	@mkdir -p $(BOND_PAD_NEGATIVE)
 	@if BOND_PAD_SLEW_LIMIT_NS=1.0 BOND_PAD_TOML=$(BOND_PAD_TOML) BOND_PAD_CORNERS=$(BOND_PAD_NEGATIVE_CORNER) \
@@ -273,4 +277,13 @@ check-bond-pads-negative:
 	  echo "check-bond-pads-negative: FAIL: the check passed with u_pad_irq/pad unlisted"; exit 1; fi
 	@grep -q 'bond-pads: FAIL: .* IO_BOND_u_pad_irq: .*u_pad_irq/pad is not under' $(BOND_PAD_NEGATIVE)/unlisted.log || \
 	  { cat $(BOND_PAD_NEGATIVE)/unlisted.log; echo "check-bond-pads-negative: FAIL: the unlisted pad failed for another reason"; exit 1; }
-	@echo "check-bond-pads-negative: PASS (a 1.0 ns board limit and an unlisted u_pad_irq/pad each fail the check)"
+	@{ cat $(CHECKS_ROOT)/constraints/brx_chip_func.sdc; echo 'set_max_transition 0.01 [get_clocks clk_half]'; } \
+	  > $(BOND_PAD_NEGATIVE)/core_pin.sdc
+	@if BOND_PAD_SDC_FUNC=$(BOND_PAD_NEGATIVE)/core_pin.sdc BOND_PAD_MODES=func BOND_PAD_TOML=$(BOND_PAD_TOML) \
+	    BOND_PAD_CORNERS=$(BOND_PAD_NEGATIVE_CORNER) BOND_PAD_WORK=$(BOND_PAD_NEGATIVE)/core_pin $(BOND_PAD_RUN) \
+	    > $(BOND_PAD_NEGATIVE)/core_pin.log 2>&1; then \
+	  echo "check-bond-pads-negative: FAIL: the check passed with a core pin over its limit"; exit 1; fi
+	@grep -q 'bond-pads: FAIL: .* func u_core/[^ ]*: slew [0-9.]* ns over its limit of 0.010 ns, not on the board net of an output pad' \
+	  $(BOND_PAD_NEGATIVE)/core_pin.log || \
+	  { cat $(BOND_PAD_NEGATIVE)/core_pin.log; echo "check-bond-pads-negative: FAIL: the core pin failed for another reason"; exit 1; }
+	@echo "check-bond-pads-negative: PASS (a 1.0 ns board limit, an unlisted u_pad_irq/pad and a core pin over its limit each fail the check)"

@@ -51,6 +51,10 @@ Against run 19 the timing ECO:
   in its last round judges that on the extraction read before the round as well as on
   the round's estimate, which read run 21's last miss at +0.15 ns (sign-off: -0.023 ns)
 
+The capture delay now keeps every clock pin 0.03 ns inside the insertion limit and
+inside the clock window that the balance rounds leave, and a miss that the window cannot
+take goes back to the round's setup repair. No full run has used it yet.
+
 Each was tried first, one round at a time, on run 19's routed chip (run 20,
 runs/20_eco_tests.rst). Run 22 (runs/22_clean_margin.rst, a clean clone of 74eb18f) tried
 a wider early margin and a lighter scan_en pad: it met every timing item, but the
@@ -101,7 +105,9 @@ Open:
 - electrical (sign-off): the output pads' 16 bond pad pins take the core's 1.2 ns limit
   and carry the pads' slew into 10 pF (2.81 ns at slow). This is a tool row, since
   sign-off does not accept the bond pads under [[timing.macro_pin]], and `make
-  check-bond-pads` stands in for it (passed on runs 15, 19, 21, 22, 23 and 24).
+  check-bond-pads` stands in for the whole slew item. Its bond pad part passed on runs
+  15, 19, 21, 22, 23 and 24, and its check of every other pin has not yet run on a
+  routed chip.
 - routing (sign-off): the item counts the 37 pad ports on TopMetal2 as signal nets above
   Metal5. This is a tool row, and `make check-signal-layers` stands in for it (no routed
   signal segment above Metal5 in runs 15, 19, 21, 22, 23 and 24).
@@ -173,8 +179,9 @@ the project's sign-off: only SIGNOFF PASS from it counts as signed off.
 
 The test command is `make ci`, which .ci/run calls after installing what it needs. It runs
 the model's self-checks, `signoff run signoff/brx_chip.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
---early` on the placed database and the floorplan check. It takes about fifteen minutes
+lock,design,bench,coverage,mutants`, the flow through global placement, a check that the
+synthesized netlist names neither the checkout nor its files (`make check-netlist-paths`),
+`signoff run --early` on the placed database and the floorplan check. It takes about fifteen minutes
 on four threads.
 
 `make signoff NUM_CORES=8` rebuilds the chip from a clean checkout: the flow to detailed
@@ -197,12 +204,15 @@ chip integration, `make results` regenerates doc/results.rst from the sign-off o
 and `make pads` writes the pad list and bond diagram from the final database, which
 `make check-pads` checks against the database and the bond rules.
 
-`make check-bond-pads` stands in for sign-off's electrical slew item on the bond pad pins
-of the output pads, which sign-off does not accept under [[timing.macro_pin]]. At every
-corner in func mode, on the sign-off extraction, it finds the bond pads by their master,
-checks that each signal bond pad shares its net with one pad's outside pin and one port,
-and holds every bond pad pin above the design's max transition to a pad listed there, to
-the slew at that pad's own pin and to the board limit of the constraints. `make
-check-bond-pads-negative` shows it failing on a tighter board limit and on a list without
-u_pad_irq/pad. On the databases of runs 15, 19, 21, 23 and 24 the bond pad pins read 2.81, 1.83 (1.84 in
+`make check-bond-pads` stands in for sign-off's six electrical slew items, which fail on
+the bond pad pins of the output pads because sign-off does not accept them under
+[[timing.macro_pin]]. At every corner in both modes, on the sign-off extraction, it finds
+the bond pads by their master, checks that each signal bond pad shares its net with one
+pad's outside pin and one port, and holds every bond pad pin above the design's max
+transition to a pad listed there, to the slew at that pad's own pin and to the board
+limit of the constraints. Every other pin that the timer reports over its limit (the
+constraints' or its Liberty's, whichever is tighter) must be the outside pin or the port
+on such a pad's board net, within the board limit, and any other pin over its limit fails
+the check. `make check-bond-pads-negative` shows it failing on a tighter board limit, on a
+list without u_pad_irq/pad and on a 0.01 ns limit on the half-rate clock's pins. On the databases of runs 15, 19, 21, 23 and 24 the bond pad pins read 2.81, 1.83 (1.84 in
 runs 21, 23 and 24) and 1.30 ns at the slow, typical and fast corners.
