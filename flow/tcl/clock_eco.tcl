@@ -313,7 +313,7 @@ proc brx_insertion { sta_pin } {
     set inverted 0
   }
   set start [get_property $source [expr { $inverted ? "arrival_max_fall" : "arrival_max_rise" }]]
-  return [expr { [$path arrival] * 1e9 - $start * 1e9 }]
+  return [expr { [$path arrival] * 1e9 - $start }]
 }
 
 proc brx_clock_window { } {
@@ -324,7 +324,7 @@ proc brx_clock_window { } {
     }
   }
   if { [llength [brx_find_cell "*u_clkrst/u_half_buf"]] == 1 } {
-    dict set skipped "[[brx_toggle_flop] getName]/CLK" 1
+    dict set skipped [get_full_name [sta::find_pin "[[brx_toggle_flop] getName]/CLK"]] 1
   }
   set pins {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
