@@ -4,7 +4,36 @@ CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/brx_chip/base
 
 .PHONY: checks checks-negative
 checks: check-reset-x check-scan-shift check-clock-tree check-hold-share check-signal-layers check-pads check-bond-pads
-checks-negative: check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative check-bond-pads-negative
+checks-negative: capture-delay-window check-netlist-paths-negative check-reset-x-negative check-scan-shift-negative check-clock-tree-negative check-hold-share-negative check-signal-layers-negative check-pads-negative check-bond-pads-negative
+
+# NETLIST PATHS
+# The synthesized netlist must not depend on where the checkout lies: it names neither the
+# checkout, nor a folder relative to the flow's, nor a file of the RTL. Source attributes
+# from the installed Yosys's own mapping files name the same files in every checkout.
+NETLIST_PATHS_FILE ?= $(CHECKS_RESULTS)/1_2_yosys.v
+NETLIST_PATHS_NEGATIVE = $(CHECKS_WORK)/netlist_paths_negative
+
+.PHONY: check-netlist-paths check-netlist-paths-negative
+check-netlist-paths:
+	@test -s $(NETLIST_PATHS_FILE) || { echo "check-netlist-paths: FAIL: $(NETLIST_PATHS_FILE) is missing or empty"; exit 1; }
+	@mkdir -p $(CHECKS_WORK)
+	@printf '%s\n' '$(CHECKS_ROOT)' '"../' $(addsuffix :,$(notdir $(wildcard $(CHECKS_ROOT)/rtl/*.sv))) \
+	  > $(CHECKS_WORK)/netlist_paths.txt
+	@if grep -n -m 3 -F -f $(CHECKS_WORK)/netlist_paths.txt $(NETLIST_PATHS_FILE); then \
+	  echo "check-netlist-paths: FAIL: $(NETLIST_PATHS_FILE) names the checkout or its files"; exit 1; fi
+	@echo "check-netlist-paths: PASS ($(NETLIST_PATHS_FILE) names neither the checkout nor its files)"
+
+# A netlist with one source attribute that names an RTL file of the checkout must fail.
+check-netlist-paths-negative:
+	@mkdir -p $(NETLIST_PATHS_NEGATIVE)
+	@printf 'module brx_chip (clk_core);\n  (* src = "%s/rtl/brx_chip.sv:2.8" *)\n  input clk_core;\nendmodule\n' \
+	  '$(CHECKS_ROOT)' > $(NETLIST_PATHS_NEGATIVE)/netlist.v
+	@if $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-netlist-paths \
+	    NETLIST_PATHS_FILE=$(NETLIST_PATHS_NEGATIVE)/netlist.v > $(NETLIST_PATHS_NEGATIVE)/check.log 2>&1; then \
+	  echo "check-netlist-paths-negative: FAIL: a netlist with the checkout's path passed"; exit 1; fi
+	@grep -q 'check-netlist-paths: FAIL: .* names the checkout or its files' $(NETLIST_PATHS_NEGATIVE)/check.log || \
+	  { cat $(NETLIST_PATHS_NEGATIVE)/check.log; echo "check-netlist-paths-negative: FAIL: the check failed for another reason"; exit 1; }
+	@echo "check-netlist-paths-negative: PASS (a source attribute with the checkout's path fails the check)"
 
 # RESET SIMULATION
 # RESET_X_REPLACE names files that stand in for the RTL files of the same names.
@@ -77,7 +106,8 @@ check-clock-tree:
 	CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) CLOCK_TREE_SPEF_DIR=$(CLOCK_TREE_SPEF_DIR) \
 	  openroad -exit -no_init $(CHECKS_ROOT)/scripts/clock_tree_report.tcl
 
-# Four flops on the pad's net with no buffer between must be refused.
+# Four flops on the pad's net with no buffer between must be refused, and the capture delay
+# case, whose tree is built, must fail on insertion and skew limits set below its own.
 check-clock-tree-negative:
 	@mkdir -p $(CLOCK_TREE_NEGATIVE)
 	@if CLOCK_TREE_DEF=$(CHECKS_ROOT)/tests/fixtures/clock_tree_unbuilt.def \
@@ -89,7 +119,34 @@ check-clock-tree-negative:
 	@if [ $$(grep -c 'FAIL: no clock tree' $(CLOCK_TREE_NEGATIVE)/run.log) -ne 6 ]; then \
 	  cat $(CLOCK_TREE_NEGATIVE)/run.log; \
 	  echo "check-clock-tree-negative: FAIL: not every session refused the missing tree"; exit 1; fi
-	@echo "check-clock-tree-negative: PASS (every corner and mode refuses a design without a clock tree)"
+	@if CLOCK_TREE_DEF=$(CHECKS_ROOT)/tests/cases/capture_delay/case.def \
+	    CLOCK_TREE_SDC_FUNC=$(CHECKS_ROOT)/tests/cases/capture_delay/case.sdc \
+	    CLOCK_TREE_SDC_SHIFT=$(CHECKS_ROOT)/tests/cases/capture_delay/case.sdc \
+	    CLOCK_TREE_PARASITICS=placement CLOCK_TREE_MAX_INSERTION_NS=0.5 CLOCK_TREE_MAX_SKEW_NS=0.4 \
+	    CLOCK_TREE_WORK=$(CLOCK_TREE_NEGATIVE)/miss CLOCK_TREE_REPORT=$(CLOCK_TREE_NEGATIVE)/miss.rpt \
+	    openroad -exit -no_init $(CHECKS_ROOT)/scripts/clock_tree_report.tcl > $(CLOCK_TREE_NEGATIVE)/miss.log 2>&1; then \
+	  echo "check-clock-tree-negative: FAIL: the report accepted a tree over its limits"; exit 1; fi
+	@grep -q '^clock-tree: slow_func: insertion 0.6[0-9]* ns at half_reg/CLK, over 0.5 ns' $(CLOCK_TREE_NEGATIVE)/miss.log && \
+	  grep -q '^clock-tree: slow_shift: skew 0.5[0-9]* ns, over 0.4 ns' $(CLOCK_TREE_NEGATIVE)/miss.log || \
+	  { cat $(CLOCK_TREE_NEGATIVE)/miss.log; echo "check-clock-tree-negative: FAIL: the tree over its limits failed for another reason"; exit 1; }
+	@echo "check-clock-tree-negative: PASS (every corner and mode refuses a design without a clock tree, and a built tree over the insertion and skew limits fails)"
+
+# CAPTURE DELAY
+# The ECO's capture delay is driven on a small placed case whose flop is short of setup
+# with its clock pin at the insertion limit, and then at the end of the skew window. It must
+# add no buf_2 either time and leave the flop to the data path repair, which must then
+# meet the target.
+CAPTURE_DELAY_WORK = $(CHECKS_WORK)/capture_delay
+
+.PHONY: capture-delay-window
+capture-delay-window:
+	@mkdir -p $(CAPTURE_DELAY_WORK)
+	@if ! openroad -exit -no_init $(CHECKS_ROOT)/scripts/capture_delay_case.tcl > $(CAPTURE_DELAY_WORK)/run.log 2>&1; then \
+	  grep '^capture-delay:\|^Capture delay\|^Data path' $(CAPTURE_DELAY_WORK)/run.log; \
+	  echo "capture-delay-window: FAIL (log in $(CAPTURE_DELAY_WORK)/run.log)"; exit 1; fi
+	@grep -q '^capture-delay: PASS' $(CAPTURE_DELAY_WORK)/run.log || \
+	  { cat $(CAPTURE_DELAY_WORK)/run.log; echo "capture-delay-window: FAIL: no verdict"; exit 1; }
+	@grep '^capture-delay: PASS' $(CAPTURE_DELAY_WORK)/run.log
 
 # HOLD BUFFERS
 HOLD_SHARE_ODB ?= $(CHECKS_RESULTS)/6_final.odb
@@ -183,24 +240,28 @@ check-pads-negative:
 	  { cat $(PADS_WORK)/pad_moved.log; echo "check-pads-negative: FAIL: pad_moved.csv failed for another reason"; exit 1; }
 	@echo "check-pads-negative: PASS (swapped leads, a crossing wire and a moved pad each fail the check)"
 
-# BOND PADS
+# BOND PADS AND SLEW
 # The bond pad pins on the output pads' outside nets carry the pads' slew into the board's
 # 10 pF, which sign-off does not take under [[timing.macro_pin]]. This holds them to the
-# listed pads, to the pads' own slew and to the board limit, at every corner in func.
+# listed pads, to the pads' own slew and to the board limit. It also fails any other pin
+# over its slew limit, so that it stands in for sign-off's whole slew item, at every corner
+# in both modes.
 BOND_PAD_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 BOND_PAD_SPEF_DIR ?= $(CHECKS_ROOT)/build/signoff/brx_chip/parasitics
 BOND_PAD_TOML ?= $(CHECKS_ROOT)/signoff/brx_chip.toml
 BOND_PAD_CORNERS ?= slow typ fast
 BOND_PAD_NEGATIVE_CORNER ?= typ
 BOND_PAD_NEGATIVE = $(CHECKS_WORK)/bond_pads_negative
-BOND_PAD_RUN = BOND_PAD_ODB=$(BOND_PAD_ODB) BOND_PAD_SPEF_DIR=$(BOND_PAD_SPEF_DIR) \
+BOND_PAD_PARASITICS ?= spef
+BOND_PAD_RUN = BOND_PAD_ODB=$(BOND_PAD_ODB) BOND_PAD_SPEF_DIR=$(BOND_PAD_SPEF_DIR) BOND_PAD_PARASITICS=$(BOND_PAD_PARASITICS) \
   openroad -exit -no_init $(CHECKS_ROOT)/scripts/check_bond_pads.tcl
 
 .PHONY: check-bond-pads check-bond-pads-negative
 check-bond-pads:
 	BOND_PAD_TOML=$(BOND_PAD_TOML) BOND_PAD_CORNERS="$(BOND_PAD_CORNERS)" $(BOND_PAD_RUN)
 
-# A 1 ns board limit, and the settings without u_pad_irq/pad, must each fail at one corner.
+# A 1 ns board limit, the settings without u_pad_irq/pad, and a 0.01 ns limit on the
+# half-rate clock's pins in the core must each fail at one corner.
 check-bond-pads-negative:
 	@mkdir -p $(BOND_PAD_NEGATIVE)
 	@if BOND_PAD_SLEW_LIMIT_NS=1.0 BOND_PAD_TOML=$(BOND_PAD_TOML) BOND_PAD_CORNERS=$(BOND_PAD_NEGATIVE_CORNER) \
@@ -216,4 +277,13 @@ check-bond-pads-negative:
 	  echo "check-bond-pads-negative: FAIL: the check passed with u_pad_irq/pad unlisted"; exit 1; fi
 	@grep -q 'bond-pads: FAIL: .* IO_BOND_u_pad_irq: .*u_pad_irq/pad is not under' $(BOND_PAD_NEGATIVE)/unlisted.log || \
 	  { cat $(BOND_PAD_NEGATIVE)/unlisted.log; echo "check-bond-pads-negative: FAIL: the unlisted pad failed for another reason"; exit 1; }
-	@echo "check-bond-pads-negative: PASS (a 1.0 ns board limit and an unlisted u_pad_irq/pad each fail the check)"
+	@{ cat $(CHECKS_ROOT)/constraints/brx_chip_func.sdc; echo 'set_max_transition 0.01 [get_clocks clk_half]'; } \
+	  > $(BOND_PAD_NEGATIVE)/core_pin.sdc
+	@if BOND_PAD_SDC_FUNC=$(BOND_PAD_NEGATIVE)/core_pin.sdc BOND_PAD_MODES=func BOND_PAD_TOML=$(BOND_PAD_TOML) \
+	    BOND_PAD_CORNERS=$(BOND_PAD_NEGATIVE_CORNER) BOND_PAD_WORK=$(BOND_PAD_NEGATIVE)/core_pin $(BOND_PAD_RUN) \
+	    > $(BOND_PAD_NEGATIVE)/core_pin.log 2>&1; then \
+	  echo "check-bond-pads-negative: FAIL: the check passed with a core pin over its limit"; exit 1; fi
+	@grep -q 'bond-pads: FAIL: .* func u_core/[^ ]*: slew [0-9.]* ns over its limit of 0.010 ns, not on the board net of an output pad' \
+	  $(BOND_PAD_NEGATIVE)/core_pin.log || \
+	  { cat $(BOND_PAD_NEGATIVE)/core_pin.log; echo "check-bond-pads-negative: FAIL: the core pin failed for another reason"; exit 1; }
+	@echo "check-bond-pads-negative: PASS (a 1.0 ns board limit, an unlisted u_pad_irq/pad and a core pin over its limit each fail the check)"
