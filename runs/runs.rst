@@ -36,4 +36,5 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 22_clean_margin.rst        sign-off         -0.01       -0.01       0.06         0           0      .
 23_skew_repair.rst         sign-off         -0.01       -0.01       0.06         0           0      .
 24_clean_run.rst           sign-off         -0.01       -0.01       0.06         0           0      .
+25_two_clones.rst          global route     -0.01       -0.01       0.06         0           .      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============
