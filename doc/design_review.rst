@@ -16,9 +16,9 @@ an unusual sequence is affected. A row is fixed when the fix is in the specifica
 in the RTL or the flow, accepted when the fault stays and the design is sized around it,
 and open otherwise. The runs named are the testbench's runs
 (workload, mixed, all32, three_fast, edf, overflow, slip, queue_wait, back_to_back,
-resets, uw_soft, spi, one_group, octave_edge, uw_in_data, timing_late, and the traffic
-bound runs full_bound,
-long_stretch, jitter_beyond, longest, seed_bound, seed_late and queue_full, whose lengths
+resets, uw_soft, spi, one_group, octave_edge, uw_in_data, timing_late, tune_llr,
+tune_lms, tune_gains, tune_uw, and the traffic bound runs full_bound, long_stretch,
+jitter_beyond, longest, seed_bound, seed_late, queue_full, tail_bound and tail_beyond, whose lengths
 the interface document gives in section Traffic) and the flow's checks (check-floorplan,
 early sign-off, and the sign-off's grid, ir, lvs and shift-mode timing). The sign-off's
 bench holds twelve runs at most, so one_group and octave_edge run inside its three_fast
@@ -785,3 +785,92 @@ Found by later testbench cases
      - The timing is measured to 0.75 sample, and a centre 1.5 samples or more after
        the detecting pair's even sample moves the burst one pair later.
      - timing_late, model test ``test_seed_follows_detecting_sample``
+   * - B-3
+     - Load counted only at the port
+     - The queue is fed as the pairs leave the delay line, 64 of each carrier's symbol
+       periods after they arrive. A 1.875 Msym/s burst that ended 0.25 us before five
+       4 Msym/s bursts started put 21.9 Msym/s on the issue for about 18 us while the
+       port carried at most 20 Msym/s, and the input FIFO overflowed (9 drops, three
+       bursts cut).
+     - serious
+     - accepted
+     - The issue has no capacity beyond the largest load and the buffers hold about 3
+       pairs beyond the worst pattern, so no buffer of the plan carries such a backlog
+       through a full load. The traffic statement's rate limits now hold after the
+       delay line too, and the case generator checks both counts on every case.
+     - tail_bound, tail_beyond, model test
+       ``test_rate_check_counts_the_load_leaving_the_delay_line``
+   * - B-4
+     - Tuning registers used half
+     - A symbol could take two values of one tuning register and an estimate two
+       unique words: ``demap`` formed LLR0 and LLR1 a cycle apart from a scale loaded
+       every cycle, ``eq_lms`` moved its six taps over several cycles with the step
+       loaded every cycle, ``loops`` ran its two loop filters cycles apart on gains
+       loaded every cycle, and ``uw_est`` read the pattern at every word. Records that
+       no order of the writes gives came out without err.
+     - moderate
+     - fixed
+     - Each symbol takes ``LLR_SCALE``, ``LMS_STEP`` and ``LOOP_GAINS`` once and carries
+       them, and each estimate takes the pattern as it starts.
+     - tune_llr, tune_lms, tune_gains, tune_uw
+
+
+Found in a rebuild
+==================
+
+A ``make signoff`` from a clean checkout of the released flow on a second machine of the
+same kind ended in SIGNOFF FAIL, although run 24 had met every timing item. These rows
+come from its logs and from the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 26 8 7 24 18
+
+   * - Row
+     - Title
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - R-1
+     - Capture delay outside the clock targets
+     - The last ECO round's capture delay put 15 ``buf_2`` on 7 flops after both clock
+       balance rounds, three in front of ``u_loops/issue_flags[3]``, whose clock pin
+       reached 3.521 ns. The skew rose to 0.840 ns in both modes at slow, and the
+       flop's setup still failed by 0.073 ns.
+     - serious
+     - fixed
+     - No ``buf_2`` may take a clock pin past 3.5 ns, past the latest clock pin or past
+       the earliest plus 0.6 ns, each less 0.03 ns, judged at 0.13 ns a step. A flop
+       that the window cannot take gets the shortfall as clock uncertainty for the
+       round's setup repair, which then sizes its data path.
+     - ``make capture-delay-window``, ``make check-clock-tree-negative``, runs 26 and 27
+   * - R-2
+     - Netlist named its checkout
+     - The synthesized netlist carried the checkout's path in 8,745 source attributes,
+       so the flow's output depended on where it was cloned.
+     - moderate
+     - fixed
+     - Synthesis drops the source attributes. Two clones at different paths gave the
+       same databases through global routing (run 25).
+     - ``make check-netlist-paths`` in ``make ci``, runs 25, 26 and 27
+   * - R-3
+     - Slew row wider than its stand-in
+     - The pending row for the electrical slew items held open all six items, while
+       ``make check-bond-pads`` read only the bond pads, so a core pin over the 1.2 ns
+       limit would have been reported open rather than failed.
+     - moderate
+     - fixed
+     - The check reads every pin over its limit at every corner in both modes and
+       fails any that is not on a listed output pad's board net within the board limit.
+     - ``make check-bond-pads`` and its negative target
+   * - R-4
+     - Crossing reason stated a wrong order
+     - The reason for ``read_data`` said that it is loaded before the acknowledge
+       toggles. It is loaded one ``clk_core`` cycle after it.
+     - minor
+     - fixed
+     - The reason states the real bound: the 8.333 ns max_delay and the two ``spi_sck``
+       synchronizer flops, at least 100 ns, before the SPI side reads it.
+     - sign-off's crossings item
