@@ -271,9 +271,9 @@ A burst ends early, with last = 1 and err = 1 on its final record, when:
 - its carrier has a pairing loss, on the next record of that carrier.
 
 A pairing loss before the burst's first pre-roll pair is queued (the 31st even arrival
-after the detection) drops the detection, and nothing is sent. A loss after that and
-before unique-word symbol 0 is queued gives the burst's only record: first = 0,
-last = 1, err = 1, index 254 or 255.
+after the detection, or the 32nd when the estimate moves the burst one pair later) drops
+the detection, and nothing is sent. A loss after that and before unique-word symbol 0 is
+queued gives the burst's only record: first = 0, last = 1, err = 1, index 254 or 255.
 
 A burst's data may contain the unique word. After a detection the carrier finds no new
 unique word that ends before the 34th symbol period after the burst's last symbol, so a
