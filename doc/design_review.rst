@@ -865,6 +865,17 @@ come from its logs and from the project's own checks.
      - The check reads every pin over its limit at every corner in both modes and
        fails any that is not on a listed output pad's board net within the board limit.
      - ``make check-bond-pads`` and its negative target
+   * - R-5
+     - Clock round removed a buffer that it had changed
+     - In runs 26 and 27 the first ECO clock round advanced 48 gates and padded 28 early
+       leaf nets in its first pass. Its second pass removed a padding buffer whose nets
+       the first pass had changed, and incremental global routing stopped on the merged
+       net (GRT-0703), as it had in run 20's shift round.
+     - serious
+     - fixed
+     - A padding buffer is removed only while both of its nets have the pins that they
+       had when the round began. Otherwise its chain stays as it is.
+     - runs 26 and 27, resumed at the ECO from their routed databases
    * - R-4
      - Crossing reason stated a wrong order
      - The reason for ``read_data`` said that it is loaded before the acknowledge

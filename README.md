@@ -16,7 +16,10 @@ signoff` from clean checkouts of commit db8cb2d at two different paths. Until th
 record lands, the layout figures below are those of run 24, a clean checkout of commit
 f0471d3 with the earlier RTL, which ended `signoff run` in SIGNOFF OPEN with 26 checks
 passed and only the two tool rows open. Runs 26 and 27 gave equal databases at every
-stage through global routing.
+stage through detailed routing, and both stopped in the first ECO round on a fault of the
+clock round (review row R-5). With its fix (commit 9702310) pulled into both clones,
+`make signoff` was started again in each, and it resumed at the ECO from the routed
+databases, since the stamps of the earlier stages still matched.
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review of the plan and of later changes is doc/design_review.rst,
