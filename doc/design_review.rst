@@ -865,6 +865,15 @@ come from its logs and from the project's own checks.
      - The check reads every pin over its limit at every corner in both modes and
        fails any that is not on a listed output pad's board net within the board limit.
      - ``make check-bond-pads`` and its negative target
+   * - R-4
+     - Crossing reason stated a wrong order
+     - The reason for ``read_data`` said that it is loaded before the acknowledge
+       toggles. It is loaded one ``clk_core`` cycle after it.
+     - minor
+     - fixed
+     - The reason states the real bound: the 8.333 ns max_delay and the two ``spi_sck``
+       synchronizer flops, at least 100 ns, before the SPI side reads it.
+     - sign-off's crossings item
    * - R-5
      - Clock round removed a buffer that it had changed
      - In runs 26 and 27 the first ECO clock round advanced 48 gates and padded 28 early
@@ -876,12 +885,3 @@ come from its logs and from the project's own checks.
      - A padding buffer is removed only while both of its nets have the pins that they
        had when the round began. Otherwise its chain stays as it is.
      - runs 26 and 27, resumed at the ECO from their routed databases
-   * - R-4
-     - Crossing reason stated a wrong order
-     - The reason for ``read_data`` said that it is loaded before the acknowledge
-       toggles. It is loaded one ``clk_core`` cycle after it.
-     - minor
-     - fixed
-     - The reason states the real bound: the 8.333 ns max_delay and the two ``spi_sck``
-       synchronizer flops, at least 100 ns, before the SPI side reads it.
-     - sign-off's crossings item
