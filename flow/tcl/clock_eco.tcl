@@ -53,35 +53,30 @@ proc brx_shrink_chain { iterm } {
     replace_cell $cell [lindex $::brx_clock_eco_ladder [expr { $best_rank + 1 }]]
     return 1
   }
-  if { [llength $chain] > 0 && [brx_nets_unchanged [lindex $chain 0]] } {
-    set cell [get_cells -of_objects [sta::find_pin "[[lindex $chain 0] getName]/X"]]
-    if { [llength $cell] == 1 } {
-      remove_buffers [list $cell]
-      return 1
-    }
+  if { [llength $chain] > 0 } {
+    brx_bypass_buffer [lindex $chain 0]
+    return 1
   }
   return 0
 }
 
-# A buffer stays when this session has changed either of its nets: the merged net would
-# have no global route, and incremental global routing stops on it (GRT-0703). Runs 26
-# and 27 stopped so in the first clock round, removing in its second pass a buffer that
-# the first pass had changed.
-proc brx_nets_unchanged { inst } {
-  if { ![info exists ::brx_nets_before] } {
-    return 1
-  }
-  foreach port {A X} {
-    set net [[$inst findITerm $port] getNet]
-    if { $net == "NULL" } {
-      return 0
-    }
-    set name [$net getName]
-    if { ![dict exists $::brx_nets_before $name] || [dict get $::brx_nets_before $name] != [brx_net_signature $net] } {
-      return 0
+# remove_buffers merges the buffer's two nets, and incremental global routing then stops
+# on the merged net (GRT-0703): runs 26 and 27 stopped so in the first clock round, and
+# run 20 in a shift round. The buffer's load moves to its input net instead, and the
+# buffer and its emptied net are deleted, so the router sees only pins that come and go.
+proc brx_bypass_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
     }
   }
-  return 1
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # A clock pin whose slew at the slow corner passes 0.22 ns (about 150 ps at the typical

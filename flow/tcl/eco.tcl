@@ -57,22 +57,18 @@ if { "skew" in $repairs } {
 
 # NET SIGNATURES
 # A net is rerouted when any of its pins changed master, moved or was added or removed.
-proc brx_net_signature { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
-  }
-  return [lsort $pins]
-}
-
 proc brx_net_signatures { } {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] } {
       continue
     }
-    dict set signatures [$net getName] [brx_net_signature $net]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
 }
@@ -81,7 +77,6 @@ proc brx_net_signatures { } {
 source $::env(BRX_FLOW_TCL)/clock_eco.tcl
 set block [ord::get_db_block]
 set before [brx_net_signatures]
-set ::brx_nets_before $before
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
