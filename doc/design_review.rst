@@ -875,13 +875,13 @@ come from its logs and from the project's own checks.
        synchronizer flops, at least 100 ns, before the SPI side reads it.
      - sign-off's crossings item
    * - R-5
-     - Clock round removed a buffer that it had changed
+     - Clock round removed buffers
      - In runs 26 and 27 the first ECO clock round advanced 48 gates and padded 28 early
-       leaf nets in its first pass. Its second pass removed a padding buffer whose nets
-       the first pass had changed, and incremental global routing stopped on the merged
-       net (GRT-0703), as it had in run 20's shift round.
+       leaf nets in its first pass. In its second pass ``remove_buffers`` merged a padding
+       buffer's two nets, which incremental global routing cannot follow, and the round
+       stopped (GRT-0703), as run 20's shift round had.
      - serious
      - fixed
-     - A padding buffer is removed only while both of its nets have the pins that they
-       had when the round began. Otherwise its chain stays as it is.
+     - A padding buffer that the round takes out is bypassed: its load moves to its input
+       net, and the buffer and its emptied net are deleted.
      - runs 26 and 27, resumed at the ECO from their routed databases

@@ -17,7 +17,7 @@ record lands, the layout figures below are those of run 24, a clean checkout of 
 f0471d3 with the earlier RTL, which ended `signoff run` in SIGNOFF OPEN with 26 checks
 passed and only the two tool rows open. Runs 26 and 27 gave equal databases at every
 stage through detailed routing, and both stopped in the first ECO round on a fault of the
-clock round (review row R-5). With its fix (commit 9702310) pulled into both clones,
+clock round (review row R-5). With its fix (commit a4c8e59) pulled into both clones,
 `make signoff` was started again in each, and it resumed at the ECO from the routed
 databases, since the stamps of the earlier stages still matched.
 
