@@ -57,6 +57,9 @@ after it.
 - Slew (R-3): `make check-bond-pads` now reads every pin over its limit at every corner in
   both modes, so it stands in for the whole slew item.
 - Crossing (R-4): the reason given for the SPI read data states its real bound.
+- Clock round (R-5): the ECO's clock round bypasses a padding buffer that it takes out
+  instead of removing it with `remove_buffers`, which incremental global routing cannot
+  follow (GRT-0703 in runs 26 and 27 before the fix).
 - The interface and the specification state the re-arming after a pairing loss, when a
   loss near a burst's start drops the detection, that a short SPI frame does not count as
   the previous frame, that no capture range is guaranteed beyond the algorithm, and that
