@@ -1,0 +1,75 @@
+Two clean checkouts at different paths, runs 26 and 27
+======================================================
+
+``make signoff NUM_CORES=7`` in two fresh clones of commit db8cb2d, side by side on the
+same machine: run 26 at ``/var/cache/gigha-brx/r26/main`` and run 27 at
+``/var/cache/gigha-brx/r27/second/checkout/gigha-brx``, each with a plain ``build/``
+folder. Commit db8cb2d holds the RTL with the re-arm point, the moved timing seed and the
+per-symbol tuning registers, and the flow with the bounded capture delay and the
+synthesis without source attributes. Seven threads each kept the two runs within the
+machine's 15 cores. Both started at 14:21 UTC and reached the end of detailed routing at
+16:24 (2 h 03 min, against 61 minutes for run 24 alone on 8 threads).
+
+Same chip at both paths
+-----------------------
+
+Each stage's database was written out as DEF (``write_def``, comment lines removed) and
+hashed, and so was the netlist, whole and without its ``src`` attribute lines. Both runs
+gave the same digests at every stage:
+
+====================================  ================================
+Stage                                 Digest in runs 26 and 27
+====================================  ================================
+``1_2_yosys.v``, whole                ``1a6101b0dd43a53f3a537820d35bfa4b``
+``1_2_yosys.v`` without ``src``       ``bf80105df58538aaf582d7f4c22eb913``
+``2_floorplan``                       ``5366458c9e260a41834d38090ef934ac``
+``3_3_place_gp``                      ``9c7893f9756cca57ca262864202cf580``
+``3_5_place_dp``                      ``17cf6122b0f01179980f23d2db214c5d``
+``4_1_cts``                           ``511f331a64b8f776c2f581d6d4f6c5cf``
+``5_1_grt``                           ``2a8f701c475eff50d9eb8b6cf5141a01``
+``5_2_route``                         ``81f4c9440237c45fac370f76cce364fb``
+``5_3_fillcell``                      ``61a642a47cce2a12493cc8b6d4f3d8a4``
+====================================  ================================
+
+Utilization at the floorplan is 0.5635 (129,205 cells after synthesis with scan), global
+routing ends with no overflow (6,411,002 um), and detailed routing with 0 violations after
+two antenna repairs. Sign-off's timing of the routed chip before the ECO, which the first
+round reads: setup -0.227 ns in func at slow and -0.128 ns in shift at slow, hold
+-0.236 ns at fast.
+
+The ECO stopped twice
+---------------------
+
+Both runs stopped in the first ECO round, at 16:27, in the same place::
+
+    Clock ECO round 1: leaf median 3.013 ns, leaf means 2.688 (clknet_leaf_19_u_core\/u_nco_rot\/gclk) to 3.600 ns; 48 gates, 1 leaf nets and 2 half-rate branches advanced, 28 early leaf nets padded, 9 SRAM pins moved
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Run 24's first round had advanced 5 gates. Here the routed tree spread to 3.600 ns, and
+the round's second pass took a padding buffer out of a gate's chain. Commit 9702310 kept
+a buffer whose nets the round had changed, on the reading of run 20's shift round. Pulled
+into both clones, ``make signoff`` resumed at the ECO (the stamps of every earlier stage
+still matched, so nothing before it ran again) and stopped in the same place at 17:00. A
+traced run of the round on run 26's routed database then showed ``remove_buffers`` itself
+raising the error, on a buffer whose nets the round had not touched: it merges the two
+nets, which incremental global routing cannot follow. Commit a4c8e59 bypasses the buffer
+instead (its load moves to its input net, and the buffer and its emptied net are
+deleted). The traced round then ran its six passes::
+
+    Clock ECO round 6: leaf median 3.000 ns, leaf means 2.431 (clknet_leaf_44_u_core\/u_sched\/gclk) to 3.200 ns; 1 gates, 0 leaf nets and 0 half-rate branches advanced, 100 early leaf nets padded, 2 SRAM pins moved
+    Rerouting 574 nets, 241 cells added.
+
+Pulled into both clones, ``make signoff`` resumed at the ECO at 17:15. The traced round's
+files (``5_4_eco_dbg``) stay in run 26's build folder and take no part in the flow.
+
+The runs are therefore clean checkouts of db8cb2d up to detailed routing and of a4c8e59
+from the ECO on. Only documents differ from a4c8e59 in later commits.
+
+Not run
+-------
+
+At the time of this record the ECO rounds, the final stage, sign-off and the project's
+checks of the resumed runs had not ended. The picture is the routed chip of run 26 before
+the ECO.
+
+.. image:: 26_two_clean_runs.png
