@@ -59,7 +59,9 @@ deleted). The traced round then ran its six passes::
     Clock ECO round 6: leaf median 3.000 ns, leaf means 2.431 (clknet_leaf_44_u_core\/u_sched\/gclk) to 3.200 ns; 1 gates, 0 leaf nets and 0 half-rate branches advanced, 100 early leaf nets padded, 2 SRAM pins moved
     Rerouting 574 nets, 241 cells added.
 
-Pulled into both clones, ``make signoff`` resumed at the ECO at 17:15. The traced round's
+Pulled into both clones, ``make signoff`` resumed at the ECO at 17:15. The resumed first
+round took about 50 minutes, most of it in detailed routing with its antenna repairs, and
+run 27 was stopped at 18:02, still in that round, so that run 26 could finish sooner. The traced round's
 files (``5_4_eco_dbg``) stay in run 26's build folder and take no part in the flow.
 
 The runs are therefore clean checkouts of db8cb2d up to detailed routing and of a4c8e59

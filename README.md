@@ -19,7 +19,8 @@ passed and only the two tool rows open. Runs 26 and 27 gave equal databases at e
 stage through detailed routing, and both stopped in the first ECO round on a fault of the
 clock round (review row R-5). With its fix (commit a4c8e59) pulled into both clones,
 `make signoff` was started again in each, and it resumed at the ECO from the routed
-databases, since the stamps of the earlier stages still matched.
+databases, since the stamps of the earlier stages still matched. Run 27 was then stopped
+in its first ECO round to leave the machine to run 26 (runs/26_two_clean_runs.rst).
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review of the plan and of later changes is doc/design_review.rst,
