@@ -67,6 +67,27 @@ files (``5_4_eco_dbg``) stay in run 26's build folder and take no part in the fl
 The runs are therefore clean checkouts of db8cb2d up to detailed routing and of a4c8e59
 from the ECO on. Only documents differ from a4c8e59 in later commits.
 
+After the first round
+---------------------
+
+The resumed first round ended after 47 minutes. The project's clock tree report, run by
+hand on its output with the extraction that the second round reads
+(``eco_timing/5_4_eco_1``), misses the skew at the slow corner in both modes::
+
+    corner mode   flops srams  min (ns)  max (ns)     skew  flop mean  sram mean   smp_clk
+    slow  func    8688    16     2.585     3.203    0.618      2.946      2.762     1.784
+    slow  shift   9212    16     2.436     3.203    0.767      2.941      2.762         -
+    typ   func    8688    16     1.664     2.121    0.457      1.889      1.764     1.109
+    fast  func    8688    16     1.135     1.482    0.347      1.285      1.201     0.712
+    clock-tree: slow_shift: skew 0.767 ns, over 0.6 ns
+
+The insertion is within 3.5 ns (3.203 ns at most). The second round, the clock round in
+``shift``, padded six early leaf nets, among them the half-rate branch that set the shift
+minimum, and then stopped::
+
+    Clock ECO round 1: leaf median 2.964 ns, leaf means 2.436 (clknet_half_branch_1) to 3.203 ns; 0 gates, 0 leaf nets and 0 half-rate branches advanced, 6 early leaf nets padded, 0 SRAM pins moved
+    Clock ECO round 2: leaf median 2.964 ns, leaf means 2.586 (clknet_leaf_93_u_core\/u_loops\/gclk) to 3.203 ns; 0 gates, 0 leaf nets and 0 half-rate branches advanced, 0 early leaf nets padded, 0 SRAM pins moved
+
 Not run
 -------
 
