@@ -112,15 +112,16 @@ Closed:
 - specification, interface, design review table with its later reviews, integration
   notes, results document and release note
 - reference model (bit-exact at the soft-bit port) and the generated test cases
-- full RTL with LANES = 2, with seven changes after the freeze, each with its reason in the
-  specification: `spi_miso` and `sb_clk` held low in test mode, the issue by shortest
-  symbol period class (review row W-3), a register stage after the derotator, a
-  second vectoring engine in the estimator (W-6), a carrier re-armed only near the end of
-  its burst's read-out, and a timing seed to 0.75 sample that moves a burst one pair
+- full RTL with LANES = 2, with eight changes after the freeze, each with its reason in
+  the specification: `spi_miso` and `sb_clk` held low in test mode, the issue by shortest
+  symbol period class (review row W-3), a register stage after the derotator, a second
+  vectoring engine in the estimator (W-6), a carrier re-armed only near the end of its
+  burst's read-out (B-1), a timing seed to 0.75 sample that moves a burst one pair (B-2),
+  and tuning registers taken once per symbol and the pattern once per estimate (B-4)
 - review rows W-3 to W-6 settled (W-4 and W-5 by a traffic statement in the interface
   document) and T-2 fixed, each with runs at and beyond its bound
-- the self-checking testbench: twelve sign-off items and twelve more runs of the testbench
-  script, all passing against the model, negative runs for the SPI timing exceptions'
+- the self-checking testbench: twelve sign-off items and seventeen more runs of the
+  testbench script (29 runs in all), all passing against the model, negative runs for the SPI timing exceptions'
   assertions, coverage 99.5% of lines and 99.3% of branches, mutants 90% and 95% caught
 - constraints for the func and shift modes with a 1.2 ns data transition limit on the
   core, every clock-domain crossing listed with its scheme, every timing exception with
@@ -134,7 +135,8 @@ Closed:
 - the GDS finishing stage (seal ring and fill), the pad list and bond diagram with their
   check, and the hand-off views with their checks (`make handoff`, run on the release
   database and on run 24's)
-- sign-off of run 24 from a clean checkout: slack (setup +0.129 ns in func at slow,
+- sign-off of run 24 from a clean checkout, with the RTL and flow before the changes
+  since run 24: slack (setup +0.129 ns in func at slow,
   +0.014 ns in shift at fast, hold +0.051 ns), clocks (clock-pin slew 98 ps, shift port
   skew 0.31 ns), DRC, LVS, IR, antenna, grid, placement, macros, power, equiv, rtl,
   gatesim, structure, crossings, sdc, exceptions, constrained, corners, parasitics,
@@ -147,6 +149,26 @@ Closed:
 
 Open:
 
+- the layout of the current RTL: no run of it has reached sign-off. Runs 26 and 27 (clean
+  checkouts of db8cb2d at two paths) gave equal databases through detailed routing and
+  stopped in the first ECO round on review row R-5. Run 26 resumed at the ECO with its
+  fix, and after its first round the project's clock tree report reads 0.618 ns of skew
+  in func and 0.767 ns in shift at the slow corner against 0.6 ns (insertion 3.203 ns).
+  Two uninterrupted clean runs at different paths that meet every timing item and clock
+  target are still to be made. The figures in section Targets and results are run 24's,
+  of the earlier RTL.
+- traffic (review row B-3): a slower burst that ends just before faster ones take up a
+  full load is beyond the traffic statement and is not delivered whole (tail_beyond),
+  since the plan's issue capacity equals the largest load
+- the new runs tune_llr, tune_lms, tune_gains, tune_uw, tail_bound and tail_beyond run in
+  the testbench script only, since sign-off's bench holds twelve runs, so sign-off's
+  coverage and mutant figures do not include them. The tune runs accept a register change
+  within 42 cycles of a write, not 30, because the case generator estimates issue times
+  from the sample port.
+- the testbench's reference detector re-arms one pair early for a burst that its
+  estimate moves one pair later (no case depends on it), and a unique word whose dibits
+  repeat every 8 gave wrong decisions in the model for a normal burst after it at some
+  timings (not studied)
 - no SIGNOFF PASS: the two tool rows below stay open (tried again with signoff 1.6d on
   runs 23 and 24)
 - electrical (sign-off): the output pads' 16 bond pad pins take the core's 1.2 ns limit
@@ -174,7 +196,8 @@ Open:
 - the package figures of the bond diagram are assumed until the package drawing confirms
   them
 - the testbench cannot see four of the surviving mutants at the pins (specification,
-  Limits of the testbench), and seed_late's window is narrow (interface, Traffic)
+  Limits of the testbench), and seed_late's window is narrow, about 8 ns (interface,
+  Traffic)
 - the cell count is about twice the plan (runs/00_trial_synthesis.rst gives the cause)
 
 ## Targets and results
