@@ -88,11 +88,31 @@ minimum, and then stopped::
     Clock ECO round 1: leaf median 2.964 ns, leaf means 2.436 (clknet_half_branch_1) to 3.203 ns; 0 gates, 0 leaf nets and 0 half-rate branches advanced, 6 early leaf nets padded, 0 SRAM pins moved
     Clock ECO round 2: leaf median 2.964 ns, leaf means 2.586 (clknet_leaf_93_u_core\/u_loops\/gclk) to 3.203 ns; 0 gates, 0 leaf nets and 0 half-rate branches advanced, 0 early leaf nets padded, 0 SRAM pins moved
 
+After the second round
+----------------------
+
+The second round took 27 minutes and ended with 0 routing and 0 antenna violations. The
+clock tree report on its output, with the extraction that the third round reads::
+
+    corner mode   flops srams  min (ns)  max (ns)     skew  flop mean  sram mean   smp_clk
+    slow  func    8688    16     2.599     3.217    0.619      2.934      2.745     1.784
+    slow  shift   9212    16     2.599     3.217    0.619      2.928      2.745         -
+    typ   func    8688    16     1.675     2.132    0.457      1.877      1.748     1.109
+    fast  func    8688    16     1.145     1.492    0.348      1.272      1.184     0.712
+    slow_func clk_core earliest: u_core/u_loops/st1_q[14]$_DFF_P_/CLK 2.599 ns
+    slow_func clk_core latest: u_core/u_loops/mu_term[18]$_SDFFCE_PP0P_/CLK 3.217 ns
+
+Both modes now miss the skew by 19 ps, with the earliest and latest pins in ``loops``.
+Sign-off's timing of the same database, before the rounds that repair setup and hold:
+setup -0.487 ns in func and -0.148 ns in shift at slow, hold -0.014 ns at fast. The rounds
+after it repair setup and hold but balance no clock, and the capture delay of the last
+round may no longer widen the window, so the skew is not expected to close in this run.
+
 Not run
 -------
 
-At the time of this record the ECO rounds, the final stage, sign-off and the project's
-checks of the resumed runs had not ended. The picture is the routed chip of run 26 before
-the ECO.
+At the time of this record run 26 was in its third ECO round (of six), and the final
+stage, sign-off and the project's checks had not run. Run 27 ended in its first ECO
+round. The picture is the routed chip of run 26 before the ECO.
 
 .. image:: 26_two_clean_runs.png

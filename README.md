@@ -152,8 +152,9 @@ Open:
 - the layout of the current RTL: no run of it has reached sign-off. Runs 26 and 27 (clean
   checkouts of db8cb2d at two paths) gave equal databases through detailed routing and
   stopped in the first ECO round on review row R-5. Run 26 resumed at the ECO with its
-  fix, and after its first round the project's clock tree report reads 0.618 ns of skew
-  in func and 0.767 ns in shift at the slow corner against 0.6 ns (insertion 3.203 ns).
+  fix. After its second round (of six) the project's clock tree report reads 0.619 ns of
+  skew in both modes at the slow corner against 0.6 ns (insertion 3.217 ns at most), and
+  sign-off's timing reads setup -0.487 ns in func at slow before the repair rounds.
   Two uninterrupted clean runs at different paths that meet every timing item and clock
   target are still to be made. The figures in section Targets and results are run 24's,
   of the earlier RTL.
