@@ -108,10 +108,25 @@ setup -0.487 ns in func and -0.148 ns in shift at slow, hold -0.014 ns at fast. 
 after it repair setup and hold but balance no clock, and the capture delay of the last
 round may no longer widen the window, so the skew is not expected to close in this run.
 
+The third round
+---------------
+
+The third round (setup and hold in func at slow) took 17 minutes. Its capture delay read
+the window that the clock rounds left and kept inside it::
+
+    [WARNING FLW-0913] Setup repair stopped (RSZ-0074), repeated without buffering.
+    Capture delay: clock window 2.599 to 3.217 ns, no clock pin delayed past 3.169 ns.
+    Capture delay: u_core/u_uw_det/det_valid$_DFF_PN0_, 1 buf_2, clock 3.005 ns, input setup slack then 0.158 ns, output setup 1.891 ns, input hold 0.657 ns.
+    Capture delay: 1 of 1 flops under 0.1 ns, 1 buf_2, 0 left to the data path.
+
+Sign-off's timing of its output: setup +0.139 ns in func at slow, -0.144 ns in shift at
+slow (the ``scan_en`` paths that the fifth round sets), hold -0.014 ns at fast (the fourth
+round's work).
+
 Not run
 -------
 
-At the time of this record run 26 was in its third ECO round (of six), and the final
+At the time of this record run 26 was in its fourth ECO round (of six), and the final
 stage, sign-off and the project's checks had not run. Run 27 ended in its first ECO
 round. The picture is the routed chip of run 26 before the ECO.
 
