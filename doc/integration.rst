@@ -278,9 +278,9 @@ Open items
 
 The RTL changed after run 24 (design review, rows B-1, B-2 and B-4), and no layout of the
 current RTL has reached sign-off yet. Run 26, a clean checkout of ``db8cb2d`` resumed at
-the ECO with the fix of row R-5, read 0.619 ns of clock skew in both modes at the slow
-corner after its second ECO round of six (run record "Two clean checkouts at different
-paths, runs 26 and 27"). The port figures above, the paragraph below and the
+the ECO with the fix of row R-5, met every setup and hold item after its fifth ECO round
+of six but read 0.617 ns of clock skew in func and 0.760 ns in shift at the slow corner
+(run record "Two clean checkouts at different paths, runs 26 and 27"). The port figures above, the paragraph below and the
 hand-off views are those of run 24 and the earlier RTL.
 
 The chip is not signed off. The latest run, run 24, a ``make signoff`` from a clean

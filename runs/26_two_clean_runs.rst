@@ -123,10 +123,39 @@ Sign-off's timing of its output: setup +0.139 ns in func at slow, -0.144 ns in s
 slow (the ``scan_en`` paths that the fifth round sets), hold -0.014 ns at fast (the fourth
 round's work).
 
+After the fifth round
+---------------------
+
+The fourth round (hold in func at fast) and the fifth (setup and hold in shift at fast)
+took 16 minutes each. The fifth delayed the sample port's falling-edge flops' shift
+clock for ``scan_en`` setup::
+
+    Falling-edge shift clock: 3 buf_2 on clkmux_fall_smp_clk/A1 and 3 buffers made weaker for 12 flops, worst scan enable setup then 0.014 ns.
+
+Sign-off's timing of its output (the extraction that the sixth round reads) meets every
+item: setup +0.138 ns in func at slow and +0.007 ns in shift at fast, hold +0.051 ns at
+fast. The clock tree report on the same extraction misses the skew in both modes::
+
+    corner mode   flops srams  min (ns)  max (ns)     skew  flop mean  sram mean   smp_clk
+    slow  func    8688    16     2.600     3.218    0.617      2.935      2.747     1.839
+    slow  shift   9212    16     2.600     3.360    0.760      2.929      2.747         -
+    typ   func    8688    16     1.677     2.133    0.456      1.878      1.750     1.140
+    typ   shift   9212    16     1.677     2.149    0.472      1.874      1.750         -
+    fast  func    8688    16     1.147     1.494    0.347      1.273      1.186     0.730
+    slow_shift clk_core latest: u_core/u_smp_rx/low_half[10]$_DFF_NN0_/CLK 3.360 ns
+    clock-tree: FAIL: 2 of the limits missed
+
+Two causes remain. In func the clock rounds left 19 ps too much, between
+``u_loops/st1_q[14]`` (2.600 ns) and ``u_loops/mu_term[18]`` (3.218 ns), and no later
+round balances the tree. In shift the falling-edge flops' delay for ``scan_en`` at the
+fast corner took three ``buf_2`` where run 24 took one and finer steps, and put those
+flops at 3.360 ns at slow, the conflict of review row C-14. The sixth round adds only
+capture delay inside the window, so neither is expected to close in this run.
+
 Not run
 -------
 
-At the time of this record run 26 was in its fourth ECO round (of six), and the final
+At the time of this record run 26 was in its sixth ECO round (of six), and the final
 stage, sign-off and the project's checks had not run. Run 27 ended in its first ECO
 round. The picture is the routed chip of run 26 before the ECO.
 

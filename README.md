@@ -152,9 +152,11 @@ Open:
 - the layout of the current RTL: no run of it has reached sign-off. Runs 26 and 27 (clean
   checkouts of db8cb2d at two paths) gave equal databases through detailed routing and
   stopped in the first ECO round on review row R-5. Run 26 resumed at the ECO with its
-  fix. After its second round (of six) the project's clock tree report reads 0.619 ns of
-  skew in both modes at the slow corner against 0.6 ns (insertion 3.217 ns at most), and
-  sign-off's timing reads setup -0.487 ns in func at slow before the repair rounds.
+  fix. After its fifth ECO round (of six) sign-off's timing meets every item (setup
+  +0.138 ns in func at slow and +0.007 ns in shift at fast, hold +0.051 ns), but the
+  project's clock tree report misses the skew at the slow corner: 0.617 ns in func and
+  0.760 ns in shift against 0.6 ns (insertion 3.360 ns at most). The shift skew comes from
+  the falling-edge flops' delay for scan_en setup at the fast corner (review row C-14).
   Two uninterrupted clean runs at different paths that meet every timing item and clock
   target are still to be made. The figures in section Targets and results are run 24's,
   of the earlier RTL.
