@@ -148,8 +148,8 @@ fast. The clock tree report on the same extraction misses the skew in both modes
 Two causes remain. In func the clock rounds left 19 ps too much, between
 ``u_loops/st1_q[14]`` (2.600 ns) and ``u_loops/mu_term[18]`` (3.218 ns), and no later
 round balances the tree. In shift the falling-edge flops' delay for ``scan_en`` at the
-fast corner took three ``buf_2`` where run 24 took one and finer steps, and put those
-flops at 3.360 ns at slow, the conflict of review row C-14. The sixth round adds only
+fast corner took three ``buf_2`` and three weaker buffers, and put those flops at
+3.360 ns at slow, the conflict of review row C-14. The sixth round adds only
 capture delay inside the window, so neither is expected to close in this run.
 
 Not run
