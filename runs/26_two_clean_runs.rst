@@ -152,11 +152,22 @@ fast corner took three ``buf_2`` and three weaker buffers, and put those flops a
 3.360 ns at slow, the conflict of review row C-14. The sixth round adds only
 capture delay inside the window, so neither is expected to close in this run.
 
+The sixth round (setup in func at slow with the skew repair) took 16 minutes and found
+nothing to delay::
+
+    Skew repair: 0 flops under 0.1 ns on the extraction.
+    Capture delay: clock window 2.600 to 3.218 ns, no clock pin delayed past 3.170 ns.
+    Capture delay: 0 of 0 flops under 0.1 ns, 0 buf_2, 0 left to the data path.
+
+The ECO ended at 19:37, and the final stage followed.
+
 Not run
 -------
 
-At the time of this record run 26 was in its sixth ECO round (of six), and the final
-stage, sign-off and the project's checks had not run. Run 27 ended in its first ECO
-round. The picture is the routed chip of run 26 before the ECO.
+At the time of this record run 26 was in its final stage, and sign-off and the project's
+checks of its final database had not run. The figures above after the fifth round are
+therefore sign-off's timing item and the project's clock tree report on the ECO's
+extraction, not on the final database. Run 27 ended in its first ECO round. The picture
+is run 26's chip after the ECO.
 
 .. image:: 26_two_clean_runs.png
