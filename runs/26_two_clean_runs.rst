@@ -159,13 +159,30 @@ nothing to delay::
     Capture delay: clock window 2.600 to 3.218 ns, no clock pin delayed past 3.170 ns.
     Capture delay: 0 of 0 flops under 0.1 ns, 0 buf_2, 0 left to the data path.
 
-The ECO ended at 19:37, and the final stage followed.
+The ECO ended at 19:37, and the final stage and the GDS followed. Sign-off started at
+19:46. Its items that had ended by 20:03::
+
+    PASS  slack        36 of 36 items passed, 301 s
+    FAIL  electrical   11 of 19 items passed, 301 s
+    PASS  clocks       16 of 16 items passed, 460 s
+    OPEN  routing      5 of 6 items passed, 821 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core/u_uw_det/u_st2/u_mem/A_DOUT[11] 67.33 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_core/u_uw_det/u_st2/u_mem/A_DOUT[11] 67.33 fF (at most 64)
+            fail slew/func/slow_1p08V_125C: 16 pins over; worst IO_BOND_u_pad_sb_clk/pad 2.812 ns (at most 1.2) [open: tool: ...]
+
+design, placement, size, structure, antenna, equiv, bench, parasitics, corners, grid,
+crossings, exceptions, constrained, coverage, sdc and macros passed as well. Every setup
+and hold item is met. Besides the two tool rows, electrical fails on one SRAM output:
+``u_st2`` ``A_DOUT[11]`` drives 67.33 fF against its 64 fF limit at the slow corner, a
+load that the SRAM output registers beside the pins had kept under the limit since
+run 13. The sign-off verdict is therefore FAIL.
 
 Not run
 -------
 
-At the time of this record run 26 was in its final stage, and sign-off and the project's
-checks of its final database had not run. The figures above after the fifth round are
+At the time of this record run 26's sign-off had not ended (DRC, LVS, IR, power, gate
+simulation and mutants were still running), and the project's checks of its final
+database had not run. The figures above after the fifth round are
 therefore sign-off's timing item and the project's clock tree report on the ECO's
 extraction, not on the final database. Run 27 ended in its first ECO round. The picture
 is run 26's chip after the ECO.

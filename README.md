@@ -157,6 +157,9 @@ Open:
   project's clock tree report misses the skew at the slow corner: 0.617 ns in func and
   0.760 ns in shift against 0.6 ns (insertion 3.360 ns at most). The shift skew comes from
   the falling-edge flops' delay for scan_en setup at the fast corner (review row C-14).
+  Its sign-off on the final database passed slack (36 of 36) and clocks, and failed
+  electrical on one SRAM output, `u_st2` `A_DOUT[11]` at 67.33 fF against 64 fF, beside
+  the two tool rows (items that had ended when the record was written).
   Two uninterrupted clean runs at different paths that meet every timing item and clock
   target are still to be made. The figures in section Targets and results are run 24's,
   of the earlier RTL.
