@@ -171,7 +171,8 @@ The ECO ended at 19:37, and the final stage and the GDS followed. Sign-off start
             fail slew/func/slow_1p08V_125C: 16 pins over; worst IO_BOND_u_pad_sb_clk/pad 2.812 ns (at most 1.2) [open: tool: ...]
 
 design, placement, size, structure, antenna, equiv, bench, parasitics, corners, grid,
-crossings, exceptions, constrained, coverage, sdc and macros passed as well. Every setup
+crossings, exceptions, constrained, coverage, sdc and macros passed as well, and by
+20:22 power and ir. Every setup
 and hold item is met. Besides the two tool rows, electrical fails on one SRAM output:
 ``u_st2`` ``A_DOUT[11]`` drives 67.33 fF against its 64 fF limit at the slow corner, a
 load that the SRAM output registers beside the pins had kept under the limit since
@@ -180,8 +181,8 @@ run 13. The sign-off verdict is therefore FAIL.
 Not run
 -------
 
-At the time of this record run 26's sign-off had not ended (DRC, LVS, IR, power, gate
-simulation and mutants were still running), and the project's checks of its final
+At the time of this record (20:22) run 26's sign-off had not ended (DRC, LVS, gate
+simulation, mutants and rtl were still running), and the project's checks of its final
 database had not run. The figures above after the fifth round are
 therefore sign-off's timing item and the project's clock tree report on the ECO's
 extraction, not on the final database. Run 27 ended in its first ECO round. The picture
