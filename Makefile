@@ -46,6 +46,8 @@ signoff:
 	$(MAKE) route
 	@echo "signoff: eco from $$(date -u +%H:%M:%S)"
 	$(MAKE) eco
+	@echo "signoff: eco-trim from $$(date -u +%H:%M:%S)"
+	$(MAKE) eco-trim
 	@echo "signoff: final from $$(date -u +%H:%M:%S)"
 	$(MAKE) final
 	@echo "signoff: gds-final from $$(date -u +%H:%M:%S)"

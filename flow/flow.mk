@@ -133,8 +133,8 @@ ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(addprefix $(BRX_FLOW_ROOT)/flow
 
 eco:
 	@if [ -f $(ECO_MARKER) ] && [ "$$($(ECO_DIGEST))" = "$$(cat $(ECO_MARKER))" ] && \
-	    cmp -s $(BRX_RESULTS)/5_route.odb $(BRX_RESULTS)/5_4_eco_last.odb; then \
-	  echo "eco: inputs unchanged, 5_route.odb is the last ECO result"; \
+	    [ -f $(BRX_RESULTS)/5_4_eco_last.odb ]; then \
+	  echo "eco: inputs unchanged, 5_4_eco_last.odb is the last ECO result"; \
 	else \
 	  $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk eco-rounds NUM_CORES=$(NUM_CORES) \
 	    BRX_WORK=$(BRX_WORK) ECO_EXTRACT=$(ECO_EXTRACT) ECO_ROUNDS="$(ECO_ROUNDS)" \
@@ -179,4 +179,47 @@ eco-rounds:
 	done; \
 	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_4_eco_last.odb; \
 	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_route.odb; echo "eco: 5_route.odb is $$input"; \
+	rm -f $(BRX_RESULTS)/6_* $(BRX_LOGS)/6_report.log*
+
+# TRIM
+# After the rounds, the trim (flow/tcl/eco_trim.tcl) mends on the sign-off extraction
+# what no round looks at again: SRAM output loads and the clock window at slow in func,
+# then scan enable's path to the falling-edge flops at fast in shift. Each session reads
+# the extraction of its own input, as a round does. Its result becomes 5_route.odb.
+TRIM_INPUT = 5_4_eco_last.odb
+TRIM_SESSIONS ?= slow:func fast:shift
+TRIM_MARKER = $(BRX_RESULTS)/5_5_trim.done
+TRIM_DIGEST = { cat $(BRX_RESULTS)/$(TRIM_INPUT) $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/,eco_trim.tcl clock_eco.tcl clock_balance.tcl divider.tcl setup.tcl) | sha256sum | cut -d' ' -f1; echo "$(TRIM_SESSIONS)"; }
+
+.PHONY: eco-trim eco-trim-sessions
+eco-trim:
+	@if [ -f $(TRIM_MARKER) ] && [ "$$($(TRIM_DIGEST))" = "$$(cat $(TRIM_MARKER))" ] && \
+	    cmp -s $(BRX_RESULTS)/5_route.odb $(BRX_RESULTS)/5_5_trim.odb; then \
+	  echo "eco-trim: inputs unchanged, 5_route.odb is the trimmed ECO result"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk eco-trim-sessions NUM_CORES=$(NUM_CORES) \
+	    BRX_WORK=$(BRX_WORK) TRIM_SESSIONS="$(TRIM_SESSIONS)" && \
+	  $(TRIM_DIGEST) > $(TRIM_MARKER); \
+	fi
+
+eco-trim-sessions:
+	set -e; test -f $(BRX_RESULTS)/$(TRIM_INPUT) || { echo "eco-trim: FAIL: no $(TRIM_INPUT)"; exit 1; }; \
+	input=$(TRIM_INPUT); session=0; \
+	for step in $(TRIM_SESSIONS); do \
+	  session=$$((session + 1)); corner=$${step%%:*}; mode=$${step#*:}; \
+	  output=5_5_trim_$$session.odb; start=$$(date +%s); \
+	  spef=$(BRX_WORK)/eco_timing/$${input%.odb}/parasitics/$$(echo "$(ECO_CORNERS)" | tr ' ' '\n' | sed -n "s/^$$corner=//p").spef; \
+	  [ $$spef -nt $(BRX_RESULTS)/$$input ] || \
+	    $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk eco-timing NUM_CORES=$(NUM_CORES) \
+	      BRX_WORK=$(BRX_WORK) ECO_INPUT=$$input; \
+	  test -f $$spef || { echo "eco-trim: FAIL: $$spef is missing"; exit 1; }; \
+	  $(BRX_ORFS) run RUN_SCRIPT=$(BRX_FLOW_ROOT)/flow/tcl/eco_trim.tcl RUN_LOG_NAME_STEM=5_5_trim_$$session \
+	    CORNERS=$$corner BRX_TRIM_MODE=$$mode BRX_ECO_INPUT=$$input BRX_ECO_OUTPUT=$$output \
+	    BRX_ECO_SPEF=$$spef BRX_ROOT=$(BRX_FLOW_ROOT); \
+	  test -f $(BRX_RESULTS)/$$output || { echo "eco-trim: FAIL: session $$session wrote no $$output"; exit 1; }; \
+	  echo "eco-trim: session $$session ($$step) took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	  input=$$output; \
+	done; \
+	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_5_trim.odb; \
+	cp $(BRX_RESULTS)/$$input $(BRX_RESULTS)/5_route.odb; echo "eco-trim: 5_route.odb is $$input"; \
 	rm -f $(BRX_RESULTS)/6_* $(BRX_LOGS)/6_report.log*

@@ -1,0 +1,427 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BRX_FLOW_TCL)/setup.tcl
+
+# TRIM OF THE ROUTED CHIP AFTER THE TIMING ECO
+# The ECO's rounds leave what no later round looks at. In run 26 sign-off found an SRAM
+# output at 67.33 fF against its 64 fF (u_st2 A_DOUT[11], left by the last round's setup
+# repair), and the clock tree report found 0.617 ns of skew in func and 0.760 ns in shift
+# at the slow corner against 0.6 ns. The trim reads the sign-off extraction of the ECO's
+# result and mends these, one corner and one mode a session like the rounds:
+#
+#   slow, func   SRAM output loads, then the clock window: clock pins earlier than the
+#                latest less 0.57 ns get delay in front of their leaf.
+#   fast, shift  scan enable's path to the falling-edge flops is made faster, and the
+#                delay that the ECO's fast shift round put in front of those flops' shift
+#                clock is taken out as far as scan enable's setup then allows.
+#
+# Nets that a session touches are rerouted as in the rounds (flow/tcl/eco.tcl).
+set eco_corner [lindex $::env(CORNERS) 0]
+set mode $::env(BRX_TRIM_MODE)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(BRX_ECO_INPUT)
+remove_fillers
+
+set ::clock_tree_built 1
+read_sdc $::env(BRX_ROOT)/constraints/brx_chip_$mode.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef $::env(BRX_ECO_SPEF)
+source $::env(BRX_FLOW_TCL)/clock_eco.tcl
+utl::report "Trim in $mode at $eco_corner, before:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SRAM OUTPUT LOADS
+# The SRAM views allow 64 fF on an output (0.064 pF; the 64x64 view writes 6.4e-14,
+# which the timer takes as pF, so its own check can't be used). An output over 90% of
+# that gets a buf_4 beside its pin that drives the rest of the net. The 10% covers the
+# new stub and the buffer's input, which the trim estimates from placement.
+set ::brx_sram_output_limit 0.064e-12
+proc brx_trim_sram_outputs { share } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set scene [sta::cmd_scene]
+  set count 0
+  set worst 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set pin [sta::find_pin [brx_iterm_name $iterm]]
+      set net [get_nets -of_objects $pin]
+      set load [sta::Net_capacitance $net $scene max]
+      set worst [expr { max($worst, $load) }]
+      if { $load <= $share * $::brx_sram_output_limit } {
+        continue
+      }
+      set loads {}
+      foreach other [[$iterm getNet] getITerms] {
+        if { $other != $iterm } {
+          lappend loads [sta::find_pin [brx_iterm_name $other]]
+        }
+      }
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [$inst getLocation] x y
+      }
+      set index $count
+      while { [[ord::get_db_block] findInst sram_out_buf_$index] != "NULL" } {
+        incr index
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name sram_out_buf_$index -net_name sram_out_net_$index
+      utl::report [format "SRAM output %s: %.2f fF, buffered." [brx_iterm_name $iterm] [expr { $load * 1e15 }]]
+      incr count
+    }
+  }
+  utl::report [format "SRAM outputs: %d over %.1f fF buffered, the largest load was %.2f fF." \
+    $count [expr { $share * $::brx_sram_output_limit * 1e15 }] [expr { $worst * 1e15 }]]
+}
+
+# CLOCK WINDOW
+# The window is read as the clock tree report reads it (brx_clock_window in
+# flow/tcl/clock_eco.tcl). Each leaf net with a clock pin earlier than the latest less the
+# target gets one padding cell in front of it, as the clock round pads an early leaf,
+# provided that its latest pin then stays a margin under the window's top (one buf_2 is
+# 0.11 to 0.12 ns at the slow corner on the extraction) and that its flops keep 0.3 ns of
+# setup on the paths that they launch and 0.5 ns of hold on those that they capture at
+# this corner, the capture delay's bounds. SRAM clock pins are left where the clock round
+# set them, 0.25 ns ahead of the flops' median.
+set ::brx_trim_skew 0.57
+proc brx_trim_leaf_timing { iterms } {
+  set setup_out 1e9
+  set hold_in 1e9
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    foreach other [$inst getITerms] {
+      if { [$other getNet] == "NULL" || [[$other getMTerm] getName] == "CLK" } {
+        continue
+      }
+      set pin [sta::find_pin [brx_iterm_name $other]]
+      if { [$other isOutputSignal] } {
+        set slack [get_property $pin slack_max]
+        if { $slack != "" } {
+          set setup_out [expr { min($setup_out, $slack) }]
+        }
+      } elseif { [$other isInputSignal] } {
+        set slack [get_property $pin slack_min]
+        if { $slack != "" } {
+          set hold_in [expr { min($hold_in, $slack) }]
+        }
+      }
+    }
+  }
+  return [list $setup_out $hold_in]
+}
+
+proc brx_trim_clock_window { } {
+  if { ![info exists ::brx_pad_count] } {
+    set ::brx_pad_count 980000
+  }
+  set step 0.13
+  lassign [brx_clock_window] earliest latest
+  utl::report [format "Clock window before the trim: %.3f to %.3f ns, skew %.3f ns." \
+    $earliest $latest [expr { $latest - $earliest }]]
+  set floor [expr { $latest - $::brx_trim_skew }]
+  set ceiling [expr { min($::brx_max_insertion, $latest) - $::brx_window_margin }]
+  set padded 0
+  set refused 0
+  foreach leaf [brx_leaf_nets] {
+    lassign $leaf net mean leaf_most root
+    if { [llength $root] != 1 } {
+      continue
+    }
+    set pins {}
+    set least 1e9
+    set most -1e9
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm getIoType] == "INPUT" && [$master isSequential] && ![string match *gcp* [$master getName]] } {
+        set insertion [brx_insertion [sta::find_pin [brx_iterm_name $iterm]]]
+        if { $insertion != "" } {
+          lappend pins $iterm
+          set least [expr { min($least, $insertion) }]
+          set most [expr { max($most, $insertion) }]
+        }
+      }
+    }
+    if { $least >= $floor } {
+      continue
+    }
+    lassign [brx_trim_leaf_timing $pins] setup_out hold_in
+    set name [[brx_net_driver $net] getInst]
+    if { $most + $step > $ceiling || $setup_out < 0.3 + $step || $hold_in < 0.5 + $step } {
+      utl::report [format "Clock trim: leaf %s (%d pins from %.3f ns, latest %.3f ns) not padded: setup out %.3f ns, hold in %.3f ns." \
+        [$name getName] [llength $pins] $least $most $setup_out $hold_in]
+      incr refused
+      continue
+    }
+    brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [lindex $root 0]]]]]
+    utl::report [format "Clock trim: leaf %s (%d pins from %.3f ns, latest %.3f ns) padded by a buf_2." \
+      [$name getName] [llength $pins] $least $most]
+    incr padded
+  }
+  lassign [brx_clock_window] earliest latest
+  utl::report [format "Clock window after the trim: %d leaves padded, %d refused; %.3f to %.3f ns, skew %.3f ns on the estimate." \
+    $padded $refused $earliest $latest [expr { $latest - $earliest }]]
+}
+
+# SCAN ENABLE TO THE FALLING-EDGE FLOPS
+# In shift, scan enable reaches the falling-edge flops on a half-cycle path from the
+# tester's 20 ns input delay, through a chain of buf_8 from the pad (five on the way to
+# the sample port's flops, 0.40 ns at the fast corner in run 26). The ECO's fast shift
+# round met it by delaying these flops' shift clock (flow/tcl/clock_eco.tcl), which at
+# the slow corner took them to 3.360 ns, 0.760 ns after the earliest clock pin. Here
+# every second buffer of the chain goes and the rest become buf_16, from the flops
+# back to the pad, and the delay cells in front of the multiplexer copy's core clock
+# input are then taken out, nearest the pin first, while scan enable keeps 0.03 ns of
+# setup at the flops on the estimate (the fast round kept 0.01 ns, and its estimate read
+# 0.007 ns under sign-off).
+proc brx_trim_flops_below { copy } {
+  set flops {}
+  foreach iterm [brx_clock_pins_below [[$copy findITerm X] getNet] 0] {
+    set inst [$iterm getInst]
+    if { [string match *_inv_* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] != "NULL" } {
+      foreach below [brx_clock_pins_below [[$inst findITerm Y] getNet] 0] {
+        lappend flops [$below getInst]
+      }
+    } elseif { [[$inst getMaster] isSequential] } {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc brx_trim_scan_slack { flops } {
+  set worst 1e9
+  foreach inst $flops {
+    set pin [sta::find_pin "[$inst getName]/SCE"]
+    if { $pin != "NULL" && $pin != "" } {
+      set slack [get_property $pin slack_max]
+      if { $slack != "" && $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# The buffers between the scan enable pad and the flops, nearest the flops first.
+proc brx_trim_scan_chain { flops } {
+  set chain {}
+  set seen [dict create]
+  foreach inst $flops {
+    set iterm [$inst findITerm SCE]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set path {}
+    set net [$iterm getNet]
+    while { 1 } {
+      set driver [brx_net_driver $net]
+      if { $driver == "" } {
+        break
+      }
+      set cell [$driver getInst]
+      if { ![string match sg13g2_buf_* [[$cell getMaster] getName]] } {
+        break
+      }
+      lappend path $cell
+      set net [[$cell findITerm A] getNet]
+      if { $net == "NULL" } {
+        break
+      }
+    }
+    if { [llength $path] > [llength $chain] } {
+      set chain $path
+    }
+  }
+  return $chain
+}
+
+proc brx_trim_scan_enable { } {
+  set spare 0.03
+  foreach copy [brx_find_cell clkmux_fall_*] {
+    set flops [brx_trim_flops_below $copy]
+    if { [llength $flops] == 0 } {
+      continue
+    }
+    set before [brx_trim_scan_slack $flops]
+    set chain [brx_trim_scan_chain $flops]
+    set removed 0
+    set sized 0
+    set index 0
+    foreach cell $chain {
+      if { $index % 2 == 1 && $index < [llength $chain] - 1 } {
+        brx_bypass_buffer $cell
+        incr removed
+      } else {
+        replace_cell [get_cells -of_objects [sta::find_pin "[$cell getName]/X"]] sg13g2_buf_16
+        incr sized
+      }
+      incr index
+    }
+    set faster [brx_trim_scan_slack $flops]
+    set taken 0
+    while { 1 } {
+      set padding [brx_padding_chain [$copy findITerm A1]]
+      if { [llength $padding] == 0 } {
+        break
+      }
+      set cell [lindex $padding 0]
+      set gain 0.0
+      foreach edge {rise fall} {
+        set in [brx_arrival "[$cell getName]/A" $edge]
+        set out [brx_arrival "[$cell getName]/X" $edge]
+        if { $in != "" && $out != "" } {
+          set gain [expr { max($gain, $out - $in) }]
+        }
+      }
+      set slack [brx_trim_scan_slack $flops]
+      if { $slack - $gain < $spare } {
+        break
+      }
+      brx_bypass_buffer $cell
+      incr taken
+      if { [brx_trim_scan_slack $flops] < $spare } {
+        brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [$copy findITerm A1]]]]]
+        incr taken -1
+        break
+      }
+    }
+    utl::report [format "Scan enable trim %s: %d flops; chain of %d buffers, %d removed and %d made buf_16; setup %.3f ns, then %.3f ns, and %.3f ns after %d delay cells taken from its core clock input." \
+      [$copy getName] [llength $flops] [llength $chain] $removed $sized $before $faster [brx_trim_scan_slack $flops] $taken]
+  }
+}
+
+# NET SIGNATURES, as in the rounds
+proc brx_net_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set block [ord::get_db_block]
+set before [brx_net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+switch $mode {
+  func {
+    if { $eco_corner != "slow" } {
+      utl::error FLW 916 "The functional trim runs at the slow corner, where the clock targets are held."
+    }
+    brx_trim_sram_outputs 0.9
+    brx_trim_clock_window
+  }
+  shift {
+    if { $eco_corner != "fast" } {
+      utl::error FLW 917 "The shift trim runs at the fast corner, where scan enable's setup is least."
+    }
+    brx_trim_scan_enable
+  }
+  default {
+    utl::error FLW 918 "Unknown trim mode $mode."
+  }
+}
+
+# LEGALIZATION AND ROUTING, as in the rounds
+proc brx_lock_cells { masters } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
+    if { $masters != {} && (![dict exists $masters $name] ||
+                            [dict get $masters $name] != [[$inst getMaster] getName]) } {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+set locked [brx_lock_cells $masters]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+set locked [concat $locked [brx_lock_cells {}]]
+brx_global_connect
+
+set after [brx_net_signatures]
+set rerouted 0
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] == $pins } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::report "Rerouting $rerouted nets, [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added."
+global_route -end_incremental
+
+set drc_report $::env(REPORTS_DIR)/trim_${mode}_${eco_corner}_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+file delete -force $drc_report
+if { $rerouted > 0 } {
+  detailed_route {*}$route_args
+  set antenna_rounds 0
+  while { [check_antennas] && $antenna_rounds < 2 } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/trim_${mode}_${eco_corner}_antennas.log]
+set violations 0
+if { [file exists $drc_report] } {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+brx_global_connect
+
+utl::report "Trim in $mode at $eco_corner, after, with the touched nets estimated:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::report "Trim result: $violations routing violations, $antenna_nets antenna violations."
+if { $violations > 0 || $antenna_nets > 0 || ![design_is_routed] } {
+  write_db $::env(RESULTS_DIR)/[file rootname $::env(BRX_ECO_OUTPUT)]_unclean.odb
+  utl::error FLW 919 "Trim routing is not clean."
+}
+write_db $::env(RESULTS_DIR)/$::env(BRX_ECO_OUTPUT)
