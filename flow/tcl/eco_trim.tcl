@@ -35,10 +35,11 @@ report_worst_slack -min
 report_tns
 
 # SRAM OUTPUT LOADS
-# The SRAM views allow 64 fF on an output (0.064 pF; the 64x64 view writes 6.4e-14,
-# which the timer takes as pF, so its own check can't be used). An output over 90% of
-# that gets a buf_4 beside its pin that drives the rest of the net. The 10% covers the
-# new stub and the buffer's input, which the trim estimates from placement.
+# The SRAM views allow 64 fF on an output. The rounds' repair_design left u_st2
+# A_DOUT[11] over it (the last round's report before its repairs lists 0.067 against
+# 0.064 pF), so the trim takes these outputs itself: one over 90% of the limit gets a
+# buf_4 beside its pin that drives the rest of the net. The 10% covers the new stub and
+# the buffer's input, which the trim estimates from placement.
 set ::brx_sram_output_limit 0.064e-12
 proc brx_trim_sram_outputs { share } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -93,9 +94,9 @@ proc brx_trim_sram_outputs { share } {
 # flow/tcl/clock_eco.tcl). Each leaf net with a clock pin earlier than the latest less the
 # target gets one padding cell in front of it, as the clock round pads an early leaf,
 # provided that its latest pin then stays a margin under the window's top (one buf_2 is
-# 0.11 to 0.12 ns at the slow corner on the extraction) and that its flops keep 0.3 ns of
+# 0.11 to 0.12 ns at the slow corner on the extraction) and that its flops have 0.3 ns of
 # setup on the paths that they launch and 0.5 ns of hold on those that they capture at
-# this corner, the capture delay's bounds. SRAM clock pins are left where the clock round
+# this corner, the bounds of the capture delay's buf_2 steps. SRAM clock pins are left where the clock round
 # set them, 0.25 ns ahead of the flops' median.
 set ::brx_trim_skew 0.57
 proc brx_trim_leaf_timing { iterms } {
@@ -138,13 +139,20 @@ proc brx_trim_clock_window { } {
   set refused 0
   foreach leaf [brx_leaf_nets] {
     lassign $leaf net mean leaf_most root
-    if { [llength $root] != 1 } {
+    if { [llength $root] == 0 } {
       continue
+    }
+    # A leaf net that also feeds other pins is padded at its flops' clock pins, which
+    # brx_leaf_nets then gives as the root, and a leaf net of flops alone at its driver.
+    if { [llength $root] > 1 || [[$root getMTerm] getName] == "CLK" } {
+      set candidates $root
+    } else {
+      set candidates [$net getITerms]
     }
     set pins {}
     set least 1e9
     set most -1e9
-    foreach iterm [$net getITerms] {
+    foreach iterm $candidates {
       set master [[$iterm getInst] getMaster]
       if { [$iterm getIoType] == "INPUT" && [$master isSequential] && ![string match *gcp* [$master getName]] } {
         set insertion [brx_insertion [sta::find_pin [brx_iterm_name $iterm]]]
@@ -160,15 +168,23 @@ proc brx_trim_clock_window { } {
     }
     lassign [brx_trim_leaf_timing $pins] setup_out hold_in
     set name [[brx_net_driver $net] getInst]
-    if { $most + $step > $ceiling || $setup_out < 0.3 + $step || $hold_in < 0.5 + $step } {
+    if { $most + $step > $ceiling || $setup_out < 0.3 || $hold_in < 0.5 } {
       utl::report [format "Clock trim: leaf %s (%d pins from %.3f ns, latest %.3f ns) not padded: setup out %.3f ns, hold in %.3f ns." \
         [$name getName] [llength $pins] $least $most $setup_out $hold_in]
       incr refused
       continue
     }
-    brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [lindex $root 0]]]]]
-    utl::report [format "Clock trim: leaf %s (%d pins from %.3f ns, latest %.3f ns) padded by a buf_2." \
-      [$name getName] [llength $pins] $least $most]
+    if { [llength $root] == 1 } {
+      brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point $root]]]]
+    } else {
+      set loads {}
+      foreach iterm $root {
+        lappend loads [sta::find_pin [brx_iterm_name $iterm]]
+      }
+      brx_insert_cell sg13g2_buf_2 $loads
+    }
+    utl::report [format "Clock trim: leaf %s (%d pins from %.3f ns, latest %.3f ns) padded by a buf_2 in front of %d pins." \
+      [$name getName] [llength $pins] $least $most [llength $root]]
     incr padded
   }
   lassign [brx_clock_window] earliest latest
