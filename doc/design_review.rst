@@ -885,3 +885,48 @@ come from its logs and from the project's own checks.
      - A padding buffer that the round takes out is bypassed: its load moves to its input
        net, and the buffer and its emptied net are deleted.
      - runs 26 and 27, resumed at the ECO from their routed databases
+   * - R-6
+     - SRAM output load left by the rounds
+     - Run 26's sign-off read ``u_st2`` ``A_DOUT[11]`` at 67.33 fF against the SRAM
+       view's 64 fF at slow in both modes. The last round's report before its repairs
+       already listed it (0.067 against 0.064 pF), and its ``repair_design`` with a 20%
+       capacitance margin left it.
+     - serious
+     - fixed
+     - The trim after the rounds buffers every SRAM output over 90% of 64 fF on the
+       extraction with a ``buf_4`` beside its pin (three in run 26: 67.33, 59.86 and
+       57.74 fF).
+     - sign-off's electrical item, runs 26 and 27 after the trim
+   * - R-7
+     - Early leaves inside one gated subtree
+     - Run 26's rounds left the ``u_loops`` clock gate's subtree spanning 2.599 to
+       3.217 ns at slow: leaves 93 and 91 unpadded at the front, and four leaves behind
+       ``buf_2`` padding on a 370 fF net at the back, for 0.617 ns of skew in ``func``.
+       The clock round judges leaf means against the median, and both early leaves also
+       feed other pins, so the round does not pad them alone, and no round after the
+       clock rounds balances the tree.
+     - moderate
+     - fixed
+     - The trim pads, at slow in ``func`` on the extraction, every leaf with a clock pin
+       earlier than the latest less 0.57 ns, at its flops' clock pins when the leaf net
+       feeds other pins, within the capture delay's bounds (0.3 ns setup out, 0.5 ns
+       hold in, 0.03 ns under the window's top). In run 26 both leaves took a ``buf_2``
+       and the window read 2.656 to 3.217 ns on the estimate.
+     - the clock tree report on sign-off's extraction, runs 26 and 27 after the trim
+   * - R-8
+     - Shift skew from the falling-edge flops' delay
+     - The fast ``shift`` round met ``scan_en`` setup at the sample port's falling-edge
+       flops (+0.007 ns at sign-off) by putting three cells on their multiplexer copy's
+       shift input and weakening the buffers below it, which took those flops to
+       3.360 ns at slow, 0.704 ns after the earliest clock pin once the trim had padded
+       the early leaves (row C-14's conflict). ``scan_en`` reaches them from the south
+       pad through five ``buf_8`` (0.40 ns at fast after the pad's 0.35 ns), and each
+       cell of clock delay costs about 2.6 times as much at slow with the derates.
+     - moderate
+     - open
+     - Tried in run 26: the trim removed every second buffer of the chain and made the
+       rest ``buf_16``, then took the three cells out. Its estimate read a 0.2 ns gain
+       on the chain; sign-off read 0.039 ns, and ``scan_en`` missed setup by 0.084 ns at
+       fast (shift skew 0.560 ns), so the trial is not in the flow. A fix needs a
+       shorter ``scan_en`` path to the west flops, which the pad plan does not give.
+     - the clock tree report and sign-off's slack item, run 26's trial

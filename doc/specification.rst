@@ -1537,6 +1537,26 @@ for each ``buf_2``. In runs 23 and 24 it gave ``det_valid`` two ``buf_2`` and
 ``u_sched/cur_tail[5]`` one, and sign-off met setup there; the func skew rose from 0.490
 to 0.577 ns.
 
+The rounds leave two things that no later round looks at, so a trim after them
+(flow/tcl/eco_trim.tcl) reads the extraction of their result again, at the slow corner in
+``func``. Every SRAM output over 90% of its 64 fF gets a ``buf_4`` beside its pin. Every
+leaf net with a clock pin earlier than the latest less 0.57 ns gets a ``buf_2``, at its
+flops' clock pins where the leaf net also feeds other pins, within the capture delay's
+bounds. In run 26 the rounds had left ``u_st2`` ``A_DOUT[11]`` at 67.33 fF, and two
+``loops`` leaves that feed other pins at 2.599 ns against a latest pin at 3.217 ns.
+
+The shift skew and ``scan_en``'s setup at the falling-edge flops pull against each other
+on this floorplan. ``scan_en`` comes from the south pad to the west capture flops through
+the pad (0.35 ns at fast) and five ``buf_8`` (0.40 ns), and the flops' clock must come
+later than that by the uncertainty and the setup time at the fast corner, with the early
+derate. Every cell that delays the clock there costs about 2.6 times as much at the slow
+corner with the late derate, where the skew is held (the cells' own ratio is 2.1 to 2.4,
+and the derates add 1.05 / 0.95). In run 26 the fast round's three cells put the flops at
+3.360 ns at slow. A trial trim that removed every second buffer of the chain and made the
+rest ``buf_16`` gained only 0.039 ns at sign-off (its estimate read 0.2 ns), and with the
+three cells taken out ``scan_en`` missed setup by 0.084 ns at fast, so it is not part of
+the flow.
+
 Power grid
 ==========
 

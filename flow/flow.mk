@@ -183,11 +183,11 @@ eco-rounds:
 
 # TRIM
 # After the rounds, the trim (flow/tcl/eco_trim.tcl) mends on the sign-off extraction
-# what no round looks at again: SRAM output loads and the clock window at slow in func,
-# then scan enable's path to the falling-edge flops at fast in shift. Each session reads
-# the extraction of its own input, as a round does. Its result becomes 5_route.odb.
+# what no round looks at again: SRAM output loads and the clock window, at slow in func.
+# A session reads the extraction of its own input, as a round does. The last session's
+# result becomes 5_route.odb.
 TRIM_INPUT = 5_4_eco_last.odb
-TRIM_SESSIONS ?= slow:func fast:shift
+TRIM_SESSIONS ?= slow:func
 TRIM_MARKER = $(BRX_RESULTS)/5_5_trim.done
 TRIM_DIGEST = { cat $(BRX_RESULTS)/$(TRIM_INPUT) $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/,eco_trim.tcl clock_eco.tcl clock_balance.tcl divider.tcl setup.tcl) | sha256sum | cut -d' ' -f1; echo "$(TRIM_SESSIONS)"; }
 

@@ -2,19 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BRX_FLOW_TCL)/setup.tcl
 
 # TRIM OF THE ROUTED CHIP AFTER THE TIMING ECO
-# The ECO's rounds leave what no later round looks at. In run 26 sign-off found an SRAM
-# output at 67.33 fF against its 64 fF (u_st2 A_DOUT[11], left by the last round's setup
-# repair), and the clock tree report found 0.617 ns of skew in func and 0.760 ns in shift
-# at the slow corner against 0.6 ns. The trim reads the sign-off extraction of the ECO's
-# result and mends these, one corner and one mode a session like the rounds:
-#
-#   slow, func   SRAM output loads, then the clock window: clock pins earlier than the
-#                latest less 0.57 ns get delay in front of their leaf.
-#   fast, shift  scan enable's path to the falling-edge flops is made faster, and the
-#                delay that the ECO's fast shift round put in front of those flops' shift
-#                clock is taken out as far as scan enable's setup then allows.
-#
-# Nets that a session touches are rerouted as in the rounds (flow/tcl/eco.tcl).
+# The ECO's rounds leave two things that no later round looks at: an SRAM output that the
+# last round's setup repair loaded past its limit, and a clock window that the rounds
+# after the clock rounds do not balance again. The trim reads the sign-off extraction of
+# the rounds' result at the slow corner in func, where the clock targets are held, and
+# mends both: SRAM output loads first, then clock pins earlier than the latest less
+# 0.57 ns get delay in front of their leaf. Nets that it touches are rerouted as in the
+# rounds (flow/tcl/eco.tcl).
 set eco_corner [lindex $::env(CORNERS) 0]
 set mode $::env(BRX_TRIM_MODE)
 source_env_var_if_exists PLATFORM_TCL
@@ -192,134 +186,6 @@ proc brx_trim_clock_window { } {
     $padded $refused $earliest $latest [expr { $latest - $earliest }]]
 }
 
-# SCAN ENABLE TO THE FALLING-EDGE FLOPS
-# In shift, scan enable reaches the falling-edge flops on a half-cycle path from the
-# tester's 20 ns input delay, through a chain of buf_8 from the pad (five on the way to
-# the sample port's flops, 0.40 ns at the fast corner in run 26). The ECO's fast shift
-# round met it by delaying these flops' shift clock (flow/tcl/clock_eco.tcl), which at
-# the slow corner took them to 3.360 ns, 0.760 ns after the earliest clock pin. Here
-# every second buffer of the chain goes and the rest become buf_16, from the flops
-# back to the pad, and the delay cells in front of the multiplexer copy's core clock
-# input are then taken out, nearest the pin first, while scan enable keeps 0.03 ns of
-# setup at the flops on the estimate (the fast round kept 0.01 ns, and its estimate read
-# 0.007 ns under sign-off).
-proc brx_trim_flops_below { copy } {
-  set flops {}
-  foreach iterm [brx_clock_pins_below [[$copy findITerm X] getNet] 0] {
-    set inst [$iterm getInst]
-    if { [string match *_inv_* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] != "NULL" } {
-      foreach below [brx_clock_pins_below [[$inst findITerm Y] getNet] 0] {
-        lappend flops [$below getInst]
-      }
-    } elseif { [[$inst getMaster] isSequential] } {
-      lappend flops $inst
-    }
-  }
-  return $flops
-}
-
-proc brx_trim_scan_slack { flops } {
-  set worst 1e9
-  foreach inst $flops {
-    set pin [sta::find_pin "[$inst getName]/SCE"]
-    if { $pin != "NULL" && $pin != "" } {
-      set slack [get_property $pin slack_max]
-      if { $slack != "" && $slack < $worst } {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-# The buffers between the scan enable pad and the flops, nearest the flops first.
-proc brx_trim_scan_chain { flops } {
-  set chain {}
-  set seen [dict create]
-  foreach inst $flops {
-    set iterm [$inst findITerm SCE]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    set path {}
-    set net [$iterm getNet]
-    while { 1 } {
-      set driver [brx_net_driver $net]
-      if { $driver == "" } {
-        break
-      }
-      set cell [$driver getInst]
-      if { ![string match sg13g2_buf_* [[$cell getMaster] getName]] } {
-        break
-      }
-      lappend path $cell
-      set net [[$cell findITerm A] getNet]
-      if { $net == "NULL" } {
-        break
-      }
-    }
-    if { [llength $path] > [llength $chain] } {
-      set chain $path
-    }
-  }
-  return $chain
-}
-
-proc brx_trim_scan_enable { } {
-  set spare 0.03
-  foreach copy [brx_find_cell clkmux_fall_*] {
-    set flops [brx_trim_flops_below $copy]
-    if { [llength $flops] == 0 } {
-      continue
-    }
-    set before [brx_trim_scan_slack $flops]
-    set chain [brx_trim_scan_chain $flops]
-    set removed 0
-    set sized 0
-    set index 0
-    foreach cell $chain {
-      if { $index % 2 == 1 && $index < [llength $chain] - 1 } {
-        brx_bypass_buffer $cell
-        incr removed
-      } else {
-        replace_cell [get_cells -of_objects [sta::find_pin "[$cell getName]/X"]] sg13g2_buf_16
-        incr sized
-      }
-      incr index
-    }
-    set faster [brx_trim_scan_slack $flops]
-    set taken 0
-    while { 1 } {
-      set padding [brx_padding_chain [$copy findITerm A1]]
-      if { [llength $padding] == 0 } {
-        break
-      }
-      set cell [lindex $padding 0]
-      set gain 0.0
-      foreach edge {rise fall} {
-        set in [brx_arrival "[$cell getName]/A" $edge]
-        set out [brx_arrival "[$cell getName]/X" $edge]
-        if { $in != "" && $out != "" } {
-          set gain [expr { max($gain, $out - $in) }]
-        }
-      }
-      set slack [brx_trim_scan_slack $flops]
-      if { $slack - $gain < $spare } {
-        break
-      }
-      brx_bypass_buffer $cell
-      incr taken
-      if { [brx_trim_scan_slack $flops] < $spare } {
-        brx_insert_cell sg13g2_buf_2 [list [sta::find_pin [brx_iterm_name [brx_padding_point [$copy findITerm A1]]]]]
-        incr taken -1
-        break
-      }
-    }
-    utl::report [format "Scan enable trim %s: %d flops; chain of %d buffers, %d removed and %d made buf_16; setup %.3f ns, then %.3f ns, and %.3f ns after %d delay cells taken from its core clock input." \
-      [$copy getName] [llength $flops] [llength $chain] $removed $sized $before $faster [brx_trim_scan_slack $flops] $taken]
-  }
-}
-
 # NET SIGNATURES, as in the rounds
 proc brx_net_signatures { } {
   set signatures [dict create]
@@ -352,12 +218,6 @@ switch $mode {
     }
     brx_trim_sram_outputs 0.9
     brx_trim_clock_window
-  }
-  shift {
-    if { $eco_corner != "fast" } {
-      utl::error FLW 917 "The shift trim runs at the fast corner, where scan enable's setup is least."
-    }
-    brx_trim_scan_enable
   }
   default {
     utl::error FLW 918 "Unknown trim mode $mode."
