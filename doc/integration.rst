@@ -8,25 +8,25 @@ group, each between a channelizer output and a decoder input. These notes give w
 chip and board integration need: the pads and their bond order, the supplies, the
 hand-off views, and the clocks and port timing that the surroundings must meet. The
 ports, registers and their behaviour are in the interface document, and the design is
-in the specification. The clock, timing, IR and power results of the latest run (run 24,
-a clean checkout; the release run is run 13) are in Gigha-BRX results, which is
-generated from that run's sign-off output.
+in the specification. The clock, timing, IR and power results of the latest run (run 26,
+a clean checkout, which is release 1.1) are in Gigha-BRX results, which is generated
+from that run's sign-off output.
 
 
 Die and core
 ============
 
-The die of run 13, the release run, is 2,578 um square (6.646 mm2). Its core is
+The die of run 26, release 1.1, is 2,578 um square (6.646 mm2). Its core is
 1,850.88 x 1,852.20 um with the lower left corner at (360.00, 362.88) um, and holds the
-ten SRAMs and 82,214 placed standard cells without fillers. The 51 pad cells stand 140 um
+ten SRAMs and 83,030 placed standard cells without fillers. The 51 pad cells stand 140 um
 inside the die edge, each with a ``bondpad_70x70`` on TopMetal2, with corner cells and I/O
 fillers closing the ring. They are 21 ``sg13g2_IOPadIn``, 16 ``sg13g2_IOPadOut16mA``, four
 core supply pairs and three I/O supply pairs. The seal ring and fill lie inside the die
-outline, which is also the extent of the GDS. These figures come from run 13's final
-database at commit ``d3e3867``. The die, core and pads are those of run 09, because the
-outline has been frozen since then.
+outline, which is also the extent of the GDS. These figures come from run 26's final
+database. The die, core and pads are those of run 09, because the outline has been
+frozen since then.
 
-``make check-pads`` on run 13's final database found every pad on the side, in the order
+``make check-pads`` on run 26's final database found every pad on the side, in the order
 and on the lead that section Pads and bond order gives.
 
 
@@ -34,7 +34,7 @@ Pads and bond order
 ===================
 
 The die is 2,578 um square with a core of 1,850.88 x 1,852.20 um. The outline was frozen
-at run 09, and run 13 keeps it, so the pads keep the positions given here.
+at run 09, and every later run keeps it, so the pads keep the positions given here.
 
 Every signal pad is ``sg13g2_IOPadIn`` (inputs) or ``sg13g2_IOPadOut16mA`` (outputs).
 Each side has one core supply pair (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``), and the
@@ -175,7 +175,8 @@ Both read ``6_final.odb`` of the flow, and ``PADS_ODB`` names another database. 
 list and the picture are rewritten in ``doc/`` and committed with the database that
 made them. The figures above come from ``make check-pads`` on run 13's final database
 after its four ECO rounds (commit ``d3e3867``). It passed with 51 pads on 64 leads, and
-``make check-pads-negative`` passed before it.
+``make check-pads-negative`` passed before it. On run 26's final database both passed
+again, with the same list and picture.
 
 
 Supplies
@@ -196,8 +197,8 @@ core supply, fed from the core pads alone, so every VDD and VSS lead must be bon
 decoupled on the board. The south side has no I/O pair, and its three input pads draw
 I/O supply through the pad ring from the west and east pairs.
 
-In run 13 (commit ``d3e3867``) the static drop was 8.66 mV (0.72%) on VDD and 6.88 mV
-(0.57%) on VSS, at the 103.8 mW of the bench's sustained workload at the typical corner.
+In run 26 the static drop was 9.73 mV (0.81%) on VDD and 7.62 mV (0.64%) on VSS, at the
+105.3 mW of the bench's sustained workload at the typical corner.
 The analysis fed each rail at one point on the strap of each of its four core supply
 pads, and left out the pads' own current and the drop inside the SRAMs (Gigha-BRX
 results, section IR drop).
@@ -247,73 +248,67 @@ document, section Traffic):
 - at most two carriers faster than 2 Msym/s in a delay-line bank
 - a clear start of 50 us for a group of carriers above 16 Msym/s
 
-Run 24 (commit ``f0471d3``, Gigha-BRX results, sections Clocks and Timing) gives these
-figures at the pins:
+Run 26 (RTL of commit ``db8cb2d``, flow of ``2b76928``; Gigha-BRX results, sections
+Clocks and Timing) gives these figures at the pins:
 
 ========================================  ================  ================  ================
 figure                                    slow              typical           fast
 ========================================  ================  ================  ================
-``clk_core`` insertion, func (ns)         2.711 to 3.288    1.744 to 2.126    1.182 to 1.463
-``clk_core`` insertion, shift (ns)        2.695 to 3.288    1.744 to 2.128    1.182 to 1.463
-``clk_core`` skew, func / shift (ns)      0.577 / 0.593     0.382 / 0.384     0.281 / 0.281
-``smp_clk`` to its capture flops (ns)     1.873             1.158             0.740
-sample port, setup / hold slack (ns)      1.622 / 0.746     1.849 / 1.204     1.989 / 1.476
-soft-bit port, setup / hold slack (ns)    3.582 / 6.312     4.370 / 6.338     4.854 / 6.334
-SPI inputs, setup / hold slack (ns)       6.779 / 10.492    8.033 / 9.219     8.724 / 7.674
-``spi_miso``, setup / hold slack (ns)     29.680 / 12.416   33.610 / 9.219    35.665 / 7.674
-scan ports in shift, setup / hold (ns)    0.180 / 2.654     0.082 / 3.436     0.014 / 2.684
+``clk_core`` insertion, func (ns)         2.657 to 3.218    1.694 to 2.133    1.148 to 1.494
+``clk_core`` insertion, shift (ns)        2.657 to 3.360    1.694 to 2.149    1.148 to 1.494
+``clk_core`` skew, func / shift (ns)      0.561 / 0.703     0.439 / 0.456     0.346 / 0.346
+``smp_clk`` to its capture flops (ns)     1.839             1.140             0.730
+sample port, setup / hold slack (ns)      1.603 / 0.804     1.835 / 1.237     1.974 / 1.495
+soft-bit port, setup / hold slack (ns)    3.849 / 6.450     4.553 / 6.432     4.985 / 6.390
+SPI inputs, setup / hold slack (ns)       7.179 / 10.367    8.258 / 8.933     8.858 / 7.516
+``spi_miso``, setup / hold slack (ns)     29.967 / 11.878   33.757 / 8.933    35.742 / 7.516
+scan ports in shift, setup / hold (ns)    0.231 / 2.758     0.090 / 3.529     0.007 / 2.636
 ========================================  ================  ================  ================
 
-The tree meets the 3.5 ns insertion target, the 0.6 ns skew target and the 2.4 ns target
-for the ``smp_clk`` capture clock at every corner in both modes. In scan shift the latest
-sinks at the slow corner are the falling-edge flops of the sample port, which see the
-pad's slower falling edge and are delayed further so that ``scan_en`` meets setup at the
-fast corner (0.014 ns of slack). Every port window is met at every corner in both modes.
-``sb_clk`` is held low in scan, so it carries no clock to its pin in shift. The release
-run's figures (run 13, ``d3e3867``) are in the release note's record of that run.
+The tree meets the 3.5 ns insertion target and the 2.4 ns target for the ``smp_clk``
+capture clock at every corner in both modes, and the 0.6 ns skew target everywhere but in
+scan shift at the slow corner (0.703 ns). There the latest sinks are the falling-edge
+flops of the sample port, which see the pad's slower falling edge and are delayed
+further so that ``scan_en`` meets setup at the fast corner (0.007 ns of slack). Every
+port window is met at every corner in both modes. ``sb_clk`` is held low in scan, so it
+carries no clock to its pin in shift.
 
 
 Open items
 ==========
 
-The RTL changed after run 24 (design review, rows B-1, B-2 and B-4), and no layout of the
-current RTL has reached sign-off yet. Run 26, a clean checkout of ``db8cb2d`` resumed at
-the ECO with the fix of row R-5, met every setup and hold item after its fifth ECO round
-of six but read 0.617 ns of clock skew in func and 0.760 ns in shift at the slow corner
-(run record "Two clean checkouts at different paths, runs 26 and 27"). The port figures above, the paragraph below and the
-hand-off views are those of run 24 and the earlier RTL.
+The chip is not signed off. Run 26, a ``make signoff`` from a clean clone of ``db8cb2d``
+whose ECO rounds ran with the flow of ``a4c8e59`` and whose trim and sign-off ran at
+``2b76928``, ends in SIGNOFF OPEN with 26 checks passed and only the two tool rows below
+open; run 27 at another path gave the same databases and GDS (run record "Two clean
+checkouts at different paths, runs 26 and 27"). Every setup and hold check is met at
+every corner and mode (setup +0.182 ns in func at slow and +0.007 ns in shift at fast,
+hold +0.051 ns). These items are open:
 
-The chip is not signed off. The latest run, run 24, a ``make signoff`` from a clean
-checkout of ``f0471d3``, ends in SIGNOFF OPEN with 26 checks passed and only the two tool
-rows below open. Every setup and hold check is met at every corner and mode (setup
-+0.129 ns in func at slow and +0.014 ns in shift at fast, hold +0.051 ns), the clock
-checks pass, and the project's clock tree report meets every limit in both modes
-(0.577 ns of skew in func and 0.593 ns in shift at the slow corner, 3.29 ns of insertion
-at most). These items are open:
-
-- The skews are 23 ps (func) and 7 ps (shift) inside the limit, and ``scan_en`` setup in
-  shift 0.014 ns at the fast corner (run 24).
+- The clock skew in scan shift at the slow corner is 0.703 ns against 0.6 ns (design
+  review, R-8), and ``scan_en`` setup in shift is 0.007 ns at the fast corner. In
+  operation (func) the skew is 0.561 ns.
 - Sign-off's electrical check holds the 16 bond pads of the output pads to the core's
   1.2 ns slew limit. Their pins carry the pads' own slew into 10 pF (2.81 ns at slow).
   Sign-off does not accept them as pad pins, and ``make check-bond-pads`` holds them to
-  the listed pads and the board's limit instead (passed on runs 15, 19, 21, 23 and 24).
+  the listed pads and the board's limit instead (passed on runs 15, 19, 21, 23, 24 and
+  26).
 - Sign-off's routing check counts the 37 pad ports on TopMetal2 as signal nets above
-  Metal5. No routed signal segment is above Metal5 in runs 15, 19, 21, 23 and 24 (``make
-  check-signal-layers``).
+  Metal5. No routed signal segment is above Metal5 in runs 15, 19, 21, 23, 24 and 26
+  (``make check-signal-layers``).
 - Four nets into SRAM and flop inputs (``u_loops/u_st1`` ``A_MEN`` and ``A_DIN[14]``,
   ``u_loops/u_st0`` ``A_DIN[27]``, and ``u_loops/st0_q[3]`` ``RESET_B``) read 201 to 210
   against the antenna limit of 200 in a stricter copy of the kit's antenna deck, which
   counts no driver diffusion. Their drivers join only on Metal5. Sign-off's antenna item
   passes, and OpenROAD reads them at 194 to 197.5 (run record "Clean checkout of the
-  current flow, run 24", section Antenna probe with a stricter deck).
+  current flow, run 24", section Antenna probe with a stricter deck). The stricter deck
+  was not run on run 26's GDS.
 - The package figures of the bond diagram are assumed. They must be confirmed against
   the package drawing, and the lead numbers of the south and north pads follow them.
 - The testbench cannot see four of the surviving mutants at the pins (specification,
   section Limits of the testbench), and the window of the ``seed_late`` case is narrow
   (interface document, section Traffic).
 - The cell count is about twice the plan, which set the die (design review, T-1).
-- The port timing table above and the hand-off views below are those of run 13, the
-  release run. They were not made again for runs 15, 19 and 21.
 
 
 Hand-off views

@@ -1,5 +1,5 @@
 =====================
-Gigha-BRX release 1.0
+Gigha-BRX release 1.1
 =====================
 
 Gigha-BRX demodulates 32 carriers of pi/4-QPSK bursts, from 64 ksym/s to 4 Msym/s and
@@ -9,45 +9,78 @@ two 4-bit LLRs per symbol on the east port. The chip is one flat IHP SG13G2 die 
 120 MHz with ten SRAMs, a 51-pad ring in a 64-lead ceramic QFP, and full scan in four
 chains.
 
-Release 1.0 is built by run 13 (runs/13_release.rst), whose database and sign-off are
-those of commit d3e3867. It is **not signed off**: the sign-off ends in SIGNOFF OPEN.
+Release 1.1 is the chip of runs 26 and 27 (run record "Two clean checkouts at different
+paths, runs 26 and 27"): ``make signoff`` in two clean clones of commit db8cb2d at two
+different paths, with the flow after detailed routing of commits a4c8e59 (the ECO rounds)
+and 2b76928 (the trim after them), which both clones ran from their routed databases. The
+two runs gave the same databases at every stage and the same GDS apart from its dates.
+Release 1.0 was run 13 of commit d3e3867, with the RTL and flow of that time.
+
+Release 1.1 is **not signed off**: the sign-off ends in SIGNOFF OPEN, on the two tool
+rows below, and the project's clock tree report misses the clock skew in scan shift at
+the slow corner.
+
+Changes from release 1.0
+========================
+
+The RTL, the flow and the documents changed after release 1.0. Each change has a row in
+the design review (doc/design_review.rst) and a test or run:
+
+- RTL: the issue by shortest symbol period class (W-3), a register stage after the
+  derotator, a second vectoring engine in the estimator (W-6), a carrier re-armed only
+  when 31 of its burst's pairs are left to queue (B-1), a timing seed to 0.75 sample that
+  moves a burst one pair (B-2), tuning registers taken once per symbol and the unique
+  word once per estimate (B-4), and ``spi_miso`` and ``sb_clk`` held low in test mode.
+- Interface: the traffic statement bounds the load also as the pairs leave the delay
+  line (B-3), and states the re-arming after a pairing loss, the capture range and the
+  short SPI frame.
+- Flow: a balanced clock tree with falling-edge multiplexer copies, a timing ECO on the
+  routed database that balances the tree again in both modes on the extraction and
+  delays the clock of flops short of setup inside the clock window (R-1, R-5), a trim
+  after it (R-6, R-7), synthesis without source attributes (R-2), and SRAM output
+  registers beside their pins.
 
 Figures
 =======
 
-All from run 13.
+All from run 26. Run 27 gave the same databases.
 
 =======================================  =====================================
-Figure                                   Run 13
+Figure                                   Run 26
 =======================================  =====================================
 die                                      2,578 um square
 core                                     1,850.88 x 1,852.20 um
-cells after synthesis with scan          128,661
-utilization at the floorplan             0.5605
+cells after synthesis with scan          129,181
+utilization at the floorplan             0.5635
 throughput on the bench's workload       20.0 Msym/s
-worst setup, every corner and mode       +0.080 ns
-worst hold, every corner and mode        +0.040 ns
-static IR drop                           0.72% (8.66 mV)
-power on the workload                    103.8 mW
-clock insertion, slow, func / shift      3.39 / 3.62 ns
-clock skew, slow, func / shift           0.86 / 1.39 ns
-hold buffers                             1.83% of cell area
+worst setup, every corner and mode       +0.007 ns (shift, fast)
+worst setup in func                      +0.182 ns (slow)
+worst hold, every corner and mode        +0.051 ns
+static IR drop                           0.81% (9.73 mV, VDD)
+power on the workload                    105.3 mW
+clock insertion, slow, func / shift      3.218 / 3.360 ns
+clock skew, slow, func / shift           0.561 / 0.703 ns
+hold buffers                             1.58% of cell area
 DRC and LVS                              clean
 =======================================  =====================================
 
-Open rows
-=========
+Open
+====
 
-These stand in signoff/pending, each with its figure:
+These stand in signoff/pending as tool rows, each with its stand-in check:
 
-- Clock tree skew, 0.86 ns in func and 1.39 ns in shift against 0.6 ns, and insertion in
-  shift, 3.62 ns against 3.5 ns. Three tree structures have missed the skew.
-- Clock-pin slew at typical, 327 ps on two pins against 150 ps, and the divider's toggle
-  flop 1.48 ns from the shift mean against 1.2 ns.
-- Slew on the output pads' bond pad pins under the core's 1.2 ns limit, on one net of
-  fanout buffers and on one SRAM data input.
-- The routing item's count of the pad ports on TopMetal2, a tool row for which
-  ``make check-signal-layers`` stands in.
+- Slew on the output pads' 16 bond pad pins under the core's 1.2 ns limit (2.81 ns at
+  slow into the board's 10 pF). ``make check-bond-pads`` stands in.
+- The routing item's count of the pad ports on TopMetal2. ``make check-signal-layers``
+  stands in.
+
+And these are open in the project's own checks and in the design review:
+
+- Clock skew in scan shift at the slow corner, 0.703 ns against 0.6 ns (review row R-8):
+  the sample port's falling-edge flops take a clock delay so that ``scan_en`` meets setup
+  at the fast corner.
+- Traffic in which slower bursts end just before faster ones take up a full load lies
+  beyond the traffic statement (review row B-3).
 
 The package figures behind the bond diagram are assumptions until the package drawing
 confirms them.
@@ -60,6 +93,8 @@ From a clean checkout, with the tools that the README lists::
     make signoff NUM_CORES=8
 
 This builds the chip to the finished GDS, runs the sign-off command with ``--record`` and
-the project's checks, and takes about 3.5 hours on 8 threads. Afterwards ``make handoff``
+the project's checks. Runs 26 and 27 ran side by side on 7 threads each; run 26's
+stages took about 2 hours to detailed routing, 2 hours 20 minutes for the ECO rounds,
+15 minutes for the trim and 70 minutes for sign-off, 69 of them in DRC. Afterwards ``make handoff``
 writes and checks the views for chip integration, ``make results`` writes the results
 document, and ``make pads`` the pad list and bond diagram.

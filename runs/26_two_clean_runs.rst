@@ -178,14 +178,126 @@ and hold item is met. Besides the two tool rows, electrical fails on one SRAM ou
 load that the SRAM output registers beside the pins had kept under the limit since
 run 13. The sign-off verdict is therefore FAIL.
 
-Not run
--------
+That sign-off was stopped at the end of the session that started it, with DRC, LVS,
+gate simulation, mutants and rtl still running. Its figures above are all that it gave.
 
-At the time of this record (20:22) run 26's sign-off had not ended (DRC, LVS, gate
-simulation, mutants and rtl were still running), and the project's checks of its final
-database had not run. The figures above after the fifth round are
-therefore sign-off's timing item and the project's clock tree report on the ECO's
-extraction, not on the final database. Run 27 ended in its first ECO round. The picture
-is run 26's chip after the ECO.
+The trim
+--------
+
+The rounds leave two things that no later round looks at: the SRAM output, which the last
+round's report before its repairs already listed at 0.067 against 0.064 pF and which its
+``repair_design`` left, and the clock window. A probe of the final database with
+sign-off's extraction showed the window's ends inside one gated subtree: ``u_loops``
+leaves 93 and 91, unpadded at 2.599 ns, and leaves 49, 50, 53 and 54 at 3.216 ns, each
+behind a ``buf_2`` on ``clknet_5_22__leaf``, a 370 fF net. Both early leaves also feed
+other pins, so the clock round, which pads a leaf only at a single root, had left them.
+
+A trim after the rounds (flow/tcl/eco_trim.tcl, commit 7e3f0f7) was tried on run 26's ECO
+result, in two sessions, each on the extraction of its input:
+
+- slow, func: the SRAM outputs over 57.6 fF got a ``buf_4`` beside the pin (67.33, 59.86
+  and 57.74 fF), and the clock window padding found no leaf, since it looked for the
+  flops' clock pins among the leaf net's signal inputs. A dry run on the same database
+  showed the two early leaves, and f5e89c4 pads such a leaf at its flops' pins with the
+  capture delay's bounds.
+- fast, shift: two of the five ``buf_8`` between the ``scan_en`` pad and the sample
+  port's falling-edge flops were removed and the rest made ``buf_16``, and then the
+  three cells that the fast shift round had put on the multiplexer copy's shift input
+  were taken out while ``scan_en`` kept 0.03 ns of setup on the estimate::
+
+    Scan enable trim clkmux_fall_smp_clk: 12 flops; chain of 5 buffers, 2 removed and 3 made buf_16; setup 0.007 ns, then 0.207 ns, and 0.044 ns after 3 delay cells taken from its core clock input.
+
+With f5e89c4 in the clone, ``make signoff`` ran both sessions and sign-off. Slack failed::
+
+    FAIL  slack        34 of 36 items passed, 530 s
+            fail setup/shift/typ_1p20V_25C: -0.012392 ns (at least 0), scan_en to u_core/u_smp_rx/low_half[3]$_DFF_NN0_/SCE; 4 of 28636 endpoints miss, by 0.02868 ns in all
+            fail setup/shift/fast_1p32V_m40C: -0.084302 ns (at least 0), scan_en to u_core/u_smp_rx/low_half[3]$_DFF_NN0_/SCE; 12 of 28636 endpoints miss, by 0.8904 ns in all
+
+On the extraction, the chain with three ``buf_16`` took 0.346 ns from the pad to the
+flops against the five ``buf_8``'s 0.402 ns, a gain of 0.039 ns with the pad's larger
+load, not 0.2 ns: each remaining buffer now drives about 130 fF of wire over twice the
+distance, and the estimate read those wires far lighter. The clock lost 0.128 ns at the
+flops. Electrical had only its two tool rows, and the clock tree report read 0.560 ns of
+skew in both modes. Since the fast corner needs the clock delay and each cell of it costs
+about 2.6 times as much at the slow corner with the derates (3.360 against 3.009 ns for
+the falling-edge flops there), the shift session was taken out of the flow (2b76928),
+and the shift skew stays open (review row R-8).
+
+Trim and sign-off at 2b76928
+----------------------------
+
+Run 26's clone at 2b76928 ran ``make signoff`` again at 22:31. The routing stages and the
+ECO rounds were skipped on their stamps and marker, and the trim ran in func at slow::
+
+    SRAM outputs: 3 over 57.6 fF buffered, the largest load was 67.33 fF.
+    Clock window before the trim: 2.599 to 3.217 ns, skew 0.617 ns.
+    Clock trim: leaf clkbuf_leaf_93_u_core\/u_loops\/gclk (3 pins from 2.599 ns, latest 2.600 ns) padded by a buf_2 in front of 3 pins.
+    Clock trim: leaf clkbuf_leaf_91_u_core\/u_loops\/gclk (2 pins from 2.599 ns, latest 2.600 ns) padded by a buf_2 in front of 2 pins.
+    Clock window after the trim: 2 leaves padded, 0 refused; 2.656 to 3.217 ns, skew 0.560 ns on the estimate.
+    Trim result: 0 routing violations, 0 antenna violations.
+    eco-trim: session 1 (slow:func) took 15 minutes
+
+Sign-off started at 22:55 and ended at 00:05, 69 minutes of it in one DRC job::
+
+    PASS  slack        36 of 36 items passed, 480 s
+    OPEN  electrical   13 of 19 items passed, 409 s
+    OPEN  routing      5 of 6 items passed, 741 s
+    PASS  drc          3 of 3 items passed, 4155 s
+    SIGNOFF OPEN brx_chip (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Electrical and routing are open only on their two tool rows; the SRAM output is gone from
+electrical. Setup is +0.182 ns in func at slow and +0.007 ns in shift at fast, hold
++0.051 ns at fast (Gigha-BRX results, section Timing, made by ``make results`` from this
+sign-off). The ``lock`` item is not applicable because the clone has no lock folder
+beside it; the limits that it holds are the committed ones.
+
+The project's clock tree report on sign-off's extraction::
+
+    corner mode   flops srams  min (ns)  max (ns)     skew  flop mean  sram mean   smp_clk
+    slow  func    8688    16     2.657     3.218    0.561      2.935      2.747     1.839
+    slow  shift   9212    16     2.657     3.360    0.703      2.930      2.747         -
+    typ   func    8688    16     1.694     2.133    0.439      1.878      1.750     1.140
+    typ   shift   9212    16     1.694     2.149    0.456      1.874      1.750         -
+    fast  func    8688    16     1.148     1.494    0.346      1.273      1.186     0.730
+    fast  shift   9212    16     1.148     1.494    0.346      1.271      1.186         -
+    clock-tree: slow_shift: skew 0.703 ns, over 0.6 ns
+
+The project's checks passed except the clock tree report: reset simulation on the RTL and
+both netlists, scan shift through the four chains (2,303 to 2,304 flops, 0 mismatches),
+hold-buffer share (1.58%), signal layers (1,294,051 routed segments, none above Metal5),
+the pad list and bond diagram with their negative cases, the bond pads (every pin over
+its slew limit at every corner in both modes on a listed output pad's board net) and the
+floorplan. ``make signoff`` therefore ended with exit status 2 at 00:21.
+
+Run 27
+------
+
+Run 27's ``make signoff`` was started again at 20:47 with its clone at 8db4d76 (the flow of
+a4c8e59), and resumed at the ECO. When the rounds ended at 23:16 it was stopped before the
+final stage,
+its clone moved to 2b76928, and ``make signoff`` run again, which skipped the rounds on
+their marker and ran the trim, the final stage, the GDS and sign-off. Its ECO rounds took
+51, 29, 17, 16, 15 and 18 minutes, and the trim 20. Every round and the trim logged the
+same lines as run 26's, and the databases have the same DEF digests::
+
+    5_4_eco_1   a4b3c7ca2da258830d4845e8e5c25aa4
+    5_4_eco_2   8d51bea43e723740494fb678c6547e89
+    5_4_eco_3   7697d154be161708fcd5c97e3f36ef5f
+    5_4_eco_4   cf6c8395ac6233504f852e8208d360dd
+    5_4_eco_5   3e5f292ce4bc1956334e5ffe25fcebf4
+    5_4_eco_6   0697b36e73acc7d08f492bbc4302920b
+    5_5_trim_1  66c21c970918c42db668bdcc3207dcdc
+    6_final     07e897e7ba3eaa63ccfd040d2f740085
+
+The two GDS files differ only in their dates: hashed record by record with the dates of
+the library and cell headers left out, both give ``f1e931c2c8a3466478382edc325a6fa9`` over
+17,301,545 records.
+
+RUN27_LINES
+
+The pictures are run 26's chip after the rounds (26_two_clean_runs.png) and after the
+trim (26_trimmed.png).
 
 .. image:: 26_two_clean_runs.png
+
+.. image:: 26_trimmed.png
