@@ -293,7 +293,7 @@ The two GDS files differ only in their dates: hashed record by record with the d
 the library and cell headers left out, both give ``f1e931c2c8a3466478382edc325a6fa9`` over
 17,301,545 records.
 
-RUN27_LINES
+Run 27's sign-off started at 23:48.
 
 The pictures are run 26's chip after the rounds (26_two_clean_runs.png) and after the
 trim (26_trimmed.png).
