@@ -1452,7 +1452,7 @@ skew, ``shift``                            1.56 ns              1.38 ns         
 SRAM clock pins, mean                      2.13 ns              2.90 ns              2.67 ns
 =========================================  ===================  ===================  ===================
 
-The routed figures use sign-off's extraction. Run 13 is the release run, and its tree
+The routed figures use sign-off's extraction. Run 13 was the run of release 1.0, and its tree
 misses the skew in both modes and the insertion in ``shift``.
 
 In ``shift`` the pad itself sets the spread. It passes a falling edge in 1.07 ns at the
