@@ -445,6 +445,21 @@ slow model, the divider's buffer misnamed in the functional SDC, the typical SPE
 half, and one 64x64 SRAM taken out of the GDS. It passes only when each copy fails the
 check for its own fault.
 
+Run 26
+------
+
+We ran ``make handoff`` of ``2b76928`` with four threads on run 26's final database,
+finished GDS and sign-off extraction, the views of release 1.1. All 12 views were written
+and every check passed: 82,603 routed signal nets, the GDS's top cell on the die with
+165,918 placements of 75 masters as in the database, both constraint files read on the
+database without warnings, and an insertion delay at ``clk_core`` of 2.797, 1.872 and
+1.325 ns from slow to fast in the timing models. Each timing model was written in an
+OpenROAD session that loaded only its own corner. ``make handoff-negative`` passed on
+these views: each of the six faulty copies failed the check for its own fault, for
+example ``brx_chip.gds places 3 RM_IHPSG13_1P_64x64_c2_bm_bist, the database 4``. The
+GDS is 186,805,248 bytes (sha256 ``80b41e35d5b9aa07...``); run 27's GDS differs from it
+only in the dates of its headers.
+
 Run 24
 ------
 
