@@ -928,5 +928,7 @@ come from its logs and from the project's own checks.
        rest ``buf_16``, then took the three cells out. Its estimate read a 0.2 ns gain
        on the chain; sign-off read 0.039 ns, and ``scan_en`` missed setup by 0.084 ns at
        fast (shift skew 0.560 ns), so the trial is not in the flow. A fix needs a
-       shorter ``scan_en`` path to the west flops, which the pad plan does not give.
+       shorter ``scan_en`` path to the west flops, which the pad plan does not give, or
+       these flops clocked on the rising edge in ``shift``, which changes the scan plan;
+       neither was made.
      - the clock tree report and sign-off's slack item, run 26's trial
