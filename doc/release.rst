@@ -51,7 +51,7 @@ Figure                                   Run 26
 die                                      2,578 um square
 core                                     1,850.88 x 1,852.20 um
 cells after synthesis with scan          129,181
-utilization at the floorplan             0.5635
+utilization at the floorplan             0.5648
 throughput on the bench's workload       20.0 Msym/s
 worst setup, every corner and mode       +0.007 ns (shift, fast)
 worst setup in func                      +0.182 ns (slow)

@@ -31,9 +31,10 @@ Stage                                 Digest in runs 26 and 27
 ``5_3_fillcell``                      ``61a642a47cce2a12493cc8b6d4f3d8a4``
 ====================================  ================================
 
-Utilization at the floorplan is 0.5635 (129,205 cells after synthesis with scan), global
-routing ends with no overflow (6,411,002 um), and detailed routing with 0 violations after
-two antenna repairs. Sign-off's timing of the routed chip before the ECO, which the first
+The floorplan script reports a utilization of 0.5635 (129,205 cells after synthesis with
+scan), and the floorplan check, which measures it as the specification does, 0.5648 against
+at most 0.565. Global routing ends with no overflow (6,411,002 um), and detailed routing
+with 0 violations after two antenna repairs. Sign-off's timing of the routed chip before the ECO, which the first
 round reads: setup -0.227 ns in func at slow and -0.128 ns in shift at slow, hold
 -0.236 ns at fast.
 

@@ -191,7 +191,7 @@ and flow before the changes since run 24; its column is kept for comparison.
 | mutants caught (all / control) | 85% / 70% | 90% / 95% | 90% / 95% |
 | synthesized cells with scan | at most 1.5 times the plan | 128,661 (63,420 logic) | 129,181 (63,756 logic) |
 | die / core | square, core-limited, die at most 6,646,100 um2 | 2,578 um square (6,646,084 um2) / 1,850.88 x 1,852.20 um | same |
-| utilization at the floorplan | 0.56, at most 0.565 after the freeze | 0.5605 | 0.5635 |
+| utilization at the floorplan | 0.56, at most 0.565 after the freeze | 0.5605 | 0.5648 (floorplan check) |
 | cell area after routing | | 1,344,700 um2 | 1,355,230 um2 |
 | global routing overflow | none | 0 | 0 |
 | detailed routing | no violation | 0, 0 antenna | 0, 0 antenna, also after every ECO round and the trim |
