@@ -159,7 +159,7 @@ Open:
   Metal5. This is a tool row, and `make check-signal-layers` stands in for it (no routed
   signal segment above Metal5 in run 26).
 - thin margins in run 26: `scan_en` setup in shift +0.007 ns at fast; func skew 0.561 ns
-  against 0.6 ns
+  against 0.6 ns; utilization at the floorplan 0.5648 against at most 0.565
 - the fast shift round adds the falling-edge delay in steps judged on its estimate, with
   0.01 ns to spare, which the extraction has read up to 0.007 ns lower
 - the capture delay and the trim guard the hold of a delayed flop with 0.5 ns of slack at
