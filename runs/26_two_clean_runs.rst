@@ -294,7 +294,15 @@ The two GDS files differ only in their dates: hashed record by record with the d
 the library and cell headers left out, both give ``f1e931c2c8a3466478382edc325a6fa9`` over
 17,301,545 records.
 
-Run 27's sign-off started at 23:48.
+Run 27's sign-off ran from 23:48 to 01:01 (73 minutes of it in the DRC job) and ended the
+same way, with the same figures::
+
+    SIGNOFF OPEN brx_chip (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its ``runs/signoff.csv`` equals run 26's, its worst setup and hold slack at every corner
+and mode are run 26's to the picosecond, and its project checks gave the same results,
+with the same clock tree report (0.561 ns in func, 0.703 ns in shift at slow). Its
+``make signoff`` ended with exit status 2 at 01:18.
 
 The pictures are run 26's chip after the rounds (26_two_clean_runs.png) and after the
 trim (26_trimmed.png).

@@ -16,7 +16,9 @@ before the stages that changed, which `make signoff` then ran from their routed
 databases (the stamps of every earlier stage still matched): the ECO rounds at a4c8e59
 (review row R-5) and the trim after them at 2b76928 (rows R-6 and R-7). Later commits
 change documents only. The figures below are run 26's sign-off and checks of that
-database, and run 27 reran the same stages at its own path (runs/26_two_clean_runs.rst).
+database. Run 27 ran the same stages at its own path and gave the same databases, the
+same GDS apart from its dates, the same sign-off figures and the same check results
+(runs/26_two_clean_runs.rst).
 
 The chip is **not signed off**. `signoff run` ends in SIGNOFF OPEN: every item passes
 except the two tool rows (section Open). The project's clock tree report misses one
