@@ -86,12 +86,15 @@ or patch of an earlier ECO or metal change is kept apart from them.
 Runs 26 and 27 (runs/26_two_clean_runs.rst) are `make signoff NUM_CORES=7` in clean
 clones of db8cb2d at `/var/cache/gigha-brx/r26/main` and
 `/var/cache/gigha-brx/r27/second/checkout/gigha-brx`. They gave the same databases,
-compared as DEF digests, at every stage from the netlist through detailed routing, and
-the same lines in every ECO round and in the trim. Both stopped twice in the first ECO
+compared as DEF digests, at every stage from the netlist through the final database,
+the same lines in every ECO round and in the trim, and the same GDS apart from its
+dates. Both stopped twice in the first ECO
 round on review row R-5 and were resumed at the ECO with its fix. Run 26's sign-off then
 failed electrical on one SRAM output and its clock tree report missed the skew in both
-modes. The trim was added after the rounds, first tried on run 26's ECO result, and both
-clones ran it and everything after it at commit 2b76928.
+modes (the sign-off of that database was stopped before DRC and LVS ended). The trim was
+added after the rounds, first tried on run 26's ECO result, and both clones ran it and
+everything after it at commit 2b76928. Both ended in SIGNOFF OPEN, and both `make
+signoff` runs exited with status 2 on the clock tree report's shift skew.
 
 Closed:
 
