@@ -179,6 +179,8 @@ Open:
   Limits of the testbench), and seed_late's window is narrow, about 8 ns (interface,
   Traffic)
 - the cell count is about twice the plan (runs/00_trial_synthesis.rst gives the cause)
+- sign-off's bench runs took 53 s in run 26, and sign-off notes that over 40 s makes its
+  gate simulation and mutant items slow
 
 ## Targets and results
 
