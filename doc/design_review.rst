@@ -14,7 +14,9 @@ Severity is serious when legal traffic loses or corrupts symbols or the chip can
 signed off, moderate when a target or a margin is missed in a corner, and minor when only
 an unusual sequence is affected. A row is fixed when the fix is in the specification and
 in the RTL or the flow, accepted when the fault stays and the design is sized around it,
-and open otherwise. The runs named are the testbench's runs
+and open otherwise. A run of legal traffic that fails on an open row is kept in the
+testbench script as a listed miss: it prints its failure, and the script fails once it
+passes. The runs named are the testbench's runs
 (workload, mixed, all32, three_fast, edf, overflow, slip, queue_wait, back_to_back,
 resets, uw_soft, spi, one_group, octave_edge, uw_in_data, timing_late, tune_llr,
 tune_lms, tune_gains, tune_uw, and the traffic bound runs full_bound, long_stretch,
@@ -791,15 +793,16 @@ Found by later testbench cases
        periods after they arrive. A 1.875 Msym/s burst that ended 0.25 us before five
        4 Msym/s bursts started put 21.9 Msym/s on the issue for about 18 us while the
        port carried at most 20 Msym/s, and the input FIFO overflowed (9 drops, three
-       bursts cut).
+       bursts cut). The backlog can reach about 1,700 pairs when 32 carriers at
+       625 ksym/s hand a full load to five at 4 Msym/s.
      - serious
-     - accepted
+     - open
      - The issue has no capacity beyond the largest load and the buffers hold about 3
-       pairs beyond the worst pattern, so no buffer of the plan carries such a backlog
-       through a full load. The traffic statement's rate limits now hold after the
-       delay line too, and the case generator checks both counts on every case.
-     - tail_bound, tail_beyond, model test
-       ``test_rate_check_counts_the_load_leaving_the_delay_line``
+       pairs beyond the worst pattern. A pair's samples are overwritten in the delay line
+       when it is queued, so a mend needs storage for the backlog beyond the delay line or
+       issue capacity above the largest load, a change of the architecture that goes
+       through this review. None has been made.
+     - tail_beyond (a listed miss of the testbench script), tail_bound
    * - B-4
      - Tuning registers used half
      - A symbol could take two values of one tuning register and an estimate two

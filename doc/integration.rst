@@ -242,9 +242,6 @@ document, section Traffic):
 
 - at most 50 ns of jitter beyond the wait for the port
 - a load that stays within the issue rate in ``clk_core`` cycles over any 0.25 ms
-- the same rate limits for the load as the pairs leave the delay line, each carrier
-  64 of its symbol periods after its pairs arrive, so bursts that take up the load of a
-  slower one start after its last pair has left the delay line
 - at most two carriers faster than 2 Msym/s in a delay-line bank
 - a clear start of 50 us for a group of carriers above 16 Msym/s
 
@@ -285,6 +282,16 @@ checkouts at different paths, runs 26 and 27"). Every setup and hold check is me
 every corner and mode (setup +0.182 ns in func at slow and +0.007 ns in shift at fast,
 hold +0.051 ns). These items are open:
 
+- The chip has an open fault on legal traffic (design review, B-3). When slower bursts
+  end just before faster ones take up a full load, records are lost. Each slower burst
+  adds its last ``64 (1 - Pf / Ps)`` pairs to the full load at the symbol queue, and the
+  backlog can reach the 64 pairs per carrier that the delay line holds, about 1,700
+  pairs when 32 carriers at 625 ksym/s hand a full load to five at 4 Msym/s. The issue
+  has no capacity beyond the largest load, so the input FIFO overflows, ``DROPS`` counts,
+  ``STATUS.overflow`` sets, and bursts end early with last = 1 and err = 1. In the
+  testbench case tail_beyond, a 1.875 Msym/s burst of 130 symbols that ends 0.25 us
+  before five 4 Msym/s bursts start costs 9 drops and cuts three of the five fast
+  bursts (interface document, section Traffic).
 - The clock skew in scan shift at the slow corner is 0.703 ns against 0.6 ns (design
   review, R-8), and ``scan_en`` setup in shift is 0.007 ns at the fast corner. In
   operation (func) the skew is 0.561 ns.

@@ -71,8 +71,9 @@ symbol later. A symbol is an even sample followed by the same carrier's odd samp
 Traffic
 -------
 
-The chip is sized for this traffic. Outside the runs that test what happens beyond it, the
-testbench keeps to it:
+The chip is sized for this traffic, with one open fault that is given at the end of the
+derivation below. Outside the runs that test what happens beyond it, the testbench keeps
+to it:
 
 - Each carrier's samples arrive in order, with ``seq`` counting up by one per sample, and
   never before their nominal instants, which are the carrier's nominal sample interval
@@ -87,9 +88,7 @@ testbench keeps to it:
 - The offered burst load is at most 20 Msym/s at nominal rates, counting each burst's
   two symbols before the unique word with its ``Lb`` symbols. Over any interval of
   0.25 ms or longer it is also at most one symbol per six ``clk_core`` cycles of that
-  interval. Both limits hold for the load at the port and for the load as the pairs
-  leave the delay line, where each pair counts 64 of its carrier's symbol periods after
-  it arrives.
+  interval.
 - A burst opens with the 32-symbol unique word programmed in ``UW_LO`` and ``UW_HI``, is
   at most 4,095 symbols long, and is followed by at least 4 symbols of guard time
   before the same carrier's next burst. Its symbol clock is within 50 ppm of nominal.
@@ -99,11 +98,7 @@ testbench keeps to it:
   of another carrier ends in the 50 us before one of their bursts starts.
 
 At nominal clocks the averaging rule is the 20 Msym/s limit itself, so the full load may
-last indefinitely, on any mix of rates from 64 ksym/s to 4 Msym/s. The count after the
-delay line matters when a burst ends and faster ones take up its load. A burst of symbol
-period ``P`` leaves the delay line ``64 P`` cycles after it ends at the port, so bursts
-of period ``Pf`` that take up its load must start at least ``64 (P - Pf)`` cycles after
-it ends, 18.1 us for 1.875 Msym/s followed by 4 Msym/s. When ``smp_clk`` runs
+last indefinitely, on any mix of rates from 64 ksym/s to 4 Msym/s. When ``smp_clk`` runs
 fast against ``clk_core`` the channelizer must leave that fraction of the load free, up to
 200 ppm at the clock tolerances. Staggered guard times do this, as does one carrier fewer.
 The last two rules are met by the channelizer's carrier numbering and by the burst plan.
@@ -127,15 +122,6 @@ the estimator against its seed deadline. The runs named are testbench runs.
   loses issue slots that the next on-time arrivals must make up. A shift of 50 ns
   (6 ``clk_core`` cycles, one issue slot) adds at most one pair to the backlog. The wait
   for the port is part of every pattern and adds nothing.
-- The symbol queue is fed as the pairs leave the delay line, each carrier 64 of its own
-  symbol periods after its pairs arrive. When a burst of period ``Ps`` ends just before
-  faster ones of period ``Pf`` start, its last ``64 (1 - Pf / Ps)`` pairs leave the delay
-  line while the faster bursts do, on top of a full load, and several such bursts can
-  end together. The issue has no capacity beyond the largest load and the buffers hold
-  about 3 pairs beyond the worst pattern, so no backlog of that kind can be carried
-  through a full load that lasts, and the rate limits apply after the delay line as
-  well. In tail_beyond the load leaving the delay line is 21.9 Msym/s for about 18 us
-  while the port carries at most 20 Msym/s.
 - The worst pattern is 32 carriers at 625 ksym/s with aligned parity. At nominal clocks
   it fills the queue and leaves 11 input FIFO words free (specification, section Queue
   and input FIFO), room for about 3 pairs more. In long_stretch, with the clocks at their
@@ -166,6 +152,21 @@ the estimator against its seed deadline. The runs named are testbench runs.
   64 ksym/s) after its unique word ends, and a fast request 35 symbol periods (8.75 us)
   after its burst starts, which leaves 41 us to clear.
 
+Open fault. The symbol queue is fed as the pairs leave the delay line, each carrier 64 of
+its own symbol periods after its pairs arrive, and the derivation above counts the load at
+the port. When a burst of period ``Ps`` ends just before faster bursts of period ``Pf``
+take up a full load, its last ``64 (1 - Pf / Ps)`` pairs reach the queue on top of that
+load, and several slower bursts can end together. The issue has no capacity beyond the
+largest load, and the queue and input FIFO hold about 3 pairs beyond the worst pattern.
+The backlog is bounded by the 64 pairs per carrier that the delay line holds, about 1,700
+pairs when 32 carriers at 625 ksym/s hand a full load to five at 4 Msym/s, and it drains
+only when the load falls below the issue rate. The chip does not carry it. Words are
+dropped at the input FIFO, ``DROPS`` counts them, ``STATUS.overflow`` sets, and the
+bursts that lose their pairing end early with last = 1 and err = 1. In tail_beyond a
+1.875 Msym/s burst of 130 symbols ends 0.25 us before five 4 Msym/s bursts start. The
+port carries at most 20 Msym/s, the load as the pairs leave the delay line is 21.9 Msym/s
+for about 18 us, and three of the five fast bursts are cut.
+
 The runs at the bounds and beyond them (simulated time includes about 0.15 ms of set-up):
 
 ==============  ============================================  =========  ===========================
@@ -195,12 +196,15 @@ tail_bound      one 1.875 Msym/s burst of 130 symbols, then   0.35 ms    every b
                 five 4 Msym/s bursts of 400 symbols that
                 start 18.2 us after its last symbol, nominal
                 clocks
-tail_beyond     as tail_bound, the fast bursts 0.25 us after  0.35 ms    9 drops counted, three
-                its last symbol (21.9 Msym/s after the delay             bursts ended with err
-                line)
+tail_beyond     as tail_bound, the fast bursts 0.25 us after  0.35 ms    expected: every burst
+                its last symbol, within the statement                    whole. Seen: 9 drops
+                                                                         counted, three bursts
+                                                                         ended with err (open
+                                                                         fault)
 ==============  ============================================  =========  ===========================
 
-In the runs beyond a bound every record that is sent matches the model or carries err.
+In the runs beyond a bound, and in tail_beyond, every record that is sent matches the
+model or carries err.
 
 Drops and pairing
 -----------------

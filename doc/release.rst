@@ -18,7 +18,8 @@ Release 1.0 was run 13 of commit d3e3867, with the RTL and flow of that time.
 
 Release 1.1 is **not signed off**: the sign-off ends in SIGNOFF OPEN, on the two tool
 rows below, and the project's clock tree report misses the clock skew in scan shift at
-the slow corner.
+the slow corner. The chip also has an open fault on legal traffic: records are lost when
+slower bursts end just before faster ones take up a full load (section Open).
 
 Changes from release 1.0
 ========================
@@ -31,9 +32,8 @@ the design review (doc/design_review.rst) and a test or run:
   when 31 of its burst's pairs are left to queue (B-1), a timing seed to 0.75 sample that
   moves a burst one pair (B-2), tuning registers taken once per symbol and the unique
   word once per estimate (B-4), and ``spi_miso`` and ``sb_clk`` held low in test mode.
-- Interface: the traffic statement bounds the load also as the pairs leave the delay
-  line (B-3), and states the re-arming after a pairing loss, the capture range and the
-  short SPI frame.
+- Interface: states the re-arming after a pairing loss, the capture range and the short
+  SPI frame, and gives the open fault of review row B-3 in section Traffic.
 - Flow: a balanced clock tree with falling-edge multiplexer copies, a timing ECO on the
   routed database that balances the tree again in both modes on the extraction and
   delays the clock of flops short of setup inside the clock window (R-1, R-5), a trim
@@ -79,8 +79,16 @@ And these are open in the project's own checks and in the design review:
 - Clock skew in scan shift at the slow corner, 0.703 ns against 0.6 ns (review row R-8):
   the sample port's falling-edge flops take a clock delay so that ``scan_en`` meets setup
   at the fast corner.
-- Traffic in which slower bursts end just before faster ones take up a full load lies
-  beyond the traffic statement (review row B-3).
+- An open fault on legal traffic (review row B-3). When slower bursts end just before
+  faster ones take up a full load, each adds its last ``64 (1 - Pf / Ps)`` pairs to that
+  load at the symbol queue, since the queue is fed as the pairs leave the delay line.
+  The backlog can reach the 64 pairs per carrier that the delay line holds, about 1,700
+  pairs when 32 carriers at 625 ksym/s hand a full load to five at 4 Msym/s. The issue
+  has no capacity beyond the largest load, so the input FIFO overflows: ``DROPS``
+  counts, ``STATUS.overflow`` sets and bursts end early with last = 1 and err = 1. The
+  testbench case tail_beyond (a 1.875 Msym/s burst of 130 symbols ending 0.25 us before
+  five 4 Msym/s bursts start) loses 9 words and cuts three of the five fast bursts. It
+  stays in the testbench script as a listed miss.
 
 The package figures behind the bond diagram are assumptions until the package drawing
 confirms them.

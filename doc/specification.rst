@@ -1156,10 +1156,9 @@ section Traffic:
   parity, where the even samples of many carriers come back to back and then all the odd
   samples, is allowed.
 - The offered burst load is at most 20 Msym/s at nominal rates, and over any 0.25 ms or
-  longer at most one symbol per six ``clk_core`` cycles, both at the port and as the
-  pairs leave the delay line 64 symbol periods after they arrive. We count a burst as its
-  two pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take
-  issue slots.
+  longer at most one symbol per six ``clk_core`` cycles. We count a burst as its two
+  pre-roll symbols and its ``Lb`` symbols, because those are the pairs that take issue
+  slots.
 - The sample clock and the core clock are each within +-100 ppm.
 - A burst is at most 4,095 symbols long, and the guard time between two bursts of one
   carrier is at least 4 symbols.
@@ -1186,12 +1185,19 @@ Queue and input FIFO
 --------------------
 
 The queue is filled as the pairs leave the delay line, so the load that it sees is the
-port's load with each carrier 64 of its own symbol periods later. A burst that ends just
-before faster ones start adds its last ``64 (1 - Pf / Ps)`` pairs to the faster load
-there, which no buffer could carry through a full load, and the traffic statement
-therefore bounds the load after the delay line too. Run tail_bound starts five 4 Msym/s
-bursts just as the last pair of a 1.875 Msym/s burst leaves the delay line, and
-tail_beyond starts them 0.25 us after its last symbol.
+port's load with each carrier 64 of its own symbol periods later. The sizing below covers
+the load at the port and leaves one case open, which is a fault of the present design
+(design review, row B-3). A burst of period ``Ps`` that ends just before faster bursts of
+period ``Pf`` take up a full load adds its last ``64 (1 - Pf / Ps)`` pairs to that load at
+the queue, and several slower bursts can end together. The backlog is at most the 64 pairs
+per carrier that the delay line holds, about 1,700 pairs when 32 carriers at 625 ksym/s
+hand a full load to five at 4 Msym/s, and it drains only when the load falls below the
+issue rate. A pair's samples are overwritten in the delay line when the pair is queued, so
+carrying that backlog takes storage beyond the delay line or issue capacity above the
+largest load, and the plan has neither. The input FIFO overflows instead. Run tail_bound
+starts five 4 Msym/s bursts as the last pair of a 1.875 Msym/s burst leaves the delay line
+and delivers every burst. tail_beyond starts them 0.25 us after its last symbol and loses
+records (9 drops, three bursts cut).
 
 The worst pattern at full load is 32 carriers at 625 ksym/s with aligned parity. The
 symbol period is 192 cycles. The 32 even samples arrive back to back at the port's

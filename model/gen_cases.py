@@ -188,12 +188,12 @@ def burst_load_peak(case, delayed):
 
 
 def check_rate(case):
-    """The traffic statement's rate bound, at the port and as the pairs leave the delay line."""
+    """The traffic statement's rate bound at the port. The load as the pairs leave the
+    delay line is returned as a figure and is not bounded by the statement."""
     port = burst_load_peak(case, False)
     queue = burst_load_peak(case, True)
     if not case.rate_beyond:
         assert port <= 1.0 / 6 + 1e-9, (case.name, "port load", port * 6 * 20)
-        assert queue <= 1.0 / 6 + 1e-9, (case.name, "load leaving the delay line", queue * 6 * 20)
     return port, queue
 
 
@@ -363,10 +363,9 @@ def write_case(case):
             len(lines), len(words)),
         "{} records in exp.hex, {} register writes in regs.hex.".format(total, len(regs)),
         "Offered burst window: {} ns.".format(window),
-        "Highest offered burst load at nominal rates: {:.2f} Msym/s at the port, {:.2f} Msym/s".format(
-            port_load * 120.0, queue_load * 120.0),
-        "as the pairs leave the delay line{}.".format(
-            " (beyond the traffic statement)" if case.rate_beyond else ""),
+        "Highest offered burst load at nominal rates: {:.2f} Msym/s at the port{},".format(
+            port_load * 120.0, " (beyond the traffic statement)" if case.rate_beyond else ""),
+        "{:.2f} Msym/s as the pairs leave the delay line.".format(queue_load * 120.0),
         "Counters after the run: BURSTS {}, SYMBOLS {}, DROPS {}, LATE_SEED {}, RANGE_ERR {}.".format(
             counters.bursts, counters.symbols, counters.drops, counters.late_seed, counters.range_err),
         "A rough issue model (one FIFO pop per 2 cycles, one issue per 6, write-back 24 cycles",
@@ -1308,21 +1307,21 @@ def tail_case(case, gap_ns):
 
 def tail_bound():
     case = Case("tail_bound", 128, """
-Load as the pairs leave the delay line, at its bound: carrier 24 at 1.875 Msym/s sends a
-burst of 130 symbols, and five carriers at 4 Msym/s (0, 1, 8, 9 and 16) start bursts of 400
-symbols 18.2 us after its last symbol, as its last pair leaves the delay line. The load is
+A slower burst handed over to faster ones after its last pair has left the delay line:
+carrier 24 at 1.875 Msym/s sends a burst of 130 symbols, and five carriers at 4 Msym/s (0,
+1, 8, 9 and 16) start bursts of 400 symbols 18.2 us after its last symbol. The load is
 20 Msym/s at the port and as the pairs leave the delay line. Every burst is delivered whole.""")
     return tail_case(case, DELAY_PAIRS * (64 - 30) * CORE_NS + 50.0)
 
 
 def tail_beyond():
     case = Case("tail_beyond", 129, """
-Beyond the rate bound as the pairs leave the delay line: as tail_bound, but the five fast
-bursts start 0.25 us after the last symbol of carrier 24. At the port the load never exceeds
-20 Msym/s, but carrier 24's last 34 pairs leave the delay line while the fast bursts do,
-21.9 Msym/s for about 18 us. The symbol queue fills and the input FIFO overflows. Every drop
-is counted and ends its carrier's burst with the error flag.""")
-    case.rate_beyond = True
+A slower burst handed over to faster ones within the traffic statement: as tail_bound, but
+the five fast bursts start 0.25 us after the last symbol of carrier 24. The port carries
+20 Msym/s at most, and carrier 24's last 34 pairs leave the delay line while the fast
+bursts' pairs do, 21.9 Msym/s for about 18 us. exp.hex holds every record of every burst.
+The present design loses records here (an open fault): the symbol queue fills, the input
+FIFO overflows, and the drops end bursts with the error flag.""")
     return tail_case(case, 250.0)
 
 

@@ -334,16 +334,17 @@ def test_schedule_keeps_channelizer_order():
     assert firsts == list(range(32))
 
 
-def test_rate_check_counts_the_load_leaving_the_delay_line():
+def test_rate_check_bounds_the_port_load():
     import gen_cases
-    bound = gen_cases.tail_bound()
-    assert gen_cases.check_rate(bound)[1] == pytest.approx(1.0 / 6)
-    beyond = gen_cases.tail_beyond()
-    port, queue = gen_cases.check_rate(beyond)
-    assert port <= 1.0 / 6 + 1e-9 < queue
-    beyond.rate_beyond = False
-    with pytest.raises(AssertionError, match="leaving the delay line"):
-        gen_cases.check_rate(beyond)
+    within = gen_cases.tail_beyond()
+    port, queue = gen_cases.check_rate(within)
+    assert port == pytest.approx(1.0 / 6)
+    assert queue > 1.0 / 6
+    over = gen_cases.seed_late()
+    assert gen_cases.check_rate(over)[0] > 1.0 / 6
+    over.rate_beyond = False
+    with pytest.raises(AssertionError, match="port load"):
+        gen_cases.check_rate(over)
 
 
 def test_tuning_case_lists_both_scales():

@@ -153,8 +153,8 @@ module brx_tb;
       "mixed", "all32", "three_fast", "edf", "slip", "queue_wait", "back_to_back":
         run_clean();
       "overflow": run_overflow_cases();
-      "full_bound", "longest", "seed_bound", "tail_bound": run_clean();
-      "long_stretch", "jitter_beyond", "seed_late", "queue_full", "tail_beyond": run_beyond(case_list);
+      "full_bound", "longest", "seed_bound", "tail_bound", "tail_beyond": run_clean();
+      "long_stretch", "jitter_beyond", "seed_late", "queue_full": run_beyond(case_list);
       "resets": run_resets();
       "uw_soft": run_uw_soft();
       "spi": run_spi();

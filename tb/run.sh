@@ -64,6 +64,14 @@ runs+=(
 )
 order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late queue_full tail_bound tail_beyond"
 
+# LISTED MISSES
+# Runs of legal traffic that the design fails today, with the design review row that
+# holds the fault. A listed run prints its verdict and does not set the exit status,
+# but one that passes does, so that the list is cut when the fault is mended.
+declare -A misses=(
+  [tail_beyond]="review row B-3"
+)
+
 # tuning registers written during traffic
 order="$order tune_llr tune_lms tune_gains tune_uw"
 
@@ -108,6 +116,16 @@ for name in "$@"; do
     expected="BENCH FAIL"
     kind=" (negative, must fail on ${negative[$name]})"
     grep -q "assertion ${negative[$name]}:" $out/$name.log || verdict="$verdict without ${negative[$name]}"
+  fi
+  if [ -n "${misses[$name]:-}" ]; then
+    if [ "$verdict" = "$expected" ]; then
+      kind="$kind (listed miss that passes: take it off the list)"
+      status=1
+    else
+      kind="$kind (listed miss, ${misses[$name]})"
+    fi
+    printf '%-14s %-12s %6.1f s%s\n' "$name" "$verdict" "$seconds" "$kind"
+    continue
   fi
   printf '%-14s %-12s %6.1f s%s\n' "$name" "$verdict" "$seconds" "$kind"
   [ "$verdict" = "$expected" ] || status=1
