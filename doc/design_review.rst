@@ -20,13 +20,16 @@ passes. The runs named are the testbench's runs
 (workload, mixed, all32, three_fast, edf, overflow, slip, queue_wait, back_to_back,
 resets, uw_soft, spi, one_group, octave_edge, uw_in_data, timing_late, tune_llr,
 tune_lms, tune_gains, tune_uw, and the traffic bound runs full_bound, long_stretch,
-jitter_beyond, longest, seed_bound, seed_late, queue_full, tail_bound and tail_beyond, whose lengths
+jitter_beyond, longest, seed_bound, seed_late, queue_full, tail_bound, tail_beyond,
+handover, handover_short, handover_group, group_375k and store_full, whose lengths
 the interface document gives in section Traffic) and the flow's checks (check-floorplan,
 early sign-off, and the sign-off's grid, ir, lvs and shift-mode timing). The sign-off's
-bench holds twelve runs at most, so one_group and octave_edge run inside its three_fast
-item, queue_full inside its overflow item, and the cases of uw_in_data and timing_late
-inside its slip item, and the other traffic bound runs are run by the testbench script
-only.
+bench holds twelve runs at most, so one_group, octave_edge and group_375k run inside its
+three_fast item, seed_kill inside its all32 item, store_full and queue_full inside its
+overflow item, handover_short and edf inside its queue_wait item, the cases of
+uw_in_data and timing_late inside its slip item, the store reset of store_reset inside
+its resets item, and pair_loss_deep is an item of its own. The other traffic bound runs
+are run by the testbench script only.
 
 
 Review of the plan
@@ -66,8 +69,10 @@ Review of the plan
      - A 16-entry symbol queue after the delay line. Issue of an entry whose carrier has
        no write-back in flight, each carrier's order kept, and 24 cycles as a hard limit
        on the loop. The specification states the channelizer order, and a dropped sample
-       ends its carrier's burst with the error flag. The issue rule is refined by W-3.
-     - all32, three_fast, overflow
+       ends its carrier's burst with the error flag. The issue rule is refined by W-3,
+       and row B-3 adds a backlog store behind the queue.
+     - all32, three_fast, overflow (its case store_full fills the store and overflows
+       the input FIFO)
    * - DR-3
      - Estimator queue and the seed deadline
      - First-come service let 28 slot-aligned 64 ksym/s detections delay a 4 Msym/s seed
@@ -275,8 +280,8 @@ Found while writing the specification
        of the 3 pairs of room that the worst pattern leaves, and W-5's jitter takes one
        more. A queue of 48 entries was not taken, because it would add about 3,000 flops.
      - full_bound (249.6 us stretches of full aligned load at the clock tolerances, every
-       burst whole), long_stretch (0.84 ms, overflow counted and flagged after 0.76 ms),
-       longest (4,095-symbol bursts at full load and nominal clocks)
+       burst whole), long_stretch (0.84 ms, 3 pairs beyond the bound, which the backlog
+       store of row B-3 now takes), longest (4,095-symbol bursts at full load and nominal clocks)
    * - W-5
      - Arrival jitter at full aligned load
      - In the same pattern at nominal clocks the queue is full at the peak and the input
@@ -289,7 +294,7 @@ Found while writing the specification
        load. The bound holds under either issue rule, because it counts entries and no
        slot is lost while four or more carriers have entries queued.
      - full_bound (50 ns on every other pair, with the W-4 clock offset), jitter_beyond
-       (150 ns, overflow counted and flagged)
+       (150 ns, 3 pairs beyond the bound, which the backlog store of row B-3 now takes)
    * - W-6
      - Seed deadline without margin
      - Five 4 Msym/s detections behind one estimate in service. The estimate takes 135
@@ -312,7 +317,7 @@ Found while writing the specification
        number their fast carriers to the bank rule. A dispatch that sees a new request at
        once would remove 65 cycles more.
      - seed_bound (five fast carriers in three banks at the 50 us clear start, no late
-       seed), seed_late (one bank, 20.12 us and a slow estimate first, one late seed
+       seed), seed_late (one bank, 20.89 us and a slow estimate first, one late seed
        counted and its records flagged), edf, and the unit synthesis of ``uw_est``
    * - W-7
      - First sample after a reset is odd
@@ -793,16 +798,14 @@ Found by later testbench cases
        periods after they arrive. A 1.875 Msym/s burst that ended 0.25 us before five
        4 Msym/s bursts started put 21.9 Msym/s on the issue for about 18 us while the
        port carried at most 20 Msym/s, and the input FIFO overflowed (9 drops, three
-       bursts cut). The backlog can reach about 1,700 pairs when 32 carriers at
-       625 ksym/s hand a full load to five at 4 Msym/s.
+       bursts cut). The backlog can reach about 1,700 pairs when 27 carriers at
+       64 ksym/s hand a full load to five at 4 Msym/s.
      - serious
-     - open
-     - The issue has no capacity beyond the largest load and the buffers hold about 3
-       pairs beyond the worst pattern. A pair's samples are overwritten in the delay line
-       when it is queued, so a mend needs storage for the backlog beyond the delay line or
-       issue capacity above the largest load, a change of the architecture that goes
-       through this review. None has been made.
-     - tail_beyond (a listed miss of the testbench script), tail_bound
+     - fixed
+     - A backlog store of 2,048 entries behind the queue, with seeds carried in their
+       carrier's order (section Review of the backlog store, rows S-1 to S-8). It adds
+       two SRAMs and grows the die (row S-5, open).
+     - tail_beyond, handover, handover_short, store_reset, and the queue model
    * - B-4
      - Tuning registers used half
      - A symbol could take two values of one tuning register and an estimate two
@@ -935,3 +938,204 @@ come from its logs and from the project's own checks.
        these flops clocked on the rising edge in ``shift``, which changes the scan plan;
        neither was made.
      - the clock tree report and sign-off's slack item, run 26's trial
+
+
+Review of the backlog store
+===========================
+
+Row B-3 needs storage for the backlog beyond the delay line or issue capacity above the
+largest load, and either changes the plan. The change below was reviewed by two
+reviewers who had no part in it, one following entries, seeds and resets through the
+store and one recomputing its budgets, each with a cycle model of the queue, and sized
+with the project's queue model (model/backlog.py), which reproduces the testbench's
+figures for tail_beyond and one_group without a store. The change as listed here
+includes the fixes of the review. It is in the RTL (``sym_store`` and ``sched``) and the
+testbench. The layout with it has not been run.
+
+The change
+----------
+
+- A backlog store of 2,048 entries sits behind the 16-entry symbol queue, in two
+  single-port ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` SRAMs side by side (``u_bs0`` and
+  ``u_bs1``, 128 bits a word). An entry keeps its 98 bits and gains a bit that marks a
+  seed entry.
+- Entries leave the delay line as today. An entry goes into the queue while the store is
+  empty, with no read or write of it under way, and the queue has room. Otherwise it goes
+  into the store. The queue takes the store's oldest entry whenever it has room. The core
+  takes every even sample while the store has room for the entries that may still come.
+- The issue keeps the class rule (section Queue entry and issue) at every depth of the
+  store. It picks among the 16 entries in the queue.
+- The SRAMs' read access is 9.0 ns at the slow corner, more than one cycle. A read
+  therefore takes two cycles, and the cycle after a read starts no access. That is a
+  two-cycle path from the SRAM clock to the read register, held by a testbench
+  assertion. Writes go first. They wait in a small buffer in the order the entries were
+  made, and the core holds back even samples when that buffer is full, so no entry is
+  ever dropped between the delay line and the store.
+- Seeds travel in their carrier's order. The estimator's seed (42 bits) becomes an entry
+  of its carrier, and it is written into word 1 of ST0 and ST1 in an idle cycle of their
+  port once it is the oldest entry of its carrier. It takes no issue slot. The kill flag
+  never removes a seed entry, and a seed entry neither sets nor clears it. Only the seed
+  pair clears it, as today.
+- The soft datapath reset and the chip reset empty the store and its buffers.
+
+Sizing. Each pair leaves the delay line 64 of its carrier's symbol periods after it
+arrives, and over any interval the port brings at most what the issue takes, apart from
+the jitter and clock offset that the queue and input FIFO already cover (3 pairs). While
+no issue slot is lost with entries waiting, the backlog is therefore at most the drop in
+burst pairs held by the delay line since the queue was last empty, plus those 3 pairs. A
+full load at 4 Msym/s takes five carriers, which hold 320 pairs in the delay line, and
+the port's 50 Msamples/s leaves the other 27 carriers at most 5 Msym/s between them, so
+the largest hand-over is 27 carriers at 64 ksym/s handing a full load to five at
+4 Msym/s: 27 x 64 x (1 - 30 / 1,875) = 1,700 pairs. Seed entries add at most one per
+burst in the backlog and one per carrier ahead of its seed pair, about 115. The queue
+model reaches 1,674 entries in the store (1,691 waiting in all) for that hand-over and
+1,630 for 27 carriers at 185 ksym/s. The store and the queue hold 2,064 entries.
+
+Cost. The two SRAMs take 0.98 mm2, about 1.22 mm2 with their 40 um halos, roughly the
+area of the ten SRAMs of the plan. At the starting utilization the core grows from about
+1,851 um to about 2,160 um, and the die from 2,578 um to about 2,890 um (8.35 mm2),
+beyond the outline frozen at the RTL freeze (6.65 mm2). The chip then carries twelve
+SRAMs instead of the ten of the requirements. The store is clocked only while it holds
+entries. With 20 M reads and 20 M writes a second it draws about 11 mW at typical.
+
+Alternatives that were worked and not taken:
+
+- A deep sample buffer before the core (8,192 words in one ``RM_IHPSG13_1P_8192x32_c4``,
+  0.94 mm2) changes nothing behind the port, but while it drains the front end takes
+  the stored samples up to 1.5 times faster than they came. That cuts the fast
+  carriers' seed deadline from 900 cycles to about 600, against the 780 that five
+  requests need. Pacing the replay keeps the buffer from draining between hand-overs,
+  and stalling the core for a seed makes ``LATE_SEED`` unreachable.
+- Issue capacity above the load. TAP's two ports are full at one symbol per 6 cycles. A
+  4-cycle slot needs a second TAP SRAM and a third MAC lane, and in a hand-over the
+  departures still reach twice the load, so a store is needed as well.
+- Rings of 128 pairs per carrier (``RM_IHPSG13_2P_1024x32_c2_bm_bist`` for DL0 to DL3,
+  0.45 mm2 more, still ten SRAMs), with the window read at issue. A queued pair must then
+  issue within 64 more of its own periods, but under a lasting full load the backlog
+  never drains, and the slower carriers' pairs miss that limit.
+- A store of the pair alone (51 bits, one ``RM_IHPSG13_1P_2048x64_c2_bm_bist``), with the
+  five-sample window rebuilt after it. That needs two pairs and their tags of history
+  per carrier (about 3,300 flops) and two pad pairs after each burst, which comes close
+  in area, with more logic and a new ordering case where the store empties.
+- Per-carrier lists in the store, linked through spare bits of each word, with the class
+  rule over every carrier's oldest entry. A slot is then lost only when every carrier
+  with entries is busy, but every entry costs a second write for the link, and the class
+  rule over the queue already keeps the store within its size in every case below.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 26 8 7 24 18
+
+   * - Row
+     - Title
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - S-1
+     - Oldest-first issue on a deep store
+     - The first version of the change issued the oldest eligible entry while the store
+       held entries. A 250 ksym/s burst of 118 symbols that ends as one_group's traffic
+       starts (three 4 Msym/s carriers among sixteen at 500 ksym/s on one sample
+       instant, 20.25 Msym/s at the port) spills about 32 entries into the store. From
+       then on the queue holds only the three fast carriers between the slow clusters,
+       which issue in 3 of every 4 slots, and the store grows by 487 entries a
+       millisecond and is full 4.4 ms after the start. With 13 carriers at 375 ksym/s
+       handing over instead, it is full after 2.25 ms.
+     - serious
+     - fixed
+     - The class rule stays at every depth. In the reviewers' models the two cases then
+       peak at 42 and 748 entries and drain, and no hand-over of the queue model loses a
+       slot while entries wait.
+     - handover_group and group_375k (every burst whole, 42 and 191 entries of backlog).
+       The project's queue model does not show the growth under oldest first in these
+       two cases (it holds about 35 entries in the store), so the runs show that the
+       class rule carries them, not that oldest first would fail them.
+   * - S-2
+     - Seed entries and the kill flag
+     - A 1 Msym/s carrier sends a burst of 100 symbols and the next after 40 symbols of
+       guard. The first burst's last issue sets ``kill``, and the second burst's seed
+       entry comes next. Under today's rule (a killed carrier's entries are dropped
+       unless they carry the seed flag) the seed is never written, and the second burst
+       runs on the first burst's seed with err = 0. If the seed entry cleared ``kill``
+       instead, a burst ended by a range error would issue about 22 more pairs after its
+       err record.
+     - serious
+     - fixed
+     - ``kill`` never removes a seed entry, which neither sets nor clears it.
+     - seed_kill: two bursts of one carrier 40 symbols apart, once with the store empty
+       and once with 342 entries in it, and a range error with the next burst's request
+       posted while 25 of the cut burst's pairs are still to be queued, records matched
+       to the model. In the model, dropping the second bursts' seed entries changes 72
+       and 59 records.
+   * - S-3
+     - Seed word overwritten while its pair waits
+     - A burst's seed pair can wait in the store for up to 1,700 issue slots, while the
+       same carrier's next estimate ends as soon as 11 symbol periods after the seed pair
+       was queued (40-symbol bursts at 4 Msym/s). In the queue model's run of such bursts
+       behind a full hand-over, 60 of 125 seeds would have been overwritten before their
+       pair issued.
+     - serious
+     - fixed
+     - Seeds travel as entries in their carrier's order.
+     - handover_short
+   * - S-4
+     - Store port beyond one read per slot
+     - A seed entry leaves the queue without an issue, so a second read can follow the
+       first within one slot, and a cut burst's entries leave every 2 cycles. With reads
+       first, three writes wait 6 cycles, against the two write registers planned.
+     - minor
+     - fixed
+     - Writes go first, in the order the entries were made, and the core holds back even
+       samples when the write buffer is full.
+     - assertions in ``sym_store`` that no write finds the write buffer or the store
+       full, and pair_loss_deep, in which two carriers each lose one sample with about
+       680 entries waiting, and every other record comes in order
+   * - S-5
+     - Die and SRAM count
+     - The two SRAMs with their halos take 1.22 mm2. The frozen outline leaves 1.98 mm2
+       of core beside the ten SRAMs, which would hold them only at a utilization of 1.37.
+       The die grows to about 2,890 um (8.35 mm2) against the outline frozen at the RTL
+       freeze (6.65 mm2), the limit on ``die_area_um2``, and the chip carries twelve
+       SRAMs against the requirements' ten. The pad positions, the bond diagram and the
+       grid's supply points follow the die.
+     - serious
+     - open
+     - None inside the change. The larger die is the cost of carrying the traffic
+       statement's hand-overs, and it stands in signoff/pending under the die area goal.
+     - the floorplan check and sign-off's goal on ``die_area_um2``
+   * - S-6
+     - Runs at and beyond the bounds no longer overflow
+     - queue_full (2 x 10 Msym/s) peaks near 91 entries, and long_stretch and
+       jitter_beyond go about 3 pairs over, all of which the store takes, so none of them
+       drops a word, and no run would reach ``DROPS``, ``STATUS.overflow`` and the cut
+       burst of DR-2.
+     - moderate
+     - fixed
+     - A run beyond the statement fills the store (store_full), and the runs above state
+       their new outcomes.
+     - store_full, overflow, queue_full, long_stretch and jitter_beyond
+   * - S-7
+     - Hand-over example beyond the port
+     - The example of 32 carriers at 625 ksym/s handing over to five at 4 Msym/s needs
+       40 Msamples/s from the slow carriers beside the fast carriers' 40, against
+       50 Msamples/s at the port, and 37 carrier numbers.
+     - minor
+     - fixed
+     - The documents give 27 carriers at 64 ksym/s, which reach the same 1,700 pairs.
+     - the queue model's handover_64k
+   * - S-8
+     - Starved entries of a slower class
+     - With the class rule, entries of a slower class that fill the queue behind a full
+       faster load wait until an entry of their class follows them or the load falls.
+       In the queue model's 27 x 185 ksym/s hand-over the longest wait is 93,702 cycles,
+       against 9,878 with oldest first.
+     - minor
+     - accepted
+     - The interface states no bound on a record's latency, and the present design's
+       class rule has the same property over its 16 entries. No record is lost.
+     - the queue model
