@@ -10,11 +10,13 @@
     "rtl/brx_sram_2p_256x32.sv",
     "rtl/brx_sram_2p_256x16.sv",
     "rtl/brx_sram_1p_64x64.sv",
+    "rtl/brx_sram_1p_2048x64.sv",
     "rtl/brx_clk_rst.sv",
     "rtl/smp_rx.sv",
     "rtl/dly_line.sv",
     "rtl/uw_det.sv",
     "rtl/uw_est.sv",
+    "rtl/sym_store.sv",
     "rtl/sched.sv",
     "rtl/nco_rot.sv",
     "rtl/farrow.sv",
@@ -64,14 +66,14 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=all32",
-      "+test=three_fast +case=three_fast,one_group,octave_edge",
-      "+test=edf",
-      "+test=overflow +seed=3 +case=overflow,queue_full",
+      "+test=all32 +case=all32,seed_kill",
+      "+test=three_fast +case=three_fast,one_group,octave_edge,group_375k",
+      "+test=pair_loss +case=pair_loss_deep",
+      "+test=overflow +seed=3 +case=store_full,overflow,queue_full",
       "+test=slip +case=slip,uw_in_data_a,uw_in_data_b,timing_late",
-      "+test=queue_wait",
+      "+test=queue_wait +case=queue_wait,handover_short,edf",
       "+test=back_to_back +smp_ppm=200",
-      "+test=resets +seed=7",
+      "+test=resets +seed=7 +backlog=handover",
       "+test=uw_soft",
       "+test=spi +seed=2"
     ]
@@ -82,7 +84,8 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

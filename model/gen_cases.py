@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from brx_model import (DELAY_PAIRS, REG_LLR_SCALE, REG_LMS_STEP, REG_LOOP_GAINS, REG_UW_LO,  # noqa: E402
+from brx_model import (DELAY_PAIRS, PREROLL, REG_LLR_SCALE, REG_LMS_STEP, REG_LOOP_GAINS, REG_UW_LO,  # noqa: E402
                        BrxModel, CarrierEntry, Config, simulate)
 from stimulus import CORE_NS, SMP_NS, Burst, CarrierStream, schedule  # noqa: E402
 
@@ -45,6 +45,8 @@ class Case:
         self.flush = FLUSH_CYCLES
         self.checked = set()
         self.cut = set()
+        self.ended = set()
+        self.lost = []
         self.watch = []
         self.report = None
         self.rate_beyond = False
@@ -59,11 +61,14 @@ class Case:
         self.config.carriers[number] = CarrierEntry(enable, length or 0, period)
         return stream
 
-    def burst(self, stream, start, length, freq=None, phase=None, check=True, cut=False, **extra):
+    def burst(self, stream, start, length, freq=None, phase=None, check=True, cut=False, ended=False,
+              **extra):
         """Add a burst at sample position start (pair index * 2 + timing offset).
 
         A burst with check set is delivered whole by the model. One with cut set is
-        delivered only when the stream runs without the case's soft reset.
+        delivered only when the stream runs without the case's soft reset. One with ended
+        set is delivered in part, up to a record with last and err (a range error or a
+        pairing loss).
         """
         if freq is None:
             freq = float(self.rng.uniform(-0.003, 0.003))
@@ -79,6 +84,8 @@ class Case:
             self.checked.add(id(burst))
         if cut:
             self.cut.add(id(burst))
+        if ended:
+            self.ended.add(id(burst))
         return burst
 
     def random_timing(self):
@@ -207,6 +214,10 @@ def fmt_hex(value, digits):
 
 def write_case(case):
     lines, placement, lateness = schedule(case.streams, case.config.uw_pattern, case.pause)
+    lost_lines = []
+    for key in case.lost:
+        lost_lines.append(placement.pop(key))
+        lines[lost_lines[-1]] = (0, 0)
     words = [word for valid, word in lines if valid]
 
     # Channelizer order check
@@ -261,6 +272,10 @@ def write_case(case):
         got = delivered[c]
         assert len(got) == len(wanted), (case.name, c, len(got), len(wanted))
         for burst, run in zip(wanted, got):
+            if id(burst) in case.ended:
+                assert len(run) < burst.length and run[-1].err, (case.name, c, "burst not ended early")
+                assert run[0].first and not any(r.err for r in run[:-1]), (case.name, c)
+                continue
             assert len(run) == burst.length, (case.name, c, len(run), burst.length)
             assert run[0].first and not any(r.err for r in run), (case.name, c)
             hard = [(int(r.llr1 < 0) << 1) | int(r.llr0 < 0) for r in run]
@@ -330,6 +345,9 @@ def write_case(case):
     ]
     if case.report is not None:
         case.notes += case.report(model, placement)
+    for (c, n), line in zip(case.lost, lost_lines):
+        case.notes.append("Sample {} of carrier {} is left out of the stream (smp.hex line {} is idle).".format(
+            n, c, line))
     text += case.notes
     if case.notes:
         text.append("")
@@ -349,6 +367,8 @@ def write_case(case):
             mark = ""
             if id(burst) not in case.checked:
                 mark = " (not delivered)"
+            elif id(burst) in case.ended:
+                mark = " (ended early with err)"
             elif id(burst) in case.cut:
                 mark = " (cut by the soft reset)"
             text.append("    burst at {:.3f}, Lb {}, freq {:+.5f}, drift {:g} ppm{}{}".format(
@@ -701,15 +721,14 @@ Design review case DR-4.""")
 
 def overflow():
     case = Case("overflow", 110, """
-Input FIFO overflow: six carriers at 4 Msym/s with bursts of 120 symbols that are read out
-of the delay line together, so 24 Msym/s of burst symbols are offered against the 20 Msym/s
-that the pipeline issues. The symbol queue fills, the core stops taking words, and with the
-sample port at full speed the input FIFO overflows. Every dropped sample is a pairing loss
-that ends its carrier's burst with the error flag and sets STATUS.overflow. Carriers 0, 5
-and 10 send a second burst after the first ones have been read out, 12 Msym/s in all, and
-these are delivered whole when smp.hex is played as it stands. With its idle lines skipped
-the second bursts are overdriven as well. exp.hex holds the records that the model delivers
-with no sample lost.""")
+Overload within the backlog store: six carriers at 4 Msym/s with bursts of 120 symbols that
+are read out of the delay line together, so 24 Msym/s of burst symbols are offered against
+the 20 Msym/s that the pipeline issues for about 30 us. The symbol queue fills and the
+backlog, about 120 entries at its deepest, waits in the backlog store, which holds 2,048.
+The core keeps taking words, so no sample is dropped and every burst is delivered whole.
+Carriers 0, 5 and 10 send a second burst after the first ones have been read out, 12 Msym/s
+in all. The overload is too short to fill the store, so the input FIFO overflow that this
+case used to show is now shown by store_full.""")
     case.rate_beyond = True
     period = 30
     length = 120
@@ -1100,18 +1119,20 @@ def long_stretch():
     case = Case("long_stretch", 122, """
 Beyond the clock bound: the aligned full load of full_bound with one burst of 520 symbols
 per carrier (0.84 ms of full load) and no jitter, run with smp_clk 100 ppm fast and
-clk_core 100 ppm slow. The backlog grows by one pair every 781 us, and the input FIFO
-overflows after about 0.76 ms. Every drop is counted and ends its carrier's burst with
-the error flag.""")
+clk_core 100 ppm slow. The backlog grows by 4 pairs per millisecond and passes what the
+symbol queue and the input FIFO hold beyond the worst pattern after about 0.76 ms. The
+backlog store takes those few pairs, so no sample is dropped and every burst is delivered
+whole.""")
     return aligned_load(case, FULL_PERIOD, 32, 520)
 
 
 def jitter_beyond():
     case = Case("jitter_beyond", 123, """
 Beyond the jitter bound: the aligned full load of full_bound at nominal clocks, one burst of
-200 symbols per carrier, with every other pair of every carrier 150 ns late. Each change
-from late to on time adds about three pairs to the backlog, and the input FIFO overflows.
-Every drop is counted and ends its carrier's burst with the error flag.""")
+200 symbols per carrier, with every other pair of every carrier 150 ns late. The late pairs
+add about three pairs to the backlog, more than the symbol queue and the input FIFO hold
+beyond the worst pattern. The backlog store takes them, so no sample is dropped and every
+burst is delivered whole.""")
     return aligned_load(case, FULL_PERIOD, 32, 200, delay_ns=150.0)
 
 
@@ -1120,9 +1141,9 @@ def queue_full():
 Beyond the rate bound: carriers 0 and 1 send their samples at 10 Msym/s (one symbol every
 12 clk_core cycles) with aligned pair parity, while their table entries give the minimum
 period of 30 cycles. A carrier issues again only after its write-back, so with entries of
-these two carriers alone the issue loses slots, the symbol queue fills to all 16 entries,
-and the input FIFO overflows. Every drop is counted and ends its carrier's burst with the
-error flag.""")
+these two carriers alone the issue loses slots and the symbol queue fills to all 16 entries.
+The backlog beyond the queue, about 90 entries, waits in the backlog store, which holds
+2,048, so no sample is dropped and both bursts are delivered whole.""")
     period = 12
     length = 100
     symbol_ns = period * CORE_NS
@@ -1201,7 +1222,7 @@ def seed_late():
     case = Case("seed_late", 126, """
 Beyond the seed rules: five carriers at 4 Msym/s in one delay-line bank (0 to 4) send two
 bursts each at the minimum guard time, and the unique words of 27 carriers at 64 ksym/s end
-20.12 us before the second bursts start. The fast requests come just after the dispatch's
+20.89 us before the second bursts start. The fast requests come just after the dispatch's
 last full sweep before a slow estimate ends, so another slow estimate starts first, and
 every fast estimate waits for the first bursts' pair reads in its bank. The last seed
 comes late: LATE_SEED counts it, STATUS.late_seed sets and every record of that burst
@@ -1209,11 +1230,11 @@ carries err. The slow bursts' data overlap the fast bursts at the port, 21.7 Msy
     case.rate_beyond = True
     slow = [c for c in range(32) if c > 4]
 
-    # The last estimate ends just after its seed pair arrives. Between 19.8 and 20.26 us
-    # only offsets from 20.118 to 20.124 us give a late seed, because the queue's hold on
-    # arrivals moves the pair reads that slow each estimate in bank 0. Recheck the offset
-    # after any change to the issue order, the estimator or the burst timeline.
-    return seed_group(case, (4, 3, 2, 1, 0), slow, -20121.0)
+    # The last estimate ends just after its seed pair arrives. Between 19.0 and 22.0 us,
+    # run in 20 ns steps, only offsets from 20.878 to 20.905 us and from 21.876 to
+    # 21.908 us give a late seed, one slow estimate apart. Recheck the offset after any
+    # change to the issue order, the estimator, the backlog store or the burst timeline.
+    return seed_group(case, (4, 3, 2, 1, 0), slow, -20891.0)
 
 
 # UNIQUE WORD IN THE DATA AND TIMING AT THE DETECTOR'S LIMIT
@@ -1325,6 +1346,349 @@ FIFO overflows, and the drops end bursts with the error flag.""")
     return tail_case(case, 250.0)
 
 
+# BACKLOG STORE
+# Slower bursts handed over to a full load of faster ones, whose backlog the store behind
+# the symbol queue must carry (design review, row B-3), and an overload beyond the store.
+
+HANDOVER_PERIOD = 648      # 27 carriers at 185.2 ksym/s fill what five at 4 Msym/s leave of the port
+STORE_ENTRIES = 2064       # backlog store and symbol queue
+
+
+def store_backlog(case, model, placement):
+    """Deepest backlog behind the issue with no limit on the queue.
+
+    Each pair joins as its carrier's even sample is taken, and one pair issues every 6
+    clk_core cycles while any waits. A burst's seed joins as an entry of its own with the
+    burst's first pre-roll pair and leaves without an issue slot. Entries leave in arrival
+    order here, but while no issue slot is lost the depth is the same in any order.
+    Returns the deepest backlog in entries, the seeds among them and the smp.hex line
+    where it is reached.
+    """
+    entries, leaves = backlog_entries(case, model, placement)
+    deepest = (0, 0, 0)
+    for k, (cycle, _) in enumerate(entries):
+        gone = bisect.bisect_right(leaves, cycle)
+        if k + 1 - gone > deepest[0]:
+            seeds = sum(1 for _, seed in entries[gone:k + 1] if seed)
+            deepest = (k + 1 - gone, seeds, int(cycle * CORE_NS / SMP_NS))
+    return deepest
+
+
+def backlog_entries(case, model, placement):
+    """Each entry's clk_core cycle of arrival and seed flag, and its cycle of leaving, as
+    store_backlog takes them."""
+    lines = sorted(placement.values())
+    taken = [0] * 32
+    entries = []
+    for position, c in model.queued:
+        cycle = int(math.ceil((lines[position] + 1) * SMP_NS / CORE_NS)) + 3
+        if taken[c] % (case.config.carriers[c].length + PREROLL) == 0:
+            entries.append((cycle, True))
+        entries.append((cycle, False))
+        taken[c] += 1
+    leaves = []
+    last_issue = -6
+    for cycle, seed in entries:
+        head = leaves[-1] if leaves else cycle
+        if seed:
+            leave = max(cycle, head)
+        else:
+            leave = max(cycle, head, last_issue + 6)
+            last_issue = leave
+        leaves.append(leave)
+    return entries, leaves
+
+
+def backlog_at(case, model, placement, line):
+    """Entries waiting behind the issue, as store_backlog takes them, when smp.hex line
+    line is taken."""
+    entries, leaves = backlog_entries(case, model, placement)
+    cycle = int(math.ceil((line + 1) * SMP_NS / CORE_NS)) + 3
+    arrived = bisect.bisect_right([arrival for arrival, _ in entries], cycle)
+    return arrived - bisect.bisect_right(leaves, cycle)
+
+
+def backlog_report(case):
+    def report(model, placement):
+        entries, seeds, line = store_backlog(case, model, placement)
+        return [
+            "With one issue per 6 clk_core cycles, no issue slot lost and no limit on the queue, the",
+            "backlog behind the issue is deepest near smp.hex line {}: {} entries, {} pairs and {} seeds.".format(
+                line, entries, entries - seeds, seeds),
+            "The backlog store and the symbol queue hold {:,} entries.".format(STORE_ENTRIES)]
+    return report
+
+
+def handover_case(case, fast_length, guard, count, fast=FAST_SPREAD, spare=()):
+    """Carriers outside fast and spare at HANDOVER_PERIOD each send a burst that fills the
+    delay line, all ending within half a symbol, and 0.25 us after the last of them the
+    4 Msym/s carriers in fast start count bursts of fast_length at the given guard time,
+    which holds the next burst's pre-roll.
+
+    The slow carriers send until their last pairs have left the delay line, and the fast
+    bursts go on beyond that, so every slow pair reaches the queue on top of the fast load.
+    """
+    slow_ns = HANDOVER_PERIOD * CORE_NS
+    fast_ns = FAST_PERIOD * CORE_NS
+    first = 4
+    slow = [c for c in range(32) if c not in fast and c not in spare]
+    assert 2 * len(slow) / slow_ns + 2 * len(fast) / fast_ns <= 1.0 / SMP_NS + 1e-12
+
+    # Slow bursts, one sample instant every 100 ns
+    timing = case.random_timing()
+    slow_end_ns = 0.0
+    slow_leave_ns = 0.0
+    for k, c in enumerate(slow):
+        offset = 100.0 * k
+        stream = case.carrier(c, HANDOVER_PERIOD, 2 * (first + DELAY_PAIRS + DELAY_PAIRS + 4), offset)
+        burst = case.burst(stream, 2 * first + timing, DELAY_PAIRS)
+        slow_end_ns = max(slow_end_ns, offset + (burst.start + 2 * burst.length) * stream.sample_ns)
+        last_pair = int(math.ceil(burst.start / 2)) + burst.length
+        slow_leave_ns = max(slow_leave_ns, offset + 2 * (last_pair + DELAY_PAIRS) * stream.sample_ns)
+
+    # Fast bursts from 0.25 us after the last slow symbol, each stream 8 symbols ahead
+    fast_start_ns = slow_end_ns + 250.0
+    fast_end_ns = fast_start_ns + (count * (fast_length + guard) - guard + PREROLL) * fast_ns
+    assert fast_end_ns > slow_leave_ns + 2 * fast_ns, (fast_end_ns, slow_leave_ns)
+    for i, c in enumerate(fast):
+        offset = fast_start_ns - 8 * fast_ns + 25.0 * i
+        stream = case.carrier(c, FAST_PERIOD, stream_samples(fast_ns, fast_end_ns, offset), offset)
+        timing = case.random_timing()
+        for b in range(count):
+            start_ns = fast_start_ns + b * (fast_length + guard) * fast_ns
+            case.burst(stream, (start_ns - offset) / (fast_ns / 2) + 2 * PREROLL + timing, fast_length)
+    case.report = backlog_report(case)
+    return case
+
+
+def handover():
+    case = Case("handover", 135, """
+A full hand-over within the traffic statement: 27 carriers at 185.2 ksym/s (period 648, 5 Msym/s
+together) each send a burst of 64 symbols, which fills the delay line, all ending within half
+a symbol. 0.25 us after the last of them the five carriers at 4 Msym/s (0, 1, 8, 9 and 16)
+start bursts of 1,400 symbols, which last until every slow pair has left the delay line. The
+port carries 50 Msamples/s and at most 20 Msym/s of bursts, but as the pairs leave the delay
+line the slow carriers' last 61 pairs each come on top of the fast load, 25 Msym/s for about
+330 us. The backlog store carries that backlog, and every burst is delivered whole.""")
+    return handover_case(case, 1400, 4, 1)
+
+
+def handover_short():
+    case = Case("handover_short", 136, """
+The hand-over of handover with short fast bursts: the five carriers at 4 Msym/s send 32 bursts
+of 40 symbols each at the minimum guard time of 4 symbols, 19.1 Msym/s. A burst's pairs wait
+in the backlog store for up to about 65 us, while its carrier is re-armed 11 symbol periods
+after its seed pair is queued and its next estimate is posted 14 symbol periods (3.5 us)
+after it. Each burst's seed must therefore wait in the store with its pairs and not be
+overwritten by the next one. Every burst is delivered whole.""")
+    return handover_case(case, 40, 4, 32)
+
+
+def store_full():
+    case = Case("store_full", 137, """
+Beyond the rate bound and beyond the backlog store: six carriers at 4 Msym/s (0, 5, 10, 17, 22
+and 31) send bursts of 2,400 symbols that are read out of the delay line together, 24 Msym/s
+against the 20 Msym/s that the pipeline issues. The backlog grows by one entry per 250 ns and
+passes the 2,064 entries of the backlog store and the symbol queue after about 520 us. The
+core then stops taking words, the input FIFO overflows, and every drop is counted, sets
+STATUS.overflow and ends its carrier's burst with the error flag. Once the store has drained,
+carriers 12 and 29 at 4 Msym/s send a burst of 120 symbols each, and these are delivered
+whole. exp.hex holds the records that the model delivers with no sample lost.""")
+    case.rate_beyond = True
+    fast_ns = FAST_PERIOD * CORE_NS
+    length = 2400
+    first = 8
+    for i, number in enumerate((0, 5, 10, 17, 22, 31)):
+        stream = case.carrier(number, FAST_PERIOD, 2 * (first + length + DELAY_PAIRS + 2), 20.0 * i)
+        case.burst(stream, 2 * first + case.random_timing(), length)
+
+    # The backlog drains in at most 120 us after the last overloaded pair has left the
+    # delay line, and the later bursts start about 125 us after the overloaded ones end.
+    again = 120
+    second = first + length + 500
+    for i, number in enumerate((12, 29)):
+        offset = (second - 8) * fast_ns + 20.0 * i
+        stream = case.carrier(number, FAST_PERIOD, 2 * (8 + again + DELAY_PAIRS + 2), offset)
+        case.burst(stream, 2 * 8 + case.random_timing(), again)
+    case.report = backlog_report(case)
+    return case
+
+
+# HAND-OVERS INTO ONE_GROUP AND BURST ENDS ON A DEEP STORE
+# Backlog store cases of design review rows S-1, S-2 and S-4.
+
+GROUP_PERIOD = 240         # one_group's sixteen carriers at 500 ksym/s
+GROUP_FAST = ((1, 40.0), (2, 85.0), (30, 105.0))
+
+
+def group_handover(case, period, numbers, length=118, group_length=574, fast_length=2300, guard=4):
+    """Carriers in numbers at period end bursts of length symbols within half a symbol, and
+    as the last of them ends one_group's traffic starts: sixteen carriers at 500 ksym/s on
+    one sample instant with one burst of group_length each, and three at 4 Msym/s with two
+    bursts of fast_length at the given guard time, all read out of the delay line together.
+
+    The handing-over carriers send until their last pairs have left the delay line, so
+    those pairs reach the queue on top of the full load.
+    """
+    symbol_ns = period * CORE_NS
+    group_ns = GROUP_PERIOD * CORE_NS
+    fast_ns = FAST_PERIOD * CORE_NS
+    lead = 8
+
+    # Handing-over bursts, one sample instant every 100 ns
+    timing = case.random_timing()
+    handover_ns = 0.0
+    streams = []
+    for k, c in enumerate(numbers):
+        stream = case.carrier(c, period, 0, 100.0 * k)
+        burst = case.burst(stream, 2 * lead + timing, length)
+        handover_ns = max(handover_ns, stream.offset_ns + (burst.start + 2 * burst.length) * stream.sample_ns)
+        streams.append(stream)
+    for stream in streams:
+        stream.samples = stream_samples(symbol_ns, handover_ns, stream.offset_ns)
+
+    # one_group, its first pre-roll symbols from the end of the last handing-over symbol
+    group_offset = handover_ns - (lead - PREROLL) * group_ns
+    group_end_ns = group_offset + (lead + group_length) * group_ns
+    for c in range(16):
+        stream = case.carrier(c + 8, GROUP_PERIOD, stream_samples(group_ns, group_end_ns, group_offset),
+                              group_offset)
+        case.burst(stream, 2 * lead + case.random_timing(), group_length)
+    fast_start_ns = group_offset + lead * group_ns + DELAY_PAIRS * (group_ns - fast_ns)
+    fast_end_ns = fast_start_ns + 2 * (fast_length + guard) * fast_ns
+    for number, spacing in GROUP_FAST:
+        offset = fast_start_ns - lead * fast_ns + spacing
+        stream = case.carrier(number, FAST_PERIOD, stream_samples(fast_ns, fast_end_ns, offset), offset)
+        timing = case.random_timing()
+        for b in range(2):
+            start_ns = fast_start_ns + b * (fast_length + guard) * fast_ns
+            case.burst(stream, (start_ns - offset) / (fast_ns / 2) + timing, fast_length)
+    case.report = backlog_report(case)
+    return case
+
+
+def handover_group():
+    case = Case("handover_group", 138, """
+The one_group pattern on a non-empty backlog store: carrier 24 at 250 ksym/s ends a burst of
+118 symbols as one_group's traffic starts at the port, sixteen carriers at 500 ksym/s on one
+sample instant (one burst of 574 symbols each) and three at 4 Msym/s (1, 2 and 30, two bursts
+of 2,300 symbols at the minimum guard time), all read out of the delay line together at
+20 Msym/s. Carrier 24's last 32 pairs leave the delay line on top of that load and go into
+the store, and the one_group pattern then runs on a non-empty store for about 1.1 ms, with
+the period-class rule of the issue at that depth. Carrier 24's entries are of a slower class
+and wait until the load falls. Every burst is delivered whole. Design review case S-1.""")
+    return group_handover(case, 480, [24])
+
+
+def group_375k():
+    case = Case("group_375k", 139, """
+The hand-over of handover_group from thirteen carriers at 375 ksym/s (0, 3 to 7, 24 to 29
+and 31, bursts of 118 symbols ending within half a symbol) into one_group's traffic. Their
+last 16 pairs each leave the delay line on top of the full load, about 190 entries of
+backlog, and the store stays non-empty for about 1.1 ms. Every burst is delivered whole.
+Design review case S-1.""")
+    numbers = [c for c in range(32) if c not in (number for number, _ in GROUP_FAST) and not 8 <= c < 24]
+    return group_handover(case, 320, numbers)
+
+
+KILL_PERIOD = 120          # 1 Msym/s
+KILL_LENGTH = 100
+
+
+def seed_kill():
+    case = Case("seed_kill", 140, """
+Seed entries against the kill flag. Carrier 16 at 1 Msym/s sends bursts of 100 symbols in
+two pairs, each pair 40 symbols of guard apart and with opposite frequency offsets: the
+first pair while 26 carriers at 185.2 ksym/s send their bursts of 64 symbols and the store
+is empty, the second beside four carriers at 4 Msym/s (0, 1, 8 and 9, bursts of 1,400
+symbols) that take over from them, while the slow carriers' last pairs fill the store. Each
+second burst's seed entry comes after the first burst's last issue, which closes the
+burst, and before the second burst's seed pair. It must reach word 1 of ST0 and ST1, so
+that the second burst runs on its own seed. Carrier 24 at 1 Msym/s sends, beside the fast
+carriers, a burst whose symbol timing runs away by 0.025 sample a symbol, so that it ends
+with a range error, and a second burst 4 symbols after its last symbol. The second burst is
+detected while the cut burst's last 31 pairs are still queued, and no record of the cut
+burst may come after its err record. Every other burst is delivered whole. Design review
+case S-2.""")
+    handover_case(case, 1400, 4, 1, fast=(0, 1, 8, 9), spare=(16, 24))
+    handover_ns = max(stream.offset_ns + (stream.bursts[0].start + 2 * stream.bursts[0].length) * stream.sample_ns
+                      for stream in case.streams if stream.period == HANDOVER_PERIOD)
+    symbol_ns = KILL_PERIOD * CORE_NS
+    after = int(math.ceil(handover_ns / symbol_ns)) + PREROLL
+
+    # Two pairs of bursts 40 symbols apart, before and after the hand-over
+    starts = [6, 6 + KILL_LENGTH + 40, after, after + KILL_LENGTH + 40]
+    end_ns = (starts[-1] + KILL_LENGTH) * symbol_ns
+    stream = case.carrier(16, KILL_PERIOD, stream_samples(symbol_ns, end_ns, 30.0), 30.0)
+    timing = case.random_timing()
+    for k, start in enumerate(starts):
+        case.burst(stream, 2 * start + timing, KILL_LENGTH, freq=0.0025 if k % 2 == 0 else -0.0025)
+
+    # A range error, and the next burst 4 symbols after the cut burst's last symbol, which
+    # its timing has moved 1.2 symbols late
+    second = after + 10 + KILL_LENGTH + 6
+    end_ns = (second + KILL_LENGTH) * symbol_ns
+    stream = case.carrier(24, KILL_PERIOD, stream_samples(symbol_ns, end_ns, 70.0), 70.0)
+    case.burst(stream, 2 * (after + 10) + 1.0, KILL_LENGTH, ended=True, profile=lambda k: 0.025 * k)
+    case.burst(stream, 2 * second + case.random_timing(), KILL_LENGTH)
+
+    report = backlog_report(case)
+
+    def kill_report(model, placement):
+        lines = report(model, placement)
+        waiting = []
+        for c, _, n in model.detections:
+            if c == 16:
+                line = placement[(c, 2 * (n + 1))]
+                waiting.append("{} on line {}".format(backlog_at(case, model, placement, line), line))
+        lines.append("Entries waiting as carrier 16's four estimate requests are posted: {}.".format(
+            ", ".join(waiting)))
+        records = model.records[24]
+        cut = next(k for k, record in enumerate(records) if record.last)
+        n = [n for c, _, n in model.detections if c == 24][1]
+        line = placement[(24, 2 * (n + 1))]
+        word_lines = sorted(placement.values())
+        queued = sum(1 for position, c in model.queued if c == 24 and word_lines[position] <= line)
+        lines.append("Carrier 24's first burst ends with err on its record {} (a range error). The next".format(cut))
+        lines.append("burst's estimate request is posted on smp.hex line {}, with {} of the cut burst's".format(
+            line, KILL_LENGTH + PREROLL - queued))
+        lines.append("{} pairs still to be queued.".format(KILL_LENGTH + PREROLL))
+        return lines
+
+    case.report = kill_report
+    return case
+
+
+def pair_loss_deep():
+    case = Case("pair_loss_deep", 141, """
+Bursts cut by pairing losses while the backlog store is deep: the hand-over of handover, in
+which one odd sample of carrier 8 and, 2 us later, one even sample of carrier 16 are left
+out of the stream about 150 us after the fast bursts start, when the store holds several
+hundred entries. Each loss counts once in DROPS and sets STATUS.overflow. The next record of
+each of the two carriers has last and err, and every later entry of their bursts, most of
+them in the store, is dropped without an issue slot. Every record of the other carriers
+comes, in order.""")
+    handover_case(case, 1400, 4, 1)
+
+    # Each fast stream starts 8 symbols ahead of its burst
+    fast_ns = FAST_PERIOD * CORE_NS
+    for c, after_ns, phase in ((8, 150000.0, 1), (16, 152000.0, 0)):
+        case.lost.append((c, 2 * int(round(8 + after_ns / fast_ns)) + phase))
+        case.ended.add(id(case_stream(case, c).bursts[0]))
+    report = backlog_report(case)
+
+    def loss_report(model, placement):
+        lines = report(model, placement)
+        for c, n in case.lost:
+            line = placement[(c, n + 1)]
+            lines.append("Carrier {} loses its pairing on smp.hex line {}, with about {} entries waiting.".format(
+                c, line, backlog_at(case, model, placement, line)))
+        return lines
+
+    case.report = loss_report
+    return case
+
+
 BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft, overflow,
             short]
 BUILDERS += [one_group, octave_edge]
@@ -1333,6 +1697,8 @@ BUILDERS += [queue_full]
 BUILDERS += [tail_bound, tail_beyond]
 BUILDERS += [uw_in_data_a, uw_in_data_b, timing_late]
 BUILDERS += [tune_llr, tune_lms, tune_gains, tune_uw]
+BUILDERS += [handover, handover_short, store_full]
+BUILDERS += [handover_group, group_375k, seed_kill, pair_loss_deep]
 
 
 def main():

@@ -362,3 +362,170 @@ def test_tuning_case_lists_both_scales():
                 bursts[-1].append(value)
             records = [r.word() for r in model.records[c]]
             assert [v for b in bursts[outcome::2] for v in b] == records
+
+
+# BACKLOG STORE CASES
+
+def backlog_line(text):
+    found = re.search(r"deepest near smp\.hex line (\d+): (\d+) entries, (\d+) pairs and (\d+) seeds", text)
+    return tuple(int(value) for value in found.groups())
+
+
+@pytest.mark.parametrize("name", ["handover", "handover_short"])
+def test_handover_within_the_statement(name):
+    import gen_cases
+    case = getattr(gen_cases, name)()
+    port, queue = gen_cases.check_rate(case)
+    assert port == pytest.approx(1.0 / 6)
+    assert queue == pytest.approx(25.0 / 120)
+    lines, placement, lateness = schedule(case.streams, PATTERN)
+    assert all(lateness[stream.number] <= stream.sample_ns for stream in case.streams)
+    fast = [stream for stream in case.streams if stream.period == gen_cases.FAST_PERIOD]
+    assert sorted(stream.number for stream in fast) == sorted(gen_cases.FAST_SPREAD)
+    assert len({stream.number >> 3 for stream in fast}) == 3
+
+
+def test_handover_backlog_in_case_text():
+    import gen_cases
+    _, _, expected, text = load_case("handover")
+    line, entries, pairs, seeds = backlog_line(text)
+    assert 1500 < pairs < 27 * bm.DELAY_PAIRS and entries < gen_cases.STORE_ENTRIES
+    case = gen_cases.handover()
+    lines, placement, _ = schedule(case.streams, PATTERN)
+    model = bm.simulate(case.config, [word for valid, word in lines if valid])
+    assert gen_cases.store_backlog(case, model, placement) == (entries, seeds, line)
+    assert model.counters.drops == 0
+    for c in range(32):
+        assert [r.word() for r in model.records[c]] == expected[c]
+
+
+def test_handover_short_seeds_wait_in_the_backlog():
+    import gen_cases
+    config, words, expected, text = load_case("handover_short")
+    _, entries, pairs, seeds = backlog_line(text)
+    assert seeds > 0 and entries < gen_cases.STORE_ENTRIES
+    for c in gen_cases.FAST_SPREAD:
+        bursts = [value for value in expected[c] if value & (1 << 18)]
+        assert len(bursts) == 32 and len(expected[c]) == 32 * 40
+
+    # The next estimate is posted 14 symbol periods after a seed pair is queued, far less
+    # than the issue takes to drain the deepest backlog.
+    model = bm.simulate(config, words)
+    detected = [n for c, _, n in model.detections if c == 0]
+    assert [later - earlier for earlier, later in zip(detected, detected[1:])] == [44] * 31
+    posted_after = detected[1] + 1 - (detected[0] - 31 - bm.PREROLL + bm.DELAY_PAIRS)
+    assert posted_after == 14
+    assert posted_after * gen_cases.FAST_PERIOD < pairs * 6
+
+
+def test_store_full_passes_the_store():
+    import gen_cases
+    config, words, expected, text = load_case("store_full")
+    entries = backlog_line(text)[1]
+    assert entries > gen_cases.STORE_ENTRIES
+    case = gen_cases.store_full()
+    assert gen_cases.check_rate(case)[0] == pytest.approx(24.0 / 120)
+    case.rate_beyond = False
+    with pytest.raises(AssertionError, match="port load"):
+        gen_cases.check_rate(case)
+    model = bm.simulate(config, words)
+    assert model.counters.drops == 0
+    assert sum(1 for c in range(32) if expected[c]) == 8
+
+
+def bursts_of(records):
+    runs = [[]]
+    for record in records:
+        runs[-1].append(record)
+        if record.last:
+            runs.append([])
+    return runs[:-1]
+
+
+@pytest.mark.parametrize("name, period, count", [("handover_group", 480, 1), ("group_375k", 320, 13)])
+def test_handover_group_spills_into_the_store(name, period, count):
+    import gen_cases
+    case = getattr(gen_cases, name)()
+    port, queue = gen_cases.check_rate(case)
+    assert port == pytest.approx(1.0 / 6)
+    assert queue == pytest.approx(1.0 / 6 + count / period)
+    assert sorted(s.number for s in case.streams if s.period == gen_cases.FAST_PERIOD) == [1, 2, 30]
+    assert sorted(s.number for s in case.streams if s.period == gen_cases.GROUP_PERIOD) == list(range(8, 24))
+    config, words, expected, text = load_case(name)
+    _, entries, pairs, seeds = backlog_line(text)
+    spill = count * bm.DELAY_PAIRS * (1 - gen_cases.GROUP_PERIOD / period)
+    assert 0.8 * spill < entries < spill + 20 and seeds == 0
+    model = bm.simulate(config, words)
+    assert model.counters.drops == 0 and model.counters.range_err == 0
+    for c in range(32):
+        assert [r.word() for r in model.records[c]] == expected[c]
+    assert sum(len(bursts_of(model.records[c])) for c in range(32)) == count + 16 + 6
+
+
+def test_seed_kill_second_bursts_need_their_own_seed():
+    import gen_cases
+    config, words, expected, text = load_case("seed_kill")
+    model = bm.simulate(config, words)
+    for c in range(32):
+        assert [r.word() for r in model.records[c]] == expected[c]
+    detected = [n for c, _, n in model.detections if c == 16]
+    assert [later - earlier for earlier, later in zip(detected, detected[1:])][::2] == [140, 140]
+    runs = bursts_of(model.records[16])
+    assert [len(run) for run in runs] == [100] * 4 and not any(r.err for run in runs for r in run)
+    waiting = [int(value) for value in re.findall(r"(\d+) on line \d+", text)]
+    assert waiting[1] == 0 and waiting[3] > 200
+
+    # Without the second seed of each pair the second burst runs on the first one's seed
+    original = bm.CarrierPipeline.write_seed
+    written = []
+
+    def skip_second(pipeline, carrier, est):
+        if carrier == 16:
+            written.append(est)
+            if len(written) % 2 == 0:
+                return
+        original(pipeline, carrier, est)
+
+    bm.CarrierPipeline.write_seed = skip_second
+    try:
+        stale = bm.simulate(config, words)
+    finally:
+        bm.CarrierPipeline.write_seed = original
+    changed = [sum(a.word() != b.word() for a, b in zip(x, y))
+               for x, y in zip(runs, bursts_of(stale.records[16]))]
+    assert changed[0] == changed[2] == 0 and changed[1] > 20 and changed[3] > 20
+
+
+def test_seed_kill_range_error_before_the_next_detection():
+    import gen_cases
+    config, words, _, text = load_case("seed_kill")
+    model = bm.simulate(config, words)
+    assert model.counters.range_err == 1
+    runs = bursts_of(model.records[24])
+    assert len(runs) == 2 and runs[0][-1].err and len(runs[0]) < gen_cases.KILL_LENGTH - 31
+    assert len(runs[1]) == gen_cases.KILL_LENGTH and not any(r.err for r in runs[1])
+    left = int(re.search(r"with (\d+) of the cut burst's", text).group(1))
+    assert 0 < left <= bm.REARM_LEFT
+
+
+def test_pair_loss_deep_cuts_two_bursts_only():
+    import gen_cases
+    config, words, expected, text = load_case("pair_loss_deep")
+    model = bm.simulate(config, words)
+    assert model.counters.drops == 2
+    for c in range(32):
+        assert [r.word() for r in model.records[c]] == expected[c]
+    waiting = [int(value) for value in re.findall(r"loses its pairing on smp\.hex line \d+, with about (\d+)", text)]
+    assert len(waiting) == 2 and min(waiting) > 500
+
+    # The other carriers' records are those of the stream without the losses
+    case = gen_cases.pair_loss_deep()
+    lines, _, _ = schedule(case.streams, PATTERN)
+    whole = bm.simulate(case.config, [word for valid, word in lines if valid])
+    for c in range(32):
+        if c in (8, 16):
+            cut = model.records[c]
+            assert cut[-1].last and cut[-1].err and len(cut) < 1400
+            assert [r.word() for r in cut[:-1]] == [r.word() for r in whole.records[c][:len(cut) - 1]]
+        else:
+            assert [r.word() for r in model.records[c]] == [r.word() for r in whole.records[c]]

@@ -109,6 +109,10 @@ module brx_core (
   logic        er_grant;
   logic        er_valid;
   logic [31:0] er_data;
+  logic        est_seed_req;
+  logic [4:0]  est_seed_carrier;
+  logic [63:0] est_seed_st0;
+  logic        est_seed_ack;
   logic        seed_req;
   logic [4:0]  seed_carrier;
   logic [63:0] seed_st0;
@@ -413,6 +417,10 @@ module brx_core (
     .est_busy          (est_busy),
     .est_done          (est_done),
     .est_moved         (est_moved),
+    .est_seed_req      (est_seed_req),
+    .est_seed_carrier  (est_seed_carrier),
+    .est_seed_st0      (est_seed_st0),
+    .est_seed_ack      (est_seed_ack),
     .iss_valid         (iss_valid),
     .iss_carrier       (iss_carrier),
     .iss_flags         (iss_flags),
@@ -421,6 +429,11 @@ module brx_core (
     .wb_valid          (wb_valid),
     .wb_carrier        (wb_carrier),
     .wb_kill           (wb_kill),
+    .seed_req          (seed_req),
+    .seed_carrier      (seed_carrier),
+    .seed_st0          (seed_st0),
+    .seed_st1          (seed_st1),
+    .seed_ack          (seed_ack),
     .ev_late_seed      (ev_late_seed)
   );
 
@@ -444,11 +457,11 @@ module brx_core (
     .er_grant       (er_grant),
     .er_valid       (er_valid),
     .er_data        (er_data),
-    .seed_req       (seed_req),
-    .seed_carrier   (seed_carrier),
-    .seed_st0       (seed_st0),
-    .seed_st1       (seed_st1),
-    .seed_ack       (seed_ack)
+    .seed_req       (est_seed_req),
+    .seed_carrier   (est_seed_carrier),
+    .seed_st0       (est_seed_st0),
+    .seed_st1       (),
+    .seed_ack       (est_seed_ack)
   );
 
   // CARRIER STATE AND LOOPS

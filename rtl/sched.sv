@@ -1,4 +1,4 @@
-// Burst tracking, estimator dispatch and the symbol queue with its issue scoreboard.
+// Burst tracking, estimator dispatch, the symbol queue with its backlog store, and the issue scoreboard.
 module sched (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,6 +37,10 @@ module sched (
   input  logic         est_busy,
   input  logic         est_done,
   input  logic         est_moved,
+  input  logic         est_seed_req,
+  input  logic [4:0]   est_seed_carrier,
+  input  logic [63:0]  est_seed_st0,
+  output logic         est_seed_ack,
 
   output logic         iss_valid,
   output logic [4:0]   iss_carrier,
@@ -46,6 +50,12 @@ module sched (
   input  logic         wb_valid,
   input  logic [4:0]   wb_carrier,
   input  logic         wb_kill,
+
+  output logic         seed_req,
+  output logic [4:0]   seed_carrier,
+  output logic [63:0]  seed_st0,
+  output logic [63:0]  seed_st1,
+  input  logic         seed_ack,
 
   output logic         ev_late_seed
 );
@@ -61,7 +71,7 @@ module sched (
   localparam logic [1:0] STEP_BODY  = 2'd2;
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int ENTRY_BITS = 98;
+  localparam int ENTRY_BITS = 99;
 
   // CLOCK GATE
   logic gclk;
@@ -367,11 +377,14 @@ module sched (
   logic                  order_head    [QUEUE_DEPTH];   // oldest entry of its carrier
   logic                  order_busy    [QUEUE_DEPTH];   // its carrier has a write-back in flight
   logic [1:0]            order_class   [QUEUE_DEPTH];
+  logic                  order_seed    [QUEUE_DEPTH];   // seed entry, never issued
   logic [4:0]            queue_count;
-  logic [1:0]            in_flight;
 
   logic [3:0]            free_slot;
-  logic [ENTRY_BITS-1:0] pair_entry;
+  logic                  queue_room;
+  logic                  queue_push;
+  logic [ENTRY_BITS-1:0] queue_entry;
+  logic [4:0]            queue_carrier;
 
   logic                  pick_found;
   logic [3:0]            pick_pos;
@@ -386,11 +399,11 @@ module sched (
   logic [QUEUE_DEPTH-1:0] wb_hit;
   logic [QUEUE_DEPTH-1:0] issue_hit;
   logic [QUEUE_DEPTH-1:0] busy_next;
-  logic                  pair_busy;
+  logic                  append_busy;
 
-  logic [QUEUE_DEPTH-1:0] pair_match;
-  logic                  pair_head;
-  logic [1:0]            pair_class;
+  logic [QUEUE_DEPTH-1:0] append_match;
+  logic                  append_head;
+  logic [1:0]            append_class;
   logic [QUEUE_DEPTH-1:0] next_match;
   logic [QUEUE_DEPTH-1:0] next_head;
   logic                  next_seen;
@@ -401,17 +414,103 @@ module sched (
   logic [4:0]            cand_carrier;
   logic [ENTRY_BITS-1:0] cand_entry;
   logic [3:0]            iss_slot;
-  logic [ENTRY_BITS-1:0] iss_entry;
+  logic [3:0]            read_slot;
+  logic [ENTRY_BITS-1:0] read_entry;
   logic                  cand_seed;
   logic                  cand_last;
   logic                  cand_dead;
+  logic                  cand_leaves;
+  logic                  seed_leaves;
   logic                  issue_now;
   logic                  remove;
+  logic [3:0]            remove_pos;
+  logic [3:0]            remove_slot;
+  logic [4:0]            remove_carrier;
   logic [2:0]            issue_wait;
   logic [4:0]            append_pos;
-  logic [5:0]            queue_load;
 
-  assign pair_entry = {pair_carrier, pair_flags, pair_index, pair_samples};
+  logic [3:0]            seed_pos;
+  logic [3:0]            seed_slot;
+
+  // ENTRY STREAM
+  // Pairs and seeds join one stream in the order they come. A seed taken in the cycle of
+  // a pair goes first, and the pair follows a cycle later from the parking register.
+  // Pairs come at most every second cycle and the estimator drops its request in the
+  // cycle after an ack, so the parking register is always free again in time.
+  logic                  seed_take;
+  logic [ENTRY_BITS-1:0] seed_entry;
+  logic [ENTRY_BITS-1:0] pair_entry;
+  logic                  park_valid;
+  logic [ENTRY_BITS-1:0] park_entry;
+  logic                  park_clk;
+  logic                  stream_valid;
+  logic [ENTRY_BITS-1:0] stream_entry;
+  logic                  store_room;
+
+  assign seed_take    = est_seed_req & store_room & !dp_clear;
+  assign est_seed_ack = seed_take;
+  assign seed_entry   = {1'b1, est_seed_carrier, est_seed_st0[63:22], 51'd0};
+  assign pair_entry   = {1'b0, pair_carrier, pair_flags, pair_index, pair_samples};
+  assign stream_valid = seed_take | park_valid | pair_valid;
+
+  always_comb begin
+    if (seed_take) begin
+      stream_entry = seed_entry;
+    end else if (park_valid) begin
+      stream_entry = park_entry;
+    end else begin
+      stream_entry = pair_entry;
+    end
+  end
+
+  brx_clk_gate u_park_gate (
+    .clk     (clk),
+    .en      (seed_take & pair_valid),
+    .test_en (scan_en),
+    .gclk    (park_clk)
+  );
+
+  always_ff @(posedge park_clk) begin
+    park_entry <= pair_entry;
+  end
+
+  // BACKLOG STORE
+  // The queue takes the stream only while the store is empty. Once an entry is stored,
+  // every later one follows it through the store until the store is empty again, so each
+  // carrier keeps its order.
+  logic                  store_push;
+  logic                  store_empty;
+  logic                  store_head_valid;
+  logic [ENTRY_BITS-1:0] store_head_entry;
+  logic                  store_pop;
+
+  assign queue_room    = queue_count != 5'd16;
+  assign store_push    = stream_valid & !(store_empty & queue_room);
+  assign store_pop     = store_head_valid & queue_room;
+  assign queue_push    = (stream_valid & store_empty & queue_room) | store_pop;
+  assign queue_entry   = store_empty ? stream_entry : store_head_entry;
+  assign queue_carrier = queue_entry[97:93];
+
+  // Room must cover what can still come once it falls: four pairs popped from the input
+  // FIFO that have not left the delay line, one in the parking register, and a seed.
+  sym_store #(
+    .WIDTH  (ENTRY_BITS),
+    .MARGIN (6)
+  ) u_store (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .dp_clear   (dp_clear),
+    .scan_en    (scan_en),
+    .push       (store_push),
+    .push_entry (stream_entry),
+    .room       (store_room),
+    .empty      (store_empty),
+    .head_valid (store_head_valid),
+    .head_entry (store_head_entry),
+    .pop        (store_pop)
+  );
+
+  assign q_space = store_room;
 
   always_comb begin
     free_slot = 4'd0;
@@ -430,7 +529,7 @@ module sched (
       wb_hit[i]    = wb_valid & (order_carrier[i] == wb_carrier);
       issue_hit[i] = issue_now & (order_carrier[i] == cand_carrier);
       busy_next[i] = (order_busy[i] | issue_hit[i]) & !wb_hit[i];
-      eligible[i]  = order_valid[i] & order_head[i] & (!order_busy[i] | wb_hit[i]);
+      eligible[i]  = order_valid[i] & order_head[i] & !order_seed[i] & (!order_busy[i] | wb_hit[i]);
     end
   end
 
@@ -485,16 +584,16 @@ module sched (
   // A new entry is its carrier's oldest when no entry of the carrier stays. A removed
   // entry is always its carrier's oldest, so the next entry of that carrier behind it
   // takes over.
-  assign pair_class = rate_class[pair_carrier];
-  assign pair_busy  = (busy[pair_carrier] | (issue_now & (cand_carrier == pair_carrier)))
-                    & !(wb_valid & (wb_carrier == pair_carrier));
+  assign append_class = rate_class[queue_carrier];
+  assign append_busy  = (busy[queue_carrier] | (issue_now & (cand_carrier == queue_carrier)))
+                      & !(wb_valid & (wb_carrier == queue_carrier));
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      pair_match[i] = order_valid[i] & (order_carrier[i] == pair_carrier) & !(remove & (cand_pos == 4'(i)));
-      next_match[i] = order_valid[i] & (order_carrier[i] == cand_carrier) & (4'(i) > cand_pos);
+      append_match[i] = order_valid[i] & (order_carrier[i] == queue_carrier) & !(remove & (remove_pos == 4'(i)));
+      next_match[i]   = order_valid[i] & (order_carrier[i] == remove_carrier) & (4'(i) > remove_pos);
     end
-    pair_head = !(|pair_match);
+    append_head = !(|append_match);
   end
 
   always_comb begin
@@ -506,20 +605,59 @@ module sched (
   end
 
   // A candidate of a killed carrier is dropped without issue, in any cycle.
-  assign cand_entry = slot_data[cand_slot];
-  assign cand_seed  = cand_entry[92];
-  assign cand_last  = cand_entry[89];
-  assign cand_dead  = kill[cand_carrier] & !cand_seed;
-  assign issue_now  = cand_valid & !cand_dead & (issue_wait == 3'd0);
-  assign remove     = cand_valid & (cand_dead | (issue_wait == 3'd0));
+  assign cand_entry  = slot_data[cand_slot];
+  assign cand_seed   = cand_entry[92];
+  assign cand_last   = cand_entry[89];
+  assign cand_dead   = kill[cand_carrier] & !cand_seed;
+  assign issue_now   = cand_valid & !cand_dead & (issue_wait == 3'd0);
+  assign cand_leaves = cand_valid & (cand_dead | (issue_wait == 3'd0));
+
+  // SEED WRITES
+  // A seed entry that is its carrier's oldest is written into word 1 of ST0 and ST1 and
+  // leaves the queue with the ack. The request is held off while an issue could come in
+  // the next cycle, and a seed that leaves drops the candidate, so a seed delays an issue
+  // by one cycle at most.
+  logic                  seed_found;
+  logic [3:0]            seed_found_pos;
+  logic [3:0]            seed_found_slot;
+  logic [4:0]            seed_found_carrier;
+
+  always_comb begin
+    seed_found         = 1'b0;
+    seed_found_pos     = 4'd0;
+    seed_found_slot    = 4'd0;
+    seed_found_carrier = 5'd0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (order_valid[i] & order_head[i] & order_seed[i]) begin
+        seed_found         = 1'b1;
+        seed_found_pos     = 4'(i);
+        seed_found_slot    = order_slot[i];
+        seed_found_carrier = order_carrier[i];
+      end
+    end
+  end
+
+  assign seed_st0 = {read_entry[92:51], 22'd0};
+  assign seed_st1 = 64'd0;
+
+  // A killed candidate that leaves in the cycle of a seed ack goes first. The seed entry
+  // stays and is written again later, which does no harm because the entries of its
+  // carrier behind it cannot issue before it leaves.
+  assign seed_leaves    = seed_ack & !cand_leaves;
+  assign remove         = cand_leaves | seed_leaves;
+  assign remove_pos     = cand_leaves ? cand_pos : seed_pos;
+  assign remove_slot    = cand_leaves ? cand_slot : seed_slot;
+  assign remove_carrier = cand_leaves ? cand_carrier : seed_carrier;
 
   // The issued entry is read from its slot in the cycle after issue. The slot is freed at
-  // issue but cannot be refilled before the end of that cycle.
-  assign iss_entry   = slot_data[iss_slot];
-  assign iss_carrier = iss_entry[97:93];
-  assign iss_flags   = iss_entry[92:88];
-  assign iss_index   = iss_entry[87:80];
-  assign iss_samples = iss_entry[79:0];
+  // issue but cannot be refilled before the end of that cycle. A seed write uses the same
+  // read, because a seed request never comes in the cycle after an issue.
+  assign read_slot   = iss_valid ? iss_slot : seed_slot;
+  assign read_entry  = slot_data[read_slot];
+  assign iss_carrier = read_entry[97:93];
+  assign iss_flags   = read_entry[92:88];
+  assign iss_index   = read_entry[87:80];
+  assign iss_samples = read_entry[79:0];
 
   always_comb begin
     if (remove) begin
@@ -529,16 +667,13 @@ module sched (
     end
   end
 
-  // Two entries may pass the check between the delay line's pop and its arrival stage.
-  assign queue_load = {1'b0, queue_count} + {4'd0, in_flight};
-  assign q_space    = queue_load <= 6'd14;
-
   // CLOCK ENABLE
   always_comb begin
     gate_en = dp_clear | arr_valid | pair_valid | det_valid | wb_valid | est_done;
     gate_en = gate_en | any_req | svc_active | est_start | ev_late_seed;
-    gate_en = gate_en | (queue_count != 5'd0) | (in_flight != 2'd0) | cand_valid;
+    gate_en = gate_en | (queue_count != 5'd0) | cand_valid;
     gate_en = gate_en | (issue_wait != 3'd0) | iss_valid;
+    gate_en = gate_en | est_seed_req | park_valid | !store_empty;
   end
 
   // GATED CARRIER STATE
@@ -823,13 +958,13 @@ module sched (
 
     brx_clk_gate u_slot_gate (
       .clk     (clk),
-      .en      (pair_valid & (free_slot == 4'(s))),
+      .en      (queue_push & (free_slot == 4'(s))),
       .test_en (scan_en),
       .gclk    (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      data <= pair_entry;
+      data <= queue_entry;
     end
 
     assign slot_data[s] = data;
@@ -840,11 +975,15 @@ module sched (
     if (!rst_n) begin
       slot_used    <= '0;
       queue_count  <= '0;
-      in_flight    <= '0;
+      park_valid   <= 1'b0;
       cand_valid   <= 1'b0;
       cand_pos     <= '0;
       cand_slot    <= '0;
       cand_carrier <= '0;
+      seed_req     <= 1'b0;
+      seed_pos     <= '0;
+      seed_slot    <= '0;
+      seed_carrier <= '0;
       issue_wait   <= '0;
       iss_valid    <= 1'b0;
       iss_slot     <= '0;
@@ -855,12 +994,14 @@ module sched (
         order_head[i]    <= 1'b0;
         order_busy[i]    <= 1'b0;
         order_class[i]   <= '0;
+        order_seed[i]    <= 1'b0;
       end
     end else if (dp_clear) begin
       slot_used   <= '0;
       queue_count <= '0;
-      in_flight   <= '0;
+      park_valid  <= 1'b0;
       cand_valid  <= 1'b0;
+      seed_req    <= 1'b0;
       issue_wait  <= '0;
       iss_valid   <= 1'b0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -868,18 +1009,13 @@ module sched (
         order_busy[i]  <= 1'b0;
       end
     end else begin
-      // pairs announced and delivered
-      if (arr_queue & !pair_valid) begin
-        in_flight <= in_flight + 2'd1;
-      end else if (pair_valid & !arr_queue) begin
-        in_flight <= in_flight - 2'd1;
-      end
+      park_valid <= seed_take & pair_valid;
 
       // slot bookkeeping
       for (int s = 0; s < QUEUE_DEPTH; s++) begin
-        if (pair_valid & (free_slot == 4'(s))) begin
+        if (queue_push & (free_slot == 4'(s))) begin
           slot_used[s] <= 1'b1;
-        end else if (remove & (cand_slot == 4'(s))) begin
+        end else if (remove & (remove_slot == 4'(s))) begin
           slot_used[s] <= 1'b0;
         end
       end
@@ -887,7 +1023,7 @@ module sched (
       // age order: collapse above a removed entry, append the new one at the end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         order_busy[i] <= busy_next[i];
-        if (remove & (4'(i) >= cand_pos)) begin
+        if (remove & (4'(i) >= remove_pos)) begin
           if (i < QUEUE_DEPTH - 1) begin
             order_valid[i]   <= order_valid[i+1];
             order_slot[i]    <= order_slot[i+1];
@@ -895,22 +1031,24 @@ module sched (
             order_head[i]    <= order_head[i+1] | next_head[i+1];
             order_busy[i]    <= busy_next[i+1];
             order_class[i]   <= order_class[i+1];
+            order_seed[i]    <= order_seed[i+1];
           end else begin
             order_valid[i] <= 1'b0;
           end
         end
-        if (pair_valid & (append_pos == 5'(i))) begin
+        if (queue_push & (append_pos == 5'(i))) begin
           order_valid[i]   <= 1'b1;
           order_slot[i]    <= free_slot;
-          order_carrier[i] <= pair_carrier;
-          order_head[i]    <= pair_head;
-          order_busy[i]    <= pair_busy;
-          order_class[i]   <= pair_class;
+          order_carrier[i] <= queue_carrier;
+          order_head[i]    <= append_head;
+          order_busy[i]    <= append_busy;
+          order_class[i]   <= append_class;
+          order_seed[i]    <= queue_entry[98];
         end
       end
-      if (pair_valid & !remove) begin
+      if (queue_push & !remove) begin
         queue_count <= queue_count + 5'd1;
-      end else if (remove & !pair_valid) begin
+      end else if (remove & !queue_push) begin
         queue_count <= queue_count - 5'd1;
       end
 
@@ -920,6 +1058,12 @@ module sched (
       cand_pos     <= pick_pos;
       cand_slot    <= pick_slot;
       cand_carrier <= pick_carrier;
+
+      // The seed request waits while an issue could come in the next cycle.
+      seed_req     <= seed_found & !remove & (!pick_found | (issue_wait > 3'd1));
+      seed_pos     <= seed_found_pos;
+      seed_slot    <= seed_found_slot;
+      seed_carrier <= seed_found_carrier;
 
       // one issue every six cycles at most
       if (issue_now) begin

@@ -44,6 +44,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
 # The grid is fed only from the four core supply pad pairs: one point for each pad, on the
 # strap that joins the ring to the pad ring's rail beside it (scripts/flow_power_sources.tcl).
 [power]

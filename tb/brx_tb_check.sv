@@ -484,6 +484,8 @@
     names = '{"DROPS", "LATE_SEED", "RANGE_ERR", "STATUS", ""};
     addresses = '{SYMBOLS, BURSTS, DROPS, LATE_SEED, RANGE_ERR, STATUS};
     spi_read_list(addresses, values);
+    note($sformatf("%s: SYMBOLS %0d, BURSTS %0d, DROPS %0d, LATE_SEED %0d, RANGE_ERR %0d, STATUS %02h",
+                   check_counters_what, values[0], values[1], values[2], values[3], values[4], values[5]));
     if (values[0] !== rx_records)
       fail($sformatf("%s: SYMBOLS reads %0d, %0d records were received", check_counters_what, values[0],
                      rx_records));

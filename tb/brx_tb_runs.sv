@@ -197,13 +197,14 @@
     synthetic_suite("errors");
   endtask
 
-  // Further cases of the overflow run go past a stated bound.
+  // The first case of the overflow run must fill the backlog store. The further cases go
+  // past the rate bound by less than the store holds, so they must come through whole.
   task automatic run_overflow_cases();
     string names [$];
     split_names(case_list, names);
     run_overflow(names[0]);
     for (int i = 1; i < names.size(); i++)
-      run_beyond(names[i]);
+      clean_case(names[i]);
   endtask
 
   // SOFT RESET IN A UNIQUE WORD
@@ -600,13 +601,16 @@
   // first smp_clk cycle that follows the end of the reset.
   // The earlier stream stops just before the frame's last edge, since the
   // reset may end in any of the following cycles.
-  task automatic soft_release_with_traffic();
+  task automatic soft_release_with_traffic(input string next_case = "");
+    bit ok;
     fork
       soft_reset_off();
       begin
         @(negedge spi_cs_n);
         #(3950.0 - 4.0 * smp_half_ns);
         stop_stream();
+        if (next_case != "")
+          load_case(next_case, ok);
         @(spi_edge40);
         #(soft_end_ns());
         short_start();
@@ -758,6 +762,91 @@
       soft_release_with_traffic();
       short_finish_light($sformatf("soft reset %0d cycles around a sample", k - 10), last_drops);
     end
+
+    if (backlog_case != "")
+      store_reset_step(backlog_case);
+  endtask
+
+  // SOFT RESET OVER A DEEP BACKLOG
+  // The reset falls just after the last sample of the longest-period carriers, when every
+  // pair of theirs has left the delay line. Each of their records still owed then waits in
+  // the symbol queue, the backlog store or the pipeline, and more of them than the queue,
+  // the pipeline, the output FIFO and the port can hold shows that the store holds entries.
+  // None may come out after the reset, and the short case, whose first word comes in the
+  // first smp_clk cycle after the reset ends, must come through whole.
+  localparam int OWED_OUTSIDE_STORE = 26;   // 16 in the queue, 10 in the pipeline, output FIFO and port
+
+  task automatic store_reset_step(input string name);
+    bit ok;
+    string what;
+    int slowest;
+    int reset_line;
+    int owed;
+    logic [31:0] status;
+    logic [31:0] drops;
+    what = {"soft reset over the backlog of ", name};
+    program_case(name, ok);
+    if (!ok)
+      return;
+    extend_watchdog(case_span_ns());
+
+    slowest = 0;
+    for (int c = 0; c < 32; c++)
+      if (carrier_shadow[c][0] && carrier_shadow[c][23:13] > slowest)
+        slowest = carrier_shadow[c][23:13];
+    reset_line = 0;
+    for (int line = 0; line < smp_lines; line++)
+      if (smp_mem[line][24] && carrier_shadow[smp_mem[line][7:3]][23:13] == slowest)
+        reset_line = line + 1;
+
+    // Legal traffic up to the reset, polled no closer than one round of frames before it
+    sb_start(1'b1);
+    start_stream(0, smp_lines, 1'b0);
+    while (stream_line + 1200 < reset_line) begin
+      check_counting(what);
+      spi_expect(STATUS, 32'h7, 32'h0, {what, ", STATUS before the reset"});
+    end
+    wait (stream_line >= reset_line);
+    fork
+      soft_reset_on();
+      begin
+        @(spi_edge40);
+        quiet_after(16.0 * period_ns);
+      end
+    join
+    owed = 0;
+    for (int c = 0; c < 32; c++)
+      if (carrier_shadow[c][0] && carrier_shadow[c][23:13] == slowest)
+        owed += exp_count[c] - exp_position[c];
+    note($sformatf("%s: reset at line %0d, %0d records matched, %0d records of the period %0d carriers owed",
+                   what, stream_line, matched, owed, slowest));
+    if (owed <= OWED_OUTSIDE_STORE)
+      fail($sformatf("%s: %0d records owed, no more than the queue and the pipeline hold", what, owed));
+
+    // While in reset: flags and drops of the traffic before it, then the short case's
+    // registers. CTRL is left out, since writing it would end the reset.
+    spi_expect(STATUS, 32'h8, 32'h8, "STATUS.soft_reset during the soft reset");
+    spi_read(STATUS, status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("%s: STATUS reads %02h before the reset", what, status));
+    spi_write(STATUS, 32'h7);
+    spi_read(DROPS, drops);
+    if (drops != 0)
+      fail($sformatf("%s: DROPS reads %0d before the reset", what, drops));
+    $readmemh({case_root, "/", short_case, "/regs.hex"}, regs_mem);
+    for (int line = 0; line < REG_MAX && regs_mem[line] !== 40'hFF_FFFF_FFFF; line++)
+      if (regs_mem[line][38:32] != CTRL) begin
+        spi_write(regs_mem[line][38:32], regs_mem[line][31:0]);
+        shadow_write(regs_mem[line][38:32], regs_mem[line][31:0]);
+      end
+
+    soft_release_with_traffic(short_case);
+    spi_expect(STATUS, 32'h8, 32'h0, "STATUS.soft_reset after the soft reset");
+    short_finish({what, ", short case after it"}, drops);
+  endtask
+
+  task automatic run_store_reset();
+    store_reset_step(case_list == test_name ? "handover" : case_list);
   endtask
 
   // BEYOND THE TRAFFIC STATEMENT
@@ -824,6 +913,62 @@
                    name, drops, late, matched, whole, cut));
     if (cut == 0)
       fail($sformatf("%s: every burst was delivered whole", name));
+  endtask
+
+  // PAIRING LOSS IN LEGAL TRAFFIC
+  // The case leaves single samples out of its stream, and exp.hex is the model's output
+  // for the stream as sent, so the records are checked in order as in a clean run. Each
+  // left-out sample must cut one burst, so that every err record in exp.hex comes from a
+  // loss, and DROPS must count each loss once.
+  function automatic int seq_breaks();
+    logic [1:0] expected [32];
+    bit seen [32];
+    int c;
+    int breaks;
+    breaks = 0;
+    foreach (seen[k])
+      seen[k] = 1'b0;
+    for (int line = 0; line < smp_lines; line++)
+      if (smp_mem[line][24]) begin
+        c = smp_mem[line][7:3];
+        if (seen[c] && smp_mem[line][2:1] != expected[c])
+          breaks++;
+        seen[c] = 1'b1;
+        expected[c] = smp_mem[line][2:1] + 2'd1;
+      end
+    return breaks;
+  endfunction
+
+  task automatic run_pair_loss();
+    string names [$];
+    string name;
+    bit ok;
+    int losses;
+    split_names(case_list, names);
+    foreach (names[i]) begin
+      name = names[i];
+      program_case(name, ok);
+      if (!ok)
+        return;
+      losses = seq_breaks();
+      note($sformatf("%s: %0d samples left out, %0d records with err expected", name, losses, exp_errors));
+      if (losses == 0 || exp_errors != losses) begin
+        fail($sformatf("%s: the case must leave out samples that each cut one burst", name));
+        return;
+      end
+      extend_watchdog(case_span_ns());
+      sb_start(1'b1);
+      start_stream(0, smp_lines, 1'b0);
+      while (stream_line < stream_end) begin
+        check_counting(name);
+        spi_expect(STATUS, 32'h6, 32'h0, {name, ", STATUS during traffic"});
+        spi_expect(LATE_SEED, 32'hFFFF, 32'h0, {name, ", LATE_SEED during traffic"});
+      end
+      wait_stream();
+      drain(20000.0);
+      sb_final(name);
+      check_counters(name, losses, 0, 0, 32'h11);
+    end
   endtask
 
   // TUNING REGISTERS WRITTEN DURING TRAFFIC

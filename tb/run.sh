@@ -9,7 +9,7 @@ declare -A runs=(
   [all32]="+test=all32"
   [three_fast]="+test=three_fast"
   [edf]="+test=edf"
-  [overflow]="+test=overflow +seed=3 +case=overflow,queue_full"
+  [overflow]="+test=overflow +seed=3 +case=store_full,overflow,queue_full"
   [slip]="+test=slip"
   [queue_wait]="+test=queue_wait"
   [back_to_back]="+test=back_to_back +smp_ppm=200"
@@ -64,13 +64,29 @@ runs+=(
 )
 order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late queue_full tail_bound tail_beyond"
 
+# hand-overs that the backlog store carries, and a soft reset over its backlog
+runs+=(
+  [handover]="+test=handover $nominal"
+  [handover_short]="+test=handover_short $nominal"
+  [store_reset]="+test=store_reset +seed=5 $nominal"
+)
+order="$order handover handover_short store_reset"
+
+# one_group on a non-empty store, seed entries against the kill flag, and bursts cut by
+# pairing losses on a deep store
+runs+=(
+  [handover_group]="+test=one_group +case=handover_group $nominal"
+  [group_375k]="+test=one_group +case=group_375k $nominal"
+  [seed_kill]="+test=slip +case=seed_kill $nominal"
+  [pair_loss_deep]="+test=pair_loss +case=pair_loss_deep $nominal"
+)
+order="$order handover_group group_375k seed_kill pair_loss_deep"
+
 # LISTED MISSES
 # Runs of legal traffic that the design fails today, with the design review row that
 # holds the fault. A listed run prints its verdict and does not set the exit status,
 # but one that passes does, so that the list is cut when the fault is mended.
-declare -A misses=(
-  [tail_beyond]="review row B-3"
-)
+declare -A misses=()
 
 # tuning registers written during traffic
 order="$order tune_llr tune_lms tune_gains tune_uw"
@@ -91,6 +107,7 @@ verilator --binary --timing -j 2 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1" 
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \

@@ -1,0 +1,31 @@
+// Single-port 2048x64 SRAM with its BIST port tied off.
+module brx_sram_1p_2048x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic        wen,
+  input  logic [10:0] addr,
+  input  logic [63:0] din,
+  output logic [63:0] dout
+);
+
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (ren | wen),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (11'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
