@@ -100,3 +100,14 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_cl
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
+
+# BACKLOG STORE
+# The store's SRAMs take up to 9.0 ns to read at the slow corner, so a read has two
+# cycles to reach the read register. The cycle after a read starts no access, so the read
+# data stays on the outputs until the second edge, and the register loads at that edge
+# alone. The store's own assertions check both in every testbench run. Hold stays at the
+# read's edge, since the next access may start at the edge that loads the register.
+set store_rams [get_cells u_core/u_sched/u_store/u_bs*/u_mem]
+set store_read [get_pins u_core/u_sched/u_store/read_entry*/D]
+set_multicycle_path -setup 2 -from $store_rams -to $store_read
+set_multicycle_path -hold 1 -from $store_rams -to $store_read

@@ -15,7 +15,8 @@ export BRX_SDC = $(SDC_FILE)
 
 # MACROS
 BRX_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
-  RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+  RM_IHPSG13_1P_2048x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach macro,$(BRX_MACROS),$(BRX_SRAM)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(BRX_MACROS),$(BRX_SRAM)/gds/$(macro).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(BRX_MACROS),$(BRX_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)

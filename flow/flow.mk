@@ -55,23 +55,27 @@ check-floorplan:
 	set -e; set -- $$($(BRX_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | awk '{print $$2}'); \
 	$(BRX_CHECK_FLOORPLAN) --settings $(CHECK_FLOORPLAN_SETTINGS) --min-layer $$1 --max-layer $$2
 
-# u_st1 is planned upright the other way round, with its pins facing west, the outline is
-# set to the trial run's 2,590 um die and the utilization limit to 0.505, so the placed
-# database must fail on u_st1's orientation and pin edge, the outline and the utilization.
+# u_st1 is planned upright the other way round, with its pins facing west, u_bs1 is planned
+# mirrored, with its pins facing north, the outline is set to the trial run's 2,590 um die
+# and the utilization limit to 0.505, so the placed database must fail on the orientation
+# and pin edge of both macros, the outline and the utilization.
 check-floorplan-negative:
 	@mkdir -p $(BRX_NEGATIVE)
-	@sed -e 's/^\(macro u_st1 .*\) R90 *E /\1 R270   W /' -e 's/^outline [0-9.]* /outline 2590 /' \
-	  -e 's/^utilization .*/utilization 0.50 0.005/' \
+	@sed -e 's/^\(macro u_st1 .*\) R90 *E /\1 R270   W /' -e 's/^\(macro u_bs1 .*\) R0 *S /\1 MX     N /' \
+	  -e 's/^outline [0-9.]* /outline 2590 /' -e 's/^utilization .*/utilization 0.50 0.005/' \
 	  $(CHECK_FLOORPLAN_SETTINGS) > $(BRX_NEGATIVE)/floorplan.cfg
-	@if cmp -s $(CHECK_FLOORPLAN_SETTINGS) $(BRX_NEGATIVE)/floorplan.cfg; then \
-	  echo "check-floorplan-negative: FAIL: u_st1 was not changed in the settings"; exit 1; fi
+	@for name in u_st1 u_bs1; do \
+	  if ! grep "^macro $$name " $(BRX_NEGATIVE)/floorplan.cfg | grep -qv -F -x -f $(CHECK_FLOORPLAN_SETTINGS); then \
+	    echo "check-floorplan-negative: FAIL: $$name was not changed in the settings"; exit 1; fi; \
+	done
 	@if $(MAKE) --no-print-directory -f $(BRX_FLOW_ROOT)/flow/flow.mk check-floorplan \
 	    CHECK_FLOORPLAN_SETTINGS=$(BRX_NEGATIVE)/floorplan.cfg > $(BRX_NEGATIVE)/check.log 2>&1; then \
-	  echo "check-floorplan-negative: FAIL: the check passed with u_st1 turned round"; exit 1; fi
-	@grep -q '^FAIL  u_st1 orientation' $(BRX_NEGATIVE)/check.log && grep -q '^FAIL  u_st1 pin edge' $(BRX_NEGATIVE)/check.log \
-	  && grep -q '^FAIL  outline' $(BRX_NEGATIVE)/check.log && grep -q '^FAIL  utilization' $(BRX_NEGATIVE)/check.log || \
-	  { cat $(BRX_NEGATIVE)/check.log; echo "check-floorplan-negative: FAIL: the check failed for another reason"; exit 1; }
-	@echo "check-floorplan-negative: PASS (u_st1 turned round fails on orientation and pin edge, a 2,590 um die on the outline, a 0.505 limit on the utilization)"
+	  echo "check-floorplan-negative: FAIL: the check passed with u_st1 and u_bs1 turned round"; exit 1; fi
+	@for item in 'u_st1 orientation' 'u_st1 pin edge' 'u_bs1 orientation' 'u_bs1 pin edge' outline utilization; do \
+	  grep -q "^FAIL  $$item" $(BRX_NEGATIVE)/check.log || \
+	    { cat $(BRX_NEGATIVE)/check.log; echo "check-floorplan-negative: FAIL: no failure on $$item"; exit 1; }; \
+	done
+	@echo "check-floorplan-negative: PASS (u_st1 and u_bs1 turned round fail on orientation and pin edge, a 2,590 um die on the outline, a 0.505 limit on the utilization)"
 
 # AREA BY UNIT
 # A second synthesis keeps every module above a few hundred gates apart, so that each

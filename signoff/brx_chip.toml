@@ -50,8 +50,8 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 # The grid is fed only from the four core supply pad pairs: one point for each pad, on the
 # strap that joins the ring to the pad ring's rail beside it (scripts/flow_power_sources.tcl).
 [power]
-sources.VDD = [["TopMetal2", 281.00, 1425.99], ["TopMetal2", 1383.00, 2297.00], ["TopMetal2", 957.00, 281.00], ["TopMetal2", 2297.00, 1425.99]]
-sources.VSS = [["TopMetal2", 301.00, 1452.65], ["TopMetal1", 1566.00, 2277.00], ["TopMetal1", 1644.00, 301.00], ["TopMetal2", 2277.00, 1452.65]]
+sources.VDD = [["TopMetal2", 281.00, 1612.99], ["TopMetal2", 1563.00, 2626.00], ["TopMetal2", 1067.00, 281.00], ["TopMetal2", 2626.00, 1612.99]]
+sources.VSS = [["TopMetal2", 301.00, 1639.65], ["TopMetal1", 1761.00, 2606.00], ["TopMetal1", 1834.00, 301.00], ["TopMetal2", 2606.00, 1639.65]]
 
 # The output pads drive the board's 10 pF, above their own Liberty limits (2.1 pF, 1.2 ns)
 # though inside their tables, so their outside pins are held to the constraints' design

@@ -104,16 +104,26 @@ proc brx_master_size { master_name } {
 }
 
 # MACRO PLAN
+# Offsets from the core's lower edge rounded to the row grid, on which macros.tcl puts
+# every macro, so that a macro placed there keeps its clearance.
+proc brx_row_up { ly offset } {
+  return [expr { $ly + ceil($offset / 3.78 - 1e-6) * 3.78 }]
+}
+
+proc brx_row_down { ly offset } {
+  return [expr { $ly + floor($offset / 3.78 + 1e-6) * 3.78 }]
+}
+
 # Returns name {x y orient width height} for every macro, as placed in a core box (um).
 proc brx_macro_plan { lx ly ux uy } {
   set halo [brx_setting halo]
-  set clearance [expr { [brx_setting pin_clearance] + 10.0 }]
+  set pin_clearance [brx_setting pin_clearance]
+  set clearance [expr { $pin_clearance + 10.0 }]
   set corridor [brx_setting corridor]
   set back [brx_setting back_to_back]
   set east_channel [brx_setting east_channel]
   set equalizer_zone [brx_setting equalizer_zone]
   set cx [expr { ($lx + $ux) / 2.0 }]
-  set cy [expr { ($ly + $uy) / 2.0 }]
 
   foreach entry $::brx_macros {
     lassign $entry name master orient
@@ -137,31 +147,43 @@ proc brx_macro_plan { lx ly ux uy } {
   set y(u_dl2) [expr { $uy - $dl_height }]
   set y(u_dl3) $y(u_dl2)
 
-  # Detector state: upright pair in the middle of the west half
+  # Detector state: upright pair in the middle of the west half, just clear of the south
+  # pair's pin edge, so that the store fits above it
   lassign $size(u_st2) st_width st_height
   set west_centre [expr { ($lx + $cx) / 2.0 }]
   set x(u_st2) [expr { $west_centre - $back / 2.0 - $st_width }]
   set x(u_st3) [expr { $west_centre + $back / 2.0 }]
-  set y(u_st2) [expr { $cy - $st_height / 2.0 }]
+  set y(u_st2) [brx_row_up $ly [expr { $dl_height + $pin_clearance }]]
   set y(u_st3) $y(u_st2)
 
-  # Equalizer taps: upright, leaving a channel for the soft-bit port at the east edge
+  # Equalizer taps: upright in the south-east corner, leaving a channel for the soft-bit
+  # port at the east edge
   lassign $size(u_tap) tap_width tap_height
   set x(u_tap) [expr { $ux - $east_channel - $tap_width }]
-  set y(u_tap) [expr { $ly + $dl_height + $clearance }]
+  set y(u_tap) $ly
 
-  # Loop state: upright pair west of the equalizer zone, centred like the detector's pair
-  # so that the datapath passes it on both ends
+  # Loop state: upright pair west of the equalizer zone, level with the detector's pair
   set x(u_st1) [expr { $x(u_tap) - $equalizer_zone - $st_width }]
   set x(u_st0) [expr { $x(u_st1) - $back - $st_width }]
   set y(u_st0) $y(u_st2)
   set y(u_st1) $y(u_st2)
 
-  # Equalizer delay line: over the zone and the taps, short of the east edge by a halo,
-  # with its pin edge clear of the taps and its side above the loop state's pin edge
+  # Equalizer delay line: over the taps, short of the east edge by a halo, with its pin
+  # edge clear of the taps and its side clear of the loop state's pin edge
   lassign $size(u_eqd) eqd_width eqd_height
-  set x(u_eqd) [expr { min($x(u_st1) + $st_width + $back, $ux - $eqd_width - $halo) }]
-  set y(u_eqd) [expr { max($y(u_tap) + $tap_height + $clearance, $y(u_st1) + $st_height + $back) }]
+  set x(u_eqd) [expr { $ux - $eqd_width - $halo }]
+  set y(u_eqd) [expr { $y(u_tap) + $tap_height + $clearance }]
+
+  # Backlog store: a row under the north pair, split like it around the corridor's axis
+  # so that the north pair's logic reaches the centre between the two. Its pin edge faces
+  # the scheduler over both state pairs, and it sits as high as the north pair's pin edge
+  # allows, since the gap above the state pairs was the more crowded one.
+  lassign $size(u_bs0) store_width store_height
+  set x(u_bs0) [expr { $cx - $corridor / 2.0 - $store_width }]
+  set x(u_bs1) [expr { $cx + $corridor / 2.0 }]
+  set north_y [brx_row_down $ly [expr { $y(u_dl2) - $ly }]]
+  set y(u_bs0) [brx_row_down $ly [expr { $north_y - $ly - $pin_clearance - $store_height }]]
+  set y(u_bs1) $y(u_bs0)
 
   set plan {}
   foreach entry $::brx_macros {
