@@ -282,16 +282,18 @@ checkouts at different paths, runs 26 and 27"). Every setup and hold check is me
 every corner and mode (setup +0.182 ns in func at slow and +0.007 ns in shift at fast,
 hold +0.051 ns). These items are open:
 
-- The chip has an open fault on legal traffic (design review, B-3). When slower bursts
+- The chip of release 1.1 has a fault on legal traffic (design review, B-3). When slower bursts
   end just before faster ones take up a full load, records are lost. Each slower burst
   adds its last ``64 (1 - Pf / Ps)`` pairs to the full load at the symbol queue, and the
   backlog can reach the 64 pairs per carrier that the delay line holds, about 1,700
-  pairs when 32 carriers at 625 ksym/s hand a full load to five at 4 Msym/s. The issue
+  pairs when 27 carriers at 64 ksym/s hand a full load to five at 4 Msym/s. The issue
   has no capacity beyond the largest load, so the input FIFO overflows, ``DROPS`` counts,
   ``STATUS.overflow`` sets, and bursts end early with last = 1 and err = 1. In the
   testbench case tail_beyond, a 1.875 Msym/s burst of 130 symbols that ends 0.25 us
   before five 4 Msym/s bursts start costs 9 drops and cuts three of the five fast
-  bursts (interface document, section Traffic).
+  bursts. The RTL after release 1.1 mends the fault with a backlog store of two more
+  SRAMs behind the symbol queue, on a larger die (design review, rows B-3 and S-1 to
+  S-8). That chip has not been laid out, so its pads, die and views are not given here.
 - The clock skew in scan shift at the slow corner is 0.703 ns against 0.6 ns (design
   review, R-8), and ``scan_en`` setup in shift is 0.007 ns at the fast corner. In
   operation (func) the skew is 0.561 ns.

@@ -71,9 +71,8 @@ symbol later. A symbol is an even sample followed by the same carrier's odd samp
 Traffic
 -------
 
-The chip is sized for this traffic, with one open fault that is given at the end of the
-derivation below. Outside the runs that test what happens beyond it, the testbench keeps
-to it:
+The chip is sized for this traffic. Outside the runs that test what happens beyond it, the
+testbench keeps to it:
 
 - Each carrier's samples arrive in order, with ``seq`` counting up by one per sample, and
   never before their nominal instants, which are the carrier's nominal sample interval
@@ -123,11 +122,11 @@ the estimator against its seed deadline. The runs named are testbench runs.
   (6 ``clk_core`` cycles, one issue slot) adds at most one pair to the backlog. The wait
   for the port is part of every pattern and adds nothing.
 - The worst pattern is 32 carriers at 625 ksym/s with aligned parity. At nominal clocks
-  it fills the queue and leaves 11 input FIFO words free (specification, section Queue
-  and input FIFO), room for about 3 pairs more. In long_stretch, with the clocks at their
-  tolerance, ``STATUS.overflow`` is first read set 0.76 ms into the full load (474 symbol
-  periods, 3.0 pairs), and jitter_beyond overflows with 150 ns of jitter (3 pairs). The
-  two bounds take 2 pairs and leave one.
+  it fills the 16-entry queue. The two bounds below add 2 pairs. Before the backlog store
+  the queue and the input FIFO held only about 3 pairs more, and long_stretch (clocks at
+  their tolerance, 0.84 ms of full load, 3.0 pairs) and jitter_beyond (150 ns of jitter,
+  3 pairs) overflowed the FIFO. The store takes both now, and the statement keeps its
+  bounds.
 - These are counts of entries, whatever their order. No issue slot is lost while entries
   of four or more carriers wait, because at most three carriers have a write-back in
   flight, so the backlog is the same under the shortest-period issue rule as under
@@ -152,20 +151,17 @@ the estimator against its seed deadline. The runs named are testbench runs.
   64 ksym/s) after its unique word ends, and a fast request 35 symbol periods (8.75 us)
   after its burst starts, which leaves 41 us to clear.
 
-Open fault. The symbol queue is fed as the pairs leave the delay line, each carrier 64 of
-its own symbol periods after its pairs arrive, and the derivation above counts the load at
-the port. When a burst of period ``Ps`` ends just before faster bursts of period ``Pf``
-take up a full load, its last ``64 (1 - Pf / Ps)`` pairs reach the queue on top of that
-load, and several slower bursts can end together. The issue has no capacity beyond the
-largest load, and the queue and input FIFO hold about 3 pairs beyond the worst pattern.
-The backlog is bounded by the 64 pairs per carrier that the delay line holds, about 1,700
-pairs when 32 carriers at 625 ksym/s hand a full load to five at 4 Msym/s, and it drains
-only when the load falls below the issue rate. The chip does not carry it. Words are
-dropped at the input FIFO, ``DROPS`` counts them, ``STATUS.overflow`` sets, and the
-bursts that lose their pairing end early with last = 1 and err = 1. In tail_beyond a
-1.875 Msym/s burst of 130 symbols ends 0.25 us before five 4 Msym/s bursts start. The
-port carries at most 20 Msym/s, the load as the pairs leave the delay line is 21.9 Msym/s
-for about 18 us, and three of the five fast bursts are cut.
+Hand-overs. The symbol queue is fed as the pairs leave the delay line, each carrier 64 of
+its own symbol periods after its pairs arrive. When a burst of period ``Ps`` ends just
+before faster bursts of period ``Pf`` take up a full load, its last ``64 (1 - Pf / Ps)``
+pairs reach the queue on top of that load, and several slower bursts can end together.
+The largest such backlog within this statement is about 1,700 pairs, when 27 carriers at
+64 ksym/s hand a full load to five at 4 Msym/s. The chip holds it in a backlog store of
+2,048 entries behind the queue (specification, section Queue and input FIFO), and it
+drains when the load falls below the issue rate. Until then the records of every carrier
+come up to 1,700 issue slots (85 us) later than without the backlog. In handover, 27
+carriers at 185 ksym/s hand a full load to five at 4 Msym/s with about 1,620 pairs of
+backlog, and every burst is delivered whole.
 
 The runs at the bounds and beyond them (simulated time includes about 0.15 ms of set-up):
 
@@ -175,10 +171,10 @@ Run             Traffic                                       Simulated  Outcome
 full_bound      32 x 625 ksym/s aligned, three bursts of 154  1.05 ms    every burst whole
                 (249.6 us of full load each), 50 ns of
                 jitter, clocks at their tolerance
-long_stretch    as full_bound, one burst of 520 symbols       1.20 ms    4 drops counted, one burst
-                (0.84 ms), no jitter                                     ended with err
-jitter_beyond   as full_bound, one burst of 200 symbols,      0.69 ms    2 drops counted, one burst
-                150 ns of jitter, nominal clocks                         ended with err
+long_stretch    as full_bound, one burst of 520 symbols       1.20 ms    every burst whole, about 3
+                (0.84 ms), no jitter                                     pairs in the store
+jitter_beyond   as full_bound, one burst of 200 symbols,      0.69 ms    every burst whole, about 3
+                150 ns of jitter, nominal clocks                         pairs in the store
 longest         16 x 1.25 Msym/s aligned, one burst of 4,095  3.45 ms    every burst whole
                 symbols each, nominal clocks
 seed_bound      27 x 64 ksym/s unique words, 50 us later      1.85 ms    no late seed, every burst
@@ -186,25 +182,34 @@ seed_bound      27 x 64 ksym/s unique words, 50 us later      1.85 ms    no late
                 bursts each, 50 ns of jitter, clocks at
                 their tolerance
 seed_late       as seed_bound, but the five fast carriers in  1.93 ms    one late seed counted, its
-                one bank and the slow unique words 20.12 us              burst's records carry err
+                one bank and the slow unique words 20.89 us              burst's records carry err
                 before their second bursts, timed so that
                 a slow estimate starts before them
-queue_full      2 x 10 Msym/s aligned (table period 30), one  0.14 ms    33 drops counted, both
-                burst of 100 symbols each, nominal clocks                bursts ended with err, all
-                                                                         16 queue entries used
+queue_full      2 x 10 Msym/s aligned (table period 30), one  0.14 ms    every burst whole, about
+                burst of 100 symbols each, nominal clocks                100 entries in the store
 tail_bound      one 1.875 Msym/s burst of 130 symbols, then   0.35 ms    every burst whole
                 five 4 Msym/s bursts of 400 symbols that
                 start 18.2 us after its last symbol, nominal
                 clocks
-tail_beyond     as tail_bound, the fast bursts 0.25 us after  0.35 ms    expected: every burst
-                its last symbol, within the statement                    whole. Seen: 9 drops
-                                                                         counted, three bursts
-                                                                         ended with err (open
-                                                                         fault)
+tail_beyond     as tail_bound, the fast bursts 0.25 us after  0.35 ms    every burst whole, about
+                its last symbol                                          34 pairs of backlog
+handover        27 x 185 ksym/s bursts of 64 symbols ending   0.98 ms    every burst whole, about
+                together, five 4 Msym/s bursts of 1,400                  1,620 pairs of backlog
+                symbols 0.25 us later, 50 Msamples/s at the
+                port, nominal clocks
+handover_short  as handover, the fast carriers in bursts of   0.98 ms    every burst whole
+                40 symbols with 4 symbols of guard
+handover_group  a 250 ksym/s burst of 118 symbols ends as     2.0 ms     every burst whole, about
+                one_group's traffic starts, 20.25 Msym/s                 42 entries of backlog
+                at the port, nominal clocks
+group_375k      13 x 375 ksym/s bursts end as one_group's     2.0 ms     every burst whole, about
+                traffic starts, nominal clocks                           191 entries of backlog
+store_full      six 4 Msym/s bursts of 2,400 symbols          0.91 ms    drops counted, the six
+                (24 Msym/s), then two bursts of 120 symbols              bursts ended with err, the
+                                                                         two later bursts whole
 ==============  ============================================  =========  ===========================
 
-In the runs beyond a bound, and in tail_beyond, every record that is sent matches the
-model or carries err.
+In the runs beyond a bound every record that is sent matches the model or carries err.
 
 Drops and pairing
 -----------------
@@ -265,8 +270,9 @@ No frequency or timing range is guaranteed beyond the algorithm of the specifica
 which detects a burst only when the unique word's differential dibits at one sample phase
 come within ``UW_THRESH`` of the pattern. No bound is stated on the time from a burst
 pair's arrival at the sample port to its record at the east port. It is at least the
-delay line's 64 symbol periods, and the wait in the symbol queue is bounded only for the
-cases that the specification derives.
+delay line's 64 symbol periods, and the wait in the symbol queue and its backlog store is
+bounded only for the cases that the specification derives. After a hand-over it can reach
+about 85 us while the load stays full (section Traffic).
 
 A burst ends early, with last = 1 and err = 1 on its final record, when:
 
@@ -599,9 +605,9 @@ Estimator reads against pair reads
 Seed write against a live update
     The seed goes to word 1 of the carrier's state and live updates go to word 0, so
     neither overwrites the other. The seed write waits for a free cycle of the
-    single-port state memory. A carrier's next seed is written at least five symbol
-    periods after its current seed pair was queued, and that pair issues first, so every
-    burst starts from its own seed.
+    single-port state memory. The scheduler writes a carrier's seeds in that carrier's
+    order with its pairs, so a seed reaches word 1 only after the seed pair before it has
+    issued, and every burst starts from its own seed.
 
 A counter read as it counts
     The value read is the one held in the ``clk_core`` cycle in which the core handles the

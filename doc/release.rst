@@ -83,12 +83,13 @@ And these are open in the project's own checks and in the design review:
   faster ones take up a full load, each adds its last ``64 (1 - Pf / Ps)`` pairs to that
   load at the symbol queue, since the queue is fed as the pairs leave the delay line.
   The backlog can reach the 64 pairs per carrier that the delay line holds, about 1,700
-  pairs when 32 carriers at 625 ksym/s hand a full load to five at 4 Msym/s. The issue
+  pairs when 27 carriers at 64 ksym/s hand a full load to five at 4 Msym/s. The issue
   has no capacity beyond the largest load, so the input FIFO overflows: ``DROPS``
   counts, ``STATUS.overflow`` sets and bursts end early with last = 1 and err = 1. The
   testbench case tail_beyond (a 1.875 Msym/s burst of 130 symbols ending 0.25 us before
-  five 4 Msym/s bursts start) loses 9 words and cuts three of the five fast bursts. It
-  stays in the testbench script as a listed miss.
+  five 4 Msym/s bursts start) loses 9 words and cuts three of the five fast bursts. The
+  RTL after this release mends the fault with a backlog store (two more SRAMs and a
+  larger die), which has not been laid out.
 
 The package figures behind the bond diagram are assumptions until the package drawing
 confirms them.

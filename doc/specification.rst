@@ -92,14 +92,15 @@ core clock domain. Each accepted sample goes two ways at once:
 - into the unique-word detector, which works on the undelayed stream.
 
 When the detector finds a unique word, the scheduler posts an estimate request. The
-estimator reads the unique word's samples back out of the delay line and writes a seed
-(phase, frequency, timing) into the carrier's state memory. Because the delay line holds
+estimator reads the unique word's samples back out of the delay line and computes a seed
+(phase, frequency, timing), which the scheduler writes into the carrier's state memory
+in the carrier's order. Because the delay line holds
 the burst back by 64 symbols, the seed is in place before the burst's first symbol
 leaves the delay line.
 
 From then on, every arriving even sample of the carrier reads the pair that arrived 128
 samples earlier, together with the look-ahead samples, and queues it in the 16-entry
-symbol queue. The scheduler issues one queued symbol per slot into the carrier pipeline:
+symbol queue, through a backlog store of 2,048 entries whenever the queue is full. The scheduler issues one queued symbol per slot into the carrier pipeline:
 Farrow resampler, NCO derotator, six-tap T/2 equalizer with delayed LMS, decision and
 detectors, phase and timing loop filters, and the soft demapper. The carrier's state is
 written back 19 cycles after issue, inside the 24 cycles allowed before its next symbol
@@ -109,7 +110,7 @@ can issue. Records go through a 4-entry output FIFO to the east port at core/2.
 Levels and names
 ================
 
-The chip is implemented flat. Pads, core logic and the ten SRAMs are one database and
+The chip is implemented flat. Pads, core logic and the twelve SRAMs are one database and
 one sign-off level, ``brx_chip``. At this size a partition would add an abstract and a
 timing boundary without shortening any run. ``brx_chip`` holds only the pad cells and
 ``brx_core u_core``, which holds the units.
@@ -124,7 +125,8 @@ Port prefixes          ``smp_`` west, ``sb_`` east, ``spi_`` north
 Pad instances          ``u_pad_<port>``, bus bits as ``u_pad_smp_data_3``, supplies as
                        ``u_pad_vdd_w``, ``u_pad_iovss_e`` and so on
 SRAM wrappers          ``u_dl0`` to ``u_dl3``, ``u_st0`` to ``u_st3``, ``u_tap``,
-                       ``u_eqd``, each with the macro as ``u_mem``
+                       ``u_eqd``, ``u_bs0``, ``u_bs1``, each with the macro as
+                       ``u_mem``
 =====================  ===========================================================
 
 The RTL keeps SRAMs, clock gates, clock multiplexers and synchronizers behind wrappers
@@ -219,6 +221,7 @@ The soft datapath reset is the level bit ``CTRL.soft_reset``. While it is 1 the
 following are held in reset: the delay-line write indices, the per-carrier sequence
 trackers, the detector stale flags (held set), the scheduler and symbol queue, the
 estimator, the carrier pipeline, the output FIFO and both sides of the input FIFO. The
+scheduler's part includes the backlog store's pointers, write buffer and read pipeline. The
 ``smp_clk`` side sees the bit through a ``brx_sync``. Registers, counters and the
 carrier table keep their values.
 
@@ -626,9 +629,52 @@ issue.
 
 An entry of a carrier whose kill flag is set never enters the pipeline. It is removed in
 any cycle without using an issue slot. The carrier's next entry with seed = 1 issues
-and clears the flag. The flag is set by a kill in the write-back and by the
+and clears the flag. Seed entries (section Backlog store) are never removed by the flag
+and neither set nor clear it. The flag is set by a kill in the write-back and by the
 issue of an entry with last = 1, so the rest of a burst that a pairing loss has cut
 short is dropped as well.
+
+Backlog store
+-------------
+
+Pairs reach the queue as they leave the delay line, each carrier 64 of its own symbol
+periods after they arrived. When slower bursts end just before faster ones take up a full
+load, the slower bursts' last pairs come on top of that load, and the issue has no
+capacity beyond it. The queue therefore overflows into a backlog store of 2,048 entries
+in two single-port SRAMs side by side (``sym_store``, ``u_bs0`` for bits 63 to 0 and
+``u_bs1`` for bits 127 to 64), which holds the backlog until the load falls below the
+issue rate (section Queue and input FIFO).
+
+The store is a FIFO behind the queue. An entry goes into the queue while the store is
+empty and the queue has room. Otherwise it goes into the store, and every later entry
+follows it through the store until the store is empty again, so each carrier keeps its
+order. Whenever the queue has room and the store's head register holds an entry, the
+entry moves into the queue. The issue rule of the queue is unchanged at every depth of
+the store (design review, row S-1). The core takes an even sample while the store has
+room for 6 more entries, which covers the pairs already taken from the input FIFO, one
+parked entry and a seed.
+
+The SRAMs' read access is 9.0 ns at the slow corner, more than the clock period. A read
+is captured in the read register at the second clock edge after it, and the cycle after
+a read starts no access. The constraints time that path over two cycles, and an
+assertion in ``sym_store`` holds the logic to it. Writes go first. Two write registers
+hold the entries in the order they came, and a read starts only with both empty, so
+that no entry waits long and none is lost. A head register behind the read register
+lets the queue take the oldest entry without waiting for a read.
+
+The estimator's seed is an entry of its carrier in the same stream: ``{1, carrier,
+phase_seed, freq_seed, mu_seed, 0...}``, 99 bits like a pair entry, whose bit 98 is 0.
+When a seed and a pair come in one cycle, the seed goes first and the pair follows from
+a parking register. A seed entry never issues. When it is the oldest entry of its
+carrier, the scheduler writes it into word 1 of ST0 and ST1 in a free cycle of their
+port and removes it, and the carrier's later entries wait behind it until then. A
+burst's seed pair can wait in the store while the same carrier's next estimate ends,
+since the carrier re-arms when 31 of the burst's pairs are left to queue. Written in the
+carrier's order, the next seed reaches word 1 only after the seed pair before it has
+issued (design review, row S-3).
+
+The store is clocked only while it holds entries or takes one. Its entries have no
+power-up meaning: both resets empty it by its pointers.
 
 Estimator service
 -----------------
@@ -741,8 +787,10 @@ relative to that pair and the scheduler starts the burst one pair later (section
 timeline). ``mu_seed`` lies in [-191, 383], about [-0.75, 1.5) samples, and for a clean
 burst in [-0.5, 1.5) (section Timing range and drift).
 
-The seed is written into word 1 of ST0 and ST1: ``phi = phase_seed``, ``F = freq_seed``,
-``mu = mu_seed << 8``, ``M = 0``, and all of ST1 zero.
+The seed goes to the scheduler as an entry of its carrier (section Backlog store), which
+writes it into word 1 of ST0 and ST1: ``phi = phase_seed``, ``F = freq_seed``,
+``mu = mu_seed << 8``, ``M = 0``, and all of ST1 zero. The estimate is done when the
+scheduler takes the entry.
 
 Cycle budget
 ------------
@@ -1095,15 +1143,16 @@ sample, so the loop can follow up to 0.125 sample of drift per symbol.
 Memories
 ========
 
-======================  ===================================  ===============  =================================================
-Instance                Macro                                Size (um)        Contents
-======================  ===================================  ===============  =================================================
-``u_dl0`` to ``u_dl3``  ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77  8 carriers each, 64 words of one pair per carrier
-``u_tap``               ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 x 136.97  8 words per carrier, 6 complex taps
-``u_eqd``               ``RM_IHPSG13_2P_256x16_c2_bm_bist``  419.95 x 136.97  8 T/2 samples per carrier
-``u_st0``, ``u_st1``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36   live state and seed per carrier
-``u_st2``, ``u_st3``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36   detector history, previous samples and counts
-======================  ===================================  ===============  =================================================
+======================  ====================================  ===============  =================================================
+Instance                Macro                                 Size (um)        Contents
+======================  ====================================  ===============  =================================================
+``u_dl0`` to ``u_dl3``  ``RM_IHPSG13_2P_512x32_c2_bm_bist``   685.49 x 219.77  8 carriers each, 64 words of one pair per carrier
+``u_tap``               ``RM_IHPSG13_2P_256x32_c2_bm_bist``   702.83 x 136.97  8 words per carrier, 6 complex taps
+``u_eqd``               ``RM_IHPSG13_2P_256x16_c2_bm_bist``   419.95 x 136.97  8 T/2 samples per carrier
+``u_st0``, ``u_st1``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``    784.48 x 64.36   live state and seed per carrier
+``u_st2``, ``u_st3``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``    784.48 x 64.36   detector history, previous samples and counts
+``u_bs0``, ``u_bs1``    ``RM_IHPSG13_1P_2048x64_c2_bm_bist``  784.48 x 626.70  backlog store, 2,048 entries of 99 bits
+======================  ====================================  ===============  =================================================
 
 ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are tied off. Every output is
 registered next to its pins.
@@ -1125,6 +1174,8 @@ TAP                  6 reads on port A, 6 writes on port B            12        
 EQD                  6 reads on port A, 2 writes on port B            8                                      12
 ST0, ST1, each       1 read, 1 write, 1 seed write per estimate       2, and a seed write per 23 slots       6
 ST2, ST3, each       1 read and 1 write per accepted sample           6 at most, 5 sustained                 6
+BS0 and BS1          1 write and 1 two-cycle read per stored entry    3 writes and one read (3 cycles with   6
+                                                                      the idle cycle after it), 5 at most
 ===================  ===============================================  =====================================  =========
 
 The DL figures are the worst case of all traffic in one bank. Port B writes only in the
@@ -1185,19 +1236,29 @@ Queue and input FIFO
 --------------------
 
 The queue is filled as the pairs leave the delay line, so the load that it sees is the
-port's load with each carrier 64 of its own symbol periods later. The sizing below covers
-the load at the port and leaves one case open, which is a fault of the present design
-(design review, row B-3). A burst of period ``Ps`` that ends just before faster bursts of
-period ``Pf`` take up a full load adds its last ``64 (1 - Pf / Ps)`` pairs to that load at
-the queue, and several slower bursts can end together. The backlog is at most the 64 pairs
-per carrier that the delay line holds, about 1,700 pairs when 32 carriers at 625 ksym/s
-hand a full load to five at 4 Msym/s, and it drains only when the load falls below the
-issue rate. A pair's samples are overwritten in the delay line when the pair is queued, so
-carrying that backlog takes storage beyond the delay line or issue capacity above the
-largest load, and the plan has neither. The input FIFO overflows instead. Run tail_bound
-starts five 4 Msym/s bursts as the last pair of a 1.875 Msym/s burst leaves the delay line
-and delivers every burst. tail_beyond starts them 0.25 us after its last symbol and loses
-records (9 drops, three bursts cut).
+port's load with each carrier 64 of its own symbol periods later. A burst of period ``Ps``
+that ends just before faster bursts of period ``Pf`` take up a full load adds its last
+``64 (1 - Pf / Ps)`` pairs to that load at the queue, and several slower bursts can end
+together. Over any interval the port brings at most what the issue takes, apart from the
+3 pairs of clock offset and jitter below, so while no issue slot is lost with entries
+waiting, the backlog is at most the drop in burst pairs held by the delay line since the
+queue was last empty, plus those 3 pairs. Five carriers at 4 Msym/s carry a full load and
+hold 320 pairs in the delay line, and the port's 50 Msamples/s leaves the other 27
+carriers at most 5 Msym/s together. The largest hand-over is therefore 27 carriers at
+64 ksym/s handing a full load to five at 4 Msym/s, 27 x 64 x (1 - 30 / 1,875) = 1,700
+pairs. Seed entries add at most one for each burst in the backlog and one for each
+carrier ahead of its seed pair, about 115. The queue and the store hold 2,064 entries.
+The backlog drains only when the load falls below the issue rate, and until then every
+record waits up to 1,700 issue slots (85 us) longer.
+
+The project's queue model (model/backlog.py) follows the port, the input FIFO, the
+queue, the store and the issue cycle by cycle. It reaches 1,674 entries in the store for
+that hand-over and 1,630 for 27 carriers at 185 ksym/s, with no slot lost while entries
+wait. Run handover carries the second (1,620 pairs by the case generator's count) and
+handover_short the same with 40-symbol fast bursts, whose seed pairs wait in the store
+while their carriers' next estimates end. tail_bound starts five 4 Msym/s bursts as the
+last pair of a 1.875 Msym/s burst leaves the delay line, and tail_beyond 0.25 us after
+its last symbol, about 34 pairs of backlog.
 
 The worst pattern at full load is 32 carriers at 625 ksym/s with aligned parity. The
 symbol period is 192 cycles. The 32 even samples arrive back to back at the port's
@@ -1221,21 +1282,21 @@ sample instant their entries fill the queue ahead of the fast ones, and the issu
 by period class (section Queue entry and issue) gives the slot that the three fast
 carriers cannot use to a slow entry.
 
-The queue takes an even sample while it holds at most 14 entries and pairs in flight, so
-it reaches 16 entries only when two even samples are taken back to back at that limit and
-no issue comes between. The runs that fill the queue issue every 6 cycles, and none of
-them uses the 16th entry: a scheduler with one slot blocked passes all32, full_bound,
-long_stretch, jitter_beyond and the sign-off runs. The run queue_full goes past the rate
-bound to use every entry. Two carriers send at 10 Msym/s with aligned parity, and each
-issues only after its write-back, so the issue loses slots and the queue fills to 16
-entries before the input FIFO overflows.
+The core takes an even sample while the store has room, so the queue fills to its 16
+entries and the store takes the rest, and the input FIFO holds only the words that wait
+for the core's two-cycle grid. The run queue_full goes past the rate bound: two carriers
+send at 10 Msym/s with aligned parity, and each issues only after its write-back, so the
+issue loses slots. Its backlog of about 100 entries fits in the store. store_full offers
+24 Msym/s for long enough to fill the store. The core then stops taking even samples, the
+input FIFO overflows, and every drop is counted and ends its burst with err.
 
 Clock offset and jitter
 -----------------------
 
-The 16-entry queue and the FIFO's 11 free words leave room for about 3 pairs of backlog
-beyond the nominal peak of the worst pattern. The traffic statement shares them out
-(interface document, section Traffic, where the derivation is given):
+The traffic statement allows about 3 pairs of backlog from clock offset and jitter
+beyond the nominal peak of the worst pattern (interface document, section Traffic, where
+the derivation is given). Before the backlog store these were all the queue and the
+FIFO's 11 free words could hold. The statement keeps them:
 
 - Clock offset. With the sample clock 100 ppm fast and the core clock 100 ppm slow, a
   full load gains 200 ppm on the issue. Averaged over any 0.25 ms the load must stay
@@ -1247,8 +1308,8 @@ beyond the nominal peak of the worst pattern. The traffic statement shares them 
   wait for the port is one issue slot, one pair (the design review, "Arrival jitter at
   full aligned load").
 
-The runs full_bound, long_stretch, jitter_beyond and longest check the bounds and what
-lies beyond them.
+The runs full_bound and longest check the bounds. long_stretch and jitter_beyond go about
+3 pairs beyond them, which the store now takes, and deliver every burst.
 
 Output FIFO
 -----------
@@ -1355,46 +1416,54 @@ The plan's first cut estimated 630,000 um2 of cells with scan, which gave a core
 1,610 um and a die near 2,320 um. The trial synthesis came out at 1.8 times that area
 (section Units), and the core and die above replace that estimate.
 
-The outline was frozen with the RTL. The netlist of the freeze, with the one change
-listed at the top of this document, gave 1,108,098 um2 of cells after scan replacement in
-run 09, and the flow sized the core from it at 56%:
+The outline was frozen with the RTL at run 09 (a 2,578 um die, 6,646,084 um2, with a core
+of 1,850.88 x 1,852.20 um and 1,976,470 um2 of free core), and every run up to release
+1.1 kept it. The backlog store (section Backlog store) does not fit it: its two SRAMs
+take 983,347 um2, about 1.22 mm2 with their halos. The outline was therefore derived
+again by the same rule from the netlist with the store, 1,170,925 um2 of cells after
+scan replacement:
 
 =====================  ===============================================
-Item                   Frozen figure (run 09)
+Item                   Figure
 =====================  ===============================================
-die                    2,578 x 2,578 um (6,646,084 um2)
-core                   1,850.88 x 1,852.20 um, from (360.00, 362.88) to
-                       (2,210.88, 2,215.08) um
-free core              1,976,470 um2 after the macros and their halos
-utilization            0.5606 at placement
+free core at 56%       2,090,938 um2
+twelve macros, halos   2,665,065 um2 in the plan below
+core                   2,180.64 x 2,181.06 um
+die                    2,907 x 2,907 um (8,450,649 um2)
+utilization            0.5613 (floorplan check, at global placement)
 =====================  ===============================================
 
-From then on the flow takes the die and core from its settings instead of the netlist, so
-that no later change moves the pads, the bond order or the supply feed points. A change
-after the freeze must fit this outline, and the floorplan check reports the utilization
-that each netlist gives in it against 0.56 +- 0.005. The pad positions are in the pad list
-that the integration notes give.
+The die is 27% above the area goal of the RTL freeze, which signoff/pending lists (design
+review, row S-5). From here on the flow takes the new die and core from its settings, and
+the floorplan check reports the utilization that each netlist gives in them against
+0.56 +- 0.005. The pads keep their order and spread along the longer sides, so the pad
+positions, the bond diagram and the grid's supply points change with the die, and the
+pad list of the integration notes is release 1.1's.
 
 Data flows from west to east. The west and east sides carry most signal pads, so the
 macros sit on the north and south edges and inside the core, with their pin edges facing
 the logic that uses them:
 
-=====================  ==========================================  ===========  ==================================
-Macro                  Place                                       Orientation  Pins face
-=====================  ==========================================  ===========  ==================================
-``u_dl0``, ``u_dl1``   south edge, 160 um corridor between them    MX           north
-``u_dl2``, ``u_dl3``   north edge, same x as the south pair        R0           south
-``u_st2``, ``u_st3``   upright island, back to back, west of       R270, R90    west (detector), east (estimator)
-                       centre
-``u_st0``, ``u_st1``   upright island, back to back, east of       R270, R90    west (NCO and phase loop), east
-                       centre                                                   (Farrow and timing loop)
-``u_tap``              upright, east of the ST0 and ST1 island     R270         west, into the equalizer
-``u_eqd``              above the equalizer zone                    R0           south, into the equalizer
-=====================  ==========================================  ===========  ==================================
+====================  ============================================  ===========  =================================
+Macro                 Place                                         Orientation  Pins face
+====================  ============================================  ===========  =================================
+``u_dl0``, ``u_dl1``  south edge, 160 um corridor between them      MX           north
+``u_dl2``, ``u_dl3``  north edge, same x as the south pair          R0           south
+``u_bs0``, ``u_bs1``  a row under the north pair, split like it     R0           south, over both state pairs,
+                      around the corridor's axis                                 to the scheduler
+``u_st2``, ``u_st3``  upright island, back to back, in the west     R270, R90    west (detector), east (estimator)
+                      half, just clear of the south pair's pins
+``u_st0``, ``u_st1``  upright island, back to back, level with the  R270, R90    west (NCO and phase loop), east
+                      detector's pair, west of the equalizer zone                (Farrow and timing loop)
+``u_tap``             upright, in the south-east corner             R270         west, into the equalizer
+``u_eqd``             above the taps, short of the east edge        R0           south, into the equalizer
+====================  ============================================  ===========  =================================
 
-The south and north rows are 2 x 685.49 + 160 = 1,531 um wide, which fits the 1,864 um
-core. Keep-out halos are 40 um, and no pin edge faces another macro or the core edge at
-less than 100 um. The 160 um south corridor stays free of macros for the clock trunk.
+The south and north rows are 2 x 685.49 + 160 = 1,531 um wide, and the store's row
+2 x 784.48 + 160 = 1,729 um, in the 2,181 um core. Keep-out halos are 40 um, and no pin
+edge faces another macro or the core edge at less than 100 um. The floorplan script
+stops on a plan that breaks that. The 160 um south corridor stays free of macros for the
+clock trunk.
 
 The west zone holds ``smp_rx`` beside its pads and ``uw_det``. The centre holds
 ``uw_est``, ``sched`` and ``nco_rot``, and the east holds ``farrow``, ``eq_lms``,
@@ -1618,7 +1687,7 @@ freeze.
 Limits of the testbench
 -----------------------
 
-The testbench drives and reads the pins only. Four mutants of the sign-off's draw change
+The testbench drives and reads the pins only. Five mutants of the sign-off's draw change
 a value that no pin can show while the inputs keep to the interface document, so the
 testbench cannot catch them, and we leave them as survivors rather than test outside the
 interface.
@@ -1636,6 +1705,11 @@ interface.
   frame then flips address bit 5 on each rising edge of ``spi_sck`` after the 40th. The
   core copies the frame within 33 ns of the 40th edge, and the next rising edge comes at
   least 100 ns after it.
+- ``u_sched``, ``order_seed`` left out of the reset. Each place of the arrival-order list
+  keeps its seed flag only while its valid flag is set, and both resets clear every
+  valid flag. A place is made valid only by an append, which loads the seed flag in the
+  same cycle, or by the collapse, which copies it from a valid place, so a stale seed
+  flag is never read.
 - ``u_dly_line``, the soft reset stuck at 0 as the clear of ``rb_valid``. The arrival
   stage then empties within three cycles of the soft reset instead of one, while the
   soft reset still holds off arrivals and drop events. The scheduler's look-ahead flops
