@@ -1,0 +1,63 @@
+Floorplan of the backlog store, run 28
+======================================
+
+The backlog store of design review row B-3 adds two ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+SRAMs (784.48 x 626.70 um each) to the chip. Run 28 is the flow to global placement,
+``make gpl NUM_CORES=4`` in a separate clone, on the RTL of commit 807f94b with the
+floorplan of 8a53362, repeated for each placement tried, and then a trial of the tree
+stage. CI ran the same flow on a fresh clone of a14f051 and passed.
+
+Outline
+-------
+
+The outline frozen at run 09 (2,578 um die, 1,976,470 um2 of free core) would hold the
+two SRAMs and their halos only at a utilization of 1.37. The settings file now derives
+the outline again by the floorplan's rule from the netlist with the store:
+
+=====================================  ===============================
+Figure                                 Run 28
+=====================================  ===============================
+cells after scan replacement           1,170,925 um2
+free core at 0.56                      2,090,938 um2
+twelve macros with their halos         2,665,065 um2
+core                                   2,180.64 x 2,181.06 um
+die                                    2,907 um square (8,450,649 um2)
+utilization, floorplan check           0.5613 (limit 0.565)
+early sign-off                         constrained, sdc, exceptions pass
+=====================================  ===============================
+
+The die is 27% over the locked area goal, which stands in signoff/pending (row S-5).
+
+Placement
+---------
+
+The store is written and read only by the scheduler in the centre, with its pins on one
+784 um edge. Two placements were judged at global placement on the layout picture and
+the RUDY congestion map. The first put the store's row in the gap above the two state
+pairs, which was the more crowded gap. The second, kept, puts the row as high as the
+north delay-line pair's pin edge allows, split around the corridor's axis like that pair,
+pins facing south to the scheduler. The state pairs move down to just clear the south
+pair's pin edge, the taps go to the south-east corner and ``u_eqd`` above them. The
+floorplan script now stops (FLW-0906 to FLW-0908) on a plan in which a pin edge faces a
+macro at less than the 100 um clearance.
+
+.. image:: 28_store_floorplan.png
+   :width: 400
+
+The map's hot spots lie beside the east state pair and the taps' corner, where the
+datapath's units meet.
+
+Clock tree trial
+----------------
+
+Two trials of the tree stage on this placement did not converge. The latency padding
+rounds ended with leaf means from 2.207 to 3.720 ns against the 3.15 ns target in the
+first (the second reached 1.991 to 4.366 ns in its first round), against the 3.5 ns
+insertion limit, because the trunk from the ``clk_core`` pad in the middle of the south
+side now runs about 330 um further to the north corner leaves. The first trial then
+stopped in the tree stage's post script::
+
+    Error: cts.tcl, 90 invalid command name "NULL"
+
+The tree for the larger die, and the script error, are open. Routing, the ECO and
+sign-off have not run on this RTL.
