@@ -50,14 +50,15 @@ datapath's units meet.
 Clock tree trial
 ----------------
 
-Two trials of the tree stage on this placement did not converge. The latency padding
-rounds ended with leaf means from 2.207 to 3.720 ns against the 3.15 ns target in the
-first (the second reached 1.991 to 4.366 ns in its first round), against the 3.5 ns
-insertion limit, because the trunk from the ``clk_core`` pad in the middle of the south
-side now runs about 330 um further to the north corner leaves. The first trial then
-stopped in the tree stage's post script::
+Two trials of the tree stage did not converge. Their latency padding rounds ended with
+leaf means from 2.207 to 3.720 ns (first placement, 10 rounds) and from 2.823 to
+3.732 ns (the placement kept, 12 rounds, starting from 1.991 to 4.366 ns), against the
+3.15 ns target, the 3.5 ns insertion limit and the 0.6 ns skew limit. The trunk from the
+``clk_core`` pad in the middle of the south side now runs about 330 um further to the
+north corner leaves. The first trial then stopped in the tree stage's post script::
 
     Error: cts.tcl, 90 invalid command name "NULL"
 
-The tree for the larger die, and the script error, are open. Routing, the ECO and
-sign-off have not run on this RTL.
+The second trial went on past the tree stage, but its routing was not judged here. The
+tree for the larger die and the script error are open. Routing, the ECO and sign-off of
+this RTL have not been judged.

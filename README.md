@@ -277,8 +277,8 @@ The test command is `make ci`, which .ci/run calls after installing what it need
 the model's self-checks, `signoff run signoff/brx_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement, a check that the
 synthesized netlist names neither the checkout nor its files (`make check-netlist-paths`),
-`signoff run --early` on the placed database and the floorplan check. It takes about fifteen minutes
-on four threads.
+`signoff run --early` on the placed database and the floorplan check. It passed on commit
+a14f051 in a fresh clone with an empty HOME in 23.5 minutes on six threads.
 
 `make signoff NUM_CORES=8` rebuilds the chip from a clean checkout: the flow to detailed
 routing, the timing ECO's rounds, the trim after them, the final stage, the seal ring
