@@ -60,5 +60,22 @@ north corner leaves. The first trial then stopped in the tree stage's post scrip
     Error: cts.tcl, 90 invalid command name "NULL"
 
 The second trial went on past the tree stage, but its routing was not judged here. The
-tree for the larger die and the script error are open. Routing, the ECO and sign-off of
-this RTL have not been judged.
+same stages then ran in the main checkout (``make cts NUM_CORES=8`` on commit d3701ee,
+46 minutes from synthesis) and gave the same padding rounds, ending with the warning::
+
+    [WARNING FLW-0974] Latency padding stopped at its cap of 12 rounds with the last round's changes untimed.
+
+The tree stage's timing repair then left, on placement parasitics with both corners
+loaded::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 1621 hold buffers.
+    worst slack max -1.47
+    worst slack min -0.01
+    tns max -22.50
+
+Its worst endpoint is ``u_uw_est/m1_i[15]``, the estimator's product input from the
+delay-line reads, which now travel about 330 um further to the north and south pairs than
+in run 26 (-0.01 ns after the tree there). The tree for the larger die, the estimator's
+paths and the script error are open. Routing, the ECO and sign-off of this RTL have not
+been judged.

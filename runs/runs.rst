@@ -38,5 +38,5 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 24_clean_run.rst           sign-off         -0.01       -0.01       0.06         0           0      .
 25_two_clones.rst          global route     -0.01       -0.01       0.06         0           .      .
 26_two_clean_runs.rst      sign-off         -0.00       -0.00       0.05         0           0      .
-28_store_floorplan.rst     global place     .           .           .            .           .      .
+28_store_floorplan.rst     clock tree       -1.47       -22.50      -0.01        .           .      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============
