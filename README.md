@@ -182,9 +182,12 @@ Open:
   run on it (CI's flow, the floorplan check and early sign-off). The die is larger than
   the outline frozen at the RTL freeze (review row S-5), which stands in signoff/pending
   under the die area goal, and the chip has twelve SRAMs against the requirements' ten.
-  In a first trial the clock tree stage on the larger die did not converge (leaf means
-  2.2 to 3.7 ns against the 3.15 ns target) and stopped on a script error. The tree, the
-  routing, the ECO and sign-off of this RTL are the next work.
+  The clock tree stage on the larger die did not converge (leaf means 2.8 to 3.7 ns
+  against the 3.15 ns target after 12 padding rounds), one trial stopped on a script
+  error, and after the tree's repair setup misses by 1.47 ns on placement parasitics,
+  worst on the estimator's paths from the delay-line reads (runs/28_store_floorplan.rst).
+  The tree, the floorplan's estimator paths, the routing, the ECO and sign-off of this
+  RTL are the next work.
 - the new runs tune_llr, tune_lms, tune_gains, tune_uw, tail_bound and tail_beyond run in
   the testbench script only, since sign-off's bench holds twelve runs, so sign-off's
   coverage and mutant figures do not include them. The tune runs accept a register change
