@@ -41,6 +41,22 @@ pair's pin edge, the taps go to the south-east corner and ``u_eqd`` above them. 
 floorplan script now stops (FLW-0906 to FLW-0908) on a plan in which a pin edge faces a
 macro at less than the 100 um clearance.
 
+Three placements were run (slow corner, ideal clocks; GRT is the flow's global route on
+the placed database without a tree):
+
+=============================  ===========  ===========  ===========  ===========
+Figure                         A, low       B, pair      C, kept      run 26
+=============================  ===========  ===========  ===========  ===========
+WNS / TNS at 3_place (ns)      -2.94/-53.3  -2.47/-49.9  -2.38/-29.5  -0.006
+global placement overflow      22.0%        22.1%        22.2%        12.7%
+GRT overflow                   29           18,295       0            0
+GRT wirelength (m)             8.81         11.23        8.51         6.41
+=============================  ===========  ===========  ===========  ===========
+
+B (the store as one pair beside ``u_eqd``) blocks the north pair from the centre. A's
+overflow sat over the islands' strap columns under the store's pin edge, which raising
+the store (C) cleared.
+
 .. image:: 28_store_floorplan.png
    :width: 400
 
@@ -77,5 +93,9 @@ loaded::
 Its worst endpoint is ``u_uw_est/m1_i[15]``, the estimator's product input from the
 delay-line reads, which now travel about 330 um further to the north and south pairs than
 in run 26 (-0.01 ns after the tree there). The tree for the larger die, the estimator's
-paths and the script error are open. Routing, the ECO and sign-off of this RTL have not
+paths and the script error are open. The project's clock tree report on that database
+(placement parasitics, slow corner) reads 4.376 ns of insertion and 1.543 ns of skew
+against 3.5 and 0.6 ns. Global route after the tree did not reach zero overflow (lowest
+7, then 23 to 65 in later passes, over the upper halves of both state pairs and under
+``u_bs1``), and was stopped after 14 passes. Routing, the ECO and sign-off of this RTL have not
 been judged.
