@@ -10,10 +10,12 @@ tcl=$root/flow/tcl
 # STAGES
 # Each line: stage, result that carries the stamp, the stage's results in the order that
 # the flow makes them (@ for the log folder), sections of flow/config.mk, and the files
-# that the stage reads.
+# that the stage reads. The clock period file is synthesis's first result: left undated,
+# it was older than the constraints of a fresh checkout, and the flow then ran synthesis
+# and every later stage again on a build whose stamps all matched.
 stages() {
   cat <<EOF
-synth 1_synth.odb 1_* SOURCES,MACROS,SYNTHESIS $root/rtl/*.sv $root/rtl/gen/* $root/constraints/brx_chip_func.sdc
+synth 1_synth.odb clock_period.txt,1_* SOURCES,MACROS,SYNTHESIS $root/rtl/*.sv $root/rtl/gen/* $root/constraints/brx_chip_func.sdc
 floorplan 2_1_floorplan.odb 2_* FLOORPLAN,ROUTING $root/flow/floorplan.cfg $tcl/setup.tcl $tcl/floorplan.tcl $tcl/tie_share.tcl $tcl/scan.tcl $tcl/pads.tcl $tcl/tracks.tcl $tcl/route.tcl $tcl/macros.tcl $tcl/pdn.tcl $tcl/pad_straps.tcl
 place 3_3_place_gp.odb 3_* PLACEMENT $tcl/place_post.tcl $tcl/sample_place.tcl $tcl/sram_place.tcl $tcl/capture.tcl $tcl/stitch.tcl $tcl/supply.tcl
 cts 4_1_cts.odb 4_* CLOCK\ TREE $tcl/cts_pre.tcl $tcl/cts_post.tcl $tcl/divider.tcl $tcl/ties.tcl $tcl/clock_split.tcl $tcl/scan_fall.tcl $tcl/capture.tcl $tcl/repair_exceptions.tcl $tcl/tree_adjust.tcl $tcl/clock_balance.tcl $root/constraints/brx_chip_func.sdc

@@ -283,7 +283,9 @@ set libs [list $platform_lib/sg13g2_stdcell_$corner.lib $kit/sg13g2_io/lib/sg13g
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
   lappend libs $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
-lappend libs $platform_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_corner.lib
+foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist} {
+  lappend libs $platform_lib/${macro}_$sram_corner.lib
+}
 foreach lib $libs {
   if {![file exists $lib]} {
     fail "$lib is missing"

@@ -231,7 +231,7 @@ if {$def ne ""} {
 }
 
 # LIBERTY
-# The standard cells' and the 64x64 SRAM's views are the flow platform's, which sign-off
+# The standard cells' and the single-port SRAMs' views are the flow platform's, which sign-off
 # reads too. The kit's own standard-cell view is a later revision, and with it setup at
 # the tree stage read 0.4 ns worse than with the platform's.
 set platform_lib [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
@@ -241,7 +241,9 @@ set libs [list $platform_lib/sg13g2_stdcell_$corner.lib $kit/sg13g2_io/lib/sg13g
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
   lappend libs $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
-lappend libs $platform_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_corner.lib
+foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist} {
+  lappend libs $platform_lib/${macro}_$sram_corner.lib
+}
 set libs [setting CLOCK_TREE_LIBS_[string toupper $role] $libs]
 foreach lib $libs {
   if {![file exists $lib]} {

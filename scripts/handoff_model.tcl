@@ -15,7 +15,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io_corner.lib
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-               RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+               RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+               RM_IHPSG13_1P_2048x64_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 
