@@ -1427,10 +1427,10 @@ scan replacement:
 Item                   Figure
 =====================  ===============================================
 free core at 56%       2,090,938 um2
-twelve macros, halos   2,665,065 um2 in the plan below
+twelve macros, halos   2,665,065 um2 in run 28's plan, 2,658,295 um2 in the plan below
 core                   2,180.64 x 2,181.06 um
 die                    2,907 x 2,907 um (8,450,649 um2)
-utilization            0.5613 (floorplan check, at global placement)
+utilization            0.5582 in the plan below (floorplan check, at global placement)
 =====================  ===============================================
 
 The die is 27% above the area goal of the RTL freeze, which signoff/pending lists (design
@@ -1448,9 +1448,9 @@ the logic that uses them:
 Macro                 Place                                         Orientation  Pins face
 ====================  ============================================  ===========  =================================
 ``u_dl0``, ``u_dl1``  south edge, 160 um corridor between them      MX           north
-``u_dl2``, ``u_dl3``  north edge, same x as the south pair          R0           south
-``u_bs0``, ``u_bs1``  a row under the north pair, split like it     R0           south, over both state pairs,
-                      around the corridor's axis                                 to the scheduler
+``u_bs0``, ``u_bs1``  north edge, split around the corridor's axis  R0           south, onto the north pair's
+                                                                                 back; nets by the corridor
+``u_dl2``, ``u_dl3``  under the store, same x as the south pair     R0           south, over both state pairs
 ``u_st2``, ``u_st3``  upright island, back to back, in the west     R270, R90    west (detector), east (estimator)
                       half, just clear of the south pair's pins
 ``u_st0``, ``u_st1``  upright island, back to back, level with the  R270, R90    west (NCO and phase loop), east
@@ -1464,6 +1464,14 @@ The south and north rows are 2 x 685.49 + 160 = 1,531 um wide, and the store's r
 edge faces another macro or the core edge at less than 100 um. The floorplan script
 stops on a plan that breaks that. The 160 um south corridor stays free of macros for the
 clock trunk.
+
+The store is written and read only by the scheduler, and its read takes two cycles
+(section Backlog store), so it takes the north edge and its nets reach the scheduler
+through the corridor between the north pair and along the sides. Placed under the north
+pair (run 28), the store walled that pair's logic into a 100 um channel, since no
+vertical routing layer crosses an SRAM: the estimator's multiplier then spread from its
+operands in the north-west corner to the corridor and back, and its products missed
+setup by 1.47 ns after the tree (run 29).
 
 The west zone holds ``smp_rx`` beside its pads and ``uw_det``. The centre holds
 ``uw_est``, ``sched`` and ``nco_rot``, and the east holds ``farrow``, ``eq_lms``,

@@ -72,10 +72,12 @@ export PRE_CTS_TCL = $(BRX_FLOW_TCL)/cts_pre.tcl
 
 # The kit's fanout limit of 8 binds the clock nets too, so leaves are clustered at 8. Two
 # levels of clustering and trunk buffers every 200 um gave a mean arrival 0.4 ns lower
-# than one level and 100 um on the trial database. CTS_ARGS replaces the single
-# settings, so every option is given here.
+# than one level and 100 um on the trial database. On the 2,907 um die a buffer every
+# 400 um gave a flops' mean 0.24 ns lower than every 200 um (2.934 against 3.175 ns at
+# the first tree adjustment, run 28's trials). CTS_ARGS replaces the single settings, so
+# every option is given here.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -sink_clustering_levels 2 -distance_between_buffers 200 -repair_clock_nets
+  -sink_clustering_levels 2 -distance_between_buffers 400 -repair_clock_nets
 
 # Port budgets follow the tree, so timing is repaired in the tree's hook, after the
 # constraints are read again.

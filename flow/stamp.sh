@@ -61,7 +61,13 @@ stages | sed 's/\\ /\x1f/g' | while read -r stage result prefixes sections files
       # The hash is taken now, before the flow reads the inputs, and kept until the
       # stage has run.
       mkdir -p "$(dirname "$path")"
+      # Every stage after one that runs again loses its results, so that a run that
+      # stops early (make place) leaves no older later result whose own stamp matches.
       if [ $stale = 1 ]; then
+        for pattern in $(echo "$prefixes" | tr ',' ' '); do
+          case $pattern in @*) ;; *) rm -f $results/$pattern ;; esac
+        done
+        rm -f "$path"
         echo "$current" > "$path.next"
         continue
       fi

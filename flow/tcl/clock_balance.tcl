@@ -96,8 +96,75 @@ proc brx_clock_trunk { } {
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
       -buffer_name clkbuf_trunk_$stage -net_name clknet_trunk_$stage]
     set pins [get_pins -of_objects $buffer -filter "direction==input"]
+    if { $stage == $stages - 1 } {
+      set ::brx_trunk_last [get_full_name $buffer]
+    }
   }
   utl::report "Clock trunk: $stages buf_16 over [expr { $length / $dbu }] um from the clk_core pad."
+}
+
+# EXPRESS BRANCHES
+# A clock gate whose flops spread far from the core's centre can stay late after it has
+# climbed as far as brx_advance_root allows: in run 28's second trial the nco_rot gate sat
+# on a leaf net at 2.42 ns in the north-east corner, and its tree of 209 flops, which
+# reach 900 um south of it, put its latest leaf at 3.87 ns against the 3.15 ns target.
+# Such a gate gets a line of its own from the trunk's last buffer, a buf_16 every 400 um
+# like the tree's own branches, and the padding then delays it as any other gate. The
+# line's first buffer stands beside the trunk buffer, so the trunk's net carries no long
+# wire, and at most four lines leave it.
+set ::brx_express_count 0
+set ::brx_express_step 400
+
+proc brx_express { iterm } {
+  if { ![info exists ::brx_trunk_last] || $::brx_express_count >= 4 } {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set trunk [$block findInst $::brx_trunk_last]
+  if { $trunk == "NULL" } {
+    return 0
+  }
+  set source [[$trunk findITerm X] getNet]
+  if { [llength [$source getITerms]] > 7 } {
+    return 0
+  }
+  if { $::brx_parasitics_stale } {
+    brx_estimate
+  }
+  lassign [$trunk getLocation] start_x start_y
+  lassign [[$iterm getInst] getLocation] end_x end_y
+  set rise [expr { abs($end_y - $start_y) }]
+  set length [expr { $rise + abs($end_x - $start_x) }]
+  set stages [expr { max(1, int(ceil($length / double($::brx_express_step * $dbu)))) }]
+  set index $::brx_express_count
+  incr ::brx_express_count
+  set pins [list [sta::find_pin [brx_iterm_name $iterm]]]
+  set first ""
+  for { set stage [expr { $stages - 1 }] } { $stage >= 0 } { incr stage -1 } {
+    set along [expr { $length * $stage / double($stages) }]
+    if { $along <= $rise } {
+      set x $start_x
+      set y [expr { $start_y + ($end_y > $start_y ? 1 : -1) * $along }]
+    } else {
+      set x [expr { $start_x + ($end_x > $start_x ? 1 : -1) * ($along - $rise) }]
+      set y $end_y
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clkbuf_express_${index}_$stage -net_name clknet_express_${index}_$stage]
+    set pins [get_pins -of_objects $buffer -filter "direction==input"]
+    set first [sta::sta_to_db_inst $buffer]
+  }
+  # The line was built on the gate's old net; its first buffer now takes the trunk.
+  set input [$first findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $source
+  lappend ::brx_emptied_express $old
+  set ::brx_parasitics_stale 1
+  utl::report "Express branch $index: [brx_iterm_name $iterm] fed from [$trunk getName] through $stages buf_16 over [expr { $length / $dbu }] um."
+  return 1
 }
 
 # HALF-RATE MULTIPLEXER
@@ -584,8 +651,27 @@ proc brx_net_driver { net } {
   return ""
 }
 
+# Nets that no clock pin is moved onto: the clk_core pad's net and the trunk's. On the
+# 2,907 um die (run 28) the rounds moved late gates up the tree until the nco_rot and
+# farrow gates, 2.4 and 1.8 mm away, hung on the trunk's first net, and every other
+# pin's clock came 0.3 ns later through that stage.
+proc brx_reserved_net { net } {
+  set driver [brx_net_driver $net]
+  if { $driver == "" } {
+    return 1
+  }
+  set name [[$driver getInst] getName]
+  return [expr { [string match clkbuf_trunk_* $name] || $name == "u_pad_clk_core" }]
+}
+
+# A pin is moved up only onto a net whose driver lies within this distance of it, so that
+# a late branch does not slow a whole upper net with a long wire.
+set ::brx_advance_reach 500
+
 # Moves a late root one step earlier: past the padding cell that feeds it alone, which is
 # removed, or else up to the net that feeds its driver, a tree buffer with room there.
+# Only buffers have an input A; a driver without one (a multiplexer, the pad) ends the
+# climb.
 proc brx_advance_root { iterm } {
   set driver [brx_net_driver [$iterm getNet]]
   if { $driver == "" } {
@@ -593,7 +679,11 @@ proc brx_advance_root { iterm } {
   }
   set inst [$driver getInst]
   set name [[$inst getMaster] getName]
-  set parent [[$inst findITerm A] getNet]
+  set input [$inst findITerm A]
+  if { $input == "NULL" } {
+    return 0
+  }
+  set parent [$input getNet]
   if { $parent == "NULL" } {
     return 0
   }
@@ -607,7 +697,14 @@ proc brx_advance_root { iterm } {
     set ::brx_parasitics_stale 1
     return 1
   }
-  if { ![string match *_buf_* $name] || [llength [$parent getITerms]] > 8 } {
+  if { ![string match *_buf_* $name] || [llength [$parent getITerms]] > 8 || [brx_reserved_net $parent] } {
+    return 0
+  }
+  set upper [brx_net_driver $parent]
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [[$upper getInst] getLocation] ux uy
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if { (abs($x - $ux) + abs($y - $uy)) > $::brx_advance_reach * $dbu } {
     return 0
   }
   $iterm disconnect
@@ -687,6 +784,8 @@ proc brx_pad_latency { } {
   set tolerance 0.09
   set block [ord::get_db_block]
   set legalized 0
+  set express [dict create]
+  set ::brx_emptied_express {}
   for { set round 1 } { $round <= 12 } { incr round } {
     brx_estimate
     set leaves [brx_leaf_nets]
@@ -706,6 +805,10 @@ proc brx_pad_latency { } {
       set clock [$gate findITerm CLK]
       if { $arrival > $target + $tolerance } {
         if { [brx_advance_root $clock] } {
+          lappend padded_gates $gate
+          incr moved
+        } elseif { ![dict exists $express $gate] && [brx_express $clock] } {
+          dict set express $gate 1
           lappend padded_gates $gate
           incr moved
         }
@@ -830,6 +933,16 @@ proc brx_pad_latency { } {
   }
   if { $round > 12 } {
     utl::warn FLW 974 "Latency padding stopped at its cap of 12 rounds with the last round's changes untimed."
+  }
+  # A net that an express line left without loads goes with its driver.
+  foreach net [brx_by_name $::brx_emptied_express] {
+    if { [llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]
+         && [regexp {_buf_|dlygate} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]] } {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $driver
+      set ::brx_parasitics_stale 1
+    }
   }
   utl::report "Latency padding: $::brx_pad_count cells"
 }

@@ -89,16 +89,16 @@ if { [lindex $st1 0] + [lindex $st1 3] + [brx_setting pin_clearance] > [lindex $
   utl::error FLW 906 "u_eqd sits within the pin clearance of u_st1."
 }
 
-# The store lies between the state pairs and the north pair, which goes down onto the
-# rows, and must clear both pin edges.
+# The north pair lies between the state pairs and the store, and its pin edge and the
+# store's must both keep the clearance.
 set store [dict get $plan u_bs0]
-set dl2_y [expr { floor([lindex [dict get $plan u_dl2] 1] / $row_height + 1e-6) * $row_height }]
-if { [lindex $store 1] + [lindex $store 4] + [brx_setting pin_clearance] > $dl2_y } {
-  utl::error FLW 907 "The store sits within the pin clearance of u_dl2 and u_dl3."
+set dl2 [dict get $plan u_dl2]
+if { [lindex $dl2 1] + [lindex $dl2 4] + [brx_setting pin_clearance] > [lindex $store 1] } {
+  utl::error FLW 907 "The store's pin edge sits within the pin clearance of u_dl2 and u_dl3."
 }
 set st2 [dict get $plan u_st2]
-if { [lindex $st2 1] + [lindex $st2 4] + [brx_setting pin_clearance] > [lindex $store 1] } {
-  utl::error FLW 908 "The store's pin edge sits within the clearance of the state pairs."
+if { [lindex $st2 1] + [lindex $st2 4] + [brx_setting pin_clearance] > [lindex $dl2 1] } {
+  utl::error FLW 908 "The north pair's pin edge sits within the clearance of the state pairs."
 }
 
 set ::env(CORE_AREA) [list $offset_x $offset_y \

@@ -136,7 +136,21 @@ proc brx_macro_plan { lx ly ux uy } {
     set orientation($name) $orient
   }
 
-  # Delay line: two pairs on the south and north edges, around the clock corridor
+  # Backlog store: a row on the north edge, split around the clock corridor's axis, its
+  # pin edge facing south. The store is written and read only by the scheduler, its read
+  # over two cycles, so its nets can take the corridor. Placed under the north pair (run
+  # 28), it walled that pair's logic into a 100 um channel: the estimator's multiplier
+  # spread from its operands in the north-west corner to the corridor and back, and no
+  # vertical layer crosses an SRAM.
+  lassign $size(u_bs0) store_width store_height
+  set x(u_bs0) [expr { $cx - $corridor / 2.0 - $store_width }]
+  set x(u_bs1) [expr { $cx + $corridor / 2.0 }]
+  set y(u_bs0) [brx_row_down $ly [expr { $uy - $ly - $store_height }]]
+  set y(u_bs1) $y(u_bs0)
+
+  # Delay line: a pair on the south edge and a pair under the store, around the clock
+  # corridor, each with its pin edge facing the centre. The north pair's back faces the
+  # store's pin edge across the pin clearance.
   lassign $size(u_dl0) dl_width dl_height
   set x(u_dl0) [expr { $cx - $corridor / 2.0 - $dl_width }]
   set x(u_dl1) [expr { $cx + $corridor / 2.0 }]
@@ -144,11 +158,11 @@ proc brx_macro_plan { lx ly ux uy } {
   set x(u_dl3) $x(u_dl1)
   set y(u_dl0) $ly
   set y(u_dl1) $ly
-  set y(u_dl2) [expr { $uy - $dl_height }]
+  set y(u_dl2) [brx_row_down $ly [expr { $y(u_bs0) - $ly - $pin_clearance - $dl_height }]]
   set y(u_dl3) $y(u_dl2)
 
   # Detector state: upright pair in the middle of the west half, just clear of the south
-  # pair's pin edge, so that the store fits above it
+  # pair's pin edge, so that the north pair's pin edge clears it
   lassign $size(u_st2) st_width st_height
   set west_centre [expr { ($lx + $cx) / 2.0 }]
   set x(u_st2) [expr { $west_centre - $back / 2.0 - $st_width }]
@@ -173,17 +187,6 @@ proc brx_macro_plan { lx ly ux uy } {
   lassign $size(u_eqd) eqd_width eqd_height
   set x(u_eqd) [expr { $ux - $eqd_width - $halo }]
   set y(u_eqd) [expr { $y(u_tap) + $tap_height + $clearance }]
-
-  # Backlog store: a row under the north pair, split like it around the corridor's axis
-  # so that the north pair's logic reaches the centre between the two. Its pin edge faces
-  # the scheduler over both state pairs, and it sits as high as the north pair's pin edge
-  # allows, since the gap above the state pairs was the more crowded one.
-  lassign $size(u_bs0) store_width store_height
-  set x(u_bs0) [expr { $cx - $corridor / 2.0 - $store_width }]
-  set x(u_bs1) [expr { $cx + $corridor / 2.0 }]
-  set north_y [brx_row_down $ly [expr { $y(u_dl2) - $ly }]]
-  set y(u_bs0) [brx_row_down $ly [expr { $north_y - $ly - $pin_clearance - $store_height }]]
-  set y(u_bs1) $y(u_bs0)
 
   set plan {}
   foreach entry $::brx_macros {

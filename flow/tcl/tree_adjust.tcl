@@ -55,13 +55,14 @@ proc brx_ungated { inst } {
 }
 
 # Nets of the core clock's free-running tree that a pin can join: driven by a tree buffer,
-# with room for one more load under the fanout limit of 8.
+# with room for one more load under the fanout limit of 8. The trunk's nets are kept for
+# the trunk (brx_reserved_net).
 proc brx_tree_nets { } {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if { ![string match clkbuf_* [$inst getName]] || ![string match *_buf_* $master]
-         || ![brx_ungated $inst] } {
+    if { ![string match clkbuf_* [$inst getName]] || [string match clkbuf_trunk_* [$inst getName]]
+         || ![string match *_buf_* $master] || ![brx_ungated $inst] } {
       continue
     }
     set output [[$inst findITerm X] getNet]
