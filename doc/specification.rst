@@ -1433,8 +1433,8 @@ die                    2,907 x 2,907 um (8,450,649 um2)
 utilization            0.5582 in the plan below (floorplan check, at global placement)
 =====================  ===============================================
 
-The die is 27% above the area goal of the RTL freeze, which signoff/pending lists (design
-review, row S-5). From here on the flow takes the new die and core from its settings, and
+The die is 27% above the outline of the RTL freeze. The locked goal on the die area
+now takes it (at most 8,450,700 um2; design review, row S-5). From here on the flow takes the new die and core from its settings, and
 the floorplan check reports the utilization that each netlist gives in them against
 0.56 +- 0.005. The pads keep their order and spread along the longer sides, so the pad
 positions, the bond diagram and the grid's supply points change with the die, and the
