@@ -107,7 +107,9 @@ since the clean runs below had reached the same stage.
 
 Runs 30 and 31 are ``make signoff NUM_CORES=6`` in clean clones of b806705 at
 ``/var/cache/gigha-brx/r29/main`` and ``/var/cache/gigha-brx/r30/second/checkout/gigha-brx``,
-started side by side at 14:21 UTC. Both logs give the same figures at every step so far:
+started side by side at 14:21 UTC. Each stage's database, written out as DEF with its
+comment lines removed, and the netlist gave the same digests in both runs from synthesis
+through global routing, and both logs give the same figures:
 
 =============================================  ================================
 Figure (runs 30 and 31)                        Value
@@ -125,3 +127,35 @@ there), and its worst hold endpoint a scan input of ``u_sched/g_slot[9]``. In ru
 the same repair started at -0.587 ns against -0.00 ns after the tree, and sign-off's
 extraction of its routed chip read -0.227 ns before the ECO rounds, which repair setup
 and hold again on that extraction.
+
+Detailed routing and the routed tree (run 30)
+---------------------------------------------
+
+Detailed routing took 78 minutes and ended with no violation (35,152 in the first
+iteration, none after the tenth; one antenna round, 1,622 to none). Sign-off's timing of
+the routed chip (``signoff run --only slack`` on ``5_3_fillcell``, the ECO's first
+input) then read::
+
+    setup/func/slow_1p08V_125C -4.2595 ns, u_core/u_dly_line/pair_carrier[3]$_DFFE_PN0P_/Q to u_core/u_sched/g_slot[13].data[45]$_DFF_P_/D; 822 of 20531 endpoints miss
+    hold/func/slow_1p08V_125C -1.4364 ns, u_core/u_sched/g_slot[15].data[59]$_DFF_P_/Q to u_core/u_sched/g_slot[11].data[59]$_DFF_P_/SCD; 119 of 20510 endpoints miss
+    hold/func/fast_1p32V_m40C -1.0389 ns, same path; 575 of 20510 endpoints miss
+    recovery/func/slow_1p08V_125C -1.1086 ns; 539 of 5017 endpoints miss
+    setup/shift/slow_1p08V_125C -0.17444 ns, scan_en to u_core/u_smp_rx/low_half[3]$_DFF_NN0_/SCE; 12 of 30470 endpoints miss
+
+Run 26 read -0.227 ns of setup and -0.236 ns of hold at that point. The ECO's clock
+round measured the routed tree at leaf means of 2.723 to 4.559 ns (run 26: 2.688 to
+3.600 ns) and left them at 2.320 to 3.966 ns after its six passes. A script read the
+tree on sign-off's extraction: single ``buf_16`` stages of 0.8 to 0.9 ns inside the
+scheduler, on nets with 0.5 pF of wire. The routed clock nets hold 794 mm of wire over
+546 mm of span (run 26: 478 over 397 mm), and the worst, in the scheduler and in the
+corridor between the north pair, run 7 to 8 times their span: ``clknet_2_2_0`` of
+``g_slot[11]`` has 2,301 um of wire for a 303 um span, and its global-route guides
+already held 2,938 um, 1,858 um of it on Metal3. Global routing detours the clock nets
+around the signal load of the scheduler, where Metal2 and Metal3 are full, while Metal4
+and Metal5 were 26% and 10% used.
+
+Run 31 was stopped at 17:08 UTC in its first ECO round, after its clock round had given
+the same lines as run 30's. Its clone then became trial G: clock nets on Metal4 and
+Metal5 alone (``set_routing_layers -clock`` in the global-route hook), run again from
+global routing on its own tree database. Run 30 goes on with the ECO rounds, as a test of
+the later stages on the larger die; its tree cannot meet the clock targets.

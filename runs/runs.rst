@@ -39,5 +39,5 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 25_two_clones.rst          global route     -0.01       -0.01       0.06         0           .      .
 26_two_clean_runs.rst      sign-off         -0.00       -0.00       0.05         0           0      .
 28_store_floorplan.rst     clock tree       -1.47       -22.50      -0.01        .           .      .
-29_store_north.rst         global route     -0.09       -0.42       -0.02        0           .      .
+29_store_north.rst         detailed route   -0.08       -0.32       -0.02        0           0      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============

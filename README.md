@@ -135,10 +135,15 @@ The RTL with the backlog store is being laid out. Run 29 (runs/29_store_north.rs
 it to global routing in the main checkout with the store on the north edge. Runs 30 and
 31 are `make signoff NUM_CORES=6` in clean clones of b806705 at
 `/var/cache/gigha-brx/r29/main` and `/var/cache/gigha-brx/r30/second/checkout/gigha-brx`,
-started side by side at 14:21 UTC. Both have passed global routing with the same
-figures (no overflow; setup -0.453 ns and hold -0.546 ns on global-route parasitics) and
-were in detailed routing at this commit. Neither has reached the ECO or sign-off, so no
-figure below is of the store's layout.
+started side by side at 14:21 UTC and moved to f69db6f (documents and the locked limits
+only) during detailed routing. Their databases had the same digests at every stage
+through global routing (no overflow). Run 30's detailed routing ended with no violation,
+but its routed clock tree is not balanced: global routing detoured the scheduler's
+clock nets up to 7.6 times their span through crowded Metal2 and Metal3, the ECO's clock
+round found leaf means of 2.72 to 4.56 ns, and sign-off's timing of the routed chip
+before the ECO read -4.26 ns of setup and -1.44 ns of hold. Run 31 was stopped in its
+first ECO round, and its clone runs a trial with the clock nets on Metal4 and Metal5
+alone. No figure below is of the store's layout.
 
 Runs 26 and 27 (runs/26_two_clean_runs.rst) are `make signoff NUM_CORES=7` in clean
 clones of db8cb2d at `/var/cache/gigha-brx/r26/main` and
@@ -203,14 +208,14 @@ Open:
   delay costs about 2.6 times as much at the slow corner. A fix needs a shorter
   `scan_en` path to the west flops than the pad plan gives, or these flops clocked on
   the rising edge in shift, a change to the scan plan; neither was made.
-- the layout of the RTL with the backlog store: the flow has run to global routing in
-  the main checkout (run 29: no overflow, setup after the tree's repair -0.02 ns on
-  placement parasitics, STORE_GRT_SLACK), and runs 30 and 31, `make signoff` in clean
-  clones of b806705, are under way (section Status). Detailed routing, the ECO, sign-off
-  and the clock tree report of this RTL have not been reached. On the tree database the
-  clock tree report reads 3.696 ns of insertion and 0.909 ns of skew in func on placement
-  parasitics (run 26's tree read 3.620 and 0.834 ns there and met both limits after its
-  ECO). The die is larger than the outline frozen at the RTL freeze (review row S-5),
+- the layout of the RTL with the backlog store (section Status): it routes with no
+  overflow and no detailed-routing violation (run 30), but global routing detours the
+  clock nets in the scheduler, and the routed tree's leaves spread over 1.8 ns, so setup
+  (-4.26 ns) and hold (-1.44 ns) miss on sign-off's extraction before the ECO. The clock
+  layers are on trial; the ECO, sign-off and the clock tree report of this RTL have not
+  been reached. On the tree database the clock tree report reads 3.696 ns of insertion
+  and 0.909 ns of skew in func on placement parasitics (run 26's tree read 3.620 and
+  0.834 ns there and met both limits after its ECO). The die is larger than the outline frozen at the RTL freeze (review row S-5),
   within the locked die area goal that now takes it, and the chip has twelve SRAMs
   against the requirements' ten.
 - the new runs tune_llr, tune_lms, tune_gains, tune_uw, tail_bound and tail_beyond run in
@@ -307,7 +312,8 @@ the model's self-checks, `signoff run signoff/brx_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement, a check that the
 synthesized netlist names neither the checkout nor its files (`make check-netlist-paths`),
 `signoff run --early` on the placed database and the floorplan check. It passed on commit
-a14f051 in a fresh clone with an empty HOME in 23.5 minutes on six threads.
+f69db6f in a fresh clone with an empty HOME in 22 minutes on three threads, beside the
+two clean runs' detailed routing.
 
 `make signoff NUM_CORES=8` rebuilds the chip from a clean checkout: the flow to detailed
 routing, the timing ECO's rounds, the trim after them, the final stage, the seal ring
