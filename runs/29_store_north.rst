@@ -159,3 +159,19 @@ the same lines as run 30's. Its clone then became trial G: clock nets on Metal4 
 Metal5 alone (``set_routing_layers -clock`` in the global-route hook), run again from
 global routing on its own tree database. Run 30 goes on with the ECO rounds, as a test of
 the later stages on the larger die; its tree cannot meet the clock targets.
+
+Trial G's global routing, on run 31's tree database, ended with no overflow and
+8,754,199 um of wire, Metal5 10.9% used, and its repair began with 273 failing setup
+endpoints against run 30's 399. A separate global route of the same tree database with
+the same settings (no repair) put ``g_slot[11]``'s net on 756 um of guides, against
+2,938 um in run 30, but left ``clknet_leaf_30``, whose loads stand in the 160 um gap
+between the north pair, on 2,261 um (2,498 um in run 30), most of it on Metal5 around
+the pair. Trial H widened that gap to 320 um (a setting of its own for the north pair),
+with the clock layers of trial G, from the floorplan in the main checkout (``make route
+NUM_CORES=3``). It stopped in global placement, at the timing-driven step's first
+repair::
+
+    [CRITICAL RSZ-2008] buffering pin _174015_/Y: wire step options empty
+
+The gap is therefore not in the flow; trial G's clock layers are (commit after 971f31f),
+judged so far at global routing only.
