@@ -173,5 +173,5 @@ repair::
 
     [CRITICAL RSZ-2008] buffering pin _174015_/Y: wire step options empty
 
-The gap is therefore not in the flow; trial G's clock layers are (commit after 971f31f),
+The gap is therefore not in the flow; trial G's clock layers are (commit d16290a),
 judged so far at global routing only.
