@@ -173,5 +173,7 @@ repair::
 
     [CRITICAL RSZ-2008] buffering pin _174015_/Y: wire step options empty
 
-The gap is therefore not in the flow; trial G's clock layers are (commit d16290a),
-judged so far at global routing only.
+The same change in a separate clone at ``NUM_CORES=4`` (``make cts``) stopped at the
+same pin, so the stop follows the placement, not the thread count. The pin drives one
+load (``sg13g2_a21oi_2``). The gap is therefore not in the flow; trial G's clock layers
+are (commit d16290a), judged so far at global routing only.
