@@ -176,4 +176,15 @@ repair::
 The same change in a separate clone at ``NUM_CORES=4`` (``make cts``) stopped at the
 same pin, so the stop follows the placement, not the thread count. The pin drives one
 load (``sg13g2_a21oi_2``). The gap is therefore not in the flow; trial G's clock layers
-are (commit d16290a), judged so far at global routing only.
+are (commit d16290a), judged so far at global routing only. A gap of 260 um in the same
+clone passed placement, but the timing-driven placer's last worst slack was -1.43 ns
+(-0.29 ns at 160 um) and the tree stage's repair left -1.70 ns (TNS -11.5 ns), so the
+wider gap costs the placement more than it could save in routing.
+
+Trial G's global-route stage took 74 minutes, 55 of them in the repair, which ended at
+-1.147 ns of setup (14 endpoints, TNS -20.3 ns) and -1.203 ns of hold on global-route
+parasitics, against run 30's -0.453 and -0.546 ns. Of the nets above, ``g_slot[11]``'s
+ended on 468 um of guides, ``clknet_leaf_30`` on 518 um and ``g_carrier[31]``'s
+track clock on 749 um (2,938, 2,498 and 5,386 um in run 30), while ``g_carrier[7]``'s
+track clock still had 5,450 um, most of it on Metal2 and Metal3, which the clock layer
+range should have kept it from.
