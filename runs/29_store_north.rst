@@ -188,3 +188,8 @@ ended on 468 um of guides, ``clknet_leaf_30`` on 518 um and ``g_carrier[31]``'s
 track clock on 749 um (2,938, 2,498 and 5,386 um in run 30), while ``g_carrier[7]``'s
 track clock still had 5,450 um, most of it on Metal2 and Metal3, which the clock layer
 range should have kept it from.
+
+Trial G's detailed routing reached no violation at its tenth iteration (35,741 at the
+first) and then ran its antenna repair rounds. Run 30's first ECO round was still
+rerouting its 2,106 touched nets at 19:05 UTC, two hours after it began. Neither had
+given a figure on sign-off's extraction when this record was last written.
