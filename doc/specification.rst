@@ -1467,9 +1467,9 @@ clock trunk.
 
 The store is written and read only by the scheduler, and its read takes two cycles
 (section Backlog store), so it takes the north edge and its nets reach the scheduler
-through the corridor between the north pair and along the sides. Clock nets are routed
-on Metal4 and Metal5 alone: among the signals, global routing took the tree's nets in the
-scheduler and in that corridor up to eight times their span (run 30). Placed under the north
+through the corridor between the north pair and along the sides. Global routing takes
+some of the tree's nets in the scheduler and in that corridor up to eight times their
+span, and the routed tree does not balance (run 30, open). Placed under the north
 pair (run 28), the store walled that pair's logic into a 100 um channel, since no
 vertical routing layer crosses an SRAM: the estimator's multiplier then spread from its
 operands in the north-west corner to the corridor and back, and its products missed

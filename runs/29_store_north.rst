@@ -175,8 +175,8 @@ repair::
 
 The same change in a separate clone at ``NUM_CORES=4`` (``make cts``) stopped at the
 same pin, so the stop follows the placement, not the thread count. The pin drives one
-load (``sg13g2_a21oi_2``). The gap is therefore not in the flow; trial G's clock layers
-are (commit d16290a), judged so far at global routing only. A gap of 260 um in the same
+load (``sg13g2_a21oi_2``). The gap is therefore not in the flow. Trial G's clock layers
+were in the flow from commit d16290a until its routed result below. A gap of 260 um in the same
 clone passed placement, but the timing-driven placer's last worst slack was -1.43 ns
 (-0.29 ns at 160 um) and the tree stage's repair left -1.70 ns (TNS -11.5 ns), so the
 wider gap costs the placement more than it could save in routing.
@@ -191,5 +191,16 @@ range should have kept it from.
 
 Trial G's detailed routing reached no violation at its tenth iteration (35,741 at the
 first) and then ran its antenna repair rounds. Run 30's first ECO round was still
-rerouting its 2,106 touched nets at 19:05 UTC, two hours after it began. Neither had
-given a figure on sign-off's extraction when this record was last written.
+rerouting its 2,106 touched nets at 19:05 UTC, two hours after it began. Trial G's detailed routing then ended
+with no violation (86 minutes). Sign-off's timing of its routed chip before the ECO::
+
+    setup/func/slow_1p08V_125C -4.882 ns, u_core/u_sched/next_carrier[1]$_DFFE_PN0P_/Q to u_core/u_sched/sweep_period[6]$_DFFE_PN0P_/D; 889 of 20530 endpoints miss
+    hold/func/slow_1p08V_125C -0.73784 ns, u_core/u_sched/g_carrier[16].len_q[5]$_DFF_PN0_/Q to u_core/u_sched/g_carrier[18].len_q[5]$_DFF_PN0_/SCD; 52 of 20510 endpoints miss
+    hold/func/fast_1p32V_m40C -0.67591 ns; 604 of 20510 endpoints miss
+    pulse_width/func/slow_1p08V_125C -0.16383 ns, u_core/u_sched/g_carrier[7].phase_q$_DFF_PN0_/CLK
+
+Its routed clock nets hold 818,732 um of wire over 544,376 um of span (run 30: 794 over
+546 mm), and flop clock arrivals on that extraction reach 4.86 ns under the
+``g_carrier`` track gates (run 30: 5.00 ns). Holding the clock nets to Metal4 and
+Metal5 did not shorten the routed tree, so the change was taken out of the flow again.
+The detours, and a floorplan or tree that avoids them, are open.
