@@ -25,11 +25,11 @@ same GDS apart from its dates, the same sign-off figures and the same check resu
 The RTL, the testbench and the floorplan of this commit go beyond release 1.1. They add a
 backlog store behind the symbol queue, so that the chip carries the hand-overs of the
 traffic statement (section Changes since run 26). The store adds two SRAMs and grows the
-die beyond the outline frozen at the RTL freeze (review row S-5). Its layout has
-been run to global routing in the main checkout (run 29, with the store on the north
-edge), and two `make signoff` runs from clean clones of commit b806705 were started
-after it (section Status), so the layout figures below are run 26's, of the RTL of
-db8cb2d without the store.
+die beyond the outline frozen at the RTL freeze (review row S-5). Its layout, with the
+store on the north edge, routes with no violation in a clean clone of b806705 (run 30),
+but its routed clock tree does not balance and no ECO or sign-off of it has finished
+(section Status), so the layout figures below are run 26's, of the RTL of db8cb2d
+without the store.
 
 The chip is **not signed off**. `signoff run` ends in SIGNOFF OPEN: every item passes
 except the two tool rows (section Open). The project's clock tree report misses one
