@@ -122,11 +122,9 @@ the estimator against its seed deadline. The runs named are testbench runs.
   (6 ``clk_core`` cycles, one issue slot) adds at most one pair to the backlog. The wait
   for the port is part of every pattern and adds nothing.
 - The worst pattern is 32 carriers at 625 ksym/s with aligned parity. At nominal clocks
-  it fills the 16-entry queue. The two bounds below add 2 pairs. Before the backlog store
-  the queue and the input FIFO held only about 3 pairs more, and long_stretch (clocks at
-  their tolerance, 0.84 ms of full load, 3.0 pairs) and jitter_beyond (150 ns of jitter,
-  3 pairs) overflowed the FIFO. The store takes both now, and the statement keeps its
-  bounds.
+  it fills the 16-entry queue. The store takes the 2 pairs of the two bounds below, and
+  the about 3 pairs by which long_stretch (clocks at their tolerance, 0.84 ms of full
+  load) and jitter_beyond (150 ns of jitter) go beyond them.
 - These are counts of entries, whatever their order. No issue slot is lost while entries
   of four or more carriers wait, because at most three carriers have a write-back in
   flight, so the backlog is the same under the shortest-period issue rule as under
@@ -159,7 +157,10 @@ The largest such backlog within this statement is about 1,700 pairs, when 27 car
 64 ksym/s hand a full load to five at 4 Msym/s. The chip holds it in a backlog store of
 2,048 entries behind the queue (specification, section Queue and input FIFO), and it
 drains when the load falls below the issue rate. Until then the records of every carrier
-come up to 1,700 issue slots (85 us) later than without the backlog. In handover, 27
+come up to 1,700 issue slots (85 us) later than without the backlog. An entry that has
+waited 512 cycles in the queue issues ahead of younger ones, so also while the full load
+lasts every record leaves the east port at most 95 us after the port word that queues
+its pair, its carrier's even sample 64 pairs later. In handover, 27
 carriers at 185 ksym/s hand a full load to five at 4 Msym/s with about 1,620 pairs of
 backlog, and every burst is delivered whole.
 
@@ -268,11 +269,11 @@ queueing and is free. The LLR values are those of the reference model.
 
 No frequency or timing range is guaranteed beyond the algorithm of the specification,
 which detects a burst only when the unique word's differential dibits at one sample phase
-come within ``UW_THRESH`` of the pattern. No bound is stated on the time from a burst
-pair's arrival at the sample port to its record at the east port. It is at least the
-delay line's 64 symbol periods, and the wait in the symbol queue and its backlog store is
-bounded only for the cases that the specification derives. After a hand-over it can reach
-about 85 us while the load stays full (section Traffic).
+come within ``UW_THRESH`` of the pattern. A record comes at least the delay line's 64
+symbol periods after its pair reached the sample port. Within the traffic statement it
+leaves the east port at most 95 us after the port word that queues its pair, the
+carrier's even sample 64 pairs after the pair's own, also while a full load lasts after
+a hand-over (section Traffic).
 
 A burst ends early, with last = 1 and err = 1 on its final record, when:
 

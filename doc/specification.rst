@@ -545,9 +545,9 @@ Class  Period (cycles)  Symbol rate (Msym/s)
 
 An entry is eligible when it is the oldest entry of its carrier and its carrier has no
 write-back in flight. At most one entry issues in any 6 cycles, so an issue may come in
-any cycle at least 6 after the previous one. Among the eligible entries the one of the
-lowest class issues, and the oldest among equal classes. Each carrier's entries issue in
-their order. An entry takes the class that its carrier holds when the entry is queued, so
+any cycle at least 6 after the previous one. Among the eligible entries the oldest
+overdue entry issues first (below). Without one, the entry of the lowest class issues,
+and the oldest among equal classes. Each carrier's entries issue in their order. An entry takes the class that its carrier holds when the entry is queued, so
 a write to ``period`` changes the order from the carrier's next detection.
 
 Each place of the arrival-order list holds, besides the slot number, the entry's carrier
@@ -596,13 +596,27 @@ An opportunity is then lost only when no entry of a higher class is queued, with
 ``m`` fast entries in the queue. With all carriers in class 0 the rule is oldest first,
 and the workload case (five carriers at 4 Msym/s) fills every slot. Within a class the
 periods differ by less than a factor of two and the entries are served oldest first, as
-the frozen RTL served all of them. An entry is never passed by one of a higher class.
+the frozen RTL served all of them. Until it is overdue, an entry is passed by one of a
+higher class only when that one is overdue.
 
-We have not derived a bound for every mix of rates that the traffic statement allows,
-nor for arrival jitter. The higher classes share what the lower ones leave, and at full
-load the highest class present can be passed for more than one of its own periods, so
-one of its carriers briefly holds two entries, which issue at least 20 cycles apart. The runs that show the rule at work are these, with waits from the case
-generator's issue model:
+The higher classes share what the lower ones leave, and at full load the highest class
+present can be passed for more than one of its own periods, so one of its carriers
+briefly holds two entries, which issue at least 20 cycles apart. Under a full load that
+lasts, such as five carriers at 4 Msym/s, the class rule alone would pass the slower
+entries for as long as the load lasts. Each place of the arrival-order list therefore
+counts the ticks of a free-running 64-cycle count while its entry waits, and an entry
+is overdue after 8 ticks, 449 to 512 cycles after it reached the queue. The oldest
+eligible overdue entry issues ahead of the class rule.
+
+Every entry ahead of an overdue one in arrival order is overdue too. From then on the
+entry waits only for those older entries, at most 15, and for its carrier's
+write-backs: 22 cycles for a write-back in flight, 22 for each older entry of its own
+carrier and 7 for each other. An entry therefore leaves the queue less than 900 cycles
+(7.5 us) after it reached it, at any load and mix of rates. The rule takes no
+opportunity that the class rule would have used, because it only chooses among
+eligible entries. The slower entries that it moves ahead leave the queue with more
+carriers in it, and none of the runs below comes near the limit. The runs that show the
+rule at work are these, with waits from the case generator's issue model:
 
 ===========  ================================================  =========================
 Case         Traffic                                           Longest wait (cycles)
@@ -808,7 +822,7 @@ last word registered, its products reach the sums              67 to 72
 two pairs of CORDIC vectorings of 15 steps                     73 to 102
 timing division                                                103 to 114
 seed formed                                                    115
-seed written into word 1 of ST0 and ST1                        116
+seed taken by the scheduler as an entry                        116
 done seen by the scheduler                                     117
 =============================================================  ==========
 
@@ -816,9 +830,7 @@ The timing division needs the late magnitude from the second pair, so it follows
 vectorings. Its first step gives the quotient's top bit, or saturates the quotient, so
 the 8-bit quotient takes as long as 7 bits would. When port A is free only every second
 cycle, in the other phase, every grant comes one cycle later and the estimate takes
-118 cycles. ST0 and ST1 are busy at most
-2 cycles of every slot (one issue read and one write-back), so the seed write can wait up
-to 2 more.
+118 cycles. The scheduler takes the seed in that cycle while the store has room.
 The next estimate can start in the cycle after the done, so one estimate holds the
 estimator for at most 121 cycles. A pair read holds its bank's port A for two cycles,
 and each queued pair of the estimator's bank that comes during the reads can delay the
@@ -1248,8 +1260,15 @@ carriers at most 5 Msym/s together. The largest hand-over is therefore 27 carrie
 64 ksym/s handing a full load to five at 4 Msym/s, 27 x 64 x (1 - 30 / 1,875) = 1,700
 pairs. Seed entries add at most one for each burst in the backlog and one for each
 carrier ahead of its seed pair, about 115. The queue and the store hold 2,064 entries.
-The backlog drains only when the load falls below the issue rate, and until then every
-record waits up to 1,700 issue slots (85 us) longer.
+The backlog drains only when the load falls below the issue rate. Entries leave the
+store in their order, one for each entry that leaves the queue, so while entries of four
+or more carriers wait and no slot is lost, a pair waits in the store and the queue for
+at most the 1,700 issue slots (85 us) of the backlog ahead of it, the seeds' cycles
+(about 115) and its last wait in the queue (less than 900 cycles, section Queue entry
+and issue). It issues at most 92.5 us after it leaves the delay line, however long the
+full load lasts. The port side adds the input FIFO (40 cycles) and the queue's entry (7),
+and the pipeline and the output FIFO add less than 60 cycles, so each record leaves the
+east port at most 95 us (11,400 cycles) after the port word that queues its pair.
 
 The project's queue model (model/backlog.py) follows the port, the input FIFO, the
 queue, the store and the issue cycle by cycle. It reaches 1,674 entries in the store for
@@ -1295,8 +1314,7 @@ Clock offset and jitter
 
 The traffic statement allows about 3 pairs of backlog from clock offset and jitter
 beyond the nominal peak of the worst pattern (interface document, section Traffic, where
-the derivation is given). Before the backlog store these were all the queue and the
-FIFO's 11 free words could hold. The statement keeps them:
+the derivation is given). The statement keeps them:
 
 - Clock offset. With the sample clock 100 ppm fast and the core clock 100 ppm slow, a
   full load gains 200 ppm on the issue. Averaged over any 0.25 ms the load must stay
@@ -1309,7 +1327,7 @@ FIFO's 11 free words could hold. The statement keeps them:
   full aligned load").
 
 The runs full_bound and longest check the bounds. long_stretch and jitter_beyond go about
-3 pairs beyond them, which the store now takes, and deliver every burst.
+3 pairs beyond them, which the store takes, and deliver every burst.
 
 Output FIFO
 -----------

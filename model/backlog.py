@@ -30,6 +30,8 @@ FAST_LENGTH = 1000
 SLOW_LENGTH = 100
 LEAD_SYMBOLS = 8
 RULES = ("class", "oldest")
+AGE_TICK = 64            # an entry waiting 8 ticks in the queue is overdue
+AGE_TICKS = 8
 
 
 # TRAFFIC
@@ -154,6 +156,7 @@ class Result:
     lost_cycles: int = 0
     lost_behind: int = 0        # lost cycles with entries in the store
     longest_wait: int = 0
+    longest_queue_wait: int = 0  # from the queue write to the issue
     wait_by_class: dict = field(default_factory=dict)
     most_waiting: int = 0
     carrier_most: int = 0
@@ -174,6 +177,11 @@ class Result:
         return self.lost_cycles / ISSUE_SPACING
 
 
+def overdue(entry, time):
+    """Eight ticks of the scheduler's 64-cycle count since the entry reached the queue."""
+    return time // AGE_TICK - entry.enter // AGE_TICK >= AGE_TICKS
+
+
 def pick(queue, time, free_at, rule):
     seen = set()
     best = None
@@ -184,6 +192,8 @@ def pick(queue, time, free_at, rule):
         seen.add(carrier)
         if entry.enter > time - 2 or free_at[carrier] > time:
             continue
+        if rule == "class" and overdue(entry, time):
+            return entry
         if best is None:
             best = entry
             if rule == "oldest":
@@ -286,6 +296,7 @@ def run(traffic, rule="class", store=DEFAULT_STORE, trace=None, trace_step=500, 
                 carrier = entry.carrier
                 wait = time - entry.arrival
                 result.longest_wait = max(result.longest_wait, wait)
+                result.longest_queue_wait = max(result.longest_queue_wait, time - entry.enter)
                 result.wait_by_class[entry.rank] = max(result.wait_by_class.get(entry.rank, 0), wait)
                 free_at[carrier] = time + WRITEBACK_FREE
                 earlier = issued_at.pop(time - WRITEBACK_SHIFT, None)
@@ -616,6 +627,7 @@ COLUMNS = [  # heading, width, format, value
     ("behind", 6, ".1f", lambda t, r: r.lost_behind / ISSUE_SPACING),
     ("wait", 6, "d", lambda t, r: r.longest_wait),
     ("wait0", 5, "d", lambda t, r: r.wait_by_class.get(0, 0)),
+    ("qwait", 5, "d", lambda t, r: r.longest_queue_wait),
     ("carrier", 7, "s", lambda t, r: "{}@{}".format(r.carrier_most, r.carrier_most_id)),
     ("seeds", 5, "d", lambda t, r: r.seed_overwrites),
     ("reads", 5, "d", lambda t, r: r.read_delays),

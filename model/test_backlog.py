@@ -35,6 +35,16 @@ def test_pick_by_class_and_by_age():
     assert bl.pick(queue, 100, free_at, "class") is None
 
 
+def test_overdue_entry_goes_first():
+    queue = [entry(0, 5, 3), entry(1, 7, 0)]
+    free_at = [0] * 32
+    enter = queue[0].enter
+    assert bl.pick(queue, enter + 440, free_at, "class").order == 1
+    assert bl.pick(queue, enter + 512, free_at, "class").order == 0
+    free_at[5] = enter + 513
+    assert bl.pick(queue, enter + 512, free_at, "class").order == 1
+
+
 def test_new_entry_waits_for_the_pick():
     queue = [entry(0, 3, 0, popped=90)]
     assert bl.pick(queue, queue[0].enter + 1, [0] * 32, "class") is None

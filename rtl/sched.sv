@@ -378,6 +378,7 @@ module sched (
   logic                  order_busy    [QUEUE_DEPTH];   // its carrier has a write-back in flight
   logic [1:0]            order_class   [QUEUE_DEPTH];
   logic                  order_seed    [QUEUE_DEPTH];   // seed entry, never issued
+  logic [3:0]            order_age     [QUEUE_DEPTH];   // age ticks, saturating at 8
   logic [4:0]            queue_count;
 
   logic [3:0]            free_slot;
@@ -396,6 +397,10 @@ module sched (
   logic [3:0]            group_any;
   logic [3:0]            group_ahead;
   logic [3:0]            class_found;
+  logic [QUEUE_DEPTH-1:0] overdue;
+  logic                  overdue_found;
+  logic [5:0]            age_count;
+  logic                  age_tick;
   logic [QUEUE_DEPTH-1:0] wb_hit;
   logic [QUEUE_DEPTH-1:0] issue_hit;
   logic [QUEUE_DEPTH-1:0] busy_next;
@@ -533,7 +538,20 @@ module sched (
     end
   end
 
-  // The shortest period class among the eligible entries wins, the oldest among equals.
+  // An eligible entry that has waited 449 to 512 cycles is overdue, and the oldest overdue
+  // entry goes ahead of the class rule. This bounds the wait of a slower entry that a full
+  // load of faster ones would pass for as long as the load lasts.
+  assign age_tick = age_count == 6'd63;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      overdue[i] = eligible[i] & order_age[i][3];
+    end
+    overdue_found = |overdue;
+  end
+
+  // Otherwise the shortest period class among the eligible entries wins, the oldest among
+  // equals.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       class_found[k] = 1'b0;
@@ -548,6 +566,9 @@ module sched (
         2'd2:    winner[i] = eligible[i] & !class_found[0] & !class_found[1];
         default: winner[i] = eligible[i] & !class_found[0] & !class_found[1] & !class_found[2];
       endcase
+      if (overdue_found) begin
+        winner[i] = overdue[i];
+      end
     end
   end
 
@@ -987,7 +1008,9 @@ module sched (
       issue_wait   <= '0;
       iss_valid    <= 1'b0;
       iss_slot     <= '0;
+      age_count    <= '0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        order_age[i]     <= '0;
         order_valid[i]   <= 1'b0;
         order_slot[i]    <= '0;
         order_carrier[i] <= '0;
@@ -1010,6 +1033,7 @@ module sched (
       end
     end else begin
       park_valid <= seed_take & pair_valid;
+      age_count  <= age_count + 6'd1;
 
       // slot bookkeeping
       for (int s = 0; s < QUEUE_DEPTH; s++) begin
@@ -1023,8 +1047,12 @@ module sched (
       // age order: collapse above a removed entry, append the new one at the end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         order_busy[i] <= busy_next[i];
+        if (age_tick & !order_age[i][3]) begin
+          order_age[i] <= order_age[i] + 4'd1;
+        end
         if (remove & (4'(i) >= remove_pos)) begin
           if (i < QUEUE_DEPTH - 1) begin
+            order_age[i]     <= (age_tick & !order_age[i+1][3]) ? order_age[i+1] + 4'd1 : order_age[i+1];
             order_valid[i]   <= order_valid[i+1];
             order_slot[i]    <= order_slot[i+1];
             order_carrier[i] <= order_carrier[i+1];
@@ -1038,6 +1066,7 @@ module sched (
         end
         if (queue_push & (append_pos == 5'(i))) begin
           order_valid[i]   <= 1'b1;
+          order_age[i]     <= '0;
           order_slot[i]    <= free_slot;
           order_carrier[i] <= queue_carrier;
           order_head[i]    <= append_head;
