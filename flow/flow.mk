@@ -133,7 +133,7 @@ eco-timing:
 # A marker holds the hash of the routed database, the script and the rounds, so that the
 # rounds are not run again on unchanged inputs.
 ECO_MARKER = $(BRX_RESULTS)/5_4_eco.done
-ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/,eco.tcl slew_repair.tcl clock_eco.tcl clock_balance.tcl divider.tcl) | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS) $(ECO_EXTRACT)"; }
+ECO_DIGEST = { cat $(BRX_RESULTS)/$(ECO_INPUT) $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/,eco.tcl slew_repair.tcl clock_eco.tcl clock_balance.tcl divider.tcl router_abstracts.tcl) | sha256sum | cut -d' ' -f1; echo "$(ECO_ROUNDS) $(ECO_EXTRACT)"; }
 
 eco:
 	@if [ -f $(ECO_MARKER) ] && [ "$$($(ECO_DIGEST))" = "$$(cat $(ECO_MARKER))" ] && \
@@ -193,7 +193,7 @@ eco-rounds:
 TRIM_INPUT = 5_4_eco_last.odb
 TRIM_SESSIONS ?= slow:func
 TRIM_MARKER = $(BRX_RESULTS)/5_5_trim.done
-TRIM_DIGEST = { cat $(BRX_RESULTS)/$(TRIM_INPUT) $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/,eco_trim.tcl clock_eco.tcl clock_balance.tcl divider.tcl setup.tcl) | sha256sum | cut -d' ' -f1; echo "$(TRIM_SESSIONS)"; }
+TRIM_DIGEST = { cat $(BRX_RESULTS)/$(TRIM_INPUT) $(addprefix $(BRX_FLOW_ROOT)/flow/tcl/,eco_trim.tcl clock_eco.tcl clock_balance.tcl divider.tcl setup.tcl router_abstracts.tcl) | sha256sum | cut -d' ' -f1; echo "$(TRIM_SESSIONS)"; }
 
 .PHONY: eco-trim eco-trim-sessions
 eco-trim:

@@ -19,7 +19,7 @@ synth 1_synth.odb clock_period.txt,1_* SOURCES,MACROS,SYNTHESIS $root/rtl/*.sv $
 floorplan 2_1_floorplan.odb 2_* FLOORPLAN,ROUTING $root/flow/floorplan.cfg $tcl/setup.tcl $tcl/floorplan.tcl $tcl/tie_share.tcl $tcl/scan.tcl $tcl/pads.tcl $tcl/tracks.tcl $tcl/route.tcl $tcl/macros.tcl $tcl/pdn.tcl $tcl/pad_straps.tcl
 place 3_3_place_gp.odb 3_* PLACEMENT $tcl/place_post.tcl $tcl/sample_place.tcl $tcl/sram_place.tcl $tcl/capture.tcl $tcl/stitch.tcl $tcl/supply.tcl
 cts 4_1_cts.odb 4_* CLOCK\ TREE $tcl/cts_pre.tcl $tcl/cts_post.tcl $tcl/divider.tcl $tcl/ties.tcl $tcl/clock_split.tcl $tcl/scan_fall.tcl $tcl/capture.tcl $tcl/repair_exceptions.tcl $tcl/tree_adjust.tcl $tcl/clock_balance.tcl $root/constraints/brx_chip_func.sdc
-grt 5_1_grt.odb 5_1_* GLOBAL\ ROUTING $tcl/grt.tcl $tcl/grt_post.tcl
+grt 5_1_grt.odb 5_1_* GLOBAL\ ROUTING $tcl/grt.tcl $tcl/grt_post.tcl $tcl/router_abstracts.tcl
 drt 5_2_route.odb 5_2_*,5_3_*,5_route* DETAILED\ ROUTING
 final 6_report.log 6_1_fill*,@6_report.log,6_final.[!g]*,6_1_merged*,6_final.gds FINAL $tcl/final_pre.tcl
 EOF

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BRX_FLOW_TCL)/setup.tcl
+source $::env(BRX_FLOW_TCL)/router_abstracts.tcl
 
 # TIMING ECO ON THE ROUTED CHIP
 # One corner and one mode a session, since a second corner in the session gives clk_half
@@ -87,6 +88,7 @@ foreach inst [$block getInsts] {
 # clears, it leaves the resizer estimating touched nets from placement. Without it,
 # repair_timing built them from the incremental global routes and stopped on nets whose
 # routes are incomplete in a database that an earlier round rerouted (RSZ-0074, EST-0104).
+brx_router_abstracts
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 source $::env(BRX_FLOW_TCL)/slew_repair.tcl
@@ -170,6 +172,7 @@ dict for {name pins} $after {
 }
 utl::report "Rerouting $rerouted nets, [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added."
 global_route -end_incremental
+brx_kit_abstracts
 
 # DETAILED ROUTING
 # Same settings as the flow's detailed routing, with at most two antenna repairs.

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BRX_FLOW_TCL)/setup.tcl
+source $::env(BRX_FLOW_TCL)/router_abstracts.tcl
 
 # TRIM OF THE ROUTED CHIP AFTER THE TIMING ECO
 # The ECO's rounds leave two things that no later round looks at: an SRAM output that the
@@ -210,6 +211,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+brx_router_abstracts
 global_route -start_incremental
 switch $mode {
   func {
@@ -264,6 +266,7 @@ dict for {name pins} $after {
 }
 utl::report "Rerouting $rerouted nets, [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added."
 global_route -end_incremental
+brx_kit_abstracts
 
 set drc_report $::env(REPORTS_DIR)/trim_${mode}_${eco_corner}_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]

@@ -7,3 +7,7 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ROUTER ABSTRACTS
+source $::env(BRX_FLOW_TCL)/router_abstracts.tcl
+brx_router_abstracts
