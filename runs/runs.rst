@@ -40,4 +40,5 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 26_two_clean_runs.rst      sign-off         -0.00       -0.00       0.05         0           0      .
 28_store_floorplan.rst     clock tree       -1.47       -22.50      -0.01        .           .      .
 29_store_north.rst         detailed route   -0.08       -0.32       -0.02        0           0      .
+32_router_abstracts.rst    global route     -0.08       -0.32       -0.02        0           .      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============
