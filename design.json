@@ -67,11 +67,11 @@
       "+test=workload",
       "+test=mixed",
       "+test=all32 +case=all32,seed_kill",
-      "+test=three_fast +case=three_fast,one_group,octave_edge,group_375k",
+      "+test=three_fast +case=three_fast,one_group,octave_edge,group_375k +latency",
       "+test=pair_loss +case=pair_loss_deep",
       "+test=overflow +seed=3 +case=store_full,overflow,queue_full",
       "+test=slip +case=slip,uw_in_data_a,uw_in_data_b,timing_late",
-      "+test=queue_wait +case=queue_wait,handover_short,edf",
+      "+test=queue_wait +case=queue_wait,handover_short,edf +latency",
       "+test=back_to_back +smp_ppm=200",
       "+test=resets +seed=7 +backlog=handover",
       "+test=uw_soft",

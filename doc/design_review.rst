@@ -1132,15 +1132,22 @@ Findings
      - the queue model's handover_64k
    * - S-8
      - Starved entries of a slower class
-     - With the class rule, entries of a slower class that fill the queue behind a full
-       faster load wait until an entry of their class follows them or the load falls.
-       In the queue model's 27 x 185 ksym/s hand-over the longest wait is 93,702 cycles,
-       against 9,878 with oldest first.
-     - minor
-     - accepted
-     - The interface states no bound on a record's latency, and the present design's
-       class rule has the same property over its 16 entries. No record is lost.
-     - the queue model
+     - With the class rule alone, entries of a slower class that fill the queue behind a
+       full faster load wait until an entry of their class follows them or the load
+       falls, so under a full load that lasts they never issue. In the queue model's
+       27 x 185 ksym/s hand-over the longest wait was 93,702 cycles, against 9,878 with
+       oldest first. With 27 carriers at 185 ksym/s handing a lasting full load to five
+       at 4 Msym/s, one record each of 15 slower carriers came about 1.2 ms after its
+       pair was queued, against the 85 us that the interface states for a hand-over.
+     - serious
+     - fixed
+     - An entry that has waited 449 to 512 cycles in the queue is overdue, and the
+       oldest eligible overdue entry issues ahead of the class rule. An entry then
+       leaves the queue within 900 cycles, and a record leaves the east port within
+       95 us of the port word that queues its pair (specification, sections Queue
+       entry and issue, and Queue and input FIFO).
+     - handover_lasting, with every record held to the 95 us bound, and the same bound
+       in the other hand-over runs
    * - S-9
      - Store row under the north pair
      - Placed in a row under the north delay-line pair (run 28), the store's 1,729 um

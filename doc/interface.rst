@@ -159,56 +159,61 @@ The largest such backlog within this statement is about 1,700 pairs, when 27 car
 drains when the load falls below the issue rate. Until then the records of every carrier
 come up to 1,700 issue slots (85 us) later than without the backlog. An entry that has
 waited 512 cycles in the queue issues ahead of younger ones, so also while the full load
-lasts every record leaves the east port at most 95 us after the port word that queues
-its pair, its carrier's even sample 64 pairs later. In handover, 27
+lasts every record leaves the east port within the bound of section Bursts as records. In
+handover, 27
 carriers at 185 ksym/s hand a full load to five at 4 Msym/s with about 1,620 pairs of
 backlog, and every burst is delivered whole.
 
 The runs at the bounds and beyond them (simulated time includes about 0.15 ms of set-up):
 
-==============  ============================================  =========  ===========================
-Run             Traffic                                       Simulated  Outcome
-==============  ============================================  =========  ===========================
-full_bound      32 x 625 ksym/s aligned, three bursts of 154  1.05 ms    every burst whole
-                (249.6 us of full load each), 50 ns of
-                jitter, clocks at their tolerance
-long_stretch    as full_bound, one burst of 520 symbols       1.20 ms    every burst whole, about 3
-                (0.84 ms), no jitter                                     pairs in the store
-jitter_beyond   as full_bound, one burst of 200 symbols,      0.69 ms    every burst whole, about 3
-                150 ns of jitter, nominal clocks                         pairs in the store
-longest         16 x 1.25 Msym/s aligned, one burst of 4,095  3.45 ms    every burst whole
-                symbols each, nominal clocks
-seed_bound      27 x 64 ksym/s unique words, 50 us later      1.85 ms    no late seed, every burst
-                five 4 Msym/s carriers in three banks, two               whole
-                bursts each, 50 ns of jitter, clocks at
-                their tolerance
-seed_late       as seed_bound, but the five fast carriers in  1.93 ms    one late seed counted, its
-                one bank and the slow unique words 20.89 us              burst's records carry err
-                before their second bursts, timed so that
-                a slow estimate starts before them
-queue_full      2 x 10 Msym/s aligned (table period 30), one  0.14 ms    every burst whole, about
-                burst of 100 symbols each, nominal clocks                100 entries in the store
-tail_bound      one 1.875 Msym/s burst of 130 symbols, then   0.35 ms    every burst whole
-                five 4 Msym/s bursts of 400 symbols that
-                start 18.2 us after its last symbol, nominal
-                clocks
-tail_beyond     as tail_bound, the fast bursts 0.25 us after  0.35 ms    every burst whole, about
-                its last symbol                                          34 pairs of backlog
-handover        27 x 185 ksym/s bursts of 64 symbols ending   0.98 ms    every burst whole, about
-                together, five 4 Msym/s bursts of 1,400                  1,620 pairs of backlog
-                symbols 0.25 us later, 50 Msamples/s at the
-                port, nominal clocks
-handover_short  as handover, the fast carriers in bursts of   0.98 ms    every burst whole
-                40 symbols with 4 symbols of guard
-handover_group  a 250 ksym/s burst of 118 symbols ends as     2.0 ms     every burst whole, about
-                one_group's traffic starts, 20.25 Msym/s                 42 entries of backlog
-                at the port, nominal clocks
-group_375k      13 x 375 ksym/s bursts end as one_group's     2.0 ms     every burst whole, about
-                traffic starts, nominal clocks                           191 entries of backlog
-store_full      six 4 Msym/s bursts of 2,400 symbols          0.91 ms    drops counted, the six
-                (24 Msym/s), then two bursts of 120 symbols              bursts ended with err, the
-                                                                         two later bursts whole
-==============  ============================================  =========  ===========================
+================  ============================================  =========  ===========================
+Run               Traffic                                       Simulated  Outcome
+================  ============================================  =========  ===========================
+full_bound        32 x 625 ksym/s aligned, three bursts of 154  1.05 ms    every burst whole
+                  (249.6 us of full load each), 50 ns of
+                  jitter, clocks at their tolerance
+long_stretch      as full_bound, one burst of 520 symbols       1.20 ms    every burst whole, about 3
+                  (0.84 ms), no jitter                                     pairs in the store
+jitter_beyond     as full_bound, one burst of 200 symbols,      0.69 ms    every burst whole, about 3
+                  150 ns of jitter, nominal clocks                         pairs in the store
+longest           16 x 1.25 Msym/s aligned, one burst of 4,095  3.45 ms    every burst whole
+                  symbols each, nominal clocks
+seed_bound        27 x 64 ksym/s unique words, 50 us later      1.85 ms    no late seed, every burst
+                  five 4 Msym/s carriers in three banks, two               whole
+                  bursts each, 50 ns of jitter, clocks at
+                  their tolerance
+seed_late         as seed_bound, but the five fast carriers in  1.93 ms    one late seed counted, its
+                  one bank and the slow unique words 20.89 us              burst's records carry err
+                  before their second bursts, timed so that
+                  a slow estimate starts before them
+queue_full        2 x 10 Msym/s aligned (table period 30), one  0.14 ms    every burst whole, about
+                  burst of 100 symbols each, nominal clocks                100 entries in the store
+tail_bound        one 1.875 Msym/s burst of 130 symbols, then   0.35 ms    every burst whole
+                  five 4 Msym/s bursts of 400 symbols that
+                  start 18.2 us after its last symbol, nominal
+                  clocks
+tail_beyond       as tail_bound, the fast bursts 0.25 us after  0.35 ms    every burst whole, about
+                  its last symbol                                          34 pairs of backlog
+handover          27 x 185 ksym/s bursts of 64 symbols ending   0.98 ms    every burst whole, about
+                  together, five 4 Msym/s bursts of 1,400                  1,620 pairs of backlog
+                  symbols 0.25 us later, 50 Msamples/s at the
+                  port, nominal clocks
+handover_short    as handover, the fast carriers in bursts of   0.98 ms    every burst whole
+                  40 symbols with 4 symbols of guard
+handover_group    a 250 ksym/s burst of 118 symbols ends as     2.0 ms     every burst whole, about
+                  one_group's traffic starts, 20.25 Msym/s                 42 entries of backlog
+                  at the port, nominal clocks
+group_375k        13 x 375 ksym/s bursts end as one_group's     2.0 ms     every burst whole, about
+                  traffic starts, nominal clocks                           191 entries of backlog
+handover_lasting  27 x 185 ksym/s bursts of 48 to 100           2.3 ms     every burst whole, every
+                  symbols ending within 2 us, then five                    record within the bound
+                  4 Msym/s carriers with three bursts of                   of section Bursts as
+                  2,000 symbols each, 50 Msamples/s at the                 records (82.7 us at most)
+                  port, nominal clocks
+store_full        six 4 Msym/s bursts of 2,400 symbols          0.91 ms    drops counted, the six
+                  (24 Msym/s), then two bursts of 120 symbols              bursts ended with err, the
+                                                                           two later bursts whole
+================  ============================================  =========  ===========================
 
 In the runs beyond a bound every record that is sent matches the model or carries err.
 
@@ -270,10 +275,15 @@ queueing and is free. The LLR values are those of the reference model.
 No frequency or timing range is guaranteed beyond the algorithm of the specification,
 which detects a burst only when the unique word's differential dibits at one sample phase
 come within ``UW_THRESH`` of the pattern. A record comes at least the delay line's 64
-symbol periods after its pair reached the sample port. Within the traffic statement it
-leaves the east port at most 95 us after the port word that queues its pair, the
-carrier's even sample 64 pairs after the pair's own, also while a full load lasts after
-a hand-over (section Traffic).
+symbol periods after its pair reached the sample port. Record ``i`` of a burst detected
+at pair ``n_end`` comes from pair ``n_end - 31 + d + i``, where ``d`` is 1 when the
+estimate moves the burst one pair later (specification, sections Burst timeline and
+Seed). That pair is queued by the carrier's even sample of pair ``n_end + 33 + d + i``,
+64 pairs later. Within the traffic statement, also while a full load lasts after a
+hand-over (section Traffic), a record leaves the east port at most 11,400 ``clk_core``
+cycles (95 us at the nominal clock) after the queuing word, counted from the rising
+``smp_clk`` edge that carries that word at the pins to the falling ``sb_clk`` edge that
+takes the record's second beat.
 
 A burst ends early, with last = 1 and err = 1 on its final record, when:
 

@@ -1265,10 +1265,11 @@ store in their order, one for each entry that leaves the queue, so while entries
 or more carriers wait and no slot is lost, a pair waits in the store and the queue for
 at most the 1,700 issue slots (85 us) of the backlog ahead of it, the seeds' cycles
 (about 115) and its last wait in the queue (less than 900 cycles, section Queue entry
-and issue). It issues at most 92.5 us after it leaves the delay line, however long the
-full load lasts. The port side adds the input FIFO (40 cycles) and the queue's entry (7),
-and the pipeline and the output FIFO add less than 60 cycles, so each record leaves the
-east port at most 95 us (11,400 cycles) after the port word that queues its pair.
+and issue), 11,215 cycles (93.5 us) in all, however long the full load lasts. The port
+side adds the input FIFO (40 cycles) and the queue's entry (7), and the pipeline and the
+output FIFO add less than 60 cycles. Each record therefore leaves the east port at most
+11,400 ``clk_core`` cycles (95 us at the nominal clock) after the port word that queues
+its pair, with about 80 cycles to spare at the largest backlog.
 
 The project's queue model (model/backlog.py) follows the port, the input FIFO, the
 queue, the store and the issue cycle by cycle. It reaches 1,674 entries in the store for

@@ -182,7 +182,9 @@ def overdue(entry, time):
     return time // AGE_TICK - entry.enter // AGE_TICK >= AGE_TICKS
 
 
-def pick(queue, time, free_at, rule):
+def pick(queue, time, free_at, rule, aging=True):
+    """aging: overdue entries go first, as in the design with the backlog store; the
+    present design (release 1.1) has no such rule."""
     seen = set()
     best = None
     for entry in queue:
@@ -192,7 +194,7 @@ def pick(queue, time, free_at, rule):
         seen.add(carrier)
         if entry.enter > time - 2 or free_at[carrier] > time:
             continue
-        if rule == "class" and overdue(entry, time):
+        if aging and rule == "class" and overdue(entry, time):
             return entry
         if best is None:
             best = entry
@@ -280,7 +282,7 @@ def run(traffic, rule="class", store=DEFAULT_STORE, trace=None, trace_step=500, 
         # Issue and killed entries
         entry = None
         if not removed:
-            entry = pick(queue, time, free_at, rule)
+            entry = pick(queue, time, free_at, rule, store is not None)
         if entry is not None and kill[entry.carrier] and not entry.seed:
             queue.remove(entry)
             removed = True

@@ -1341,8 +1341,8 @@ A slower burst handed over to faster ones within the traffic statement: as tail_
 the five fast bursts start 0.25 us after the last symbol of carrier 24. The port carries
 20 Msym/s at most, and carrier 24's last 34 pairs leave the delay line while the fast
 bursts' pairs do, 21.9 Msym/s for about 18 us. exp.hex holds every record of every burst.
-The present design loses records here (an open fault): the symbol queue fills, the input
-FIFO overflows, and the drops end bursts with the error flag.""")
+The backlog store takes the pairs that the symbol queue cannot. Without it (release 1.1)
+the input FIFO overflows, and the drops end bursts with the error flag.""")
     return tail_case(case, 250.0)
 
 
@@ -1689,6 +1689,100 @@ comes, in order.""")
     return case
 
 
+# A FULL LOAD THAT LASTS AFTER A HAND-OVER
+# The backlog of a hand-over held through 1.5 ms of full load, against the bound on the time
+# from the port word that queues a pair to its record (interface document, section Bursts as
+# records).
+
+LASTING_FIRST = 40         # carrier symbol of unique-word symbol 0, pre-roll from 38
+LASTING_TAIL = 70          # symbols that a slower carrier sends after its burst
+LASTING_SPACING = 70.0     # ns between the slower bursts' ends
+LASTING_LENGTH = 2000
+LASTING_BURSTS = 3
+LATENCY_CYCLES = 11400
+
+
+def handover_lasting():
+    case = Case("handover_lasting", 142, """
+A hand-over followed by a full load that lasts: 27 carriers at 185.2 ksym/s (period 648) send
+one burst each of 48 to 100 symbols, with the pre-roll from carrier symbol 38 and the unique
+word at symbols 40 to 71, and their last symbols end within the 2 us before the hand-over
+instant E. Each sends 70 symbols after its burst. From 0.25 to 0.75 us after E the five
+carriers at 4 Msym/s (0, 1, 8, 9 and 16) send three bursts of 2,000 symbols each at the
+minimum guard time, so the full load lasts about 1.5 ms. The port carries 50 Msamples/s
+during the hand-over, and the slower unique words end at least 80 us before the fast bursts
+start. The slower carriers' last pairs leave the delay line on top of the full load, and
+the backlog stays in the store until the load ends. Every record must still leave the east
+port within 95 us (11,400 clk_core cycles) of the port word that queues its pair, and every
+burst is delivered whole.""")
+    slow_ns = HANDOVER_PERIOD * CORE_NS
+    fast_ns = FAST_PERIOD * CORE_NS
+    slow = [c for c in range(32) if c not in FAST_SPREAD]
+
+    # Slower bursts, each ending LASTING_SPACING before the one ahead of it
+    plan = []
+    for k, c in enumerate(slow):
+        length = int(case.rng.integers(48, 101))
+        timing = float(case.rng.uniform(0.1, 1.4))
+        plan.append((c, length, timing, (LASTING_FIRST + length + timing / 2) * slow_ns + LASTING_SPACING * k))
+    handover_ns = math.ceil(max(span for *_, span in plan) / 1000.0) * 1000.0
+    uw_end_ns = 0.0
+    for c, length, timing, span in plan:
+        offset = handover_ns - span
+        stream = case.carrier(c, HANDOVER_PERIOD, 2 * (LASTING_FIRST + length + LASTING_TAIL + 1), offset)
+        case.burst(stream, 2 * LASTING_FIRST + timing, length)
+        uw_end_ns = max(uw_end_ns, offset + (LASTING_FIRST + 32 + timing / 2) * slow_ns)
+
+    # Fast bursts from 0.25 us after E, each stream 8 symbols ahead
+    fast_start_ns = handover_ns + 250.0
+    assert fast_start_ns - uw_end_ns >= 80000.0, fast_start_ns - uw_end_ns
+    fast_end_ns = fast_start_ns + (LASTING_BURSTS * (LASTING_LENGTH + 4) - 4 + PREROLL) * fast_ns
+    for i, c in enumerate(FAST_SPREAD):
+        offset = fast_start_ns - 8 * fast_ns + 25.0 * i
+        stream = case.carrier(c, FAST_PERIOD, stream_samples(fast_ns, fast_end_ns, offset), offset)
+        timing = case.random_timing()
+        for b in range(LASTING_BURSTS):
+            start_ns = fast_start_ns + b * (LASTING_LENGTH + 4) * fast_ns
+            case.burst(stream, (start_ns - offset) / (fast_ns / 2) + 2 * PREROLL + timing, LASTING_LENGTH)
+
+    report = backlog_report(case)
+
+    def lasting_report(model, placement):
+        lines = report(model, placement)
+        lines.append("The hand-over instant E is {:.1f} ns after smp.hex line 0, and the slower unique".format(
+            handover_ns))
+        lines.append("words end {:.1f} us before the fast bursts start.".format((fast_start_ns - uw_end_ns) / 1000.0))
+        lines += latency_report(case)
+        return lines
+
+    case.report = lasting_report
+    return case
+
+
+def latency_report(case):
+    """Longest wait from the rising smp_clk edge of the word that queues a pair to the pair's
+    issue, in the project's queue model with the specification's issue rule."""
+    from backlog import run, traffic_from_case
+
+    traffic = traffic_from_case(case)
+    issues = []
+    run(traffic, "class", STORE_ENTRIES - 16, issues=issues)
+    word_lines = [line for line, (valid, _) in enumerate(traffic.lines) if valid]
+    queued = sorted(traffic.departures)
+    longest = {}
+    for cycle, c, order in issues:
+        wait = int(math.floor(cycle - word_lines[queued[order]] * SMP_NS / CORE_NS))
+        slower = case.config.carriers[c].period != FAST_PERIOD
+        longest[slower] = max(longest.get(slower, (0, 0)), (wait, c))
+    text = ["In the project's queue model (model/backlog.py) the longest wait from the rising smp_clk"]
+    text.append("edge of the word that queues a pair to the pair's issue is {} cycles (carrier {}) for".format(
+        *longest[False]))
+    text.append("the fast carriers and {} cycles (carrier {}) for the slower ones, against {:,} cycles".format(
+        *longest[True], LATENCY_CYCLES))
+    text.append("to the record at the east port.")
+    return text
+
+
 BUILDERS = [workload, mixed, all32, three_fast, edf, slip, queue_wait, back_to_back, uw_soft, overflow,
             short]
 BUILDERS += [one_group, octave_edge]
@@ -1699,6 +1793,7 @@ BUILDERS += [uw_in_data_a, uw_in_data_b, timing_late]
 BUILDERS += [tune_llr, tune_lms, tune_gains, tune_uw]
 BUILDERS += [handover, handover_short, store_full]
 BUILDERS += [handover_group, group_375k, seed_kill, pair_loss_deep]
+BUILDERS += [handover_lasting]
 
 
 def main():

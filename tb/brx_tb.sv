@@ -77,6 +77,7 @@ module brx_tb;
   string backlog_case = "";
   string case_root = "tests/cases";
   bit compress = 1'b0;
+  bit latency_check = 1'b0;
   bit configured = 1'b0;
 
   // RESULTS
@@ -140,6 +141,8 @@ module brx_tb;
     void'($value$plusargs("cases=%s", case_root));
     if ($test$plusargs("compress"))
       compress = 1'b1;
+    if ($test$plusargs("latency"))
+      latency_check = 1'b1;
     if (case_list == "")
       case_list = test_name;
     void'($urandom(seed));
@@ -156,7 +159,7 @@ module brx_tb;
         run_clean();
       "overflow": run_overflow_cases();
       "full_bound", "longest", "seed_bound", "tail_bound", "tail_beyond": run_clean();
-      "handover", "handover_short": run_clean();
+      "handover", "handover_short", "handover_lasting": run_clean();
       "long_stretch", "jitter_beyond", "queue_full": run_clean();
       "seed_late", "store_full": run_beyond(case_list);
       "pair_loss": run_pair_loss();
@@ -172,6 +175,8 @@ module brx_tb;
       "tune_llr", "tune_lms", "tune_gains", "tune_uw": run_tuning();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (latency_check && latency_cases == 0)
+      fail($sformatf("test %s timed no record against the latency bound", test_name));
     finish_run();
   end
 

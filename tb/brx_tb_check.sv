@@ -65,6 +65,7 @@
       end
     end
     build_bursts();
+    latency_reset();
     note($sformatf("case %s: %0d sample cycles, %0d records, window %0d ns", name, smp_lines, exp_lines,
                    window_ns));
     ok = 1'b1;
@@ -242,6 +243,8 @@
     if (sb_shape) begin
       shape_take(c, first, last, error_flag);
     end else if (sb_strict) begin
+      if (latency_check && exp_position[c] < exp_count[c])
+        check_latency(exp_start[c] + exp_position[c]);
       if (exp_position[c] >= exp_count[c])
         fail($sformatf("carrier %0d: record %06h beyond the %0d expected", c, record, exp_count[c]));
       else if (record !== exp_mem[exp_start[c] + exp_position[c]])
@@ -339,11 +342,217 @@
     end
   endtask
 
+  // RECORD LATENCY
+  // Within the traffic statement a record leaves the east port at most 11,400 clk_core
+  // cycles after the port word that queues its pair, the carrier's even sample 64 pairs
+  // after the pair's own. The bench takes that word from the burst timeline: record i of a
+  // burst detected at pair n_end comes from pair n_end - 31 + d + i, where d is 1 when the
+  // estimate moves the burst. Latency runs from the rising smp_clk edge that carries the
+  // word's first half to the falling sb_clk edge that takes the record's second beat.
+  localparam int LATENCY_CYCLES = 11400;
+  int queue_line [];                // per exp.hex record, the smp.hex line that queues its pair
+  real line_sent_ns [];             // per smp.hex line, the rise of the cycle that carried it
+  int latency_records = 0;
+  int latency_late = 0;
+  int latency_cases = 0;
+  real latency_least_ns [32];
+  real latency_most_ns [32];
+  int latency_most_record [32];
+
+  function automatic void latency_reset();
+    queue_line = new[exp_lines];
+    foreach (queue_line[i])
+      queue_line[i] = -1;
+    line_sent_ns = new[smp_lines];
+    foreach (line_sent_ns[i])
+      line_sent_ns[i] = -1.0;
+    latency_records = 0;
+    latency_late = 0;
+    foreach (latency_most_ns[c]) begin
+      latency_least_ns[c] = 1.0e12;
+      latency_most_ns[c] = -1.0;
+      latency_most_record[c] = -1;
+    end
+  endfunction
+
+  function automatic void find_queue_lines();
+    int bursts;
+    int pair;
+    int record;
+    reference_detect(0, smp_lines);
+    for (int c = 0; c < 32; c++) begin
+      bursts = burst_first[c].size();
+      if (det_pair[c].size() != bursts) begin
+        fail($sformatf("case %s: carrier %0d has %0d detections by the reference detector and %0d bursts in exp.hex, so its records have no deadline",
+                       case_name, c, det_pair[c].size(), bursts));
+        continue;
+      end
+      for (int b = 0; b < bursts; b++)
+        for (int i = 0; i < burst_length[c][b]; i++) begin
+          record = burst_first[c][b] + i;
+          pair = det_pair[c][b] + 33 + det_moved[c][b] + i;
+          if (exp_mem[record][7:0] != i[7:0])
+            fail($sformatf("case %s: exp.hex record %0d has index %0d, the burst timeline gives %0d", case_name,
+                           record, exp_mem[record][7:0], i[7:0]));
+          else if (!even_line.exists((c << 24) + pair))
+            fail($sformatf("case %s: carrier %0d sends no pair %0d to queue exp.hex record %0d", case_name, c,
+                           pair, record));
+          else
+            queue_line[record] = even_line[(c << 24) + pair];
+        end
+    end
+  endfunction
+
+  function automatic void check_latency(input int record);
+    int c;
+    int line;
+    real latency_ns;
+    c = exp_mem[record][23:19];
+    line = queue_line[record];
+    if (line < 0) begin
+      fail($sformatf("carrier %0d: exp.hex record %0d has no deadline", c, record));
+      return;
+    end
+    if (line_sent_ns[line] < 0.0) begin
+      fail($sformatf("carrier %0d: exp.hex record %0d came before smp.hex line %0d, which queues its pair", c,
+                     record, line));
+      return;
+    end
+    latency_ns = $realtime - line_sent_ns[line];
+    latency_records++;
+    if (latency_ns < latency_least_ns[c])
+      latency_least_ns[c] = latency_ns;
+    if (latency_ns > latency_most_ns[c]) begin
+      latency_most_ns[c] = latency_ns;
+      latency_most_record[c] = record;
+    end
+    if (latency_ns > LATENCY_CYCLES * period_ns) begin
+      latency_late++;
+      fail($sformatf("carrier %0d record %0d (index %0d): %0.3f us after smp.hex line %0d, which queues its pair, bound %0.3f us",
+                     c, record - exp_start[c], exp_mem[record][7:0], latency_ns / 1000.0, line,
+                     LATENCY_CYCLES * period_ns / 1000.0));
+    end
+  endfunction
+
+  // The range of latencies of each symbol period, and the bound's verdict.
+  function automatic void latency_summary(input string what);
+    int longest [int];              // carrier of the longest latency, by symbol period
+    real least [int];
+    int period;
+    int c;
+    latency_cases++;
+    for (int k = 0; k < 32; k++)
+      if (latency_most_record[k] >= 0) begin
+        period = carrier_shadow[k][23:13];
+        if (!longest.exists(period) || latency_most_ns[k] > latency_most_ns[longest[period]])
+          longest[period] = k;
+        if (!least.exists(period) || latency_least_ns[k] < least[period])
+          least[period] = latency_least_ns[k];
+      end
+    foreach (longest[key]) begin
+      c = longest[key];
+      note($sformatf("%s: period %0d, record latency %0.3f to %0.3f us (%0.0f cycles at most), longest on carrier %0d record %0d",
+                     what, key, least[key] / 1000.0, latency_most_ns[c] / 1000.0, latency_most_ns[c] / period_ns, c,
+                     latency_most_record[c] - exp_start[c]));
+    end
+    note($sformatf("%s: %0d of %0d records timed, %0d later than %0d cycles (%0.3f us) after the word that queues their pair",
+                   what, latency_records, exp_lines, latency_late, LATENCY_CYCLES, LATENCY_CYCLES * period_ns / 1000.0));
+    if (latency_records != exp_lines)
+      fail($sformatf("%s: %0d of %0d records timed against the latency bound", what, latency_records, exp_lines));
+  endfunction
+
   // REFERENCE UNIQUE-WORD DETECTOR
   // Runs the specification's detector over the stimulus to find where each
   // unique word lies, starting from reset state at a given line.
   int det_line [32][$];             // line of the detecting sample
   int det_uw_line [32][$];          // line of the even sample of unique-word symbol 0
+  int det_pair [32][$];             // pair of the detecting sample
+  bit det_moved [32][$];            // the estimate moves the burst one pair later
+  int even_line [int];              // line of each pair's even sample, at carrier << 24 + pair
+  logic [15:0] det_samples [32][128][2];
+
+  // Magnitude of one unique-word correlation, as the estimator's CORDIC gives it.
+  function automatic longint uw_magnitude(input logic [15:0] samples [32]);
+    longint sum_i;
+    longint sum_q;
+    longint x;
+    longint y;
+    longint d_i;
+    longint d_q;
+    longint a_i;
+    longint a_q;
+    longint b_i;
+    longint b_q;
+    logic [1:0] dibit;
+    sum_i = 0;
+    sum_q = 0;
+    for (int k = 1; k < 32; k++) begin
+      a_i = $signed(samples[k][15:8]);
+      a_q = $signed(samples[k][7:0]);
+      b_i = $signed(samples[k - 1][15:8]);
+      b_q = $signed(samples[k - 1][7:0]);
+      d_i = a_i * b_i + a_q * b_q;
+      d_q = a_q * b_i - a_i * b_q;
+      dibit = uw_shadow[2 * (31 - k) +: 2];
+      b_i = dibit[0] ? -1 : 1;
+      b_q = dibit[1] ? -1 : 1;
+      sum_i += d_i * b_i + d_q * b_q;
+      sum_q += d_q * b_i - d_i * b_q;
+    end
+    x = sum_i >>> 4;
+    y = sum_q >>> 4;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+    end
+    for (int i = 0; i < 14; i++) begin
+      longint next_x;
+      if (y >= 0) begin
+        next_x = x + (y >>> i);
+        y = y - (x >>> i);
+      end else begin
+        next_x = x - (y >>> i);
+        y = y + (x >>> i);
+      end
+      x = next_x;
+    end
+    return x;
+  endfunction
+
+  // The timing part of the estimate, for a detection at phase p whose estimate reads
+  // pairs base to base + 32.
+  function automatic bit seed_moves(input int c, input int p, input int base);
+    logic [15:0] z [32];
+    logic [15:0] early [32];
+    logic [15:0] late [32];
+    longint mag_p;
+    longint mag_e;
+    longint mag_l;
+    longint num;
+    longint den;
+    longint q;
+    longint t;
+    for (int k = 0; k < 32; k++) begin
+      z[k] = p == 0 ? det_samples[c][(base + 1 + k) % 128][0] : det_samples[c][(base + k) % 128][1];
+      early[k] = det_samples[c][(base + k) % 128][1 - p];
+      late[k] = det_samples[c][(base + 1 + k) % 128][1 - p];
+    end
+    mag_p = uw_magnitude(z);
+    mag_e = uw_magnitude(early);
+    mag_l = uw_magnitude(late);
+    num = mag_l - mag_e;
+    den = mag_p - (mag_e < mag_l ? mag_e : mag_l);
+    t = 0;
+    if (den > 0) begin
+      q = ((num < 0 ? -num : num) << 7) / den;
+      if (q > 255)
+        q = 255;
+      if (q > 128)
+        q = 128 + ((q - 128) >>> 1);
+      t = num < 0 ? -q : q;
+    end
+    return 256 * p + t >= 384;
+  endfunction
 
   function automatic void reference_detect(input int first, input int last);
     logic [61:0] history [64];
@@ -354,7 +563,8 @@
     int pairs [32];
     bit armed [32];
     int rearm [32];
-    int pair_line [int];
+    int pending [32];                 // detecting pair whose estimate is still to come
+    int pending_phase [32];
     logic [27:0] word;
     logic signed [7:0] x_i;
     logic signed [7:0] x_q;
@@ -375,9 +585,13 @@
       pairs[k] = 0;
       armed[k] = 1'b1;
       rearm[k] = -1;
+      pending[k] = -1;
       det_line[k].delete();
       det_uw_line[k].delete();
+      det_pair[k].delete();
+      det_moved[k].delete();
     end
+    even_line.delete();
     for (int line = first; line < last; line++) begin
       word = smp_mem[line];
       if (!word[24])
@@ -388,8 +602,19 @@
       n = pairs[c];
       x_i = word[23:16];
       x_q = word[15:8];
+      det_samples[c][n % 128][p] = word[23:8];
       if (p == 0)
-        pair_line[(c << 24) + n] = line;
+        even_line[(c << 24) + n] = line;
+
+      // estimate at the first even arrival after the detection
+      if (p == 0 && pending[c] >= 0 && n == pending[c] + 1) begin
+        if (seed_moves(c, pending_phase[c], pending[c] - 32 + pending_phase[c])) begin
+          det_moved[c][det_moved[c].size() - 1] = 1'b1;
+          rearm[c]++;
+        end
+        pending[c] = -1;
+      end
+
       if (!armed[c] && n >= rearm[c])
         armed[c] = 1'b1;
       if (stale[slot]) begin
@@ -407,11 +632,14 @@
             carrier_shadow[c][0] && ctrl_shadow[1]) begin
           length = carrier_shadow[c][12:1];
           armed[c] = 1'b0;
-          // a burst that its seed moves one pair later re-arms one pair after this
           rearm[c] = n + length + 2;
+          pending[c] = n;
+          pending_phase[c] = p;
           det_line[c].push_back(line);
-          if (pair_line.exists((c << 24) + n - 31))
-            det_uw_line[c].push_back(pair_line[(c << 24) + n - 31]);
+          det_pair[c].push_back(n);
+          det_moved[c].push_back(1'b0);
+          if (even_line.exists((c << 24) + n - 31))
+            det_uw_line[c].push_back(even_line[(c << 24) + n - 31]);
           else
             det_uw_line[c].push_back(first);
         end

@@ -38,8 +38,11 @@
     while (stream_line < stream_end) begin
       line = smp_mem[stream_line];
       stream_line++;
-      if (line[24] || !stream_compress)
+      if (line[24] || !stream_compress) begin
+        if (stream_line <= line_sent_ns.size())
+          line_sent_ns[stream_line - 1] = smp_rise_ns(smp_cycle);
         return {line[24], line[24], line[23:0]};
+      end
     end
     return '0;
   endfunction

@@ -58,6 +58,8 @@
   task automatic finish_clean_body();
     drain(20000.0);
     sb_final(finish_clean_what);
+    if (latency_check)
+      latency_summary(finish_clean_what);
     check_counters(finish_clean_what, finish_clean_drops, 0, exp_errors, exp_errors > 0 ? 32'h14 : 32'h10);
   endtask
 
@@ -76,6 +78,8 @@
       return;
     if (test_name == "mixed")
       pull_after_detections();
+    if (latency_check)
+      find_queue_lines();
     extend_watchdog(case_span_ns());
     if (exp_errors == 0) begin
       spi_write(IRQ_EN, 32'h7);

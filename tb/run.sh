@@ -68,9 +68,10 @@ order="$order full_bound long_stretch jitter_beyond longest seed_bound seed_late
 runs+=(
   [handover]="+test=handover $nominal"
   [handover_short]="+test=handover_short $nominal"
+  [handover_lasting]="+test=handover_lasting $nominal"
   [store_reset]="+test=store_reset +seed=5 $nominal"
 )
-order="$order handover handover_short store_reset"
+order="$order handover handover_short handover_lasting store_reset"
 
 # one_group on a non-empty store, seed entries against the kill flag, and bursts cut by
 # pairing losses on a deep store
@@ -81,6 +82,12 @@ runs+=(
   [pair_loss_deep]="+test=pair_loss +case=pair_loss_deep $nominal"
 )
 order="$order handover_group group_375k seed_kill pair_loss_deep"
+
+# every record within the latency bound, in the runs whose traffic keeps to the statement
+for name in workload all32 three_fast edf queue_wait one_group octave_edge uw_in_data timing_late full_bound \
+  longest seed_bound tail_bound tail_beyond handover handover_short handover_lasting handover_group group_375k; do
+  runs[$name]="${runs[$name]:-+test=$name} +latency"
+done
 
 # LISTED MISSES
 # Runs of legal traffic that the design fails today, with the design review row that
@@ -102,7 +109,7 @@ out=${OUT:-build/tb}
 obj=${OBJ:-$out/obj}
 rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 mkdir -p $out
-verilator --binary --timing -j 2 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+verilator --binary --timing -j ${JOBS:-2} --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   -DFUNCTIONAL --top-module brx_tb -Itb -Mdir $obj -o brx_tb \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -141,10 +148,10 @@ for name in "$@"; do
     else
       kind="$kind (listed miss, ${misses[$name]})"
     fi
-    printf '%-14s %-12s %6.1f s%s\n' "$name" "$verdict" "$seconds" "$kind"
+    printf '%-16s %-12s %6.1f s%s\n' "$name" "$verdict" "$seconds" "$kind"
     continue
   fi
-  printf '%-14s %-12s %6.1f s%s\n' "$name" "$verdict" "$seconds" "$kind"
+  printf '%-16s %-12s %6.1f s%s\n' "$name" "$verdict" "$seconds" "$kind"
   [ "$verdict" = "$expected" ] || status=1
 done
 exit $status
