@@ -1716,7 +1716,7 @@ freeze.
 Limits of the testbench
 -----------------------
 
-The testbench drives and reads the pins only. Five mutants of the sign-off's draw change
+The testbench drives and reads the pins only. Six mutants of the sign-off's draw change
 a value that no pin can show while the inputs keep to the interface document, so the
 testbench cannot catch them, and we leave them as survivors rather than test outside the
 interface.
@@ -1739,6 +1739,10 @@ interface.
   valid flag. A place is made valid only by an append, which loads the seed flag in the
   same cycle, or by the collapse, which copies it from a valid place, so a stale seed
   flag is never read.
+- ``u_sched``, bit 0 of the age count that a place keeps through a collapse when no
+  place lies above it, stuck at 0. Only the last place has none, and the collapse empties
+  it. It becomes valid again only by an append, which clears its age count, and an
+  invalid place is never eligible, so the value is never read.
 - ``u_dly_line``, the soft reset stuck at 0 as the clear of ``rb_valid``. The arrival
   stage then empties within three cycles of the soft reset instead of one, while the
   soft reset still holds off arrivals and drop events. The scheduler's look-ahead flops
