@@ -337,7 +337,7 @@ the model's self-checks, `signoff run signoff/brx_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement, a check that the
 synthesized netlist names neither the checkout nor its files (`make check-netlist-paths`),
 `signoff run --early` on the placed database and the floorplan check. It passed on commit
-f69db6f in a fresh clone with an empty HOME in 22 minutes on three threads, beside the
+0eef13d in a fresh clone with an empty HOME in 25 minutes on three threads, beside the
 two clean runs' detailed routing.
 
 `make signoff NUM_CORES=8` rebuilds the chip from a clean checkout: the flow to detailed
