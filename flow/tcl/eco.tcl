@@ -24,9 +24,11 @@ if { $repairs == "extract" } {
   exit
 }
 
-# Fillers are removed before any parasitics are read. Removed later, fillers that a
-# previous round connected to the supplies leave the estimator inconsistent (EST-0104).
+# Fillers are removed, and the upright SRAMs take their router abstracts, before any
+# parasitics are read. Either done later leaves the estimator inconsistent (EST-0104,
+# fillers in earlier runs and the abstracts in run 33).
 remove_fillers
+brx_router_abstracts
 
 set ::clock_tree_built 1
 read_sdc $::env(BRX_ROOT)/constraints/brx_chip_$mode.sdc
@@ -88,7 +90,6 @@ foreach inst [$block getInsts] {
 # clears, it leaves the resizer estimating touched nets from placement. Without it,
 # repair_timing built them from the incremental global routes and stopped on nets whose
 # routes are incomplete in a database that an earlier round rerouted (RSZ-0074, EST-0104).
-brx_router_abstracts
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 source $::env(BRX_FLOW_TCL)/slew_repair.tcl

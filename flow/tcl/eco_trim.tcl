@@ -16,6 +16,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(BRX_ECO_INPUT)
 remove_fillers
+brx_router_abstracts
 
 set ::clock_tree_built 1
 read_sdc $::env(BRX_ROOT)/constraints/brx_chip_$mode.sdc
@@ -211,7 +212,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-brx_router_abstracts
 global_route -start_incremental
 switch $mode {
   func {
