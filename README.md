@@ -151,23 +151,40 @@ or patch of an earlier ECO or metal change is kept apart from them.
 
 ## Status
 
-The RTL with the backlog store is being laid out. Run 29 (runs/29_store_north.rst) took
-it to global routing in the main checkout with the store on the north edge. Runs 30 and
-31 are `make signoff NUM_CORES=6` in clean clones of b806705 at
-`/var/cache/gigha-brx/r29/main` and `/var/cache/gigha-brx/r30/second/checkout/gigha-brx`,
-started side by side at 14:21 UTC and moved to f69db6f (documents and the locked limits
-only) during detailed routing. Their databases had the same digests at every stage
-through global routing (no overflow). Run 30's detailed routing ended with no violation,
-but its routed clock tree is not balanced: global routing detoured the scheduler's
-clock nets up to 7.6 times their span through crowded Metal2 and Metal3, the ECO's clock
-round found leaf means of 2.72 to 4.56 ns, and sign-off's timing of the routed chip
-before the ECO read -4.26 ns of setup and -1.44 ns of hold. Run 31 was stopped in its
-first ECO round, and its clone ran trial G from global routing with the clock nets on
-Metal4 and Metal5 alone: its routed clock wire did not shrink (819 mm over 544 mm of
-span) and sign-off's timing before the ECO read -4.88 ns of setup and -0.74 ns of hold,
-so the change is not in the flow. Wider gaps between the north pair (trial H) stopped in
-placement (320 um) or cost placement timing (260 um). No figure below is of the store's
-layout.
+The RTL with the backlog store and the overdue rule is being laid out. Runs 33 and 34
+are `make signoff NUM_CORES=6` in clean clones at `/var/cache/gigha-brx/r32/gigha-brx`
+(of fdb8736, started 22:55 UTC on 27 December) and
+`/var/cache/gigha-brx/r34/second/checkout/gigha-brx` (of 8a5e983, started 00:09 UTC).
+The flow changed three times while they ran, and each clone was moved to the newer
+commit before the stage that changed, which `make signoff` then ran again with the
+stamps of every earlier stage matching: run 33 from global routing at 8a5e983 (router
+abstracts, runs/32_router_abstracts.rst; it had been stopped during its first global
+routing, and the stamps of its finished stages were recorded by hand from the flow's own
+digests), both from global routing at 86c5992 (a wider legalization window, after run
+33's stage stopped on DPL-0036 with a buffer over the store), and both from the first ECO
+round at 17a823f (router abstracts taken before the extraction is read, after run 33's
+round stopped on EST-0104). The two runs' databases have the same digests at every
+stage from the netlist to the routed and filled database (the global-route database
+itself differs in its digest only). Run 33's figures:
+
+- global-route stage: no overflow, 7,550,460 um of routes, clock guides 657 mm over
+  574 mm of span; setup -0.380 ns (17 endpoints) and hold +0.051 ns after the stage's
+  repair, on global-route parasitics with both corners loaded
+- detailed routing: no violation and no antenna violation after two antenna rounds
+  (36 nets, then 4), 7,599 s
+- sign-off's timing of the routed and filled database before the ECO: setup -2.380 ns
+  in func at slow (74 endpoints, from `u_dly_line/arr_carrier` to `u_sched/post_request`),
+  hold -0.307 ns at slow and -0.182 ns at fast (up to 112 endpoints, scan paths between
+  `g_slot` registers), and setup -0.246 ns in shift (`scan_en` to the sample port's
+  falling-edge flops). Run 30 read -4.26 ns of setup on 822 endpoints and -1.44 ns of
+  hold there.
+- the ECO rounds were running at this commit; no trim, final stage, sign-off or clock
+  tree report of this RTL has finished.
+
+Runs 30 and 31 (runs/29_store_north.rst) laid out b806705 before the router abstracts:
+global routing detoured the clock nets around the upright SRAM pairs, the routed tree
+did not balance, and sign-off's timing before the ECO read -4.26 ns of setup and
+-1.44 ns of hold. Run 32 found the cause. No figure below is of the store's layout.
 
 Runs 26 and 27 (runs/26_two_clean_runs.rst) are `make signoff NUM_CORES=7` in clean
 clones of db8cb2d at `/var/cache/gigha-brx/r26/main` and
@@ -233,16 +250,13 @@ Open:
   delay costs about 2.6 times as much at the slow corner. A fix needs a shorter
   `scan_en` path to the west flops than the pad plan gives, or these flops clocked on
   the rising edge in shift, a change to the scan plan; neither was made.
-- the layout of the RTL with the backlog store (section Status): it routes with no
-  overflow and no detailed-routing violation (run 30), but global routing detours the
-  clock nets in the scheduler, and the routed tree's leaves spread over 1.8 ns, so setup
-  (-4.26 ns) and hold (-1.44 ns) miss on sign-off's extraction before the ECO. Clock nets
-  held to Metal4 and Metal5 (trial G) did not mend it; the ECO, sign-off and the clock
-  tree report of this RTL have not been reached. On the tree database the clock tree report reads 3.696 ns of insertion
-  and 0.909 ns of skew in func on placement parasitics (run 26's tree read 3.620 and
-  0.834 ns there and met both limits after its ECO). The die is larger than the outline frozen at the RTL freeze (review row S-5),
-  within the locked die area goal that now takes it, and the chip has twelve SRAMs
-  against the requirements' ten.
+- the layout of the RTL with the backlog store and the overdue rule (section Status):
+  runs 33 and 34 route it with no violation, and sign-off's timing before the ECO misses
+  by 2.38 ns of setup and 0.31 ns of hold; the ECO, the trim, sign-off and the clock tree
+  report of this RTL had not finished at this commit. The chip to integrate is still
+  release 1.1 (runs 26 and 27 of db8cb2d), with its open fault B-3. The die is larger
+  than the outline frozen at the RTL freeze (review row S-5), within the locked die area
+  goal that now takes it, and the chip has twelve SRAMs against the requirements' ten.
 - the new runs tune_llr, tune_lms, tune_gains, tune_uw, tail_bound and tail_beyond run in
   the testbench script only, since sign-off's bench holds twelve runs, so sign-off's
   coverage and mutant figures do not include them. The tune runs accept a register change
