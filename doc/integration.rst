@@ -292,8 +292,12 @@ hold +0.051 ns). These items are open:
   testbench case tail_beyond, a 1.875 Msym/s burst of 130 symbols that ends 0.25 us
   before five 4 Msym/s bursts start costs 9 drops and cuts three of the five fast
   bursts. The RTL after release 1.1 mends the fault with a backlog store of two more
-  SRAMs behind the symbol queue, on a larger die (design review, rows B-3 and S-1 to
-  S-8). That chip has not been laid out, so its pads, die and views are not given here.
+  SRAMs behind the symbol queue, on a larger die, and bounds the wait of slower records
+  while a full load lasts (design review, rows B-3 and S-1 to S-9). The layout of that
+  RTL has not finished: runs 33 and 34, at commit 17a823f, routed it with no violation
+  and were in their ECO rounds (README, section Status). Its pads, die and views are
+  therefore not given here, and release 1.1 (runs 26 and 27 of db8cb2d) is the chip
+  that these notes describe.
 - The clock skew in scan shift at the slow corner is 0.703 ns against 0.6 ns (design
   review, R-8), and ``scan_en`` setup in shift is 0.007 ns at the fast corner. In
   operation (func) the skew is 0.561 ns.

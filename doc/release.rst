@@ -89,7 +89,11 @@ And these are open in the project's own checks and in the design review:
   testbench case tail_beyond (a 1.875 Msym/s burst of 130 symbols ending 0.25 us before
   five 4 Msym/s bursts start) loses 9 words and cuts three of the five fast bursts. The
   RTL after this release mends the fault with a backlog store (two more SRAMs and a
-  larger die), which has not been laid out.
+  larger die), and bounds the wait of slower records while a full load lasts (review
+  row S-8). Its layout has not finished. Runs 33 and 34, at commit 17a823f, routed it
+  with no violation and were in their ECO rounds, with sign-off's timing before the ECO
+  at -2.38 ns of setup and -0.31 ns of hold (README, section Status). Release 1.1 is
+  the last finished layout.
 
 The package figures behind the bond diagram are assumptions until the package drawing
 confirms them.
