@@ -64,6 +64,25 @@ The worst setup path before the ECO is logic, not the tree: ``u_dly_line/arr_car
 to ``u_sched/post_request``, 9.34 ns of data between a launch clock at 3.04 ns and a
 capture clock at 2.72 ns. The hold misses are scan paths between ``g_slot`` registers.
 
+The project's clock tree report on that database, with sign-off's extraction of it
+(``scripts/clock_tree_report.tcl`` run by hand before the ECO, which the flow does not
+do), reads the routed tree before the ECO's clock round:
+
+===========  ==============  ==========  =======================================
+Corner/mode  insertion (ns)  skew (ns)   latest
+===========  ==============  ==========  =======================================
+slow func    3.850           1.442       ``u_sb_tx/data_q[5]`` (half-rate flops)
+slow shift   3.665           1.257       ``u_spi_regs/g_carrier[9].word[6]``
+typ func     2.528           0.980
+fast func    1.750           0.692
+===========  ==============  ==========  =======================================
+
+At slow in func the group means run from 2.67 ns (SRAM clock pins) to 3.65 ns (the
+half-rate flops), with the scheduler's per-carrier track gates and the register file's
+carrier gates at 3.3 to 3.6 ns. Run 30's ECO clock round found leaf means of 2.72 to
+4.56 ns before its passes. The limits are 3.5 ns and 0.6 ns, which the ECO's clock round
+and the trim must reach.
+
 The picture is run 33's routed and filled database. Metal5 now crosses both upright
 SRAM pairs.
 
