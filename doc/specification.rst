@@ -547,12 +547,13 @@ An entry is eligible when it is the oldest entry of its carrier and its carrier 
 write-back in flight. At most one entry issues in any 6 cycles, so an issue may come in
 any cycle at least 6 after the previous one. Among the eligible entries the oldest
 overdue entry issues first (below). Without one, the entry of the lowest class issues,
-and the oldest among equal classes. Each carrier's entries issue in their order. An entry takes the class that its carrier holds when the entry is queued, so
-a write to ``period`` changes the order from the carrier's next detection.
+and the oldest among equal classes. Each carrier's entries issue in their order. An
+entry takes the class that its carrier holds when the entry is queued, so a write to
+``period`` changes the order from the carrier's next detection.
 
 Each place of the arrival-order list holds, besides the slot number, the entry's carrier
-and class, a flag that marks the oldest entry of its carrier and a copy of its carrier's
-busy flag. The pick reads only these, so its depth does not grow with the number of
+and class, a flag that marks the oldest entry of its carrier, a copy of its carrier's
+busy flag and its age count. The pick reads only these, so its depth does not grow with the number of
 carriers: the lowest class present among the eligible entries is found first, and the
 oldest eligible entry of that class is found in groups of four places.
 
@@ -572,10 +573,10 @@ more than three of their periods, and are then left alone in the queue with a ba
 that they drain in three slots of four, while the fourth is lost (the design review,
 "Issue order with aligned slow carriers").
 
-The class rule guarantees that an entry waits only for the issue under way, for its own
-carrier's write-back, and for entries of a lower class or older entries of its own
-class. The issue under way delays an entry by 7 cycles at most from its arrival, because
-the candidate is chosen a cycle ahead. For ``m`` carriers of one period in class 0, with
+While no entry is overdue, the class rule guarantees that an entry waits only for the
+issue under way, for its own carrier's write-back, and for entries of a lower class or
+older entries of its own class. The issue under way delays an entry by 7 cycles at most
+from its arrival, because the candidate is chosen a cycle ahead. For ``m`` carriers of one period in class 0, with
 ``m`` at most 4, beside any traffic of higher classes and at nominal sample times, this
 gives:
 
