@@ -86,9 +86,20 @@ and the trim must reach.
 The picture is run 33's routed and filled database. Metal5 now crosses both upright
 SRAM pairs.
 
+First ECO round
+---------------
+
+The first round (the clock round at slow in func) read the extraction's leaf means of
+2.714 to 3.663 ns and moved them to 2.628 to 3.546 ns in six passes, with a median of
+3.006 ns. It added 115 cells and rerouted 383 nets, in both runs alike. Its detailed
+routing was slow: 71 violations after the 4th iteration, 12 after the 8th and one from
+the 14th on, still one at the 16th, 85 minutes after it started. Run 30's first round
+had read 2.72 to 4.56 ns and ended at 2.32 to 3.97 ns.
+
 Not reached
 -----------
 
-At this record the ECO rounds were running in both clones. The trim, the final stage,
-the seal ring and fill, sign-off, the clock tree report and the project's other checks
-of this RTL had not run.
+When this record was written, the first ECO round's detailed routing was still running
+in both clones. The later ECO rounds, the trim, the final stage, the seal ring and fill,
+sign-off, the clock tree report on the final database and the project's other checks of
+this RTL had not run.

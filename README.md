@@ -178,8 +178,12 @@ itself differs in its digest only). Run 33's figures:
   `g_slot` registers), and setup -0.246 ns in shift (`scan_en` to the sample port's
   falling-edge flops). Run 30 read -4.26 ns of setup on 822 endpoints and -1.44 ns of
   hold there.
-- the ECO rounds were running at this commit; no trim, final stage, sign-off or clock
-  tree report of this RTL has finished.
+- the project's clock tree report on that database and extraction (run by hand): 3.850 ns
+  of insertion and 1.442 ns of skew at slow in func, against 3.5 and 0.6 ns
+- the first ECO round moved the leaf means from 2.714 to 3.663 ns to 2.628 to 3.546 ns;
+  its detailed routing was down to one violation and still running in both clones when
+  this commit was made. No later ECO round, trim, final stage, sign-off or final clock
+  tree report of this RTL has run.
 
 Runs 30 and 31 (runs/29_store_north.rst) laid out b806705 before the router abstracts:
 global routing detoured the clock nets around the upright SRAM pairs, the routed tree
