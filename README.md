@@ -28,8 +28,8 @@ traffic statement (section Changes since run 26). The store adds two SRAMs and g
 die beyond the outline frozen at the RTL freeze (review row S-5). The RTL also bounds
 the wait of every symbol-queue entry while a full load lasts (review row S-8). Its
 layout is under way in runs 33 and 34, two `make signoff` in clean clones at two paths
-(section Status); no ECO, sign-off or clock tree report of it has finished, so the layout
-figures below are run 26's, of the RTL of db8cb2d without the store.
+(section Status); no ECO or sign-off of it has finished, so the layout figures below are
+run 26's, of the RTL of db8cb2d without the store.
 
 The chip is **not signed off**. `signoff run` ends in SIGNOFF OPEN: every item passes
 except the two tool rows (section Open). The project's clock tree report misses one
@@ -163,7 +163,9 @@ routing, and the stamps of its finished stages were recorded by hand from the fl
 digests), both from global routing at 86c5992 (a wider legalization window, after run
 33's stage stopped on DPL-0036 with a buffer over the store), and both from the first ECO
 round at 17a823f (router abstracts taken before the extraction is read, after run 33's
-round stopped on EST-0104). The two runs' databases have the same digests at every
+round stopped on EST-0104). Run 34's `make signoff` was moved while it ran, before it
+reached those stages, so it ran them with the newer scripts but recorded the stamp of
+its global routing from 8a5e983. The two runs' databases have the same digests at every
 stage from the netlist to the routed and filled database (the global-route database
 itself differs in its digest only). Run 33's figures:
 
