@@ -93,13 +93,27 @@ The first round (the clock round at slow in func) read the extraction's leaf mea
 2.714 to 3.663 ns and moved them to 2.628 to 3.546 ns in six passes, with a median of
 3.006 ns. It added 115 cells and rerouted 383 nets, in both runs alike. Its detailed
 routing was slow: 71 violations after the 4th iteration, 12 after the 8th and one from
-the 14th on, still one at the 16th, 85 minutes after it started. Run 30's first round
-had read 2.72 to 4.56 ns and ended at 2.32 to 3.97 ns.
+the 14th to the 15th, none at the 16th, then 7 antenna violations, which one repair and
+route cleared. The round took 125 minutes and ended with no routing or antenna
+violation. Run 30's first round had read 2.72 to 4.56 ns and ended at 2.32 to 3.97 ns.
+
+Sign-off's timing of the first round's result, which the second round reads:
+
+=======================================  ======================  ======================
+Check                                    before the ECO          after round 1
+=======================================  ======================  ======================
+setup, func, slow (ns)                   -2.380 (74 endpoints)   -2.486 (47 endpoints)
+hold, func, slow / fast (ns)             -0.307 / -0.182         -0.161 / -0.137
+setup, shift, slow (ns)                  -0.246                  -0.238
+=======================================  ======================  ======================
+
+The worst setup path is still ``u_dly_line/arr_carrier[0]`` to ``u_sched/post_request``,
+which the later rounds' setup repair is there for.
 
 Not reached
 -----------
 
-When this record was written, the first ECO round's detailed routing was still running
-in both clones. The later ECO rounds, the trim, the final stage, the seal ring and fill,
-sign-off, the clock tree report on the final database and the project's other checks of
-this RTL had not run.
+When this record was written, run 33 was in its second ECO round (the clock round in
+shift) and run 34 a little behind it. The later ECO rounds, the trim, the final stage,
+the seal ring and fill, sign-off, the clock tree report on the final database and the
+project's other checks of this RTL had not run.

@@ -41,5 +41,5 @@ Run                        Stage reached    WNS (ns)    TNS (ns)    Hold (ns)   
 28_store_floorplan.rst     clock tree       -1.47       -22.50      -0.01        .           .      .
 29_store_north.rst         detailed route   -0.08       -0.32       -0.02        0           0      .
 32_router_abstracts.rst    global route     -0.08       -0.32       -0.02        0           .      .
-33_two_clean_runs.rst      ECO round 1      -0.06       -0.20       0.08         0           0      .
+33_two_clean_runs.rst      ECO round 2      -0.06       -0.20       0.08         0           0      .
 =========================  ===============  ==========  ==========  ===========  ==========  =====  ============

@@ -182,10 +182,11 @@ itself differs in its digest only). Run 33's figures:
   hold there.
 - the project's clock tree report on that database and extraction (run by hand): 3.850 ns
   of insertion and 1.442 ns of skew at slow in func, against 3.5 and 0.6 ns
-- the first ECO round moved the leaf means from 2.714 to 3.663 ns to 2.628 to 3.546 ns;
-  its detailed routing was down to one violation and still running in both clones when
-  this commit was made. No later ECO round, trim, final stage, sign-off or final clock
-  tree report of this RTL has run.
+- the first ECO round (125 minutes) moved the leaf means from 2.714 to 3.663 ns to
+  2.628 to 3.546 ns and routed with no violation; sign-off's timing of its result reads
+  -2.486 ns of setup (47 endpoints, the same logic path) and -0.161 ns of hold. Run 33
+  was in its second ECO round when this commit was made. No later ECO round, trim,
+  final stage, sign-off or final clock tree report of this RTL has run.
 
 Runs 30 and 31 (runs/29_store_north.rst) laid out b806705 before the router abstracts:
 global routing detoured the clock nets around the upright SRAM pairs, the routed tree
